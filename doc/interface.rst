@@ -1,0 +1,541 @@
+..
+   ===========================================================================
+   interface.rst   Ports and registers of Shehnai-ROB
+   ===========================================================================
+
+========================================
+Shehnai-ROB ports and registers
+========================================
+
+.. sectnum::
+   :suffix: .
+
+Conventions
+===========
+
+Every signal is active high unless its name ends in ``_n``. A cycle is a
+cycle of ``core_clk`` unless a port is on ``ctl_clk``. A transfer takes place
+at the rising edge that ends the cycle in which its qualifying signals are
+high. Per-item fields are packed flat, item ``k`` at bits
+``[W*k + W-1 : W*k]`` for a field of width ``W``. A ROB index is
+``{row[5:0], slot[2:0]}``.
+
+The budget of a port is its input or output delay outside the block, counted
+from the mean clock arrival at the registers, at an abutting receiver. Every
+input is captured in a register near its pin and every output is driven from
+a register, so no combinational path runs from an input to an output.
+
+Clocks and resets
+=================
+
+The clock and reset ports are on the west edge and are listed below.
+
+==============  ===  ====  =======================================================
+Port            Dir  Bits  Meaning
+==============  ===  ====  =======================================================
+``core_clk``    in   1     Core clock, 833.333 ps
+``ctl_clk``     in   1     AXI4-Lite clock, 1,666.667 ps, divided from
+                           ``core_clk`` by the chip with its rising edges on
+                           ``core_clk`` rising edges
+``core_rst_n``  in   1     Core reset, asserted low asynchronously, released
+                           through a two-stage synchronizer on ``core_clk``
+``ctl_rst_n``   in   1     Control reset, asserted low asynchronously, released
+                           through a two-stage synchronizer on ``ctl_clk``
+==============  ===  ====  =======================================================
+
+In scan shift both clocks run at 10 ns. The effect of each reset is given in
+`Resets`_.
+
+Dispatch
+========
+
+Rename sends a group of up to eight micro-ops over a valid/ready link on the
+north edge. The ports are on ``core_clk`` with a budget of 330 ps and are
+listed below.
+
+======================  ===  ====  ===================================================
+Port                    Dir  Bits  Meaning
+======================  ===  ====  ===================================================
+``disp_valid``          in   1     A group is offered
+``disp_ready``          out  1     The block accepts a group this cycle
+``disp_pc``             in   48    Group PC
+``disp_uop_valid``      in   8     Valid micro-ops, contiguous from bit 0
+``disp_dst_tag``        in   64    Destination tag, 8 bits a slot
+``disp_prev_tag``       in   64    Previous destination tag, 8 bits a slot
+``disp_arch_dst``       in   48    Architectural destination, 6 bits a slot
+``disp_has_dst``        in   8     Micro-op writes a destination
+``disp_next_offset``    in   96    Offset of the next micro-op from the group PC,
+                                   12 bits a slot
+``disp_exc_code``       in   40    Exception found before dispatch, 5 bits a slot
+                                   (nonzero: allocated complete with that exception)
+``disp_is_load``        in   8     Micro-op takes an LQ entry
+``disp_is_store``       in   8     Micro-op takes an SQ entry
+``disp_rob_idx``        out  72    ROB index that the k-th micro-op of the next
+                                   group takes, 9 bits a slot
+``disp_lq_idx``         out  56    LQ index that the k-th load of the next group
+                                   takes, 7 bits a load
+``disp_sq_idx``         out  48    SQ index that the k-th store of the next group
+                                   takes, 6 bits a store
+======================  ===  ====  ===================================================
+
+A group is accepted at an edge where ``disp_valid`` and ``disp_ready`` are
+both high. While ``disp_valid`` is high and ``disp_ready`` low, rename holds
+the group unchanged. The offered indices are driven from registers and are
+valid in every cycle in which ``disp_ready`` is high. They belong to the
+group accepted in that cycle, and the indices of the following group appear
+in the next cycle in which ``disp_ready`` is high. A micro-op that is neither
+a load nor a store ignores its LQ and SQ indices, and the k-th load takes
+``disp_lq_idx`` slot k whatever its position in the group.
+
+``disp_ready`` can stay high in consecutive cycles, so a group can be
+accepted every cycle. It is low in the cycle after a group that spilled into
+a second row, in the cycle in which ``cmt_exc_valid`` is high, and from then
+until ``cmt_flush_done`` has been seen high. Its other conditions are given
+in the specification (Pipelines, Dispatch and allocation).
+
+A micro-op with a nonzero ``disp_exc_code`` is allocated complete with its
+exception bit set and carries its code to commit. ``disp_has_dst`` low means
+that ``disp_dst_tag``, ``disp_prev_tag`` and ``disp_arch_dst`` of that slot
+are passed to commit unchanged but are not used by the block.
+
+Commit
+======
+
+Commit reports retired micro-ops and exceptions to rename on the north edge.
+The ports are on ``core_clk`` with a budget of 330 ps, and every output is
+driven from a register. They are listed below.
+
+======================  ===  ====  ===================================================
+Port                    Dir  Bits  Meaning
+======================  ===  ====  ===================================================
+``cmt_valid``           out  8     Slots of row ``cmt_row`` retired this cycle
+``cmt_row``             out  6     Row of the retired slots
+``cmt_dst_tag``         out  64    Destination tag of each retired slot
+``cmt_prev_tag``        out  64    Previous destination tag, freed by rename
+``cmt_arch_dst``        out  48    Architectural destination
+``cmt_has_dst``         out  8     Retired micro-op writes a destination
+``cmt_exc_valid``       out  1     One-cycle pulse: precise exception and flush
+``cmt_exc_code``        out  5     Exception code (30 ordering, 31 entry fault,
+                                   other values from dispatch or writeback)
+``cmt_exc_rob_idx``     out  9     ROB index of the excepting micro-op
+``cmt_exc_record``      out  10    Fault record index, zero unless the code is 31
+``cmt_exc_class``       out  2     1 transient, 2 intermittent, 3 permanent, zero
+                                   unless the code is 31
+``cmt_restart_pc``      out  48    PC of the excepting micro-op
+``cmt_uncorrectable``   out  1     A committed store had a parity error; held
+                                   until core reset
+``cmt_flush_done``      in   1     Every pipe has cancelled or finished the
+                                   micro-ops removed by the last flush
+======================  ===  ====  ===================================================
+
+``cmt_valid`` holds one bit for each slot of ``cmt_row`` that retires in the
+cycle. The bits may have gaps where slots were skipped by allocation. The
+fields of a slot are meaningful only where its ``cmt_valid`` bit is high.
+Up to eight micro-ops retire a cycle, all from one row, in slot order.
+
+``cmt_exc_valid`` is high for one cycle. In that cycle ``cmt_valid`` may
+report the older slots of the same row, and the excepting micro-op and every
+younger one are removed. The exception fields are valid only in that cycle.
+``cmt_flush_done`` is sampled from the cycle after ``cmt_exc_valid``, and a
+high level before that is ignored. Rename may hold it high for one cycle or
+longer.
+
+Writeback
+=========
+
+Six writeback ports complete micro-ops, optionally with an exception. They
+sit on the notch edges, on ``core_clk`` with a budget of 375 ps, and are
+listed below. Port ``p`` uses bit ``p`` and slot ``p`` of each vector.
+
+=================  ===  ====  ===========================================
+Port               Dir  Bits  Meaning
+=================  ===  ====  ===========================================
+``wb_valid``       in   6     Port carries a completion
+``wb_rob_idx``     in   54    ROB index, 9 bits a port
+``wb_exc``         in   6     Micro-op raised an exception
+``wb_exc_code``    in   30    Exception code, 5 bits a port (valid with
+                              ``wb_exc``)
+=================  ===  ====  ===========================================
+
+A completion is taken in every cycle in which ``wb_valid`` is high. There is
+no ready. A completion to an entry that is not valid is dropped. Each
+micro-op must be completed exactly once over all writeback and load
+completion ports. A completion presented in cycle ``t`` is applied at the
+edge ending cycle ``t + 1``, and the entry can retire in cycle ``t + 2`` at
+the earliest. The earliest completion for a micro-op is in the cycle after
+its group was accepted.
+
+A writeback exception code must be nonzero and must not be 30 or 31, which
+the block raises itself.
+
+Load pipes
+==========
+
+Three load pipes issue loads for forwarding and complete them. The ports are
+on the south edge, on ``core_clk`` with a budget of 415 ps, and are listed
+below. Pipe ``l`` uses bit ``l`` and slot ``l``.
+
+=====================  ===  ====  ================================================
+Port                   Dir  Bits  Meaning
+=====================  ===  ====  ================================================
+``ld_valid``           in   3     A load issues on the pipe
+``ld_lq_idx``          in   21    LQ index of the load, 7 bits a pipe
+``ld_addr``            in   111   Physical address bits 39:3, 37 bits a pipe
+``ld_mask``            in   24    Byte mask within the 8-byte granule, 8 bits a
+                                  pipe
+``ld_fwd_valid``       out  3     Forwarding result of the load issued six cycles
+                                  earlier
+``ld_fwd_hit``         out  3     One older store covers every byte of the mask,
+                                  and ``ld_fwd_data`` holds its bytes
+``ld_fwd_replay``      out  3     Partial overlap with an older store, or the
+                                  store-data macro was taken by a drain
+``ld_fwd_data``        out  192   Forwarded data, 64 bits a pipe
+``ld_done_valid``      in   3     Load completion
+``ld_done_rob_idx``    in   27    ROB index of the completed load, 9 bits a pipe
+=====================  ===  ====  ================================================
+
+A load issued in cycle ``t`` returns ``ld_fwd_valid`` in cycle ``t + 6``.
+Exactly one of hit, replay or neither is reported. With neither, no older
+store overlaps the load and its data comes from the cache. Bytes of
+``ld_fwd_data`` outside the mask are zero. A load that receives a replay is
+issued again by its pipe. A load is marked executed in its LQ entry from
+cycle ``t + 1``, whatever the result, and a later store search can then mark
+it.
+
+A pipe issues at most one load a cycle, and only a load whose group has been
+accepted and not flushed. A load issued in the cycle of ``cmt_exc_valid`` or
+later, before ``cmt_flush_done``, must belong to a group accepted after the
+flush. Its result is still returned.
+
+``ld_done_valid`` completes a load in the same way as a writeback port
+without an exception.
+
+Store pipes and drain
+=====================
+
+Two store pipes write the address, mask and data of stores, and two drain
+ports send committed stores to the cache. The ports are on the south edge,
+on ``core_clk`` with a budget of 415 ps, and are listed below. Pipe ``s``
+uses bit ``s`` and slot ``s``.
+
+=====================  ===  ====  ================================================
+Port                   Dir  Bits  Meaning
+=====================  ===  ====  ================================================
+``st_valid``           in   2     A store executes on the pipe
+``st_sq_idx``          in   12    SQ index of the store, 6 bits a pipe
+``st_addr``            in   74    Physical address bits 39:3, 37 bits a pipe
+``st_mask``            in   16    Byte mask, 8 bits a pipe
+``st_data``            in   128   Store data, 64 bits a pipe, bytes outside the
+                                  mask ignored
+``st_drain_valid``     out  2     A committed store is offered to the cache
+``st_drain_addr``      out  74    Its address, 37 bits a port
+``st_drain_mask``      out  16    Its byte mask, 8 bits a port
+``st_drain_data``      out  128   Its data, 64 bits a port
+``st_drain_ready``     in   2     The cache takes the store this cycle
+=====================  ===  ====  ================================================
+
+A store is executed once, on either pipe. Its completion is internal. The
+store pipe sets the store's complete bit at the same edge as the exception
+bit of the oldest younger load that its search marks, and never earlier, so
+a store presented in cycle ``t`` can retire no earlier than a load that it
+marks can raise its exception.
+
+The drain ports follow the valid/ready rule. Once ``st_drain_valid`` is high
+on a port, the store and its fields stay unchanged until ``st_drain_ready``
+is high on that port. Port 0 carries the oldest committed store not yet
+drained and port 1 the next one, so port 1 is valid only while port 0 is.
+Where both stores are taken in one cycle and write the same byte, port 1's
+store is the younger, and its byte must prevail. A store taken on port 1
+while port 0 is held moves ahead of the older store. The cache must take
+port 0 first where the two stores overlap.
+
+Control port
+============
+
+The AXI4-Lite slave on the west edge gives access to the registers in
+`Registers`_. It runs on ``ctl_clk`` with a budget of 750 ps, with a 12-bit
+byte address and 32-bit data. Its ports are listed below.
+
+==================  ===  ====  ==========================================
+Port                Dir  Bits  Meaning
+==================  ===  ====  ==========================================
+``axi_awvalid``     in   1     Write address valid
+``axi_awready``     out  1     Write address accepted
+``axi_awaddr``      in   12    Write byte address
+``axi_wvalid``      in   1     Write data valid
+``axi_wready``      out  1     Write data accepted
+``axi_wdata``       in   32    Write data
+``axi_wstrb``       in   4     Byte strobes
+``axi_bvalid``      out  1     Write response valid
+``axi_bready``      in   1     Write response accepted
+``axi_bresp``       out  2     Always 0 (OKAY)
+``axi_arvalid``     in   1     Read address valid
+``axi_arready``     out  1     Read address accepted
+``axi_araddr``      in   12    Read byte address
+``axi_rvalid``      out  1     Read data valid
+``axi_rready``      in   1     Read data accepted
+``axi_rdata``       out  32    Read data
+``axi_rresp``       out  2     Always 0 (OKAY)
+==================  ===  ====  ==========================================
+
+The slave takes one write and one read at a time. The write address and data
+may arrive in either order or together, and the response follows once the
+write has taken effect in the domain that holds the register. A read returns
+the value of the register after every write whose response has been given.
+Address bits 1:0 are ignored. Only bytes with their strobe high are written.
+A write to a read-only or unmapped address is ignored and answered with
+OKAY, and a read of an unmapped address returns zero.
+
+Power handshake
+===============
+
+The chip's power controller cuts VDD_SW through a four-phase handshake on
+the west edge. The two ports are asynchronous to both clocks and are listed
+below.
+
+===============  ===  ====  ========================================================
+Port             Dir  Bits  Meaning
+===============  ===  ====  ========================================================
+``pwr_sw_req``   in   1     High asks for VDD_SW to be cut, low for it to be used.
+                            Lowered only once VDD_SW is stable.
+``pwr_sw_ack``   out  1     High once the partition is isolated and may lose power,
+                            low once it is powered, reset and in use
+===============  ===  ====  ========================================================
+
+The power controller may cut VDD_SW only while both ``pwr_sw_req`` and
+``pwr_sw_ack`` are high, and must keep it on while either is low. A change
+of ``pwr_sw_req`` must be held until ``pwr_sw_ack`` follows it. The request
+passes a two-stage synchronizer, and a sequence takes the drain time of the
+upper entries (power-down) or 16 partition clock cycles and a few more
+(power-up). ``pwr_sw_ack`` is driven from a register on ``core_clk``. Both
+paths are timed with a maximum delay.
+
+Test
+====
+
+The test ports are on the west edge and are listed below.
+
+==============  ===  ====  ==================================================
+Port            Dir  Bits  Meaning
+==============  ===  ====  ==================================================
+``scan_en``     in   1     Scan shift
+``test_mode``   in   1     Test mode, clock gates enabled, clamps open
+``scan_in``     in   40    Chain inputs
+``scan_out``    out  40    Chain outputs
+==============  ===  ====  ==================================================
+
+Chains 0 to 5 lie in ``rob_upper`` on ``core_clk``, chains 6 and 7 on
+``ctl_clk`` and chains 8 to 39 in the top on ``core_clk``. ``scan_en`` and
+``test_mode`` are held low in functional operation.
+
+Resets
+======
+
+Each reset acts on its own domain alone. While a domain is in reset, none of
+its ports accepts a transfer and none of its outputs offers one. A domain is
+in reset from the assertion of its reset pin until the second rising edge of
+its clock after the pin is released.
+
+The effect of a core reset alone (``core_rst_n`` low, ``ctl_rst_n`` high) is
+listed below.
+
+========================  ====================================================
+Item                      State during and after core reset
+========================  ====================================================
+ROB, LQ, SQ               Empty. Committed stores not yet drained are lost.
+``disp_ready``            Low until the fault log has written zero to all
+                          256 words after release
+``cmt_*`` outputs         ``cmt_valid`` and ``cmt_exc_valid`` low,
+                          ``cmt_uncorrectable`` low
+``ld_fwd_valid``          Low. Loads issued in reset are dropped.
+``st_drain_valid``        Low. Stores executed in reset are dropped.
+Set ports                 Ignored
+Fault records             Written to zero after release
+Disable bits              Cleared
+Timestamp, LAST_FAULT,    Zero
+FAULT_COUNT
+BIST results              Cleared, BIST stopped
+Power control             Isolated: clamps closed, partition in reset,
+                          ``pwr_sw_ack`` high. After release a low request
+                          starts a power-up.
+AXI4-Lite                 No ready or valid output high (registers behind it
+                          are in reset)
+Registers on ctl_clk      Kept
+========================  ====================================================
+
+The effect of a control reset alone (``ctl_rst_n`` low, ``core_rst_n`` high)
+is listed below.
+
+========================  ====================================================
+Item                      State during and after control reset
+========================  ====================================================
+AXI4-Lite                 Idle. A transfer in progress is dropped without a
+                          response. No ready or valid output is high.
+Registers on ctl_clk      Reset values (thresholds, sweep period, tick
+                          divider, injection)
+Core domain               Runs on, using the reset values of the thresholds
+                          from the first cycle of reset
+========================  ====================================================
+
+After either reset ends, a transfer can be accepted in the first cycle in
+which its ready is high. A group offered with ``disp_valid`` high during
+reset is accepted only once ``disp_ready`` rises.
+
+Collisions
+==========
+
+The outcome of every case in which two requests meet on one address or
+resource in one cycle is listed below. Where the order is free, either
+outcome is correct.
+
+.. list-table:: Collision outcomes
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two completions to one ROB entry
+     - The complete bit is set. Where both carry an exception, the bit is set
+       and which code is kept is free. A sender must not complete one
+       micro-op twice.
+   * - A completion and a flush
+     - The flush wins, and the completion is dropped with the entry. A
+       completion for a flushed micro-op arriving later is dropped because
+       no group is accepted until ``cmt_flush_done``.
+   * - A completion and the ordering mark on one load
+     - Both bits are set, and the load raises code 30 at commit.
+   * - Two store pipes mark loads in one cycle
+     - Each sets its own oldest marked load. The oldest of all exceptions is
+       kept in the exception location register.
+   * - A mark or an LQ or SQ fault and a flush
+     - The flush wins and the mark is dropped.
+   * - A drain and a forwarding read on one store-data macro
+     - The drain takes the macro, and the load returns a replay.
+   * - Two drains to one byte address in one cycle
+     - Port 1 holds the younger store, whose bytes prevail.
+   * - A fault classification and the sweep on one record word
+     - They never overlap. The one that reads the word first writes it back
+       before the other reads it.
+   * - A register write and a classification on one disable bit
+     - The classification wins, and the bit ends set.
+   * - A register write and the sweep on one disable bit
+     - The register write wins.
+   * - A disable write and the allocation of that entry
+     - The allocation uses the value before the write. The order is free.
+   * - A group offered and a flush
+     - ``disp_ready`` is low in the cycle of ``cmt_exc_valid``, so no group
+       is accepted with a flush.
+   * - A BIST start and traffic
+     - The start is ignored unless the block is idle.
+   * - A BIST run and a power request
+     - The power sequence waits until the run ends.
+   * - A power request change during a sequence
+     - The sequence ends first, then the synchronized level is acted on.
+   * - An AXI read and write to one register
+     - The order is free. The read returns either the old or the new value.
+
+Registers
+=========
+
+The registers are 32 bits wide at the byte addresses below. Bits not listed
+read zero and ignore writes.
+
+==========  ==========================  ======  ============  ================================
+Address     Name                        Access  Reset         Meaning
+==========  ==========================  ======  ============  ================================
+0x000       ``ID``                      RO      0x53524F42    Block identifier
+0x004       ``CONTROL``                 RW                    BIST start, injection arm
+0x008       ``STATUS``                  RO                    Block state
+0x010       ``TRANSIENT_WINDOW``        RW      0x0400        Window in ticks, bits 13:0
+0x014       ``INTERMITTENT_THRESHOLD``  RW      15            Threshold, bits 4:0
+0x018       ``SWEEP_PERIOD``            RW      0x1000        Sweep period in ticks, bits 13:0
+0x01C       ``TICK_DIVIDER``            RW      0x03FF        Core cycles a tick minus one,
+                                                              bits 15:0
+0x020       ``LAST_FAULT``              RO      0             Last classification
+0x024       ``FAULT_COUNT``             RO      0             Classifications since core reset
+0x028       ``TIMESTAMP``               RO      0             Current timestamp, bits 13:0
+0x030       ``BIST_FAIL``               RO      0             Failing macros, bits 23:0
+0x034       ``BIST_NOT_RUN``            RO      0             Macros not tested, bits 23:0
+0x040       ``INJECT``                  RW      0             Fault injection
+0x100 to    ``ROB_DISABLE[0..15]``      RW      0             Bit b of word w disables ROB
+0x13C                                                         entry 32w + b
+0x140 to    ``LQ_DISABLE[0..2]``        RW      0             LQ entries 0 to 95
+0x148
+0x150 to    ``SQ_DISABLE[0..1]``        RW      0             SQ entries 0 to 63
+0x154
+==========  ==========================  ======  ============  ================================
+
+The fields of ``CONTROL`` are listed below.
+
+=====  ==============  =============================================================
+Bit    Field           Behaviour
+=====  ==============  =============================================================
+0      bist_start      Writing 1 starts a BIST run if the block is idle. Reads 0.
+1      inject_arm      Writing 1 arms the injection held in ``INJECT`` (sets its
+                       bit 31). Reads 0.
+=====  ==============  =============================================================
+
+The fields of ``STATUS`` are listed below.
+
+=====  ==================  ======================================================
+Bit    Field               Meaning
+=====  ==================  ======================================================
+0      ready               Core out of reset and fault log cleared
+1      full_window         VDD_SW on and clamps open
+2      bist_busy           BIST run in progress
+3      bist_done           A BIST run has finished since core reset
+4      uncorrectable       ``cmt_uncorrectable`` is high
+5      power_busy          A power sequence is in progress
+=====  ==================  ======================================================
+
+The fields of ``LAST_FAULT`` are listed below. The register is written by
+every classification.
+
+=======  ========  =====================================================
+Bits     Field     Meaning
+=======  ========  =====================================================
+9:0      record    Record index of the entry
+17:16    class     1 transient, 2 intermittent, 3 permanent
+31       valid     A classification has taken place since core reset
+=======  ========  =====================================================
+
+``FAULT_COUNT`` counts classifications since core reset, the committed-store
+faults included. ``TIMESTAMP`` advances once every ``TICK_DIVIDER + 1`` core
+cycles and wraps at 2^14.
+
+``TRANSIENT_WINDOW + SWEEP_PERIOD`` must stay below 2^14, or a record can
+alias into the window. The block does not check the sum. A new value of
+``TRANSIENT_WINDOW``, ``INTERMITTENT_THRESHOLD``, ``SWEEP_PERIOD`` or
+``TICK_DIVIDER`` applies from the next classification, sweep or tick.
+
+``BIST_FAIL`` and ``BIST_NOT_RUN`` hold one bit for each macro, in the order
+below. They are valid once ``bist_done`` is set.
+
+=========  ================================================
+Bits       Macro
+=========  ================================================
+7:0        ROB payload rows 0 to 31, slot columns 0 to 7
+15:8       ROB payload rows 32 to 63, slot columns 0 to 7
+21:16      Store data, bit ``16 + 3s + l`` for store pipe
+           ``s`` and load pipe ``l``
+23:22      Fault log, words 0 to 127 and 128 to 255
+=========  ================================================
+
+The fields of ``INJECT`` are listed below.
+
+=======  ========  ============================================================
+Bits     Field     Behaviour
+=======  ========  ============================================================
+9:0      record    Record index of the target entry
+15:10    bit       Bit to flip: a payload bit for a ROB entry, an address,
+                   mask or data bit for an LQ or SQ entry
+16       sticky    Every later write of the entry is corrupted while armed
+31       armed     The injection is armed. A one-shot injection corrupts the
+                   next write of the entry and then clears this bit.
+=======  ========  ============================================================
+
+A write to a disable register sets or clears the disable bits of the entries
+that it covers. The bits are read by allocation alone. Bits beyond the
+configured ``LQ_DEPTH`` or ``SQ_DEPTH`` read zero and ignore writes. A
+classification that disables an entry sets its bit, and the sweep clears the
+bit of an entry whose record is intermittent.

@@ -1,0 +1,774 @@
+..
+   ===========================================================================
+   plan.rst   Shehnai-ROB specification
+   ===========================================================================
+
+=========================
+Shehnai-ROB specification
+=========================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Shehnai-ROB is the reorder buffer (ROB) and load/store queue (LSQ) partition
+of a 96-core server CPU. It is built in ASAP7 for 1.2 GHz at the SS corner
+(0.63 V, 100 C). Rename dispatches up to eight micro-ops a cycle into it, six
+writeback ports, three load pipes and two store pipes complete them, and
+commit retires up to eight a cycle in program order. Eight a cycle is the
+sustained rate.
+
+The ROB holds 512 micro-ops in 64 rows of eight slots. Entry ``i`` sits in
+row ``i[8:3]`` and slot ``i[2:0]``. The payload of each entry is kept in
+sixteen 32x46 two-port macros, one per slot column and half. The valid,
+complete and exception bits of every entry, and its disable bit, are kept in
+flops. The load queue (LQ) holds ``LQ_DEPTH`` loads and the store queue (SQ)
+holds ``SQ_DEPTH = 2 * LQ_DEPTH / 3`` stores, both in flops with physical
+address and byte mask. Store data is kept in six 64x64 macros, one for each
+pair of load pipe and store pipe.
+
+A parity error in a ROB, LQ or SQ entry is classified as transient,
+intermittent or permanent from a per-entry fault record, after
+Reliability-Aware Exceptions (DATE 2014, sections IV.C and IV.D). The records
+are held in two 128x64 macros. An intermittent or permanent fault disables
+the entry, so that allocation no longer uses it, and commit raises a precise
+exception that carries the record index, the ROB index, the class and the
+restart PC. The per-entry sleep transistors of that paper are not used. A
+disabled entry stays powered and is only skipped by allocation.
+
+Entries 256 to 511, their payload macros, their status flops and their
+completion decode sit on the switched rail VDD_SW, which the chip's power
+controller cuts under light load. With VDD_SW off the ROB runs as a half
+window of 256 entries. Everything else, the disable bits and fault records of
+the upper entries included, stays on the always-on rail VDD.
+
+The design is built at two levels. The top ``shehnai_rob`` is on VDD. The
+hardened partition ``rob_upper`` (instance ``u_upper``) holds rows 32 to 63
+and is the only logic on VDD_SW. The clamps, the power control and every
+disable bit are in the top.
+
+Units
+=====
+
+The RTL is divided into the units below, one module per file. Cell counts are
+estimates for the synthesized netlist at ``LQ_DEPTH = 72``. They are replaced
+by the trial synthesis figures (see `Cells and load-queue depth`_).
+
+======================  =====================================================  ==========  ======
+Unit                    Function                                               Level       Cells
+======================  =====================================================  ==========  ======
+``rob_dispatch``        Accepts a group, packs it into enabled slots, writes   top         7,000
+                        the payload, offers ROB, LQ and SQ indices
+``rob_status``          Valid, complete and exception flops of rows 0 to 31,   top         8,500
+                        decode of the fourteen set ports, exception location
+                        register
+``rob_row_pc``          Group PC of rows 0 to 31, disable bits of all 512      top         3,000
+                        ROB entries
+``rob_commit``          Head select, retire count, head advance, free mask,    top         6,000
+                        payload read, parity check, restart PC, exceptions
+``lsq_load_queue``      LQ entries, ordering search for two store pipes,       top         17,000
+                        entry parity
+``lsq_store_queue``     SQ entries, forwarding search and age select for       top         14,500
+                        three load pipes, entry parity
+``lsq_store_data``      Six store-data macros, forwarding read, drain          top         6,000
+``fault_log``           Record clear, classification, disable requests,        top         2,500
+                        periodic sweep, timestamp
+``ctl_regs``            AXI4-Lite slave, registers, core-side access engine    top         2,500
+``mbist``               March C- on all 24 macros                              top         5,000
+``power_ctl``,          Power handshake, partition reset and clock gate,       top         1,500
+``iso_clamp``           clamps on every partition output
+``rob_upper``           Status and completion decode of entries 256 to 511,    rob_upper   9,000
+                        group PC of rows 32 to 63, eight payload macros
+======================  =====================================================  ==========  ======
+
+The macros, clock gates and synchronizers are reached only through the
+wrappers ``ram_rob_payload``, ``ram_store_data``, ``ram_fault_log``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``. The sizes and field widths
+are held in the package ``shehnai_pkg``.
+
+Pipelines
+=========
+
+Dispatch and allocation
+-----------------------
+
+A group of up to eight micro-ops is accepted at a rising edge of ``core_clk``
+where ``disp_valid`` and ``disp_ready`` are both high. Its valid micro-ops are
+contiguous from slot 0 of the port. Every group starts a new row. The
+micro-ops are packed in program order into the row's enabled slots (those
+whose disable bit is clear), and the rest spill into the next row, so a row
+never holds two groups. Allocation writes all eight valid bits of each row
+that it fills, one for each filled slot and zero for each skipped or unused
+slot.
+
+Each slot column has one macro with one write port. A group that spills
+therefore holds ``disp_ready`` low for one cycle, and the spilled micro-ops
+are written in that cycle. The payload of the first row is written in the
+cycle after acceptance. A row may commit only once its payload write has
+settled, so that commit never reads the previous owner's payload.
+
+The ROB, LQ and SQ indices that the next group will take are offered on
+``disp_rob_idx``, ``disp_lq_idx`` and ``disp_sq_idx`` from registers, and are
+valid while ``disp_ready`` is high. The ROB indices follow the packing above,
+so they are not contiguous where slots are disabled. LQ and SQ entries are
+allocated in index order around each queue, and a disabled entry is skipped.
+
+``disp_ready`` is high only when all of the following hold:
+
+* the core domain is out of reset and the fault log has finished clearing;
+* the next two rows are free;
+* the LQ and the SQ each have eight or more free enabled entries;
+* no flush is waiting for ``cmt_flush_done``;
+* no spill write is pending and no BIST run is in progress.
+
+The disable bits are read by allocation alone. A change to a disable bit
+affects later allocations and never an entry in flight.
+
+Completion
+----------
+
+Fourteen set ports write the complete and exception bits. Each carries a
+9-bit ROB index. The ports are listed below.
+
+=====================  =====  ==============================================
+Set ports              Count  Effect
+=====================  =====  ==============================================
+Writeback (``wb_``)    6      Complete, and exception with a 5-bit code
+Load completion        3      Complete
+Store completion       2      Complete (internal, from the store pipes)
+Ordering mark          2      Exception with code 30 (internal)
+LQ and SQ fault        1      Exception with code 31 and a record index
+                              (internal)
+=====================  =====  ==============================================
+
+A set port writes only a valid entry, and a set to an entry that is not valid
+is dropped. Every set port has the same latency to both halves of the ROB.
+
+The exception location register keeps the ROB index, exception code and
+record index of the oldest pending exception. Only an older exception
+overwrites it. It is cleared by a flush.
+
+Commit loop
+-----------
+
+The commit loop closes in one cycle of ``core_clk``. The head row's valid,
+complete and exception bits are selected from the lower half or, through the
+clamps, from ``rob_upper``. Slots are counted from the oldest unretired slot
+up to the first valid slot that is incomplete or carries an exception. A slot
+that is not valid counts as done, but only in an allocated row, so the head
+never passes the tail. The head advances, and the mask of freed slots is
+registered for allocation in the next cycle. Commit never spans two rows in
+one cycle.
+
+The disable bits are not read by the loop. A slot that allocation skipped is
+not valid and counts as done, and an entry disabled while in flight still
+retires or faults by its own status.
+
+The retired slots of the head row are reported on ``cmt_valid`` and
+``cmt_row`` with their destination tags, from registers.
+
+Payload read, parity and restart PC
+-----------------------------------
+
+Each slot column reads the entry that it will commit next, one cycle ahead of
+commit, and the parity check of a valid entry completes before that entry can
+retire. A payload parity error stops commit at that entry, and the entry is
+handled as an entry fault (see `Fault handling`_).
+
+The restart PC is the PC of the oldest micro-op not yet committed. When that
+micro-op starts a group, the restart PC is the group PC of the row that holds
+it. Otherwise it is the group PC of its group plus the next-offset field of
+the last retired micro-op. The faulty entry's own payload is never used, as
+in Reliability-Aware Exceptions (DATE 2014, section IV.D).
+
+Exceptions and flush
+--------------------
+
+When the oldest unretired micro-op carries an exception, commit retires the
+older slots of the row and stops at it. An entry fault (code 31) is first
+classified by the fault log (see `Fault handling`_). Commit then raises ``cmt_exc_valid``
+for one cycle with the code, the ROB index, the record index, the class and
+the restart PC. For a code other than 31 the class and the record index are
+zero.
+
+The flush clears every ROB valid bit, frees every LQ entry and every
+uncommitted SQ entry, and clears the exception location register. Committed
+stores still drain. ``disp_ready`` then stays low until ``cmt_flush_done`` is
+seen high, which the core raises once every pipe has cancelled or finished
+the micro-ops that the flush removed. Without this a late completion from a
+flushed micro-op could complete the new owner of its ROB index.
+
+Forwarding
+----------
+
+A load address is forwarded in six cycles from ``ld_valid`` at the port to
+the registered result. The stages are listed below.
+
+=====  =================================================================
+Cycle  Stage
+=====  =================================================================
+0      Address, mask and LQ index at the port, captured in the address
+       register. The address and mask are written into the LQ entry.
+1      Compare against every SQ entry (address equal, masks overlapping).
+       The load counts as executed from this cycle.
+2      Age select of the youngest store older than the load.
+3      Store-data read address: SQ index and store pipe of the match.
+4      Macro read from the store-data macro of this load pipe and the
+       store's pipe.
+5      Byte merge and coverage check.
+6      ``ld_fwd_valid`` with hit, replay and data, from registers.
+=====  =================================================================
+
+A hit needs one older store that covers every byte of the load's mask. A
+partial overlap returns a replay. A load with no overlapping older store
+returns neither hit nor replay, and its data comes from the cache.
+
+Ordering
+--------
+
+A store's address, mask and data are written into the SQ and the store-data
+macros in the cycle after ``st_valid``. One cycle later they are compared
+against every LQ entry. A younger load that has executed on an overlapping
+address is marked, and the store pipe sets the exception bit of the oldest
+marked load with code 30 through its ordering set port. The store's own
+complete bit is set at the same clock edge as that exception bit, never
+earlier, in whichever half each entry sits. The store therefore cannot commit
+ahead of the mark, and the marked load flushes and restarts when it reaches
+commit.
+
+A load's address is written into its LQ entry in its first forwarding cycle
+and counts as executed from its second, and a store's SQ write leads its LQ
+search by one cycle. Every pairing of load and store timing is therefore
+caught by one of the two searches (see `Model checking`_).
+
+Store drain
+-----------
+
+A committed store drains to the cache, two a cycle at most, over two
+valid/ready ports. Port 0 carries the oldest committed store and port 1 the
+next one. The data is read through one of the store's three macros, the one
+whose load pipe is not forwarding from that store pipe in that cycle. A drain
+never waits for forwarding. Where all three copies are in use, the drain
+takes one and that load returns a replay.
+
+Memories
+========
+
+All 24 macros are the kit's two-port register files (one read port, one
+write port) behind project wrappers with the project's own simulation models.
+The kit ships typical timing only, so every figure that rests on them is an
+estimate. The macros are listed below.
+
+======================  =====  ==========================================  ===========
+Macro                   Count  Use                                         Level
+======================  =====  ==========================================  ===========
+``fakeregfile_32x46``   8      ROB payload rows 0 to 31, one per slot      top
+``fakeregfile_32x46``   8      ROB payload rows 32 to 63, one per slot     rob_upper
+``fakeregfile_64x64``   6      Store data, one per load pipe and store     top
+                               pipe pair
+``fakeregfile_128x64``  2      Fault log, three records and a parity bit   top
+                               per word
+======================  =====  ==========================================  ===========
+
+A read is synchronous. The address is sampled at the rising edge and the data
+is valid 218 ps later (typical), held while the read enable is low. Writes
+are masked bit by bit.
+
+The payload word is laid out as below. Each parity bit is the XOR of its
+field (even parity).
+
+=======  ================================================
+Bits     Field
+=======  ================================================
+7:0      Destination tag
+15:8     Previous destination tag
+21:16    Architectural destination
+33:22    Offset of the next micro-op from the group PC
+38:34    Exception code from dispatch
+39       Last of group
+40       Has destination
+45:41    Parity of bits 7:0, 15:8, 23:16, 31:24, 40:32
+=======  ================================================
+
+A fault record holds a 5-bit count (bits 4:0), a 14-bit timestamp (bits 18:5)
+and a 2-bit state (bits 20:19: 0 none, 1 transient, 2 intermittent,
+3 permanent). A 64-bit word holds records at bits 20:0, 41:21 and 62:42, and
+bit 63 is even parity over bits 62:0. Record ``r`` is in word ``r / 3`` at
+position ``r % 3``. Words 0 to 127 are in the first macro and words 128 to
+255 in the second. ROB entry ``i`` has record ``i``, LQ entry ``j`` has
+record ``512 + j`` and SQ entry ``k`` has record ``608 + k``, so 768 records
+in 256 words cover every entry at the largest depths.
+
+A store's data is written to all three macros of its store pipe, at the SQ
+index as address. The SQ entry records which store pipe wrote it, and a load
+pipe reads the macro that it shares with that store pipe.
+
+Fault handling
+==============
+
+Every LQ and SQ entry carries byte parity in flops over its address, mask
+and (for the SQ) data. The ROB payload carries the five parity bits above. A
+parity error in an uncommitted LQ or SQ entry marks its micro-op through the
+fault set port with code 31 and the entry's record index. A payload parity
+error stops commit at that entry, with its ROB index as record index.
+
+When the faulting micro-op reaches the head, the fault log reads its record,
+classifies the fault, writes the record back and, for an intermittent or
+permanent fault, sets the entry's disable bit. Commit then raises the
+exception. The rule follows Reliability-Aware Exceptions (DATE 2014,
+section IV.C) with a fault at timestamp ``T`` and a record holding count
+``C``, timestamp ``S`` and state ``Q``:
+
+* If ``Q`` is 0 or ``(T - S) mod 2^14`` is at least ``TRANSIENT_WINDOW``, the
+  fault is transient.
+* Otherwise, if ``C`` is below ``INTERMITTENT_THRESHOLD``, it is
+  intermittent.
+* Otherwise it is permanent.
+
+The record is written back with the count ``min(C + 1, 31)``, the timestamp
+``T`` and the class as its state. The reset values of the thresholds (a
+threshold of 15, counts cleared at every sweep) follow section V of that
+paper, with the period scaled to the timestamp range.
+
+The timestamp is a 14-bit counter that advances once every
+``TICK_DIVIDER + 1`` core cycles. Every ``SWEEP_PERIOD`` ticks the periodic
+sweep walks all 256 words. It clears every count, zeroes each record whose
+age is at least ``TRANSIENT_WINDOW`` and whose state is not permanent, and
+lifts the disable bit of each entry whose record is intermittent, setting
+that record back to transient. A permanent disable is lifted only by a
+register write. The sweep never touches a word between a classification's
+read and its write.
+
+A record survives at most ``TRANSIENT_WINDOW + SWEEP_PERIOD`` ticks after its
+last fault before the sweep retires it, so the sum must stay below 2^14 for
+the modular age never to alias. The reset values (1,024 and 4,096 ticks of
+1,024 cycles) give about 4.4 ms of the 14.0 ms range at 1.2 GHz.
+
+After a core reset the fault log writes zero to all 256 words before it
+accepts a fault. A zero state means no record, so a first fault is always
+transient. Dispatch is held off until the clear has finished.
+
+A parity error in a committed store cannot be made precise. It is logged and
+classified, the store is held and never drained, and ``cmt_uncorrectable`` is
+raised and held until core reset. Later stores wait behind it, so the SQ
+fills and dispatch stops. The chip is expected to reset the core.
+
+Faults can be injected for test through the ``INJECT`` register. An armed
+injection flips one chosen bit in the next write of the chosen entry, once or
+on every later write.
+
+Clocks and resets
+=================
+
+The block has two clocks and a reset for each. The DDR5-4800 controller runs
+at half its 2,400 MHz data clock, which equals the core clock, so no memory
+clock enters the block. The clocks are listed below.
+
+==============  ==========================  ===================================
+Clock           Period                      Use
+==============  ==========================  ===================================
+``core_clk``    833.333 ps (10 ns in scan)  Everything but the AXI4-Lite slave
+``ctl_clk``     1,666.667 ps (10 ns in      AXI4-Lite slave and registers,
+                scan)                       divided from ``core_clk`` by the
+                                            chip and edge-aligned to it
+==============  ==========================  ===================================
+
+Paths between the two clocks are synchronous and are timed at the core
+period. No synchronizer sits between them. A request from the ``ctl_clk``
+domain into the ``core_clk`` domain is a level held until the core domain
+answers with a level, so each request is acted on once whatever the phase of
+the two clocks.
+
+``core_rst_n`` and ``ctl_rst_n`` are asserted asynchronously and released
+through a ``reset_sync`` in their own domain. Every functional flop takes the
+synchronized reset of its domain as a synchronous reset, so every flop has a
+scan twin. Only the reset synchronizers and the power-request synchronizer use
+flops with an asynchronous reset. Each reset acts on its own domain alone,
+and no port accepts a transfer while the logic behind it is in reset. The
+observable effect of each reset is given in the interface specification
+(Resets).
+
+The partition clock is ``core_clk`` through a ``clock_gate`` in the top,
+enabled by ``power_ctl``. The partition reset is a synchronous reset driven by
+``power_ctl`` and held during power-up.
+
+Power intent and modes
+======================
+
+The UPF has two power domains. ``PD_AON`` is the top on VDD and ``PD_SW`` is
+the ``u_upper`` instance on VDD_SW. Both share VSS. Both rails run at the
+same voltage, so no level shifters are needed.
+
+Every output of ``rob_upper`` passes a clamp in ``iso_clamp``, one
+``AND2x2_ASAP7_75t_R`` per signal, with the signal on input A and
+``iso_open`` on input B. The clamps are ordinary cells placed in the
+always-on region, so each partition output reads 0 (not valid) while
+``iso_open`` is low. The partition's scan outputs pass clamps too, which are
+open in test.
+
+The power handshake with the chip is a four-phase pair. ``pwr_sw_req`` high
+asks for VDD_SW to be cut and ``pwr_sw_ack`` high reports that the partition
+is isolated. The request is synchronized in two stages and ``power_ctl`` acts
+on its level.
+
+Power-down runs when the synchronized request is high in the full window:
+
+#. Allocation stops entering rows 32 to 63 and wraps after row 31.
+#. Commit drains every valid upper entry.
+#. If the ROB is empty with its pointers in rows 32 to 63, both pointers move
+   to row 0.
+#. Rows 32 to 63 are marked unavailable, the clamps close, the partition
+   reset asserts and the partition clock stops.
+#. ``pwr_sw_ack`` rises.
+
+Power-up runs when the synchronized request is low in the half window. The
+chip lowers ``pwr_sw_req`` only once VDD_SW is stable:
+
+#. The partition clock starts, because the partition's scan flops have no
+   asynchronous reset.
+#. The partition reset is held for 16 partition clock cycles with the clamps
+   closed.
+#. The reset releases, the clamps open and rows 32 to 63 become available.
+#. ``pwr_sw_ack`` falls.
+
+A change of the request during a sequence is acted on after the sequence
+ends. ``power_ctl`` resets to the isolated state, with the clamps closed, the
+partition reset asserted, its clock stopped, ``pwr_sw_ack`` high and the
+request synchronizer reset high. Out of reset it acts on the synchronized
+request level, so a core reset while VDD_SW is off leaves the partition
+isolated, and a core reset with VDD_SW on is followed by a power-up.
+
+Allocation wraps after row 63 in the full window and after row 31 in the half
+window. It registers the row after which it last wrapped, and the head wraps
+at that same row, so the allocation order holds across a change of window.
+The disable bits, fault records and pointers are always-on, so they survive
+the rail being cut.
+
+The design is signed off in the three modes below.
+
+===============  ================================================  ==============
+Mode             Case analysis                                     Clocks
+===============  ================================================  ==============
+``full_window``  Clamps open, ``scan_en`` = 0, ``test_mode`` = 0   833.333 ps,
+                                                                   1,666.667 ps
+``half_window``  Clamps closed, partition clock gated              833.333 ps,
+                                                                   1,666.667 ps
+``scan_shift``   ``scan_en`` = 1, ``test_mode`` = 1                10 ns both
+===============  ================================================  ==============
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L whose bounding box is about 1.6 times as wide as it is
+high, with the northeast quarter notched for the physical register file. The
+core area follows from the cells and macros at 62% starting utilization.
+
+The macro area is the sum of the kit's macro outlines, listed below.
+
+======================  =====  ================  ==========
+Macro                   Count  Size (um)         Area (um2)
+======================  =====  ================  ==========
+``fakeregfile_32x46``   16     6.080 x 16.800    1,634
+``fakeregfile_64x64``   6      8.360 x 28.000    1,404
+``fakeregfile_128x64``  2      8.360 x 33.600    562
+Total                   24                       3,600
+======================  =====  ================  ==========
+
+With about 10,800 um2 of standard cells (82,500 cells at about 0.13 um2 on
+average) the block holds about 14,400 um2. At 62% this needs 23,200 um2 of
+core. An L of bounding box ``W = 1.6 H`` with a quarter notched has an area
+of ``0.75 W H = 1.2 H^2``, which gives ``H`` = 140 um and ``W`` = 224 um,
+with the notch above y = 70 um and east of x = 112 um.
+
+Every edge is then snapped to the placement grid and to the routing tracks
+of M4 to M7, so that the partition's tracks coincide with the top's. The row
+is 0.270 um high and the site 0.054 um wide. The horizontal layers M4 and M6
+have pitches of 0.048 and 0.064 um, and the vertical layers M5 and M7 the
+same. A vertical edge therefore lies on a multiple of 1.728 um (the least
+common multiple of 0.054, 0.048 and 0.064) and a horizontal edge on a
+multiple of 4.320 um (of 0.270, 0.048 and 0.064). The snapped outline is
+224.640 by 138.240 um with the notch above y = 69.120 um and east of
+x = 112.320 um. Its area is 23,291 um2, which puts the estimate at 61.8%. The
+die is drawn as this polygon. The outline is recomputed from trial synthesis
+by the same rule.
+
+Regions
+-------
+
+The regions are placed as below, in snapped coordinates. The utilization
+counts about 0.13 um2 a cell and the macro outlines.
+
+=============  =====================================  ==============================================  =====
+Region         Place (um)                             Contents                                        Use
+=============  =====================================  ==============================================  =====
+``rob_upper``  x 0 to 27.648, y 0 to 112.320          Partition on VDD_SW with its own grid, about     64%
+                                                      9,000 cells and eight payload macros
+Control        x 0 to 27.648, y 112.320 to 138.240    ``ctl_regs``, ``power_ctl``, reset               49%
+                                                      synchronizers, about 2,700 cells
+ROB            x 27.648 to 112.320,                   Dispatch, lower status, commit, row PC, fault    63%
+               y 43.200 to 138.240                    log, clamps, about 28,300 cells, eight payload
+                                                      and two fault-log macros
+LSQ            x 27.648 to 112.320, y 0 to 43.200,    LQ and SQ, forwarding, store data, drain,        61%
+               and x 112.320 to 224.640,              ``mbist``, about 42,500 cells and six
+               y 0 to 69.120                          store-data macros
+=============  =====================================  ==============================================  =====
+
+The boundary between the ROB and LSQ regions west of the notch sits at
+y = 43.200 um, which balances the two. Macros sit at region edges with their
+pins towards the logic that uses them. The clamps sit along the east boundary
+of ``rob_upper``, whose pins face the ROB region. The LQ and SQ broadcast
+buses run east to west in the south half, and the writeback and completion
+buses cross them northward.
+
+Pins
+----
+
+The top's pins are placed by interface on the edges below. Each count follows
+from the port list in the interface specification. The capacity counts pins
+at two-track spacing on the two routing layers that cross the edge (M5 and
+M7 on a horizontal edge, M4 and M6 on a vertical one).
+
+=============  ======================================  ===============================  =====  ========
+Edge           Span (um)                               Ports                            Pins   Capacity
+=============  ======================================  ===============================  =====  ========
+North          x 27.648 to 112.320 at y 138.240        ``disp_``, ``cmt_``              845    1,543
+Notch          y 69.120 to 138.240 at x 112.320, and   ``wb_``                          96     3,307
+               x 112.320 to 224.640 at y 69.120
+South          x 0 to 224.640 at y 0                   ``ld_``, ``st_``                 844    4,095
+West           y 112.320 to 138.240 at x 0             clocks, resets, ``axi_``,        194    472
+                                                       ``pwr_``, ``scan_``, ``test_``
+=============  ======================================  ===============================  =====  ========
+
+The west edge below y = 112.320 um belongs to the partition and carries no top
+pins. The writeback ports are split between the notch's west and south edges,
+next to the ROB status.
+
+The partition's own pins (about 1,300) face east on the 69.12 um of its edge
+that borders the ROB region, which holds about 1,260 at two-track spacing on
+M4 and M6. Its clock, reset, BIST, scan and test pins go on its north edge
+towards the control region, which holds about 500 more.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails and straps up to M9, with signals up to M7. M8
+and M9 carry power alone, and M7 straps are added where routing allows. Each
+rail is fed from bumps at a 50 um pitch. VDD_SW bumps lie over ``rob_upper``
+only, three of them on its centre line, and VDD bumps over the rest. The
+partition has its own grid with pins on its top supply layer, joined by the
+top's VDD_SW straps. The grid over the partition and the ROB region is
+designed for their power density (see `Static IR drop`_).
+
+Test
+====
+
+Scan chains are stitched by location after global placement, within one
+clock and one supply, with at most 1,000 flops each. There are 40 chains,
+listed below.
+
+=========  ===============  ==========  ==================================
+Chains     Clock            Supply      Flops
+=========  ===============  ==========  ==================================
+0 to 5     ``core_clk``     VDD_SW      ``rob_upper``
+6 to 7     ``ctl_clk``      VDD         ``ctl_regs``
+8 to 39    ``core_clk``     VDD         the rest of the top
+=========  ===============  ==========  ==================================
+
+Before stitching, ``scan_out`` is tied low in the RTL and the chain flops are
+inserted by the flow. Clock gates take ``test_mode`` on their test enable.
+The partition's chains pass clamps that are open in test.
+
+``mbist`` runs a March C- test on every macro in parallel through the
+wrappers' own ports, over 128 addresses. A wrapper ignores an address beyond
+its macro's depth, so the smaller macros do not alias. A run is started and
+read back over AXI4-Lite and is accepted only while the block is idle (ROB,
+LQ and SQ empty and no drain pending). Dispatch is held off while it runs.
+The upper eight macros are reported as not run while VDD_SW is off. BIST is
+shown in simulation on the final netlist.
+
+Budgets
+=======
+
+The figures in this section are derived for the plan. Each is replaced by
+its measured value in the run records as the flow reaches it.
+
+Cells and load-queue depth
+--------------------------
+
+The unit estimates add up to about 82,500 synthesized cells, or about
+85,000 placed once the clock tree and repair buffers are in. Of these about
+73,500 are in the top and 9,000 in ``rob_upper``. The cell ceilings held by
+sign-off are 100,000 for the top and 12,000 for ``rob_upper``. Sign-off fits
+this machine up to about 110,000 cells a level, so the top's ceiling stays
+below it.
+
+``LQ_DEPTH`` may lie between 30 and 96 and is planned at 72. The LQ and SQ
+units scale with it at about 440 cells for each LQ entry and its two thirds
+of an SQ entry, so the total ranges from about 64,000 cells at 30 to about
+93,000 at 96. The depth is set after the first synthesis to come nearest
+85,000 placed cells, within the range where the sustained run still commits
+eight a cycle.
+
+Depth for eight a cycle
+-----------------------
+
+The sustained workload dispatches and commits eight micro-ops a cycle, three
+of them loads and two stores. The LQ must hold every load from acceptance
+until its entry can be offered again. The shortest such residence is planned
+below, with the pipe outside the block taken at its fastest.
+
+=====  ===============================================================
+Cycle  Step of a load
+=====  ===============================================================
+0      Group accepted, LQ entry taken
+1      Earliest issue to the load pipe
+7      Forwarding result, six cycles after issue
+8      Completion on ``ld_done_valid``
+9      Complete bit visible to commit
+10     Row retired
+11     LQ entry freed
+12     Entry offered again
+=====  ===============================================================
+
+At three loads a cycle about 36 entries are busy, which is the floor below
+which eight a cycle cannot be sustained. Dispatch also needs eight free
+entries before it accepts a group, so the LQ needs about 41 entries in
+practice.
+
+A store retires with its row and then waits at least two more cycles for its
+drain, so it holds its SQ entry for about 14 cycles. At two stores a cycle
+that keeps about 28 SQ entries busy, and with eight free for dispatch the SQ
+needs about 34. With the SQ at two thirds of the LQ this sets ``LQ_DEPTH`` at
+about 51 or more. The sustained run at the chosen depth decides, and must
+read 8.0.
+
+The ROB needs about ten rows at this rate, well within the 32 rows of the
+half window.
+
+Commit loop
+-----------
+
+A cycle of 833.3 ps leaves about 660 ps for logic and wire after the setup
+uncertainty (25 ps), the clock-to-output delay (about 95 ps) and the setup
+time (about 20 ps) of the kit's slow-corner flop, and a 5% OCV derate. The
+commit loop is planned at 550 ps, split as below.
+
+===================================================================  =========
+Step                                                                 Estimate
+===================================================================  =========
+Head pointer to the row select of both halves                        60 ps
+Row select of 24 status bits from 32 rows, in each half              120 ps
+Clamp and about 90 um of wire from the partition                     90 ps
+Half select                                                          30 ps
+Retire count from the oldest unretired slot                          120 ps
+Head advance with wrap at the registered row, freed-slot mask        130 ps
+Total                                                                550 ps
+===================================================================  =========
+
+The margin is about 110 ps, or four gate delays at the slow corner (a fanout
+of four is about 30 ps there). The loop is the design's first timing risk.
+
+Forwarding search
+-----------------
+
+The six forwarding cycles carry the work listed under `Forwarding`_ in the pipelines. The compare
+and the age select are each planned at about 600 ps, which leaves about
+60 ps of the 660 ps. The compare drives one 37-bit address and one mask per
+load pipe to all ``SQ_DEPTH`` entries, about 100 um across the LSQ region.
+The age select picks the youngest of up to 48 matches older than the load.
+The macro read is 218 ps typical plus a 10% derate for the missing slow
+timing, 240 ps, which leaves the rest of its cycle for wire to the merge
+register. The first and last cycles hold the port budgets below.
+
+Port budgets
+------------
+
+Each interface has an input and output delay counted from the mean clock
+arrival at the registers, at an abutting receiver. The time left inside the
+block is listed below, from the cycle less the setup uncertainty and the
+flop's setup time or clock-to-output delay.
+
+==============  ==========  ===========  ============  ============
+Ports           Clock       Outside      Inside, in    Inside, out
+==============  ==========  ===========  ============  ============
+disp\_, cmt\_   core_clk    330 ps       458 ps        383 ps
+wb\_            core_clk    375 ps       413 ps        338 ps
+ld\_, st\_      core_clk    415 ps       373 ps        298 ps
+axi\_           ctl_clk     750 ps       872 ps        797 ps
+==============  ==========  ===========  ============  ============
+
+Every input is registered at the port and every output comes from a register,
+so these times hold only wire and buffering.
+
+Static IR drop
+--------------
+
+The limit is a static drop under 3% of each rail at 1.25 times the peak
+workload (full window, eight-wide dispatch and commit, three loads and two
+stores a cycle). Drop scales with current, so each rail must stay under
+2.4% at the peak workload itself, 15.1 mV at 0.63 V. The macros are counted
+at 1.0 mW for each 32x46, 1.5 mW for each 64x64 and 2.0 mW for each 128x64,
+29 mW in all, of which 8 mW is in ``rob_upper``.
+
+The drops of the two levels add on VDD_SW, from the bumps through the top's
+VDD_SW straps into the partition's own grid. The 2.4% is therefore split
+between them as below.
+
+===========  ====================  ===================  =============
+Level        VDD                   VDD_SW               Limit
+===========  ====================  ===================  =============
+Top          1.9% (12.0 mV)        1.9% (12.0 mV)       1.9%
+rob_upper    none                  0.5% (3.15 mV)       0.5%
+Sum          1.9%                  2.4%                 2.4%
+===========  ====================  ===================  =============
+
+The block draws about 45 to 65 mW. ``rob_upper`` and the ROB region reach
+about 3.7 W/mm2, about twice the density at which a stock-style grid in this
+kit was seen to drop 1.3 to 2.7%, so the grid over them is designed for that
+density from the first placed trial. The split may move after the first
+placed IR analysis, and its sum stays 2.4%.
+
+Other limits
+------------
+
+Setup is held at SS with 5% OCV and 25 ps uncertainty, and hold at SS and FF
+with 8 ps. Signals route up to M7. SLVT cells stay at or below 35% of all
+cells.
+
+Verification
+============
+
+The testbench is self-checking and is written from this specification. It
+drives the top with the partition in place and checks every commit, every
+forwarded load and every drain against the reference model. Its sustained
+run drives eight micro-ops a cycle with three loads and two stores, and
+prints ``commit_per_cycle`` over a fixed steady-state window, which must
+read 8.0. The project's own scripts cover the clamp check on the top
+netlist, a four-state simulation with VDD_SW off, scan shift through every
+chain, flat timing across both levels, the utilization of the L-shaped core,
+the SLVT share and the IR split.
+
+Model checking
+==============
+
+The LSQ ordering and forwarding rules are model-checked in Murphi at the
+smallest size at which requests collide. A message model checks the order of
+store searches, load execution, marks and commit, with an unexpected message
+counted as an error. A pipeline model follows the forwarding and ordering
+pipelines cycle by cycle with the LQ and SQ tables and only the stalls and
+bypasses stated here. Both check ownership, data, order and deadlock. Each
+counterexample becomes a testbench case.
+
+Risks
+=====
+
+The commit loop crosses the block and has the least margin of the one-cycle
+paths. The SQ compare and age select for three pipes may not fit two stages.
+The broadcast buses and the writeback buses compete for tracks next to the
+notch. The partition's pin count sets the length of its east edge. The SQ
+rather than the LQ sets the smallest depth that sustains eight a cycle.

@@ -75,7 +75,7 @@ are asserted while the clocks start, and each is released once its clock
 runs.
 
 After ``core_rst_n`` is released the fault log writes zero to its records
-for about 256 cycles, and ``disp_ready`` rises only once this is done. The
+for 128 cycles, and ``disp_ready`` rises only once this is done. The
 AXI4-Lite port answers only while both resets are released. A core reset
 leaves the partition isolated with ``pwr_sw_ack`` high, and the block then
 acts on the level of ``pwr_sw_req``. A control reset alone returns the

@@ -344,7 +344,7 @@ Item                      State during and after core reset
 ========================  ====================================================
 ROB, LQ, SQ               Empty. Committed stores not yet drained are lost.
 ``disp_ready``            Low until the fault log has written zero to all
-                          256 words after release
+                          256 words, 128 cycles after release
 ``cmt_*`` outputs         ``cmt_valid`` and ``cmt_exc_valid`` low,
                           ``cmt_uncorrectable`` low
 ``ld_fwd_valid``          Low. Loads issued in reset are dropped.
@@ -414,8 +414,12 @@ outcome is correct.
    * - Two drains to one byte address in one cycle
      - Port 1 holds the younger store, whose bytes prevail.
    * - A fault classification and the sweep on one record word
-     - They never overlap. The one that reads the word first writes it back
-       before the other reads it.
+     - They never overlap. The record engine finishes one word before it
+       takes the next job. A waiting fault goes ahead of the sweep, which
+       resumes at its next word.
+   * - A fault from commit and a fault in a committed store
+     - They are classified one after the other. When both wait they take
+       turns.
    * - A register write and a classification on one disable bit
      - The classification wins, and the bit ends set.
    * - A register write and the sweep on one disable bit
@@ -426,9 +430,11 @@ outcome is correct.
      - ``disp_ready`` is low in the cycle of ``cmt_exc_valid``, so no group
        is accepted with a flush.
    * - A BIST start and traffic
-     - The start is ignored unless the block is idle.
+     - The start is ignored unless the block is idle (ROB, LQ and SQ empty,
+       no drain pending, fault log cleared, no power sequence running).
    * - A BIST run and a power request
-     - The power sequence waits until the run ends.
+     - No power sequence starts while BIST is starting or running. It starts
+       when the run ends.
    * - A power request change during a sequence
      - The sequence ends first, then the synchronized level is acted on.
    * - An AXI read and write to one register
@@ -455,7 +461,7 @@ Address     Name                        Access  Reset         Meaning
 0x024       ``FAULT_COUNT``             RO      0             Classifications since core reset
 0x028       ``TIMESTAMP``               RO      0             Current timestamp, bits 13:0
 0x030       ``BIST_FAIL``               RO      0             Failing macros, bits 23:0
-0x034       ``BIST_NOT_RUN``            RO      0             Macros not tested, bits 23:0
+0x034       ``BIST_NOT_RUN``            RO      0x00FFFFFF    Macros not tested, bits 23:0
 0x040       ``INJECT``                  RW      0             Fault injection
 0x100 to    ``ROB_DISABLE[0..15]``      RW      0             Bit b of word w disables ROB
 0x13C                                                         entry 32w + b
@@ -483,7 +489,7 @@ Bit    Field               Meaning
 0      ready               Core out of reset and fault log cleared
 1      full_window         VDD_SW on and clamps open
 2      bist_busy           BIST run in progress
-3      bist_done           A BIST run has finished since core reset
+3      bist_done           The last BIST run has finished (cleared at start)
 4      uncorrectable       ``cmt_uncorrectable`` is high
 5      power_busy          A power sequence is in progress
 =====  ==================  ======================================================
@@ -509,7 +515,10 @@ alias into the window. The block does not check the sum. A new value of
 ``TICK_DIVIDER`` applies from the next classification, sweep or tick.
 
 ``BIST_FAIL`` and ``BIST_NOT_RUN`` hold one bit for each macro, in the order
-below. They are valid once ``bist_done`` is set.
+below. They are valid once ``bist_done`` is set. Before the first run after
+core reset every macro reads as not run, and after a run the upper eight read
+as not run if VDD_SW was off when it started. A run overwrites every macro,
+the fault log included, so every fault record is zero after it.
 
 =========  ================================================
 Bits       Macro

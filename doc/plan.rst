@@ -346,9 +346,20 @@ last fault before the sweep retires it, so the sum must stay below 2^14 for
 the modular age never to alias. The reset values (1,024 and 4,096 ticks of
 1,024 cycles) give about 4.4 ms of the 14.0 ms range at 1.2 GHz.
 
-After a core reset the fault log writes zero to all 256 words before it
-accepts a fault. A zero state means no record, so a first fault is always
-transient. Dispatch is held off until the clear has finished.
+After a core reset the fault log writes zero to all 256 words, 128 cycles
+with both macros written together, before it accepts a fault. A zero state
+means no record, so a first fault is always transient. Dispatch is held off
+until the clear has finished. A word read with bad parity is taken as three
+empty records and is written back with good parity, because its contents
+cannot be trusted.
+
+The record engine handles one word at a time. A classification reads the
+word, checks it, builds the new word and writes it back, about seven cycles
+from the request, before the engine takes its next job. A sweep step takes
+about nine cycles a word, so a whole sweep takes about 2,300 cycles. A fault
+from commit and a fault in a committed store take turns when both wait, and
+either goes ahead of the sweep, which resumes at its next word. The engine
+stops while BIST runs.
 
 A parity error in a committed store cannot be made precise. It is logged and
 classified, the store is held and never drained, and ``cmt_uncorrectable`` is
@@ -433,8 +444,20 @@ chip lowers ``pwr_sw_req`` only once VDD_SW is stable:
 #. The reset releases, the clamps open and rows 32 to 63 become available.
 #. ``pwr_sw_ack`` falls.
 
+Each step of ``power_ctl`` is one combination of its five output flops
+(allocation allowed, clamps open, partition reset, partition clock enable and
+``pwr_sw_ack``), so the outputs never glitch. Power-down lets the drain
+settle for at least three cycles and then takes three cycles each to close
+the clamps, assert the reset and stop the clock, so ``pwr_sw_ack`` rises
+about ten cycles after the last upper entry retires. Power-up runs the clock
+for 18 cycles under reset, which gives the partition 16 clock edges because
+the clock gate passes its first edge a cycle after its enable. It then takes
+three cycles to release the reset and one each to open the clamps and to
+allow allocation, so ``pwr_sw_ack`` falls about 23 cycles after the
+synchronized request falls.
+
 A change of the request during a sequence is acted on after the sequence
-ends. ``power_ctl`` resets to the isolated state, with the clamps closed, the
+ends. No sequence starts while BIST is starting or running. ``power_ctl`` resets to the isolated state, with the clamps closed, the
 partition reset asserted, its clock stopped, ``pwr_sw_ack`` high and the
 request synchronizer reset high. Out of reset it acts on the synchronized
 request level, so a core reset while VDD_SW is off leaves the partition
@@ -490,8 +513,10 @@ of M4 to M7, so that the partition's tracks coincide with the top's. The row
 is 0.270 um high and the site 0.054 um wide. The horizontal layers M4 and M6
 have pitches of 0.048 and 0.064 um, and the vertical layers M5 and M7 the
 same. A vertical edge therefore lies on a multiple of 1.728 um (the least
-common multiple of 0.054, 0.048 and 0.064) and a horizontal edge on a
-multiple of 4.320 um (of 0.270, 0.048 and 0.064). The snapped outline is
+common multiple of 0.054, 0.048 and 0.064). A horizontal edge lies on a
+multiple of 8.640 um, twice the least common multiple of 0.270, 0.048 and
+0.064, so that it falls between two rows of the same orientation and the
+partition's rails line up with the top's. The snapped outline is
 224.640 by 138.240 um with the notch above y = 69.120 um and east of
 x = 112.320 um. Its area is 23,291 um2, which puts the estimate at 61.8%. The
 die is drawn as this polygon. The outline is recomputed from trial synthesis
@@ -587,9 +612,17 @@ The partition's chains pass clamps that are open in test.
 wrappers' own ports, over 128 addresses. A wrapper ignores an address beyond
 its macro's depth, so the smaller macros do not alias. A run is started and
 read back over AXI4-Lite and is accepted only while the block is idle (ROB,
-LQ and SQ empty and no drain pending). Dispatch is held off while it runs.
-The upper eight macros are reported as not run while VDD_SW is off. BIST is
-shown in simulation on the final netlist.
+LQ and SQ empty and no drain pending, the fault log cleared and no power
+sequence running). Dispatch, the fault-log engine and the power sequences
+are held off while it runs. Each March element takes two cycles an address,
+so a run takes about 1,550 cycles. The upper eight macros are reported as
+not run while VDD_SW is off. BIST is shown in simulation on the final
+netlist.
+
+March C- writes every word, so a run leaves every fault record at zero. The
+disable bits are kept, and an entry disabled as intermittent before the run
+is then lifted only by a register write, because its record no longer says
+intermittent.
 
 Budgets
 =======

@@ -1,0 +1,24 @@
+# ---------------------------------------------------------------------------
+# shehnai_rob_scan_shift.sdc   Top shifting every scan chain at 100 MHz
+# ---------------------------------------------------------------------------
+set constraints [file dirname [info script]]
+
+set core_period 10000
+set ctl_period  10000
+source $constraints/shehnai_rob_clocks.sdc
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+# Shift: every scan flop takes its neighbour's output.
+set_case_analysis 1 [get_ports scan_en]
+# Shift: clock gates pass every edge and the partition's scan outputs pass
+# their clamps.
+set_case_analysis 1 [get_ports test_mode]
+
+source $constraints/shehnai_rob_ports.sdc
+
+# In test the reset pins bypass their synchronizers and drive the functional
+# resets directly, so the tester clocks them like the scan inputs.
+budget_ports $core_reference 3000 {core_rst_n}
+budget_ports $ctl_reference  3000 {ctl_rst_n}

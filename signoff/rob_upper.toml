@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------------------
+# rob_upper.toml   Sign-off configuration of the switched partition
+# ---------------------------------------------------------------------------
+include = "signoff/rob_upper.limits.toml"
+design  = "designs/rob_upper.json"
+
+[files]
+synth = "build/flow/rob_upper/synth/rob_upper.v"
+def   = "build/flow/rob_upper/final/rob_upper.def"
+gds   = "build/flow/rob_upper/final/rob_upper.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "full_window"
+sdc  = ["constraints/rob_upper_full_window.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/rob_upper_scan_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+# The partition's share of the commit loop, derived in its constraints.
+[[timing.port]]
+name      = ["*"]
+modes     = ["full_window"]
+input_ns  = [0.0, 0.230]
+output_ns = [0.0, 0.355]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+# ---------------------------------------------------------------------------
+# Logic added by the flow
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched by location after global placement"

@@ -1,0 +1,71 @@
+# ---------------------------------------------------------------------------
+# shehnai_rob.toml   Sign-off configuration of the top level
+# ---------------------------------------------------------------------------
+include = "signoff/shehnai_rob.limits.toml"
+design  = "design.json"
+
+# ctl_clk is divided from core_clk by the chip and edge-aligned to it.
+related_clocks = [["core_clk", "ctl_clk"]]
+
+[files]
+synth = "build/flow/shehnai_rob/synth/shehnai_rob.v"
+def   = "build/flow/shehnai_rob/final/shehnai_rob.def"
+gds   = "build/flow/shehnai_rob/final/shehnai_rob.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "full_window"
+sdc  = ["constraints/shehnai_rob_full_window.sdc"]
+
+[[mode]]
+name = "half_window"
+sdc  = ["constraints/shehnai_rob_half_window.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/shehnai_rob_scan_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "rob_upper"
+lef  = "build/flow/rob_upper/views/rob_upper.lef"
+gds  = "build/flow/rob_upper/final/rob_upper.gds"
+lib  = { slow = "build/flow/rob_upper/views/rob_upper_slow.lib", typical = "build/flow/rob_upper/views/rob_upper_typical.lib", fast = "build/flow/rob_upper/views/rob_upper_fast.lib" }
+
+# ---------------------------------------------------------------------------
+# Logic added by the flow
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched by location after global placement"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_sw_req"]
+reason = "the chip's power controller drives the request with no clock, and a two-stage synchronizer takes it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ctl_rst_n"]
+reason = "each reset asserts asynchronously and is released through its own domain's reset synchronizer"

@@ -1,0 +1,46 @@
+// ============================================================================
+// fakeregfile_64x64.v   Simulation model of the 64x64 register file
+// ============================================================================
+module fakeregfile_64x64 (
+  output reg  [63:0] rdata_out,
+  input  wire [5:0]  raddr_in,
+  input  wire        ren_in,
+  input  wire [63:0] wdata_in,
+  input  wire [5:0]  waddr_in,
+  input  wire        wen_in,
+  input  wire [63:0] wmask_in,
+  input  wire        rclk,
+  input  wire        wclk
+);
+
+  reg [63:0] mem [0:63];
+
+  integer word_index;
+
+  // Write port, masked
+  // An unknown enable or address spoils the whole array, so a four-state
+  // simulation shows the fault instead of skipping the write.
+  always @(posedge wclk) begin
+    if (^wen_in === 1'bx || (wen_in && ^waddr_in === 1'bx)) begin
+      for (word_index = 0; word_index < 64; word_index = word_index + 1) begin
+        mem[word_index] <= 64'bx;
+      end
+    end else if (wen_in) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // Read port, data held while ren_in is low
+  // A read of the word written at the same edge returns unknown data, as the
+  // kit gives no figure for that case.
+  always @(posedge rclk) begin
+    if (^ren_in === 1'bx || (ren_in && ^raddr_in === 1'bx)) begin
+      rdata_out <= 64'bx;
+    end else if (ren_in && wen_in && raddr_in == waddr_in) begin
+      rdata_out <= 64'bx;
+    end else if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule

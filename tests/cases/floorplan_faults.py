@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# floorplan_faults.py   Planted faults that the floorplan check must catch
+# ---------------------------------------------------------------------------
+"""Plants one fault at a time in a copy of a placed DEF and runs
+scripts/check_floorplan.py on it. Each fault must fail its own rule, and
+the unchanged DEF is run first for comparison.
+
+    tests/cases/floorplan_faults.py LEVEL PLACED.def [--settings FILE] [--lef EXTRA.lef]
+"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "check_floorplan.py")
+
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+def turn_first_macro(text):
+    """Mirrors the first register file, so its pins face away."""
+    pattern = re.compile(r"(- \S+ fakeregfile_\S+ \+ (?:PLACED|FIXED|FIRM) \( -?\d+ -?\d+ \) )(N|FN|S|FS)\b")
+    flip = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
+    return pattern.sub(lambda match: match.group(1) + flip[match.group(2)], text, count=1)
+
+
+def move_pin_to_wrong_edge(text):
+    """Moves the first placed signal pin to the die's origin corner edge."""
+    pattern = re.compile(r"(- (?!VDD|VSS)\S+ \+ NET [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) \w+)", re.S)
+    match = pattern.search(text)
+    return text[:match.start()] + match.group(1) + "0 0" + match.group(4) + text[match.end():]
+
+
+def cell_into_halo(text):
+    """Moves a cell onto the lower left corner of the first register file."""
+    macro = re.search(r"- \S+ fakeregfile_\S+ \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text)
+    cell = re.compile(r"(- \S+ (?:INV|BUF)x\S+ \+ PLACED \( )(-?\d+) (-?\d+)( \))")
+    return cell.sub(lambda match: match.group(1) + f"{macro.group(1)} {macro.group(2)}" + match.group(4), text, count=1)
+
+
+def pin_on_m8(text):
+    """Puts the first signal pin on M8."""
+    pattern = re.compile(r"(- (?!VDD|VSS)\S+ \+ NET [^;]*?\+ LAYER )M\d", re.S)
+    return pattern.sub(lambda match: match.group(1) + "M8", text, count=1)
+
+
+def cut_chain(text):
+    """Disconnects the SI pin of one scan flop from its chain."""
+    return re.sub(r"\( (\S+) SI \)", r"", text, count=1)
+
+
+FAULTS = [
+    ("macro turned away", turn_first_macro, "macro orientation"),
+    ("pin on a wrong edge", move_pin_to_wrong_edge, "pin sides"),
+    ("cell in a halo", cell_into_halo, "keep-outs"),
+    ("pin above M7", pin_on_m8, "routing layers"),
+    ("scan chain cut", cut_chain, "scan chains"),
+]
+
+
+def run(level, path, extra):
+    result = subprocess.run([sys.executable, CHECK, level, path, *extra], capture_output=True, text=True)
+    failed = {line[6:30].strip() for line in result.stdout.splitlines() if line.startswith("FAIL")}
+    return result.returncode, failed, result.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("placed_def")
+    parser.add_argument("--settings")
+    parser.add_argument("--lef", action="append", default=[])
+    arguments = parser.parse_args()
+    extra = []
+    if arguments.settings:
+        extra += ["--settings", arguments.settings]
+    for lef in arguments.lef:
+        extra += ["--lef", lef]
+
+    with open(arguments.placed_def) as handle:
+        original = handle.read()
+    _, clean_failures, _ = run(arguments.level, arguments.placed_def, extra)
+    print(f"unchanged DEF fails: {', '.join(sorted(clean_failures)) or 'nothing'}")
+
+    missed = 0
+    with tempfile.TemporaryDirectory() as folder:
+        for name, plant, rule in FAULTS:
+            changed = plant(original)
+            if changed == original:
+                print(f"MISSED  {name}: the fault could not be planted")
+                missed += 1
+                continue
+            path = os.path.join(folder, os.path.basename(arguments.placed_def))
+            with open(path, "w") as handle:
+                handle.write(changed)
+            code, failures, _ = run(arguments.level, path, extra)
+            caught = code != 0 and rule in failures and rule not in clean_failures
+            print(f"{'CAUGHT' if caught else 'MISSED'}  {name}: exit {code}, failed {', '.join(sorted(failures))}")
+            missed += not caught
+    print("ALL FAULTS CAUGHT" if not missed else f"{missed} FAULTS MISSED")
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,29 @@
+# ============================================================================
+# tools.mk   Commands of the installed EDA tools
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH        ?= gatesyn
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The stage scripts are plain OpenROAD Tcl; the layout tool runs them in batch
+# and writes each stage's database as DEF.
+PNR          ?= laypnr
+PNR_RUN       = $(PNR) -no_splash -threads $(THREADS) -exit
+PNR_HOOKS    ?= tools/hooks
+
+# Pictures are drawn by OpenROAD itself, which reads the DEF of a stage.
+PICTURE      ?= openroad
+PICTURE_RUN   = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -threads $(THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Simulation and equivalence
+# ----------------------------------------------------------------------------
+SIM          ?= poppy
+EQCHECK      ?= eqcheck

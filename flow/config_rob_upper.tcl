@@ -1,0 +1,97 @@
+# ============================================================================
+# config_rob_upper.tcl   Flow settings of the rob_upper partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set MACRO_MASTERS {fakeregfile_32x46}
+set BLOCK_VIEWS   {}
+set DONT_USE      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The partition fills the rob_upper region of the top exactly, and its core is
+# its die, so that its origin lands on the top's placement and track grid.
+# Sizes are in microns on the 1.728 by 8.64 um grid of the floorplan.
+set DIE_OUTLINE   {0 0 27.648 0 27.648 112.32 0 112.32}
+set CORE_MARGIN   {0 0 0 0}
+set CORE_OUTLINE  {0 0 27.648 0 27.648 112.32 0 112.32}
+set REGIONS       {}
+set BLOCK_PLACEMENT {}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Two columns of four payload macros at the west edge, slot columns 0 to 3
+# and 4 to 7 in name order, pins facing east to the partition's logic and
+# pins. The channel between the columns carries the west column's pins over
+# the east column on M5 and up. Each entry: master, first and last macro in
+# name order, lower-left corner, steps and orientations taken in turn.
+set MACRO_HALO    {1.08 0.54}
+set MACRO_COLUMNS {
+  {fakeregfile_32x46 0 3 {0.0   1.62} {{0 19.44}} {MY}}
+  {fakeregfile_32x46 4 7 {9.504 1.62} {{0 19.44}} {MY}}
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Every pin lies on the east edge facing the ROB region, between the ROB and
+# LSQ boundary and the control region.
+set PIN_GROUPS {
+  {{*} {{east 27.648 43.2 112.32}}}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# The partition's rail is VDD_SW. Its grid ends on M7, where its pins are,
+# and leaves M8 and M9 to the top.
+set POWER_NET            VDD_SW
+set GROUND_NET           VSS
+set SECONDARY_POWER_NETS {}
+set BLOCK_SUPPLIES       {}
+set BLOCK_GRIDS          {}
+set GRID_PIN_LAYERS      {M7}
+
+# Straps: layer, width, spacing, pitch, offset from the core's origin
+set CORE_STRAPS {
+  {M5 0.120 0.072  5.400 0.300}
+  {M6 0.288 0.096  5.400 0.513}
+  {M7 0.544 0.160 10.800 1.000}
+}
+set CORE_CONNECTS {
+  {M1 M2 {}}
+  {M2 M5 {}}
+  {M5 M6 {}}
+  {M6 M7 0.078}
+}
+
+# Three VDD_SW bumps on the partition's centre line, and ground between them
+set BUMP_PITCH  50.0
+set BUMP_ARRAYS {
+  {VDD_SW 13.824  6.16 {{0 0 27.648 112.32}}}
+  {VSS    13.824 31.16 {{0 0 27.648 112.32}}}
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains by clock port: clock, first chain, number of chains
+set SCAN_CHAINS   {{clk 0 6}}
+set SCAN_EXCLUDE  {}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set PLACE_DENSITY  0.70
+set SETUP_MARGIN   0
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set PICTURE_WIDTH  300
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7

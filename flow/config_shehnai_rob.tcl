@@ -1,0 +1,156 @@
+# ============================================================================
+# config_shehnai_rob.tcl   Flow settings of the top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set MACRO_MASTERS {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64}
+set BLOCK_VIEWS   {build/flow/rob_upper/views/rob_upper}
+set DONT_USE      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# An L of 228.096 by 142.56 um (1.6:1) with its northeast quarter notched. The
+# core lies 3.456 um inside the die at east and west and 2.16 um at north and
+# south; core and regions are given from the core's origin, on the 1.728 by
+# 8.64 um grid of the floorplan.
+set DIE_OUTLINE {
+  0       0
+  228.096 0
+  228.096 73.44
+  117.504 73.44
+  117.504 142.56
+  0       142.56
+}
+set CORE_MARGIN  {2.16 2.16 3.456 3.456}
+set CORE_OUTLINE {
+  0       0
+  221.184 0
+  221.184 69.12
+  110.592 69.12
+  110.592 138.24
+  0       138.24
+}
+
+# Regions: name, boxes, instances held inside. rob_upper itself fills x 0 to
+# 27.648, y 0 to 112.32 as a placed partition. The clamps sit at its east
+# edge, where its pins are.
+set REGIONS {
+  {control {{0 112.32 27.648 138.24}}
+           {u_ctl_regs.* u_power_ctl.* u_core_reset.* u_ctl_reset.* u_pwr_sync.*}}
+  {clamps  {{27.648 43.2 34.56 112.32}}
+           {u_iso.* u_clamp*}}
+  {rob     {{34.56 43.2 110.592 112.32} {27.648 112.32 110.592 138.24}}
+           {u_dispatch.* u_status.* u_row_pc.* u_commit.* u_fault_log.*}}
+  {lsq     {{27.648 0 110.592 43.2} {110.592 0 221.184 69.12}}
+           {u_load_queue.* u_store_queue.* u_store_data.* u_mbist.*}}
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The partition fills the rob_upper region, its origin on the core's.
+set BLOCK_PLACEMENT {
+  {rob_upper {0 0} R0}
+}
+
+# Each entry: master, first and last macro in name order, lower-left corner,
+# then steps and orientations taken in turn. Every group stands in mirrored
+# pairs whose pins face each other across a channel, where the logic on the
+# macros' pins is placed.
+#
+# The eight lower payload macros stand in a row under the north edge of the
+# ROB region, between the dispatch and commit ports and the commit logic.
+# The two fault-log macros stand at the south-east corner of the ROB region,
+# below the writeback pins and next to the LSQ, whose faults they log too.
+# The six store-data macros stand on the south edge under the notch, next to
+# the load and store pipes' pins and the SQ that reads them.
+set MACRO_COLUMNS {
+  {fakeregfile_32x46  0 7 { 28.728 120.42} {{12.474 0} { 8.262 0}} {MY R0}}
+  {fakeregfile_128x64 0 1 { 86.778  44.82} {{14.364 0}}            {MY R0}}
+  {fakeregfile_64x64  0 5 {116.154   1.62} {{17.388 0} {19.494 0}} {MY R0}}
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Groups: patterns, then segments of the die's edge (side the pins face, the
+# edge's line, from, to), in die coordinates.
+set PIN_GROUPS {
+  {{core_clk ctl_clk core_rst_n ctl_rst_n axi_* pwr_* scan_* test_*}
+   {{west 0 114.48 142.56}}}
+  {{cmt_* disp_*}
+   {{north 142.56 3.456 117.504}}}
+  {{wb_*}
+   {{east 117.504 84.0 142.56} {north 73.44 117.504 228.096}}}
+  {{ld_* st_*}
+   {{south 0 31.104 228.096}}}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# VDD feeds the top; VDD_SW only reaches rob_upper, whose own grid ends in
+# pins on M7. M8 and M9 carry power alone.
+set POWER_NET            VDD
+set GROUND_NET           VSS
+set SECONDARY_POWER_NETS {VDD_SW}
+set BLOCK_SUPPLIES       {{u_upper VDD_SW VDD_SW}}
+set GRID_PIN_LAYERS      {M9}
+set MACRO_HALO           {1.08 0.54}
+
+# Straps: layer, width, spacing, pitch, offset from the core's origin
+set CORE_STRAPS {
+  {M5 0.120 0.072  5.400 0.300}
+  {M6 0.288 0.096  5.400 0.513}
+  {M7 0.544 0.160 10.800 1.000}
+  {M8 1.600 0.800 10.800 2.000}
+  {M9 1.600 0.800 10.800 2.000}
+}
+set CORE_CONNECTS {
+  {M1 M2 {}}
+  {M2 M5 {}}
+  {M5 M6 {}}
+  {M6 M7 0.078}
+  {M7 M8 {}}
+  {M8 M9 0.114}
+}
+
+# The partition's grid is joined from M8 and M9 straps of its own rail.
+set BLOCK_GRIDS {
+  {upper u_upper {VDD_SW VSS}
+   {{M8 1.600 0.800 10.800 2.000} {M9 1.600 0.800 10.800 2.000}}
+   {{M7 M8 {}} {M8 M9 0.114}}}
+}
+
+# Bumps at a 50 um pitch for each rail, VSS halfway between those of VDD
+set BUMP_PITCH  50.0
+set BUMP_ARRAYS {
+  {VDD    40 10 {{27.648 0 221.184 69.12} {27.648 69.12 110.592 138.24}}}
+  {VSS    15 35 {{27.648 0 221.184 69.12} {27.648 69.12 110.592 138.24}
+                 {0 0 27.648 138.24}}}
+  {VDD_SW 13.824 6.16 {{0 0 27.648 112.32}}}
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 5 are the partition's own. Chains by clock port: clock, first
+# chain, number of chains.
+set SCAN_CHAINS   {{ctl_clk 6 2} {core_clk 8 32}}
+set SCAN_EXCLUDE  {}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set PLACE_DENSITY     0.70
+set SETUP_MARGIN      0
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set PICTURE_WIDTH  1200

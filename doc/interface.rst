@@ -22,8 +22,8 @@ high. Per-item fields are packed flat, item ``k`` at bits
 
 The budget of a port is its input or output delay outside the block, counted
 from the mean clock arrival at the registers, at an abutting receiver. Every
-input is captured in a register near its pin and every output is driven from
-a register, so no combinational path runs from an input to an output.
+output is driven from a register or from a gate of registers, and no path
+runs from an input to an output without passing a register.
 
 Clocks and resets
 =================
@@ -89,9 +89,16 @@ a load nor a store ignores its LQ and SQ indices, and the k-th load takes
 
 ``disp_ready`` can stay high in consecutive cycles, so a group can be
 accepted every cycle. It is low in the cycle after a group that spilled into
-a second row, in the cycle in which ``cmt_exc_valid`` is high, and from then
-until ``cmt_flush_done`` has been seen high. Its other conditions are given
+a second row, in the cycle after any disable bit of the ROB, LQ or SQ
+changes, while BIST runs, and in the cycle in which ``cmt_exc_valid`` is
+high. It then stays low until ``cmt_flush_done`` has been seen high, and can
+rise in the following cycle at the earliest. Its other conditions are given
 in the specification (Pipelines, Dispatch and allocation).
+
+The micro-ops of a group accepted in cycle ``N`` become valid in the ROB at
+the end of cycle ``N + 1``. A set port may name them from cycle ``N + 1``
+on. A set presented in cycle ``N`` itself lands on the same edge as the
+allocation, which overwrites it, so it is lost.
 
 A micro-op with a nonzero ``disp_exc_code`` is allocated complete with its
 exception bit set and carries its code to commit. ``disp_has_dst`` low means
@@ -133,12 +140,23 @@ cycle. The bits may have gaps where slots were skipped by allocation. The
 fields of a slot are meaningful only where its ``cmt_valid`` bit is high.
 Up to eight micro-ops retire a cycle, all from one row, in slot order.
 
-``cmt_exc_valid`` is high for one cycle. In that cycle ``cmt_valid`` may
-report the older slots of the same row, and the excepting micro-op and every
-younger one are removed. The exception fields are valid only in that cycle.
+A micro-op accepted in cycle ``N`` appears on ``cmt_valid`` in cycle
+``N + 5`` at the earliest, and a completion presented in cycle ``t`` lets it
+appear in cycle ``t + 3`` at the earliest.
+
+``cmt_exc_valid`` is high for one cycle, and the excepting micro-op and every
+younger one are removed. The older slots of its row have been reported on
+``cmt_valid`` in an earlier cycle, and ``cmt_valid`` is low from then until
+the cycle after ``cmt_exc_valid``. The exception is raised three cycles after
+commit stops at the micro-op, or, for code 31, two cycles after the fault log
+has classified the fault. The exception fields are valid only in the cycle of
+``cmt_exc_valid``. ``cmt_exc_code`` is 31 for a payload parity error, else
+the code of the last exception set on the micro-op by a set port, else its
+dispatch code.
+
 ``cmt_flush_done`` is sampled from the cycle after ``cmt_exc_valid``, and a
-high level before that is ignored. Rename may hold it high for one cycle or
-longer.
+high level in or before that cycle is ignored. Rename may hold it high for
+one cycle or longer.
 
 Writeback
 =========
@@ -158,12 +176,12 @@ Port               Dir  Bits  Meaning
 =================  ===  ====  ===========================================
 
 A completion is taken in every cycle in which ``wb_valid`` is high. There is
-no ready. A completion to an entry that is not valid is dropped. Each
+no ready. A completion to an entry that is not valid has no effect. Each
 micro-op must be completed exactly once over all writeback and load
 completion ports. A completion presented in cycle ``t`` is applied at the
-edge ending cycle ``t + 1``, and the entry can retire in cycle ``t + 2`` at
-the earliest. The earliest completion for a micro-op is in the cycle after
-its group was accepted.
+edge ending cycle ``t + 1`` in either half, and the entry can retire in cycle
+``t + 2`` at the earliest. The earliest completion for a micro-op is in the
+cycle after its group was accepted.
 
 A writeback exception code must be nonzero and must not be 30 or 31, which
 the block raises itself.
@@ -195,17 +213,20 @@ Port                   Dir  Bits  Meaning
 =====================  ===  ====  ================================================
 
 A load issued in cycle ``t`` returns ``ld_fwd_valid`` in cycle ``t + 6``.
-Exactly one of hit, replay or neither is reported. With neither, no older
-store overlaps the load and its data comes from the cache. Bytes of
-``ld_fwd_data`` outside the mask are zero. A load that receives a replay is
-issued again by its pipe. A load is marked executed in its LQ entry from
-cycle ``t + 1``, whatever the result, and a later store search can then mark
-it.
+Exactly one of hit, replay or neither is reported. A hit means that the
+youngest older store overlapping the load covers every byte of its mask.
+With neither, no older store overlaps the load and its data comes from the
+cache. A replay is returned where the youngest older overlapping store
+covers only part of the mask, where it was written again while the load read
+it, where its entry or data fails parity, or where a drain took the macro.
+``ld_fwd_data`` is zero outside the mask, and wholly zero unless the load
+hits. A load that receives a replay is issued again by its pipe.
 
-A pipe issues at most one load a cycle, and only a load whose group has been
-accepted and not flushed. A load issued in the cycle of ``cmt_exc_valid`` or
-later, before ``cmt_flush_done``, must belong to a group accepted after the
-flush. Its result is still returned.
+A load's address is in its LQ entry from cycle ``t + 2``, whatever the
+result, and a store search can mark it from then on. A pipe issues at most
+one load a cycle. A load issued for an LQ entry that is not valid, such as a
+load of a flushed group issued before ``cmt_flush_done``, is not written into
+the LQ and is never marked, and its result is still returned.
 
 ``ld_done_valid`` completes a load in the same way as a writeback port
 without an exception.
@@ -234,20 +255,24 @@ Port                   Dir  Bits  Meaning
 ``st_drain_ready``     in   2     The cache takes the store this cycle
 =====================  ===  ====  ================================================
 
-A store is executed once, on either pipe. Its completion is internal. The
-store pipe sets the store's complete bit at the same edge as the exception
-bit of the oldest younger load that its search marks, and never earlier, so
-a store presented in cycle ``t`` can retire no earlier than a load that it
-marks can raise its exception.
+A store is executed once, on either pipe. Its completion is internal. A
+store presented in cycle ``t`` has its complete bit set at the end of cycle
+``t + 5``, at the same edge as the exception bit of the oldest younger load
+that its search marks, and never earlier. A store whose SQ entry is not
+valid, such as one of a flushed group, is ignored. A store whose entry fails
+parity is not completed and is reported as an entry fault.
 
 The drain ports follow the valid/ready rule. Once ``st_drain_valid`` is high
 on a port, the store and its fields stay unchanged until ``st_drain_ready``
-is high on that port. Port 0 carries the oldest committed store not yet
-drained and port 1 the next one, so port 1 is valid only while port 0 is.
-Where both stores are taken in one cycle and write the same byte, port 1's
-store is the younger, and its byte must prevail. A store taken on port 1
-while port 0 is held moves ahead of the older store. The cache must take
-port 0 first where the two stores overlap.
+is high on that port. The ports are loaded as a pair, port 0 with the oldest
+committed store not yet drained and port 1 with the next one, and a new pair
+is loaded only once neither port holds a store. Port 1 is therefore never
+loaded without port 0, and a port whose store is taken stays low until the
+next pair. Where both stores are taken in one cycle and write the same byte,
+port 1's store is the younger, and its byte must prevail. The block does not
+stop the cache from taking port 1 while it holds port 0, in which case the
+younger store leaves first. A store committed in cycle ``c`` on ``cmt_valid``
+is offered on a drain port in cycle ``c + 3`` at the earliest.
 
 Control port
 ============
@@ -278,13 +303,19 @@ Port                Dir  Bits  Meaning
 ``axi_rresp``       out  2     Always 0 (OKAY)
 ==================  ===  ====  ==========================================
 
-The slave takes one write and one read at a time. The write address and data
-may arrive in either order or together, and the response follows once the
-write has taken effect in the domain that holds the register. A read returns
-the value of the register after every write whose response has been given.
-Address bits 1:0 are ignored. Only bytes with their strobe high are written.
-A write to a read-only or unmapped address is ignored and answered with
-OKAY, and a read of an unmapped address returns zero.
+The slave holds one write and one read at a time, and performs one access
+at a time. When a write (address and data both held) and a read both wait,
+they take turns, and the write goes first unless the last access was a
+write. The write address and data may arrive in either order or together,
+and each channel's ready stays low from acceptance until the response has
+been taken. The response follows once the access has been performed. A
+register on ``ctl_clk`` answers in the next cycle. ``STATUS``, ``LAST_FAULT``,
+``FAULT_COUNT``, ``TIMESTAMP``, the BIST results and the disable words live
+on ``core_clk``, and an access to them, or a write to ``CONTROL``, takes a
+level handshake with the core domain of a few cycles, acting there exactly
+once. Address bits 1:0 are ignored. Only bytes with their strobe high are
+written. A write to a read-only or unmapped address is ignored and answered
+with OKAY, and a read of an unmapped address returns zero.
 
 Power handshake
 ===============
@@ -358,9 +389,10 @@ BIST results              Cleared, BIST stopped
 Power control             Isolated: clamps closed, partition in reset,
                           ``pwr_sw_ack`` high. After release a low request
                           starts a power-up.
-AXI4-Lite                 No ready or valid output high (registers behind it
-                          are in reset)
-Registers on ctl_clk      Kept
+AXI4-Lite                 No ready or valid output high. An access that has
+                          not yet acted on the core domain waits, and one that
+                          has acted is answered after the reset ends.
+Registers on ctl_clk      Kept, injection included
 ========================  ====================================================
 
 The effect of a control reset alone (``ctl_rst_n`` low, ``core_rst_n`` high)
@@ -370,23 +402,28 @@ is listed below.
 Item                      State during and after control reset
 ========================  ====================================================
 AXI4-Lite                 Idle. A transfer in progress is dropped without a
-                          response. No ready or valid output is high.
+                          response, and the level handshake with the core
+                          domain returns to idle. No ready or valid output is
+                          high.
 Registers on ctl_clk      Reset values (thresholds, sweep period, tick
-                          divider, injection)
+                          divider, injection disarmed)
 Core domain               Runs on, using the reset values of the thresholds
-                          from the first cycle of reset
+                          from the first cycle of reset. Disable bits, fault
+                          records and BIST results are kept.
 ========================  ====================================================
 
 After either reset ends, a transfer can be accepted in the first cycle in
 which its ready is high. A group offered with ``disp_valid`` high during
-reset is accepted only once ``disp_ready`` rises.
+reset is accepted only once ``disp_ready`` rises, 128 cycles or more after
+the core reset ends. The AXI4-Lite readies rise in the first ``ctl_clk``
+cycle in which neither domain is in reset.
 
 Collisions
 ==========
 
 The outcome of every case in which two requests meet on one address or
 resource in one cycle is listed below. Where the order is free, either
-outcome is correct.
+outcome is correct and a test must accept both.
 
 .. list-table:: Collision outcomes
    :header-rows: 1
@@ -395,24 +432,37 @@ outcome is correct.
    * - Case
      - Outcome
    * - Two completions to one ROB entry
-     - The complete bit is set. Where both carry an exception, the bit is set
-       and which code is kept is free. A sender must not complete one
-       micro-op twice.
+     - The complete bit is set once. A sender must not complete one micro-op
+       twice.
+   * - Two exceptions to one ROB entry
+     - The exception bit is set. The code reported is that of the
+       lowest-numbered writeback port, then store pipe 0's ordering mark,
+       then store pipe 1's, then the LQ or SQ fault. A later exception on
+       the same entry replaces an earlier one.
+   * - A completion and the allocation of its entry
+     - The allocation wins and the completion is lost. This happens only
+       for a completion presented in the cycle of acceptance.
    * - A completion and a flush
-     - The flush wins, and the completion is dropped with the entry. A
-       completion for a flushed micro-op arriving later is dropped because
-       no group is accepted until ``cmt_flush_done``.
+     - The flush wins, and the completion has no effect. A completion for a
+       flushed micro-op arriving later has no effect, because no row is
+       allocated until ``cmt_flush_done``.
    * - A completion and the ordering mark on one load
      - Both bits are set, and the load raises code 30 at commit.
    * - Two store pipes mark loads in one cycle
-     - Each sets its own oldest marked load. The oldest of all exceptions is
-       kept in the exception location register.
+     - Each sets the exception bit of its own oldest marked load. The oldest
+       of all exceptions is kept in the exception location register.
+   * - A store's completion and its ordering mark
+     - Both land at the same edge, in either half.
    * - A mark or an LQ or SQ fault and a flush
-     - The flush wins and the mark is dropped.
+     - The flush wins and the mark has no effect.
+   * - A load's issue and a store's search on one address
+     - A load at the port in cycle ``t`` is found by every store search of a
+       store at the port in cycle ``t`` or later, and forwards from every
+       store at the port in cycle ``t - 1`` or earlier.
    * - A drain and a forwarding read on one store-data macro
      - The drain takes the macro, and the load returns a replay.
-   * - Two drains to one byte address in one cycle
-     - Port 1 holds the younger store, whose bytes prevail.
+   * - Two drains to one byte in one cycle
+     - Port 1 holds the younger store, whose byte prevails.
    * - A fault classification and the sweep on one record word
      - They never overlap. The record engine finishes one word before it
        takes the next job. A waiting fault goes ahead of the sweep, which
@@ -421,14 +471,21 @@ outcome is correct.
      - They are classified one after the other. When both wait they take
        turns.
    * - A register write and a classification on one disable bit
-     - The classification wins, and the bit ends set.
+     - The classification wins, and the bit ends set. The other bits of the
+       word take the written value.
    * - A register write and the sweep on one disable bit
      - The register write wins.
    * - A disable write and the allocation of that entry
      - The allocation uses the value before the write. The order is free.
    * - A group offered and a flush
      - ``disp_ready`` is low in the cycle of ``cmt_exc_valid``, so no group
-       is accepted with a flush.
+       is accepted with a flush. A group accepted in the cycle before is
+       removed by the flush.
+   * - An injection and the write of its entry
+     - An armed injection corrupts the first write of the entry that the core
+       domain sees after the arm. A one-shot injection is applied once. A
+       write of ``INJECT`` that arms again in the cycle in which a one-shot
+       injection completes leaves it armed.
    * - A BIST start and traffic
      - The start is ignored unless the block is idle (ROB, LQ and SQ empty,
        no drain pending, fault log cleared, no power sequence running).
@@ -437,8 +494,10 @@ outcome is correct.
        when the run ends.
    * - A power request change during a sequence
      - The sequence ends first, then the synchronized level is acted on.
-   * - An AXI read and write to one register
-     - The order is free. The read returns either the old or the new value.
+   * - An AXI read and write waiting together
+     - They are performed one after the other. The write goes first unless
+       the last access was a write. The read returns the value after any
+       write performed before it.
 
 Registers
 =========
@@ -536,12 +595,19 @@ The fields of ``INJECT`` are listed below.
 Bits     Field     Behaviour
 =======  ========  ============================================================
 9:0      record    Record index of the target entry
-15:10    bit       Bit to flip: a payload bit for a ROB entry, an address,
-                   mask or data bit for an LQ or SQ entry
+15:10    bit       Bit to flip: payload bit 0 to 45 of a ROB entry, or for
+                   an LQ or SQ entry address bit 0 to 36, mask bit 37 to 44,
+                   and for the SQ data bit ``b - 45`` from 45 up
 16       sticky    Every later write of the entry is corrupted while armed
 31       armed     The injection is armed. A one-shot injection corrupts the
                    next write of the entry and then clears this bit.
 =======  ========  ============================================================
+
+An injection reaches the entry's next write (a ROB row's payload write, an
+LQ entry's address write or an SQ entry's store write) and corrupts the
+stored word without changing its parity, so the error is found when the word
+is next checked. A bit number outside the ranges above is not a valid
+injection.
 
 A write to a disable register sets or clears the disable bits of the entries
 that it covers. The bits are read by allocation alone. Bits beyond the

@@ -99,32 +99,43 @@ where ``disp_valid`` and ``disp_ready`` are both high. Its valid micro-ops are
 contiguous from slot 0 of the port. Every group starts a new row. The
 micro-ops are packed in program order into the row's enabled slots (those
 whose disable bit is clear), and the rest spill into the next row, so a row
-never holds two groups. Allocation writes all eight valid bits of each row
-that it fills, one for each filled slot and zero for each skipped or unused
-slot.
+never holds two groups and a group never spans more than two rows.
 
-Each slot column has one macro with one write port. A group that spills
-therefore holds ``disp_ready`` low for one cycle, and the spilled micro-ops
-are written in that cycle. The payload of the first row is written in the
-cycle after acceptance. A row may commit only once its payload write has
-settled, so that commit never reads the previous owner's payload.
+The offer for the next group is prepared ahead from registers. It names a
+first row and the row after it, and it is valid only when both rows are free
+and together hold eight or more enabled slots. Where the two rows hold fewer,
+the first is allocated empty (all valid bits zero) and the offer moves on by
+one row. The ROB, LQ and SQ indices that the next group will take are offered
+on ``disp_rob_idx``, ``disp_lq_idx`` and ``disp_sq_idx``, and are valid while
+``disp_ready`` is high. The ROB indices follow the packing, so they are not
+contiguous where slots are disabled. LQ and SQ entries are allocated in index
+order around each queue, and a disabled entry is skipped.
 
-The ROB, LQ and SQ indices that the next group will take are offered on
-``disp_rob_idx``, ``disp_lq_idx`` and ``disp_sq_idx`` from registers, and are
-valid while ``disp_ready`` is high. The ROB indices follow the packing above,
-so they are not contiguous where slots are disabled. LQ and SQ entries are
-allocated in index order around each queue, and a disabled entry is skipped.
+The status of both rows is written in the cycle after acceptance. Allocation
+writes all eight valid bits of each row, one for each filled slot and zero
+for each skipped or unused slot, and writes the complete and exception bits
+of each filled slot from the dispatch exception code. Each slot column has
+one macro with one write port, so the payload of the first row is written in
+the cycle after acceptance and that of the spill row in the cycle after that.
+Every column is written, an unused slot with a zero word. A group that spills
+therefore holds ``disp_ready`` low for one cycle. A row may commit only once
+its payload write has settled, so that commit never reads the previous
+owner's payload.
 
 ``disp_ready`` is high only when all of the following hold:
 
 * the core domain is out of reset and the fault log has finished clearing;
-* the next two rows are free;
-* the LQ and the SQ each have eight or more free enabled entries;
-* no flush is waiting for ``cmt_flush_done``;
-* no spill write is pending and no BIST run is in progress.
+* the offer is valid (two free rows with eight enabled slots between them);
+* the LQ and the SQ each keep eight or more free enabled entries after the
+  group in flight;
+* no flush is raised in this cycle and none is waiting for
+  ``cmt_flush_done``;
+* no spill write is pending, no disable bit changed in the last cycle, and
+  no BIST run is starting or in progress.
 
 The disable bits are read by allocation alone. A change to a disable bit
-affects later allocations and never an entry in flight.
+affects later allocations and never an entry in flight, and it holds
+``disp_ready`` low for one cycle while the offer is prepared again.
 
 Completion
 ----------
@@ -143,12 +154,22 @@ LQ and SQ fault        1      Exception with code 31 and a record index
                               (internal)
 =====================  =====  ==============================================
 
-A set port writes only a valid entry, and a set to an entry that is not valid
-is dropped. Every set port has the same latency to both halves of the ROB.
+Every set port is registered once in ``rob_status``, and the same registers
+feed the lower rows and ``rob_upper``. A set is therefore applied at the edge
+that ends the cycle after it is presented, with the same latency in both
+halves. A set takes effect only on a valid entry. Allocation rewrites the
+complete and exception bits of a row, so a set that lands on the edge of the
+row's allocation write, or on an entry that is not valid, has no effect.
 
 The exception location register keeps the ROB index, exception code and
-record index of the oldest pending exception. Only an older exception
-overwrites it. It is cleared by a flush.
+record index of the oldest pending exception. Age is counted from the head
+row, modulo 64 rows. Only an older exception overwrites it, except that a
+new exception on the entry that it already holds replaces it. Among
+exceptions on one entry in one cycle, the lowest-numbered writeback port
+wins, then store pipe 0's ordering mark, then store pipe 1's, then the LQ or
+SQ fault. A location whose row has been freed is dropped, and a flush clears
+the register. An exception from dispatch is not entered in the register, and
+commit takes its code from the payload.
 
 Commit loop
 -----------
@@ -156,102 +177,133 @@ Commit loop
 The commit loop closes in one cycle of ``core_clk``. The head row's valid,
 complete and exception bits are selected from the lower half or, through the
 clamps, from ``rob_upper``. Slots are counted from the oldest unretired slot
-up to the first valid slot that is incomplete or carries an exception. A slot
-that is not valid counts as done, but only in an allocated row, so the head
-never passes the tail. The head advances, and the mask of freed slots is
-registered for allocation in the next cycle. Commit never spans two rows in
-one cycle.
+up to the first valid slot that is incomplete, carries an exception or
+failed its payload parity check. A slot that is not valid counts as done, but
+only in an allocated row, so the head never passes the tail. The head
+advances when every slot of the row is done, and the freed row is registered
+for allocation in the next cycle. Commit never spans two rows in one cycle.
 
 The disable bits are not read by the loop. A slot that allocation skipped is
 not valid and counts as done, and an entry disabled while in flight still
 retires or faults by its own status.
 
-The retired slots of the head row are reported on ``cmt_valid`` and
-``cmt_row`` with their destination tags, from registers.
+The slots retired in a cycle are reported on ``cmt_valid`` and ``cmt_row`` in
+the next cycle, with their destination tags, from registers. The head wraps
+after row 63, or after row 31 when allocation last wrapped there. After a
+flush the head moves to the row at which allocation resumes.
 
 Payload read, parity and restart PC
 -----------------------------------
 
-Each slot column reads the entry that it will commit next, one cycle ahead of
-commit, and the parity check of a valid entry completes before that entry can
-retire. A payload parity error stops commit at that entry, and the entry is
-handled as an entry fault (see `Fault handling`_).
+The payload of the head row and of the row after it are read ahead into
+registers, one slot column per macro, and only from rows whose payload write
+has settled. The parity check is made on the word read and registered with
+it, so the loop sees registered parity results. An entry accepted in cycle
+``N`` can retire in cycle ``N + 4`` at the earliest and appears on
+``cmt_valid`` in cycle ``N + 5``. A payload parity error stops commit at that
+entry, whether it is complete or not, and the entry is handled as an entry
+fault (see `Fault handling`_).
 
-The restart PC is the PC of the oldest micro-op not yet committed. When that
-micro-op starts a group, the restart PC is the group PC of the row that holds
-it. Otherwise it is the group PC of its group plus the next-offset field of
-the last retired micro-op. The faulty entry's own payload is never used, as
-in Reliability-Aware Exceptions (DATE 2014, section IV.D).
+The restart PC is the PC of the oldest micro-op not yet committed, which is
+the excepting one. When that micro-op starts a group, the restart PC is the
+group PC of the row that holds it. Otherwise it is the group PC of its row
+plus the next-offset field of the last micro-op retired before it. A spill
+row holds its group's PC. After reset and after a flush the next micro-op
+starts a group. The faulty entry's own payload is never used, as in
+Reliability-Aware Exceptions (DATE 2014, section IV.D).
 
 Exceptions and flush
 --------------------
 
-When the oldest unretired micro-op carries an exception, commit retires the
-older slots of the row and stops at it. An entry fault (code 31) is first
-classified by the fault log (see `Fault handling`_). Commit then raises ``cmt_exc_valid``
-for one cycle with the code, the ROB index, the record index, the class and
-the restart PC. For a code other than 31 the class and the record index are
-zero.
+When commit stops at a valid slot with an exception or a parity error, the
+older slots of the row have already retired in that cycle. The code is
+chosen in the next cycle: 31 for a payload parity error, else the code held
+in the exception location register if it names this entry, else the
+dispatch code from the payload. An entry fault (code 31) is then classified
+by the fault log (see `Fault handling`_), which answers about seven cycles
+later. Commit then raises ``cmt_exc_valid`` for one cycle with the code, the
+ROB index, the record index, the class and the restart PC. For a code other
+than 31 the class and the record index are zero. Without a classification,
+``cmt_exc_valid`` follows the stop by three cycles.
 
-The flush clears every ROB valid bit, frees every LQ entry and every
+The flush takes effect in the cycle of ``cmt_exc_valid``. It clears every ROB
+valid bit and every allocated row, frees every LQ entry and every
 uncommitted SQ entry, and clears the exception location register. Committed
 stores still drain. ``disp_ready`` then stays low until ``cmt_flush_done`` is
 seen high, which the core raises once every pipe has cancelled or finished
 the micro-ops that the flush removed. Without this a late completion from a
-flushed micro-op could complete the new owner of its ROB index.
+flushed micro-op could complete the new owner of its ROB index. Between the
+flush and ``cmt_flush_done`` no row is allocated, so a completion from a
+flushed micro-op finds no valid entry and has no effect.
 
 Forwarding
 ----------
 
 A load address is forwarded in six cycles from ``ld_valid`` at the port to
-the registered result. The stages are listed below.
+the registered result. The stages are listed below, counted from the cycle in
+which the load is at the port.
 
 =====  =================================================================
 Cycle  Stage
 =====  =================================================================
 0      Address, mask and LQ index at the port, captured in the address
-       register. The address and mask are written into the LQ entry.
-1      Compare against every SQ entry (address equal, masks overlapping).
-       The load counts as executed from this cycle.
-2      Age select of the youngest store older than the load.
-3      Store-data read address: SQ index and store pipe of the match.
-4      Macro read from the store-data macro of this load pipe and the
-       store's pipe.
-5      Byte merge and coverage check.
-6      ``ld_fwd_valid`` with hit, replay and data, from registers.
+       register
+1      Compare against every SQ entry older than the load (address equal,
+       masks overlapping). The address and mask are written into the LQ
+       entry at the end of this cycle.
+2      Age select of the youngest matching store older than the load. The
+       load counts as executed from this cycle.
+3      Coverage check and store-data read, arbitrated with the drain
+4      Macro data from the store-data macro of this load pipe and the
+       store's pipe
+5      Data parity check and byte merge
+6      ``ld_fwd_valid`` with hit, replay and data, from registers
 =====  =================================================================
 
-A hit needs one older store that covers every byte of the load's mask. A
-partial overlap returns a replay. A load with no overlapping older store
-returns neither hit nor replay, and its data comes from the cache.
+A hit needs the youngest older overlapping store to cover every byte of the
+load's mask. The load returns a replay where that store covers only part of
+the mask, where it was written again between the compare and the macro read,
+where its entry or its data fails parity, or where a drain took the macro
+that the load needed. A load with no overlapping older store returns neither
+hit nor replay, and its data comes from the cache. A load issued for an LQ
+entry that is not valid is not written into the LQ, and its result is still
+returned.
 
 Ordering
 --------
 
-A store's address, mask and data are written into the SQ and the store-data
-macros in the cycle after ``st_valid``. One cycle later they are compared
-against every LQ entry. A younger load that has executed on an overlapping
-address is marked, and the store pipe sets the exception bit of the oldest
-marked load with code 30 through its ordering set port. The store's own
-complete bit is set at the same clock edge as that exception bit, never
-earlier, in whichever half each entry sits. The store therefore cannot commit
-ahead of the mark, and the marked load flushes and restarts when it reaches
-commit.
+A store passes three stages after the port. In the first it writes its
+address, mask and data into the SQ entry and into its store pipe's three
+store-data macros. In the second it compares against every LQ entry, and in
+the third it picks the oldest marked load. A younger load that has executed
+on an overlapping address is marked, and the store pipe sets the exception
+bit of the oldest marked load with code 30 through its ordering set port. The
+store's own complete bit goes out from the same stage, through the same set
+port registers, so both bits land at the same clock edge in whichever half
+each entry sits. The store therefore cannot commit ahead of the mark, and the
+marked load flushes and restarts when it reaches commit.
 
-A load's address is written into its LQ entry in its first forwarding cycle
-and counts as executed from its second, and a store's SQ write leads its LQ
-search by one cycle. Every pairing of load and store timing is therefore
-caught by one of the two searches (see `Model checking`_).
+The store's completion leaves only if its SQ entry is still valid, executed
+and free of parity errors. A load's address is in its LQ entry from its
+second cycle, and a store's SQ write leads its LQ search by one cycle. A load
+at the port in cycle ``t`` is therefore found by the search of every store
+at the port in cycle ``t`` or later, and finds every store at the port in
+cycle ``t - 1`` or earlier (see `Model checking`_).
 
 Store drain
 -----------
 
 A committed store drains to the cache, two a cycle at most, over two
-valid/ready ports. Port 0 carries the oldest committed store and port 1 the
-next one. The data is read through one of the store's three macros, the one
-whose load pipe is not forwarding from that store pipe in that cycle. A drain
-never waits for forwarding. Where all three copies are in use, the drain
-takes one and that load returns a replay.
+valid/ready ports. The drain reads the next two committed stores, checks
+their data against its parity, and loads them into the ports as a pair, so
+port 0 holds the older store. A new pair is loaded only once both ports are
+free. A port whose store is taken drops its valid, and the other keeps its
+store until taken. A read that cannot be loaded is dropped and issued again.
+
+The data is read from one of the three macros of the store's pipe. A drain
+takes the lowest macro that no forwarding load of that store pipe needs in
+that cycle. Where all three are needed, it takes the highest and that load
+returns a replay, so a drain never waits for forwarding.
 
 Memories
 ========
@@ -308,11 +360,19 @@ pipe reads the macro that it shares with that store pipe.
 Fault handling
 ==============
 
-Every LQ and SQ entry carries byte parity in flops over its address, mask
-and (for the SQ) data. The ROB payload carries the five parity bits above. A
-parity error in an uncommitted LQ or SQ entry marks its micro-op through the
-fault set port with code 31 and the entry's record index. A payload parity
-error stops commit at that entry, with its ROB index as record index.
+Every LQ and SQ entry carries parity in flops over each byte of its address
+and over its mask, checked in every cycle once the entry has executed. Store
+data carries byte parity beside the entry, checked whenever the data is read
+from its macro, by a forwarding load or by the drain. The ROB payload carries
+the five parity bits above, checked when the word is read ahead of commit.
+
+A parity error in an LQ or SQ entry whose micro-op has not committed marks
+that micro-op through the fault set port, with code 31 and the entry's record
+index. An SQ error is reported ahead of an LQ error, and each entry is
+reported once. A payload parity error stops commit at that entry, with its
+ROB index as record index. A store-data error found by a forwarding load
+makes that load replay and marks the store's entry as faulty, so it is then
+reported like an entry error.
 
 When the faulting micro-op reaches the head, the fault log reads its record,
 classifies the fault, writes the record back and, for an intermittent or
@@ -361,14 +421,19 @@ from commit and a fault in a committed store take turns when both wait, and
 either goes ahead of the sweep, which resumes at its next word. The engine
 stops while BIST runs.
 
-A parity error in a committed store cannot be made precise. It is logged and
-classified, the store is held and never drained, and ``cmt_uncorrectable`` is
-raised and held until core reset. Later stores wait behind it, so the SQ
-fills and dispatch stops. The chip is expected to reset the core.
+A parity error in a committed store cannot be made precise. The drain finds
+it when the store reaches the drain point, either in the entry or in the data
+that it reads. The error is logged and classified, the store is held there
+and never drained, and ``cmt_uncorrectable`` is raised and held until core
+reset. Later stores wait behind it, so the SQ fills and dispatch stops. The
+chip is expected to reset the core. A store-data error that no forwarding
+load has found before commit is found this way.
 
 Faults can be injected for test through the ``INJECT`` register. An armed
 injection flips one chosen bit in the next write of the chosen entry, once or
-on every later write.
+on every later write. The bit numbers a payload bit for a ROB entry (0 to
+45), and for an LQ or SQ entry an address bit (0 to 36), a mask bit (37 to
+44) or, for the SQ only, a data bit (45 and up, data bit ``b - 45``).
 
 Clocks and resets
 =================
@@ -573,10 +638,13 @@ The west edge below y = 112.320 um belongs to the partition and carries no top
 pins. The writeback ports are split between the notch's west and south edges,
 next to the ROB status.
 
-The partition's own pins (about 1,300) face east on the 69.12 um of its edge
-that borders the ROB region, which holds about 1,260 at two-track spacing on
-M4 and M6. Its clock, reset, BIST, scan and test pins go on its north edge
-towards the control region, which holds about 500 more.
+The partition has 1,105 pins, 651 inputs and 454 outputs. The outputs are 24
+status bits and 48 group-PC bits of the head row, 368 payload bits, eight
+BIST fail bits and six scan outputs, and each passes one clamp. All pins face
+east on the 69.12 um of its edge that borders the ROB region, which holds
+1,260 at two-track spacing on M4 and M6, so the pins fill 88% of it. The
+partition's north edge towards the control region (about 500 more places) is
+the reserve if the count grows.
 
 Power grid
 ----------
@@ -645,43 +713,45 @@ units scale with it at about 440 cells for each LQ entry and its two thirds
 of an SQ entry, so the total ranges from about 64,000 cells at 30 to about
 93,000 at 96. The depth is set after the first synthesis to come nearest
 85,000 placed cells, within the range where the sustained run still commits
-eight a cycle.
+eight a cycle, which the next section puts at 54 or more.
 
 Depth for eight a cycle
 -----------------------
 
 The sustained workload dispatches and commits eight micro-ops a cycle, three
-of them loads and two stores. The LQ must hold every load from acceptance
-until its entry can be offered again. The shortest such residence is planned
-below, with the pipe outside the block taken at its fastest.
+of them loads and two stores. An LQ entry is held from acceptance until it
+can be offered again, and an SQ entry until its store has drained. The
+shortest residence of each follows from the pipeline stages above, with the
+pipes outside the block at their fastest and the cache taking every drain at
+once. It is listed below.
 
-=====  ===============================================================
-Cycle  Step of a load
-=====  ===============================================================
-0      Group accepted, LQ entry taken
-1      Earliest issue to the load pipe
-7      Forwarding result, six cycles after issue
-8      Completion on ``ld_done_valid``
-9      Complete bit visible to commit
-10     Row retired
-11     LQ entry freed
-12     Entry offered again
-=====  ===============================================================
+=====  ========================================  ========================================
+Cycle  Load                                      Store
+=====  ========================================  ========================================
+0      Group accepted, entry taken               Group accepted, entry taken
+1      Issued on ``ld_valid``                    Issued on ``st_valid``
+4                                                Completion leaves the store pipe
+7      Forwarding result, ``ld_done_valid``
+9      Complete bit seen, row retires            Row retires with its loads
+10     ``cmt_valid``, entry freed                ``cmt_valid``, store committed
+11     Free count and offer updated              Drain reads the store's data
+12     Entry can be taken again                  Data checked, pair loaded
+13                                               Store taken by the cache, entry freed
+15                                               Entry can be taken again
+=====  ========================================  ========================================
 
-At three loads a cycle about 36 entries are busy, which is the floor below
-which eight a cycle cannot be sustained. Dispatch also needs eight free
-entries before it accepts a group, so the LQ needs about 41 entries in
-practice.
+A perfect allocator would therefore need 3 x 12 = 36 LQ entries and
+2 x 15 = 30 SQ entries. Dispatch, however, accepts a group only while each
+queue keeps eight free entries after the group in flight. At the sustained
+rate 30 LQ entries are valid at once (ten cycles each), so the LQ needs
+30 + 3 + 8 = 41 entries. 26 SQ entries are valid at once (thirteen cycles
+each), so the SQ needs 26 + 2 + 8 = 36 entries. With the SQ at two thirds of
+the LQ, the SQ binds and ``LQ_DEPTH`` must be 54 or more. Slower pipes
+outside the block need more. The sustained run at the chosen depth decides,
+and must read 8.0.
 
-A store retires with its row and then waits at least two more cycles for its
-drain, so it holds its SQ entry for about 14 cycles. At two stores a cycle
-that keeps about 28 SQ entries busy, and with eight free for dispatch the SQ
-needs about 34. With the SQ at two thirds of the LQ this sets ``LQ_DEPTH`` at
-about 51 or more. The sustained run at the chosen depth decides, and must
-read 8.0.
-
-The ROB needs about ten rows at this rate, well within the 32 rows of the
-half window.
+The ROB holds about eleven rows at this rate, and needs two more free for
+the offer, well within the 32 rows of the half window.
 
 Commit loop
 -----------
@@ -804,4 +874,5 @@ The commit loop crosses the block and has the least margin of the one-cycle
 paths. The SQ compare and age select for three pipes may not fit two stages.
 The broadcast buses and the writeback buses compete for tracks next to the
 notch. The partition's pin count sets the length of its east edge. The SQ
-rather than the LQ sets the smallest depth that sustains eight a cycle.
+rather than the LQ sets the smallest depth that sustains eight a cycle, and
+the depths from 30 to 53 that the requirements accept cannot sustain it.

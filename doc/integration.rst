@@ -103,9 +103,14 @@ contains no power switch. VDD_SW is switched outside the block and reaches the
 partition through its own bumps and grid.
 
 The UPF (``upf/shehnai_rob.upf``) creates both domains, their supply ports
-and nets, the states of VDD_SW (on and off) and the isolation of every
-output of ``u_upper``. The isolation is not inserted by a tool. It is the
-clamp instances of ``iso_clamp`` in the RTL, which the UPF names.
+and nets, the supply states (0.63, 0.70 and 0.77 V at the slow, typical and
+fast corners, and VDD_SW off) and a power state table with the two states
+``full_window`` and ``half_window``. It describes the isolation of every
+output of ``u_upper`` as a strategy in the parent, clamping to 0 while
+``iso_open`` is low, with ``AND2x2_ASAP7_75t_R`` cells powered by VDD. No
+tool inserts these cells. They are the clamp instances of ``iso_clamp`` in
+the RTL, which the strategy describes. The level-shifter strategy states
+that no shift is needed.
 
 Power handshake
 ---------------
@@ -174,8 +179,9 @@ as a macro in the top, and timing across both levels is also checked flat.
 Floorplan and abutment
 ======================
 
-The block's outline is an L whose bounding box is about 224.6 by 138.2 um,
-with the northeast quarter notched for the physical register file. The edges
+The block's die is an L of 228.096 by 142.560 um, 1.6:1 overall, with the
+northeast quarter notched for the physical register file above y = 73.440 um
+and east of x = 117.504 um. The edges
 and their neighbours are listed below.
 
 ==============  ======================  ==========================================

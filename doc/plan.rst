@@ -581,62 +581,73 @@ same. A vertical edge therefore lies on a multiple of 1.728 um (the least
 common multiple of 0.054, 0.048 and 0.064). A horizontal edge lies on a
 multiple of 8.640 um, twice the least common multiple of 0.270, 0.048 and
 0.064, so that it falls between two rows of the same orientation and the
-partition's rails line up with the top's. The snapped outline is
-224.640 by 138.240 um with the notch above y = 69.120 um and east of
-x = 112.320 um. Its area is 23,291 um2, which puts the estimate at 61.8%. The
-die is drawn as this polygon. The outline is recomputed from trial synthesis
-by the same rule.
+partition's rails line up with the top's. The core is snapped to 221.184 by
+138.240 um (128 and 16 steps), exactly 1.6:1, with the notch above
+y = 69.120 um and east of x = 110.592 um. Its area is 22,932 um2, which puts
+the estimate at 62.8%. The die adds 3.456 um east and west and 2.160 um north
+and south, so it measures 228.096 by 142.560 um and is drawn as that
+polygon. The outline is recomputed from trial synthesis by the same rule.
 
 Regions
 -------
 
-The regions are placed as below, in snapped coordinates. The utilization
-counts about 0.13 um2 a cell and the macro outlines.
+The regions are placed as below, in core coordinates. The utilization counts
+about 0.13 um2 a cell and the macro outlines.
 
 =============  =====================================  ==============================================  =====
 Region         Place (um)                             Contents                                        Use
 =============  =====================================  ==============================================  =====
 ``rob_upper``  x 0 to 27.648, y 0 to 112.320          Partition on VDD_SW with its own grid, about     64%
                                                       9,000 cells and eight payload macros
-Control        x 0 to 27.648, y 112.320 to 138.240    ``ctl_regs``, ``power_ctl``, reset               49%
-                                                      synchronizers, about 2,700 cells
-ROB            x 27.648 to 112.320,                   Dispatch, lower status, commit, row PC, fault    63%
-               y 43.200 to 138.240                    log, clamps, about 28,300 cells, eight payload
-                                                      and two fault-log macros
-LSQ            x 27.648 to 112.320, y 0 to 43.200,    LQ and SQ, forwarding, store data, drain,        61%
-               and x 112.320 to 224.640,              ``mbist``, about 42,500 cells and six
+Control        x 0 to 27.648, y 112.320 to 138.240    ``ctl_regs``, ``power_ctl``, reset and           49%
+                                                      request synchronizers, about 2,700 cells
+Clamps         x 27.648 to 34.560,                    ``iso_clamp``, 454 clamps along the              7%
+               y 43.200 to 112.320                    partition's pins
+ROB            x 34.560 to 110.592,                   Dispatch, lower status, commit, row PC, fault    66%
+               y 43.200 to 112.320, and               log, about 27,000 cells, eight payload and two
+               x 27.648 to 110.592,                   fault-log macros
+               y 112.320 to 138.240
+LSQ            x 27.648 to 110.592, y 0 to 43.200,    LQ and SQ, forwarding, store data, drain,        62%
+               and x 110.592 to 221.184,              ``mbist``, about 42,500 cells and six
                y 0 to 69.120                          store-data macros
 =============  =====================================  ==============================================  =====
 
 The boundary between the ROB and LSQ regions west of the notch sits at
-y = 43.200 um, which balances the two. Macros sit at region edges with their
-pins towards the logic that uses them. The clamps sit along the east boundary
-of ``rob_upper``, whose pins face the ROB region. The LQ and SQ broadcast
-buses run east to west in the south half, and the writeback and completion
-buses cross them northward.
+y = 43.200 um, which balances the two. Macros stand in mirrored pairs whose
+pins face each other across a channel, where the logic on their pins is
+placed. The eight lower payload macros stand in a row under the north edge of
+the ROB region, between the dispatch and commit pins and the commit logic.
+The two fault-log macros stand at the south-east corner of the ROB region,
+next to the LSQ whose faults they also log. The six store-data macros stand
+on the south edge under the notch, next to the pins of the load and store
+pipes. Inside the partition the eight upper payload macros stand in two
+columns of four at its west edge, with their pins facing east. The LQ and SQ
+broadcast buses run east to west in the south half, and the writeback and
+completion buses cross them northward.
 
 Pins
 ----
 
-The top's pins are placed by interface on the edges below. Each count follows
-from the port list in the interface specification. The capacity counts pins
-at two-track spacing on the two routing layers that cross the edge (M5 and
-M7 on a horizontal edge, M4 and M6 on a vertical one).
+The top's pins are placed by interface on the die edges below, in die
+coordinates. Each count follows from the port list in the interface
+specification. The capacity counts places at two-track spacing on the two
+routing layers that cross the edge (M5 and M7 on a horizontal edge, M4 and
+M6 on a vertical one).
 
 =============  ======================================  ===============================  =====  ========
 Edge           Span (um)                               Ports                            Pins   Capacity
 =============  ======================================  ===============================  =====  ========
-North          x 27.648 to 112.320 at y 138.240        ``disp_``, ``cmt_``              845    1,543
-Notch          y 69.120 to 138.240 at x 112.320, and   ``wb_``                          96     3,307
-               x 112.320 to 224.640 at y 69.120
-South          x 0 to 224.640 at y 0                   ``ld_``, ``st_``                 844    4,095
-West           y 112.320 to 138.240 at x 0             clocks, resets, ``axi_``,        194    472
+North          x 3.456 to 117.504 at y 142.560         ``disp_``, ``cmt_``              845    2,079
+Notch          y 84.000 to 142.560 at x 117.504, and   ``wb_``                          96     3,083
+               x 117.504 to 228.096 at y 73.440
+South          x 31.104 to 228.096 at y 0              ``ld_``, ``st_``                 844    3,591
+West           y 114.480 to 142.560 at x 0             clocks, resets, ``axi_``,        194    511
                                                        ``pwr_``, ``scan_``, ``test_``
 =============  ======================================  ===============================  =====  ========
 
-The west edge below y = 112.320 um belongs to the partition and carries no top
-pins. The writeback ports are split between the notch's west and south edges,
-next to the ROB status.
+The west edge beside the partition and the south edge under it carry no top
+pins. The writeback ports are split between the notch's west and south
+edges, next to the ROB status.
 
 The partition has 1,105 pins, 651 inputs and 454 outputs. The outputs are 24
 status bits and 48 group-PC bits of the head row, 368 payload bits, eight
@@ -649,12 +660,13 @@ the reserve if the count grows.
 Power grid
 ----------
 
-The grid uses M1 and M2 rails and straps up to M9, with signals up to M7. M8
-and M9 carry power alone, and M7 straps are added where routing allows. Each
-rail is fed from bumps at a 50 um pitch. VDD_SW bumps lie over ``rob_upper``
-only, three of them on its centre line, and VDD bumps over the rest. The
-partition has its own grid with pins on its top supply layer, joined by the
-top's VDD_SW straps. The grid over the partition and the ROB region is
+The grid uses M1 and M2 rails and straps on M5 to M9, with signals up to
+M7. M8 and M9 carry power alone, and the M7 straps are narrow and 10.8 um
+apart, to leave tracks. Each rail is fed from bumps at a 50 um pitch, with
+the VSS bumps halfway between those of VDD. VDD_SW bumps lie over
+``rob_upper`` only, three of them on its centre line, and VDD bumps over the
+rest. The partition has its own grid up to M7 with pins there, joined by the
+top's VDD_SW straps on M8 and M9. The grid over the partition and the ROB region is
 designed for their power density (see `Static IR drop`_).
 
 Test

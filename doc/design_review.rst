@@ -20,8 +20,9 @@ A second review of the corrected plan found four more cases, entered as
 R2-1 to R2-4.
 
 The first review's findings are listed below. The test column names the
-testbench case or flow run that covers each one. A test that does not exist
-yet is marked as planned.
+testbench test or flow check that covers each one, by the name that the
+bench (``+test=``) or the flow uses. A test that exists but has not yet run is
+marked so, and one that does not exist yet is marked as planned.
 
 .. list-table:: First review
    :header-rows: 1
@@ -39,8 +40,9 @@ yet is marked as planned.
      - High
      - The store pipe sets the exception bit of the oldest marked load, and
        the store completes no earlier than that mark.
-     - Planned: bench case with a late store address under an executed
-       younger load; Murphi message model.
+     - Bench test ``forwarding``, late store address under an executed younger
+       load in the same and in a later row (written, not yet run). Murphi
+       message model ``lsq_messages.m`` (written, not yet run).
    * - DR-02
      - A load compares against the SQ in the cycle a store's address
        arrives, before the load counts as executed, and both searches miss.
@@ -48,23 +50,25 @@ yet is marked as planned.
      - A load is written into its LQ entry in its first forwarding cycle and
        counts as executed from the second. A store's SQ write leads its LQ
        search by one cycle.
-     - Planned: Murphi pipeline model over every relative timing, with its
-       counterexamples as bench cases.
+     - Bench test ``forwarding``, a store and a younger load on one address at
+       every relative issue timing (written, not yet run). Murphi pipeline
+       model (planned).
    * - DR-03
      - A group of eight meets a disabled slot and must write two rows of one
        slot column in one cycle.
      - High
      - A group that spills holds ``disp_ready`` low for one cycle, and the
        spill is written then.
-     - Planned: bench case with disabled slots and full groups, every
-       committed payload checked against the model.
+     - Bench test ``disable``, full groups spilling over disabled slots in both
+       halves and a new pattern while micro-ops are in flight, every commit
+       checked against the model (written, not yet run).
    * - DR-04
      - Three load pipes forward from one store pipe in one cycle, a drain
        slot is lost for good and the SQ fills.
      - High
      - A drain never waits for forwarding. The displaced load is replayed.
-     - Planned: sustained run with forwarding traffic, ``commit_per_cycle``
-       at 8.0.
+     - Bench test ``workload``, sustained run with forwarding traffic, ``FIGURE
+       commit_per_cycle`` 8.0 required (written, not yet run).
    * - DR-05
      - The ROB drains after a group, and the restart PC is taken from the
        next row's stale group PC when the next group's first micro-op
@@ -72,15 +76,17 @@ yet is marked as planned.
      - High
      - When the oldest uncommitted micro-op starts a group, the restart PC is
        the group PC of its own row.
-     - Planned: bench cases with a fault on the first micro-op after the ROB
-       empties, after reset and after the half-window wrap.
+     - Bench tests ``flush`` (exception on the first micro-op after the ROB
+       empties) and ``power`` (group start after the half-window wrap),
+       written, not yet run. After reset: planned.
    * - DR-06
      - A completion in the cycle after acceptance lets commit read the row
        before its payload write.
      - Medium
      - A row commits only once its payload write has settled.
-     - Planned: bench case with completion in the earliest cycle the
-       interface allows.
+     - Bench tests ``workload`` (writeback one cycle after acceptance) and
+       ``flush`` (writeback exception on a group's first micro-op, completed at
+       once), written, not yet run.
    * - DR-07
      - A page fault from a writeback port reaches commit with the code given
        at dispatch.
@@ -88,7 +94,8 @@ yet is marked as planned.
      - Writeback ports carry a 5-bit code, kept with the ROB and record index
        in an exception location register that only an older exception
        overwrites.
-     - Planned: bench case with writeback exceptions out of order.
+     - Bench test ``flush``, an older writeback exception after a younger one
+       (written, not yet run).
    * - DR-08
      - A small LQ cannot hold three loads a cycle for the ten or more cycles
        each stays.
@@ -96,13 +103,14 @@ yet is marked as planned.
      - ``LQ_DEPTH`` is chosen for size only where the sustained run still
        reads 8.0. The specification derives the floor, and finds that the
        SQ sets it.
-     - Planned: sustained run at the chosen depth.
+     - Bench test ``workload`` at the chosen depth (written, not yet run).
    * - DR-09
      - Empty slots counted as done carry the head over unallocated rows past
        the tail.
      - Low
      - A slot that is not valid counts as done only in an allocated row.
-     - Planned: bench case that drains the ROB to empty and refills it.
+     - Bench test ``flush``, drain to empty and refill with single micro-ops
+       (written, not yet run).
    * - DR-10
      - At power-up the partition's reset is held while its clock is gated,
        its flops come up valid and incomplete, and the next power-down
@@ -110,8 +118,9 @@ yet is marked as planned.
      - High
      - The partition clock starts first, and the reset is held for 16 of its
        cycles with the clamps closed.
-     - Planned: four-state simulation of power-down and power-up in
-       mid-traffic, with the upper state unknown at power-up.
+     - Bench test ``power``, power-down and power-up in traffic (written, not
+       yet run). Four-state run with the upper state unknown at power-up:
+       planned.
    * - DR-11
      - The fault log sets an entry's disable bit before its exception, and a
        commit loop reading disable bits retires the entry as done.
@@ -119,8 +128,9 @@ yet is marked as planned.
      - Allocation writes all eight valid bits of a row. The commit loop uses
        valid, complete and exception bits only, and disable bits are read
        by allocation alone.
-     - Planned: bench case of each fault class at the head, and a disable
-       write racing the sweep.
+     - Bench test ``faults``, each class at the head in an upper ROB entry, an
+       LQ entry and an SQ entry (written, not yet run). Disable write racing
+       the sweep: planned.
    * - DR-12
      - A committed store takes a bit flip while it waits, drains to the
        wrong address, and nothing is logged.
@@ -128,7 +138,8 @@ yet is marked as planned.
      - Byte parity covers SQ address, mask and data. An error before commit
        is precise. An error after commit is logged, holds the store and
        raises ``cmt_uncorrectable``.
-     - Planned: bench cases with an SQ fault before and after commit.
+     - Bench test ``faults``, SQ entry fault before commit (written, not yet
+       run). SQ fault after commit with ``cmt_uncorrectable``: planned.
    * - DR-13
      - Random record contents after reset classify a first fault as
        permanent, and a 14-bit timestamp wraps a transient into an
@@ -137,15 +148,18 @@ yet is marked as planned.
      - The log is written to zero after core reset, the sweep retires aged
        records, and the window plus the sweep period stay below the
        timestamp range.
-     - Planned: four-state run with no unknown on disable bits, and a bench
-       case across a timestamp wrap.
+     - Bench test ``sweep``, across the timestamp wrap (written, not yet run).
+       The bench fails on an unknown control output after reset. Unknown on
+       disable bits: planned.
    * - DR-14
      - BIST overwrites in-flight payload with words of good parity, or fails
        the upper macros through closed clamps.
      - Medium
      - BIST starts only while the block is idle, and the upper macros are
        reported as not run while VDD_SW is off.
-     - Planned: BIST in both windows on the final netlist.
+     - Bench test ``mbist`` in both windows, with a start under traffic ignored
+       and a power request held off (written, not yet run). On the final
+       netlist: planned.
    * - DR-15
      - At up to 3.7 W/mm2 in the partition and the ROB region a stock-style
        grid drops 2.3 to 6.5%, above the 2.4% split.
@@ -154,20 +168,22 @@ yet is marked as planned.
        M9 for power alone, M7 straps and three VDD_SW bumps. The 1.9% and
        0.5% split may move after the first placed IR run, with its sum held
        at 2.4%.
-     - Planned: static IR at both levels from the first placed trial.
+     - Static IR at both levels from the first placed trial (planned).
    * - DR-16
      - The ROB region starts at 80%, with its cells and ten macros in 84 by
        70 um.
      - High
      - The ROB and LSQ boundary west of the notch moves down (to
-       y = 43.2 um after snapping), which brings both regions near 60%.
-     - Planned: placed utilization by region from the floorplan check.
+       y = 43.2 um after snapping), which brings the regions to about 66%
+       and 62%.
+     - ``scripts/region_utilization.py`` on the placed design (written, not yet
+       run).
    * - DR-17
      - About 1,150 partition pins face the ROB region on 42 um of edge.
      - Medium
      - The same boundary move gives the partition 69 um facing the ROB
-       region, and its control pins move to its north edge.
-     - Planned: the placed partition's pin map and global-route overflow.
+       region, which holds its 1,105 pins at 88% of the places.
+     - The placed partition's pin map and global-route overflow (planned).
    * - DR-18
      - Twice the top's estimate passes the 110,000 cells that sign-off fits
        on this machine.
@@ -175,12 +191,14 @@ yet is marked as planned.
      - Not changed as found. Synthesis settings alone move the count by
        half, so the machine's fit is held by ``LQ_DEPTH`` at trial
        synthesis. The ceilings held by sign-off are 100,000 and 12,000.
-     - Planned: trial synthesis count for each level in the run records.
+     - Trial synthesis cell count for each level in the run records (planned).
    * - DR-19
      - Region coordinates lie off the grid (112 um is 414.8 rows).
      - Low
      - Every region edge is snapped to rows, sites and the M4 to M7 tracks.
-     - Planned: the floorplan check in CI.
+     - The grid check of ``flow/floorplan.tcl``, which stops the flow on an
+       off-grid corner, and ``scripts/check_floorplan.py`` in CI (written, not
+       yet run).
 
 Second review
 =============
@@ -203,8 +221,9 @@ The second review's cases are listed below.
      - High
      - The store's complete bit is set no earlier than the edge that sets the
        marked load's exception bit, with the same latency to both halves.
-     - Planned: bench case with the store and the load in opposite halves;
-       Murphi pipeline model.
+     - Bench test ``forwarding``, ordering case with the store and the load in
+       different rows (written, not yet run). Store and load in opposite
+       halves: planned.
    * - R2-2
      - A completion from a flushed micro-op arrives late and completes the
        micro-op that now owns its ROB index.
@@ -212,7 +231,8 @@ The second review's cases are listed below.
      - After a flush ``disp_ready`` stays low until ``cmt_flush_done``
        reports that every pipe has cancelled or finished its flushed
        micro-ops.
-     - Planned: bench case with completions delayed past a flush.
+     - Bench test ``flush``, late completions sent between the flush and
+       ``cmt_flush_done`` (written, not yet run).
    * - R2-3
      - The window changes size while the ROB holds entries, the head wraps
        at a different row from allocation, and commit hangs.
@@ -220,13 +240,14 @@ The second review's cases are listed below.
      - Allocation registers the row after which it last wrapped, and the
        head wraps there. At power-down with an empty ROB whose pointers lie
        in rows 32 to 63, both move to row 0 before isolation.
-     - Planned: bench case with power-down and power-up in mid-traffic and
-       with an empty ROB in the upper rows.
+     - Bench test ``power``, power-down with the ROB drained empty and its
+       pointers in the upper rows, and a group start after the head wrapped in
+       the half window (written, not yet run).
    * - R2-4
      - A core reset while VDD_SW is off leaves no safe state when the power
        sequence is started by edges of the request.
      - High
      - ``power_ctl`` resets to isolated, with ``pwr_sw_ack`` and the request
        synchronizer high, and then acts on the synchronized request level.
-     - Planned: bench case of a core reset in the half window and in each
-       power sequence.
+     - Bench test ``resets``, core reset while VDD_SW is off with the request
+       high (written, not yet run).

@@ -41,11 +41,11 @@ module rob_dispatch
   output logic                              alloc_a_valid,
   output logic [ROW_W-1:0]                  alloc_a_row,
   output logic [ROB_SLOTS-1:0]              alloc_a_slots,
-  output logic [ROB_SLOTS-1:0]              alloc_a_exc,
+  output logic [ROB_SLOTS-1:0]              alloc_a_done,
   output logic                              alloc_b_valid,
   output logic [ROW_W-1:0]                  alloc_b_row,
   output logic [ROB_SLOTS-1:0]              alloc_b_slots,
-  output logic [ROB_SLOTS-1:0]              alloc_b_exc,
+  output logic [ROB_SLOTS-1:0]              alloc_b_done,
 
   // Payload and group PC write
   output logic                              pl_wr_valid,
@@ -71,5 +71,465 @@ module rob_dispatch
   input  logic                              inject_sticky,
   output logic                              inject_done
 );
+
+  localparam int FIELDS_W = PL_PARITY_LSB;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+  // Row after a row, wrapping after row 31 while the upper rows are closed
+  function automatic logic [ROW_W-1:0] row_after(input logic [ROW_W-1:0] row, input logic upper_open);
+    logic [ROW_W-1:0] following;
+    following = row + 1'b1;
+    if (row == ROW_W'(ROB_ROWS - 1) || (row == ROW_W'(LOWER_ROWS - 1) && !upper_open)) begin
+      following = '0;
+    end
+    return following;
+  endfunction
+
+  function automatic logic [4:0] parity_of(input logic [FIELDS_W-1:0] fields);
+    logic [4:0] parity;
+    parity[0] = ^fields[7:0];
+    parity[1] = ^fields[15:8];
+    parity[2] = ^fields[23:16];
+    parity[3] = ^fields[31:24];
+    parity[4] = ^fields[40:32];
+    return parity;
+  endfunction
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+  logic                                     ready_q;
+  logic                                     flush_wait_q;
+  logic                                     wrap_half_q;
+  logic                                     upper_open_q;
+
+  // The next three rows to allocate and their enabled slots. Fresh means
+  // they follow the present tail, disable bits and window.
+  logic [ROW_W-1:0]                         tail_q;
+  logic [ROW_W-1:0]                         row_b_q;
+  logic [ROW_W-1:0]                         row_c_q;
+  logic [ROB_SLOTS-1:0]                     mask_a_q;
+  logic [ROB_SLOTS-1:0]                     mask_b_q;
+  logic [ROB_SLOTS-1:0]                     mask_c_q;
+  logic                                     fresh_q;
+  logic [ROB_SLOTS-1:0][ROB_IDX_W-1:0]      offer_q;
+
+  // Rows reserved by allocation, rows whose status is written, rows whose
+  // payload write has settled
+  logic [ROB_ROWS-1:0]                      reserved_q;
+  logic [ROB_ROWS-1:0]                      allocated_q;
+  logic [ROB_ROWS-1:0]                      written_q;
+
+  // Accepted group, written in the next two cycles. The selects give the
+  // micro-op that each slot takes, none for an empty slot. The row being
+  // written and its selects are registered apart from the spill row's.
+  logic                                     first_q;
+  logic                                     second_q;
+  logic                                     group_spill_q;
+  logic [ROW_W-1:0]                         write_row_q;
+  logic [ROB_SLOTS-1:0][ROB_SLOTS-1:0]      write_sel_q;
+  logic [ROW_W-1:0]                         group_row_b_q;
+  logic [ROB_SLOTS-1:0][ROB_SLOTS-1:0]      group_sel_b_q;
+  logic [ROB_SLOTS-1:0][FIELDS_W-1:0]       group_fields_q;
+  logic [PC_W-1:0]                          group_pc_q;
+
+  logic                                     upper_idle_q;
+  logic                                     inject_done_q;
+
+  // ==========================================================================
+  // Handshake
+  // ==========================================================================
+  logic                                     fire;
+  logic                                     spill;
+  logic                                     shift;
+  logic [3:0]                               count_a;
+
+  assign disp_ready = ready_q & lsq_room & ~flush & ~bist_hold;
+  assign fire = disp_valid & disp_ready;
+  assign disp_fire = fire;
+  assign disp_rob_idx = offer_q;
+
+  // The group spills when it holds more micro-ops than row A has enabled
+  // slots. Without a spill the rows simply move up by one.
+  assign count_a = 4'($countones(mask_a_q));
+  assign spill = ~count_a[3] & disp_uop_valid[count_a[2:0]];
+  assign shift = fire & ~spill;
+
+  // ==========================================================================
+  // Offer for the next group
+  // ==========================================================================
+  // While ready is high the offer is made from rows B and C, as if this
+  // cycle's group is taken without a spill, and it is kept if no group is
+  // taken. While ready is low it is made from rows A and B.
+  logic [ROW_W-1:0]                         offer_row_a;
+  logic [ROW_W-1:0]                         offer_row_b;
+  logic [2*ROB_SLOTS-1:0]                   offer_mask;
+  logic [2*ROB_SLOTS-1:0][4:0]              offer_before;
+  logic [ROB_SLOTS-1:0][ROB_IDX_W-1:0]      offer_idx;
+
+  assign offer_row_a = ready_q ? row_b_q : tail_q;
+  assign offer_row_b = ready_q ? row_c_q : row_b_q;
+  assign offer_mask = ready_q ? {mask_c_q, mask_b_q} : {mask_b_q, mask_a_q};
+
+  for (genvar j = 0; j < 2*ROB_SLOTS; j++) begin : g_before
+    if (j == 0) begin : g_first
+      assign offer_before[j] = '0;
+    end
+    else begin : g_rest
+      assign offer_before[j] = 5'($countones(offer_mask[j-1:0]));
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < ROB_SLOTS; k++) begin
+      offer_idx[k] = '0;
+      for (int j = 0; j < 2*ROB_SLOTS; j++) begin
+        if (offer_mask[j] && offer_before[j] == 5'(k)) begin
+          offer_idx[k] = {(j < ROB_SLOTS) ? offer_row_a : offer_row_b, SLOT_W'(j)};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ready_q || fire) begin
+      offer_q <= offer_idx;
+    end
+  end
+
+  // ==========================================================================
+  // Allocation decisions
+  // ==========================================================================
+  logic                                     flush_wait_d;
+  logic                                     allowed;
+  logic                                     window_change;
+  logic                                     fits_ab;
+  logic                                     fits_bc;
+  logic                                     free_ab;
+  logic                                     free_bc;
+  logic                                     open_ab;
+  logic                                     open_bc;
+  logic                                     skip;
+  logic                                     move;
+  logic                                     take;
+  logic                                     jump;
+  logic                                     refresh;
+  logic                                     ready_d;
+  logic [ROW_W-1:0]                         tail_d;
+
+  assign flush_wait_d = flush | (flush_wait_q & ~cmt_flush_done);
+  assign allowed = log_ready & ~bist_hold & ~flush & ~flush_wait_d;
+  assign window_change = upper_alloc_ok ^ upper_open_q;
+
+  assign fits_ab = $countones({mask_b_q, mask_a_q}) >= ROB_SLOTS;
+  assign fits_bc = $countones({mask_c_q, mask_b_q}) >= ROB_SLOTS;
+  assign free_ab = ~reserved_q[tail_q] & ~reserved_q[row_b_q];
+  assign free_bc = ~reserved_q[row_b_q] & ~reserved_q[row_c_q];
+  assign open_ab = upper_alloc_ok | (~tail_q[ROW_W-1] & ~row_b_q[ROW_W-1]);
+  assign open_bc = upper_alloc_ok | (~row_b_q[ROW_W-1] & ~row_c_q[ROW_W-1]);
+
+  // A row whose pair holds fewer than eight enabled slots is allocated empty
+  assign skip = ~ready_q & allowed & fresh_q & ~window_change & open_ab & ~reserved_q[tail_q] & ~fits_ab;
+
+  // With the upper rows closed an empty ROB moves its pointers to row 0
+  assign move = ~ready_q & allowed & ~upper_alloc_ok & tail_q[ROW_W-1] & ~|reserved_q;
+
+  assign take = fire | skip;
+  assign jump = (fire & spill) | skip | move;
+
+  // Rows are fetched again after any change other than a plain shift
+  assign refresh = ~shift & (jump | ~fresh_q | rob_disable_changed | window_change | flush);
+
+  always_comb begin
+    tail_d = tail_q;
+    if (fire && spill) begin
+      tail_d = row_c_q;
+    end
+    else if (take) begin
+      tail_d = row_b_q;
+    end
+    else if (move) begin
+      tail_d = '0;
+    end
+  end
+
+  always_comb begin
+    if (ready_q && !fire) begin
+      ready_d = allowed & ~rob_disable_changed & ~window_change & open_ab;
+    end
+    else if (shift) begin
+      ready_d = allowed & fresh_q & ~rob_disable_changed & ~window_change & fits_bc & free_bc & open_bc;
+    end
+    else begin
+      ready_d = allowed & ~fire & ~refresh & fits_ab & free_ab & open_ab;
+    end
+  end
+
+  assign tail_row = tail_q;
+  assign wrap_half = wrap_half_q;
+  assign pointer_reset = move;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+      flush_wait_q <= 1'b0;
+      tail_q <= '0;
+      wrap_half_q <= 1'b0;
+    end
+    else begin
+      ready_q <= ready_d;
+      flush_wait_q <= flush_wait_d;
+      tail_q <= tail_d;
+      if (take && tail_q == ROW_W'(LOWER_ROWS - 1)) begin
+        wrap_half_q <= row_b_q == '0;
+      end
+      else if (fire && spill && row_b_q == ROW_W'(LOWER_ROWS - 1)) begin
+        wrap_half_q <= row_c_q == '0;
+      end
+    end
+    upper_open_q <= upper_alloc_ok;
+  end
+
+  // ==========================================================================
+  // Rows ahead and their enabled slots
+  // ==========================================================================
+  logic [ROW_W-1:0]                         fetch_row_a;
+  logic [ROW_W-1:0]                         fetch_row_b;
+  logic [ROW_W-1:0]                         fetch_row_c;
+  logic [ROB_SLOTS-1:0]                     fetch_mask_a;
+  logic [ROB_SLOTS-1:0]                     fetch_mask_b;
+  logic [ROB_SLOTS-1:0]                     fetch_mask_c;
+
+  assign fetch_row_a = tail_d;
+  assign fetch_row_b = row_after(fetch_row_a, upper_alloc_ok);
+  assign fetch_row_c = row_after(shift ? row_c_q : fetch_row_b, upper_alloc_ok);
+  assign fetch_mask_a = ~rob_disable[fetch_row_a*ROB_SLOTS +: ROB_SLOTS];
+  assign fetch_mask_b = ~rob_disable[fetch_row_b*ROB_SLOTS +: ROB_SLOTS];
+  assign fetch_mask_c = ~rob_disable[fetch_row_c*ROB_SLOTS +: ROB_SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_q <= 1'b0;
+    end
+    else if (shift) begin
+      fresh_q <= fresh_q & ~rob_disable_changed & ~window_change;
+    end
+    else if (refresh) begin
+      fresh_q <= 1'b1;
+    end
+    if (shift) begin
+      row_b_q <= row_c_q;
+      row_c_q <= fetch_row_c;
+      mask_a_q <= mask_b_q;
+      mask_b_q <= mask_c_q;
+      mask_c_q <= fetch_mask_c;
+    end
+    else if (refresh) begin
+      row_b_q <= fetch_row_b;
+      row_c_q <= fetch_row_c;
+      mask_a_q <= fetch_mask_a;
+      mask_b_q <= fetch_mask_b;
+      mask_c_q <= fetch_mask_c;
+    end
+  end
+
+  // ==========================================================================
+  // Accepted group
+  // ==========================================================================
+  logic [ROB_SLOTS-1:0][FIELDS_W-1:0]       disp_fields;
+  logic [ROB_SLOTS-1:0][3:0]                map_a;
+  logic [ROB_SLOTS-1:0][3:0]                map_b;
+  logic [ROB_SLOTS-1:0][ROB_SLOTS-1:0]      sel_a;
+  logic [ROB_SLOTS-1:0][ROB_SLOTS-1:0]      sel_b;
+
+  always_comb begin
+    for (int k = 0; k < ROB_SLOTS; k++) begin
+      disp_fields[k][PL_DST_LSB +: TAG_W] = disp_dst_tag[k*TAG_W +: TAG_W];
+      disp_fields[k][PL_PREV_LSB +: TAG_W] = disp_prev_tag[k*TAG_W +: TAG_W];
+      disp_fields[k][PL_ARCH_LSB +: ARCH_W] = disp_arch_dst[k*ARCH_W +: ARCH_W];
+      disp_fields[k][PL_OFFSET_LSB +: OFFSET_W] = disp_next_offset[k*OFFSET_W +: OFFSET_W];
+      disp_fields[k][PL_EXC_LSB +: EXC_W] = disp_exc_code[k*EXC_W +: EXC_W];
+      disp_fields[k][PL_LAST_BIT] = disp_uop_valid[k] & (k == ROB_SLOTS - 1 || !disp_uop_valid[(k+1) % ROB_SLOTS]);
+      disp_fields[k][PL_HASDST_BIT] = disp_has_dst[k];
+    end
+  end
+
+  // Micro-op that each enabled slot takes, eight or more for none
+  for (genvar s = 0; s < ROB_SLOTS; s++) begin : g_map
+    if (s == 0) begin : g_first
+      assign map_a[s] = mask_a_q[s] ? 4'd0 : 4'd8;
+      assign map_b[s] = mask_b_q[s] ? count_a : 4'd8;
+    end
+    else begin : g_rest
+      assign map_a[s] = mask_a_q[s] ? 4'($countones(mask_a_q[s-1:0])) : 4'd8;
+      assign map_b[s] = mask_b_q[s] ? count_a + 4'($countones(mask_b_q[s-1:0])) : 4'd8;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < ROB_SLOTS; s++) begin
+      for (int u = 0; u < ROB_SLOTS; u++) begin
+        sel_a[s][u] = fire & disp_uop_valid[u] & map_a[s] == 4'(u);
+        sel_b[s][u] = fire & disp_uop_valid[u] & map_b[s] == 4'(u);
+      end
+    end
+  end
+
+  // A skipped row goes down the same path as a group without micro-ops
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      first_q <= 1'b0;
+      second_q <= 1'b0;
+    end
+    else begin
+      first_q <= take;
+      second_q <= first_q & group_spill_q;
+    end
+    if (take) begin
+      group_spill_q <= fire & spill;
+      group_row_b_q <= row_b_q;
+      group_sel_b_q <= sel_b;
+      group_fields_q <= disp_fields;
+      group_pc_q <= disp_pc;
+    end
+    if (take) begin
+      write_row_q <= tail_q;
+      write_sel_q <= sel_a;
+    end
+    else if (first_q) begin
+      write_row_q <= group_row_b_q;
+      write_sel_q <= group_sel_b_q;
+    end
+  end
+
+  // ==========================================================================
+  // Status of both rows, written in the cycle after acceptance
+  // ==========================================================================
+  logic [ROB_SLOTS-1:0]                     uop_exc;
+  logic [ROB_SLOTS-1:0]                     slots_a;
+  logic [ROB_SLOTS-1:0]                     slots_b;
+  logic [ROB_SLOTS-1:0]                     done_a;
+  logic [ROB_SLOTS-1:0]                     done_b;
+
+  always_comb begin
+    for (int s = 0; s < ROB_SLOTS; s++) begin
+      uop_exc[s] = |group_fields_q[s][PL_EXC_LSB +: EXC_W];
+      slots_a[s] = |write_sel_q[s];
+      slots_b[s] = |group_sel_b_q[s];
+      done_a[s] = |(write_sel_q[s] & uop_exc);
+      done_b[s] = |(group_sel_b_q[s] & uop_exc);
+    end
+  end
+
+  // A micro-op with an exception from dispatch is allocated complete
+  assign alloc_a_valid = first_q;
+  assign alloc_a_row = write_row_q;
+  assign alloc_a_slots = slots_a;
+  assign alloc_a_done = done_a;
+  assign alloc_b_valid = first_q & group_spill_q;
+  assign alloc_b_row = group_row_b_q;
+  assign alloc_b_slots = slots_b;
+  assign alloc_b_done = done_b;
+
+  // ==========================================================================
+  // Payload write, first row then spill row
+  // ==========================================================================
+  // Every column of the row is written, an empty slot with a zero word, so
+  // that no allocated row keeps a word of its previous owner. Parity is
+  // formed for each micro-op ahead of the slot select.
+  logic [ROB_SLOTS-1:0][PAYLOAD_W-1:0]      group_words;
+  logic [ROB_SLOTS-1:0][PAYLOAD_W-1:0]      write_word;
+  logic                                     inject_hit;
+  logic [PAYLOAD_W-1:0]                     inject_flip;
+
+  assign inject_hit = inject_armed & ~inject_record[RECORD_IDX_W-1] & pl_wr_valid & write_row_q == inject_record[ROB_IDX_W-1:SLOT_W] & slots_a[inject_record[SLOT_W-1:0]];
+  assign inject_flip = PAYLOAD_W'(64'd1 << inject_bit);
+
+  always_comb begin
+    for (int u = 0; u < ROB_SLOTS; u++) begin
+      group_words[u] = {parity_of(group_fields_q[u]), group_fields_q[u]};
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < ROB_SLOTS; s++) begin
+      write_word[s] = '0;
+      for (int u = 0; u < ROB_SLOTS; u++) begin
+        write_word[s] = write_word[s] | (group_words[u] & {PAYLOAD_W{write_sel_q[s][u]}});
+      end
+      if (inject_hit && inject_record[SLOT_W-1:0] == SLOT_W'(s)) begin
+        write_word[s] = write_word[s] ^ inject_flip;
+      end
+    end
+  end
+
+  assign pl_wr_valid = first_q | second_q;
+  assign pl_wr_row = write_row_q;
+  assign pl_wr_data = write_word;
+  assign pl_wr_pc = group_pc_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_done_q <= 1'b0;
+    end
+    else begin
+      inject_done_q <= inject_hit & ~inject_sticky;
+    end
+  end
+
+  assign inject_done = inject_done_q;
+
+  // ==========================================================================
+  // Row tracking
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      reserved_q <= '0;
+      allocated_q <= '0;
+      written_q <= '0;
+    end
+    else begin
+      if (free_valid) begin
+        reserved_q[free_row] <= 1'b0;
+        allocated_q[free_row] <= 1'b0;
+        written_q[free_row] <= 1'b0;
+      end
+      if (take) begin
+        reserved_q[tail_q] <= 1'b1;
+      end
+      if (fire && spill) begin
+        reserved_q[row_b_q] <= 1'b1;
+      end
+      if (first_q) begin
+        allocated_q[write_row_q] <= 1'b1;
+      end
+      if (first_q && group_spill_q) begin
+        allocated_q[group_row_b_q] <= 1'b1;
+      end
+      if (pl_wr_valid) begin
+        written_q[write_row_q] <= 1'b1;
+      end
+    end
+  end
+
+  assign row_busy = allocated_q;
+  assign row_written = written_q;
+  assign rob_empty = ~|reserved_q;
+
+  // Upper rows idle once allocation has stopped entering them and none is
+  // held. An offer still open on an upper row keeps them busy, because it was
+  // made before the upper rows closed and may still be taken.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      upper_idle_q <= 1'b0;
+    end
+    else begin
+      upper_idle_q <= ~upper_alloc_ok & ~|reserved_q[ROB_ROWS-1:LOWER_ROWS] & ~tail_q[ROW_W-1] & ~(ready_q & row_b_q[ROW_W-1]);
+    end
+  end
+
+  assign upper_idle = upper_idle_q;
 
 endmodule

@@ -25,21 +25,18 @@ module rob_status
   // Registered set ports for rob_upper
   output logic [WB_PORTS-1:0]               set_wb_valid,
   output logic [WB_PORTS*ROB_IDX_W-1:0]     set_wb_idx,
-  output logic [WB_PORTS-1:0]               set_wb_exc,
   output logic [LD_PIPES+ST_PIPES-1:0]      set_done_valid,
   output logic [(LD_PIPES+ST_PIPES)*ROB_IDX_W-1:0] set_done_idx,
-  output logic [ST_PIPES:0]                 set_mark_valid,
-  output logic [(ST_PIPES+1)*ROB_IDX_W-1:0] set_mark_idx,
 
   // Allocation
   input  logic                              alloc_a_valid,
   input  logic [ROW_W-1:0]                  alloc_a_row,
   input  logic [ROB_SLOTS-1:0]              alloc_a_slots,
-  input  logic [ROB_SLOTS-1:0]              alloc_a_exc,
+  input  logic [ROB_SLOTS-1:0]              alloc_a_done,
   input  logic                              alloc_b_valid,
   input  logic [ROW_W-1:0]                  alloc_b_row,
   input  logic [ROB_SLOTS-1:0]              alloc_b_slots,
-  input  logic [ROB_SLOTS-1:0]              alloc_b_exc,
+  input  logic [ROB_SLOTS-1:0]              alloc_b_done,
   input  logic                              flush,
   input  logic [ROB_ROWS-1:0]               row_busy,
 
@@ -47,7 +44,6 @@ module rob_status
   input  logic [ROW_W-1:0]                  head_row,
   output logic [ROB_SLOTS-1:0]              head_valid,
   output logic [ROB_SLOTS-1:0]              head_complete,
-  output logic [ROB_SLOTS-1:0]              head_exc,
 
   // Exception location register
   output logic                              elr_valid,
@@ -55,5 +51,221 @@ module rob_status
   output logic [EXC_W-1:0]                  elr_code,
   output logic [RECORD_IDX_W-1:0]           elr_record
 );
+
+  localparam int DONE_PORTS = LD_PIPES + ST_PIPES;
+  localparam int MARK_PORTS = ST_PIPES + 1;
+  localparam int CANDIDATES = WB_PORTS + MARK_PORTS + 1;
+
+  // ==========================================================================
+  // Set port registers
+  // ==========================================================================
+  logic [WB_PORTS-1:0]                      wb_valid_q;
+  logic [WB_PORTS-1:0][ROB_IDX_W-1:0]       wb_idx_q;
+  logic [WB_PORTS-1:0]                      wb_exc_q;
+  logic [WB_PORTS-1:0][EXC_W-1:0]           wb_code_q;
+  logic [DONE_PORTS-1:0]                    done_valid_q;
+  logic [DONE_PORTS-1:0][ROB_IDX_W-1:0]     done_idx_q;
+  logic [MARK_PORTS-1:0]                    mark_valid_q;
+  logic [MARK_PORTS-1:0][ROB_IDX_W-1:0]     mark_idx_q;
+  logic [RECORD_IDX_W-1:0]                  fault_record_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_valid_q <= '0;
+      done_valid_q <= '0;
+      mark_valid_q <= '0;
+    end
+    else begin
+      wb_valid_q <= wb_valid;
+      done_valid_q <= {st_cmp_valid, ld_done_valid};
+      mark_valid_q <= {lsq_fault_valid, ord_valid};
+    end
+    wb_idx_q <= wb_rob_idx;
+    wb_exc_q <= wb_exc;
+    wb_code_q <= wb_exc_code;
+    done_idx_q <= {st_cmp_rob_idx, ld_done_rob_idx};
+    mark_idx_q <= {lsq_fault_rob_idx, ord_rob_idx};
+    fault_record_q <= lsq_fault_record;
+  end
+
+  assign set_wb_valid = wb_valid_q;
+  assign set_wb_idx = wb_idx_q;
+  assign set_done_valid = done_valid_q;
+  assign set_done_idx = done_idx_q;
+
+  // ==========================================================================
+  // Completion decode of entries 0 to 255
+  // ==========================================================================
+  // Exceptions are not held per entry. The exception location register below
+  // keeps the oldest one, which is the only one that commit can reach.
+  localparam int SET_PORTS = WB_PORTS + DONE_PORTS;
+
+  logic [SET_PORTS-1:0]                     port_valid;
+  logic [SET_PORTS-1:0][ROB_IDX_W-1:0]      port_idx;
+  logic [SET_PORTS-1:0][LOWER_ROWS-1:0]     port_row;
+  logic [SET_PORTS-1:0][ROB_SLOTS-1:0]      port_slot;
+  logic [LOWER_ROWS-1:0][ROB_SLOTS-1:0]     complete_set;
+
+  assign port_valid = {done_valid_q, wb_valid_q};
+  assign port_idx = {done_idx_q, wb_idx_q};
+
+  always_comb begin
+    for (int p = 0; p < SET_PORTS; p++) begin
+      for (int r = 0; r < LOWER_ROWS; r++) begin
+        port_row[p][r] = port_valid[p] & ~port_idx[p][ROB_IDX_W-1] & port_idx[p][ROB_IDX_W-2:SLOT_W] == (ROW_W-1)'(r);
+      end
+      for (int s = 0; s < ROB_SLOTS; s++) begin
+        port_slot[p][s] = port_idx[p][SLOT_W-1:0] == SLOT_W'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < LOWER_ROWS; r++) begin
+      for (int s = 0; s < ROB_SLOTS; s++) begin
+        complete_set[r][s] = 1'b0;
+        for (int p = 0; p < SET_PORTS; p++) begin
+          complete_set[r][s] = complete_set[r][s] | (port_row[p][r] & port_slot[p][s]);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Status flops
+  // ==========================================================================
+  logic [LOWER_ROWS-1:0][ROB_SLOTS-1:0]     valid_q;
+  logic [LOWER_ROWS-1:0][ROB_SLOTS-1:0]     complete_q;
+
+  // Allocation rewrites the complete bits of a row, so a set to an entry
+  // that is not valid needs no gating.
+  for (genvar r = 0; r < LOWER_ROWS; r++) begin : g_row
+    logic                                   write_a;
+    logic                                   write_b;
+
+    assign write_a = alloc_a_valid & alloc_a_row == ROW_W'(r);
+    assign write_b = alloc_b_valid & alloc_b_row == ROW_W'(r);
+
+    always_ff @(posedge clk) begin
+      if (rst || flush) begin
+        valid_q[r] <= '0;
+      end
+      else if (write_a) begin
+        valid_q[r] <= alloc_a_slots;
+      end
+      else if (write_b) begin
+        valid_q[r] <= alloc_b_slots;
+      end
+      if (write_a) begin
+        complete_q[r] <= alloc_a_done;
+      end
+      else if (write_b) begin
+        complete_q[r] <= alloc_b_done;
+      end
+      else begin
+        complete_q[r] <= complete_q[r] | complete_set[r];
+      end
+    end
+  end
+
+  // Head row
+  assign head_valid = valid_q[head_row[ROW_W-2:0]];
+  assign head_complete = complete_q[head_row[ROW_W-2:0]];
+
+  // ==========================================================================
+  // Exception location register
+  // ==========================================================================
+  typedef struct packed {
+    logic                                   valid;
+    logic [ROB_IDX_W-1:0]                   age;
+    logic [ROB_IDX_W-1:0]                   idx;
+    logic [EXC_W-1:0]                       code;
+    logic [RECORD_IDX_W-1:0]                record;
+  } location_t;
+
+  logic                                     elr_valid_q;
+  logic [ROB_IDX_W-1:0]                     elr_idx_q;
+  logic [EXC_W-1:0]                         elr_code_q;
+  logic [RECORD_IDX_W-1:0]                  elr_record_q;
+  logic [ROB_IDX_W-1:0]                     head_base;
+  location_t                                candidate [CANDIDATES];
+  location_t                                level1 [8];
+  location_t                                level2 [4];
+  location_t                                level3 [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  location_t                                oldest;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic location_t older(input location_t left, input location_t right);
+    if (right.valid && (!left.valid || right.age < left.age)) begin
+      return right;
+    end
+    return left;
+  endfunction
+
+  // Age counts from the head row. Allocated rows follow the head in index
+  // order modulo 64 even across a half-window wrap, since rows 32 to 63 are
+  // then empty. Only allocated rows take part, and the register lets go of a
+  // row that has been freed, so that a set outside the allocation cannot
+  // hold it.
+  assign head_base = {head_row, SLOT_W'(0)};
+
+  always_comb begin
+    for (int p = 0; p < WB_PORTS; p++) begin
+      candidate[p].valid = wb_valid_q[p] & wb_exc_q[p] & row_busy[wb_idx_q[p][ROB_IDX_W-1:SLOT_W]];
+      candidate[p].idx = wb_idx_q[p];
+      candidate[p].code = wb_code_q[p];
+      candidate[p].record = RECORD_IDX_W'(wb_idx_q[p]);
+    end
+    for (int p = 0; p < MARK_PORTS; p++) begin
+      candidate[WB_PORTS+p].valid = mark_valid_q[p] & row_busy[mark_idx_q[p][ROB_IDX_W-1:SLOT_W]];
+      candidate[WB_PORTS+p].idx = mark_idx_q[p];
+      candidate[WB_PORTS+p].code = EXC_ORDERING;
+      candidate[WB_PORTS+p].record = RECORD_IDX_W'(mark_idx_q[p]);
+    end
+    candidate[WB_PORTS+ST_PIPES].code = EXC_FAULT;
+    candidate[WB_PORTS+ST_PIPES].record = fault_record_q;
+    candidate[CANDIDATES-1].valid = elr_valid_q & row_busy[elr_idx_q[ROB_IDX_W-1:SLOT_W]];
+    candidate[CANDIDATES-1].idx = elr_idx_q;
+    candidate[CANDIDATES-1].code = elr_code_q;
+    candidate[CANDIDATES-1].record = elr_record_q;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate[c].age = candidate[c].idx - head_base;
+    end
+  end
+
+  // Four-level tree of ten candidates
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      level1[i] = older(candidate[2*i], candidate[2*i+1]);
+    end
+    for (int i = 5; i < 8; i++) begin
+      level1[i] = '0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      level2[i] = older(level1[2*i], level1[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      level3[i] = older(level2[2*i], level2[2*i+1]);
+    end
+    oldest = older(level3[0], level3[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      elr_valid_q <= 1'b0;
+    end
+    else begin
+      elr_valid_q <= oldest.valid;
+    end
+    elr_idx_q <= oldest.idx;
+    elr_code_q <= oldest.code;
+    elr_record_q <= oldest.record;
+  end
+
+  assign elr_valid = elr_valid_q;
+  assign elr_idx = elr_idx_q;
+  assign elr_code = elr_code_q;
+  assign elr_record = elr_record_q;
 
 endmodule

@@ -11,27 +11,23 @@ module rob_upper
   input  logic                              alloc_a_valid,
   input  logic [ROW_W-1:0]                  alloc_a_row,
   input  logic [ROB_SLOTS-1:0]              alloc_a_slots,
-  input  logic [ROB_SLOTS-1:0]              alloc_a_exc,
+  input  logic [ROB_SLOTS-1:0]              alloc_a_done,
   input  logic                              alloc_b_valid,
   input  logic [ROW_W-1:0]                  alloc_b_row,
   input  logic [ROB_SLOTS-1:0]              alloc_b_slots,
-  input  logic [ROB_SLOTS-1:0]              alloc_b_exc,
+  input  logic [ROB_SLOTS-1:0]              alloc_b_done,
   input  logic                              flush,
 
   // Registered set ports
   input  logic [WB_PORTS-1:0]               set_wb_valid,
   input  logic [WB_PORTS*ROB_IDX_W-1:0]     set_wb_idx,
-  input  logic [WB_PORTS-1:0]               set_wb_exc,
   input  logic [LD_PIPES+ST_PIPES-1:0]      set_done_valid,
   input  logic [(LD_PIPES+ST_PIPES)*ROB_IDX_W-1:0] set_done_idx,
-  input  logic [ST_PIPES:0]                 set_mark_valid,
-  input  logic [(ST_PIPES+1)*ROB_IDX_W-1:0] set_mark_idx,
 
   // Head row
-  input  logic [ROW_W-2:0]                  head_row,
+  input  logic [LOWER_ROWS-1:0]             head_row_hot,
   output logic [ROB_SLOTS-1:0]              head_valid,
   output logic [ROB_SLOTS-1:0]              head_complete,
-  output logic [ROB_SLOTS-1:0]              head_exc,
   output logic [PC_W-1:0]                   head_pc,
 
   // Payload and group PC write, payload read
@@ -53,11 +49,175 @@ module rob_upper
   input  logic                              bist_clear,
   output logic [ROB_SLOTS-1:0]              bist_fail,
 
-  // Scan
-  input  logic                              scan_en,
+  // Test
   input  logic                              test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                              scan_en,
   input  logic [UPPER_SCAN_CHAINS-1:0]      scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [UPPER_SCAN_CHAINS-1:0]      scan_out
 );
+
+  localparam int DONE_PORTS = LD_PIPES + ST_PIPES;
+  localparam int SET_PORTS = WB_PORTS + DONE_PORTS;
+  localparam int UPPER_ROWS = ROB_ROWS - LOWER_ROWS;
+
+  // ==========================================================================
+  // Completion decode of entries 256 to 511
+  // ==========================================================================
+  // Exceptions are not held per entry. The top's exception location register
+  // keeps the oldest one, which is the only one that commit can reach.
+  logic [SET_PORTS-1:0]                     port_valid;
+  logic [SET_PORTS-1:0][ROB_IDX_W-1:0]      port_idx;
+  logic [SET_PORTS-1:0][UPPER_ROWS-1:0]     port_row;
+  logic [SET_PORTS-1:0][ROB_SLOTS-1:0]      port_slot;
+  logic [UPPER_ROWS-1:0][ROB_SLOTS-1:0]     complete_set;
+
+  assign port_valid = {set_done_valid, set_wb_valid};
+  assign port_idx = {set_done_idx, set_wb_idx};
+
+  always_comb begin
+    for (int p = 0; p < SET_PORTS; p++) begin
+      for (int r = 0; r < UPPER_ROWS; r++) begin
+        port_row[p][r] = port_valid[p] & port_idx[p][ROB_IDX_W-1] & port_idx[p][ROB_IDX_W-2:SLOT_W] == (ROW_W-1)'(r);
+      end
+      for (int s = 0; s < ROB_SLOTS; s++) begin
+        port_slot[p][s] = port_idx[p][SLOT_W-1:0] == SLOT_W'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < UPPER_ROWS; r++) begin
+      for (int s = 0; s < ROB_SLOTS; s++) begin
+        complete_set[r][s] = 1'b0;
+        for (int p = 0; p < SET_PORTS; p++) begin
+          complete_set[r][s] = complete_set[r][s] | (port_row[p][r] & port_slot[p][s]);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Status flops
+  // ==========================================================================
+  logic [UPPER_ROWS-1:0][ROB_SLOTS-1:0]     valid_q;
+  logic [UPPER_ROWS-1:0][ROB_SLOTS-1:0]     complete_q;
+
+  // Allocation rewrites the complete bits of a row, so a set to an entry
+  // that is not valid needs no gating.
+  for (genvar r = 0; r < UPPER_ROWS; r++) begin : g_row
+    logic                                   write_a;
+    logic                                   write_b;
+
+    assign write_a = alloc_a_valid & alloc_a_row == ROW_W'(LOWER_ROWS + r);
+    assign write_b = alloc_b_valid & alloc_b_row == ROW_W'(LOWER_ROWS + r);
+
+    always_ff @(posedge clk) begin
+      if (rst || flush) begin
+        valid_q[r] <= '0;
+      end
+      else if (write_a) begin
+        valid_q[r] <= alloc_a_slots;
+      end
+      else if (write_b) begin
+        valid_q[r] <= alloc_b_slots;
+      end
+      if (write_a) begin
+        complete_q[r] <= alloc_a_done;
+      end
+      else if (write_b) begin
+        complete_q[r] <= alloc_b_done;
+      end
+      else begin
+        complete_q[r] <= complete_q[r] | complete_set[r];
+      end
+    end
+  end
+
+  // Head row, selected by a one-hot row
+  always_comb begin
+    head_valid = '0;
+    head_complete = '0;
+    for (int r = 0; r < UPPER_ROWS; r++) begin
+      head_valid = head_valid | (valid_q[r] & {ROB_SLOTS{head_row_hot[r]}});
+      head_complete = head_complete | (complete_q[r] & {ROB_SLOTS{head_row_hot[r]}});
+    end
+  end
+
+  // ==========================================================================
+  // Group PC of rows 32 to 63
+  // ==========================================================================
+  // Each row is clocked only when written, which saves a hold multiplexer on
+  // every bit. The head row's group PC is registered, so that its select
+  // does not lie on a path from pin to pin. Commit reads it only after the
+  // head has stayed on its row for a cycle.
+  logic [PC_W-1:0]                          group_pc [UPPER_ROWS];
+  logic [PC_W-1:0]                          head_pc_q;
+
+  for (genvar r = 0; r < UPPER_ROWS; r++) begin : g_pc
+    logic                                   row_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (pl_wr_valid & pl_wr_row == ROW_W'(LOWER_ROWS + r)),
+      .test_mode (test_mode),
+      .gated_clk (row_clk)
+    );
+
+    logic [PC_W-1:0]                        pc_q;
+
+    always_ff @(posedge row_clk) begin
+      pc_q <= pl_wr_pc;
+    end
+
+    assign group_pc[r] = pc_q;
+  end
+
+  logic [PC_W-1:0]                          head_pc_select;
+
+  always_comb begin
+    head_pc_select = '0;
+    for (int r = 0; r < UPPER_ROWS; r++) begin
+      head_pc_select = head_pc_select | (group_pc[r] & {PC_W{head_row_hot[r]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_pc_q <= head_pc_select;
+  end
+
+  assign head_pc = head_pc_q;
+
+  // ==========================================================================
+  // Payload macros, one per slot column
+  // ==========================================================================
+  for (genvar k = 0; k < ROB_SLOTS; k++) begin : g_macro
+    ram_rob_payload u_payload (
+      .clk          (clk),
+      .rst          (rst),
+      .ren          (pl_rd_row[ROW_W-1]),
+      .raddr        (pl_rd_row[ROW_W-2:0]),
+      .rdata        (pl_rd_data[k*PAYLOAD_W +: PAYLOAD_W]),
+      .wen          (pl_wr_valid & pl_wr_row[ROW_W-1]),
+      .waddr        (pl_wr_row[ROW_W-2:0]),
+      .wdata        (pl_wr_data[k*PAYLOAD_W +: PAYLOAD_W]),
+      .bist_active  (bist_active),
+      .bist_write   (bist_write),
+      .bist_read    (bist_read),
+      .bist_addr    (bist_addr),
+      .bist_data    (bist_data),
+      .bist_compare (bist_compare),
+      .bist_expect  (bist_expect),
+      .bist_clear   (bist_clear),
+      .bist_fail    (bist_fail[k])
+    );
+  end
+
+  // ==========================================================================
+  // Scan
+  // ==========================================================================
+  // The flow replaces these ties when it stitches the chains
+  assign scan_out = '0;
 
 endmodule

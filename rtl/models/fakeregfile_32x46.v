@@ -13,14 +13,41 @@ module fakeregfile_32x46 (
   wclk
 );
 
-  output [45:0] rdata_out;
-  input  [4:0]  raddr_in;
-  input         ren_in;
-  input  [45:0] wdata_in;
-  input  [4:0]  waddr_in;
-  input         wen_in;
-  input  [45:0] wmask_in;
-  input         rclk;
-  input         wclk;
+  output reg [45:0] rdata_out;
+  input      [4:0]  raddr_in;
+  input             ren_in;
+  input      [45:0] wdata_in;
+  input      [4:0]  waddr_in;
+  input             wen_in;
+  input      [45:0] wmask_in;
+  input             rclk;
+  input             wclk;
+
+  reg        [45:0] mem [0:31];
+  integer           word;
+
+  // Masked write
+  // An unknown enable or address spoils the whole array, as the real macro
+  // gives no guarantee for it.
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1 && ^waddr_in !== 1'bx) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+    else if (wen_in !== 1'b0) begin
+      for (word = 0; word < 32; word = word + 1) begin
+        mem[word] <= 46'bx;
+      end
+    end
+  end
+
+  // Read, held while the enable is low
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1) begin
+      rdata_out <= mem[raddr_in];
+    end
+    else if (ren_in !== 1'b0) begin
+      rdata_out <= 46'bx;
+    end
+  end
 
 endmodule

@@ -23,10 +23,16 @@ sdc  = ["constraints/rob_upper_scan_shift.sdc"]
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
-# The partition's share of the commit loop, derived in its constraints.
+# The partition's share of the commit loop, derived in its constraints, and
+# the tester's share of the shift period on the chain ends.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[timing.port]]
 name      = ["*"]
-modes     = ["full_window"]
 input_ns  = [0.0, 0.230]
 output_ns = [0.0, 0.355]
 driver    = "BUFx4_ASAP7_75t_R"

@@ -28,6 +28,47 @@ name = "scan_shift"
 sdc  = ["constraints/shehnai_rob_scan_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets of the test pins, and all budgets in scan shift
+# ---------------------------------------------------------------------------
+# The tester's scan pins take 30% of their clock's period, and in shift the
+# resets too. The functional ports keep their budgets at the shift period.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["full_window", "half_window"]
+input_ns  = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "core_rst_n", "ctl_rst_n"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["disp_*", "cmt_*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name      = ["wb_*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name      = ["ld_*", "st_*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 0.415]
+output_ns = [0.0, 0.415]
+
+[[timing.port]]
+name      = ["axi_*"]
+modes     = ["scan_shift"]
+input_ns  = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 [[macro]]

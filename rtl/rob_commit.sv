@@ -10,6 +10,7 @@ module rob_commit
   // Head row status of both halves
   output logic [ROW_W-1:0]                  head_row,
   output logic [LOWER_ROWS-1:0]             head_row_hot,
+  output logic [ROB_SLOTS-1:0]              head_retired,
   input  logic [ROB_SLOTS-1:0]              lo_head_valid,
   input  logic [ROB_SLOTS-1:0]              lo_head_complete,
   input  logic [ROB_SLOTS-1:0]              up_head_valid,
@@ -356,6 +357,7 @@ module rob_commit
   end
 
   assign head_row = head_q;
+  assign head_retired = retired_q;
 
   // One-hot row select for the partition, which keeps its status select
   // short between pins

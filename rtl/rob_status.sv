@@ -42,6 +42,7 @@ module rob_status
 
   // Head row
   input  logic [ROW_W-1:0]                  head_row,
+  input  logic [ROB_SLOTS-1:0]              head_retired,
   output logic [ROB_SLOTS-1:0]              head_valid,
   output logic [ROB_SLOTS-1:0]              head_complete,
 
@@ -187,7 +188,7 @@ module rob_status
   logic [ROB_IDX_W-1:0]                     elr_idx_q;
   logic [EXC_W-1:0]                         elr_code_q;
   logic [RECORD_IDX_W-1:0]                  elr_record_q;
-  logic [ROB_IDX_W-1:0]                     head_base;
+  logic [ROB_IDX_W-1:0]                     commit_point;
   location_t                                candidate [CANDIDATES];
   location_t                                level1 [8];
   location_t                                level2 [4];
@@ -203,12 +204,11 @@ module rob_status
     return left;
   endfunction
 
-  // Age counts from the head row. Allocated rows follow the head in index
-  // order modulo 64 even across a half-window wrap, since rows 32 to 63 are
-  // then empty. Only allocated rows take part, and the register lets go of a
-  // row that has been freed, so that a set outside the allocation cannot
-  // hold it.
-  assign head_base = {head_row, SLOT_W'(0)};
+  // Age counts from the oldest unretired entry. Allocated rows follow the
+  // head in index order modulo 64 even across a half-window wrap, since rows
+  // 32 to 63 are then empty.
+  assign commit_point = {head_row, SLOT_W'($countones(head_retired))};
+
 
   always_comb begin
     for (int p = 0; p < WB_PORTS; p++) begin
@@ -229,8 +229,13 @@ module rob_status
     candidate[CANDIDATES-1].idx = elr_idx_q;
     candidate[CANDIDATES-1].code = elr_code_q;
     candidate[CANDIDATES-1].record = elr_record_q;
+    // A micro-op in flight is less than 62 rows from the commit point, since
+    // a group needs two free rows. An age of 496 or more is therefore a
+    // retired entry, whose late set must neither enter the register nor keep
+    // it. Rows not allocated are left out above.
     for (int c = 0; c < CANDIDATES; c++) begin
-      candidate[c].age = candidate[c].idx - head_base;
+      candidate[c].age = candidate[c].idx - commit_point;
+      candidate[c].valid = candidate[c].valid & ~&candidate[c].age[ROB_IDX_W-1:4];
     end
   end
 

@@ -156,8 +156,6 @@ module rob_commit
   logic [ROB_SLOTS-1:0][TAG_W-1:0]        cmt_prev_q;
   logic [ROB_SLOTS-1:0][ARCH_W-1:0]       cmt_arch_q;
   logic [ROB_SLOTS-1:0]                   cmt_has_dst_q;
-  logic                                   free_valid_q;
-  logic [ROW_W-1:0]                       free_row_q;
 
   // ==========================================================================
   // Lower payload macros
@@ -368,18 +366,8 @@ module rob_commit
   end
 
   // Freed row, read by allocation in the next cycle
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free_valid_q <= 1'b0;
-    end
-    else begin
-      free_valid_q <= row_done;
-    end
-    free_row_q <= head_q;
-  end
-
-  assign free_valid = free_valid_q;
-  assign free_row = free_row_q;
+  assign free_valid = advanced_q;
+  assign free_row = cmt_row_q;
 
   // ==========================================================================
   // Last micro-op of each retired row

@@ -1,5 +1,5 @@
 // ============================================================================
-// rob_status.sv   Status flops of rows 0 to 31 and set ports
+// rob_status.sv   Lower ROB status, completion decode, exception location
 // ============================================================================
 module rob_status
   import shehnai_pkg::*;

@@ -35,16 +35,16 @@ set CORE_OUTLINE {
 }
 
 # Regions: name, boxes, instances held inside. rob_upper itself fills x 0 to
-# 27.648, y 0 to 112.32 as a placed partition. The clamps sit at its east
+# 31.104, y 0 to 112.32 as a placed partition. The clamps sit at its east
 # edge, where its pins are.
 set REGIONS {
-  {control {{0 112.32 27.648 138.24}}
+  {control {{0 112.32 31.104 138.24}}
            {u_ctl_regs.* u_power_ctl.* u_core_reset.* u_ctl_reset.* u_pwr_sync.*}}
-  {clamps  {{27.648 43.2 34.56 112.32}}
+  {clamps  {{31.104 43.2 38.016 112.32}}
            {u_iso.* u_clamp*}}
-  {rob     {{34.56 43.2 110.592 112.32} {27.648 112.32 110.592 138.24}}
+  {rob     {{38.016 43.2 110.592 112.32} {31.104 112.32 110.592 138.24}}
            {u_dispatch.* u_status.* u_row_pc.* u_commit.* u_fault_log.*}}
-  {lsq     {{27.648 0 110.592 43.2} {110.592 0 221.184 69.12}}
+  {lsq     {{31.104 0 110.592 43.2} {110.592 0 221.184 69.12}}
            {u_load_queue.* u_store_queue.* u_store_data.* u_mbist.*}}
 }
 
@@ -68,7 +68,7 @@ set BLOCK_PLACEMENT {
 # The six store-data macros stand on the south edge under the notch, next to
 # the load and store pipes' pins and the SQ that reads them.
 set MACRO_COLUMNS {
-  {fakeregfile_32x46  0 7 { 28.728 120.42} {{12.474 0} { 8.262 0}} {MY R0}}
+  {fakeregfile_32x46  0 7 { 32.184 120.42} {{11.07  0} { 8.478 0}} {MY R0}}
   {fakeregfile_128x64 0 1 { 86.778  44.82} {{14.364 0}}            {MY R0}}
   {fakeregfile_64x64  0 5 {116.154   1.62} {{17.388 0} {19.494 0}} {MY R0}}
 }
@@ -86,7 +86,7 @@ set PIN_GROUPS {
   {{wb_*}
    {{east 117.504 84.0 142.56} {north 73.44 117.504 228.096}}}
   {{ld_* st_*}
-   {{south 0 31.104 228.096}}}
+   {{south 0 34.56 228.096}}}
 }
 
 # ----------------------------------------------------------------------------
@@ -106,8 +106,8 @@ set CORE_STRAPS {
   {M5 0.120 0.072  5.400 0.300}
   {M6 0.288 0.096  5.400 0.513}
   {M7 0.544 0.160 10.800 1.000}
-  {M8 1.600 0.800 10.800 2.000}
-  {M9 1.600 0.800 10.800 2.000}
+  {M8 1.600 1.000 10.800 2.000}
+  {M9 1.600 1.000 10.800 2.000}
 }
 set CORE_CONNECTS {
   {M1 M2 {}}
@@ -121,17 +121,17 @@ set CORE_CONNECTS {
 # The partition's grid is joined from M8 and M9 straps of its own rail.
 set BLOCK_GRIDS {
   {upper u_upper {VDD_SW VSS}
-   {{M8 1.600 0.800 10.800 2.000} {M9 1.600 0.800 10.800 2.000}}
+   {{M8 1.600 1.000 10.800 2.000} {M9 1.600 1.000 10.800 2.000}}
    {{M7 M8 {}} {M8 M9 0.114}}}
 }
 
 # Bumps at a 50 um pitch for each rail, VSS halfway between those of VDD
 set BUMP_PITCH  50.0
 set BUMP_ARRAYS {
-  {VDD    40 10 {{27.648 0 221.184 69.12} {27.648 69.12 110.592 138.24}}}
-  {VSS    15 35 {{27.648 0 221.184 69.12} {27.648 69.12 110.592 138.24}
-                 {0 0 27.648 138.24}}}
-  {VDD_SW 13.824 6.16 {{0 0 27.648 112.32}}}
+  {VDD    40 10 {{31.104 0 221.184 69.12} {31.104 69.12 110.592 138.24}}}
+  {VSS    15 35 {{31.104 0 221.184 69.12} {31.104 69.12 110.592 138.24}
+                 {0 0 31.104 138.24}}}
+  {VDD_SW 15.552 6.16 {{0 0 31.104 112.32}}}
 }
 
 # ----------------------------------------------------------------------------

@@ -176,14 +176,19 @@ abstract_env  = $(call stage_env,rob_upper,abstract,$(FLOW_BUILD)/rob_upper/plac
                 FLOW_SDC=$(ABSTRACT_SDC)/$(notdir $(call sdc_of,rob_upper)) \
                 VIEW_DIR=$(VIEWS) VIEW_CORNER=$(1)
 
-.PHONY: flow-rob_upper-abstract
+.PHONY: flow-rob_upper-abstract flow-rob_upper-views
 flow-rob_upper-abstract: flow-rob_upper-place
 	@mkdir -p $(ABSTRACT_SDC)
 	@for file in $(call sdc_inputs,rob_upper); do \
 	  grep -v set_driving_cell $$file > $(ABSTRACT_SDC)/$$(basename $$file); done
 	$(call run_stage,rob_upper abstract,$(VIEWS)/rob_upper_slow.lib, \
 	  $(call common_inputs,rob_upper) flow/abstract.tcl $(FLOW_BUILD)/rob_upper/place/rob_upper.def,, \
-	  $(call abstract_env,slow,$(SLOW_LIBS)) $(PNR_RUN) flow/abstract.tcl && \
+	  $(call abstract_env,slow,$(SLOW_LIBS)) $(PNR_RUN) flow/abstract.tcl)
+
+# Typical and fast views serve sign-off, not the top's placement.
+flow-rob_upper-views: flow-rob_upper-abstract
+	$(call run_stage,rob_upper views,$(VIEWS)/rob_upper_fast.lib, \
+	  $(call common_inputs,rob_upper) flow/abstract.tcl $(FLOW_BUILD)/rob_upper/place/rob_upper.def,, \
 	  $(call abstract_env,typical,$(TYPICAL_LIBS)) $(PNR_RUN) flow/abstract.tcl && \
 	  $(call abstract_env,fast,$(FAST_LIBS)) $(PNR_RUN) flow/abstract.tcl)
 

@@ -54,16 +54,20 @@ foreach connect $CORE_CONNECTS {
 # Macro grids
 # ----------------------------------------------------------------------------
 # The register files have their supply pins on M4 under the core's M5 straps,
-# which pass over them.
+# which pass over them. The grid's halo stays inside the rows' halo, so that
+# the straps still reach the rails of the rows next to the macros.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_.*} \
-  -halo $MACRO_HALO
+  -halo 0.1
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # A partition's own grid ends in pins on its top supply layer; the top joins
-# it there with straps of the partition's rail and ground.
+# it there with straps of the partition's rail and ground. Its straps reach
+# just past its edge and are left untrimmed, so that its ground straps run on
+# into the core's, which share their pitch.
 foreach grid $BLOCK_GRIDS {
   lassign $grid name inst_pattern nets straps connects
-  define_pdn_grid -name $name -voltage_domains CORE -macro -instances $inst_pattern
+  define_pdn_grid -name $name -voltage_domains CORE -macro -instances $inst_pattern \
+    -halo -0.2
   foreach strap $straps {
     lassign $strap layer width spacing pitch offset
     add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing \
@@ -79,7 +83,62 @@ foreach grid $BLOCK_GRIDS {
   }
 }
 
-pdngen
+pdngen -skip_trim
+
+# ----------------------------------------------------------------------------
+# Joins across a partition's edge
+# ----------------------------------------------------------------------------
+# The core's straps stop a spacing short of a partition grid's straps of the
+# same net and line. Each such gap under 2 um is closed by a piece of strap,
+# so that the partition's ground joins the top's.
+proc strap_pieces {net layer} {
+  set pieces {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend pieces [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $pieces
+}
+
+set joins 0
+foreach grid $BLOCK_GRIDS {
+  lassign $grid name inst_pattern nets straps connects
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    foreach strap $straps {
+      set layer_name [lindex $strap 0]
+      set layer [[$block getTech] findLayer $layer_name]
+      set pieces [strap_pieces $net $layer_name]
+      set joining {}
+      foreach first $pieces {
+        lassign $first ax1 ay1 ax2 ay2
+        foreach second $pieces {
+          lassign $second bx1 by1 bx2 by2
+          if {$ay1 == $by1 && $ay2 == $by2 && $bx1 > $ax2 && $bx1 - $ax2 < 2 * $dbu} {
+            lappend joining [list $ax2 $ay1 $bx1 $ay2]
+          } elseif {$ax1 == $bx1 && $ax2 == $bx2 && $by1 > $ay2 && $by1 - $ay2 < 2 * $dbu} {
+            lappend joining [list $ax1 $ay2 $ax2 $by1]
+          }
+        }
+      }
+      if {[llength $joining] == 0} { continue }
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach piece $joining {
+        lassign $piece x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+        incr joins
+      }
+    }
+  }
+}
+puts "Strap joins across partition edges: $joins"
+# VDD_SW reaches no cell of the top, only the partition's pins, so the check
+# covers the top's own rail and ground.
+check_power_grid -net $POWER_NET
+check_power_grid -net $GROUND_NET
 
 # ----------------------------------------------------------------------------
 # Bumps

@@ -69,6 +69,12 @@ proc supply_spans {side line layer} {
   return $spans
 }
 
+# Each pin reaches 0.4 um in from its edge. The die is a polygon, so pins are
+# drawn at their place on the notch's edges rather than pushed to the outline's
+# bounding box.
+set pin_length 0.4
+set pin_widths {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
+
 # ----------------------------------------------------------------------------
 # Ports by prefix
 # ----------------------------------------------------------------------------
@@ -113,13 +119,14 @@ foreach group $PIN_GROUPS {
   set step [expr {double([llength $slots]) / $count}]
   for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $slots [expr {int($i * $step)}]] side line at layer
-    if {$side in {east west}} {
-      set location [list $line $at]
-    } else {
-      set location [list $at $line]
+    set width [dict get $pin_widths $layer]
+    switch $side {
+      east  { set location [list [expr {$line - $pin_length / 2}] $at]; set size [list $pin_length $width] }
+      west  { set location [list [expr {$line + $pin_length / 2}] $at]; set size [list $pin_length $width] }
+      north { set location [list $at [expr {$line - $pin_length / 2}]]; set size [list $width $pin_length] }
+      south { set location [list $at [expr {$line + $pin_length / 2}]]; set size [list $width $pin_length] }
     }
-    place_pin -pin_name [lindex $ports $i] -layer $layer -location $location \
-      -force_to_die_boundary
+    place_pin -pin_name [lindex $ports $i] -layer $layer -location $location -pin_size $size
   }
   puts [format "Pin group %-24s %5d ports on %5d slots" $patterns $count [llength $slots]]
 }

@@ -105,7 +105,7 @@ close $regions
 # Congestion
 # ----------------------------------------------------------------------------
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
-global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Figures

@@ -26,7 +26,7 @@ foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }
 foreach block $BLOCK_VIEWS {
-  read_liberty $block.slow.lib
+  read_liberty ${block}_slow.lib
 }
 
 # ----------------------------------------------------------------------------

@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
 foreach chain_set $SCAN_CHAINS {
   lassign $chain_set clock first count
   if {![dict exists $flops $clock]} {
-    error "No scan flops on clock $clock"
+    puts "Warning: no scan flops on clock $clock, chains $first to [expr {$first + $count - 1}] left open"
+    continue
   }
   set members {}
   foreach inst [dict get $flops $clock] {

@@ -162,9 +162,13 @@ complete and exception bits of a row, so a set that lands on the edge of the
 row's allocation write, or on an entry that is not valid, has no effect.
 
 The exception location register keeps the ROB index, exception code and
-record index of the oldest pending exception. Age is counted from the head
-row, modulo 64 rows. Only an older exception overwrites it, except that a
-new exception on the entry that it already holds replaces it. Among
+record index of the oldest pending exception. Age is counted from the oldest
+unretired entry, modulo 512 entries. A micro-op in flight is always less than
+62 rows from that point, because a group needs two free rows, so a set whose
+age is 496 entries or more belongs to a micro-op that has already retired,
+and it neither enters nor holds the register. Only an older exception
+overwrites the register, except that a new exception on the entry that it
+already holds replaces it. Among
 exceptions on one entry in one cycle, the lowest-numbered writeback port
 wins, then store pipe 0's ordering mark, then store pipe 1's, then the LQ or
 SQ fault. A location whose row has been freed is dropped, and a flush clears
@@ -601,7 +605,7 @@ Region         Place (um)                             Contents                  
                                                       9,000 cells and eight payload macros
 Control        x 0 to 27.648, y 112.320 to 138.240    ``ctl_regs``, ``power_ctl``, reset and           49%
                                                       request synchronizers, about 2,700 cells
-Clamps         x 27.648 to 34.560,                    ``iso_clamp``, 454 clamps along the              7%
+Clamps         x 27.648 to 34.560,                    ``iso_clamp``, 446 clamps along the              7%
                y 43.200 to 112.320                    partition's pins
 ROB            x 34.560 to 110.592,                   Dispatch, lower status, commit, row PC, fault    66%
                y 43.200 to 112.320, and               log, about 27,000 cells, eight payload and two
@@ -649,11 +653,13 @@ The west edge beside the partition and the south edge under it carry no top
 pins. The writeback ports are split between the notch's west and south
 edges, next to the ROB status.
 
-The partition has 1,105 pins, 651 inputs and 454 outputs. The outputs are 24
-status bits and 48 group-PC bits of the head row, 368 payload bits, eight
+The partition has about 1,100 pins. The present RTL has 1,088, 642 inputs
+and 446 outputs, without per-entry exception bits (which this specification
+keeps and which add 8 outputs and 36 inputs). Its outputs are 16 status bits
+and 48 group-PC bits of the head row, 368 payload bits, eight
 BIST fail bits and six scan outputs, and each passes one clamp. All pins face
 east on the 69.12 um of its edge that borders the ROB region, which holds
-1,260 at two-track spacing on M4 and M6, so the pins fill 88% of it. The
+1,260 at two-track spacing on M4 and M6, so the pins fill 86% of it. The
 partition's north edge towards the control region (about 500 more places) is
 the reserve if the count grows.
 

@@ -86,4 +86,674 @@ module lsq_load_queue
   output logic                              inject_done
 );
 
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+  // The index space is padded to whole blocks of eight. Padding entries are
+  // never enabled, so the offer scan can walk aligned blocks.
+  localparam int SLOTS    = 8 * ((LQ_DEPTH + 7) / 8);
+  localparam int BLOCKS   = SLOTS / 8;
+  localparam int BLOCK_W  = LQ_IDX_W - 3;
+  localparam int POS_W    = LQ_IDX_W + 1;
+  localparam int SQ_POS_W = SQ_IDX_W + 1;
+  localparam int PARITY_W = 6;
+  localparam int FLIP_W   = ADDR_W + MASK_W;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+  function automatic logic [SLOTS-1:0] to_slots(input logic [LQ_DEPTH-1:0] entries);
+    to_slots = '0;
+    for (int k = 0; k < LQ_DEPTH; k++) begin
+      to_slots[k] = entries[k];
+    end
+  endfunction
+
+  function automatic logic [SLOTS-1:0] at_or_above(input logic [LQ_IDX_W-1:0] index);
+    for (int k = 0; k < SLOTS; k++) begin
+      at_or_above[k] = k >= int'(index);
+    end
+  endfunction
+
+  // Entries in [start, bound) in circular order, empty when bound lies behind start
+  function automatic logic [SLOTS-1:0] span(input logic [POS_W-1:0] start, input logic [POS_W-1:0] bound);
+    logic [LQ_IDX_W-1:0] start_index;
+    logic [LQ_IDX_W-1:0] bound_index;
+    start_index = start[LQ_IDX_W-1:0];
+    bound_index = bound[LQ_IDX_W-1:0];
+    if (start[POS_W-1] == bound[POS_W-1]) begin
+      span = (bound_index >= start_index) ? (at_or_above(start_index) & ~at_or_above(bound_index)) : '0;
+    end else begin
+      span = (bound_index <= start_index) ? (at_or_above(start_index) | ~at_or_above(bound_index)) : '0;
+    end
+  endfunction
+
+  function automatic logic ahead_or_equal(input logic [POS_W-1:0] position, input logic [POS_W-1:0] reference);
+    if (position[POS_W-1] == reference[POS_W-1]) begin
+      ahead_or_equal = position[LQ_IDX_W-1:0] >= reference[LQ_IDX_W-1:0];
+    end else begin
+      ahead_or_equal = position[LQ_IDX_W-1:0] <= reference[LQ_IDX_W-1:0];
+    end
+  endfunction
+
+  function automatic logic [SLOTS-1:0] lowest_one(input logic [SLOTS-1:0] vector);
+    logic [SLOTS-1:0] below;
+    below = vector << 1;
+    for (int step = 1; step < SLOTS; step = step * 2) begin
+      below = below | (below << step);
+    end
+    lowest_one = vector & ~below;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] first_from(input logic [SLOTS-1:0] vector, input logic [LQ_IDX_W-1:0] start);
+    logic [SLOTS-1:0] upper;
+    upper = vector & at_or_above(start);
+    first_from = (|upper) ? lowest_one(upper) : lowest_one(vector);
+  endfunction
+
+  function automatic logic [LQ_IDX_W-1:0] encode(input logic [SLOTS-1:0] onehot);
+    encode = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (onehot[k]) begin
+        encode = encode | LQ_IDX_W'(k);
+      end
+    end
+  endfunction
+
+  function automatic logic [POS_W-1:0] next_position(input logic [POS_W-1:0] position);
+    if (int'(position[LQ_IDX_W-1:0]) == SLOTS - 1) begin
+      next_position = {~position[POS_W-1], {LQ_IDX_W{1'b0}}};
+    end else begin
+      next_position = position + POS_W'(1);
+    end
+  endfunction
+
+  function automatic logic [PARITY_W-1:0] entry_parity(input logic [ADDR_W-1:0] addr, input logic [MASK_W-1:0] mask);
+    entry_parity[0] = ^addr[7:0];
+    entry_parity[1] = ^addr[15:8];
+    entry_parity[2] = ^addr[23:16];
+    entry_parity[3] = ^addr[31:24];
+    entry_parity[4] = ^addr[ADDR_W-1:32];
+    entry_parity[5] = ^mask;
+  endfunction
+
+  // ==========================================================================
+  // Entry state
+  // ==========================================================================
+  logic [LQ_DEPTH-1:0]  valid_q;
+  logic [LQ_DEPTH-1:0]  executed_q;
+  logic [LQ_DEPTH-1:0]  disable_q;
+  logic [ADDR_W-1:0]    addr_q [LQ_DEPTH];
+  logic [MASK_W-1:0]    mask_q [LQ_DEPTH];
+  logic [PARITY_W-1:0]  parity_q [LQ_DEPTH];
+  logic [ROB_IDX_W-1:0] rob_q [LQ_DEPTH];
+  logic [SQ_POS_W-1:0]  bound_q [LQ_DEPTH];
+
+  logic [SLOTS-1:0]     valid_slots;
+  logic [SLOTS-1:0]     enabled_slots;
+
+  assign valid_slots = to_slots(valid_q);
+  assign enabled_slots = to_slots(~disable_q);
+
+  // ==========================================================================
+  // Commit and flush
+  // ==========================================================================
+  logic [LQ_DEPTH-1:0]  retire;
+
+  always_comb begin
+    for (int j = 0; j < LQ_DEPTH; j++) begin
+      retire[j] = commit_valid && valid_q[j] && rob_q[j][ROB_IDX_W-1:SLOT_W] == commit_row && commit_mask[rob_q[j][SLOT_W-1:0]];
+    end
+  end
+
+  // ==========================================================================
+  // Dispatch group
+  // ==========================================================================
+  logic [ROB_SLOTS-1:0]  group_load;
+  logic [ROB_SLOTS-1:0]  group_store;
+  logic [3:0]            group_loads;
+  logic [ROB_IDX_W-1:0]  rank_rob [ROB_SLOTS];
+  logic [SQ_POS_W-1:0]   rank_bound [ROB_SLOTS];
+  logic [3:0]            taken;
+
+  assign group_load = disp_uop_valid & disp_is_load;
+  assign group_store = disp_uop_valid & disp_is_store;
+
+  // Rank n is the n-th load of the group. Its store boundary is the SQ
+  // position the next store after it takes.
+  always_comb begin
+    logic [2:0] loads_before;
+    logic [2:0] stores_before;
+    loads_before = '0;
+    stores_before = '0;
+    for (int n = 0; n < ROB_SLOTS; n++) begin
+      rank_rob[n] = '0;
+      rank_bound[n] = '0;
+    end
+    for (int k = 0; k < ROB_SLOTS; k++) begin
+      for (int n = 0; n < ROB_SLOTS; n++) begin
+        if (group_load[k] && int'(loads_before) == n) begin
+          rank_rob[n] = rank_rob[n] | disp_rob_idx[ROB_IDX_W*k +: ROB_IDX_W];
+          rank_bound[n] = rank_bound[n] | {sq_offer_wrap[stores_before], sq_offer_idx[SQ_IDX_W*stores_before +: SQ_IDX_W]};
+        end
+      end
+      loads_before = loads_before + 3'(group_load[k]);
+      stores_before = stores_before + 3'(group_store[k]);
+    end
+  end
+
+  always_comb begin
+    group_loads = '0;
+    for (int k = 0; k < ROB_SLOTS; k++) begin
+      group_loads = group_loads + 4'(group_load[k]);
+    end
+  end
+
+  assign taken = (disp_fire && !flush) ? group_loads : 4'd0;
+
+  // ==========================================================================
+  // Offered entries
+  // ==========================================================================
+  // The next eight enabled positions after the tail are kept in offer_q.
+  // Each cycle a window of two aligned blocks from scan_q refills what the
+  // group takes. A disable change restarts the list from the tail.
+  logic [POS_W-1:0]    offer_q [ROB_SLOTS];
+  logic [3:0]          offer_count_q;
+  logic [POS_W-1:0]    scan_q;
+  logic                room_q;
+  logic [POS_W-1:0]    head_q;
+
+  logic [BLOCK_W-1:0]  scan_block;
+  logic [BLOCK_W-1:0]  next_block;
+  logic [BLOCK_W-1:0]  after_block;
+  logic                next_block_wraps;
+  logic                after_block_wraps;
+  logic [15:0]         window;
+  logic [3:0]          window_found;
+  logic [POS_W-1:0]    found_position [ROB_SLOTS];
+  logic [POS_W-1:0]    window_end;
+  logic [POS_W-1:0]    tail_now;
+  logic [3:0]          remaining;
+  logic [3:0]          needed;
+  logic [POS_W-1:0]    offer_next [ROB_SLOTS];
+  logic [3:0]          offer_count_next;
+  logic [POS_W-1:0]    scan_next;
+  logic                disable_event;
+  logic [6:0]          free_count;
+
+  assign scan_block = scan_q[LQ_IDX_W-1:3];
+  assign next_block_wraps = int'(scan_block) == BLOCKS - 1;
+  assign next_block = next_block_wraps ? '0 : scan_block + BLOCK_W'(1);
+  assign after_block_wraps = int'(next_block) == BLOCKS - 1;
+  assign after_block = after_block_wraps ? '0 : next_block + BLOCK_W'(1);
+  assign window_end = {scan_q[POS_W-1] ^ next_block_wraps ^ after_block_wraps, after_block, 3'b000};
+
+  always_comb begin
+    window = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (int'(scan_block) == b) begin
+        window[7:0] = enabled_slots[8*b +: 8];
+      end
+      if (int'(next_block) == b) begin
+        window[15:8] = enabled_slots[8*b +: 8];
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (i < int'(scan_q[2:0])) begin
+        window[i] = 1'b0;
+      end
+    end
+  end
+
+  // The m-th enabled position of the window, low block first
+  always_comb begin
+    logic [3:0] low_count;
+    logic [3:0] high_count;
+    logic [2:0] low_before [8];
+    logic [2:0] high_before [8];
+    logic [2:0] high_rank;
+    logic [3:0] offset;
+    low_count = '0;
+    high_count = '0;
+    for (int i = 0; i < 8; i++) begin
+      low_before[i] = low_count[2:0];
+      high_before[i] = high_count[2:0];
+      low_count = low_count + 4'(window[i]);
+      high_count = high_count + 4'(window[8+i]);
+    end
+    window_found = (5'(low_count) + 5'(high_count) > 5'd8) ? 4'd8 : low_count + high_count;
+    for (int m = 0; m < ROB_SLOTS; m++) begin
+      offset = '0;
+      high_rank = 3'(4'(m) - low_count);
+      for (int i = 0; i < 8; i++) begin
+        if (4'(m) < low_count && window[i] && low_before[i] == 3'(m)) begin
+          offset = offset | 4'(i);
+        end
+        if (4'(m) >= low_count && window[8+i] && high_before[i] == high_rank) begin
+          offset = offset | 4'(8 + i);
+        end
+      end
+      found_position[m] = {scan_q[POS_W-1] ^ (offset[3] & next_block_wraps), offset[3] ? next_block : scan_block, offset[2:0]};
+    end
+  end
+
+  assign tail_now = (offer_count_q != 4'd0) ? offer_q[0] : scan_q;
+  assign remaining = offer_count_q - taken;
+  assign needed = 4'd8 - remaining;
+
+  always_comb begin
+    for (int n = 0; n < ROB_SLOTS; n++) begin
+      offer_next[n] = offer_q[n];
+      for (int s = 0; s <= ROB_SLOTS; s++) begin
+        if (int'(taken) == s && n + s < ROB_SLOTS) begin
+          offer_next[n] = offer_q[n+s];
+        end
+      end
+      for (int r = 0; r < ROB_SLOTS; r++) begin
+        if (int'(remaining) == r && n >= r) begin
+          offer_next[n] = found_position[n-r];
+        end
+      end
+    end
+    offer_count_next = (5'(remaining) + 5'(window_found) > 5'd8) ? 4'd8 : remaining + window_found;
+    scan_next = scan_q;
+    if (needed != 4'd0) begin
+      scan_next = window_end;
+      for (int m = 0; m < ROB_SLOTS; m++) begin
+        if (int'(needed) == m + 1 && window_found > 4'(m)) begin
+          scan_next = next_position(found_position[m]);
+        end
+      end
+    end
+  end
+
+  // Disable changes
+  assign disable_event = (reg_dis_write && reg_dis_word >= 5'd16 && reg_dis_word <= 5'd18)
+                      || ((dis_set_valid || dis_clear_valid) && dis_record >= RECORD_IDX_W'(LQ_RECORD_BASE) && dis_record < RECORD_IDX_W'(LQ_RECORD_BASE + LQ_DEPTH));
+
+  always_comb begin
+    free_count = '0;
+    for (int j = 0; j < LQ_DEPTH; j++) begin
+      free_count = free_count + 7'(!valid_q[j] && !disable_q[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_count_q <= '0;
+      scan_q <= '0;
+      room_q <= 1'b0;
+      for (int n = 0; n < ROB_SLOTS; n++) begin
+        offer_q[n] <= '0;
+      end
+    end else begin
+      offer_q <= offer_next;
+      if (disable_event) begin
+        offer_count_q <= '0;
+        scan_q <= (taken < offer_count_q) ? offer_next[0] : scan_next;
+        room_q <= 1'b0;
+      end else begin
+        offer_count_q <= offer_count_next;
+        scan_q <= scan_next;
+        room_q <= offer_count_next == 4'd8 && free_count >= 7'd8 + 7'(taken);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < ROB_SLOTS; n++) begin
+      lq_offer_idx[LQ_IDX_W*n +: LQ_IDX_W] = offer_q[n][LQ_IDX_W-1:0];
+      lq_offer_wrap[n] = offer_q[n][POS_W-1];
+    end
+  end
+
+  assign lq_room = room_q;
+  assign lq_empty = !(|valid_q);
+
+  // ==========================================================================
+  // Load stage 1: address register
+  // ==========================================================================
+  logic [LD_PIPES-1:0]   ld1_valid_q;
+  logic [LQ_IDX_W-1:0]   ld1_lq_idx_q [LD_PIPES];
+  logic [ADDR_W-1:0]     ld1_addr_q [LD_PIPES];
+  logic [MASK_W-1:0]     ld1_mask_q [LD_PIPES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ld1_valid_q <= '0;
+    end else begin
+      ld1_valid_q <= ld_valid;
+    end
+    for (int l = 0; l < LD_PIPES; l++) begin
+      ld1_lq_idx_q[l] <= ld_lq_idx[LQ_IDX_W*l +: LQ_IDX_W];
+      ld1_addr_q[l] <= ld_addr[ADDR_W*l +: ADDR_W];
+      ld1_mask_q[l] <= ld_mask[MASK_W*l +: MASK_W];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LD_PIPES; l++) begin
+      ld1_addr[ADDR_W*l +: ADDR_W] = ld1_addr_q[l];
+      ld1_mask[MASK_W*l +: MASK_W] = ld1_mask_q[l];
+      ld1_sq_bound[SQ_POS_W*l +: SQ_POS_W] = '0;
+      for (int j = 0; j < LQ_DEPTH; j++) begin
+        if (int'(ld1_lq_idx_q[l]) == j) begin
+          ld1_sq_bound[SQ_POS_W*l +: SQ_POS_W] = bound_q[j];
+        end
+      end
+    end
+  end
+
+  assign ld1_valid = ld1_valid_q;
+
+  // ==========================================================================
+  // Load entry write and error injection
+  // ==========================================================================
+  // The entry takes the address in the cycle after issue, so a store
+  // searching the LQ sees the load from the second cycle after issue.
+  logic                 inject_used_q;
+  logic                 inject_active;
+  logic [FLIP_W-1:0]    inject_flip;
+  logic [LD_PIPES-1:0]  inject_pipe;
+  logic [FLIP_W-1:0]    pipe_word [LD_PIPES];
+  logic [PARITY_W-1:0]  pipe_parity [LD_PIPES];
+  logic [LQ_DEPTH-1:0]  load_write;
+  logic [FLIP_W-1:0]    write_word [LQ_DEPTH];
+  logic [PARITY_W-1:0]  write_parity [LQ_DEPTH];
+  logic [LQ_DEPTH-1:0]  inject_entry;
+
+  assign inject_active = inject_armed && !inject_used_q && int'(inject_bit) < FLIP_W;
+  assign inject_flip = FLIP_W'(1) << inject_bit;
+
+  always_comb begin
+    for (int l = 0; l < LD_PIPES; l++) begin
+      inject_pipe[l] = inject_active && inject_record == RECORD_IDX_W'(LQ_RECORD_BASE) + RECORD_IDX_W'(ld1_lq_idx_q[l]);
+      pipe_parity[l] = entry_parity(ld1_addr_q[l], ld1_mask_q[l]);
+      pipe_word[l] = {ld1_mask_q[l], ld1_addr_q[l]} ^ (inject_pipe[l] ? inject_flip : '0);
+    end
+    for (int j = 0; j < LQ_DEPTH; j++) begin
+      load_write[j] = 1'b0;
+      write_word[j] = '0;
+      write_parity[j] = '0;
+      for (int l = 0; l < LD_PIPES; l++) begin
+        if (ld1_valid_q[l] && int'(ld1_lq_idx_q[l]) == j) begin
+          load_write[j] = valid_q[j] && !retire[j] && !flush;
+          write_word[j] = write_word[j] | pipe_word[l];
+          write_parity[j] = write_parity[j] | pipe_parity[l];
+        end
+      end
+      inject_entry[j] = inject_active && inject_record == RECORD_IDX_W'(LQ_RECORD_BASE + j);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_used_q <= 1'b0;
+      inject_done <= 1'b0;
+    end else begin
+      inject_done <= |(load_write & inject_entry);
+      if (!inject_armed) begin
+        inject_used_q <= 1'b0;
+      end else if (|(load_write & inject_entry) && !inject_sticky) begin
+        inject_used_q <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry parity
+  // ==========================================================================
+  logic [LQ_DEPTH-1:0]  entry_error;
+  logic [SLOTS-1:0]     error_first;
+  logic                 fault_from_lq;
+  logic [ROB_IDX_W-1:0] error_rob;
+
+  always_comb begin
+    for (int j = 0; j < LQ_DEPTH; j++) begin
+      entry_error[j] = executed_q[j] && !retire[j] && !flush && entry_parity(addr_q[j], mask_q[j]) != parity_q[j];
+    end
+  end
+
+  assign error_first = lowest_one(to_slots(entry_error));
+  assign fault_from_lq = !sq_fault_req && (|entry_error);
+
+  always_comb begin
+    error_rob = '0;
+    for (int j = 0; j < LQ_DEPTH; j++) begin
+      if (error_first[j]) begin
+        error_rob = error_rob | rob_q[j];
+      end
+    end
+  end
+
+  // The store queue's request is taken at once, so it never waits on the LQ.
+  assign sq_fault_ack = sq_fault_req;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lsq_fault_valid <= 1'b0;
+      lsq_fault_rob_idx <= '0;
+      lsq_fault_record <= '0;
+    end else begin
+      lsq_fault_valid <= sq_fault_req || fault_from_lq;
+      if (sq_fault_req) begin
+        lsq_fault_rob_idx <= sq_fault_rob_idx;
+        lsq_fault_record <= sq_fault_record;
+      end else if (fault_from_lq) begin
+        lsq_fault_rob_idx <= error_rob;
+        lsq_fault_record <= RECORD_IDX_W'(LQ_RECORD_BASE) + RECORD_IDX_W'(encode(error_first));
+      end else begin
+        lsq_fault_rob_idx <= '0;
+        lsq_fault_record <= '0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry update
+  // ==========================================================================
+  logic [LQ_DEPTH-1:0]  alloc;
+  logic [ROB_IDX_W-1:0] alloc_rob [LQ_DEPTH];
+  logic [SQ_POS_W-1:0]  alloc_bound [LQ_DEPTH];
+
+  always_comb begin
+    for (int j = 0; j < LQ_DEPTH; j++) begin
+      alloc[j] = 1'b0;
+      alloc_rob[j] = '0;
+      alloc_bound[j] = '0;
+      for (int n = 0; n < ROB_SLOTS; n++) begin
+        if (n < int'(taken) && int'(offer_q[n][LQ_IDX_W-1:0]) == j) begin
+          alloc[j] = 1'b1;
+          alloc_rob[j] = alloc_rob[j] | rank_rob[n];
+          alloc_bound[j] = alloc_bound[j] | rank_bound[n];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+      executed_q <= '0;
+    end else begin
+      for (int j = 0; j < LQ_DEPTH; j++) begin
+        if (flush || retire[j]) begin
+          valid_q[j] <= 1'b0;
+          executed_q[j] <= 1'b0;
+        end else if (alloc[j]) begin
+          valid_q[j] <= 1'b1;
+          executed_q[j] <= 1'b0;
+        end else if (load_write[j]) begin
+          executed_q[j] <= 1'b1;
+        end else if (fault_from_lq && error_first[j]) begin
+          executed_q[j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < LQ_DEPTH; j++) begin
+      if (alloc[j]) begin
+        rob_q[j] <= alloc_rob[j];
+        bound_q[j] <= alloc_bound[j];
+      end
+      if (load_write[j]) begin
+        addr_q[j] <= write_word[j][ADDR_W-1:0];
+        mask_q[j] <= write_word[j][FLIP_W-1:ADDR_W];
+        parity_q[j] <= write_parity[j];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Head
+  // ==========================================================================
+  logic [SLOTS-1:0]    kept;
+  logic [SLOTS-1:0]    kept_first;
+  logic [LQ_IDX_W-1:0] kept_index;
+
+  assign kept = flush ? '0 : to_slots(valid_q & ~retire);
+  assign kept_first = first_from(kept, head_q[LQ_IDX_W-1:0]);
+  assign kept_index = encode(kept_first);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_q <= '0;
+    end else if (|kept) begin
+      head_q <= {head_q[POS_W-1] ^ (kept_index < head_q[LQ_IDX_W-1:0]), kept_index};
+    end else begin
+      head_q <= tail_now;
+    end
+  end
+
+  // ==========================================================================
+  // Disable bits
+  // ==========================================================================
+  // A classification beats a register write, which beats the sweep
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      disable_q <= '0;
+    end else begin
+      for (int j = 0; j < LQ_DEPTH; j++) begin
+        if (dis_set_valid && dis_record == RECORD_IDX_W'(LQ_RECORD_BASE + j)) begin
+          disable_q[j] <= 1'b1;
+        end else if (reg_dis_write && reg_dis_word == 5'(16 + j / 32)) begin
+          disable_q[j] <= reg_dis_data[j % 32];
+        end else if (dis_clear_valid && dis_record == RECORD_IDX_W'(LQ_RECORD_BASE + j)) begin
+          disable_q[j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign lq_disable = 96'(disable_q);
+
+  // ==========================================================================
+  // Ordering search
+  // ==========================================================================
+  // Store stage 2 compares against every LQ entry, stage 3 picks the oldest
+  // marked load. Completion and mark leave together from stage 3.
+  logic [ST_PIPES-1:0]  st2_valid_q;
+  logic [ADDR_W-1:0]    st2_addr_q [ST_PIPES];
+  logic [MASK_W-1:0]    st2_mask_q [ST_PIPES];
+  logic [POS_W-1:0]     st2_bound_q [ST_PIPES];
+  logic [ROB_IDX_W-1:0] st2_rob_q [ST_PIPES];
+  logic [SQ_IDX_W-1:0]  st2_sq_idx_q [ST_PIPES];
+
+  logic [SLOTS-1:0]     st2_match [ST_PIPES];
+  logic [POS_W-1:0]     st2_start [ST_PIPES];
+
+  logic [ST_PIPES-1:0]  st3_valid_q;
+  logic [SLOTS-1:0]     st3_match_q [ST_PIPES];
+  logic [LQ_IDX_W-1:0]  st3_start_q [ST_PIPES];
+  logic [ROB_IDX_W-1:0] st3_rob_q [ST_PIPES];
+  logic [SQ_IDX_W-1:0]  st3_sq_idx_q [ST_PIPES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      st2_valid_q <= '0;
+    end else begin
+      st2_valid_q <= flush ? '0 : st1_write;
+    end
+    for (int p = 0; p < ST_PIPES; p++) begin
+      st2_addr_q[p] <= st1_addr[ADDR_W*p +: ADDR_W];
+      st2_mask_q[p] <= st1_mask[MASK_W*p +: MASK_W];
+      st2_bound_q[p] <= st1_lq_bound[POS_W*p +: POS_W];
+      st2_rob_q[p] <= st1_rob_idx[ROB_IDX_W*p +: ROB_IDX_W];
+      st2_sq_idx_q[p] <= st1_sq_idx[SQ_IDX_W*p +: SQ_IDX_W];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < ST_PIPES; p++) begin
+      logic [SLOTS-1:0] younger;
+      younger = ~span(head_q, st2_bound_q[p]);
+      st2_match[p] = '0;
+      for (int j = 0; j < LQ_DEPTH; j++) begin
+        st2_match[p][j] = valid_q[j] && executed_q[j] && younger[j] && addr_q[j] == st2_addr_q[p] && |(mask_q[j] & st2_mask_q[p]);
+      end
+      st2_start[p] = ahead_or_equal(st2_bound_q[p], head_q) ? st2_bound_q[p] : head_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      st3_valid_q <= '0;
+    end else begin
+      st3_valid_q <= flush ? '0 : st2_valid_q;
+    end
+    for (int p = 0; p < ST_PIPES; p++) begin
+      st3_match_q[p] <= st2_match[p];
+      st3_start_q[p] <= st2_start[p][LQ_IDX_W-1:0];
+      st3_rob_q[p] <= st2_rob_q[p];
+      st3_sq_idx_q[p] <= st2_sq_idx_q[p];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < ST_PIPES; p++) begin
+      st3_sq_idx[SQ_IDX_W*p +: SQ_IDX_W] = st3_sq_idx_q[p];
+    end
+  end
+
+  assign st3_valid = st3_valid_q;
+
+  logic [ST_PIPES-1:0]  mark_any;
+  logic [ROB_IDX_W-1:0] mark_rob [ST_PIPES];
+  logic [ST_PIPES-1:0]  complete;
+
+  always_comb begin
+    for (int p = 0; p < ST_PIPES; p++) begin
+      logic [SLOTS-1:0] marked;
+      logic [SLOTS-1:0] oldest;
+      marked = st3_match_q[p] & valid_slots;
+      oldest = first_from(marked, st3_start_q[p]);
+      mark_any[p] = |marked;
+      mark_rob[p] = '0;
+      for (int j = 0; j < LQ_DEPTH; j++) begin
+        if (oldest[j]) begin
+          mark_rob[p] = mark_rob[p] | rob_q[j];
+        end
+      end
+      complete[p] = st3_valid_q[p] && st3_entry_ok[p] && !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      st_cmp_valid <= '0;
+      ord_valid <= '0;
+      st_cmp_rob_idx <= '0;
+      ord_rob_idx <= '0;
+    end else begin
+      st_cmp_valid <= complete;
+      ord_valid <= complete & mark_any;
+      for (int p = 0; p < ST_PIPES; p++) begin
+        st_cmp_rob_idx[ROB_IDX_W*p +: ROB_IDX_W] <= complete[p] ? st3_rob_q[p] : '0;
+        ord_rob_idx[ROB_IDX_W*p +: ROB_IDX_W] <= (complete[p] && mark_any[p]) ? mark_rob[p] : '0;
+      end
+    end
+  end
+
 endmodule

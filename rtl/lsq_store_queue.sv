@@ -110,4 +110,937 @@ module lsq_store_queue
   output logic                              inject_done
 );
 
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+  // The index space is padded to whole blocks of eight. Padding entries are
+  // never enabled, so the offer scan can walk aligned blocks.
+  localparam int SQ_DEPTH = 2 * LQ_DEPTH / 3;
+  localparam int SLOTS    = 8 * ((SQ_DEPTH + 7) / 8);
+  localparam int BLOCKS   = SLOTS / 8;
+  localparam int BLOCK_W  = SQ_IDX_W - 3;
+  localparam int POS_W    = SQ_IDX_W + 1;
+  localparam int LQ_POS_W = LQ_IDX_W + 1;
+  localparam int PARITY_W = 6;
+  localparam int FLIP_W   = ADDR_W + MASK_W;
+  localparam int DATA_FLIP_W = 64 - FLIP_W;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+  function automatic logic [SLOTS-1:0] to_slots(input logic [SQ_DEPTH-1:0] entries);
+    to_slots = '0;
+    for (int k = 0; k < SQ_DEPTH; k++) begin
+      to_slots[k] = entries[k];
+    end
+  endfunction
+
+  function automatic logic [SLOTS-1:0] at_or_above(input logic [SQ_IDX_W-1:0] index);
+    for (int k = 0; k < SLOTS; k++) begin
+      at_or_above[k] = k >= int'(index);
+    end
+  endfunction
+
+  // Entries in [start, bound) in circular order, empty when bound lies behind start
+  function automatic logic [SLOTS-1:0] span(input logic [POS_W-1:0] start, input logic [POS_W-1:0] bound);
+    logic [SQ_IDX_W-1:0] start_index;
+    logic [SQ_IDX_W-1:0] bound_index;
+    start_index = start[SQ_IDX_W-1:0];
+    bound_index = bound[SQ_IDX_W-1:0];
+    if (start[POS_W-1] == bound[POS_W-1]) begin
+      span = (bound_index >= start_index) ? (at_or_above(start_index) & ~at_or_above(bound_index)) : '0;
+    end else begin
+      span = (bound_index <= start_index) ? (at_or_above(start_index) | ~at_or_above(bound_index)) : '0;
+    end
+  endfunction
+
+  function automatic logic [SLOTS-1:0] lowest_one(input logic [SLOTS-1:0] vector);
+    logic [SLOTS-1:0] below;
+    below = vector << 1;
+    for (int step = 1; step < SLOTS; step = step * 2) begin
+      below = below | (below << step);
+    end
+    lowest_one = vector & ~below;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] highest_one(input logic [SLOTS-1:0] vector);
+    logic [SLOTS-1:0] above;
+    above = vector >> 1;
+    for (int step = 1; step < SLOTS; step = step * 2) begin
+      above = above | (above >> step);
+    end
+    highest_one = vector & ~above;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] first_from(input logic [SLOTS-1:0] vector, input logic [SQ_IDX_W-1:0] start);
+    logic [SLOTS-1:0] upper;
+    upper = vector & at_or_above(start);
+    first_from = (|upper) ? lowest_one(upper) : lowest_one(vector);
+  endfunction
+
+  function automatic logic [SQ_IDX_W-1:0] encode(input logic [SLOTS-1:0] onehot);
+    encode = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (onehot[k]) begin
+        encode = encode | SQ_IDX_W'(k);
+      end
+    end
+  endfunction
+
+  function automatic logic [POS_W-1:0] position_of(input logic [SQ_IDX_W-1:0] index, input logic [POS_W-1:0] start);
+    position_of = {start[POS_W-1] ^ (index < start[SQ_IDX_W-1:0]), index};
+  endfunction
+
+  function automatic logic [POS_W-1:0] next_position(input logic [POS_W-1:0] position);
+    if (int'(position[SQ_IDX_W-1:0]) == SLOTS - 1) begin
+      next_position = {~position[POS_W-1], {SQ_IDX_W{1'b0}}};
+    end else begin
+      next_position = position + POS_W'(1);
+    end
+  endfunction
+
+  function automatic logic [PARITY_W-1:0] entry_parity(input logic [ADDR_W-1:0] addr, input logic [MASK_W-1:0] mask);
+    entry_parity[0] = ^addr[7:0];
+    entry_parity[1] = ^addr[15:8];
+    entry_parity[2] = ^addr[23:16];
+    entry_parity[3] = ^addr[31:24];
+    entry_parity[4] = ^addr[ADDR_W-1:32];
+    entry_parity[5] = ^mask;
+  endfunction
+
+  function automatic logic [MASK_W-1:0] data_parity(input logic [DATA_W-1:0] data);
+    for (int b = 0; b < MASK_W; b++) begin
+      data_parity[b] = ^data[8*b +: 8];
+    end
+  endfunction
+
+  // ==========================================================================
+  // Entry state
+  // ==========================================================================
+  logic [SQ_DEPTH-1:0]  valid_q;
+  logic [SQ_DEPTH-1:0]  committed_q;
+  logic [SQ_DEPTH-1:0]  executed_q;
+  logic [SQ_DEPTH-1:0]  data_error_q;
+  logic [SQ_DEPTH-1:0]  reported_q;
+  logic [SQ_DEPTH-1:0]  disable_q;
+  logic [SQ_DEPTH-1:0]  pipe_q;
+  logic [ADDR_W-1:0]    addr_q [SQ_DEPTH];
+  logic [MASK_W-1:0]    mask_q [SQ_DEPTH];
+  logic [PARITY_W-1:0]  parity_q [SQ_DEPTH];
+  logic [MASK_W-1:0]    data_parity_q [SQ_DEPTH];
+  logic [ROB_IDX_W-1:0] rob_q [SQ_DEPTH];
+  logic [LQ_POS_W-1:0]  bound_q [SQ_DEPTH];
+
+  logic [SLOTS-1:0]     valid_slots;
+  logic [SLOTS-1:0]     enabled_slots;
+
+  assign valid_slots = to_slots(valid_q);
+  assign enabled_slots = to_slots(~disable_q);
+
+  // ==========================================================================
+  // Commit and flush
+  // ==========================================================================
+  logic [SQ_DEPTH-1:0]  committing;
+  logic [SQ_DEPTH-1:0]  committed_now;
+  logic [SQ_DEPTH-1:0]  drained;
+
+  always_comb begin
+    for (int k = 0; k < SQ_DEPTH; k++) begin
+      committing[k] = commit_valid && valid_q[k] && rob_q[k][ROB_IDX_W-1:SLOT_W] == commit_row && commit_mask[rob_q[k][SLOT_W-1:0]];
+    end
+  end
+
+  assign committed_now = committed_q | committing;
+
+  // ==========================================================================
+  // Dispatch group
+  // ==========================================================================
+  logic [ROB_SLOTS-1:0]  group_load;
+  logic [ROB_SLOTS-1:0]  group_store;
+  logic [3:0]            group_stores;
+  logic [ROB_IDX_W-1:0]  rank_rob [ROB_SLOTS];
+  logic [LQ_POS_W-1:0]   rank_bound [ROB_SLOTS];
+  logic [3:0]            taken;
+
+  assign group_load = disp_uop_valid & disp_is_load;
+  assign group_store = disp_uop_valid & disp_is_store;
+
+  // Rank n is the n-th store of the group. Its load boundary is the LQ
+  // position the next load after it takes.
+  always_comb begin
+    logic [2:0] loads_before;
+    logic [2:0] stores_before;
+    loads_before = '0;
+    stores_before = '0;
+    for (int n = 0; n < ROB_SLOTS; n++) begin
+      rank_rob[n] = '0;
+      rank_bound[n] = '0;
+    end
+    for (int k = 0; k < ROB_SLOTS; k++) begin
+      for (int n = 0; n < ROB_SLOTS; n++) begin
+        if (group_store[k] && int'(stores_before) == n) begin
+          rank_rob[n] = rank_rob[n] | disp_rob_idx[ROB_IDX_W*k +: ROB_IDX_W];
+          rank_bound[n] = rank_bound[n] | {lq_offer_wrap[loads_before], lq_offer_idx[LQ_IDX_W*loads_before +: LQ_IDX_W]};
+        end
+      end
+      loads_before = loads_before + 3'(group_load[k]);
+      stores_before = stores_before + 3'(group_store[k]);
+    end
+  end
+
+  always_comb begin
+    group_stores = '0;
+    for (int k = 0; k < ROB_SLOTS; k++) begin
+      group_stores = group_stores + 4'(group_store[k]);
+    end
+  end
+
+  assign taken = (disp_fire && !flush) ? group_stores : 4'd0;
+
+  // ==========================================================================
+  // Head and flush rollback
+  // ==========================================================================
+  // A flush frees the uncommitted stores, which are the youngest, and the
+  // tail moves back to the first of them so the queue keeps no holes.
+  logic [POS_W-1:0]    head_q;
+  logic [POS_W-1:0]    tail_now;
+  logic [SLOTS-1:0]    uncommitted;
+  logic [SLOTS-1:0]    uncommitted_first;
+  logic [POS_W-1:0]    rollback;
+  logic [SLOTS-1:0]    kept;
+  logic [SLOTS-1:0]    kept_first;
+
+  assign uncommitted = to_slots(valid_q & ~committed_now);
+  assign uncommitted_first = first_from(uncommitted, head_q[SQ_IDX_W-1:0]);
+  assign rollback = (|uncommitted) ? position_of(encode(uncommitted_first), head_q) : tail_now;
+
+  assign kept = to_slots(valid_q & ~drained & (flush ? committed_now : '1));
+  assign kept_first = first_from(kept, head_q[SQ_IDX_W-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_q <= '0;
+    end else if (|kept) begin
+      head_q <= position_of(encode(kept_first), head_q);
+    end else begin
+      head_q <= flush ? rollback : tail_now;
+    end
+  end
+
+  // ==========================================================================
+  // Offered entries
+  // ==========================================================================
+  // The next eight enabled positions after the tail are kept in offer_q.
+  // Each cycle a window of two aligned blocks from scan_q refills what the
+  // group takes. A disable change or a flush restarts the list.
+  logic [POS_W-1:0]    offer_q [ROB_SLOTS];
+  logic [3:0]          offer_count_q;
+  logic [POS_W-1:0]    scan_q;
+  logic                room_q;
+
+  logic [BLOCK_W-1:0]  scan_block;
+  logic [BLOCK_W-1:0]  next_block;
+  logic [BLOCK_W-1:0]  after_block;
+  logic                next_block_wraps;
+  logic                after_block_wraps;
+  logic [15:0]         window;
+  logic [3:0]          window_found;
+  logic [POS_W-1:0]    found_position [ROB_SLOTS];
+  logic [POS_W-1:0]    window_end;
+  logic [3:0]          remaining;
+  logic [3:0]          needed;
+  logic [POS_W-1:0]    offer_next [ROB_SLOTS];
+  logic [3:0]          offer_count_next;
+  logic [POS_W-1:0]    scan_next;
+  logic                disable_event;
+  logic [6:0]          free_count;
+
+  assign scan_block = scan_q[SQ_IDX_W-1:3];
+  assign next_block_wraps = int'(scan_block) == BLOCKS - 1;
+  assign next_block = next_block_wraps ? '0 : scan_block + BLOCK_W'(1);
+  assign after_block_wraps = int'(next_block) == BLOCKS - 1;
+  assign after_block = after_block_wraps ? '0 : next_block + BLOCK_W'(1);
+  assign window_end = {scan_q[POS_W-1] ^ next_block_wraps ^ after_block_wraps, after_block, 3'b000};
+
+  always_comb begin
+    window = '0;
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (int'(scan_block) == b) begin
+        window[7:0] = enabled_slots[8*b +: 8];
+      end
+      if (int'(next_block) == b) begin
+        window[15:8] = enabled_slots[8*b +: 8];
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (i < int'(scan_q[2:0])) begin
+        window[i] = 1'b0;
+      end
+    end
+  end
+
+  // The m-th enabled position of the window, low block first
+  always_comb begin
+    logic [3:0] low_count;
+    logic [3:0] high_count;
+    logic [2:0] low_before [8];
+    logic [2:0] high_before [8];
+    logic [2:0] high_rank;
+    logic [3:0] offset;
+    low_count = '0;
+    high_count = '0;
+    for (int i = 0; i < 8; i++) begin
+      low_before[i] = low_count[2:0];
+      high_before[i] = high_count[2:0];
+      low_count = low_count + 4'(window[i]);
+      high_count = high_count + 4'(window[8+i]);
+    end
+    window_found = (5'(low_count) + 5'(high_count) > 5'd8) ? 4'd8 : low_count + high_count;
+    for (int m = 0; m < ROB_SLOTS; m++) begin
+      offset = '0;
+      high_rank = 3'(4'(m) - low_count);
+      for (int i = 0; i < 8; i++) begin
+        if (4'(m) < low_count && window[i] && low_before[i] == 3'(m)) begin
+          offset = offset | 4'(i);
+        end
+        if (4'(m) >= low_count && window[8+i] && high_before[i] == high_rank) begin
+          offset = offset | 4'(8 + i);
+        end
+      end
+      found_position[m] = {scan_q[POS_W-1] ^ (offset[3] & next_block_wraps), offset[3] ? next_block : scan_block, offset[2:0]};
+    end
+  end
+
+  assign tail_now = (offer_count_q != 4'd0) ? offer_q[0] : scan_q;
+  assign remaining = offer_count_q - taken;
+  assign needed = 4'd8 - remaining;
+
+  always_comb begin
+    for (int n = 0; n < ROB_SLOTS; n++) begin
+      offer_next[n] = offer_q[n];
+      for (int s = 0; s <= ROB_SLOTS; s++) begin
+        if (int'(taken) == s && n + s < ROB_SLOTS) begin
+          offer_next[n] = offer_q[n+s];
+        end
+      end
+      for (int r = 0; r < ROB_SLOTS; r++) begin
+        if (int'(remaining) == r && n >= r) begin
+          offer_next[n] = found_position[n-r];
+        end
+      end
+    end
+    offer_count_next = (5'(remaining) + 5'(window_found) > 5'd8) ? 4'd8 : remaining + window_found;
+    scan_next = scan_q;
+    if (needed != 4'd0) begin
+      scan_next = window_end;
+      for (int m = 0; m < ROB_SLOTS; m++) begin
+        if (int'(needed) == m + 1 && window_found > 4'(m)) begin
+          scan_next = next_position(found_position[m]);
+        end
+      end
+    end
+  end
+
+  assign disable_event = (reg_dis_write && reg_dis_word >= 5'd20 && reg_dis_word <= 5'd21)
+                      || ((dis_set_valid || dis_clear_valid) && dis_record >= RECORD_IDX_W'(SQ_RECORD_BASE) && dis_record < RECORD_IDX_W'(SQ_RECORD_BASE + SQ_DEPTH));
+
+  always_comb begin
+    free_count = '0;
+    for (int k = 0; k < SQ_DEPTH; k++) begin
+      free_count = free_count + 7'(!valid_q[k] && !disable_q[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_count_q <= '0;
+      scan_q <= '0;
+      room_q <= 1'b0;
+      for (int n = 0; n < ROB_SLOTS; n++) begin
+        offer_q[n] <= '0;
+      end
+    end else begin
+      offer_q <= offer_next;
+      if (flush) begin
+        offer_count_q <= '0;
+        scan_q <= rollback;
+        room_q <= 1'b0;
+      end else if (disable_event) begin
+        offer_count_q <= '0;
+        scan_q <= (taken < offer_count_q) ? offer_next[0] : scan_next;
+        room_q <= 1'b0;
+      end else begin
+        offer_count_q <= offer_count_next;
+        scan_q <= scan_next;
+        room_q <= offer_count_next == 4'd8 && free_count >= 7'd8 + 7'(taken);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < ROB_SLOTS; n++) begin
+      sq_offer_idx[SQ_IDX_W*n +: SQ_IDX_W] = offer_q[n][SQ_IDX_W-1:0];
+      sq_offer_wrap[n] = offer_q[n][POS_W-1];
+    end
+  end
+
+  assign lsq_room = lq_room && room_q;
+  assign lsq_empty = lq_empty && !(|valid_q);
+
+  // ==========================================================================
+  // Entry parity
+  // ==========================================================================
+  logic [SQ_DEPTH-1:0]  entry_error;
+
+  always_comb begin
+    for (int k = 0; k < SQ_DEPTH; k++) begin
+      entry_error[k] = valid_q[k] && (data_error_q[k] || (executed_q[k] && entry_parity(addr_q[k], mask_q[k]) != parity_q[k]));
+    end
+  end
+
+  // ==========================================================================
+  // Store stage 1: address register and entry write
+  // ==========================================================================
+  logic [ST_PIPES-1:0]  st1_valid_q;
+  logic [SQ_IDX_W-1:0]  st1_sq_idx_q [ST_PIPES];
+  logic [ADDR_W-1:0]    st1_addr_q [ST_PIPES];
+  logic [MASK_W-1:0]    st1_mask_q [ST_PIPES];
+  logic [DATA_W-1:0]    st1_data_q [ST_PIPES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      st1_valid_q <= '0;
+    end else begin
+      st1_valid_q <= st_valid;
+    end
+    for (int p = 0; p < ST_PIPES; p++) begin
+      st1_sq_idx_q[p] <= st_sq_idx[SQ_IDX_W*p +: SQ_IDX_W];
+      st1_addr_q[p] <= st_addr[ADDR_W*p +: ADDR_W];
+      st1_mask_q[p] <= st_mask[MASK_W*p +: MASK_W];
+      st1_data_q[p] <= st_data[DATA_W*p +: DATA_W];
+    end
+  end
+
+  // Injection flips bit b of the written entry: address for b < 37, mask
+  // for b < 45, store data bit b - 45 above that.
+  logic                 inject_used_q;
+  logic                 inject_active;
+  logic [63:0]          inject_flip;
+  logic [ST_PIPES-1:0]  inject_pipe;
+  logic [FLIP_W-1:0]    pipe_word [ST_PIPES];
+  logic [DATA_W-1:0]    pipe_data [ST_PIPES];
+  logic [SQ_DEPTH-1:0]  store_write;
+  logic [FLIP_W-1:0]    write_word [SQ_DEPTH];
+  logic [PARITY_W-1:0]  write_parity [SQ_DEPTH];
+  logic [MASK_W-1:0]    write_data_parity [SQ_DEPTH];
+  logic [SQ_DEPTH-1:0]  write_pipe;
+
+  assign inject_active = inject_armed && !inject_used_q;
+  assign inject_flip = 64'd1 << inject_bit;
+
+  always_comb begin
+    for (int p = 0; p < ST_PIPES; p++) begin
+      logic entry_valid;
+      entry_valid = 1'b0;
+      st1_lq_bound[LQ_POS_W*p +: LQ_POS_W] = '0;
+      st1_rob_idx[ROB_IDX_W*p +: ROB_IDX_W] = '0;
+      for (int k = 0; k < SQ_DEPTH; k++) begin
+        if (int'(st1_sq_idx_q[p]) == k) begin
+          entry_valid = valid_q[k];
+          st1_lq_bound[LQ_POS_W*p +: LQ_POS_W] = bound_q[k];
+          st1_rob_idx[ROB_IDX_W*p +: ROB_IDX_W] = rob_q[k];
+        end
+      end
+      st1_write[p] = st1_valid_q[p] && entry_valid && !flush;
+      inject_pipe[p] = inject_active && inject_record == RECORD_IDX_W'(SQ_RECORD_BASE) + RECORD_IDX_W'(st1_sq_idx_q[p]);
+      pipe_word[p] = {st1_mask_q[p], st1_addr_q[p]} ^ (inject_pipe[p] ? inject_flip[FLIP_W-1:0] : '0);
+      pipe_data[p] = st1_data_q[p] ^ (inject_pipe[p] ? DATA_W'(inject_flip[63:FLIP_W]) : '0);
+      st1_sq_idx[SQ_IDX_W*p +: SQ_IDX_W] = st1_sq_idx_q[p];
+      st1_addr[ADDR_W*p +: ADDR_W] = pipe_word[p][ADDR_W-1:0];
+      st1_mask[MASK_W*p +: MASK_W] = pipe_word[p][FLIP_W-1:ADDR_W];
+      st1_data[DATA_W*p +: DATA_W] = pipe_data[p];
+    end
+    for (int k = 0; k < SQ_DEPTH; k++) begin
+      store_write[k] = 1'b0;
+      write_word[k] = '0;
+      write_parity[k] = '0;
+      write_data_parity[k] = '0;
+      write_pipe[k] = 1'b0;
+      for (int p = 0; p < ST_PIPES; p++) begin
+        if (st1_write[p] && int'(st1_sq_idx_q[p]) == k) begin
+          store_write[k] = 1'b1;
+          write_word[k] = write_word[k] | pipe_word[p];
+          write_parity[k] = write_parity[k] | entry_parity(st1_addr_q[p], st1_mask_q[p]);
+          write_data_parity[k] = write_data_parity[k] | data_parity(st1_data_q[p]);
+          write_pipe[k] = write_pipe[k] | (p == 1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_used_q <= 1'b0;
+      inject_done <= 1'b0;
+    end else begin
+      inject_done <= |(st1_write & inject_pipe);
+      if (!inject_armed) begin
+        inject_used_q <= 1'b0;
+      end else if (|(st1_write & inject_pipe) && !inject_sticky) begin
+        inject_used_q <= 1'b1;
+      end
+    end
+  end
+
+  // Store stage 3: the entry must still be valid and clean to complete
+  always_comb begin
+    for (int p = 0; p < ST_PIPES; p++) begin
+      st3_entry_ok[p] = 1'b0;
+      for (int k = 0; k < SQ_DEPTH; k++) begin
+        if (int'(st3_sq_idx[SQ_IDX_W*p +: SQ_IDX_W]) == k) begin
+          st3_entry_ok[p] = st3_valid[p] && valid_q[k] && executed_q[k] && !entry_error[k];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Forwarding search
+  // ==========================================================================
+  // Stage 1 compares the load against every SQ entry older than it, stage 2
+  // picks the youngest match, stage 3 checks that it covers the load.
+  logic [LD_PIPES-1:0]  fwd2_valid_q;
+  logic [SLOTS-1:0]     fwd2_match_q [LD_PIPES];
+  logic [MASK_W-1:0]    fwd2_mask_q [LD_PIPES];
+  logic [SQ_IDX_W-1:0]  fwd2_bound_q [LD_PIPES];
+
+  logic [LD_PIPES-1:0]  fwd3_valid_q;
+  logic [LD_PIPES-1:0]  fwd3_any_q;
+  logic [SQ_IDX_W-1:0]  fwd3_idx_q [LD_PIPES];
+  logic [MASK_W-1:0]    fwd3_mask_q [LD_PIPES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fwd2_valid_q <= '0;
+    end else begin
+      fwd2_valid_q <= ld1_valid;
+    end
+    for (int l = 0; l < LD_PIPES; l++) begin
+      logic [POS_W-1:0]   bound;
+      logic [SLOTS-1:0]   older;
+      logic [ADDR_W-1:0]  addr;
+      logic [MASK_W-1:0]  mask;
+      bound = ld1_sq_bound[POS_W*l +: POS_W];
+      older = span(head_q, bound);
+      addr = ld1_addr[ADDR_W*l +: ADDR_W];
+      mask = ld1_mask[MASK_W*l +: MASK_W];
+      fwd2_match_q[l] <= '0;
+      for (int k = 0; k < SQ_DEPTH; k++) begin
+        fwd2_match_q[l][k] <= valid_q[k] && executed_q[k] && older[k] && addr_q[k] == addr && |(mask_q[k] & mask);
+      end
+      fwd2_mask_q[l] <= mask;
+      fwd2_bound_q[l] <= bound[SQ_IDX_W-1:0];
+    end
+  end
+
+  // The youngest older store is the highest match below the bound, or else
+  // the highest match at or above it, which lies in the previous lap.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fwd3_valid_q <= '0;
+      fwd3_any_q <= '0;
+    end else begin
+      fwd3_valid_q <= fwd2_valid_q;
+      for (int l = 0; l < LD_PIPES; l++) begin
+        fwd3_any_q[l] <= |fwd2_match_q[l];
+      end
+    end
+    for (int l = 0; l < LD_PIPES; l++) begin
+      logic [SLOTS-1:0] below;
+      below = fwd2_match_q[l] & ~at_or_above(fwd2_bound_q[l]);
+      fwd3_idx_q[l] <= encode(highest_one((|below) ? below : fwd2_match_q[l]));
+      fwd3_mask_q[l] <= fwd2_mask_q[l];
+    end
+  end
+
+  // Store writes of the last three cycles, for the reuse check
+  logic [ST_PIPES-1:0]  written1_q;
+  logic [ST_PIPES-1:0]  written2_q;
+  logic [SQ_IDX_W-1:0]  written1_idx_q [ST_PIPES];
+  logic [SQ_IDX_W-1:0]  written2_idx_q [ST_PIPES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written1_q <= '0;
+      written2_q <= '0;
+    end else begin
+      written1_q <= st1_write;
+      written2_q <= written1_q;
+    end
+    written1_idx_q <= st1_sq_idx_q;
+    written2_idx_q <= written1_idx_q;
+  end
+
+  // A load replays when its store was written again between the compare and
+  // the macro read, or when the store is known to be faulty.
+  always_comb begin
+    for (int l = 0; l < LD_PIPES; l++) begin
+      logic [MASK_W-1:0] store_mask;
+      logic              store_bad;
+      logic              rewritten;
+      logic              covered;
+      store_mask = '0;
+      store_bad = 1'b0;
+      fwd3_pipe[l] = 1'b0;
+      fwd3_parity[MASK_W*l +: MASK_W] = '0;
+      for (int k = 0; k < SQ_DEPTH; k++) begin
+        if (int'(fwd3_idx_q[l]) == k) begin
+          store_mask = mask_q[k];
+          store_bad = entry_error[k];
+          fwd3_pipe[l] = pipe_q[k];
+          fwd3_parity[MASK_W*l +: MASK_W] = data_parity_q[k];
+        end
+      end
+      rewritten = 1'b0;
+      for (int p = 0; p < ST_PIPES; p++) begin
+        rewritten = rewritten
+                 || (st1_write[p] && st1_sq_idx_q[p] == fwd3_idx_q[l])
+                 || (written1_q[p] && written1_idx_q[p] == fwd3_idx_q[l])
+                 || (written2_q[p] && written2_idx_q[p] == fwd3_idx_q[l]);
+      end
+      covered = (fwd3_mask_q[l] & ~store_mask) == '0;
+      fwd3_hit[l] = fwd3_valid_q[l] && fwd3_any_q[l] && covered && !rewritten && !store_bad;
+      fwd3_replay[l] = fwd3_valid_q[l] && fwd3_any_q[l] && !(covered && !rewritten && !store_bad);
+      fwd3_idx[SQ_IDX_W*l +: SQ_IDX_W] = fwd3_idx_q[l];
+      fwd3_mask[MASK_W*l +: MASK_W] = fwd3_mask_q[l];
+    end
+  end
+
+  assign fwd3_valid = fwd3_valid_q;
+
+  // ==========================================================================
+  // Drain
+  // ==========================================================================
+  // Candidates are the next two stores after drain_pos_q, registered a cycle
+  // ahead. A pair is issued only while the ports did not stall in the last
+  // cycle, and the ports are reloaded only as a pair, so port 0 always holds
+  // the older store. A read that cannot land is dropped and issued again.
+  logic [1:0]           candidate_valid_q;
+  logic [POS_W-1:0]     candidate_q [2];
+  logic [POS_W-1:0]     drain_pos_q;
+  logic [1:0]           drain1_valid_q;
+  logic [POS_W-1:0]     drain1_pos_q [2];
+  logic [SQ_IDX_W-1:0]  out_idx_q [2];
+  logic                 stall_q;
+  logic                 rollback_q;
+  logic [POS_W-1:0]     rollback_pos_q;
+  logic                 uncorrectable_q;
+  logic                 late_req_q;
+  logic [SQ_IDX_W-1:0]  late_idx_q;
+
+  logic [1:0]           candidate_ready;
+  logic [1:0]           candidate_bad;
+  logic [1:0]           candidate_pipe;
+  logic [MASK_W-1:0]    drain_parity [2];
+  logic [ADDR_W-1:0]    drain_addr [2];
+  logic [MASK_W-1:0]    drain_mask [2];
+  logic                 issue_ok;
+  logic                 late_trigger;
+  logic                 ports_free;
+  logic                 load_pair;
+  logic [1:0]           good;
+  logic                 drop;
+  logic [POS_W-1:0]     drop_pos;
+  logic [POS_W-1:0]     drain_pos_next;
+  logic [SLOTS-1:0]     pending;
+  logic [SLOTS-1:0]     pending_first;
+  logic [SLOTS-1:0]     pending_second;
+
+  logic [1:0]           candidate_committed;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      candidate_committed[c] = 1'b0;
+      candidate_bad[c] = 1'b0;
+      candidate_pipe[c] = 1'b0;
+      for (int k = 0; k < SQ_DEPTH; k++) begin
+        if (int'(candidate_q[c][SQ_IDX_W-1:0]) == k) begin
+          candidate_committed[c] = candidate_valid_q[c] && valid_q[k] && committed_q[k] && executed_q[k];
+          candidate_bad[c] = entry_error[k];
+          candidate_pipe[c] = pipe_q[k];
+        end
+      end
+    end
+    candidate_ready[0] = candidate_committed[0] && !candidate_bad[0];
+    candidate_ready[1] = candidate_committed[1] && !candidate_bad[1] && candidate_ready[0];
+  end
+
+  // A committed store found faulty at the drain point is held there for good
+  assign late_trigger = candidate_committed[0] && candidate_bad[0] && !rollback_q && !uncorrectable_q;
+
+  assign issue_ok = !stall_q && !rollback_q && !uncorrectable_q;
+  assign drain_issue = issue_ok ? candidate_ready : 2'b00;
+  assign drain_pipe = candidate_pipe;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      drain_idx[SQ_IDX_W*c +: SQ_IDX_W] = candidate_q[c][SQ_IDX_W-1:0];
+      drain_parity[c] = '0;
+      drain_addr[c] = '0;
+      drain_mask[c] = '0;
+      for (int k = 0; k < SQ_DEPTH; k++) begin
+        if (int'(drain1_pos_q[c][SQ_IDX_W-1:0]) == k) begin
+          drain_parity[c] = data_parity_q[k];
+          drain_addr[c] = addr_q[k];
+          drain_mask[c] = mask_q[k];
+        end
+      end
+      drain1_parity[MASK_W*c +: MASK_W] = drain_parity[c];
+    end
+  end
+
+  // Data check of the pair read last cycle
+  assign ports_free = &(~st_drain_valid | st_drain_ready);
+  assign load_pair = drain1_valid_q[0] && ports_free;
+  assign good[0] = drain1_valid_q[0] && !drain1_data_err[0];
+  assign good[1] = drain1_valid_q[1] && !drain1_data_err[1] && good[0];
+  assign drain_load = load_pair ? good : 2'b00;
+  assign drop = drain1_valid_q[0] && !(load_pair && good[0] && (good[1] || !drain1_valid_q[1]));
+  assign drop_pos = (load_pair && good[0]) ? drain1_pos_q[1] : drain1_pos_q[0];
+
+  always_comb begin
+    for (int k = 0; k < SQ_DEPTH; k++) begin
+      drained[k] = 1'b0;
+      for (int d = 0; d < 2; d++) begin
+        if (st_drain_valid[d] && st_drain_ready[d] && int'(out_idx_q[d]) == k) begin
+          drained[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Next candidates, searched from the drain position to the tail
+  always_comb begin
+    if (rollback_q) begin
+      drain_pos_next = rollback_pos_q;
+    end else if (drain_issue[1]) begin
+      drain_pos_next = next_position(candidate_q[1]);
+    end else if (drain_issue[0]) begin
+      drain_pos_next = next_position(candidate_q[0]);
+    end else begin
+      drain_pos_next = drain_pos_q;
+    end
+    pending = valid_slots & span(drain_pos_next, tail_now);
+    pending_first = first_from(pending, drain_pos_next[SQ_IDX_W-1:0]);
+    pending_second = first_from(pending & ~pending_first, drain_pos_next[SQ_IDX_W-1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid_q <= '0;
+      drain_pos_q <= '0;
+      drain1_valid_q <= '0;
+      st_drain_valid <= '0;
+      stall_q <= 1'b0;
+      rollback_q <= 1'b0;
+      uncorrectable_q <= 1'b0;
+      late_req_q <= 1'b0;
+      late_idx_q <= '0;
+      st_drain_addr <= '0;
+      st_drain_mask <= '0;
+      for (int c = 0; c < 2; c++) begin
+        candidate_q[c] <= '0;
+        drain1_pos_q[c] <= '0;
+        out_idx_q[c] <= '0;
+      end
+      rollback_pos_q <= '0;
+    end else begin
+      candidate_valid_q <= {|(pending & ~pending_first), |pending};
+      candidate_q[0] <= position_of(encode(pending_first), drain_pos_next);
+      candidate_q[1] <= position_of(encode(pending_second), drain_pos_next);
+      drain_pos_q <= drain_pos_next;
+      drain1_valid_q <= drop ? 2'b00 : drain_issue;
+      drain1_pos_q <= candidate_q;
+      stall_q <= |(st_drain_valid & ~st_drain_ready);
+      rollback_q <= drop;
+      rollback_pos_q <= drop_pos;
+      if (load_pair) begin
+        st_drain_valid <= good;
+        for (int d = 0; d < 2; d++) begin
+          out_idx_q[d] <= drain1_pos_q[d][SQ_IDX_W-1:0];
+          st_drain_addr[ADDR_W*d +: ADDR_W] <= drain_addr[d];
+          st_drain_mask[MASK_W*d +: MASK_W] <= drain_mask[d];
+        end
+      end else begin
+        st_drain_valid <= st_drain_valid & ~st_drain_ready;
+      end
+      if (late_trigger) begin
+        uncorrectable_q <= 1'b1;
+        late_req_q <= 1'b1;
+        late_idx_q <= candidate_q[0][SQ_IDX_W-1:0];
+      end else if (sq_late_fault_ack) begin
+        late_req_q <= 1'b0;
+      end
+    end
+  end
+
+  assign sq_uncorrectable = uncorrectable_q;
+  assign sq_late_fault_req = late_req_q;
+  assign sq_late_fault_record = late_req_q ? RECORD_IDX_W'(SQ_RECORD_BASE) + RECORD_IDX_W'(late_idx_q) : '0;
+
+  // ==========================================================================
+  // Uncommitted entry faults
+  // ==========================================================================
+  // The load queue takes the request in the cycle it is raised, so the
+  // entry is marked reported when the request is registered.
+  logic [SLOTS-1:0]     fault_candidates;
+  logic [SLOTS-1:0]     fault_first;
+  logic                 fault_req_q;
+  logic [SQ_IDX_W-1:0]  fault_idx_q;
+  logic [ROB_IDX_W-1:0] fault_rob_q;
+  logic [ROB_IDX_W-1:0] fault_rob;
+  logic                 fault_pick;
+
+  assign fault_candidates = to_slots(entry_error & ~committed_now & ~reported_q) & (flush ? '0 : '1);
+  assign fault_first = lowest_one(fault_candidates);
+  assign fault_pick = (|fault_candidates) && (!fault_req_q || sq_fault_ack);
+
+  always_comb begin
+    fault_rob = '0;
+    for (int k = 0; k < SQ_DEPTH; k++) begin
+      if (fault_first[k]) begin
+        fault_rob = fault_rob | rob_q[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fault_req_q <= 1'b0;
+      fault_idx_q <= '0;
+      fault_rob_q <= '0;
+    end else if (fault_pick) begin
+      fault_req_q <= 1'b1;
+      fault_idx_q <= encode(fault_first);
+      fault_rob_q <= fault_rob;
+    end else if (sq_fault_ack) begin
+      fault_req_q <= 1'b0;
+    end
+  end
+
+  assign sq_fault_req = fault_req_q;
+  assign sq_fault_rob_idx = fault_req_q ? fault_rob_q : '0;
+  assign sq_fault_record = fault_req_q ? RECORD_IDX_W'(SQ_RECORD_BASE) + RECORD_IDX_W'(fault_idx_q) : '0;
+
+  // ==========================================================================
+  // Entry update
+  // ==========================================================================
+  logic [SQ_DEPTH-1:0]  alloc;
+  logic [ROB_IDX_W-1:0] alloc_rob [SQ_DEPTH];
+  logic [LQ_POS_W-1:0]  alloc_bound [SQ_DEPTH];
+  logic [SQ_DEPTH-1:0]  data_bad;
+
+  always_comb begin
+    for (int k = 0; k < SQ_DEPTH; k++) begin
+      alloc[k] = 1'b0;
+      alloc_rob[k] = '0;
+      alloc_bound[k] = '0;
+      for (int n = 0; n < ROB_SLOTS; n++) begin
+        if (n < int'(taken) && int'(offer_q[n][SQ_IDX_W-1:0]) == k) begin
+          alloc[k] = 1'b1;
+          alloc_rob[k] = alloc_rob[k] | rank_rob[n];
+          alloc_bound[k] = alloc_bound[k] | rank_bound[n];
+        end
+      end
+      data_bad[k] = 1'b0;
+      for (int l = 0; l < LD_PIPES; l++) begin
+        if (fwd_err_valid[l] && int'(fwd_err_idx[SQ_IDX_W*l +: SQ_IDX_W]) == k) begin
+          data_bad[k] = 1'b1;
+        end
+      end
+      for (int d = 0; d < 2; d++) begin
+        if (drain1_valid_q[d] && drain1_data_err[d] && int'(drain1_pos_q[d][SQ_IDX_W-1:0]) == k) begin
+          data_bad[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+      committed_q <= '0;
+      executed_q <= '0;
+      data_error_q <= '0;
+      reported_q <= '0;
+    end else begin
+      for (int k = 0; k < SQ_DEPTH; k++) begin
+        if (drained[k] || (flush && !committed_now[k])) begin
+          valid_q[k] <= 1'b0;
+          committed_q[k] <= 1'b0;
+        end else if (alloc[k]) begin
+          valid_q[k] <= 1'b1;
+          committed_q[k] <= 1'b0;
+        end else if (committing[k]) begin
+          committed_q[k] <= 1'b1;
+        end
+        if (alloc[k]) begin
+          executed_q[k] <= 1'b0;
+          data_error_q[k] <= 1'b0;
+          reported_q[k] <= 1'b0;
+        end else begin
+          if (store_write[k]) begin
+            executed_q[k] <= 1'b1;
+          end
+          if (data_bad[k]) begin
+            data_error_q[k] <= 1'b1;
+          end else if (store_write[k]) begin
+            data_error_q[k] <= 1'b0;
+          end
+          if (fault_pick && fault_first[k]) begin
+            reported_q[k] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SQ_DEPTH; k++) begin
+      if (alloc[k]) begin
+        rob_q[k] <= alloc_rob[k];
+        bound_q[k] <= alloc_bound[k];
+      end
+      if (store_write[k]) begin
+        addr_q[k] <= write_word[k][ADDR_W-1:0];
+        mask_q[k] <= write_word[k][FLIP_W-1:ADDR_W];
+        parity_q[k] <= write_parity[k];
+        data_parity_q[k] <= write_data_parity[k];
+        pipe_q[k] <= write_pipe[k];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Disable bits
+  // ==========================================================================
+  // A classification beats a register write, which beats the sweep
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      disable_q <= '0;
+    end else begin
+      for (int k = 0; k < SQ_DEPTH; k++) begin
+        if (dis_set_valid && dis_record == RECORD_IDX_W'(SQ_RECORD_BASE + k)) begin
+          disable_q[k] <= 1'b1;
+        end else if (reg_dis_write && reg_dis_word == 5'(20 + k / 32)) begin
+          disable_q[k] <= reg_dis_data[k % 32];
+        end else if (dis_clear_valid && dis_record == RECORD_IDX_W'(SQ_RECORD_BASE + k)) begin
+          disable_q[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign sq_disable = 64'(disable_q);
+
 endmodule

@@ -174,8 +174,9 @@ marked so, and one that does not exist yet is marked as planned.
        70 um.
      - High
      - The ROB and LSQ boundary west of the notch moves down (to
-       y = 43.2 um after snapping), which brings the regions to about 66%
-       and 62%.
+       y = 43.2 um after snapping), which brings them to about 66% and 62%
+       at the start. The partition was later widened by 3.5 um, which takes
+       the ROB region to 69%.
      - ``scripts/region_utilization.py`` on the placed design (written, not yet
        run).
    * - DR-17

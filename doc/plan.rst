@@ -601,20 +601,25 @@ about 0.13 um2 a cell and the macro outlines.
 =============  =====================================  ==============================================  =====
 Region         Place (um)                             Contents                                        Use
 =============  =====================================  ==============================================  =====
-``rob_upper``  x 0 to 27.648, y 0 to 112.320          Partition on VDD_SW with its own grid, about     64%
-                                                      9,000 cells and eight payload macros
-Control        x 0 to 27.648, y 112.320 to 138.240    ``ctl_regs``, ``power_ctl``, reset and           49%
+``rob_upper``  x 0 to 31.104, y 0 to 112.320          Partition on VDD_SW with its own grid, 9,230     65%
+                                                      cells as first placed and eight payload macros
+Control        x 0 to 31.104, y 112.320 to 138.240    ``ctl_regs``, ``power_ctl``, reset and           44%
                                                       request synchronizers, about 2,700 cells
-Clamps         x 27.648 to 34.560,                    ``iso_clamp``, 446 clamps along the              7%
+Clamps         x 31.104 to 38.016,                    ``iso_clamp``, 446 clamps along the              7%
                y 43.200 to 112.320                    partition's pins
-ROB            x 34.560 to 110.592,                   Dispatch, lower status, commit, row PC, fault    66%
+ROB            x 38.016 to 110.592,                   Dispatch, lower status, commit, row PC, fault    69%
                y 43.200 to 112.320, and               log, about 27,000 cells, eight payload and two
-               x 27.648 to 110.592,                   fault-log macros
+               x 31.104 to 110.592,                   fault-log macros
                y 112.320 to 138.240
-LSQ            x 27.648 to 110.592, y 0 to 43.200,    LQ and SQ, forwarding, store data, drain,        62%
+LSQ            x 31.104 to 110.592, y 0 to 43.200,    LQ and SQ, forwarding, store data, drain,        63%
                and x 110.592 to 221.184,              ``mbist``, about 42,500 cells and six
                y 0 to 69.120                          store-data macros
 =============  =====================================  ==============================================  =====
+
+The partition was first drawn 27.648 um wide from the estimate. Its first
+placement filled 78% of its rows, so it was widened to 31.104 um (two more
+steps of the grid), where it fills 65% and keeps setup slack. The ROB region
+gave up that strip and now starts at 69%, the densest region.
 
 The boundary between the ROB and LSQ regions west of the notch sits at
 y = 43.200 um, which balances the two. Macros stand in mirrored pairs whose
@@ -644,7 +649,7 @@ Edge           Span (um)                               Ports                    
 North          x 3.456 to 117.504 at y 142.560         ``disp_``, ``cmt_``              845    2,079
 Notch          y 84.000 to 142.560 at x 117.504, and   ``wb_``                          96     3,083
                x 117.504 to 228.096 at y 73.440
-South          x 31.104 to 228.096 at y 0              ``ld_``, ``st_``                 844    3,591
+South          x 34.560 to 228.096 at y 0              ``ld_``, ``st_``                 844    3,528
 West           y 114.480 to 142.560 at x 0             clocks, resets, ``axi_``,        194    511
                                                        ``pwr_``, ``scan_``, ``test_``
 =============  ======================================  ===============================  =====  ========
@@ -670,7 +675,7 @@ The grid uses M1 and M2 rails and straps on M5 to M9, with signals up to
 M7. M8 and M9 carry power alone, and the M7 straps are narrow and 10.8 um
 apart, to leave tracks. Each rail is fed from bumps at a 50 um pitch, with
 the VSS bumps halfway between those of VDD. VDD_SW bumps lie over
-``rob_upper`` only, three of them on its centre line, and VDD bumps over the
+``rob_upper`` only, three of them on its centre line (x = 15.552 um), and VDD bumps over the
 rest. The partition has its own grid up to M7 with pins there, joined by the
 top's VDD_SW straps on M8 and M9. The grid over the partition and the ROB region is
 designed for their power density (see `Static IR drop`_).

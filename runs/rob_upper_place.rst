@@ -1,0 +1,86 @@
+.. ===========================================================================
+.. rob_upper_place.rst   First placements of the rob_upper partition
+.. ===========================================================================
+
+rob_upper placement, runs U1 and U2
+===================================
+
+The partition was synthesized alone from the RTL of commit 9c440b8 (7,245
+cells, 2,112 flops, 32 clock gates, 1,864 um2 with its eight payload macros)
+and placed on the floorplan of the plan: payload macros in two columns at the
+west edge facing east, every pin on the east edge between y = 43.2 and
+112.32 um, scan flops swapped after the floorplan and stitched into six chains
+after global placement. Timing is at the slow corner with the partition's
+full-window constraints (230 ps in, 355 ps out, 25 ps uncertainty, 5% derates),
+on placement parasitics with ideal clocks.
+
+1. Cause
+--------
+
+At the planned width of 27.648 um (U1), timing met but the rows were 78% full
+and the core, macros included, 74% against the floorplan check's bound of
+70%. Placement had grown the cell area by 29% over synthesis:
+
+================================  ==========  ==========
+Cells                             Synthesis   Placed
+================================  ==========  ==========
+Flops (DFFHQN, then SDFH)         616 um2     770 um2
+Buffers (ports, repair)           0           112 um2
+Taps and end caps                 0           42 um2
+Tie cells (macro write masks)     0           16 um2
+All cells                         1,204 um2   1,549 um2
+================================  ==========  ==========
+
+The scan twin alone costs a quarter more area per flop, and the partition is
+mostly flops.
+
+2. Fix
+------
+
+The partition was widened by two steps of the floorplan grid to 31.104 um
+(U2), which keeps every edge on the grid and moves the top's regions east by
+3.456 um. The top's core is unchanged.
+
+3. Results
+----------
+
+The table compares both runs.
+
+=========================  ==========  ==========
+Figure                     U1          U2
+=========================  ==========  ==========
+Die (um)                   27.648 x    31.104 x
+                           112.32      112.32
+Placed cells (no taps)     9,197       9,230
+Setup WNS / TNS (ps)       +28.4 / 0   +20.1 / 0
+Hold WNS, ideal (ps)       +20.8       +20.4
+Rows used                  77.9%       65.3%
+Core used, with macros     74%         67.8%
+SLVT cells                 6.0%        6.2%
+Global route overflow      not read    0
+=========================  ==========  ==========
+
+The worst path of U2 is the commit loop's crossing, from the head row select
+to the row status, 203 ps from pin to pin against its 223 ps:
+
+.. code-block:: text
+
+   230.0  230.0 v input external delay
+     2.0  232.0 v head_row_hot[4] (in)
+    ...
+    29.0  433.0 v output1278/Y (BUFx6f_ASAP7_75t_SL)
+                        453.3   data required time
+                         20.1   slack (MET)
+
+Global routing of U2 leaves no overflow; its tightest spot, at the pins' end
+of the east edge, is at 117% of what detailed routing can fill, with 7% of
+the die above 100%. The floorplan check passes every rule on U2 (with its
+settings reader patched to take multi-line settings, a fault of that script
+reported to its owner).
+
+4. Not checked
+--------------
+
+Clocks are ideal: no clock tree, no hold repair, no routing. The partition's
+timing views used by the top come from this placement and so carry no clock
+latency.

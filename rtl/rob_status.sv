@@ -188,7 +188,7 @@ module rob_status
   logic [ROB_IDX_W-1:0]                     elr_idx_q;
   logic [EXC_W-1:0]                         elr_code_q;
   logic [RECORD_IDX_W-1:0]                  elr_record_q;
-  logic [ROB_IDX_W-1:0]                     commit_point;
+  logic [ROB_IDX_W-1:0]                     head_base;
   location_t                                candidate [CANDIDATES];
   location_t                                level1 [8];
   location_t                                level2 [4];
@@ -204,10 +204,10 @@ module rob_status
     return left;
   endfunction
 
-  // Age counts from the oldest unretired entry. Allocated rows follow the
-  // head in index order modulo 64 even across a half-window wrap, since rows
-  // 32 to 63 are then empty.
-  assign commit_point = {head_row, SLOT_W'($countones(head_retired))};
+  // Age counts from the head row. Allocated rows follow the head in index
+  // order modulo 64 even across a half-window wrap, since rows 32 to 63 are
+  // then empty.
+  assign head_base = {head_row, SLOT_W'(0)};
 
 
   always_comb begin
@@ -229,13 +229,14 @@ module rob_status
     candidate[CANDIDATES-1].idx = elr_idx_q;
     candidate[CANDIDATES-1].code = elr_code_q;
     candidate[CANDIDATES-1].record = elr_record_q;
-    // A micro-op in flight is less than 62 rows from the commit point, since
-    // a group needs two free rows. An age of 496 or more is therefore a
-    // retired entry, whose late set must neither enter the register nor keep
-    // it. Rows not allocated are left out above.
+    // A retired entry's late set must neither enter the register nor keep
+    // it. Such an entry is a retired slot of the head row, or sits in the
+    // row before it, which is freed a cycle after the head leaves it. A
+    // micro-op in flight is less than 62 rows from the head, since a group
+    // needs two free rows. Rows not allocated are left out above.
     for (int c = 0; c < CANDIDATES; c++) begin
-      candidate[c].age = candidate[c].idx - commit_point;
-      candidate[c].valid = candidate[c].valid & ~&candidate[c].age[ROB_IDX_W-1:4];
+      candidate[c].age = candidate[c].idx - head_base;
+      candidate[c].valid = candidate[c].valid & ~&candidate[c].age[ROB_IDX_W-1:SLOT_W] & ~(candidate[c].age[ROB_IDX_W-1:SLOT_W] == '0 & head_retired[candidate[c].age[SLOT_W-1:0]]);
     end
   end
 

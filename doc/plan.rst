@@ -592,6 +592,14 @@ the estimate at 62.8%. The die adds 3.456 um east and west and 2.160 um north
 and south, so it measures 228.096 by 142.560 um and is drawn as that
 polygon. The outline is recomputed from trial synthesis by the same rule.
 
+The partition's first synthesis and placement differ from the estimate. It
+synthesized to 7,245 cells, 20% fewer than estimated, but at 0.166 um2 a
+cell rather than 0.13, because flops are 29% of its cells. Placement then
+added 29% of area, mostly for the scan twins of the flops (a quarter larger)
+and for port buffers and taps. If the top's cells come out the same way, its
+cells and macros fill about 79% of its part of the core rather than 62%, and
+the outline must grow by about a quarter. The top's trial synthesis decides.
+
 Regions
 -------
 
@@ -782,22 +790,25 @@ Commit loop
 A cycle of 833.3 ps leaves about 660 ps for logic and wire after the setup
 uncertainty (25 ps), the clock-to-output delay (about 95 ps) and the setup
 time (about 20 ps) of the kit's slow-corner flop, and a 5% OCV derate. The
-commit loop is planned at 550 ps, split as below.
+commit loop is planned at 550 ps of logic and wire in three segments, which
+set the partition's port budgets. They are listed below.
 
-===================================================================  =========
-Step                                                                 Estimate
-===================================================================  =========
-Head pointer to the row select of both halves                        60 ps
-Row select of 24 status bits from 32 rows, in each half              120 ps
-Clamp and about 90 um of wire from the partition                     90 ps
-Half select                                                          30 ps
-Retire count from the oldest unretired slot                          120 ps
-Head advance with wrap at the registered row, freed-slot mask        130 ps
-Total                                                                550 ps
-===================================================================  =========
+================================================================  =======  ==========
+Segment                                                           Planned  Budget
+================================================================  =======  ==========
+Head register to the partition's row-select pins (fanout, 90 um)  130 ps   230 ps in
+Row select of the head row's status in the partition, pin to pin  170 ps   223 ps
+Status pins through the clamps and 90 um of wire, retire count,   250 ps   355 ps out
+head advance and freed-row register
+Total                                                             550 ps   808 ps
+================================================================  =======  ==========
 
-The margin is about 110 ps, or four gate delays at the slow corner (a fanout
-of four is about 30 ps there). The loop is the design's first timing risk.
+The budgets share the cycle less its uncertainty in proportion to the
+planned segments, so each keeps the same part of the spare time. The loop
+keeps about 110 ps over the plan, about four gate delays at the slow corner
+(a fanout of four is about 30 ps there). The first placement of the
+partition met its share with 203 ps from pin to pin, 20 ps of slack, on
+ideal clocks. The loop is the design's first timing risk.
 
 Forwarding search
 -----------------

@@ -363,7 +363,7 @@ Resets
 ======
 
 Each reset acts on its own domain alone. While a domain is in reset, none of
-its ports accepts a transfer and none of its outputs offers one. A domain is
+its ports accepts a transfer and none of its outputs offers a new one. A domain is
 in reset from the assertion of its reset pin until the second rising edge of
 its clock after the pin is released.
 
@@ -389,9 +389,12 @@ BIST results              Cleared, BIST stopped
 Power control             Isolated: clamps closed, partition in reset,
                           ``pwr_sw_ack`` high. After release a low request
                           starts a power-up.
-AXI4-Lite                 No ready or valid output high. An access that has
-                          not yet acted on the core domain waits, and one that
-                          has acted is answered after the reset ends.
+AXI4-Lite                 No ready is high and no new response is raised. A
+                          response already offered when the reset asserts
+                          stays until it is taken, as AXI requires. An access
+                          that has not yet acted on the core domain waits,
+                          and one that has acted is answered after the reset
+                          ends.
 Registers on ctl_clk      Kept, injection included
 ========================  ====================================================
 

@@ -891,19 +891,14 @@ module lsq_store_queue
   // ==========================================================================
   // Uncommitted entry faults
   // ==========================================================================
-  // The load queue takes the request in the cycle it is raised, so the
-  // entry is marked reported when the request is registered.
+  // The request leaves unregistered, and the load queue takes it in the
+  // same cycle, so an SQ fault reaches the set port as soon as an LQ fault.
   logic [SLOTS-1:0]     fault_candidates;
   logic [SLOTS-1:0]     fault_first;
-  logic                 fault_req_q;
-  logic [SQ_IDX_W-1:0]  fault_idx_q;
-  logic [ROB_IDX_W-1:0] fault_rob_q;
   logic [ROB_IDX_W-1:0] fault_rob;
-  logic                 fault_pick;
 
   assign fault_candidates = to_slots(entry_error & ~committed_now & ~reported_q) & (flush ? '0 : '1);
   assign fault_first = lowest_one(fault_candidates);
-  assign fault_pick = (|fault_candidates) && (!fault_req_q || sq_fault_ack);
 
   always_comb begin
     fault_rob = '0;
@@ -914,23 +909,9 @@ module lsq_store_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fault_req_q <= 1'b0;
-      fault_idx_q <= '0;
-      fault_rob_q <= '0;
-    end else if (fault_pick) begin
-      fault_req_q <= 1'b1;
-      fault_idx_q <= encode(fault_first);
-      fault_rob_q <= fault_rob;
-    end else if (sq_fault_ack) begin
-      fault_req_q <= 1'b0;
-    end
-  end
-
-  assign sq_fault_req = fault_req_q;
-  assign sq_fault_rob_idx = fault_req_q ? fault_rob_q : '0;
-  assign sq_fault_record = fault_req_q ? RECORD_IDX_W'(SQ_RECORD_BASE) + RECORD_IDX_W'(fault_idx_q) : '0;
+  assign sq_fault_req = |fault_candidates;
+  assign sq_fault_rob_idx = fault_rob;
+  assign sq_fault_record = (|fault_candidates) ? RECORD_IDX_W'(SQ_RECORD_BASE) + RECORD_IDX_W'(encode(fault_first)) : '0;
 
   // ==========================================================================
   // Entry update
@@ -997,7 +978,7 @@ module lsq_store_queue
           end else if (store_write[k]) begin
             data_error_q[k] <= 1'b0;
           end
-          if (fault_pick && fault_first[k]) begin
+          if (sq_fault_ack && fault_first[k]) begin
             reported_q[k] <= 1'b1;
           end
         end

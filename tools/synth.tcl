@@ -28,7 +28,7 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 
-set options [list -top $top -include rtl]
+set options [list -top $top -include [file dirname [lindex $files 0]]]
 foreach param $::env(SYNTH_PARAMS) { lappend options -parameter $param }
 foreach box $::env(SYNTH_BLACKBOX) { lappend options -blackbox $box }
 read_rtl {*}$options {*}$files

@@ -42,7 +42,8 @@ DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF
 # ----------------------------------------------------------------------------
 # Sources and constraints
 # ----------------------------------------------------------------------------
-RTL_FILES    := rtl/shehnai_pkg.sv $(filter-out rtl/shehnai_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR      ?= rtl
+RTL_FILES    ?= $(RTL_DIR)/shehnai_pkg.sv $(filter-out $(RTL_DIR)/shehnai_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 sdc_of        = $(firstword $(wildcard constraints/$(1)_full_window.sdc) $(FLOW_BUILD)/$(1).private.sdc)
 sdc_inputs    = $(wildcard constraints/$(1)_*.sdc) $(call sdc_of,$(1))
 

@@ -54,6 +54,22 @@ foreach inst [$block getInsts] {
 }
 set slvt_share [expr {100.0 * [dict get $by_vt SL] / $cells}]
 
+# By unit, from the first part of each cell's name; cells that placement
+# added carry no unit's name and count as the flow's.
+set units [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} { continue }
+  set unit [lindex [split [$inst getName] .] 0]
+  if {$unit eq [$inst getName]} { set unit "(flow or top)" }
+  dict incr units $unit
+}
+set unit_file [open $out/units.txt w]
+foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $units] {
+  puts $unit_file [format "%-28s %7d" $unit $count]
+}
+close $unit_file
+
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------

@@ -87,11 +87,15 @@ def edges_of(points):
         else:
             facing = "east" if normal[0] > 0 else "west"
         edges.append({"from": (x1, y1), "to": (x2, y2), "facing": facing})
+    # An inner edge is named by the side of the notch it forms: the edge that
+    # faces east into the notch is the notch's west side.
+    opposite = {"north": "south", "south": "north", "east": "west", "west": "east"}
     for facing, coordinate, pick in (("north", 1, max), ("east", 0, max), ("south", 1, min), ("west", 0, min)):
         same = [edge for edge in edges if edge["facing"] == facing]
         outer = pick(edge["from"][coordinate] for edge in same)
         for edge in same:
-            edge["name"] = facing if abs(edge["from"][coordinate] - outer) < 1e-6 else f"notch_{facing}"
+            inner = abs(edge["from"][coordinate] - outer) > 1e-6
+            edge["name"] = f"notch_{opposite[facing]}" if inner else facing
     return edges
 
 
@@ -209,7 +213,10 @@ def check_keepouts(report, design, masters, halo):
                         continue
                     if cell[0] < keep[2] and cell[2] > keep[0] and cell[1] < keep[3] and cell[3] > keep[1]:
                         seen.add(component.name)
-                        intrusions.append(f"{component.name} ({component.master}) inside the halo of {macro.name}")
+                        within = cell[0] < box[2] and cell[2] > box[0] and cell[1] < box[3] and cell[3] > box[1]
+                        place = "overlaps" if within else "lies in the halo of"
+                        intrusions.append(f"{component.name} ({component.master}) at ({cell[0]:.3f}, {cell[1]:.3f}) "
+                                          f"{place} {macro.name}")
         for other, other_box in macros:
             if other is macro:
                 continue
@@ -472,7 +479,8 @@ def check_scan(report, level, design, masters, settings):
         flops, crossings, end = trace_chain(netlist, port, ())
         index = port[port.index("["):] if "[" in port else ""
         if end is None:
-            problems.append(f"{port} reaches no scan output after {len(flops)} flops")
+            passed = f" and {', '.join(crossings)}" if crossings else ""
+            problems.append(f"{port} reaches no scan output after {len(flops)} flops{passed}")
             continue
         if end != f"scan_out{index}":
             problems.append(f"{port} ends at {end}")

@@ -466,7 +466,7 @@ def read_settings(path, names):
     script = (
         "source [lindex $argv 0]\n"
         "foreach name [lrange $argv 1 end] {\n"
-        "    if {[info exists $name]} { puts \"$name\\t[set $name]\" }\n"
+        "    if {[info exists $name]} { puts \"$name\\t[string map {\\n { }} [set $name]]\" }\n"
         "}\n"
     )
     result = subprocess.run(["tclsh", "/dev/stdin", path, *names], input=script,

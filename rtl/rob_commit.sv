@@ -13,8 +13,10 @@ module rob_commit
   output logic [ROB_SLOTS-1:0]              head_retired,
   input  logic [ROB_SLOTS-1:0]              lo_head_valid,
   input  logic [ROB_SLOTS-1:0]              lo_head_complete,
+  input  logic [ROB_SLOTS-1:0]              lo_head_exc,
   input  logic [ROB_SLOTS-1:0]              up_head_valid,
   input  logic [ROB_SLOTS-1:0]              up_head_complete,
+  input  logic [ROB_SLOTS-1:0]              up_head_exc,
 
   // Allocation state
   input  logic [ROB_ROWS-1:0]               row_busy,
@@ -31,8 +33,7 @@ module rob_commit
   input  logic [ROB_SLOTS*PAYLOAD_W-1:0]    up_pl_rd_data,
 
   // Group PC of the head row
-  input  logic [PC_W-1:0]                   lo_head_pc,
-  input  logic [PC_W-1:0]                   up_head_pc,
+  input  logic [PC_W-1:0]                   head_pc,
 
   // Exception location register
   input  logic                              elr_valid,
@@ -205,15 +206,8 @@ module rob_commit
   // Head row status, upper half through the clamps
   assign head_valid = head_q[ROW_W-1] ? up_head_valid : lo_head_valid;
   assign head_complete = head_q[ROW_W-1] ? up_head_complete : lo_head_complete;
+  assign head_exc = head_q[ROW_W-1] ? up_head_exc : lo_head_exc;
   assign head_allocated = row_busy[head_q];
-
-  // Exceptions come from the exception location register, which holds the
-  // oldest, and from dispatch through the payload
-  always_comb begin
-    for (int k = 0; k < ROB_SLOTS; k++) begin
-      head_exc[k] = (elr_valid & elr_idx == {head_q, SLOT_W'(k)}) | |cur_data[k][PL_EXC_LSB +: EXC_W];
-    end
-  end
 
   // Retire count
   always_comb begin
@@ -539,7 +533,7 @@ module rob_commit
       exc_record_q <= locate_record;
       exc_starts_q <= below_found ? below_last : prev_last_q;
       exc_offset_q <= below_offset;
-      exc_group_pc_q <= head_q[ROW_W-1] ? up_head_pc : lo_head_pc;
+      exc_group_pc_q <= head_pc;
     end
     if (locate_q) begin
       exc_class_q <= CLASS_NONE;

@@ -41,11 +41,11 @@ module rob_dispatch
   output logic                              alloc_a_valid,
   output logic [ROW_W-1:0]                  alloc_a_row,
   output logic [ROB_SLOTS-1:0]              alloc_a_slots,
-  output logic [ROB_SLOTS-1:0]              alloc_a_done,
+  output logic [ROB_SLOTS-1:0]              alloc_a_exc,
   output logic                              alloc_b_valid,
   output logic [ROW_W-1:0]                  alloc_b_row,
   output logic [ROB_SLOTS-1:0]              alloc_b_slots,
-  output logic [ROB_SLOTS-1:0]              alloc_b_done,
+  output logic [ROB_SLOTS-1:0]              alloc_b_exc,
 
   // Payload and group PC write
   output logic                              pl_wr_valid,
@@ -410,28 +410,29 @@ module rob_dispatch
   logic [ROB_SLOTS-1:0]                     uop_exc;
   logic [ROB_SLOTS-1:0]                     slots_a;
   logic [ROB_SLOTS-1:0]                     slots_b;
-  logic [ROB_SLOTS-1:0]                     done_a;
-  logic [ROB_SLOTS-1:0]                     done_b;
+  logic [ROB_SLOTS-1:0]                     exc_a;
+  logic [ROB_SLOTS-1:0]                     exc_b;
 
   always_comb begin
     for (int s = 0; s < ROB_SLOTS; s++) begin
       uop_exc[s] = |group_fields_q[s][PL_EXC_LSB +: EXC_W];
       slots_a[s] = |write_sel_q[s];
       slots_b[s] = |group_sel_b_q[s];
-      done_a[s] = |(write_sel_q[s] & uop_exc);
-      done_b[s] = |(group_sel_b_q[s] & uop_exc);
+      exc_a[s] = |(write_sel_q[s] & uop_exc);
+      exc_b[s] = |(group_sel_b_q[s] & uop_exc);
     end
   end
 
-  // A micro-op with an exception from dispatch is allocated complete
+  // A micro-op with an exception from dispatch is allocated complete with
+  // its exception bit
   assign alloc_a_valid = first_q;
   assign alloc_a_row = write_row_q;
   assign alloc_a_slots = slots_a;
-  assign alloc_a_done = done_a;
+  assign alloc_a_exc = exc_a;
   assign alloc_b_valid = first_q & group_spill_q;
   assign alloc_b_row = group_row_b_q;
   assign alloc_b_slots = slots_b;
-  assign alloc_b_done = done_b;
+  assign alloc_b_exc = exc_b;
 
   // ==========================================================================
   // Payload write, first row then spill row

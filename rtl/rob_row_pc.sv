@@ -1,5 +1,5 @@
 // ============================================================================
-// rob_row_pc.sv   Group PC of rows 0 to 31 and disable bits
+// rob_row_pc.sv   Group PC of every row and disable bits
 // ============================================================================
 module rob_row_pc
   import shehnai_pkg::*;
@@ -12,7 +12,7 @@ module rob_row_pc
   input  logic                              pl_wr_valid,
   input  logic [ROW_W-1:0]                  pl_wr_row,
   input  logic [PC_W-1:0]                   pl_wr_pc,
-  input  logic [ROW_W-2:0]                  head_row,
+  input  logic [ROW_W-1:0]                  head_row,
   output logic [PC_W-1:0]                   head_pc,
 
   // Fault log
@@ -33,14 +33,17 @@ module rob_row_pc
   localparam int WORDS = ROB_ENTRIES / 32;
 
   // ==========================================================================
-  // Group PC of rows 0 to 31
+  // Group PC of every row
   // ==========================================================================
-  // Each row is clocked only when written, which saves a hold multiplexer on
-  // every bit
-  logic [PC_W-1:0]                          group_pc [LOWER_ROWS];
+  // The group PCs of rows 32 to 63 are kept here on the always-on rail
+  // rather than in the partition, whose cell ceiling they would nearly
+  // reach. Each row is clocked only when written, which saves a hold
+  // multiplexer on every bit.
+  logic [PC_W-1:0]                          group_pc [ROB_ROWS];
 
-  for (genvar r = 0; r < LOWER_ROWS; r++) begin : g_pc
+  for (genvar r = 0; r < ROB_ROWS; r++) begin : g_pc
     logic                                   row_clk;
+    logic [PC_W-1:0]                        pc_q;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -48,8 +51,6 @@ module rob_row_pc
       .test_mode (test_mode),
       .gated_clk (row_clk)
     );
-
-    logic [PC_W-1:0]                        pc_q;
 
     always_ff @(posedge row_clk) begin
       pc_q <= pl_wr_pc;

@@ -25,18 +25,21 @@ module rob_status
   // Registered set ports for rob_upper
   output logic [WB_PORTS-1:0]               set_wb_valid,
   output logic [WB_PORTS*ROB_IDX_W-1:0]     set_wb_idx,
+  output logic [WB_PORTS-1:0]               set_wb_exc,
   output logic [LD_PIPES+ST_PIPES-1:0]      set_done_valid,
   output logic [(LD_PIPES+ST_PIPES)*ROB_IDX_W-1:0] set_done_idx,
+  output logic [ST_PIPES:0]                 set_mark_valid,
+  output logic [(ST_PIPES+1)*ROB_IDX_W-1:0] set_mark_idx,
 
   // Allocation
   input  logic                              alloc_a_valid,
   input  logic [ROW_W-1:0]                  alloc_a_row,
   input  logic [ROB_SLOTS-1:0]              alloc_a_slots,
-  input  logic [ROB_SLOTS-1:0]              alloc_a_done,
+  input  logic [ROB_SLOTS-1:0]              alloc_a_exc,
   input  logic                              alloc_b_valid,
   input  logic [ROW_W-1:0]                  alloc_b_row,
   input  logic [ROB_SLOTS-1:0]              alloc_b_slots,
-  input  logic [ROB_SLOTS-1:0]              alloc_b_done,
+  input  logic [ROB_SLOTS-1:0]              alloc_b_exc,
   input  logic                              flush,
   input  logic [ROB_ROWS-1:0]               row_busy,
 
@@ -45,6 +48,7 @@ module rob_status
   input  logic [ROB_SLOTS-1:0]              head_retired,
   output logic [ROB_SLOTS-1:0]              head_valid,
   output logic [ROB_SLOTS-1:0]              head_complete,
+  output logic [ROB_SLOTS-1:0]              head_exc,
 
   // Exception location register
   output logic                              elr_valid,
@@ -91,24 +95,31 @@ module rob_status
 
   assign set_wb_valid = wb_valid_q;
   assign set_wb_idx = wb_idx_q;
+  assign set_wb_exc = wb_exc_q;
   assign set_done_valid = done_valid_q;
   assign set_done_idx = done_idx_q;
+  assign set_mark_valid = mark_valid_q;
+  assign set_mark_idx = mark_idx_q;
 
   // ==========================================================================
-  // Completion decode of entries 0 to 255
+  // Set decode of entries 0 to 255
   // ==========================================================================
-  // Exceptions are not held per entry. The exception location register below
-  // keeps the oldest one, which is the only one that commit can reach.
-  localparam int SET_PORTS = WB_PORTS + DONE_PORTS;
+  localparam int SET_PORTS = WB_PORTS + DONE_PORTS + MARK_PORTS;
 
   logic [SET_PORTS-1:0]                     port_valid;
   logic [SET_PORTS-1:0][ROB_IDX_W-1:0]      port_idx;
+  logic [SET_PORTS-1:0]                     port_complete;
+  logic [SET_PORTS-1:0]                     port_exc;
   logic [SET_PORTS-1:0][LOWER_ROWS-1:0]     port_row;
   logic [SET_PORTS-1:0][ROB_SLOTS-1:0]      port_slot;
   logic [LOWER_ROWS-1:0][ROB_SLOTS-1:0]     complete_set;
+  logic [LOWER_ROWS-1:0][ROB_SLOTS-1:0]     exc_set;
 
-  assign port_valid = {done_valid_q, wb_valid_q};
-  assign port_idx = {done_idx_q, wb_idx_q};
+  // Writeback ports first, then completions, then marks
+  assign port_valid = {mark_valid_q, done_valid_q, wb_valid_q};
+  assign port_idx = {mark_idx_q, done_idx_q, wb_idx_q};
+  assign port_complete = {{MARK_PORTS{1'b0}}, {DONE_PORTS{1'b1}}, {WB_PORTS{1'b1}}};
+  assign port_exc = {{MARK_PORTS{1'b1}}, {DONE_PORTS{1'b0}}, wb_exc_q};
 
   always_comb begin
     for (int p = 0; p < SET_PORTS; p++) begin
@@ -125,8 +136,10 @@ module rob_status
     for (int r = 0; r < LOWER_ROWS; r++) begin
       for (int s = 0; s < ROB_SLOTS; s++) begin
         complete_set[r][s] = 1'b0;
+        exc_set[r][s] = 1'b0;
         for (int p = 0; p < SET_PORTS; p++) begin
-          complete_set[r][s] = complete_set[r][s] | (port_row[p][r] & port_slot[p][s]);
+          complete_set[r][s] = complete_set[r][s] | (port_row[p][r] & port_slot[p][s] & port_complete[p]);
+          exc_set[r][s] = exc_set[r][s] | (port_row[p][r] & port_slot[p][s] & port_exc[p]);
         end
       end
     end
@@ -137,9 +150,11 @@ module rob_status
   // ==========================================================================
   logic [LOWER_ROWS-1:0][ROB_SLOTS-1:0]     valid_q;
   logic [LOWER_ROWS-1:0][ROB_SLOTS-1:0]     complete_q;
+  logic [LOWER_ROWS-1:0][ROB_SLOTS-1:0]     exc_q;
 
-  // Allocation rewrites the complete bits of a row, so a set to an entry
-  // that is not valid needs no gating.
+  // Allocation rewrites the complete and exception bits of a row, so a set
+  // to an entry that is not valid needs no gating. A micro-op with an
+  // exception from dispatch is allocated complete with its exception bit.
   for (genvar r = 0; r < LOWER_ROWS; r++) begin : g_row
     logic                                   write_a;
     logic                                   write_b;
@@ -158,13 +173,16 @@ module rob_status
         valid_q[r] <= alloc_b_slots;
       end
       if (write_a) begin
-        complete_q[r] <= alloc_a_done;
+        complete_q[r] <= alloc_a_exc;
+        exc_q[r] <= alloc_a_exc;
       end
       else if (write_b) begin
-        complete_q[r] <= alloc_b_done;
+        complete_q[r] <= alloc_b_exc;
+        exc_q[r] <= alloc_b_exc;
       end
       else begin
         complete_q[r] <= complete_q[r] | complete_set[r];
+        exc_q[r] <= exc_q[r] | exc_set[r];
       end
     end
   end
@@ -172,6 +190,7 @@ module rob_status
   // Head row
   assign head_valid = valid_q[head_row[ROW_W-2:0]];
   assign head_complete = complete_q[head_row[ROW_W-2:0]];
+  assign head_exc = exc_q[head_row[ROW_W-2:0]];
 
   // ==========================================================================
   // Exception location register

@@ -11,30 +11,32 @@ module rob_upper
   input  logic                              alloc_a_valid,
   input  logic [ROW_W-1:0]                  alloc_a_row,
   input  logic [ROB_SLOTS-1:0]              alloc_a_slots,
-  input  logic [ROB_SLOTS-1:0]              alloc_a_done,
+  input  logic [ROB_SLOTS-1:0]              alloc_a_exc,
   input  logic                              alloc_b_valid,
   input  logic [ROW_W-1:0]                  alloc_b_row,
   input  logic [ROB_SLOTS-1:0]              alloc_b_slots,
-  input  logic [ROB_SLOTS-1:0]              alloc_b_done,
+  input  logic [ROB_SLOTS-1:0]              alloc_b_exc,
   input  logic                              flush,
 
   // Registered set ports
   input  logic [WB_PORTS-1:0]               set_wb_valid,
   input  logic [WB_PORTS*ROB_IDX_W-1:0]     set_wb_idx,
+  input  logic [WB_PORTS-1:0]               set_wb_exc,
   input  logic [LD_PIPES+ST_PIPES-1:0]      set_done_valid,
   input  logic [(LD_PIPES+ST_PIPES)*ROB_IDX_W-1:0] set_done_idx,
+  input  logic [ST_PIPES:0]                 set_mark_valid,
+  input  logic [(ST_PIPES+1)*ROB_IDX_W-1:0] set_mark_idx,
 
   // Head row
   input  logic [LOWER_ROWS-1:0]             head_row_hot,
   output logic [ROB_SLOTS-1:0]              head_valid,
   output logic [ROB_SLOTS-1:0]              head_complete,
-  output logic [PC_W-1:0]                   head_pc,
+  output logic [ROB_SLOTS-1:0]              head_exc,
 
-  // Payload and group PC write, payload read
+  // Payload write and read
   input  logic                              pl_wr_valid,
   input  logic [ROW_W-1:0]                  pl_wr_row,
   input  logic [ROB_SLOTS*PAYLOAD_W-1:0]    pl_wr_data,
-  input  logic [PC_W-1:0]                   pl_wr_pc,
   input  logic [ROW_W-1:0]                  pl_rd_row,
   output logic [ROB_SLOTS*PAYLOAD_W-1:0]    pl_rd_data,
 
@@ -50,8 +52,8 @@ module rob_upper
   output logic [ROB_SLOTS-1:0]              bist_fail,
 
   // Test
-  input  logic                              test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                              test_mode,
   input  logic                              scan_en,
   input  logic [UPPER_SCAN_CHAINS-1:0]      scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -59,22 +61,27 @@ module rob_upper
 );
 
   localparam int DONE_PORTS = LD_PIPES + ST_PIPES;
-  localparam int SET_PORTS = WB_PORTS + DONE_PORTS;
+  localparam int MARK_PORTS = ST_PIPES + 1;
+  localparam int SET_PORTS = WB_PORTS + DONE_PORTS + MARK_PORTS;
   localparam int UPPER_ROWS = ROB_ROWS - LOWER_ROWS;
 
   // ==========================================================================
-  // Completion decode of entries 256 to 511
+  // Set decode of entries 256 to 511
   // ==========================================================================
-  // Exceptions are not held per entry. The top's exception location register
-  // keeps the oldest one, which is the only one that commit can reach.
   logic [SET_PORTS-1:0]                     port_valid;
   logic [SET_PORTS-1:0][ROB_IDX_W-1:0]      port_idx;
+  logic [SET_PORTS-1:0]                     port_complete;
+  logic [SET_PORTS-1:0]                     port_exc;
   logic [SET_PORTS-1:0][UPPER_ROWS-1:0]     port_row;
   logic [SET_PORTS-1:0][ROB_SLOTS-1:0]      port_slot;
   logic [UPPER_ROWS-1:0][ROB_SLOTS-1:0]     complete_set;
+  logic [UPPER_ROWS-1:0][ROB_SLOTS-1:0]     exc_set;
 
-  assign port_valid = {set_done_valid, set_wb_valid};
-  assign port_idx = {set_done_idx, set_wb_idx};
+  // Writeback ports first, then completions, then marks
+  assign port_valid = {set_mark_valid, set_done_valid, set_wb_valid};
+  assign port_idx = {set_mark_idx, set_done_idx, set_wb_idx};
+  assign port_complete = {{MARK_PORTS{1'b0}}, {DONE_PORTS{1'b1}}, {WB_PORTS{1'b1}}};
+  assign port_exc = {{MARK_PORTS{1'b1}}, {DONE_PORTS{1'b0}}, set_wb_exc};
 
   always_comb begin
     for (int p = 0; p < SET_PORTS; p++) begin
@@ -91,8 +98,10 @@ module rob_upper
     for (int r = 0; r < UPPER_ROWS; r++) begin
       for (int s = 0; s < ROB_SLOTS; s++) begin
         complete_set[r][s] = 1'b0;
+        exc_set[r][s] = 1'b0;
         for (int p = 0; p < SET_PORTS; p++) begin
-          complete_set[r][s] = complete_set[r][s] | (port_row[p][r] & port_slot[p][s]);
+          complete_set[r][s] = complete_set[r][s] | (port_row[p][r] & port_slot[p][s] & port_complete[p]);
+          exc_set[r][s] = exc_set[r][s] | (port_row[p][r] & port_slot[p][s] & port_exc[p]);
         end
       end
     end
@@ -103,9 +112,10 @@ module rob_upper
   // ==========================================================================
   logic [UPPER_ROWS-1:0][ROB_SLOTS-1:0]     valid_q;
   logic [UPPER_ROWS-1:0][ROB_SLOTS-1:0]     complete_q;
+  logic [UPPER_ROWS-1:0][ROB_SLOTS-1:0]     exc_q;
 
-  // Allocation rewrites the complete bits of a row, so a set to an entry
-  // that is not valid needs no gating.
+  // Allocation rewrites the complete and exception bits of a row, so a set
+  // to an entry that is not valid needs no gating.
   for (genvar r = 0; r < UPPER_ROWS; r++) begin : g_row
     logic                                   write_a;
     logic                                   write_b;
@@ -124,13 +134,16 @@ module rob_upper
         valid_q[r] <= alloc_b_slots;
       end
       if (write_a) begin
-        complete_q[r] <= alloc_a_done;
+        complete_q[r] <= alloc_a_exc;
+        exc_q[r] <= alloc_a_exc;
       end
       else if (write_b) begin
-        complete_q[r] <= alloc_b_done;
+        complete_q[r] <= alloc_b_exc;
+        exc_q[r] <= alloc_b_exc;
       end
       else begin
         complete_q[r] <= complete_q[r] | complete_set[r];
+        exc_q[r] <= exc_q[r] | exc_set[r];
       end
     end
   end
@@ -139,55 +152,13 @@ module rob_upper
   always_comb begin
     head_valid = '0;
     head_complete = '0;
+    head_exc = '0;
     for (int r = 0; r < UPPER_ROWS; r++) begin
       head_valid = head_valid | (valid_q[r] & {ROB_SLOTS{head_row_hot[r]}});
       head_complete = head_complete | (complete_q[r] & {ROB_SLOTS{head_row_hot[r]}});
+      head_exc = head_exc | (exc_q[r] & {ROB_SLOTS{head_row_hot[r]}});
     end
   end
-
-  // ==========================================================================
-  // Group PC of rows 32 to 63
-  // ==========================================================================
-  // Each row is clocked only when written, which saves a hold multiplexer on
-  // every bit. The head row's group PC is registered, so that its select
-  // does not lie on a path from pin to pin. Commit reads it only after the
-  // head has stayed on its row for a cycle.
-  logic [PC_W-1:0]                          group_pc [UPPER_ROWS];
-  logic [PC_W-1:0]                          head_pc_q;
-
-  for (genvar r = 0; r < UPPER_ROWS; r++) begin : g_pc
-    logic                                   row_clk;
-
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (pl_wr_valid & pl_wr_row == ROW_W'(LOWER_ROWS + r)),
-      .test_mode (test_mode),
-      .gated_clk (row_clk)
-    );
-
-    logic [PC_W-1:0]                        pc_q;
-
-    always_ff @(posedge row_clk) begin
-      pc_q <= pl_wr_pc;
-    end
-
-    assign group_pc[r] = pc_q;
-  end
-
-  logic [PC_W-1:0]                          head_pc_select;
-
-  always_comb begin
-    head_pc_select = '0;
-    for (int r = 0; r < UPPER_ROWS; r++) begin
-      head_pc_select = head_pc_select | (group_pc[r] & {PC_W{head_row_hot[r]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    head_pc_q <= head_pc_select;
-  end
-
-  assign head_pc = head_pc_q;
 
   // ==========================================================================
   // Payload macros, one per slot column

@@ -183,7 +183,7 @@ marked so, and one that does not exist yet is marked as planned.
      - About 1,150 partition pins face the ROB region on 42 um of edge.
      - Medium
      - The same boundary move gives the partition 69 um facing the ROB
-       region, which holds its 1,088 pins at 86% of the places.
+       region, which holds its 1,036 pins at 82% of the places.
      - The placed partition's pin map and global-route overflow (planned).
    * - DR-18
      - Twice the top's estimate passes the 110,000 cells that sign-off fits

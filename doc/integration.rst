@@ -138,7 +138,7 @@ window, at half the ROB capacity.
 Clamps
 ------
 
-Every output of ``u_upper`` (446 signals) passes one ``AND2x2_ASAP7_75t_R``
+Every output of ``u_upper`` (406 signals) passes one ``AND2x2_ASAP7_75t_R``
 in ``iso_clamp``, with the signal on input A and the clamp enable on input B.
 The clamps are placed in the always-on region along the partition's east
 edge. While the enable is low every partition output reads 0, which each
@@ -170,7 +170,7 @@ Partition abstract
 ==================
 
 ``rob_upper`` is a rectangle at the west end of the block, at the block's
-origin in orientation R0. Its abstract carries its 1,088 pins on its east
+origin in orientation R0. Its abstract carries its 1,036 pins on its east
 edge, facing the ROB logic. Its own power grid has pins on its top supply layer, which the top's VDD_SW
 straps join. Its timing views are made for each corner from its own
 constraints. The partition is built and checked on its own and then placed

@@ -46,8 +46,8 @@ the upper entries included, stays on the always-on rail VDD.
 
 The design is built at two levels. The top ``shehnai_rob`` is on VDD. The
 hardened partition ``rob_upper`` (instance ``u_upper``) holds rows 32 to 63
-and is the only logic on VDD_SW. The clamps, the power control and every
-disable bit are in the top.
+and is the only logic on VDD_SW. The clamps, the power control, every
+disable bit and the group PCs of all 64 rows are in the top.
 
 Units
 =====
@@ -64,7 +64,7 @@ Unit                    Function                                               L
 ``rob_status``          Valid, complete and exception flops of rows 0 to 31,   top         8,500
                         decode of the fourteen set ports, exception location
                         register
-``rob_row_pc``          Group PC of rows 0 to 31, disable bits of all 512      top         3,000
+``rob_row_pc``          Group PC of all 64 rows, disable bits of all 512       top         4,500
                         ROB entries
 ``rob_commit``          Head select, retire count, head advance, free mask,    top         6,000
                         payload read, parity check, restart PC, exceptions
@@ -79,8 +79,8 @@ Unit                    Function                                               L
 ``mbist``               March C- on all 24 macros                              top         5,000
 ``power_ctl``,          Power handshake, partition reset and clock gate,       top         1,500
 ``iso_clamp``           clamps on every partition output
-``rob_upper``           Status and completion decode of entries 256 to 511,    rob_upper   9,000
-                        group PC of rows 32 to 63, eight payload macros
+``rob_upper``           Status and completion decode of entries 256 to 511,    rob_upper   7,500
+                        eight payload macros
 ======================  =====================================================  ==========  ======
 
 The macros, clock gates and synchronizers are reached only through the
@@ -610,11 +610,11 @@ about 0.13 um2 a cell and the macro outlines.
 =============  =====================================  ==============================================  =====
 Region         Place (um)                             Contents                                        Use
 =============  =====================================  ==============================================  =====
-``rob_upper``  x 0 to 31.104, y 0 to 112.320          Partition on VDD_SW with its own grid, 9,230     65%
-                                                      cells as first placed and eight payload macros
+``rob_upper``  x 0 to 31.104, y 0 to 112.320          Partition on VDD_SW with its own grid, about     65%
+                                                      8,200 cells and eight payload macros
 Control        x 0 to 31.104, y 112.320 to 138.240    ``ctl_regs``, ``power_ctl``, reset and           44%
                                                       request synchronizers, about 2,700 cells
-Clamps         x 31.104 to 38.016,                    ``iso_clamp``, 446 clamps along the              7%
+Clamps         x 31.104 to 38.016,                    ``iso_clamp``, 406 clamps along the              7%
                y 43.200 to 112.320                    partition's pins
 ROB            x 38.016 to 110.592,                   Dispatch, lower status, commit, row PC, fault    69%
                y 43.200 to 112.320, and               log, about 27,000 cells, eight payload and two
@@ -667,13 +667,11 @@ The west edge beside the partition and the south edge under it carry no top
 pins. The writeback ports are split between the notch's west and south
 edges, next to the ROB status.
 
-The partition has about 1,100 pins. The present RTL has 1,088, 642 inputs
-and 446 outputs, without per-entry exception bits (which this specification
-keeps and which add 8 outputs and 36 inputs). Its outputs are 16 status bits
-and 48 group-PC bits of the head row, 368 payload bits, eight
-BIST fail bits and six scan outputs, and each passes one clamp. All pins face
-east on the 69.12 um of its edge that borders the ROB region, which holds
-1,260 at two-track spacing on M4 and M6, so the pins fill 86% of it. The
+The partition has 1,036 pins, 630 inputs and 406 outputs. The outputs are
+the 24 status bits of the head row, 368 payload bits, eight BIST fail bits
+and six scan outputs, and each passes one clamp. All pins face east on the
+69.12 um of its edge that borders the ROB region, which holds 1,260 at
+two-track spacing on M4 and M6, so the pins fill 82% of it. The
 partition's north edge towards the control region (about 500 more places) is
 the reserve if the count grows.
 
@@ -735,10 +733,15 @@ Cells and load-queue depth
 
 The unit estimates add up to about 82,500 synthesized cells, or about
 85,000 placed once the clock tree and repair buffers are in. Of these about
-73,500 are in the top and 9,000 in ``rob_upper``. The cell ceilings held by
-sign-off are 100,000 for the top and 12,000 for ``rob_upper``. Sign-off fits
-this machine up to about 110,000 cells a level, so the top's ceiling stays
-below it.
+75,000 are in the top and 7,500 in ``rob_upper``, once the group PCs of all
+rows sit in the top. The cell ceilings held by sign-off are 100,000 for the
+top and 12,000 for ``rob_upper``. Sign-off fits this machine up to about
+110,000 cells a level, so the top's ceiling stays below it.
+
+Trial synthesis so far gives 8,196 cells for ``rob_upper`` and about 29,900
+for the four ROB units of the top, against 7,500 and 26,000 estimated. The
+partition placed at 9,230 cells while the group PCs of rows 32 to 63 were
+still inside it.
 
 ``LQ_DEPTH`` may lie between 30 and 96 and is planned at 72. The LQ and SQ
 units scale with it at about 440 cells for each LQ entry and its two thirds

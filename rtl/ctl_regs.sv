@@ -120,8 +120,9 @@ module ctl_regs
   // AXI channels (ctl_clk)
   // --------------------------------------------------------------------------
   // Each channel holds one transfer from acceptance to its response. No ready
-  // or valid is high while either domain is in reset; a response due during a
-  // core reset waits for its end.
+  // is high while either domain is in reset, and no response is raised during
+  // a core reset. A response already offered when the core reset asserts stays
+  // until it is taken, because AXI forbids dropping a valid.
   logic        aw_full;
   logic [9:0]  aw_word;
   logic        w_full;
@@ -138,8 +139,8 @@ module ctl_regs
   assign axi_awready = ~aw_full & ~in_reset;
   assign axi_wready = ~w_full & ~in_reset;
   assign axi_arready = ~ar_full & ~in_reset;
-  assign axi_bvalid = b_pending & ~in_reset;
-  assign axi_rvalid = r_pending & ~in_reset;
+  assign axi_bvalid = b_pending & ~ctl_rst;
+  assign axi_rvalid = r_pending & ~ctl_rst;
   assign axi_bresp = 2'b00;
   assign axi_rresp = 2'b00;
 
@@ -231,19 +232,21 @@ module ctl_regs
   logic        start_read;
   logic [9:0]  access_word;
   logic        local_write;
+  logic        core_answer;
   logic [31:0] local_rdata;
 
   assign write_waiting = aw_full & w_full & ~b_pending;
   assign read_waiting = ar_full & ~r_pending;
-  assign start_write = (access == ACCESS_IDLE) && !core_ack && write_waiting && !(read_waiting && write_served_last);
-  assign start_read = (access == ACCESS_IDLE) && !core_ack && read_waiting && !start_write;
+  assign start_write = (access == ACCESS_IDLE) && !core_rst && !core_ack && write_waiting && !(read_waiting && write_served_last);
+  assign start_read = (access == ACCESS_IDLE) && !core_rst && !core_ack && read_waiting && !start_write;
 
   // The core-side engine sees the word of the access in progress.
   assign access_word = access_write ? aw_word : ar_word;
 
   assign local_write = start_write && !is_core_write(aw_word);
-  assign write_respond = local_write || (access == ACCESS_CORE && core_ack && access_write);
-  assign read_respond = (start_read && !is_core_read(ar_word)) || (access == ACCESS_CORE && core_ack && !access_write);
+  assign core_answer = (access == ACCESS_CORE) && core_ack && !core_rst;
+  assign write_respond = local_write || (core_answer && access_write);
+  assign read_respond = (start_read && !is_core_read(ar_word)) || (core_answer && !access_write);
 
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst) begin
@@ -271,7 +274,7 @@ module ctl_regs
           end
         end
         ACCESS_CORE: begin
-          if (core_ack) begin
+          if (core_answer) begin
             access <= ACCESS_RELEASE;
             core_req <= 1'b0;
           end
@@ -451,7 +454,7 @@ module ctl_regs
   // value in the same cycle, so a classification that sets a bit in that
   // cycle is merged by the owner and wins.
   always_ff @(posedge core_clk) begin
-    if (ctl_rst || core_rst) begin
+    if (ctl_rst) begin
       reg_dis_write <= 1'b0;
       bist_start <= 1'b0;
     end else begin

@@ -40,10 +40,11 @@ module power_ctl (
   localparam logic [4:0] OPEN     = 5'b0_1_0_1_1;
   localparam logic [4:0] ENABLE   = 5'b1_1_0_1_1;
 
-  // Waits in core cycles
+  // Waits in core cycles, the count starting at zero in each step
   // The clock gate passes its first edge one cycle after its enable rises,
-  // so 17 cycles in CLOCK give the partition 16 edges under reset.
-  localparam logic [4:0] RESET_HOLD   = 5'd17;
+  // and the edge that leaves CLOCK still sees the reset, so 16 cycles in
+  // CLOCK give the partition exactly 16 edges under reset.
+  localparam logic [4:0] RESET_HOLD   = 5'd15;
   localparam logic [4:0] DRAIN_SETTLE = 5'd3;
   localparam logic [4:0] STEP_WAIT    = 5'd2;
 

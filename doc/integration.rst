@@ -47,6 +47,12 @@ UPF             Both power domains, their supplies and the clamps    top
 Every figure that rests on the macros' timing is an estimate, because the
 kit gives the macros typical timing only.
 
+At the time of writing the flow reaches placement. It builds the partition's
+LEF and its slow, typical and fast timing views from the placed partition
+(``make flow-rob_upper-abstract`` and ``make flow-rob_upper-views``), with
+ideal clocks. The other views, and a single target that builds them all,
+do not exist yet.
+
 Clocks
 ======
 

@@ -1,0 +1,375 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# ir_estimate.py   Static drop estimate of a placed grid before routing
+# ---------------------------------------------------------------------------
+"""Static IR drop of each supply net of a placed DEF, as an estimate.
+
+    scripts/ir_estimate.py LEVEL PLACED.def BUMPS.csv --logic-mw P [--partition-mw Q]
+                           [--settings FILE] [--lef EXTRA.lef ...]
+
+The grid is the DEF's special wiring. M1 and M2 rails of a row are joined
+along their length and taken as one rail. Every crossing of two layers
+that the flow's settings connect is a node with a via stack between them;
+wires between nodes are sheet resistance times length over width. Cells
+draw the logic power P in proportion to their area, at the nearest nodes of
+their row's rail; each register file draws the specification's figure at
+the nodes over it, and a placed partition draws Q at the nodes over it.
+Nodes under a bump's 16 um pad are held at the supply. The drop is solved
+by conjugate gradients and given against 0.70 V, the typical corner's
+supply, at which sign-off takes power.
+
+This is an estimate, not sign-off's figure: power is a share of the plan's
+figure rather than the workload's, and sheet and via resistances are the
+platform's extraction values, below.
+"""
+
+import argparse
+import bisect
+import csv
+import os
+import sys
+from collections import defaultdict
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout_reader as layout  # noqa: E402
+from check_floorplan import is_filler  # noqa: E402
+
+SUPPLY = 0.70
+PAD = 16.0
+
+# Sheet resistance in ohms a square: the platform's resistance per micron
+# at minimum width (M8 and M9 from its extraction rules), times that width.
+SHEET = {"M1": 1.268, "M2": 0.832, "M3": 0.654, "M4": 0.487, "M5": 0.463,
+         "M6": 0.380, "M7": 0.401, "M8": 0.336, "M9": 0.356}
+# Ohms for one cut between a layer and the next one up, and the cut pitch.
+CUT = {"M1": 17.2, "M2": 17.2, "M3": 17.2, "M4": 11.8, "M5": 11.8,
+       "M6": 8.2, "M7": 8.2, "M8": 6.3}
+CUT_PITCH = {"M1": 0.036, "M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048,
+             "M6": 0.078, "M7": 0.078, "M8": 0.114}
+ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+MACRO_MW = {"fakeregfile_32x46": 1.0, "fakeregfile_64x64": 1.5, "fakeregfile_128x64": 2.0}
+
+
+class Grid:
+    def __init__(self):
+        self.positions = []
+        self.index = {}
+        self.edges = []
+
+    def node(self, layer, x, y):
+        key = (layer, round(x, 3), round(y, 3))
+        found = self.index.get(key)
+        if found is None:
+            found = len(self.positions)
+            self.index[key] = found
+            self.positions.append(key)
+        return found
+
+    def resistor(self, first, second, ohms):
+        if first != second and ohms > 0:
+            self.edges.append((first, second, 1.0 / ohms))
+
+
+def via_ohms(lower, upper, lower_width, upper_width):
+    """A stack of vias from one layer to another over a crossing."""
+    total = 0.0
+    start, stop = ORDER.index(lower), ORDER.index(upper)
+    for level in range(start, stop):
+        layer = ORDER[level]
+        pitch = CUT_PITCH[layer]
+        cuts = max(1, int(lower_width / pitch)) * max(1, int(upper_width / pitch))
+        total += CUT[layer] / cuts
+    return total
+
+
+def build(wires, connects):
+    """Nodes and resistors of one net's grid."""
+    grid = Grid()
+    by_layer = defaultdict(list)
+    for layer, width, (x1, y1), (x2, y2) in wires:
+        if layer not in SHEET or width <= 0:
+            continue
+        if abs(x1 - x2) < 1e-6 and abs(y1 - y2) < 1e-6:
+            continue
+        vertical = abs(x1 - x2) < 1e-6
+        low, high = (min(y1, y2), max(y1, y2)) if vertical else (min(x1, x2), max(x1, x2))
+        line = x1 if vertical else y1
+        layer = "M1" if layer == "M2" and vertical is False and width < 0.03 else layer
+        by_layer[layer].append({"vertical": vertical, "line": line, "low": low, "high": high,
+                                "width": width, "layer": layer, "stops": set()})
+
+    # M2 rails lie on M1 rails: the pair is one rail of both conductances.
+    rails = by_layer.get("M1", [])
+    merged = {}
+    for wire in rails:
+        key = (round(wire["line"], 3), round(wire["low"], 3), round(wire["high"], 3))
+        if key in merged:
+            merged[key]["sheet"] = 1.0 / (1.0 / merged[key]["sheet"] + 1.0 / (SHEET["M2"] * 0.018 / wire["width"]))
+        else:
+            wire["sheet"] = SHEET["M1"]
+            merged[key] = wire
+    by_layer["M1"] = list(merged.values())
+    for layer, items in by_layer.items():
+        for wire in items:
+            wire.setdefault("sheet", SHEET[layer])
+
+    # Nodes where connected layers cross.
+    for lower, upper in connects:
+        lower = "M1" if lower == "M2" else lower
+        for low_wire in by_layer.get(lower, []):
+            for high_wire in by_layer.get(upper, []):
+                if low_wire["vertical"] == high_wire["vertical"]:
+                    continue
+                vertical, horizontal = (low_wire, high_wire) if low_wire["vertical"] else (high_wire, low_wire)
+                x, y = vertical["line"], horizontal["line"]
+                if not (horizontal["low"] - 1e-6 <= x <= horizontal["high"] + 1e-6):
+                    continue
+                if not (vertical["low"] - 1e-6 <= y <= vertical["high"] + 1e-6):
+                    continue
+                below = grid.node(lower, x, y)
+                above = grid.node(upper, x, y)
+                low_wire["stops"].add(x if not low_wire["vertical"] else y)
+                high_wire["stops"].add(x if not high_wire["vertical"] else y)
+                grid.resistor(below, above, via_ohms("M2" if lower == "M1" else lower, upper,
+                                                      low_wire["width"], high_wire["width"]))
+
+    # Wire segments between the nodes on each wire.
+    for layer, items in by_layer.items():
+        for wire in items:
+            stops = sorted(wire["stops"])
+            wire["stops"] = stops
+            for first, second in zip(stops, stops[1:]):
+                a = _wire_node(grid, wire, first)
+                b = _wire_node(grid, wire, second)
+                grid.resistor(a, b, wire["sheet"] * (second - first) / wire["width"])
+    return grid, by_layer
+
+
+def _wire_node(grid, wire, at):
+    if wire["vertical"]:
+        return grid.node(wire["layer"], wire["line"], at)
+    return grid.node(wire["layer"], at, wire["line"])
+
+
+def solve(grid, currents, sources):
+    """Drops in volts at every node, with the sources held at zero."""
+    count = len(grid.positions)
+    edges = numpy.array(grid.edges, dtype=float)
+    first = edges[:, 0].astype(int)
+    second = edges[:, 1].astype(int)
+    conductance = edges[:, 2]
+    diagonal = numpy.bincount(first, conductance, count) + numpy.bincount(second, conductance, count)
+    fixed = numpy.zeros(count, dtype=bool)
+    fixed[list(sources)] = True
+    free = ~fixed
+
+    def apply(values):
+        values = numpy.where(free, values, 0.0)
+        result = diagonal * values
+        result -= numpy.bincount(first, conductance * values[second], count)
+        result -= numpy.bincount(second, conductance * values[first], count)
+        return numpy.where(free, result, 0.0)
+
+    load = numpy.where(free, currents, 0.0)
+    drop = numpy.zeros(count)
+    residual = load - apply(drop)
+    scale = numpy.where(diagonal > 0, 1.0 / numpy.maximum(diagonal, 1e-30), 0.0)
+    step = scale * residual
+    direction = step.copy()
+    product = residual @ step
+    target = 1e-12 * max(1e-30, load @ load)
+    for _ in range(20000):
+        if residual @ residual <= target:
+            break
+        applied = apply(direction)
+        length = product / (direction @ applied)
+        drop += length * direction
+        residual -= length * applied
+        step = scale * residual
+        new_product = residual @ step
+        direction = step + (new_product / product) * direction
+        product = new_product
+    else:
+        raise layout.LayoutError("the grid's drop did not converge; part of it may be cut off from every bump")
+    return drop
+
+
+class Rails:
+    """Row rails by their line, for the nearest rail to a cell."""
+
+    def __init__(self, rails):
+        by_line = defaultdict(list)
+        for wire in rails:
+            if not wire["vertical"] and wire["stops"]:
+                by_line[wire["line"]].append(wire)
+        self.lines = sorted(by_line)
+        self.by_line = by_line
+
+    def nodes(self, grid, x, y):
+        """The two nodes of the nearest rail around x, with their weights."""
+        at = bisect.bisect_left(self.lines, y)
+        best = None
+        for index in range(max(0, at - 3), min(len(self.lines), at + 3)):
+            line = self.lines[index]
+            for wire in self.by_line[line]:
+                if wire["low"] <= x <= wire["high"] and (best is None or abs(line - y) < best[0]):
+                    best = (abs(line - y), wire)
+        if best is None:
+            return []
+        wire = best[1]
+        stops = wire["stops"]
+        at = bisect.bisect_left(stops, x)
+        if at == 0:
+            return [(_wire_node(grid, wire, stops[0]), 1.0)]
+        if at >= len(stops):
+            return [(_wire_node(grid, wire, stops[-1]), 1.0)]
+        left, right = stops[at - 1], stops[at]
+        share = (x - left) / (right - left) if right > left else 0.5
+        return [(_wire_node(grid, wire, left), 1.0 - share), (_wire_node(grid, wire, right), share)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Static drop estimate of a placed grid.")
+    parser.add_argument("level", choices=["shehnai_rob", "rob_upper"])
+    parser.add_argument("placed_def")
+    parser.add_argument("bumps_csv")
+    parser.add_argument("--logic-mw", type=float, required=True, help="power of this level's cells")
+    parser.add_argument("--partition-mw", type=float, default=0.0, help="power of a placed partition")
+    parser.add_argument("--feed", choices=["bumps", "pins"], default="bumps",
+                        help="hold the nodes under the bumps, or every node of the net's top layer")
+    parser.add_argument("--settings")
+    parser.add_argument("--lef", action="append", default=[])
+    arguments = parser.parse_args()
+
+    try:
+        settings_path = arguments.settings or f"flow/config_{arguments.level}.tcl"
+        settings = layout.read_settings(settings_path, ["CORE_CONNECTS", "BLOCK_GRIDS", "BLOCK_VIEWS",
+                                                        "POWER_NET", "GROUND_NET", "SECONDARY_POWER_NETS"])
+        connects = []
+        for item in layout.tcl_list(settings.get("CORE_CONNECTS", "")):
+            connects.append(tuple(layout.tcl_list(item)[:2]))
+        for grid_item in layout.tcl_list(settings.get("BLOCK_GRIDS", "")):
+            for item in layout.tcl_list(layout.tcl_list(grid_item)[4]):
+                connects.append(tuple(layout.tcl_list(item)[:2]))
+        if not connects:
+            raise layout.LayoutError(f"{settings_path} gives no CORE_CONNECTS")
+        lefs = layout.kit_lefs() + arguments.lef
+        for view in layout.tcl_list(settings.get("BLOCK_VIEWS", "")):
+            lefs.append(f"{view}.lef")
+        masters, _ = layout.read_lefs(lefs)
+        design = layout.read_def(arguments.placed_def)
+        with open(arguments.bumps_csv) as handle:
+            bumps = [(row["net"], float(row["x_um"]), float(row["y_um"])) for row in csv.DictReader(handle)]
+    except (layout.LayoutError, OSError, KeyError, ValueError, IndexError) as error:
+        print(f"FAIL  {error}")
+        return 1
+
+    nets = sorted({net for net, _, _ in bumps})
+    ground = settings.get("GROUND_NET", "VSS")
+    power_nets = [net for net in nets if net != ground]
+
+    # Loads: cells by area, macros and partitions as a whole.
+    cells = []
+    blocks = []
+    for component in design.components.values():
+        master = masters.get(component.master)
+        if master is None:
+            print(f"FAIL  no LEF for {component.master}")
+            return 1
+        if is_filler(master) or master.kind.startswith("CORE WELLTAP"):
+            continue
+        box = layout.placed_box(component, master)
+        if master.is_block:
+            blocks.append((component, master, box))
+        else:
+            cells.append((master.width * master.height, box))
+    cell_area = sum(area for area, _ in cells)
+    if not cells or cell_area <= 0:
+        print("FAIL  no placed cells")
+        return 1
+
+    print(f"Static drop estimate of {design.name} from {arguments.placed_def}")
+    print(f"Loads: cells {arguments.logic_mw:.2f} mW over {cell_area:.1f} um2, "
+          f"{len(blocks)} macros, partition {arguments.partition_mw:.2f} mW, supply {SUPPLY:.2f} V, "
+          f"fed at the {arguments.feed}")
+    print()
+    print(f"{'Net':8} {'Nodes':>8} {'Bumps':>6} {'Load mA':>8} {'Worst mV':>9} {'Worst %':>8} {'Mean %':>7}  Worst at")
+    results = {}
+    for net in nets:
+        wires = design.special_wires.get(net, [])
+        if not wires:
+            print(f"FAIL  {net} has no special wires")
+            return 1
+        grid, by_layer = build(wires, connects)
+        count = len(grid.positions)
+        currents = numpy.zeros(count)
+        rails = Rails(by_layer.get("M1", []))
+        serves_cells = net == ground or net == settings.get("POWER_NET")
+        total = 0.0
+        if serves_cells:
+            for area, box in cells:
+                amps = arguments.logic_mw * 1e-3 / SUPPLY * area / cell_area
+                centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                nodes = rails.nodes(grid, *centre)
+                if not nodes:
+                    print(f"FAIL  {net}: no rail near the cell at ({centre[0]:.3f}, {centre[1]:.3f})")
+                    return 1
+                for node, weight in nodes:
+                    currents[node] += amps * weight
+                total += amps
+        for component, master, box in blocks:
+            if master.name in MACRO_MW:
+                if not serves_cells:
+                    continue
+                amps = MACRO_MW[master.name] * 1e-3 / SUPPLY
+            else:
+                if net == settings.get("POWER_NET"):
+                    continue
+                amps = arguments.partition_mw * 1e-3 / SUPPLY
+            inside = [index for index, (_, x, y) in enumerate(grid.positions)
+                      if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+            lowest = min((ORDER.index(grid.positions[index][0]) for index in inside), default=None)
+            inside = [index for index in inside if ORDER.index(grid.positions[index][0]) == lowest]
+            if not inside:
+                print(f"FAIL  {net} has no node over {component.name}")
+                return 1
+            currents[inside] += amps / len(inside)
+            total += amps
+        top = max((ORDER.index(layer) for layer, *_ in grid.positions), default=0)
+        half = PAD / 2
+        sources = set()
+        bump_count = 0
+        if arguments.feed == "pins":
+            sources = {index for index, (layer, _, _) in enumerate(grid.positions) if ORDER.index(layer) == top}
+        for bump_net, x, y in bumps:
+            if bump_net != net or arguments.feed == "pins":
+                continue
+            bump_count += 1
+            under = [index for index, (layer, nx, ny) in enumerate(grid.positions)
+                     if ORDER.index(layer) == top and abs(nx - x) <= half and abs(ny - y) <= half]
+            if not under:
+                print(f"FAIL  the {net} bump at ({x:.3f}, {y:.3f}) has no {ORDER[top]} node under its pad")
+                return 1
+            sources.update(under)
+        try:
+            drop = solve(grid, currents, sources)
+        except layout.LayoutError as error:
+            print(f"FAIL  {net}: {error}")
+            return 1
+        loaded = currents > 0
+        worst = int(numpy.argmax(drop))
+        mean = float(numpy.average(drop[loaded], weights=currents[loaded])) if loaded.any() else 0.0
+        where = grid.positions[worst]
+        results[net] = drop[worst]
+        print(f"{net:8} {count:8d} {bump_count:6d} {1e3 * total:8.2f} {1e3 * drop[worst]:9.2f} "
+              f"{100 * drop[worst] / SUPPLY:8.2f} {100 * mean / SUPPLY:7.2f}  {where[0]} ({where[1]:.1f}, {where[2]:.1f})")
+    print()
+    print("ESTIMATE: resistances from the platform's extraction values, power a share of the plan's figure")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -4,10 +4,10 @@
 include = "signoff/rob_upper.limits.toml"
 design  = "designs/rob_upper.json"
 
+# The placed layout stands in until the flow routes; no GDS exists yet.
 [files]
 synth = "build/flow/rob_upper/synth/rob_upper.v"
-def   = "build/flow/rob_upper/final/rob_upper.def"
-gds   = "build/flow/rob_upper/final/rob_upper.gds"
+def   = "build/flow/rob_upper/place/rob_upper.def"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -53,3 +53,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched by location after global placement"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# No feed points are given: the top's VDD_SW and VSS straps land on every
+# M7 pin of the partition, so it is fed over its pins, and its 0.5% counts
+# from them. The bumps and the straps down to these pins are the top's.
+[power]
+mode = "full_window"

@@ -7,10 +7,10 @@ design  = "design.json"
 # ctl_clk is divided from core_clk by the chip and edge-aligned to it.
 related_clocks = [["core_clk", "ctl_clk"]]
 
+# The placed layout stands in until the flow routes; no GDS exists yet.
 [files]
 synth = "build/flow/shehnai_rob/synth/shehnai_rob.v"
-def   = "build/flow/shehnai_rob/final/shehnai_rob.def"
-gds   = "build/flow/shehnai_rob/final/shehnai_rob.gds"
+def   = "build/flow/shehnai_rob/place/shehnai_rob.def"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -86,7 +86,6 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 [[macro]]
 name = "rob_upper"
 lef  = "build/flow/rob_upper/views/rob_upper.lef"
-gds  = "build/flow/rob_upper/final/rob_upper.gds"
 lib  = { slow = "build/flow/rob_upper/views/rob_upper_slow.lib", typical = "build/flow/rob_upper/views/rob_upper_typical.lib", fast = "build/flow/rob_upper/views/rob_upper_fast.lib" }
 
 # ---------------------------------------------------------------------------

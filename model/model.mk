@@ -10,7 +10,7 @@ MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 PYTHON3       ?= python3
 
-MODEL_RUNS := lsq_messages lsq_messages_live lsq_pipeline
+MODEL_RUNS := lsq_messages lsq_messages_live lsq_pipeline lsq_pipeline_live
 
 .PHONY: model model-seeded model-test
 
@@ -19,7 +19,7 @@ model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
 
 # Model variants
 # The liveness search does not fit the time limit with four live entries,
-# so the full message model runs without it and a window of three checks it.
+# so each full model runs without it and a window of three checks it.
 $(MODEL_BUILD)/lsq_messages.m: model/murphi/lsq_messages.m
 	mkdir -p $(MODEL_BUILD)
 	sed '/^liveness/,+1d' $< > $@
@@ -30,7 +30,11 @@ $(MODEL_BUILD)/lsq_messages_live.m: model/murphi/lsq_messages.m
 
 $(MODEL_BUILD)/lsq_pipeline.m: model/murphi/lsq_pipeline.m
 	mkdir -p $(MODEL_BUILD)
-	cp $< $@
+	sed '/^liveness/,+1d' $< > $@
+
+$(MODEL_BUILD)/lsq_pipeline_live.m: model/murphi/lsq_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^  OPS: 4;/  OPS: 3;/' $< > $@
 
 # Verifier build and run
 # A verifier that reports an error, crashes or runs out of time fails.

@@ -74,6 +74,68 @@ MUTANTS = [
             ),
         ],
     ),
+    (
+        "pipe_complete_before_mark",
+        "lsq_pipeline",
+        "store complete bit set one edge ahead of the ordering mark",
+        [
+            (
+                "    case 2:\n      sq[k].stage := 3;",
+                "    case 2:\n      if sq[k].valid then sq[k].complete := true; endif;\n      sq[k].stage := 3;",
+            ),
+        ],
+    ),
+    (
+        "pipe_compare_before_sq_write",
+        "lsq_pipeline",
+        "store compares against the LQ in the cycle of its SQ write",
+        [
+            ("    if sq[k].stage = 2 & sq[k].valid then\n      best := OPS;",
+             "    if sq[k].stage = 1 & sq[k].valid then\n      best := OPS;"),
+        ],
+    ),
+    (
+        "pipe_lq_write_late",
+        "lsq_pipeline",
+        "load address written into the LQ one cycle late",
+        [
+            (
+                "    case 1:\n      if lq[i].valid then lq[i].executed := true; endif;\n      lq[i].stage := 2;",
+                "    case 1:\n      lq[i].stage := 2;\n    case 2:\n"
+                "      if lq[i].valid then lq[i].executed := true; endif;\n      lq[i].stage := 3;",
+            ),
+        ],
+    ),
+    (
+        "pipe_alloc_before_pipes_empty",
+        "lsq_pipeline",
+        "allocation resumes on flush done while flushed micro-ops are in the pipes",
+        [
+            ("elsif flushWait & flushDone & !staleInPipe() then", "elsif flushWait & flushDone then"),
+        ],
+    ),
+    (
+        "pipe_drain_shares_macro",
+        "lsq_pipeline",
+        "drain takes a busy macro and the load keeps the word it reads",
+        [
+            (
+                "            lq[i].outcome := O_REPLAY;\n            undefine lq[i].value;\n            undefine lq[i].source;",
+                "            lq[i].value := macro[k];",
+            ),
+        ],
+    ),
+    (
+        "pipe_macro_read_late",
+        "lsq_pipeline",
+        "store-data macro sampled one cycle later, at the end of load cycle 4",
+        [
+            ("    if lq[i].stage = 3 & lq[i].outcome = O_HIT then\n      busy",
+             "    if lq[i].stage = 4 & lq[i].outcome = O_HIT then\n      busy"),
+            ("          if lq[i].stage = 3 & lq[i].outcome = O_HIT & lq[i].pipe = victim then",
+             "          if lq[i].stage = 4 & lq[i].outcome = O_HIT & lq[i].pipe = victim then"),
+        ],
+    ),
 ]
 
 
@@ -100,12 +162,29 @@ def check(name, source, threads, timeout):
         return "timeout", ""
     log = run.stdout + run.stderr
     source.with_suffix(".log").write_text(log)
+    source.with_suffix(".cycles").write_text(cycles(log))
     if "No error found" in log:
         return "survived", ""
     match = re.search(r"error trace for the error:\s*\n\s*([^\n]+)", log)
     steps = log.count(" fired.")
     reason = match.group(1).strip() if match else "no error line found"
     return "refuted", f"{reason} ({steps} steps)"
+
+
+def cycles(log):
+    """Rules of a counterexample, grouped by clock edge for the pipeline model."""
+    lines = []
+    cycle = 0
+    for rule in re.findall(r'^Rule "([^"]+)"(.*?) fired\.', log, flags=re.M):
+        name, args = rule
+        args = args.lstrip(", ")
+        if name.startswith("drain ready"):
+            if not re.search(r"n: 0, f: false", args):
+                lines.append(f"cycle {cycle:3d}  {name} ({args})")
+            cycle += 1
+        else:
+            lines.append(f"cycle {cycle:3d}  {name} ({args})")
+    return "\n".join(lines) + "\n"
 
 
 def main():

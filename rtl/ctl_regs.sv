@@ -68,7 +68,7 @@ module ctl_regs
   output logic [RECORD_IDX_W-1:0] inject_record,
   output logic [5:0]              inject_bit,
   output logic                    inject_sticky,
-  input  logic [1:0]              inject_done
+  input  logic [2:0]              inject_done
 );
 
   // --------------------------------------------------------------------------

@@ -5,7 +5,11 @@
 -- one store pipe, two drain ports, a 1-bit address and 1-bit data. Masks
 -- are full, so replay comes from drains only; partial overlap is checked in
 -- the message model. Ages come from a program-order list, not from SQ
--- positions, and a search result is formed in its compare cycle.
+-- positions, and a search result is formed in its compare cycle. Left out:
+-- the third load pipe, the second store pipe, disabled entries, parity,
+-- ROB rows (commit takes up to two micro-ops) and allocation slower than
+-- one cycle after an entry is freed. The liveness property runs past the
+-- time limit with four live entries, so it is checked with OPS set to 3.
 --
 -- Cycle numbering: a micro-op is on its issue port in cycle 0, and a
 -- register written at the end of cycle n is seen from cycle n+1.

@@ -230,8 +230,9 @@ module rob_dispatch
   assign open_ab = upper_alloc_ok | (~tail_q[ROW_W-1] & ~row_b_q[ROW_W-1]);
   assign open_bc = upper_alloc_ok | (~row_b_q[ROW_W-1] & ~row_c_q[ROW_W-1]);
 
-  // A row whose pair holds fewer than eight enabled slots is allocated empty
-  assign skip = ~ready_q & allowed & fresh_q & ~window_change & open_ab & ~reserved_q[tail_q] & ~fits_ab;
+  // A row whose pair holds fewer than eight enabled slots is allocated
+  // empty, but not while a spilled row still waits for its payload write
+  assign skip = ~ready_q & allowed & fresh_q & ~window_change & open_ab & ~reserved_q[tail_q] & ~fits_ab & ~(first_q & group_spill_q);
 
   // With the upper rows closed an empty ROB moves its pointers to row 0
   assign move = ~ready_q & allowed & ~upper_alloc_ok & tail_q[ROW_W-1] & ~|reserved_q;
@@ -414,8 +415,13 @@ module rob_dispatch
   logic [ROB_SLOTS-1:0]                     exc_b;
 
   always_comb begin
+    for (int u = 0; u < ROB_SLOTS; u++) begin
+      uop_exc[u] = |group_fields_q[u][PL_EXC_LSB +: EXC_W];
+    end
+  end
+
+  always_comb begin
     for (int s = 0; s < ROB_SLOTS; s++) begin
-      uop_exc[s] = |group_fields_q[s][PL_EXC_LSB +: EXC_W];
       slots_a[s] = |write_sel_q[s];
       slots_b[s] = |group_sel_b_q[s];
       exc_a[s] = |(write_sel_q[s] & uop_exc);

@@ -228,6 +228,11 @@ one load a cycle. A load issued for an LQ entry that is not valid, such as a
 load of a flushed group issued before ``cmt_flush_done``, is not written into
 the LQ and is never marked, and its result is still returned.
 
+Between ``cmt_exc_valid`` and ``cmt_flush_done`` the pipes may still issue
+and complete micro-ops of the flushed groups on any port. From the cycle in
+which ``cmt_flush_done`` is high they must not, and such a micro-op then
+never reaches an entry of a group dispatched after the flush.
+
 ``ld_done_valid`` completes a load in the same way as a writeback port
 without an exception.
 
@@ -268,11 +273,17 @@ is high on that port. The ports are loaded as a pair, port 0 with the oldest
 committed store not yet drained and port 1 with the next one, and a new pair
 is loaded only once neither port holds a store. Port 1 is therefore never
 loaded without port 0, and a port whose store is taken stays low until the
-next pair. Where both stores are taken in one cycle and write the same byte,
-port 1's store is the younger, and its byte must prevail. The block does not
-stop the cache from taking port 1 while it holds port 0, in which case the
-younger store leaves first. A store committed in cycle ``c`` on ``cmt_valid``
-is offered on a drain port in cycle ``c + 3`` at the earliest.
+next pair. While both ports are valid, a transfer on port 1 takes place only
+in a cycle in which port 0 also transfers. ``st_drain_ready[1]`` high with
+``st_drain_ready[0]`` low then moves nothing, and the cache must not take the
+store on port 1. Where both stores are taken in one cycle and write the same
+byte, port 1's store is the younger, and its byte must prevail. A store
+committed in cycle ``c`` on ``cmt_valid`` is offered on a drain port in cycle
+``c + 3`` at the earliest.
+
+A load that returns neither hit nor replay must read cache data that holds
+every store taken on a drain port in the cycle of the load's issue or
+earlier. A store taken later was still in the SQ when the load compared.
 
 Control port
 ============
@@ -350,7 +361,8 @@ The test ports are on the west edge and are listed below.
 Port            Dir  Bits  Meaning
 ==============  ===  ====  ==================================================
 ``scan_en``     in   1     Scan shift
-``test_mode``   in   1     Test mode, clock gates enabled, clamps open
+``test_mode``   in   1     Test mode: clock gates enabled, partition scan
+                           outputs unclamped, resets taken from the pins
 ``scan_in``     in   40    Chain inputs
 ``scan_out``    out  40    Chain outputs
 ==============  ===  ====  ==================================================

@@ -237,9 +237,18 @@ uncommitted SQ entry, and clears the exception location register. Committed
 stores still drain. ``disp_ready`` then stays low until ``cmt_flush_done`` is
 seen high, which the core raises once every pipe has cancelled or finished
 the micro-ops that the flush removed. Without this a late completion from a
-flushed micro-op could complete the new owner of its ROB index. Between the
-flush and ``cmt_flush_done`` no row is allocated, so a completion from a
-flushed micro-op finds no valid entry and has no effect.
+flushed micro-op could complete the new owner of its ROB index.
+
+No micro-op of a flushed group may complete, mark or write an LQ or SQ entry
+that a group dispatched after the flush owns. The LSQ's own stages can still
+hold flushed loads for six cycles and flushed stores for three after
+``cmt_exc_valid``, which the core cannot see. Every LQ and SQ write, store
+completion and ordering mark is therefore made only at an entry that is still
+valid, and every ROB set only at a valid entry, while the first group after
+the flush is accepted no earlier than the cycle after ``cmt_flush_done`` is
+seen and its entries become valid a cycle after that. A flushed micro-op
+issued before ``cmt_flush_done`` thus reaches its stage of entry check while
+its entry is still free, and is dropped.
 
 Forwarding
 ----------
@@ -303,7 +312,9 @@ valid/ready ports. The drain reads the next two committed stores, checks
 their data against its parity, and loads them into the ports as a pair, so
 port 0 holds the older store. A new pair is loaded only once both ports are
 free. A port whose store is taken drops its valid, and the other keeps its
-store until taken. A read that cannot be loaded is dropped and issued again.
+store until taken. While both ports are valid, port 1 transfers only in a
+cycle in which port 0 also transfers, so two stores to one address reach the
+cache in order. A read that cannot be loaded is dropped and issued again.
 
 The data is read from one of the three macros of the store's pipe. A drain
 takes the lowest macro that no forwarding load of that store pipe needs in
@@ -897,13 +908,135 @@ the SLVT share and the IR split.
 Model checking
 ==============
 
-The LSQ ordering and forwarding rules are model-checked in Murphi at the
-smallest size at which requests collide. A message model checks the order of
-store searches, load execution, marks and commit, with an unexpected message
-counted as an error. A pipeline model follows the forwarding and ordering
-pipelines cycle by cycle with the LQ and SQ tables and only the stalls and
-bypasses stated here. Both check ownership, data, order and deadlock. Each
-counterexample becomes a testbench case.
+The LSQ ordering, forwarding and drain rules were model-checked in Murphi
+before the LSQ RTL was written, at the smallest size at which requests
+collide. Two models exist. The message model (``lsq_messages.m``) treats each
+load and store as a sequence of messages per entry that arrive in any order,
+with a search atomic and an unexpected message counted as an error. The
+pipeline model (``lsq_pipeline.m``) follows the forwarding, store and drain
+pipelines cycle by cycle with the LQ and SQ tables, the store-data macros and
+only the stalls and bypasses stated in this specification. Both check
+ownership of entries, the data that each load returns, store order at the
+cache, and deadlock. ``make model`` runs them outside CI, and a verifier that
+reports an error, crashes or runs past five minutes fails.
+
+The runs are listed below. Each took four threads on this machine.
+
+=====================  =================================================  ===========  ==========  ==========================
+Run                    Size                                               States       Time        Result
+=====================  =================================================  ===========  ==========  ==========================
+``lsq_messages``       2 LQ and 2 SQ entries, 4 live micro-ops            10,638,290   60 to 65 s  No error, no deadlock
+``lsq_messages_live``  The same with 3 live micro-ops                     361,102      8 to 10 s   Queues can always empty
+``lsq_pipeline``       2 LQ and 2 SQ entries, 2 load pipes, 1 store       24,173,024   131 to      No error, no deadlock
+                       pipe, 2 drain ports, 4 live micro-ops                           164 s
+``lsq_pipeline_live``  The same with 3 live micro-ops                     1,102,432    59 s        Queues can always empty
+=====================  =================================================  ===========  ==========  ==========================
+
+The liveness property (from every reachable state the queues can be emptied)
+runs past five minutes with four live micro-ops, so it is checked with three.
+Eleven copies of the models, each with one deliberate fault, were all
+refuted (``make model-seeded``), so the clean results are not vacuous.
+
+Model findings
+--------------
+
+The models fixed the rules below, which this specification states in its
+pipeline sections.
+
+* A load at the port in cycle ``a`` and an older store at the port in cycle
+  ``s`` on one address meet exactly once: the load sees the store when
+  ``a >= s + 1`` and the store marks the load when ``a <= s``. This needs the
+  SQ write one cycle ahead of the LQ compare and the LQ write at the end of
+  the load's first cycle. A store compare in its SQ-write cycle, or an LQ
+  write one cycle later, leaves a gap at ``a = s``.
+* Forwarding selects the youngest older store whose mask overlaps the load,
+  committed but undrained stores included. It hits only where that store
+  covers every byte, and replays otherwise, with no merge of two stores or of
+  store and cache data.
+* A store marks only the oldest younger executed overlapping load, and its
+  complete bit is set at the same edge as that mark. A replayed load stays
+  executed and can be marked, which costs only a needless flush.
+* A drain may take a macro that a forwarding load samples at the same edge,
+  and the load must then replay rather than keep the word it reads.
+* The forwarding macro read must follow the compare by no more than the
+  present two cycles. A drained SQ entry can be reallocated and rewritten
+  soon after, and one more stage would let a load read the new store's data.
+  The RTL keeps two edges of margin here where the model's fastest
+  allocation keeps one.
+* The age select must use the load's own SQ position, recorded at
+  allocation, and not the SQ head, which can move between compare and
+  select when the selected store drains.
+* No micro-op of a flushed group may complete, mark or write an entry that a
+  group dispatched after the flush owns (see `Exceptions and flush`_).
+
+The writer of the models had to decide three rules at the interface, which
+this specification takes:
+
+* While both drain ports are valid, port 1 transfers only in a cycle in which
+  port 0 also transfers, so that two stores to one address reach the cache in
+  order.
+* A load that returns neither hit nor replay must read cache data that holds
+  every store taken on a drain port in the cycle of the load's issue or
+  earlier. A store taken later was still in the SQ at the load's compare.
+* After a flush the LSQ's own stages may still hold micro-ops of the flushed
+  groups, which the core cannot see. The model closes this by holding
+  ``disp_ready`` low until those stages are empty. The RTL closes it by
+  dropping every LQ and SQ write and every completion at an entry that is not
+  valid, while no entry can be allocated before the second cycle after
+  ``cmt_flush_done`` is seen. The specification requires the outcome, not
+  either mechanism.
+
+Counterexamples
+---------------
+
+Each fault that the models refuted left a counterexample, which becomes a
+testbench case with the outcome stated below and a mutant that the bench
+must kill. S is a store and L a load on one address, in program order as
+written.
+
+======  ==============================================================  ======================================
+Case    Timing                                                          Correct outcome
+======  ==============================================================  ======================================
+P1, M1  S0 issues after the younger L0 has forwarded from an older S1,  S0 and L0's mark land at one edge, S0
+        and S0's search marks L0                                        retires alone and L0 flushes
+P2      S0 and the younger L0 issue in the same cycle                   L0 misses and is marked. With L0
+                                                                        issued 1 or 2 cycles earlier it is
+                                                                        marked, 1 or 2 cycles later it
+                                                                        forwards
+P3      L1 forwards from S1 while the younger S0 issues in L1's issue   S0 marks L1
+        cycle
+P4      A store and a load issue in the cycle of ``cmt_exc_valid`` and  No completion, mark or entry write
+        the cycle before, and ``cmt_flush_done`` follows a cycle later  reaches a micro-op dispatched after
+                                                                        the flush
+P5      Two drains of store pipe 0 read while all three load pipes      Two loads replay, the third and both
+        forward from store pipe 0                                       drains are correct
+P6      L1 matches committed S0, S0 drains in that cycle, and its       L1 returns S0's data
+        entry is reallocated to a new store at the earliest
+M2      S is older than L1 and L2, both executed with stale data        Only L1 (the older) is marked
+M3      A load result arrives after its LQ entry was flushed            The result is dropped
+M4      Two committed stores to one address, port 0 held and port 1     No transfer on port 1
+        ready
+M5      L issues right after its older S commits, drain held off        L hits S
+======  ==============================================================  ======================================
+
+The testbench's ``forwarding`` test covers M1, P2 (a load from four cycles
+before to four cycles after its older store), M5 (a hit on a committed store
+while the drain is held) and the youngest-store rule, and its ``flush`` test
+sends late completions after a flush as in M3. P1, P3 to P6, M2 and M4 are
+planned as bench cases. None of these tests has run yet.
+
+What the models leave out
+-------------------------
+
+Both models leave out the third load pipe and the second store pipe (so
+store pipes never interact and each store has one set of macros), disabled
+entries, parity faults and the fault log, ROB rows and groups (commit takes
+up to two micro-ops), the LQ and SQ age encoding (the models keep a
+program-order list), real widths and more than two byte lanes, and a load
+completion later than the earliest cycle. The message model has one 8-byte
+granule, with disjoint masks standing for other addresses. The pipeline model
+has full masks, so its replays come from drains alone, and allocates a freed
+entry at the earliest cycle, which is the hardest case for reuse.
 
 Risks
 =====

@@ -9,7 +9,7 @@ module rob_commit
 
   // Head row status of both halves
   output logic [ROW_W-1:0]                  head_row,
-  output logic [LOWER_ROWS-1:0]             head_row_hot,
+  output logic [ROB_ROWS-1:0]               head_row_hot,
   output logic [ROB_SLOTS-1:0]              head_retired,
   input  logic [ROB_SLOTS-1:0]              lo_head_valid,
   input  logic [ROB_SLOTS-1:0]              lo_head_complete,
@@ -113,8 +113,9 @@ module rob_commit
   logic                                   raise_q;
   logic                                   flush_q;
 
-  // Head row
+  // Head row, also one hot for the status selects
   logic [ROW_W-1:0]                       head_q;
+  logic [ROB_ROWS-1:0]                    head_hot_q;
   logic [ROB_SLOTS-1:0]                   retired_q;
 
   // Two payload banks, one for the head row and one for the row after it.
@@ -207,7 +208,7 @@ module rob_commit
   assign head_valid = head_q[ROW_W-1] ? up_head_valid : lo_head_valid;
   assign head_complete = head_q[ROW_W-1] ? up_head_complete : lo_head_complete;
   assign head_exc = head_q[ROW_W-1] ? up_head_exc : lo_head_exc;
-  assign head_allocated = row_busy[head_q];
+  assign head_allocated = |(row_busy & head_hot_q);
 
   // Retire count
   always_comb begin
@@ -326,21 +327,39 @@ module rob_commit
   // ==========================================================================
   // Head pointer and retired slots
   // ==========================================================================
+  // The one-hot copy moves by one row, wrapping at the same rows as the
+  // binary pointer
+  logic [ROB_ROWS-1:0]                    head_hot_next;
+  logic [ROB_ROWS-1:0]                    tail_hot;
+
+  always_comb begin
+    head_hot_next = {head_hot_q[ROB_ROWS-2:0], head_hot_q[ROB_ROWS-1]};
+    head_hot_next[0] = head_hot_q[ROB_ROWS-1] | (head_hot_q[LOWER_ROWS-1] & wrap_half);
+    head_hot_next[LOWER_ROWS] = head_hot_q[LOWER_ROWS-1] & ~wrap_half;
+    for (int r = 0; r < ROB_ROWS; r++) begin
+      tail_hot[r] = tail_row == ROW_W'(r);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
+      head_hot_q <= ROB_ROWS'(1);
       retired_q <= '0;
     end
     else if (flush_q) begin
       head_q <= tail_row;
+      head_hot_q <= tail_hot;
       retired_q <= '0;
     end
     else if (pointer_reset) begin
       head_q <= '0;
+      head_hot_q <= ROB_ROWS'(1);
       retired_q <= '0;
     end
     else if (row_done) begin
       head_q <= head_next;
+      head_hot_q <= head_hot_next;
       retired_q <= '0;
     end
     else begin
@@ -349,15 +368,8 @@ module rob_commit
   end
 
   assign head_row = head_q;
+  assign head_row_hot = head_hot_q;
   assign head_retired = retired_q;
-
-  // One-hot row select for the partition, which keeps its status select
-  // short between pins
-  always_comb begin
-    for (int r = 0; r < LOWER_ROWS; r++) begin
-      head_row_hot[r] = head_q[ROW_W-2:0] == (ROW_W-1)'(r);
-    end
-  end
 
   // Freed row, read by allocation in the next cycle
   assign free_valid = advanced_q;

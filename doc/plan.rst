@@ -531,16 +531,18 @@ Each step of ``power_ctl`` is one combination of its five output flops
 settle for at least three cycles and then takes three cycles each to close
 the clamps, assert the reset and stop the clock, so ``pwr_sw_ack`` rises
 about ten cycles after the last upper entry retires. Power-up runs the clock
-for 18 cycles under reset, which gives the partition 16 clock edges because
-the clock gate passes its first edge a cycle after its enable. It then takes
-three cycles to release the reset and one each to open the clamps and to
-allow allocation, so ``pwr_sw_ack`` falls about 23 cycles after the
-synchronized request falls.
+for 16 cycles under reset. The clock gate passes its first edge a cycle after
+its enable rises, and the edge that ends the step still sees the reset, so
+the partition gets exactly 16 clock edges under reset. It then takes three
+cycles to release the reset and one each to open the clamps and to allow
+allocation, so ``pwr_sw_ack`` falls about 21 cycles after the synchronized
+request falls.
 
 A change of the request during a sequence is acted on after the sequence
-ends. No sequence starts while BIST is starting or running. ``power_ctl`` resets to the isolated state, with the clamps closed, the
-partition reset asserted, its clock stopped, ``pwr_sw_ack`` high and the
-request synchronizer reset high. Out of reset it acts on the synchronized
+ends. No sequence starts while BIST is starting or running. ``power_ctl``
+resets to the isolated state, with the clamps closed, the partition reset
+asserted, its clock stopped, ``pwr_sw_ack`` high and the request
+synchronizer reset high. Out of reset it acts on the synchronized
 request level, so a core reset while VDD_SW is off leaves the partition
 isolated, and a core reset with VDD_SW on is followed by a power-up.
 

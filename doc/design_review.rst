@@ -252,3 +252,45 @@ The second review's cases are listed below.
        synchronizer high, and then acts on the synchronized request level.
      - Bench test ``resets``, core reset while VDD_SW is off with the request
        high (written, not yet run).
+
+Changes after the plan
+======================
+
+Two changes to the architecture were made during design. Each is entered
+below with a case worked through it. Neither has yet had a review by people
+who had no part in it, which the requirements ask for, so each stays open
+until it has.
+
+.. list-table:: Changes after the plan
+   :header-rows: 1
+   :widths: 7 30 8 27 28
+
+   * - ID
+     - Change and case
+     - Severity
+     - Outcome
+     - Test or run
+   * - C-1
+     - The group PCs of rows 32 to 63 move from ``rob_upper`` to the
+       always-on row PC unit. Case: power-down with the head in row 40 and
+       a fault on the first micro-op of row 41. The restart PC now comes
+       from an always-on register, so it is right whatever the clamps do,
+       and after power-up each upper row's PC is written with its payload
+       before commit reads it. The partition loses 96 pins and about 2,500
+       cells (10,728 to 8,196 at trial synthesis), and the ROB region gains
+       1,536 flops.
+     - Medium
+     - Accepted in the specification. The ROB region, already the densest,
+       grows further, which adds to the outline risk recorded in the plan.
+     - Bench tests ``power`` and ``flush`` (written, not yet run). Top
+       trial synthesis and placement by region (planned).
+   * - C-2
+     - The partition is widened from 27.648 to 31.104 um after its first
+       placement filled 78% of its rows (runs U1 and U2). Case: the ROB
+       region loses a 3.456 um strip and rises from about 66% to 69%; the
+       partition's east edge keeps its 69.12 um of pins.
+     - Low
+     - Accepted in the specification. The partition met timing at the new
+       width with 20 ps of setup slack on ideal clocks.
+     - Run record ``rob_upper_place.rst`` (U1, U2, placement only). Top
+       placement by region (planned).

@@ -264,7 +264,8 @@ A store is executed once, on either pipe. Its completion is internal. A
 store presented in cycle ``t`` has its complete bit set at the end of cycle
 ``t + 5``, at the same edge as the exception bit of the oldest younger load
 that its search marks, and never earlier. A store whose SQ entry is not
-valid, such as one of a flushed group, is ignored. A store whose entry fails
+valid when it reaches its first stage, such as one of a flushed group, is
+dropped there and takes no later stage. A store whose entry fails
 parity is not completed and is reported as an entry fault.
 
 The drain ports follow the valid/ready rule. Once ``st_drain_valid`` is high

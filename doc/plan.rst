@@ -242,13 +242,15 @@ flushed micro-op could complete the new owner of its ROB index.
 No micro-op of a flushed group may complete, mark or write an LQ or SQ entry
 that a group dispatched after the flush owns. The LSQ's own stages can still
 hold flushed loads for six cycles and flushed stores for three after
-``cmt_exc_valid``, which the core cannot see. Every LQ and SQ write, store
-completion and ordering mark is therefore made only at an entry that is still
-valid, and every ROB set only at a valid entry, while the first group after
-the flush is accepted no earlier than the cycle after ``cmt_flush_done`` is
-seen and its entries become valid a cycle after that. A flushed micro-op
-issued before ``cmt_flush_done`` thus reaches its stage of entry check while
-its entry is still free, and is dropped.
+``cmt_exc_valid``, which the core cannot see. A load or store therefore
+checks in its first stage after the port that its LQ or SQ entry is valid.
+One that fails the check writes nothing, and a store that fails it takes no
+later stage, so it neither searches, marks nor completes. Every ROB set is
+made only at a valid entry. The first group after the flush is accepted no
+earlier than the cycle after ``cmt_flush_done`` is seen, and its entries
+become valid a cycle after that. A flushed micro-op issued before
+``cmt_flush_done`` thus reaches its check while its entry is still free, and
+is dropped there.
 
 Forwarding
 ----------

@@ -287,7 +287,7 @@ until it has.
    * - C-2
      - The partition is widened from 27.648 to 31.104 um after its first
        placement filled 78% of its rows (runs U1 and U2). Case: the ROB
-       region loses a 3.456 um strip and rises from about 66% to 69%; the
+       region loses a 3.456 um strip and rises from about 66% to 69%, and the
        partition's east edge keeps its 69.12 um of pins.
      - Low
      - Accepted in the specification. The partition met timing at the new

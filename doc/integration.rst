@@ -33,12 +33,12 @@ View            Content                                              Levels
 GDS             Merged layout with the kit's cells and macros        top, partition
 LEF             Abstract: outline polygon, pins, obstructions,       top, partition
                 supply pins on the top supply layer
-Liberty         Timing at SS (0.63 V, 100 C) and FF, one file for    top, partition
-                each corner and mode
+Liberty         Timing at SS (0.63 V, 100 C), TT and FF, one file    top, partition
+                for each corner
 Netlist         Verilog of the routed design, with scan chains,      top, partition
                 clamps and power pins as in the UPF
 SPEF            Extracted parasitics for each corner                 top, partition
-SDC             One file for each mode: ``full_window``,             top; partition in
+SDC             One file for each mode: ``full_window``,             top, and partition in
                 ``half_window``, ``scan_shift``                      full window and
                                                                      scan shift
 UPF             Both power domains, their supplies and the clamps    top

@@ -89,8 +89,8 @@ a load nor a store ignores its LQ and SQ indices, and the k-th load takes
 
 ``disp_ready`` can stay high in consecutive cycles, so a group can be
 accepted every cycle. It is low in the cycle after a group that spilled into
-a second row, in the cycle after any disable bit of the ROB, LQ or SQ
-changes, while BIST runs, and in the cycle in which ``cmt_exc_valid`` is
+a second row, for a cycle within two cycles after any disable bit of the
+ROB, LQ or SQ changes, while BIST runs, and in the cycle in which ``cmt_exc_valid`` is
 high. It then stays low until ``cmt_flush_done`` has been seen high, and can
 rise in the following cycle at the earliest. Its other conditions are given
 in the specification (Pipelines, Dispatch and allocation).
@@ -129,7 +129,7 @@ Port                    Dir  Bits  Meaning
 ``cmt_exc_class``       out  2     1 transient, 2 intermittent, 3 permanent, zero
                                    unless the code is 31
 ``cmt_restart_pc``      out  48    PC of the excepting micro-op
-``cmt_uncorrectable``   out  1     A committed store had a parity error; held
+``cmt_uncorrectable``   out  1     A committed store had a parity error, held
                                    until core reset
 ``cmt_flush_done``      in   1     Every pipe has cancelled or finished the
                                    micro-ops removed by the last flush

@@ -124,12 +124,12 @@ owner's payload.
 
 ``disp_ready`` is high only when all of the following hold:
 
-* the core domain is out of reset and the fault log has finished clearing;
-* the offer is valid (two free rows with eight enabled slots between them);
+* the core domain is out of reset and the fault log has finished clearing,
+* the offer is valid (two free rows with eight enabled slots between them),
 * the LQ and the SQ each keep eight or more free enabled entries after the
-  group in flight;
+  group in flight,
 * no flush is raised in this cycle and none is waiting for
-  ``cmt_flush_done``;
+  ``cmt_flush_done``,
 * no spill write is pending, no disable bit changed in the last cycle, and
   no BIST run is starting or in progress.
 

@@ -9,7 +9,8 @@ module rob_commit
 
   // Head row status of both halves
   output logic [ROW_W-1:0]                  head_row,
-  output logic [ROB_ROWS-1:0]               head_row_hot,
+  output logic [LOWER_ROWS-1:0]             head_row_hot,
+  output logic [LOWER_ROWS-1:0]             head_row_hot_lower,
   output logic [ROB_SLOTS-1:0]              head_retired,
   input  logic [ROB_SLOTS-1:0]              lo_head_valid,
   input  logic [ROB_SLOTS-1:0]              lo_head_complete,
@@ -368,7 +369,8 @@ module rob_commit
   end
 
   assign head_row = head_q;
-  assign head_row_hot = head_hot_q;
+  assign head_row_hot = head_hot_q[ROB_ROWS-1:LOWER_ROWS];
+  assign head_row_hot_lower = head_hot_q[LOWER_ROWS-1:0];
   assign head_retired = retired_q;
 
   // Freed row, read by allocation in the next cycle

@@ -889,6 +889,14 @@ kit was seen to drop 1.3 to 2.7%, so the grid over them is designed for that
 density from the first placed trial. The split may move after the first
 placed IR analysis, and its sum stays 2.4%.
 
+The project's own estimate (``scripts/ir_estimate.py``) solves a placed
+grid as a resistor network, with cells drawing a share of the planned power
+by area and the macros their stated figures. On the partition's trial
+placement, fed at its M7 pins as the top joins it, it gives 0.22% on VDD_SW
+and 0.24% on VSS against the partition's 0.5%. That is an estimate ahead of
+sign-off's analysis on the routed layout, and the top has not been estimated
+yet.
+
 Other limits
 ------------
 

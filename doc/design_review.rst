@@ -168,7 +168,9 @@ marked so, and one that does not exist yet is marked as planned.
        M9 for power alone, M7 straps and three VDD_SW bumps. The 1.9% and
        0.5% split may move after the first placed IR run, with its sum held
        at 2.4%.
-     - Static IR at both levels from the first placed trial (planned).
+     - ``scripts/ir_estimate.py`` on the partition's trial placement: 0.22% on
+       VDD_SW and 0.24% on VSS against 0.5% (estimate, not sign-off). Top level
+       and sign-off's routed analysis: planned.
    * - DR-16
      - The ROB region starts at 80%, with its cells and ten macros in 84 by
        70 um.
@@ -184,7 +186,9 @@ marked so, and one that does not exist yet is marked as planned.
      - Medium
      - The same boundary move gives the partition 69 um facing the ROB
        region, which holds its 1,036 pins at 82% of the places.
-     - The placed partition's pin map and global-route overflow (planned).
+     - Run U2 (``rob_upper_place.rst``): every pin on the east edge, global-
+       route overflow 0, tightest spot at the pins 117% of what detailed
+       routing can fill. Routed partition: planned.
    * - DR-18
      - Twice the top's estimate passes the 110,000 cells that sign-off fits
        on this machine.
@@ -198,8 +202,9 @@ marked so, and one that does not exist yet is marked as planned.
      - Low
      - Every region edge is snapped to rows, sites and the M4 to M7 tracks.
      - The grid check of ``flow/floorplan.tcl``, which stops the flow on an
-       off-grid corner, and ``scripts/check_floorplan.py`` in CI (written, not
-       yet run).
+       off-grid corner, and ``scripts/check_floorplan.py``, which passed every
+       rule on run U2 and was seen to fail on five planted faults. In CI on the
+       top: planned.
 
 Second review
 =============

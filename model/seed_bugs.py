@@ -107,11 +107,14 @@ MUTANTS = [
         ],
     ),
     (
-        "pipe_alloc_before_pipes_empty",
+        "pipe_flushed_store_kept",
         "lsq_pipeline",
-        "allocation resumes on flush done while flushed micro-ops are in the pipes",
+        "a store issued for an entry that is not valid goes on down the store pipe",
         [
-            ("elsif flushWait & flushDone & !staleInPipe() then", "elsif flushWait & flushDone then"),
+            (
+                "        sq[k].stage := 2;\n      else\n        clearStore(k);\n      endif;",
+                "        sq[k].stage := 2;\n      else\n        sq[k].stage := 2;\n      endif;",
+            ),
         ],
     ),
     (

@@ -188,13 +188,6 @@ begin
   return bit;
 end;
 
-function staleInPipe(): boolean;
-begin
-  for i: LqIdx do if !lq[i].valid & lq[i].stage != 0 then return true; endif; endfor;
-  for k: SqIdx do if !sq[k].valid & sq[k].stage != 0 then return true; endif; endfor;
-  return false;
-end;
-
 function storeRank(k: SqIdx): Count;
 var n: Count;
 begin
@@ -387,8 +380,10 @@ begin
       if sq[k].valid then
         sq[k].addrValid := true;
         macro[k] := sq[k].data;
+        sq[k].stage := 2;
+      else
+        clearStore(k);
       endif;
-      sq[k].stage := 2;
     case 2:
       sq[k].stage := 3;
     case 3:
@@ -413,8 +408,12 @@ begin
     switch lq[i].stage
     case 0:
     case 1:
-      if lq[i].valid then lq[i].executed := true; endif;
-      lq[i].stage := 2;
+      if lq[i].valid then
+        lq[i].executed := true;
+        lq[i].stage := 2;
+      else
+        clearLoad(i);
+      endif;
     case 6:
       if !lq[i].valid then
         clearLoad(i);
@@ -474,23 +473,15 @@ begin
     h := headPos();
     while ageLen > h do
       if age[ageLen - 1].isLoad then
-        if lq[age[ageLen - 1].lq].stage = 0 then
-          clearLoad(age[ageLen - 1].lq);
-        else
-          lq[age[ageLen - 1].lq].valid := false;
-        endif;
+        clearLoad(age[ageLen - 1].lq);
       else
-        if sq[age[ageLen - 1].sq].stage = 0 then
-          clearStore(age[ageLen - 1].sq);
-        else
-          sq[age[ageLen - 1].sq].valid := false;
-        endif;
+        clearStore(age[ageLen - 1].sq);
       endif;
       undefine age[ageLen - 1];
       ageLen := ageLen - 1;
     endwhile;
     flushWait := true;
-  elsif flushWait & flushDone & !staleInPipe() then
+  elsif flushWait & flushDone then
     flushWait := false;
   endif;
 
@@ -572,10 +563,44 @@ ruleset k: SqIdx; a: Bit; d: Bit do
   end;
 endruleset;
 
--- The cache takes port 1 only together with port 0.
+-- Between the flush and cmt_flush_done the pipes may still issue micro-ops
+-- of the flushed groups, whose entries are no longer valid.
+ruleset i: LqIdx; p: Pipe; a: Bit do
+  rule "flushed load issue"
+    flushWait & !lq[i].valid & lq[i].stage = 0 & !lq[i].issueNow
+    & forall j: LqIdx do !(lq[j].issueNow & lq[j].pipe = p) endforall
+  ==>
+  begin
+    lq[i].issueNow := true;
+    lq[i].pipe := p;
+    lq[i].addr := a;
+  end;
+endruleset;
+
+ruleset k: SqIdx; a: Bit; d: Bit do
+  rule "flushed store issue"
+    flushWait & !sq[k].valid & sq[k].stage = 0 & sq[k].drain = 0 & !sq[k].issueNow
+    & forall m: SqIdx do !sq[m].issueNow endforall
+  ==>
+  begin
+    sq[k].issueNow := true;
+    sq[k].addr := a;
+    sq[k].data := d;
+  end;
+endruleset;
+
+function flushedIssue(): boolean;
+begin
+  for i: LqIdx do if lq[i].issueNow & !lq[i].valid then return true; endif; endfor;
+  for k: SqIdx do if sq[k].issueNow & !sq[k].valid then return true; endif; endfor;
+  return false;
+end;
+
+-- The cache takes port 1 only together with port 0. From the cycle of
+-- cmt_flush_done the pipes issue nothing of the flushed groups.
 ruleset n: 0..2; f: boolean do
   rule "drain ready, flush done and clock edge"
-    n <= drainsOnPort() & (flushWait | !f)
+    n <= drainsOnPort() & (flushWait | !f) & !(f & flushedIssue())
   ==>
   begin
     readyCount := n;

@@ -224,6 +224,7 @@ module ctl_regs
   logic        write_served_last;
   logic        core_req;
   logic        core_ack;
+  logic        ack_seen;
   logic [31:0] core_rdata;
 
   logic        write_waiting;
@@ -237,16 +238,26 @@ module ctl_regs
 
   assign write_waiting = aw_full & w_full & ~b_pending;
   assign read_waiting = ar_full & ~r_pending;
-  assign start_write = (access == ACCESS_IDLE) && !core_rst && !core_ack && write_waiting && !(read_waiting && write_served_last);
-  assign start_read = (access == ACCESS_IDLE) && !core_rst && !core_ack && read_waiting && !start_write;
+  assign start_write = (access == ACCESS_IDLE) && !core_rst && !ack_seen && write_waiting && !(read_waiting && write_served_last);
+  assign start_read = (access == ACCESS_IDLE) && !core_rst && !ack_seen && read_waiting && !start_write;
 
   // The core-side engine sees the word of the access in progress.
   assign access_word = access_write ? aw_word : ar_word;
 
   assign local_write = start_write && !is_core_write(aw_word);
-  assign core_answer = (access == ACCESS_CORE) && core_ack && !core_rst;
+  assign core_answer = (access == ACCESS_CORE) && ack_seen && !core_rst;
   assign write_respond = local_write || (core_answer && access_write);
   assign read_respond = (start_read && !is_core_read(ar_word)) || (core_answer && !access_write);
+
+  // The acknowledge is registered on ctl_clk first, so that only one flop
+  // of this domain depends on the engine's timing.
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_rst) begin
+      ack_seen <= 1'b0;
+    end else begin
+      ack_seen <= core_ack;
+    end
+  end
 
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst) begin
@@ -280,7 +291,7 @@ module ctl_regs
           end
         end
         ACCESS_RELEASE: begin
-          if (!core_ack) begin
+          if (!ack_seen) begin
             access <= ACCESS_IDLE;
           end
         end
@@ -404,7 +415,7 @@ module ctl_regs
   logic [31:0] current_disable;
   logic [31:0] core_read_value;
 
-  assign core_ack = engine == ENGINE_ACK;
+  assign core_ack = engine[1];
   assign engine_start = (engine == ENGINE_IDLE) && core_req && !core_rst;
   assign engine_write = engine_start && access_write;
   assign engine_mask = strobe_mask(w_strb);
@@ -470,23 +481,28 @@ module ctl_regs
   // Injection done (core_clk)
   // --------------------------------------------------------------------------
   // The done pulse is held for two core cycles, which exactly one ctl_clk edge
-  // samples. The armed output is masked over those two cycles, until the
-  // register has cleared, so a one-shot injection is applied once.
+  // samples. The registered armed output stays low from the cycle after the
+  // pulse until the register has cleared, so a one-shot injection is applied
+  // once.
+  logic inject_done_any;
   logic inject_done_first;
   logic inject_done_second;
+
+  assign inject_done_any = |inject_done;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       inject_done_first <= 1'b0;
       inject_done_second <= 1'b0;
+      inject_armed <= 1'b0;
     end else begin
-      inject_done_first <= |inject_done;
+      inject_done_first <= inject_done_any;
       inject_done_second <= inject_done_first;
+      inject_armed <= inject_armed_reg & (inject_sticky | ~(inject_done_any | inject_done_first | inject_done_second));
     end
   end
 
   assign inject_done_seen = inject_done_first | inject_done_second;
-  assign inject_armed = inject_armed_reg & (inject_sticky | ~inject_done_seen);
 
   // --------------------------------------------------------------------------
   // Core-side reads

@@ -861,6 +861,15 @@ axi\_           ctl_clk     750 ps       872 ps        797 ps
 Every input is registered at the port and every output comes from a register,
 so these times hold only wire and buffering.
 
+The AXI4-Lite figures hold only for ``ctl_clk`` registers. Because the two
+clocks are timed as synchronous at the core period, a ``core_clk`` register
+launching at a core edge between two ``ctl_clk`` edges leaves an AXI output
+1,666.7 - 833.3 - 750 - 25 = 58 ps, less than a flop's own delay, and an AXI
+input captured by a ``core_clk`` register has 38 ps. Every AXI4-Lite input
+is therefore captured, and every AXI4-Lite output driven, by ``ctl_clk``
+registers, with core-domain conditions such as the core reset brought
+through a ``ctl_clk`` register first.
+
 Static IR drop
 --------------
 

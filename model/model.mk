@@ -50,6 +50,6 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.m
 model-seeded:
 	$(PYTHON3) model/seed_bugs.py --build $(MODEL_BUILD)/seeded --threads $(MODEL_THREADS) --timeout $(MODEL_TIMEOUT)
 
-# Reference model
+# Reference model self-test
 model-test:
-	$(PYTHON3) -m pytest -q model/test_model.py
+	$(PYTHON3) -m unittest model.test_model

@@ -832,8 +832,8 @@ ideal clocks. The loop is the design's first timing risk.
 Forwarding search
 -----------------
 
-The six forwarding cycles carry the work listed under `Forwarding`_ in the pipelines. The compare
-and the age select are each planned at about 600 ps, which leaves about
+The six forwarding cycles carry the work listed under `Forwarding`_ in the
+pipelines. The compare and the age select are each planned at about 600 ps, which leaves about
 60 ps of the 660 ps. The compare drives one 37-bit address and one mask per
 load pipe to all ``SQ_DEPTH`` entries, about 100 um across the LSQ region.
 The age select picks the youngest of up to 48 matches older than the load.
@@ -1068,3 +1068,6 @@ The broadcast buses and the writeback buses compete for tracks next to the
 notch. The partition's pin count sets the length of its east edge. The SQ
 rather than the LQ sets the smallest depth that sustains eight a cycle, and
 the depths from 30 to 53 that the requirements accept cannot sustain it.
+Cells came out a quarter larger than estimated in the partition, which would
+put the top near 79% at the present outline and the ROB region, which now
+also holds every group PC, well above it.

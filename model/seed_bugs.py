@@ -100,9 +100,9 @@ MUTANTS = [
         "load address written into the LQ one cycle late",
         [
             (
-                "    case 1:\n      if lq[i].valid then lq[i].executed := true; endif;\n      lq[i].stage := 2;",
-                "    case 1:\n      lq[i].stage := 2;\n    case 2:\n"
-                "      if lq[i].valid then lq[i].executed := true; endif;\n      lq[i].stage := 3;",
+                "    case 1:\n      if lq[i].valid then\n        lq[i].executed := true;\n        lq[i].stage := 2;",
+                "    case 2:\n      lq[i].executed := true;\n      lq[i].stage := 3;\n"
+                "    case 1:\n      if lq[i].valid then\n        lq[i].stage := 2;",
             ),
         ],
     ),

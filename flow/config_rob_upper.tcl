@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------------
 set MACRO_MASTERS {fakeregfile_32x46}
 set BLOCK_VIEWS   {}
-set DONT_USE      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
+set DONT_USE      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN* CKINV* CKBUF*}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -15,9 +15,9 @@ set DONT_USE      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* 
 # The partition fills the rob_upper region of the top exactly, and its core is
 # its die, so that its origin lands on the top's placement and track grid.
 # Sizes are in microns on the 1.728 by 8.64 um grid of the floorplan.
-set DIE_OUTLINE   {0 0 31.104 0 31.104 112.32 0 112.32}
+set DIE_OUTLINE   {0 0 25.92 0 25.92 129.6 0 129.6}
 set CORE_MARGIN   {0 0 0 0}
-set CORE_OUTLINE  {0 0 31.104 0 31.104 112.32 0 112.32}
+set CORE_OUTLINE  {0 0 25.92 0 25.92 129.6 0 129.6}
 set REGIONS       {}
 set BLOCK_PLACEMENT {}
 
@@ -41,7 +41,7 @@ set MACRO_COLUMNS {
 # Every pin lies on the east edge facing the ROB region, between the ROB and
 # LSQ boundary and the control region.
 set PIN_GROUPS {
-  {{*} {{east 31.104 43.2 112.32}}}
+  {{*} {{east 25.92 60.48 129.6}}}
 }
 
 # ----------------------------------------------------------------------------
@@ -72,8 +72,8 @@ set CORE_CONNECTS {
 # Three VDD_SW bumps on the partition's centre line, and ground between them
 set BUMP_PITCH  50.0
 set BUMP_ARRAYS {
-  {VDD_SW 15.552  6.16 {{0 0 31.104 112.32}}}
-  {VSS    15.552 31.16 {{0 0 31.104 112.32}}}
+  {VDD_SW 12.96 14.8 {{0 0 25.92 129.6}}}
+  {VSS    12.96 39.8 {{0 0 25.92 129.6}}}
 }
 
 # ----------------------------------------------------------------------------

@@ -7,45 +7,49 @@
 # ----------------------------------------------------------------------------
 set MACRO_MASTERS {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64}
 set BLOCK_VIEWS   {build/flow/rob_upper/views/rob_upper}
-set DONT_USE      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*}
+set DONT_USE      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN* CKINV* CKBUF*}
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# An L of 228.096 by 142.56 um (1.6:1) with its northeast quarter notched. The
+# An L of 255.744 by 159.84 um (1.6:1) with its northeast quarter notched. The
 # core lies 3.456 um inside the die at east and west and 2.16 um at north and
-# south; core and regions are given from the core's origin, on the 1.728 by
-# 8.64 um grid of the floorplan.
+# south, and is 18 steps of the floorplan grid high (155.52 um) and 144 wide
+# (248.832 um), which puts the trial synthesis at 62% of it. Core and regions
+# are given from the core's origin, on the 1.728 by 8.64 um grid.
 set DIE_OUTLINE {
   0       0
-  228.096 0
-  228.096 73.44
-  117.504 73.44
-  117.504 142.56
-  0       142.56
+  255.744 0
+  255.744 82.08
+  131.328 82.08
+  131.328 159.84
+  0       159.84
 }
 set CORE_MARGIN  {2.16 2.16 3.456 3.456}
 set CORE_OUTLINE {
   0       0
-  221.184 0
-  221.184 69.12
-  110.592 69.12
-  110.592 138.24
-  0       138.24
+  248.832 0
+  248.832 77.76
+  124.416 77.76
+  124.416 155.52
+  0       155.52
 }
 
-# Regions: name, boxes, instances held inside. rob_upper itself fills x 0 to
-# 31.104, y 0 to 112.32 as a placed partition. The clamps sit at its east
-# edge, where its pins are.
+# Regions: name, boxes, units, and whether the region is fenced. rob_upper
+# itself fills x 0 to 25.92, y 0 to 129.6 as a placed partition. The clamps
+# are fenced at its east edge, where its pins are, so that every partition
+# output is clamped within a few microns of its pin. The ROB and LSQ boundary
+# west of the notch lies at 60.48 um, where the LSQ's share of the cells
+# fills its part as the ROB's fills its own.
 set REGIONS {
-  {control {{0 112.32 31.104 138.24}}
-           {u_ctl_regs.* u_power_ctl.* u_core_reset.* u_ctl_reset.* u_pwr_sync.*}}
-  {clamps  {{31.104 43.2 38.016 112.32}}
-           {u_iso.* u_clamp*}}
-  {rob     {{38.016 43.2 110.592 112.32} {31.104 112.32 110.592 138.24}}
-           {u_dispatch.* u_status.* u_row_pc.* u_commit.* u_fault_log.*}}
-  {lsq     {{31.104 0 110.592 43.2} {110.592 0 221.184 69.12}}
-           {u_load_queue.* u_store_queue.* u_store_data.* u_mbist.*}}
+  {control {{0 129.6 25.92 155.52}}
+           {u_ctl_regs.* u_power_ctl.* u_core_reset.* u_ctl_reset.* u_pwr_sync.*} plan}
+  {clamps  {{25.92 60.48 32.832 129.6}}
+           {u_iso.* u_clamp_scan.*} fence}
+  {rob     {{32.832 60.48 124.416 129.6} {25.92 129.6 124.416 155.52}}
+           {u_dispatch.* u_status.* u_row_pc.* u_commit.* u_fault_log.*} plan}
+  {lsq     {{25.92 0 124.416 60.48} {124.416 0 248.832 77.76}}
+           {u_load_queue.* u_store_queue.* u_store_data.* u_mbist.*} plan}
 }
 
 # ----------------------------------------------------------------------------
@@ -68,25 +72,26 @@ set BLOCK_PLACEMENT {
 # The six store-data macros stand on the south edge under the notch, next to
 # the load and store pipes' pins and the SQ that reads them.
 set MACRO_COLUMNS {
-  {fakeregfile_32x46  0 7 { 32.184 120.42} {{11.07  0} { 8.478 0}} {MY R0}}
-  {fakeregfile_128x64 0 1 { 86.778  44.82} {{14.364 0}}            {MY R0}}
-  {fakeregfile_64x64  0 5 {116.154   1.62} {{17.388 0} {19.494 0}} {MY R0}}
+  {fakeregfile_32x46  0 7 { 27.0   137.70} {{14.094 0} {11.286 0}} {MY R0}}
+  {fakeregfile_128x64 0 1 {100.602  62.10} {{14.364 0}}            {MY R0}}
+  {fakeregfile_64x64  0 5 {132.30    1.62} {{17.388 0} {24.084 0}} {MY R0}}
 }
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Groups: patterns, then segments of the die's edge (side the pins face, the
-# edge's line, from, to), in die coordinates.
+# edge's line, from, to), in die coordinates. Writeback pins keep above the
+# fault-log macros on the notch's west edge.
 set PIN_GROUPS {
   {{core_clk ctl_clk core_rst_n ctl_rst_n axi_* pwr_* scan_* test_*}
-   {{west 0 114.48 142.56}}}
+   {{west 0 131.76 159.84}}}
   {{cmt_* disp_*}
-   {{north 142.56 3.456 117.504}}}
+   {{north 159.84 3.456 131.328}}}
   {{wb_*}
-   {{east 117.504 84.0 142.56} {north 73.44 117.504 228.096}}}
+   {{east 131.328 100.0 159.84} {north 82.08 131.328 255.744}}}
   {{ld_* st_*}
-   {{south 0 34.56 228.096}}}
+   {{south 0 29.376 255.744}}}
 }
 
 # ----------------------------------------------------------------------------
@@ -128,10 +133,10 @@ set BLOCK_GRIDS {
 # Bumps at a 50 um pitch for each rail, VSS halfway between those of VDD
 set BUMP_PITCH  50.0
 set BUMP_ARRAYS {
-  {VDD    40 10 {{31.104 0 221.184 69.12} {31.104 69.12 110.592 138.24}}}
-  {VSS    15 35 {{31.104 0 221.184 69.12} {31.104 69.12 110.592 138.24}
-                 {0 0 31.104 138.24}}}
-  {VDD_SW 15.552 6.16 {{0 0 31.104 112.32}}}
+  {VDD    40 10 {{25.92 0 248.832 77.76} {25.92 77.76 124.416 155.52}}}
+  {VSS    15 35 {{25.92 0 248.832 77.76} {25.92 77.76 124.416 155.52}
+                 {0 0 25.92 155.52}}}
+  {VDD_SW 12.96 14.8 {{0 0 25.92 129.6}}}
 }
 
 # ----------------------------------------------------------------------------

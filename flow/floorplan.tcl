@@ -39,7 +39,7 @@ foreach {x y} $CORE_OUTLINE {
 }
 check_grid "core" $CORE_OUTLINE
 foreach region $REGIONS {
-  lassign $region name boxes patterns
+  lassign $region name boxes patterns kind
   foreach box $boxes { check_grid "region $name" $box }
 }
 
@@ -65,15 +65,18 @@ foreach {layer pitch} {M4 0.048 M5 0.048 M6 0.064 M7 0.064 M8 0.080 M9 0.080} {
 }
 
 # ----------------------------------------------------------------------------
-# Placement regions
+# Fenced regions
 # ----------------------------------------------------------------------------
-# Each unit is held inside its region of the floorplan; buffers that placement
-# adds later belong to no region and go where timing wants them.
+# Regions of the plan hold their units by the placement of macros and pins
+# alone; a fence is closed to every other cell, also to the unnamed logic
+# between a unit's registers, so only small groups that must stand in one
+# place are fenced.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 foreach region $REGIONS {
-  lassign $region name boxes patterns
+  lassign $region name boxes patterns kind
+  if {$kind ne "fence"} { continue }
   set db_region [odb::dbRegion_create $block $name]
   $db_region setRegionType INCLUSIVE
   foreach box $boxes {
@@ -95,7 +98,7 @@ foreach region $REGIONS {
       }
     }
   }
-  puts "Region $name: $members cells"
+  puts "Fenced region $name: $members cells"
 }
 
 # ----------------------------------------------------------------------------

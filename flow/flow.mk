@@ -36,8 +36,9 @@ FAST_LIBS    := $(call cell_libs,FF) $(MACRO_LIBS)
 
 # Cells that synthesis and repair never choose: the kit's weakest sizes,
 # scan flops and clock gates (which come only from the RTL and the scan
-# swap), the flop without a scan twin, falling-edge flops and latches.
-DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN*
+# swap), the flop without a scan twin, falling-edge flops, latches, and the
+# clock inverters and buffers, which are kept for clock trees.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN* CKINV* CKBUF*
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
@@ -142,7 +143,7 @@ flow-$(1)-scan: flow-$(1)-pins
 
 flow-$(1)-place: flow-$(1)-scan
 	$$(call run_stage,$(1) place,$(FLOW_BUILD)/$(1)/place/$(1).def, \
-	  $(call common_inputs,$(1)) flow/place.tcl flow/stitch.tcl $(wildcard $(PNR_HOOKS)/place.tcl) \
+	  $(call common_inputs,$(1)) flow/place.tcl flow/face.tcl flow/stitch.tcl $(wildcard $(PNR_HOOKS)/place.tcl) \
 	  $(FLOW_BUILD)/$(1)/scan/$(1).def,, \
 	  $(call stage_env,$(1),place,$(FLOW_BUILD)/$(1)/scan/$(1).def,$(SLOW_LIBS)) \
 	  $(PNR_RUN) flow/place.tcl)

@@ -13,6 +13,14 @@ run_hook place
 global_placement -timing_driven -density $PLACE_DENSITY
 
 # ----------------------------------------------------------------------------
+# Macro orientation
+# ----------------------------------------------------------------------------
+source flow/face.tcl
+if {$turned > 0} {
+  global_placement -timing_driven -incremental -density $PLACE_DENSITY
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source flow/stitch.tcl

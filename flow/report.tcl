@@ -89,16 +89,25 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($area + $tap_area) / $row_area}]
 
-# Per region, by the cells whose origin lies in its boxes
+# Per region of the floorplan, by the cells whose origin lies in its boxes
+set core [$block getCoreArea]
+set origin_x [$core xMin]
+set origin_y [$core yMin]
 set regions [open $out/regions.txt w]
-foreach region [$block getRegions] {
+foreach region $REGIONS {
+  lassign $region name boxes
   set region_cells 0.0
   set region_rows 0.0
-  foreach box [$region getBoundaries] {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {round($x1 * $dbu) + $origin_x}]
+    set y1 [expr {round($y1 * $dbu) + $origin_y}]
+    set x2 [expr {round($x2 * $dbu) + $origin_x}]
+    set y2 [expr {round($y2 * $dbu) + $origin_y}]
     foreach row [$block getRows] {
       set row_box [$row getBBox]
-      set dx [expr {min([$row_box xMax], [$box xMax]) - max([$row_box xMin], [$box xMin])}]
-      set dy [expr {min([$row_box yMax], [$box yMax]) - max([$row_box yMin], [$box yMin])}]
+      set dx [expr {min([$row_box xMax], $x2) - max([$row_box xMin], $x1)}]
+      set dy [expr {min([$row_box yMax], $y2) - max([$row_box yMin], $y1)}]
       if {$dx > 0 && $dy > 0} {
         set region_rows [expr {$region_rows + $dx * $dy / double($dbu * $dbu)}]
       }
@@ -107,13 +116,13 @@ foreach region [$block getRegions] {
       set master [$inst getMaster]
       if {[$master isBlock]} { continue }
       lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
         set region_cells [expr {$region_cells + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
       }
     }
   }
   puts $regions [format "%-10s %8.1f um2 of cells on %8.1f um2 of rows, %5.1f%%" \
-    [$region getName] $region_cells $region_rows [expr {100.0 * $region_cells / max($region_rows, 1)}]]
+    $name $region_cells $region_rows [expr {100.0 * $region_cells / max($region_rows, 1)}]]
 }
 close $regions
 

@@ -1,0 +1,1466 @@
+// ============================================================================
+// shehnai_rob_tb_tests.svh   Runs of the Shehnai-ROB testbench
+// ============================================================================
+
+  // The runs and their helpers are static methods of a class, which the
+  // simulator compiles once each instead of expanding them at every call.
+  class bench;
+
+    static task automatic axi_write_ex(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                input int aw_delay, input int w_delay, input int b_delay);
+      axi_req_t r;
+      int       id;
+      r = '{write: 1, addr: addr, data: data, strb: strb, aw_delay: aw_delay, w_delay: w_delay,
+            b_delay: b_delay, r_delay: 0};
+      axi_q.push_back(r);
+      id = ++axi_issued;
+      wait (axi_completed >= id);
+    endtask
+
+    static task automatic axi_write(input logic [11:0] addr, input logic [31:0] data);
+      axi_write_ex(addr, data, 4'hF, 0, 0, 0);
+    endtask
+
+    static task automatic axi_read_ex(input logic [11:0] addr, output logic [31:0] data, input int r_delay);
+      axi_req_t r;
+      int       id;
+      r = '{write: 0, addr: addr, data: 0, strb: 0, aw_delay: 0, w_delay: 0, b_delay: 0, r_delay: r_delay};
+      axi_q.push_back(r);
+      id = ++axi_issued;
+      wait (axi_completed >= id);
+      data = axi_result;
+    endtask
+
+    static task automatic axi_read_start(input logic [11:0] addr, output int id);
+      axi_req_t r;
+      r = '{write: 0, addr: addr, data: 0, strb: 0, aw_delay: 0, w_delay: 0, b_delay: 0, r_delay: 0};
+      axi_q.push_back(r);
+      id = ++axi_issued;
+    endtask
+
+    static task automatic axi_wait(input int id, output logic [31:0] data);
+      wait (axi_completed >= id);
+      data = axi_result;
+    endtask
+
+    static task automatic axi_read(input logic [11:0] addr, output logic [31:0] data);
+      axi_read_ex(addr, data, 0);
+    endtask
+
+    static task automatic expect_reg(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                              input string what);
+      logic [31:0] d;
+      axi_read(addr, d);
+      if ((d & mask) != (value & mask))
+        fail($sformatf("%s: register %03h reads %08h, %08h expected (mask %08h)", what, addr, d, value, mask));
+    endtask
+
+    // ==========================================================================
+    // Test helpers
+    // ==========================================================================
+    static task automatic wait_core(input int n);
+      repeat (n) @(posedge core_clk);
+    endtask
+
+    static task automatic wait_until_ready(input int limit);
+      int n;
+      n = 0;
+      while (!(disp_ready === 1'b1)) begin
+        @(posedge core_clk);
+        n++;
+        if (n > limit) begin
+          fail($sformatf("disp_ready not high within %0d cycles", limit));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic hold_dispatch();
+      int n;
+      gen_on = 0;
+      n = 0;
+      while (cur_valid || directed_q.size() > 0) begin
+        @(posedge core_clk);
+        n++;
+        if (n > 5000) begin
+          fail("dispatch never took the pending group");
+          return;
+        end
+      end
+      wait_core(2);
+    endtask
+
+    static task automatic wait_idle(input int limit);
+      int n;
+      hold_dispatch();
+      n = 0;
+      while (head_seq != next_seq || cmt_stores.size() > 0 || fwd_q.size() > 0 || flush_wait ||
+             late_wb.size() > 0 || late_done.size() > 0) begin
+        @(posedge core_clk);
+        n++;
+        if (n > limit) begin
+          fail($sformatf("block not idle after %0d cycles: %0d in flight, %0d stores to drain", limit,
+                         next_seq - head_seq, cmt_stores.size()));
+          return;
+        end
+      end
+      wait_core(8);
+    endtask
+
+    // dispatch one group and return the sequence number of its first micro-op
+    static task automatic dispatch_group(input group_t g, output int first);
+      int n;
+      int count0;
+      count0 = groups_accepted;
+      directed_q.push_back(g);
+      n = 0;
+      while (groups_accepted == count0) begin
+        @(posedge core_clk);
+        n++;
+        if (n > 5000) begin
+          fail("directed group never accepted");
+          first = -1;
+          return;
+        end
+      end
+      first = last_group_seq;
+    endtask
+
+    static task automatic wait_seq_retired(input int s, input int limit);
+      int n;
+      n = 0;
+      while (!(U[slot(s)].committed || U[slot(s)].flushed)) begin
+        @(posedge core_clk);
+        n++;
+        if (n > limit) begin
+          fail($sformatf("micro-op %0d neither committed nor flushed after %0d cycles", s, limit));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic release_uop(input int s, input int at_edge);
+      U[slot(s)].ready_edge = at_edge;
+      U[slot(s)].direct     = 1;
+      U[slot(s)].hold       = 0;
+    endtask
+
+    static task automatic bring_up(input bit power_on);
+      pwr_req    = !power_on;
+      pd_req     = !power_on;
+      repeat (8) @(posedge core_clk);
+      core_rst_req = 0;
+      ctl_rst_req  = 0;
+      @(posedge core_clk);
+      wait_until_ready(3000);
+      if (power_on)
+        wait_ack(0, 3000);
+      wait_core(4);
+    endtask
+
+    static task automatic wait_ack(input bit level, input int limit);
+      int n;
+      n = 0;
+      while (pwr_sw_ack !== level) begin
+        @(posedge core_clk);
+        n++;
+        if (n > limit) begin
+          fail($sformatf("pwr_sw_ack not %0d within %0d cycles", level, limit));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic power_down(input int limit);
+      @(posedge core_clk);
+      pwr_req     = 1;
+      pd_req      = 1;
+      pd_req_edge = cyc;
+      wait_ack(1, limit);
+    endtask
+
+    static task automatic power_up(input int limit);
+      @(posedge core_clk);
+      pwr_req     = 0;
+      pd_req      = 0;
+      upper_used  = 0;
+      wait_ack(0, limit);
+    endtask
+
+    // ==========================================================================
+    // Waiting on micro-ops
+    // ==========================================================================
+    static task automatic wait_issued(input int s, input int limit);
+      int n;
+      n = 0;
+      while (!U[slot(s)].issued) begin
+        @(posedge core_clk);
+        n++;
+        if (n > limit) begin
+          fail($sformatf("micro-op %0d never issued", s));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_forwarded(input int s, input int count, input int limit);
+      int n;
+      n = 0;
+      while (U[slot(s)].fwd_count < count) begin
+        @(posedge core_clk);
+        n++;
+        if (n > limit) begin
+          fail($sformatf("load %0d has %0d forwarding results, %0d expected", s, U[slot(s)].fwd_count, count));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_done(input int s, input int limit);
+      int n;
+      n = 0;
+      while (!U[slot(s)].done) begin
+        @(posedge core_clk);
+        n++;
+        if (n > limit) begin
+          fail($sformatf("micro-op %0d never completed", s));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_faults(input int count, input int limit);
+      int n;
+      n = 0;
+      while (fault_exc_count < count) begin
+        @(posedge core_clk);
+        n++;
+        if (n > limit) begin
+          fail($sformatf("%0d entry faults raised, %0d expected", fault_exc_count, count));
+          return;
+        end
+      end
+      wait_core(4);
+    endtask
+
+    // ==========================================================================
+    // Register helpers
+    // ==========================================================================
+    static task automatic write_rob_disable();
+      logic [31:0] w;
+      for (int i = 0; i < 16; i++) begin
+        for (int b = 0; b < 32; b++)
+          w[b] = rob_dis[32*i + b];
+        axi_write(REG_ROB_DISABLE + 12'(4*i), w);
+      end
+    endtask
+
+    static task automatic write_lq_sq_disable();
+      logic [31:0] w;
+      for (int i = 0; i < 3; i++) begin
+        for (int b = 0; b < 32; b++)
+          w[b] = lq_dis[32*i + b];
+        axi_write(REG_LQ_DISABLE + 12'(4*i), w);
+      end
+      for (int i = 0; i < 2; i++) begin
+        for (int b = 0; b < 32; b++)
+          w[b] = sq_dis[32*i + b];
+        axi_write(REG_SQ_DISABLE + 12'(4*i), w);
+      end
+    endtask
+
+    static task automatic expect_disable_bit(input int record, input bit value, input string what);
+      logic [31:0] d;
+      logic [11:0] addr;
+      int          bit_index;
+      if (record < 512) begin
+        addr      = REG_ROB_DISABLE + 12'(4 * (record / 32));
+        bit_index = record % 32;
+      end else if (record < 608) begin
+        addr      = REG_LQ_DISABLE + 12'(4 * ((record - 512) / 32));
+        bit_index = (record - 512) % 32;
+      end else begin
+        addr      = REG_SQ_DISABLE + 12'(4 * ((record - 608) / 32));
+        bit_index = (record - 608) % 32;
+      end
+      axi_read(addr, d);
+      if (d[bit_index] != value)
+        fail($sformatf("%s: disable bit of record %0d reads %0d, %0d expected", what, record, d[bit_index],
+                       value));
+    endtask
+
+    static task automatic set_disable_bit(input int record, input bit value);
+      if (record < 512)
+        rob_dis[record] = value;
+      else if (record < 608)
+        lq_dis[record - 512] = value;
+      else
+        sq_dis[record - 608] = value;
+      if (record < 512)
+        write_rob_disable();
+      else
+        write_lq_sq_disable();
+    endtask
+
+    // LQ and SQ depths, from the disable bits that exist
+
+    static task automatic discover_depths();
+      logic [31:0] d;
+      int          lq;
+      int          sq;
+      // The simulator folds a sum to its start value when a timed call
+      // follows the addition in one loop pass, so each loop ends with it.
+      lq = 0;
+      sq = 0;
+      for (int i = 0; i < 3; i++)
+        axi_write(REG_LQ_DISABLE + 12'(4*i), 32'hFFFF_FFFF);
+      for (int i = 0; i < 2; i++)
+        axi_write(REG_SQ_DISABLE + 12'(4*i), 32'hFFFF_FFFF);
+      for (int i = 0; i < 3; i++) begin
+        axi_read(REG_LQ_DISABLE + 12'(4*i), d);
+        lq = lq + $countones(d);
+      end
+      for (int i = 0; i < 2; i++) begin
+        axi_read(REG_SQ_DISABLE + 12'(4*i), d);
+        sq = sq + $countones(d);
+      end
+      for (int i = 0; i < 3; i++)
+        axi_write(REG_LQ_DISABLE + 12'(4*i), 32'h0);
+      for (int i = 0; i < 2; i++)
+        axi_write(REG_SQ_DISABLE + 12'(4*i), 32'h0);
+      $display("[%s] LQ depth %0d, SQ depth %0d", test_name, lq, sq);
+      if (lq < 30 || lq > 96)
+        fail($sformatf("LQ depth %0d outside 30 to 96", lq));
+      if (sq != 2 * lq / 3)
+        fail($sformatf("SQ depth %0d, two thirds of the LQ depth %0d expected", sq, lq));
+      lq_depth = lq;
+      sq_depth = sq;
+    endtask
+
+    static function automatic int get_timestamp_wait(input int now, input int target);
+      return (target - now) & 16'h3FFF;
+    endfunction
+
+    static task automatic read_timestamp(output int t);
+      logic [31:0] d;
+      axi_read(REG_TIMESTAMP, d);
+      t = int'(d[13:0]);
+    endtask
+
+    // wait until the timestamp (one tick a cycle) reaches target, counted forward modulo 2^14
+    static task automatic wait_timestamp(input int target);
+      int t;
+      int gap;
+      read_timestamp(t);
+      gap = get_timestamp_wait(t, target);
+      if (gap > 40)
+        wait_core(gap - 40);
+      do begin
+        read_timestamp(t);
+        gap = get_timestamp_wait(t, target);
+      end while (gap > 0 && gap < 8192);
+    endtask
+
+    // expected fault classes, written by tests/cases/gen_fault_classes.py from the model
+
+    static task automatic load_classes(input string file, input int first, input int count);
+      for (int i = 0; i < 256; i++)
+        class_file[i] = 8'hFF;
+      $readmemh(file, class_file);
+      if (class_file[0] == 8'hFF || int'(class_file[0]) < first + count) begin
+        fail($sformatf("expected classes missing from %s", file));
+        return;
+      end
+      for (int i = 1 + first; i < 1 + first + count; i++) begin
+        if (class_file[i] < 1 || class_file[i] > 3)
+          fail($sformatf("%s holds class %0d at position %0d", file, class_file[i], i));
+        exp_class_q.push_back(int'(class_file[i]));
+      end
+    endtask
+
+    // ==========================================================================
+    // Bringing an index to the front of allocation
+    // ==========================================================================
+    // Single-micro-op groups move allocation one row at a time until the next
+    // group starts in the row of target; dispatch is then left held.
+    static task automatic advance_rob_to(input int target);
+      group_t g;
+      int     f;
+      int     n;
+      hold_dispatch();
+      n = 0;
+      forever begin
+        wait_until_ready(3000);
+        wait_core(2);
+        if (disp_ready && row_of(disp_rob_idx[8:0]) == target / 8)
+          return;
+        if (disp_ready) begin
+          g = empty_group(1);
+          dispatch_group(g, f);
+          n++;
+        end
+        if (n > 200) begin
+          fail($sformatf("allocation never reached row %0d", target / 8));
+          return;
+        end
+      end
+    endtask
+
+    // loads or stores of eight-wide groups until target is among the offered
+    // indices; returns its position
+    static task automatic advance_lsq_to(input int kind, input int target, output int pos);
+      group_t g;
+      int     f;
+      int     n;
+      hold_dispatch();
+      n = 0;
+      pos = -1;
+      forever begin
+        wait_until_ready(3000);
+        wait_core(2);
+        if (disp_ready) begin
+          for (int k = 0; k < 8; k++) begin
+            if (kind == KIND_LOAD && int'(disp_lq_idx[7*k +: 7]) == target)
+              pos = k;
+            if (kind == KIND_STORE && int'(disp_sq_idx[6*k +: 6]) == target)
+              pos = k;
+            if (pos >= 0)
+              return;
+          end
+          g = empty_group(8);
+          for (int k = 0; k < 8; k++)
+            if (kind == KIND_LOAD)
+              fresh_load(g, k);
+            else
+              fresh_store(g, k);
+          dispatch_group(g, f);
+          n++;
+        end
+        if (n > 100) begin
+          fail($sformatf("allocation never offered queue entry %0d", target));
+          return;
+        end
+      end
+    endtask
+
+    // ==========================================================================
+    // Entry faults through INJECT
+    // ==========================================================================
+    static task automatic arm_inject(input int target, input int entry, input int bit_index, input bit sticky);
+      int record;
+      record = (target == TARGET_ROB) ? entry : (target == TARGET_LQ) ? 512 + entry : 608 + entry;
+      axi_write(REG_INJECT, {1'b1, 14'h0, sticky, 6'(bit_index), 10'(record)});
+      inj_target = target;
+      inj_entry  = entry;
+      inj_sticky = sticky;
+      inj_on     = 1;
+      wait_core(8);
+    endtask
+
+    static task automatic disarm_inject();
+      axi_write(REG_INJECT, 32'h0);
+      inj_on = 0;
+      wait_core(8);
+    endtask
+
+    // one fault in a ROB, LQ or SQ entry with injection already armed
+    static task automatic fault_in(input int target, input int entry);
+      group_t g;
+      int     f;
+      int     pos;
+      int     count0;
+      count0 = fault_exc_count;
+      if (target == TARGET_ROB) begin
+        advance_rob_to(entry);
+        g = empty_group(8);
+      end else begin
+        advance_lsq_to(target == TARGET_LQ ? KIND_LOAD : KIND_STORE, entry, pos);
+        g = empty_group(pos + 1);
+        for (int k = 0; k <= pos; k++)
+          if (target == TARGET_LQ)
+            fresh_load(g, k);
+          else
+            fresh_store(g, k);
+      end
+      dispatch_group(g, f);
+      wait_faults(count0 + 1, 3000);
+    endtask
+
+    static task automatic check_last_fault(input int record, input int cls, input int count, input string what);
+      expect_reg(REG_LAST_FAULT, 32'h8003_03FF, {1'b1, 13'h0, 2'(cls), 6'h0, 10'(record)},
+                 $sformatf("%s LAST_FAULT", what));
+      expect_reg(REG_FAULT_COUNT, 32'hFFFF_FFFF, 32'(count), $sformatf("%s FAULT_COUNT", what));
+    endtask
+
+    // transient, intermittent, then permanent after a register write re-enables it
+    static task automatic three_classes(input int target, input int entry, input int bit_index);
+      int record;
+      record = (target == TARGET_ROB) ? entry : (target == TARGET_LQ) ? 512 + entry : 608 + entry;
+      hold_dispatch();
+      arm_inject(target, entry, bit_index, 1);
+      fault_in(target, entry);
+      check_last_fault(record, 1, fault_exc_count, "first fault");
+      expect_disable_bit(record, 0, "after a transient fault");
+      fault_in(target, entry);
+      check_last_fault(record, 2, fault_exc_count, "second fault");
+      expect_disable_bit(record, 1, "after an intermittent fault");
+
+      // the disabled entry is skipped while injection stays armed
+      gen_on = 1;
+      wait_core(400);
+      hold_dispatch();
+      set_disable_bit(record, 0);
+      wait_core(8);
+      fault_in(target, entry);
+      check_last_fault(record, 3, fault_exc_count, "third fault");
+      expect_disable_bit(record, 1, "after a permanent fault");
+      disarm_inject();
+    endtask
+
+    // ==========================================================================
+    // Sustained workload
+    // ==========================================================================
+    static task automatic run_workload();
+      int  c0;
+      int  e0;
+      real rate;
+      watchdog_cycles = 20000;
+      bring_up(1);
+      gen_on       = 1;
+      grp_min      = 8;
+      grp_max      = 8;
+      fixed_loads  = 3;
+      fixed_stores = 2;
+      wb_lat_min   = 1;
+      wb_lat_max   = 3;
+      ld_lat_min   = 1;
+      ld_lat_max   = 1;
+      st_lat_min   = 1;
+      st_lat_max   = 1;
+      done_lat_max = 1;
+      alias_recent = 1;
+      p_alias      = 15;
+      p_store_hot  = 0;
+      p_gap        = 0;
+      drain_mode   = 0;
+      wait_core(300);
+      c0 = commit_count;
+      e0 = cyc;
+      wait_core(2000);
+      rate = real'(commit_count - c0) / real'(cyc - e0);
+      $display("[workload] %0d micro-ops committed in %0d cycles of the steady-state window (%0.4f a cycle)",
+               commit_count - c0, cyc - e0, rate);
+      $display("FIGURE commit_per_cycle %0.1f", rate);
+      wait_idle(4000);
+      if (fwd_hits == 0)
+        fail("the workload forwarded no load");
+      if (commit_count != next_seq)
+        fail($sformatf("%0d micro-ops dispatched, %0d committed", next_seq, commit_count));
+      if (drain_count != stores_committed)
+        fail($sformatf("%0d stores committed, %0d drained", stores_committed, drain_count));
+    endtask
+
+    // ==========================================================================
+    // Forwarding and ordering
+    // ==========================================================================
+    static task automatic case_full_hit(input bit committed);
+      group_t      g;
+      int          f;
+      logic [36:0] a;
+      wait_idle(4000);
+      drain_mode = 2;
+      a = HOT_BASE + 37'h100 + 37'(committed);
+      g = empty_group(3);
+      g.hold[0] = !committed;
+      g.kind[1] = KIND_STORE;
+      g.addr[1] = a;
+      g.mask[1] = 8'hFF;
+      g.kind[2] = KIND_LOAD;
+      g.addr[2] = a;
+      g.mask[2] = 8'h3C;
+      g.hold[2] = 1;
+      dispatch_group(g, f);
+      wait_issued(f + 1, 200);
+      if (committed)
+        wait_seq_retired(f + 1, 500);
+      release_uop(f + 2, cyc + 4);
+      wait_forwarded(f + 2, 1, 200);
+      if (U[slot(f + 2)].fwd_result != FWD_HIT || U[slot(f + 2)].fwd_data != bytes_of(U[slot(f + 1)].data, 8'h3C))
+        fail($sformatf("full cover (%s store): result %0d data %016h, hit with %016h expected",
+                       committed ? "committed" : "uncommitted", U[slot(f + 2)].fwd_result,
+                       U[slot(f + 2)].fwd_data, bytes_of(U[slot(f + 1)].data, 8'h3C)));
+      if (!committed)
+        release_uop(f, cyc + 1);
+      drain_mode = 0;
+      wait_idle(4000);
+    endtask
+
+    static task automatic case_partial();
+      group_t      g;
+      int          f;
+      logic [36:0] a;
+      wait_idle(4000);
+      drain_mode = 2;
+      a = HOT_BASE + 37'h110;
+      g = empty_group(2);
+      g.kind[0] = KIND_STORE;
+      g.addr[0] = a;
+      g.mask[0] = 8'h0F;
+      g.kind[1] = KIND_LOAD;
+      g.addr[1] = a;
+      g.mask[1] = 8'hFF;
+      g.hold[1] = 1;
+      dispatch_group(g, f);
+      wait_issued(f, 200);
+      release_uop(f + 1, cyc + 4);
+      wait_forwarded(f + 1, 3, 300);
+      if (U[slot(f + 1)].fwd_result != FWD_REPLAY)
+        fail($sformatf("partial overlap: result %0d, replay expected", U[slot(f + 1)].fwd_result));
+      drain_mode = 0;
+      wait_seq_retired(f + 1, 1000);
+      if (U[slot(f + 1)].fwd_result != FWD_MISS)
+        fail($sformatf("partial overlap after the drain: result %0d, no forward expected",
+                       U[slot(f + 1)].fwd_result));
+      wait_idle(4000);
+    endtask
+
+    static task automatic case_youngest();
+      group_t      g;
+      int          f;
+      logic [36:0] a;
+      wait_idle(4000);
+      drain_mode = 2;
+      a = HOT_BASE + 37'h120;
+      g = empty_group(4);
+      for (int k = 0; k < 4; k++) begin
+        g.kind[k] = KIND_STORE;
+        g.addr[k] = a;
+        g.mask[k] = 8'hFF;
+      end
+      g.kind[2] = KIND_LOAD;
+      g.mask[2] = 8'hF0;
+      g.hold[2] = 1;
+      dispatch_group(g, f);
+      wait_issued(f, 200);
+      wait_issued(f + 1, 200);
+      wait_issued(f + 3, 200);
+      release_uop(f + 2, cyc + 4);
+      wait_forwarded(f + 2, 1, 200);
+      if (U[slot(f + 2)].fwd_result != FWD_HIT || U[slot(f + 2)].fwd_data != bytes_of(U[slot(f + 1)].data, 8'hF0))
+        fail($sformatf("youngest older store: result %0d data %016h, hit with %016h expected",
+                       U[slot(f + 2)].fwd_result, U[slot(f + 2)].fwd_data, bytes_of(U[slot(f + 1)].data, 8'hF0)));
+      drain_mode = 0;
+      wait_idle(4000);
+    endtask
+
+    // an executed younger load under a late store address
+    static task automatic case_violation(input bit same_row);
+      group_t      g;
+      int          f;
+      int          st;
+      int          ld;
+      int          count0;
+      logic [36:0] a;
+      wait_idle(4000);
+      a = HOT_BASE + 37'h130 + 37'(same_row);
+      count0 = ordering_exc_count;
+      g = empty_group(same_row ? 3 : 1);
+      g.kind[0] = KIND_STORE;
+      g.addr[0] = a;
+      g.mask[0] = 8'hFF;
+      g.hold[0] = 1;
+      if (same_row) begin
+        g.kind[1] = KIND_LOAD;
+        g.addr[1] = a;
+        g.mask[1] = 8'h0F;
+        g.violator[1] = 1;
+        dispatch_group(g, f);
+        st = f;
+        ld = f + 1;
+      end else begin
+        dispatch_group(g, f);
+        st = f;
+        g = empty_group(2);
+        g.kind[1] = KIND_LOAD;
+        g.addr[1] = a;
+        g.mask[1] = 8'h0F;
+        g.violator[1] = 1;
+        dispatch_group(g, f);
+        ld = f + 1;
+      end
+      wait_done(ld, 300);
+      wait_core(4);
+      release_uop(st, cyc + 2);
+      wait_seq_retired(ld, 1000);
+      if (!U[slot(st)].committed)
+        fail("ordering case: the store did not retire");
+      if (U[slot(ld)].exc_code_seen != 30 || ordering_exc_count != count0 + 1)
+        fail($sformatf("ordering case (%s): load raised code %0d, 30 expected",
+                       same_row ? "same row" : "later row", U[slot(ld)].exc_code_seen));
+      wait_idle(4000);
+    endtask
+
+    // every timing of a store and a younger load on one address ends either
+    // in a forward of the store's data or in the load's ordering exception
+    static task automatic case_timing(input int d);
+      group_t      g;
+      int          f;
+      int          e0;
+      logic [36:0] a;
+      wait_idle(4000);
+      drain_mode = 2;
+      a = HOT_BASE + 37'h140 + 37'(d + 8);
+      g = empty_group(2);
+      g.kind[0] = KIND_STORE;
+      g.addr[0] = a;
+      g.mask[0] = 8'hFF;
+      g.hold[0] = 1;
+      g.kind[1] = KIND_LOAD;
+      g.addr[1] = a;
+      g.mask[1] = 8'hFF;
+      g.hold[1] = 1;
+      dispatch_group(g, f);
+      e0 = cyc + 8;
+      release_uop(f, e0);
+      release_uop(f + 1, e0 + d);
+      wait_seq_retired(f + 1, 1000);
+      if (U[slot(f + 1)].committed) begin
+        if (U[slot(f + 1)].fwd_result != FWD_HIT || U[slot(f + 1)].fwd_data != U[slot(f)].data)
+          fail($sformatf("load %0d cycles after its store committed with result %0d data %016h, store data %016h",
+                         d, U[slot(f + 1)].fwd_result, U[slot(f + 1)].fwd_data, U[slot(f)].data));
+      end else if (U[slot(f + 1)].exc_code_seen != 30) begin
+        fail($sformatf("load %0d cycles after its store flushed with code %0d", d, U[slot(f + 1)].exc_code_seen));
+      end
+      $display("[forwarding] load %0d cycles after store: %s", d,
+               U[slot(f + 1)].committed ? "forwarded" : "ordering exception");
+      drain_mode = 0;
+      wait_idle(4000);
+    endtask
+
+    // two overlapping stores leave on both ports in one cycle
+    static task automatic case_drain_pair();
+      group_t      g;
+      int          f;
+      logic [36:0] a;
+      wait_idle(4000);
+      drain_mode = 2;
+      a = HOT_BASE + 37'h160;
+      g = empty_group(2);
+      g.kind[0] = KIND_STORE;
+      g.addr[0] = a;
+      g.mask[0] = 8'hFF;
+      g.kind[1] = KIND_STORE;
+      g.addr[1] = a;
+      g.mask[1] = 8'h18;
+      dispatch_group(g, f);
+      wait_seq_retired(f + 1, 500);
+      wait_core(6);
+      drain_mode = 0;
+      wait_idle(4000);
+      if (cache_read(a) != merge(U[slot(f)].data, U[slot(f + 1)].data, 8'h18))
+        fail("two drains to one address left the older store's bytes");
+    endtask
+
+    static task automatic run_forwarding();
+      int c0;
+      watchdog_cycles = 60000;
+      bring_up(1);
+      gen_on          = 1;
+      p_load          = 35;
+      p_store         = 30;
+      p_alias         = 60;
+      p_store_hot     = 60;
+      hot_count       = 4;
+      p_violate       = 60;
+      drain_mode      = 1;
+      drain_ready_pct = 50;
+      p_gap           = 20;
+      wait_core(4000);
+      wait_idle(8000);
+      if (fwd_hits == 0 || fwd_replays == 0 || fwd_misses == 0)
+        fail("random traffic lacked a hit, a replay or a plain load");
+      if (ordering_exc_count == 0)
+        fail("random traffic raised no ordering exception");
+      p_violate   = 0;
+      p_alias     = 0;
+      p_store_hot = 0;
+      drain_mode  = 0;
+      case_full_hit(0);
+      case_full_hit(1);
+      case_partial();
+      case_youngest();
+      case_violation(1);
+      case_violation(0);
+      for (int d = -4; d <= 4; d++)
+        case_timing(d);
+      case_drain_pair();
+    endtask
+
+    // ==========================================================================
+    // Fault classes
+    // ==========================================================================
+    static task automatic run_faults();
+      watchdog_cycles = 80000;
+      bring_up(1);
+      load_classes("tests/cases/fault_classes.hex", 0, 10);
+      axi_write(REG_THRESHOLD, 32'd2);
+      check_disable = 1;
+      p_gap         = 30;
+
+      // one-shot payload fault in a lower row
+      hold_dispatch();
+      arm_inject(TARGET_ROB, 43, 3, 0);
+      fault_in(TARGET_ROB, 43);
+      check_last_fault(43, 1, 1, "one-shot payload fault");
+      expect_reg(REG_INJECT, 32'h8000_0000, 32'h0, "one-shot injection cleared after use");
+
+      // each class in a ROB entry of the upper half, an LQ entry and an SQ entry
+      three_classes(TARGET_ROB, 326, 12);
+      three_classes(TARGET_LQ, 5, 2);
+      three_classes(TARGET_SQ, 7, 2);
+
+      // traffic around the disabled entries
+      gen_on = 1;
+      wait_core(1500);
+      wait_idle(6000);
+      if (exp_class_q.size() != 0)
+        fail($sformatf("%0d planned faults never raised", exp_class_q.size()));
+    endtask
+
+    // ==========================================================================
+    // Periodic sweep and timestamp wrap
+    // ==========================================================================
+    localparam int SWEEP_WINDOW = 2000;
+    localparam int SWEEP_PER    = 3000;
+
+    static task automatic poll_disable_clear(input int record, input int limit);
+      logic [31:0] d;
+      int          start;
+      start = cyc;
+      forever begin
+        axi_read(REG_ROB_DISABLE + 12'(4 * (record / 32)), d);
+        if (!d[record % 32])
+          break;
+        if (cyc - start > limit) begin
+          fail($sformatf("sweep never lifted the disable bit of record %0d", record));
+          break;
+        end
+        wait_core(20);
+      end
+      rob_dis[record] = 0;
+    endtask
+
+    static task automatic one_fault(input int entry);
+      hold_dispatch();
+      arm_inject(TARGET_ROB, entry, 5, 0);
+      fault_in(TARGET_ROB, entry);
+    endtask
+
+    static task automatic run_sweep();
+      int t_m2;
+      int t_s;
+      int t;
+      int m;
+      int p;
+      int n;
+      int w;
+      watchdog_cycles = 60000;
+      m = 16;
+      p = 40;
+      n = 64;
+      w = 96;
+      bring_up(1);
+      load_classes("tests/cases/sweep_classes.hex", 0, 11);
+      axi_write(REG_WINDOW, SWEEP_WINDOW);
+      axi_write(REG_SWEEP, SWEEP_PER);
+      axi_write(REG_THRESHOLD, 32'd2);
+      axi_write(REG_TICK, 32'd0);
+      check_disable = 1;
+      p_gap         = 30;
+
+      // timestamp advances one tick a cycle
+      read_timestamp(t);
+      wait_core(200);
+      read_timestamp(t_s);
+      if (((t_s - t) & 16'h3FFF) < 190 || ((t_s - t) & 16'h3FFF) > 240)
+        fail($sformatf("timestamp advanced %0d ticks in about 212 cycles at divider 0", (t_s - t) & 16'h3FFF));
+
+      // an intermittent fault, lifted by the next sweep
+      one_fault(m);
+      one_fault(m);
+      read_timestamp(t_m2);
+      expect_disable_bit(m, 1, "intermittent before the sweep");
+      poll_disable_clear(m, SWEEP_PER + 3000);
+      read_timestamp(t_s);
+
+      // a permanent fault is not lifted
+      one_fault(p);
+      one_fault(p);
+      set_disable_bit(p, 0);
+      one_fault(p);
+
+      // past the window the lifted entry faults as transient again
+      wait_timestamp((t_m2 + SWEEP_WINDOW + 100) & 16'h3FFF);
+      one_fault(m);
+
+      // counts are cleared by the sweep: intermittent again, not permanent
+      wait_timestamp((t_s + SWEEP_PER - 900) & 16'h3FFF);
+      one_fault(n);
+      one_fault(n);
+      poll_disable_clear(n, 3000);
+      expect_disable_bit(p, 1, "permanent after a sweep");
+      one_fault(n);
+
+      // across the timestamp wrap
+      wait_timestamp(16384 - 500);
+      one_fault(w);
+      wait_timestamp(200);
+      read_timestamp(t);
+      if (t > 4000)
+        fail($sformatf("timestamp reads %0d after the wrap", t));
+      one_fault(w);
+      expect_disable_bit(w, 1, "intermittent across the wrap");
+
+      gen_on = 1;
+      wait_core(300);
+      wait_idle(6000);
+      if (exp_class_q.size() != 0)
+        fail($sformatf("%0d planned faults never raised", exp_class_q.size()));
+    endtask
+
+    // ==========================================================================
+    // Disabled slots and spilling groups
+    // ==========================================================================
+
+    static task automatic run_disable();
+      int      groups0;
+      watchdog_cycles = 40000;
+      bring_up(1);
+      discover_depths();
+
+      // a pattern of disabled slots over both halves
+      for (int r = 0; r < 64; r++)
+        for (int sl = 0; sl < 8; sl++)
+          rob_dis[8*r + sl] = (r % 3 == 1) && (sl == (r % 8)) || (r % 7 == 2 && sl >= 5) || (r == 45 && sl != 3);
+      lq_dis[2]  = 1;
+      lq_dis[9]  = 1;
+      lq_dis[10] = 1;
+      lq_dis[lq_depth - 1] = 1;
+      sq_dis[1]  = 1;
+      sq_dis[4]  = 1;
+      sq_dis[sq_depth - 1] = 1;
+      write_rob_disable();
+      write_lq_sq_disable();
+      wait_core(8);
+      check_disable = 1;
+      check_packing = 1;
+      last_row      = -1;
+
+      // full groups spill wherever a row has a disabled slot
+      gen_on  = 1;
+      grp_min = 8;
+      grp_max = 8;
+      p_gap   = 10;
+      p_dexc  = 4;
+      p_wexc  = 4;
+      groups0 = groups_accepted;
+      wait_core(2500);
+
+      // a new pattern while micro-ops are in flight
+      hold_dispatch();
+      for (int i = 0; i < 512; i++)
+        rob_dis[i] = (i % 11 == 3) || (i % 8 == 7 && i / 8 < 32);
+      lq_dis[2] = 0;
+      lq_dis[3] = 1;
+      sq_dis[1] = 0;
+      sq_dis[2] = 1;
+      write_rob_disable();
+      write_lq_sq_disable();
+      wait_core(4);
+      last_row = -1;
+      grp_min  = 1;
+      gen_on   = 1;
+      wait_core(2500);
+
+      wait_idle(6000);
+      check_packing = 0;
+      for (int i = 0; i < 512; i++)
+        rob_dis[i] = 0;
+      for (int i = 0; i < 128; i++)
+        lq_dis[i] = 0;
+      for (int i = 0; i < 64; i++)
+        sq_dis[i] = 0;
+      write_rob_disable();
+      write_lq_sq_disable();
+      gen_on = 1;
+      wait_core(500);
+      wait_idle(6000);
+      if (spills < 50)
+        fail($sformatf("only %0d groups spilled", spills));
+      $display("[disable] %0d groups, %0d spilled", groups_accepted - groups0, spills);
+    endtask
+
+    // ==========================================================================
+    // Power-down and power-up in traffic
+    // ==========================================================================
+    static task automatic expect_window(input bit full, input string what);
+      expect_reg(REG_STATUS, 32'h0000_0022, full ? 32'h2 : 32'h0, what);
+    endtask
+
+    static task automatic run_power();
+      group_t g;
+      int     f;
+      watchdog_cycles = 60000;
+      bring_up(1);
+      gen_on  = 1;
+      p_gap   = 30;
+      p_dexc  = 3;
+      p_wexc  = 4;
+      expect_window(1, "after power-up from reset");
+
+      for (int round = 0; round < 3; round++) begin
+        upper_used = 0;
+        wait_core(700 + 211 * round);
+        if (!upper_used)
+          fail("full window traffic never used the upper rows");
+        power_down(5000);
+        expect_window(0, "after power-down");
+        wait_core(900);
+        power_up(5000);
+        expect_window(1, "after power-up");
+      end
+
+      // the ROB drained empty with its pointers in the upper rows
+      advance_rob_to(8 * 44);
+      wait_idle(4000);
+      power_down(5000);
+      gen_on = 1;
+      wait_core(600);
+      power_up(5000);
+      wait_core(600);
+      if (!upper_used)
+        fail("upper rows unused after power-up");
+
+      // a request withdrawn before the power-down finished
+      @(posedge core_clk);
+      pwr_req     = 1;
+      pd_req      = 1;
+      pd_req_edge = cyc;
+      wait_core(6);
+      @(posedge core_clk);
+      pwr_req    = 0;
+      pd_req     = 0;
+      wait_core(3000);
+      if (pwr_sw_ack !== 1'b0)
+        fail("pwr_sw_ack not low after a withdrawn request");
+      if (ack_rises != 5 || ack_falls != 5)
+        $display("[power] withdrawn request: %0d rises and %0d falls of pwr_sw_ack", ack_rises, ack_falls);
+      upper_used = 0;
+      wait_core(800);
+      if (!upper_used)
+        fail("upper rows unused after a withdrawn request");
+      wait_idle(6000);
+
+      // a group at the restart after the head wrapped in the half window
+      power_down(5000);
+      gen_on = 1;
+      wait_core(1200);
+      hold_dispatch();
+      g = empty_group(4);
+      g.dexc[0] = 5'd9;
+      dispatch_group(g, f);
+      wait_seq_retired(f, 500);
+      if (U[slot(f)].exc_code_seen != 9)
+        fail("dispatch exception at a group start in the half window not raised");
+      power_up(5000);
+      gen_on = 1;
+      wait_core(500);
+      wait_idle(6000);
+    endtask
+
+    // ==========================================================================
+    // Each reset alone
+    // ==========================================================================
+    static task automatic program_thresholds();
+      axi_write(REG_WINDOW, 32'h0155);
+      axi_write(REG_THRESHOLD, 32'd7);
+      axi_write(REG_SWEEP, 32'h0AAA);
+      axi_write(REG_TICK, 32'h00FF);
+    endtask
+
+    static task automatic expect_thresholds(input bit programmed, input string what);
+      expect_reg(REG_WINDOW, 32'hFFFF_FFFF, programmed ? 32'h0155 : 32'h0400, what);
+      expect_reg(REG_THRESHOLD, 32'hFFFF_FFFF, programmed ? 32'd7 : 32'd15, what);
+      expect_reg(REG_SWEEP, 32'hFFFF_FFFF, programmed ? 32'h0AAA : 32'h1000, what);
+      expect_reg(REG_TICK, 32'hFFFF_FFFF, programmed ? 32'h00FF : 32'h03FF, what);
+    endtask
+
+    // core reset in traffic, with a group offered from the last reset cycle on
+    static task automatic core_reset_in_traffic(input int length);
+      logic [31:0] d;
+      core_rst_req = 1;
+      repeat (length) @(posedge core_clk);
+      first_access = 1;
+      gen_on       = 1;
+      core_rst_req = 0;
+      @(posedge core_clk);
+      @(posedge core_clk);
+      first_access = 0;
+      axi_read(REG_STATUS, d);
+      if (d[0])
+        fail("STATUS ready set while the fault log clears after core reset");
+      wait_until_ready(400);
+    endtask
+
+    static task automatic run_resets();
+      int          id;
+      int          c0;
+      logic [31:0] d;
+      watchdog_cycles = 60000;
+      bring_up(1);
+      program_thresholds();
+      axi_write(REG_ROB_DISABLE + 12'h8, 32'h0000_0100);
+      rob_dis[72] = 1;
+      check_disable = 1;
+      gen_on = 1;
+      p_gap  = 20;
+      p_dexc = 2;
+      wait_core(600);
+
+      // control reset alone: traffic runs on, registers return to reset values
+      c0 = commit_count;
+      ctl_rst_req = 1;
+      repeat (7) @(posedge ctl_clk);
+      ctl_rst_req = 0;
+      @(negedge ctl_clk);
+      axi_read(REG_ID, d);
+      if (d != ID_VALUE)
+        fail($sformatf("first read after control reset returned %08h", d));
+      if (commit_count - c0 < 20)
+        fail("commit stopped during the control reset");
+      expect_thresholds(0, "after control reset");
+      expect_reg(REG_STATUS, 32'h3, 32'h3, "core state after control reset");
+      expect_disable_bit(72, 1, "disable bit after control reset");
+      program_thresholds();
+      wait_core(300);
+
+      // core reset alone in traffic
+      core_reset_in_traffic(12);
+      wait_ack(0, 2000);
+      expect_thresholds(1, "after core reset");
+      expect_reg(REG_FAULT_COUNT, 32'hFFFF_FFFF, 32'h0, "FAULT_COUNT after core reset");
+      expect_reg(REG_LAST_FAULT, 32'hFFFF_FFFF, 32'h0, "LAST_FAULT after core reset");
+      expect_reg(REG_BIST_NOT_RUN, 32'hFFFF_FFFF, 32'h00FF_FFFF, "BIST_NOT_RUN after core reset");
+      expect_disable_bit(72, 0, "disable bit after core reset");
+      wait_core(800);
+
+      // core reset while VDD_SW is off
+      power_down(5000);
+      wait_core(300);
+      core_reset_in_traffic(9);
+      wait_core(1000);
+      if (pwr_sw_ack !== 1'b1)
+        fail("partition left isolation after a core reset with the request high");
+      expect_window(0, "after core reset with VDD_SW off");
+      power_up(5000);
+      upper_used = 0;
+      wait_core(800);
+      if (!upper_used)
+        fail("upper rows unused after power-up following a core reset");
+
+      // a short core reset, and a control reset during a core reset
+      core_reset_in_traffic(2);
+      wait_ack(0, 2000);
+      // a read offered once the control reset ends waits for the core reset
+      ctl_rst_req  = 1;
+      core_rst_req = 1;
+      repeat (5) @(posedge ctl_clk);
+      ctl_rst_req = 0;
+      axi_read_start(REG_ID, id);
+      wait_core(40);
+      if (axi_completed >= id)
+        fail("AXI read answered while the core was in reset");
+      core_rst_req = 0;
+      axi_wait(id, d);
+      if (d != ID_VALUE)
+        fail($sformatf("read after control reset within a core reset returned %08h", d));
+      wait_until_ready(400);
+      wait_ack(0, 2000);
+      gen_on = 1;
+      wait_core(600);
+      wait_idle(6000);
+    endtask
+
+    // ==========================================================================
+    // Flushes, late completions and restart PCs
+    // ==========================================================================
+    static task automatic run_flush();
+      group_t g;
+      int     f;
+      watchdog_cycles = 60000;
+      bring_up(1);
+      gen_on           = 1;
+      p_load           = 25;
+      p_store          = 15;
+      p_dexc           = 6;
+      p_wexc           = 15;
+      wb_lat_min       = 1;
+      wb_lat_max       = 14;
+      late_completions = 1;
+      flush_noise      = 1;
+      flush_delay_min  = 1;
+      flush_delay_max  = 12;
+      p_gap            = 10;
+      wait_core(5000);
+      if (exc_count < 20)
+        fail($sformatf("only %0d exceptions in the flush run", exc_count));
+      if (late_sent < 20)
+        fail($sformatf("only %0d late completions sent", late_sent));
+
+      // exception on the first micro-op after the ROB emptied
+      wait_idle(4000);
+      g = empty_group(3);
+      g.dexc[0] = 5'd17;
+      dispatch_group(g, f);
+      wait_seq_retired(f, 500);
+      if (U[slot(f)].exc_code_seen != 17)
+        fail("dispatch exception after an empty ROB not raised");
+
+      // writeback exception on the first micro-op of a group, completed at once
+      wait_idle(4000);
+      wb_lat_max = 1;
+      g = empty_group(5);
+      g.wexc[0]  = 1;
+      g.wcode[0] = 5'd21;
+      g.wexc[3]  = 1;
+      g.wcode[3] = 5'd4;
+      dispatch_group(g, f);
+      wait_seq_retired(f, 500);
+      if (U[slot(f)].exc_code_seen != 21)
+        fail("writeback exception at a group start not raised");
+
+      // an older exception written back after a younger one
+      wait_idle(4000);
+      g = empty_group(6);
+      g.wexc[1]  = 1;
+      g.wcode[1] = 5'd11;
+      g.wexc[4]  = 1;
+      g.wcode[4] = 5'd12;
+      g.hold[1]  = 1;
+      dispatch_group(g, f);
+      wait_done(f + 4, 200);
+      wait_core(5);
+      release_uop(f + 1, cyc + 1);
+      wait_seq_retired(f + 1, 500);
+      if (U[slot(f + 1)].exc_code_seen != 11)
+        fail("older writeback exception lost to a younger one");
+
+      // drain to empty and refill with single micro-ops
+      wait_idle(4000);
+      grp_min  = 1;
+      grp_max  = 1;
+      p_gap    = 60;
+      gen_on   = 1;
+      wait_core(400);
+      wait_idle(4000);
+    endtask
+
+    // ==========================================================================
+    // AXI4-Lite registers
+    // ==========================================================================
+    static task automatic run_registers();
+      logic [31:0] d;
+      logic [31:0] d2;
+      int          t0;
+      int          t1;
+      watchdog_cycles = 40000;
+      bring_up(1);
+
+      // reset values
+      expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+      expect_reg(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL");
+      expect_reg(REG_STATUS, 32'hFFFF_FFFF, 32'h3, "STATUS after power-up");
+      expect_thresholds(0, "reset values");
+      expect_reg(REG_LAST_FAULT, 32'hFFFF_FFFF, 32'h0, "LAST_FAULT");
+      expect_reg(REG_FAULT_COUNT, 32'hFFFF_FFFF, 32'h0, "FAULT_COUNT");
+      expect_reg(REG_BIST_FAIL, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL");
+      expect_reg(REG_BIST_NOT_RUN, 32'hFFFF_FFFF, 32'h00FF_FFFF, "BIST_NOT_RUN");
+      expect_reg(REG_INJECT, 32'hFFFF_FFFF, 32'h0, "INJECT");
+      for (int i = 0; i < 16; i++)
+        expect_reg(REG_ROB_DISABLE + 12'(4*i), 32'hFFFF_FFFF, 32'h0, "ROB_DISABLE");
+
+      // field widths
+      axi_write(REG_WINDOW, 32'hFFFF_C0FF);
+      expect_reg(REG_WINDOW, 32'hFFFF_FFFF, 32'h0000_00FF, "TRANSIENT_WINDOW width");
+      axi_write(REG_SWEEP, 32'hFFFF_C100);
+      expect_reg(REG_SWEEP, 32'hFFFF_FFFF, 32'h0000_0100, "SWEEP_PERIOD width");
+      axi_write(REG_THRESHOLD, 32'hFFFF_FFE9);
+      expect_reg(REG_THRESHOLD, 32'hFFFF_FFFF, 32'h0000_0009, "INTERMITTENT_THRESHOLD width");
+      axi_write(REG_TICK, 32'hFFFF_1234);
+      expect_reg(REG_TICK, 32'hFFFF_FFFF, 32'h0000_1234, "TICK_DIVIDER width");
+      axi_write(REG_INJECT, 32'h7FFF_FFFF);
+      expect_reg(REG_INJECT, 32'hFFFF_FFFF, 32'h0001_FFFF, "INJECT width");
+      axi_write(REG_INJECT, 32'h0);
+
+      // read-only and unmapped addresses
+      axi_write(REG_ID, 32'h0);
+      expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+      axi_write(REG_FAULT_COUNT, 32'h1234);
+      expect_reg(REG_FAULT_COUNT, 32'hFFFF_FFFF, 32'h0, "FAULT_COUNT after a write");
+      axi_write(REG_BIST_NOT_RUN, 32'h0);
+      expect_reg(REG_BIST_NOT_RUN, 32'hFFFF_FFFF, 32'h00FF_FFFF, "BIST_NOT_RUN after a write");
+      axi_write(12'h00C, 32'hFFFF_FFFF);
+      axi_write(12'h2C0, 32'hFFFF_FFFF);
+      expect_reg(12'h00C, 32'hFFFF_FFFF, 32'h0, "unmapped 0x00C");
+      expect_reg(12'h02C, 32'hFFFF_FFFF, 32'h0, "unmapped 0x02C");
+      expect_reg(12'h044, 32'hFFFF_FFFF, 32'h0, "unmapped 0x044");
+      expect_reg(12'h158, 32'hFFFF_FFFF, 32'h0, "unmapped 0x158");
+      expect_reg(12'h2C0, 32'hFFFF_FFFF, 32'h0, "unmapped 0x2C0");
+      expect_reg(12'hFFC, 32'hFFFF_FFFF, 32'h0, "unmapped 0xFFC");
+
+      // byte strobes and ignored address bits
+      axi_write(REG_TICK, 32'h0000_5678);
+      axi_write_ex(REG_TICK, 32'hAAAA_BBCC, 4'b0001, 0, 0, 0);
+      expect_reg(REG_TICK, 32'hFFFF_FFFF, 32'h0000_56CC, "TICK_DIVIDER low byte strobe");
+      axi_write_ex(REG_TICK, 32'hAAAA_BBCC, 4'b0010, 0, 0, 0);
+      expect_reg(REG_TICK, 32'hFFFF_FFFF, 32'h0000_BBCC, "TICK_DIVIDER second byte strobe");
+      axi_write_ex(REG_ROB_DISABLE + 12'h4, 32'h1122_3344, 4'b1010, 0, 0, 0);
+      expect_reg(REG_ROB_DISABLE + 12'h4, 32'hFFFF_FFFF, 32'h1100_3300, "ROB_DISABLE strobes");
+      axi_write(REG_ROB_DISABLE + 12'h4, 32'h0);
+      axi_write(REG_WINDOW + 12'h2, 32'h0000_0321);
+      expect_reg(REG_WINDOW + 12'h3, 32'hFFFF_FFFF, 32'h0000_0321, "address bits 1:0 ignored");
+
+      // address before data, data before address, held responses
+      axi_write_ex(REG_SWEEP, 32'h0000_0777, 4'hF, 0, 5, 0);
+      expect_reg(REG_SWEEP, 32'hFFFF_FFFF, 32'h0000_0777, "address first");
+      axi_write_ex(REG_SWEEP, 32'h0000_0666, 4'hF, 6, 0, 0);
+      expect_reg(REG_SWEEP, 32'hFFFF_FFFF, 32'h0000_0666, "data first");
+      axi_write_ex(REG_SWEEP, 32'h0000_0555, 4'hF, 0, 0, 7);
+      axi_read_ex(REG_SWEEP, d, 9);
+      if (d != 32'h0000_0555)
+        fail($sformatf("held read returned %08h", d));
+
+      // disable registers and the queue depths behind them
+      for (int i = 0; i < 16; i++)
+        axi_write(REG_ROB_DISABLE + 12'(4*i), 32'hA5A5_0000 ^ (32'(i) * 32'h0101_0101));
+      for (int i = 0; i < 16; i++)
+        expect_reg(REG_ROB_DISABLE + 12'(4*i), 32'hFFFF_FFFF, 32'hA5A5_0000 ^ (32'(i) * 32'h0101_0101),
+                   "ROB_DISABLE pattern");
+      for (int i = 0; i < 16; i++)
+        axi_write(REG_ROB_DISABLE + 12'(4*i), 32'h0);
+      discover_depths();
+
+      // the timestamp follows the divider
+      axi_write(REG_TICK, 32'd3);
+      read_timestamp(t0);
+      wait_core(400);
+      read_timestamp(t1);
+      if (((t1 - t0) & 16'h3FFF) < 95 || ((t1 - t0) & 16'h3FFF) > 115)
+        fail($sformatf("timestamp advanced %0d ticks in about 412 cycles at divider 3", (t1 - t0) & 16'h3FFF));
+      axi_write(REG_TICK, 32'h3FF);
+
+      // CONTROL arms the injection held in INJECT, and reads zero
+      axi_write(REG_INJECT, 32'h0000_0C2B);
+      axi_write(REG_CONTROL, 32'h2);
+      expect_reg(REG_INJECT, 32'hFFFF_FFFF, 32'h8000_0C2B, "INJECT armed by CONTROL");
+      expect_reg(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL reads zero");
+      axi_write(REG_INJECT, 32'h0);
+
+      // registers under traffic
+      gen_on = 1;
+      p_gap  = 20;
+      for (int i = 0; i < 20; i++) begin
+        axi_write(REG_WINDOW, 32'(100 + 7 * i));
+        axi_read(REG_WINDOW, d2);
+        if (d2 != 32'(100 + 7 * i))
+          fail($sformatf("TRANSIENT_WINDOW reads %08h under traffic", d2));
+        axi_read(REG_STATUS, d2);
+        if (d2[1:0] != 2'b11)
+          fail($sformatf("STATUS reads %08h under traffic", d2));
+      end
+      axi_write(REG_WINDOW, 32'h400);
+      wait_idle(6000);
+    endtask
+
+    // ==========================================================================
+    // Memory BIST in both windows
+    // ==========================================================================
+    static task automatic run_bist(input logic [23:0] not_run, input string what);
+      logic [31:0] d;
+      int          n;
+      bit          busy_seen;
+      busy_seen = 0;
+      axi_write(REG_CONTROL, 32'h1);
+      n = 0;
+      forever begin
+        axi_read(REG_STATUS, d);
+        if (d[2] && !busy_seen) begin
+          // a group offered while the run holds dispatch off
+          busy_seen = 1;
+          gen_on    = 1;
+        end
+        if (busy_seen && d[3] && !d[2])
+          break;
+        n++;
+        if (n > 2000) begin
+          fail($sformatf("BIST in the %s never %s", what, busy_seen ? "finished" : "started"));
+          return;
+        end
+      end
+      expect_reg(REG_BIST_FAIL, 32'hFFFF_FFFF, 32'h0, $sformatf("BIST_FAIL in the %s", what));
+      expect_reg(REG_BIST_NOT_RUN, 32'hFFFF_FFFF, {8'h0, not_run}, $sformatf("BIST_NOT_RUN in the %s", what));
+    endtask
+
+    static task automatic run_mbist();
+      logic [31:0] d;
+      watchdog_cycles = 60000;
+      bring_up(1);
+      gen_on = 1;
+      wait_core(800);
+
+      // full window, with a group offered throughout
+      wait_idle(4000);
+      run_bist(24'h000000, "full window");
+      wait_core(600);
+
+      // a start under traffic is ignored
+      axi_write(REG_CONTROL, 32'h1);
+      axi_read(REG_STATUS, d);
+      if (d[2] || !d[3])
+        fail($sformatf("BIST start under traffic was not ignored (STATUS %08h)", d));
+      wait_core(300);
+
+      // half window
+      power_down(5000);
+      wait_core(300);
+      wait_idle(4000);
+      run_bist(24'h00FF00, "half window");
+      wait_core(600);
+
+      // a power request during BIST waits for its end
+      power_up(5000);
+      wait_idle(4000);
+      axi_write(REG_CONTROL, 32'h1);
+      @(posedge core_clk);
+      pwr_req     = 1;
+      pd_req      = 1;
+      pd_req_edge = cyc;
+      do
+        axi_read(REG_STATUS, d);
+      while (!d[2] && !pwr_sw_ack);
+      forever begin
+        axi_read(REG_STATUS, d);
+        if (d[2] && pwr_sw_ack)
+          fail("power-down ran during BIST");
+        if (d[3] && !d[2])
+          break;
+      end
+      expect_reg(REG_BIST_NOT_RUN, 32'hFFFF_FFFF, 32'h0, "BIST_NOT_RUN with a power request during the run");
+      wait_ack(1, 5000);
+      power_up(5000);
+      gen_on = 1;
+      wait_core(600);
+      wait_idle(6000);
+    endtask
+
+  endclass

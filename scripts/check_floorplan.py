@@ -52,7 +52,7 @@ PARTITION_PIN_SIDE = "east"
 PARTITION_PIN_LOW_Y = 43.2
 
 SCAN_FLOP = re.compile(r"^SDF")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 
 

@@ -76,9 +76,12 @@ def main():
             continue
         box = layout.placed_box(component, master)
         if master.is_block:
+            placed = 0.0
             for name, boxes in regions:
                 share = sum(overlap(box, region_box) for region_box in boxes)
                 used[name][1] += share
+                placed += share
+            outside[1] += master.width * master.height - placed
             continue
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         area = master.width * master.height
@@ -102,7 +105,7 @@ def main():
         print(f"{name:12} {area:10.1f} {count:8d} {cells:10.1f} {macros:10.1f} {share:7.1f}")
         if share > LIMIT:
             failures.append(f"{name} at {share:.1f}%")
-    print(f"{'(outside)':12} {'':>10} {outside[2]:8d} {outside[0]:10.1f}")
+    print(f"{'(outside)':12} {'':>10} {outside[2]:8d} {outside[0]:10.1f} {outside[1]:10.1f}")
     print()
     if failures:
         print(f"FAIL  regions above {LIMIT:.0f}%: {', '.join(failures)}")

@@ -30,10 +30,13 @@ def turn_first_macro(text):
 
 
 def move_pin_to_wrong_edge(text):
-    """Moves the first placed signal pin to the die's origin corner edge."""
+    """Moves the east-most signal pin onto the west edge, halfway up."""
     pattern = re.compile(r"(- (?!VDD|VSS)\S+ \+ NET [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) \w+)", re.S)
-    match = pattern.search(text)
-    return text[:match.start()] + match.group(1) + "0 0" + match.group(4) + text[match.end():]
+    matches = list(pattern.finditer(text))
+    match = max(matches, key=lambda found: int(found.group(2)))
+    die = re.search(r"DIEAREA (.*?);", text).group(1)
+    height = max(int(value) for value in re.findall(r"-?\d+", die)[1::2])
+    return text[:match.start()] + match.group(1) + f"0 {height // 2}" + match.group(4) + text[match.end():]
 
 
 def cell_into_halo(text):
@@ -56,7 +59,7 @@ def cut_chain(text):
 
 FAULTS = [
     ("macro turned away", turn_first_macro, "macro orientation"),
-    ("pin on a wrong edge", move_pin_to_wrong_edge, "pin sides"),
+    ("east-most pin moved to the west edge", move_pin_to_wrong_edge, "pin sides"),
     ("cell in a halo", cell_into_halo, "keep-outs"),
     ("pin above M7", pin_on_m8, "routing layers"),
     ("scan chain cut", cut_chain, "scan chains"),

@@ -175,10 +175,9 @@ marked so, and one that does not exist yet is marked as planned.
      - The ROB region starts at 80%, with its cells and ten macros in 84 by
        70 um.
      - High
-     - The ROB and LSQ boundary west of the notch moves down (to
-       y = 43.2 um after snapping), which brings them to about 66% and 62%
-       at the start. The partition was later widened by 3.5 um, which takes
-       the ROB region to 69%.
+     - The ROB and LSQ boundary west of the notch moves down, which
+       balances the two regions. In the present outline it lies at
+       y = 60.48 um of a 155.5 um core.
      - ``scripts/region_utilization.py`` on the placed design (written, not yet
        run).
    * - DR-17
@@ -290,12 +289,14 @@ until it has.
      - Bench tests ``power`` and ``flush`` (written, not yet run). Top
        trial synthesis and placement by region (planned).
    * - C-2
-     - The partition is widened from 27.648 to 31.104 um after its first
-       placement filled 78% of its rows (runs U1 and U2). Case: the ROB
-       region loses a 3.456 um strip and rises from about 66% to 69%, and the
-       partition's east edge keeps its 69.12 um of pins.
-     - Low
-     - Accepted in the specification. The partition met timing at the new
-       width with 20 ps of setup slack on ideal clocks.
+     - The outline grows from 221.2 by 138.2 um to 248.8 by 155.5 um of
+       core, after the partition's first placement filled 78% of its rows
+       (runs U1 and U2) and the top's first trial counted about 82,000 cells
+       at ``LQ_DEPTH`` = 36. The partition becomes 25.92 by 129.6 um. Case:
+       its east edge keeps 69.12 um facing the ROB region, so its 1,036 pins
+       still fit (82%), and the commit loop's crossing keeps its length.
+     - Medium
+     - Accepted in the specification. The depth window is now about 54 to
+       67 between the sustained rate and the cell ceiling.
      - Run record ``rob_upper_place.rst`` (U1, U2, placement only). Top
        placement by region (planned).

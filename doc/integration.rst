@@ -185,9 +185,10 @@ as a macro in the top, and timing across both levels is also checked flat.
 Floorplan and abutment
 ======================
 
-The block's die is an L of 228.096 by 142.560 um, 1.6:1 overall, with the
-northeast quarter notched for the physical register file above y = 73.440 um
-and east of x = 117.504 um. The edges
+The block's die is an L of 255.744 by 159.840 um, 1.6:1 overall, with the
+northeast quarter notched for the physical register file above y = 82.080 um
+and east of x = 131.328 um. The outline is set again when ``LQ_DEPTH`` is
+chosen. The edges
 and their neighbours are listed below.
 
 ==============  ======================  ==========================================

@@ -588,67 +588,73 @@ Total                   24                       3,600
 ======================  =====  ================  ==========
 
 With about 10,800 um2 of standard cells (82,500 cells at about 0.13 um2 on
-average) the block holds about 14,400 um2. At 62% this needs 23,200 um2 of
-core. An L of bounding box ``W = 1.6 H`` with a quarter notched has an area
-of ``0.75 W H = 1.2 H^2``, which gives ``H`` = 140 um and ``W`` = 224 um,
-with the notch above y = 70 um and east of x = 112 um.
+average) the block was first estimated at about 14,400 um2. At 62% that
+needed 23,200 um2 of core. An L of bounding box ``W = 1.6 H`` with a quarter
+notched has an area of ``0.75 W H = 1.2 H^2``, which gave ``H`` = 140 um and
+``W`` = 224 um.
 
-Every edge is then snapped to the placement grid and to the routing tracks
-of M4 to M7, so that the partition's tracks coincide with the top's. The row
-is 0.270 um high and the site 0.054 um wide. The horizontal layers M4 and M6
+The first synthesis and placement came out larger. The partition synthesized
+to 7,245 cells, 20% fewer than estimated, but at 0.166 um2 a cell rather
+than 0.13, because flops are 29% of its cells, and placement added 29% of
+area for the scan twins of the flops (a quarter larger), port buffers and
+taps. The first trial of the top, at ``LQ_DEPTH`` = 36, counts about 82,000
+cells with scan twins and repair. Together they need a core of about
+29,000 um2 to start near 62%, which gives ``H`` = 155.5 um and
+``W`` = 248.8 um.
+
+Every edge is snapped to the placement grid and to the routing tracks of M4
+to M7, so that the partition's tracks coincide with the top's. The row is
+0.270 um high and the site 0.054 um wide. The horizontal layers M4 and M6
 have pitches of 0.048 and 0.064 um, and the vertical layers M5 and M7 the
 same. A vertical edge therefore lies on a multiple of 1.728 um (the least
 common multiple of 0.054, 0.048 and 0.064). A horizontal edge lies on a
 multiple of 8.640 um, twice the least common multiple of 0.270, 0.048 and
 0.064, so that it falls between two rows of the same orientation and the
-partition's rails line up with the top's. The core is snapped to 221.184 by
-138.240 um (128 and 16 steps), exactly 1.6:1, with the notch above
-y = 69.120 um and east of x = 110.592 um. Its area is 22,932 um2, which puts
-the estimate at 62.8%. The die adds 3.456 um east and west and 2.160 um north
-and south, so it measures 228.096 by 142.560 um and is drawn as that
-polygon. The outline is recomputed from trial synthesis by the same rule.
-
-The partition's first synthesis and placement differ from the estimate. It
-synthesized to 7,245 cells, 20% fewer than estimated, but at 0.166 um2 a
-cell rather than 0.13, because flops are 29% of its cells. Placement then
-added 29% of area, mostly for the scan twins of the flops (a quarter larger)
-and for port buffers and taps. If the top's cells come out the same way, its
-cells and macros fill about 79% of its part of the core rather than 62%, and
-the outline must grow by about a quarter. The top's trial synthesis decides.
+partition's rails line up with the top's. The core is 248.832 by 155.520 um
+(144 and 18 steps), exactly 1.6:1, with the notch above y = 77.760 um and
+east of x = 124.416 um. Its area is 29,024 um2. The die adds 3.456 um east
+and west and 2.160 um north and south, so it measures 255.744 by 159.840 um
+and is drawn as that polygon. The outline is set again by the same rule when
+``LQ_DEPTH`` is chosen.
 
 Regions
 -------
 
-The regions are placed as below, in core coordinates. The utilization counts
-about 0.13 um2 a cell and the macro outlines.
+The regions are placed as below, in core coordinates. Only the clamps are
+fenced, so that every partition output is clamped within a few microns of
+its pin. The other regions guide placement, because a fence would close them
+to every other cell.
 
-=============  =====================================  ==============================================  =====
-Region         Place (um)                             Contents                                        Use
-=============  =====================================  ==============================================  =====
-``rob_upper``  x 0 to 31.104, y 0 to 112.320          Partition on VDD_SW with its own grid, about     65%
-                                                      8,200 cells and eight payload macros
-Control        x 0 to 31.104, y 112.320 to 138.240    ``ctl_regs``, ``power_ctl``, reset and           44%
-                                                      request synchronizers, about 2,700 cells
-Clamps         x 31.104 to 38.016,                    ``iso_clamp``, 406 clamps along the              7%
-               y 43.200 to 112.320                    partition's pins
-ROB            x 38.016 to 110.592,                   Dispatch, lower status, commit, row PC, fault    69%
-               y 43.200 to 112.320, and               log, about 27,000 cells, eight payload and two
-               x 31.104 to 110.592,                   fault-log macros
-               y 112.320 to 138.240
-LSQ            x 31.104 to 110.592, y 0 to 43.200,    LQ and SQ, forwarding, store data, drain,        63%
-               and x 110.592 to 221.184,              ``mbist``, about 42,500 cells and six
-               y 0 to 69.120                          store-data macros
-=============  =====================================  ==============================================  =====
+=============  =====================================  ==============================================
+Region         Place (um)                             Contents
+=============  =====================================  ==============================================
+``rob_upper``  x 0 to 25.920, y 0 to 129.600          Partition on VDD_SW with its own grid, about
+                                                      8,200 cells at 62% of its core, and eight
+                                                      payload macros
+Control        x 0 to 25.920, y 129.600 to 155.520    ``ctl_regs``, ``power_ctl``, reset and
+                                                      request synchronizers
+Clamps         x 25.920 to 32.832,                    ``iso_clamp``, 406 clamps along the
+(fenced)       y 60.480 to 129.600                    partition's pins
+ROB            x 32.832 to 124.416,                   Dispatch, lower status, commit, row PC, fault
+               y 60.480 to 129.600, and               log, eight payload and two fault-log macros
+               x 25.920 to 124.416,
+               y 129.600 to 155.520
+LSQ            x 25.920 to 124.416, y 0 to 60.480,    LQ and SQ, forwarding, store data, drain,
+               and x 124.416 to 248.832,              ``mbist``, six store-data macros
+               y 0 to 77.760
+=============  =====================================  ==============================================
 
-The partition was first drawn 27.648 um wide from the estimate. Its first
-placement filled 78% of its rows, so it was widened to 31.104 um (two more
-steps of the grid), where it fills 65% and keeps setup slack. The ROB region
-gave up that strip and now starts at 69%, the densest region.
+The partition is a tall narrow rectangle at the west end, and its east edge
+faces the ROB region over the same 69.12 um as before. The boundary between
+the ROB and LSQ regions west of the notch lies at y = 60.480 um, where the
+LSQ's share of the cells fills its part as the ROB's fills its own. Region
+utilization is measured on the first placement of the top by
+``scripts/region_utilization.py``.
 
-The boundary between the ROB and LSQ regions west of the notch sits at
-y = 43.200 um, which balances the two. Macros stand in mirrored pairs whose
-pins face each other across a channel, where the logic on their pins is
-placed. The eight lower payload macros stand in a row under the north edge of
+Macros stand in mirrored pairs whose pins face each other across a channel,
+where the logic on their pins is placed. After a first global placement each
+macro is mirrored in place if the cells on its nets have settled on its other
+side. The eight lower payload macros stand in a row under the north edge of
 the ROB region, between the dispatch and commit pins and the commit logic.
 The two fault-log macros stand at the south-east corner of the ROB region,
 next to the LSQ whose faults they also log. The six store-data macros stand
@@ -670,25 +676,23 @@ M6 on a vertical one).
 =============  ======================================  ===============================  =====  ========
 Edge           Span (um)                               Ports                            Pins   Capacity
 =============  ======================================  ===============================  =====  ========
-North          x 3.456 to 117.504 at y 142.560         ``disp_``, ``cmt_``              845    2,079
-Notch          y 84.000 to 142.560 at x 117.504, and   ``wb_``                          96     3,083
-               x 117.504 to 228.096 at y 73.440
-South          x 34.560 to 228.096 at y 0              ``ld_``, ``st_``                 844    3,528
-West           y 114.480 to 142.560 at x 0             clocks, resets, ``axi_``,        194    511
+North          x 3.456 to 131.328 at y 159.840         ``disp_``, ``cmt_``              845    2,331
+Notch          y 100.000 to 159.840 at x 131.328, and  ``wb_``                          96     3,358
+               x 131.328 to 255.744 at y 82.080
+South          x 29.376 to 255.744 at y 0              ``ld_``, ``st_``                 844    4,126
+West           y 131.760 to 159.840 at x 0             clocks, resets, ``axi_``,        194    511
                                                        ``pwr_``, ``scan_``, ``test_``
 =============  ======================================  ===============================  =====  ========
 
 The west edge beside the partition and the south edge under it carry no top
-pins. The writeback ports are split between the notch's west and south
-edges, next to the ROB status.
+pins. The writeback ports are split between the notch's west edge, above the
+fault-log macros, and its south edge.
 
 The partition has 1,036 pins, 630 inputs and 406 outputs. The outputs are
 the 24 status bits of the head row, 368 payload bits, eight BIST fail bits
 and six scan outputs, and each passes one clamp. All pins face east on the
 69.12 um of its edge that borders the ROB region, which holds 1,260 at
-two-track spacing on M4 and M6, so the pins fill 82% of it. The
-partition's north edge towards the control region (about 500 more places) is
-the reserve if the count grows.
+two-track spacing on M4 and M6, so the pins fill 82% of it.
 
 Power grid
 ----------
@@ -697,7 +701,7 @@ The grid uses M1 and M2 rails and straps on M5 to M9, with signals up to
 M7. M8 and M9 carry power alone, and the M7 straps are narrow and 10.8 um
 apart, to leave tracks. Each rail is fed from bumps at a 50 um pitch, with
 the VSS bumps halfway between those of VDD. VDD_SW bumps lie over
-``rob_upper`` only, three of them on its centre line (x = 15.552 um), and VDD bumps over the
+``rob_upper`` only, three of them on its centre line (x = 12.960 um), and VDD bumps over the
 rest. The partition has its own grid up to M7 with pins there, joined by the
 top's VDD_SW straps on M8 and M9. The grid over the partition and the ROB region is
 designed for their power density (see `Static IR drop`_).
@@ -756,7 +760,8 @@ top and 12,000 for ``rob_upper``. Sign-off fits this machine up to about
 Trial synthesis so far gives 8,196 cells for ``rob_upper`` and about 29,900
 for the four ROB units of the top, against 7,500 and 26,000 estimated. The
 partition placed at 9,230 cells while the group PCs of rows 32 to 63 were
-still inside it.
+still inside it. The first trial of the whole top, at ``LQ_DEPTH`` = 36,
+counts about 82,000 cells with scan twins and repair buffers.
 
 ``LQ_DEPTH`` may lie between 30 and 96 and is planned at 72. The LQ and SQ
 units scale with it at about 440 cells for each LQ entry and its two thirds
@@ -764,6 +769,14 @@ of an SQ entry, so the total ranges from about 64,000 cells at 30 to about
 93,000 at 96. The depth is set after the first synthesis to come nearest
 85,000 placed cells, within the range where the sustained run still commits
 eight a cycle, which the next section puts at 54 or more.
+
+The first trial moves these figures. With scan twins and repair the LQ and
+SQ cost about 570 placed cells for each LQ entry, and the top counts about
+82,000 at 36. The top's ceiling of 100,000 then allows ``LQ_DEPTH`` up to
+about 67, and 85,000 placed cells would mean about 41, below the depth that
+sustains eight a cycle. The sustained rate comes first, so the depth lies
+between about 54 (about 92,000 cells) and 67, and the sustained run at the
+chosen depth decides.
 
 Depth for eight a cycle
 -----------------------
@@ -1068,6 +1081,6 @@ The broadcast buses and the writeback buses compete for tracks next to the
 notch. The partition's pin count sets the length of its east edge. The SQ
 rather than the LQ sets the smallest depth that sustains eight a cycle, and
 the depths from 30 to 53 that the requirements accept cannot sustain it.
-Cells came out a quarter larger than estimated in the partition, which would
-put the top near 79% at the present outline and the ROB region, which now
-also holds every group PC, well above it.
+Cells came out larger than estimated, so the outline grew by a quarter, and
+the window of ``LQ_DEPTH`` between the sustained rate and the cell ceiling is
+narrow.

@@ -9,6 +9,7 @@ module lsq_load_queue
 (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              test_mode,
 
   // Dispatch
   input  logic                              disp_fire,
@@ -168,6 +169,35 @@ module lsq_load_queue
     end
   endfunction
 
+  // Balanced count of the set bits of a dispatch group
+  function automatic logic [3:0] count_ones(input logic [ROB_SLOTS-1:0] bits);
+    logic [1:0] pair [4];
+    logic [2:0] quad [2];
+    for (int i = 0; i < 4; i++) begin
+      pair[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i+1]};
+    end
+    count_ones = {1'b0, quad[0]} + {1'b0, quad[1]};
+  endfunction
+
+  // Count of set bits, saturating at 16
+  function automatic logic [4:0] count_to_16(input logic [SLOTS-1:0] bits);
+    logic [4:0] block [BLOCKS];
+    logic [4:0] sum;
+    for (int b = 0; b < BLOCKS; b++) begin
+      block[b] = 5'(count_ones(bits[8*b +: 8]));
+    end
+    for (int step = 1; step < BLOCKS; step = step * 2) begin
+      for (int b = 0; b + step < BLOCKS; b = b + 2 * step) begin
+        sum = block[b] + block[b+step];
+        block[b] = (sum > 5'd16) ? 5'd16 : sum;
+      end
+    end
+    count_to_16 = block[0];
+  endfunction
+
   function automatic logic [PARITY_W-1:0] entry_parity(input logic [ADDR_W-1:0] addr, input logic [MASK_W-1:0] mask);
     entry_parity[0] = ^addr[7:0];
     entry_parity[1] = ^addr[15:8];
@@ -215,41 +245,45 @@ module lsq_load_queue
   logic [ROB_IDX_W-1:0]  rank_rob [ROB_SLOTS];
   logic [SQ_POS_W-1:0]   rank_bound [ROB_SLOTS];
   logic [3:0]            taken;
+  logic                  taken_any;
+  logic [ROB_SLOTS-1:0]  place_valid_q;
+  logic [POS_W-1:0]      place_pos_q [ROB_SLOTS];
+  logic [ROB_IDX_W-1:0]  place_rob_q [ROB_SLOTS];
+  logic [SQ_POS_W-1:0]   place_bound_q [ROB_SLOTS];
 
   assign group_load = disp_uop_valid & disp_is_load;
   assign group_store = disp_uop_valid & disp_is_store;
 
   // Rank n is the n-th load of the group. Its store boundary is the SQ
   // position the next store after it takes.
+  logic [3:0]            loads_before [ROB_SLOTS];
+  logic [3:0]            stores_before [ROB_SLOTS];
+
   always_comb begin
-    logic [2:0] loads_before;
-    logic [2:0] stores_before;
-    loads_before = '0;
-    stores_before = '0;
+    for (int k = 0; k < ROB_SLOTS; k++) begin
+      loads_before[k] = count_ones(group_load & ROB_SLOTS'((1 << k) - 1));
+      stores_before[k] = count_ones(group_store & ROB_SLOTS'((1 << k) - 1));
+    end
     for (int n = 0; n < ROB_SLOTS; n++) begin
       rank_rob[n] = '0;
       rank_bound[n] = '0;
-    end
-    for (int k = 0; k < ROB_SLOTS; k++) begin
-      for (int n = 0; n < ROB_SLOTS; n++) begin
-        if (group_load[k] && int'(loads_before) == n) begin
+      for (int k = 0; k < ROB_SLOTS; k++) begin
+        if (group_load[k] && int'(loads_before[k]) == n) begin
           rank_rob[n] = rank_rob[n] | disp_rob_idx[ROB_IDX_W*k +: ROB_IDX_W];
-          rank_bound[n] = rank_bound[n] | {sq_offer_wrap[stores_before], sq_offer_idx[SQ_IDX_W*stores_before +: SQ_IDX_W]};
+          for (int m = 0; m < ROB_SLOTS; m++) begin
+            if (int'(stores_before[k]) == m) begin
+              rank_bound[n] = rank_bound[n] | {sq_offer_wrap[m], sq_offer_idx[SQ_IDX_W*m +: SQ_IDX_W]};
+            end
+          end
         end
       end
-      loads_before = loads_before + 3'(group_load[k]);
-      stores_before = stores_before + 3'(group_store[k]);
     end
   end
 
-  always_comb begin
-    group_loads = '0;
-    for (int k = 0; k < ROB_SLOTS; k++) begin
-      group_loads = group_loads + 4'(group_load[k]);
-    end
-  end
+  assign group_loads = count_ones(group_load);
 
   assign taken = (disp_fire && !flush) ? group_loads : 4'd0;
+  assign taken_any = disp_fire && !flush && (|group_load);
 
   // ==========================================================================
   // Offered entries
@@ -273,13 +307,13 @@ module lsq_load_queue
   logic [POS_W-1:0]    found_position [ROB_SLOTS];
   logic [POS_W-1:0]    window_end;
   logic [POS_W-1:0]    tail_now;
-  logic [3:0]          remaining;
-  logic [3:0]          needed;
+  logic [POS_W-1:0]    found_next [ROB_SLOTS];
   logic [POS_W-1:0]    offer_next [ROB_SLOTS];
+  logic                room_next;
   logic [3:0]          offer_count_next;
   logic [POS_W-1:0]    scan_next;
   logic                disable_event;
-  logic [6:0]          free_count;
+  logic [4:0]          free_count;
 
   assign scan_block = scan_q[LQ_IDX_W-1:3];
   assign next_block_wraps = int'(scan_block) == BLOCKS - 1;
@@ -334,36 +368,84 @@ module lsq_load_queue
         end
       end
       found_position[m] = {scan_q[POS_W-1] ^ (offset[3] & next_block_wraps), offset[3] ? next_block : scan_block, offset[2:0]};
+      found_next[m] = next_position(found_position[m]);
     end
   end
 
   assign tail_now = (offer_count_q != 4'd0) ? offer_q[0] : scan_q;
-  assign remaining = offer_count_q - taken;
-  assign needed = 4'd8 - remaining;
+
+  // The late group size only steers a shifter and a few small selects.
+  // With no group the list refills from the window. A group is accepted
+  // only with all eight offers valid, so each size s >= 1 assumes a full
+  // list, and the offers shift by s into the found positions.
+  logic [POS_W-1:0]    fill_offer [ROB_SLOTS];
+  logic [3:0]          count_after [ROB_SLOTS+1];
+  logic [POS_W-1:0]    scan_after [ROB_SLOTS+1];
+  logic [ROB_SLOTS:0]  room_after;
+  logic [ROB_SLOTS:0]  taken_is;
+  logic [POS_W-1:0]    shift_line [5][2*ROB_SLOTS];
 
   always_comb begin
+    logic [3:0] needed;
+    needed = 4'd8 - offer_count_q;
     for (int n = 0; n < ROB_SLOTS; n++) begin
-      offer_next[n] = offer_q[n];
-      for (int s = 0; s <= ROB_SLOTS; s++) begin
-        if (int'(taken) == s && n + s < ROB_SLOTS) begin
-          offer_next[n] = offer_q[n+s];
-        end
-      end
+      fill_offer[n] = offer_q[n];
       for (int r = 0; r < ROB_SLOTS; r++) begin
-        if (int'(remaining) == r && n >= r) begin
-          offer_next[n] = found_position[n-r];
+        if (int'(offer_count_q) == r && n >= r) begin
+          fill_offer[n] = found_position[n-r];
         end
       end
     end
-    offer_count_next = (5'(remaining) + 5'(window_found) > 5'd8) ? 4'd8 : remaining + window_found;
-    scan_next = scan_q;
+    count_after[0] = (5'(offer_count_q) + 5'(window_found) > 5'd8) ? 4'd8 : offer_count_q + window_found;
+    scan_after[0] = scan_q;
     if (needed != 4'd0) begin
-      scan_next = window_end;
+      scan_after[0] = window_end;
       for (int m = 0; m < ROB_SLOTS; m++) begin
         if (int'(needed) == m + 1 && window_found > 4'(m)) begin
-          scan_next = next_position(found_position[m]);
+          scan_after[0] = found_next[m];
         end
       end
+    end
+    room_after[0] = count_after[0] == 4'd8 && free_count >= 5'd8;
+    for (int s = 1; s <= ROB_SLOTS; s++) begin
+      count_after[s] = (window_found >= 4'(s)) ? 4'd8 : 4'(8 - s) + window_found;
+      scan_after[s] = (window_found >= 4'(s)) ? found_next[s-1] : window_end;
+      room_after[s] = window_found >= 4'(s) && free_count >= 5'(8 + s);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ROB_SLOTS; i++) begin
+      shift_line[0][i] = offer_q[i];
+      shift_line[0][ROB_SLOTS+i] = found_position[i];
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 2*ROB_SLOTS; i++) begin
+        if (i + (1 << b) < 2*ROB_SLOTS && taken[b]) begin
+          shift_line[b+1][i] = shift_line[b][i + (1 << b)];
+        end else begin
+          shift_line[b+1][i] = shift_line[b][i];
+        end
+      end
+    end
+    for (int s = 0; s <= ROB_SLOTS; s++) begin
+      taken_is[s] = int'(taken) == s;
+    end
+  end
+
+  always_comb begin
+    offer_count_next = '0;
+    scan_next = '0;
+    room_next = 1'b0;
+    for (int s = 0; s <= ROB_SLOTS; s++) begin
+      if (taken_is[s]) begin
+        offer_count_next = offer_count_next | count_after[s];
+        scan_next = scan_next | scan_after[s];
+        room_next = room_next | room_after[s];
+      end
+    end
+    for (int n = 0; n < ROB_SLOTS; n++) begin
+      offer_next[n] = taken_any ? shift_line[4][n] : fill_offer[n];
     end
   end
 
@@ -371,12 +453,10 @@ module lsq_load_queue
   assign disable_event = (reg_dis_write && reg_dis_word >= 5'd16 && reg_dis_word <= 5'd18)
                       || ((dis_set_valid || dis_clear_valid) && dis_record >= RECORD_IDX_W'(LQ_RECORD_BASE) && dis_record < RECORD_IDX_W'(LQ_RECORD_BASE + LQ_DEPTH));
 
-  always_comb begin
-    free_count = '0;
-    for (int j = 0; j < LQ_DEPTH; j++) begin
-      free_count = free_count + 7'(!valid_q[j] && !disable_q[j]);
-    end
-  end
+  // Free entries are counted in the free region only, from the tail to the
+  // head one lap on. An entry enabled again inside the occupied region is
+  // not free until the head passes it.
+  assign free_count = count_to_16(enabled_slots & ~valid_slots & span(tail_now, {~head_q[POS_W-1], head_q[LQ_IDX_W-1:0]}));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -390,13 +470,32 @@ module lsq_load_queue
       offer_q <= offer_next;
       if (disable_event) begin
         offer_count_q <= '0;
-        scan_q <= (taken < offer_count_q) ? offer_next[0] : scan_next;
+        scan_q <= (offer_count_next != 4'd0) ? offer_next[0] : scan_next;
         room_q <= 1'b0;
       end else begin
         offer_count_q <= offer_count_next;
         scan_q <= scan_next;
-        room_q <= offer_count_next == 4'd8 && free_count >= 7'd8 + 7'(taken);
+        room_q <= room_next;
       end
+    end
+  end
+
+  // Allocation lands in the cycle after acceptance, from registers. The
+  // entries are valid from the second cycle after acceptance, in time for
+  // an issue in the first.
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place_valid_q <= '0;
+    end else begin
+      for (int n = 0; n < ROB_SLOTS; n++) begin
+        place_valid_q[n] <= n < int'(taken);
+      end
+    end
+    for (int n = 0; n < ROB_SLOTS; n++) begin
+      place_pos_q[n] <= offer_q[n];
+      place_rob_q[n] <= rank_rob[n];
+      place_bound_q[n] <= rank_bound[n];
     end
   end
 
@@ -408,7 +507,7 @@ module lsq_load_queue
   end
 
   assign lq_room = room_q;
-  assign lq_empty = !(|valid_q);
+  assign lq_empty = !(|valid_q) && !(|place_valid_q);
 
   // ==========================================================================
   // Load stage 1: address register
@@ -562,10 +661,10 @@ module lsq_load_queue
       alloc_rob[j] = '0;
       alloc_bound[j] = '0;
       for (int n = 0; n < ROB_SLOTS; n++) begin
-        if (n < int'(taken) && int'(offer_q[n][LQ_IDX_W-1:0]) == j) begin
-          alloc[j] = 1'b1;
-          alloc_rob[j] = alloc_rob[j] | rank_rob[n];
-          alloc_bound[j] = alloc_bound[j] | rank_bound[n];
+        if (place_valid_q[n] && int'(place_pos_q[n][LQ_IDX_W-1:0]) == j) begin
+          alloc[j] = !flush;
+          alloc_rob[j] = alloc_rob[j] | place_rob_q[n];
+          alloc_bound[j] = alloc_bound[j] | place_bound_q[n];
         end
       end
     end
@@ -592,36 +691,66 @@ module lsq_load_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LQ_DEPTH; j++) begin
-      if (alloc[j]) begin
-        rob_q[j] <= alloc_rob[j];
-        bound_q[j] <= alloc_bound[j];
-      end
-      if (load_write[j]) begin
-        addr_q[j] <= write_word[j][ADDR_W-1:0];
-        mask_q[j] <= write_word[j][FLIP_W-1:ADDR_W];
-        parity_q[j] <= write_parity[j];
-      end
+  // Each entry's fields are clocked only when written, which saves a hold
+  // multiplexer on every bit.
+  for (genvar j = 0; j < LQ_DEPTH; j++) begin : g_entry
+    logic alloc_clk;
+    logic write_clk;
+
+    clock_gate u_alloc_gate (
+      .clk       (clk),
+      .enable    (alloc[j]),
+      .test_mode (test_mode),
+      .gated_clk (alloc_clk)
+    );
+
+    clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (load_write[j]),
+      .test_mode (test_mode),
+      .gated_clk (write_clk)
+    );
+
+    logic [ROB_IDX_W-1:0] rob_entry;
+    logic [SQ_POS_W-1:0]  bound_entry;
+    logic [FLIP_W-1:0]    word_entry;
+    logic [PARITY_W-1:0]  parity_entry;
+
+    always_ff @(posedge alloc_clk) begin
+      rob_entry <= alloc_rob[j];
+      bound_entry <= alloc_bound[j];
     end
+
+    always_ff @(posedge write_clk) begin
+      word_entry <= write_word[j];
+      parity_entry <= write_parity[j];
+    end
+
+    assign rob_q[j] = rob_entry;
+    assign bound_q[j] = bound_entry;
+    assign addr_q[j] = word_entry[ADDR_W-1:0];
+    assign mask_q[j] = word_entry[FLIP_W-1:ADDR_W];
+    assign parity_q[j] = parity_entry;
   end
 
   // ==========================================================================
   // Head
   // ==========================================================================
-  logic [SLOTS-1:0]    kept;
-  logic [SLOTS-1:0]    kept_first;
-  logic [LQ_IDX_W-1:0] kept_index;
+  // The head follows the valid bits a cycle late. Entries freed in that
+  // cycle are not valid and cannot be allocated again before it catches up.
+  logic [SLOTS-1:0]    head_first;
+  logic [LQ_IDX_W-1:0] head_index;
 
-  assign kept = flush ? '0 : to_slots(valid_q & ~retire);
-  assign kept_first = first_from(kept, head_q[LQ_IDX_W-1:0]);
-  assign kept_index = encode(kept_first);
+  assign head_first = first_from(valid_slots, head_q[LQ_IDX_W-1:0]);
+  assign head_index = encode(head_first);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
-    end else if (|kept) begin
-      head_q <= {head_q[POS_W-1] ^ (kept_index < head_q[LQ_IDX_W-1:0]), kept_index};
+    end else if (|valid_q) begin
+      head_q <= {head_q[POS_W-1] ^ (head_index < head_q[LQ_IDX_W-1:0]), head_index};
+    end else if (place_valid_q[0]) begin
+      head_q <= place_pos_q[0];
     end else begin
       head_q <= tail_now;
     end

@@ -9,6 +9,7 @@ module lsq_store_queue
 (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              test_mode,
 
   // Dispatch
   input  logic                              disp_fire,
@@ -154,6 +155,14 @@ module lsq_store_queue
     end
   endfunction
 
+  function automatic logic ahead_or_equal(input logic [POS_W-1:0] position, input logic [POS_W-1:0] reference);
+    if (position[POS_W-1] == reference[POS_W-1]) begin
+      ahead_or_equal = position[SQ_IDX_W-1:0] >= reference[SQ_IDX_W-1:0];
+    end else begin
+      ahead_or_equal = position[SQ_IDX_W-1:0] <= reference[SQ_IDX_W-1:0];
+    end
+  endfunction
+
   function automatic logic [SLOTS-1:0] lowest_one(input logic [SLOTS-1:0] vector);
     logic [SLOTS-1:0] below;
     below = vector << 1;
@@ -199,6 +208,35 @@ module lsq_store_queue
     end
   endfunction
 
+  // Balanced count of the set bits of a dispatch group
+  function automatic logic [3:0] count_ones(input logic [ROB_SLOTS-1:0] bits);
+    logic [1:0] pair [4];
+    logic [2:0] quad [2];
+    for (int i = 0; i < 4; i++) begin
+      pair[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i+1]};
+    end
+    count_ones = {1'b0, quad[0]} + {1'b0, quad[1]};
+  endfunction
+
+  // Count of set bits, saturating at 16
+  function automatic logic [4:0] count_to_16(input logic [SLOTS-1:0] bits);
+    logic [4:0] block [BLOCKS];
+    logic [4:0] sum;
+    for (int b = 0; b < BLOCKS; b++) begin
+      block[b] = 5'(count_ones(bits[8*b +: 8]));
+    end
+    for (int step = 1; step < BLOCKS; step = step * 2) begin
+      for (int b = 0; b + step < BLOCKS; b = b + 2 * step) begin
+        sum = block[b] + block[b+step];
+        block[b] = (sum > 5'd16) ? 5'd16 : sum;
+      end
+    end
+    count_to_16 = block[0];
+  endfunction
+
   function automatic logic [PARITY_W-1:0] entry_parity(input logic [ADDR_W-1:0] addr, input logic [MASK_W-1:0] mask);
     entry_parity[0] = ^addr[7:0];
     entry_parity[1] = ^addr[15:8];
@@ -223,7 +261,7 @@ module lsq_store_queue
   logic [SQ_DEPTH-1:0]  data_error_q;
   logic [SQ_DEPTH-1:0]  reported_q;
   logic [SQ_DEPTH-1:0]  disable_q;
-  logic [SQ_DEPTH-1:0]  pipe_q;
+  logic                 pipe_q [SQ_DEPTH];
   logic [ADDR_W-1:0]    addr_q [SQ_DEPTH];
   logic [MASK_W-1:0]    mask_q [SQ_DEPTH];
   logic [PARITY_W-1:0]  parity_q [SQ_DEPTH];
@@ -261,69 +299,84 @@ module lsq_store_queue
   logic [ROB_IDX_W-1:0]  rank_rob [ROB_SLOTS];
   logic [LQ_POS_W-1:0]   rank_bound [ROB_SLOTS];
   logic [3:0]            taken;
+  logic                  taken_any;
+  logic [ROB_SLOTS-1:0]  place_valid_q;
+  logic [POS_W-1:0]      place_pos_q [ROB_SLOTS];
+  logic [ROB_IDX_W-1:0]  place_rob_q [ROB_SLOTS];
+  logic [LQ_POS_W-1:0]   place_bound_q [ROB_SLOTS];
 
   assign group_load = disp_uop_valid & disp_is_load;
   assign group_store = disp_uop_valid & disp_is_store;
 
   // Rank n is the n-th store of the group. Its load boundary is the LQ
   // position the next load after it takes.
+  logic [3:0]            loads_before [ROB_SLOTS];
+  logic [3:0]            stores_before [ROB_SLOTS];
+
   always_comb begin
-    logic [2:0] loads_before;
-    logic [2:0] stores_before;
-    loads_before = '0;
-    stores_before = '0;
+    for (int k = 0; k < ROB_SLOTS; k++) begin
+      loads_before[k] = count_ones(group_load & ROB_SLOTS'((1 << k) - 1));
+      stores_before[k] = count_ones(group_store & ROB_SLOTS'((1 << k) - 1));
+    end
     for (int n = 0; n < ROB_SLOTS; n++) begin
       rank_rob[n] = '0;
       rank_bound[n] = '0;
-    end
-    for (int k = 0; k < ROB_SLOTS; k++) begin
-      for (int n = 0; n < ROB_SLOTS; n++) begin
-        if (group_store[k] && int'(stores_before) == n) begin
+      for (int k = 0; k < ROB_SLOTS; k++) begin
+        if (group_store[k] && int'(stores_before[k]) == n) begin
           rank_rob[n] = rank_rob[n] | disp_rob_idx[ROB_IDX_W*k +: ROB_IDX_W];
-          rank_bound[n] = rank_bound[n] | {lq_offer_wrap[loads_before], lq_offer_idx[LQ_IDX_W*loads_before +: LQ_IDX_W]};
+          for (int m = 0; m < ROB_SLOTS; m++) begin
+            if (int'(loads_before[k]) == m) begin
+              rank_bound[n] = rank_bound[n] | {lq_offer_wrap[m], lq_offer_idx[LQ_IDX_W*m +: LQ_IDX_W]};
+            end
+          end
         end
       end
-      loads_before = loads_before + 3'(group_load[k]);
-      stores_before = stores_before + 3'(group_store[k]);
     end
   end
 
-  always_comb begin
-    group_stores = '0;
-    for (int k = 0; k < ROB_SLOTS; k++) begin
-      group_stores = group_stores + 4'(group_store[k]);
-    end
-  end
+  assign group_stores = count_ones(group_store);
 
   assign taken = (disp_fire && !flush) ? group_stores : 4'd0;
+  assign taken_any = disp_fire && !flush && (|group_store);
 
   // ==========================================================================
   // Head and flush rollback
   // ==========================================================================
-  // A flush frees the uncommitted stores, which are the youngest, and the
-  // tail moves back to the first of them so the queue keeps no holes.
+  // A flush frees the uncommitted stores, which are the youngest. In the
+  // next cycle the tail moves back to just after the youngest store left,
+  // or to the drain position if that has stepped over disabled entries
+  // beyond it, so the queue keeps no holes. The head follows the valid bits a cycle
+  // late. Entries freed in that cycle are not valid and cannot be
+  // allocated again before it catches up.
   logic [POS_W-1:0]    head_q;
   logic [POS_W-1:0]    tail_now;
-  logic [SLOTS-1:0]    uncommitted;
-  logic [SLOTS-1:0]    uncommitted_first;
+  logic                rollback_due_q;
+  logic [POS_W-1:0]    drain_pos_q;
+  logic [SLOTS-1:0]    wrapped;
+  logic [SLOTS-1:0]    youngest;
+  logic [POS_W-1:0]    after_youngest;
   logic [POS_W-1:0]    rollback;
-  logic [SLOTS-1:0]    kept;
-  logic [SLOTS-1:0]    kept_first;
+  logic [SLOTS-1:0]    head_first;
 
-  assign uncommitted = to_slots(valid_q & ~committed_now);
-  assign uncommitted_first = first_from(uncommitted, head_q[SQ_IDX_W-1:0]);
-  assign rollback = (|uncommitted) ? position_of(encode(uncommitted_first), head_q) : tail_now;
-
-  assign kept = to_slots(valid_q & ~drained & (flush ? committed_now : '1));
-  assign kept_first = first_from(kept, head_q[SQ_IDX_W-1:0]);
+  assign wrapped = valid_slots & ~at_or_above(head_q[SQ_IDX_W-1:0]);
+  assign youngest = highest_one((|wrapped) ? wrapped : valid_slots);
+  assign after_youngest = next_position(position_of(encode(youngest), head_q));
+  assign rollback = ((|valid_q) && !ahead_or_equal(drain_pos_q, after_youngest)) ? after_youngest : drain_pos_q;
+  assign head_first = first_from(valid_slots, head_q[SQ_IDX_W-1:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
-    end else if (|kept) begin
-      head_q <= position_of(encode(kept_first), head_q);
+      rollback_due_q <= 1'b0;
     end else begin
-      head_q <= flush ? rollback : tail_now;
+      rollback_due_q <= flush;
+      if (|valid_q) begin
+        head_q <= position_of(encode(head_first), head_q);
+      end else if (place_valid_q[0]) begin
+        head_q <= place_pos_q[0];
+      end else begin
+        head_q <= tail_now;
+      end
     end
   end
 
@@ -347,13 +400,13 @@ module lsq_store_queue
   logic [3:0]          window_found;
   logic [POS_W-1:0]    found_position [ROB_SLOTS];
   logic [POS_W-1:0]    window_end;
-  logic [3:0]          remaining;
-  logic [3:0]          needed;
+  logic [POS_W-1:0]    found_next [ROB_SLOTS];
   logic [POS_W-1:0]    offer_next [ROB_SLOTS];
+  logic                room_next;
   logic [3:0]          offer_count_next;
   logic [POS_W-1:0]    scan_next;
   logic                disable_event;
-  logic [6:0]          free_count;
+  logic [4:0]          free_count;
 
   assign scan_block = scan_q[SQ_IDX_W-1:3];
   assign next_block_wraps = int'(scan_block) == BLOCKS - 1;
@@ -408,48 +461,94 @@ module lsq_store_queue
         end
       end
       found_position[m] = {scan_q[POS_W-1] ^ (offset[3] & next_block_wraps), offset[3] ? next_block : scan_block, offset[2:0]};
+      found_next[m] = next_position(found_position[m]);
     end
   end
 
   assign tail_now = (offer_count_q != 4'd0) ? offer_q[0] : scan_q;
-  assign remaining = offer_count_q - taken;
-  assign needed = 4'd8 - remaining;
+
+  // The late group size only steers a shifter and a few small selects.
+  // With no group the list refills from the window. A group is accepted
+  // only with all eight offers valid, so each size s >= 1 assumes a full
+  // list, and the offers shift by s into the found positions.
+  logic [POS_W-1:0]    fill_offer [ROB_SLOTS];
+  logic [3:0]          count_after [ROB_SLOTS+1];
+  logic [POS_W-1:0]    scan_after [ROB_SLOTS+1];
+  logic [ROB_SLOTS:0]  room_after;
+  logic [ROB_SLOTS:0]  taken_is;
+  logic [POS_W-1:0]    shift_line [5][2*ROB_SLOTS];
 
   always_comb begin
+    logic [3:0] needed;
+    needed = 4'd8 - offer_count_q;
     for (int n = 0; n < ROB_SLOTS; n++) begin
-      offer_next[n] = offer_q[n];
-      for (int s = 0; s <= ROB_SLOTS; s++) begin
-        if (int'(taken) == s && n + s < ROB_SLOTS) begin
-          offer_next[n] = offer_q[n+s];
-        end
-      end
+      fill_offer[n] = offer_q[n];
       for (int r = 0; r < ROB_SLOTS; r++) begin
-        if (int'(remaining) == r && n >= r) begin
-          offer_next[n] = found_position[n-r];
+        if (int'(offer_count_q) == r && n >= r) begin
+          fill_offer[n] = found_position[n-r];
         end
       end
     end
-    offer_count_next = (5'(remaining) + 5'(window_found) > 5'd8) ? 4'd8 : remaining + window_found;
-    scan_next = scan_q;
+    count_after[0] = (5'(offer_count_q) + 5'(window_found) > 5'd8) ? 4'd8 : offer_count_q + window_found;
+    scan_after[0] = scan_q;
     if (needed != 4'd0) begin
-      scan_next = window_end;
+      scan_after[0] = window_end;
       for (int m = 0; m < ROB_SLOTS; m++) begin
         if (int'(needed) == m + 1 && window_found > 4'(m)) begin
-          scan_next = next_position(found_position[m]);
+          scan_after[0] = found_next[m];
         end
       end
+    end
+    room_after[0] = count_after[0] == 4'd8 && free_count >= 5'd8;
+    for (int s = 1; s <= ROB_SLOTS; s++) begin
+      count_after[s] = (window_found >= 4'(s)) ? 4'd8 : 4'(8 - s) + window_found;
+      scan_after[s] = (window_found >= 4'(s)) ? found_next[s-1] : window_end;
+      room_after[s] = window_found >= 4'(s) && free_count >= 5'(8 + s);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ROB_SLOTS; i++) begin
+      shift_line[0][i] = offer_q[i];
+      shift_line[0][ROB_SLOTS+i] = found_position[i];
+    end
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 2*ROB_SLOTS; i++) begin
+        if (i + (1 << b) < 2*ROB_SLOTS && taken[b]) begin
+          shift_line[b+1][i] = shift_line[b][i + (1 << b)];
+        end else begin
+          shift_line[b+1][i] = shift_line[b][i];
+        end
+      end
+    end
+    for (int s = 0; s <= ROB_SLOTS; s++) begin
+      taken_is[s] = int'(taken) == s;
+    end
+  end
+
+  always_comb begin
+    offer_count_next = '0;
+    scan_next = '0;
+    room_next = 1'b0;
+    for (int s = 0; s <= ROB_SLOTS; s++) begin
+      if (taken_is[s]) begin
+        offer_count_next = offer_count_next | count_after[s];
+        scan_next = scan_next | scan_after[s];
+        room_next = room_next | room_after[s];
+      end
+    end
+    for (int n = 0; n < ROB_SLOTS; n++) begin
+      offer_next[n] = taken_any ? shift_line[4][n] : fill_offer[n];
     end
   end
 
   assign disable_event = (reg_dis_write && reg_dis_word >= 5'd20 && reg_dis_word <= 5'd21)
                       || ((dis_set_valid || dis_clear_valid) && dis_record >= RECORD_IDX_W'(SQ_RECORD_BASE) && dis_record < RECORD_IDX_W'(SQ_RECORD_BASE + SQ_DEPTH));
 
-  always_comb begin
-    free_count = '0;
-    for (int k = 0; k < SQ_DEPTH; k++) begin
-      free_count = free_count + 7'(!valid_q[k] && !disable_q[k]);
-    end
-  end
+  // Free entries are counted in the free region only, from the tail to the
+  // head one lap on. An entry enabled again inside the occupied region is
+  // not free until the head passes it.
+  assign free_count = count_to_16(enabled_slots & ~valid_slots & span(tail_now, {~head_q[POS_W-1], head_q[SQ_IDX_W-1:0]}));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -463,17 +562,39 @@ module lsq_store_queue
       offer_q <= offer_next;
       if (flush) begin
         offer_count_q <= '0;
+        room_q <= 1'b0;
+      end else if (rollback_due_q) begin
+        offer_count_q <= '0;
         scan_q <= rollback;
         room_q <= 1'b0;
       end else if (disable_event) begin
         offer_count_q <= '0;
-        scan_q <= (taken < offer_count_q) ? offer_next[0] : scan_next;
+        scan_q <= (offer_count_next != 4'd0) ? offer_next[0] : scan_next;
         room_q <= 1'b0;
       end else begin
         offer_count_q <= offer_count_next;
         scan_q <= scan_next;
-        room_q <= offer_count_next == 4'd8 && free_count >= 7'd8 + 7'(taken);
+        room_q <= room_next;
       end
+    end
+  end
+
+  // Allocation lands in the cycle after acceptance, from registers. The
+  // entries are valid from the second cycle after acceptance, in time for
+  // an issue in the first.
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place_valid_q <= '0;
+    end else begin
+      for (int n = 0; n < ROB_SLOTS; n++) begin
+        place_valid_q[n] <= n < int'(taken);
+      end
+    end
+    for (int n = 0; n < ROB_SLOTS; n++) begin
+      place_pos_q[n] <= offer_q[n];
+      place_rob_q[n] <= rank_rob[n];
+      place_bound_q[n] <= rank_bound[n];
     end
   end
 
@@ -485,16 +606,28 @@ module lsq_store_queue
   end
 
   assign lsq_room = lq_room && room_q;
-  assign lsq_empty = lq_empty && !(|valid_q);
+  assign lsq_empty = lq_empty && !(|valid_q) && !(|place_valid_q);
 
   // ==========================================================================
   // Entry parity
   // ==========================================================================
   logic [SQ_DEPTH-1:0]  entry_error;
 
+  logic [SQ_DEPTH-1:0]  entry_error_q;
+
   always_comb begin
     for (int k = 0; k < SQ_DEPTH; k++) begin
       entry_error[k] = valid_q[k] && (data_error_q[k] || (executed_q[k] && entry_parity(addr_q[k], mask_q[k]) != parity_q[k]));
+    end
+  end
+
+  // The registered copy serves completion, forwarding and drain, which need
+  // it only from the cycle after the entry's write.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_error_q <= '0;
+    end else begin
+      entry_error_q <= entry_error;
     end
   end
 
@@ -598,7 +731,7 @@ module lsq_store_queue
       st3_entry_ok[p] = 1'b0;
       for (int k = 0; k < SQ_DEPTH; k++) begin
         if (int'(st3_sq_idx[SQ_IDX_W*p +: SQ_IDX_W]) == k) begin
-          st3_entry_ok[p] = st3_valid[p] && valid_q[k] && executed_q[k] && !entry_error[k];
+          st3_entry_ok[p] = st3_valid[p] && valid_q[k] && executed_q[k] && !entry_error_q[k];
         end
       end
     end
@@ -696,7 +829,7 @@ module lsq_store_queue
       for (int k = 0; k < SQ_DEPTH; k++) begin
         if (int'(fwd3_idx_q[l]) == k) begin
           store_mask = mask_q[k];
-          store_bad = entry_error[k];
+          store_bad = entry_error_q[k];
           fwd3_pipe[l] = pipe_q[k];
           fwd3_parity[MASK_W*l +: MASK_W] = data_parity_q[k];
         end
@@ -721,13 +854,13 @@ module lsq_store_queue
   // ==========================================================================
   // Drain
   // ==========================================================================
-  // Candidates are the next two stores after drain_pos_q, registered a cycle
-  // ahead. A pair is issued only while the ports did not stall in the last
-  // cycle, and the ports are reloaded only as a pair, so port 0 always holds
-  // the older store. A read that cannot land is dropped and issued again.
-  logic [1:0]           candidate_valid_q;
-  logic [POS_W-1:0]     candidate_q [2];
-  logic [POS_W-1:0]     drain_pos_q;
+  // drain_pos_q points at the next store to drain, and the candidates are
+  // the entries at it and after it. A position that holds no store short of
+  // the first entry still being allocated is a disabled gap and is stepped
+  // over. A pair is issued only if
+  // the ports did not stall in the last cycle, and the ports are reloaded
+  // only as a pair, so port 0 always holds the older store. A read that
+  // cannot land is dropped and issued again.
   logic [1:0]           drain1_valid_q;
   logic [POS_W-1:0]     drain1_pos_q [2];
   logic [SQ_IDX_W-1:0]  out_idx_q [2];
@@ -738,35 +871,40 @@ module lsq_store_queue
   logic                 late_req_q;
   logic [SQ_IDX_W-1:0]  late_idx_q;
 
-  logic [1:0]           candidate_ready;
+  logic [POS_W-1:0]     candidate [2];
+  logic                 candidate_present;
+  logic [1:0]           candidate_committed;
   logic [1:0]           candidate_bad;
   logic [1:0]           candidate_pipe;
+  logic [1:0]           candidate_ready;
   logic [MASK_W-1:0]    drain_parity [2];
   logic [ADDR_W-1:0]    drain_addr [2];
   logic [MASK_W-1:0]    drain_mask [2];
   logic                 issue_ok;
   logic                 late_trigger;
+  logic                 step_over;
+  logic [1:0]           taken_port;
   logic                 ports_free;
   logic                 load_pair;
   logic [1:0]           good;
   logic                 drop;
   logic [POS_W-1:0]     drop_pos;
   logic [POS_W-1:0]     drain_pos_next;
-  logic [SLOTS-1:0]     pending;
-  logic [SLOTS-1:0]     pending_first;
-  logic [SLOTS-1:0]     pending_second;
 
-  logic [1:0]           candidate_committed;
+  assign candidate[0] = drain_pos_q;
+  assign candidate[1] = next_position(drain_pos_q);
 
   always_comb begin
+    candidate_present = 1'b0;
     for (int c = 0; c < 2; c++) begin
       candidate_committed[c] = 1'b0;
       candidate_bad[c] = 1'b0;
       candidate_pipe[c] = 1'b0;
       for (int k = 0; k < SQ_DEPTH; k++) begin
-        if (int'(candidate_q[c][SQ_IDX_W-1:0]) == k) begin
-          candidate_committed[c] = candidate_valid_q[c] && valid_q[k] && committed_q[k] && executed_q[k];
-          candidate_bad[c] = entry_error[k];
+        if (int'(candidate[c][SQ_IDX_W-1:0]) == k) begin
+          candidate_present = candidate_present || (c == 0 && valid_q[k]);
+          candidate_committed[c] = valid_q[k] && committed_q[k] && executed_q[k] && candidate[c] != tail_now;
+          candidate_bad[c] = entry_error_q[k];
           candidate_pipe[c] = pipe_q[k];
         end
       end
@@ -777,6 +915,7 @@ module lsq_store_queue
 
   // A committed store found faulty at the drain point is held there for good
   assign late_trigger = candidate_committed[0] && candidate_bad[0] && !rollback_q && !uncorrectable_q;
+  assign step_over = !candidate_present && !rollback_due_q && drain_pos_q != (place_valid_q[0] ? place_pos_q[0] : tail_now);
 
   assign issue_ok = !stall_q && !rollback_q && !uncorrectable_q;
   assign drain_issue = issue_ok ? candidate_ready : 2'b00;
@@ -784,7 +923,7 @@ module lsq_store_queue
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      drain_idx[SQ_IDX_W*c +: SQ_IDX_W] = candidate_q[c][SQ_IDX_W-1:0];
+      drain_idx[SQ_IDX_W*c +: SQ_IDX_W] = candidate[c][SQ_IDX_W-1:0];
       drain_parity[c] = '0;
       drain_addr[c] = '0;
       drain_mask[c] = '0;
@@ -799,8 +938,13 @@ module lsq_store_queue
     end
   end
 
+  // A transfer on port 1 counts only with one on port 0 in the same cycle
+  // or with port 0 empty, so the cache never takes the younger store first.
+  assign taken_port[0] = st_drain_valid[0] && st_drain_ready[0];
+  assign taken_port[1] = st_drain_valid[1] && st_drain_ready[1] && (st_drain_ready[0] || !st_drain_valid[0]);
+
   // Data check of the pair read last cycle
-  assign ports_free = &(~st_drain_valid | st_drain_ready);
+  assign ports_free = &(~st_drain_valid | taken_port);
   assign load_pair = drain1_valid_q[0] && ports_free;
   assign good[0] = drain1_valid_q[0] && !drain1_data_err[0];
   assign good[1] = drain1_valid_q[1] && !drain1_data_err[1] && good[0];
@@ -812,32 +956,27 @@ module lsq_store_queue
     for (int k = 0; k < SQ_DEPTH; k++) begin
       drained[k] = 1'b0;
       for (int d = 0; d < 2; d++) begin
-        if (st_drain_valid[d] && st_drain_ready[d] && int'(out_idx_q[d]) == k) begin
+        if (taken_port[d] && int'(out_idx_q[d]) == k) begin
           drained[k] = 1'b1;
         end
       end
     end
   end
 
-  // Next candidates, searched from the drain position to the tail
   always_comb begin
     if (rollback_q) begin
       drain_pos_next = rollback_pos_q;
     end else if (drain_issue[1]) begin
-      drain_pos_next = next_position(candidate_q[1]);
-    end else if (drain_issue[0]) begin
-      drain_pos_next = next_position(candidate_q[0]);
+      drain_pos_next = next_position(candidate[1]);
+    end else if (drain_issue[0] || step_over) begin
+      drain_pos_next = candidate[1];
     end else begin
       drain_pos_next = drain_pos_q;
     end
-    pending = valid_slots & span(drain_pos_next, tail_now);
-    pending_first = first_from(pending, drain_pos_next[SQ_IDX_W-1:0]);
-    pending_second = first_from(pending & ~pending_first, drain_pos_next[SQ_IDX_W-1:0]);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      candidate_valid_q <= '0;
       drain_pos_q <= '0;
       drain1_valid_q <= '0;
       st_drain_valid <= '0;
@@ -849,19 +988,15 @@ module lsq_store_queue
       st_drain_addr <= '0;
       st_drain_mask <= '0;
       for (int c = 0; c < 2; c++) begin
-        candidate_q[c] <= '0;
         drain1_pos_q[c] <= '0;
         out_idx_q[c] <= '0;
       end
       rollback_pos_q <= '0;
     end else begin
-      candidate_valid_q <= {|(pending & ~pending_first), |pending};
-      candidate_q[0] <= position_of(encode(pending_first), drain_pos_next);
-      candidate_q[1] <= position_of(encode(pending_second), drain_pos_next);
       drain_pos_q <= drain_pos_next;
       drain1_valid_q <= drop ? 2'b00 : drain_issue;
-      drain1_pos_q <= candidate_q;
-      stall_q <= |(st_drain_valid & ~st_drain_ready);
+      drain1_pos_q <= candidate;
+      stall_q <= |(st_drain_valid & ~taken_port);
       rollback_q <= drop;
       rollback_pos_q <= drop_pos;
       if (load_pair) begin
@@ -872,12 +1007,12 @@ module lsq_store_queue
           st_drain_mask[MASK_W*d +: MASK_W] <= drain_mask[d];
         end
       end else begin
-        st_drain_valid <= st_drain_valid & ~st_drain_ready;
+        st_drain_valid <= st_drain_valid & ~taken_port;
       end
       if (late_trigger) begin
         uncorrectable_q <= 1'b1;
         late_req_q <= 1'b1;
-        late_idx_q <= candidate_q[0][SQ_IDX_W-1:0];
+        late_idx_q <= candidate[0][SQ_IDX_W-1:0];
       end else if (sq_late_fault_ack) begin
         late_req_q <= 1'b0;
       end
@@ -927,10 +1062,10 @@ module lsq_store_queue
       alloc_rob[k] = '0;
       alloc_bound[k] = '0;
       for (int n = 0; n < ROB_SLOTS; n++) begin
-        if (n < int'(taken) && int'(offer_q[n][SQ_IDX_W-1:0]) == k) begin
-          alloc[k] = 1'b1;
-          alloc_rob[k] = alloc_rob[k] | rank_rob[n];
-          alloc_bound[k] = alloc_bound[k] | rank_bound[n];
+        if (place_valid_q[n] && int'(place_pos_q[n][SQ_IDX_W-1:0]) == k) begin
+          alloc[k] = !flush;
+          alloc_rob[k] = alloc_rob[k] | place_rob_q[n];
+          alloc_bound[k] = alloc_bound[k] | place_bound_q[n];
         end
       end
       data_bad[k] = 1'b0;
@@ -986,20 +1121,51 @@ module lsq_store_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < SQ_DEPTH; k++) begin
-      if (alloc[k]) begin
-        rob_q[k] <= alloc_rob[k];
-        bound_q[k] <= alloc_bound[k];
-      end
-      if (store_write[k]) begin
-        addr_q[k] <= write_word[k][ADDR_W-1:0];
-        mask_q[k] <= write_word[k][FLIP_W-1:ADDR_W];
-        parity_q[k] <= write_parity[k];
-        data_parity_q[k] <= write_data_parity[k];
-        pipe_q[k] <= write_pipe[k];
-      end
+  // Each entry's fields are clocked only when written, which saves a hold
+  // multiplexer on every bit.
+  for (genvar k = 0; k < SQ_DEPTH; k++) begin : g_entry
+    logic                 alloc_clk;
+    logic                 write_clk;
+    logic [ROB_IDX_W-1:0] rob_entry;
+    logic [LQ_POS_W-1:0]  bound_entry;
+    logic [FLIP_W-1:0]    word_entry;
+    logic [PARITY_W-1:0]  parity_entry;
+    logic [MASK_W-1:0]    data_parity_entry;
+    logic                 pipe_entry;
+
+    clock_gate u_alloc_gate (
+      .clk       (clk),
+      .enable    (alloc[k]),
+      .test_mode (test_mode),
+      .gated_clk (alloc_clk)
+    );
+
+    clock_gate u_write_gate (
+      .clk       (clk),
+      .enable    (store_write[k]),
+      .test_mode (test_mode),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge alloc_clk) begin
+      rob_entry <= alloc_rob[k];
+      bound_entry <= alloc_bound[k];
     end
+
+    always_ff @(posedge write_clk) begin
+      word_entry <= write_word[k];
+      parity_entry <= write_parity[k];
+      data_parity_entry <= write_data_parity[k];
+      pipe_entry <= write_pipe[k];
+    end
+
+    assign rob_q[k] = rob_entry;
+    assign bound_q[k] = bound_entry;
+    assign addr_q[k] = word_entry[ADDR_W-1:0];
+    assign mask_q[k] = word_entry[FLIP_W-1:ADDR_W];
+    assign parity_q[k] = parity_entry;
+    assign data_parity_q[k] = data_parity_entry;
+    assign pipe_q[k] = pipe_entry;
   end
 
   // ==========================================================================

@@ -2,8 +2,8 @@
 .. rob_upper_place.rst   First placements of the rob_upper partition
 .. ===========================================================================
 
-rob_upper placement, runs U1 and U2
-===================================
+rob_upper placement, runs U1 to U3
+==================================
 
 The partition was synthesized alone from the RTL of commit 9c440b8 (7,245
 cells, 2,112 flops, 32 clock gates, 1,864 um2 with its eight payload macros)
@@ -78,7 +78,28 @@ the die above 100%. The floorplan check passes every rule on U2 (with its
 settings reader patched to take multi-line settings, a fault of that script
 reported to its owner).
 
-4. Not checked
+4. Reshaped with the top (U3)
+-----------------------------
+
+The group PCs of rows 32 to 63 then moved to the always-on top (8,192
+synthesized cells, 784 flops, no clock gates), and the top's floorplan grew
+to 18 grid steps, so the partition became 25.92 by 129.6 um. Its cells and
+macros fill 62.0% of that core, a wider one would fall under the floorplan
+check's 59%, and the pins run on the east edge from y = 60.48 to 129.6 um.
+U3 keeps 35.4 ps of setup slack, and the floorplan check passes every rule.
+
+Global routing leaves no overflow, but the partition is crowded:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 45% of the die asks for more than detailed routing can fill,
+   up to 145% near (20.5, 68.4) um.
+
+The tightest spot lies between the east macro column and the pins, where the
+736 payload pins cross 10 um of logic to the macros. This is the first thing
+to watch when the partition is routed.
+
+5. Not checked
 --------------
 
 Clocks are ideal: no clock tree, no hold repair, no routing. The partition's

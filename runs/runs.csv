@@ -1,3 +1,8 @@
 run,level,date_utc,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,row_utilization_pct,slvt_pct,record
 U1,rob_upper,2026-12-21 12:04,9c440b8,place,28.4,0.0,20.8,not read,not routed,1506.6,9197,77.9,6.0,rob_upper_place.rst
 U2,rob_upper,2026-12-21 12:07,9c440b8,place,20.1,0.0,20.4,0,not routed,1508.9,9230,65.3,6.2,rob_upper_place.rst
+U3,rob_upper,2026-12-21 13:04,93934cf + working tree,place,35.4,0.0,17.6,0,not routed,1220.5,10226,56.5,13.4,rob_upper_place.rst
+S1,shehnai_rob,2026-12-21 12:44,c7cff51 + working tree,floorplan (placement stopped),,,,,,,,,,shehnai_rob_place.rst
+S2,shehnai_rob,2026-12-21 12:47,c7cff51 + working tree,place,-233.5,-63169.8,16.2,0,not routed,12426.2,87790,57.9,9.2,shehnai_rob_place.rst
+S3,shehnai_rob,2026-12-21 13:03,93934cf + working tree,place,-198.3,-54736.1,19.0,0,not routed,13585.9,97116,63.2,8.8,shehnai_rob_place.rst
+S4,shehnai_rob,2026-12-21 13:12,93934cf + working tree,place,-210.6,-48146.0,18.6,0,not routed,13547.6,96550,63.0,7.7,shehnai_rob_place.rst

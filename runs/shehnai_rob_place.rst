@@ -1,0 +1,141 @@
+.. ===========================================================================
+.. shehnai_rob_place.rst   First placements of the top level
+.. ===========================================================================
+
+shehnai_rob placement, runs S1 to S4
+====================================
+
+The top was synthesized with the partition as a black box and placed on
+the L-shaped floorplan with the partition's placed views as a macro. The RTL
+is the working tree at commit 93934cf, whose top is committed but whose LSQ
+and dispatch units carried edits not yet committed (copied to
+``build/flow/src/wt1301`` for these runs; the committed units alone do not
+elaborate with the committed top). LQ_DEPTH is 36. Timing is at the slow
+corner with the full-window SDC of the project (port budgets from the mean
+clock arrival, 25 ps setup uncertainty, 5% derates), on placement
+parasitics with ideal clocks, after timing-driven placement and setup
+repair.
+
+.. image:: shehnai_rob_place.png
+   :width: 100%
+
+1. Floorplan from the trial synthesis
+-------------------------------------
+
+At LQ_DEPTH 36 synthesis gives 82,000 cells and 14,140 um2 with the sixteen
+top macros, and the partition's block adds 3,360 um2. At 62% of the core
+that needs about 28,000 um2, so the L became 18 steps of the floorplan grid
+high: a core of 248.832 by 155.52 um (29,024 um2 with the notch taken out)
+inside a die of 255.744 by 159.84 um, 1.6:1. The partition became 25.92 by
+129.6 um, where its cells and macros fill 62.0% of its core, and the ROB and
+LSQ boundary west of the notch moved to 60.48 um, so that both regions fill
+alike.
+
+2. Fences closed the core (S1)
+------------------------------
+
+The first run fenced the control, ROB and LSQ units into their regions and
+stopped in global placement:
+
+.. code-block:: text
+
+   [INFO GPL-9040] Regions that hold cells are closed to all others, whatever their type:
+   cells of no region, buffers of ports and clock trees among them, need rows outside.
+   [ERROR GPL-0303] Region top-level has no free row area for its instances.
+
+Synthesis keeps unit names only on registers, and the regions covered the
+whole core, so the unnamed logic between the registers had no rows. Only
+the clamps stay fenced now, in a strip at the partition's pins; the other
+regions are held by the places of macros and pins and measured after
+placement.
+
+3. Macros facing away from their logic (S2)
+-------------------------------------------
+
+The macros stood in mirrored pairs facing a shared channel. After placement
+the floorplan check found six whose connected cells had settled on the side
+away from their pins, the payload macros of slots 2, 4 and 6 among them:
+
+.. code-block:: text
+
+   u_commit.g_macro\[4\].u_payload.u_macro (FN): pins face (+3.0, +0.0),
+     its 244 cells lie towards (-28.0, -12.2)
+
+The commit logic that reads the payload gathers west, next to the
+partition's pins and the clamps, so a pin side facing east lengthens every
+read. A step after the first global placement now mirrors each register
+file in place where the cells on its nets lie on its back side, followed by
+an incremental placement (S3): five macros turned, and the rule passes.
+
+4. Clock inverters as repeaters (S3)
+------------------------------------
+
+The scan rule failed on one chain whose last flop reached its scan output
+through a CKINVDCx16 that repair had taken as a repeater, which the check
+does not follow. Clock inverters and buffers are now kept out of synthesis
+and data repair (S4), and every rule of the floorplan check passes.
+
+5. Results
+----------
+
+The table lists the placed figures of each run.
+
+=========================  ===========  ===========  ===========
+Figure                     S2           S3           S4
+=========================  ===========  ===========  ===========
+Synthesized cells          81,664       81,987       81,995
+Placed cells (no taps)     87,790       97,116       96,550
+Setup WNS (ps)             -233.5       -198.3       -210.6
+Setup TNS (ns)             -63.2        -54.7        -48.1
+Hold WNS, ideal (ps)       +16.2        +19.0        +18.6
+Rows used                  57.9%        63.2%        63.0%
+Core used, with macros     not run      68.5%        68.3%
+SLVT cells                 9.2%         8.8%         7.7%
+Global route overflow      0            0            0
+Floorplan check            2 rules      1 rule       passes
+                           fail         fails
+=========================  ===========  ===========  ===========
+
+S2 used the working tree of a few minutes earlier, so its cell count
+differs. The regions of S4 fill alike: control 65.8%, ROB 64.1%, LSQ 63.9%
+of their rows, the clamp strip 10.2%. Global routing leaves no overflow; its
+tightest spot, next to a store-data macro's pins, is at 123% of what
+detailed routing can fill, with 6.9% of the die above 100%.
+
+6. Failing paths
+----------------
+
+The timing goal of this round (WNS no worse than -42 ps) is missed by far.
+753 ends fail; grouped by unit, the worst of each are:
+
+============================  ===========  =====
+Unit                          Worst (ps)   Ends
+============================  ===========  =====
+u_store_queue                 -210.6       281
+u_load_queue                  -167.2       282
+AXI4-Lite ready outputs       -135.2       6
+u_status                      -120.4       24
+u_fault_log                   -116.1       8
+u_dispatch                    -109.0       96
+u_commit                      -40.2        21
+u_store_data                  -25.1        19
+u_upper (inputs)              -21.9        14
+============================  ===========  =====
+
+The paths were read one by one. They are logic depth (up to 35 stages
+under 60 ps each) with no long wire: the LSQ allocates from the dispatch
+ports in the cycle of acceptance and rechecks every entry's parity every
+cycle, dispatch computes slot ranks after choosing its rows, the exception
+location register reduces fourteen set ports and compares in one cycle, the
+fault log's age test is a ripple of full adders, and the AXI outputs are
+timed from the raw reset through a merged test-mode select. Repair stopped
+with room left (8,900 um2 free) because no cell change gained more. Each is
+reported with its path and a proposed RTL change to the unit's owner; the
+commit loop across the partition is not among them.
+
+7. Not checked
+--------------
+
+Clocks are ideal, so hold, skew and the clock tree's latency are not judged,
+and nothing is routed. The partition's views carry no clock latency. The
+SLVT share is counted on the placed cells only.

@@ -97,6 +97,32 @@ module rob_dispatch
     return parity;
   endfunction
 
+  // Enabled slots of a row: their number and, in order, their positions
+  typedef struct packed {
+    logic [3:0]                             count;
+    logic [ROB_SLOTS-1:0][SLOT_W-1:0]       pos;
+  } row_slots_t;
+
+  function automatic row_slots_t slots_of(input logic [ROB_SLOTS-1:0] mask);
+    row_slots_t result;
+    logic [3:0] rank;
+    result.count = '0;
+    result.pos = '0;
+    for (int s = 0; s < ROB_SLOTS; s++) begin
+      rank = '0;
+      for (int t = 0; t < s; t++) begin
+        rank = rank + 4'(mask[t]);
+      end
+      for (int j = 0; j < ROB_SLOTS; j++) begin
+        if (mask[s] && rank == 4'(j)) begin
+          result.pos[j] = SLOT_W'(s);
+        end
+      end
+      result.count = result.count + 4'(mask[s]);
+    end
+    return result;
+  endfunction
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -105,14 +131,17 @@ module rob_dispatch
   logic                                     wrap_half_q;
   logic                                     upper_open_q;
 
-  // The next three rows to allocate and their enabled slots. Fresh means
-  // they follow the present tail, disable bits and window.
+  // The next three rows to allocate, A (the tail), B and C, with their
+  // enabled slots, kept as positions for A and as masks for B and C. Fresh
+  // means they follow the present tail, disable bits and window.
   logic [ROW_W-1:0]                         tail_q;
   logic [ROW_W-1:0]                         row_b_q;
   logic [ROW_W-1:0]                         row_c_q;
-  logic [ROB_SLOTS-1:0]                     mask_a_q;
+  row_slots_t                               slots_a_q;
   logic [ROB_SLOTS-1:0]                     mask_b_q;
   logic [ROB_SLOTS-1:0]                     mask_c_q;
+  row_slots_t                               enabled_b;
+  row_slots_t                               enabled_c;
   logic                                     fresh_q;
   logic [ROB_SLOTS-1:0][ROB_IDX_W-1:0]      offer_q;
 
@@ -144,7 +173,6 @@ module rob_dispatch
   logic                                     fire;
   logic                                     spill;
   logic                                     shift;
-  logic [3:0]                               count_a;
 
   assign disp_ready = ready_q & lsq_room & ~flush & ~bist_hold;
   assign fire = disp_valid & disp_ready;
@@ -153,9 +181,11 @@ module rob_dispatch
 
   // The group spills when it holds more micro-ops than row A has enabled
   // slots. Without a spill the rows simply move up by one.
-  assign count_a = 4'($countones(mask_a_q));
-  assign spill = ~count_a[3] & disp_uop_valid[count_a[2:0]];
+  assign spill = ~slots_a_q.count[3] & disp_uop_valid[slots_a_q.count[SLOT_W-1:0]];
   assign shift = fire & ~spill;
+
+  assign enabled_b = slots_of(mask_b_q);
+  assign enabled_c = slots_of(mask_c_q);
 
   // ==========================================================================
   // Offer for the next group
@@ -163,32 +193,26 @@ module rob_dispatch
   // While ready is high the offer is made from rows B and C, as if this
   // cycle's group is taken without a spill, and it is kept if no group is
   // taken. While ready is low it is made from rows A and B.
-  logic [ROW_W-1:0]                         offer_row_a;
-  logic [ROW_W-1:0]                         offer_row_b;
-  logic [2*ROB_SLOTS-1:0]                   offer_mask;
-  logic [2*ROB_SLOTS-1:0][4:0]              offer_before;
+  logic [ROW_W-1:0]                         first_row;
+  logic [ROW_W-1:0]                         second_row;
+  logic [3:0]                               first_count;
+  logic [ROB_SLOTS-1:0][SLOT_W-1:0]         first_pos;
+  logic [ROB_SLOTS-1:0][SLOT_W-1:0]         second_pos;
   logic [ROB_SLOTS-1:0][ROB_IDX_W-1:0]      offer_idx;
 
-  assign offer_row_a = ready_q ? row_b_q : tail_q;
-  assign offer_row_b = ready_q ? row_c_q : row_b_q;
-  assign offer_mask = ready_q ? {mask_c_q, mask_b_q} : {mask_b_q, mask_a_q};
-
-  for (genvar j = 0; j < 2*ROB_SLOTS; j++) begin : g_before
-    if (j == 0) begin : g_first
-      assign offer_before[j] = '0;
-    end
-    else begin : g_rest
-      assign offer_before[j] = 5'($countones(offer_mask[j-1:0]));
-    end
-  end
+  assign first_row = ready_q ? row_b_q : tail_q;
+  assign second_row = ready_q ? row_c_q : row_b_q;
+  assign first_count = ready_q ? enabled_b.count : slots_a_q.count;
+  assign first_pos = ready_q ? enabled_b.pos : slots_a_q.pos;
+  assign second_pos = ready_q ? enabled_c.pos : enabled_b.pos;
 
   always_comb begin
     for (int k = 0; k < ROB_SLOTS; k++) begin
-      offer_idx[k] = '0;
-      for (int j = 0; j < 2*ROB_SLOTS; j++) begin
-        if (offer_mask[j] && offer_before[j] == 5'(k)) begin
-          offer_idx[k] = {(j < ROB_SLOTS) ? offer_row_a : offer_row_b, SLOT_W'(j)};
-        end
+      if (4'(k) < first_count) begin
+        offer_idx[k] = {first_row, first_pos[k]};
+      end
+      else begin
+        offer_idx[k] = {second_row, second_pos[SLOT_W'(4'(k) - first_count)]};
       end
     end
   end
@@ -205,6 +229,7 @@ module rob_dispatch
   logic                                     flush_wait_d;
   logic                                     allowed;
   logic                                     window_change;
+  logic                                     change;
   logic                                     fits_ab;
   logic                                     fits_bc;
   logic                                     free_ab;
@@ -214,57 +239,40 @@ module rob_dispatch
   logic                                     skip;
   logic                                     move;
   logic                                     take;
-  logic                                     jump;
-  logic                                     refresh;
   logic                                     ready_d;
-  logic [ROW_W-1:0]                         tail_d;
 
   assign flush_wait_d = flush | (flush_wait_q & ~cmt_flush_done);
   assign allowed = log_ready & ~bist_hold & ~flush & ~flush_wait_d;
   assign window_change = upper_alloc_ok ^ upper_open_q;
 
-  assign fits_ab = $countones({mask_b_q, mask_a_q}) >= ROB_SLOTS;
-  assign fits_bc = $countones({mask_c_q, mask_b_q}) >= ROB_SLOTS;
+  assign fits_ab = 5'(slots_a_q.count) + 5'(enabled_b.count) >= 5'(ROB_SLOTS);
+  assign fits_bc = 5'(enabled_b.count) + 5'(enabled_c.count) >= 5'(ROB_SLOTS);
   assign free_ab = ~reserved_q[tail_q] & ~reserved_q[row_b_q];
   assign free_bc = ~reserved_q[row_b_q] & ~reserved_q[row_c_q];
   assign open_ab = upper_alloc_ok | (~tail_q[ROW_W-1] & ~row_b_q[ROW_W-1]);
   assign open_bc = upper_alloc_ok | (~row_b_q[ROW_W-1] & ~row_c_q[ROW_W-1]);
 
-  // A row whose pair holds fewer than eight enabled slots is allocated
-  // empty, but not while a spilled row still waits for its payload write
-  assign skip = ~ready_q & allowed & fresh_q & ~window_change & open_ab & ~reserved_q[tail_q] & ~fits_ab & ~(first_q & group_spill_q);
-
   // With the upper rows closed an empty ROB moves its pointers to row 0
   assign move = ~ready_q & allowed & ~upper_alloc_ok & tail_q[ROW_W-1] & ~|reserved_q;
 
+  // After any of these the rows ahead are fetched again
+  assign change = rob_disable_changed | window_change | flush | move;
+
+  // A row whose pair holds fewer than eight enabled slots is allocated
+  // empty, but not while a spilled row still waits for its payload write
+  assign skip = ~ready_q & allowed & fresh_q & ~change & open_ab & ~reserved_q[tail_q] & ~fits_ab & ~(first_q & group_spill_q);
+
   assign take = fire | skip;
-  assign jump = (fire & spill) | skip | move;
-
-  // Rows are fetched again after any change other than a plain shift
-  assign refresh = ~shift & (jump | ~fresh_q | rob_disable_changed | window_change | flush);
-
-  always_comb begin
-    tail_d = tail_q;
-    if (fire && spill) begin
-      tail_d = row_c_q;
-    end
-    else if (take) begin
-      tail_d = row_b_q;
-    end
-    else if (move) begin
-      tail_d = '0;
-    end
-  end
 
   always_comb begin
     if (ready_q && !fire) begin
-      ready_d = allowed & ~rob_disable_changed & ~window_change & open_ab;
+      ready_d = allowed & ~change & open_ab;
     end
     else if (shift) begin
-      ready_d = allowed & fresh_q & ~rob_disable_changed & ~window_change & fits_bc & free_bc & open_bc;
+      ready_d = allowed & ~change & fits_bc & free_bc & open_bc;
     end
     else begin
-      ready_d = allowed & ~fire & ~refresh & fits_ab & free_ab & open_ab;
+      ready_d = allowed & ~fire & fresh_q & ~change & ~skip & fits_ab & free_ab & open_ab;
     end
   end
 
@@ -276,13 +284,11 @@ module rob_dispatch
     if (rst) begin
       ready_q <= 1'b0;
       flush_wait_q <= 1'b0;
-      tail_q <= '0;
       wrap_half_q <= 1'b0;
     end
     else begin
       ready_q <= ready_d;
       flush_wait_q <= flush_wait_d;
-      tail_q <= tail_d;
       if (take && tail_q == ROW_W'(LOWER_ROWS - 1)) begin
         wrap_half_q <= row_b_q == '0;
       end
@@ -296,43 +302,62 @@ module rob_dispatch
   // ==========================================================================
   // Rows ahead and their enabled slots
   // ==========================================================================
-  logic [ROW_W-1:0]                         fetch_row_a;
-  logic [ROW_W-1:0]                         fetch_row_b;
-  logic [ROW_W-1:0]                         fetch_row_c;
-  logic [ROB_SLOTS-1:0]                     fetch_mask_a;
-  logic [ROB_SLOTS-1:0]                     fetch_mask_b;
-  logic [ROB_SLOTS-1:0]                     fetch_mask_c;
+  // Every fetch is addressed from registers: while fresh, the two rows after
+  // C (for a shift, a skip or a spill), otherwise the tail and the two rows
+  // after it. Only row A's positions are registered, from a mask that is
+  // already in a register or from the tail's fetch.
+  logic [ROW_W-1:0]                         fetch_row_1;
+  logic [ROW_W-1:0]                         fetch_row_2;
+  logic [ROB_SLOTS-1:0]                     fetch_mask_0;
+  logic [ROB_SLOTS-1:0]                     fetch_mask_1;
+  logic [ROB_SLOTS-1:0]                     fetch_mask_2;
 
-  assign fetch_row_a = tail_d;
-  assign fetch_row_b = row_after(fetch_row_a, upper_alloc_ok);
-  assign fetch_row_c = row_after(shift ? row_c_q : fetch_row_b, upper_alloc_ok);
-  assign fetch_mask_a = ~rob_disable[fetch_row_a*ROB_SLOTS +: ROB_SLOTS];
-  assign fetch_mask_b = ~rob_disable[fetch_row_b*ROB_SLOTS +: ROB_SLOTS];
-  assign fetch_mask_c = ~rob_disable[fetch_row_c*ROB_SLOTS +: ROB_SLOTS];
+  assign fetch_row_1 = row_after(fresh_q ? row_c_q : tail_q, upper_alloc_ok);
+  assign fetch_row_2 = row_after(fetch_row_1, upper_alloc_ok);
+  assign fetch_mask_0 = ~rob_disable[tail_q*ROB_SLOTS +: ROB_SLOTS];
+  assign fetch_mask_1 = ~rob_disable[fetch_row_1*ROB_SLOTS +: ROB_SLOTS];
+  assign fetch_mask_2 = ~rob_disable[fetch_row_2*ROB_SLOTS +: ROB_SLOTS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fresh_q <= 1'b0;
+      tail_q <= '0;
     end
-    else if (shift) begin
-      fresh_q <= fresh_q & ~rob_disable_changed & ~window_change;
+    else if (move) begin
+      fresh_q <= 1'b0;
+      tail_q <= '0;
     end
-    else if (refresh) begin
-      fresh_q <= 1'b1;
+    else if (fire && spill) begin
+      fresh_q <= ~change;
+      tail_q <= row_c_q;
     end
-    if (shift) begin
+    else if (take) begin
+      fresh_q <= ~change;
+      tail_q <= row_b_q;
+    end
+    else begin
+      fresh_q <= ~change;
+    end
+    if (fire && spill) begin
+      row_b_q <= fetch_row_1;
+      row_c_q <= fetch_row_2;
+      slots_a_q <= enabled_c;
+      mask_b_q <= fetch_mask_1;
+      mask_c_q <= fetch_mask_2;
+    end
+    else if (take) begin
       row_b_q <= row_c_q;
-      row_c_q <= fetch_row_c;
-      mask_a_q <= mask_b_q;
+      row_c_q <= fetch_row_1;
+      slots_a_q <= enabled_b;
       mask_b_q <= mask_c_q;
-      mask_c_q <= fetch_mask_c;
+      mask_c_q <= fetch_mask_1;
     end
-    else if (refresh) begin
-      row_b_q <= fetch_row_b;
-      row_c_q <= fetch_row_c;
-      mask_a_q <= fetch_mask_a;
-      mask_b_q <= fetch_mask_b;
-      mask_c_q <= fetch_mask_c;
+    else if (!fresh_q) begin
+      row_b_q <= fetch_row_1;
+      row_c_q <= fetch_row_2;
+      slots_a_q <= slots_of(fetch_mask_0);
+      mask_b_q <= fetch_mask_1;
+      mask_c_q <= fetch_mask_2;
     end
   end
 
@@ -340,8 +365,6 @@ module rob_dispatch
   // Accepted group
   // ==========================================================================
   logic [ROB_SLOTS-1:0][FIELDS_W-1:0]       disp_fields;
-  logic [ROB_SLOTS-1:0][3:0]                map_a;
-  logic [ROB_SLOTS-1:0][3:0]                map_b;
   logic [ROB_SLOTS-1:0][ROB_SLOTS-1:0]      sel_a;
   logic [ROB_SLOTS-1:0][ROB_SLOTS-1:0]      sel_b;
 
@@ -357,23 +380,13 @@ module rob_dispatch
     end
   end
 
-  // Micro-op that each enabled slot takes, eight or more for none
-  for (genvar s = 0; s < ROB_SLOTS; s++) begin : g_map
-    if (s == 0) begin : g_first
-      assign map_a[s] = mask_a_q[s] ? 4'd0 : 4'd8;
-      assign map_b[s] = mask_b_q[s] ? count_a : 4'd8;
-    end
-    else begin : g_rest
-      assign map_a[s] = mask_a_q[s] ? 4'($countones(mask_a_q[s-1:0])) : 4'd8;
-      assign map_b[s] = mask_b_q[s] ? count_a + 4'($countones(mask_b_q[s-1:0])) : 4'd8;
-    end
-  end
-
+  // Slot that each micro-op takes in row A or, past A's enabled slots, in
+  // row B
   always_comb begin
     for (int s = 0; s < ROB_SLOTS; s++) begin
       for (int u = 0; u < ROB_SLOTS; u++) begin
-        sel_a[s][u] = fire & disp_uop_valid[u] & map_a[s] == 4'(u);
-        sel_b[s][u] = fire & disp_uop_valid[u] & map_b[s] == 4'(u);
+        sel_a[s][u] = fire & disp_uop_valid[u] & 4'(u) < slots_a_q.count & slots_a_q.pos[u] == SLOT_W'(s);
+        sel_b[s][u] = fire & disp_uop_valid[u] & 4'(u) >= slots_a_q.count & enabled_b.pos[SLOT_W'(4'(u) - slots_a_q.count)] == SLOT_W'(s);
       end
     end
   end

@@ -62,7 +62,8 @@ module rob_status
 
   localparam int DONE_PORTS = LD_PIPES + ST_PIPES;
   localparam int MARK_PORTS = ST_PIPES + 1;
-  localparam int CANDIDATES = WB_PORTS + MARK_PORTS + 1;
+  localparam int CANDIDATES = WB_PORTS + MARK_PORTS;
+  localparam int EARLY = 3;
 
   // ==========================================================================
   // Set port registers
@@ -198,102 +199,119 @@ module rob_status
   // ==========================================================================
   // Exception location register
   // ==========================================================================
+  // The oldest exception is found in two stages: the nine set ports are
+  // reduced to three in the cycle after the ports are registered, and these
+  // are weighed against the register in the next. The register thus lags the
+  // exception bits by a cycle, which commit allows for, as it reads the
+  // register only in the cycle after it finds an exception at the head.
   typedef struct packed {
     logic                                   valid;
-    logic [ROB_IDX_W-1:0]                   age;
     logic [ROB_IDX_W-1:0]                   idx;
     logic [EXC_W-1:0]                       code;
     logic [RECORD_IDX_W-1:0]                record;
   } location_t;
 
-  logic                                     elr_valid_q;
-  logic [ROB_IDX_W-1:0]                     elr_idx_q;
-  logic [EXC_W-1:0]                         elr_code_q;
-  logic [RECORD_IDX_W-1:0]                  elr_record_q;
   logic [ROB_IDX_W-1:0]                     head_base;
   location_t                                candidate [CANDIDATES];
-  location_t                                level1 [8];
-  location_t                                level2 [4];
-  location_t                                level3 [2];
-  /* verilator lint_off UNUSEDSIGNAL */
+  location_t                                early_d [EARLY];
+  location_t                                early_q [EARLY];
+  location_t                                register_q;
+  location_t                                contender [EARLY+1];
   location_t                                oldest;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  function automatic location_t older(input location_t left, input location_t right);
-    if (right.valid && (!left.valid || right.age < left.age)) begin
-      return right;
-    end
-    return left;
-  endfunction
 
   // Age counts from the head row. Allocated rows follow the head in index
   // order modulo 64 even across a half-window wrap, since rows 32 to 63 are
   // then empty.
   assign head_base = {head_row, SLOT_W'(0)};
 
+  function automatic location_t older(input location_t left, input location_t right, input logic [ROB_IDX_W-1:0] base);
+    logic [ROB_IDX_W-1:0] left_age;
+    logic [ROB_IDX_W-1:0] right_age;
+    left_age = left.idx - base;
+    right_age = right.idx - base;
+    if (right.valid && (!left.valid || right_age < left_age)) begin
+      return right;
+    end
+    return left;
+  endfunction
 
+  // A retired entry's late set must neither enter the register nor keep it.
+  // Such an entry is a retired slot of the head row, or sits in the row
+  // before it, which is freed a cycle after the head leaves it. A micro-op
+  // in flight is less than 62 rows from the head, since a group needs two
+  // free rows.
+  function automatic location_t unless_retired(input location_t where, input logic [ROB_IDX_W-1:0] base, input logic [ROB_SLOTS-1:0] retired);
+    location_t result;
+    logic [ROB_IDX_W-1:0] age;
+    result = where;
+    age = where.idx - base;
+    result.valid = where.valid & ~&age[ROB_IDX_W-1:SLOT_W] & ~(age[ROB_IDX_W-1:SLOT_W] == '0 & retired[age[SLOT_W-1:0]]);
+    return result;
+  endfunction
+
+  // First stage: nine set ports to three
   always_comb begin
     for (int p = 0; p < WB_PORTS; p++) begin
-      candidate[p].valid = wb_valid_q[p] & wb_exc_q[p] & row_busy[wb_idx_q[p][ROB_IDX_W-1:SLOT_W]];
+      candidate[p].valid = wb_valid_q[p] & wb_exc_q[p];
       candidate[p].idx = wb_idx_q[p];
       candidate[p].code = wb_code_q[p];
       candidate[p].record = RECORD_IDX_W'(wb_idx_q[p]);
     end
     for (int p = 0; p < MARK_PORTS; p++) begin
-      candidate[WB_PORTS+p].valid = mark_valid_q[p] & row_busy[mark_idx_q[p][ROB_IDX_W-1:SLOT_W]];
+      candidate[WB_PORTS+p].valid = mark_valid_q[p];
       candidate[WB_PORTS+p].idx = mark_idx_q[p];
       candidate[WB_PORTS+p].code = EXC_ORDERING;
       candidate[WB_PORTS+p].record = RECORD_IDX_W'(mark_idx_q[p]);
     end
     candidate[WB_PORTS+ST_PIPES].code = EXC_FAULT;
     candidate[WB_PORTS+ST_PIPES].record = fault_record_q;
-    candidate[CANDIDATES-1].valid = elr_valid_q & row_busy[elr_idx_q[ROB_IDX_W-1:SLOT_W]];
-    candidate[CANDIDATES-1].idx = elr_idx_q;
-    candidate[CANDIDATES-1].code = elr_code_q;
-    candidate[CANDIDATES-1].record = elr_record_q;
-    // A retired entry's late set must neither enter the register nor keep
-    // it. Such an entry is a retired slot of the head row, or sits in the
-    // row before it, which is freed a cycle after the head leaves it. A
-    // micro-op in flight is less than 62 rows from the head, since a group
-    // needs two free rows. Rows not allocated are left out above.
     for (int c = 0; c < CANDIDATES; c++) begin
-      candidate[c].age = candidate[c].idx - head_base;
-      candidate[c].valid = candidate[c].valid & ~&candidate[c].age[ROB_IDX_W-1:SLOT_W] & ~(candidate[c].age[ROB_IDX_W-1:SLOT_W] == '0 & head_retired[candidate[c].age[SLOT_W-1:0]]);
+      candidate[c] = unless_retired(candidate[c], head_base, head_retired);
+    end
+    for (int e = 0; e < EARLY; e++) begin
+      early_d[e] = older(older(candidate[3*e], candidate[3*e+1], head_base), candidate[3*e+2], head_base);
     end
   end
 
-  // Four-level tree of ten candidates
+  // Second stage: the three against the register. The register lets go of
+  // a row that is no longer allocated, so that a set beyond the tail, which
+  // is younger than every micro-op in flight and is therefore not looked up
+  // in the first stage, cannot hold it.
   always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      level1[i] = older(candidate[2*i], candidate[2*i+1]);
+    for (int e = 0; e < EARLY; e++) begin
+      contender[e] = unless_retired(early_q[e], head_base, head_retired);
     end
-    for (int i = 5; i < 8; i++) begin
-      level1[i] = '0;
-    end
-    for (int i = 0; i < 4; i++) begin
-      level2[i] = older(level1[2*i], level1[2*i+1]);
-    end
-    for (int i = 0; i < 2; i++) begin
-      level3[i] = older(level2[2*i], level2[2*i+1]);
-    end
-    oldest = older(level3[0], level3[1]);
+    contender[EARLY] = unless_retired(register_q, head_base, head_retired);
+    contender[EARLY].valid = contender[EARLY].valid & row_busy[register_q.idx[ROB_IDX_W-1:SLOT_W]];
+    oldest = older(older(contender[0], contender[1], head_base), older(contender[2], contender[3], head_base), head_base);
   end
 
   always_ff @(posedge clk) begin
+    for (int e = 0; e < EARLY; e++) begin
+      if (rst || flush) begin
+        early_q[e].valid <= 1'b0;
+      end
+      else begin
+        early_q[e].valid <= early_d[e].valid;
+      end
+      early_q[e].idx <= early_d[e].idx;
+      early_q[e].code <= early_d[e].code;
+      early_q[e].record <= early_d[e].record;
+    end
     if (rst || flush) begin
-      elr_valid_q <= 1'b0;
+      register_q.valid <= 1'b0;
     end
     else begin
-      elr_valid_q <= oldest.valid;
+      register_q.valid <= oldest.valid;
     end
-    elr_idx_q <= oldest.idx;
-    elr_code_q <= oldest.code;
-    elr_record_q <= oldest.record;
+    register_q.idx <= oldest.idx;
+    register_q.code <= oldest.code;
+    register_q.record <= oldest.record;
   end
 
-  assign elr_valid = elr_valid_q;
-  assign elr_idx = elr_idx_q;
-  assign elr_code = elr_code_q;
-  assign elr_record = elr_record_q;
+  assign elr_valid = register_q.valid;
+  assign elr_idx = register_q.idx;
+  assign elr_code = register_q.code;
+  assign elr_record = register_q.record;
 
 endmodule

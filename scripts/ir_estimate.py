@@ -240,9 +240,11 @@ def main():
     parser.add_argument("--partition-mw", type=float, default=0.0, help="power of a placed partition")
     parser.add_argument("--feed", choices=["bumps", "pins"], default="bumps",
                         help="hold the nodes under the bumps, or every node of the net's top layer")
+    parser.add_argument("--map", help="write every node's drop to this CSV file")
     parser.add_argument("--settings")
     parser.add_argument("--lef", action="append", default=[])
     arguments = parser.parse_args()
+    drops = []
 
     try:
         settings_path = arguments.settings or f"flow/config_{arguments.level}.tcl"
@@ -359,6 +361,7 @@ def main():
         except layout.LayoutError as error:
             print(f"FAIL  {net}: {error}")
             return 1
+        drops.extend((net, *grid.positions[index], drop[index], currents[index]) for index in range(count))
         loaded = currents > 0
         worst = int(numpy.argmax(drop))
         mean = float(numpy.average(drop[loaded], weights=currents[loaded])) if loaded.any() else 0.0
@@ -366,6 +369,11 @@ def main():
         results[net] = drop[worst]
         print(f"{net:8} {count:8d} {bump_count:6d} {1e3 * total:8.2f} {1e3 * drop[worst]:9.2f} "
               f"{100 * drop[worst] / SUPPLY:8.2f} {100 * mean / SUPPLY:7.2f}  {where[0]} ({where[1]:.1f}, {where[2]:.1f})")
+    if arguments.map:
+        with open(arguments.map, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["net", "layer", "x_um", "y_um", "drop_v", "load_a"])
+            writer.writerows((net, layer, x, y, f"{value:.6g}", f"{load:.6g}") for net, layer, x, y, value, load in drops)
     print()
     print("ESTIMATE: resistances from the platform's extraction values, power a share of the plan's figure")
     return 0

@@ -1,0 +1,64 @@
+.. ===========================================================================
+.. lq_depth.rst   Cell counts by load-queue depth
+.. ===========================================================================
+
+Load-queue depth from trial synthesis
+=====================================
+
+The load queue's depth sets the size of the design, and it is chosen within
+30 to 96 entries to come nearest 85,000 placed cells at both levels together,
+as long as the sustained workload still commits eight micro-ops a cycle,
+which needs about 36 entries or more. The counts below come from the RTL of
+commit 93934cf with the LSQ and dispatch edits then in progress (kept in
+``build/flow/src/wt1301``), synthesized at the slow corner with every
+register kept, and from the placements S4 and U3.
+
+1. First synthesis at 72 entries
+--------------------------------
+
+The table gives both levels at the default depth.
+
+================================  ============  ==========  ================
+Level                             Cells         Registers   Area (um2, with
+                                                            macros)
+================================  ============  ==========  ================
+shehnai_rob, LQ_DEPTH 72          118,479       18,675      19,208
+rob_upper                         8,192         784         1,663
+Both                              126,671
+================================  ============  ==========  ================
+
+At 72 the top alone is over its ceiling of 100,000 cells.
+
+2. Cells by depth
+-----------------
+
+The partition does not depend on the depth. Each load-queue entry, with the
+two thirds of a store-queue entry that come with it, costs about 1,000
+synthesized cells. Only 36 entries were placed; the other placed figures
+scale the synthesis by the ratio measured there (1.178 at the top).
+
+==========  =============  ===================  ====================
+LQ_DEPTH    Top,           Top, placed          Both levels, placed
+            synthesized
+==========  =============  ===================  ====================
+30          75,873         about 89,400         about 99,600
+36          81,995         96,550 (S4)          106,776 (with U3)
+48          93,011         about 109,600        about 119,800
+72          118,479        about 139,600        about 149,800
+==========  =============  ===================  ====================
+
+3. Choice
+---------
+
+Every allowed depth lies above 85,000 placed cells, so the nearest one that
+keeps the commit rate is the smallest: 36 entries (SQ_DEPTH 24). At 30 the
+design would come nearer, but the sustained run cannot reach eight a cycle.
+The RTL default stays 72 until the depth is set; the flow takes
+``LQ_DEPTH=36`` on make's command line meanwhile.
+
+4. Not checked
+--------------
+
+The sustained run has not been seen at 36 entries here. The LSQ changes
+committed after these runs move the counts; the choice does not hinge on
+them, since 85,000 lies below every allowed depth.

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # shehnai_rob.toml   Sign-off configuration of the top level
 # ---------------------------------------------------------------------------
-include = "signoff/shehnai_rob.limits.toml"
+include = ["signoff/shehnai_rob.limits.toml", "signoff/shehnai_rob.bumps.toml"]
 design  = "design.json"
 
 # ctl_clk is divided from core_clk by the chip and edge-aligned to it.
@@ -109,3 +109,11 @@ reason = "the chip's power controller drives the request with no clock, and a tw
 scheme = "reset"
 from   = ["core_rst_n", "ctl_rst_n"]
 reason = "each reset asserts asynchronously and is released through its own domain's reset synchronizer"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The feed points lie under the flow's bumps, 50 um apart for each rail and
+# VDD_SW only over the partition, in signoff/shehnai_rob.bumps.toml.
+[power]
+mode = "full_window"

@@ -46,7 +46,11 @@ set_design_rules -same_polarity
 # Constraints and build
 # ----------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-synthesize -effort medium
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort
 
 # ----------------------------------------------------------------------------
 # Reports and netlist

@@ -26,13 +26,16 @@ set BLOCK_PLACEMENT {}
 # ----------------------------------------------------------------------------
 # Two columns of four payload macros at the west edge, slot columns 0 to 3
 # and 4 to 7 in name order, pins facing east to the partition's logic and
-# pins. The channel between the columns carries the west column's pins over
-# the east column on M5 and up. Each entry: master, first and last macro in
-# name order, lower-left corner, steps and orientations taken in turn.
+# pins. They stand level with the pins (y = 60.48 um and up), so that the 736
+# payload pins run straight across to them, and the status logic takes the
+# rows below. The channel between the columns carries the west column's pins
+# over the east column on M5 and up. Each entry: master, first and last
+# macro in name order, lower-left corner, steps and orientations taken in
+# turn.
 set MACRO_HALO    {1.08 0.54}
 set MACRO_COLUMNS {
-  {fakeregfile_32x46 0 3 {0.0   1.62} {{0 19.44}} {MY}}
-  {fakeregfile_32x46 4 7 {9.504 1.62} {{0 19.44}} {MY}}
+  {fakeregfile_32x46 0 3 {0.0   53.46} {{0 19.44}} {MY}}
+  {fakeregfile_32x46 4 7 {9.504 53.46} {{0 19.44}} {MY}}
 }
 
 # ----------------------------------------------------------------------------

@@ -104,13 +104,13 @@ define level_rules
 flow-$(1)-synth:
 	$$(call run_stage,$(1) synth,$(FLOW_BUILD)/$(1)/synth/$(1).v, \
 	  $(SYNTH_SCRIPT) $(RTL_FILES) $(call sdc_inputs,$(1)), \
-	  $(PARAMS_$(1)) $(BLACKBOX_$(1)) $(SLOW_LIBS) $(DONT_USE), \
+	  $(PARAMS_$(1)) $(BLACKBOX_$(1)) $(SLOW_LIBS) $(DONT_USE) $(SYNTH_EFFORT), \
 	  printf '%s\n' $(RTL_FILES) > $(FLOW_BUILD)/$(1)/synth/files.txt && \
 	  SYNTH_TOP=$(1) SYNTH_FILES=$(FLOW_BUILD)/$(1)/synth/files.txt \
 	  SYNTH_SDC=$(call sdc_of,$(1)) SYNTH_OUT=$(FLOW_BUILD)/$(1)/synth/$(1).v \
 	  SYNTH_REPORTS=$(FLOW_BUILD)/$(1)/synth SYNTH_LIBS="$(SLOW_LIBS)" \
 	  SYNTH_BLACKBOX="$(BLACKBOX_$(1))" SYNTH_PARAMS="$(PARAMS_$(1))" \
-	  SYNTH_DONT_USE="$(DONT_USE)" THREADS=$(THREADS) $(SYNTH_RUN))
+	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_EFFORT="$(SYNTH_EFFORT)" THREADS=$(THREADS) $(SYNTH_RUN))
 
 flow-$(1)-floorplan: flow-$(1)-synth $(if $(VIEWS_$(1)),flow-rob_upper-abstract)
 	$$(call run_stage,$(1) floorplan,$(FLOW_BUILD)/$(1)/floorplan/$(1).def, \

@@ -2,7 +2,7 @@
 .. rob_upper_place.rst   First placements of the rob_upper partition
 .. ===========================================================================
 
-rob_upper placement, runs U1 to U3
+rob_upper placement, runs U1 to U4
 ==================================
 
 The partition was synthesized alone from the RTL of commit 9c440b8 (7,245
@@ -96,10 +96,31 @@ Global routing leaves no overflow, but the partition is crowded:
    up to 145% near (20.5, 68.4) um.
 
 The tightest spot lies between the east macro column and the pins, where the
-736 payload pins cross 10 um of logic to the macros. This is the first thing
-to watch when the partition is routed.
+736 payload pins cross 10 um of logic to the macros.
 
-5. Not checked
+5. Macros level with the pins (U4)
+----------------------------------
+
+The payload pins lay from y = 60.48 um up, and the macros below y = 76.74
+um, so most payload wires ran down and across through the logic. With both
+macro columns moved up to stand level with the pins (y = 53.46 to 128.58
+um), and the status logic in the rows below, the same netlist places as
+follows.
+
+=================================  ==========  ==========
+Figure                             U3          U4
+=================================  ==========  ==========
+Die share above routing capacity   45.2%       22.6%
+Tightest spot                      145%        121%
+Global route usage                 46.7%       39.5%
+Setup WNS (ps)                     +35.4       +26.9
+Placed cells                       10,226      10,301
+=================================  ==========  ==========
+
+The commit loop's crossing lost 8.5 ps and still meets; the crowding halved.
+The floorplan check passes every rule.
+
+6. Not checked
 --------------
 
 Clocks are ideal: no clock tree, no hold repair, no routing. The partition's

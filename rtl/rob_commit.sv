@@ -426,7 +426,8 @@ module rob_commit
     end
   end
 
-  assign cmt_valid = cmt_valid_q;
+  // No retirement or exception is offered from the moment the reset rises
+  assign cmt_valid = cmt_valid_q & ~{ROB_SLOTS{rst}};
   assign cmt_row = cmt_row_q;
   assign cmt_dst_tag = cmt_dst_q;
   assign cmt_prev_tag = cmt_prev_q;
@@ -564,7 +565,7 @@ module rob_commit
   assign fault_record = exc_record_q;
 
   assign flush = flush_q;
-  assign cmt_exc_valid = flush_q;
+  assign cmt_exc_valid = flush_q & ~rst;
   assign cmt_exc_code = exc_code_q;
   assign cmt_exc_rob_idx = exc_idx_q;
   assign cmt_exc_record = exc_record_q;

@@ -174,7 +174,9 @@ module rob_dispatch
   logic                                     spill;
   logic                                     shift;
 
-  assign disp_ready = ready_q & lsq_room & ~flush & ~bist_hold;
+  // The synchronized reset rises as soon as the reset pin falls, ahead of
+  // the edge that clears ready, so it also closes the port directly
+  assign disp_ready = ready_q & lsq_room & ~flush & ~bist_hold & ~rst;
   assign fire = disp_valid & disp_ready;
   assign disp_fire = fire;
   assign disp_rob_idx = offer_q;

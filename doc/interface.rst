@@ -100,6 +100,11 @@ the end of cycle ``N + 1``. A set port may name them from cycle ``N + 1``
 on. A set presented in cycle ``N`` itself lands on the same edge as the
 allocation, which overwrites it, so it is lost.
 
+After a flush, the ROB offers the row at which allocation stopped, the LQ
+continues from its allocation pointer, and the SQ moves its allocation
+pointer back to just after the youngest store kept (committed and not yet
+drained), or to the drain position when none is kept.
+
 A micro-op with a nonzero ``disp_exc_code`` is allocated complete with its
 exception bit set and carries its code to commit. ``disp_has_dst`` low means
 that ``disp_dst_tag``, ``disp_prev_tag`` and ``disp_arch_dst`` of that slot
@@ -226,7 +231,8 @@ A load's address is in its LQ entry from cycle ``t + 2``, whatever the
 result, and a store search can mark it from then on. A pipe issues at most
 one load a cycle. A load issued for an LQ entry that is not valid, such as a
 load of a flushed group issued before ``cmt_flush_done``, is not written into
-the LQ and is never marked, and its result is still returned.
+the LQ and is never marked. Its result is still returned six cycles later,
+but its hit, replay and data carry no meaning and must be ignored.
 
 Between ``cmt_exc_valid`` and ``cmt_flush_done`` the pipes may still issue
 and complete micro-ops of the flushed groups on any port. From the cycle in
@@ -348,9 +354,11 @@ Port             Dir  Bits  Meaning
 The power controller may cut VDD_SW only while both ``pwr_sw_req`` and
 ``pwr_sw_ack`` are high, and must keep it on while either is low. A change
 of ``pwr_sw_req`` must be held until ``pwr_sw_ack`` follows it. The request
-passes a two-stage synchronizer, and a sequence takes the drain time of the
-upper entries (power-down) or 16 partition clock cycles and a few more
-(power-up). ``pwr_sw_ack`` is driven from a register on ``core_clk``. Both
+passes a two-stage synchronizer. ``pwr_sw_ack`` rises ten cycles after the
+upper rows are seen idle, which takes at least four cycles and as long as
+the oldest upper micro-op takes to commit. It falls 22 cycles after the
+controller sees the request low. The steps are given in the specification
+(Power intent and modes). ``pwr_sw_ack`` is driven from a register on ``core_clk``. Both
 paths are timed with a maximum delay.
 
 Test

@@ -234,7 +234,9 @@ than 31 the class and the record index are zero. Without a classification,
 The flush takes effect in the cycle of ``cmt_exc_valid``. It clears every ROB
 valid bit and every allocated row, frees every LQ entry and every
 uncommitted SQ entry, and clears the exception location register. Committed
-stores still drain. ``disp_ready`` then stays low until ``cmt_flush_done`` is
+stores still drain. The LQ continues allocating from where it stood, and the
+SQ moves its allocation pointer back to just after the youngest store kept,
+so the queue keeps no holes. ``disp_ready`` then stays low until ``cmt_flush_done`` is
 seen high, which the core raises once every pipe has cancelled or finished
 the micro-ops that the flush removed. Without this a late completion from a
 flushed micro-op could complete the new owner of its ROB index.
@@ -248,7 +250,7 @@ One that fails the check writes nothing, and a store that fails it takes no
 later stage, so it neither searches, marks nor completes. Every ROB set is
 made only at a valid entry. The first group after the flush is accepted no
 earlier than the cycle after ``cmt_flush_done`` is seen, and its entries
-become valid a cycle after that. A flushed micro-op issued before
+become valid a cycle or more after that. A flushed micro-op issued before
 ``cmt_flush_done`` thus reaches its check while its entry is still free, and
 is dropped there.
 
@@ -529,16 +531,30 @@ chip lowers ``pwr_sw_req`` only once VDD_SW is stable:
 
 Each step of ``power_ctl`` is one combination of its five output flops
 (allocation allowed, clamps open, partition reset, partition clock enable and
-``pwr_sw_ack``), so the outputs never glitch. Power-down lets the drain
-settle for at least three cycles and then takes three cycles each to close
-the clamps, assert the reset and stop the clock, so ``pwr_sw_ack`` rises
-about ten cycles after the last upper entry retires. Power-up runs the clock
-for 16 cycles under reset. The clock gate passes its first edge a cycle after
-its enable rises, and the edge that ends the step still sees the reset, so
-the partition gets exactly 16 clock edges under reset. It then takes three
-cycles to release the reset and one each to open the clamps and to allow
-allocation, so ``pwr_sw_ack`` falls about 21 cycles after the synchronized
-request falls.
+``pwr_sw_ack``), so the outputs never glitch. The steps and their lengths
+are listed below, counted in core cycles from the cycle ``c`` in which
+``power_ctl`` first sees the synchronized request change, and for power-down
+from the cycle ``u`` in which it sees the upper rows idle.
+
+==============  ======================================  ===============================
+Step            Outputs                                 Cycles
+==============  ======================================  ===============================
+Drain           Allocation of upper rows stopped        ``c + 1`` to ``u``, at least 4
+Close           Clamps closed                           ``u + 1`` to ``u + 3``
+Reset           Partition reset asserted                ``u + 4`` to ``u + 6``
+Stop            Partition clock stopped                 ``u + 7`` to ``u + 9``
+Isolated        ``pwr_sw_ack`` high                     from ``u + 10``
+Clock           Partition clock running under reset     ``c + 1`` to ``c + 16``
+Release         Reset released, clamps still closed     ``c + 17`` to ``c + 19``
+Open            Clamps open                             ``c + 20``
+Enable          Allocation of upper rows allowed        ``c + 21``
+On              ``pwr_sw_ack`` low                      from ``c + 22``
+==============  ======================================  ===============================
+
+The clock gate passes its first edge a cycle after its enable rises, and the
+edge that ends the clock step still sees the reset, so the partition gets
+exactly 16 clock edges under reset. The request passes two synchronizer
+stages before ``power_ctl`` sees it.
 
 A change of the request during a sequence is acted on after the sequence
 ends. No sequence starts while BIST is starting or running. ``power_ctl``
@@ -768,15 +784,21 @@ units scale with it at about 440 cells for each LQ entry and its two thirds
 of an SQ entry, so the total ranges from about 64,000 cells at 30 to about
 93,000 at 96. The depth is set after the first synthesis to come nearest
 85,000 placed cells, within the range where the sustained run still commits
-eight a cycle, which the next section puts at 54 or more.
+eight a cycle.
 
-The first trial moves these figures. With scan twins and repair the LQ and
-SQ cost about 570 placed cells for each LQ entry, and the top counts about
-82,000 at 36. The top's ceiling of 100,000 then allows ``LQ_DEPTH`` up to
-about 67, and 85,000 placed cells would mean about 41, below the depth that
-sustains eight a cycle. The sustained rate comes first, so the depth lies
-between about 54 (about 92,000 cells) and 67, and the sustained run at the
-chosen depth decides.
+Trial synthesis by depth, recorded in the run record of load-queue depths,
+moves these figures. Each LQ entry with its two thirds of an SQ entry costs
+about 1,000 synthesized cells, not 440, and placement adds about 18%. The
+top synthesizes to 75,873 cells at 30, 81,995 at 36 and 118,479 at 72, and
+``rob_upper`` to about 8,200 at any depth. Every allowed depth therefore lies
+above 85,000 placed cells, and the top's ceiling of 100,000 synthesized cells
+is reached at about 54.
+
+The depth cannot be settled yet. The record chose 36, the smallest depth
+that the plan first gave for eight a cycle. The next section derives about
+54 from the pipeline's stage timing, which is where the ceiling lies, and
+the sustained run has not yet been seen at either depth. If the run confirms
+54, the depth sits at the ceiling, with no margin for growth.
 
 Depth for eight a cycle
 -----------------------

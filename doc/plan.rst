@@ -937,9 +937,25 @@ The project's own estimate (``scripts/ir_estimate.py``) solves a placed
 grid as a resistor network, with cells drawing a share of the planned power
 by area and the macros their stated figures. On the partition's trial
 placement, fed at its M7 pins as the top joins it, it gives 0.22% on VDD_SW
-and 0.24% on VSS against the partition's 0.5%. That is an estimate ahead of
-sign-off's analysis on the routed layout, and the top has not been estimated
-yet.
+and 0.24% on VSS against the partition's 0.5%. On the first placement of
+the top, at the plan's 65 mW, it gives the results below. They are
+estimates ahead of sign-off's analysis on the routed layout.
+
+======  ==========  =========  ==========================================
+Rail    Worst       Mean       Limit
+======  ==========  =========  ==========================================
+VDD     2.42%       0.88%      1.9% (top), 2.4% for the rail
+VDD_SW  0.72%       0.44%      1.9% (top's part), 2.4% with the partition
+VSS     1.69%       0.89%      1.9% (top)
+======  ==========  =========  ==========================================
+
+VDD misses the top's share, and also the whole rail's 2.4%, which has no
+partition part to add. About 1.9 points of it lie in the spread over M8 and
+M9 from the bumps to the north strip of the ROB region, where the nearest
+VDD bumps sit 45 um below the north edge and the eight payload macros line
+the edge. The M8 and M9 straps over the ROB region must be made denser or
+wider there, as planned for its density. Moving the split between the levels
+would not help VDD, since the partition draws only from VDD_SW.
 
 Other limits
 ------------
@@ -947,6 +963,12 @@ Other limits
 Setup is held at SS with 5% OCV and 25 ps uncertainty, and hold at SS and FF
 with 8 ps. Signals route up to M7. SLVT cells stay at or below 35% of all
 cells.
+
+The first placement of the top, with ideal clocks, misses setup by 210 ps on
+``core_clk`` in the SQ's search for the next offered entries, and by 135 ps
+on ``ctl_clk`` on the AXI4-Lite readies that ``core_clk`` registers launch,
+which the port budgets above forbid. Both stand as known misses until they
+are fixed.
 
 Verification
 ============

@@ -168,9 +168,10 @@ marked so, and one that does not exist yet is marked as planned.
        M9 for power alone, M7 straps and three VDD_SW bumps. The 1.9% and
        0.5% split may move after the first placed IR run, with its sum held
        at 2.4%.
-     - ``scripts/ir_estimate.py`` on the partition's trial placement: 0.22% on
-       VDD_SW and 0.24% on VSS against 0.5% (estimate, not sign-off). Top level
-       and sign-off's routed analysis: planned.
+     - ``scripts/ir_estimate.py``: on the partition's trial placement 0.22% on
+       VDD_SW and 0.24% on VSS against 0.5%, and on the top's first placement
+       VDD 2.42% against 1.9%, a miss listed in ``signoff/pending`` (estimates,
+       not sign-off). Sign-off's routed analysis: planned.
    * - DR-16
      - The ROB region starts at 80%, with its cells and ten macros in 84 by
        70 um.
@@ -178,8 +179,9 @@ marked so, and one that does not exist yet is marked as planned.
      - The ROB and LSQ boundary west of the notch moves down, which
        balances the two regions. In the present outline it lies at
        y = 60.48 um of a 155.5 um core.
-     - ``scripts/region_utilization.py`` on the placed design (written, not yet
-       run).
+     - Run S4 (``shehnai_rob_place.rst``): regions fill alike, control 65.8%,
+       ROB 64.1% and LSQ 63.9% of their rows, measured by
+       ``scripts/region_utilization.py``.
    * - DR-17
      - About 1,150 partition pins face the ROB region on 42 um of edge.
      - Medium
@@ -195,7 +197,9 @@ marked so, and one that does not exist yet is marked as planned.
      - Not changed as found. Synthesis settings alone move the count by
        half, so the machine's fit is held by ``LQ_DEPTH`` at trial
        synthesis. The ceilings held by sign-off are 100,000 and 12,000.
-     - Trial synthesis cell count for each level in the run records (planned).
+     - Run record ``lq_depth.rst``: the top synthesizes to 81,995 cells at
+       ``LQ_DEPTH`` 36 and 118,479 at 72, so the ceiling binds near 54. The
+       sustained run at the chosen depth: planned.
    * - DR-19
      - Region coordinates lie off the grid (112 um is 414.8 rows).
      - Low

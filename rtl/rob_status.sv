@@ -45,9 +45,7 @@ module rob_status
 
   // Head row
   input  logic [ROW_W-1:0]                  head_row,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LOWER_ROWS-1:0]             head_row_hot,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [ROB_SLOTS-1:0]              head_retired,
   output logic [ROB_SLOTS-1:0]              head_valid,
   output logic [ROB_SLOTS-1:0]              head_complete,
@@ -191,10 +189,17 @@ module rob_status
     end
   end
 
-  // Head row
-  assign head_valid = valid_q[head_row[ROW_W-2:0]];
-  assign head_complete = complete_q[head_row[ROW_W-2:0]];
-  assign head_exc = exc_q[head_row[ROW_W-2:0]];
+  // Head row, selected by commit's one-hot register
+  always_comb begin
+    head_valid = '0;
+    head_complete = '0;
+    head_exc = '0;
+    for (int r = 0; r < LOWER_ROWS; r++) begin
+      head_valid = head_valid | (valid_q[r] & {ROB_SLOTS{head_row_hot[r]}});
+      head_complete = head_complete | (complete_q[r] & {ROB_SLOTS{head_row_hot[r]}});
+      head_exc = head_exc | (exc_q[r] & {ROB_SLOTS{head_row_hot[r]}});
+    end
+  end
 
   // ==========================================================================
   // Exception location register

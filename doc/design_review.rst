@@ -21,8 +21,9 @@ R2-1 to R2-4.
 
 The first review's findings are listed below. The test column names the
 testbench test or flow check that covers each one, by the name that the
-bench (``+test=``) or the flow uses. A test that exists but has not yet run is
-marked so, and one that does not exist yet is marked as planned.
+bench (``+test=``) or the flow uses. A test that exists but has no run
+recorded in the run records yet is marked so, and one that does not exist
+yet is marked as planned.
 
 .. list-table:: First review
    :header-rows: 1
@@ -41,8 +42,9 @@ marked so, and one that does not exist yet is marked as planned.
      - The store pipe sets the exception bit of the oldest marked load, and
        the store completes no earlier than that mark.
      - Bench test ``forwarding``, late store address under an executed younger
-       load in the same and in a later row (written, not yet run). Murphi
-       message model ``lsq_messages.m`` (written, not yet run).
+       load in the same and in a later row (written, no run recorded yet).
+       Murphi message model: no error in 10,638,290 states, and its seeded
+       fault M1 refuted.
    * - DR-02
      - A load compares against the SQ in the cycle a store's address
        arrives, before the load counts as executed, and both searches miss.
@@ -50,9 +52,10 @@ marked so, and one that does not exist yet is marked as planned.
      - A load is written into its LQ entry in its first forwarding cycle and
        counts as executed from the second. A store's SQ write leads its LQ
        search by one cycle.
-     - Bench test ``forwarding``, a store and a younger load on one address at
-       every relative issue timing (written, not yet run). Murphi pipeline
-       model (planned).
+     - Bench test ``forwarding``, a store and a younger load on one address
+       from four cycles before to four after (written, no run recorded yet).
+       Murphi pipeline model: no error in 24,173,024 states, seeded faults P2
+       and P3 refuted, both planned as bench cases.
    * - DR-03
      - A group of eight meets a disabled slot and must write two rows of one
        slot column in one cycle.
@@ -61,14 +64,14 @@ marked so, and one that does not exist yet is marked as planned.
        spill is written then.
      - Bench test ``disable``, full groups spilling over disabled slots in both
        halves and a new pattern while micro-ops are in flight, every commit
-       checked against the model (written, not yet run).
+       checked against the model (written, no run recorded yet).
    * - DR-04
      - Three load pipes forward from one store pipe in one cycle, a drain
        slot is lost for good and the SQ fills.
      - High
      - A drain never waits for forwarding. The displaced load is replayed.
      - Bench test ``workload``, sustained run with forwarding traffic, ``FIGURE
-       commit_per_cycle`` 8.0 required (written, not yet run).
+       commit_per_cycle`` 8.0 required (written, no run recorded yet).
    * - DR-05
      - The ROB drains after a group, and the restart PC is taken from the
        next row's stale group PC when the next group's first micro-op
@@ -78,7 +81,7 @@ marked so, and one that does not exist yet is marked as planned.
        the group PC of its own row.
      - Bench tests ``flush`` (exception on the first micro-op after the ROB
        empties) and ``power`` (group start after the half-window wrap),
-       written, not yet run. After reset: planned.
+       written, no run recorded yet. After reset: planned.
    * - DR-06
      - A completion in the cycle after acceptance lets commit read the row
        before its payload write.
@@ -86,7 +89,7 @@ marked so, and one that does not exist yet is marked as planned.
      - A row commits only once its payload write has settled.
      - Bench tests ``workload`` (writeback one cycle after acceptance) and
        ``flush`` (writeback exception on a group's first micro-op, completed at
-       once), written, not yet run.
+       once), written, no run recorded yet.
    * - DR-07
      - A page fault from a writeback port reaches commit with the code given
        at dispatch.
@@ -95,7 +98,7 @@ marked so, and one that does not exist yet is marked as planned.
        in an exception location register that only an older exception
        overwrites.
      - Bench test ``flush``, an older writeback exception after a younger one
-       (written, not yet run).
+       (written, no run recorded yet).
    * - DR-08
      - A small LQ cannot hold three loads a cycle for the ten or more cycles
        each stays.
@@ -103,14 +106,14 @@ marked so, and one that does not exist yet is marked as planned.
      - ``LQ_DEPTH`` is chosen for size only where the sustained run still
        reads 8.0. The specification derives the floor, and finds that the
        SQ sets it.
-     - Bench test ``workload`` at the chosen depth (written, not yet run).
+     - Bench test ``workload`` at the chosen depth (written, no run recorded yet).
    * - DR-09
      - Empty slots counted as done carry the head over unallocated rows past
        the tail.
      - Low
      - A slot that is not valid counts as done only in an allocated row.
      - Bench test ``flush``, drain to empty and refill with single micro-ops
-       (written, not yet run).
+       (written, no run recorded yet).
    * - DR-10
      - At power-up the partition's reset is held while its clock is gated,
        its flops come up valid and incomplete, and the next power-down
@@ -118,9 +121,9 @@ marked so, and one that does not exist yet is marked as planned.
      - High
      - The partition clock starts first, and the reset is held for 16 of its
        cycles with the clamps closed.
-     - Bench test ``power``, power-down and power-up in traffic (written, not
-       yet run). Four-state run with the upper state unknown at power-up:
-       planned.
+     - Bench test ``power``, power-down and power-up in traffic (written, no
+       run recorded yet). Four-state run with the upper state unknown at power-
+       up: planned.
    * - DR-11
      - The fault log sets an entry's disable bit before its exception, and a
        commit loop reading disable bits retires the entry as done.
@@ -129,7 +132,8 @@ marked so, and one that does not exist yet is marked as planned.
        valid, complete and exception bits only, and disable bits are read
        by allocation alone.
      - Bench test ``faults``, each class at the head in an upper ROB entry, an
-       LQ entry and an SQ entry (written, not yet run). Disable write racing
+       LQ entry and an SQ entry (written, no run recorded yet). Disable write
+       racing
        the sweep: planned.
    * - DR-12
      - A committed store takes a bit flip while it waits, drains to the
@@ -138,8 +142,9 @@ marked so, and one that does not exist yet is marked as planned.
      - Byte parity covers SQ address, mask and data. An error before commit
        is precise. An error after commit is logged, holds the store and
        raises ``cmt_uncorrectable``.
-     - Bench test ``faults``, SQ entry fault before commit (written, not yet
-       run). SQ fault after commit with ``cmt_uncorrectable``: planned.
+     - Bench test ``faults``, SQ entry fault before commit (written, no run
+       recorded yet). SQ fault after commit with ``cmt_uncorrectable``:
+       planned.
    * - DR-13
      - Random record contents after reset classify a first fault as
        permanent, and a 14-bit timestamp wraps a transient into an
@@ -148,7 +153,7 @@ marked so, and one that does not exist yet is marked as planned.
      - The log is written to zero after core reset, the sweep retires aged
        records, and the window plus the sweep period stay below the
        timestamp range.
-     - Bench test ``sweep``, across the timestamp wrap (written, not yet run).
+     - Bench test ``sweep``, across the timestamp wrap (written, no run recorded yet).
        The bench fails on an unknown control output after reset. Unknown on
        disable bits: planned.
    * - DR-14
@@ -158,7 +163,8 @@ marked so, and one that does not exist yet is marked as planned.
      - BIST starts only while the block is idle, and the upper macros are
        reported as not run while VDD_SW is off.
      - Bench test ``mbist`` in both windows, with a start under traffic ignored
-       and a power request held off (written, not yet run). On the final
+       and a power request held off (written, no run recorded yet). On the
+       final
        netlist: planned.
    * - DR-15
      - At up to 3.7 W/mm2 in the partition and the ROB region a stock-style
@@ -231,8 +237,9 @@ The second review's cases are listed below.
      - The store's complete bit is set no earlier than the edge that sets the
        marked load's exception bit, with the same latency to both halves.
      - Bench test ``forwarding``, ordering case with the store and the load in
-       different rows (written, not yet run). Store and load in opposite
-       halves: planned.
+       different rows (written, no run recorded yet). Murphi pipeline model
+       with seeded fault P1 refuted. Store and load in opposite halves:
+       planned.
    * - R2-2
      - A completion from a flushed micro-op arrives late and completes the
        micro-op that now owns its ROB index.
@@ -241,7 +248,8 @@ The second review's cases are listed below.
        reports that every pipe has cancelled or finished its flushed
        micro-ops.
      - Bench test ``flush``, late completions sent between the flush and
-       ``cmt_flush_done`` (written, not yet run).
+       ``cmt_flush_done`` (written, no run recorded yet). Murphi pipeline model
+       with seeded fault P4 refuted, planned as a bench case.
    * - R2-3
      - The window changes size while the ROB holds entries, the head wraps
        at a different row from allocation, and commit hangs.
@@ -251,7 +259,7 @@ The second review's cases are listed below.
        in rows 32 to 63, both move to row 0 before isolation.
      - Bench test ``power``, power-down with the ROB drained empty and its
        pointers in the upper rows, and a group start after the head wrapped in
-       the half window (written, not yet run).
+       the half window (written, no run recorded yet).
    * - R2-4
      - A core reset while VDD_SW is off leaves no safe state when the power
        sequence is started by edges of the request.
@@ -259,7 +267,7 @@ The second review's cases are listed below.
      - ``power_ctl`` resets to isolated, with ``pwr_sw_ack`` and the request
        synchronizer high, and then acts on the synchronized request level.
      - Bench test ``resets``, core reset while VDD_SW is off with the request
-       high (written, not yet run).
+       high (written, no run recorded yet).
 
 Changes after the plan
 ======================
@@ -290,7 +298,7 @@ until it has.
      - Medium
      - Accepted in the specification. The ROB region, already the densest,
        grows further, which adds to the outline risk recorded in the plan.
-     - Bench tests ``power`` and ``flush`` (written, not yet run). Top
+     - Bench tests ``power`` and ``flush`` (written, no run recorded yet). Top
        trial synthesis and placement by region (planned).
    * - C-2
      - The outline grows from 221.2 by 138.2 um to 248.8 by 155.5 um of

@@ -106,7 +106,8 @@ yet is marked as planned.
      - ``LQ_DEPTH`` is chosen for size only where the sustained run still
        reads 8.0. The specification derives the floor, and finds that the
        SQ sets it.
-     - Bench test ``workload`` at the chosen depth (written, no run recorded yet).
+     - Bench test ``workload`` at the chosen depth (written, no run recorded
+       yet).
    * - DR-09
      - Empty slots counted as done carry the head over unallocated rows past
        the tail.
@@ -153,7 +154,8 @@ yet is marked as planned.
      - The log is written to zero after core reset, the sweep retires aged
        records, and the window plus the sweep period stay below the
        timestamp range.
-     - Bench test ``sweep``, across the timestamp wrap (written, no run recorded yet).
+     - Bench test ``sweep``, across the timestamp wrap (written, no run
+       recorded yet).
        The bench fails on an unknown control output after reset. Unknown on
        disable bits: planned.
    * - DR-14

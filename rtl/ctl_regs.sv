@@ -123,6 +123,12 @@ module ctl_regs
   // is high while either domain is in reset, and no response is raised during
   // a core reset. A response already offered when the core reset asserts stays
   // until it is taken, because AXI forbids dropping a valid.
+  //
+  // The ports see the core reset through a ctl_clk register, because a path
+  // from a core_clk register to a port with the 750 ps budget would have
+  // only half a ctl_clk period. The ready outputs therefore fall one ctl_clk
+  // edge after the core reset asserts; a transfer taken at that edge waits
+  // for the reset's end like any other.
   logic        aw_full;
   logic [9:0]  aw_word;
   logic        w_full;
@@ -134,7 +140,17 @@ module ctl_regs
   logic        r_pending;
   logic        in_reset;
 
-  assign in_reset = ctl_rst | core_rst;
+  logic        core_rst_seen;
+
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_rst) begin
+      core_rst_seen <= 1'b1;
+    end else begin
+      core_rst_seen <= core_rst;
+    end
+  end
+
+  assign in_reset = ctl_rst | core_rst_seen;
 
   assign axi_awready = ~aw_full & ~in_reset;
   assign axi_wready = ~w_full & ~in_reset;

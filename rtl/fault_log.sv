@@ -85,8 +85,9 @@ module fault_log
   // Record engine
   // --------------------------------------------------------------------------
   // One word at a time: a classification or one sweep step reads the word,
-  // checks it, builds the new word and writes it back before the engine takes
-  // the next job, so neither can touch a word inside the other's update.
+  // checks its parity and ages, classifies, builds the new word and writes it
+  // back before the engine takes the next job, so neither can touch a word
+  // inside the other's update.
   typedef enum logic [3:0] {
     CLEAR,
     IDLE,
@@ -94,6 +95,7 @@ module fault_log
     READ,
     CAPTURE,
     CHECK,
+    CLASSIFY,
     BUILD,
     WRITE,
     EMIT_1,
@@ -116,7 +118,9 @@ module fault_log
   logic [63:0]             read_word;
   logic                    parity_ok;
   logic [2:0]              aged;
+  logic [2:0]              kept_parity;
   logic [RECORD_W-1:0]     new_record;
+  logic                    new_parity;
   logic [63:0]             write_word;
   logic [2:0]              lift;
 
@@ -184,6 +188,10 @@ module fault_log
         end
 
         CHECK: begin
+          engine <= CLASSIFY;
+        end
+
+        CLASSIFY: begin
           engine <= BUILD;
         end
 
@@ -279,6 +287,7 @@ module fault_log
   logic                 chosen_aged;
   logic [1:0]           chosen_class;
   logic [COUNT_W-1:0]   chosen_count_next;
+  logic [RECORD_W-1:0]  chosen_record;
 
   always_ff @(posedge clk) begin
     if (engine == CAPTURE) begin
@@ -297,11 +306,26 @@ module fault_log
     assign record_aged[k] = record_age[k] >= window;
   end
 
+  // The ages and the parity are registered before the classification, so
+  // the two 14-bit comparisons and the record build take a cycle each.
+  always_ff @(posedge clk) begin
+    if (engine == CHECK) begin
+      parity_ok <= read_parity_ok;
+      aged <= record_aged;
+      for (int k = 0; k < 3; k++) begin
+        kept_parity[k] <= read_parity_ok & (^read_record[k]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Classify
+  // --------------------------------------------------------------------------
   // A word with bad parity is taken as three empty records and rewritten
   // with good parity, because its contents cannot be trusted.
-  assign chosen_state = read_parity_ok ? read_state[position] : CLASS_NONE;
-  assign chosen_count = read_parity_ok ? read_count[position] : '0;
-  assign chosen_aged = record_aged[position];
+  assign chosen_state = parity_ok ? read_state[position] : CLASS_NONE;
+  assign chosen_count = parity_ok ? read_count[position] : '0;
+  assign chosen_aged = aged[position];
   assign chosen_count_next = (chosen_count == 5'd31) ? chosen_count : chosen_count + 5'd1;
 
   always_comb begin
@@ -314,18 +338,15 @@ module fault_log
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (engine == CHECK) begin
-      parity_ok <= read_parity_ok;
-      aged <= record_aged;
-    end
-  end
+  assign chosen_record = {chosen_class, timestamp, chosen_count_next};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       new_record <= '0;
-    end else if (engine == CHECK) begin
-      new_record <= {chosen_class, timestamp, chosen_count_next};
+      new_parity <= 1'b0;
+    end else if (engine == CLASSIFY) begin
+      new_record <= chosen_record;
+      new_parity <= ^chosen_record;
     end
   end
 
@@ -337,6 +358,7 @@ module fault_log
   logic [RECORD_W-1:0] built_record [3];
   logic [2:0]          built_lift;
   logic [62:0]         built_body;
+  logic [2:0]          built_parity;
 
   for (genvar k = 0; k < 3; k++) begin : g_build
     assign kept_record[k] = parity_ok ? read_record[k] : '0;
@@ -355,13 +377,18 @@ module fault_log
 
     assign built_lift[k] = sweep_mode && kept_record[k][RECORD_W-1 -: 2] == CLASS_INTERMITTENT;
 
+    // The word parity is put together from the parity of each record, those
+    // of the kept and the new record being known a cycle ahead.
     always_comb begin
       if (sweep_mode) begin
         built_record[k] = swept_record[k];
+        built_parity[k] = ^swept_record[k];
       end else if (position == 2'(k)) begin
         built_record[k] = new_record;
+        built_parity[k] = new_parity;
       end else begin
         built_record[k] = kept_record[k];
+        built_parity[k] = kept_parity[k];
       end
     end
   end
@@ -370,7 +397,7 @@ module fault_log
 
   always_ff @(posedge clk) begin
     if (engine == BUILD) begin
-      write_word <= {^built_body, built_body};
+      write_word <= {^built_parity, built_body};
     end
   end
 

@@ -152,6 +152,9 @@ module mbist (
   // --------------------------------------------------------------------------
   // Bus registers
   // --------------------------------------------------------------------------
+  // bist_data and bist_expect hold one value through an element, and the
+  // first cycle of each element neither writes nor compares. A wrapper may
+  // therefore register either of them locally and still use it in time.
   logic marching;
 
   assign marching = phase == MARCH;

@@ -52,7 +52,20 @@ module ram_fault_log (
   );
 
   // Read compare, sticky until cleared
-  assign compare_miss = bist_active & bist_compare & (read_data != {64{bist_expect}});
+  // The expected value is taken into a local register, which drives only this
+  // macro's compare instead of a net across the die. It is valid because the
+  // BIST controller sets it at least a cycle before each compare.
+  logic expect_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expect_value <= 1'b0;
+    end else begin
+      expect_value <= bist_expect;
+    end
+  end
+
+  assign compare_miss = bist_active & bist_compare & (read_data != {64{expect_value}});
 
   always_ff @(posedge clk) begin
     if (rst || bist_clear) begin

@@ -14,6 +14,7 @@ module reset_sync (
   // QN is the synchronized active-low reset.
   logic first_rst;
   logic second_rst_n;
+  logic test_mode_n;
 
   DFFASRHQNx1_ASAP7_75t_R u_first (
     .CLK    (clk),
@@ -31,8 +32,24 @@ module reset_sync (
     .QN     (second_rst_n)
   );
 
-  // Scan takes the reset straight from the pin, so it is controllable in test.
-  assign rst_n_out = test_mode ? rst_n_in : second_rst_n;
+  // Test bypass
+  // Scan takes the reset straight from the pin, so it is controllable in
+  // test. The select is built from kit cells of its own, so that synthesis
+  // cannot merge it into the logic behind it and test_mode held low cuts the
+  // pin's path at this cell in every functional mode.
+  INVx1_ASAP7_75t_R u_test_mode_n (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (second_rst_n),
+    .Y  (rst_n_out)
+  );
+
   assign rst_out = ~rst_n_out;
 
 endmodule

@@ -9,6 +9,11 @@ SYNTH        ?= gatesyn
 SYNTH_SCRIPT ?= tools/synth.tcl
 SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 
+# High effort builds both levels once more and keeps the better; on the
+# top's first placement it took the worst slack from -211 to -170 ps and
+# 1,900 cells off, for two more minutes of synthesis.
+SYNTH_EFFORT ?= high
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------

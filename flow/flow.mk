@@ -150,7 +150,8 @@ flow-$(1)-place: flow-$(1)-scan
 
 flow-$(1)-report: flow-$(1)-place
 	$$(call run_stage,$(1) report,$(FLOW_BUILD)/$(1)/report/metrics.txt, \
-	  $(call common_inputs,$(1)) flow/report.tcl $(FLOW_BUILD)/$(1)/place/$(1).def,, \
+	  $(call common_inputs,$(1)) flow/report.tcl $(wildcard $(PNR_HOOKS)/report.tcl) \
+	  $(FLOW_BUILD)/$(1)/place/$(1).def,, \
 	  $(call stage_env,$(1),report,$(FLOW_BUILD)/$(1)/place/$(1).def,$(SLOW_LIBS)) \
 	  $(PNR_RUN) flow/report.tcl)
 

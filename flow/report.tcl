@@ -20,6 +20,8 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
   -digits 1 > $out/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
+run_hook report
+
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
 set hold_wns  [sta::worst_slack -min]

@@ -527,32 +527,36 @@ Registers
 =========
 
 The registers are 32 bits wide at the byte addresses below. Bits not listed
-read zero and ignore writes.
+read zero and ignore writes. A register on ``ctl_clk`` takes its reset value
+at a control reset and keeps it through a core reset. A register on
+``core_clk`` takes its reset value at a core reset and keeps it through a
+control reset. ``CONTROL`` reads zero.
 
-==========  ==========================  ======  ============  ================================
-Address     Name                        Access  Reset         Meaning
-==========  ==========================  ======  ============  ================================
-0x000       ``ID``                      RO      0x53524F42    Block identifier
-0x004       ``CONTROL``                 RW                    BIST start, injection arm
-0x008       ``STATUS``                  RO                    Block state
-0x010       ``TRANSIENT_WINDOW``        RW      0x0400        Window in ticks, bits 13:0
-0x014       ``INTERMITTENT_THRESHOLD``  RW      15            Threshold, bits 4:0
-0x018       ``SWEEP_PERIOD``            RW      0x1000        Sweep period in ticks, bits 13:0
-0x01C       ``TICK_DIVIDER``            RW      0x03FF        Core cycles a tick minus one,
-                                                              bits 15:0
-0x020       ``LAST_FAULT``              RO      0             Last classification
-0x024       ``FAULT_COUNT``             RO      0             Classifications since core reset
-0x028       ``TIMESTAMP``               RO      0             Current timestamp, bits 13:0
-0x030       ``BIST_FAIL``               RO      0             Failing macros, bits 23:0
-0x034       ``BIST_NOT_RUN``            RO      0x00FFFFFF    Macros not tested, bits 23:0
-0x040       ``INJECT``                  RW      0             Fault injection
-0x100 to    ``ROB_DISABLE[0..15]``      RW      0             Bit b of word w disables ROB
-0x13C                                                         entry 32w + b
-0x140 to    ``LQ_DISABLE[0..2]``        RW      0             LQ entries 0 to 95
+========  ==========================  ======  =====  ==========  =================================
+Address   Name                        Access  Clock  Reset       Meaning
+========  ==========================  ======  =====  ==========  =================================
+0x000     ``ID``                      RO             0x53524F42  Block identifier
+0x004     ``CONTROL``                 WO      core               BIST start, injection arm
+0x008     ``STATUS``                  RO      core               Block state
+0x010     ``TRANSIENT_WINDOW``        RW      ctl    0x0400      Window in ticks, bits 13:0
+0x014     ``INTERMITTENT_THRESHOLD``  RW      ctl    15          Threshold, bits 4:0
+0x018     ``SWEEP_PERIOD``            RW      ctl    0x1000      Sweep period in ticks, bits 13:0
+0x01C     ``TICK_DIVIDER``            RW      ctl    0x03FF      Core cycles a tick minus one,
+                                                                 bits 15:0
+0x020     ``LAST_FAULT``              RO      core   0           Last classification
+0x024     ``FAULT_COUNT``             RO      core   0           Classifications since core reset,
+                                                                 wrapping at 2^32
+0x028     ``TIMESTAMP``               RO      core   0           Current timestamp, bits 13:0
+0x030     ``BIST_FAIL``               RO      core   0           Failing macros, bits 23:0
+0x034     ``BIST_NOT_RUN``            RO      core   0x00FFFFFF  Macros not tested, bits 23:0
+0x040     ``INJECT``                  RW      ctl    0           Fault injection
+0x100 to  ``ROB_DISABLE[0..15]``      RW      core   0           Bit b of word w disables ROB
+0x13C                                                            entry 32w + b
+0x140 to  ``LQ_DISABLE[0..2]``        RW      core   0           LQ entries 0 to 95
 0x148
-0x150 to    ``SQ_DISABLE[0..1]``        RW      0             SQ entries 0 to 63
+0x150 to  ``SQ_DISABLE[0..1]``        RW      core   0           SQ entries 0 to 63
 0x154
-==========  ==========================  ======  ============  ================================
+========  ==========================  ======  =====  ==========  =================================
 
 The fields of ``CONTROL`` are listed below.
 

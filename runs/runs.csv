@@ -7,3 +7,4 @@ S2,shehnai_rob,2026-12-21 12:47,c7cff51 + working tree,place,-233.5,-63169.8,16.
 S3,shehnai_rob,2026-12-21 13:03,93934cf + working tree,place,-198.3,-54736.1,19.0,0,not routed,13585.9,97116,63.2,8.8,shehnai_rob_place.rst
 S4,shehnai_rob,2026-12-21 13:12,93934cf + working tree,place,-210.6,-48146.0,18.6,0,not routed,13547.6,96550,63.0,7.7,shehnai_rob_place.rst
 U4,rob_upper,2026-12-21 13:22,93934cf + working tree,place,26.9,0.0,18.5,0,not routed,1221.5,10301,56.7,9.8,rob_upper_place.rst
+S5,shehnai_rob,2026-12-21 13:27,93934cf + working tree,place,-169.6,-35964.2,16.5,0,not routed,13488.8,94640,62.8,7.8,shehnai_rob_place.rst

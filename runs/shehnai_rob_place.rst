@@ -2,7 +2,7 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S4
+shehnai_rob placement, runs S1 to S5
 ====================================
 
 The top was synthesized with the partition as a black box and placed on
@@ -133,7 +133,31 @@ with room left (8,900 um2 free) because no cell change gained more. Each is
 reported with its path and a proposed RTL change to the unit's owner; the
 commit loop across the partition is not among them.
 
-7. Not checked
+7. Synthesis at high effort (S5)
+--------------------------------
+
+The worst paths are deep logic that synthesis had built for an estimate of
+the layout it could not keep. Synthesis at high effort, which builds the
+design once more and keeps the better netlist, was placed on the same RTL
+and floorplan:
+
+=========================  ===========  ===========
+Figure                     S4           S5
+=========================  ===========  ===========
+Synthesized cells          81,995       80,392
+Placed cells (no taps)     96,550       94,640
+Setup WNS (ps)             -210.6       -169.6
+Setup TNS (ns)             -48.1        -36.0
+Failing ends, LSQ          563          436
+Rows used                  63.0%        62.8%
+SLVT cells                 7.7%         7.8%
+=========================  ===========  ===========
+
+Every unit but the status and AXI paths gained, and the floorplan check
+still passes. High effort is now the default, for two more minutes of
+synthesis.
+
+8. Not checked
 --------------
 
 Clocks are ideal, so hold, skew and the clock tree's latency are not judged,

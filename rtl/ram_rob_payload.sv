@@ -38,13 +38,15 @@ module ram_rob_payload
   logic [PAYLOAD_W-1:0]                     macro_wdata;
   logic                                     read_in_range_q;
   logic                                     fail_q;
+  logic                                     data_q;
+  logic                                     expect_q;
 
   assign bist_in_range = bist_addr < 7'(DEPTH);
   assign macro_ren = bist_active ? bist_read & bist_in_range : ren;
   assign macro_raddr = bist_active ? bist_addr[ROW_W-2:0] : raddr;
   assign macro_wen = bist_active ? bist_write & bist_in_range : wen;
   assign macro_waddr = bist_active ? bist_addr[ROW_W-2:0] : waddr;
-  assign macro_wdata = bist_active ? {PAYLOAD_W{bist_data}} : wdata;
+  assign macro_wdata = bist_active ? {PAYLOAD_W{data_q}} : wdata;
 
   fakeregfile_32x46 u_macro (
     .rdata_out (rdata),
@@ -57,6 +59,21 @@ module ram_rob_payload
     .rclk      (clk),
     .wclk      (clk)
   );
+
+  // Write data and expected bit, registered here
+  // The BIST engine holds both for a whole march element, whose first cycle
+  // neither writes nor compares, so a local copy cuts their fanout from one
+  // register to every wrapper without changing what is written or compared.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_q <= 1'b0;
+      expect_q <= 1'b0;
+    end
+    else begin
+      data_q <= bist_data;
+      expect_q <= bist_expect;
+    end
+  end
 
   // Read data compare
   // The compare follows the range of the read that produced the data, so a
@@ -73,7 +90,7 @@ module ram_rob_payload
       if (bist_clear) begin
         fail_q <= 1'b0;
       end
-      else if (bist_active && bist_compare && read_in_range_q && (bist_expect ? ~&rdata : |rdata)) begin
+      else if (bist_active && bist_compare && read_in_range_q && (expect_q ? ~&rdata : |rdata)) begin
         fail_q <= 1'b1;
       end
     end

@@ -410,12 +410,15 @@ BIST results              Cleared, BIST stopped
 Power control             Isolated: clamps closed, partition in reset,
                           ``pwr_sw_ack`` high. After release a low request
                           starts a power-up.
-AXI4-Lite                 No ready is high and no new response is raised. A
-                          response already offered when the reset asserts
-                          stays until it is taken, as AXI requires. An access
-                          that has not yet acted on the core domain waits,
-                          and one that has acted is answered after the reset
-                          ends.
+AXI4-Lite                 The readies fall at the first ``ctl_clk`` edge after
+                          the reset asserts, because the reset reaches them
+                          through a ``ctl_clk`` register, and no new response
+                          is raised. A transfer taken at that edge is held and
+                          performed after the reset ends. A response already
+                          offered stays until it is taken, as AXI requires.
+                          An access that has not yet acted on the core domain
+                          waits, and one that has acted is answered after the
+                          reset ends.
 Registers on ctl_clk      Kept, injection included
 ========================  ====================================================
 
@@ -439,8 +442,9 @@ Core domain               Runs on, using the reset values of the thresholds
 After either reset ends, a transfer can be accepted in the first cycle in
 which its ready is high. A group offered with ``disp_valid`` high during
 reset is accepted only once ``disp_ready`` rises, 128 cycles or more after
-the core reset ends. The AXI4-Lite readies rise in the first ``ctl_clk``
-cycle in which neither domain is in reset.
+the core reset ends. The AXI4-Lite readies rise at the first ``ctl_clk``
+edge at which the control domain is out of reset and the registered core
+reset has fallen, one ``ctl_clk`` edge after the core reset ends.
 
 Collisions
 ==========

@@ -966,10 +966,12 @@ with 8 ps. Signals route up to M7. SLVT cells stay at or below 35% of all
 cells.
 
 The first placement of the top, with ideal clocks, misses setup by 210 ps on
-``core_clk`` in the SQ's search for the next offered entries, and by 135 ps
-on ``ctl_clk`` on the AXI4-Lite readies that ``core_clk`` registers launch,
-which the port budgets above forbid. Both stand as known misses until they
-are fixed.
+``core_clk`` in the SQ's search for the next offered entries (170 ps from a
+netlist synthesized at high effort), and by 135 ps on ``ctl_clk`` on the
+AXI4-Lite readies that ``core_clk`` registers launched, which the port
+budgets above forbid. The readies have since moved to ``ctl_clk`` registers
+and the fault log's age test to a stage of its own, and neither has been
+timed again. The misses stand as known until a placement shows them closed.
 
 Verification
 ============

@@ -2,7 +2,7 @@
 .. rob_upper_place.rst   First placements of the rob_upper partition
 .. ===========================================================================
 
-rob_upper placement, runs U1 to U4
+rob_upper placement, runs U1 to U5
 ==================================
 
 The partition was synthesized alone from the RTL of commit 9c440b8 (7,245
@@ -119,6 +119,10 @@ Placed cells                       10,226      10,301
 
 The commit loop's crossing lost 8.5 ps and still meets; the crowding halved.
 The floorplan check passes every rule.
+
+From the committed RTL of cb14f37 with high-effort synthesis (U5, 7,890
+cells synthesized, 9,972 placed) the partition keeps 11.7 ps of setup
+slack, and 14.2% of it lies above routing capacity.
 
 6. Not checked
 --------------

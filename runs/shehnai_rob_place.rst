@@ -2,7 +2,7 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S5
+shehnai_rob placement, runs S1 to S7
 ====================================
 
 The top was synthesized with the partition as a black box and placed on
@@ -157,7 +157,37 @@ Every unit but the status and AXI paths gained, and the floorplan check
 still passes. High effort is now the default, for two more minutes of
 synthesis.
 
-8. Not checked
+8. Committed RTL, and store-data macros moved east (S6, S7)
+------------------------------------------------------------
+
+S6 placed the committed RTL of cb14f37 alone (the LSQ's first timing
+changes included, high-effort synthesis): 79,840 cells synthesized, 94,997
+placed, WNS -250.6 ps, TNS -60.7 ns. The layout tool's breakdown by register
+showed two more things. The paths from the dispatch pins into the LSQ's
+allocation pay 150 to 250 ps for the 110 to 175 um from the north edge to
+the LSQ, on top of their logic; this went to the LSQ's owner with the
+proposal to take the ports into registers that have nothing else on their
+D side. And the six store-data macros, spread over 110 um of the south edge,
+took their read addresses from one forwarding register per load pipe 60 to
+137 um away, with 7 ends failing by up to 36.5 ps.
+
+S7 tried the macros packed into 82 um at the east end of the south edge,
+under the store queue's entries. Everything got worse on the same netlist:
+
+==============================  ===========  ===========
+Figure                          S6           S7
+==============================  ===========  ===========
+Setup WNS (ps)                  -250.6       -303.8
+Setup TNS (ns)                  -60.7        -81.8
+Store-data ends failing         7            16
+Worst store-data end (ps)       -36.5        -95.1
+==============================  ===========  ===========
+
+The forwarded data then had further to go to the load pipes' pins, and the
+load queue's allocation paths, which share the south-west with them, lost
+as much again. The spread row stays.
+
+9. Not checked
 --------------
 
 Clocks are ideal, so hold, skew and the clock tree's latency are not judged,

@@ -6,8 +6,8 @@ S1,shehnai_rob,2026-12-21 12:44,c7cff51 + working tree,floorplan (placement stop
 S2,shehnai_rob,2026-12-21 12:47,c7cff51 + working tree,place,-233.5,-63169.8,16.2,0,not routed,12426.2,87790,57.9,9.2,shehnai_rob_place.rst
 S3,shehnai_rob,2026-12-21 13:03,93934cf + working tree,place,-198.3,-54736.1,19.0,0,not routed,13585.9,97116,63.2,8.8,shehnai_rob_place.rst
 S4,shehnai_rob,2026-12-21 13:12,93934cf + working tree,place,-210.6,-48146.0,18.6,0,not routed,13547.6,96550,63.0,7.7,shehnai_rob_place.rst
-U4,rob_upper,2026-12-21 13:22,93934cf + working tree,place,26.9,0.0,18.5,0,not routed,1221.5,10301,56.7,9.8,rob_upper_place.rst
-S5,shehnai_rob,2026-12-21 13:27,93934cf + working tree,place,-169.6,-35964.2,16.5,0,not routed,13488.8,94640,62.8,7.8,shehnai_rob_place.rst
-U5,rob_upper,2026-12-21 13:36,cb14f37,place,11.7,0.0,24.4,0,not routed,1207.0,9972,56.0,14.9,rob_upper_place.rst
-S6,shehnai_rob,2026-12-21 13:36,cb14f37,place,-250.6,-60653.5,16.4,0,not routed,13433.8,94997,62.5,7.4,shehnai_rob_place.rst
-S7,shehnai_rob,2026-12-21 13:44,cb14f37,place,-303.8,-81755.9,19.1,0,not routed,13293.7,92498,61.8,6.7,shehnai_rob_place.rst
+U4,rob_upper,2026-12-21 13:18,93934cf + working tree,place,26.9,0.0,18.5,0,not routed,1221.5,10301,56.7,9.8,rob_upper_place.rst
+S5,shehnai_rob,2026-12-21 13:23,93934cf + working tree,place,-169.6,-35964.2,16.5,0,not routed,13488.8,94640,62.8,7.8,shehnai_rob_place.rst
+U5,rob_upper,2026-12-21 13:28,cb14f37,place,11.7,0.0,24.4,0,not routed,1207.0,9972,56.0,14.9,rob_upper_place.rst
+S6,shehnai_rob,2026-12-21 13:28,cb14f37,place,-250.6,-60653.5,16.4,0,not routed,13433.8,94997,62.5,7.4,shehnai_rob_place.rst
+S7,shehnai_rob,2026-12-21 13:33,cb14f37,place,-303.8,-81755.9,19.1,0,not routed,13293.7,92498,61.8,6.7,shehnai_rob_place.rst

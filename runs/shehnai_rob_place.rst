@@ -185,7 +185,9 @@ Worst store-data end (ps)       -36.5        -95.1
 
 The forwarded data then had further to go to the load pipes' pins, and the
 load queue's allocation paths, which share the south-west with them, lost
-as much again. The spread row stays.
+as much again. Each figure is one draw of the placer, which alone moves
+such figures by some percent, but the store-data ends, the aim of the move,
+got worse by 59 ps. The spread row stays.
 
 9. Not checked
 --------------

@@ -357,7 +357,8 @@ of ``pwr_sw_req`` must be held until ``pwr_sw_ack`` follows it. The request
 passes a two-stage synchronizer. ``pwr_sw_ack`` rises ten cycles after the
 upper rows are seen idle, which takes at least four cycles and as long as
 the oldest upper micro-op takes to commit. It falls 22 cycles after the
-controller sees the request low. The steps are given in the specification
+controller sees the request low, which is two to three cycles after the pin
+falls, so about 25 cycles after the pin. The steps are given in the specification
 (Power intent and modes). ``pwr_sw_ack`` is driven from a register on ``core_clk``. Both
 paths are timed with a maximum delay.
 

@@ -555,7 +555,8 @@ On              ``pwr_sw_ack`` low                      from ``c + 22``
 The clock gate passes its first edge a cycle after its enable rises, and the
 edge that ends the clock step still sees the reset, so the partition gets
 exactly 16 clock edges under reset. The request passes two synchronizer
-stages before ``power_ctl`` sees it.
+stages before ``power_ctl`` sees it, so ``pwr_sw_ack`` falls about 25 cycles
+after ``pwr_sw_req`` falls at the pin.
 
 A change of the request during a sequence is acted on after the sequence
 ends. No sequence starts while BIST is starting or running. ``power_ctl``

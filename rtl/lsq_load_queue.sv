@@ -17,10 +17,14 @@ module lsq_load_queue
   input  logic [ROB_SLOTS-1:0]              disp_is_load,
   input  logic [ROB_SLOTS-1:0]              disp_is_store,
   input  logic [ROB_SLOTS*ROB_IDX_W-1:0]    disp_rob_idx,
-  input  logic [ROB_SLOTS*SQ_IDX_W-1:0]     sq_offer_idx,
-  input  logic [ROB_SLOTS-1:0]              sq_offer_wrap,
   output logic [ROB_SLOTS*LQ_IDX_W-1:0]     lq_offer_idx,
-  output logic [ROB_SLOTS-1:0]              lq_offer_wrap,
+
+  // Accepted group and offered positions, shared with the store queue
+  output logic [ROB_SLOTS-1:0]              accept_load,
+  output logic [ROB_SLOTS-1:0]              accept_store,
+  output logic [ROB_SLOTS*ROB_IDX_W-1:0]    accept_rob_idx,
+  output logic [ROB_SLOTS*(LQ_IDX_W+1)-1:0] lq_place_pos,
+  input  logic [ROB_SLOTS*(SQ_IDX_W+1)-1:0] sq_place_pos,
   output logic                              lq_room,
   output logic                              lq_empty,
 
@@ -182,20 +186,20 @@ module lsq_load_queue
     count_ones = {1'b0, quad[0]} + {1'b0, quad[1]};
   endfunction
 
-  // Count of set bits, saturating at 16
-  function automatic logic [4:0] count_to_16(input logic [SLOTS-1:0] bits);
-    logic [4:0] block [BLOCKS];
-    logic [4:0] sum;
+  // Count of set bits, saturating at 32
+  function automatic logic [5:0] count_to_32(input logic [SLOTS-1:0] bits);
+    logic [5:0] block [BLOCKS];
+    logic [6:0] sum;
     for (int b = 0; b < BLOCKS; b++) begin
-      block[b] = 5'(count_ones(bits[8*b +: 8]));
+      block[b] = 6'(count_ones(bits[8*b +: 8]));
     end
     for (int step = 1; step < BLOCKS; step = step * 2) begin
       for (int b = 0; b + step < BLOCKS; b = b + 2 * step) begin
-        sum = block[b] + block[b+step];
-        block[b] = (sum > 5'd16) ? 5'd16 : sum;
+        sum = {1'b0, block[b]} + {1'b0, block[b+step]};
+        block[b] = (sum > 7'd32) ? 6'd32 : sum[5:0];
       end
     end
-    count_to_16 = block[0];
+    count_to_32 = block[0];
   endfunction
 
   function automatic logic [PARITY_W-1:0] entry_parity(input logic [ADDR_W-1:0] addr, input logic [MASK_W-1:0] mask);
@@ -239,40 +243,51 @@ module lsq_load_queue
   // ==========================================================================
   // Dispatch group
   // ==========================================================================
-  logic [ROB_SLOTS-1:0]  group_load;
-  logic [ROB_SLOTS-1:0]  group_store;
-  logic [3:0]            group_loads;
+  // The group accepted at the last edge, kept here for both queues. Its
+  // entries are written in the following cycle, from these registers, and
+  // are valid from the second cycle after acceptance, in time for an issue
+  // in the first.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accept_load <= '0;
+      accept_store <= '0;
+    end else begin
+      accept_load <= (disp_fire && !flush) ? (disp_uop_valid & disp_is_load) : '0;
+      accept_store <= (disp_fire && !flush) ? (disp_uop_valid & disp_is_store) : '0;
+    end
+    accept_rob_idx <= disp_rob_idx;
+  end
+
+  logic [3:0]            taken;
+  logic [3:0]            placing;
+  logic [ROB_SLOTS-1:0]  place_valid;
+  logic [POS_W-1:0]      place_pos_q [ROB_SLOTS];
   logic [ROB_IDX_W-1:0]  rank_rob [ROB_SLOTS];
   logic [SQ_POS_W-1:0]   rank_bound [ROB_SLOTS];
-  logic [3:0]            taken;
-  logic                  taken_any;
-  logic [ROB_SLOTS-1:0]  place_valid_q;
-  logic [POS_W-1:0]      place_pos_q [ROB_SLOTS];
-  logic [ROB_IDX_W-1:0]  place_rob_q [ROB_SLOTS];
-  logic [SQ_POS_W-1:0]   place_bound_q [ROB_SLOTS];
-
-  assign group_load = disp_uop_valid & disp_is_load;
-  assign group_store = disp_uop_valid & disp_is_store;
-
-  // Rank n is the n-th load of the group. Its store boundary is the SQ
-  // position the next store after it takes.
   logic [3:0]            loads_before [ROB_SLOTS];
   logic [3:0]            stores_before [ROB_SLOTS];
 
+  // Only the room decision waits for the group offered now
+  assign taken = (disp_fire && !flush) ? count_ones(disp_uop_valid & disp_is_load) : 4'd0;
+  assign placing = count_ones(accept_load);
+
+  // Rank n is the n-th load of the accepted group. Its boundary is the
+  // SQ position that the next store after it took.
   always_comb begin
     for (int k = 0; k < ROB_SLOTS; k++) begin
-      loads_before[k] = count_ones(group_load & ROB_SLOTS'((1 << k) - 1));
-      stores_before[k] = count_ones(group_store & ROB_SLOTS'((1 << k) - 1));
+      loads_before[k] = count_ones(accept_load & ROB_SLOTS'((1 << k) - 1));
+      stores_before[k] = count_ones(accept_store & ROB_SLOTS'((1 << k) - 1));
     end
     for (int n = 0; n < ROB_SLOTS; n++) begin
+      place_valid[n] = n < int'(placing);
       rank_rob[n] = '0;
       rank_bound[n] = '0;
       for (int k = 0; k < ROB_SLOTS; k++) begin
-        if (group_load[k] && int'(loads_before[k]) == n) begin
-          rank_rob[n] = rank_rob[n] | disp_rob_idx[ROB_IDX_W*k +: ROB_IDX_W];
+        if (accept_load[k] && int'(loads_before[k]) == n) begin
+          rank_rob[n] = rank_rob[n] | accept_rob_idx[ROB_IDX_W*k +: ROB_IDX_W];
           for (int m = 0; m < ROB_SLOTS; m++) begin
             if (int'(stores_before[k]) == m) begin
-              rank_bound[n] = rank_bound[n] | {sq_offer_wrap[m], sq_offer_idx[SQ_IDX_W*m +: SQ_IDX_W]};
+              rank_bound[n] = rank_bound[n] | sq_place_pos[SQ_POS_W*m +: SQ_POS_W];
             end
           end
         end
@@ -280,21 +295,20 @@ module lsq_load_queue
     end
   end
 
-  assign group_loads = count_ones(group_load);
-
-  assign taken = (disp_fire && !flush) ? group_loads : 4'd0;
-  assign taken_any = disp_fire && !flush && (|group_load);
-
   // ==========================================================================
   // Offered entries
   // ==========================================================================
-  // The next eight enabled positions after the tail are kept in offer_q.
-  // Each cycle a window of two aligned blocks from scan_q refills what the
-  // group takes. A disable change restarts the list from the tail.
-  logic [POS_W-1:0]    offer_q [ROB_SLOTS];
-  logic [3:0]          offer_count_q;
+  // list_q holds the next enabled positions after the tail, up to sixteen,
+  // before the accepted group is taken off. The offers are the list shifted
+  // by that group's size, so the group offered now sees them at once while
+  // the list itself is updated from registers. Each cycle a window of two
+  // aligned blocks from scan_q refills the list. A disable change empties
+  // it for a cycle and restarts it at the tail.
+  logic [POS_W-1:0]    list_q [16];
+  logic [4:0]          list_count_q;
   logic [POS_W-1:0]    scan_q;
   logic                room_q;
+  logic                relist_q;
   logic [POS_W-1:0]    head_q;
 
   logic [BLOCK_W-1:0]  scan_block;
@@ -303,17 +317,21 @@ module lsq_load_queue
   logic                next_block_wraps;
   logic                after_block_wraps;
   logic [15:0]         window;
+  logic [4:0]          window_total;
   logic [3:0]          window_found;
   logic [POS_W-1:0]    found_position [ROB_SLOTS];
-  logic [POS_W-1:0]    window_end;
-  logic [POS_W-1:0]    tail_now;
   logic [POS_W-1:0]    found_next [ROB_SLOTS];
-  logic [POS_W-1:0]    offer_next [ROB_SLOTS];
-  logic                room_next;
-  logic [3:0]          offer_count_next;
+  logic [POS_W-1:0]    window_end;
+  logic [POS_W-1:0]    shown [16];
+  logic [4:0]          shown_count;
+  logic [POS_W-1:0]    tail_now;
+  logic [POS_W-1:0]    list_next [16];
+  logic [4:0]          list_count_next;
   logic [POS_W-1:0]    scan_next;
+  logic [ROB_SLOTS:0]  room_after;
+  logic                room_next;
   logic                disable_event;
-  logic [4:0]          free_count;
+  logic [5:0]          free_count;
 
   assign scan_block = scan_q[LQ_IDX_W-1:3];
   assign next_block_wraps = int'(scan_block) == BLOCKS - 1;
@@ -347,15 +365,14 @@ module lsq_load_queue
     logic [2:0] high_before [8];
     logic [2:0] high_rank;
     logic [3:0] offset;
-    low_count = '0;
-    high_count = '0;
     for (int i = 0; i < 8; i++) begin
-      low_before[i] = low_count[2:0];
-      high_before[i] = high_count[2:0];
-      low_count = low_count + 4'(window[i]);
-      high_count = high_count + 4'(window[8+i]);
+      low_before[i] = 3'(count_ones(window[7:0] & 8'((1 << i) - 1)));
+      high_before[i] = 3'(count_ones(window[15:8] & 8'((1 << i) - 1)));
     end
-    window_found = (5'(low_count) + 5'(high_count) > 5'd8) ? 4'd8 : low_count + high_count;
+    low_count = count_ones(window[7:0]);
+    high_count = count_ones(window[15:8]);
+    window_total = 5'(low_count) + 5'(high_count);
+    window_found = (window_total > 5'd8) ? 4'd8 : window_total[3:0];
     for (int m = 0; m < ROB_SLOTS; m++) begin
       offset = '0;
       high_rank = 3'(4'(m) - low_count);
@@ -372,80 +389,42 @@ module lsq_load_queue
     end
   end
 
-  assign tail_now = (offer_count_q != 4'd0) ? offer_q[0] : scan_q;
-
-  // The late group size only steers a shifter and a few small selects.
-  // With no group the list refills from the window. A group is accepted
-  // only with all eight offers valid, so each size s >= 1 assumes a full
-  // list, and the offers shift by s into the found positions.
-  logic [POS_W-1:0]    fill_offer [ROB_SLOTS];
-  logic [3:0]          count_after [ROB_SLOTS+1];
-  logic [POS_W-1:0]    scan_after [ROB_SLOTS+1];
-  logic [ROB_SLOTS:0]  room_after;
-  logic [ROB_SLOTS:0]  taken_is;
-  logic [POS_W-1:0]    shift_line [5][2*ROB_SLOTS];
-
+  // Offers and the list after the accepted group
   always_comb begin
-    logic [3:0] needed;
-    needed = 4'd8 - offer_count_q;
-    for (int n = 0; n < ROB_SLOTS; n++) begin
-      fill_offer[n] = offer_q[n];
-      for (int r = 0; r < ROB_SLOTS; r++) begin
-        if (int'(offer_count_q) == r && n >= r) begin
-          fill_offer[n] = found_position[n-r];
+    for (int i = 0; i < 16; i++) begin
+      shown[i] = '0;
+      for (int s = 0; s <= ROB_SLOTS; s++) begin
+        if (int'(placing) == s && i + s < 16) begin
+          shown[i] = list_q[i+s];
         end
       end
     end
-    count_after[0] = (5'(offer_count_q) + 5'(window_found) > 5'd8) ? 4'd8 : offer_count_q + window_found;
-    scan_after[0] = scan_q;
-    if (needed != 4'd0) begin
-      scan_after[0] = window_end;
+    shown_count = (list_count_q > 5'(placing)) ? list_count_q - 5'(placing) : 5'd0;
+  end
+
+  assign tail_now = (shown_count != 5'd0) ? shown[0] : scan_q;
+
+  // Refill from the window, at most up to sixteen
+  always_comb begin
+    logic [4:0] appended;
+    appended = (5'(window_found) > 5'd16 - shown_count) ? 5'd16 - shown_count : 5'(window_found);
+    for (int i = 0; i < 16; i++) begin
+      list_next[i] = shown[i];
+      for (int c = 0; c < 16; c++) begin
+        if (int'(shown_count) == c && i >= c && i - c < ROB_SLOTS) begin
+          list_next[i] = found_position[(i-c)%ROB_SLOTS];
+        end
+      end
+    end
+    list_count_next = shown_count + appended;
+    scan_next = scan_q;
+    if (appended != 5'd0) begin
+      scan_next = window_end;
       for (int m = 0; m < ROB_SLOTS; m++) begin
-        if (int'(needed) == m + 1 && window_found > 4'(m)) begin
-          scan_after[0] = found_next[m];
+        if (int'(appended) == m + 1 && window_total > 5'(m + 1)) begin
+          scan_next = found_next[m];
         end
       end
-    end
-    room_after[0] = count_after[0] == 4'd8 && free_count >= 5'd8;
-    for (int s = 1; s <= ROB_SLOTS; s++) begin
-      count_after[s] = (window_found >= 4'(s)) ? 4'd8 : 4'(8 - s) + window_found;
-      scan_after[s] = (window_found >= 4'(s)) ? found_next[s-1] : window_end;
-      room_after[s] = window_found >= 4'(s) && free_count >= 5'(8 + s);
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < ROB_SLOTS; i++) begin
-      shift_line[0][i] = offer_q[i];
-      shift_line[0][ROB_SLOTS+i] = found_position[i];
-    end
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < 2*ROB_SLOTS; i++) begin
-        if (i + (1 << b) < 2*ROB_SLOTS && taken[b]) begin
-          shift_line[b+1][i] = shift_line[b][i + (1 << b)];
-        end else begin
-          shift_line[b+1][i] = shift_line[b][i];
-        end
-      end
-    end
-    for (int s = 0; s <= ROB_SLOTS; s++) begin
-      taken_is[s] = int'(taken) == s;
-    end
-  end
-
-  always_comb begin
-    offer_count_next = '0;
-    scan_next = '0;
-    room_next = 1'b0;
-    for (int s = 0; s <= ROB_SLOTS; s++) begin
-      if (taken_is[s]) begin
-        offer_count_next = offer_count_next | count_after[s];
-        scan_next = scan_next | scan_after[s];
-        room_next = room_next | room_after[s];
-      end
-    end
-    for (int n = 0; n < ROB_SLOTS; n++) begin
-      offer_next[n] = taken_any ? shift_line[4][n] : fill_offer[n];
     end
   end
 
@@ -456,58 +435,80 @@ module lsq_load_queue
   // Free entries are counted in the free region only, from the tail to the
   // head one lap on. An entry enabled again inside the occupied region is
   // not free until the head passes it.
-  assign free_count = count_to_16(enabled_slots & ~valid_slots & span(tail_now, {~head_q[POS_W-1], head_q[LQ_IDX_W-1:0]}));
+  // The count is registered. In the next cycle the accepted group's
+  // entries are taken off it, which leaves it short by at most the entries
+  // freed meanwhile. A disable change stops allocation for two cycles,
+  // which covers an entry disabled inside the region.
+  logic [5:0]          free_count_q;
+
+  assign free_count = count_to_32(enabled_slots & ~valid_slots & span(tail_now, {~head_q[POS_W-1], head_q[LQ_IDX_W-1:0]}));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      offer_count_q <= '0;
+      free_count_q <= '0;
+    end else begin
+      free_count_q <= free_count;
+    end
+  end
+
+
+  // Room for the next group, for each size of the group offered now
+  always_comb begin
+    for (int s = 0; s <= ROB_SLOTS; s++) begin
+      room_after[s] = list_count_next >= 5'(8 + s) && free_count_q >= 6'(8 + s) + 6'(placing);
+    end
+    room_next = 1'b0;
+    for (int s = 0; s <= ROB_SLOTS; s++) begin
+      if (int'(taken) == s) begin
+        room_next = room_after[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_count_q <= '0;
       scan_q <= '0;
       room_q <= 1'b0;
-      for (int n = 0; n < ROB_SLOTS; n++) begin
-        offer_q[n] <= '0;
+      relist_q <= 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        list_q[i] <= '0;
       end
     end else begin
-      offer_q <= offer_next;
+      list_q <= list_next;
+      relist_q <= disable_event;
       if (disable_event) begin
-        offer_count_q <= '0;
-        scan_q <= (offer_count_next != 4'd0) ? offer_next[0] : scan_next;
+        list_count_q <= list_count_next;
+        scan_q <= scan_next;
+        room_q <= 1'b0;
+      end else if (relist_q) begin
+        list_count_q <= '0;
+        scan_q <= tail_now;
         room_q <= 1'b0;
       end else begin
-        offer_count_q <= offer_count_next;
+        list_count_q <= list_count_next;
         scan_q <= scan_next;
         room_q <= room_next;
       end
     end
   end
 
-  // Allocation lands in the cycle after acceptance, from registers. The
-  // entries are valid from the second cycle after acceptance, in time for
-  // an issue in the first.
-
+  // Positions offered this cycle, which the accepted group will have taken
   always_ff @(posedge clk) begin
-    if (rst) begin
-      place_valid_q <= '0;
-    end else begin
-      for (int n = 0; n < ROB_SLOTS; n++) begin
-        place_valid_q[n] <= n < int'(taken);
-      end
-    end
     for (int n = 0; n < ROB_SLOTS; n++) begin
-      place_pos_q[n] <= offer_q[n];
-      place_rob_q[n] <= rank_rob[n];
-      place_bound_q[n] <= rank_bound[n];
+      place_pos_q[n] <= shown[n];
     end
   end
 
   always_comb begin
     for (int n = 0; n < ROB_SLOTS; n++) begin
-      lq_offer_idx[LQ_IDX_W*n +: LQ_IDX_W] = offer_q[n][LQ_IDX_W-1:0];
-      lq_offer_wrap[n] = offer_q[n][POS_W-1];
+      lq_offer_idx[LQ_IDX_W*n +: LQ_IDX_W] = shown[n][LQ_IDX_W-1:0];
+      lq_place_pos[POS_W*n +: POS_W] = place_pos_q[n];
     end
   end
 
   assign lq_room = room_q;
-  assign lq_empty = !(|valid_q) && !(|place_valid_q);
+  assign lq_empty = !(|valid_q) && !(|accept_load);
 
   // ==========================================================================
   // Load stage 1: address register
@@ -602,19 +603,28 @@ module lsq_load_queue
   // ==========================================================================
   // Entry parity
   // ==========================================================================
-  logic [LQ_DEPTH-1:0]  entry_error;
   logic [SLOTS-1:0]     error_first;
   logic                 fault_from_lq;
   logic [ROB_IDX_W-1:0] error_rob;
 
-  always_comb begin
-    for (int j = 0; j < LQ_DEPTH; j++) begin
-      entry_error[j] = executed_q[j] && !retire[j] && !flush && entry_parity(addr_q[j], mask_q[j]) != parity_q[j];
+  logic [LQ_DEPTH-1:0]  entry_error_q;
+  logic [LQ_DEPTH-1:0]  error_pending;
+
+  // The check is registered, and cleared by a new write of the entry, so a
+  // report starts from flops a cycle after the word is written.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_error_q <= '0;
+    end else begin
+      for (int j = 0; j < LQ_DEPTH; j++) begin
+        entry_error_q[j] <= !load_write[j] && executed_q[j] && entry_parity(addr_q[j], mask_q[j]) != parity_q[j];
+      end
     end
   end
 
-  assign error_first = lowest_one(to_slots(entry_error));
-  assign fault_from_lq = !sq_fault_req && (|entry_error);
+  assign error_pending = entry_error_q & executed_q & ~retire & {LQ_DEPTH{!flush}};
+  assign error_first = lowest_one(to_slots(error_pending));
+  assign fault_from_lq = !sq_fault_req && (|error_pending);
 
   always_comb begin
     error_rob = '0;
@@ -661,10 +671,10 @@ module lsq_load_queue
       alloc_rob[j] = '0;
       alloc_bound[j] = '0;
       for (int n = 0; n < ROB_SLOTS; n++) begin
-        if (place_valid_q[n] && int'(place_pos_q[n][LQ_IDX_W-1:0]) == j) begin
+        if (place_valid[n] && int'(place_pos_q[n][LQ_IDX_W-1:0]) == j) begin
           alloc[j] = !flush;
-          alloc_rob[j] = alloc_rob[j] | place_rob_q[n];
-          alloc_bound[j] = alloc_bound[j] | place_bound_q[n];
+          alloc_rob[j] = alloc_rob[j] | rank_rob[n];
+          alloc_bound[j] = alloc_bound[j] | rank_bound[n];
         end
       end
     end
@@ -740,16 +750,18 @@ module lsq_load_queue
   // cycle are not valid and cannot be allocated again before it catches up.
   logic [SLOTS-1:0]    head_first;
   logic [LQ_IDX_W-1:0] head_index;
+  logic                head_same_lap;
 
   assign head_first = first_from(valid_slots, head_q[LQ_IDX_W-1:0]);
   assign head_index = encode(head_first);
+  assign head_same_lap = |(valid_slots & at_or_above(head_q[LQ_IDX_W-1:0]));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
     end else if (|valid_q) begin
-      head_q <= {head_q[POS_W-1] ^ (head_index < head_q[LQ_IDX_W-1:0]), head_index};
-    end else if (place_valid_q[0]) begin
+      head_q <= {head_q[POS_W-1] ^ !head_same_lap, head_index};
+    end else if (place_valid[0]) begin
       head_q <= place_pos_q[0];
     end else begin
       head_q <= tail_now;

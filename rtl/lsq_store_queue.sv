@@ -14,13 +14,15 @@ module lsq_store_queue
   // Dispatch
   input  logic                              disp_fire,
   input  logic [ROB_SLOTS-1:0]              disp_uop_valid,
-  input  logic [ROB_SLOTS-1:0]              disp_is_load,
   input  logic [ROB_SLOTS-1:0]              disp_is_store,
-  input  logic [ROB_SLOTS*ROB_IDX_W-1:0]    disp_rob_idx,
-  input  logic [ROB_SLOTS*LQ_IDX_W-1:0]     lq_offer_idx,
-  input  logic [ROB_SLOTS-1:0]              lq_offer_wrap,
   output logic [ROB_SLOTS*SQ_IDX_W-1:0]     sq_offer_idx,
-  output logic [ROB_SLOTS-1:0]              sq_offer_wrap,
+
+  // Accepted group and offered positions, shared with the load queue
+  input  logic [ROB_SLOTS-1:0]              accept_load,
+  input  logic [ROB_SLOTS-1:0]              accept_store,
+  input  logic [ROB_SLOTS*ROB_IDX_W-1:0]    accept_rob_idx,
+  input  logic [ROB_SLOTS*(LQ_IDX_W+1)-1:0] lq_place_pos,
+  output logic [ROB_SLOTS*(SQ_IDX_W+1)-1:0] sq_place_pos,
 
   // Room and idle
   input  logic                              lq_room,
@@ -221,20 +223,20 @@ module lsq_store_queue
     count_ones = {1'b0, quad[0]} + {1'b0, quad[1]};
   endfunction
 
-  // Count of set bits, saturating at 16
-  function automatic logic [4:0] count_to_16(input logic [SLOTS-1:0] bits);
-    logic [4:0] block [BLOCKS];
-    logic [4:0] sum;
+  // Count of set bits, saturating at 32
+  function automatic logic [5:0] count_to_32(input logic [SLOTS-1:0] bits);
+    logic [5:0] block [BLOCKS];
+    logic [6:0] sum;
     for (int b = 0; b < BLOCKS; b++) begin
-      block[b] = 5'(count_ones(bits[8*b +: 8]));
+      block[b] = 6'(count_ones(bits[8*b +: 8]));
     end
     for (int step = 1; step < BLOCKS; step = step * 2) begin
       for (int b = 0; b + step < BLOCKS; b = b + 2 * step) begin
-        sum = block[b] + block[b+step];
-        block[b] = (sum > 5'd16) ? 5'd16 : sum;
+        sum = {1'b0, block[b]} + {1'b0, block[b+step]};
+        block[b] = (sum > 7'd32) ? 6'd32 : sum[5:0];
       end
     end
-    count_to_16 = block[0];
+    count_to_32 = block[0];
   endfunction
 
   function automatic logic [PARITY_W-1:0] entry_parity(input logic [ADDR_W-1:0] addr, input logic [MASK_W-1:0] mask);
@@ -293,40 +295,36 @@ module lsq_store_queue
   // ==========================================================================
   // Dispatch group
   // ==========================================================================
-  logic [ROB_SLOTS-1:0]  group_load;
-  logic [ROB_SLOTS-1:0]  group_store;
-  logic [3:0]            group_stores;
+  logic [3:0]            taken;
+  logic [3:0]            placing;
+  logic [ROB_SLOTS-1:0]  place_valid;
+  logic [POS_W-1:0]      place_pos_q [ROB_SLOTS];
   logic [ROB_IDX_W-1:0]  rank_rob [ROB_SLOTS];
   logic [LQ_POS_W-1:0]   rank_bound [ROB_SLOTS];
-  logic [3:0]            taken;
-  logic                  taken_any;
-  logic [ROB_SLOTS-1:0]  place_valid_q;
-  logic [POS_W-1:0]      place_pos_q [ROB_SLOTS];
-  logic [ROB_IDX_W-1:0]  place_rob_q [ROB_SLOTS];
-  logic [LQ_POS_W-1:0]   place_bound_q [ROB_SLOTS];
-
-  assign group_load = disp_uop_valid & disp_is_load;
-  assign group_store = disp_uop_valid & disp_is_store;
-
-  // Rank n is the n-th store of the group. Its load boundary is the LQ
-  // position the next load after it takes.
-  logic [3:0]            loads_before [ROB_SLOTS];
   logic [3:0]            stores_before [ROB_SLOTS];
+  logic [3:0]            loads_before [ROB_SLOTS];
 
+  // Only the room decision waits for the group offered now
+  assign taken = (disp_fire && !flush) ? count_ones(disp_uop_valid & disp_is_store) : 4'd0;
+  assign placing = count_ones(accept_store);
+
+  // Rank n is the n-th store of the accepted group. Its boundary is the
+  // LQ position that the next load after it took.
   always_comb begin
     for (int k = 0; k < ROB_SLOTS; k++) begin
-      loads_before[k] = count_ones(group_load & ROB_SLOTS'((1 << k) - 1));
-      stores_before[k] = count_ones(group_store & ROB_SLOTS'((1 << k) - 1));
+      stores_before[k] = count_ones(accept_store & ROB_SLOTS'((1 << k) - 1));
+      loads_before[k] = count_ones(accept_load & ROB_SLOTS'((1 << k) - 1));
     end
     for (int n = 0; n < ROB_SLOTS; n++) begin
+      place_valid[n] = n < int'(placing);
       rank_rob[n] = '0;
       rank_bound[n] = '0;
       for (int k = 0; k < ROB_SLOTS; k++) begin
-        if (group_store[k] && int'(stores_before[k]) == n) begin
-          rank_rob[n] = rank_rob[n] | disp_rob_idx[ROB_IDX_W*k +: ROB_IDX_W];
+        if (accept_store[k] && int'(stores_before[k]) == n) begin
+          rank_rob[n] = rank_rob[n] | accept_rob_idx[ROB_IDX_W*k +: ROB_IDX_W];
           for (int m = 0; m < ROB_SLOTS; m++) begin
             if (int'(loads_before[k]) == m) begin
-              rank_bound[n] = rank_bound[n] | {lq_offer_wrap[m], lq_offer_idx[LQ_IDX_W*m +: LQ_IDX_W]};
+              rank_bound[n] = rank_bound[n] | lq_place_pos[LQ_POS_W*m +: LQ_POS_W];
             end
           end
         end
@@ -334,62 +332,21 @@ module lsq_store_queue
     end
   end
 
-  assign group_stores = count_ones(group_store);
-
-  assign taken = (disp_fire && !flush) ? group_stores : 4'd0;
-  assign taken_any = disp_fire && !flush && (|group_store);
-
-  // ==========================================================================
-  // Head and flush rollback
-  // ==========================================================================
-  // A flush frees the uncommitted stores, which are the youngest. In the
-  // next cycle the tail moves back to just after the youngest store left,
-  // or to the drain position if that has stepped over disabled entries
-  // beyond it, so the queue keeps no holes. The head follows the valid bits a cycle
-  // late. Entries freed in that cycle are not valid and cannot be
-  // allocated again before it catches up.
-  logic [POS_W-1:0]    head_q;
-  logic [POS_W-1:0]    tail_now;
-  logic                rollback_due_q;
-  logic [POS_W-1:0]    drain_pos_q;
-  logic [SLOTS-1:0]    wrapped;
-  logic [SLOTS-1:0]    youngest;
-  logic [POS_W-1:0]    after_youngest;
-  logic [POS_W-1:0]    rollback;
-  logic [SLOTS-1:0]    head_first;
-
-  assign wrapped = valid_slots & ~at_or_above(head_q[SQ_IDX_W-1:0]);
-  assign youngest = highest_one((|wrapped) ? wrapped : valid_slots);
-  assign after_youngest = next_position(position_of(encode(youngest), head_q));
-  assign rollback = ((|valid_q) && !ahead_or_equal(drain_pos_q, after_youngest)) ? after_youngest : drain_pos_q;
-  assign head_first = first_from(valid_slots, head_q[SQ_IDX_W-1:0]);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_q <= '0;
-      rollback_due_q <= 1'b0;
-    end else begin
-      rollback_due_q <= flush;
-      if (|valid_q) begin
-        head_q <= position_of(encode(head_first), head_q);
-      end else if (place_valid_q[0]) begin
-        head_q <= place_pos_q[0];
-      end else begin
-        head_q <= tail_now;
-      end
-    end
-  end
-
   // ==========================================================================
   // Offered entries
   // ==========================================================================
-  // The next eight enabled positions after the tail are kept in offer_q.
-  // Each cycle a window of two aligned blocks from scan_q refills what the
-  // group takes. A disable change or a flush restarts the list.
-  logic [POS_W-1:0]    offer_q [ROB_SLOTS];
-  logic [3:0]          offer_count_q;
+  // list_q holds the next enabled positions after the tail, up to sixteen,
+  // before the accepted group is taken off. The offers are the list shifted
+  // by that group's size, so the group offered now sees them at once while
+  // the list itself is updated from registers. Each cycle a window of two
+  // aligned blocks from scan_q refills the list. A disable change empties
+  // it for a cycle and restarts it at the tail.
+  logic [POS_W-1:0]    list_q [16];
+  logic [4:0]          list_count_q;
   logic [POS_W-1:0]    scan_q;
   logic                room_q;
+  logic                relist_q;
+  logic [POS_W-1:0]    head_q;
 
   logic [BLOCK_W-1:0]  scan_block;
   logic [BLOCK_W-1:0]  next_block;
@@ -397,16 +354,21 @@ module lsq_store_queue
   logic                next_block_wraps;
   logic                after_block_wraps;
   logic [15:0]         window;
+  logic [4:0]          window_total;
   logic [3:0]          window_found;
   logic [POS_W-1:0]    found_position [ROB_SLOTS];
-  logic [POS_W-1:0]    window_end;
   logic [POS_W-1:0]    found_next [ROB_SLOTS];
-  logic [POS_W-1:0]    offer_next [ROB_SLOTS];
-  logic                room_next;
-  logic [3:0]          offer_count_next;
+  logic [POS_W-1:0]    window_end;
+  logic [POS_W-1:0]    shown [16];
+  logic [4:0]          shown_count;
+  logic [POS_W-1:0]    tail_now;
+  logic [POS_W-1:0]    list_next [16];
+  logic [4:0]          list_count_next;
   logic [POS_W-1:0]    scan_next;
+  logic [ROB_SLOTS:0]  room_after;
+  logic                room_next;
   logic                disable_event;
-  logic [4:0]          free_count;
+  logic [5:0]          free_count;
 
   assign scan_block = scan_q[SQ_IDX_W-1:3];
   assign next_block_wraps = int'(scan_block) == BLOCKS - 1;
@@ -440,15 +402,14 @@ module lsq_store_queue
     logic [2:0] high_before [8];
     logic [2:0] high_rank;
     logic [3:0] offset;
-    low_count = '0;
-    high_count = '0;
     for (int i = 0; i < 8; i++) begin
-      low_before[i] = low_count[2:0];
-      high_before[i] = high_count[2:0];
-      low_count = low_count + 4'(window[i]);
-      high_count = high_count + 4'(window[8+i]);
+      low_before[i] = 3'(count_ones(window[7:0] & 8'((1 << i) - 1)));
+      high_before[i] = 3'(count_ones(window[15:8] & 8'((1 << i) - 1)));
     end
-    window_found = (5'(low_count) + 5'(high_count) > 5'd8) ? 4'd8 : low_count + high_count;
+    low_count = count_ones(window[7:0]);
+    high_count = count_ones(window[15:8]);
+    window_total = 5'(low_count) + 5'(high_count);
+    window_found = (window_total > 5'd8) ? 4'd8 : window_total[3:0];
     for (int m = 0; m < ROB_SLOTS; m++) begin
       offset = '0;
       high_rank = 3'(4'(m) - low_count);
@@ -465,153 +426,175 @@ module lsq_store_queue
     end
   end
 
-  assign tail_now = (offer_count_q != 4'd0) ? offer_q[0] : scan_q;
-
-  // The late group size only steers a shifter and a few small selects.
-  // With no group the list refills from the window. A group is accepted
-  // only with all eight offers valid, so each size s >= 1 assumes a full
-  // list, and the offers shift by s into the found positions.
-  logic [POS_W-1:0]    fill_offer [ROB_SLOTS];
-  logic [3:0]          count_after [ROB_SLOTS+1];
-  logic [POS_W-1:0]    scan_after [ROB_SLOTS+1];
-  logic [ROB_SLOTS:0]  room_after;
-  logic [ROB_SLOTS:0]  taken_is;
-  logic [POS_W-1:0]    shift_line [5][2*ROB_SLOTS];
-
+  // Offers and the list after the accepted group
   always_comb begin
-    logic [3:0] needed;
-    needed = 4'd8 - offer_count_q;
-    for (int n = 0; n < ROB_SLOTS; n++) begin
-      fill_offer[n] = offer_q[n];
-      for (int r = 0; r < ROB_SLOTS; r++) begin
-        if (int'(offer_count_q) == r && n >= r) begin
-          fill_offer[n] = found_position[n-r];
+    for (int i = 0; i < 16; i++) begin
+      shown[i] = '0;
+      for (int s = 0; s <= ROB_SLOTS; s++) begin
+        if (int'(placing) == s && i + s < 16) begin
+          shown[i] = list_q[i+s];
         end
       end
     end
-    count_after[0] = (5'(offer_count_q) + 5'(window_found) > 5'd8) ? 4'd8 : offer_count_q + window_found;
-    scan_after[0] = scan_q;
-    if (needed != 4'd0) begin
-      scan_after[0] = window_end;
+    shown_count = (list_count_q > 5'(placing)) ? list_count_q - 5'(placing) : 5'd0;
+  end
+
+  assign tail_now = (shown_count != 5'd0) ? shown[0] : scan_q;
+
+  // Refill from the window, at most up to sixteen
+  always_comb begin
+    logic [4:0] appended;
+    appended = (5'(window_found) > 5'd16 - shown_count) ? 5'd16 - shown_count : 5'(window_found);
+    for (int i = 0; i < 16; i++) begin
+      list_next[i] = shown[i];
+      for (int c = 0; c < 16; c++) begin
+        if (int'(shown_count) == c && i >= c && i - c < ROB_SLOTS) begin
+          list_next[i] = found_position[(i-c)%ROB_SLOTS];
+        end
+      end
+    end
+    list_count_next = shown_count + appended;
+    scan_next = scan_q;
+    if (appended != 5'd0) begin
+      scan_next = window_end;
       for (int m = 0; m < ROB_SLOTS; m++) begin
-        if (int'(needed) == m + 1 && window_found > 4'(m)) begin
-          scan_after[0] = found_next[m];
+        if (int'(appended) == m + 1 && window_total > 5'(m + 1)) begin
+          scan_next = found_next[m];
         end
       end
     end
-    room_after[0] = count_after[0] == 4'd8 && free_count >= 5'd8;
-    for (int s = 1; s <= ROB_SLOTS; s++) begin
-      count_after[s] = (window_found >= 4'(s)) ? 4'd8 : 4'(8 - s) + window_found;
-      scan_after[s] = (window_found >= 4'(s)) ? found_next[s-1] : window_end;
-      room_after[s] = window_found >= 4'(s) && free_count >= 5'(8 + s);
-    end
   end
 
-  always_comb begin
-    for (int i = 0; i < ROB_SLOTS; i++) begin
-      shift_line[0][i] = offer_q[i];
-      shift_line[0][ROB_SLOTS+i] = found_position[i];
-    end
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < 2*ROB_SLOTS; i++) begin
-        if (i + (1 << b) < 2*ROB_SLOTS && taken[b]) begin
-          shift_line[b+1][i] = shift_line[b][i + (1 << b)];
-        end else begin
-          shift_line[b+1][i] = shift_line[b][i];
-        end
-      end
-    end
-    for (int s = 0; s <= ROB_SLOTS; s++) begin
-      taken_is[s] = int'(taken) == s;
-    end
-  end
-
-  always_comb begin
-    offer_count_next = '0;
-    scan_next = '0;
-    room_next = 1'b0;
-    for (int s = 0; s <= ROB_SLOTS; s++) begin
-      if (taken_is[s]) begin
-        offer_count_next = offer_count_next | count_after[s];
-        scan_next = scan_next | scan_after[s];
-        room_next = room_next | room_after[s];
-      end
-    end
-    for (int n = 0; n < ROB_SLOTS; n++) begin
-      offer_next[n] = taken_any ? shift_line[4][n] : fill_offer[n];
-    end
-  end
-
+  // Disable changes
   assign disable_event = (reg_dis_write && reg_dis_word >= 5'd20 && reg_dis_word <= 5'd21)
                       || ((dis_set_valid || dis_clear_valid) && dis_record >= RECORD_IDX_W'(SQ_RECORD_BASE) && dis_record < RECORD_IDX_W'(SQ_RECORD_BASE + SQ_DEPTH));
 
   // Free entries are counted in the free region only, from the tail to the
   // head one lap on. An entry enabled again inside the occupied region is
   // not free until the head passes it.
-  assign free_count = count_to_16(enabled_slots & ~valid_slots & span(tail_now, {~head_q[POS_W-1], head_q[SQ_IDX_W-1:0]}));
+  // The count is registered. In the next cycle the accepted group's
+  // entries are taken off it, which leaves it short by at most the entries
+  // freed meanwhile. A disable change stops allocation for two cycles,
+  // which covers an entry disabled inside the region.
+  logic [5:0]          free_count_q;
+
+  assign free_count = count_to_32(enabled_slots & ~valid_slots & span(tail_now, {~head_q[POS_W-1], head_q[SQ_IDX_W-1:0]}));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      offer_count_q <= '0;
+      free_count_q <= '0;
+    end else begin
+      free_count_q <= free_count;
+    end
+  end
+
+
+  // Room for the next group, for each size of the group offered now
+  always_comb begin
+    for (int s = 0; s <= ROB_SLOTS; s++) begin
+      room_after[s] = list_count_next >= 5'(8 + s) && free_count_q >= 6'(8 + s) + 6'(placing);
+    end
+    room_next = 1'b0;
+    for (int s = 0; s <= ROB_SLOTS; s++) begin
+      if (int'(taken) == s) begin
+        room_next = room_after[s];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Head and flush rollback
+  // ==========================================================================
+  // A flush frees the uncommitted stores, which are the youngest. In the
+  // next cycle the tail moves back to just after the youngest store left,
+  // or to the drain position if that has stepped over disabled entries
+  // beyond it, so the queue keeps no holes. The head follows the valid bits a cycle
+  // late. Entries freed in that cycle are not valid and cannot be
+  // allocated again before it catches up.
+  logic                rollback_due_q;
+  logic [POS_W-1:0]    drain_pos_q;
+  logic [SLOTS-1:0]    wrapped;
+  logic [SLOTS-1:0]    youngest;
+  logic [POS_W-1:0]    after_youngest;
+  logic [POS_W-1:0]    rollback;
+  logic [SLOTS-1:0]    head_first;
+
+  assign wrapped = valid_slots & ~at_or_above(head_q[SQ_IDX_W-1:0]);
+  assign youngest = highest_one((|wrapped) ? wrapped : valid_slots);
+  assign after_youngest = next_position(position_of(encode(youngest), head_q));
+  assign rollback = ((|valid_q) && !ahead_or_equal(drain_pos_q, after_youngest)) ? after_youngest : drain_pos_q;
+  assign head_first = first_from(valid_slots, head_q[SQ_IDX_W-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_q <= '0;
+      rollback_due_q <= 1'b0;
+    end else begin
+      rollback_due_q <= flush;
+      if (|valid_q) begin
+        head_q <= {head_q[POS_W-1] ^ !(|(valid_slots & at_or_above(head_q[SQ_IDX_W-1:0]))), encode(head_first)};
+      end else if (place_valid[0]) begin
+        head_q <= place_pos_q[0];
+      end else begin
+        head_q <= tail_now;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_count_q <= '0;
       scan_q <= '0;
       room_q <= 1'b0;
-      for (int n = 0; n < ROB_SLOTS; n++) begin
-        offer_q[n] <= '0;
+      relist_q <= 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        list_q[i] <= '0;
       end
     end else begin
-      offer_q <= offer_next;
-      if (flush) begin
-        offer_count_q <= '0;
+      list_q <= list_next;
+      relist_q <= disable_event;
+      if (flush || disable_event) begin
+        list_count_q <= list_count_next;
+        scan_q <= scan_next;
         room_q <= 1'b0;
       end else if (rollback_due_q) begin
-        offer_count_q <= '0;
+        list_count_q <= '0;
         scan_q <= rollback;
         room_q <= 1'b0;
-      end else if (disable_event) begin
-        offer_count_q <= '0;
-        scan_q <= (offer_count_next != 4'd0) ? offer_next[0] : scan_next;
+      end else if (relist_q) begin
+        list_count_q <= '0;
+        scan_q <= tail_now;
         room_q <= 1'b0;
       end else begin
-        offer_count_q <= offer_count_next;
+        list_count_q <= list_count_next;
         scan_q <= scan_next;
         room_q <= room_next;
       end
     end
   end
 
-  // Allocation lands in the cycle after acceptance, from registers. The
-  // entries are valid from the second cycle after acceptance, in time for
-  // an issue in the first.
-
+  // Positions offered this cycle, which the accepted group will have taken
   always_ff @(posedge clk) begin
-    if (rst) begin
-      place_valid_q <= '0;
-    end else begin
-      for (int n = 0; n < ROB_SLOTS; n++) begin
-        place_valid_q[n] <= n < int'(taken);
-      end
-    end
     for (int n = 0; n < ROB_SLOTS; n++) begin
-      place_pos_q[n] <= offer_q[n];
-      place_rob_q[n] <= rank_rob[n];
-      place_bound_q[n] <= rank_bound[n];
+      place_pos_q[n] <= shown[n];
     end
   end
 
   always_comb begin
     for (int n = 0; n < ROB_SLOTS; n++) begin
-      sq_offer_idx[SQ_IDX_W*n +: SQ_IDX_W] = offer_q[n][SQ_IDX_W-1:0];
-      sq_offer_wrap[n] = offer_q[n][POS_W-1];
+      sq_offer_idx[SQ_IDX_W*n +: SQ_IDX_W] = shown[n][SQ_IDX_W-1:0];
+      sq_place_pos[POS_W*n +: POS_W] = place_pos_q[n];
     end
   end
 
   assign lsq_room = lq_room && room_q;
-  assign lsq_empty = lq_empty && !(|valid_q) && !(|place_valid_q);
+  assign lsq_empty = lq_empty && !(|valid_q) && !(|accept_store);
 
   // ==========================================================================
   // Entry parity
   // ==========================================================================
   logic [SQ_DEPTH-1:0]  entry_error;
+  logic [SQ_DEPTH-1:0]  store_write;
 
   logic [SQ_DEPTH-1:0]  entry_error_q;
 
@@ -627,7 +610,7 @@ module lsq_store_queue
     if (rst) begin
       entry_error_q <= '0;
     end else begin
-      entry_error_q <= entry_error;
+      entry_error_q <= entry_error & ~store_write;
     end
   end
 
@@ -662,7 +645,6 @@ module lsq_store_queue
   logic [ST_PIPES-1:0]  inject_pipe;
   logic [FLIP_W-1:0]    pipe_word [ST_PIPES];
   logic [DATA_W-1:0]    pipe_data [ST_PIPES];
-  logic [SQ_DEPTH-1:0]  store_write;
   logic [FLIP_W-1:0]    write_word [SQ_DEPTH];
   logic [PARITY_W-1:0]  write_parity [SQ_DEPTH];
   logic [MASK_W-1:0]    write_data_parity [SQ_DEPTH];
@@ -915,7 +897,7 @@ module lsq_store_queue
 
   // A committed store found faulty at the drain point is held there for good
   assign late_trigger = candidate_committed[0] && candidate_bad[0] && !rollback_q && !uncorrectable_q;
-  assign step_over = !candidate_present && !rollback_due_q && drain_pos_q != (place_valid_q[0] ? place_pos_q[0] : tail_now);
+  assign step_over = !candidate_present && !rollback_due_q && drain_pos_q != (place_valid[0] ? place_pos_q[0] : tail_now);
 
   assign issue_ok = !stall_q && !rollback_q && !uncorrectable_q;
   assign drain_issue = issue_ok ? candidate_ready : 2'b00;
@@ -1032,7 +1014,7 @@ module lsq_store_queue
   logic [SLOTS-1:0]     fault_first;
   logic [ROB_IDX_W-1:0] fault_rob;
 
-  assign fault_candidates = to_slots(entry_error & ~committed_now & ~reported_q) & (flush ? '0 : '1);
+  assign fault_candidates = to_slots(entry_error_q & valid_q & ~committed_now & ~reported_q) & (flush ? '0 : '1);
   assign fault_first = lowest_one(fault_candidates);
 
   always_comb begin
@@ -1062,10 +1044,10 @@ module lsq_store_queue
       alloc_rob[k] = '0;
       alloc_bound[k] = '0;
       for (int n = 0; n < ROB_SLOTS; n++) begin
-        if (place_valid_q[n] && int'(place_pos_q[n][SQ_IDX_W-1:0]) == k) begin
+        if (place_valid[n] && int'(place_pos_q[n][SQ_IDX_W-1:0]) == k) begin
           alloc[k] = !flush;
-          alloc_rob[k] = alloc_rob[k] | place_rob_q[n];
-          alloc_bound[k] = alloc_bound[k] | place_bound_q[n];
+          alloc_rob[k] = alloc_rob[k] | rank_rob[n];
+          alloc_bound[k] = alloc_bound[k] | rank_bound[n];
         end
       end
       data_bad[k] = 1'b0;

@@ -149,8 +149,9 @@ in ``iso_clamp``, with the signal on input A and the clamp enable on input B.
 The clamps are placed in the always-on region along the partition's east
 edge. While the enable is low every partition output reads 0, which each
 receiver takes as not valid. A netlist check shows that every signal leaving
-VDD_SW passes a clamp. The partition's scan outputs are clamped too, and the
-clamps are open in test mode, so scan through the partition needs VDD_SW on.
+VDD_SW passes a clamp. The partition's six scan outputs pass clamps of their
+own, which also open while ``test_mode`` is high, so scan through the
+partition needs VDD_SW on.
 
 Scan
 ====
@@ -167,8 +168,9 @@ Chains     Clock        Supply      Logic
 8 to 39    core_clk     VDD         Rest of the top
 =========  ===========  ==========  ================================
 
-``scan_en`` selects shift and ``test_mode`` enables every clock gate and
-opens the clamps. Both clocks shift at 10 ns. Memory BIST is started and
+``scan_en`` selects shift. ``test_mode`` enables every clock gate, opens the
+clamps of the partition's scan outputs and takes each reset straight from
+its pin. Both clocks shift at 10 ns. Memory BIST is started and
 read over AXI4-Lite, and covers all 24 macros, the upper eight only while
 VDD_SW is on.
 
@@ -176,9 +178,9 @@ Partition abstract
 ==================
 
 ``rob_upper`` is a rectangle at the west end of the block, at the block's
-origin in orientation R0. Its abstract carries its 1,036 pins on its east
-edge, facing the ROB logic. Its own power grid has pins on its top supply layer, which the top's VDD_SW
-straps join. Its timing views are made for each corner from its own
+origin in orientation R0, 25.92 um wide and 129.6 um high. Its abstract
+carries its 1,036 pins on its east edge, facing the ROB logic. Its own power
+grid ends in pins on M7, which the top's VDD_SW straps on M8 and M9 join. Its timing views are made for each corner from its own
 constraints. The partition is built and checked on its own and then placed
 as a macro in the top, and timing across both levels is also checked flat.
 
@@ -188,8 +190,7 @@ Floorplan and abutment
 The block's die is an L of 255.744 by 159.840 um, 1.6:1 overall, with the
 northeast quarter notched for the physical register file above y = 82.080 um
 and east of x = 131.328 um. The outline is set again when ``LQ_DEPTH`` is
-chosen. The edges
-and their neighbours are listed below.
+chosen. The edges and their neighbours are listed below.
 
 ==============  ======================  ==========================================
 Edge            Neighbour               Ports

@@ -8,6 +8,8 @@
 set MACRO_MASTERS {fakeregfile_32x46}
 set BLOCK_VIEWS   {}
 set DONT_USE      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN* CKINV* CKBUF*}
+set KEEP_CELLS    {}
+set KEEP_NETS     {}
 
 # ----------------------------------------------------------------------------
 # Floorplan

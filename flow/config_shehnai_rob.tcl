@@ -9,6 +9,12 @@ set MACRO_MASTERS {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64}
 set BLOCK_VIEWS   {build/flow/rob_upper/views/rob_upper}
 set DONT_USE      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN* CKINV* CKBUF*}
 
+# The clamps on the partition's outputs stay single AND2 cells, driven
+# straight from the partition's pins, which the check of every signal
+# leaving VDD_SW looks for.
+set KEEP_CELLS    {u_iso.* u_clamp_scan.*}
+set KEEP_NETS     {u_iso.*/A u_clamp_scan.*/A}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

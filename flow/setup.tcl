@@ -42,6 +42,16 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use $DONT_USE
 
+# Cells and nets that repair must leave as they are, such as the clamps on
+# every partition output, which timing repair would otherwise merge into the
+# logic behind them, and the wires from the partition's pins to them.
+foreach pattern $KEEP_CELLS {
+  set_dont_touch [get_cells $pattern]
+}
+foreach pattern $KEEP_NETS {
+  set_dont_touch [get_nets -of_objects [get_pins $pattern]]
+}
+
 # ----------------------------------------------------------------------------
 # Stage result
 # ----------------------------------------------------------------------------

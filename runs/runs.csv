@@ -11,3 +11,4 @@ S5,shehnai_rob,2026-12-21 13:23,93934cf + working tree,place,-169.6,-35964.2,16.
 U5,rob_upper,2026-12-21 13:28,cb14f37,place,11.7,0.0,24.4,0,not routed,1207.0,9972,56.0,14.9,rob_upper_place.rst
 S6,shehnai_rob,2026-12-21 13:28,cb14f37,place,-250.6,-60653.5,16.4,0,not routed,13433.8,94997,62.5,7.4,shehnai_rob_place.rst
 S7,shehnai_rob,2026-12-21 13:33,cb14f37,place,-303.8,-81755.9,19.1,0,not routed,13293.7,92498,61.8,6.7,shehnai_rob_place.rst
+S8,shehnai_rob,2026-12-21 13:47,cb14f37 + working tree of 13:37,place,-146.1,-21584.3,16.2,0,not routed,13654.4,97744,63.5,9.3,shehnai_rob_place.rst

@@ -2,7 +2,7 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S7
+shehnai_rob placement, runs S1 to S8
 ====================================
 
 The top was synthesized with the partition as a black box and placed on
@@ -189,8 +189,32 @@ as much again. Each figure is one draw of the placer, which alone moves
 such figures by some percent, but the store-data ends, the aim of the move,
 got worse by 59 ps. The spread row stays.
 
-9. Not checked
---------------
+9. Clamps merged by repair (S8)
+-------------------------------
+
+Reading the commit loop's path through the partition showed no clamp on
+it: the clamp on head_valid[7] had become an AO32 with the commit logic
+behind it. Timing repair rebuilds cones of logic, and it had merged 16 of
+the 400 clamps on the partition's outputs, in S2 to S7 alike, which breaks
+the isolation of VDD_SW. The clamp cells and the wires from the
+partition's pins to them are now kept out of repair in every stage. S8,
+placed from the working tree of 13:37 (the LSQ's timing edits in progress),
+keeps all 406 clamps as single AND2 cells:
+
+.. code-block:: text
+
+    192.3  328.0 v u_upper/head_valid[7] (rob_upper)
+     33.8  361.8 v u_iso.g_clamp[7].u_and/Y (AND2x2_ASAP7_75t_R)
+     ...
+                   -5.3   slack (VIOLATED)    u_commit.exc_offset_q[7]/D
+
+The commit loop through the partition is thus within 6 ps of its period.
+S8 misses by 146.1 ps (TNS -21.6 ns, 97,744 placed cells), its worst ends
+all in the LSQ's offer list and free count, and the floorplan check passes
+every rule.
+
+10. Not checked
+---------------
 
 Clocks are ideal, so hold, skew and the clock tree's latency are not judged,
 and nothing is routed. The partition's views carry no clock latency. The

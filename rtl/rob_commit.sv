@@ -143,6 +143,7 @@ module rob_commit
 
   // Exception being raised
   logic [ROB_SLOTS-1:0]                   stop_slot_q;
+  logic [ROB_SLOTS-1:0]                   stop_valid_q;
   logic [EXC_W-1:0]                       exc_code_q;
   logic [ROB_IDX_W-1:0]                   exc_idx_q;
   logic [RECORD_IDX_W-1:0]                exc_record_q;
@@ -468,8 +469,10 @@ module rob_commit
   assign stop_parity = |(stop_slot_q & ~cur_ok);
   assign stop_in_elr = elr_valid & (elr_idx == stop_idx);
 
-  // Last valid micro-op retired ahead of the stop in the same row
-  assign below_stop = head_valid & (stop_slot_q - 1'b1);
+  // Last valid micro-op retired ahead of the stop in the same row, from the
+  // valid bits registered with the stop, which keeps the partition's status
+  // select out of this path
+  assign below_stop = stop_valid_q & (stop_slot_q - 1'b1);
 
   always_comb begin
     below_found = 1'b0;
@@ -541,6 +544,7 @@ module rob_commit
   always_ff @(posedge clk) begin
     if (run_q) begin
       stop_slot_q <= first_open;
+      stop_valid_q <= head_valid;
     end
     if (locate_q) begin
       exc_code_q <= locate_code;

@@ -328,7 +328,6 @@ module lsq_load_queue
   logic [POS_W-1:0]    list_next [16];
   logic [4:0]          list_count_next;
   logic [POS_W-1:0]    scan_next;
-  logic [ROB_SLOTS:0]  room_after;
   logic                room_next;
   logic                disable_event;
   logic [5:0]          free_count;
@@ -432,37 +431,42 @@ module lsq_load_queue
   assign disable_event = (reg_dis_write && reg_dis_word >= 5'd16 && reg_dis_word <= 5'd18)
                       || ((dis_set_valid || dis_clear_valid) && dis_record >= RECORD_IDX_W'(LQ_RECORD_BASE) && dis_record < RECORD_IDX_W'(LQ_RECORD_BASE + LQ_DEPTH));
 
-  // Free entries are counted in the free region only, from the tail to the
-  // head one lap on. An entry enabled again inside the occupied region is
-  // not free until the head passes it.
-  // The count is registered. In the next cycle the accepted group's
-  // entries are taken off it, which leaves it short by at most the entries
-  // freed meanwhile. A disable change stops allocation for two cycles,
-  // which covers an entry disabled inside the region.
+  // Free entries are counted in the free region only, from the first
+  // listed position to the head one lap on. An entry enabled again inside
+  // the occupied region is not free until the head passes it. The count is
+  // taken from registers and registered, so the next cycle takes off the
+  // two groups accepted since, and it is short by the entries freed
+  // meanwhile. A disable change stops allocation for two cycles, which
+  // covers an entry disabled inside the region.
+  logic [POS_W-1:0]    list_first;
   logic [5:0]          free_count_q;
+  logic [3:0]          placing_q;
+  logic [5:0]          free_left;
+  logic [5:0]          available;
+  logic                room_any;
+  logic [3:0]          room_limit;
 
-  assign free_count = count_to_32(enabled_slots & ~valid_slots & span(tail_now, {~head_q[POS_W-1], head_q[LQ_IDX_W-1:0]}));
+  assign list_first = (list_count_q != 5'd0) ? list_q[0] : scan_q;
+  assign free_count = count_to_32(enabled_slots & ~valid_slots & span(list_first, {~head_q[POS_W-1], head_q[LQ_IDX_W-1:0]}));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_count_q <= '0;
+      placing_q <= '0;
     end else begin
       free_count_q <= free_count;
+      placing_q <= placing;
     end
   end
 
-
-  // Room for the next group, for each size of the group offered now
+  // Room for the next group. The group offered now only meets a small
+  // compare at the end.
   always_comb begin
-    for (int s = 0; s <= ROB_SLOTS; s++) begin
-      room_after[s] = list_count_next >= 5'(8 + s) && free_count_q >= 6'(8 + s) + 6'(placing);
-    end
-    room_next = 1'b0;
-    for (int s = 0; s <= ROB_SLOTS; s++) begin
-      if (int'(taken) == s) begin
-        room_next = room_after[s];
-      end
-    end
+    free_left = (free_count_q > 6'(placing_q) + 6'(placing)) ? free_count_q - 6'(placing_q) - 6'(placing) : 6'd0;
+    available = (6'(list_count_next) < free_left) ? 6'(list_count_next) : free_left;
+    room_any = available >= 6'd8;
+    room_limit = (available >= 6'd16) ? 4'd8 : 4'(available - 6'd8);
+    room_next = room_any && taken <= room_limit;
   end
 
   always_ff @(posedge clk) begin

@@ -864,7 +864,9 @@ planned segments, so each keeps the same part of the spare time. The loop
 keeps about 110 ps over the plan, about four gate delays at the slow corner
 (a fanout of four is about 30 ps there). The first placement of the
 partition met its share with 203 ps from pin to pin, 20 ps of slack, on
-ideal clocks. The loop is the design's first timing risk.
+ideal clocks. In the top's placement S8, with the clamps kept out of timing
+repair, the whole loop through the partition misses by 5 ps, also on ideal
+clocks. The loop is the design's first timing risk.
 
 Forwarding search
 -----------------

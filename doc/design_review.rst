@@ -123,8 +123,8 @@ yet is marked as planned.
      - The partition clock starts first, and the reset is held for 16 of its
        cycles with the clamps closed.
      - Bench test ``power``, power-down and power-up in traffic (written, no
-       run recorded yet). Four-state run with the upper state unknown at power-
-       up: planned.
+       run recorded yet). Four-state run with the upper state unknown at
+       power-up: planned.
    * - DR-11
      - The fault log sets an entry's disable bit before its exception, and a
        commit loop reading disable bits retires the entry as done.
@@ -187,17 +187,17 @@ yet is marked as planned.
      - The ROB and LSQ boundary west of the notch moves down, which
        balances the two regions. In the present outline it lies at
        y = 60.48 um of a 155.5 um core.
-     - Run S4 (``shehnai_rob_place.rst``): regions fill alike, control 65.8%,
-       ROB 64.1% and LSQ 63.9% of their rows, measured by
+     - Run S4 (run record "shehnai_rob placement"): regions fill alike, control
+       65.8%, ROB 64.1% and LSQ 63.9% of their rows, measured by
        ``scripts/region_utilization.py``.
    * - DR-17
      - About 1,150 partition pins face the ROB region on 42 um of edge.
      - Medium
      - The same boundary move gives the partition 69 um facing the ROB
        region, which holds its 1,036 pins at 82% of the places.
-     - Run U2 (``rob_upper_place.rst``): every pin on the east edge, global-
-       route overflow 0, tightest spot at the pins 117% of what detailed
-       routing can fill. Routed partition: planned.
+     - Run U2 (run record "rob_upper placement"): every pin on the east edge,
+       global-route overflow 0, tightest spot at the pins 117% of what
+       detailed routing can fill. Routed partition: planned.
    * - DR-18
      - Twice the top's estimate passes the 110,000 cells that sign-off fits
        on this machine.
@@ -205,9 +205,9 @@ yet is marked as planned.
      - Not changed as found. Synthesis settings alone move the count by
        half, so the machine's fit is held by ``LQ_DEPTH`` at trial
        synthesis. The ceilings held by sign-off are 100,000 and 12,000.
-     - Run record ``lq_depth.rst``: the top synthesizes to 81,995 cells at
-       ``LQ_DEPTH`` 36 and 118,479 at 72, so the ceiling binds near 54. The
-       sustained run at the chosen depth: planned.
+     - Run record "Load-queue depth from trial synthesis", section 2: the top
+       synthesizes to 81,995 cells at ``LQ_DEPTH`` 36 and 118,479 at 72, so the
+       ceiling binds near 54. The sustained run at the chosen depth: planned.
    * - DR-19
      - Region coordinates lie off the grid (112 um is 414.8 rows).
      - Low
@@ -312,5 +312,5 @@ until it has.
      - Medium
      - Accepted in the specification. The depth window is now about 54 to
        67 between the sustained rate and the cell ceiling.
-     - Run record ``rob_upper_place.rst`` (U1, U2, placement only). Top
+     - Runs U1 and U2, run record "rob_upper placement" (placement only). Top
        placement by region (planned).

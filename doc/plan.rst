@@ -788,8 +788,8 @@ of an SQ entry, so the total ranges from about 64,000 cells at 30 to about
 85,000 placed cells, within the range where the sustained run still commits
 eight a cycle.
 
-Trial synthesis by depth, recorded in the run record of load-queue depths,
-moves these figures. Each LQ entry with its two thirds of an SQ entry costs
+Trial synthesis by depth (run record "Load-queue depth from trial
+synthesis", section 2) moves these figures. Each LQ entry with its two thirds of an SQ entry costs
 about 1,000 synthesized cells, not 440, and placement adds about 18%. The
 top synthesizes to 75,873 cells at 30, 81,995 at 36 and 118,479 at 72, and
 ``rob_upper`` to about 8,200 at any depth. Every allowed depth therefore lies
@@ -864,9 +864,9 @@ planned segments, so each keeps the same part of the spare time. The loop
 keeps about 110 ps over the plan, about four gate delays at the slow corner
 (a fanout of four is about 30 ps there). The first placement of the
 partition met its share with 203 ps from pin to pin, 20 ps of slack, on
-ideal clocks. In the top's placement S8, with the clamps kept out of timing
-repair, the whole loop through the partition misses by 5 ps, also on ideal
-clocks. The loop is the design's first timing risk.
+ideal clocks. In the top's placement S8 (run record "shehnai_rob
+placement"), with the clamps kept out of timing repair, the whole loop
+through the partition misses by 5 ps, also on ideal clocks. The loop is the design's first timing risk.
 
 Forwarding search
 -----------------

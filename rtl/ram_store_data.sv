@@ -58,7 +58,21 @@ module ram_store_data
   );
 
   // Read compare, sticky until cleared
-  assign compare_miss = bist_active && bist_compare && bist_in_range && rdata != {DATA_W{bist_expect}};
+  // The expected value is taken into a local register, which drives only this
+  // macro's compare instead of a net to all 24 wrappers. It is valid because
+  // the BIST controller holds it through each March element and the first
+  // cycle of an element compares nothing.
+  logic                 expect_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expect_value <= 1'b0;
+    end else begin
+      expect_value <= bist_expect;
+    end
+  end
+
+  assign compare_miss = bist_active && bist_compare && bist_in_range && rdata != {DATA_W{expect_value}};
 
   always_ff @(posedge clk) begin
     if (rst || bist_clear) begin

@@ -2,7 +2,7 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S8
+shehnai_rob placement, runs S1 to S9
 ====================================
 
 The top was synthesized with the partition as a black box and placed on
@@ -213,7 +213,34 @@ S8 misses by 146.1 ps (TNS -21.6 ns, 97,744 placed cells), its worst ends
 all in the LSQ's offer list and free count, and the floorplan check passes
 every rule.
 
-10. Not checked
+10. LSQ, dispatch and control fixes (S9)
+----------------------------------------
+
+The units' owners changed the RTL on the reports of S2 to S8: the LSQ takes
+the dispatch group into registers and does its bookkeeping a cycle later,
+from registered entry checks; the fault log classifies a cycle after its age
+test; the AXI4-Lite outputs come from ctl_clk registers. S9 places the
+working tree of 13:54 (81,845 cells synthesized, 94,097 placed):
+
+=========================  ===========  ===========
+Figure                     S6           S9
+=========================  ===========  ===========
+Setup WNS (ps)             -250.6       -64.2
+Setup TNS (ns)             -60.7        -1.8
+Failing registers          101          36
+Rows used                  62.5%        62.9%
+Core used, with macros     not run      68.3%
+SLVT cells                 7.4%         11.4%
+=========================  ===========  ===========
+
+The layout picture above is S9. What is left is the LSQ's offer list and
+free count (room_q, scan_q, list_q and free_count_q of both queues, -64 to
+-7 ps), 600 to 750 ps of logic with no wire of note, and a few ends within
+15 ps: the offered SQ index at its north pin (-13.3 ps, 119 um from its
+register), a store-data read address, the status register. The floorplan
+check passes every rule.
+
+11. Not checked
 ---------------
 
 Clocks are ideal, so hold, skew and the clock tree's latency are not judged,

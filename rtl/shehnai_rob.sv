@@ -196,40 +196,40 @@ module shehnai_rob
   // ==========================================================================
   // ROB
   // ==========================================================================
-  logic                             disp_fire;
-  logic                             lsq_room;
-  logic                             lsq_empty;
-  logic                             log_ready;
-  logic                             flush;
-  logic [ROB_ENTRIES-1:0]           rob_disable;
-  logic                             rob_disable_changed;
-  logic                             free_valid;
-  logic [ROW_W-1:0]                 free_row;
-  logic                             rob_empty;
+  logic                   disp_fire;
+  logic                   lsq_room;
+  logic                   lsq_empty;
+  logic                   log_ready;
+  logic                   flush;
+  logic [ROB_ENTRIES-1:0] rob_disable;
+  logic                   rob_disable_changed;
+  logic                   free_valid;
+  logic [ROW_W-1:0]       free_row;
+  logic                   rob_empty;
 
-  logic                             alloc_a_valid;
-  logic [ROW_W-1:0]                 alloc_a_row;
-  logic [ROB_SLOTS-1:0]             alloc_a_slots;
-  logic [ROB_SLOTS-1:0]             alloc_a_exc;
-  logic                             alloc_b_valid;
-  logic [ROW_W-1:0]                 alloc_b_row;
-  logic [ROB_SLOTS-1:0]             alloc_b_slots;
-  logic [ROB_SLOTS-1:0]             alloc_b_exc;
-  logic                             pl_wr_valid;
-  logic [ROW_W-1:0]                 pl_wr_row;
-  logic [ROB_SLOTS*PAYLOAD_W-1:0]   pl_wr_data;
-  logic [PC_W-1:0]                  pl_wr_pc;
-  logic [ROB_ROWS-1:0]              row_busy;
-  logic [ROB_ROWS-1:0]              row_written;
-  logic [ROW_W-1:0]                 tail_row;
-  logic                             wrap_half;
-  logic                             pointer_reset;
+  logic                           alloc_a_valid;
+  logic [ROW_W-1:0]               alloc_a_row;
+  logic [ROB_SLOTS-1:0]           alloc_a_slots;
+  logic [ROB_SLOTS-1:0]           alloc_a_exc;
+  logic                           alloc_b_valid;
+  logic [ROW_W-1:0]               alloc_b_row;
+  logic [ROB_SLOTS-1:0]           alloc_b_slots;
+  logic [ROB_SLOTS-1:0]           alloc_b_exc;
+  logic                           pl_wr_valid;
+  logic [ROW_W-1:0]               pl_wr_row;
+  logic [ROB_SLOTS*PAYLOAD_W-1:0] pl_wr_data;
+  logic [PC_W-1:0]                pl_wr_pc;
+  logic [ROB_ROWS-1:0]            row_busy;
+  logic [ROB_ROWS-1:0]            row_written;
+  logic [ROW_W-1:0]               tail_row;
+  logic                           wrap_half;
+  logic                           pointer_reset;
 
-  logic                             inject_armed;
-  logic [RECORD_IDX_W-1:0]          inject_record;
-  logic [5:0]                       inject_bit;
-  logic                             inject_sticky;
-  logic [2:0]                       inject_done;
+  logic                    inject_armed;
+  logic [RECORD_IDX_W-1:0] inject_record;
+  logic [5:0]              inject_bit;
+  logic                    inject_sticky;
+  logic [2:0]              inject_done;
 
   rob_dispatch u_dispatch (
     .clk                 (core_clk),
@@ -299,18 +299,18 @@ module shehnai_rob
   logic [(ST_PIPES+1)*ROB_IDX_W-1:0]        set_mark_idx;
 
   // Head row and exception location
-  logic [ROW_W-1:0]                         head_row;
-  logic [LOWER_ROWS-1:0]                    head_row_hot;
-  logic [LOWER_ROWS-1:0]                    head_row_hot_lower;
-  logic [ROB_SLOTS-1:0]                     head_retired;
-  logic [ROB_SLOTS-1:0]                     lo_head_valid;
-  logic [ROB_SLOTS-1:0]                     lo_head_complete;
-  logic [ROB_SLOTS-1:0]                     lo_head_exc;
-  logic                                     elr_valid;
-  logic [ROB_IDX_W-1:0]                     elr_idx;
-  logic [EXC_W-1:0]                         elr_code;
-  logic [RECORD_IDX_W-1:0]                  elr_record;
-  logic [PC_W-1:0]                          head_pc;
+  logic [ROW_W-1:0]        head_row;
+  logic [LOWER_ROWS-1:0]   head_row_hot;
+  logic [LOWER_ROWS-1:0]   head_row_hot_lower;
+  logic [ROB_SLOTS-1:0]    head_retired;
+  logic [ROB_SLOTS-1:0]    lo_head_valid;
+  logic [ROB_SLOTS-1:0]    lo_head_complete;
+  logic [ROB_SLOTS-1:0]    lo_head_exc;
+  logic                    elr_valid;
+  logic [ROB_IDX_W-1:0]    elr_idx;
+  logic [EXC_W-1:0]        elr_code;
+  logic [RECORD_IDX_W-1:0] elr_record;
+  logic [PC_W-1:0]         head_pc;
 
   rob_status u_status (
     .clk               (core_clk),
@@ -391,13 +391,13 @@ module shehnai_rob
   logic [ROB_SLOTS*PAYLOAD_W-1:0] up_pl_rd_data;
   logic [ROW_W-1:0]               pl_rd_row;
 
-  logic                           fault_req;
-  logic [RECORD_IDX_W-1:0]        fault_record;
-  logic                           fault_ack;
-  logic [1:0]                     fault_class;
-  logic                           commit_valid;
-  logic [ROW_W-1:0]               commit_row;
-  logic [ROB_SLOTS-1:0]           commit_mask;
+  logic                    fault_req;
+  logic [RECORD_IDX_W-1:0] fault_record;
+  logic                    fault_ack;
+  logic [1:0]              fault_class;
+  logic                    commit_valid;
+  logic [ROW_W-1:0]        commit_row;
+  logic [ROB_SLOTS-1:0]    commit_mask;
 
   rob_commit u_commit (
     .clk                (core_clk),
@@ -549,10 +549,13 @@ module shehnai_rob
   // ==========================================================================
   // Load and store queues
   // ==========================================================================
-  logic [ROB_SLOTS-1:0]             lq_offer_wrap;
-  logic [ROB_SLOTS-1:0]             sq_offer_wrap;
-  logic                             lq_room;
-  logic                             lq_empty;
+  logic [ROB_SLOTS-1:0]              accept_load;
+  logic [ROB_SLOTS-1:0]              accept_store;
+  logic [ROB_SLOTS*ROB_IDX_W-1:0]    accept_rob_idx;
+  logic [ROB_SLOTS*(LQ_IDX_W+1)-1:0] lq_place_pos;
+  logic [ROB_SLOTS*(SQ_IDX_W+1)-1:0] sq_place_pos;
+  logic                              lq_room;
+  logic                              lq_empty;
 
   logic [LD_PIPES-1:0]              ld1_valid;
   logic [LD_PIPES*ADDR_W-1:0]       ld1_addr;
@@ -569,15 +572,15 @@ module shehnai_rob
   logic [ST_PIPES*SQ_IDX_W-1:0]     st3_sq_idx;
   logic [ST_PIPES-1:0]              st3_entry_ok;
 
-  logic                             sq_fault_req;
-  logic [ROB_IDX_W-1:0]             sq_fault_rob_idx;
-  logic [RECORD_IDX_W-1:0]          sq_fault_record;
-  logic                             sq_fault_ack;
-  logic                             sq_late_fault_req;
-  logic [RECORD_IDX_W-1:0]          sq_late_fault_record;
-  logic                             sq_late_fault_ack;
-  logic [95:0]                      lq_disable;
-  logic [63:0]                      sq_disable;
+  logic                    sq_fault_req;
+  logic [ROB_IDX_W-1:0]    sq_fault_rob_idx;
+  logic [RECORD_IDX_W-1:0] sq_fault_record;
+  logic                    sq_fault_ack;
+  logic                    sq_late_fault_req;
+  logic [RECORD_IDX_W-1:0] sq_late_fault_record;
+  logic                    sq_late_fault_ack;
+  logic [95:0]             lq_disable;
+  logic [63:0]             sq_disable;
 
   lsq_load_queue #(
     .LQ_DEPTH (LQ_DEPTH)
@@ -590,10 +593,12 @@ module shehnai_rob
     .disp_is_load      (disp_is_load),
     .disp_is_store     (disp_is_store),
     .disp_rob_idx      (disp_rob_idx),
-    .sq_offer_idx      (disp_sq_idx),
-    .sq_offer_wrap     (sq_offer_wrap),
     .lq_offer_idx      (disp_lq_idx),
-    .lq_offer_wrap     (lq_offer_wrap),
+    .accept_load       (accept_load),
+    .accept_store      (accept_store),
+    .accept_rob_idx    (accept_rob_idx),
+    .lq_place_pos      (lq_place_pos),
+    .sq_place_pos      (sq_place_pos),
     .lq_room           (lq_room),
     .lq_empty          (lq_empty),
     .commit_valid      (commit_valid),
@@ -642,21 +647,21 @@ module shehnai_rob
     .inject_done       (inject_done[1])
   );
 
-  logic [LD_PIPES-1:0]              fwd3_valid;
-  logic [LD_PIPES-1:0]              fwd3_hit;
-  logic [LD_PIPES-1:0]              fwd3_replay;
-  logic [LD_PIPES*SQ_IDX_W-1:0]     fwd3_idx;
-  logic [LD_PIPES-1:0]              fwd3_pipe;
-  logic [LD_PIPES*MASK_W-1:0]       fwd3_mask;
-  logic [LD_PIPES*MASK_W-1:0]       fwd3_parity;
-  logic [LD_PIPES-1:0]              fwd_err_valid;
-  logic [LD_PIPES*SQ_IDX_W-1:0]     fwd_err_idx;
-  logic [ST_PIPES-1:0]              drain_issue;
-  logic [ST_PIPES*SQ_IDX_W-1:0]     drain_idx;
-  logic [ST_PIPES-1:0]              drain_pipe;
-  logic [ST_PIPES*MASK_W-1:0]       drain1_parity;
-  logic [ST_PIPES-1:0]              drain1_data_err;
-  logic [ST_PIPES-1:0]              drain_load;
+  logic [LD_PIPES-1:0]          fwd3_valid;
+  logic [LD_PIPES-1:0]          fwd3_hit;
+  logic [LD_PIPES-1:0]          fwd3_replay;
+  logic [LD_PIPES*SQ_IDX_W-1:0] fwd3_idx;
+  logic [LD_PIPES-1:0]          fwd3_pipe;
+  logic [LD_PIPES*MASK_W-1:0]   fwd3_mask;
+  logic [LD_PIPES*MASK_W-1:0]   fwd3_parity;
+  logic [LD_PIPES-1:0]          fwd_err_valid;
+  logic [LD_PIPES*SQ_IDX_W-1:0] fwd_err_idx;
+  logic [ST_PIPES-1:0]          drain_issue;
+  logic [ST_PIPES*SQ_IDX_W-1:0] drain_idx;
+  logic [ST_PIPES-1:0]          drain_pipe;
+  logic [ST_PIPES*MASK_W-1:0]   drain1_parity;
+  logic [ST_PIPES-1:0]          drain1_data_err;
+  logic [ST_PIPES-1:0]          drain_load;
 
   lsq_store_queue #(
     .LQ_DEPTH (LQ_DEPTH)
@@ -666,13 +671,13 @@ module shehnai_rob
     .test_mode            (test_mode),
     .disp_fire            (disp_fire),
     .disp_uop_valid       (disp_uop_valid),
-    .disp_is_load         (disp_is_load),
     .disp_is_store        (disp_is_store),
-    .disp_rob_idx         (disp_rob_idx),
-    .lq_offer_idx         (disp_lq_idx),
-    .lq_offer_wrap        (lq_offer_wrap),
     .sq_offer_idx         (disp_sq_idx),
-    .sq_offer_wrap        (sq_offer_wrap),
+    .accept_load          (accept_load),
+    .accept_store         (accept_store),
+    .accept_rob_idx       (accept_rob_idx),
+    .lq_place_pos         (lq_place_pos),
+    .sq_place_pos         (sq_place_pos),
     .lq_room              (lq_room),
     .lq_empty             (lq_empty),
     .lsq_room             (lsq_room),

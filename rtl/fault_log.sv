@@ -56,25 +56,35 @@ module fault_log
   // --------------------------------------------------------------------------
   // Timestamp and sweep timer
   // --------------------------------------------------------------------------
+  // Both counters compare against the live settings, so a new divider or
+  // period applies from the next tick. The comparisons work in two halves,
+  // the upper half's result taken for both outcomes of the lower.
+  function automatic logic at_least(input logic [15:0] value, input logic [15:0] limit);
+    return (value[15:8] > limit[15:8]) || ((value[15:8] == limit[15:8]) && (value[7:0] >= limit[7:0]));
+  endfunction
+
+  // period_ticks counts the ticks of the current period, this one included.
   logic [15:0]        tick_count;
   logic               tick;
-  logic [STAMP_W-1:0] period_count;
+  logic [STAMP_W-1:0] period_ticks;
+  logic               period_end;
   logic               sweep_due;
 
-  assign tick = tick_count >= tick_div;
+  assign tick = at_least(tick_count, tick_div);
+  assign period_end = tick && at_least(16'(period_ticks), 16'(sweep_period));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tick_count <= '0;
       timestamp <= '0;
-      period_count <= '0;
+      period_ticks <= STAMP_W'(1);
     end else if (tick) begin
       tick_count <= '0;
       timestamp <= timestamp + 1'b1;
-      if (period_count + 1'b1 >= sweep_period) begin
-        period_count <= '0;
+      if (period_end) begin
+        period_ticks <= STAMP_W'(1);
       end else begin
-        period_count <= period_count + 1'b1;
+        period_ticks <= period_ticks + 1'b1;
       end
     end else begin
       tick_count <= tick_count + 1'b1;
@@ -87,14 +97,17 @@ module fault_log
   // One word at a time: a classification or one sweep step reads the word,
   // checks its parity and ages, classifies, builds the new word and writes it
   // back before the engine takes the next job, so neither can touch a word
-  // inside the other's update.
+  // inside the other's update. No step holds more than one carry chain or
+  // parity tree, because the engine has time and the clock has none.
   typedef enum logic [3:0] {
     CLEAR,
     IDLE,
-    LOOKUP,
+    LOOKUP_HIGH,
+    LOOKUP_LOW,
     READ,
     CAPTURE,
     CHECK,
+    COMPARE,
     CLASSIFY,
     BUILD,
     WRITE,
@@ -120,7 +133,6 @@ module fault_log
   logic [2:0]              aged;
   logic [2:0]              kept_parity;
   logic [RECORD_W-1:0]     new_record;
-  logic                    new_parity;
   logic [63:0]             write_word;
   logic [2:0]              lift;
 
@@ -160,7 +172,7 @@ module fault_log
         IDLE: begin
           if (!bist_hold) begin
             if (take_commit || take_store) begin
-              engine <= LOOKUP;
+              engine <= LOOKUP_HIGH;
               sweep_mode <= 1'b0;
               from_store <= take_store;
               store_served_last <= take_store;
@@ -175,7 +187,11 @@ module fault_log
           end
         end
 
-        LOOKUP: begin
+        LOOKUP_HIGH: begin
+          engine <= LOOKUP_LOW;
+        end
+
+        LOOKUP_LOW: begin
           engine <= READ;
         end
 
@@ -188,7 +204,11 @@ module fault_log
         end
 
         CHECK: begin
-          engine <= CLASSIFY;
+          engine <= COMPARE;
+        end
+
+        COMPARE: begin
+          engine <= sweep_mode ? BUILD : CLASSIFY;
         end
 
         CLASSIFY: begin
@@ -227,7 +247,7 @@ module fault_log
       endcase
 
       // A period that ends during a walk starts another walk after it.
-      if (tick && (period_count + 1'b1 >= sweep_period)) begin
+      if (period_end) begin
         sweep_due <= 1'b1;
       end
     end
@@ -237,20 +257,19 @@ module fault_log
   // Word address of a record
   // --------------------------------------------------------------------------
   // Three records share a word. Long division by three, one remainder bit
-  // pair per step, ten steps deep.
-  function automatic logic [9:0] divide_by_three(input logic [RECORD_IDX_W-1:0] dividend);
+  // pair per step: the upper five bits of the record in LOOKUP_HIGH, the
+  // lower five in LOOKUP_LOW, the remainder meanwhile held in position.
+  function automatic logic [6:0] divide_step(input logic [1:0] remainder_in, input logic [4:0] dividend);
     logic [1:0] remainder;
     logic [2:0] partial;
-    logic [7:0] quotient;
-    remainder = 2'd0;
+    logic [4:0] quotient;
+    remainder = remainder_in;
     quotient = '0;
-    for (int bit_index = RECORD_IDX_W - 1; bit_index >= 0; bit_index--) begin
+    for (int bit_index = 4; bit_index >= 0; bit_index--) begin
       partial = {remainder, dividend[bit_index]};
       if (partial >= 3'd3) begin
         remainder = 2'(partial - 3'd3);
-        if (bit_index < 8) begin
-          quotient[bit_index] = 1'b1;
-        end
+        quotient[bit_index] = 1'b1;
       end else begin
         remainder = partial[1:0];
       end
@@ -258,6 +277,17 @@ module fault_log
     return {quotient, remainder};
   endfunction
 
+  // verilator lint_off UNUSEDSIGNAL
+  logic [4:0] quotient_high;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [4:0] quotient_low;
+  logic [1:0] remainder_high;
+  logic [1:0] remainder_low;
+
+  assign {quotient_high, remainder_high} = divide_step(2'd0, record[9:5]);
+  assign {quotient_low, remainder_low} = divide_step(position, record[4:0]);
+
+  // Records stop at 767, so the upper quotient bits above word[7] are zero.
   always_ff @(posedge clk) begin
     if (rst) begin
       record <= '0;
@@ -267,8 +297,14 @@ module fault_log
       record <= take_commit ? fault_record : (take_store ? sq_late_fault_record : sweep_base);
       word <= sweep_word;
       position <= 2'd0;
-    end else if (engine == LOOKUP) begin
-      {word, position} <= divide_by_three(record);
+    end else if (engine == LOOKUP_HIGH) begin
+      word[7:5] <= quotient_high[2:0];
+      position <= remainder_high;
+    end else if (engine == LOOKUP_LOW) begin
+      word[4:0] <= quotient_low;
+      position <= remainder_low;
+    end else if (sweep_mode && (engine == WRITE || engine == EMIT_1)) begin
+      record <= record + 10'd1;
     end
   end
 
@@ -279,8 +315,13 @@ module fault_log
   logic [1:0]           read_state [3];
   logic [STAMP_W-1:0]   read_stamp [3];
   logic [COUNT_W-1:0]   read_count [3];
-  logic [STAMP_W-1:0]   record_age [3];
-  logic [2:0]           record_aged;
+  logic [7:0]           age_low [3];
+  logic [6:0]           age_high [3];
+  logic [6:0]           age_high_borrowed [3];
+  logic [STAMP_W-1:0]   age [3];
+  logic [2:0]           age_high_above;
+  logic [2:0]           age_high_equal;
+  logic [2:0]           age_low_reached;
   logic                 read_parity_ok;
   logic [1:0]           chosen_state;
   logic [COUNT_W-1:0]   chosen_count;
@@ -302,21 +343,40 @@ module fault_log
     assign read_count[k] = read_record[k][COUNT_W-1:0];
     assign read_stamp[k] = read_record[k][COUNT_W +: STAMP_W];
     assign read_state[k] = read_record[k][RECORD_W-1 -: 2];
-    assign record_age[k] = timestamp - read_stamp[k];
-    assign record_aged[k] = record_age[k] >= window;
   end
 
-  // The ages and the parity are registered before the classification, so
-  // the two 14-bit comparisons and the record build take a cycle each.
+  // The age (now minus stamp, modulo 2^14) and its test against the window
+  // are worked in halves of seven bits over two cycles. CHECK subtracts the
+  // halves, the upper one for both borrows. COMPARE picks the upper half and
+  // compares each half with the window's. No cycle holds a chain longer than
+  // seven bits.
   always_ff @(posedge clk) begin
     if (engine == CHECK) begin
       parity_ok <= read_parity_ok;
-      aged <= record_aged;
       for (int k = 0; k < 3; k++) begin
+        age_low[k] <= {1'b0, timestamp[6:0]} - {1'b0, read_stamp[k][6:0]};
+        age_high[k] <= timestamp[13:7] - read_stamp[k][13:7];
+        age_high_borrowed[k] <= timestamp[13:7] - read_stamp[k][13:7] - 7'd1;
         kept_parity[k] <= read_parity_ok & (^read_record[k]);
       end
     end
   end
+
+  for (genvar k = 0; k < 3; k++) begin : g_age
+    assign age[k] = {age_low[k][7] ? age_high_borrowed[k] : age_high[k], age_low[k][6:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine == COMPARE) begin
+      for (int k = 0; k < 3; k++) begin
+        age_high_above[k] <= age[k][13:7] > window[13:7];
+        age_high_equal[k] <= age[k][13:7] == window[13:7];
+        age_low_reached[k] <= age[k][6:0] >= window[6:0];
+      end
+    end
+  end
+
+  assign aged = age_high_above | (age_high_equal & age_low_reached);
 
   // --------------------------------------------------------------------------
   // Classify
@@ -343,10 +403,8 @@ module fault_log
   always_ff @(posedge clk) begin
     if (rst) begin
       new_record <= '0;
-      new_parity <= 1'b0;
     end else if (engine == CLASSIFY) begin
       new_record <= chosen_record;
-      new_parity <= ^chosen_record;
     end
   end
 
@@ -377,15 +435,15 @@ module fault_log
 
     assign built_lift[k] = sweep_mode && kept_record[k][RECORD_W-1 -: 2] == CLASS_INTERMITTENT;
 
-    // The word parity is put together from the parity of each record, those
-    // of the kept and the new record being known a cycle ahead.
+    // The word parity is put together from the parity of each record, that
+    // of a kept record being known a cycle ahead.
     always_comb begin
       if (sweep_mode) begin
         built_record[k] = swept_record[k];
         built_parity[k] = ^swept_record[k];
       end else if (position == 2'(k)) begin
         built_record[k] = new_record;
-        built_parity[k] = new_parity;
+        built_parity[k] = ^new_record;
       end else begin
         built_record[k] = kept_record[k];
         built_parity[k] = kept_parity[k];
@@ -454,14 +512,8 @@ module fault_log
   assign dis_set_valid = classify_write && new_record[RECORD_W-1];
   assign dis_clear_valid = sweep_mode && ((engine == WRITE && lift[0]) || (engine == EMIT_1 && lift[1]) || (engine == EMIT_2 && lift[2]));
 
-  always_comb begin
-    dis_record = record;
-    if (engine == EMIT_1) begin
-      dis_record = record + 10'd1;
-    end else if (engine == EMIT_2) begin
-      dis_record = record + 10'd2;
-    end
-  end
+  // A sweep step steps the record index through the word's three records.
+  assign dis_record = record;
 
   assign log_ready = !clearing;
   assign log_idle = engine == IDLE;
@@ -469,17 +521,30 @@ module fault_log
   // --------------------------------------------------------------------------
   // Statistics
   // --------------------------------------------------------------------------
+  // The count's upper half takes a carry registered in BUILD, so each half
+  // increments alone and both change in the same cycle.
+  logic count_low_full;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       fault_count <= '0;
+      count_low_full <= 1'b0;
       last_fault_valid <= 1'b0;
       last_fault_record <= '0;
       last_fault_class <= CLASS_NONE;
-    end else if (classify_write) begin
-      fault_count <= fault_count + 32'd1;
-      last_fault_valid <= 1'b1;
-      last_fault_record <= record;
-      last_fault_class <= new_record[RECORD_W-1 -: 2];
+    end else begin
+      if (engine == BUILD) begin
+        count_low_full <= &fault_count[15:0];
+      end
+      if (classify_write) begin
+        fault_count[15:0] <= fault_count[15:0] + 16'd1;
+        if (count_low_full) begin
+          fault_count[31:16] <= fault_count[31:16] + 16'd1;
+        end
+        last_fault_valid <= 1'b1;
+        last_fault_record <= record;
+        last_fault_class <= new_record[RECORD_W-1 -: 2];
+      end
     end
   end
 

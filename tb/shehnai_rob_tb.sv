@@ -97,19 +97,137 @@ module shehnai_rob_tb;
   logic [39:0]   scan_in;
   logic [39:0]   scan_out;
 
-  // The pipes cancel an issue in the cycle of a flush, as the core's pipes do.
   logic [2:0]    ld_issue;
   logic [1:0]    st_issue;
-  assign ld_valid = ld_issue & ~{3{cmt_exc_valid === 1'b1}};
-  assign st_valid = st_issue & ~{2{cmt_exc_valid === 1'b1}};
+  assign ld_valid = ld_issue;
+  assign st_valid = st_issue;
 
-  shehnai_rob dut (.*);
+  // The bench reads every output of the design at the falling edge of
+  // core_clk, where all of them are settled. Kit flops modelled as primitives
+  // update in the same step as the rising edge, so a read at that edge could
+  // see either value.
+  wire            dut_disp_ready;
+  wire  [71:0]    dut_disp_rob_idx;
+  wire  [55:0]    dut_disp_lq_idx;
+  wire  [47:0]    dut_disp_sq_idx;
+  wire  [7:0]     dut_cmt_valid;
+  wire  [5:0]     dut_cmt_row;
+  wire  [63:0]    dut_cmt_dst_tag;
+  wire  [63:0]    dut_cmt_prev_tag;
+  wire  [47:0]    dut_cmt_arch_dst;
+  wire  [7:0]     dut_cmt_has_dst;
+  wire            dut_cmt_exc_valid;
+  wire  [4:0]     dut_cmt_exc_code;
+  wire  [8:0]     dut_cmt_exc_rob_idx;
+  wire  [9:0]     dut_cmt_exc_record;
+  wire  [1:0]     dut_cmt_exc_class;
+  wire  [47:0]    dut_cmt_restart_pc;
+  wire            dut_cmt_uncorrectable;
+  wire  [2:0]     dut_ld_fwd_valid;
+  wire  [2:0]     dut_ld_fwd_hit;
+  wire  [2:0]     dut_ld_fwd_replay;
+  wire  [191:0]   dut_ld_fwd_data;
+  wire  [1:0]     dut_st_drain_valid;
+  wire  [73:0]    dut_st_drain_addr;
+  wire  [15:0]    dut_st_drain_mask;
+  wire  [127:0]   dut_st_drain_data;
+  wire            dut_axi_awready;
+  wire            dut_axi_wready;
+  wire            dut_axi_bvalid;
+  wire  [1:0]     dut_axi_bresp;
+  wire            dut_axi_arready;
+  wire            dut_axi_rvalid;
+  wire  [31:0]    dut_axi_rdata;
+  wire  [1:0]     dut_axi_rresp;
+  wire            dut_pwr_sw_ack;
+  wire  [39:0]    dut_scan_out;
+
+  shehnai_rob dut (
+    .disp_ready(dut_disp_ready),
+    .disp_rob_idx(dut_disp_rob_idx),
+    .disp_lq_idx(dut_disp_lq_idx),
+    .disp_sq_idx(dut_disp_sq_idx),
+    .cmt_valid(dut_cmt_valid),
+    .cmt_row(dut_cmt_row),
+    .cmt_dst_tag(dut_cmt_dst_tag),
+    .cmt_prev_tag(dut_cmt_prev_tag),
+    .cmt_arch_dst(dut_cmt_arch_dst),
+    .cmt_has_dst(dut_cmt_has_dst),
+    .cmt_exc_valid(dut_cmt_exc_valid),
+    .cmt_exc_code(dut_cmt_exc_code),
+    .cmt_exc_rob_idx(dut_cmt_exc_rob_idx),
+    .cmt_exc_record(dut_cmt_exc_record),
+    .cmt_exc_class(dut_cmt_exc_class),
+    .cmt_restart_pc(dut_cmt_restart_pc),
+    .cmt_uncorrectable(dut_cmt_uncorrectable),
+    .ld_fwd_valid(dut_ld_fwd_valid),
+    .ld_fwd_hit(dut_ld_fwd_hit),
+    .ld_fwd_replay(dut_ld_fwd_replay),
+    .ld_fwd_data(dut_ld_fwd_data),
+    .st_drain_valid(dut_st_drain_valid),
+    .st_drain_addr(dut_st_drain_addr),
+    .st_drain_mask(dut_st_drain_mask),
+    .st_drain_data(dut_st_drain_data),
+    .axi_awready(dut_axi_awready),
+    .axi_wready(dut_axi_wready),
+    .axi_bvalid(dut_axi_bvalid),
+    .axi_bresp(dut_axi_bresp),
+    .axi_arready(dut_axi_arready),
+    .axi_rvalid(dut_axi_rvalid),
+    .axi_rdata(dut_axi_rdata),
+    .axi_rresp(dut_axi_rresp),
+    .pwr_sw_ack(dut_pwr_sw_ack),
+    .scan_out(dut_scan_out),
+    .*
+  );
+
+  always @(negedge core_clk) begin
+    disp_ready = dut_disp_ready;
+    disp_rob_idx = dut_disp_rob_idx;
+    disp_lq_idx = dut_disp_lq_idx;
+    disp_sq_idx = dut_disp_sq_idx;
+    cmt_valid = dut_cmt_valid;
+    cmt_row = dut_cmt_row;
+    cmt_dst_tag = dut_cmt_dst_tag;
+    cmt_prev_tag = dut_cmt_prev_tag;
+    cmt_arch_dst = dut_cmt_arch_dst;
+    cmt_has_dst = dut_cmt_has_dst;
+    cmt_exc_valid = dut_cmt_exc_valid;
+    cmt_exc_code = dut_cmt_exc_code;
+    cmt_exc_rob_idx = dut_cmt_exc_rob_idx;
+    cmt_exc_record = dut_cmt_exc_record;
+    cmt_exc_class = dut_cmt_exc_class;
+    cmt_restart_pc = dut_cmt_restart_pc;
+    cmt_uncorrectable = dut_cmt_uncorrectable;
+    ld_fwd_valid = dut_ld_fwd_valid;
+    ld_fwd_hit = dut_ld_fwd_hit;
+    ld_fwd_replay = dut_ld_fwd_replay;
+    ld_fwd_data = dut_ld_fwd_data;
+    st_drain_valid = dut_st_drain_valid;
+    st_drain_addr = dut_st_drain_addr;
+    st_drain_mask = dut_st_drain_mask;
+    st_drain_data = dut_st_drain_data;
+    axi_awready = dut_axi_awready;
+    axi_wready = dut_axi_wready;
+    axi_bvalid = dut_axi_bvalid;
+    axi_bresp = dut_axi_bresp;
+    axi_arready = dut_axi_arready;
+    axi_rvalid = dut_axi_rvalid;
+    axi_rdata = dut_axi_rdata;
+    axi_rresp = dut_axi_rresp;
+    pwr_sw_ack = dut_pwr_sw_ack;
+    scan_out = dut_scan_out;
+  end
 
   // ==========================================================================
   // Constants
   // ==========================================================================
   localparam int RING        = 4096;
-  localparam int MARGIN      = 3;
+  // A load at the port in cycle t forwards from every store at the port in
+  // cycle t - 1 or earlier and is found by the search of every later one.
+  localparam int VISIBLE     = 1;
+  // slack around a drain, for replays that a drain may cause
+  localparam int DRAIN_SLACK = 3;
   localparam int KIND_ALU    = 0;
   localparam int KIND_LOAD   = 1;
   localparam int KIND_STORE  = 2;
@@ -122,6 +240,8 @@ module shehnai_rob_tb;
   localparam int TARGET_ROB  = 0;
   localparam int TARGET_LQ   = 1;
   localparam int TARGET_SQ   = 2;
+  // SQ data found bad only when the drain reads it, after commit
+  localparam int TARGET_SQ_DATA = 3;
 
   localparam logic [11:0] REG_ID           = 12'h000;
   localparam logic [11:0] REG_CONTROL      = 12'h004;
@@ -179,7 +299,6 @@ module shehnai_rob_tb;
     bit          drained;
     int          drain_edge;
     int          exp_exc;
-    bit          lenient;
     logic [9:0]  exp_record;
     bit          hold;
     bit          direct;
@@ -327,6 +446,7 @@ module shehnai_rob_tb;
   int          inj_entry;
   bit          inj_sticky;
   int          inj_marked;
+  int          held_store;
 
   // commit accounting
   int          commit_count;
@@ -361,11 +481,8 @@ module shehnai_rob_tb;
   int          core_release_edge;
   bit          first_access;
 
-  // drain port state
-  bit          drain_held [2];
-  logic [36:0] held_addr  [2];
-  logic [7:0]  held_mask  [2];
-  logic [63:0] held_data  [2];
+  // store on each drain port
+  int          port_seq   [2];
 
   // reference memory behind the drain port
   logic [63:0] cache_mem [logic [36:0]];
@@ -518,8 +635,11 @@ module shehnai_rob_tb;
     pwr_sw_req = pwr_req;
   end
 
-  always @(negedge ctl_clk)
+  always @(negedge ctl_clk) begin
+    if (trace && ctl_rst_n == ctl_rst_req)
+      $display("%0d control reset pin %0d", cyc, !ctl_rst_req);
     ctl_rst_n = !ctl_rst_req;
+  end
 
   // ==========================================================================
   // Group generation
@@ -606,7 +726,7 @@ module shehnai_rob_tb;
         fresh_load(g, k);
         if (alias_recent && chance(p_alias) && recent_st.size() > 0) begin
           pick = recent_st[range(0, recent_st.size() - 1)];
-          if (U[slot(pick)].issued && U[slot(pick)].first_issue <= cyc - MARGIN &&
+          if (U[slot(pick)].issued && U[slot(pick)].first_issue <= cyc - VISIBLE &&
               !U[slot(pick)].flushed) begin
             g.addr[k] = U[slot(pick)].addr;
             g.mask[k] = U[slot(pick)].mask & rnd_mask();
@@ -847,6 +967,10 @@ module shehnai_rob_tb;
                        head_seq, U[slot(head_seq)].rob));
       if (!U[slot(s)].done || U[slot(s)].done_edge >= cyc)
         fail($sformatf("commit of micro-op %0d (ROB %0d) before its completion", s, idx));
+      else if (cyc < U[slot(s)].accept_edge + 5 ||
+               (U[slot(s)].kind != KIND_STORE && U[slot(s)].dexc == 0 && cyc < U[slot(s)].done_edge + 3))
+        fail($sformatf("micro-op %0d (ROB %0d) committed %0d cycles after acceptance and %0d after completion",
+                       s, idx, cyc - U[slot(s)].accept_edge, cyc - U[slot(s)].done_edge));
       if (cmt_dst_tag[8*k +: 8] != U[slot(s)].dst || cmt_prev_tag[8*k +: 8] != U[slot(s)].prev ||
           cmt_arch_dst[6*k +: 6] != U[slot(s)].arch || cmt_has_dst[k] != U[slot(s)].has_dst)
         fail($sformatf("commit payload of ROB %0d: dst %02h prev %02h arch %0d has %0d, dispatched %02h %02h %0d %0d",
@@ -904,6 +1028,8 @@ module shehnai_rob_tb;
     int code;
     if (!cmt_exc_valid)
       return;
+    if (cmt_valid != 0)
+      fail("cmt_valid high in the cycle of cmt_exc_valid");
     exc_count++;
     last_progress = cyc;
     code = int'(cmt_exc_code);
@@ -925,7 +1051,7 @@ module shehnai_rob_tb;
         if (code != U[slot(s)].exp_exc)
           fail($sformatf("exception code %0d at micro-op %0d (ROB %0d), %0d expected", code, s,
                          U[slot(s)].rob, U[slot(s)].exp_exc));
-      end else if (!(U[slot(s)].lenient && code == 30)) begin
+      end else begin
         fail($sformatf("unexpected exception code %0d at ROB %0d; oldest micro-op %0d (ROB %0d) has none",
                        code, cmt_exc_rob_idx, s, U[slot(s)].rob));
       end
@@ -962,13 +1088,6 @@ module shehnai_rob_tb;
       end
     end
     flush_all();
-    begin
-      fwd_wait_t keep [$];
-      foreach (fwd_q[i])
-        if (fwd_q[i].at != cyc + 6)
-          keep.push_back(fwd_q[i]);
-      fwd_q = keep;
-    end
     flush_wait    = 1;
     flush_edge    = cyc;
     flush_done_at = cyc + range(flush_delay_min, flush_delay_max);
@@ -995,6 +1114,9 @@ module shehnai_rob_tb;
     data = ld_fwd_data[64*p +: 64];
     if (hit && rep)
       fail($sformatf("load pipe %0d reports hit and replay together", p));
+    if (U[slot(s)].seq == s && data != (hit ? bytes_of(data, U[slot(s)].mask) : 64'h0))
+      fail($sformatf("load pipe %0d data %016h has bytes outside mask %02h or without a hit", p, data,
+                     U[slot(s)].mask));
     if (U[slot(s)].flushed || U[slot(s)].seq != s)
       return;
     U[slot(s)].fwd_count++;
@@ -1012,8 +1134,7 @@ module shehnai_rob_tb;
       fwd_misses++;
     end
 
-    skip = U[slot(s)].violator || U[slot(s)].no_data_check || U[slot(s)].lenient ||
-           U[slot(s)].exp_exc != 0;
+    skip = U[slot(s)].violator || U[slot(s)].no_data_check || U[slot(s)].exp_exc != 0;
     undrained_now  = 0;
     undrained_at_s = 0;
     ycov = -1;
@@ -1023,11 +1144,12 @@ module shehnai_rob_tb;
       st = store_list[i];
       if (st >= s || U[slot(st)].flushed || U[slot(st)].never_issue || !overlaps(st, s))
         continue;
-      if (!U[slot(st)].issued || U[slot(st)].first_issue > S - MARGIN)
+      // a store not yet visible marks this load when its search runs
+      if (!U[slot(st)].issued || U[slot(st)].first_issue > S - VISIBLE)
         skip = 1;
       // a load with no forward reads the cache together with its compare
       gone_now  = U[slot(st)].drained && U[slot(st)].drain_edge <= S;
-      gone_at_s = U[slot(st)].drained && U[slot(st)].drain_edge < S - MARGIN;
+      gone_at_s = U[slot(st)].drained && U[slot(st)].drain_edge < S - DRAIN_SLACK;
       if (!gone_now) begin
         undrained_now = 1;
         for (int b = 0; b < 8; b++)
@@ -1067,7 +1189,7 @@ module shehnai_rob_tb;
         fail($sformatf("load %0d (address %010h mask %02h) replayed with no older overlapping store",
                        s, U[slot(s)].addr, U[slot(s)].mask));
       else if ((U[slot(ycov)].mask & U[slot(s)].mask) == U[slot(s)].mask &&
-               last_drain_active < S - MARGIN)
+               last_drain_active < S - DRAIN_SLACK)
         fail($sformatf("load %0d replayed although store %0d covers it and no drain was active", s, ycov));
       requeue_load(s);
     end else begin
@@ -1107,78 +1229,91 @@ module shehnai_rob_tb;
         fail($sformatf("forwarding result on load pipe %0d with no load issued six cycles before", p));
   endtask
 
-  // ordering search of a store issued at edge E
+  // ordering search of a store issued at edge E: the oldest younger load
+  // issued at E or earlier on an overlapping address is marked
   task automatic predict_ordering(input int st, input int E);
-    bit first_found;
-    first_found = 0;
     for (int s = st + 1; s < next_seq; s++) begin
       if (U[slot(s)].kind != KIND_LOAD || U[slot(s)].flushed || U[slot(s)].committed ||
           !U[slot(s)].issued || !overlaps(st, s))
         continue;
-      if (U[slot(s)].first_issue <= E - MARGIN) begin
-        if (!first_found) begin
-          if (U[slot(s)].exp_exc == 0)
-            U[slot(s)].exp_exc = 30;
-          return;
-        end
-        U[slot(s)].lenient = 1;
+      if (U[slot(s)].first_issue <= E) begin
+        if (U[slot(s)].exp_exc == 0)
+          U[slot(s)].exp_exc = 30;
         return;
       end
-      U[slot(s)].lenient = 1;
-      first_found = 1;
     end
   endtask
 
   // ==========================================================================
   // Drains
   // ==========================================================================
+  // The ports are loaded as a pair, port 0 with the oldest committed store and
+  // port 1 with the next; a port keeps its store until it is taken, and port 1
+  // moves only together with port 0 while both hold one.
   task automatic observe_drains();
     bit fired [2];
+    bit fresh [2];
     int s;
-    int taken [$];
     if (st_drain_valid != 0)
       last_drain_active = cyc;
-    if (st_drain_valid[1] && !st_drain_valid[0])
-      fail("drain port 1 valid while port 0 is not");
-    for (int p = 0; p < 2; p++) begin
-      fired[p] = st_drain_valid[p] && st_drain_ready[p];
-      if (drain_held[p] && (!st_drain_valid[p] || st_drain_addr[37*p +: 37] != held_addr[p] ||
-                            st_drain_mask[8*p +: 8] != held_mask[p] ||
-                            bytes_of(st_drain_data[64*p +: 64], held_mask[p]) != held_data[p]))
-        fail($sformatf("drain port %0d changed its store before it was taken", p));
-      drain_held[p] = st_drain_valid[p] && !st_drain_ready[p];
-      held_addr[p]  = st_drain_addr[37*p +: 37];
-      held_mask[p]  = st_drain_mask[8*p +: 8];
-      held_data[p]  = bytes_of(st_drain_data[64*p +: 64], st_drain_mask[8*p +: 8]);
+    for (int p = 0; p < 2; p++)
+      fresh[p] = st_drain_valid[p] && port_seq[p] < 0;
+    if (fresh[1] && !fresh[0])
+      fail("drain port 1 loaded without port 0");
+    if ((fresh[0] && port_seq[1] >= 0) || (fresh[1] && port_seq[0] >= 0))
+      fail("drain pair loaded while a port still holds a store");
+    for (int p = 0; p < 2; p++)
+      if (!st_drain_valid[p] && port_seq[p] >= 0)
+        fail($sformatf("drain port %0d dropped store %0d before it was taken", p, port_seq[p]));
+    if (fresh[0]) begin
+      for (int p = 0; p < 2; p++) begin
+        if (!fresh[p])
+          continue;
+        if (cmt_stores.size() <= p) begin
+          fail($sformatf("drain port %0d offers a store with none committed for it", p));
+          continue;
+        end
+        port_seq[p] = cmt_stores[p];
+        if (cyc < U[slot(port_seq[p])].commit_edge + 3)
+          fail($sformatf("store %0d offered for drain %0d cycles after its commit", port_seq[p],
+                         cyc - U[slot(port_seq[p])].commit_edge));
+      end
     end
     for (int p = 0; p < 2; p++) begin
-      if (!fired[p])
+      if (!st_drain_valid[p] || port_seq[p] < 0)
         continue;
-      if (cmt_stores.size() <= p) begin
-        fail($sformatf("drain on port %0d with no committed store waiting for it", p));
-        continue;
-      end
-      s = cmt_stores[p];
-      taken.push_back(s);
-      if (trace)
-        $display("%0d drain port %0d address %010h mask %02h, expected store %0d", cyc, p,
-                 st_drain_addr[37*p +: 37], st_drain_mask[8*p +: 8], s);
+      s = port_seq[p];
       if (st_drain_addr[37*p +: 37] != U[slot(s)].addr || st_drain_mask[8*p +: 8] != U[slot(s)].mask ||
           bytes_of(st_drain_data[64*p +: 64], U[slot(s)].mask) != bytes_of(U[slot(s)].data, U[slot(s)].mask))
         fail($sformatf("drain port %0d: address %010h mask %02h data %016h, store %0d has %010h %02h %016h",
                        p, st_drain_addr[37*p +: 37], st_drain_mask[8*p +: 8], st_drain_data[64*p +: 64], s,
                        U[slot(s)].addr, U[slot(s)].mask, U[slot(s)].data));
+    end
+
+    fired[0] = st_drain_valid[0] && st_drain_ready[0];
+    fired[1] = st_drain_valid[1] && st_drain_ready[1] && (st_drain_ready[0] || !st_drain_valid[0]);
+    for (int p = 0; p < 2; p++) begin
+      if (!fired[p] || port_seq[p] < 0)
+        continue;
+      s = port_seq[p];
+      if (trace)
+        $display("%0d drain port %0d address %010h mask %02h, store %0d", cyc, p, st_drain_addr[37*p +: 37],
+                 st_drain_mask[8*p +: 8], s);
+      if (s == held_store)
+        fail($sformatf("store %0d drained after its data failed parity", s));
       cache_mem[U[slot(s)].addr] = merge(cache_read(U[slot(s)].addr), U[slot(s)].data, U[slot(s)].mask);
       U[slot(s)].drained    = 1;
       U[slot(s)].drain_edge = cyc;
       if (sq_owner[U[slot(s)].sq] == s)
         sq_owner[U[slot(s)].sq] = -1;
+      foreach (cmt_stores[i])
+        if (cmt_stores[i] == s) begin
+          cmt_stores.delete(i);
+          break;
+        end
+      port_seq[p] = -1;
       drain_count++;
     end
-    if (fired[1])
-      cmt_stores.delete(1);
-    if (fired[0])
-      cmt_stores.delete(0);
   endtask
 
   // ==========================================================================
@@ -1194,7 +1329,7 @@ module shehnai_rob_tb;
         break;
       if (U[slot(st)].flushed || U[slot(st)].never_issue || U[slot(st)].drained || !overlaps(st, s))
         continue;
-      if (!U[slot(st)].issued || U[slot(st)].first_issue > E - MARGIN)
+      if (!U[slot(st)].issued || U[slot(st)].first_issue > E - VISIBLE)
         return 0;
     end
     return 1;
@@ -1208,10 +1343,17 @@ module shehnai_rob_tb;
         continue;
       if (U[slot(s)].violator && !U[slot(s)].issued)
         return 0;
-      if (U[slot(s)].issued && U[slot(s)].first_issue > E - MARGIN)
-        return 0;
     end
     return 1;
+  endfunction
+
+  // micro-ops of a flushed group may still use the pipes until cmt_flush_done
+  function automatic bit late_allowed(input int E);
+    return late_completions && flush_wait && E < flush_done_at;
+  endfunction
+
+  function automatic bit late_issue(input int s, input int E);
+    return U[slot(s)].flushed && U[slot(s)].seq == s && !U[slot(s)].issued && late_allowed(E) && chance(50);
   endfunction
 
   function automatic bit eligible(input int s, input int E);
@@ -1283,6 +1425,8 @@ module shehnai_rob_tb;
       end
     end
     pend_wb = keep;
+    if (!late_allowed(E))
+      late_wb.delete();
     while (used < 6 && late_wb.size() > 0) begin
       v[used]          = 1'b1;
       idx[9*used +: 9] = 9'(late_wb.pop_front());
@@ -1313,6 +1457,19 @@ module shehnai_rob_tb;
     m = '0;
     foreach (pend_ld[i]) begin
       s = pend_ld[i];
+      if (used < 3 && late_issue(s, E)) begin
+        v[used]          = 1'b1;
+        lq[7*used +: 7]  = U[slot(s)].lq;
+        a[37*used +: 37] = U[slot(s)].addr;
+        m[8*used +: 8]   = U[slot(s)].mask;
+        w.at   = E + 6;
+        w.pipe = used;
+        w.seq  = s;
+        fwd_q.push_back(w);
+        late_sent++;
+        used++;
+        continue;
+      end
       if (U[slot(s)].flushed || U[slot(s)].seq != s)
         continue;
       if (used < 3 && eligible(s, E) && load_may_issue(s, E)) begin
@@ -1376,6 +1533,16 @@ module shehnai_rob_tb;
     d = '0;
     foreach (pend_st[i]) begin
       s = pend_st[i];
+      if (used < 2 && late_issue(s, E)) begin
+        v[used]          = 1'b1;
+        sq[6*used +: 6]  = U[slot(s)].sq;
+        a[37*used +: 37] = U[slot(s)].addr;
+        m[8*used +: 8]   = U[slot(s)].mask;
+        d[64*used +: 64] = U[slot(s)].data;
+        late_sent++;
+        used++;
+        continue;
+      end
       if (U[slot(s)].flushed || U[slot(s)].seq != s)
         continue;
       if (used < 2 && eligible(s, E) && store_may_issue(s, E)) begin
@@ -1394,6 +1561,10 @@ module shehnai_rob_tb;
         U[slot(s)].done_edge   = E;
         if (inj_on && inj_target == TARGET_SQ && int'(U[slot(s)].sq) == inj_entry)
           mark_fault(s, 608 + inj_entry);
+        if (inj_on && inj_target == TARGET_SQ_DATA && int'(U[slot(s)].sq) == inj_entry) begin
+          held_store = s;
+          inj_on     = 0;
+        end
         predict_ordering(s, E);
         recent_st.push_back(s);
         if (recent_st.size() > 32)
@@ -1437,6 +1608,8 @@ module shehnai_rob_tb;
       end
     end
     pend_done = keep;
+    if (!late_allowed(E))
+      late_done.delete();
     while (used < 3 && late_done.size() > 0) begin
       v[used]          = 1'b1;
       idx[9*used +: 9] = 9'(late_done.pop_front());
@@ -1453,12 +1626,13 @@ module shehnai_rob_tb;
       1: begin
         if (!chance(drain_ready_pct))
           st_drain_ready <= 2'b00;
-        else if (chance(20) && cmt_stores.size() >= 2 && !overlaps(cmt_stores[0], cmt_stores[1]))
-          st_drain_ready <= 2'b10;
+        else if (chance(25))
+          st_drain_ready <= chance(50) ? 2'b01 : 2'b10;
         else
           st_drain_ready <= 2'b11;
       end
       3: st_drain_ready <= 2'b01;
+      4: st_drain_ready <= 2'b10;
       default: st_drain_ready <= 2'b00;
     endcase
   endtask
@@ -1522,8 +1696,9 @@ module shehnai_rob_tb;
     spill_pending = 0;
     last_row      = -1;
     inj_on        = 0;
-    drain_held[0] = 0;
-    drain_held[1] = 0;
+    port_seq[0]   = -1;
+    port_seq[1]   = -1;
+    held_store    = -1;
     for (int i = 0; i < 512; i++)
       rob_dis[i] = 0;
     for (int i = 0; i < 128; i++)
@@ -1588,6 +1763,8 @@ module shehnai_rob_tb;
       finish_run();
     end
 
+    if (trace && !disp_ready && !finishing)
+      $display("%0d disp_ready low", cyc);
     if (!core_rst_n) begin
       core_rst_edges++;
       // the first sample still shows the cycle in which the pin fell
@@ -1889,6 +2066,35 @@ module shehnai_rob_tb;
   endtask
 
   // both resets from power-on; the power request as the chip holds it
+  // ==========================================================================
+  // AXI4-Lite outputs during resets
+  // ==========================================================================
+  int ctl_release_edges;
+  int ctl_rst_ctl_edges;
+  int core_rst_ctl_edges;
+
+  always @(posedge ctl_clk) begin
+    if (!ctl_rst_n) begin
+      ctl_release_edges = 0;
+      ctl_rst_ctl_edges++;
+    end else begin
+      ctl_rst_ctl_edges = 0;
+      if (ctl_release_edges < 1000)
+        ctl_release_edges++;
+    end
+    if (!core_rst_n)
+      core_rst_ctl_edges++;
+    else
+      core_rst_ctl_edges = 0;
+    if (!finishing && (ctl_rst_ctl_edges >= 2 || (ctl_rst_n && ctl_release_edges <= 2)) &&
+        (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+      fail($sformatf("AXI ready or valid output high during control reset (ready %b%b%b, valid %b%b, %0d edges after release)",
+                     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, ctl_release_edges));
+    // a response offered before a core reset may stay until taken
+    if (!finishing && core_rst_ctl_edges >= 2 && (axi_awready || axi_wready || axi_arready))
+      fail("AXI ready high during core reset");
+  end
+
   // ==========================================================================
   // Main
   // ==========================================================================

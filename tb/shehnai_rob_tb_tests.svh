@@ -347,12 +347,15 @@
       t = int'(d[13:0]);
     endtask
 
-    // wait until the timestamp (one tick a cycle) reaches target, counted forward modulo 2^14
+    // wait until the timestamp (one tick a cycle) reaches target, counted
+    // forward modulo 2^14; a target up to half the range behind has passed
     static task automatic wait_timestamp(input int target);
       int t;
       int gap;
       read_timestamp(t);
       gap = get_timestamp_wait(t, target);
+      if (gap >= 8192)
+        return;
       if (gap > 40)
         wait_core(gap - 40);
       do begin
@@ -761,6 +764,26 @@
         fail("two drains to one address left the older store's bytes");
     endtask
 
+    // the cache takes one port alone while both offer a store
+    static task automatic case_drain_one_port(input int mode);
+      group_t      g;
+      int          f;
+      wait_idle(4000);
+      drain_mode = 2;
+      g = empty_group(4);
+      for (int k = 0; k < 4; k++)
+        fresh_store(g, k);
+      dispatch_group(g, f);
+      wait_seq_retired(f + 3, 500);
+      wait_core(6);
+      drain_mode = mode;
+      wait_core(1);
+      drain_mode = 2;
+      wait_core(4);
+      drain_mode = 0;
+      wait_idle(4000);
+    endtask
+
     static task automatic run_forwarding();
       int c0;
       watchdog_cycles = 60000;
@@ -794,15 +817,19 @@
       for (int d = -4; d <= 4; d++)
         case_timing(d);
       case_drain_pair();
+      case_drain_one_port(4);
+      case_drain_one_port(3);
     endtask
 
     // ==========================================================================
     // Fault classes
     // ==========================================================================
     static task automatic run_faults();
+      int committed_class;
       watchdog_cycles = 80000;
       bring_up(1);
       load_classes("tests/cases/fault_classes.hex", 0, 10);
+      committed_class = int'(class_file[11]);
       axi_write(REG_THRESHOLD, 32'd2);
       check_disable = 1;
       p_gap         = 30;
@@ -825,13 +852,68 @@
       wait_idle(6000);
       if (exp_class_q.size() != 0)
         fail($sformatf("%0d planned faults never raised", exp_class_q.size()));
+
+      // a data fault in SQ entry 20 found by the drain after commit
+      committed_store_fault(20, committed_class);
+
+      // the core reset clears it and traffic resumes
+      core_reset_in_traffic(10);
+      wait_ack(0, 2000);
+      if (cmt_uncorrectable)
+        fail("cmt_uncorrectable still high after core reset");
+      wait_core(600);
+      wait_idle(6000);
+    endtask
+
+    static task automatic committed_store_fault(input int entry, input int cls);
+      group_t g;
+      int     f;
+      int     pos;
+      int     n;
+      int     count;
+      logic [31:0] d;
+      axi_read(REG_FAULT_COUNT, d);
+      count = int'(d);
+      hold_dispatch();
+      arm_inject(TARGET_SQ_DATA, entry, 45 + 9, 0);
+      advance_lsq_to(KIND_STORE, entry, pos);
+      g = empty_group(pos + 1);
+      for (int k = 0; k <= pos; k++)
+        fresh_store(g, k);
+      dispatch_group(g, f);
+      n = 0;
+      while (!cmt_uncorrectable && n < 2000) begin
+        @(posedge core_clk);
+        n++;
+      end
+      if (!cmt_uncorrectable)
+        fail("cmt_uncorrectable not raised for a committed store with bad data");
+      if (held_store < 0 || !U[slot(held_store)].committed)
+        fail("the store with bad data did not commit");
+      expect_reg(REG_STATUS, 32'h10, 32'h10, "STATUS uncorrectable");
+      check_last_fault(608 + entry, cls, count + 1, "committed store fault");
+
+      // later stores wait behind the held one until the SQ fills and
+      // dispatch stops; the core reset that follows drops the waiting group
+      gen_on = 1;
+      wait_core(800);
+      n = groups_accepted;
+      wait_core(200);
+      if (groups_accepted != n)
+        fail("dispatch still accepts groups behind a held store");
+      if (!cmt_uncorrectable)
+        fail("cmt_uncorrectable dropped before core reset");
     endtask
 
     // ==========================================================================
     // Periodic sweep and timestamp wrap
     // ==========================================================================
-    localparam int SWEEP_WINDOW = 2000;
-    localparam int SWEEP_PER    = 3000;
+    // A walk of all 256 words takes thousands of cycles, so with one tick a
+    // cycle the sweeps follow each other closely. The window is long enough
+    // that every repeated fault below falls inside it whatever the walk's
+    // phase.
+    localparam int SWEEP_WINDOW = 12000;
+    localparam int SWEEP_PER    = 4000;
 
     static task automatic poll_disable_clear(input int record, input int limit);
       logic [31:0] d;
@@ -839,6 +921,8 @@
       start = cyc;
       forever begin
         axi_read(REG_ROB_DISABLE + 12'(4 * (record / 32)), d);
+        if (trace)
+          $display("%0d polling record %0d: disable word %08h", cyc, record, d);
         if (!d[record % 32])
           break;
         if (cyc - start > limit) begin
@@ -848,29 +932,37 @@
         wait_core(20);
       end
       rob_dis[record] = 0;
+      if (trace) begin
+        int t;
+        read_timestamp(t);
+        $display("%0d sweep lifted record %0d by timestamp %0d", cyc, record, t);
+      end
     endtask
 
     static task automatic one_fault(input int entry);
       hold_dispatch();
       arm_inject(TARGET_ROB, entry, 5, 0);
       fault_in(TARGET_ROB, entry);
+      if (trace) begin
+        int t;
+        read_timestamp(t);
+        $display("%0d fault in record %0d done by timestamp %0d", cyc, entry, t);
+      end
     endtask
 
     static task automatic run_sweep();
-      int t_m2;
-      int t_s;
+      int t0;
+      int t1;
       int t;
       int m;
       int p;
-      int n;
       int w;
       watchdog_cycles = 60000;
       m = 16;
       p = 40;
-      n = 64;
       w = 96;
       bring_up(1);
-      load_classes("tests/cases/sweep_classes.hex", 0, 11);
+      load_classes("tests/cases/sweep_classes.hex", 0, 7);
       axi_write(REG_WINDOW, SWEEP_WINDOW);
       axi_write(REG_SWEEP, SWEEP_PER);
       axi_write(REG_THRESHOLD, 32'd2);
@@ -879,39 +971,32 @@
       p_gap         = 30;
 
       // timestamp advances one tick a cycle
-      read_timestamp(t);
+      read_timestamp(t0);
       wait_core(200);
-      read_timestamp(t_s);
-      if (((t_s - t) & 16'h3FFF) < 190 || ((t_s - t) & 16'h3FFF) > 240)
-        fail($sformatf("timestamp advanced %0d ticks in about 212 cycles at divider 0", (t_s - t) & 16'h3FFF));
+      read_timestamp(t1);
+      if (((t1 - t0) & 16'h3FFF) < 190 || ((t1 - t0) & 16'h3FFF) > 240)
+        fail($sformatf("timestamp advanced %0d ticks in about 212 cycles at divider 0", (t1 - t0) & 16'h3FFF));
 
-      // an intermittent fault, lifted by the next sweep
+      // an intermittent fault is lifted by the sweep, which also clears the
+      // count: the next fault inside the window is intermittent again
       one_fault(m);
       one_fault(m);
-      read_timestamp(t_m2);
       expect_disable_bit(m, 1, "intermittent before the sweep");
-      poll_disable_clear(m, SWEEP_PER + 3000);
-      read_timestamp(t_s);
-
-      // a permanent fault is not lifted
-      one_fault(p);
-      one_fault(p);
-      set_disable_bit(p, 0);
-      one_fault(p);
-
-      // past the window the lifted entry faults as transient again
-      wait_timestamp((t_m2 + SWEEP_WINDOW + 100) & 16'h3FFF);
+      poll_disable_clear(m, 3 * SWEEP_PER + 12000);
       one_fault(m);
 
-      // counts are cleared by the sweep: intermittent again, not permanent
-      wait_timestamp((t_s + SWEEP_PER - 900) & 16'h3FFF);
-      one_fault(n);
-      one_fault(n);
-      poll_disable_clear(n, 3000);
+      // with the threshold at one the second fault is permanent, and a later
+      // pass of the sweep leaves it disabled
+      axi_write(REG_THRESHOLD, 32'd1);
+      one_fault(p);
+      one_fault(p);
+      axi_write(REG_THRESHOLD, 32'd2);
+      poll_disable_clear(m, 3 * SWEEP_PER + 12000);
+      wait_core(600);
       expect_disable_bit(p, 1, "permanent after a sweep");
-      one_fault(n);
 
-      // across the timestamp wrap
+      // across the timestamp wrap: 700 ticks apart, so intermittent
+      wait_timestamp(8000);
       wait_timestamp(16384 - 500);
       one_fault(w);
       wait_timestamp(200);
@@ -1113,6 +1198,7 @@
     endtask
 
     static task automatic run_resets();
+      int          g0;
       int          id;
       int          c0;
       logic [31:0] d;
@@ -1128,16 +1214,23 @@
       wait_core(600);
 
       // control reset alone: traffic runs on, registers return to reset values
+      p_dexc      = 0;
+      p_alias     = 0;
+      p_store_hot = 0;
+      wait_core(40);
       c0 = commit_count;
+      g0 = groups_accepted;
       ctl_rst_req = 1;
-      repeat (7) @(posedge ctl_clk);
+      repeat (40) @(posedge ctl_clk);
+      if (groups_accepted == g0 || commit_count == c0)
+        fail($sformatf("%0d groups accepted and %0d committed during the control reset", groups_accepted - g0,
+                       commit_count - c0));
       ctl_rst_req = 0;
       @(negedge ctl_clk);
       axi_read(REG_ID, d);
       if (d != ID_VALUE)
         fail($sformatf("first read after control reset returned %08h", d));
-      if (commit_count - c0 < 20)
-        fail("commit stopped during the control reset");
+      p_dexc = 2;
       expect_thresholds(0, "after control reset");
       expect_reg(REG_STATUS, 32'h3, 32'h3, "core state after control reset");
       expect_disable_bit(72, 1, "disable bit after control reset");
@@ -1298,6 +1391,11 @@
       expect_reg(REG_THRESHOLD, 32'hFFFF_FFFF, 32'h0000_0009, "INTERMITTENT_THRESHOLD width");
       axi_write(REG_TICK, 32'hFFFF_1234);
       expect_reg(REG_TICK, 32'hFFFF_FFFF, 32'h0000_1234, "TICK_DIVIDER width");
+      axi_write(REG_THRESHOLD, 32'd3);
+      expect_reg(REG_WINDOW, 32'hFFFF_FFFF, 32'h0000_00FF, "TRANSIENT_WINDOW after other writes");
+      expect_reg(REG_SWEEP, 32'hFFFF_FFFF, 32'h0000_0100, "SWEEP_PERIOD after other writes");
+      expect_reg(REG_THRESHOLD, 32'hFFFF_FFFF, 32'h0000_0003, "INTERMITTENT_THRESHOLD after other writes");
+      expect_reg(REG_TICK, 32'hFFFF_FFFF, 32'h0000_1234, "TICK_DIVIDER after other writes");
       axi_write(REG_INJECT, 32'h7FFF_FFFF);
       expect_reg(REG_INJECT, 32'hFFFF_FFFF, 32'h0001_FFFF, "INJECT width");
       axi_write(REG_INJECT, 32'h0);
@@ -1357,6 +1455,19 @@
       read_timestamp(t1);
       if (((t1 - t0) & 16'h3FFF) < 95 || ((t1 - t0) & 16'h3FFF) > 115)
         fail($sformatf("timestamp advanced %0d ticks in about 412 cycles at divider 3", (t1 - t0) & 16'h3FFF));
+
+      // writes of the other thresholds and reads of core registers leave the rate alone
+      axi_write(REG_THRESHOLD, 32'd2);
+      axi_write(REG_WINDOW, 32'd77);
+      axi_write(REG_SWEEP, 32'd555);
+      axi_read(REG_STATUS, d);
+      axi_read(REG_ROB_DISABLE, d);
+      read_timestamp(t0);
+      wait_core(400);
+      read_timestamp(t1);
+      if (((t1 - t0) & 16'h3FFF) < 95 || ((t1 - t0) & 16'h3FFF) > 115)
+        fail($sformatf("timestamp advanced %0d ticks in about 412 cycles at divider 3 after other writes",
+                       (t1 - t0) & 16'h3FFF));
       axi_write(REG_TICK, 32'h3FF);
 
       // CONTROL arms the injection held in INJECT, and reads zero

@@ -14,3 +14,4 @@ S7,shehnai_rob,2026-12-21 13:33,cb14f37,place,-303.8,-81755.9,19.1,0,not routed,
 S8,shehnai_rob,2026-12-21 13:47,cb14f37 + working tree of 13:37,place,-146.1,-21584.3,16.2,0,not routed,13654.4,97744,63.5,9.3,shehnai_rob_place.rst
 U6,rob_upper,2026-12-21 13:59,2f5de7f + working tree of 13:54,place,25.6,0.0,19.3,0,not routed,1203.9,9966,55.9,10.9,rob_upper_place.rst
 S9,shehnai_rob,2026-12-21 13:59,2f5de7f + working tree of 13:54,place,-64.2,-1816.6,18.4,0,not routed,13526.6,94097,62.9,11.4,shehnai_rob_place.rst
+S10,shehnai_rob,2026-12-21 14:10,2f5de7f + working tree of 13:54,place,-63.3,-1744.8,18.4,0,not routed,13526.4,94112,62.9,11.4,shehnai_rob_place.rst

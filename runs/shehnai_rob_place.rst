@@ -2,8 +2,8 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S9
-====================================
+shehnai_rob placement, runs S1 to S10
+=====================================
 
 The top was synthesized with the partition as a black box and placed on
 the L-shaped floorplan with the partition's placed views as a macro. The RTL
@@ -239,6 +239,13 @@ free count (room_q, scan_q, list_q and free_count_q of both queues, -64 to
 15 ps: the offered SQ index at its north pin (-13.3 ps, 119 um from its
 register), a store-data read address, the status register. The floorplan
 check passes every rule.
+
+The remaining ends are logic that repair cannot shorten. S10 placed S9's
+netlist again with the layout tool at high effort, which rebuilds logic
+during placement and repair: WNS -63.3 ps and TNS -1.74 ns, against -64.2
+and -1.82, for no change of the worst paths' logic (739 against 740 ps on
+room_q). The setting was not kept; the offer list's loop went to the LSQ's
+owner with a proposal to keep each block's ranks in registers.
 
 11. Not checked
 ---------------

@@ -225,7 +225,7 @@ older slots of the row have already retired in that cycle. The code is
 chosen in the next cycle: 31 for a payload parity error, else the code held
 in the exception location register if it names this entry, else the
 dispatch code from the payload. An entry fault (code 31) is then classified
-by the fault log (see `Fault handling`_), which answers eight cycles
+by the fault log (see `Fault handling`_), which answers ten cycles
 later. Commit then raises ``cmt_exc_valid`` for one cycle with the code, the
 ROB index, the record index, the class and the restart PC. For a code other
 than 31 the class and the record index are zero. Without a classification,
@@ -434,9 +434,10 @@ empty records and is written back with good parity, because its contents
 cannot be trusted.
 
 The record engine handles one word at a time. A classification reads the
-word, registers the age test and the record parities, classifies, builds the
-new word and writes it back, eight cycles from the request, before the
-engine takes its next job. A sweep step takes ten cycles a word, so a whole
+word, tests the record's age against the window in two seven-bit halves,
+classifies, builds the new word and writes it back, ten cycles from the
+request, before the engine takes its next job. No cycle of the engine holds
+a carry chain longer than 16 bits. A sweep step takes ten cycles a word, so a whole
 sweep takes about 2,560 cycles. A fault
 from commit and a fault in a committed store take turns when both wait, and
 either goes ahead of the sweep, which resumes at its next word. The engine

@@ -437,11 +437,10 @@ The record engine handles one word at a time. A classification reads the
 word, tests the record's age against the window in two seven-bit halves,
 classifies, builds the new word and writes it back, ten cycles from the
 request, before the engine takes its next job. No cycle of the engine holds
-a carry chain longer than 16 bits. A sweep step takes ten cycles a word, so a whole
-sweep takes about 2,560 cycles. A fault
-from commit and a fault in a committed store take turns when both wait, and
-either goes ahead of the sweep, which resumes at its next word. The engine
-stops while BIST runs.
+a carry chain longer than 16 bits. A sweep step takes ten cycles a word, so
+a whole sweep takes about 2,560 cycles. A fault from commit and a fault in a
+committed store take turns when both wait, and either goes ahead of the
+sweep, which resumes at its next word. The engine stops while BIST runs.
 
 A parity error in a committed store cannot be made precise. The drain finds
 it when the store reaches the drain point, either in the entry or in the data

@@ -87,13 +87,13 @@ in the next cycle in which ``disp_ready`` is high. A micro-op that is neither
 a load nor a store ignores its LQ and SQ indices, and the k-th load takes
 ``disp_lq_idx`` slot k whatever its position in the group.
 
-``disp_ready`` can stay high in consecutive cycles, so a group can be
-accepted every cycle. It is low in the cycle after a group that spilled into
-a second row, for a cycle within two cycles after any disable bit of the
-ROB, LQ or SQ changes, while BIST runs, and in the cycle in which ``cmt_exc_valid`` is
-high. It then stays low until ``cmt_flush_done`` has been seen high, and can
-rise in the following cycle at the earliest. Its other conditions are given
-in the specification (Pipelines, Dispatch and allocation).
+``disp_ready`` can stay high in consecutive cycles, so a group can be accepted
+every cycle. It is low in the cycle after a group that spilled into a second
+row, for a cycle within two cycles after any disable bit of the ROB, LQ or SQ
+changes, while BIST runs, and in the cycle in which ``cmt_exc_valid`` is high.
+It then stays low until ``cmt_flush_done`` has been seen high, and can rise in
+the following cycle at the earliest. Its other conditions are given in the
+specification (Pipelines, Dispatch and allocation).
 
 The micro-ops of a group accepted in cycle ``N`` become valid in the ROB at
 the end of cycle ``N + 1``. A set port may name them from cycle ``N + 1``
@@ -352,15 +352,15 @@ Port             Dir  Bits  Meaning
 ===============  ===  ====  ========================================================
 
 The power controller may cut VDD_SW only while both ``pwr_sw_req`` and
-``pwr_sw_ack`` are high, and must keep it on while either is low. A change
-of ``pwr_sw_req`` must be held until ``pwr_sw_ack`` follows it. The request
+``pwr_sw_ack`` are high, and must keep it on while either is low. A change of
+``pwr_sw_req`` must be held until ``pwr_sw_ack`` follows it. The request
 passes a two-stage synchronizer. ``pwr_sw_ack`` rises ten cycles after the
-upper rows are seen idle, which takes at least four cycles and as long as
-the oldest upper micro-op takes to commit. It falls 22 cycles after the
-controller sees the request low, which is two to three cycles after the pin
-falls, so about 25 cycles after the pin. The steps are given in the specification
-(Power intent and modes). ``pwr_sw_ack`` is driven from a register on ``core_clk``. Both
-paths are timed with a maximum delay.
+upper rows are seen idle, which takes at least four cycles and as long as the
+oldest upper micro-op takes to commit. It falls 22 cycles after the controller
+sees the request low, which is two to three cycles after the pin falls, so
+about 25 cycles after the pin. The steps are given in the specification (Power
+intent and modes). ``pwr_sw_ack`` is driven from a register on ``core_clk``.
+Both paths are timed with a maximum delay.
 
 Test
 ====
@@ -385,9 +385,9 @@ Resets
 ======
 
 Each reset acts on its own domain alone. While a domain is in reset, none of
-its ports accepts a transfer and none of its outputs offers a new one. A domain is
-in reset from the assertion of its reset pin until the second rising edge of
-its clock after the pin is released.
+its ports accepts a transfer and none of its outputs offers a new one. A
+domain is in reset from the assertion of its reset pin until the second rising
+edge of its clock after the pin is released.
 
 The effect of a core reset alone (``core_rst_n`` low, ``ctl_rst_n`` high) is
 listed below.

@@ -232,13 +232,13 @@ than 31 the class and the record index are zero. Without a classification,
 ``cmt_exc_valid`` follows the stop by three cycles.
 
 The flush takes effect in the cycle of ``cmt_exc_valid``. It clears every ROB
-valid bit and every allocated row, frees every LQ entry and every
-uncommitted SQ entry, and clears the exception location register. Committed
-stores still drain. The LQ continues allocating from where it stood, and the
-SQ moves its allocation pointer back to just after the youngest store kept,
-so the queue keeps no holes. ``disp_ready`` then stays low until ``cmt_flush_done`` is
-seen high, which the core raises once every pipe has cancelled or finished
-the micro-ops that the flush removed. Without this a late completion from a
+valid bit and every allocated row, frees every LQ entry and every uncommitted
+SQ entry, and clears the exception location register. Committed stores still
+drain. The LQ continues allocating from where it stood, and the SQ moves its
+allocation pointer back to just after the youngest store kept, so the queue
+keeps no holes. ``disp_ready`` then stays low until ``cmt_flush_done`` is seen
+high, which the core raises once every pipe has cancelled or finished the
+micro-ops that the flush removed. Without this a late completion from a
 flushed micro-op could complete the new owner of its ROB index.
 
 No micro-op of a flushed group may complete, mark or write an LQ or SQ entry
@@ -715,13 +715,13 @@ two-track spacing on M4 and M6, so the pins fill 82% of it.
 Power grid
 ----------
 
-The grid uses M1 and M2 rails and straps on M5 to M9, with signals up to
-M7. M8 and M9 carry power alone, and the M7 straps are narrow and 10.8 um
-apart, to leave tracks. Each rail is fed from bumps at a 50 um pitch, with
-the VSS bumps halfway between those of VDD. VDD_SW bumps lie over
-``rob_upper`` only, three of them on its centre line (x = 12.960 um), and VDD bumps over the
-rest. The partition has its own grid up to M7 with pins there, joined by the
-top's VDD_SW straps on M8 and M9. The grid over the partition and the ROB region is
+The grid uses M1 and M2 rails and straps on M5 to M9, with signals up to M7.
+M8 and M9 carry power alone, and the M7 straps are narrow and 10.8 um apart,
+to leave tracks. Each rail is fed from bumps at a 50 um pitch, with the VSS
+bumps halfway between those of VDD. VDD_SW bumps lie over ``rob_upper`` only,
+three of them on its centre line (x = 12.960 um), and VDD bumps over the rest.
+The partition has its own grid up to M7 with pins there, joined by the top's
+VDD_SW straps on M8 and M9. The grid over the partition and the ROB region is
 designed for their power density (see `Static IR drop`_).
 
 Test
@@ -788,13 +788,13 @@ of an SQ entry, so the total ranges from about 64,000 cells at 30 to about
 85,000 placed cells, within the range where the sustained run still commits
 eight a cycle.
 
-Trial synthesis by depth (run record "Load-queue depth from trial
-synthesis", section 2) moves these figures. Each LQ entry with its two thirds of an SQ entry costs
-about 1,000 synthesized cells, not 440, and placement adds about 18%. The
-top synthesizes to 75,873 cells at 30, 81,995 at 36 and 118,479 at 72, and
-``rob_upper`` to about 8,200 at any depth. Every allowed depth therefore lies
-above 85,000 placed cells, and the top's ceiling of 100,000 synthesized cells
-is reached at about 54.
+Trial synthesis by depth (run record "Load-queue depth from trial synthesis",
+section 2) moves these figures. Each LQ entry with its two thirds of an SQ
+entry costs about 1,000 synthesized cells, not 440, and placement adds about
+18%. The top synthesizes to 75,873 cells at 30, 81,995 at 36 and 118,479 at
+72, and ``rob_upper`` to about 8,200 at any depth. Every allowed depth
+therefore lies above 85,000 placed cells, and the top's ceiling of 100,000
+synthesized cells is reached at about 54.
 
 The depth cannot be settled yet. The record chose 36, the smallest depth
 that the plan first gave for eight a cycle. The next section derives about
@@ -859,26 +859,26 @@ head advance and freed-row register
 Total                                                             550 ps   808 ps
 ================================================================  =======  ==========
 
-The budgets share the cycle less its uncertainty in proportion to the
-planned segments, so each keeps the same part of the spare time. The loop
-keeps about 110 ps over the plan, about four gate delays at the slow corner
-(a fanout of four is about 30 ps there). The first placement of the
-partition met its share with 203 ps from pin to pin, 20 ps of slack, on
-ideal clocks. In the top's placement S8 (run record "shehnai_rob
-placement"), with the clamps kept out of timing repair, the whole loop
-through the partition misses by 5 ps, also on ideal clocks. The loop is the design's first timing risk.
+The budgets share the cycle less its uncertainty in proportion to the planned
+segments, so each keeps the same part of the spare time. The loop keeps about
+110 ps over the plan, about four gate delays at the slow corner (a fanout of
+four is about 30 ps there). The first placement of the partition met its share
+with 203 ps from pin to pin, 20 ps of slack, on ideal clocks. In the top's
+placement S8 (run record "shehnai_rob placement"), with the clamps kept out of
+timing repair, the whole loop through the partition misses by 5 ps, also on
+ideal clocks. The loop is the design's first timing risk.
 
 Forwarding search
 -----------------
 
 The six forwarding cycles carry the work listed under `Forwarding`_ in the
-pipelines. The compare and the age select are each planned at about 600 ps, which leaves about
-60 ps of the 660 ps. The compare drives one 37-bit address and one mask per
-load pipe to all ``SQ_DEPTH`` entries, about 100 um across the LSQ region.
-The age select picks the youngest of up to 48 matches older than the load.
-The macro read is 218 ps typical plus a 10% derate for the missing slow
-timing, 240 ps, which leaves the rest of its cycle for wire to the merge
-register. The first and last cycles hold the port budgets below.
+pipelines. The compare and the age select are each planned at about 600 ps,
+which leaves about 60 ps of the 660 ps. The compare drives one 37-bit address
+and one mask per load pipe to all ``SQ_DEPTH`` entries, about 100 um across
+the LSQ region. The age select picks the youngest of up to 48 matches older
+than the load. The macro read is 218 ps typical plus a 10% derate for the
+missing slow timing, 240 ps, which leaves the rest of its cycle for wire to
+the merge register. The first and last cycles hold the port budgets below.
 
 Port budgets
 ------------

@@ -566,6 +566,12 @@ synchronizer reset high. Out of reset it acts on the synchronized
 request level, so a core reset while VDD_SW is off leaves the partition
 isolated, and a core reset with VDD_SW on is followed by a power-up.
 
+The clamp enable changes only in the close and open steps. In both the
+partition holds no allocated row and the head lies in rows 0 to 31, so no
+partition output that commit reads changes with the enable. A timing
+exception on the enable's path through the clamps may rest on this, with a
+testbench assertion as its proof.
+
 Allocation wraps after row 63 in the full window and after row 31 in the half
 window. It registers the row after which it last wrapped, and the head wraps
 at that same row, so the allocation order holds across a change of window.

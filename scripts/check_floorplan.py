@@ -2,14 +2,7 @@
 # ---------------------------------------------------------------------------
 # check_floorplan.py   Placed design against the floorplan and scan targets
 # ---------------------------------------------------------------------------
-"""Holds a placed DEF and the flow's settings to the floorplan targets.
-
-    scripts/check_floorplan.py LEVEL PLACED.def [--settings flow/config_LEVEL.tcl]
-                                                [--lef EXTRA.lef ...]
-
-Each rule prints PASS or FAIL with its figures, and the script exits 1 if
-any rule fails or cannot be judged (a missing file, setting or section).
-"""
+"""Usage: scripts/check_floorplan.py LEVEL PLACED.def [--settings FILE] [--lef EXTRA.lef]"""
 
 import argparse
 import math

@@ -2,14 +2,10 @@
 # ---------------------------------------------------------------------------
 # region_utilization.py   Placed utilization of each floorplan region
 # ---------------------------------------------------------------------------
-"""Placed utilization by region, from a DEF and the flow's regions.
-
-    scripts/region_utilization.py LEVEL PLACED.def [--settings FILE] [--lef EXTRA.lef ...]
+"""Usage: scripts/region_utilization.py LEVEL PLACED.def [--settings FILE] [--lef EXTRA.lef]
 
 A cell counts in the region that holds its centre, a macro by the part of
-it that lies in each region. The table lists every region and what lies
-outside them. The script exits 1 if a region is fuller than the placed
-bound of the floorplan check, or if anything cannot be read.
+it that lies in each region.
 """
 
 import argparse

@@ -133,6 +133,20 @@ module lsq_load_queue
     end
   endfunction
 
+  // Entries in [start, bound) in circular order as span() gives, with the
+  // start's thermometer supplied from a register
+  function automatic logic [SLOTS-1:0] span_from(input logic [POS_W-1:0] start, input logic [SLOTS-1:0] start_above, input logic [POS_W-1:0] bound);
+    logic [LQ_IDX_W-1:0] start_index;
+    logic [LQ_IDX_W-1:0] bound_index;
+    start_index = start[LQ_IDX_W-1:0];
+    bound_index = bound[LQ_IDX_W-1:0];
+    if (start[POS_W-1] == bound[POS_W-1]) begin
+      span_from = (bound_index >= start_index) ? (start_above & ~at_or_above(bound_index)) : '0;
+    end else begin
+      span_from = (bound_index <= start_index) ? (start_above | ~at_or_above(bound_index)) : '0;
+    end
+  endfunction
+
   function automatic logic ahead_or_equal(input logic [POS_W-1:0] position, input logic [POS_W-1:0] reference);
     if (position[POS_W-1] == reference[POS_W-1]) begin
       ahead_or_equal = position[LQ_IDX_W-1:0] >= reference[LQ_IDX_W-1:0];
@@ -310,6 +324,7 @@ module lsq_load_queue
   logic                room_q;
   logic                relist_q;
   logic [POS_W-1:0]    head_q;
+  logic [SLOTS-1:0]    head_above_q;
 
   logic [BLOCK_W-1:0]  scan_block;
   logic [BLOCK_W-1:0]  next_block;
@@ -755,20 +770,30 @@ module lsq_load_queue
   logic [SLOTS-1:0]    head_first;
   logic [LQ_IDX_W-1:0] head_index;
   logic                head_same_lap;
+  logic [POS_W-1:0]    head_next;
 
-  assign head_first = first_from(valid_slots, head_q[LQ_IDX_W-1:0]);
+  assign head_first = (|(valid_slots & head_above_q)) ? lowest_one(valid_slots & head_above_q) : lowest_one(valid_slots);
   assign head_index = encode(head_first);
-  assign head_same_lap = |(valid_slots & at_or_above(head_q[LQ_IDX_W-1:0]));
+  assign head_same_lap = |(valid_slots & head_above_q);
 
+  always_comb begin
+    if (|valid_q) begin
+      head_next = {head_q[POS_W-1] ^ !head_same_lap, head_index};
+    end else if (place_valid[0]) begin
+      head_next = place_pos_q[0];
+    end else begin
+      head_next = tail_now;
+    end
+  end
+
+  // The head's thermometer is kept beside it for the searches
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
-    end else if (|valid_q) begin
-      head_q <= {head_q[POS_W-1] ^ !head_same_lap, head_index};
-    end else if (place_valid[0]) begin
-      head_q <= place_pos_q[0];
+      head_above_q <= '1;
     end else begin
-      head_q <= tail_now;
+      head_q <= head_next;
+      head_above_q <= at_or_above(head_next[LQ_IDX_W-1:0]);
     end
   end
 
@@ -833,7 +858,7 @@ module lsq_load_queue
   always_comb begin
     for (int p = 0; p < ST_PIPES; p++) begin
       logic [SLOTS-1:0] younger;
-      younger = ~span(head_q, st2_bound_q[p]);
+      younger = ~span_from(head_q, head_above_q, st2_bound_q[p]);
       st2_match[p] = '0;
       for (int j = 0; j < LQ_DEPTH; j++) begin
         st2_match[p][j] = valid_q[j] && executed_q[j] && younger[j] && addr_q[j] == st2_addr_q[p] && |(mask_q[j] & st2_mask_q[p]);

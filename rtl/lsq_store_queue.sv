@@ -157,6 +157,20 @@ module lsq_store_queue
     end
   endfunction
 
+  // Entries in [start, bound) in circular order as span() gives, with the
+  // start's thermometer supplied from a register
+  function automatic logic [SLOTS-1:0] span_from(input logic [POS_W-1:0] start, input logic [SLOTS-1:0] start_above, input logic [POS_W-1:0] bound);
+    logic [SQ_IDX_W-1:0] start_index;
+    logic [SQ_IDX_W-1:0] bound_index;
+    start_index = start[SQ_IDX_W-1:0];
+    bound_index = bound[SQ_IDX_W-1:0];
+    if (start[POS_W-1] == bound[POS_W-1]) begin
+      span_from = (bound_index >= start_index) ? (start_above & ~at_or_above(bound_index)) : '0;
+    end else begin
+      span_from = (bound_index <= start_index) ? (start_above | ~at_or_above(bound_index)) : '0;
+    end
+  endfunction
+
   function automatic logic ahead_or_equal(input logic [POS_W-1:0] position, input logic [POS_W-1:0] reference);
     if (position[POS_W-1] == reference[POS_W-1]) begin
       ahead_or_equal = position[SQ_IDX_W-1:0] >= reference[SQ_IDX_W-1:0];
@@ -347,6 +361,7 @@ module lsq_store_queue
   logic                room_q;
   logic                relist_q;
   logic [POS_W-1:0]    head_q;
+  logic [SLOTS-1:0]    head_above_q;
 
   logic [BLOCK_W-1:0]  scan_block;
   logic [BLOCK_W-1:0]  next_block;
@@ -522,26 +537,34 @@ module lsq_store_queue
   logic [POS_W-1:0]    after_youngest;
   logic [POS_W-1:0]    rollback;
   logic [SLOTS-1:0]    head_first;
+  logic [POS_W-1:0]    head_next;
 
-  assign wrapped = valid_slots & ~at_or_above(head_q[SQ_IDX_W-1:0]);
+  assign wrapped = valid_slots & ~head_above_q;
   assign youngest = highest_one((|wrapped) ? wrapped : valid_slots);
   assign after_youngest = next_position(position_of(encode(youngest), head_q));
   assign rollback = ((|valid_q) && !ahead_or_equal(drain_pos_q, after_youngest)) ? after_youngest : drain_pos_q;
-  assign head_first = first_from(valid_slots, head_q[SQ_IDX_W-1:0]);
+  assign head_first = (|(valid_slots & head_above_q)) ? lowest_one(valid_slots & head_above_q) : lowest_one(valid_slots);
+
+  // The head's thermometer is kept beside it for the searches
+  always_comb begin
+    if (|valid_q) begin
+      head_next = {head_q[POS_W-1] ^ !(|(valid_slots & head_above_q)), encode(head_first)};
+    end else if (place_valid[0]) begin
+      head_next = place_pos_q[0];
+    end else begin
+      head_next = tail_now;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
+      head_above_q <= '1;
       rollback_due_q <= 1'b0;
     end else begin
       rollback_due_q <= flush;
-      if (|valid_q) begin
-        head_q <= {head_q[POS_W-1] ^ !(|(valid_slots & at_or_above(head_q[SQ_IDX_W-1:0]))), encode(head_first)};
-      end else if (place_valid[0]) begin
-        head_q <= place_pos_q[0];
-      end else begin
-        head_q <= tail_now;
-      end
+      head_q <= head_next;
+      head_above_q <= at_or_above(head_next[SQ_IDX_W-1:0]);
     end
   end
 
@@ -750,7 +773,7 @@ module lsq_store_queue
       logic [ADDR_W-1:0]  addr;
       logic [MASK_W-1:0]  mask;
       bound = ld1_sq_bound[POS_W*l +: POS_W];
-      older = span(head_q, bound);
+      older = span_from(head_q, head_above_q, bound);
       addr = ld1_addr[ADDR_W*l +: ADDR_W];
       mask = ld1_mask[MASK_W*l +: MASK_W];
       fwd2_match_q[l] <= '0;
@@ -777,7 +800,7 @@ module lsq_store_queue
     for (int l = 0; l < LD_PIPES; l++) begin
       logic [SLOTS-1:0] below;
       below = fwd2_match_q[l] & ~at_or_above(fwd2_bound_q[l]);
-      fwd3_idx_q[l] <= encode(highest_one((|below) ? below : fwd2_match_q[l]));
+      fwd3_idx_q[l] <= (|below) ? encode(highest_one(below)) : encode(highest_one(fwd2_match_q[l]));
       fwd3_mask_q[l] <= fwd2_mask_q[l];
     end
   end

@@ -1,0 +1,32 @@
+# ============================================================================
+# config_routed.tcl   Level settings after placement
+# ============================================================================
+source flow/config_$::env(FLOW_LEVEL).tcl
+
+# From the tree on, the top reads the views of the routed partition, which
+# carry its clock tree, in place of those of its placement.
+if {[llength $BLOCK_VIEWS]} {
+  set BLOCK_VIEWS [list $::env(FLOW_BUILD)/rob_upper/handoff/rob_upper]
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Skew bound in ps, well inside the 30 ps that port registers may lie from
+# the mean. Margins in ps are kept for the routing to come.
+set CTS_MAX_SKEW      25
+set CTS_SETUP_MARGIN  10
+set CTS_HOLD_MARGIN   10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each layer's tracks that global routing leaves to detailed
+# routing, and the worst setup slack in ps with which detailed routing is
+# still worth its time.
+set ROUTE_ADJUSTMENTS {}
+set ROUTE_SETUP_FLOOR -40
+set ROUTE_HOLD_MARGIN 5
+# Room in um between a pin layer's straps and the die's edge where that
+# layer has pins
+set PIN_CLEARANCE     0.6

@@ -15,3 +15,5 @@ S8,shehnai_rob,2026-12-21 13:47,cb14f37 + working tree of 13:37,place,-146.1,-21
 U6,rob_upper,2026-12-21 13:59,2f5de7f + working tree of 13:54,place,25.6,0.0,19.3,0,not routed,1203.9,9966,55.9,10.9,rob_upper_place.rst
 S9,shehnai_rob,2026-12-21 13:59,2f5de7f + working tree of 13:54,place,-64.2,-1816.6,18.4,0,not routed,13526.6,94097,62.9,11.4,shehnai_rob_place.rst
 S10,shehnai_rob,2026-12-21 14:10,2f5de7f + working tree of 13:54,place,-63.3,-1744.8,18.4,0,not routed,13526.4,94112,62.9,11.4,shehnai_rob_place.rst
+S11,shehnai_rob,2026-12-21 14:11,8d2df29,place,-10.8,-57.9,17.5,0,not routed,13524.0,93654,62.9,10.8,shehnai_rob_place.rst
+U7,rob_upper,2026-12-21 14:11,8d2df29 (same partition netlist as U6),place,25.6,0.0,19.3,0,not routed,1203.9,9966,55.9,10.9,rob_upper_place.rst

@@ -2,7 +2,7 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S10
+shehnai_rob placement, runs S1 to S11
 =====================================
 
 The top was synthesized with the partition as a black box and placed on
@@ -247,7 +247,41 @@ and -1.82, for no change of the worst paths' logic (739 against 740 ps on
 room_q). The setting was not kept; the offer list's loop went to the LSQ's
 owner with a proposal to keep each block's ranks in registers.
 
-11. Not checked
+11. Committed RTL within the target (S11)
+-----------------------------------------
+
+With the LSQ's offer list reworked and the top following its ports, the
+committed RTL of 8d2df29 elaborates again and places within the target of
+5% of the period at both levels: the top at WNS -10.8 ps and TNS -57.9 ps
+over 11 registers, all in the load and store queues' offer list, the
+partition (U7, the same netlist as U6) at +25.6 ps.
+
+=========================  ===========  ===========
+Figure                     S9           S11
+=========================  ===========  ===========
+RTL                        working      8d2df29
+                           tree         
+Synthesized cells          81,845       81,835
+Placed cells (no taps)     94,097       93,654
+Setup WNS (ps)             -64.2        -10.8
+Setup TNS (ns)             -1.82        -0.06
+Failing registers          36           11
+Hold WNS, ideal (ps)       +18.4        +17.5
+Rows used                  62.9%        62.9%
+Core used, with macros     68.3%        68.3%
+SLVT cells                 11.4%        10.8%
+Global route overflow      0            0
+=========================  ===========  ===========
+
+The layout picture above is S11. The commit loop through the partition
+(head row select, partition, clamp, retire logic) keeps 47.2 ps; all 406
+clamps are single AND2 cells; the regions fill 63.3% (LSQ), 65.0% (ROB)
+and 65.7% (control) of their rows; global routing's tightest spot is at
+122% of what detailed routing can fill, under the dispatch and commit
+pins, with 6.7% of the die above 100%. The floorplan check passes every
+rule. Both levels together place 103,620 cells at LQ_DEPTH 36.
+
+12. Not checked
 ---------------
 
 Clocks are ideal, so hold, skew and the clock tree's latency are not judged,

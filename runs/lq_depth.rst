@@ -56,6 +56,10 @@ design would come nearer, but the sustained run cannot reach eight a cycle.
 The RTL default stays 72 until the depth is set; the flow takes
 ``LQ_DEPTH=36`` on make's command line meanwhile.
 
+The committed RTL of 8d2df29, with the LSQ's timing changes, gives at 36
+entries 81,835 synthesized and 93,654 placed cells at the top (run S11),
+and 103,620 placed at both levels together with the partition's 9,966.
+
 4. Not checked
 --------------
 

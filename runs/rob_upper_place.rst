@@ -2,7 +2,7 @@
 .. rob_upper_place.rst   First placements of the rob_upper partition
 .. ===========================================================================
 
-rob_upper placement, runs U1 to U5
+rob_upper placement, runs U1 to U7
 ==================================
 
 The partition was synthesized alone from the RTL of commit 9c440b8 (7,245
@@ -123,6 +123,14 @@ The floorplan check passes every rule.
 From the committed RTL of cb14f37 with high-effort synthesis (U5, 7,890
 cells synthesized, 9,972 placed) the partition keeps 11.7 ps of setup
 slack, and 14.2% of it lies above routing capacity.
+
+The partition netlist of the working tree of 13:54 (U6), which is also that
+of the committed 8d2df29 (U7), has 7,975 synthesized cells and 800 flops.
+It places to 9,966 cells with +25.6 ps of setup slack, fills 61.6% of its
+core with its macros, and leaves 21.9% of its area above routing capacity
+(tightest spot 121%, at the lower end of the pin segment); the floorplan
+check passes every rule. Its typical and fast views were written from U7
+as well.
 
 6. Not checked
 --------------

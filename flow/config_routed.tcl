@@ -14,19 +14,20 @@ if {[llength $BLOCK_VIEWS]} {
 # ----------------------------------------------------------------------------
 # Skew bound in ps, well inside the 30 ps that port registers may lie from
 # the mean. Margins in ps are kept for the routing to come.
-set CTS_MAX_SKEW      25
-set CTS_SETUP_MARGIN  10
-set CTS_HOLD_MARGIN   10
+set CTS_MAX_SKEW       25
+set CTS_SETUP_MARGIN   10
+set CTS_HOLD_MARGIN    10
+set MACRO_CLOCK_BUFFER BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 # Share of each layer's tracks that global routing leaves to detailed
-# routing, and the worst setup slack in ps with which detailed routing is
-# still worth its time.
+# routing, the worst setup slack in ps with which detailed routing is still
+# worth its time, and the hold margin in ps of the last repair.
 set ROUTE_ADJUSTMENTS {}
-set ROUTE_SETUP_FLOOR -40
-set ROUTE_HOLD_MARGIN 5
-# Room in um between a pin layer's straps and the die's edge where that
-# layer has pins
-set PIN_CLEARANCE     0.6
+set ROUTE_SETUP_FLOOR  -40
+set ROUTE_HOLD_MARGIN  5
+
+# Room in um between a pin layer's straps and the die's edge beside a pin
+set PIN_CLEARANCE      0.6

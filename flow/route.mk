@@ -1,0 +1,104 @@
+# ============================================================================
+# route.mk   Tree, routing, finish and hand-off of both levels
+# ============================================================================
+# Stages after placement, keyed on their inputs as in flow.mk, whose stage
+# runner, libraries and environment they use. The top takes the routed
+# partition's views from its tree on.
+
+HANDOFF       := $(FLOW_BUILD)/rob_upper/handoff
+HANDOFF_SDC   := $(HANDOFF)/sdc
+HANDOFF_FILES := $(HANDOFF)/rob_upper.lef $(HANDOFF)/rob_upper_slow.lib \
+                 $(HANDOFF)/rob_upper_typical.lib $(HANDOFF)/rob_upper_fast.lib
+
+ROUTED_VIEWS_rob_upper   :=
+ROUTED_VIEWS_shehnai_rob := $(HANDOFF_FILES)
+HANDOFF_STAGE_rob_upper   :=
+HANDOFF_STAGE_shehnai_rob := handoff
+
+# Cell layouts merged into each level's GDS; the register files have none
+# and stay black boxes.
+CELL_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+BLOCK_GDS_rob_upper   :=
+BLOCK_GDS_shehnai_rob := $(FLOW_BUILD)/rob_upper/finish/rob_upper.gds
+GDS_EMPTY    := fakeregfile_.*
+
+.PHONY: handoff flow-routed
+
+# Environment of a stage after placement: both corners, and the settings
+# file that points the top at the routed partition
+routed_env = $(call stage_env,$(1),$(2),$(3),$(SLOW_LIBS)) \
+             FLOW_CONFIG=flow/config_routed.tcl FLOW_FAST_LIBS="$(FAST_LIBS)"
+
+routed_inputs = flow/setup.tcl flow/config_$(1).tcl flow/config_routed.tcl flow/corners.tcl \
+                $(call sdc_inputs,$(1)) $(ROUTED_VIEWS_$(1))
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+# $(call routed_rules,LEVEL)
+define routed_rules
+
+.PHONY: flow-$(1)-cts flow-$(1)-groute flow-$(1)-route flow-$(1)-finish flow-$(1)-route-picture
+
+flow-$(1)-cts: flow-$(1)-place $(HANDOFF_STAGE_$(1))
+	$$(call run_stage,$(1) cts,$(FLOW_BUILD)/$(1)/cts/$(1).def, \
+	  $(call routed_inputs,$(1)) flow/cts.tcl $(FLOW_BUILD)/$(1)/place/$(1).def,, \
+	  rm -f $(FLOW_BUILD)/$(1)/cts/metrics.txt && \
+	  $(call routed_env,$(1),cts,$(FLOW_BUILD)/$(1)/place/$(1).def) $(PNR_RUN) flow/cts.tcl)
+
+# Global route and its repair alone, where ideas are judged
+flow-$(1)-groute: flow-$(1)-cts
+	$$(call run_stage,$(1) groute,$(FLOW_BUILD)/$(1)/groute/$(1).def, \
+	  $(call routed_inputs,$(1)) flow/route.tcl $(FLOW_BUILD)/$(1)/cts/$(1).def,, \
+	  rm -f $(FLOW_BUILD)/$(1)/groute/metrics.txt && \
+	  $(call routed_env,$(1),groute,$(FLOW_BUILD)/$(1)/cts/$(1).def) ROUTE_STOP=global \
+	  $(PNR_RUN) flow/route.tcl)
+
+flow-$(1)-route: flow-$(1)-cts
+	$$(call run_stage,$(1) route,$(FLOW_BUILD)/$(1)/route/$(1).def, \
+	  $(call routed_inputs,$(1)) flow/route.tcl $(FLOW_BUILD)/$(1)/cts/$(1).def,, \
+	  rm -f $(FLOW_BUILD)/$(1)/route/metrics.txt && \
+	  $(call routed_env,$(1),route,$(FLOW_BUILD)/$(1)/cts/$(1).def) $(PNR_RUN) flow/route.tcl)
+
+flow-$(1)-finish: flow-$(1)-route
+	$$(call run_stage,$(1) finish,$(FLOW_BUILD)/$(1)/finish/$(1).gds, \
+	  $(call routed_inputs,$(1)) flow/finish.tcl flow/merge_gds.py $(BLOCK_GDS_$(1)) \
+	  $(FLOW_BUILD)/$(1)/route/$(1).def,$(CELL_GDS) $(GDS_EMPTY), \
+	  $(call routed_env,$(1),finish,$(FLOW_BUILD)/$(1)/route/$(1).def) \
+	  FLOW_CELL_GDS="$(CELL_GDS) $(BLOCK_GDS_$(1))" FLOW_GDS_EMPTY='$(GDS_EMPTY)' \
+	  PYTHON_EXE=$(PYTHON_EXE) $(PNR_RUN) flow/finish.tcl)
+
+flow-$(1)-route-picture: flow-$(1)-route
+	$$(call run_stage,$(1) route picture,$(FLOW_BUILD)/$(1)/route_picture/$(1).png, \
+	  flow/picture.tcl flow/config_routed.tcl $(ROUTED_VIEWS_$(1)) $(FLOW_BUILD)/$(1)/route/$(1).def,, \
+	  $(call routed_env,$(1),route_picture,$(FLOW_BUILD)/$(1)/route/$(1).def) \
+	  $(PICTURE_RUN) flow/picture.tcl)
+
+endef
+
+$(eval $(call routed_rules,rob_upper))
+$(eval $(call routed_rules,shehnai_rob))
+
+# ----------------------------------------------------------------------------
+# Views of the routed partition
+# ----------------------------------------------------------------------------
+# One session for each corner, from constraints without the driving cell,
+# which would count into every arc of the model.
+handoff_env = $(call stage_env,rob_upper,handoff,$(FLOW_BUILD)/rob_upper/route/rob_upper.def,$(2)) \
+              FLOW_SDC=$(HANDOFF_SDC)/$(notdir $(call sdc_of,rob_upper)) \
+              VIEW_DIR=$(HANDOFF) VIEW_CORNER=$(1)
+
+handoff: flow-rob_upper-route
+	@mkdir -p $(HANDOFF_SDC)
+	@for file in $(call sdc_inputs,rob_upper); do \
+	  grep -v set_driving_cell $$file > $(HANDOFF_SDC)/$$(basename $$file); done
+	$(call run_stage,rob_upper handoff,$(HANDOFF)/rob_upper_fast.lib, \
+	  $(call routed_inputs,rob_upper) flow/views.tcl $(FLOW_BUILD)/rob_upper/route/rob_upper.def,, \
+	  $(call handoff_env,slow,$(SLOW_LIBS)) $(PNR_RUN) flow/views.tcl && \
+	  $(call handoff_env,typical,$(TYPICAL_LIBS)) $(PNR_RUN) flow/views.tcl && \
+	  $(call handoff_env,fast,$(FAST_LIBS)) $(PNR_RUN) flow/views.tcl)
+
+flow-routed: flow-rob_upper-finish flow-rob_upper-route-picture handoff \
+             flow-shehnai_rob-finish flow-shehnai_rob-route-picture

@@ -303,6 +303,7 @@ module shehnai_rob_tb;
     bit          hold;
     bit          direct;
     bit          violator;
+    bit          late_force;
     bit          no_data_check;
     int          fwd_result;
     int          fwd_count;
@@ -418,6 +419,7 @@ module shehnai_rob_tb;
   int          flush_delay_max;
   bit          late_completions;
   bit          flush_noise;
+  bit          late_directed;
   int          p_gap;
 
   logic [36:0] load_ctr;
@@ -1349,11 +1351,12 @@ module shehnai_rob_tb;
 
   // micro-ops of a flushed group may still use the pipes until cmt_flush_done
   function automatic bit late_allowed(input int E);
-    return late_completions && flush_wait && E < flush_done_at;
+    return (late_completions || late_directed) && flush_wait && E < flush_done_at;
   endfunction
 
   function automatic bit late_issue(input int s, input int E);
-    return U[slot(s)].flushed && U[slot(s)].seq == s && !U[slot(s)].issued && late_allowed(E) && chance(50);
+    return U[slot(s)].flushed && U[slot(s)].seq == s && !U[slot(s)].issued && late_allowed(E) &&
+           (U[slot(s)].late_force || chance(50));
   endfunction
 
   function automatic bit eligible(input int s, input int E);

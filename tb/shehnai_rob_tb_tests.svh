@@ -784,6 +784,173 @@
       wait_idle(4000);
     endtask
 
+    // Counterexample P1: the store's completion may not run ahead of its mark
+    static task automatic case_p1();
+      group_t      g;
+      int          f;
+      int          e0;
+      logic [36:0] a;
+      wait_idle(4000);
+      a = HOT_BASE + 37'h170;
+      g = empty_group(3);
+      for (int k = 0; k < 3; k++) begin
+        g.kind[k] = KIND_STORE;
+        g.addr[k] = a;
+        g.mask[k] = 8'hFF;
+        g.hold[k] = 1;
+      end
+      g.kind[2] = KIND_LOAD;
+      dispatch_group(g, f);
+      e0 = cyc + 4;
+      release_uop(f, e0);
+      release_uop(f + 2, e0 + 1);
+      release_uop(f + 1, e0 + 5);
+      wait_seq_retired(f + 2, 1000);
+      if (!U[slot(f + 1)].committed || U[slot(f + 2)].exc_code_seen != 30)
+        fail("P1: the late store did not retire alone ahead of the marked load");
+      wait_idle(4000);
+    endtask
+
+    // Counterexample P3: a load forwarding from an older store is marked by a
+    // store between them issued in the load's cycle
+    static task automatic case_p3();
+      group_t      g;
+      int          f;
+      int          e0;
+      logic [36:0] a;
+      wait_idle(4000);
+      a = HOT_BASE + 37'h171;
+      g = empty_group(4);
+      g.kind[0] = KIND_STORE;
+      g.kind[1] = KIND_LOAD;
+      g.kind[2] = KIND_STORE;
+      g.kind[3] = KIND_LOAD;
+      for (int k = 0; k < 4; k++) begin
+        g.addr[k] = (k == 1) ? a + 37'h1 : a;
+        g.mask[k] = 8'hFF;
+        g.hold[k] = 1;
+      end
+      dispatch_group(g, f);
+      e0 = cyc + 4;
+      release_uop(f, e0);
+      release_uop(f + 1, e0);
+      release_uop(f + 2, e0 + 2);
+      release_uop(f + 3, e0 + 2);
+      wait_seq_retired(f + 3, 1000);
+      if (U[slot(f + 3)].exc_code_seen != 30)
+        fail("P3: load issued with a store between it and its forwarding store was not marked");
+      wait_idle(4000);
+    endtask
+
+    // Counterexample M2: of two stale younger loads the older one is marked
+    static task automatic case_m2();
+      group_t      g;
+      int          f;
+      logic [36:0] a;
+      wait_idle(4000);
+      a = HOT_BASE + 37'h172;
+      g = empty_group(3);
+      for (int k = 0; k < 3; k++) begin
+        g.kind[k] = KIND_LOAD;
+        g.addr[k] = a;
+        g.mask[k] = 8'hFF;
+        g.violator[k] = 1;
+      end
+      g.kind[0] = KIND_STORE;
+      g.hold[0] = 1;
+      g.violator[0] = 0;
+      dispatch_group(g, f);
+      wait_done(f + 1, 300);
+      wait_done(f + 2, 300);
+      release_uop(f, cyc + 2);
+      wait_seq_retired(f + 1, 1000);
+      if (U[slot(f + 1)].exc_code_seen != 30)
+        fail("M2: the older of two stale loads was not marked");
+      wait_idle(4000);
+    endtask
+
+    // Counterexamples P4 and M3: a flushed group's store and load still issue
+    // before cmt_flush_done, and the next group takes the freed entries at once
+    static task automatic case_p4();
+      group_t      g;
+      int          f;
+      int          f2;
+      logic [36:0] a;
+      wait_idle(4000);
+      a = HOT_BASE + 37'h173;
+      g = empty_group(3);
+      g.dexc[0] = 5'd3;
+      g.kind[1] = KIND_STORE;
+      g.kind[2] = KIND_LOAD;
+      for (int k = 1; k < 3; k++) begin
+        g.addr[k] = a;
+        g.mask[k] = 8'hFF;
+        g.hold[k] = 1;
+      end
+      late_directed   = 1;
+      flush_delay_min = 3;
+      flush_delay_max = 3;
+      dispatch_group(g, f);
+      U[slot(f + 1)].late_force = 1;
+      U[slot(f + 2)].late_force = 1;
+      wait_seq_retired(f, 500);
+      g = empty_group(3);
+      g.kind[0] = KIND_STORE;
+      g.kind[1] = KIND_LOAD;
+      g.kind[2] = KIND_STORE;
+      for (int k = 0; k < 3; k++) begin
+        g.addr[k] = a;
+        g.mask[k] = 8'h0F;
+        g.hold[k] = 1;
+      end
+      dispatch_group(g, f2);
+      wait_core(40);
+      if (U[slot(f2)].committed)
+        fail("P4: a held store of the new group committed before it was issued");
+      for (int k = 0; k < 3; k++)
+        release_uop(f2 + k, cyc + 1 + 3 * k);
+      wait_seq_retired(f2 + 2, 1000);
+      late_directed   = 0;
+      flush_delay_min = 2;
+      flush_delay_max = 8;
+      wait_idle(4000);
+    endtask
+
+    // Counterexample P5: drains and three forwarding loads on one store pipe's
+    // macros, at every offset around the moment the drain pair is read
+    static task automatic case_p5(input int offset);
+      group_t      g;
+      int          f;
+      int          e0;
+      logic [36:0] a;
+      wait_idle(4000);
+      drain_mode = 2;
+      a = HOT_BASE + 37'h180 + 37'(offset + 8);
+      g = empty_group(8);
+      for (int k = 0; k < 4; k++)
+        fresh_store(g, k);
+      g.kind[4] = KIND_STORE;
+      g.addr[4] = a;
+      g.mask[4] = 8'hFF;
+      for (int k = 5; k < 8; k++) begin
+        g.kind[k] = KIND_LOAD;
+        g.addr[k] = a;
+        g.mask[k] = 8'hFF;
+        g.hold[k] = 1;
+      end
+      dispatch_group(g, f);
+      wait_seq_retired(f + 4, 500);
+      wait_core(10);
+      e0 = cyc + 6;
+      for (int k = 5; k < 8; k++)
+        release_uop(f + k, e0 + offset);
+      while (cyc < e0 - 1)
+        @(posedge core_clk);
+      drain_mode = 0;
+      wait_forwarded(f + 7, 1, 200);
+      wait_idle(4000);
+    endtask
+
     static task automatic run_forwarding();
       int c0;
       watchdog_cycles = 60000;
@@ -819,6 +986,13 @@
       case_drain_pair();
       case_drain_one_port(4);
       case_drain_one_port(3);
+      case_p1();
+      case_p3();
+      case_m2();
+      case_p4();
+      for (int d = -3; d <= 3; d++)
+        case_p5(d);
+      $display("[forwarding] %0d replays in all", fwd_replays);
     endtask
 
     // ==========================================================================
@@ -1287,11 +1461,39 @@
     // ==========================================================================
     // Flushes, late completions and restart PCs
     // ==========================================================================
+    // dispatch goes on behind an incomplete oldest micro-op and behind a
+    // committed store that the cache does not take yet
+    static task automatic case_dispatch_behind(input bit held_store);
+      group_t g;
+      int     f;
+      int     g0;
+      wait_idle(4000);
+      drain_mode = held_store ? 2 : 0;
+      g = empty_group(2);
+      if (held_store)
+        fresh_store(g, 0);
+      else
+        g.hold[0] = 1;
+      dispatch_group(g, f);
+      wait_core(20);
+      g0 = groups_accepted;
+      for (int k = 0; k < 4; k++)
+        directed_q.push_back(empty_group(3));
+      wait_core(60);
+      if (groups_accepted - g0 != 4)
+        fail($sformatf("%0d of 4 groups accepted behind %s", groups_accepted - g0,
+                       held_store ? "a committed store waiting for the cache" : "an incomplete micro-op"));
+      drain_mode = 0;
+      release_uop(f, cyc + 1);
+      wait_idle(6000);
+    endtask
+
     static task automatic run_flush();
       group_t g;
       int     f;
       watchdog_cycles = 60000;
       bring_up(1);
+      case_dispatch_behind(1);
       gen_on           = 1;
       p_load           = 25;
       p_store          = 15;
@@ -1356,6 +1558,9 @@
       gen_on   = 1;
       wait_core(400);
       wait_idle(4000);
+
+      case_dispatch_behind(0);
+      case_dispatch_behind(1);
     endtask
 
     // ==========================================================================

@@ -1111,9 +1111,10 @@ M5      L issues right after its older S commits, drain held off        L hits S
 
 The testbench's ``forwarding`` test covers M1, P2 (a load from four cycles
 before to four cycles after its older store), M5 (a hit on a committed store
-while the drain is held) and the youngest-store rule, and its ``flush`` test
-sends late completions after a flush as in M3. P1, P3 to P6, M2 and M4 are
-planned as bench cases. None of these tests has run yet.
+while the drain is held) and the youngest-store rule, and carries P1, P3,
+P4, P5 and M2 with the outcomes above. Its ``flush`` test sends late
+completions after a flush as in M3. P6 and M4 are planned as bench cases.
+None of these tests has a run recorded yet.
 
 What the models leave out
 -------------------------

@@ -197,12 +197,6 @@ module lsq_store_queue
     highest_one = vector & ~above;
   endfunction
 
-  function automatic logic [SLOTS-1:0] first_from(input logic [SLOTS-1:0] vector, input logic [SQ_IDX_W-1:0] start);
-    logic [SLOTS-1:0] upper;
-    upper = vector & at_or_above(start);
-    first_from = (|upper) ? lowest_one(upper) : lowest_one(vector);
-  endfunction
-
   function automatic logic [SQ_IDX_W-1:0] encode(input logic [SLOTS-1:0] onehot);
     encode = '0;
     for (int k = 0; k < SLOTS; k++) begin
@@ -527,9 +521,9 @@ module lsq_store_queue
   // A flush frees the uncommitted stores, which are the youngest. In the
   // next cycle the tail moves back to just after the youngest store left,
   // or to the drain position if that has stepped over disabled entries
-  // beyond it, so the queue keeps no holes. The head follows the valid bits a cycle
-  // late. Entries freed in that cycle are not valid and cannot be
-  // allocated again before it catches up.
+  // beyond it, so the queue keeps no holes. The head follows the valid
+  // bits a cycle late. Entries freed in that cycle are not valid and cannot
+  // be allocated again before it catches up.
   logic                rollback_due_q;
   logic [POS_W-1:0]    drain_pos_q;
   logic [SLOTS-1:0]    wrapped;
@@ -864,12 +858,12 @@ module lsq_store_queue
   // Drain
   // ==========================================================================
   // drain_pos_q points at the next store to drain, and the candidates are
-  // the entries at it and after it. A position that holds no store short of
-  // the first entry still being allocated is a disabled gap and is stepped
-  // over. A pair is issued only if
-  // the ports did not stall in the last cycle, and the ports are reloaded
-  // only as a pair, so port 0 always holds the older store. A read that
-  // cannot land is dropped and issued again.
+  // the entries at it and after it. A position that holds no store short
+  // of the first entry still being allocated is a disabled gap and is
+  // stepped over. A pair is issued only if the ports did not stall in the
+  // last cycle, and the ports are reloaded only as a pair, so port 0 always
+  // holds the older store. A read that cannot land is dropped and issued
+  // again.
   logic [1:0]           drain1_valid_q;
   logic [POS_W-1:0]     drain1_pos_q [2];
   logic [SQ_IDX_W-1:0]  out_idx_q [2];

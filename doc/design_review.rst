@@ -53,9 +53,9 @@ yet is marked as planned.
        counts as executed from the second. A store's SQ write leads its LQ
        search by one cycle.
      - Bench test ``forwarding``, a store and a younger load on one address
-       from four cycles before to four after (written, no run recorded yet).
-       Murphi pipeline model: no error in 24,173,024 states, seeded faults P2
-       and P3 refuted, both planned as bench cases.
+       from four cycles before to four after, and the model's cases P1 and P3
+       (written, no run recorded yet). Murphi pipeline model: no error in
+       24,173,024 states, seeded faults P2 and P3 refuted.
    * - DR-03
      - A group of eight meets a disabled slot and must write two rows of one
        slot column in one cycle.
@@ -239,9 +239,9 @@ The second review's cases are listed below.
      - The store's complete bit is set no earlier than the edge that sets the
        marked load's exception bit, with the same latency to both halves.
      - Bench test ``forwarding``, ordering case with the store and the load in
-       different rows (written, no run recorded yet). Murphi pipeline model
-       with seeded fault P1 refuted. Store and load in opposite halves:
-       planned.
+       different rows and the model's case P1 (written, no run recorded yet).
+       Murphi pipeline model with seeded fault P1 refuted. Store and load in
+       opposite halves: planned.
    * - R2-2
      - A completion from a flushed micro-op arrives late and completes the
        micro-op that now owns its ROB index.
@@ -249,9 +249,9 @@ The second review's cases are listed below.
      - After a flush ``disp_ready`` stays low until ``cmt_flush_done``
        reports that every pipe has cancelled or finished its flushed
        micro-ops.
-     - Bench test ``flush``, late completions sent between the flush and
-       ``cmt_flush_done`` (written, no run recorded yet). Murphi pipeline model
-       with seeded fault P4 refuted, planned as a bench case.
+     - Bench tests ``flush``, late completions between the flush and
+       ``cmt_flush_done``, and ``forwarding``, the model's case P4 (written, no
+       run recorded yet). Murphi pipeline model with seeded fault P4 refuted.
    * - R2-3
      - The window changes size while the ROB holds entries, the head wraps
        at a different row from allocation, and commit hangs.

@@ -1,0 +1,99 @@
+{
+  "top": "rob_upper",
+  "files": [
+    "rtl/shehnai_pkg.sv",
+    "rtl/models/fakeregfile_32x46.v",
+    "rtl/ram_rob_payload.sv",
+    "rtl/rob_upper.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833333,
+      "target_ns": 0.833333
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "shehnai_rob_tb",
+    "files": [
+      "rtl/shehnai_pkg.sv",
+      "rtl/models/fakeregfile_32x46.v",
+      "rtl/models/fakeregfile_64x64.v",
+      "rtl/models/fakeregfile_128x64.v",
+      "rtl/iso_clamp.sv",
+      "rtl/clock_gate.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/ram_rob_payload.sv",
+      "rtl/ram_store_data.sv",
+      "rtl/ram_fault_log.sv",
+      "rtl/rob_dispatch.sv",
+      "rtl/rob_status.sv",
+      "rtl/rob_row_pc.sv",
+      "rtl/rob_commit.sv",
+      "rtl/lsq_load_queue.sv",
+      "rtl/lsq_store_queue.sv",
+      "rtl/lsq_store_data.sv",
+      "rtl/fault_log.sv",
+      "rtl/ctl_regs.sv",
+      "rtl/mbist.sv",
+      "rtl/power_ctl.sv",
+      "rtl/shehnai_rob.sv",
+      "tb/shehnai_rob_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "instance": "dut.u_upper",
+    "data": [
+      "tests/cases/fault_classes.hex",
+      "tests/cases/sweep_classes.hex"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=forwarding",
+      "+test=faults",
+      "+test=sweep",
+      "+test=disable",
+      "+test=power",
+      "+test=resets",
+      "+test=flush",
+      "+test=registers",
+      "+test=mbist"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/shehnai_model.py",
+  "macros": [
+    {
+      "name": "fakeregfile_32x46",
+      "model": "rtl/models/fakeregfile_32x46.v"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config_rob_upper.tcl",
+    "sdc": [
+      "constraints/rob_upper_full_window.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

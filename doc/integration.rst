@@ -47,11 +47,14 @@ UPF             Both power domains, their supplies and the clamps    top
 Every figure that rests on the macros' timing is an estimate, because the
 kit gives the macros typical timing only.
 
-At the time of writing the flow reaches placement. It builds the partition's
-LEF and its slow, typical and fast timing views from the placed partition
-(``make flow-rob_upper-abstract`` and ``make flow-rob_upper-views``), with
-ideal clocks. The other views, and a single target that builds them all,
-do not exist yet.
+The stages after placement build the views. ``make flow-routed`` takes both
+levels through the clock tree, routing and finish, which fills the rows and
+writes the final DEF, the netlist and the merged GDS with the register files
+as black boxes. ``make handoff`` writes the routed partition's LEF and its
+slow, typical and fast Liberty views from its routed database, one corner a
+session, from constraints without the driving cell. At the time of writing
+the partition routes and the top has not yet been routed, and no target yet
+writes the SPEF, SDC and UPF set that the table lists as one delivery.
 
 Clocks
 ======

@@ -6,7 +6,8 @@
 # Design
 # ----------------------------------------------------------------------------
 set MACRO_MASTERS {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64}
-set BLOCK_VIEWS   {build/flow/rob_upper/views/rob_upper}
+set flow_build    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set BLOCK_VIEWS   [list $flow_build/rob_upper/views/rob_upper]
 set DONT_USE      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQN* CKINV* CKBUF*}
 
 # The clamps on the partition's outputs stay single AND2 cells, driven

@@ -18,9 +18,6 @@ LQ_DEPTH     ?=
 # Libraries
 # ----------------------------------------------------------------------------
 VTS          := RVT LVT SLVT
-CORNER_SS    := SS
-CORNER_TT    := TT
-CORNER_FF    := FF
 cell_libs     = $(foreach vt,$(VTS), \
                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \

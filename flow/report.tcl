@@ -82,7 +82,6 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
 }
 set tap_area 0.0
-set core_area 0.0
 foreach inst [$block getInsts] {
   if {[string match TAPCELL* [[$inst getMaster] getName]]} {
     set master [$inst getMaster]

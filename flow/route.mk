@@ -24,6 +24,14 @@ BLOCK_GDS_rob_upper   :=
 BLOCK_GDS_shehnai_rob := $(FLOW_BUILD)/rob_upper/finish/rob_upper.gds
 GDS_EMPTY    := fakeregfile_.*
 
+# Registers on port paths may lie this many ps from the mean clock arrival,
+# and the partition's registers from the top's.
+SKEW_LIMIT   := 30
+SKEW_STAGE_rob_upper      :=
+SKEW_STAGE_shehnai_rob    := flow-rob_upper-skew
+SKEW_PARTITION_rob_upper   :=
+SKEW_PARTITION_shehnai_rob := $(FLOW_BUILD)/rob_upper/skew/skew.txt
+
 .PHONY: handoff flow-routed
 
 # Environment of a stage after placement: both corners, and the settings
@@ -40,7 +48,8 @@ routed_inputs = flow/setup.tcl flow/config_$(1).tcl flow/config_routed.tcl flow/
 # $(call routed_rules,LEVEL)
 define routed_rules
 
-.PHONY: flow-$(1)-cts flow-$(1)-groute flow-$(1)-route flow-$(1)-finish flow-$(1)-route-picture
+.PHONY: flow-$(1)-cts flow-$(1)-groute flow-$(1)-route flow-$(1)-finish flow-$(1)-skew \
+        flow-$(1)-route-picture
 
 flow-$(1)-cts: flow-$(1)-place $(HANDOFF_STAGE_$(1))
 	$$(call run_stage,$(1) cts,$(FLOW_BUILD)/$(1)/cts/$(1).def, \
@@ -69,6 +78,15 @@ flow-$(1)-finish: flow-$(1)-route
 	  $(call routed_env,$(1),finish,$(FLOW_BUILD)/$(1)/route/$(1).def) \
 	  FLOW_CELL_GDS="$(CELL_GDS) $(BLOCK_GDS_$(1))" FLOW_GDS_EMPTY='$(GDS_EMPTY)' \
 	  PYTHON_EXE=$(PYTHON_EXE) $(PNR_RUN) flow/finish.tcl)
+
+# The project's own measurement of skew and insertion on the routed level
+flow-$(1)-skew: flow-$(1)-route $(SKEW_STAGE_$(1))
+	$$(call run_stage,$(1) skew,$(FLOW_BUILD)/$(1)/skew/skew.txt, \
+	  $(call routed_inputs,$(1)) scripts/clock_skew.tcl $(SKEW_PARTITION_$(1)) \
+	  $(FLOW_BUILD)/$(1)/route/$(1).def,$(SKEW_LIMIT), \
+	  $(call routed_env,$(1),skew,$(FLOW_BUILD)/$(1)/route/$(1).def) \
+	  SKEW_OUT=$(FLOW_BUILD)/$(1)/skew/skew.txt SKEW_LIMIT=$(SKEW_LIMIT) SKEW_ROUTED=1 \
+	  SKEW_PARTITION=$(SKEW_PARTITION_$(1)) $(PNR_RUN) scripts/clock_skew.tcl)
 
 flow-$(1)-route-picture: flow-$(1)-route
 	$$(call run_stage,$(1) route picture,$(FLOW_BUILD)/$(1)/route_picture/$(1).png, \
@@ -100,5 +118,5 @@ handoff: flow-rob_upper-route
 	  $(call handoff_env,typical,$(TYPICAL_LIBS)) $(PNR_RUN) flow/views.tcl && \
 	  $(call handoff_env,fast,$(FAST_LIBS)) $(PNR_RUN) flow/views.tcl)
 
-flow-routed: flow-rob_upper-finish flow-rob_upper-route-picture handoff \
-             flow-shehnai_rob-finish flow-shehnai_rob-route-picture
+flow-routed: flow-rob_upper-finish flow-rob_upper-skew flow-rob_upper-route-picture handoff \
+             flow-shehnai_rob-finish flow-shehnai_rob-skew flow-shehnai_rob-route-picture

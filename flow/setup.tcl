@@ -42,6 +42,12 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use $DONT_USE
 
+# The kit's wire values leave the power-only M8 and M9 without resistance,
+# which stops any drop analysis of the grid; these are the extraction
+# rules' figures.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 # Cells and nets that repair must leave as they are, such as the clamps on
 # every partition output, which timing repair would otherwise merge into the
 # logic behind them, and the wires from the partition's pins to them.

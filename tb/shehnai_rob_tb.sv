@@ -2098,6 +2098,8 @@ module shehnai_rob_tb;
       fail("AXI ready high during core reset");
   end
 
+  `include "shehnai_rob_tb_tests.svh"
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2167,6 +2169,5 @@ module shehnai_rob_tb;
     finish_run();
   end
 
-  `include "shehnai_rob_tb_tests.svh"
 
 endmodule

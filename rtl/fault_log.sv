@@ -227,12 +227,16 @@ module fault_log
           engine <= EMIT_2;
         end
 
+        // The word index wraps by itself; the record index must start again
+        // at zero for the next walk.
         EMIT_2: begin
           engine <= DONE;
           sweep_word <= sweep_word + 8'd1;
-          sweep_base <= sweep_base + 10'd3;
           if (sweep_last_word) begin
             sweep_walking <= 1'b0;
+            sweep_base <= '0;
+          end else begin
+            sweep_base <= sweep_base + 10'd3;
           end
         end
 

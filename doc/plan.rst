@@ -161,20 +161,19 @@ halves. A set takes effect only on a valid entry. Allocation rewrites the
 complete and exception bits of a row, so a set that lands on the edge of the
 row's allocation write, or on an entry that is not valid, has no effect.
 
-The exception location register keeps the ROB index, exception code and
-record index of the oldest pending exception. Age is counted from the head
-row, modulo 64 rows. A set for a micro-op that has already retired neither
-enters nor holds the register. Such a micro-op is a retired slot of the head
-row, or sits in the row just before it, which is freed a cycle after the head
-leaves it, whereas a micro-op in flight is always less than 62 rows from the
-head because a group needs two free rows. Only an older exception
-overwrites the register, except that a new exception on the entry that it
-already holds replaces it. Among
-exceptions on one entry in one cycle, the lowest-numbered writeback port
-wins, then store pipe 0's ordering mark, then store pipe 1's, then the LQ or
-SQ fault. A location whose row has been freed is dropped, and a flush clears
-the register. An exception from dispatch is not entered in the register, and
-commit takes its code from the payload.
+The exception location register keeps the ROB index, exception code and record
+index of the oldest pending exception. Age is counted from the head row,
+modulo 64 rows. A set for a micro-op that has already retired neither enters
+nor holds the register. Such a micro-op is a retired slot of the head row, or
+sits in the row just before it, which is freed a cycle after the head leaves
+it, whereas a micro-op in flight is always less than 62 rows from the head
+because a group needs two free rows. Only an older exception overwrites the
+register, except that a new exception on the entry that it already holds
+replaces it. Among exceptions on one entry in one cycle, the lowest-numbered
+writeback port wins, then store pipe 0's ordering mark, then store pipe 1's,
+then the LQ or SQ fault. A location whose row has been freed is dropped, and a
+flush clears the register. An exception from dispatch is not entered in the
+register, and commit takes its code from the payload.
 
 Commit loop
 -----------

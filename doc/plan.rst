@@ -284,7 +284,7 @@ where its entry or its data fails parity, or where a drain took the macro
 that the load needed. A load with no overlapping older store returns neither
 hit nor replay, and its data comes from the cache. A load issued for an LQ
 entry that is not valid is not written into the LQ, and its result is still
-returned.
+returned but carries no meaning.
 
 Ordering
 --------

@@ -39,3 +39,37 @@ proc report_scenes {label} {
   }
   close $metrics
 }
+
+# Cells, their area and threshold voltages, and row utilization with taps,
+# counted as for the placement report (no macros, taps or fillers)
+proc report_cells {label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set tap_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} { continue }
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + $cell_area}]
+      continue
+    }
+    incr cells
+    set area [expr {$area + $cell_area}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+  }
+  set line [format "%-12s cells %d  area_um2 %.1f  utilization_pct %.1f  slvt_pct %.1f" $label \
+    $cells $area [expr {100.0 * ($area + $tap_area) / $row_area}] [expr {100.0 * $slvt / $cells}]]
+  puts $line
+  set metrics [open $::env(FLOW_OUT)/metrics.txt a]
+  puts $metrics $line
+  close $metrics
+}

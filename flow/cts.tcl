@@ -71,11 +71,16 @@ report_scenes tree
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Scan enable and test mode are let go, so that hold is also repaired on the
-# shift paths, which the functional mode holds off.
+# Scan enable and test mode are let go for buffering and for hold, so that
+# their nets get buffer trees and the shift paths, which the functional mode
+# holds off, get hold repair. Setup is repaired in the functional mode alone:
+# with scan enable free, the thousands of scan enable pins took over the
+# top's setup repair, which then ended at -143 ps instead of -29 ps.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
@@ -88,6 +93,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_scenes repaired
+report_cells repaired
 report_clock_latency
 report_checks -path_delay max -scenes slow -group_path_count 20 \
   -format full_clock_expanded -digits 1 > $::env(FLOW_OUT)/setup_paths.txt

@@ -128,11 +128,14 @@ report_scenes global
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Scan enable and test mode are let go for hold, as after the tree.
+# Scan enable and test mode are let go for buffering and hold alone, as
+# after the tree.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 connect_supplies
@@ -142,6 +145,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_scenes repaired
+report_cells repaired
 report_checks -path_delay max -scenes slow -group_path_count 20 \
   -format full_clock_expanded -digits 1 > $out/global_setup_paths.txt
 
@@ -178,6 +182,7 @@ puts "Antenna violations after detailed route: $antennas"
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_rules -for_timing
 report_scenes routed
+report_cells routed
 report_checks -path_delay max -scenes slow -group_path_count 20 \
   -format full_clock_expanded -digits 1 > $out/setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 \

@@ -63,7 +63,8 @@
     ],
     "data": [
       "tests/cases/fault_classes.hex",
-      "tests/cases/sweep_classes.hex"
+      "tests/cases/sweep_classes.hex",
+      "tests/cases/forward_cases.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 12,

@@ -56,7 +56,8 @@
     "instance": "dut.u_upper",
     "data": [
       "tests/cases/fault_classes.hex",
-      "tests/cases/sweep_classes.hex"
+      "tests/cases/sweep_classes.hex",
+      "tests/cases/forward_cases.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 12,

@@ -306,6 +306,7 @@ module shehnai_rob_tb;
     bit          late_force;
     bit          no_data_check;
     int          fwd_result;
+    int          fwd_first;
     int          fwd_count;
     logic [63:0] fwd_data;
     int          exc_code_seen;
@@ -474,8 +475,9 @@ module shehnai_rob_tb;
   int          lq_depth;
   int          sq_depth;
 
-  // expected fault classes read from a generated file
+  // expected fault classes and forwarding outcomes read from generated files
   logic [7:0]  class_file [0:255];
+  logic [7:0]  forward_file [0:63];
 
   // resets
   int          core_rst_edges;
@@ -1122,6 +1124,8 @@ module shehnai_rob_tb;
     if (U[slot(s)].flushed || U[slot(s)].seq != s)
       return;
     U[slot(s)].fwd_count++;
+    if (U[slot(s)].fwd_count == 1)
+      U[slot(s)].fwd_first = hit ? FWD_HIT : rep ? FWD_REPLAY : FWD_MISS;
     if (trace)
       $display("%0d forward result %0d pipe %0d hit %0d replay %0d data %016h", cyc, s, p, hit, rep, data);
     U[slot(s)].fwd_data = data;

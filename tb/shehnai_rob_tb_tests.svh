@@ -596,6 +596,7 @@
         release_uop(f, cyc + 1);
       drain_mode = 0;
       wait_idle(4000);
+      expect_case(committed ? 1 : 0, f + 2, "full cover");
     endtask
 
     static task automatic case_partial();
@@ -625,6 +626,7 @@
         fail($sformatf("partial overlap after the drain: result %0d, no forward expected",
                        U[slot(f + 1)].fwd_result));
       wait_idle(4000);
+      expect_case(2, f + 1, "partial overlap");
     endtask
 
     static task automatic case_youngest();
@@ -654,6 +656,7 @@
                        U[slot(f + 2)].fwd_result, U[slot(f + 2)].fwd_data, bytes_of(U[slot(f + 1)].data, 8'hF0)));
       drain_mode = 0;
       wait_idle(4000);
+      expect_case(3, f + 2, "youngest older store");
     endtask
 
     // an executed younger load under a late store address
@@ -701,6 +704,7 @@
         fail($sformatf("ordering case (%s): load raised code %0d, 30 expected",
                        same_row ? "same row" : "later row", U[slot(ld)].exc_code_seen));
       wait_idle(4000);
+      expect_case(same_row ? 5 : 4, ld, "ordering case");
     endtask
 
     // every timing of a store and a younger load on one address ends either
@@ -736,6 +740,7 @@
       end
       $display("[forwarding] load %0d cycles after store: %s", d,
                U[slot(f + 1)].committed ? "forwarded" : "ordering exception");
+      expect_case(10 + d, f + 1, $sformatf("load %0d cycles after its store", d));
       drain_mode = 0;
       wait_idle(4000);
     endtask
@@ -809,6 +814,7 @@
       if (!U[slot(f + 1)].committed || U[slot(f + 2)].exc_code_seen != 30)
         fail("P1: the late store did not retire alone ahead of the marked load");
       wait_idle(4000);
+      expect_case(15, f + 2, "P1");
     endtask
 
     // Counterexample P3: a load forwarding from an older store is marked by a
@@ -840,6 +846,7 @@
       if (U[slot(f + 3)].exc_code_seen != 30)
         fail("P3: load issued with a store between it and its forwarding store was not marked");
       wait_idle(4000);
+      expect_case(16, f + 3, "P3");
     endtask
 
     // Counterexample M2: of two stale younger loads the older one is marked
@@ -867,6 +874,7 @@
       if (U[slot(f + 1)].exc_code_seen != 30)
         fail("M2: the older of two stale loads was not marked");
       wait_idle(4000);
+      expect_case(17, f + 1, "M2");
     endtask
 
     // Counterexamples P4 and M3: a flushed group's store and load still issue
@@ -951,9 +959,29 @@
       wait_idle(4000);
     endtask
 
+    // the outcome that gen_forward_cases.py took from the model for case n
+    static task automatic expect_case(input int n, input int ld, input string what);
+      int want;
+      int got;
+      if (forward_file[0] == 8'hFF || int'(forward_file[0]) <= n) begin
+        fail($sformatf("%s: no expected outcome in tests/cases/forward_cases.hex", what));
+        return;
+      end
+      want = int'(forward_file[1 + n]);
+      got  = (U[slot(ld)].fwd_first == FWD_HIT) ? 1 : (U[slot(ld)].fwd_first == FWD_REPLAY) ? 2 : 0;
+      if (U[slot(ld)].exc_code_seen == 30)
+        got = got | 4;
+      if (got != want)
+        fail($sformatf("%s: load result %0d and mark %0d, the model gives result %0d and mark %0d", what,
+                       got & 3, got >> 2, want & 3, want >> 2));
+    endtask
+
     static task automatic run_forwarding();
       int c0;
       watchdog_cycles = 60000;
+      for (int i = 0; i < 64; i++)
+        forward_file[i] = 8'hFF;
+      $readmemh("tests/cases/forward_cases.hex", forward_file);
       bring_up(1);
       gen_on          = 1;
       p_load          = 35;

@@ -2076,9 +2076,9 @@ module shehnai_rob_tb;
   // ==========================================================================
   // AXI4-Lite outputs during resets
   // ==========================================================================
-  int ctl_release_edges;
-  int ctl_rst_ctl_edges;
-  int core_rst_ctl_edges;
+  int ctl_release_edges  = 0;
+  int ctl_rst_ctl_edges  = 0;
+  int core_rst_ctl_edges = 0;
 
   always @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
@@ -2109,7 +2109,30 @@ module shehnai_rob_tb;
   // ==========================================================================
   initial begin
     errors            = 0;
+    stop_now          = 0;
     cyc               = 0;
+    exc_count         = 0;
+    fault_exc_count   = 0;
+    ordering_exc_count = 0;
+    late_sent         = 0;
+    late_directed     = 0;
+    inj_marked        = 0;
+    stores_committed  = 0;
+    spills            = 0;
+    fwd_hits          = 0;
+    fwd_replays       = 0;
+    fwd_misses        = 0;
+    ack_rises         = 0;
+    ack_falls         = 0;
+    upper_used        = 0;
+    pd_req            = 0;
+    pd_req_edge       = 0;
+    last_exc_code     = 0;
+    last_exc_seq      = -1;
+    flush_edge        = 0;
+    flush_done_at     = 0;
+    lq_depth          = 0;
+    sq_depth          = 0;
     finishing         = 0;
     watchdog_cycles   = 200000;
     next_seq          = 0;

@@ -2,7 +2,7 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S11
+shehnai_rob placement, runs S1 to S13
 =====================================
 
 The top was synthesized with the partition as a black box and placed on
@@ -281,7 +281,32 @@ and 65.7% (control) of their rows; global routing's tightest spot is at
 pins, with 6.7% of the die above 100%. The floorplan check passes every
 rule. Both levels together place 103,620 cells at LQ_DEPTH 36.
 
-12. Not checked
+12. The offer list on the edge (S12, S13)
+-----------------------------------------
+
+The next commits shortened the store queue's forwarding compare and age
+select (915cb9e) and did not touch the offer lists. Placed again, the top
+missed by 75.6 ps (S12, TNS -5.3 ns), all of it in the same loop as in S11:
+
+.. code-block:: text
+
+   end register           logic (ps)   S11      S12
+   u_load_queue.room_q    694 / 751    -10.8    -75.6
+   u_load_queue.scan_q    694 / 741     -7.9    -71.4
+   u_store_queue.room_q   651 / 753     -6.5    -66.2
+
+The loop's own RTL was the same in both; synthesis and placement of the
+rest of the design moved its 700 ps of logic by 60 ps. A loop that long
+meets or misses by chance, so its fix belongs in the RTL (reported to the
+LSQ's owner with a proposal to keep each block's ranks in registers).
+
+S13 tried a synthesis-only margin instead: a set_max_delay of 750 ps on the
+offer registers, read by synthesis alone. The store queue's loop came in
+(-66.2 to -19.4 ps) and TNS fell to -1.36 ns, but the load queue's did not
+(728 to 745 ps of logic, WNS -67.3 ps), and synthesis then took the whole
+clock as out of reach. The margin was not kept.
+
+13. Not checked
 ---------------
 
 Clocks are ideal, so hold, skew and the clock tree's latency are not judged,

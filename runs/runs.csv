@@ -17,5 +17,5 @@ S9,shehnai_rob,2026-12-21 13:59,2f5de7f + working tree of 13:54,place,-64.2,-181
 S10,shehnai_rob,2026-12-21 14:10,2f5de7f + working tree of 13:54,place,-63.3,-1744.8,18.4,0,not routed,13526.4,94112,62.9,11.4,shehnai_rob_place.rst
 S11,shehnai_rob,2026-12-21 14:11,8d2df29,place,-10.8,-57.9,17.5,0,not routed,13524.0,93654,62.9,10.8,shehnai_rob_place.rst
 U7,rob_upper,2026-12-21 14:11,8d2df29 (same partition netlist as U6),place,25.6,0.0,19.3,0,not routed,1203.9,9966,55.9,10.9,rob_upper_place.rst
-S12,shehnai_rob,2026-12-21 14:36,915cb9e,place,-75.6,-5256.1,18.9,0,not routed,13571.8,94609,63.2,10.8,shehnai_rob_place.rst
-S13,shehnai_rob,2026-12-21 14:46,915cb9e (synthesis margin on the offer loop; not kept),place,-67.3,-1356.6,18.8,0,not routed,13575.0,94505,63.2,12.9,shehnai_rob_place.rst
+S12,shehnai_rob,2026-12-21 14:30,915cb9e,place,-75.6,-5256.1,18.9,0,not routed,13571.8,94609,63.2,10.8,shehnai_rob_place.rst
+S13,shehnai_rob,2026-12-21 14:39,915cb9e (synthesis margin on the offer loop; not kept),place,-67.3,-1356.6,18.8,0,not routed,13575.0,94505,63.2,12.9,shehnai_rob_place.rst

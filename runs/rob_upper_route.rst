@@ -5,9 +5,10 @@
 rob_upper clock tree and routing, runs UR1 to UR6
 =================================================
 
-The partition was taken from its placement of 13:56 UTC (runs.csv U5 and
-later, 784 scan flops on ``clk``, eight payload register files in two columns
-at its west edge) through the clock tree, routing, fill and GDS. Every figure
+The partition was taken from its placements (runs.csv U5 for UR1 to UR3, U6
+for UR4 and UR5, and that of 14:25 UTC from 915cb9e for UR6; 784 scan flops
+on ``clk``, eight payload register files in two columns at its west edge)
+through the clock tree, routing, fill and GDS. Every figure
 is timed at the slow corner (SS) for setup and at SS and the fast corner (FF)
 for hold, in one session with a scene for each corner, with the partition's
 full-window constraints read again on the built tree so that its port

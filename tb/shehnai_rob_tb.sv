@@ -366,6 +366,8 @@ module shehnai_rob_tb;
   bit          check_disable;
   bit          check_packing;
   int          last_row;
+  int          last_lq;
+  int          last_sq;
 
   // program order
   int          next_seq;
@@ -800,6 +802,18 @@ module shehnai_rob_tb;
     return 1;
   endfunction
 
+  // next enabled queue entry after prev, in index order around the queue
+  function automatic int next_enabled(input int prev, input int depth, input bit is_lq);
+    int i;
+    i = prev;
+    for (int n = 0; n < depth; n++) begin
+      i = (i + 1) % depth;
+      if (!(is_lq ? lq_dis[i] : sq_dis[i]))
+        return i;
+    end
+    return -1;
+  endfunction
+
   task automatic accept_group();
     int          s;
     int          nl;
@@ -885,6 +899,10 @@ module shehnai_rob_tb;
           fail($sformatf("LQ entry %0d offered while micro-op %0d holds it", u.lq, lq_owner[u.lq]));
         if (check_disable && lq_dis[u.lq])
           fail($sformatf("disabled LQ entry %0d allocated", u.lq));
+        if (check_packing && lq_depth > 0 && last_lq >= 0 && int'(u.lq) != next_enabled(last_lq, lq_depth, 1))
+          fail($sformatf("LQ entry %0d allocated after %0d, %0d expected", u.lq, last_lq,
+                         next_enabled(last_lq, lq_depth, 1)));
+        last_lq = int'(u.lq);
         lq_owner[u.lq] = s;
       end
       if (u.kind == KIND_STORE) begin
@@ -894,6 +912,10 @@ module shehnai_rob_tb;
           fail($sformatf("SQ entry %0d offered while micro-op %0d holds it", u.sq, sq_owner[u.sq]));
         if (check_disable && sq_dis[u.sq])
           fail($sformatf("disabled SQ entry %0d allocated", u.sq));
+        if (check_packing && sq_depth > 0 && last_sq >= 0 && int'(u.sq) != next_enabled(last_sq, sq_depth, 0))
+          fail($sformatf("SQ entry %0d allocated after %0d, %0d expected", u.sq, last_sq,
+                         next_enabled(last_sq, sq_depth, 0)));
+        last_sq = int'(u.sq);
         sq_owner[u.sq] = s;
       end
       rob_owner[idx] = s;
@@ -1025,6 +1047,8 @@ module shehnai_rob_tb;
     head_seq  = next_seq;
     cur_valid = 0;
     last_row  = -1;
+    last_lq   = -1;
+    last_sq   = -1;
   endtask
 
   task automatic observe_exception();
@@ -1702,6 +1726,8 @@ module shehnai_rob_tb;
     flush_wait    = 0;
     spill_pending = 0;
     last_row      = -1;
+    last_lq       = -1;
+    last_sq       = -1;
     inj_on        = 0;
     port_seq[0]   = -1;
     port_seq[1]   = -1;

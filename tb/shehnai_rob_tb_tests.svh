@@ -1265,6 +1265,8 @@
       write_lq_sq_disable();
       wait_core(4);
       last_row = -1;
+      last_lq  = -1;
+      last_sq  = -1;
       grp_min  = 1;
       gen_on   = 1;
       wait_core(2500);

@@ -6,15 +6,15 @@ shehnai_rob placement, runs S1 to S13
 =====================================
 
 The top was synthesized with the partition as a black box and placed on
-the L-shaped floorplan with the partition's placed views as a macro. The RTL
-is the working tree at commit 93934cf, whose top is committed but whose LSQ
-and dispatch units carried edits not yet committed (copied to
-``build/flow/src/wt1301`` for these runs; the committed units alone do not
-elaborate with the committed top). LQ_DEPTH is 36. Timing is at the slow
-corner with the full-window SDC of the project (port budgets from the mean
-clock arrival, 25 ps setup uncertainty, 5% derates), on placement
-parasitics with ideal clocks, after timing-driven placement and setup
-repair.
+the L-shaped floorplan with the partition's placed views as a macro, at
+LQ_DEPTH 36. The RTL of each run is named in the run table. S2 to S5 and S8
+to S10 used the working tree while the units' timing fixes were under way
+(copies kept under ``build/flow/src``), since the committed units did not
+then elaborate with the committed top; S6, S7 and S11 to S13 used committed
+RTL alone. Timing is at the slow corner with the full-window SDC of the
+project (port budgets from the mean clock arrival, 25 ps setup uncertainty,
+5% derates), on placement parasitics with ideal clocks, after timing-driven
+placement and setup repair. The picture is of S11.
 
 .. image:: shehnai_rob_place.png
    :width: 100%

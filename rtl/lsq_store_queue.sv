@@ -346,9 +346,9 @@ module lsq_store_queue
   // list_q holds the next enabled positions after the tail, up to sixteen,
   // before the accepted group is taken off. The offers are the list shifted
   // by that group's size, so the group offered now sees them at once while
-  // the list itself is updated from registers. Each cycle a window of two
-  // aligned blocks from scan_q refills the list. A disable change empties
-  // it for a cycle and restarts it at the tail.
+  // the list itself is updated from registers. The block of eight at
+  // scan_q refills the list whenever eight or fewer offers are left. A
+  // disable change empties it for a cycle and restarts it at the tail.
   logic [POS_W-1:0]    list_q [16];
   logic [4:0]          list_count_q;
   logic [POS_W-1:0]    scan_q;
@@ -359,15 +359,10 @@ module lsq_store_queue
 
   logic [BLOCK_W-1:0]  scan_block;
   logic [BLOCK_W-1:0]  next_block;
-  logic [BLOCK_W-1:0]  after_block;
   logic                next_block_wraps;
-  logic                after_block_wraps;
-  logic [15:0]         window;
-  logic [4:0]          window_total;
+  logic [7:0]          window;
   logic [3:0]          window_found;
   logic [POS_W-1:0]    found_position [ROB_SLOTS];
-  logic [POS_W-1:0]    found_next [ROB_SLOTS];
-  logic [POS_W-1:0]    window_end;
   logic [POS_W-1:0]    shown [16];
   logic [4:0]          shown_count;
   logic [POS_W-1:0]    tail_now;
@@ -378,21 +373,16 @@ module lsq_store_queue
   logic                disable_event;
   logic [5:0]          free_count;
 
+  // The window is the block of eight holding scan_q, from scan_q on
   assign scan_block = scan_q[SQ_IDX_W-1:3];
   assign next_block_wraps = int'(scan_block) == BLOCKS - 1;
   assign next_block = next_block_wraps ? '0 : scan_block + BLOCK_W'(1);
-  assign after_block_wraps = int'(next_block) == BLOCKS - 1;
-  assign after_block = after_block_wraps ? '0 : next_block + BLOCK_W'(1);
-  assign window_end = {scan_q[POS_W-1] ^ next_block_wraps ^ after_block_wraps, after_block, 3'b000};
 
   always_comb begin
     window = '0;
     for (int b = 0; b < BLOCKS; b++) begin
       if (int'(scan_block) == b) begin
-        window[7:0] = enabled_slots[8*b +: 8];
-      end
-      if (int'(next_block) == b) begin
-        window[15:8] = enabled_slots[8*b +: 8];
+        window = enabled_slots[8*b +: 8];
       end
     end
     for (int i = 0; i < 8; i++) begin
@@ -402,35 +392,22 @@ module lsq_store_queue
     end
   end
 
-  // The m-th enabled position of the window, low block first
+  // The m-th enabled position of the window
   always_comb begin
-    logic [3:0] low_count;
-    logic [3:0] high_count;
-    logic [2:0] low_before [8];
-    logic [2:0] high_before [8];
-    logic [2:0] high_rank;
-    logic [3:0] offset;
+    logic [2:0] set_below [8];
+    logic [2:0] offset;
     for (int i = 0; i < 8; i++) begin
-      low_before[i] = 3'(count_ones(window[7:0] & 8'((1 << i) - 1)));
-      high_before[i] = 3'(count_ones(window[15:8] & 8'((1 << i) - 1)));
+      set_below[i] = 3'(count_ones(window & 8'((1 << i) - 1)));
     end
-    low_count = count_ones(window[7:0]);
-    high_count = count_ones(window[15:8]);
-    window_total = 5'(low_count) + 5'(high_count);
-    window_found = (window_total > 5'd8) ? 4'd8 : window_total[3:0];
+    window_found = count_ones(window);
     for (int m = 0; m < ROB_SLOTS; m++) begin
       offset = '0;
-      high_rank = 3'(4'(m) - low_count);
       for (int i = 0; i < 8; i++) begin
-        if (4'(m) < low_count && window[i] && low_before[i] == 3'(m)) begin
-          offset = offset | 4'(i);
-        end
-        if (4'(m) >= low_count && window[8+i] && high_before[i] == high_rank) begin
-          offset = offset | 4'(8 + i);
+        if (window[i] && set_below[i] == 3'(m)) begin
+          offset = offset | 3'(i);
         end
       end
-      found_position[m] = {scan_q[POS_W-1] ^ (offset[3] & next_block_wraps), offset[3] ? next_block : scan_block, offset[2:0]};
-      found_next[m] = next_position(found_position[m]);
+      found_position[m] = {scan_q[POS_W-1], scan_block, offset};
     end
   end
 
@@ -449,10 +426,13 @@ module lsq_store_queue
 
   assign tail_now = (shown_count != 5'd0) ? shown[0] : scan_q;
 
-  // Refill from the window, at most up to sixteen
+  // As much of the window as fits is taken. The scan moves on to the next
+  // block, or to the first enabled position that did not fit.
   always_comb begin
-    logic [4:0] appended;
-    appended = (5'(window_found) > 5'd16 - shown_count) ? 5'd16 - shown_count : 5'(window_found);
+    logic [4:0] space;
+    logic       whole;
+    space = 5'd16 - shown_count;
+    whole = 5'(window_found) <= space;
     for (int i = 0; i < 16; i++) begin
       list_next[i] = shown[i];
       for (int c = 0; c < 16; c++) begin
@@ -461,14 +441,11 @@ module lsq_store_queue
         end
       end
     end
-    list_count_next = shown_count + appended;
-    scan_next = scan_q;
-    if (appended != 5'd0) begin
-      scan_next = window_end;
-      for (int m = 0; m < ROB_SLOTS; m++) begin
-        if (int'(appended) == m + 1 && window_total > 5'(m + 1)) begin
-          scan_next = found_next[m];
-        end
+    list_count_next = shown_count + (whole ? 5'(window_found) : space);
+    scan_next = {scan_q[POS_W-1] ^ next_block_wraps, next_block, 3'b000};
+    for (int m = 0; m < ROB_SLOTS; m++) begin
+      if (!whole && int'(space) == m) begin
+        scan_next = found_position[m];
       end
     end
   end

@@ -2,9 +2,6 @@
   "top": "shehnai_rob",
   "files": [
     "rtl/shehnai_pkg.sv",
-    "rtl/models/fakeregfile_32x46.v",
-    "rtl/models/fakeregfile_64x64.v",
-    "rtl/models/fakeregfile_128x64.v",
     "rtl/iso_clamp.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",

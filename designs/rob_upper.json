@@ -2,7 +2,6 @@
   "top": "rob_upper",
   "files": [
     "rtl/shehnai_pkg.sv",
-    "rtl/models/fakeregfile_32x46.v",
     "rtl/ram_rob_payload.sv",
     "rtl/rob_upper.sv"
   ],
@@ -25,9 +24,6 @@
     "top": "shehnai_rob_tb",
     "files": [
       "rtl/shehnai_pkg.sv",
-      "rtl/models/fakeregfile_32x46.v",
-      "rtl/models/fakeregfile_64x64.v",
-      "rtl/models/fakeregfile_128x64.v",
       "rtl/iso_clamp.sv",
       "rtl/clock_gate.sv",
       "rtl/sync_2ff.sv",

@@ -1354,7 +1354,7 @@
       power_down(5000);
       gen_on = 1;
       wait_core(1200);
-      hold_dispatch();
+      wait_idle(4000);
       g = empty_group(4);
       g.dexc[0] = 5'd9;
       dispatch_group(g, f);

@@ -19,3 +19,4 @@ S11,shehnai_rob,2026-12-21 14:11,8d2df29,place,-10.8,-57.9,17.5,0,not routed,135
 U7,rob_upper,2026-12-21 14:11,8d2df29 (same partition netlist as U6),place,25.6,0.0,19.3,0,not routed,1203.9,9966,55.9,10.9,rob_upper_place.rst
 S12,shehnai_rob,2026-12-21 14:30,915cb9e,place,-75.6,-5256.1,18.9,0,not routed,13571.8,94609,63.2,10.8,shehnai_rob_place.rst
 S13,shehnai_rob,2026-12-21 14:39,915cb9e (synthesis margin on the offer loop; not kept),place,-67.3,-1356.6,18.8,0,not routed,13575.0,94505,63.2,12.9,shehnai_rob_place.rst
+S14,shehnai_rob,2026-12-21 14:54,a0788e1,place,-44.0,-80.4,19.0,0,not routed,13473.0,93978,62.7,9.2,shehnai_rob_place.rst

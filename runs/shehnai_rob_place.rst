@@ -2,7 +2,7 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S13
+shehnai_rob placement, runs S1 to S14
 =====================================
 
 The top was synthesized with the partition as a black box and placed on
@@ -306,7 +306,28 @@ offer registers, read by synthesis alone. The store queue's loop came in
 (728 to 745 ps of logic, WNS -67.3 ps), and synthesis then took the whole
 clock as out of reach. The margin was not kept.
 
-13. Not checked
+13. Offer lists refilled a block a cycle (S14)
+----------------------------------------------
+
+The LSQ's offer lists now refill from one block of eight a cycle
+(a0788e1). The top places at WNS -44.0 ps and TNS -80.4 ps over five
+registers, 2 ps short of the target:
+
+.. code-block:: text
+
+   slack  end register              logic  buffers  wire
+   -44.0  u_load_queue.room_q        685      43     29
+   -23.0  u_store_queue.room_q       691      24     19
+    -3.5  u_load_queue.list_q[12]    660      35     30
+    -3.2  u_commit.bank_ok_q         342       0    169   (from the partition's clock pin)
+    -0.5  u_load_queue.list_q[10]    671       0     42
+
+The refill itself now meets; the room bits that follow it are what is left,
+and went to the LSQ's owner. All 406 clamps stand, the regions fill 63.3%
+(LSQ), 64.4% (ROB) and 63.9% (control) of their rows, global routing leaves
+no overflow, and the floorplan check passes every rule.
+
+14. Not checked
 ---------------
 
 Clocks are ideal, so hold, skew and the clock tree's latency are not judged,

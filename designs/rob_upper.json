@@ -53,7 +53,8 @@
     "data": [
       "tests/cases/fault_classes.hex",
       "tests/cases/sweep_classes.hex",
-      "tests/cases/forward_cases.hex"
+      "tests/cases/forward_cases.hex",
+      "tests/cases/mbist_classes.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 12,

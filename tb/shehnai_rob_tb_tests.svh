@@ -1761,13 +1761,20 @@
       logic [31:0] d;
       watchdog_cycles = 60000;
       bring_up(1);
+      load_classes("tests/cases/mbist_classes.hex", 0, 2);
       gen_on = 1;
       wait_core(800);
+
+      // a first fault leaves a record that the run must wipe
+      one_fault(200);
 
       // full window, with a group offered throughout
       wait_idle(4000);
       run_bist(24'h000000, "full window");
       wait_core(600);
+      one_fault(200);
+      gen_on = 1;
+      wait_core(300);
 
       // a start under traffic is ignored
       axi_write(REG_CONTROL, 32'h1);

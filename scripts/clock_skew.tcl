@@ -19,6 +19,7 @@ set failures {}
 if {[info exists ::env(SKEW_ROUTED)] && $::env(SKEW_ROUTED)} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
@@ -51,7 +52,8 @@ proc stats {values} {
 # ----------------------------------------------------------------------------
 # Registers
 # ----------------------------------------------------------------------------
-# Flops clocked on a rising edge; register files and hardened blocks apart.
+# Flops clocked on a rising edge; register files and hardened blocks apart,
+# which macro_cells lists.
 set port_cells {}
 foreach pin [get_pins -quiet [get_fanout -from [all_inputs] -endpoints_only]] {
   dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
@@ -72,6 +74,7 @@ foreach inst [$block getInsts] {
     lappend macro_cells [string map [list \\ {}] [$inst getName]]
   } else {
     lappend blocks [list [$inst getName] [$master getName]]
+    lappend macro_cells [string map [list \\ {}] [$inst getName]]
   }
 }
 

@@ -268,8 +268,8 @@ module rob_commit
   assign macro_head = read_good_q & ((read_offset_q == 2'd0 & ~advanced_q) | (read_offset_q == 2'd1 & advanced_q));
   assign macro_next = read_good_q & ((read_offset_q == 2'd1 & ~advanced_q) | (read_offset_q == 2'd2 & advanced_q));
 
-  // A bank loads whatever the head does, since the head bank that it may
-  // fill is freed again when the head leaves an empty row
+  // The head bank may take a word in the cycle that the head leaves an
+  // empty row, which is harmless because that bank is then freed
   assign load_head = ~cur_good & macro_head;
   assign load_next = ~next_good & macro_next;
   assign bank_load[0] = bank_sel_q ? load_next : load_head;

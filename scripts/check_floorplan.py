@@ -464,6 +464,12 @@ def check_scan(report, level, design, masters, settings):
     chains_setting = settings.get("SCAN_CHAINS")
     if chains_setting is None:
         problems.append("the settings leave SCAN_CHAINS unset")
+    planned = {}
+    if chains_setting is not None:
+        for entry in layout.tcl_list(chains_setting):
+            clock, first, count = layout.tcl_list(entry)[:3]
+            for index in range(int(first), int(first) + int(count)):
+                planned[index] = clock
     netlist = Netlist(design, masters)
     scan_flops = {name for name, component in design.components.items() if SCAN_FLOP.match(component.master)}
     chained = set()
@@ -482,6 +488,12 @@ def check_scan(report, level, design, masters, settings):
         if len(flops) > CHAIN_FLOPS:
             problems.append(f"{port}: {len(flops)} flops, at most {CHAIN_FLOPS}")
         roots = {netlist.clock_root(flop) for flop in flops}
+        number = int(re.sub(r"\D", "", port) or 0)
+        if flops and number not in planned:
+            problems.append(f"{port}: SCAN_CHAINS plans no chain {number}")
+        elif flops and roots != {planned[number]}:
+            problems.append(f"{port}: flops on {', '.join(sorted(str(root) for root in roots))}, "
+                            f"SCAN_CHAINS plans {planned[number]}")
         if len(roots) > 1:
             problems.append(f"{port}: flops on clocks {', '.join(sorted(str(root) for root in roots))}")
         if None in roots:

@@ -2,8 +2,8 @@
 # ---------------------------------------------------------------------------
 # floorplan_faults.py   Planted faults that the floorplan check must catch
 # ---------------------------------------------------------------------------
-"""Plants one fault at a time in a copy of a placed DEF and runs
-scripts/check_floorplan.py on it. Each fault must fail its own rule, and
+"""Plants one fault at a time in a copy of a placed DEF or of the flow's
+settings and runs scripts/check_floorplan.py on it. Each fault must fail its own rule, and
 the unchanged DEF is run first for comparison.
 
     tests/cases/floorplan_faults.py LEVEL PLACED.def [--settings FILE] [--lef EXTRA.lef]
@@ -66,6 +66,25 @@ FAULTS = [
 ]
 
 
+# Settings faults: each edits a copy of the flow's settings.
+def one_chain_fewer(text):
+    """Plans one scan chain fewer than the layout has."""
+    return re.sub(r"(set SCAN_CHAINS[^\n]*?)(\d+)(\}*\s*)$",
+                  lambda match: match.group(1) + str(int(match.group(2)) - 1) + match.group(3),
+                  text, count=1, flags=re.M)
+
+
+def route_above_m7(text):
+    """Lets signals route to M8."""
+    return re.sub(r"(set MAX_ROUTING_LAYER\s+)M7", r"\1M8", text, count=1)
+
+
+SETTINGS_FAULTS = [
+    ("one scan chain fewer planned", one_chain_fewer, "scan chains"),
+    ("signals allowed on M8", route_above_m7, "routing layers"),
+]
+
+
 def run(level, path, extra):
     result = subprocess.run([sys.executable, CHECK, level, path, *extra], capture_output=True, text=True)
     failed = {line[6:30].strip() for line in result.stdout.splitlines() if line.startswith("FAIL")}
@@ -102,6 +121,23 @@ def main():
             with open(path, "w") as handle:
                 handle.write(changed)
             code, failures, _ = run(arguments.level, path, extra)
+            caught = code != 0 and rule in failures and rule not in clean_failures
+            print(f"{'CAUGHT' if caught else 'MISSED'}  {name}: exit {code}, failed {', '.join(sorted(failures))}")
+            missed += not caught
+        settings_path = arguments.settings or f"flow/config_{arguments.level}.tcl"
+        with open(settings_path) as handle:
+            settings = handle.read()
+        lefs = [word for lef in arguments.lef for word in ("--lef", lef)]
+        for name, plant, rule in SETTINGS_FAULTS:
+            changed = plant(settings)
+            if changed == settings:
+                print(f"MISSED  {name}: the fault could not be planted")
+                missed += 1
+                continue
+            path = os.path.join(folder, os.path.basename(settings_path))
+            with open(path, "w") as handle:
+                handle.write(changed)
+            code, failures, _ = run(arguments.level, arguments.placed_def, ["--settings", path, *lefs])
             caught = code != 0 and rule in failures and rule not in clean_failures
             print(f"{'CAUGHT' if caught else 'MISSED'}  {name}: exit {code}, failed {', '.join(sorted(failures))}")
             missed += not caught

@@ -71,7 +71,9 @@ yet is marked as planned.
      - High
      - A drain never waits for forwarding. The displaced load is replayed.
      - Bench test ``workload``, sustained run with forwarding traffic, ``FIGURE
-       commit_per_cycle`` 8.0 required (written, no run recorded yet).
+       commit_per_cycle`` 8.0 required: 8.00 at the default depth of 72 against
+       commit a0788e1, built from the doc area; no run recorded in the run
+       records yet.
    * - DR-05
      - The ROB drains after a group, and the restart PC is taken from the
        next row's stale group PC when the next group's first micro-op
@@ -106,8 +108,9 @@ yet is marked as planned.
      - ``LQ_DEPTH`` is chosen for size only where the sustained run still
        reads 8.0. The specification derives the floor, and finds that the
        SQ sets it.
-     - Bench test ``workload`` at the chosen depth (written, no run recorded
-       yet).
+     - Bench test ``workload`` built at depths 54 to 72 against commit a0788e1
+       (specification, Depth for eight a cycle): 5.76 at 54, 7.56 at 60, 6.22
+       at 64 and 8.00 only at 72, where the top is over its cell ceiling. Open.
    * - DR-09
      - Empty slots counted as done carry the head over unallocated rows past
        the tail.

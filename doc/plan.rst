@@ -803,9 +803,12 @@ synthesized cells is reached at about 54.
 
 The depth cannot be settled yet. The record chose 36, the smallest depth
 that the plan first gave for eight a cycle. The next section derives about
-54 from the pipeline's stage timing, which is where the ceiling lies, and
-the sustained run has not yet been seen at either depth. If the run confirms
-54, the depth sits at the ceiling, with no margin for growth.
+54 from the pipeline's stage timing with the fastest pipes, which is where
+the ceiling lies, and the sustained run reaches 8.0 only at 72, where the top
+synthesizes to about 118,000 cells, above both its ceiling and the 110,000
+that sign-off fits on this machine. The sustained rate and the cell ceiling
+therefore conflict at the present RTL, and the depth waits on a shorter
+residence in the LSQ or on a change to one of the two limits.
 
 Depth for eight a cycle
 -----------------------
@@ -841,6 +844,28 @@ each), so the SQ needs 26 + 2 + 8 = 36 entries. With the SQ at two thirds of
 the LQ, the SQ binds and ``LQ_DEPTH`` must be 54 or more. Slower pipes
 outside the block need more. The sustained run at the chosen depth decides,
 and must read 8.0.
+
+The sustained run was built at several depths against the RTL of commit
+a0788e1, with only the default depth changed in a copy, with the results
+below. The bench's load pipe takes eight cycles from acceptance to
+``ld_done_valid``, one more than the fastest case above, and the LSQ now
+writes a new entry a cycle after acceptance, so the measured need is higher
+than derived.
+
+========  ========  =================
+LQ_DEPTH  SQ_DEPTH  commit_per_cycle
+========  ========  =================
+54        36        5.76
+60        40        7.56
+64        42        6.22
+68        45        6.92
+70        46        7.36
+72        48        8.00
+========  ========  =================
+
+The rate is not monotonic in the depth. The depths that fall short of their
+neighbours have an SQ that is not a whole number of blocks of eight, which
+points at the offer list's refill around padding slots. Only 72 reads 8.0.
 
 The ROB holds about eleven rows at this rate, and needs two more free for
 the offer, well within the 32 rows of the half window.
@@ -1135,8 +1160,7 @@ The commit loop crosses the block and has the least margin of the one-cycle
 paths. The SQ compare and age select for three pipes may not fit two stages.
 The broadcast buses and the writeback buses compete for tracks next to the
 notch. The partition's pin count sets the length of its east edge. The SQ
-rather than the LQ sets the smallest depth that sustains eight a cycle, and
-the depths from 30 to 53 that the requirements accept cannot sustain it.
-Cells came out larger than estimated, so the outline grew by a quarter, and
-the window of ``LQ_DEPTH`` between the sustained rate and the cell ceiling is
-narrow.
+rather than the LQ sets the smallest depth that sustains eight a cycle.
+Cells came out larger than estimated, so the outline grew by a quarter. At
+the present RTL the sustained run reaches eight a cycle only at a depth whose
+cell count lies above the ceiling, so the depth cannot yet be set.

@@ -21,9 +21,10 @@ R2-1 to R2-4.
 
 The first review's findings are listed below. The test column names the
 testbench test or flow check that covers each one, by the name that the
-bench (``+test=``) or the flow uses. A test that exists but has no run
-recorded in the run records yet is marked so, and one that does not exist
-yet is marked as planned.
+bench (``+test=``) or the flow uses. Every bench test passed once against
+commit a0788e1 at the default depth of 72 with seed 1, in a two-state build
+made for this table, which is marked "passed once". No bench run is in the
+run records yet, and a test that does not exist yet is marked as planned.
 
 .. list-table:: First review
    :header-rows: 1
@@ -42,9 +43,8 @@ yet is marked as planned.
      - The store pipe sets the exception bit of the oldest marked load, and
        the store completes no earlier than that mark.
      - Bench test ``forwarding``, late store address under an executed younger
-       load in the same and in a later row (written, no run recorded yet).
-       Murphi message model: no error in 10,638,290 states, and its seeded
-       fault M1 refuted.
+       load in the same and in a later row (passed once). Murphi message model:
+       no error in 10,638,290 states, and its seeded fault M1 refuted.
    * - DR-02
      - A load compares against the SQ in the cycle a store's address
        arrives, before the load counts as executed, and both searches miss.
@@ -54,8 +54,8 @@ yet is marked as planned.
        search by one cycle.
      - Bench test ``forwarding``, a store and a younger load on one address
        from four cycles before to four after, and the model's cases P1 and P3
-       (written, no run recorded yet). Murphi pipeline model: no error in
-       24,173,024 states, seeded faults P2 and P3 refuted.
+       (passed once). Murphi pipeline model: no error in 24,173,024 states,
+       seeded faults P2 and P3 refuted.
    * - DR-03
      - A group of eight meets a disabled slot and must write two rows of one
        slot column in one cycle.
@@ -64,16 +64,15 @@ yet is marked as planned.
        spill is written then.
      - Bench test ``disable``, full groups spilling over disabled slots in both
        halves and a new pattern while micro-ops are in flight, every commit
-       checked against the model (written, no run recorded yet).
+       checked against the model (passed once).
    * - DR-04
      - Three load pipes forward from one store pipe in one cycle, a drain
        slot is lost for good and the SQ fills.
      - High
      - A drain never waits for forwarding. The displaced load is replayed.
      - Bench test ``workload``, sustained run with forwarding traffic, ``FIGURE
-       commit_per_cycle`` 8.0 required: 8.00 at the default depth of 72 against
-       commit a0788e1, built from the doc area; no run recorded in the run
-       records yet.
+       commit_per_cycle`` 8.0 required: 8.00 at the default depth of 72 (passed
+       once).
    * - DR-05
      - The ROB drains after a group, and the restart PC is taken from the
        next row's stale group PC when the next group's first micro-op
@@ -82,8 +81,8 @@ yet is marked as planned.
      - When the oldest uncommitted micro-op starts a group, the restart PC is
        the group PC of its own row.
      - Bench tests ``flush`` (exception on the first micro-op after the ROB
-       empties) and ``power`` (group start after the half-window wrap),
-       written, no run recorded yet. After reset: planned.
+       empties) and ``power`` (group start after the half-window wrap), passed
+       once. After reset: planned.
    * - DR-06
      - A completion in the cycle after acceptance lets commit read the row
        before its payload write.
@@ -91,7 +90,7 @@ yet is marked as planned.
      - A row commits only once its payload write has settled.
      - Bench tests ``workload`` (writeback one cycle after acceptance) and
        ``flush`` (writeback exception on a group's first micro-op, completed at
-       once), written, no run recorded yet.
+       once), passed once.
    * - DR-07
      - A page fault from a writeback port reaches commit with the code given
        at dispatch.
@@ -100,7 +99,7 @@ yet is marked as planned.
        in an exception location register that only an older exception
        overwrites.
      - Bench test ``flush``, an older writeback exception after a younger one
-       (written, no run recorded yet).
+       (passed once).
    * - DR-08
      - A small LQ cannot hold three loads a cycle for the ten or more cycles
        each stays.
@@ -117,7 +116,7 @@ yet is marked as planned.
      - Low
      - A slot that is not valid counts as done only in an allocated row.
      - Bench test ``flush``, drain to empty and refill with single micro-ops
-       (written, no run recorded yet).
+       (passed once).
    * - DR-10
      - At power-up the partition's reset is held while its clock is gated,
        its flops come up valid and incomplete, and the next power-down
@@ -125,9 +124,8 @@ yet is marked as planned.
      - High
      - The partition clock starts first, and the reset is held for 16 of its
        cycles with the clamps closed.
-     - Bench test ``power``, power-down and power-up in traffic (written, no
-       run recorded yet). Four-state run with the upper state unknown at
-       power-up: planned.
+     - Bench test ``power``, power-down and power-up in traffic (passed once).
+       Four-state run with the upper state unknown at power-up: planned.
    * - DR-11
      - The fault log sets an entry's disable bit before its exception, and a
        commit loop reading disable bits retires the entry as done.
@@ -136,9 +134,8 @@ yet is marked as planned.
        valid, complete and exception bits only, and disable bits are read
        by allocation alone.
      - Bench test ``faults``, each class at the head in an upper ROB entry, an
-       LQ entry and an SQ entry (written, no run recorded yet). Disable write
-       racing
-       the sweep: planned.
+       LQ entry and an SQ entry (passed once). Disable write racing the sweep:
+       planned.
    * - DR-12
      - A committed store takes a bit flip while it waits, drains to the
        wrong address, and nothing is logged.
@@ -146,9 +143,8 @@ yet is marked as planned.
      - Byte parity covers SQ address, mask and data. An error before commit
        is precise. An error after commit is logged, holds the store and
        raises ``cmt_uncorrectable``.
-     - Bench test ``faults``, SQ entry fault before commit (written, no run
-       recorded yet). SQ fault after commit with ``cmt_uncorrectable``:
-       planned.
+     - Bench test ``faults``, SQ entry fault before commit (passed once). SQ
+       fault after commit with ``cmt_uncorrectable``: planned.
    * - DR-13
      - Random record contents after reset classify a first fault as
        permanent, and a 14-bit timestamp wraps a transient into an
@@ -157,10 +153,9 @@ yet is marked as planned.
      - The log is written to zero after core reset, the sweep retires aged
        records, and the window plus the sweep period stay below the
        timestamp range.
-     - Bench test ``sweep``, across the timestamp wrap (written, no run
-       recorded yet).
-       The bench fails on an unknown control output after reset. Unknown on
-       disable bits: planned.
+     - Bench test ``sweep``, across the timestamp wrap (passed once). The bench
+       fails on an unknown control output after reset. Unknown on disable bits:
+       planned.
    * - DR-14
      - BIST overwrites in-flight payload with words of good parity, or fails
        the upper macros through closed clamps.
@@ -168,9 +163,8 @@ yet is marked as planned.
      - BIST starts only while the block is idle, and the upper macros are
        reported as not run while VDD_SW is off.
      - Bench test ``mbist`` in both windows, with a start under traffic ignored
-       and a power request held off (written, no run recorded yet). On the
-       final
-       netlist: planned.
+       and a power request held off (passed once). On the final netlist:
+       planned.
    * - DR-15
      - At up to 3.7 W/mm2 in the partition and the ROB region a stock-style
        grid drops 2.3 to 6.5%, above the 2.4% split.
@@ -242,9 +236,9 @@ The second review's cases are listed below.
      - The store's complete bit is set no earlier than the edge that sets the
        marked load's exception bit, with the same latency to both halves.
      - Bench test ``forwarding``, ordering case with the store and the load in
-       different rows and the model's case P1 (written, no run recorded yet).
-       Murphi pipeline model with seeded fault P1 refuted. Store and load in
-       opposite halves: planned.
+       different rows and the model's case P1 (passed once). Murphi pipeline
+       model with seeded fault P1 refuted. Store and load in opposite halves:
+       planned.
    * - R2-2
      - A completion from a flushed micro-op arrives late and completes the
        micro-op that now owns its ROB index.
@@ -253,8 +247,8 @@ The second review's cases are listed below.
        reports that every pipe has cancelled or finished its flushed
        micro-ops.
      - Bench tests ``flush``, late completions between the flush and
-       ``cmt_flush_done``, and ``forwarding``, the model's case P4 (written, no
-       run recorded yet). Murphi pipeline model with seeded fault P4 refuted.
+       ``cmt_flush_done``, and ``forwarding``, the model's case P4 (passed
+       once). Murphi pipeline model with seeded fault P4 refuted.
    * - R2-3
      - The window changes size while the ROB holds entries, the head wraps
        at a different row from allocation, and commit hangs.
@@ -264,7 +258,7 @@ The second review's cases are listed below.
        in rows 32 to 63, both move to row 0 before isolation.
      - Bench test ``power``, power-down with the ROB drained empty and its
        pointers in the upper rows, and a group start after the head wrapped in
-       the half window (written, no run recorded yet).
+       the half window (passed once).
    * - R2-4
      - A core reset while VDD_SW is off leaves no safe state when the power
        sequence is started by edges of the request.
@@ -272,7 +266,7 @@ The second review's cases are listed below.
      - ``power_ctl`` resets to isolated, with ``pwr_sw_ack`` and the request
        synchronizer high, and then acts on the synchronized request level.
      - Bench test ``resets``, core reset while VDD_SW is off with the request
-       high (written, no run recorded yet).
+       high (passed once).
 
 Changes after the plan
 ======================
@@ -303,8 +297,8 @@ until it has.
      - Medium
      - Accepted in the specification. The ROB region, already the densest,
        grows further, which adds to the outline risk recorded in the plan.
-     - Bench tests ``power`` and ``flush`` (written, no run recorded yet). Top
-       trial synthesis and placement by region (planned).
+     - Bench tests ``power`` and ``flush`` (passed once). Top trial synthesis
+       and placement by region (planned).
    * - C-2
      - The outline grows from 221.2 by 138.2 um to 248.8 by 155.5 um of
        core, after the partition's first placement filled 78% of its rows

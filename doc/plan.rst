@@ -1138,7 +1138,8 @@ before to four cycles after its older store), M5 (a hit on a committed store
 while the drain is held) and the youngest-store rule, and carries P1, P3,
 P4, P5 and M2 with the outcomes above. Its ``flush`` test sends late
 completions after a flush as in M3. P6 and M4 are planned as bench cases.
-None of these tests has a run recorded yet.
+Both tests passed once against commit a0788e1 at the default depth, with
+seed 1 in a two-state build, and no run of them is in the run records yet.
 
 What the models leave out
 -------------------------

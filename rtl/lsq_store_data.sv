@@ -4,7 +4,7 @@
 module lsq_store_data
   import shehnai_pkg::*;
 #(
-  parameter int LQ_DEPTH = 72
+  parameter int LQ_DEPTH = 36
 )
 (
   input  logic                              clk,

@@ -4,7 +4,7 @@
 module lsq_store_queue
   import shehnai_pkg::*;
 #(
-  parameter int LQ_DEPTH = 72
+  parameter int LQ_DEPTH = 36
 )
 (
   input  logic                              clk,
@@ -20,6 +20,7 @@ module lsq_store_queue
   // Accepted group and offered positions, shared with the load queue
   input  logic [ROB_SLOTS-1:0]              accept_load,
   input  logic [ROB_SLOTS-1:0]              accept_store,
+  input  logic [3:0]                        accept_stores,
   input  logic [ROB_SLOTS*ROB_IDX_W-1:0]    accept_rob_idx,
   input  logic [ROB_SLOTS*(LQ_IDX_W+1)-1:0] lq_place_pos,
   output logic [ROB_SLOTS*(SQ_IDX_W+1)-1:0] sq_place_pos,
@@ -125,6 +126,7 @@ module lsq_store_queue
   localparam int POS_W    = SQ_IDX_W + 1;
   localparam int LQ_POS_W = LQ_IDX_W + 1;
   localparam int PARITY_W = 6;
+  localparam int LIST     = 24;
   localparam int FLIP_W   = ADDR_W + MASK_W;
   localparam int DATA_FLIP_W = 64 - FLIP_W;
 
@@ -231,22 +233,6 @@ module lsq_store_queue
     count_ones = {1'b0, quad[0]} + {1'b0, quad[1]};
   endfunction
 
-  // Count of set bits, saturating at 32
-  function automatic logic [5:0] count_to_32(input logic [SLOTS-1:0] bits);
-    logic [5:0] block [BLOCKS];
-    logic [6:0] sum;
-    for (int b = 0; b < BLOCKS; b++) begin
-      block[b] = 6'(count_ones(bits[8*b +: 8]));
-    end
-    for (int step = 1; step < BLOCKS; step = step * 2) begin
-      for (int b = 0; b + step < BLOCKS; b = b + 2 * step) begin
-        sum = {1'b0, block[b]} + {1'b0, block[b+step]};
-        block[b] = (sum > 7'd32) ? 6'd32 : sum[5:0];
-      end
-    end
-    count_to_32 = block[0];
-  endfunction
-
   function automatic logic [PARITY_W-1:0] entry_parity(input logic [ADDR_W-1:0] addr, input logic [MASK_W-1:0] mask);
     entry_parity[0] = ^addr[7:0];
     entry_parity[1] = ^addr[15:8];
@@ -314,7 +300,7 @@ module lsq_store_queue
 
   // Only the room decision waits for the group offered now
   assign taken = (disp_fire && !flush) ? count_ones(disp_uop_valid & disp_is_store) : 4'd0;
-  assign placing = count_ones(accept_store);
+  assign placing = accept_stores;
 
   // Rank n is the n-th store of the accepted group. Its boundary is the
   // LQ position that the next load after it took.
@@ -343,13 +329,13 @@ module lsq_store_queue
   // ==========================================================================
   // Offered entries
   // ==========================================================================
-  // list_q holds the next enabled positions after the tail, up to sixteen,
+  // list_q holds the next enabled positions after the tail, up to 24,
   // before the accepted group is taken off. The offers are the list shifted
   // by that group's size, so the group offered now sees them at once while
   // the list itself is updated from registers. The block of eight at
   // scan_q refills the list whenever eight or fewer offers are left. A
   // disable change empties it for a cycle and restarts it at the tail.
-  logic [POS_W-1:0]    list_q [16];
+  logic [POS_W-1:0]    list_q [LIST];
   logic [4:0]          list_count_q;
   logic [POS_W-1:0]    scan_q;
   logic                room_q;
@@ -363,15 +349,15 @@ module lsq_store_queue
   logic [7:0]          window;
   logic [3:0]          window_found;
   logic [POS_W-1:0]    found_position [ROB_SLOTS];
-  logic [POS_W-1:0]    shown [16];
+  logic [POS_W-1:0]    shown [LIST];
   logic [4:0]          shown_count;
   logic [POS_W-1:0]    tail_now;
-  logic [POS_W-1:0]    list_next [16];
+  logic [POS_W-1:0]    list_next [LIST];
   logic [4:0]          list_count_next;
   logic [POS_W-1:0]    scan_next;
   logic                room_next;
   logic                disable_event;
-  logic [5:0]          free_count;
+  logic [6:0]          free_count;
 
   // The window is the block of eight holding scan_q, from scan_q on
   assign scan_block = scan_q[SQ_IDX_W-1:3];
@@ -413,10 +399,10 @@ module lsq_store_queue
 
   // Offers and the list after the accepted group
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < LIST; i++) begin
       shown[i] = '0;
       for (int s = 0; s <= ROB_SLOTS; s++) begin
-        if (int'(placing) == s && i + s < 16) begin
+        if (int'(placing) == s && i + s < LIST) begin
           shown[i] = list_q[i+s];
         end
       end
@@ -431,11 +417,11 @@ module lsq_store_queue
   always_comb begin
     logic [4:0] space;
     logic       whole;
-    space = 5'd16 - shown_count;
+    space = 5'(LIST) - shown_count;
     whole = 5'(window_found) <= space;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < LIST; i++) begin
       list_next[i] = shown[i];
-      for (int c = 0; c < 16; c++) begin
+      for (int c = 0; c < LIST; c++) begin
         if (int'(shown_count) == c && i >= c && i - c < ROB_SLOTS) begin
           list_next[i] = found_position[(i-c)%ROB_SLOTS];
         end
@@ -454,42 +440,50 @@ module lsq_store_queue
   assign disable_event = (reg_dis_write && reg_dis_word >= 5'd20 && reg_dis_word <= 5'd21)
                       || ((dis_set_valid || dis_clear_valid) && dis_record >= RECORD_IDX_W'(SQ_RECORD_BASE) && dis_record < RECORD_IDX_W'(SQ_RECORD_BASE + SQ_DEPTH));
 
-  // Free entries are counted in the free region only, from the first
-  // listed position to the head one lap on. An entry enabled again inside
-  // the occupied region is not free until the head passes it. The count is
-  // taken from registers and registered, so the next cycle takes off the
-  // two groups accepted since, and it is short by the entries freed
-  // meanwhile. A disable change stops allocation for two cycles, which
-  // covers an entry disabled inside the region.
+  // Free entries are kept in a counter: entries freed this cycle are added
+  // and the entries of the accepted group taken off at each edge, so a
+  // freed entry counts in the room of the next cycle. After a flush or a
+  // disable change the counter is loaded for two cycles from a count of the
+  // free region, from the first listed position to the head one lap on,
+  // while allocation is held. An entry enabled again inside the occupied
+  // region is left out until the next such load.
   logic [POS_W-1:0]    list_first;
-  logic [5:0]          free_count_q;
-  logic [3:0]          placing_q;
-  logic [5:0]          free_left;
-  logic [5:0]          available;
-  logic                room_any;
-  logic [3:0]          room_limit;
+  logic [6:0]          free_q;
+  logic [6:0]          freed_now;
+  logic [1:0]          recount_q;
+  logic [7:0]          list_margin;
+  logic [7:0]          free_margin;
 
   assign list_first = (list_count_q != 5'd0) ? list_q[0] : scan_q;
-  assign free_count = count_to_32(enabled_slots & ~valid_slots & span(list_first, {~head_q[POS_W-1], head_q[SQ_IDX_W-1:0]}));
+  assign free_count = 7'($countones(enabled_slots & ~valid_slots & span(list_first, {~head_q[POS_W-1], head_q[SQ_IDX_W-1:0]})));
+  assign freed_now = 7'($countones(drained & ~disable_q));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_count_q <= '0;
-      placing_q <= '0;
+      free_q <= '0;
+      recount_q <= 2'd2;
     end else begin
-      free_count_q <= free_count;
-      placing_q <= placing;
+      if (flush || disable_event) begin
+        recount_q <= 2'd2;
+      end else if (recount_q != 2'd0) begin
+        recount_q <= recount_q - 2'd1;
+      end
+      if (recount_q != 2'd0) begin
+        free_q <= free_count;
+      end else begin
+        free_q <= free_q + freed_now - 7'(placing);
+      end
     end
   end
 
-  // Room for the next group. The group offered now only meets a small
-  // compare at the end.
+  // Room for the next group. The list is counted without this cycle's
+  // refill, which its 24 positions allow at eight a cycle, so the window
+  // stays off this path. The group offered now only meets a small compare
+  // at the end.
   always_comb begin
-    free_left = (free_count_q > 6'(placing_q) + 6'(placing)) ? free_count_q - 6'(placing_q) - 6'(placing) : 6'd0;
-    available = (6'(list_count_next) < free_left) ? 6'(list_count_next) : free_left;
-    room_any = available >= 6'd8;
-    room_limit = (available >= 6'd16) ? 4'd8 : 4'(available - 6'd8);
-    room_next = room_any && taken <= room_limit;
+    list_margin = 8'(list_count_q) - 8'(placing) - 8'd8;
+    free_margin = 8'(free_q) - 8'(placing) - 8'd8;
+    room_next = recount_q == 2'd0 && $signed(list_margin) >= $signed(8'(taken)) && $signed(free_margin) >= $signed(8'(taken));
   end
 
   // ==========================================================================
@@ -545,7 +539,7 @@ module lsq_store_queue
       scan_q <= '0;
       room_q <= 1'b0;
       relist_q <= 1'b0;
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < LIST; i++) begin
         list_q[i] <= '0;
       end
     end else begin

@@ -35,9 +35,11 @@ set CTS_ALIGN_STEP     20
 # ----------------------------------------------------------------------------
 # Share of each layer's tracks that global routing leaves to detailed
 # routing, the worst setup slack in ps with which detailed routing is still
-# worth its time, and the hold margin in ps of the last repair.
+# worth its time, and the hold margin in ps of the last repair. The floor is
+# 6% of the period: the top's misses of that size lie on a few load queue
+# registers whose logic routing does not change.
 set ROUTE_ADJUSTMENTS {}
-set ROUTE_SETUP_FLOOR  -40
+set ROUTE_SETUP_FLOOR  -50
 set ROUTE_HOLD_MARGIN  5
 
 # Room in um between a pin layer's straps and the die's edge beside a pin

@@ -119,9 +119,20 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Without -allow_congestion the route stops on any overflow, and so does
-# the stage.
+# The router goes on past gcell edges over their adjusted capacity where
+# tracks are still free, and lists them in the congestion report, which it
+# writes only then. Any entry there stops the stage.
+proc check_overflow {report} {
+  if {![file exists $report]} { return }
+  set file [open $report]
+  set entries [regexp -all -line {^violation type} [read $file]]
+  close $file
+  if {$entries} { error "Global routing leaves $entries gcells over capacity, listed in $report" }
+}
+
+file delete $out/congestion.rpt
 global_route -verbose -congestion_report_file $out/congestion.rpt
+check_overflow $out/congestion.rpt
 estimate_parasitics -global_routing
 report_scenes global
 
@@ -142,6 +153,7 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+check_overflow $out/congestion.rpt
 
 estimate_parasitics -global_routing
 report_scenes repaired

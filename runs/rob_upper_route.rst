@@ -8,7 +8,10 @@ rob_upper clock tree and routing, runs UR1 to UR6
 The partition was taken from its placements (runs.csv U5 for UR1 to UR3, U6
 for UR4 and UR5, and that of 14:25 UTC from 915cb9e for UR6; 784 scan flops
 on ``clk``, eight payload register files in two columns at its west edge)
-through the clock tree, routing, fill and GDS. Every figure
+through the clock tree, routing, fill and GDS. The picture is of UR6.
+
+.. image:: rob_upper_route.png
+   :width: 25% Every figure
 is timed at the slow corner (SS) for setup and at SS and the fast corner (FF)
 for hold, in one session with a scene for each corner, with the partition's
 full-window constraints read again on the built tree so that its port

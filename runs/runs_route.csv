@@ -1,7 +1,14 @@
 run,level,date_utc,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,row_utilization_pct,slvt_pct,record
-UR1,rob_upper,2026-12-21 13:47,cb14f37,cts,-98.4,-10816.2,-203.3,not routed,not routed,,,67.2,,rob_upper_route.rst
-UR2,rob_upper,2026-12-21 13:53,cb14f37,route,5.6,0.0,9.2,0,17,,,,,rob_upper_route.rst
-UR3,rob_upper,2026-12-21 13:58,cb14f37,route,7.6,0.0,6.0,0,16,,,,,rob_upper_route.rst
-UR4,rob_upper,2026-12-21 14:06,2f5de7f + working tree of 13:54,route,10.9,0.0,14.5,0,11,,,,,rob_upper_route.rst
-UR5,rob_upper,2026-12-21 14:16,2f5de7f + working tree of 13:54,route,12.9,0.0,14.7,0,11,,,,,rob_upper_route.rst
-UR6,rob_upper,2026-12-21 14:38,915cb9e,route,8.7,0.0,13.9,0,11,1326.0,11203,61.4,17.3,rob_upper_route.rst
+UR1,rob_upper,2026-12-21 13:47,cb14f37 (placement U5),cts,-98.4,-10816.2,-203.3,not routed,not routed,,,67.2,,rob_upper_route.rst
+UR2,rob_upper,2026-12-21 13:53,cb14f37 (placement U5),route,5.6,0.0,9.2,0,17,,,,,rob_upper_route.rst
+UR3,rob_upper,2026-12-21 13:58,cb14f37 (placement U5),route,7.6,0.0,6.0,0,16,,,,,rob_upper_route.rst
+UR4,rob_upper,2026-12-21 14:06,2f5de7f + working tree of 13:54 (placement U6),route,10.9,0.0,14.5,0,11,,,,,rob_upper_route.rst
+UR5,rob_upper,2026-12-21 14:16,2f5de7f + working tree of 13:54 (placement U6),route,12.9,0.0,14.7,0,11,,,,,rob_upper_route.rst
+UR6,rob_upper,2026-12-21 14:38,915cb9e (placement of 14:25),route,8.7,0.0,13.9,0,11,1326.0,11203,61.4,17.3,rob_upper_route.rst
+SR1,shehnai_rob,2026-12-21 14:16,8d2df29 (placement S11),groute,-190.0,-272884.4,7.9,0,not routed,,,,,shehnai_rob_route.rst
+SR2,shehnai_rob,2026-12-21 14:31,915cb9e (placement S12),groute,-29.1,-495.4,5.2,0,not routed,14342.6,101906,66.7,14.0,shehnai_rob_route.rst
+SR3,shehnai_rob,2026-12-21 14:41,915cb9e (placement S12),groute (route stopped at the floor),-89.9,-26251.1,8.9,0,not routed,14407.8,102930,67.0,12.2,shehnai_rob_route.rst
+SR4,shehnai_rob,2026-12-21 14:52,915cb9e (placement S13),groute,-117.4,-28556.3,5.9,0,not routed,14438.7,103466,67.1,11.6,shehnai_rob_route.rst
+SR5,shehnai_rob,2026-12-21 14:57,a0788e1 (placement S14),groute (route stopped at the floor),-48.0,-315.3,6.3,0,not routed,14163.7,99949,65.9,13.4,shehnai_rob_route.rst
+SR6,shehnai_rob,2026-12-21 15:10,a0788e1 (placement S14),route,-34.7,-160.1,9.3,0,941,14163.7,99949,65.9,13.4,shehnai_rob_route.rst
+SR7,shehnai_rob,2026-12-21 15:15,a0788e1 (placement S14),groute (tracks kept back 15%),-43.3,-210.8,8.3,61 gcell edges over adjusted capacity,not routed,14156.2,100072,65.8,13.2,shehnai_rob_route.rst

@@ -1,0 +1,144 @@
+.. ===========================================================================
+.. shehnai_rob_route.rst   Clock tree and routing of the top level
+.. ===========================================================================
+
+shehnai_rob clock tree and routing, runs SR1 to SR7
+===================================================
+
+The top was taken from its placements of the day (the run table of
+placement names their RTL) through the clock tree and global routing, with
+the routed partition's views in place of its placed ones. The partition's
+slow view gives its clock pin a tree path of 110 to 133 ps, which the tree
+builder counts as the insertion delay of that sink. Timing is at the slow
+corner (SS) for setup and at SS and the fast corner (FF) for hold, in one
+session with a scene for each corner. The placement under the top changed
+between most runs, as its RTL was being closed at the same time, so each
+run is compared with the placement that it started from. The placed
+figures here are read with the routed partition's views and a scene for
+each corner, and differ from the placement table's (S14: -87.6 ps here,
+-44.0 ps there); the difference was not traced. The picture is of SR6.
+
+.. image:: shehnai_rob_route.png
+   :width: 100%
+
+1. Setup repair with scan enable free (SR1, SR2)
+------------------------------------------------
+
+After the tree, setup and hold were first repaired with scan enable and
+test mode free, as placement does for buffering, so that hold would also be
+repaired on the shift paths. At the top this let the scan enable pins of
+14,000 flops into setup repair, which then worked on them:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 1310 endpoints with setup violations.
+       final |  718 | 10056 | 1143 | 0 | 17 | +0.2% | -201.714 | -277239.8 | 3583 | axi_bvalid
+   repaired     slow  setup  wns    -190.0  tns   -272884.4
+
+Setup is now repaired in the functional mode alone, and the scan controls
+are let go only for buffering and hold repair. On the next placement, of
+nearly the same slack, the top came out as below. Note that SR3 started
+from the same placement and scripts as SR2, but ran with six threads
+instead of four (the partition's views too), and ended at -89.9 ps on
+global routes: on the top, one run's result
+moves by tens of picoseconds with no change of input, so single runs are
+compared here only where they differ by more.
+
+==========================================  =============  =============
+Figure (SS)                                 SR1            SR2
+==========================================  =============  =============
+Setup WNS at placement, ideal clocks (ps)   -85.7          -82.0
+Setup WNS / TNS after the tree (ps, ns)     -142.7 / -55.1 -29.3 / -2.3
+Setup WNS / TNS on global routes            -190.0 / -272.9 -29.1 / -0.5
+Hold WNS at FF on global routes (ps)        +7.9           +5.2
+==========================================  =============  =============
+
+2. Control clock aligned with the core clock (SR4)
+--------------------------------------------------
+
+``ctl_clk`` is divided from ``core_clk`` outside the block and edge-aligned
+with it, and the crossings between them are timed as synchronous. The tree
+builder balances each clock alone: the 169 control registers were clocked
+at 159 ps and the core's 14,000 at 315 ps (SS means after the tree of SR2,
+``scripts/clock_skew.tcl``). The tree stage now delays the ``ctl_clk`` root
+with buffers at its port until its mean arrival comes within one buffer of
+the core clock's:
+
+.. code-block:: text
+
+   ctl_clk lies 148.0 ps ahead of core_clk after 0 buffers
+   ctl_clk lies 4.9 ps ahead of core_clk after 6 buffers
+
+On the placement of SR4, hold before repair was -36 ps at SS, against -81 ps
+after the tree of SR3 on an earlier placement, and hold repair took 4,471
+buffers against 4,781. These two runs did not start from the same
+placement, so only the alignment itself is a measured gain.
+
+3. Results
+----------
+
+The table gives SR6, from the placement S14 (14:53 UTC, RTL a0788e1): tree, global route with no overflow, repair,
+and detailed route to M7. SR5 was the same run stopped by the former floor
+of -40 ps at global route; the floor is now 6% of the period, since the
+miss lies on a few load queue registers (``u_load_queue.room_q`` from
+``disable_q``) whose logic routing does not change.
+
+=====================================  ===============  ===============
+Figure                                 After tree       After routing
+=====================================  ===============  ===============
+Setup WNS / TNS at SS (ps)             -46.2 / -1,271   -34.7 / -160
+Setup WNS at FF (ps)                   +157.6           +168.0
+Hold WNS at SS (ps)                    +15.8            +21.8
+Hold WNS at FF (ps)                    +10.0            +9.3
+Global route overflow                  n/a              0
+Router markers                         n/a              941
+Antenna violations                     n/a              0
+Cells (no taps, fillers or macros)     98,347           99,949
+Row utilization with taps              65.0%            65.9%
+SLVT share                             11.3%            13.4%
+=====================================  ===============  ===============
+
+On global routes setup read -223.5 ps before repair and -48.0 ps after it.
+Global routing leaves 4.3% of the die above what detailed routing can fill,
+up to 120% at (153.9, 10.3) um between the store-data macros. The routed
+clock, measured on extracted wires by the project's own script, is below;
+the partition's registers count with its own mean latency (134.1 ps at SS,
+78.8 ps at FF) added at its clock pin.
+
+===========  =========  =========  ==============  =====================
+Clock, SS    Mean (ps)  Skew (ps)  Port registers  Partition's registers
+===========  =========  =========  ==============  =====================
+core_clk     302.7      21.5       12.4 ps at most +3.7 ps from the mean
+ctl_clk      301.1      4.3        2.4 ps at most
+===========  =========  =========  ==============  =====================
+
+At FF the core clock's skew is 25.9 ps, port registers lie within 15.0 ps
+and the partition's registers 1.3 ps after the mean.
+
+The 941 router markers fall into four places, reported to the floorplan's
+owner: 317 at the M4 pins of the fault-log register file that stands
+mirrored (FN) at x = 104.058 um, whose unmirrored twin has none; 187 in the
+channel between two store-data register files; 134 at the partition's
+north-east corner, where its last east-edge pins meet the clamp fence
+("more nets than tracks"); and writeback pins against the notch's edges,
+which the router counts as 192 markers that no wire mends. 160 lie
+elsewhere.
+
+A global route with 15% of the tracks of M2 to M7 kept back (SR7, judged at
+global route alone) cut the area above capacity from 4.3% to 2.9% and the
+tightest spot from 120% to 113%, and repair ended at -43.3 ps, but 59 gcell
+edges then exceeded their adjusted capacity, so it was not taken.
+
+Stage times with six threads: tree 123 s, routing 154 s, finish with fill
+and GDS 48 s, skew measurement 24 s.
+
+4. Not checked
+--------------
+
+Detailed routing of the top does not close: 941 markers stay, so the top's
+DEF and GDS are a routed trial, not a clean layout. The sign-off command was
+not run on either level's routed layout, and neither GDS went through DRC
+or LVS. The register files' timing is the kit's typical view, so paths
+through them are estimates. Setup still misses by 34.7 ps at SS on the load
+queue; the top's RTL is being closed on it. The effect of the clock
+alignment on hold and setup was not measured on one fixed placement.

@@ -60,7 +60,35 @@ The committed RTL of 8d2df29, with the LSQ's timing changes, gives at 36
 entries 81,835 synthesized and 93,654 placed cells at the top (run S11),
 and 103,620 placed at both levels together with the partition's 9,966.
 
-4. Not checked
+4. Sustained rate against size
+-------------------------------
+
+The workload run has since been built at several depths against the RTL
+of a0788e1 (recorded in the specification): it reaches eight commits a
+cycle only at 72 entries (5.76 at 54, 7.56 at 60, 6.22 at 64, 6.92 at 68,
+7.36 at 70). The top's synthesis at those depths, from the RTL of 02f4b3c
+with the same settings, is below.
+
+==========  =============  ===================
+LQ_DEPTH    Top,           Sustained rate
+            synthesized    (commit_per_cycle)
+==========  =============  ===================
+36          82,207         not run
+54          98,720         5.76
+60          107,057        7.56
+64          109,523        6.22
+68          113,327        6.92
+72          120,411        8.00
+==========  =============  ===================
+
+So no depth meets both the rate and the top's ceiling of 100,000 cells
+today: the only depth that reaches eight a cycle synthesizes 20% over it,
+and over the 110,000 cells that sign-off fits on one level. At 72 the
+placed top would also need a larger floorplan (about 20 grid steps high
+for 62%). The depth is set to 36, which keeps the size; the rate at 36 has
+not been seen and, by the runs above, will fall short.
+
+5. Not checked
 --------------
 
 The sustained run has not been seen at 36 entries here. The LSQ changes

@@ -808,7 +808,10 @@ the ceiling lies, and the sustained run reaches 8.0 only at 72, where the top
 synthesizes to about 118,000 cells, above both its ceiling and the 110,000
 that sign-off fits on this machine. The sustained rate and the cell ceiling
 therefore conflict at the present RTL, and the depth waits on a shorter
-residence in the LSQ or on a change to one of the two limits.
+residence in the LSQ or on a change to one of the two limits. The RTL's
+default was set to 36 at commit 9163439. This specification does not accept
+that depth, because it lies below every depth measured in the next section,
+and the choice stays open.
 
 Depth for eight a cycle
 -----------------------

@@ -23,8 +23,11 @@ The first review's findings are listed below. The test column names the
 testbench test or flow check that covers each one, by the name that the
 bench (``+test=``) or the flow uses. Every bench test passed once against
 commit a0788e1 at the default depth of 72 with seed 1, in a two-state build
-made for this table, which is marked "passed once". No bench run is in the
-run records yet, and a test that does not exist yet is marked as planned.
+made for this table, which is marked "passed once". At commit 33e0e97,
+where the default depth became 36, the ``workload`` test fails at both 36 and
+72 because the SQ offers an entry that a live store still holds, a listed
+miss. No bench run is in the run records yet, and a test that does not
+exist yet is marked as planned.
 
 .. list-table:: First review
    :header-rows: 1

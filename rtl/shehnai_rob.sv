@@ -551,6 +551,7 @@ module shehnai_rob
   // ==========================================================================
   logic [ROB_SLOTS-1:0]              accept_load;
   logic [ROB_SLOTS-1:0]              accept_store;
+  logic [3:0]                        accept_stores;
   logic [ROB_SLOTS*ROB_IDX_W-1:0]    accept_rob_idx;
   logic [ROB_SLOTS*(LQ_IDX_W+1)-1:0] lq_place_pos;
   logic [ROB_SLOTS*(SQ_IDX_W+1)-1:0] sq_place_pos;
@@ -596,6 +597,7 @@ module shehnai_rob
     .lq_offer_idx      (disp_lq_idx),
     .accept_load       (accept_load),
     .accept_store      (accept_store),
+    .accept_stores     (accept_stores),
     .accept_rob_idx    (accept_rob_idx),
     .lq_place_pos      (lq_place_pos),
     .sq_place_pos      (sq_place_pos),
@@ -675,6 +677,7 @@ module shehnai_rob
     .sq_offer_idx         (disp_sq_idx),
     .accept_load          (accept_load),
     .accept_store         (accept_store),
+    .accept_stores        (accept_stores),
     .accept_rob_idx       (accept_rob_idx),
     .lq_place_pos         (lq_place_pos),
     .sq_place_pos         (sq_place_pos),

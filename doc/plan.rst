@@ -873,8 +873,8 @@ points at the offer list's refill around padding slots. Only 72 reads 8.0.
 The ROB holds about eleven rows at this rate, and needs two more free for
 the offer, well within the 32 rows of the half window.
 
-Commit loop
------------
+Commit loop budget
+------------------
 
 A cycle of 833.3 ps leaves about 660 ps for logic and wire after the setup
 uncertainty (25 ps), the clock-to-output delay (about 95 ps) and the setup

@@ -19,17 +19,6 @@ set CTS_SETUP_MARGIN   10
 set CTS_HOLD_MARGIN    10
 set MACRO_CLOCK_BUFFER BUFx4_ASAP7_75t_L
 
-# Clocks whose trees are aligned after building: clock to delay, clock it
-# follows. ctl_clk is divided from core_clk outside and edge-aligned with it,
-# and its 169 registers meet the core's on the synchronous crossings. The
-# step is about one buffer's delay at the slow corner, in ps.
-set CTS_ALIGNED_CLOCKS {}
-if {$::env(FLOW_LEVEL) eq "shehnai_rob"} {
-  set CTS_ALIGNED_CLOCKS {{ctl_clk core_clk}}
-}
-set CTS_ALIGN_BUFFER   BUFx4_ASAP7_75t_L
-set CTS_ALIGN_STEP     20
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

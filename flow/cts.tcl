@@ -56,52 +56,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew $CTS_MAX_SKEW
 
-# ----------------------------------------------------------------------------
-# Clocks timed as one
-# ----------------------------------------------------------------------------
-# The tree builder balances each clock alone, but paths between edge-aligned
-# clocks are timed as synchronous. Each entry of CTS_ALIGNED_CLOCKS names a
-# clock whose root is delayed by a chain of buffers at its port until its
-# mean register arrival at the slow corner comes within one buffer of that
-# of the clock it follows.
-proc mean_arrival {clock} {
-  set pins [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
-  set step [expr {max(1, [llength $pins] / 400)}]
-  set sum 0.0
-  set count 0
-  for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    set pin [lindex $pins $index]
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0} { continue }
-    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-      set sum [expr {$sum + ($early + $late) / 2}]
-      incr count
-    }
-  }
-  if {!$count} { error "No register clock pin of $clock could be timed" }
-  expr {$sum / $count}
-}
-
-if {[llength $CTS_ALIGNED_CLOCKS]} {
-  set ::clock_tree_built 1
-  estimate_parasitics -placement
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-}
-foreach pair $CTS_ALIGNED_CLOCKS {
-  lassign $pair late_clock leader
-  for {set added 0} {$added < 24} {incr added} {
-    estimate_parasitics -placement
-    set gap [expr {[mean_arrival $leader] - [mean_arrival $late_clock]}]
-    puts [format "%s lies %.1f ps ahead of %s after %d buffers" $late_clock $gap $leader $added]
-    if {$gap < $CTS_ALIGN_STEP / 2.0} { break }
-    set root [get_nets -of_objects [get_ports $late_clock]]
-    insert_buffer -net $root -buffer_cell $CTS_ALIGN_BUFFER \
-      -buffer_name ${late_clock}_align -net_name ${late_clock}_align
-  }
-}
+# Each clock is balanced alone, so at the top ctl_clk's registers are clocked
+# about 150 ps ahead of core_clk's. Delaying its root to match was tried and
+# dropped: the synchronous crossings into the core lost 1.1 ns of setup TNS
+# for 10% fewer hold buffers.
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree

@@ -242,6 +242,8 @@ module shehnai_rob_tb;
   localparam int TARGET_SQ   = 2;
   // SQ data found bad only when the drain reads it, after commit
   localparam int TARGET_SQ_DATA = 3;
+  // SQ data found bad by a forwarding read while the store is uncommitted
+  localparam int TARGET_SQ_FWD  = 4;
 
   localparam logic [11:0] REG_ID           = 12'h000;
   localparam logic [11:0] REG_CONTROL      = 12'h004;
@@ -304,6 +306,7 @@ module shehnai_rob_tb;
     bit          direct;
     bit          violator;
     bit          late_force;
+    bit          bad_data;
     bit          no_data_check;
     int          fwd_result;
     int          fwd_first;
@@ -814,6 +817,32 @@ module shehnai_rob_tb;
     return -1;
   endfunction
 
+  function automatic int next_row(input int r);
+    return (r >= (half_window ? 31 : 63)) ? 0 : r + 1;
+  endfunction
+
+  function automatic int enabled_slots(input int r);
+    int n;
+    n = 0;
+    for (int sl = 0; sl < 8; sl++)
+      if (!rob_dis[8*r + sl])
+        n++;
+    return n;
+  endfunction
+
+  // A row whose pair with the next holds fewer than eight enabled slots is
+  // allocated empty and the offer moves on by one row.
+  function automatic int first_row_after(input int last);
+    int r;
+    r = next_row(last);
+    for (int n = 0; n < 64; n++) begin
+      if (enabled_slots(r) + enabled_slots(next_row(r)) >= 8)
+        return r;
+      r = next_row(r);
+    end
+    return -1;
+  endfunction
+
   task automatic accept_group();
     int          s;
     int          nl;
@@ -834,8 +863,9 @@ module shehnai_rob_tb;
 
     // structure of the offered ROB indices
     if (check_packing) begin
-      if (last_row >= 0 && first_row != ((last_row >= (half_window ? 31 : 63)) ? 0 : last_row + 1))
-        fail($sformatf("group starts in row %0d, the row after %0d was expected", first_row, last_row));
+      if (last_row >= 0 && first_row != first_row_after(last_row))
+        fail($sformatf("group starts in row %0d after row %0d, row %0d expected", first_row, last_row,
+                       first_row_after(last_row)));
       if (!packing_ok(first_row, cur_grp.n, why))
         fail(why);
     end
@@ -1198,6 +1228,14 @@ module shehnai_rob_tb;
         requeue_load(s);
       else
         schedule_done(s);
+      return;
+    end
+
+    // a store whose data fails parity gives a replay, never its data
+    if (ycov >= 0 && U[slot(ycov)].bad_data) begin
+      if (!rep)
+        fail($sformatf("load %0d took result hit %0d from store %0d, whose data fails parity", s, hit, ycov));
+      requeue_load(s);
       return;
     end
 
@@ -1595,6 +1633,10 @@ module shehnai_rob_tb;
         if (inj_on && inj_target == TARGET_SQ_DATA && int'(U[slot(s)].sq) == inj_entry) begin
           held_store = s;
           inj_on     = 0;
+        end
+        if (inj_on && inj_target == TARGET_SQ_FWD && int'(U[slot(s)].sq) == inj_entry) begin
+          U[slot(s)].bad_data = 1;
+          mark_fault(s, 608 + inj_entry);
         end
         predict_ordering(s, E);
         recent_st.push_back(s);

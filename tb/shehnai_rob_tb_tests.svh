@@ -877,6 +877,48 @@
       expect_case(17, f + 1, "M2");
     endtask
 
+    // M2 with the two loads on either side of the LQ's wrap
+    static task automatic case_m2_wrap();
+      group_t      g;
+      int          f;
+      int          n;
+      logic [36:0] a;
+      wait_idle(4000);
+      n = 0;
+      hold_dispatch();
+      forever begin
+        wait_until_ready(3000);
+        wait_core(2);
+        if (int'(disp_lq_idx[6:0]) == lq_depth - 1 || n > 200)
+          break;
+        g = empty_group(1);
+        fresh_load(g, 0);
+        dispatch_group(g, f);
+        n++;
+      end
+      a = HOT_BASE + 37'h174;
+      g = empty_group(3);
+      for (int k = 0; k < 3; k++) begin
+        g.kind[k] = KIND_LOAD;
+        g.addr[k] = a;
+        g.mask[k] = 8'hFF;
+        g.violator[k] = 1;
+      end
+      g.kind[0] = KIND_STORE;
+      g.hold[0] = 1;
+      g.violator[0] = 0;
+      dispatch_group(g, f);
+      if (int'(U[slot(f + 1)].lq) != lq_depth - 1 || U[slot(f + 2)].lq != 0)
+        fail($sformatf("M2 at the wrap: loads took LQ entries %0d and %0d", U[slot(f + 1)].lq, U[slot(f + 2)].lq));
+      wait_done(f + 1, 300);
+      wait_done(f + 2, 300);
+      release_uop(f, cyc + 2);
+      wait_seq_retired(f + 1, 1000);
+      if (U[slot(f + 1)].exc_code_seen != 30)
+        fail("M2 at the LQ wrap: the older of two stale loads was not marked");
+      wait_idle(4000);
+    endtask
+
     // Counterexamples P4 and M3: a flushed group's store and load still issue
     // before cmt_flush_done, and the next group takes the freed entries at once
     static task automatic case_p4();
@@ -983,6 +1025,7 @@
         forward_file[i] = 8'hFF;
       $readmemh("tests/cases/forward_cases.hex", forward_file);
       bring_up(1);
+      discover_depths();
       gen_on          = 1;
       p_load          = 35;
       p_store         = 30;
@@ -1017,6 +1060,7 @@
       case_p1();
       case_p3();
       case_m2();
+      case_m2_wrap();
       case_p4();
       for (int d = -3; d <= 3; d++)
         case_p5(d);
@@ -1030,8 +1074,8 @@
       int committed_class;
       watchdog_cycles = 80000;
       bring_up(1);
-      load_classes("tests/cases/fault_classes.hex", 0, 10);
-      committed_class = int'(class_file[11]);
+      load_classes("tests/cases/fault_classes.hex", 0, 12);
+      committed_class = int'(class_file[13]);
       axi_write(REG_THRESHOLD, 32'd2);
       check_disable = 1;
       p_gap         = 30;
@@ -1052,6 +1096,13 @@
       gen_on = 1;
       wait_core(1500);
       wait_idle(6000);
+
+      // ROB entry 133 sits in the word that LQ entry 5's record would take
+      // if the upper bits of its word index were lost
+      one_fault(133);
+
+      // bad data in an uncommitted store, found by a forwarding read
+      sq_data_forward_fault(30);
       if (exp_class_q.size() != 0)
         fail($sformatf("%0d planned faults never raised", exp_class_q.size()));
 
@@ -1065,6 +1116,44 @@
         fail("cmt_uncorrectable still high after core reset");
       wait_core(600);
       wait_idle(6000);
+    endtask
+
+    // An older incomplete micro-op keeps the store uncommitted while a load
+    // reads its data: the load replays and the store raises the entry fault.
+    static task automatic sq_data_forward_fault(input int entry);
+      group_t      g;
+      int          f;
+      int          pos;
+      int          st;
+      int          count0;
+      logic [36:0] a;
+      count0 = fault_exc_count;
+      a = HOT_BASE + 37'h1A0;
+      hold_dispatch();
+      arm_inject(TARGET_SQ_FWD, entry, 45 + 12, 0);
+      advance_lsq_to(KIND_STORE, entry, pos);
+      g = empty_group(pos + 3);
+      g.hold[0] = 1;
+      for (int k = 1; k <= pos + 1; k++)
+        fresh_store(g, k);
+      st = pos + 1;
+      g.addr[st] = a;
+      g.mask[st] = 8'hFF;
+      g.kind[pos + 2] = KIND_LOAD;
+      g.addr[pos + 2] = a;
+      g.mask[pos + 2] = 8'h0F;
+      g.hold[pos + 2] = 1;
+      dispatch_group(g, f);
+      wait_issued(f + st, 200);
+      release_uop(f + pos + 2, cyc + 3);
+      wait_forwarded(f + pos + 2, 1, 200);
+      if (U[slot(f + pos + 2)].fwd_first != FWD_REPLAY)
+        fail("a load reading a store's bad data was not replayed");
+      wait_core(10);
+      release_uop(f, cyc + 1);
+      wait_faults(count0 + 1, 2000);
+      if (U[slot(f + st)].exc_code_seen != 31)
+        fail("store with bad data read by a load raised no entry fault");
     endtask
 
     static task automatic committed_store_fault(input int entry, input int cls);
@@ -1117,12 +1206,20 @@
     localparam int SWEEP_WINDOW = 12000;
     localparam int SWEEP_PER    = 4000;
 
+    static function automatic logic [11:0] disable_addr(input int record);
+      if (record < 512)
+        return REG_ROB_DISABLE + 12'(4 * (record / 32));
+      if (record < 608)
+        return REG_LQ_DISABLE + 12'(4 * ((record - 512) / 32));
+      return REG_SQ_DISABLE + 12'(4 * ((record - 608) / 32));
+    endfunction
+
     static task automatic poll_disable_clear(input int record, input int limit);
       logic [31:0] d;
       int          start;
       start = cyc;
       forever begin
-        axi_read(REG_ROB_DISABLE + 12'(4 * (record / 32)), d);
+        axi_read(disable_addr(record), d);
         if (trace)
           $display("%0d polling record %0d: disable word %08h", cyc, record, d);
         if (!d[record % 32])
@@ -1133,12 +1230,23 @@
         end
         wait_core(20);
       end
-      rob_dis[record] = 0;
+      if (record < 512)
+        rob_dis[record] = 0;
+      else if (record < 608)
+        lq_dis[record - 512] = 0;
+      else
+        sq_dis[record - 608] = 0;
       if (trace) begin
         int t;
         read_timestamp(t);
         $display("%0d sweep lifted record %0d by timestamp %0d", cyc, record, t);
       end
+    endtask
+
+    static task automatic fault_once(input int target, input int entry);
+      hold_dispatch();
+      arm_inject(target, entry, 2, 0);
+      fault_in(target, entry);
     endtask
 
     static task automatic one_fault(input int entry);
@@ -1164,7 +1272,7 @@
       p = 40;
       w = 96;
       bring_up(1);
-      load_classes("tests/cases/sweep_classes.hex", 0, 7);
+      load_classes("tests/cases/sweep_classes.hex", 0, 11);
       axi_write(REG_WINDOW, SWEEP_WINDOW);
       axi_write(REG_SWEEP, SWEEP_PER);
       axi_write(REG_THRESHOLD, 32'd2);
@@ -1193,7 +1301,17 @@
       one_fault(p);
       one_fault(p);
       axi_write(REG_THRESHOLD, 32'd2);
+
+      // an LQ and an SQ entry made intermittent are lifted as well
+      fault_once(TARGET_LQ, 9);
+      fault_once(TARGET_LQ, 9);
+      fault_once(TARGET_SQ, 11);
+      fault_once(TARGET_SQ, 11);
+      expect_disable_bit(512 + 9, 1, "intermittent LQ entry");
+      expect_disable_bit(608 + 11, 1, "intermittent SQ entry");
       poll_disable_clear(m, 3 * SWEEP_PER + 12000);
+      poll_disable_clear(512 + 9, 3 * SWEEP_PER + 12000);
+      poll_disable_clear(608 + 11, 3 * SWEEP_PER + 12000);
       wait_core(600);
       expect_disable_bit(p, 1, "permanent after a sweep");
 
@@ -1228,7 +1346,7 @@
       // a pattern of disabled slots over both halves
       for (int r = 0; r < 64; r++)
         for (int sl = 0; sl < 8; sl++)
-          rob_dis[8*r + sl] = (r % 3 == 1) && (sl == (r % 8)) || (r % 7 == 2 && sl >= 5) || (r == 45 && sl != 3);
+          rob_dis[8*r + sl] = (sl == (r % 8)) || (r % 7 == 2 && sl >= 5) || (r == 45 && sl != 3);
       lq_dis[2]  = 1;
       lq_dis[9]  = 1;
       lq_dis[10] = 1;

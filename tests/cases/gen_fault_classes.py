@@ -57,6 +57,13 @@ def faults_run() -> list[int]:
         log.disable.set(record, False)
         fault(record)
 
+    # ROB entry 133 shares LQ entry 5's word position one word lower in the
+    # half of the log: its first fault is transient
+    fault(133)
+
+    # SQ entry 30 with bad data, found by a forwarding read before commit
+    fault(SQ_RECORD_BASE + 30)
+
     # committed store with a data fault in SQ entry 20
     fault(SQ_RECORD_BASE + 20)
     return classes
@@ -104,6 +111,12 @@ def sweep_run() -> list[int]:
     fault(p, 4400)
     fault(p, 4550)
     log.threshold = 2
+
+    # an LQ and an SQ entry, each intermittent and lifted by a later walk
+    fault(LQ_RECORD_BASE + 9, 4700)
+    fault(LQ_RECORD_BASE + 9, 4850)
+    fault(SQ_RECORD_BASE + 11, 5000)
+    fault(SQ_RECORD_BASE + 11, 5150)
 
     # w across the timestamp wrap
     fault(w, 15900)

@@ -20,3 +20,5 @@ U7,rob_upper,2026-12-21 14:11,8d2df29 (same partition netlist as U6),place,25.6,
 S12,shehnai_rob,2026-12-21 14:30,915cb9e,place,-75.6,-5256.1,18.9,0,not routed,13571.8,94609,63.2,10.8,shehnai_rob_place.rst
 S13,shehnai_rob,2026-12-21 14:39,915cb9e (synthesis margin on the offer loop; not kept),place,-67.3,-1356.6,18.8,0,not routed,13575.0,94505,63.2,12.9,shehnai_rob_place.rst
 S14,shehnai_rob,2026-12-21 14:54,a0788e1,place,-44.0,-80.4,19.0,0,not routed,13473.0,93978,62.7,9.2,shehnai_rob_place.rst
+S15,shehnai_rob,2026-12-21 15:06,02f4b3c + working tree of 15:03,place,-15.2,-59.8,19.3,0,not routed,13028.8,89363,60.7,8.3,shehnai_rob_place.rst
+S16,shehnai_rob,2026-12-21 15:28,4ecd955 (LQ_DEPTH default 36),place,-143.7,-6149.3,19.6,0,not routed,13018.7,89297,60.6,7.1,shehnai_rob_place.rst

@@ -2,7 +2,7 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S14
+shehnai_rob placement, runs S1 to S16
 =====================================
 
 The top was synthesized with the partition as a black box and placed on
@@ -327,7 +327,30 @@ and went to the LSQ's owner. All 406 clamps stand, the regions fill 63.3%
 (LSQ), 64.4% (ROB) and 63.9% (control) of their rows, global routing leaves
 no overflow, and the floorplan check passes every rule.
 
-14. Not checked
+14. Depth set to 36, and ports into the LSQ's counts again (S15, S16)
+----------------------------------------------------------------------
+
+A placement of the LSQ's next edits while they were in progress (S15, the
+working tree of 15:03) reached -15.2 ps and TNS -59.8 ps over two
+registers. As committed together with the depth of 36 (4ecd955, S16, the
+RTL default now, so the flow ran without overriding it), the top misses by
+143.7 ps and 6.1 ns over 18 registers, the worst of them now fed from the
+south pins as well as from the north:
+
+.. code-block:: text
+
+   slack   end register                 from                   logic  buffers  wire  distance
+   -143.7  u_store_queue.free_q         st_drain_ready[0] (in)   392     71      41   153 um
+    -67.1  u_store_queue.room_q         disp_is_store[0] (in)    350     69      81   149 um
+    -63.5  u_load_queue.room_q          disp_uop_valid[1] (in)   305     99      87   131 um
+
+The store queue's free count takes the drain handshake from the south edge
+and the room bit the dispatch group from the north edge, 150 um apart, in
+the cycle they arrive. Both went back to the LSQ's owner with the proposal
+to take each port into a register of its own at its edge. The partition's
+netlist is unchanged (U7). The floorplan check passes every rule.
+
+15. Not checked
 ---------------
 
 Clocks are ideal, so hold, skew and the clock tree's latency are not judged,

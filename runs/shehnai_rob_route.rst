@@ -2,7 +2,7 @@
 .. shehnai_rob_route.rst   Clock tree and routing of the top level
 .. ===========================================================================
 
-shehnai_rob clock tree and routing, runs SR1 to SR7
+shehnai_rob clock tree and routing, runs SR1 to SR9
 ===================================================
 
 The top was taken from its placements of the day (the run table of
@@ -38,11 +38,11 @@ repaired on the shift paths. At the top this let the scan enable pins of
 Setup is now repaired in the functional mode alone, and the scan controls
 are let go only for buffering and hold repair. On the next placement, of
 nearly the same slack, the top came out as below. Note that SR3 started
-from the same placement and scripts as SR2, but ran with six threads
-instead of four (the partition's views too), and ended at -89.9 ps on
-global routes: on the top, one run's result
-moves by tens of picoseconds with no change of input, so single runs are
-compared here only where they differ by more.
+from the same placement as SR2, with the partition's views rebuilt in
+between (its routed setup moved from +10.1 to +8.7 ps), and ended at
+-89.9 ps on global routes: small changes of input move the top's result by
+tens of picoseconds, so single runs are compared here only where they
+differ by more.
 
 ==========================================  =============  =============
 Figure (SS)                                 SR1            SR2
@@ -53,26 +53,40 @@ Setup WNS / TNS on global routes            -190.0 / -272.9 -29.1 / -0.5
 Hold WNS at FF on global routes (ps)        +7.9           +5.2
 ==========================================  =============  =============
 
-2. Control clock aligned with the core clock (SR4)
---------------------------------------------------
+2. Control clock aligned with the core clock, then left as built (SR4, SR8)
+--------------------------------------------------------------------------
 
 ``ctl_clk`` is divided from ``core_clk`` outside the block and edge-aligned
 with it, and the crossings between them are timed as synchronous. The tree
 builder balances each clock alone: the 169 control registers were clocked
 at 159 ps and the core's 14,000 at 315 ps (SS means after the tree of SR2,
-``scripts/clock_skew.tcl``). The tree stage now delays the ``ctl_clk`` root
-with buffers at its port until its mean arrival comes within one buffer of
-the core clock's:
+``scripts/clock_skew.tcl``). SR4 delayed the ``ctl_clk`` root with buffers
+at its port until its mean arrival came within one buffer of the core
+clock's:
 
 .. code-block:: text
 
    ctl_clk lies 148.0 ps ahead of core_clk after 0 buffers
    ctl_clk lies 4.9 ps ahead of core_clk after 6 buffers
 
-On the placement of SR4, hold before repair was -36 ps at SS, against -81 ps
-after the tree of SR3 on an earlier placement, and hold repair took 4,471
-buffers against 4,781. These two runs did not start from the same
-placement, so only the alignment itself is a measured gain.
+Its runs started from other placements than those before, so SR8 built the
+tree twice on one copy of the placement S14, with and without the six
+buffers, and repaired both the same way:
+
+==========================================  ===============  ===============
+Figure after tree and repair (SS)           Aligned (SR8a)   As built (SR8b)
+==========================================  ===============  ===============
+Hold WNS before repair, SS / FF (ps)        -39.3 / -35.4    -88.6 / -55.4
+Setup WNS (ps)                              -46.2            -44.5
+Setup TNS (ns)                              -1.27            -0.15
+Hold WNS after repair, SS / FF (ps)         +15.8 / +10.0    +18.6 / +10.0
+Hold buffers                                3,082            3,419
+==========================================  ===============  ===============
+
+The paths from the control registers into the core carry the difference,
+since they lose the 150 ps that the early control clock gave them. Hold is
+met either way, so the tree is left as built and the alignment was taken
+out again; SR6 is the one routed run that had it.
 
 3. Results
 ----------

@@ -13,14 +13,17 @@ that the flow's settings connect is a node with a via stack between them;
 wires between nodes are sheet resistance times length over width. Cells
 draw the logic power P in proportion to their area, at the nearest nodes of
 their row's rail; each register file draws the specification's figure at
-the nodes over it, and a placed partition draws Q at the nodes over it.
+its supply stripes, joined to the straps that cross them, and a placed
+partition draws Q at the nodes over it.
 Nodes under a bump's 16 um pad are held at the supply. The drop is solved
 by conjugate gradients and given against 0.70 V, the typical corner's
 supply, at which sign-off takes power.
 
 This is an estimate, not sign-off's figure: power is a share of the plan's
 figure rather than the workload's, and sheet and via resistances are the
-platform's extraction values, below.
+platform's extraction values, below. Given sign-off's own power on the
+routed partition, it read 4.60% and 3.25% where sign-off read 3.79% and
+3.82% (VDD_SW, VSS).
 """
 
 import argparse
@@ -152,6 +155,28 @@ def _wire_node(grid, wire, at):
     if wire["vertical"]:
         return grid.node(wire["layer"], wire["line"], at)
     return grid.node(wire["layer"], at, wire["line"])
+
+
+def macro_pin_wires(blocks, pin_name):
+    """The supply pin stripes of each register file, as placed wires."""
+    wires = []
+    for component, master, _ in blocks:
+        if master.name not in MACRO_MW:
+            continue
+        pin = master.pins.get(pin_name)
+        if pin is None:
+            continue
+        for layer, x1, y1, x2, y2 in pin.shapes:
+            ax, ay = layout.placed_point(component, master, x1, y1)
+            bx, by = layout.placed_point(component, master, x2, y2)
+            low_x, high_x, low_y, high_y = min(ax, bx), max(ax, bx), min(ay, by), max(ay, by)
+            if high_x - low_x >= high_y - low_y:
+                middle = (low_y + high_y) / 2
+                wires.append((layer, high_y - low_y, (low_x, middle), (high_x, middle)))
+            else:
+                middle = (low_x + high_x) / 2
+                wires.append((layer, high_x - low_x, (middle, low_y), (middle, high_y)))
+    return wires
 
 
 def solve(grid, currents, sources):
@@ -305,7 +330,18 @@ def main():
         if not wires:
             print(f"FAIL  {net} has no special wires")
             return 1
-        grid, by_layer = build(wires, connects)
+        # Register files draw through their own supply stripes, joined to the
+        # straps that cross them.
+        pin_name = "VSS" if net == ground else "VDD"
+        serves_macros = net == ground or net == settings.get("POWER_NET")
+        stripes = macro_pin_wires(blocks, pin_name) if serves_macros else []
+        stripe_layers = {layer for layer, *_ in stripes}
+        net_connects = list(connects)
+        for layer in stripe_layers:
+            upper = ORDER[ORDER.index(layer) + 1]
+            if (layer, upper) not in net_connects:
+                net_connects.append((layer, upper))
+        grid, by_layer = build(wires + stripes, net_connects)
         count = len(grid.positions)
         currents = numpy.zeros(count)
         rails = Rails(by_layer.get("M1", []))
@@ -331,8 +367,9 @@ def main():
                 if net == settings.get("POWER_NET"):
                     continue
                 amps = arguments.partition_mw * 1e-3 / SUPPLY
-            inside = [index for index, (_, x, y) in enumerate(grid.positions)
-                      if box[0] <= x <= box[2] and box[1] <= y <= box[3]]
+            inside = [index for index, (layer, x, y) in enumerate(grid.positions)
+                      if box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                      and (master.name not in MACRO_MW or not stripe_layers or layer in stripe_layers)]
             lowest = min((ORDER.index(grid.positions[index][0]) for index in inside), default=None)
             inside = [index for index in inside if ORDER.index(grid.positions[index][0]) == lowest]
             if not inside:

@@ -45,6 +45,16 @@ load_ff   = 4.0
 name  = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.v"]
 
+# The partition is tested where it stands, by the top's bench, whose RTL
+# holds the store-data and fault-log register files too.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
 # ---------------------------------------------------------------------------
 # Logic added by the flow
 # ---------------------------------------------------------------------------

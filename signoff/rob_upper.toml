@@ -4,10 +4,10 @@
 include = "signoff/rob_upper.limits.toml"
 design  = "designs/rob_upper.json"
 
-# The placed layout stands in until the flow routes; no GDS exists yet.
 [files]
 synth = "build/flow/rob_upper/synth/rob_upper.v"
-def   = "build/flow/rob_upper/place/rob_upper.def"
+def   = "build/flow/rob_upper/finish/rob_upper.def"
+gds   = "build/flow/rob_upper/finish/rob_upper.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -7,10 +7,10 @@ design  = "design.json"
 # ctl_clk is divided from core_clk by the chip and edge-aligned to it.
 related_clocks = [["core_clk", "ctl_clk"]]
 
-# The placed layout stands in until the flow routes; no GDS exists yet.
 [files]
 synth = "build/flow/shehnai_rob/synth/shehnai_rob.v"
-def   = "build/flow/shehnai_rob/place/shehnai_rob.def"
+def   = "build/flow/shehnai_rob/finish/shehnai_rob.def"
+gds   = "build/flow/shehnai_rob/finish/shehnai_rob.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -83,10 +83,12 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
+# The routed partition's hand-off views, from which the top is routed.
 [[macro]]
 name = "rob_upper"
-lef  = "build/flow/rob_upper/views/rob_upper.lef"
-lib  = { slow = "build/flow/rob_upper/views/rob_upper_slow.lib", typical = "build/flow/rob_upper/views/rob_upper_typical.lib", fast = "build/flow/rob_upper/views/rob_upper_fast.lib" }
+lef  = "build/flow/rob_upper/handoff/rob_upper.lef"
+gds  = "build/flow/rob_upper/finish/rob_upper.gds"
+lib  = { slow = "build/flow/rob_upper/handoff/rob_upper_slow.lib", typical = "build/flow/rob_upper/handoff/rob_upper_typical.lib", fast = "build/flow/rob_upper/handoff/rob_upper_fast.lib" }
 
 # ---------------------------------------------------------------------------
 # Logic added by the flow

@@ -78,9 +78,8 @@ report_scenes tree
 # ----------------------------------------------------------------------------
 # Scan enable and test mode are let go for buffering and for hold, so that
 # their nets get buffer trees and the shift paths, which the functional mode
-# holds off, get hold repair. Setup is repaired in the functional mode alone:
-# with scan enable free, the thousands of scan enable pins took over the
-# top's setup repair, which then ended at -143 ps instead of -29 ps.
+# holds off, get hold repair. Setup is repaired in the functional mode alone,
+# where it is signed off; shift runs at 10 ns.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]

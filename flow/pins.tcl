@@ -42,7 +42,9 @@ proc edge_slots {side line from to} {
 }
 
 # Where the power grid runs out to the die's edge on a pin layer (a
-# partition's core is its die), pins keep clear of its straps.
+# partition's core is its die), pins keep clear of its straps by the spacing
+# that a wire wider than 0.033 um asks of its neighbours (0.072 um), plus
+# half a pin.
 proc supply_spans {side line layer} {
   global block dbu
   set spans {}
@@ -54,13 +56,13 @@ proc supply_spans {side line layer} {
         if {$side in {east west}} {
           set near [expr {abs([$box xMax] / double($dbu) - $line) < 1.0 ||
                           abs([$box xMin] / double($dbu) - $line) < 1.0}]
-          set low  [expr {[$box yMin] / double($dbu) - 0.06}]
-          set high [expr {[$box yMax] / double($dbu) + 0.06}]
+          set low  [expr {[$box yMin] / double($dbu) - 0.12}]
+          set high [expr {[$box yMax] / double($dbu) + 0.12}]
         } else {
           set near [expr {abs([$box yMax] / double($dbu) - $line) < 1.0 ||
                           abs([$box yMin] / double($dbu) - $line) < 1.0}]
-          set low  [expr {[$box xMin] / double($dbu) - 0.06}]
-          set high [expr {[$box xMax] / double($dbu) + 0.06}]
+          set low  [expr {[$box xMin] / double($dbu) - 0.12}]
+          set high [expr {[$box xMax] / double($dbu) + 0.12}]
         }
         if {$near} { lappend spans [list $low $high] }
       }

@@ -2,7 +2,7 @@
 .. rob_upper_place.rst   First placements of the rob_upper partition
 .. ===========================================================================
 
-rob_upper placement, runs U1 to U7
+rob_upper placement, runs U1 to U8
 ==================================
 
 The partition was synthesized alone from the RTL of commit 9c440b8 (7,245
@@ -132,7 +132,19 @@ core with its macros, and leaves 21.9% of its area above routing capacity
 check passes every rule. Its typical and fast views were written from U7
 as well.
 
-6. Not checked
+6. Pins clear of the straps (U8)
+--------------------------------
+
+The partition's first detailed route found M6 spacing faults between the
+grid's straps, which run out to the east edge, and signal pins on the
+next track: a wire wider than 0.033 um asks 0.072 um of its neighbours,
+and the pin slots had kept only 0.06 um from a strap's edge to their
+centre. They now keep 0.12 um. Of 1,177 slots 1,165 remain for the 1,036
+pins; the partition places at +38.2 ps with 9,967 cells, and 27.2% of it
+lies above routing capacity (21.9% in U7, a different draw of the same
+netlist). The floorplan check passes every rule.
+
+7. Not checked
 --------------
 
 Clocks are ideal: no clock tree, no hold repair, no routing. The partition's

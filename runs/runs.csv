@@ -22,3 +22,5 @@ S13,shehnai_rob,2026-12-21 14:39,915cb9e (synthesis margin on the offer loop; no
 S14,shehnai_rob,2026-12-21 14:54,a0788e1,place,-44.0,-80.4,19.0,0,not routed,13473.0,93978,62.7,9.2,shehnai_rob_place.rst
 S15,shehnai_rob,2026-12-21 15:06,02f4b3c + working tree of 15:03,place,-15.2,-59.8,19.3,0,not routed,13028.8,89363,60.7,8.3,shehnai_rob_place.rst
 S16,shehnai_rob,2026-12-21 15:28,4ecd955 (LQ_DEPTH default 36),place,-143.7,-6149.3,19.6,0,not routed,13018.7,89297,60.6,7.1,shehnai_rob_place.rst
+U8,rob_upper,2026-12-21 15:43,4ecd955 (pins clear of straps),place,38.2,0.0,19.6,0,not routed,1204.4,9967,55.9,9.0,rob_upper_place.rst
+S17,shehnai_rob,2026-12-21 15:43,4ecd955 (partition U8),place,-129.0,-5555.3,20.6,0,not routed,13010.9,89118,60.6,6.3,shehnai_rob_place.rst

@@ -12,3 +12,7 @@ SR4,shehnai_rob,2026-12-21 14:52,915cb9e (placement S13),groute,-117.4,-28556.3,
 SR5,shehnai_rob,2026-12-21 14:57,a0788e1 (placement S14),groute (route stopped at the floor),-48.0,-315.3,6.3,0,not routed,14163.7,99949,65.9,13.4,shehnai_rob_route.rst
 SR6,shehnai_rob,2026-12-21 15:10,a0788e1 (placement S14),route,-34.7,-160.1,9.3,0,941,14163.7,99949,65.9,13.4,shehnai_rob_route.rst
 SR7,shehnai_rob,2026-12-21 15:15,a0788e1 (placement S14),groute (tracks kept back 15%),-43.3,-210.8,8.3,61 gcell edges over adjusted capacity,not routed,14156.2,100072,65.8,13.2,shehnai_rob_route.rst
+SR8a,shehnai_rob,2026-12-21 15:24,a0788e1 (placement S14),cts (control clock aligned),-46.2,-1271.2,10.0,not routed,not routed,13968.3,98347,65.0,11.3,shehnai_rob_route.rst
+SR8b,shehnai_rob,2026-12-21 15:24,a0788e1 (placement S14),cts (trees as built),-44.5,-151.5,10.0,not routed,not routed,13994.8,98665,65.1,11.4,shehnai_rob_route.rst
+SR8c,shehnai_rob,2026-12-21 15:30,a0788e1 (placement S14),cts (scan enable free in setup repair),-45.1,-384.6,10.0,not routed,not routed,14008.7,98833,65.2,11.6,shehnai_rob_route.rst
+SR10,shehnai_rob,2026-12-21 15:40,4ecd955 (placement S16),groute (route stopped at the floor),-145.6,-21027.7,2.6,0,not routed,13922.7,98523,64.8,8.1,shehnai_rob_route.rst

@@ -2,7 +2,7 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S16
+shehnai_rob placement, runs S1 to S17
 =====================================
 
 The top was synthesized with the partition as a black box and placed on
@@ -348,7 +348,9 @@ The store queue's free count takes the drain handshake from the south edge
 and the room bit the dispatch group from the north edge, 150 um apart, in
 the cycle they arrive. Both went back to the LSQ's owner with the proposal
 to take each port into a register of its own at its edge. The partition's
-netlist is unchanged (U7). The floorplan check passes every rule.
+netlist is unchanged (U7). The floorplan check passes every rule. With the
+partition's pins moved clear of its straps (U8), the same top placed at
+-129.0 ps and -5.6 ns (S17).
 
 15. Not checked
 ---------------

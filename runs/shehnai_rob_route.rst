@@ -21,13 +21,13 @@ each corner, and differ from the placement table's (S14: -87.6 ps here,
 .. image:: shehnai_rob_route.png
    :width: 100%
 
-1. Setup repair with scan enable free (SR1, SR2)
-------------------------------------------------
+1. Setup repair with scan enable free (SR1, SR2, SR8)
+----------------------------------------------------
 
 After the tree, setup and hold were first repaired with scan enable and
 test mode free, as placement does for buffering, so that hold would also be
-repaired on the shift paths. At the top this let the scan enable pins of
-14,000 flops into setup repair, which then worked on them:
+repaired on the shift paths. In SR1 setup repair then worked on the scan
+enable pins of 14,000 flops as well, and ended far worse than it began:
 
 .. code-block:: text
 
@@ -35,23 +35,26 @@ repaired on the shift paths. At the top this let the scan enable pins of
        final |  718 | 10056 | 1143 | 0 | 17 | +0.2% | -201.714 | -277239.8 | 3583 | axi_bvalid
    repaired     slow  setup  wns    -190.0  tns   -272884.4
 
-Setup is now repaired in the functional mode alone, and the scan controls
-are let go only for buffering and hold repair. On the next placement, of
-nearly the same slack, the top came out as below. Note that SR3 started
-from the same placement as SR2, with the partition's views rebuilt in
-between (its routed setup moved from +10.1 to +8.7 ps), and ended at
--89.9 ps on global routes: small changes of input move the top's result by
-tens of picoseconds, so single runs are compared here only where they
-differ by more.
+Setup has since been repaired in the functional mode alone, and the scan
+controls are let go only for buffering and hold repair. SR2, on the next
+placement, came out at -29.3 ps after the tree and -29.1 ps on global
+routes. Run again on one copy of the placement S14, the two ways differ
+little, so the large gain of SR2 over SR1 belongs mostly to the placement:
 
-==========================================  =============  =============
-Figure (SS)                                 SR1            SR2
-==========================================  =============  =============
-Setup WNS at placement, ideal clocks (ps)   -85.7          -82.0
-Setup WNS / TNS after the tree (ps, ns)     -142.7 / -55.1 -29.3 / -2.3
-Setup WNS / TNS on global routes            -190.0 / -272.9 -29.1 / -0.5
-Hold WNS at FF on global routes (ps)        +7.9           +5.2
-==========================================  =============  =============
+==========================================  ===============  ===============
+Figure after tree and repair, S14 (SS)      Scan free        Functional
+==========================================  ===============  ===============
+Setup WNS (ps)                              -45.1            -44.5
+Setup TNS (ns)                              -0.38            -0.15
+Hold WNS, SS / FF (ps)                      +13.5 / +10.0    +18.6 / +10.0
+==========================================  ===============  ===============
+
+The functional way is kept, since setup is signed off in that mode. Note
+that SR3 started from the same placement as SR2, with the partition's views
+rebuilt in between (its routed setup moved from +10.1 to +8.7 ps), and
+ended at -89.9 ps on global routes: small changes of input move the top's
+result by tens of picoseconds, so single runs are compared here only where
+they differ by more.
 
 2. Control clock aligned with the core clock, then left as built (SR4, SR8)
 --------------------------------------------------------------------------

@@ -118,8 +118,9 @@ corners 168 s.
 4. Not checked
 --------------
 
-The sign-off command was not run on the routed partition, and the GDS was
-not put through DRC or LVS. Timing rests on the layout tool's extraction,
+No sign-off run belongs to this record (the partition's drop, as sign-off
+read it on the routed layout, stands in the pending list), and the GDS was
+not put through DRC or LVS here. Timing rests on the layout tool's extraction,
 and the register files' timing is the kit's typical view, so their figures
 are estimates. The slow view gives the clock pin a tree path of 110 to
 133 ps at the sharpest clock slew, which the top's tree balances against.

@@ -16,7 +16,7 @@ between most runs, as its RTL was being closed at the same time, so each
 run is compared with the placement that it started from. The placed
 figures here are read with the routed partition's views and a scene for
 each corner, and differ from the placement table's (S14: -87.6 ps here,
--44.0 ps there); the difference was not traced. The picture is of SR6.
+-44.0 ps there); the difference was not traced. The picture is of SR9.
 
 .. image:: shehnai_rob_route.png
    :width: 100%
@@ -94,30 +94,32 @@ out again; SR6 is the one routed run that had it.
 3. Results
 ----------
 
-The table gives SR6, from the placement S14 (14:53 UTC, RTL a0788e1): tree, global route with no overflow, repair,
-and detailed route to M7. SR5 was the same run stopped by the former floor
-of -40 ps at global route; the floor is now 6% of the period, since the
-miss lies on a few load queue registers (``u_load_queue.room_q`` from
-``disable_q``) whose logic routing does not change.
+The table gives SR9: the tree of SR8b (placement S14, 14:53 UTC, RTL
+a0788e1, trees as built), global route with no overflow, repair, and
+detailed route to M7, with the committed scripts. SR5 stopped the same kind
+of run at the former floor of -40 ps at global route; the floor is now 6%
+of the period, since the miss lies on a few load queue and store queue
+registers (``room_q``) whose logic routing does not change. SR6 routed the
+same placement with the control clock aligned.
 
 =====================================  ===============  ===============
 Figure                                 After tree       After routing
 =====================================  ===============  ===============
-Setup WNS / TNS at SS (ps)             -46.2 / -1,271   -34.7 / -160
-Setup WNS at FF (ps)                   +157.6           +168.0
-Hold WNS at SS (ps)                    +15.8            +21.8
-Hold WNS at FF (ps)                    +10.0            +9.3
+Setup WNS / TNS at SS (ps)             -44.5 / -152     -37.5 / -79
+Setup WNS at FF (ps)                   +159.2           +170.3
+Hold WNS at SS (ps)                    +18.6            +22.6
+Hold WNS at FF (ps)                    +10.0            +8.2
 Global route overflow                  n/a              0
-Router markers                         n/a              941
+Router markers                         n/a              794
 Antenna violations                     n/a              0
-Cells (no taps, fillers or macros)     98,347           99,949
-Row utilization with taps              65.0%            65.9%
-SLVT share                             11.3%            13.4%
+Cells (no taps, fillers or macros)     98,665           100,168
+Row utilization with taps              65.1%            65.9%
+SLVT share                             11.4%            12.7%
 =====================================  ===============  ===============
 
-On global routes setup read -223.5 ps before repair and -48.0 ps after it.
-Global routing leaves 4.3% of the die above what detailed routing can fill,
-up to 120% at (153.9, 10.3) um between the store-data macros. The routed
+On global routes setup read -224.5 ps before repair and -39.6 ps after it.
+Global routing leaves 4.5% of the die above what detailed routing can fill,
+up to 120% at (199.5, 4.6) um between the store-data macros. The routed
 clock, measured on extracted wires by the project's own script, is below;
 the partition's registers count with its own mean latency (134.1 ps at SS,
 78.8 ps at FF) added at its clock pin.
@@ -125,37 +127,46 @@ the partition's registers count with its own mean latency (134.1 ps at SS,
 ===========  =========  =========  ==============  =====================
 Clock, SS    Mean (ps)  Skew (ps)  Port registers  Partition's registers
 ===========  =========  =========  ==============  =====================
-core_clk     302.7      21.5       12.4 ps at most +3.7 ps from the mean
-ctl_clk      301.1      4.3        2.4 ps at most
+core_clk     300.8      19.7       10.5 ps at most +5.2 ps from the mean
+ctl_clk      158.6      3.5        2.1 ps at most
 ===========  =========  =========  ==============  =====================
 
-At FF the core clock's skew is 25.9 ps, port registers lie within 15.0 ps
-and the partition's registers 1.3 ps after the mean.
+At FF the core clock's skew is 24.3 ps, port registers lie within 13.7 ps
+and the partition's registers 2.3 ps after the mean.
 
-The 941 router markers fall into four places, reported to the floorplan's
-owner: 317 at the M4 pins of the fault-log register file that stands
-mirrored (FN) at x = 104.058 um, whose unmirrored twin has none; 187 in the
-channel between two store-data register files; 134 at the partition's
-north-east corner, where its last east-edge pins meet the clamp fence
-("more nets than tracks"); and writeback pins against the notch's edges,
-which the router counts as 192 markers that no wire mends. 160 lie
-elsewhere.
+The router's report lists 733 of the 794 markers, in four places, reported
+to the floorplan's owner: 322 at the M4 pins of the fault-log register file
+that stands mirrored (FN) at x = 104.058 um, whose unmirrored twin has none;
+89 in the channels between store-data register files; 102 at the
+partition's north-east corner, where its last east-edge pins meet the clamp
+fence ("more nets than tracks"); and 67 at writeback pins placed against
+the notch's edges, where the router counts 192 markers that no wire mends.
+153 lie elsewhere. SR6 left 941.
 
 A global route with 15% of the tracks of M2 to M7 kept back (SR7, judged at
-global route alone) cut the area above capacity from 4.3% to 2.9% and the
-tightest spot from 120% to 113%, and repair ended at -43.3 ps, but 59 gcell
-edges then exceeded their adjusted capacity, so it was not taken.
+global route alone, from SR6's tree) cut the area above capacity from 4.3%
+to 2.9% and the tightest spot from 120% to 113%, and repair ended at
+-43.3 ps, but 59 gcell edges then exceeded their adjusted capacity, so it
+was not taken.
 
-Stage times with six threads: tree 123 s, routing 154 s, finish with fill
-and GDS 48 s, skew measurement 24 s.
+The newest placement, S16 (15:28 UTC, -143.7 ps placed), reached -145.6 ps
+on global routes after repair (SR10), and the route stage stopped at its
+floor as it should. SR9 was therefore run from the saved tree of SR8b
+rather than by make, whose input had moved on; its files are under
+``build/flow/shehnai_rob/try``.
+
+Stage times of SR9 with two threads: routing 295 s, finish with fill and
+GDS about 60 s; the tree of SR8b took about 4 minutes with three threads,
+and 123 to 185 s with four to six.
 
 4. Not checked
 --------------
 
-Detailed routing of the top does not close: 941 markers stay, so the top's
-DEF and GDS are a routed trial, not a clean layout. The sign-off command was
-not run on either level's routed layout, and neither GDS went through DRC
-or LVS. The register files' timing is the kit's typical view, so paths
-through them are estimates. Setup still misses by 34.7 ps at SS on the load
-queue; the top's RTL is being closed on it. The effect of the clock
-alignment on hold and setup was not measured on one fixed placement.
+Detailed routing of the top does not close: 794 markers stay, so the top's
+DEF and GDS are a routed trial, not a clean layout, and they come from a
+placement older than the one that make now holds. No sign-off run belongs
+to these records (the partition's drop, as sign-off read it on its routed
+layout, stands in the pending list), and neither GDS went through DRC or
+LVS. The register files' timing is the kit's typical view, so paths through
+them are estimates. Setup still misses by 37.5 ps at SS on the load and
+store queues; the top's RTL is being closed on it.

@@ -2,8 +2,8 @@
 .. shehnai_rob_route.rst   Clock tree and routing of the top level
 .. ===========================================================================
 
-shehnai_rob clock tree and routing, runs SR1 to SR9
-===================================================
+shehnai_rob clock tree and routing, runs SR1 to SR11
+=====================================================
 
 The top was taken from its placements of the day (the run table of
 placement names their RTL) through the clock tree and global routing, with
@@ -141,7 +141,9 @@ that stands mirrored (FN) at x = 104.058 um, whose unmirrored twin has none;
 partition's north-east corner, where its last east-edge pins meet the clamp
 fence ("more nets than tracks"); and 67 at writeback pins placed against
 the notch's edges, where the router counts 192 markers that no wire mends.
-153 lie elsewhere. SR6 left 941.
+153 lie elsewhere. SR6 left 941. Routing SR9 again with wires allowed off
+the tracks (``-spread_off_track``, SR11) left the same 794 markers and the
+same timing.
 
 A global route with 15% of the tracks of M2 to M7 kept back (SR7, judged at
 global route alone, from SR6's tree) cut the area above capacity from 4.3%

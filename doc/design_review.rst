@@ -23,11 +23,13 @@ The first review's findings are listed below. The test column names the
 testbench test or flow check that covers each one, by the name that the
 bench (``+test=``) or the flow uses. Every bench test passed once against
 commit a0788e1 at the default depth of 72 with seed 1, in a two-state build
-made for this table, which is marked "passed once". At commit 33e0e97,
-where the default depth became 36, the ``workload`` test fails at both 36 and
-72 because the SQ offers an entry that a live store still holds, a listed
-miss. No bench run is in the run records yet, and a test that does not
-exist yet is marked as planned.
+made for this table, which is marked "passed once". At commit f6f56cf, after
+the LSQ's offer list changed and the default depth became 36, the same bench
+fails seven of the ten tests at both 36 and 72 on dispatch that stops
+(``workload``, ``registers`` and ``mbist`` pass), and the older bench fails
+the same way against that RTL. These failures are reported against the LSQ
+and stand as misses. No bench run is in the run records yet, and a test that
+does not exist yet is marked as planned.
 
 .. list-table:: First review
    :header-rows: 1

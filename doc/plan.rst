@@ -869,6 +869,8 @@ LQ_DEPTH  SQ_DEPTH  commit_per_cycle
 The rate is not monotonic in the depth. The depths that fall short of their
 neighbours have an SQ that is not a whole number of blocks of eight, which
 points at the offer list's refill around padding slots. Only 72 reads 8.0.
+At commit f6f56cf, after the offer list changed, the run reads 4.52 at 36
+and 8.00 at 72.
 
 The ROB holds about eleven rows at this rate, and needs two more free for
 the offer, well within the 32 rows of the half window.
@@ -993,6 +995,14 @@ VDD bumps sit 45 um below the north edge and the eight payload macros line
 the edge. The M8 and M9 straps over the ROB region must be made denser or
 wider there, as planned for its density. Moving the split between the levels
 would not help VDD, since the partition draws only from VDD_SW.
+
+Sign-off's own analysis of the routed partition reads 3.79% on VDD_SW and
+3.82% on VSS against 0.5%. It takes each register file's clock-pin energy
+from the kit's Liberty (about 5.6 mW each at the workload) and adds the
+1.0 mW that the requirements count, so the eight macros draw 60.5 of the
+partition's 64 mW. With 1.0 mW each, as this specification counts them,
+the project's estimate reads 0.70%, also above 0.5%, worst on a macro's
+own M4 supply stripes. Both stand as misses.
 
 Other limits
 ------------

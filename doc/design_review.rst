@@ -178,10 +178,12 @@ does not exist yet is marked as planned.
        M9 for power alone, M7 straps and three VDD_SW bumps. The 1.9% and
        0.5% split may move after the first placed IR run, with its sum held
        at 2.4%.
-     - ``scripts/ir_estimate.py``: on the partition's trial placement 0.22% on
-       VDD_SW and 0.24% on VSS against 0.5%, and on the top's first placement
-       VDD 2.42% against 1.9%, a miss listed in ``signoff/pending`` (estimates,
-       not sign-off). Sign-off's routed analysis: planned.
+     - ``scripts/ir_estimate.py``: 0.22% on VDD_SW on the partition's trial
+       placement, and VDD 2.66% against 1.9% on the top's latest placement, a
+       miss listed in ``signoff/pending``. Sign-off on the routed partition:
+       3.79% on VDD_SW against 0.5%, a listed miss, most of it the register
+       files' clock energy from the kit's Liberty. Sign-off on the routed top:
+       planned.
    * - DR-16
      - The ROB region starts at 80%, with its cells and ten macros in 84 by
        70 um.

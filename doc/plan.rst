@@ -989,7 +989,8 @@ VSS     1.69%       0.89%      1.9% (top)
 ======  ==========  =========  ==========================================
 
 VDD misses the top's share, and also the whole rail's 2.4%, which has no
-partition part to add. About 1.9 points of it lie in the spread over M8 and
+partition part to add. A later placement, with the register files drawn
+through their own supply stripes, reads 2.66%. About 1.9 points of it lie in the spread over M8 and
 M9 from the bumps to the north strip of the ROB region, where the nearest
 VDD bumps sit 45 um below the north edge and the eight payload macros line
 the edge. The M8 and M9 straps over the ROB region must be made denser or

@@ -189,6 +189,15 @@ detailed_route -output_drc $out/drc.rpt -verbose 1
 set antennas [check_antennas -report_file $out/antenna.rpt]
 puts "Antenna violations after detailed route: $antennas"
 
+# Markers listed in the router's report, with the antennas. The report can
+# list fewer than the router's log counts: 733 of 794 on the top.
+set report [open $out/drc.rpt]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
+set metrics [open $out/metrics.txt a]
+puts $metrics [format "%-12s listed_router_markers %d  antenna_violations %d" routed $markers $antennas]
+close $metrics
+
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------

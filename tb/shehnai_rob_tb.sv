@@ -454,6 +454,7 @@ module shehnai_rob_tb;
   int          inj_entry;
   bit          inj_sticky;
   int          inj_marked;
+  int          inj_bit;
   int          held_store;
 
   // commit accounting
@@ -1628,8 +1629,12 @@ module shehnai_rob_tb;
         U[slot(s)].last_issue  = E;
         U[slot(s)].done        = 1;
         U[slot(s)].done_edge   = E;
-        if (inj_on && inj_target == TARGET_SQ && int'(U[slot(s)].sq) == inj_entry)
+        // a flipped address bit can move the store off a load's address, a
+        // flipped mask or data bit keeps it a candidate that must replay
+        if (inj_on && inj_target == TARGET_SQ && int'(U[slot(s)].sq) == inj_entry) begin
+          U[slot(s)].bad_data = inj_bit >= 37;
           mark_fault(s, 608 + inj_entry);
+        end
         if (inj_on && inj_target == TARGET_SQ_DATA && int'(U[slot(s)].sq) == inj_entry) begin
           held_store = s;
           inj_on     = 0;

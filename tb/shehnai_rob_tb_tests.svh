@@ -454,6 +454,7 @@
       record = (target == TARGET_ROB) ? entry : (target == TARGET_LQ) ? 512 + entry : 608 + entry;
       axi_write(REG_INJECT, {1'b1, 14'h0, sticky, 6'(bit_index), 10'(record)});
       inj_target = target;
+      inj_bit    = bit_index;
       inj_entry  = entry;
       inj_sticky = sticky;
       inj_on     = 1;
@@ -1074,8 +1075,8 @@
       int committed_class;
       watchdog_cycles = 80000;
       bring_up(1);
-      load_classes("tests/cases/fault_classes.hex", 0, 12);
-      committed_class = int'(class_file[13]);
+      load_classes("tests/cases/fault_classes.hex", 0, 13);
+      committed_class = int'(class_file[14]);
       axi_write(REG_THRESHOLD, 32'd2);
       check_disable = 1;
       p_gap         = 30;
@@ -1102,7 +1103,10 @@
       one_fault(133);
 
       // bad data in an uncommitted store, found by a forwarding read
-      sq_data_forward_fault(30);
+      sq_data_forward_fault(TARGET_SQ_FWD, 30, 45 + 12);
+
+      // a bad mask bit in an uncommitted store read by a forwarding load
+      sq_data_forward_fault(TARGET_SQ, 33, 37 + 7);
       if (exp_class_q.size() != 0)
         fail($sformatf("%0d planned faults never raised", exp_class_q.size()));
 
@@ -1120,7 +1124,7 @@
 
     // An older incomplete micro-op keeps the store uncommitted while a load
     // reads its data: the load replays and the store raises the entry fault.
-    static task automatic sq_data_forward_fault(input int entry);
+    static task automatic sq_data_forward_fault(input int target, input int entry, input int bit_index);
       group_t      g;
       int          f;
       int          pos;
@@ -1130,7 +1134,7 @@
       count0 = fault_exc_count;
       a = HOT_BASE + 37'h1A0;
       hold_dispatch();
-      arm_inject(TARGET_SQ_FWD, entry, 45 + 12, 0);
+      arm_inject(target, entry, bit_index, 0);
       advance_lsq_to(KIND_STORE, entry, pos);
       g = empty_group(pos + 3);
       g.hold[0] = 1;
@@ -1148,7 +1152,8 @@
       release_uop(f + pos + 2, cyc + 3);
       wait_forwarded(f + pos + 2, 1, 200);
       if (U[slot(f + pos + 2)].fwd_first != FWD_REPLAY)
-        fail("a load reading a store's bad data was not replayed");
+        fail($sformatf("a load reading a store whose %s fails parity was not replayed",
+                       target == TARGET_SQ ? "entry" : "data"));
       wait_core(10);
       release_uop(f, cyc + 1);
       wait_faults(count0 + 1, 2000);
@@ -1387,7 +1392,21 @@
       last_sq  = -1;
       grp_min  = 1;
       gen_on   = 1;
-      wait_core(2500);
+      wait_core(1500);
+
+      // groups of loads and of stores walk the queues' offer lists
+      p_load  = 80;
+      p_store = 10;
+      p_dexc  = 0;
+      p_wexc  = 0;
+      grp_min = 6;
+      wait_core(600);
+      p_load  = 10;
+      p_store = 80;
+      wait_core(600);
+      p_load  = 30;
+      p_store = 20;
+      grp_min = 1;
 
       wait_idle(6000);
       check_packing = 0;

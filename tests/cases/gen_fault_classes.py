@@ -64,6 +64,9 @@ def faults_run() -> list[int]:
     # SQ entry 30 with bad data, found by a forwarding read before commit
     fault(SQ_RECORD_BASE + 30)
 
+    # SQ entry 33 with a bad mask bit, read by a forwarding load before commit
+    fault(SQ_RECORD_BASE + 33)
+
     # committed store with a data fault in SQ entry 20
     fault(SQ_RECORD_BASE + 20)
     return classes

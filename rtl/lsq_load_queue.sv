@@ -410,10 +410,11 @@ module lsq_load_queue
   // Free entries are kept in a counter: entries freed this cycle are added
   // and the entries of the accepted group taken off at each edge, so a
   // freed entry counts in the room of the next cycle. After a flush or a
-  // disable change the counter is loaded for two cycles from a count of the
-  // free region, from the first listed position to the head one lap on,
-  // while allocation is held. An entry enabled again inside the occupied
-  // region is left out until the next such load.
+  // disable change, while allocation is held, the counter is loaded for
+  // three cycles from a count of the free region, from the first listed
+  // position to the head one lap on: the tail moves back in the cycle after
+  // a flush and the head follows a cycle later. An entry enabled again
+  // inside the occupied region is left out until the next such load.
   logic [POS_W-1:0]    list_first;
   logic [6:0]          free_q;
   logic [6:0]          freed_now;
@@ -428,10 +429,10 @@ module lsq_load_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       free_q <= '0;
-      recount_q <= 2'd2;
+      recount_q <= 2'd3;
     end else begin
       if (flush || disable_event) begin
-        recount_q <= 2'd2;
+        recount_q <= 2'd3;
       end else if (recount_q != 2'd0) begin
         recount_q <= recount_q - 2'd1;
       end

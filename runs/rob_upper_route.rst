@@ -2,13 +2,14 @@
 .. rob_upper_route.rst   Clock tree and routing of the rob_upper partition
 .. ===========================================================================
 
-rob_upper clock tree and routing, runs UR1 to UR6
+rob_upper clock tree and routing, runs UR1 to UR7
 =================================================
 
 The partition was taken from its placements (runs.csv U5 for UR1 to UR3, U6
-for UR4 and UR5, and that of 14:25 UTC from 915cb9e for UR6; 784 scan flops
-on ``clk``, eight payload register files in two columns at its west edge)
-through the clock tree, routing, fill and GDS. The picture is of UR6.
+for UR4 and UR5, that of 14:25 UTC from 915cb9e for UR6, and U8 for UR7;
+784 scan flops on ``clk``, eight payload register files in two columns at
+its west edge) through the clock tree, routing, fill and GDS. The picture
+is of UR7.
 
 .. image:: rob_upper_route.png
    :width: 25% Every figure
@@ -70,40 +71,43 @@ every strap back to the die as well (UR3) traded the other 11 markers for 16
 non-rectangular M3 shapes at the via stacks of the rails on the die's edge,
 so that was dropped. The 11 markers left are the M5 straps, which the grid
 draws 9 nm past the die at both ends; they are the grid's to trim and have
-been reported to its owner.
+been reported to its owner. Its placement U8 now keeps the pins off the
+tracks beside the straps, so the cut finds nothing to do there (UR7).
 
 3. Results
 ----------
 
-The table gives the final run (UR6, setup repaired in the functional mode
-alone, scan enable and test mode free for buffering and hold).
+The table gives the final run (UR7, placement U8, setup repaired in the
+functional mode alone, scan enable and test mode free for buffering and
+hold). UR6, on the placement of 14:25, routed to +8.7 ps of setup and
++13.9 ps of hold at FF with the same 11 markers.
 
 =====================================  =============  =============
 Figure                                 After tree     After routing
 =====================================  =============  =============
-Setup WNS / TNS at SS (ps)             +13.6 / 0      +8.7 / 0
-Setup WNS at FF (ps)                   +97.8          +100.6
-Hold WNS at SS (ps)                    +35.0          +39.7
-Hold WNS at FF (ps)                    +10.4          +13.9
+Setup WNS / TNS at SS (ps)             +21.1 / 0      +14.1 / 0
+Setup WNS at FF (ps)                   +104.2         +100.9
+Hold WNS at SS (ps)                    +36.8          +47.6
+Hold WNS at FF (ps)                    +10.4          +13.1
 Global route overflow                  n/a            0
 Router markers                         n/a            11 (Outside Die, M5)
 Antenna violations                     n/a            0
-Cells (no taps, fillers or macros)     11,104         11,203
-Row utilization with taps              60.8%          61.4%
-SLVT share                             9.4%           17.3%
+Cells (no taps, fillers or macros)     11,124         11,202
+Row utilization with taps              60.6%          61.0%
+SLVT share                             9.9%           16.9%
 =====================================  =============  =============
 
-Setup was -35.8 ps on global routes before repair there, +9.3 ps after.
-Global routing leaves 26.4% of the die above what detailed routing can
-fill, up to 122% at (19.4, 55.9) um, next to the pins; detailed routing
-clears every marker there all the same. The routed clock, measured on extracted
-wires, is below.
+Setup was -19.8 ps on global routes before repair there, +9.6 ps after.
+Global routing leaves 30.7% of the die above what detailed routing can
+fill, up to 119% at (19.4, 41.0) um; detailed routing clears every marker
+there all the same. The routed clock, measured on extracted wires, is
+below.
 
 =========  ============  =========  ===========================  ==================
 Corner     Mean (ps)     Skew (ps)  Port registers off the mean  Register files
 =========  ============  =========  ===========================  ==================
-SS         134.1         12.4       7.9 ps at most               -6 to -4 ps
-FF         78.8          8.0        4.6 ps at most               -5 to -4 ps
+SS         133.7         10.4       5.8 ps at most               -7.4 to -2.7 ps
+FF         78.7          7.6        4.4 ps at most               -5.6 to -2.7 ps
 =========  ============  =========  ===========================  ==================
 
 Every flop counts as a port register here, since the partition's reset
@@ -111,9 +115,8 @@ input reaches them all. Run on the placed partition, with no tree, the same
 script fails as it should (skew 516 ps, a port register 282 ps from the
 mean).
 
-Stage times with six threads: tree 25 s, routing 85 s (detailed routing
-64 s), finish with the GDS 6 s, skew measurement 6 s, views of three
-corners 168 s.
+Stage times with six threads: tree 22 s, routing 48 s, finish with the GDS
+5 s, skew measurement 4 s, views of three corners 128 s.
 
 4. Not checked
 --------------
@@ -122,5 +125,5 @@ No sign-off run belongs to this record (the partition's drop, as sign-off
 read it on the routed layout, stands in the pending list), and the GDS was
 not put through DRC or LVS here. Timing rests on the layout tool's extraction,
 and the register files' timing is the kit's typical view, so their figures
-are estimates. The slow view gives the clock pin a tree path of 110 to
-133 ps at the sharpest clock slew, which the top's tree balances against.
+are estimates. The slow view of UR6 gave the clock pin a tree path of 110
+to 133 ps at the sharpest clock slew, which the top's tree balanced against.

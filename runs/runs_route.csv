@@ -19,3 +19,4 @@ SR10,shehnai_rob,2026-12-21 15:40,4ecd955 (placement S16),groute (route stopped 
 SR9,shehnai_rob,2026-12-21 15:50,a0788e1 (placement S14),route (from the tree of SR8b),-37.5,-79.3,8.2,0,794,14165.8,100168,65.9,12.7,shehnai_rob_route.rst
 SR11,shehnai_rob,2026-12-21 15:47,a0788e1 (placement S14),route (wires allowed off the tracks),-37.5,-79.3,8.2,0,794,14165.8,100168,65.9,12.7,shehnai_rob_route.rst
 UR7,rob_upper,2026-12-21 15:48,4ecd955 (placement U8),route,14.1,0.0,13.1,0,11,1317.8,11202,61.0,16.9,rob_upper_route.rst
+SR12,shehnai_rob,2026-12-21 15:52,4ecd955 (placement S17),groute,-142.1,-46904.2,8.0,0,not routed,13935.3,98556,64.8,9.6,shehnai_rob_route.rst

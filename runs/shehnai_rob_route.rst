@@ -2,7 +2,7 @@
 .. shehnai_rob_route.rst   Clock tree and routing of the top level
 .. ===========================================================================
 
-shehnai_rob clock tree and routing, runs SR1 to SR11
+shehnai_rob clock tree and routing, runs SR1 to SR12
 =====================================================
 
 The top was taken from its placements of the day (the run table of
@@ -151,9 +151,10 @@ to 2.9% and the tightest spot from 120% to 113%, and repair ended at
 -43.3 ps, but 59 gcell edges then exceeded their adjusted capacity, so it
 was not taken.
 
-The newest placement, S16 (15:28 UTC, -143.7 ps placed), reached -145.6 ps
-on global routes after repair (SR10), and the route stage stopped at its
-floor as it should. SR9 was therefore run from the saved tree of SR8b
+The next placements, S16 (15:28 UTC, -143.7 ps placed) and S17 (15:43 UTC,
+-129.0 ps placed), reached -145.6 ps (SR10) and -142.1 ps (SR12) on global
+routes after repair, and the route stage stopped at its floor as it
+should. SR9 was therefore run from the saved tree of SR8b
 rather than by make, whose input had moved on; its files are under
 ``build/flow/shehnai_rob/try``.
 

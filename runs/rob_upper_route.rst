@@ -97,7 +97,10 @@ Row utilization with taps              60.6%          61.0%
 SLVT share                             9.9%           16.9%
 =====================================  =============  =============
 
-Setup was -19.8 ps on global routes before repair there, +9.6 ps after.
+In the scan shift mode (10 ns) the finished partition holds by +13.1 ps at
+FF and +47.6 ps at SS, on the shift paths into the SI pins, which hold
+repair reached with scan enable free. Setup was -19.8 ps on global routes
+before repair there, +9.6 ps after.
 Global routing leaves 30.7% of the die above what detailed routing can
 fill, up to 119% at (19.4, 41.0) um; detailed routing clears every marker
 there all the same. The routed clock, measured on extracted wires, is

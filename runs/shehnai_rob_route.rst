@@ -117,7 +117,10 @@ Row utilization with taps              65.1%            65.9%
 SLVT share                             11.4%            12.7%
 =====================================  ===============  ===============
 
-On global routes setup read -224.5 ps before repair and -39.6 ps after it.
+Read with the other modes' constraints, the routed top gives setup
+-37.5 ps (TNS -151 ps) at SS in the half window and +427.9 ps in scan
+shift, and hold +22.4 ps at SS and +8.2 ps at FF in both. On global routes
+setup read -224.5 ps before repair and -39.6 ps after it.
 Global routing leaves 4.5% of the die above what detailed routing can fill,
 up to 120% at (199.5, 4.6) um between the store-data macros. The routed
 clock, measured on extracted wires by the project's own script, is below;

@@ -93,6 +93,8 @@ lib  = { slow = "build/flow/rob_upper/handoff/rob_upper_slow.lib", typical = "bu
 # ---------------------------------------------------------------------------
 # Logic added by the flow
 # ---------------------------------------------------------------------------
+# Only scan is added. The clamps are the RTL's own cells and are compared
+# and proved like the rest of it.
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -256,7 +256,6 @@ module lsq_load_queue
     accept_rob_idx <= disp_rob_idx;
   end
 
-  logic [3:0]            taken;
   logic [3:0]            placing;
   logic [ROB_SLOTS-1:0]  place_valid;
   logic [POS_W-1:0]      place_pos_q [ROB_SLOTS];
@@ -265,8 +264,6 @@ module lsq_load_queue
   logic [3:0]            loads_before [ROB_SLOTS];
   logic [3:0]            stores_before [ROB_SLOTS];
 
-  // Only the room decision waits for the group offered now
-  assign taken = (disp_fire && !flush) ? count_ones(disp_uop_valid & disp_is_load) : 4'd0;
   assign placing = accept_loads;
 
   // Rank n is the n-th load of the accepted group. Its boundary is the
@@ -305,7 +302,6 @@ module lsq_load_queue
   logic [POS_W-1:0]    list_q [LIST];
   logic [4:0]          list_count_q;
   logic [POS_W-1:0]    scan_q;
-  logic                room_q;
   logic                relist_q;
   logic [POS_W-1:0]    head_q;
   logic [SLOTS-1:0]    head_above_q;
@@ -322,7 +318,7 @@ module lsq_load_queue
   logic [POS_W-1:0]    list_next [LIST];
   logic [4:0]          list_count_next;
   logic [POS_W-1:0]    scan_next;
-  logic                room_next;
+  logic                room_now;
   logic                disable_event;
   logic [6:0]          free_count;
 
@@ -419,8 +415,6 @@ module lsq_load_queue
   logic [6:0]          free_q;
   logic [6:0]          freed_now;
   logic [1:0]          recount_q;
-  logic [7:0]          list_margin;
-  logic [7:0]          free_margin;
 
   assign list_first = (list_count_q != 5'd0) ? list_q[0] : scan_q;
   assign free_count = 7'($countones(enabled_slots & ~valid_slots & span(list_first, {~head_q[POS_W-1], head_q[LQ_IDX_W-1:0]})));
@@ -444,21 +438,18 @@ module lsq_load_queue
     end
   end
 
-  // Room for the next group. The list is counted without this cycle's
-  // refill, which its 24 positions allow at eight a cycle, so the window
-  // stays off this path. The group offered now only meets a small compare
-  // at the end.
+  // Room for the group offered now, from registers only: eight offers left
+  // after the accepted group, and eight free entries beyond it. The list is
+  // counted without this cycle's refill, which its 24 positions allow at
+  // eight a cycle.
   always_comb begin
-    list_margin = 8'(list_count_q) - 8'(placing) - 8'd8;
-    free_margin = 8'(free_q) - 8'(placing) - 8'd8;
-    room_next = recount_q == 2'd0 && $signed(list_margin) >= $signed(8'(taken)) && $signed(free_margin) >= $signed(8'(taken));
+    room_now = recount_q == 2'd0 && !relist_q && list_count_q >= 5'(placing) + 5'd8 && free_q >= 7'(placing) + 7'd8;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       list_count_q <= '0;
       scan_q <= '0;
-      room_q <= 1'b0;
       relist_q <= 1'b0;
       for (int i = 0; i < LIST; i++) begin
         list_q[i] <= '0;
@@ -469,15 +460,12 @@ module lsq_load_queue
       if (disable_event) begin
         list_count_q <= list_count_next;
         scan_q <= scan_next;
-        room_q <= 1'b0;
-      end else if (relist_q) begin
+        end else if (relist_q) begin
         list_count_q <= '0;
         scan_q <= tail_now;
-        room_q <= 1'b0;
-      end else begin
+        end else begin
         list_count_q <= list_count_next;
         scan_q <= scan_next;
-        room_q <= room_next;
       end
     end
   end
@@ -496,7 +484,7 @@ module lsq_load_queue
     end
   end
 
-  assign lq_room = room_q;
+  assign lq_room = room_now;
   assign lq_empty = !(|valid_q) && !(|accept_load);
 
   // ==========================================================================

@@ -289,7 +289,6 @@ module lsq_store_queue
   // ==========================================================================
   // Dispatch group
   // ==========================================================================
-  logic [3:0]            taken;
   logic [3:0]            placing;
   logic [ROB_SLOTS-1:0]  place_valid;
   logic [POS_W-1:0]      place_pos_q [ROB_SLOTS];
@@ -298,8 +297,6 @@ module lsq_store_queue
   logic [3:0]            stores_before [ROB_SLOTS];
   logic [3:0]            loads_before [ROB_SLOTS];
 
-  // Only the room decision waits for the group offered now
-  assign taken = (disp_fire && !flush) ? count_ones(disp_uop_valid & disp_is_store) : 4'd0;
   assign placing = accept_stores;
 
   // Rank n is the n-th store of the accepted group. Its boundary is the
@@ -338,7 +335,6 @@ module lsq_store_queue
   logic [POS_W-1:0]    list_q [LIST];
   logic [4:0]          list_count_q;
   logic [POS_W-1:0]    scan_q;
-  logic                room_q;
   logic                relist_q;
   logic [POS_W-1:0]    head_q;
   logic [SLOTS-1:0]    head_above_q;
@@ -355,7 +351,7 @@ module lsq_store_queue
   logic [POS_W-1:0]    list_next [LIST];
   logic [4:0]          list_count_next;
   logic [POS_W-1:0]    scan_next;
-  logic                room_next;
+  logic                room_now;
   logic                disable_event;
   logic [6:0]          free_count;
 
@@ -452,8 +448,6 @@ module lsq_store_queue
   logic [6:0]          free_q;
   logic [6:0]          freed_now;
   logic [1:0]          recount_q;
-  logic [7:0]          list_margin;
-  logic [7:0]          free_margin;
 
   assign list_first = (list_count_q != 5'd0) ? list_q[0] : scan_q;
   assign free_count = 7'($countones(enabled_slots & ~valid_slots & span(list_first, {~head_q[POS_W-1], head_q[SQ_IDX_W-1:0]})));
@@ -477,14 +471,12 @@ module lsq_store_queue
     end
   end
 
-  // Room for the next group. The list is counted without this cycle's
-  // refill, which its 24 positions allow at eight a cycle, so the window
-  // stays off this path. The group offered now only meets a small compare
-  // at the end.
+  // Room for the group offered now, from registers only: eight offers left
+  // after the accepted group, and eight free entries beyond it. The list is
+  // counted without this cycle's refill, which its 24 positions allow at
+  // eight a cycle.
   always_comb begin
-    list_margin = 8'(list_count_q) - 8'(placing) - 8'd8;
-    free_margin = 8'(free_q) - 8'(placing) - 8'd8;
-    room_next = recount_q == 2'd0 && $signed(list_margin) >= $signed(8'(taken)) && $signed(free_margin) >= $signed(8'(taken));
+    room_now = recount_q == 2'd0 && !relist_q && !rollback_due_q && list_count_q >= 5'(placing) + 5'd8 && free_q >= 7'(placing) + 7'd8;
   end
 
   // ==========================================================================
@@ -538,7 +530,6 @@ module lsq_store_queue
     if (rst) begin
       list_count_q <= '0;
       scan_q <= '0;
-      room_q <= 1'b0;
       relist_q <= 1'b0;
       for (int i = 0; i < LIST; i++) begin
         list_q[i] <= '0;
@@ -549,19 +540,15 @@ module lsq_store_queue
       if (flush || disable_event) begin
         list_count_q <= list_count_next;
         scan_q <= scan_next;
-        room_q <= 1'b0;
-      end else if (rollback_due_q) begin
+        end else if (rollback_due_q) begin
         list_count_q <= '0;
         scan_q <= rollback;
-        room_q <= 1'b0;
-      end else if (relist_q) begin
+        end else if (relist_q) begin
         list_count_q <= '0;
         scan_q <= tail_now;
-        room_q <= 1'b0;
-      end else begin
+        end else begin
         list_count_q <= list_count_next;
         scan_q <= scan_next;
-        room_q <= room_next;
       end
     end
   end
@@ -580,7 +567,7 @@ module lsq_store_queue
     end
   end
 
-  assign lsq_room = lq_room && room_q;
+  assign lsq_room = lq_room && room_now;
   assign lsq_empty = lq_empty && !(|valid_q) && !(|accept_store);
 
   // ==========================================================================

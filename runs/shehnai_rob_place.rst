@@ -2,7 +2,7 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S17
+shehnai_rob placement, runs S1 to S19
 =====================================
 
 The top was synthesized with the partition as a black box and placed on
@@ -352,7 +352,27 @@ netlist is unchanged (U7). The floorplan check passes every rule. With the
 partition's pins moved clear of its straps (U8), the same top placed at
 -129.0 ps and -5.6 ns (S17).
 
-15. Not checked
+15. Room from registers (S19)
+-----------------------------
+
+With the LSQ's room bits taken from registers (b9e55e3) the top places at
+WNS -80.4 ps and TNS -0.53 ns over four registers (S19; the run table's
+S18 slot was a trial of work in progress and is not listed). One port path
+is left, the store drain's handshake from the south edge into the store
+queue's free count:
+
+.. code-block:: text
+
+   slack  end register                    from                 logic  buffers  wire  distance
+   -80.4  u_store_queue.free_q            st_drain_ready[0]     365     49      28    73 um
+   -18.9  u_load_queue.free_q             list_count_q[0]       721      0      35    10 um
+   -16.0  u_load_queue.lsq_fault_rob_idx  u_commit.cmt_valid_q  540     81     126    21 um
+    -3.0  u_store_queue.st_drain_addr     st_drain_ready[0]     212    116      41   111 um
+
+It went to the LSQ's owner. The floorplan check passes every rule, with
+63.1% of the rows used.
+
+16. Not checked
 ---------------
 
 Clocks are ideal, so hold, skew and the clock tree's latency are not judged,

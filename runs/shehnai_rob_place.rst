@@ -356,9 +356,8 @@ partition's pins moved clear of its straps (U8), the same top placed at
 -----------------------------
 
 With the LSQ's room bits taken from registers (b9e55e3) the top places at
-WNS -80.4 ps and TNS -0.53 ns over four registers (S19; the run table's
-S18 slot was a trial of work in progress and is not listed). One port path
-is left, the store drain's handshake from the south edge into the store
+WNS -80.4 ps and TNS -0.53 ns over four registers (S19; S18 had placed
+the work in progress at -94.9 ps). One port path is left, the store drain's handshake from the south edge into the store
 queue's free count:
 
 .. code-block:: text

@@ -336,6 +336,7 @@ module lsq_store_queue
   logic [4:0]          list_count_q;
   logic [POS_W-1:0]    scan_q;
   logic                relist_q;
+  logic                rollback_due_q;
   logic [POS_W-1:0]    head_q;
   logic [SLOTS-1:0]    head_above_q;
 
@@ -451,7 +452,6 @@ module lsq_store_queue
 
   assign list_first = (list_count_q != 5'd0) ? list_q[0] : scan_q;
   assign free_count = 7'($countones(enabled_slots & ~valid_slots & span(list_first, {~head_q[POS_W-1], head_q[SQ_IDX_W-1:0]})));
-  assign freed_now = 7'($countones(drained & ~disable_q));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -488,7 +488,6 @@ module lsq_store_queue
   // beyond it, so the queue keeps no holes. The head follows the valid
   // bits a cycle late. Entries freed in that cycle are not valid and cannot
   // be allocated again before it catches up.
-  logic                rollback_due_q;
   logic [POS_W-1:0]    drain_pos_q;
   logic [SLOTS-1:0]    wrapped;
   logic [SLOTS-1:0]    youngest;
@@ -913,6 +912,21 @@ module lsq_store_queue
   assign drain_load = load_pair ? good : 2'b00;
   assign drop = drain1_valid_q[0] && !(load_pair && good[0] && (good[1] || !drain1_valid_q[1]));
   assign drop_pos = (load_pair && good[0]) ? drain1_pos_q[1] : drain1_pos_q[0];
+
+  // The drained entries are counted from the two port transfers, so the
+  // ready inputs meet only a two-bit sum here.
+  always_comb begin
+    logic [1:0] out_enabled;
+    out_enabled = '0;
+    for (int d = 0; d < 2; d++) begin
+      for (int k = 0; k < SQ_DEPTH; k++) begin
+        if (int'(out_idx_q[d]) == k) begin
+          out_enabled[d] = !disable_q[k];
+        end
+      end
+    end
+    freed_now = 7'(taken_port[0] && out_enabled[0]) + 7'(taken_port[1] && out_enabled[1]);
+  end
 
   always_comb begin
     for (int k = 0; k < SQ_DEPTH; k++) begin

@@ -23,6 +23,8 @@
   "bench": {
     "top": "shehnai_rob_tb",
     "files": [
+      "rtl/models/fakeregfile_64x64.v",
+      "rtl/models/fakeregfile_128x64.v",
       "rtl/shehnai_pkg.sv",
       "rtl/iso_clamp.sv",
       "rtl/clock_gate.sv",

@@ -293,7 +293,6 @@ module shehnai_rob_tb;
     bit          never_issue;
     bit          issued;
     int          first_issue;
-    int          last_issue;
     bit          done;
     int          done_edge;
     bit          committed;
@@ -440,20 +439,16 @@ module shehnai_rob_tb;
   int          fault_exc_count;
   int          ordering_exc_count;
   int          late_sent;
-  int          last_exc_code;
-  int          last_exc_seq;
 
   // expected fault classes, taken in order at each entry fault
   int          exp_class_q [$];
   bit          class_strict;
-  int          class_seen  [$];
 
   // fault injection as armed by the bench
   bit          inj_on;
   int          inj_target;
   int          inj_entry;
   bit          inj_sticky;
-  int          inj_marked;
   int          inj_bit;
   int          held_store;
 
@@ -918,7 +913,6 @@ module shehnai_rob_tb;
       u.hold        = cur_grp.hold[k];
       u.violator    = cur_grp.violator[k];
       u.first_issue = -1000000;
-      u.last_issue  = -1000000;
       u.drain_edge  = -1000000;
       u.fwd_result  = FWD_NONE;
       u.exp_record  = '0;
@@ -956,7 +950,6 @@ module shehnai_rob_tb;
         u.exp_exc       = 31;
         u.exp_record    = 10'(idx);
         u.no_data_check = 1;
-        inj_marked++;
         if (!inj_sticky)
           inj_on = 0;
       end
@@ -1095,7 +1088,6 @@ module shehnai_rob_tb;
     if (trace)
       $display("%0d exception code %0d rob %0d record %0d class %0d restart %012h", cyc, code, cmt_exc_rob_idx,
                cmt_exc_record, cmt_exc_class, cmt_restart_pc);
-    last_exc_code = code;
     if (code == 31)
       fault_exc_count++;
     if (code == 30)
@@ -1104,7 +1096,6 @@ module shehnai_rob_tb;
       fail($sformatf("exception code %0d at ROB %0d with no micro-op in flight", code, cmt_exc_rob_idx));
     end else begin
       s = head_seq;
-      last_exc_seq = s;
       U[slot(s)].exc_code_seen = code;
       if (U[slot(s)].exp_exc != 0) begin
         if (code != U[slot(s)].exp_exc)
@@ -1123,7 +1114,6 @@ module shehnai_rob_tb;
       if (code == 31) begin
         if (cmt_exc_record != U[slot(s)].exp_record)
           fail($sformatf("entry fault record %0d, %0d expected", cmt_exc_record, U[slot(s)].exp_record));
-        class_seen.push_back(int'(cmt_exc_class));
         if (exp_class_q.size() > 0) begin
           if (int'(cmt_exc_class) != exp_class_q[0])
             fail($sformatf("fault class %0d for record %0d, %0d expected", cmt_exc_class, cmt_exc_record,
@@ -1553,7 +1543,6 @@ module shehnai_rob_tb;
         if (!U[slot(s)].issued)
           U[slot(s)].first_issue = E;
         U[slot(s)].issued     = 1;
-        U[slot(s)].last_issue = E;
         if (inj_on && inj_target == TARGET_LQ && int'(U[slot(s)].lq) == inj_entry) begin
           mark_fault(s, 512 + inj_entry);
         end
@@ -1578,7 +1567,6 @@ module shehnai_rob_tb;
       U[slot(s)].exp_exc       = 31;
       U[slot(s)].exp_record    = 10'(record);
       U[slot(s)].no_data_check = 1;
-      inj_marked++;
     end
     if (!inj_sticky)
       inj_on = 0;
@@ -1626,7 +1614,6 @@ module shehnai_rob_tb;
                    U[slot(s)].sq, U[slot(s)].addr, U[slot(s)].mask);
         U[slot(s)].issued      = 1;
         U[slot(s)].first_issue = E;
-        U[slot(s)].last_issue  = E;
         U[slot(s)].done        = 1;
         U[slot(s)].done_edge   = E;
         // a flipped address bit can move the store off a load's address, a
@@ -2189,7 +2176,6 @@ module shehnai_rob_tb;
     ordering_exc_count = 0;
     late_sent         = 0;
     late_directed     = 0;
-    inj_marked        = 0;
     stores_committed  = 0;
     spills            = 0;
     fwd_hits          = 0;
@@ -2200,8 +2186,6 @@ module shehnai_rob_tb;
     upper_used        = 0;
     pd_req            = 0;
     pd_req_edge       = 0;
-    last_exc_code     = 0;
-    last_exc_seq      = -1;
     flush_edge        = 0;
     flush_done_at     = 0;
     lq_depth          = 0;

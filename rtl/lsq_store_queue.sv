@@ -441,14 +441,18 @@ module lsq_store_queue
   // and the entries of the accepted group taken off at each edge, so a
   // freed entry counts in the room of the next cycle. After a flush or a
   // disable change, while allocation is held, the counter is loaded for
-  // three cycles from a count of the free region, from the first listed
-  // position to the head one lap on: the tail moves back in the cycle after
-  // a flush and the head follows a cycle later. An entry enabled again
+  // four cycles from a registered count of the free region, from the first
+  // listed position to the head one lap on: the tail moves back in the
+  // cycle after a flush, the head follows a cycle later, and the count
+  // takes one more. An entry enabled again
   // inside the occupied region is left out until the next such load.
   logic [POS_W-1:0]    list_first;
   logic [6:0]          free_q;
   logic [6:0]          freed_now;
-  logic [1:0]          recount_q;
+  logic [1:0]          drained_count;
+  logic [2:0]          recount_q;
+  logic [6:0]          free_count_q;
+  logic [3:0]          placing_q;
 
   assign list_first = (list_count_q != 5'd0) ? list_q[0] : scan_q;
   assign free_count = 7'($countones(enabled_slots & ~valid_slots & span(list_first, {~head_q[POS_W-1], head_q[SQ_IDX_W-1:0]})));
@@ -456,15 +460,19 @@ module lsq_store_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       free_q <= '0;
-      recount_q <= 2'd3;
+      free_count_q <= '0;
+      placing_q <= '0;
+      recount_q <= 3'd4;
     end else begin
       if (flush || disable_event) begin
-        recount_q <= 2'd3;
-      end else if (recount_q != 2'd0) begin
-        recount_q <= recount_q - 2'd1;
+        recount_q <= 3'd4;
+      end else if (recount_q != 3'd0) begin
+        recount_q <= recount_q - 3'd1;
       end
-      if (recount_q != 2'd0) begin
-        free_q <= free_count;
+      free_count_q <= free_count;
+      placing_q <= placing;
+      if (recount_q != 3'd0) begin
+        free_q <= free_count_q;
       end else begin
         free_q <= free_q + freed_now - 7'(placing);
       end
@@ -472,11 +480,16 @@ module lsq_store_queue
   end
 
   // Room for the group offered now, from registers only: eight offers left
-  // after the accepted group, and eight free entries beyond it. The list is
+  // after the accepted group, and eight free entries beyond it by either
+  // count. Both counts can only fall short of the true one: the counter
+  // loses the entries freed while it is reloaded, and the registered count
+  // of the free region lags a cycle and still holds the last two groups,
+  // which are taken off. The list is
   // counted without this cycle's refill, which its 24 positions allow at
   // eight a cycle.
   always_comb begin
-    room_now = recount_q == 2'd0 && !relist_q && !rollback_due_q && list_count_q >= 5'(placing) + 5'd8 && free_q >= 7'(placing) + 7'd8;
+    room_now = recount_q == 3'd0 && !relist_q && !rollback_due_q && list_count_q >= 5'(placing) + 5'd8
+             && (free_q >= 7'(placing) + 7'd8 || free_count_q >= 7'(placing_q) + 7'(placing) + 7'd8);
   end
 
   // ==========================================================================
@@ -914,7 +927,7 @@ module lsq_store_queue
   assign drop_pos = (load_pair && good[0]) ? drain1_pos_q[1] : drain1_pos_q[0];
 
   // The drained entries are counted from the two port transfers, so the
-  // ready inputs meet only a two-bit sum here.
+  // ready inputs meet only a two-bit sum on their way to the counter.
   always_comb begin
     logic [1:0] out_enabled;
     out_enabled = '0;
@@ -925,8 +938,10 @@ module lsq_store_queue
         end
       end
     end
-    freed_now = 7'(taken_port[0] && out_enabled[0]) + 7'(taken_port[1] && out_enabled[1]);
+    drained_count = 2'(taken_port[0] && out_enabled[0]) + 2'(taken_port[1] && out_enabled[1]);
   end
+
+  assign freed_now = 7'(drained_count);
 
   always_comb begin
     for (int k = 0; k < SQ_DEPTH; k++) begin

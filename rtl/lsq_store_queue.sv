@@ -12,9 +12,6 @@ module lsq_store_queue
   input  logic                              test_mode,
 
   // Dispatch
-  input  logic                              disp_fire,
-  input  logic [ROB_SLOTS-1:0]              disp_uop_valid,
-  input  logic [ROB_SLOTS-1:0]              disp_is_store,
   output logic [ROB_SLOTS*SQ_IDX_W-1:0]     sq_offer_idx,
 
   // Accepted group and offered positions, shared with the load queue

@@ -2,7 +2,7 @@
 .. rob_upper_place.rst   First placements of the rob_upper partition
 .. ===========================================================================
 
-rob_upper placement, runs U1 to U8
+rob_upper placement, runs U1 to U9
 ==================================
 
 The partition was synthesized alone from the RTL of commit 9c440b8 (7,245
@@ -142,7 +142,8 @@ and the pin slots had kept only 0.06 um from a strap's edge to their
 centre. They now keep 0.12 um. Of 1,177 slots 1,165 remain for the 1,036
 pins; the partition places at +38.2 ps with 9,967 cells, and 27.2% of it
 lies above routing capacity (21.9% in U7, a different draw of the same
-netlist). The floorplan check passes every rule.
+netlist). The floorplan check passes every rule. At the top's RTL of
+6f4c7d6 the partition's netlist is the same, and it places alike (U9).
 
 7. Not checked
 --------------

@@ -26,3 +26,5 @@ U8,rob_upper,2026-12-21 15:43,4ecd955 (pins clear of straps),place,38.2,0.0,19.6
 S17,shehnai_rob,2026-12-21 15:43,4ecd955 (partition U8),place,-129.0,-5555.3,20.6,0,not routed,13010.9,89118,60.6,6.3,shehnai_rob_place.rst
 S18,shehnai_rob,2026-12-21 15:57,a7e6d06 + working tree of 15:53,place,-94.9,-2976.0,18.7,0,not routed,13539.8,93493,63.0,7.9,shehnai_rob_place.rst
 S19,shehnai_rob,2026-12-21 16:10,b9e55e3,place,-80.4,-528.4,20.9,0,not routed,13563.6,93451,63.1,8.0,shehnai_rob_place.rst
+S20,shehnai_rob,2026-12-21 16:25,6f4c7d6,place,13.7,0.0,18.8,0,not routed,13534.3,93105,63.0,8.8,shehnai_rob_place.rst
+U9,rob_upper,2026-12-21 16:25,6f4c7d6 (same partition netlist as U8),place,38.2,0.0,19.6,0,not routed,1204.4,9967,55.9,9.0,rob_upper_place.rst

@@ -2,7 +2,7 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S19
+shehnai_rob placement, runs S1 to S20
 =====================================
 
 The top was synthesized with the partition as a black box and placed on
@@ -14,7 +14,7 @@ then elaborate with the committed top; S6, S7 and S11 to S13 used committed
 RTL alone. Timing is at the slow corner with the full-window SDC of the
 project (port budgets from the mean clock arrival, 25 ps setup uncertainty,
 5% derates), on placement parasitics with ideal clocks, after timing-driven
-placement and setup repair. The picture is of S11.
+placement and setup repair. The picture is of S20.
 
 .. image:: shehnai_rob_place.png
    :width: 100%
@@ -371,7 +371,37 @@ queue's free count:
 It went to the LSQ's owner. The floorplan check passes every rule, with
 63.1% of the rows used.
 
-16. Not checked
+16. Drained entries counted from the port transfers (S20)
+---------------------------------------------------------
+
+With the store queue counting drained entries from the port transfers
+(6b6e179) and the top no longer driving its unused dispatch inputs
+(6f4c7d6), every end meets at placement: the top at WNS +13.7 ps and TNS
+0 (S20), the partition at +38.2 ps (U9, its netlist unchanged since U8).
+
+=========================  ===========  ===========  ===========
+Figure                     S11          S19          S20
+=========================  ===========  ===========  ===========
+RTL                        8d2df29      b9e55e3      6f4c7d6
+Synthesized cells          81,835       82,878       82,606
+Placed cells (no taps)     93,654       93,451       93,105
+Setup WNS (ps)             -10.8        -80.4        +13.7
+Setup TNS (ps)             -57.9        -528.4       0
+Hold WNS, ideal (ps)       +17.5        +20.9        +18.8
+Rows used                  62.9%        63.1%        63.0%
+Core used, with macros     68.3%        not run      68.3%
+SLVT cells                 10.8%        8.0%         8.8%
+Global route overflow      0            0            0
+=========================  ===========  ===========  ===========
+
+The commit loop through the partition keeps 51.6 ps; all 406 clamps are
+single AND2 cells; the regions fill 63.4% (LSQ), 65.0% (ROB) and 65.0%
+(control) of their rows; global routing's tightest spot is at 122% of what
+detailed routing can fill, with 7.2% of the die above 100%. The floorplan
+check passes every rule at both levels. Both levels place 103,072 cells
+together at the RTL's depth of 36. The picture above is S20.
+
+17. Not checked
 ---------------
 
 Clocks are ideal, so hold, skew and the clock tree's latency are not judged,

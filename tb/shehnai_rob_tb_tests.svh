@@ -1033,7 +1033,7 @@
       p_alias         = 60;
       p_store_hot     = 60;
       hot_count       = 4;
-      p_violate       = 60;
+      p_violate       = 150;
       drain_mode      = 1;
       drain_ready_pct = 50;
       p_gap           = 20;
@@ -1103,15 +1103,15 @@
       one_fault(133);
 
       // bad data in an uncommitted store, found by a forwarding read
-      sq_data_forward_fault(TARGET_SQ_FWD, 30, 45 + 12);
+      sq_data_forward_fault(TARGET_SQ_FWD, 15, 45 + 12);
 
       // a bad mask bit in an uncommitted store read by a forwarding load
-      sq_data_forward_fault(TARGET_SQ, 33, 37 + 7);
+      sq_data_forward_fault(TARGET_SQ, 17, 37 + 7);
       if (exp_class_q.size() != 0)
         fail($sformatf("%0d planned faults never raised", exp_class_q.size()));
 
-      // a data fault in SQ entry 20 found by the drain after commit
-      committed_store_fault(20, committed_class);
+      // a data fault in SQ entry 12 found by the drain after commit
+      committed_store_fault(12, committed_class);
 
       // the core reset clears it and traffic resumes
       core_reset_in_traffic(10);

@@ -32,6 +32,7 @@ from model.shehnai_model import (  # noqa: E402
 # Run 'faults': default window and tick, threshold 2
 # ============================================================================
 # Every fault falls within a few ticks of 1,024 cycles, far inside the window.
+# The entries exist at the smallest depth (30 LQ and 20 SQ entries).
 # An intermittent fault disables its entry; a register write then re-enables
 # it so that a third fault can reach it.
 
@@ -61,14 +62,14 @@ def faults_run() -> list[int]:
     # half of the log: its first fault is transient
     fault(133)
 
-    # SQ entry 30 with bad data, found by a forwarding read before commit
-    fault(SQ_RECORD_BASE + 30)
+    # SQ entry 15 with bad data, found by a forwarding read before commit
+    fault(SQ_RECORD_BASE + 15)
 
-    # SQ entry 33 with a bad mask bit, read by a forwarding load before commit
-    fault(SQ_RECORD_BASE + 33)
+    # SQ entry 17 with a bad mask bit, read by a forwarding load before commit
+    fault(SQ_RECORD_BASE + 17)
 
-    # committed store with a data fault in SQ entry 20
-    fault(SQ_RECORD_BASE + 20)
+    # committed store with a data fault in SQ entry 12
+    fault(SQ_RECORD_BASE + 12)
     return classes
 
 

@@ -22,11 +22,13 @@ ci: check-bench flow check-early check-floorplan
 -include model/model.mk
 
 # ----------------------------------------------------------------------------
-# Testbench and specification limits at both levels
+# Testbench, mutants and locked limits at both levels
 # ----------------------------------------------------------------------------
+# The partition is tested where it stands by the top's bench, so the top's
+# mutant run covers its RTL too.
 check-bench:
 	signoff run signoff/rob_upper.toml --only lock,design,bench --out $(BUILD)/signoff/bench-rob_upper
-	signoff run signoff/shehnai_rob.toml --only lock,design,bench --out $(BUILD)/signoff/bench-shehnai_rob
+	signoff run signoff/shehnai_rob.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench-shehnai_rob
 
 # ----------------------------------------------------------------------------
 # Constraints and taps of the placed levels

@@ -12,8 +12,9 @@ its west edge) through the clock tree, routing, fill and GDS. The picture
 is of UR7.
 
 .. image:: rob_upper_route.png
-   :width: 25% Every figure
-is timed at the slow corner (SS) for setup and at SS and the fast corner (FF)
+   :width: 25%
+
+Every figure is timed at the slow corner (SS) for setup and at SS and the fast corner (FF)
 for hold, in one session with a scene for each corner, with the partition's
 full-window constraints read again on the built tree so that its port
 budgets count from the mean register arrival.

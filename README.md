@@ -39,7 +39,7 @@ uncertainty, ideal clocks and placement parasitics.
 | Cells, `rob_upper` | ceiling 12,000 | 7,975 synthesized, 9,967 placed | CI flow, ef4ece5 |
 | Both levels placed | about 85,000 | 103,443 | CI flow, ef4ece5 |
 | SLVT share | at most 35% of cells | 10.4% top, 9.0% `rob_upper` | CI flow, ef4ece5 |
-| Starting utilization | 62% | 62% at the floorplan, 63.2% of the rows after placement (top) | CI flow, ef4ece5 |
+| Utilization of the core | 62% at the start | 68.5% of the L-shaped core placed (top), 61.6% (`rob_upper`), cells and macros | floorplan check, CI flow, ef4ece5 |
 | Static IR drop, top VDD | 1.9% at peak | 2.66% (the project's own estimate, `scripts/ir_estimate.py`) | placed top of 15:43, doc/plan.rst section Static IR drop |
 | Static IR drop, `rob_upper` VDD_SW | 0.5% at peak | 3.79% by sign-off on the routed partition, with the kit's clock energy of the register files; 0.70% estimated at the specification's 1.0 mW | signoff/pending |
 | Bench | every run passes at both levels | 10 of 10 at both levels | runs/bench.rst |
@@ -64,6 +64,10 @@ ones are below.
   partition (sign-off), and the basis for the register files' power (the
   specification's figure alone, or added to the kit's clock energy) is
   still open.
+- CI stops the flow at placement. The top's early check there runs
+  without the partition's Liberty, which only the routed hand-off
+  (`make handoff`) builds, so paths into `rob_upper` are judged only by the
+  flow's own timing.
 - Six mutants survive, and the clamp enable's path into commit
   (-53.5 ps at one placement) has no written exception yet.
 

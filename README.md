@@ -35,8 +35,8 @@ uncertainty, ideal clocks and placement parasitics.
 | Setup after routing, `rob_upper` | slack not negative at SS | +14.1 ps (hold +13.1 ps at FF) | UR7, runs/rob_upper_route.rst |
 | Setup after routing, top (trial) | slack not negative at SS | -37.5 ps, TNS -79 ps, 794 router markers | SR9, runs/shehnai_rob_route.rst |
 | Sustained commit rate | 8.0 a cycle | 4.8 at `LQ_DEPTH` 36 (8.0 at 72, RTL a0788e1) | workload run, runs/bench.rst |
-| Cells, top | ceiling 100,000 | 82,775 synthesized, 93,476 placed | CI flow, ef4ece5 |
-| Cells, `rob_upper` | ceiling 12,000 | 7,975 synthesized, 9,967 placed | CI flow, ef4ece5 |
+| Cells, top | 100,000 in the limits, 1.5 times that synthesized at most | 82,775 synthesized, 93,476 placed | CI flow, ef4ece5 |
+| Cells, `rob_upper` | 12,000 in the limits, 1.5 times that synthesized at most | 7,975 synthesized, 9,967 placed | CI flow, ef4ece5 |
 | Both levels placed | about 85,000 | 103,443 | CI flow, ef4ece5 |
 | SLVT share | at most 35% of cells | 10.4% top, 9.0% `rob_upper` | CI flow, ef4ece5 |
 | Utilization of the core | 62% at the start | 68.5% of the L-shaped core placed (top), 61.6% (`rob_upper`), cells and macros | floorplan check, CI flow, ef4ece5 |

@@ -68,7 +68,24 @@ list.
    PASS  sdc          20 of 20 items passed
    SIGNOFF PARTIAL rob_upper (not signed off): 5 passed
 
-The top's early run is given in the README's table with its result.
+The top's first early run failed only on a pending row for the store
+queue's clock gates, which no longer fail, so the row was removed. The run
+again without it:
+
+.. code-block:: text
+
+   signoff run signoff/shehnai_rob.toml --early build/flow/shehnai_rob/place/shehnai_rob.def
+   PASS  lock         2 of 2 items passed
+   PASS  placement    2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  16 of 16 items passed
+           note: there is no Liberty yet for rob_upper (build/flow/rob_upper/handoff/rob_upper_slow.lib),
+           so its paths, unconstrained endpoints and unclocked registers were not judged
+   PASS  sdc          30 of 30 items passed
+   SIGNOFF PARTIAL shehnai_rob (not signed off): 5 passed
+
+The partition's Liberty comes from the routed hand-off, which CI does not
+build yet, so paths into ``rob_upper`` were not judged here.
 
 4. Not run
 ----------

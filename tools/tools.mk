@@ -27,6 +27,12 @@ PNR_HOOKS    ?= tools/hooks
 PICTURE      ?= openroad
 PICTURE_RUN   = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -threads $(THREADS) -exit
 
+# Flat timing of both levels. scripts/flat_timing.tcl keeps to OpenROAD's own
+# timing commands, so openroad or sta can run it too. The layout tool times
+# the flat top in about 20 seconds for each mode and corner.
+TIMER        ?= laypnr
+TIMER_RUN     = $(TIMER) -no_splash -threads $(CHECK_THREADS) -exit
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------

@@ -531,6 +531,18 @@ module shehnai_rob
 
   assign {macro_fail[15:8], up_pl_rd_data, up_head_exc, up_head_complete, up_head_valid} = upper_out_clamped;
 
+  // Clamp enable check
+  // The enable's path through the clamps is timed over two cycles. At the
+  // first edge after it changes, commit must not select the partition's
+  // status (head in rows 32 to 63) or load an upper payload word (a read of
+  // a written upper row), and BIST must not be sampling the fail bits.
+  // Commit's registers are reset at the edge where a core reset moves the
+  // enable, so the check rests while the reset is high.
+  clamp_enable_settles : assert property (
+    @(posedge core_clk) disable iff (core_rst)
+    $changed(iso_open) |-> !head_row[ROW_W-1] && !$past(|row_written[ROB_ROWS-1:LOWER_ROWS]) && !bist_busy
+  ) else $error("clamp enable changed while commit or BIST read the partition");
+
   // The partition's scan outputs also pass while test_mode is high, so its
   // chains shift through the clamps.
   assign scan_clamp_open = iso_open | test_mode;

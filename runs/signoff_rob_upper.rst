@@ -1,0 +1,103 @@
+.. ===========================================================================
+.. signoff_rob_upper.rst   Sign-off runs of the rob_upper partition
+.. ===========================================================================
+
+rob_upper sign-off runs
+=======================
+
+The partition is judged by ``signoff run signoff/rob_upper.toml`` on its
+routed layout (``build/flow/rob_upper/finish``), in the modes
+``full_window`` and ``scan_shift`` at SS, TT and FF. Each run writes to its
+own folder under ``build/signoff``, and its failing lines are kept in
+``runs/signoff/``.
+
+1. Run rob_upper_1
+------------------
+
+The first full run judged the layout of run UR7 (placement U8, finished at
+15:48 UTC) against commit 08d3aa3. The working tree then also held
+uncommitted edits of ``rtl/shehnai_rob.sv`` and the bench, which the
+partition's bench runs read; its own RTL and constraints were those of the
+commit. The run took 26 minutes on four threads, and its verdict is FAIL.
+Later runs judge a clean export of one commit.
+
+1.1 Results
+~~~~~~~~~~~
+
+The table gives each check's result and its main figure.
+
+=============  =======  =====================================================
+Check          Result   Figure
+=============  =======  =====================================================
+lock           pass     2 locked files equal
+design         pass     14 of 14 items
+bench          pass     10 runs, through the top's bench as dut.u_upper
+coverage       pass     lines 96.8%, branches 96.2%
+mutants        fail     all 73.3% (22 of 30), control 70% (14 of 20)
+gatesim        fail     0 of 20 runs pass
+size           pass     7,960 cells, at most 18,000
+equiv, rtl     pass     800 registers and 400 outputs proved
+structure      fail     ``test_mode`` is an unread input
+crossings      pass     no crossing inside the partition
+placement      pass     utilization 65.0%, farthest cell 12.4 um from a tap
+grid, macros   pass
+routing        fail     0 markers; the pending row for routing covered nothing
+power          pass     63.95 mW, of which 60.46 mW in the register files
+ir             open     VDD_SW 3.79%, VSS 3.82%, at most 0.5%
+drc, lvs       pass     no marker beyond 27,171 of rules that stock blocks break
+slack          pass     setup +36.8 ps at SS, hold +12.2 ps at FF
+clocks         pass     skew 9.4 ps, clock slew 28.2 ps, port skew 5.4 ps
+electrical     open     3 ports with no buffer
+sdc            pass
+constrained    pass
+exceptions     pass
+record         error    no row for the partition in ``runs/signoff.csv``
+=============  =======  =====================================================
+
+1.2 Causes
+~~~~~~~~~~
+
+Every gate-level run fails in its first sampled cycle, on the synthesized
+and on the final netlist and from every start state:
+
+.. code-block:: text
+
+   BENCH FAIL [workload] cycle 1: disp_ready high during core reset
+
+The bench counts the cycle in which the reset pin fell as already seen, so
+its first reset check reads the outputs at the first rising edge, before
+any edge has reset the synchronously reset flops. The RTL run passes only
+because the simulator starts its flops at zero. The trace of the same run
+shows ``disp_ready`` low from cycle 2 on. The fix belongs to the bench.
+
+The eight surviving mutants of the wide draw lie in the exception set of
+rows 32 to 63 and in the flush clear of their valid bits. No bench run
+raises an exception on an upper entry or flushes while upper entries are
+valid.
+
+``test_mode`` is a port of the partition that nothing reads, because the
+partition has no clock gate. It is either removed or given a written reason
+under ``[[allow]]``.
+
+The ports ``head_row_hot[6]``, ``[7]`` and ``[9]`` drive logic with no
+buffer. The placed layout already shows it, since setup repair removes the
+input buffers of these near-critical ports and rebuffers their fanout.
+
+The drop is worst inside register file ``g_macro[7]``, whose current leaves
+through its M4 supply stripes. Each 32x46 register file is counted at
+7.56 mW, the kit Liberty's 6.56 mW of mostly clock-pin energy plus the
+1.0 mW that the limits add. With 1.0 mW a macro the project's own estimate
+reads 0.70% on VDD_SW, so the grid over the register files misses its
+0.5% either way.
+
+The routing row of ``signoff/pending`` was removed, since the router's
+checker found no marker, and the other misses were entered there with
+their figures.
+
+1.3 Not checked
+~~~~~~~~~~~~~~~
+
+The register files have typical timing views only, so every path through
+them is an estimate, and their drawn layout is a black box in DRC and LVS.
+DRC ran on 36 of the die's 39 windows. Only the scan shift mode's chain
+timing was judged, not a shift simulation through the chains.

@@ -33,3 +33,11 @@ set ROUTE_HOLD_MARGIN  5
 
 # Room in um between a pin layer's straps and the die's edge beside a pin
 set PIN_CLEARANCE      0.6
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Slack in ps that the ECO on the routed database aims at, setup at the slow
+# corner and hold at both. A routed level that meets them is left as it is.
+set ECO_SETUP_MARGIN   0
+set ECO_HOLD_MARGIN    2

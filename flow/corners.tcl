@@ -73,3 +73,14 @@ proc report_cells {label} {
   puts $metrics $line
   close $metrics
 }
+
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {[$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
+}

@@ -48,8 +48,8 @@ routed_inputs = flow/setup.tcl flow/config_$(1).tcl flow/config_routed.tcl flow/
 # $(call routed_rules,LEVEL)
 define routed_rules
 
-.PHONY: flow-$(1)-cts flow-$(1)-groute flow-$(1)-route flow-$(1)-finish flow-$(1)-skew \
-        flow-$(1)-route-picture
+.PHONY: flow-$(1)-cts flow-$(1)-groute flow-$(1)-route flow-$(1)-eco flow-$(1)-finish \
+        flow-$(1)-skew flow-$(1)-route-picture
 
 flow-$(1)-cts: flow-$(1)-place $(HANDOFF_STAGE_$(1))
 	$$(call run_stage,$(1) cts,$(FLOW_BUILD)/$(1)/cts/$(1).def, \
@@ -71,27 +71,35 @@ flow-$(1)-route: flow-$(1)-cts
 	  rm -f $(FLOW_BUILD)/$(1)/route/metrics.txt && \
 	  $(call routed_env,$(1),route,$(FLOW_BUILD)/$(1)/cts/$(1).def) $(PNR_RUN) flow/route.tcl)
 
-flow-$(1)-finish: flow-$(1)-route
+# Setup and hold repair on the routed database, and a route of the nets
+# that it changed
+flow-$(1)-eco: flow-$(1)-route
+	$$(call run_stage,$(1) eco,$(FLOW_BUILD)/$(1)/eco/$(1).def, \
+	  $(call routed_inputs,$(1)) flow/eco.tcl $(FLOW_BUILD)/$(1)/route/$(1).def,, \
+	  rm -f $(FLOW_BUILD)/$(1)/eco/metrics.txt && \
+	  $(call routed_env,$(1),eco,$(FLOW_BUILD)/$(1)/route/$(1).def) $(PNR_RUN) flow/eco.tcl)
+
+flow-$(1)-finish: flow-$(1)-eco
 	$$(call run_stage,$(1) finish,$(FLOW_BUILD)/$(1)/finish/$(1).gds, \
 	  $(call routed_inputs,$(1)) flow/finish.tcl flow/merge_gds.py $(BLOCK_GDS_$(1)) \
-	  $(FLOW_BUILD)/$(1)/route/$(1).def,$(CELL_GDS) $(GDS_EMPTY), \
-	  $(call routed_env,$(1),finish,$(FLOW_BUILD)/$(1)/route/$(1).def) \
+	  $(FLOW_BUILD)/$(1)/eco/$(1).def,$(CELL_GDS) $(GDS_EMPTY), \
+	  $(call routed_env,$(1),finish,$(FLOW_BUILD)/$(1)/eco/$(1).def) \
 	  FLOW_CELL_GDS="$(CELL_GDS) $(BLOCK_GDS_$(1))" FLOW_GDS_EMPTY='$(GDS_EMPTY)' \
 	  PYTHON_EXE=$(PYTHON_EXE) $(PNR_RUN) flow/finish.tcl)
 
 # The project's own measurement of skew and insertion on the routed level
-flow-$(1)-skew: flow-$(1)-route $(SKEW_STAGE_$(1))
+flow-$(1)-skew: flow-$(1)-eco $(SKEW_STAGE_$(1))
 	$$(call run_stage,$(1) skew,$(FLOW_BUILD)/$(1)/skew/skew.txt, \
 	  $(call routed_inputs,$(1)) scripts/clock_skew.tcl $(SKEW_PARTITION_$(1)) \
-	  $(FLOW_BUILD)/$(1)/route/$(1).def,$(SKEW_LIMIT), \
-	  $(call routed_env,$(1),skew,$(FLOW_BUILD)/$(1)/route/$(1).def) \
+	  $(FLOW_BUILD)/$(1)/eco/$(1).def,$(SKEW_LIMIT), \
+	  $(call routed_env,$(1),skew,$(FLOW_BUILD)/$(1)/eco/$(1).def) \
 	  SKEW_OUT=$(FLOW_BUILD)/$(1)/skew/skew.txt SKEW_LIMIT=$(SKEW_LIMIT) SKEW_ROUTED=1 \
 	  SKEW_PARTITION=$(SKEW_PARTITION_$(1)) $(PNR_RUN) scripts/clock_skew.tcl)
 
-flow-$(1)-route-picture: flow-$(1)-route
+flow-$(1)-route-picture: flow-$(1)-eco
 	$$(call run_stage,$(1) route picture,$(FLOW_BUILD)/$(1)/route_picture/$(1).png, \
-	  flow/picture.tcl flow/config_routed.tcl $(ROUTED_VIEWS_$(1)) $(FLOW_BUILD)/$(1)/route/$(1).def,, \
-	  $(call routed_env,$(1),route_picture,$(FLOW_BUILD)/$(1)/route/$(1).def) \
+	  flow/picture.tcl flow/config_routed.tcl $(ROUTED_VIEWS_$(1)) $(FLOW_BUILD)/$(1)/eco/$(1).def,, \
+	  $(call routed_env,$(1),route_picture,$(FLOW_BUILD)/$(1)/eco/$(1).def) \
 	  $(PICTURE_RUN) flow/picture.tcl)
 
 endef
@@ -104,19 +112,94 @@ $(eval $(call routed_rules,shehnai_rob))
 # ----------------------------------------------------------------------------
 # One session for each corner, from constraints without the driving cell,
 # which would count into every arc of the model.
-handoff_env = $(call stage_env,rob_upper,handoff,$(FLOW_BUILD)/rob_upper/route/rob_upper.def,$(2)) \
+handoff_env = $(call stage_env,rob_upper,handoff,$(FLOW_BUILD)/rob_upper/eco/rob_upper.def,$(2)) \
               FLOW_SDC=$(HANDOFF_SDC)/$(notdir $(call sdc_of,rob_upper)) \
               VIEW_DIR=$(HANDOFF) VIEW_CORNER=$(1)
 
-handoff: flow-rob_upper-route
+handoff: flow-rob_upper-eco
 	@mkdir -p $(HANDOFF_SDC)
 	@for file in $(call sdc_inputs,rob_upper); do \
 	  grep -v set_driving_cell $$file > $(HANDOFF_SDC)/$$(basename $$file); done
 	$(call run_stage,rob_upper handoff,$(HANDOFF)/rob_upper_fast.lib, \
-	  $(call routed_inputs,rob_upper) flow/views.tcl $(FLOW_BUILD)/rob_upper/route/rob_upper.def,, \
+	  $(call routed_inputs,rob_upper) flow/views.tcl $(FLOW_BUILD)/rob_upper/eco/rob_upper.def,, \
 	  $(call handoff_env,slow,$(SLOW_LIBS)) $(PNR_RUN) flow/views.tcl && \
 	  $(call handoff_env,typical,$(TYPICAL_LIBS)) $(PNR_RUN) flow/views.tcl && \
 	  $(call handoff_env,fast,$(FAST_LIBS)) $(PNR_RUN) flow/views.tcl)
 
 flow-routed: flow-rob_upper-finish flow-rob_upper-skew flow-rob_upper-route-picture handoff \
-             flow-shehnai_rob-finish flow-shehnai_rob-skew flow-shehnai_rob-route-picture
+             flow-shehnai_rob-finish flow-shehnai_rob-skew flow-shehnai_rob-route-picture \
+             flow-shehnai_rob-handoff
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the top
+# ----------------------------------------------------------------------------
+# Liberty of each corner in a session of its own, from constraints without
+# the driving cell, as for the partition; one SDC for each mode, written
+# flat from the committed constraints on the built tree.
+TOP_HANDOFF     := $(FLOW_BUILD)/shehnai_rob/handoff
+TOP_HANDOFF_SDC := $(TOP_HANDOFF)/sdc
+TOP_FINAL       := $(FLOW_BUILD)/shehnai_rob/finish/shehnai_rob.def
+TOP_MODES       := full_window half_window scan_shift
+TOP_UPF         := upf/shehnai_rob.upf
+
+top_view_env = $(call stage_env,shehnai_rob,handoff,$(TOP_FINAL),$(2)) \
+               FLOW_CONFIG=flow/config_routed.tcl VIEW_DIR=$(TOP_HANDOFF) VIEW_CORNER=$(1)
+
+.PHONY: flow-shehnai_rob-handoff
+flow-shehnai_rob-handoff: flow-shehnai_rob-finish
+	@mkdir -p $(TOP_HANDOFF_SDC)
+	@for file in $(call sdc_inputs,shehnai_rob); do \
+	  grep -v set_driving_cell $$file > $(TOP_HANDOFF_SDC)/$$(basename $$file); done
+	$(call run_stage,shehnai_rob handoff,$(TOP_HANDOFF)/shehnai_rob.upf, \
+	  $(call routed_inputs,shehnai_rob) flow/views.tcl $(TOP_UPF) $(TOP_FINAL) \
+	  $(FLOW_BUILD)/shehnai_rob/finish/shehnai_rob.gds,, \
+	  $(call top_view_env,slow,$(SLOW_LIBS)) FLOW_SDC=$(TOP_HANDOFF_SDC)/shehnai_rob_full_window.sdc \
+	    $(PNR_RUN) flow/views.tcl && \
+	  $(call top_view_env,typical,$(TYPICAL_LIBS)) FLOW_SDC=$(TOP_HANDOFF_SDC)/shehnai_rob_full_window.sdc \
+	    $(PNR_RUN) flow/views.tcl && \
+	  $(call top_view_env,fast,$(FAST_LIBS)) FLOW_SDC=$(TOP_HANDOFF_SDC)/shehnai_rob_full_window.sdc \
+	    $(PNR_RUN) flow/views.tcl && \
+	  for mode in $(TOP_MODES); do \
+	    $(call top_view_env,slow,$(SLOW_LIBS)) FLOW_SDC=constraints/shehnai_rob_$$mode.sdc VIEW_MODE=$$mode \
+	      $(PNR_RUN) flow/views.tcl || exit 1; \
+	  done && \
+	  cp $(FLOW_BUILD)/shehnai_rob/finish/shehnai_rob.v $(FLOW_BUILD)/shehnai_rob/finish/shehnai_rob.gds \
+	    $(TOP_UPF) $(TOP_HANDOFF)/)
+
+# Every view that the integration of the top takes, and those of the
+# partition under it
+flow-handoff: handoff flow-shehnai_rob-handoff
+
+# ----------------------------------------------------------------------------
+# Routed levels against the pending list
+# ----------------------------------------------------------------------------
+# A level fails on a router marker, an antenna violation, an unrouted net or
+# negative slack after its ECO, unless the pending list holds a row for it.
+# A missing or unread figure fails too.
+PENDING ?= signoff/pending
+
+check-routed-%:
+	@metrics=$(FLOW_BUILD)/$*/eco/metrics.txt; \
+	figure() { [ -f $$metrics ] && awk -v a="$$1" -v b="$$2" -v c="$$3" \
+	  '$$1 == "eco" && (a == "" || $$2 == a) && (b == "" || $$3 == b) { for (i = 2; i < NF; i++) if ($$i == c) print $$(i + 1) }' $$metrics; }; \
+	failures=0; \
+	check() { \
+	  if [ -z "$$2" ]; then echo "FAIL  $*: $$1 not found in $$metrics"; failures=$$((failures + 1)); \
+	  elif awk -v value="$$2" -v bound="$$3" -v sense="$$5" \
+	      'BEGIN { exit !(sense == "max" ? value > bound : value < bound) }'; then \
+	    if grep -q "^$*:$$4" $(PENDING); then echo "OPEN  $*: $$1 $$2, listed under $*:$$4"; \
+	    else echo "FAIL  $*: $$1 $$2, not listed in $(PENDING)"; failures=$$((failures + 1)); fi; \
+	  else echo "PASS  $*: $$1 $$2"; fi; }; \
+	check "router markers" "$$(figure '' '' listed_router_markers)" 0 routing max; \
+	check "antenna violations" "$$(figure '' '' antenna_violations)" 0 antennas max; \
+	check "unrouted nets" "$$(figure '' '' unrouted_nets)" 0 routing max; \
+	check "setup WNS at SS (ps)" "$$(figure slow setup wns)" 0 slack:setup min; \
+	check "hold WNS at SS (ps)" "$$(figure slow hold wns)" 0 slack:hold min; \
+	check "hold WNS at FF (ps)" "$$(figure fast hold wns)" 0 slack:hold min; \
+	[ $$failures -eq 0 ]
+
+# CI: both levels through detailed routing and the ECO, then the checks of
+# both, each run whatever the other gives
+.PHONY: flow-routed-ci
+flow-routed-ci: flow-rob_upper-eco handoff flow-shehnai_rob-eco
+	@$(MAKE) --no-print-directory -k check-routed-rob_upper check-routed-shehnai_rob

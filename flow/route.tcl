@@ -195,8 +195,13 @@ set report [open $out/drc.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 set metrics [open $out/metrics.txt a]
-puts $metrics [format "%-12s listed_router_markers %d  antenna_violations %d" routed $markers $antennas]
+puts $metrics [format "%-12s listed_router_markers %d  antenna_violations %d  unrouted_nets %d" routed \
+  $markers $antennas [unrouted_nets]]
 close $metrics
+
+# The database is written before extraction, which drops the router's
+# patches.
+save_stage
 
 # ----------------------------------------------------------------------------
 # Timing on extracted wires
@@ -209,4 +214,3 @@ report_checks -path_delay max -scenes slow -group_path_count 20 \
 report_checks -path_delay min -scenes fast -group_path_count 20 \
   -format full_clock_expanded -digits 1 > $out/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
-save_stage

@@ -1,0 +1,122 @@
+# ============================================================================
+# eco.tcl   Timing ECO on the routed database
+# ============================================================================
+source flow/setup.tcl
+source flow/corners.tcl
+
+set out      $::env(FLOW_OUT)
+set rules    $platform/rcx_patterns.rules
+set block    [ord::get_db_block]
+
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock M4-$MAX_ROUTING_LAYER
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Timing as routed
+# ----------------------------------------------------------------------------
+proc time_routed {label} {
+  global rules
+  extract_parasitics -ext_model_file $rules -for_timing
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  report_scenes $label
+}
+
+proc worst {scene side} {
+  expr {[sta::worst_slack_scene [sta::find_scene $scene] $side] * 1e12}
+}
+
+time_routed routed
+set misses [expr {[worst slow max] < $ECO_SETUP_MARGIN || [worst slow min] < $ECO_HOLD_MARGIN ||
+                  [worst fast min] < $ECO_HOLD_MARGIN}]
+
+# ----------------------------------------------------------------------------
+# Pins of every net before repair
+# ----------------------------------------------------------------------------
+# A net whose pins change or move loses its wires below, and only those nets
+# are routed again.
+proc net_pins {} {
+  global block
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+if {$misses} {
+  set before [net_pins]
+
+  # --------------------------------------------------------------------------
+  # Repair
+  # --------------------------------------------------------------------------
+  # Setup in the functional mode, hold with scan enable free, as in the
+  # stages before.
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  connect_supplies
+  detailed_placement
+  check_placement -verbose
+
+  # --------------------------------------------------------------------------
+  # Wires of the changed nets
+  # --------------------------------------------------------------------------
+  set after [net_pins]
+  set changed 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} { continue }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "ECO: $changed nets changed and routed again"
+
+  # --------------------------------------------------------------------------
+  # Route
+  # --------------------------------------------------------------------------
+  # The router keeps every sound wire and routes the changed nets alone.
+  global_route
+  detailed_route -output_drc $out/drc.rpt -verbose 1
+} else {
+  puts "ECO: setup and hold met with their margins, nothing to repair"
+  file copy -force [file dirname $::env(FLOW_IN)]/drc.rpt $out/drc.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Markers and antennas
+# ----------------------------------------------------------------------------
+set antennas [check_antennas -report_file $out/antenna.rpt]
+set report [open $out/drc.rpt]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
+set metrics [open $out/metrics.txt a]
+puts $metrics [format "%-12s listed_router_markers %d  antenna_violations %d  unrouted_nets %d" eco \
+  $markers $antennas [unrouted_nets]]
+close $metrics
+
+# The database is written before extraction, which drops the router's
+# patches.
+save_stage
+
+# ----------------------------------------------------------------------------
+# Timing after the ECO
+# ----------------------------------------------------------------------------
+time_routed eco
+report_cells eco
+report_checks -path_delay max -scenes slow -group_path_count 20 \
+  -format full_clock_expanded -digits 1 > $out/setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 \
+  -format full_clock_expanded -digits 1 > $out/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+write_spef $out/$level.spef

@@ -1,13 +1,14 @@
 # ---------------------------------------------------------------------------
-# layout_reader.py   LEF, DEF and flow settings for the project's checks
+# layout_reader.py   LEF, DEF, netlists and settings for own checks
 # ---------------------------------------------------------------------------
-"""Readers shared by the floorplan, utilization and drop scripts.
+"""Readers shared by the floorplan, utilization, drop and netlist checks.
 
 The DEF reader keeps what the checks use: die outline, rows, components,
 pins, net connections, routed layers and special wires. Anything it cannot
 parse raises LayoutError, so a check never runs on half a file.
 """
 
+import gzip
 import json
 import os
 import re
@@ -499,3 +500,280 @@ def tcl_structure(text, depth):
 
 def as_json(value):
     return json.dumps(value, indent=2)
+
+
+# ---------------------------------------------------------------------------
+# Verilog netlists
+# ---------------------------------------------------------------------------
+# Structural Verilog as the layout tools write it: port and wire declarations
+# and cell instances with named connections. Every signal is kept one bit
+# at a time, a bus bit as NAME[INDEX] and a constant as 1'b0 or 1'b1.
+NETLIST_TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$.]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[(){}\[\]:;,.=#]|\S")
+
+
+class Instance:
+    __slots__ = ("name", "master", "pins")
+
+    def __init__(self, name, master):
+        self.name = name
+        self.master = master
+        self.pins = {}
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}
+        self.port_order = []
+        self.widths = {}
+        self.instances = {}
+        self.assigns = []
+
+    def bits(self, name):
+        """Bits of a declared signal, most significant first."""
+        if name not in self.widths:
+            return [name]
+        msb, lsb = self.widths[name]
+        if msb is None:
+            return [name]
+        step = -1 if msb >= lsb else 1
+        return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
+
+    def port_bits(self, direction):
+        return [bit for name in self.port_order if self.ports[name] == direction for bit in self.bits(name)]
+
+
+def _netlist_tokens(path):
+    if not os.path.isfile(path):
+        raise LayoutError(f"{path}: no such file")
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    for match in NETLIST_TOKEN.finditer(text):
+        token = match.group(0)
+        yield token[1:] if token.startswith("\\") else token
+
+
+def _constant_bits(token):
+    width, _, value = token.partition("'")
+    base, digits = value[0].lower(), value[1:].replace("_", "")
+    if base != "b":
+        number = int(digits, {"h": 16, "d": 10}[base])
+        digits = format(number, "b")
+    digits = digits.rjust(int(width), "0")[-int(width):]
+    return [f"1'b{digit}" for digit in digits]
+
+
+def read_netlist(path):
+    """Modules of a structural netlist, by name."""
+    tokens = list(_netlist_tokens(path))
+    modules = {}
+    position = 0
+    count = len(tokens)
+    module = None
+
+    def expect(word):
+        nonlocal position
+        if tokens[position] != word:
+            raise LayoutError(f"{path}: '{word}' expected, found '{tokens[position]}' in {module.name if module else 'no module'}")
+        position += 1
+
+    def read_range():
+        nonlocal position
+        if tokens[position] != "[":
+            return None, None
+        msb = int(tokens[position + 1])
+        if tokens[position + 2] == "]":
+            position += 3
+            return msb, msb
+        lsb = int(tokens[position + 3])
+        position += 5
+        return msb, lsb
+
+    def read_expression():
+        nonlocal position
+        token = tokens[position]
+        if token == "{":
+            position += 1
+            bits = []
+            while True:
+                bits.extend(read_expression())
+                if tokens[position] == ",":
+                    position += 1
+                    continue
+                expect("}")
+                return bits
+        if token == ")":
+            return []
+        if "'" in token:
+            position += 1
+            return _constant_bits(token)
+        name = token
+        position += 1
+        if tokens[position] == "[":
+            msb = int(tokens[position + 1])
+            if tokens[position + 2] == "]":
+                position += 3
+                return [f"{name}[{msb}]"]
+            lsb = int(tokens[position + 3])
+            position += 5
+            step = -1 if msb >= lsb else 1
+            return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
+        return module.bits(name)
+
+    while position < count:
+        token = tokens[position]
+        if token == "module":
+            module = Module(tokens[position + 1])
+            position += 2
+            if tokens[position] == "(":
+                while tokens[position] != ")":
+                    if tokens[position] not in ("(", ","):
+                        module.port_order.append(tokens[position])
+                    position += 1
+                position += 1
+            expect(";")
+        elif token == "endmodule":
+            modules[module.name] = module
+            module = None
+            position += 1
+        elif module is None:
+            raise LayoutError(f"{path}: '{token}' outside a module")
+        elif token in ("input", "output", "inout", "wire", "tri", "supply0", "supply1"):
+            position += 1
+            msb, lsb = read_range()
+            while True:
+                name = tokens[position]
+                position += 1
+                module.widths[name] = (msb, lsb)
+                if token in ("input", "output", "inout"):
+                    module.ports[name] = token
+                if tokens[position] == ",":
+                    position += 1
+                    continue
+                expect(";")
+                break
+        elif token == "assign":
+            position += 1
+            left = read_expression()
+            expect("=")
+            right = read_expression()
+            expect(";")
+            if len(left) != len(right):
+                raise LayoutError(f"{path}: assign of {len(right)} bits to {len(left)} in {module.name}")
+            module.assigns.extend(zip(left, right))
+        else:
+            master = token
+            position += 1
+            if tokens[position] == "#":
+                raise LayoutError(f"{path}: parameters on an instance of {master} are not read")
+            instance = Instance(tokens[position], master)
+            position += 1
+            expect("(")
+            while tokens[position] != ")":
+                if tokens[position] == ",":
+                    position += 1
+                    continue
+                expect(".")
+                pin = tokens[position]
+                position += 1
+                expect("(")
+                instance.pins[pin] = read_expression()
+                expect(")")
+            position += 1
+            expect(";")
+            if instance.name in module.instances:
+                raise LayoutError(f"{path}: instance {instance.name} twice in {module.name}")
+            module.instances[instance.name] = instance
+    if module is not None:
+        raise LayoutError(f"{path}: module {module.name} has no endmodule")
+    if not modules:
+        raise LayoutError(f"{path}: no module")
+    return modules
+
+
+# ---------------------------------------------------------------------------
+# Liberty functions
+# ---------------------------------------------------------------------------
+class CellFunction:
+    """Pin directions and logic functions of one Liberty cell."""
+
+    def __init__(self, name):
+        self.name = name
+        self.directions = {}
+        self.functions = {}
+        self.states = {}
+        self.power_pins = []
+
+    @property
+    def sequential(self):
+        return bool(self.states)
+
+    def output(self, pin, values):
+        """Value of an output pin, given its inputs' and states' values."""
+        return evaluate_function(self.functions[pin], values)
+
+
+def evaluate_function(text, values):
+    """Evaluates a Liberty function of the form (A * !B) + (C)."""
+    expression = text.replace("!", " not ").replace("*", " and ").replace("+", " or ").replace("&", " and ").replace("|", " or ")
+    names = set(re.findall(r"[A-Za-z_]\w*", expression)) - {"not", "and", "or"}
+    missing = names - set(values)
+    if missing:
+        raise LayoutError(f"function {text} needs {', '.join(sorted(missing))}")
+    expression = re.sub(r"\b1\b", "True", re.sub(r"\b0\b", "False", expression))
+    return bool(eval(expression, {"__builtins__": {}}, {name: bool(values[name]) for name in names}))
+
+
+def read_liberty_functions(paths):
+    """Cells of Liberty files with their pins' directions and functions."""
+    cells = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise LayoutError(f"{path}: no such file")
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        cell = None
+        pin = None
+        depth = 0
+        cell_depth = pin_depth = state_depth = None
+        state = None
+        for line in text.splitlines():
+            stripped = line.strip()
+            header = re.match(r"(cell|pin|pg_pin|ff|latch|bus|bundle)\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{", stripped)
+            if header:
+                kind, name = header.groups()
+                if kind == "cell":
+                    cell = CellFunction(name)
+                    cells[name] = cell
+                    cell_depth = depth
+                elif kind in ("pin", "bus") and cell is not None and pin is None:
+                    pin = name
+                    pin_depth = depth
+                elif kind == "pg_pin" and cell is not None:
+                    cell.power_pins.append(name)
+                elif kind in ("ff", "latch") and cell is not None:
+                    state = [part.strip() for part in name.split(",")]
+                    state_depth = depth
+            elif cell is not None:
+                attribute = re.match(r"(\w+)\s*:\s*\"?([^\";]*)\"?\s*;", stripped)
+                if attribute:
+                    key, value = attribute.groups()
+                    if state is not None and key in ("next_state", "data_in"):
+                        cell.states[state[0]] = value
+                        if len(state) > 1:
+                            cell.states[state[1]] = f"!({value})"
+                    elif pin is not None and key == "direction":
+                        cell.directions[pin] = value
+                    elif pin is not None and key == "function":
+                        cell.functions[pin] = value
+            depth += stripped.count("{") - stripped.count("}")
+            if state is not None and depth <= state_depth:
+                state = None
+            if pin is not None and depth <= pin_depth:
+                pin = None
+            if cell is not None and depth <= cell_depth:
+                cell = None
+    return cells

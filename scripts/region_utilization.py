@@ -5,7 +5,8 @@
 """Usage: scripts/region_utilization.py LEVEL PLACED.def [--settings FILE] [--lef EXTRA.lef]
 
 A cell counts in the region that holds its centre, a macro by the part of
-it that lies in each region.
+it that lies in each region. The last row is the whole core, L-shaped at the
+top, with the partition counted as a macro.
 """
 
 import argparse
@@ -14,7 +15,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_reader as layout  # noqa: E402
-from check_floorplan import START_UTILIZATION, UTILIZATION_ABOVE, core_polygon, is_filler  # noqa: E402
+from check_floorplan import START_UTILIZATION, UTILIZATION_ABOVE, UTILIZATION_BELOW, core_polygon, is_filler  # noqa: E402
 
 LIMIT = START_UTILIZATION + UTILIZATION_ABOVE
 
@@ -66,11 +67,15 @@ def main():
 
     used = {name: [0.0, 0.0, 0] for name, _ in regions}
     outside = [0.0, 0.0, 0]
+    whole = [0.0, 0.0, 0]
     for component in design.components.values():
         master = masters[component.master]
         if is_filler(master):
             continue
         box = layout.placed_box(component, master)
+        inside = layout.box_area_inside(box, core)
+        whole[1 if master.is_block else 0] += inside
+        whole[2] += 0 if master.is_block else 1
         if master.is_block:
             placed = 0.0
             for name, boxes in regions:
@@ -100,13 +105,20 @@ def main():
         share = 100 * (cells + macros) / area if area else float("inf")
         print(f"{name:12} {area:10.1f} {count:8d} {cells:10.1f} {macros:10.1f} {share:7.1f}")
         if share > LIMIT:
-            failures.append(f"{name} at {share:.1f}%")
+            failures.append(f"{name} at {share:.1f}%, above {LIMIT:.0f}%")
     print(f"{'(outside)':12} {'':>10} {outside[2]:8d} {outside[0]:10.1f} {outside[1]:10.1f}")
+    core_area = layout.polygon_area(core)
+    core_share = 100 * (whole[0] + whole[1]) / core_area
+    if [name for name, _ in regions] != ["core"]:
+        print(f"{'core':12} {core_area:10.1f} {whole[2]:8d} {whole[0]:10.1f} {whole[1]:10.1f} {core_share:7.1f}")
     print()
+    low = START_UTILIZATION - UTILIZATION_BELOW
+    if not low <= core_share <= LIMIT:
+        failures.append(f"core at {core_share:.1f}%, allowed {low:.0f} to {LIMIT:.0f}%")
     if failures:
-        print(f"FAIL  regions above {LIMIT:.0f}%: {', '.join(failures)}")
+        print(f"FAIL  {', '.join(failures)}")
         return 1
-    print(f"PASS  every region at or below {LIMIT:.0f}%")
+    print(f"PASS  every region at or below {LIMIT:.0f}%, core within {low:.0f} to {LIMIT:.0f}%")
     return 0
 
 

@@ -1,0 +1,147 @@
+# ============================================================================
+# checks.mk   Own checks of both levels and their planted faults
+# ============================================================================
+# Included by the Makefile after flow/flow.mk and flow/route.mk, whose
+# library lists and build folders it reads.
+
+CHECKS_BUILD  ?= $(BUILD)/checks
+CHECK_THREADS ?= 2
+LEVELS        := rob_upper shehnai_rob
+
+.PHONY: checks check-clamps check-slvt check-ir-sum check-utilization check-flat-timing \
+        check-layout check-outline check-selftest
+
+checks: check-clamps check-slvt check-ir-sum check-utilization check-flat-timing check-layout check-outline
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# Final netlists and the last routed stage of each level, the partition's
+# hand-off LEF, and the sign-off reports whose drops are added.
+synth_netlist   = $(FLOW_BUILD)/$(1)/synth/$(1).v
+placed_def      = $(FLOW_BUILD)/$(1)/place/$(1).def
+final_netlist   = $(FLOW_BUILD)/$(1)/finish/$(1).v
+power_netlist   = $(FLOW_BUILD)/$(1)/finish/$(1)_power.v
+routed_stage    = $(FLOW_BUILD)/$(1)/eco
+routed_spef     = $(FLOW_BUILD)/$(1)/eco/$(1).spef
+
+PARTITION_LEF   ?= $(FLOW_BUILD)/rob_upper/handoff/rob_upper.lef
+PLACED_VIEW_LEF ?= $(FLOW_BUILD)/rob_upper/views/rob_upper.lef
+IR_REPORT_rob_upper   ?= $(BUILD)/signoff/rob_upper/report.json
+IR_REPORT_shehnai_rob ?= $(BUILD)/signoff/shehnai_rob/report.json
+
+# ----------------------------------------------------------------------------
+# Netlist and area checks
+# ----------------------------------------------------------------------------
+check-clamps:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/check_clamps.py $(call power_netlist,shehnai_rob) $(call final_netlist,rob_upper) \
+	  $(addprefix --lib ,$(SLOW_LIBS)) | tee $(CHECKS_BUILD)/clamps.txt; exit $${PIPESTATUS[0]}
+
+check-slvt:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/slvt_share.py $(foreach level,$(LEVELS),$(level)=$(call final_netlist,$(level))) \
+	  --lef $(PARTITION_LEF) | tee $(CHECKS_BUILD)/slvt.txt; exit $${PIPESTATUS[0]}
+
+check-ir-sum:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/ir_sum.py --top $(IR_REPORT_shehnai_rob) --partition $(IR_REPORT_rob_upper) \
+	  | tee $(CHECKS_BUILD)/ir_sum.txt; exit $${PIPESTATUS[0]}
+
+check-utilization:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	python3 scripts/region_utilization.py rob_upper $(call placed_def,rob_upper) || status=1; \
+	python3 scripts/region_utilization.py shehnai_rob $(call placed_def,shehnai_rob) \
+	  --lef $(PLACED_VIEW_LEF) || status=1; \
+	exit $$status
+
+# The outline at the starting utilization, from the synthesized netlists
+check-outline:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/outline.py $(call synth_netlist,shehnai_rob) $(call synth_netlist,rob_upper) \
+	  | tee $(CHECKS_BUILD)/outline.txt; exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# One session for each mode and corner, the partition's netlist and SPEF
+# read under its instance in the top.
+FLAT_MODES   := full_window half_window scan_shift
+FLAT_CORNERS := SS FF
+FLAT_BUILD   := $(CHECKS_BUILD)/flat
+
+flat_env = FLAT_TOP=shehnai_rob FLAT_OUT=$(FLAT_BUILD) \
+           FLAT_NETLISTS="$(call final_netlist,shehnai_rob) $(call final_netlist,rob_upper)" \
+           FLAT_SPEF=$(call routed_spef,shehnai_rob) \
+           FLAT_BLOCK_SPEF="u_upper $(call routed_spef,rob_upper)"
+
+check-flat-timing:
+	@mkdir -p $(FLAT_BUILD)
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  libs="$(SLOW_LIBS)"; \
+	  if [ $$corner = FF ]; then libs="$(FAST_LIBS)"; fi; \
+	  for mode in $(FLAT_MODES); do \
+	    rm -f $(FLAT_BUILD)/$${mode}_$$corner.txt; \
+	    $(flat_env) FLAT_LIBS="$$libs" FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      FLAT_SDC=constraints/shehnai_rob_$$mode.sdc FLAT_PENDING=signoff/pending \
+	      $(TIMER_RUN) scripts/flat_timing.tcl > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    cat $(FLAT_BUILD)/$${mode}_$$corner.txt 2>/dev/null || \
+	      { echo "$$mode $$corner: no result, see $(FLAT_BUILD)/$${mode}_$$corner.log"; \
+	        tail -3 $(FLAT_BUILD)/$${mode}_$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Layout gate of the routed levels
+# ----------------------------------------------------------------------------
+check-layout:
+	@status=0; \
+	python3 scripts/check_layout.py rob_upper --stage $(call routed_stage,rob_upper) \
+	  --power-netlist $(call power_netlist,rob_upper) || status=1; \
+	python3 scripts/check_layout.py shehnai_rob --stage $(call routed_stage,shehnai_rob) \
+	  --power-netlist $(call power_netlist,shehnai_rob) --lef $(PARTITION_LEF) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# Each check runs on copies of its real inputs with one fault planted at a
+# time, and this target fails if any fault goes unnoticed.
+SELFTEST := $(CHECKS_BUILD)/selftest
+FAULTS   := python3 tests/cases/checks/faults.py
+
+check-selftest:
+	@mkdir -p $(SELFTEST)/flat
+	@status=0; \
+	$(FAULTS) clamps --work $(SELFTEST) --top-netlist $(call power_netlist,shehnai_rob) \
+	  --partition-netlist $(call final_netlist,rob_upper) $(addprefix --lib ,$(SLOW_LIBS)) || status=1; \
+	$(FAULTS) slvt --work $(SELFTEST) --level rob_upper --netlist $(call final_netlist,rob_upper) || status=1; \
+	$(FAULTS) ir --work $(SELFTEST) || status=1; \
+	$(FAULTS) utilization --work $(SELFTEST) --level shehnai_rob --placed-def $(call placed_def,shehnai_rob) \
+	  --lef $(PLACED_VIEW_LEF) || status=1; \
+	$(FAULTS) layout --work $(SELFTEST) --level rob_upper --stage $(call routed_stage,rob_upper) \
+	  --power-netlist $(call power_netlist,rob_upper) || status=1; \
+	$(FAULTS) outline --work $(SELFTEST) --top $(call synth_netlist,shehnai_rob) \
+	  --partition $(call synth_netlist,rob_upper) || status=1; \
+	echo "Planted faults of the flat timing"; \
+	if $(flat_env) FLAT_OUT=$(SELFTEST)/flat FLAT_LIBS="$(SLOW_LIBS)" FLAT_MODE=full_window FLAT_CORNER=SS \
+	     FLAT_SDC=tests/cases/checks/flat_tight.sdc FLAT_PENDING=/dev/null \
+	     $(TIMER_RUN) scripts/flat_timing.tcl > $(SELFTEST)/flat/tight.log 2>&1; then \
+	  echo "MISSED  setup uncertainty no path meets: the run passed"; status=1; \
+	elif grep -q "not in the pending list" $(SELFTEST)/flat/full_window_SS.txt 2>/dev/null; then \
+	  echo "caught  setup uncertainty no path meets: $$(head -1 $(SELFTEST)/flat/full_window_SS.txt)"; \
+	else \
+	  echo "MISSED  setup uncertainty no path meets: failed for another cause"; tail -3 $(SELFTEST)/flat/tight.log; \
+	  status=1; \
+	fi; \
+	if $(flat_env) FLAT_OUT=$(SELFTEST)/flat FLAT_LIBS="$(SLOW_LIBS)" FLAT_MODE=full_window FLAT_CORNER=SS \
+	     FLAT_BLOCK_SPEF="u_upper $(SELFTEST)/no_such.spef" FLAT_SDC=constraints/shehnai_rob_full_window.sdc \
+	     FLAT_PENDING=signoff/pending $(TIMER_RUN) scripts/flat_timing.tcl > $(SELFTEST)/flat/missing.log 2>&1; then \
+	  echo "MISSED  partition SPEF missing: the run passed"; status=1; \
+	else \
+	  echo "caught  partition SPEF missing: $$(grep -m1 -i error $(SELFTEST)/flat/missing.log)"; \
+	fi; \
+	exit $$status

@@ -19,6 +19,7 @@ ci: check-bench flow check-early check-floorplan
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include scripts/checks.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,116 @@
+// ============================================================================
+// reset_monitor.sv   Control outputs known after reset from an X start
+// ============================================================================
+module reset_monitor;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  `include "state.svh"
+
+  wire core_clk   = shehnai_rob_tb.core_clk;
+  wire ctl_clk    = shehnai_rob_tb.ctl_clk;
+  wire core_rst_n = shehnai_rob_tb.core_rst_n;
+  wire ctl_rst_n  = shehnai_rob_tb.ctl_rst_n;
+
+  // --------------------------------------------------------------------------
+  // Reset seen at an edge of each clock
+  // --------------------------------------------------------------------------
+  // Both resets act on the first edge of their clock, because the reset
+  // synchronizers assert asynchronously. From the next falling edge of
+  // core_clk on, every control output must be known for the rest of the run,
+  // later resets in mid-traffic included.
+  bit core_reset_seen;
+  bit ctl_reset_seen;
+  int cycles;
+  int bad_cycles;
+  int core_resets;
+  int ctl_resets;
+
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b0)
+      core_reset_seen = 1;
+
+  always @(posedge ctl_clk)
+    if (ctl_rst_n === 1'b0)
+      ctl_reset_seen = 1;
+
+  always @(negedge core_rst_n)
+    core_resets++;
+
+  always @(negedge ctl_rst_n)
+    ctl_resets++;
+
+  // --------------------------------------------------------------------------
+  // Control outputs
+  // --------------------------------------------------------------------------
+  `define GATE_CONTROL(name) \
+    if ($isunknown(shehnai_rob_tb.dut.name)) begin \
+      found++; \
+      $display("  unknown control output: %s = %b", `"name`", shehnai_rob_tb.dut.name); \
+    end
+
+  function automatic int controls_unknown();
+    int found;
+    found = 0;
+    `GATE_CONTROL(disp_ready)
+    `GATE_CONTROL(cmt_valid)
+    `GATE_CONTROL(cmt_exc_valid)
+    `GATE_CONTROL(cmt_uncorrectable)
+    `GATE_CONTROL(ld_fwd_valid)
+    `GATE_CONTROL(ld_fwd_hit)
+    `GATE_CONTROL(ld_fwd_replay)
+    `GATE_CONTROL(st_drain_valid)
+    `GATE_CONTROL(pwr_sw_ack)
+    `GATE_CONTROL(axi_awready)
+    `GATE_CONTROL(axi_wready)
+    `GATE_CONTROL(axi_bvalid)
+    `GATE_CONTROL(axi_arready)
+    `GATE_CONTROL(axi_rvalid)
+    if (shehnai_rob_tb.dut.axi_bvalid === 1'b1)
+      `GATE_CONTROL(axi_bresp)
+    if (shehnai_rob_tb.dut.axi_rvalid === 1'b1)
+      `GATE_CONTROL(axi_rresp)
+    if ($isunknown(gate_iso_open) || $isunknown(gate_scan_clamp_open)) begin
+      found++;
+      $display("  unknown clamp enable: %b %b", gate_iso_open, gate_scan_clamp_open);
+    end
+    return found;
+  endfunction
+
+  always @(negedge core_clk) begin
+    int outputs;
+    int enables;
+    int status;
+    if (core_reset_seen && ctl_reset_seen) begin
+      cycles++;
+      outputs = controls_unknown();
+      enables = clamp_enable_unknown(8);
+      status = clamped_status_unknown(8);
+      if (outputs + enables + status != 0) begin
+        $error("RESETX: %0d control outputs, %0d clamp enables and %0d clamped status bits unknown at %0t",
+               outputs, enables, status, $time);
+        bad_cycles++;
+        if (bad_cycles >= 4) begin
+          $display("RESETX FAIL: stopped after %0d failing cycles", bad_cycles);
+          $finish;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+  final begin
+    $display("FIGURE resetx_cycles %0d", cycles);
+    $display("FIGURE resetx_core_resets %0d", core_resets);
+    $display("FIGURE resetx_ctl_resets %0d", ctl_resets);
+    if (bad_cycles != 0)
+      $display("RESETX FAIL: %0d cycles with unknown control outputs", bad_cycles);
+    else if (cycles == 0)
+      $display("RESETX FAIL: no reset was seen");
+    else
+      $display("RESETX PASS");
+  end
+
+endmodule

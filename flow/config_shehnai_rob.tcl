@@ -68,38 +68,58 @@ set BLOCK_PLACEMENT {
 }
 
 # Each entry: master, first and last macro in name order, lower-left corner,
-# then steps and orientations taken in turn. Every group stands in mirrored
-# pairs whose pins face each other across a channel, where the logic on the
-# macros' pins is placed.
+# then steps and orientations taken in turn. A register file has every
+# signal pin on its west edge (M4), mirrored (MY) on its east edge, and its
+# pins face a channel where the logic on them is placed.
 #
 # The eight lower payload macros stand in a row under the north edge of the
 # ROB region, between the dispatch and commit ports and the commit logic.
+# The first faces east, away from the partition's corner and the control
+# region, and shares its channel with the second.
 # The two fault-log macros stand at the south-east corner of the ROB region,
 # below the writeback pins and next to the LSQ, whose faults they log too.
 # The six store-data macros stand on the south edge under the notch, next to
-# the load and store pipes' pins and the SQ that reads them.
+# the load and store pipes' pins. Store pipe 0's three face east and store
+# pipe 1's three face west, so that each trio faces the forwarding and drain
+# logic between them, which the two share in a channel twice as wide.
+#
+# Pins must keep off the M5 track nearest their outer edge. An unmirrored
+# macro stands 0.006 um east of an M5 track, a mirrored 32x46 0.012 um and a
+# mirrored 64x64 0.036 um, and steps of 0.432 um keep that and the 0.054 um
+# sites. A mirrored 128x64 is never used: its M4 supply stripes stop 0.048 um
+# short of its pin edge, and one such macro left 322 router markers there.
 set MACRO_COLUMNS {
-  {fakeregfile_32x46  0 7 { 27.0   137.70} {{14.094 0} {11.286 0}} {MY R0}}
-  {fakeregfile_128x64 0 1 {100.602  62.10} {{14.364 0}}            {MY R0}}
-  {fakeregfile_64x64  0 5 {132.30    1.62} {{17.388 0} {24.084 0}} {MY R0}}
+  {fakeregfile_32x46  0 0 { 27.324 137.70} {{0 0}}      {MY}}
+  {fakeregfile_32x46  1 7 { 41.094 137.70} {{12.528 0}} {R0}}
+  {fakeregfile_128x64 0 1 { 97.254  62.10} {{17.712 0}} {R0}}
+  {fakeregfile_64x64  0 2 {123.012   1.62} {{20.736 0}} {MY}}
+  {fakeregfile_64x64  3 5 {197.910   1.62} {{20.736 0}} {R0}}
 }
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Groups: patterns, then segments of the die's edge (side the pins face, the
-# edge's line, from, to), in die coordinates. Writeback pins keep above the
-# fault-log macros on the notch's west edge.
+# edge's line, from, to), in die coordinates. Every segment ends at least
+# 2.16 um short of a corner of the die, where the pins of two edges would
+# meet. Writeback pins keep above the fault-log macros on the notch's west
+# edge.
 set PIN_GROUPS {
   {{core_clk ctl_clk core_rst_n ctl_rst_n axi_* pwr_* scan_* test_*}
-   {{west 0 131.76 159.84}}}
+   {{west 0 131.76 157.68}}}
   {{cmt_* disp_*}
-   {{north 159.84 3.456 131.328}}}
+   {{north 159.84 3.456 127.872}}}
   {{wb_*}
-   {{east 131.328 100.0 159.84} {north 82.08 131.328 255.744}}}
+   {{east 131.328 100.0 155.52} {north 82.08 135.648 200.0}}}
   {{ld_* st_*}
-   {{south 0 29.376 255.744}}}
+   {{south 0 29.376 252.288}}}
 }
+
+# The router counts the notch as an obstruction, and a pin that touches it
+# breaks the end-of-line rule against it (192 markers in an earlier trial
+# that no wire could mend). Pins on the notch's edges stand this far inside
+# the die, clear of the largest end-of-line keep-out (0.05 um on M6 and M7).
+set NOTCH_PIN_INSET 0.1
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -140,7 +140,7 @@ flow-$(1)-scan: flow-$(1)-pins
 
 flow-$(1)-place: flow-$(1)-scan
 	$$(call run_stage,$(1) place,$(FLOW_BUILD)/$(1)/place/$(1).def, \
-	  $(call common_inputs,$(1)) flow/place.tcl flow/face.tcl flow/stitch.tcl $(wildcard $(PNR_HOOKS)/place.tcl) \
+	  $(call common_inputs,$(1)) flow/place.tcl flow/stitch.tcl $(wildcard $(PNR_HOOKS)/place.tcl) \
 	  $(FLOW_BUILD)/$(1)/scan/$(1).def,, \
 	  $(call stage_env,$(1),place,$(FLOW_BUILD)/$(1)/scan/$(1).def,$(SLOW_LIBS)) \
 	  $(PNR_RUN) flow/place.tcl)

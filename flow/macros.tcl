@@ -28,10 +28,9 @@ foreach placement $BLOCK_PLACEMENT {
 # Macro rows and columns
 # ----------------------------------------------------------------------------
 # Macros of one master are taken in name order, which is the order of their
-# slot column or pipe pair. Steps and orientations are used in turn, so that
-# mirrored pairs face each other across a channel. A lower-left corner 1.62
-# um above a row boundary, stepped by whole multiples of 2.16 um in y, keeps
-# every pin on an M4 track.
+# slot column or pipe pair, and steps and orientations are used in turn. A
+# lower-left corner 1.62 um above a row boundary, stepped by whole multiples
+# of 2.16 um in y, keeps every pin on an M4 track.
 foreach column $MACRO_COLUMNS {
   lassign $column master first last corner steps orients
   set names {}

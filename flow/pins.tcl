@@ -71,6 +71,21 @@ proc supply_spans {side line layer} {
   return $spans
 }
 
+# An edge inside the die's bounding box is an edge of the notch. Its pins
+# stand NOTCH_PIN_INSET inside the die, signed towards the die's inside.
+set die [$block getDieArea]
+proc notch_inset {side line} {
+  global die dbu NOTCH_PIN_INSET
+  if {![info exists NOTCH_PIN_INSET]} { return 0.0 }
+  switch $side {
+    east  { set inner [expr {$line < [$die xMax] / double($dbu) - 1e-6}]; set sign  1 }
+    north { set inner [expr {$line < [$die yMax] / double($dbu) - 1e-6}]; set sign  1 }
+    west  { set inner [expr {$line > [$die xMin] / double($dbu) + 1e-6}]; set sign -1 }
+    south { set inner [expr {$line > [$die yMin] / double($dbu) + 1e-6}]; set sign -1 }
+  }
+  expr {$inner ? $sign * $NOTCH_PIN_INSET : 0.0}
+}
+
 # Each pin reaches 0.4 um in from its edge. The die is a polygon, so pins are
 # drawn at their place on the notch's edges rather than pushed to the outline's
 # bounding box.
@@ -122,6 +137,7 @@ foreach group $PIN_GROUPS {
   for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $slots [expr {int($i * $step)}]] side line at layer
     set width [dict get $pin_widths $layer]
+    set line [expr {$line - [notch_inset $side $line]}]
     switch $side {
       east  { set location [list [expr {$line - $pin_length / 2}] $at]; set size [list $pin_length $width] }
       west  { set location [list [expr {$line + $pin_length / 2}] $at]; set size [list $pin_length $width] }

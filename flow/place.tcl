@@ -13,14 +13,6 @@ run_hook place
 global_placement -timing_driven -density $PLACE_DENSITY
 
 # ----------------------------------------------------------------------------
-# Macro orientation
-# ----------------------------------------------------------------------------
-source flow/face.tcl
-if {$turned > 0} {
-  global_placement -timing_driven -incremental -density $PLACE_DENSITY
-}
-
-# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source flow/stitch.tcl
@@ -31,12 +23,15 @@ source flow/stitch.tcl
 # The functional constraints hold scan_en and test_mode at 0, so repair
 # would see constant nets and leave every scan flop on one scan_en net. They
 # are let go for the buffering of slew and load, and held again for timing.
+# Setup repair would take out the port buffers, which sign-off wants at every
+# switching port, so it is told to remove no buffer here and in every later
+# stage.
 estimate_parasitics -placement
 buffer_ports
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -setup -setup_margin $SETUP_MARGIN -skip_buffer_removal
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -39,6 +39,13 @@ TOP_PIN_SIDES = [
     (r"^(axi|pwr|scan|test)_|^(core|ctl)_(clk|rst_n)$", {"west"}),
 ]
 
+# Pins keep this far from every corner of the die, where the pins of two
+# edges would meet. A pin on a notch edge stands clear of the notch, which the
+# router counts as an obstruction: its centre lies more than half a pin
+# length (0.2 um) and the largest end-of-line keep-out (0.05 um) inside.
+PIN_CORNER_CLEARANCE = 2.0
+NOTCH_PIN_DEPTH = 0.25
+
 # The partition's pins face the ROB region, whose lower boundary lies at
 # y = 45 um, on the 8.64 um floorplan grid at 43.2 um.
 PARTITION_PIN_SIDE = "east"
@@ -238,6 +245,16 @@ def check_pins(report, level, design):
         if edge is None:
             problems.append(f"{port.name} at ({port.x:.3f}, {port.y:.3f}) lies on no die edge")
             continue
+        corner = min(math.hypot(port.x - x, port.y - y) for x, y in design.die)
+        if corner < PIN_CORNER_CLEARANCE:
+            problems.append(f"{port.name} at ({port.x:.3f}, {port.y:.3f}) lies {corner:.3f} um from a corner "
+                            f"of the die, at least {PIN_CORNER_CLEARANCE} wanted")
+        if edge["name"].startswith("notch"):
+            (x1, y1), (x2, y2) = edge["from"], edge["to"]
+            depth = abs(port.x - x1) if x1 == x2 else abs(port.y - y1)
+            if depth <= NOTCH_PIN_DEPTH:
+                problems.append(f"{port.name} at ({port.x:.3f}, {port.y:.3f}) touches the notch: its centre "
+                                f"lies {depth:.3f} um inside, over {NOTCH_PIN_DEPTH} wanted")
         if level == "shehnai_rob":
             wanted = None
             for pattern, sides in TOP_PIN_SIDES:

@@ -83,7 +83,7 @@ report_scenes tree
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
+repair_timing -setup -setup_margin $CTS_SETUP_MARGIN -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -14,11 +14,16 @@ set_wire_rc -clock -layer M5
 # ----------------------------------------------------------------------------
 # Timing as routed
 # ----------------------------------------------------------------------------
+# What read_sdc prints is kept, so that a constraint that matches nothing is
+# seen by the checks after the flow.
 proc time_routed {label} {
-  global rules
+  global rules out
   extract_parasitics -ext_model_file $rules -for_timing
   set ::clock_tree_built 1
-  read_sdc $::env(FLOW_SDC)
+  with_output_to_variable sdc_text { read_sdc $::env(FLOW_SDC) }
+  set file [open $out/sdc_read.txt w]
+  puts -nonewline $file $sdc_text
+  close $file
   set_propagated_clock [all_clocks]
   report_scenes $label
 }
@@ -59,7 +64,7 @@ if {$misses} {
   # --------------------------------------------------------------------------
   # Setup in the functional mode, hold with scan enable free, as in the
   # stages before.
-  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_buffer_removal
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -114,6 +119,10 @@ save_stage
 # ----------------------------------------------------------------------------
 time_routed eco
 report_cells eco
+with_output_to_variable setup_text { check_setup -verbose }
+set file [open $out/check_setup.txt w]
+puts -nonewline $file $setup_text
+close $file
 report_checks -path_delay max -scenes slow -group_path_count 20 \
   -format full_clock_expanded -digits 1 > $out/setup_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 \

@@ -145,7 +145,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -20,6 +20,7 @@ ci: check-bench flow check-early check-floorplan
 -include flow/flow.mk
 -include flow/route.mk
 -include scripts/checks.mk
+-include tools/gate.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------

@@ -22,7 +22,7 @@ import layout_reader as layout  # noqa: E402
 # other item fails whatever the list holds.
 SCENE_CORNERS = {"slow": "SS", "fast": "FF"}
 METRIC = re.compile(r"^(\S+)\s+(slow|fast)\s+(setup|hold)\s+wns\s+(\S+)\s+tns\s+(\S+)\s*$")
-MARKERS = re.compile(r"^(\S+)\s+listed_router_markers\s+(\d+)")
+MARKERS = re.compile(r"^(\S+)\s+listed_router_markers\s+(\d+)(?:\s+antenna_violations\s+(\d+))?")
 
 
 class Gate:
@@ -188,6 +188,7 @@ def check_metrics(gate, path, mode):
     labels = []
     figures = {}
     markers = {}
+    antennas = {}
     for line in lines:
         match = METRIC.match(line)
         if match:
@@ -199,6 +200,8 @@ def check_metrics(gate, path, mode):
         match = MARKERS.match(line)
         if match:
             markers[match.group(1)] = int(match.group(2))
+            if match.group(3) is not None:
+                antennas[match.group(1)] = int(match.group(3))
     if not labels:
         raise layout.LayoutError(f"{path}: no slack figures")
     label = labels[-1]
@@ -208,6 +211,12 @@ def check_metrics(gate, path, mode):
         count = markers[label]
         gate.item("router markers", f"{gate.level}:routing:markers", count > 0,
                   f"{count} markers listed by the router ({label})", may_stand=True)
+    if label not in antennas:
+        gate.broken("antennas", f"{path} gives no antenna count for '{label}'")
+    else:
+        count = antennas[label]
+        gate.item("antennas", f"{gate.level}:antenna:violations", count > 0,
+                  f"{count} antenna violations ({label})", may_stand=True)
     for scene, corner in SCENE_CORNERS.items():
         for check in ("setup", "hold"):
             figure = figures.get((label, scene, check))

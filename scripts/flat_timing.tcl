@@ -45,17 +45,17 @@ read_parasitics
 
 # A net that crosses the partition's boundary is stitched from both SPEF
 # files, which the timer cannot join by resistors, so it counts as partly
-# annotated. Such nets are allowed and counted; any other driver of a loaded
+# annotated. Such nets are allowed and counted. Any other driver of a loaded
 # net must have parasitics.
 proc driver_net {name} {
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+  if {$pin ne ""} {
+    return [get_nets -quiet -of_objects $pin]
   }
-  if {$pin eq ""} {
+  if {[get_ports -quiet $name] eq ""} {
     error "annotation report names $name, which is neither a pin nor a port"
   }
-  return [get_nets -quiet -of_objects $pin]
+  return [get_nets -quiet $name]
 }
 
 proc driver_kind {name} {
@@ -68,9 +68,8 @@ proc driver_kind {name} {
   }
   set port_pin [get_pins -quiet [get_full_name $net]]
   if {$port_pin ne "" && [get_property $port_pin is_hierarchical]} { return boundary }
-  foreach port [get_ports -quiet -of_objects $net] {
-    if {[get_property $port direction] eq "output"} { incr loads }
-  }
+  set port [get_ports -quiet [get_full_name $net]]
+  if {$port ne "" && [get_property $port direction] eq "output"} { incr loads }
   return [expr {$loads ? "inner" : "unloaded"}]
 }
 

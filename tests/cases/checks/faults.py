@@ -248,6 +248,14 @@ def layout_faults(arguments, trial):
     folder = plant("markers", "metrics.txt", more_markers)
     trial.expect("router markers unlisted", "router markers", command(folder, pending=bare_path), before)
 
+    def antennas(text):
+        lines = text.splitlines()
+        label = [line.split()[0] for line in lines if " setup " in line][-1]
+        lines.append(f"{label:12} listed_router_markers 0  antenna_violations 2")
+        return "\n".join(lines) + "\n"
+    folder = plant("antennas", "metrics.txt", antennas)
+    trial.expect("antenna violations unlisted", "antennas", command(folder, pending=bare_path), before)
+
     def negative(text):
         lines = text.splitlines()
         label = [line.split()[0] for line in lines if " setup " in line][-1]

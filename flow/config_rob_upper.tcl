@@ -44,9 +44,10 @@ set MACRO_COLUMNS {
 # Pins
 # ----------------------------------------------------------------------------
 # Every pin lies on the east edge facing the ROB region, between the ROB and
-# LSQ boundary and the control region.
+# LSQ boundary and the control region. The range ends 4.32 um short of the
+# north-east corner, where the top's wires from the last pins turn north.
 set PIN_GROUPS {
-  {{*} {{east 25.92 60.48 129.6}}}
+  {{*} {{east 25.92 60.48 125.28}}}
 }
 
 # ----------------------------------------------------------------------------
@@ -72,6 +73,17 @@ set CORE_CONNECTS {
   {M2 M5 {}}
   {M5 M6 {}}
   {M6 M7 0.078}
+}
+
+# Straps over each register file, from its own origin. M5 straps every
+# 1.08 um cross each of its M4 supply stripes six times for each rail. M6
+# straps there as well did not route with the pins on the east edge.
+set MACRO_STRAPS {
+  {M5 0.120 0.072 1.080 0.300}
+}
+set MACRO_CONNECTS {
+  {M4 M5 {}}
+  {M5 M6 {}}
 }
 
 # Three VDD_SW bumps on the partition's centre line, and ground between them

@@ -53,12 +53,32 @@ foreach connect $CORE_CONNECTS {
 # ----------------------------------------------------------------------------
 # Macro grids
 # ----------------------------------------------------------------------------
-# The register files have their supply pins on M4 under the core's M5 straps,
-# which pass over them. The grid's halo stays inside the rows' halo, so that
-# the straps still reach the rails of the rows next to the macros.
+# The register files draw their current through eleven or more M4 stripes
+# of each supply, which the core's M5 straps cross only once or twice. Their
+# own grid puts straps over them at a finer pitch, joined to the stripes
+# below and to the core's straps above. The grid's halo stays inside the
+# rows' halo, so that the core's straps still reach the rails of the rows
+# next to the macros.
+# A level whose settings give none keeps the plain M4 to M5 joins.
+if {![info exists MACRO_STRAPS]} {
+  set MACRO_STRAPS   {}
+  set MACRO_CONNECTS {{M4 M5 {}}}
+}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_.*} \
   -halo 0.1
-add_pdn_connect -grid sram -layers {M4 M5}
+foreach strap $MACRO_STRAPS {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid sram -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset -nets [list $POWER_NET $GROUND_NET]
+}
+foreach connect $MACRO_CONNECTS {
+  lassign $connect lower upper cut_pitch
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid sram -layers [list $lower $upper]
+  } else {
+    add_pdn_connect -grid sram -layers [list $lower $upper] -cut_pitch $cut_pitch
+  }
+}
 
 # A partition's own grid ends in pins on its top supply layer; the top joins
 # it there with straps of the partition's rail and ground. Its straps reach
@@ -84,6 +104,80 @@ foreach grid $BLOCK_GRIDS {
 }
 
 pdngen -skip_trim
+
+# ----------------------------------------------------------------------------
+# Straps and supply pins inside the die
+# ----------------------------------------------------------------------------
+# pdngen runs straps half a rail past the core, which is the die in a
+# partition. A strap end past the die with no via of its net on it is cut
+# back to the die, and the supply pins with it. Ends under a rail's via
+# stack stay, since cutting them leaves the stack's pads outside alone.
+set die [$block getDieArea]
+
+proc inside_die {box} {
+  global die
+  list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+       [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]
+}
+
+proc same_box {box rect} {
+  expr {$rect eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}
+}
+
+proc via_past_die {vias layer rect} {
+  global die
+  lassign $rect x1 y1 x2 y2
+  foreach via $vias {
+    lassign $via via_layers vx1 vy1 vx2 vy2
+    if {$layer ni $via_layers} { continue }
+    if {$vx2 < $x1 || $vx1 > $x2 || $vy2 < $y1 || $vy1 > $y2} { continue }
+    if {$vx1 < [$die xMin] || $vy1 < [$die yMin] || $vx2 > [$die xMax] || $vy2 > [$die yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set clipped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} { continue }
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} { continue }
+      set via_layers {}
+      foreach shape [$box getViaBoxes] {
+        lappend via_layers [[$shape getTechLayer] getName]
+      }
+      lappend vias [list $via_layers [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} { continue }
+      set layer [$box getTechLayer]
+      set inside [inside_die $box]
+      if {[same_box $box $inside]} { continue }
+      if {[via_past_die $vias [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} { continue }
+      odb::dbSBox_create $swire $layer {*}$inside [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr clipped
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set inside [inside_die $box]
+        if {[same_box $box $inside]} { continue }
+        set layer [$box getTechLayer]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer {*}$inside
+        incr clipped
+      }
+    }
+  }
+}
+puts "Supply shapes cut back to the die: $clipped"
 
 # ----------------------------------------------------------------------------
 # Joins across a partition's edge

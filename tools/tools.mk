@@ -28,8 +28,9 @@ PICTURE      ?= openroad
 PICTURE_RUN   = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_splash -threads $(THREADS) -exit
 
 # Flat timing of both levels. scripts/flat_timing.tcl keeps to OpenROAD's own
-# timing commands, so openroad or sta can run it too. The layout tool times
-# the flat top in about 20 seconds for each mode and corner.
+# timing commands, and sta runs it too, in 6 minutes a mode and corner against
+# about 20 seconds in the layout tool. openroad would need the LEF views read
+# before the netlists are linked.
 TIMER        ?= laypnr
 TIMER_RUN     = $(TIMER) -no_splash -threads $(CHECK_THREADS) -exit
 

@@ -7,8 +7,10 @@
     scripts/bump_sources.py LEVEL GRID.def BUMPS.csv > signoff/LEVEL.bumps.toml
 
 BUMPS.csv is the flow's bump map (net, x_um, y_um). A bump's pad is 16 um
-square, and it feeds every strap of its net on the net's highest layer that
-passes under the pad, at the strap's crossing with the pad's centre line.
+square and holds every strap of its net on the net's highest layer that
+passes under it along the whole length under the pad. Each such strap gets
+feed points on its centre line every STEP um across the pad, so that the
+drop analysis sees the pad's contact rather than one point of it.
 A bump with no strap of its net below it is an error, as is a net of the
 map that has no special wires.
 """
@@ -22,6 +24,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_reader as layout  # noqa: E402
 
 PAD = 16.0
+STEP = 4.0
 
 
 def feed_points(wires, layer_order, x, y):
@@ -30,16 +33,25 @@ def feed_points(wires, layer_order, x, y):
         return None, []
     layer = layer_order[top]
     half = PAD / 2
+    offsets = [step * STEP for step in range(-int(half // STEP), int(half // STEP) + 1)]
     points = set()
     for wire_layer, width, (x1, y1), (x2, y2) in wires:
         if wire_layer != layer:
             continue
         if abs(x1 - x2) < 1e-6:
-            if abs(x1 - x) <= half and min(y1, y2) <= y + half and max(y1, y2) >= y - half:
-                points.add((round(x1, 3), round(min(max(y, min(y1, y2)), max(y1, y2)), 3)))
+            if abs(x1 - x) > half:
+                continue
+            low, high = min(y1, y2), max(y1, y2)
+            for offset in offsets:
+                if low <= y + offset <= high:
+                    points.add((round(x1, 3), round(y + offset, 3)))
         elif abs(y1 - y2) < 1e-6:
-            if abs(y1 - y) <= half and min(x1, x2) <= x + half and max(x1, x2) >= x - half:
-                points.add((round(min(max(x, min(x1, x2)), max(x1, x2)), 3), round(y1, 3)))
+            if abs(y1 - y) > half:
+                continue
+            low, high = min(x1, x2), max(x1, x2)
+            for offset in offsets:
+                if low <= x + offset <= high:
+                    points.add((round(x + offset, 3), round(y1, 3)))
     return layer, sorted(points)
 
 

@@ -5,6 +5,7 @@
 """Static IR drop of each supply net of a placed DEF, as an estimate.
 
     scripts/ir_estimate.py LEVEL PLACED.def BUMPS.csv --logic-mw P [--partition-mw Q]
+                           [--macro-mw MASTER=MW ...] [--feed bumps|pins]
                            [--settings FILE] [--lef EXTRA.lef ...]
 
 The grid is the DEF's special wiring. M1 and M2 rails of a row are joined
@@ -12,9 +13,9 @@ along their length and taken as one rail. Every crossing of two layers
 that the flow's settings connect is a node with a via stack between them;
 wires between nodes are sheet resistance times length over width. Cells
 draw the logic power P in proportion to their area, at the nearest nodes of
-their row's rail; each register file draws the specification's figure at
-its supply stripes, joined to the straps that cross them, and a placed
-partition draws Q at the nodes over it.
+their row's rail; each register file draws the specification's figure
+(or that of --macro-mw) at its supply stripes, joined to the straps that
+cross them, and a placed partition draws Q at the nodes over it.
 Nodes under a bump's 16 um pad are held at the supply. The drop is solved
 by conjugate gradients and given against 0.70 V, the typical corner's
 supply, at which sign-off takes power.
@@ -22,8 +23,10 @@ supply, at which sign-off takes power.
 This is an estimate, not sign-off's figure: power is a share of the plan's
 figure rather than the workload's, and sheet and via resistances are the
 platform's extraction values, below. Given sign-off's own power on the
-routed partition, it read 4.60% and 3.25% where sign-off read 3.79% and
-3.82% (VDD_SW, VSS).
+routed partition (--macro-mw fakeregfile_32x46=7.557), it read 4.60% and
+3.25% where sign-off read 3.79% and 3.82% (VDD_SW, VSS), and 1.96% and
+1.55% where sign-off read 1.41% and 1.25% once the register files had M5
+straps of their own.
 """
 
 import argparse
@@ -43,9 +46,10 @@ SUPPLY = 0.70
 PAD = 16.0
 
 # Sheet resistance in ohms a square: the platform's resistance per micron
-# at minimum width (M8 and M9 from its extraction rules), times that width.
+# at minimum width, times that width. The platform gives M8 and M9 none;
+# they take M7's figure, as sign-off's drop analysis does.
 SHEET = {"M1": 1.268, "M2": 0.832, "M3": 0.654, "M4": 0.487, "M5": 0.463,
-         "M6": 0.380, "M7": 0.401, "M8": 0.336, "M9": 0.356}
+         "M6": 0.380, "M7": 0.401, "M8": 0.401, "M9": 0.401}
 # Ohms for one cut between a layer and the next one up, and the cut pitch.
 CUT = {"M1": 17.2, "M2": 17.2, "M3": 17.2, "M4": 11.8, "M5": 11.8,
        "M6": 8.2, "M7": 8.2, "M8": 6.3}
@@ -263,6 +267,8 @@ def main():
     parser.add_argument("bumps_csv")
     parser.add_argument("--logic-mw", type=float, required=True, help="power of this level's cells")
     parser.add_argument("--partition-mw", type=float, default=0.0, help="power of a placed partition")
+    parser.add_argument("--macro-mw", action="append", default=[], metavar="MASTER=MW",
+                        help="power of each instance of a register file, in place of the specification's")
     parser.add_argument("--feed", choices=["bumps", "pins"], default="bumps",
                         help="hold the nodes under the bumps, or every node of the net's top layer")
     parser.add_argument("--map", help="write every node's drop to this CSV file")
@@ -270,6 +276,18 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     arguments = parser.parse_args()
     drops = []
+
+    macro_mw = dict(MACRO_MW)
+    for item in arguments.macro_mw:
+        master, _, value = item.partition("=")
+        if master not in macro_mw:
+            print(f"FAIL  --macro-mw: {master} is not a register file of the floorplan")
+            return 1
+        try:
+            macro_mw[master] = float(value)
+        except ValueError:
+            print(f"FAIL  --macro-mw: {item} gives no power in mW")
+            return 1
 
     try:
         settings_path = arguments.settings or f"flow/config_{arguments.level}.tcl"
@@ -322,6 +340,7 @@ def main():
     print(f"Loads: cells {arguments.logic_mw:.2f} mW over {cell_area:.1f} um2, "
           f"{len(blocks)} macros, partition {arguments.partition_mw:.2f} mW, supply {SUPPLY:.2f} V, "
           f"fed at the {arguments.feed}")
+    print("Register files: " + ", ".join(f"{name} {value:g} mW" for name, value in sorted(macro_mw.items())))
     print()
     print(f"{'Net':8} {'Nodes':>8} {'Bumps':>6} {'Load mA':>8} {'Worst mV':>9} {'Worst %':>8} {'Mean %':>7}  Worst at")
     results = {}
@@ -362,7 +381,7 @@ def main():
             if master.name in MACRO_MW:
                 if not serves_cells:
                     continue
-                amps = MACRO_MW[master.name] * 1e-3 / SUPPLY
+                amps = macro_mw[master.name] * 1e-3 / SUPPLY
             else:
                 if net == settings.get("POWER_NET"):
                     continue

@@ -43,7 +43,9 @@ module power_off_monitor;
   // random values in the simulator. Once the reset has acted at an edge of
   // each clock, every RTL register still unknown takes a random value, as it
   // would at power-on. The register files are filled once the registers that
-  // drive their enables are known, and the checks start at the next cycle.
+  // drive their enables are known. A register file read at the edge of its
+  // own write returns X, which random enables and addresses can do before
+  // the reset, so the checks start three cycles later, still in reset.
   initial begin
     cycles          = 0;
     forced_cycles   = 0;
@@ -64,6 +66,7 @@ module power_off_monitor;
     @(negedge core_clk);
     seed_release();
     seed_macros();
+    repeat (3) @(negedge core_clk);
     if (core_rst_n !== 1'b0)
       $error("XPROP: the core reset ended before the random start was loaded");
     checking = 1;

@@ -74,7 +74,7 @@ $(GATE_DIR)/scan-rob_upper/chains.svh: tb/gate/design_state.py $(GATE_UPPER_NETL
 # ----------------------------------------------------------------------------
 GATE_RTL_SOURCES     = +incdir+rtl $(GATE_MODELS) $(GATE_RTL)
 GATE_NETLIST_SOURCES = $(GATE_MODELS) $(GATE_UPPER_NETLIST) $(GATE_TOP_NETLIST)
-GATE_BENCH_SOURCES   = +incdir+tb tb/shehnai_rob_tb.sv
+GATE_BENCH_SOURCES   = +incdir+tb tb/shehnai_rob_tb.sv +seed=$(GATE_SEED)
 
 # ----------------------------------------------------------------------------
 # 1. VDD_SW off: partition outputs X, always-on state and outputs known
@@ -148,9 +148,9 @@ gate-scan-netlist: $(GATE_DIR)/cells/done $(GATE_DIR)/scan-shehnai_rob/chains.sv
                    $(GATE_DIR)/scan-rob_upper/chains.svh
 	$(call gate_sim,$(GATE_DIR)/scan-rob_upper/scan.log,$(GATE_CELLS) $(GATE_MODELS) \
 	  $(GATE_UPPER_NETLIST) +incdir+$(GATE_DIR)/scan-rob_upper +define+GATE_SCAN_UPPER \
-	  tb/gate/scan_tb.sv --top gate_scan_tb)
+	  tb/gate/scan_tb.sv --top gate_scan_tb +seed=$(GATE_SEED))
 	$(call gate_sim,$(GATE_DIR)/scan-shehnai_rob/scan.log,$(GATE_CELLS) $(GATE_NETLIST_SOURCES) \
-	  +incdir+$(GATE_DIR)/scan-shehnai_rob tb/gate/scan_tb.sv --top gate_scan_tb)
+	  +incdir+$(GATE_DIR)/scan-shehnai_rob tb/gate/scan_tb.sv --top gate_scan_tb +seed=$(GATE_SEED))
 	status=0; for level in rob_upper shehnai_rob; do \
 	  $(GATE_VERDICT) $(GATE_DIR)/scan-$$level/scan.log --pass SCAN || status=1; \
 	done; exit $$status

@@ -2,14 +2,14 @@
 # ---------------------------------------------------------------------------
 # check_layout.py   Gate on the routed layout of one level
 # ---------------------------------------------------------------------------
-"""Usage: scripts/check_layout.py LEVEL --stage DIR --power-netlist FILE [options]
+"""Usage: scripts/check_layout.py LEVEL --stage DIR --power-netlist FILE [--lef EXTRA.lef]
 
-DIR is the last routed stage's folder, with LEVEL.def, metrics.txt,
-check_setup.txt and sdc_read.txt.
+DIR is the last routed stage's folder, with LEVEL.def, check_setup.txt and
+sdc_read.txt. Router markers, antennas and slack of the same stage are
+judged by flow/route.mk against the pending list.
 """
 
 import argparse
-import fnmatch
 import os
 import re
 import sys
@@ -17,36 +17,21 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_reader as layout  # noqa: E402
 
-# Router markers and negative slack may stand open while the pending list
-# has a row for them, by the key of the sign-off check they fall under. Every
-# other item fails whatever the list holds.
-SCENE_CORNERS = {"slow": "SS", "fast": "FF"}
-METRIC = re.compile(r"^(\S+)\s+(slow|fast)\s+(setup|hold)\s+wns\s+(\S+)\s+tns\s+(\S+)\s*$")
-MARKERS = re.compile(r"^(\S+)\s+listed_router_markers\s+(\d+)(?:\s+antenna_violations\s+(\d+))?")
+# Sections of the timing setup report that leave paths untimed. The others,
+# such as ports bounded by set_max_delay alone, are printed as notes.
+SETUP_HEADER = re.compile(r"^Warning: There (?:are|is) (\d+) (.*?)\.?$")
+UNTIMED = re.compile(r"unconstrained endpoint|no clock|combinational loop")
 
 
 class Gate:
-    def __init__(self, level, pending):
+    def __init__(self, level):
         self.level = level
-        self.pending = pending
         self.failures = 0
-        self.open = 0
 
-    def listed(self, key):
-        return [pattern for pattern in self.pending if fnmatch.fnmatchcase(key, pattern)]
-
-    def item(self, name, key, faults, detail, problems=(), may_stand=False):
-        """One item: passes with no fault, stands open where pending lists its key."""
+    def item(self, name, faults, detail, problems=()):
         problems = list(problems)
-        rows = self.listed(key) if faults and may_stand else []
-        if not faults:
-            word = "PASS"
-        elif rows:
-            word = "OPEN"
-            self.open += 1
-            detail += f", listed as {rows[0]}"
-        else:
-            word = "FAIL"
+        word = "FAIL" if faults else "PASS"
+        if faults:
             self.failures += 1
         print(f"{word:4}  {name:20} {detail}")
         for problem in problems[:20]:
@@ -55,21 +40,9 @@ class Gate:
             print(f"      ... and {len(problems) - 20} more")
 
     def broken(self, name, reason):
-        """An item that could not be judged, which no pending row covers."""
+        """An item that could not be judged."""
         self.failures += 1
         print(f"FAIL  {name:20} {reason}")
-
-
-def pending_keys(path):
-    if not os.path.isfile(path):
-        raise layout.LayoutError(f"{path}: no such file")
-    keys = []
-    with open(path) as handle:
-        for line in handle:
-            line = line.strip()
-            if line and not line.startswith("#"):
-                keys.append(line.split()[0])
-    return keys
 
 
 def report_lines(path):
@@ -82,17 +55,33 @@ def report_lines(path):
 # ---------------------------------------------------------------------------
 # Items
 # ---------------------------------------------------------------------------
-def check_reports(gate, stage):
-    for name, file_name, check, what in (
-            ("unconstrained", "check_setup.txt", "constrained", "timing setup"),
-            ("constraint matches", "sdc_read.txt", "sdc", "constraint read")):
-        try:
-            lines = report_lines(os.path.join(stage, file_name))
-        except layout.LayoutError as error:
-            gate.broken(name, str(error))
-            continue
-        gate.item(name, f"{gate.level}:{check}:{name.replace(' ', '_')}", bool(lines),
-                  f"{len(lines)} lines in the {what} report {file_name}", lines)
+def check_setup_report(gate, path):
+    lines = report_lines(path)
+    sections = []
+    for line in lines:
+        header = SETUP_HEADER.match(line)
+        if header:
+            sections.append((header.group(2), int(header.group(1)), []))
+        elif line.startswith(" ") and sections:
+            sections[-1][2].extend(line.split())
+        else:
+            raise layout.LayoutError(f"{path}: unread line '{line}'")
+    faults = []
+    notes = []
+    for text, count, items in sections:
+        if len(items) != count:
+            raise layout.LayoutError(f"{path}: '{text}' lists {len(items)} of {count}")
+        target = faults if UNTIMED.search(text) else notes
+        target.extend(f"{text}: {item}" for item in items)
+    gate.item("unconstrained", bool(faults),
+              f"{len(faults)} untimed endpoints or loops in {os.path.basename(path)}", faults)
+    for note in notes:
+        print(f"      note: {note}")
+
+
+def check_sdc_report(gate, path):
+    lines = report_lines(path)
+    gate.item("constraint matches", bool(lines), f"{len(lines)} warnings while reading the constraints", lines)
 
 
 def check_macros(gate, design, masters):
@@ -143,7 +132,7 @@ def check_macros(gate, design, masters):
                box[1] < other_box[3] - 1e-6 and box[3] > other_box[1] + 1e-6:
                 problems.append(f"{label} overlaps {other}")
         boxes.append((component.name, box))
-    gate.item("macros", f"{gate.level}:placement:macros", bool(problems),
+    gate.item("macros", bool(problems),
               f"{len(blocks)} macros and partitions, {len(problems)} illegal", problems)
 
 
@@ -170,7 +159,7 @@ def check_supplies(gate, netlist_path, masters, supply_nets):
     if not pins:
         gate.broken("supply pins", f"no supply pin found in {netlist_path}")
         return
-    gate.item("supply pins", f"{gate.level}:grid:supply_pins", bool(problems),
+    gate.item("supply pins", bool(problems),
               f"{pins} supply pins of {len(module.instances)} instances, {len(problems)} unconnected", problems)
 
 
@@ -179,54 +168,8 @@ def check_routes(gate, design):
     for name, connections in design.nets.items():
         if len(connections) >= 2 and name not in design.routed_layers:
             unrouted.append(f"{name}: {len(connections)} pins, no wire")
-    gate.item("unrouted nets", f"{gate.level}:routing:unrouted", bool(unrouted),
+    gate.item("unrouted nets", bool(unrouted),
               f"{len(unrouted)} of {len(design.nets)} nets without wires", unrouted)
-
-
-def check_metrics(gate, path, mode):
-    lines = report_lines(path)
-    labels = []
-    figures = {}
-    markers = {}
-    antennas = {}
-    for line in lines:
-        match = METRIC.match(line)
-        if match:
-            label, scene, check, wns, tns = match.groups()
-            if label not in labels:
-                labels.append(label)
-            figures[(label, scene, check)] = (float(wns), float(tns))
-            continue
-        match = MARKERS.match(line)
-        if match:
-            markers[match.group(1)] = int(match.group(2))
-            if match.group(3) is not None:
-                antennas[match.group(1)] = int(match.group(3))
-    if not labels:
-        raise layout.LayoutError(f"{path}: no slack figures")
-    label = labels[-1]
-    if label not in markers:
-        gate.broken("router markers", f"{path} gives no marker count for '{label}'")
-    else:
-        count = markers[label]
-        gate.item("router markers", f"{gate.level}:routing:markers", count > 0,
-                  f"{count} markers listed by the router ({label})", may_stand=True)
-    if label not in antennas:
-        gate.broken("antennas", f"{path} gives no antenna count for '{label}'")
-    else:
-        count = antennas[label]
-        gate.item("antennas", f"{gate.level}:antenna:violations", count > 0,
-                  f"{count} antenna violations ({label})", may_stand=True)
-    for scene, corner in SCENE_CORNERS.items():
-        for check in ("setup", "hold"):
-            figure = figures.get((label, scene, check))
-            name = f"{check} {corner}"
-            if figure is None:
-                gate.broken(name, f"{path} gives no {scene} {check} slack for '{label}'")
-                continue
-            wns, tns = figure
-            gate.item(name, f"{gate.level}:slack:{check}/{mode}/{corner}", wns < 0,
-                      f"WNS {wns:.1f} ps, TNS {tns:.1f} ps in {mode} ({label})", may_stand=True)
 
 
 # ---------------------------------------------------------------------------
@@ -237,13 +180,11 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--stage", required=True, help="last routed stage's folder")
     parser.add_argument("--power-netlist", required=True, help="final netlist with supply pins")
-    parser.add_argument("--mode", default="full_window", help="mode of the flow's constraints")
-    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--lef", action="append", default=[])
     arguments = parser.parse_args()
 
+    gate = Gate(arguments.level)
     try:
-        gate = Gate(arguments.level, pending_keys(arguments.pending))
         masters, _ = layout.read_lefs(layout.kit_lefs() + arguments.lef)
     except (layout.LayoutError, OSError) as error:
         print(f"FAIL  {error}")
@@ -252,7 +193,12 @@ def main():
     print(f"Routed layout of {arguments.level} in {stage}")
     print()
 
-    check_reports(gate, stage)
+    for name, judge, file_name in (("unconstrained", check_setup_report, "check_setup.txt"),
+                                   ("constraint matches", check_sdc_report, "sdc_read.txt")):
+        try:
+            judge(gate, os.path.join(stage, file_name))
+        except layout.LayoutError as error:
+            gate.broken(name, str(error))
     try:
         design = layout.read_def(os.path.join(stage, f"{arguments.level}.def"))
         check_macros(gate, design, masters)
@@ -267,16 +213,12 @@ def main():
         check_supplies(gate, arguments.power_netlist, masters, supplies)
     except (layout.LayoutError, OSError, ValueError) as error:
         gate.broken("supply pins", str(error))
-    try:
-        check_metrics(gate, os.path.join(stage, "metrics.txt"), arguments.mode)
-    except (layout.LayoutError, OSError, ValueError) as error:
-        gate.broken("metrics", str(error))
 
     print()
     if gate.failures:
-        print(f"FAIL  {gate.failures} items failed, {gate.open} open on the pending list")
+        print(f"FAIL  {gate.failures} items failed")
         return 1
-    print(f"PASS  {gate.open} items open on the pending list, the rest clean")
+    print("PASS  constraints, macros, supplies and routes of the routed layout")
     return 0
 
 

@@ -175,19 +175,15 @@ def layout_faults(arguments, trial):
     os.makedirs(base, exist_ok=True)
     def_path = os.path.join(arguments.stage, f"{level}.def")
     shutil.copy(def_path, os.path.join(base, f"{level}.def"))
-    shutil.copy(os.path.join(arguments.stage, "metrics.txt"), os.path.join(base, "metrics.txt"))
+    # The two reports start empty here, so that a planted line is judged on
+    # its own. check-layout judges the real ones.
     for name in ("check_setup.txt", "sdc_read.txt"):
-        source = os.path.join(arguments.stage, name)
-        if os.path.isfile(source):
-            shutil.copy(source, os.path.join(base, name))
-        else:
-            print(f"note: {source} is missing, so the selftest starts from an empty one")
-            write(os.path.join(base, name), "")
+        write(os.path.join(base, name), "")
     lefs = [item for lef in arguments.lef for item in ("--lef", lef)]
     check = [os.path.join(SCRIPTS, "check_layout.py"), level]
 
-    def command(stage, power=arguments.power_netlist, pending=arguments.pending):
-        return check + ["--stage", stage, "--power-netlist", power, "--pending", pending] + lefs
+    def command(stage, power=arguments.power_netlist):
+        return check + ["--stage", stage, "--power-netlist", power] + lefs
 
     before = baseline(command(base))
 
@@ -230,39 +226,12 @@ def layout_faults(arguments, trial):
                        changed(power, planted, "supply"))
     trial.expect("supply pin left open", "supply pins", command(base, power=power_path), before)
 
-    folder = plant("unconstrained", "check_setup.txt", lambda text: text + "planted: endpoint u_planted/D is unconstrained\n")
+    folder = plant("unconstrained", "check_setup.txt",
+                   lambda text: text + "Warning: There is 1 unconstrained endpoint.\n  u_planted/D\n")
     trial.expect("unconstrained endpoint", "unconstrained", command(folder), before)
 
-    folder = plant("sdc", "sdc_read.txt", lambda text: text + "planted: port 'planted_port' not found\n")
+    folder = plant("sdc", "sdc_read.txt", lambda text: text + "[WARNING] port 'planted_port' not found.\n")
     trial.expect("constraint matching nothing", "constraint matches", command(folder), before)
-
-    pending = read(arguments.pending)
-    bare = "".join(line for line in pending.splitlines(keepends=True) if not line.startswith(f"{level}:"))
-    bare_path = write(os.path.join(arguments.work, "layout_pending", "pending"), bare)
-
-    def more_markers(text):
-        lines = text.splitlines()
-        label = [line.split()[0] for line in lines if " setup " in line][-1]
-        lines.append(f"{label:12} listed_router_markers 3  antenna_violations 0")
-        return "\n".join(lines) + "\n"
-    folder = plant("markers", "metrics.txt", more_markers)
-    trial.expect("router markers unlisted", "router markers", command(folder, pending=bare_path), before)
-
-    def antennas(text):
-        lines = text.splitlines()
-        label = [line.split()[0] for line in lines if " setup " in line][-1]
-        lines.append(f"{label:12} listed_router_markers 0  antenna_violations 2")
-        return "\n".join(lines) + "\n"
-    folder = plant("antennas", "metrics.txt", antennas)
-    trial.expect("antenna violations unlisted", "antennas", command(folder, pending=bare_path), before)
-
-    def negative(text):
-        lines = text.splitlines()
-        label = [line.split()[0] for line in lines if " setup " in line][-1]
-        lines.append(f"{label:12} slow  setup  wns     -12.0  tns       -40.0")
-        return "\n".join(lines) + "\n"
-    folder = plant("slack", "metrics.txt", negative)
-    trial.expect("negative slack unlisted", "setup SS", command(folder, pending=bare_path), before)
 
 
 # ---------------------------------------------------------------------------
@@ -308,7 +277,6 @@ def main():
     parser.add_argument("--placed-def")
     parser.add_argument("--stage")
     parser.add_argument("--power-netlist")
-    parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"))
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--top")
     parser.add_argument("--partition")

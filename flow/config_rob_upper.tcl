@@ -103,8 +103,11 @@ set SCAN_EXCLUDE  {}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# Placement repair aims 20 ps past zero. The commit loop's crossing
+# (head_row_hot to head_valid, 223 ps from pin to pin) lost 4 to 8 ps to
+# routing behind a buffer on every port, and came out at -3.1 ps without it.
 set PLACE_DENSITY  0.70
-set SETUP_MARGIN   0
+set SETUP_MARGIN   20
 
 # ----------------------------------------------------------------------------
 # Reports

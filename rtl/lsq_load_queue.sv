@@ -74,6 +74,7 @@ module lsq_load_queue
   output logic                              lsq_fault_valid,
   output logic [ROB_IDX_W-1:0]              lsq_fault_rob_idx,
   output logic [RECORD_IDX_W-1:0]           lsq_fault_record,
+  output logic                              lsq_fault_pending,
 
   // Disable bits
   input  logic                              reg_dis_write,
@@ -628,6 +629,10 @@ module lsq_load_queue
 
   // The store queue's request is taken at once, so it never waits on the LQ.
   assign sq_fault_ack = sq_fault_req;
+
+  // Commit holds retirement while a fault is on its way to the ROB status,
+  // so that an error found before its micro-op retires stays precise.
+  assign lsq_fault_pending = sq_fault_req | (|error_pending) | lsq_fault_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -25,6 +25,7 @@ module rob_commit
   input  logic [ROW_W-1:0]                  tail_row,
   input  logic                              wrap_half,
   input  logic                              pointer_reset,
+  input  logic                              retire_hold,
 
   // Payload write into the lower macros, payload read of both halves
   input  logic                              pl_wr_valid,
@@ -196,6 +197,7 @@ module rob_commit
   logic [ROB_SLOTS-1:0]                   head_complete;
   logic [ROB_SLOTS-1:0]                   head_exc;
   logic                                   head_allocated;
+  logic                                   head_open;
   logic [ROB_SLOTS-1:0]                   slot_done;
   logic [ROB_SLOTS-1:0]                   slot_fault;
   logic [ROB_SLOTS-1:0]                   done_run;
@@ -212,11 +214,15 @@ module rob_commit
   assign head_exc = head_q[ROW_W-1] ? up_head_exc : lo_head_exc;
   assign head_allocated = |(row_busy & head_hot_q);
 
+  // An LQ or SQ entry fault reaches the status three cycles after it is
+  // found, so the head row neither retires nor stops while one is on its way.
+  assign head_open = head_allocated & ~retire_hold;
+
   // Retire count
   always_comb begin
     for (int k = 0; k < ROB_SLOTS; k++) begin
-      slot_done[k] = retired_q[k] | (head_allocated & (~head_valid[k] | (head_complete[k] & ~head_exc[k] & cur_good & cur_ok[k])));
-      slot_fault[k] = head_allocated & head_valid[k] & cur_good & (head_exc[k] | ~cur_ok[k]);
+      slot_done[k] = retired_q[k] | (head_open & (~head_valid[k] | (head_complete[k] & ~head_exc[k] & cur_good & cur_ok[k])));
+      slot_fault[k] = head_open & head_valid[k] & cur_good & (head_exc[k] | ~cur_ok[k]);
     end
   end
 

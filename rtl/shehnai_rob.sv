@@ -398,6 +398,11 @@ module shehnai_rob
   logic                    commit_valid;
   logic [ROW_W-1:0]        commit_row;
   logic [ROB_SLOTS-1:0]    commit_mask;
+  logic                    lsq_fault_pending;
+  logic                    retire_hold;
+
+  // The last stage of an entry fault is the status set register
+  assign retire_hold = lsq_fault_pending | set_mark_valid[ST_PIPES];
 
   rob_commit u_commit (
     .clk                (core_clk),
@@ -417,6 +422,7 @@ module shehnai_rob
     .tail_row           (tail_row),
     .wrap_half          (wrap_half),
     .pointer_reset      (pointer_reset),
+    .retire_hold        (retire_hold),
     .pl_wr_valid        (pl_wr_valid),
     .pl_wr_row          (pl_wr_row),
     .pl_wr_data         (pl_wr_data),
@@ -647,6 +653,7 @@ module shehnai_rob
     .lsq_fault_valid   (lsq_fault_valid),
     .lsq_fault_rob_idx (lsq_fault_rob_idx),
     .lsq_fault_record  (lsq_fault_record),
+    .lsq_fault_pending (lsq_fault_pending),
     .reg_dis_write     (reg_dis_write),
     .reg_dis_word      (reg_dis_word),
     .reg_dis_data      (reg_dis_data),

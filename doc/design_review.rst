@@ -279,9 +279,9 @@ Changes after the plan
 ======================
 
 Two changes to the architecture were made during design. Each is entered
-below with a case worked through it. Neither has yet had a review by people
-who had no part in it, which the requirements ask for, so each stays open
-until it has.
+below with a case worked through it. C-1 has since had the independent
+review that the requirements ask for (see `Review of C-1`_). C-2 has not,
+so it stays open until it has.
 
 .. list-table:: Changes after the plan
    :header-rows: 1
@@ -318,3 +318,116 @@ until it has.
        67 between the sustained rate and the cell ceiling.
      - Runs U1 and U2, run record "rob_upper placement" (placement only). Top
        placement by region (planned).
+
+Review of C-1
+=============
+
+Change C-1 was reviewed against the specification, the interface and the
+RTL of ``rob_dispatch``, ``rob_row_pc`` and ``rob_commit``, following the
+power sequence and the commit path. The cases below were worked through it.
+No defect was found, and C-1 is closed.
+
+.. list-table:: Review of C-1
+   :header-rows: 1
+   :widths: 7 30 8 27 28
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Test or run
+   * - C-1.1
+     - After power-up a group of eight starts in row 40, whose slots 5 to 7
+       are disabled, and spills three micro-ops into row 41. The first of
+       them faults.
+     - None
+     - Row 41 takes the group PC from dispatch's group register in the
+       cycle after row 40. No group can replace that register in between,
+       because ``disp_ready`` is low and an empty-row skip waits for the
+       spill write. The restart PC is row 41's group PC plus the next offset
+       of row 40 slot 4, as specified.
+     - Bench tests ``disable`` (spills over disabled slots in both halves)
+       and ``power`` check the restart PC of every exception against the
+       model. Whether their runs fault the first micro-op of a spill row was
+       not checked.
+   * - C-1.2
+     - Rows 32 to 63 keep the PCs of the last full window while VDD_SW is
+       off, and the head reaches row 33 soon after power-up.
+     - None
+     - A row's PC is written in the cycle of its payload write, and commit
+       reads a row only once that write has settled, so a stale PC is never
+       used.
+     - Bench test ``power``, groups in the upper rows after each power-up.
+   * - C-1.3
+     - Rows 44 and 45 together hold fewer than eight enabled slots, so row
+       44 is allocated empty. Its PC is written from ``disp_pc`` while the
+       port is idle, which can be unknown in a four-state simulation.
+     - Low
+     - Commit never stops in a row without a valid slot, and the next
+       micro-op starts a group in the next row, so the value is never read.
+       The unknown comes from an idle input port and not from the switched
+       half. The group PC flops have no reset, so a four-state check of
+       always-on flops must allow an unknown in them until their row is
+       written.
+     - Not simulated. Four-state run with VDD_SW off: planned.
+   * - C-1.4
+     - Timing, clamps and supply of the moved registers.
+     - Low
+     - The head PC is a 64-to-1 selection of 48 bits from the registered
+       head, taken in the cycle after commit stops and registered, so it is
+       outside the commit loop. Nothing in ``rob_row_pc`` comes from the
+       partition, so no clamp is needed, and in the half window the clock
+       gates of rows 32 to 63 stay closed. The 1,536 flops and 32 clock
+       gates load VDD in the ROB region, the rail that misses its IR share,
+       but each row is clocked only when written.
+     - Top placement by region and IR of the routed top (planned).
+
+Findings during design
+======================
+
+The findings below were raised against the RTL after the reviews. Each names
+the case that failed, the fix and the run that covers it.
+
+.. list-table:: Findings during design
+   :header-rows: 1
+   :widths: 7 30 8 27 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - D-1
+     - The clamp enable ``iso_open`` drives 400 clamps, and its path through
+       them into the payload bank registers of ``rob_commit`` missed a cycle
+       by 53.5 ps at one placement of the top.
+     - Medium
+     - The enable changes only in the close and open steps of the power
+       sequence. Then no row from 32 to 63 is allocated or written, the head
+       lies in rows 0 to 31 and BIST is idle, so no register uses a clamp
+       output at the first edge after a change. The path through the clamps
+       has two cycles in the full-window constraints.
+     - Assertion ``clamp_enable_settles`` in ``shehnai_rob``, checked in
+       every bench run. The bench passes at both levels at ae02bf5, and the
+       assertion fails on a copy of ``power_ctl`` that closes the clamps
+       before the upper rows drain.
+   * - D-2
+     - A complete load is the oldest micro-op, and its LQ entry takes a bit
+       flip one cycle before the loop can retire it. The error reaches the
+       ROB status three cycles after the entry check registers it, the loop
+       retires the load first, and no exception is raised and no fault is
+       classified. A store in the same window commits and ends as
+       ``cmt_uncorrectable`` instead of a precise exception.
+     - Medium
+     - Commit retires nothing and does not stop while an LQ or SQ entry
+       fault is on its way from the entry check to the status. An error
+       present before the cycle in which the loop retires its micro-op is
+       therefore precise. One that first appears in that cycle counts as an
+       error after commit. A store's completion lands at the same edge as
+       the report of a flip present in its search cycle, so an ordering
+       search that read a flipped address never lets its load retire,
+       before or after this fix.
+     - A copy of the ``faults`` test in which the target load is alone in
+       the ROB and completes one cycle after its injected issue: the load
+       commits without its exception at ae02bf5 and raises code 31 at
+       26eb03f. Bench test with this case: planned.

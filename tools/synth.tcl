@@ -50,7 +50,11 @@ set effort medium
 if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
   set effort $::env(SYNTH_EFFORT)
 }
-synthesize -effort $effort
+# The inner stages guide the equivalence check of the top and leave the
+# netlist as it is.
+set stages $reports/stages
+file delete -force $stages
+synthesize -effort $effort -stages $stages
 
 # ----------------------------------------------------------------------------
 # Reports and netlist

@@ -425,6 +425,9 @@ module shehnai_rob_tb;
   bit          late_completions;
   bit          flush_noise;
   bit          late_directed;
+  bit          wb_reverse;
+  int          wb_rotate;
+  int          st_rotate;
   int          p_gap;
 
   logic [36:0] load_ctr;
@@ -494,6 +497,12 @@ module shehnai_rob_tb;
 
   // register reads
   logic [31:0] rd;
+
+  // last fall of disp_ready, and the BIST start latency found from it
+  bit          ready_prev;
+  int          ready_fall_edge;
+  int          bist_probe_edge;
+  int          bist_delay;
 
   // ==========================================================================
   // Reporting
@@ -1493,6 +1502,28 @@ module shehnai_rob_tb;
       late_sent++;
       used++;
     end
+    // port order of the directed cases: the first micro-op on port
+    // wb_rotate, and with wb_reverse the oldest on the highest port
+    if (wb_rotate != 0 || wb_reverse) begin
+      logic [5:0]  rv;
+      logic [53:0] ridx;
+      logic [5:0]  rex;
+      logic [29:0] rcode;
+      int          q;
+      for (int p = 0; p < 6; p++) begin
+        q = (p + wb_rotate) % 6;
+        if (wb_reverse)
+          q = 5 - q;
+        rv[q]           = v[p];
+        ridx[9*q +: 9]  = idx[9*p +: 9];
+        rex[q]          = ex[p];
+        rcode[5*q +: 5] = code[5*p +: 5];
+      end
+      v    = rv;
+      idx  = ridx;
+      ex   = rex;
+      code = rcode;
+    end
     wb_valid    <= v;
     wb_rob_idx  <= idx;
     wb_exc      <= ex;
@@ -1640,6 +1671,15 @@ module shehnai_rob_tb;
       end
     end
     pend_st = keep;
+
+    // a lone store on pipe 1
+    if (st_rotate != 0) begin
+      v  = {v[0], v[1]};
+      sq = {sq[5:0], sq[11:6]};
+      a  = {a[36:0], a[73:37]};
+      m  = {m[7:0], m[15:8]};
+      d  = {d[63:0], d[127:64]};
+    end
     st_issue  <= v;
     st_sq_idx <= sq;
     st_addr   <= a;
@@ -1856,6 +1896,13 @@ module shehnai_rob_tb;
                      cyc - core_release_edge));
     if (cyc > core_release_edge + 2)
       check_known_outputs();
+
+    if (ready_prev && !disp_ready) begin
+      ready_fall_edge = cyc;
+      if (bist_probe_edge >= 0 && bist_delay < 0)
+        bist_delay = cyc - 1 - bist_probe_edge;
+    end
+    ready_prev = disp_ready;
 
     // what the design showed in the cycle that ends here
     if (spill_pending && cyc == spill_edge + 1 && disp_ready && disp_valid)
@@ -2176,6 +2223,13 @@ module shehnai_rob_tb;
     ordering_exc_count = 0;
     late_sent         = 0;
     late_directed     = 0;
+    wb_reverse        = 0;
+    wb_rotate         = 0;
+    st_rotate         = 0;
+    ready_prev        = 0;
+    ready_fall_edge   = -1;
+    bist_probe_edge   = -1;
+    bist_delay        = -1;
     stores_committed  = 0;
     spills            = 0;
     fwd_hits          = 0;
@@ -2203,7 +2257,7 @@ module shehnai_rob_tb;
     last_drain_active = -1000000;
     ack_q             = 1;
     half_window       = 1;
-    core_rst_edges    = 1;
+    core_rst_edges    = 0;
     ctl_rst_edges     = 0;
     core_release_edge = 1000000;
     first_access      = 0;

@@ -17,6 +17,13 @@
       wait (axi_completed >= id);
     endtask
 
+    static task automatic axi_write_start(input logic [11:0] addr, input logic [31:0] data, output int id);
+      axi_req_t r;
+      r = '{write: 1, addr: addr, data: data, strb: 4'hF, aw_delay: 0, w_delay: 0, b_delay: 0, r_delay: 0};
+      axi_q.push_back(r);
+      id = ++axi_issued;
+    endtask
+
     static task automatic axi_write(input logic [11:0] addr, input logic [31:0] data);
       axi_write_ex(addr, data, 4'hF, 0, 0, 0);
     endtask
@@ -179,12 +186,24 @@
       wait_ack(1, limit);
     endtask
 
+    // pwr_sw_ack falls 22 cycles after the synchronized request is seen
+    // low, and the synchronizer takes two to three cycles
+    localparam int ACK_FALL_MIN = 24;
+    localparam int ACK_FALL_MAX = 25;
+
     static task automatic power_up(input int limit);
+      int edge0;
       @(posedge core_clk);
       pwr_req     = 0;
       pd_req      = 0;
       upper_used  = 0;
+      edge0       = cyc;
       wait_ack(0, limit);
+      if (cyc - edge0 < ACK_FALL_MIN || cyc - edge0 > ACK_FALL_MAX)
+        fail($sformatf("pwr_sw_ack fell %0d cycles after the request pin, %0d to %0d expected", cyc - edge0,
+                       ACK_FALL_MIN, ACK_FALL_MAX));
+      if (trace)
+        $display("%0d pwr_sw_ack fell %0d cycles after the request pin", cyc, cyc - edge0);
     endtask
 
     // ==========================================================================
@@ -441,6 +460,42 @@
         end
         if (n > 100) begin
           fail($sformatf("allocation never offered queue entry %0d", target));
+          return;
+        end
+      end
+    endtask
+
+    // groups of loads or of stores, at most eight, until the micro-op of the
+    // given rank among them is offered queue entry target
+    static task automatic advance_offer(input int kind, input int rank, input int target);
+      group_t g;
+      int     f;
+      int     n;
+      int     offered;
+      int     depth;
+      int     step;
+      hold_dispatch();
+      depth = (kind == KIND_LOAD) ? lq_depth : sq_depth;
+      n = 0;
+      forever begin
+        wait_until_ready(3000);
+        wait_core(2);
+        if (!disp_ready)
+          continue;
+        offered = (kind == KIND_LOAD) ? int'(disp_lq_idx[7*rank +: 7]) : int'(disp_sq_idx[6*rank +: 6]);
+        if (offered == target)
+          return;
+        step = (target - offered + depth) % depth;
+        g = empty_group(step > 8 ? 8 : step);
+        for (int k = 0; k < g.n; k++)
+          if (kind == KIND_LOAD)
+            fresh_load(g, k);
+          else
+            fresh_store(g, k);
+        dispatch_group(g, f);
+        n++;
+        if (n > 40) begin
+          fail($sformatf("allocation never offered queue entry %0d at rank %0d", target, rank));
           return;
         end
       end
@@ -790,6 +845,132 @@
       wait_idle(4000);
     endtask
 
+    // A store of the given rank in its group takes SQ entry 17 and carries
+    // the LQ position of the load after it as its boundary. A late address
+    // for it marks that younger load and leaves the executed load before it
+    // alone.
+    static task automatic case_rank_bound(input int rank, input int lq_pos);
+      group_t      g;
+      int          f;
+      int          count0;
+      logic [36:0] a;
+      wait_idle(4000);
+      a = HOT_BASE + 37'h190 + 37'(lq_pos);
+      advance_offer(KIND_LOAD, 0, (lq_pos + lq_depth - 1) % lq_depth);
+      advance_offer(KIND_STORE, rank, 17);
+      if (int'(disp_lq_idx[13:7]) != lq_pos || int'(disp_sq_idx[6*rank +: 6]) != 17)
+        fail($sformatf("boundary case: LQ %0d and SQ %0d offered, %0d and 17 wanted", disp_lq_idx[13:7],
+                       disp_sq_idx[6*rank +: 6], lq_pos));
+      count0 = ordering_exc_count;
+      g = empty_group(rank + 3);
+      for (int k = 0; k < rank; k++)
+        fresh_store(g, k);
+      g.kind[rank] = KIND_LOAD;
+      g.addr[rank] = a;
+      g.mask[rank] = 8'hFF;
+      g.kind[rank + 1] = KIND_STORE;
+      g.addr[rank + 1] = a;
+      g.mask[rank + 1] = 8'hFF;
+      g.hold[rank + 1] = 1;
+      g.kind[rank + 2] = KIND_LOAD;
+      g.addr[rank + 2] = a;
+      g.mask[rank + 2] = 8'h0F;
+      g.violator[rank + 2] = 1;
+      dispatch_group(g, f);
+      f = f + rank;
+      if (int'(U[slot(f + 1)].sq) != 17 || int'(U[slot(f + 2)].lq) != lq_pos)
+        fail($sformatf("boundary case: store took SQ %0d and load LQ %0d", U[slot(f + 1)].sq, U[slot(f + 2)].lq));
+      wait_done(f, 300);
+      wait_done(f + 2, 300);
+      wait_core(4);
+      release_uop(f + 1, cyc + 2);
+      wait_seq_retired(f + 2, 1000);
+      if (!U[slot(f)].committed)
+        fail($sformatf("boundary case at LQ %0d: the older load did not commit", lq_pos));
+      if (U[slot(f + 2)].exc_code_seen != 30 || ordering_exc_count != count0 + 1)
+        fail($sformatf("boundary case at LQ %0d: the younger load raised code %0d, 30 expected", lq_pos,
+                       U[slot(f + 2)].exc_code_seen));
+      wait_idle(4000);
+    endtask
+
+    // Ordering marks in the upper rows, at every entry, from the store pipes
+    // in turn. The store is the first micro-op of the row, or for slot 0 the
+    // only one of the row before, and is issued after the younger load.
+    static task automatic sweep_ordering_marks();
+      group_t      g;
+      int          f;
+      int          row;
+      int          target;
+      int          sl;
+      int          ld;
+      int          st;
+      int          count0;
+      int          visits [64];
+      int          left;
+      logic [36:0] a;
+      wait_idle(4000);
+      for (int r = 0; r < 64; r++)
+        visits[r] = 0;
+      left = 32 * 8;
+      while (left > 0) begin
+        wait_until_ready(3000);
+        row = row_of(disp_rob_idx[8:0]);
+        a   = HOT_BASE + 37'h200 + 37'(left);
+        if (row >= 32 && visits[row] < 7) begin
+          target = row;
+          sl     = visits[row] + 1;
+          g = empty_group(8);
+          g.kind[0] = KIND_STORE;
+          g.addr[0] = a;
+          g.mask[0] = 8'hFF;
+          g.hold[0] = 1;
+          g.kind[sl] = KIND_LOAD;
+          g.addr[sl] = a;
+          g.mask[sl] = 8'hF0;
+          g.violator[sl] = 1;
+          dispatch_group(g, f);
+          st = f;
+          ld = f + sl;
+        end else if (row >= 31 && row < 63 && visits[row + 1] == 7) begin
+          target = row + 1;
+          sl     = 0;
+          g = empty_group(1);
+          g.kind[0] = KIND_STORE;
+          g.addr[0] = a;
+          g.mask[0] = 8'hFF;
+          g.hold[0] = 1;
+          dispatch_group(g, f);
+          st = f;
+          g = empty_group(8);
+          g.kind[0] = KIND_LOAD;
+          g.addr[0] = a;
+          g.mask[0] = 8'h0F;
+          g.violator[0] = 1;
+          dispatch_group(g, f);
+          ld = f;
+          if (row_of(U[slot(ld)].rob) != target)
+            fail($sformatf("ordering sweep: load in row %0d, row %0d wanted", row_of(U[slot(ld)].rob), target));
+        end else begin
+          g = empty_group(8);
+          dispatch_group(g, f);
+          continue;
+        end
+        count0 = ordering_exc_count;
+        wait_done(ld, 100);
+        st_rotate = (target + sl) % 2;
+        release_uop(st, cyc + 1);
+        wait_issued(st, 100);
+        st_rotate = 0;
+        wait_seq_retired(ld, 300);
+        if (U[slot(ld)].exc_code_seen != 30 || ordering_exc_count != count0 + 1)
+          fail($sformatf("ordering sweep: load at ROB %0d raised code %0d after a store on pipe %0d", U[slot(ld)].rob,
+                         U[slot(ld)].exc_code_seen, (target + sl) % 2));
+        visits[target]++;
+        left--;
+      end
+      wait_idle(4000);
+    endtask
+
     // Counterexample P1: the store's completion may not run ahead of its mark
     static task automatic case_p1();
       group_t      g;
@@ -1065,18 +1246,23 @@
       case_p4();
       for (int d = -3; d <= 3; d++)
         case_p5(d);
+      for (int rank = 0; rank < 6; rank++)
+        case_rank_bound(rank, 1 + rank * (lq_depth - 4) / 5);
+      sweep_ordering_marks();
       $display("[forwarding] %0d replays in all", fwd_replays);
     endtask
 
     // ==========================================================================
     // Fault classes
     // ==========================================================================
+    localparam int SATURATE_FAULTS = 32;
+
     static task automatic run_faults();
       int committed_class;
       watchdog_cycles = 80000;
       bring_up(1);
-      load_classes("tests/cases/fault_classes.hex", 0, 13);
-      committed_class = int'(class_file[14]);
+      load_classes("tests/cases/fault_classes.hex", 0, 13 + SATURATE_FAULTS + 1);
+      committed_class = int'(class_file[15 + SATURATE_FAULTS]);
       axi_write(REG_THRESHOLD, 32'd2);
       check_disable = 1;
       p_gap         = 30;
@@ -1107,6 +1293,9 @@
 
       // a bad mask bit in an uncommitted store read by a forwarding load
       sq_data_forward_fault(TARGET_SQ, 17, 37 + 7);
+
+      // the fault count of a record stops at 31
+      saturate_count(3);
       if (exp_class_q.size() != 0)
         fail($sformatf("%0d planned faults never raised", exp_class_q.size()));
 
@@ -1120,6 +1309,28 @@
         fail("cmt_uncorrectable still high after core reset");
       wait_core(600);
       wait_idle(6000);
+    endtask
+
+    // With a window of zero every fault is transient and only the count
+    // grows. Once it has stopped at 31, a threshold of 31 makes the next
+    // fault permanent, where a count that wrapped would make it intermittent.
+    static task automatic saturate_count(input int entry);
+      hold_dispatch();
+      axi_write(REG_WINDOW, 32'd0);
+      arm_inject(TARGET_LQ, entry, 2, 1);
+      for (int i = 0; i < SATURATE_FAULTS; i++)
+        fault_in(TARGET_LQ, entry);
+      expect_reg(REG_LAST_FAULT, 32'h8003_03FF, {1'b1, 13'h0, 2'd1, 6'h0, 10'(512 + entry)},
+                 "LAST_FAULT after repeated transient faults");
+      expect_disable_bit(512 + entry, 0, "after repeated transient faults");
+      axi_write(REG_WINDOW, 32'h400);
+      axi_write(REG_THRESHOLD, 32'd31);
+      fault_in(TARGET_LQ, entry);
+      expect_reg(REG_LAST_FAULT, 32'h8003_03FF, {1'b1, 13'h0, 2'd3, 6'h0, 10'(512 + entry)},
+                 "LAST_FAULT once the count has stopped at 31");
+      disarm_inject();
+      axi_write(REG_THRESHOLD, 32'd2);
+      set_disable_bit(512 + entry, 0);
     endtask
 
     // An older incomplete micro-op keeps the store uncommitted while a load
@@ -1655,6 +1866,99 @@
       wait_idle(6000);
     endtask
 
+    // Writeback exceptions in the upper rows, on every port at every entry.
+    // Each group fills one row, and its excepting micro-op completes first
+    // and alone on the chosen port, so that a set straying to an older slot
+    // of the row raises there.
+    static task automatic sweep_wb_exceptions();
+      group_t g;
+      int     f;
+      int     row;
+      int     visit;
+      int     sl;
+      int     port;
+      int     code;
+      int     visits [64];
+      int     left;
+      int     saved [4];
+      wait_idle(4000);
+      for (int r = 0; r < 64; r++)
+        visits[r] = 0;
+      saved = '{wb_lat_min, wb_lat_max, flush_delay_min, flush_delay_max};
+      wb_lat_min      = 1;
+      wb_lat_max      = 1;
+      flush_delay_min = 1;
+      flush_delay_max = 1;
+      left = 32 * 8 * 6;
+      while (left > 0) begin
+        wait_until_ready(3000);
+        row = row_of(disp_rob_idx[8:0]);
+        g   = empty_group(8);
+        if (row < 32 || visits[row] >= 8 * 6) begin
+          dispatch_group(g, f);
+          continue;
+        end
+        visit = visits[row];
+        sl    = visit % 8;
+        port  = visit / 8;
+        code  = 1 + (visit + row) % 29;
+        for (int k = 0; k < 8; k++)
+          g.hold[k] = 1;
+        g.wexc[sl]  = 1;
+        g.wcode[sl] = 5'(code);
+        dispatch_group(g, f);
+        wb_rotate = port;
+        release_uop(f + sl, cyc + 1);
+        wait_done(f + sl, 100);
+        wb_rotate = 0;
+        for (int k = 0; k < 8; k++)
+          if (k != sl)
+            release_uop(f + k, cyc + 1);
+        wait_seq_retired(f + sl, 200);
+        if (U[slot(f + sl)].exc_code_seen != code)
+          fail($sformatf("writeback port %0d, exception at ROB %0d: code %0d raised, %0d expected", port,
+                         U[slot(f + sl)].rob, U[slot(f + sl)].exc_code_seen, code));
+        visits[row]++;
+        left--;
+      end
+      wb_lat_min      = saved[0];
+      wb_lat_max      = saved[1];
+      flush_delay_min = saved[2];
+      flush_delay_max = saved[3];
+      wait_idle(4000);
+    endtask
+
+    // The ROB fills behind an incomplete oldest micro-op until dispatch
+    // stops, so that every row, lower and upper, holds a group at once.
+    static task automatic case_full_rob();
+      group_t g;
+      int     f;
+      int     first;
+      int     groups;
+      int     idle;
+      wait_idle(4000);
+      g = empty_group(8);
+      g.hold[0] = 1;
+      dispatch_group(g, first);
+      groups = 1;
+      idle   = 0;
+      while (idle < 40 && groups < 80) begin
+        if (directed_q.size() == 0 && !cur_valid) begin
+          directed_q.push_back(empty_group(8));
+          groups++;
+        end
+        @(posedge core_clk);
+        idle = disp_ready ? 0 : idle + 1;
+      end
+      if (next_seq - first < 8 * 60)
+        fail($sformatf("dispatch stopped with %0d micro-ops in the ROB, 60 full rows or more expected",
+                       next_seq - first));
+      if (groups >= 80)
+        fail("dispatch never stopped behind an incomplete micro-op");
+      release_uop(first, cyc + 1);
+      wait_idle(6000);
+    endtask
+
     static task automatic run_flush();
       group_t g;
       int     f;
@@ -1717,6 +2021,29 @@
       if (U[slot(f + 1)].exc_code_seen != 11)
         fail("older writeback exception lost to a younger one");
 
+      // two exceptions written back in one cycle, the older on either the
+      // lower or the higher port
+      for (int order = 0; order < 2; order++) begin
+        wait_idle(4000);
+        g = empty_group(6);
+        g.wexc[1]  = 1;
+        g.wcode[1] = 5'd13;
+        g.wexc[4]  = 1;
+        g.wcode[4] = 5'd14;
+        g.hold[1]  = 1;
+        g.hold[4]  = 1;
+        dispatch_group(g, f);
+        wait_core(12);
+        wb_reverse = order == 1;
+        release_uop(f + 1, cyc + 2);
+        release_uop(f + 4, cyc + 2);
+        wait_seq_retired(f + 1, 500);
+        wb_reverse = 0;
+        if (U[slot(f + 1)].exc_code_seen != 13)
+          fail($sformatf("of two exceptions written back together (%s port older) code %0d was raised, 13 expected",
+                         order == 1 ? "higher" : "lower", U[slot(f + 1)].exc_code_seen));
+      end
+
       // drain to empty and refill with single micro-ops
       wait_idle(4000);
       grp_min  = 1;
@@ -1728,6 +2055,9 @@
 
       case_dispatch_behind(0);
       case_dispatch_behind(1);
+
+      sweep_wb_exceptions();
+      case_full_rob();
     endtask
 
     // ==========================================================================
@@ -1810,6 +2140,17 @@
       if (d != 32'h0000_0555)
         fail($sformatf("held read returned %08h", d));
 
+      // data taken ahead of its address must not reach the register that
+      // the previous write addressed
+      axi_write(REG_THRESHOLD, 32'd9);
+      axi_write_ex(REG_TICK, 32'h0000_0016, 4'hF, 6, 0, 0);
+      expect_reg(REG_THRESHOLD, 32'hFFFF_FFFF, 32'd9, "INTERMITTENT_THRESHOLD after a data-first write elsewhere");
+      expect_reg(REG_TICK, 32'hFFFF_FFFF, 32'h0000_0016, "TICK_DIVIDER written data first");
+      axi_write(REG_WINDOW, 32'h0000_0123);
+      axi_write_ex(REG_SWEEP, 32'h0000_0234, 4'hF, 6, 0, 0);
+      expect_reg(REG_WINDOW, 32'hFFFF_FFFF, 32'h0000_0123, "TRANSIENT_WINDOW after a data-first write elsewhere");
+      axi_write(REG_TICK, 32'h3FF);
+
       // disable registers and the queue depths behind them
       for (int i = 0; i < 16; i++)
         axi_write(REG_ROB_DISABLE + 12'(4*i), 32'hA5A5_0000 ^ (32'(i) * 32'h0101_0101));
@@ -1873,6 +2214,8 @@
       int          n;
       bit          busy_seen;
       busy_seen = 0;
+      @(posedge ctl_clk);
+      bist_probe_edge = cyc;
       axi_write(REG_CONTROL, 32'h1);
       n = 0;
       forever begin
@@ -1894,6 +2237,50 @@
       expect_reg(REG_BIST_NOT_RUN, 32'hFFFF_FFFF, {8'h0, not_run}, $sformatf("BIST_NOT_RUN in the %s", what));
     endtask
 
+    // A start taken in the cycle in which a group is accepted waits until
+    // that group has retired. The group is offered around the cycle at which
+    // the first run's start was taken, until one lands in the same cycle.
+    static task automatic bist_start_with_group();
+      group_t      g;
+      int          f;
+      int          e0;
+      int          id;
+      int          n;
+      bit          raced;
+      logic [31:0] d;
+      raced = 0;
+      if (bist_delay < 0) begin
+        fail("the latency of a BIST start was never seen");
+        return;
+      end
+      for (int offset = -2; offset <= 2 && !raced; offset++) begin
+        wait_idle(4000);
+        @(posedge ctl_clk);
+        e0 = cyc;
+        axi_write_start(REG_CONTROL, 32'h1, id);
+        g = empty_group(4);
+        while (cyc < e0 + bist_delay + offset)
+          @(posedge core_clk);
+        dispatch_group(g, f);
+        axi_wait(id, d);
+        wait_seq_retired(f + 3, 4000);
+        raced = ready_fall_edge == U[slot(f)].accept_edge + 1;
+        if (trace)
+          $display("%0d BIST start at offset %0d: write from %0d, latency %0d, group accepted %0d, disp_ready fell %0d",
+                   cyc, offset, e0, bist_delay, U[slot(f)].accept_edge, ready_fall_edge);
+        n = 0;
+        do begin
+          axi_read(REG_STATUS, d);
+          n++;
+        end while (d[2] && n < 2000);
+        if (d[2])
+          fail("BIST never finished after a start next to a group");
+        expect_reg(REG_BIST_FAIL, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL after a start next to a group");
+      end
+      if (!raced)
+        fail("no group was accepted in the cycle of a BIST start");
+    endtask
+
     static task automatic run_mbist();
       logic [31:0] d;
       watchdog_cycles = 60000;
@@ -1910,6 +2297,11 @@
       run_bist(24'h000000, "full window");
       wait_core(600);
       one_fault(200);
+      gen_on = 1;
+      wait_core(300);
+
+      // a start in the cycle of a group's acceptance
+      bist_start_with_group();
       gen_on = 1;
       wait_core(300);
 

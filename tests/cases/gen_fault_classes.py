@@ -37,6 +37,9 @@ from model.shehnai_model import (  # noqa: E402
 # it so that a third fault can reach it.
 
 
+SATURATE_FAULTS = 32
+
+
 def faults_run() -> list[int]:
     log = FaultLog()
     log.threshold = 2
@@ -67,6 +70,16 @@ def faults_run() -> list[int]:
 
     # SQ entry 17 with a bad mask bit, read by a forwarding load before commit
     fault(SQ_RECORD_BASE + 17)
+
+    # LQ entry 3 with a window of zero: 32 transient faults take its count
+    # to 31 and hold it there, so that at threshold 31 the next is permanent
+    log.window = 0
+    for _ in range(SATURATE_FAULTS):
+        fault(LQ_RECORD_BASE + 3)
+    log.window = 0x0400
+    log.threshold = 31
+    fault(LQ_RECORD_BASE + 3)
+    log.threshold = 2
 
     # committed store with a data fault in SQ entry 12
     fault(SQ_RECORD_BASE + 12)

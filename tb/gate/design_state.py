@@ -806,6 +806,9 @@ def chain_lists(args):
     chains.sort()
 
     lines = [GENERATED.format(args.netlist + (" and " + args.upper if args.upper else ""))]
+    for port in ("test_mode", "scan_en"):
+        if port in top_module["ports"]:
+            lines.append(f"`define GATE_PORT_{port.upper()}")
     lines.append(f"localparam int CHAINS = {len(chains)};")
     lengths = ", ".join(str(len(flops)) for _, flops, _, _ in chains)
     parities = ", ".join(str(parity) for _, _, parity, _ in chains)

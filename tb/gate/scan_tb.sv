@@ -22,11 +22,14 @@ module gate_scan_tb;
   // Both clocks shift at 10 ns with their edges aligned, as in scan_shift.
   // The resets are held released, since test_mode takes them from the pins.
 `ifdef GATE_SCAN_UPPER
+  // The partition takes test_mode only while it has a use for it.
   rob_upper dut (
     .clk       (core_clk),
     .rst       (1'b0),
     .scan_en   (scan_en),
+`ifdef GATE_PORT_TEST_MODE
     .test_mode (test_mode),
+`endif
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );

@@ -80,10 +80,10 @@ GATE_BENCH_SOURCES   = +incdir+tb tb/shehnai_rob_tb.sv +seed=$(GATE_SEED)
 # 1. VDD_SW off: partition outputs X, always-on state and outputs known
 # ----------------------------------------------------------------------------
 # The bench's power run turns the partition off and on five times in
-# traffic, and its BIST run once. The simulator starts the kit's flops from
-# random values and the monitor fills the rest, so every X comes from the
-# partition.
-GATE_XPROP_TESTS = power mbist
+# traffic, its BIST run twice and its reset run once, with a core reset while
+# VDD_SW is off. The simulator starts the kit's flops from random values and
+# the monitor fills the rest, so every X comes from the partition.
+GATE_XPROP_TESTS = power mbist resets
 GATE_XPROP       = --top shehnai_rob_tb --top power_off_monitor -initreg random:$(GATE_SEED)
 
 gate-xprop-rtl: $(GATE_DIR)/cells/done $(GATE_DIR)/rtl/state.svh

@@ -11,8 +11,6 @@ source $constraints/rob_upper_clocks.sdc
 # ---------------------------------------------------------------------------
 # Functional mode: the scan multiplexers pass functional data.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: clock gates follow their enables.
-set_case_analysis 0 [get_ports test_mode]
 
 # The chain ends are partition pins like any other here.
 set scan_input_budget  230

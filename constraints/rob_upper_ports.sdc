@@ -57,7 +57,7 @@ proc budget_ports {reference input_budget output_budget inputs outputs} {
 }
 
 # Functional pins, the test controls aside, which the mode holds
-set functional_inputs  [get_ports * -filter {direction == input && name != clk && name != scan_en && name != test_mode && name !~ scan_in*}]
+set functional_inputs  [get_ports * -filter {direction == input && name != clk && name != scan_en && name !~ scan_in*}]
 set functional_outputs [get_ports * -filter {direction == output && name !~ scan_out*}]
 budget_ports $reference $input_budget $output_budget $functional_inputs $functional_outputs
 

@@ -11,8 +11,6 @@ source $constraints/rob_upper_clocks.sdc
 # ---------------------------------------------------------------------------
 # Shift: every scan flop takes its neighbour's output.
 set_case_analysis 1 [get_ports scan_en]
-# Shift: clock gates pass every edge.
-set_case_analysis 1 [get_ports test_mode]
 
 # The tester's pins get 30% of the shift period on each side, as at the top.
 set scan_input_budget  3000

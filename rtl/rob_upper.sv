@@ -53,7 +53,6 @@ module rob_upper
 
   // Test
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                              test_mode,
   input  logic                              scan_en,
   input  logic [UPPER_SCAN_CHAINS-1:0]      scan_in,
   /* verilator lint_on UNUSEDSIGNAL */

@@ -518,7 +518,6 @@ module shehnai_rob
     .bist_expect    (bist_expect),
     .bist_clear     (bist_clear),
     .bist_fail      (upper_bist_fail),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[UPPER_SCAN_CHAINS-1:0]),
     .scan_out       (upper_scan_out)

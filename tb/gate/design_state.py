@@ -164,6 +164,15 @@ def write_state(path, source, info):
     lines.append("")
 
     write_check_function(lines, "aon_unknown", info["aon_check"])
+
+    # disable bits and fault records, which the log clears after reset
+    records = [(expr, label) for expr, label in info["aon_check"]
+               if ".disable_q" in label
+               or (label.startswith("u_fault_log.g_ram") and (".mem[" in label or " word " in label))]
+    if not records:
+        sys.exit("no disable bits or fault records found")
+    lines.append(f"localparam int RECORD_ITEMS = {len(records)};")
+    write_check_function(lines, "records_unknown", records)
     write_check_function(lines, "clamp_enable_unknown",
                          [(f"{clamp}.B", f"{name} enable") for clamp, name in info["clamps"]])
 

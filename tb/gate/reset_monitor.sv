@@ -37,6 +37,31 @@ module reset_monitor;
   always @(negedge core_rst_n)
     core_resets++;
 
+  // --------------------------------------------------------------------------
+  // Disable bits and fault records
+  // --------------------------------------------------------------------------
+  // Once disp_ready has risen after a core reset the fault log has written
+  // every record word, so each disable bit and record word is known until
+  // the next core reset.
+  bit cleared;
+  int record_cycles;
+
+  always @(negedge core_clk) begin
+    int unknown;
+    if (core_rst_n !== 1'b1)
+      cleared = 0;
+    else if (shehnai_rob_tb.dut.disp_ready === 1'b1)
+      cleared = 1;
+    if (cleared) begin
+      record_cycles++;
+      unknown = records_unknown(8);
+      if (unknown != 0) begin
+        $error("RESETX: %0d disable bits or fault record words unknown at %0t", unknown, $time);
+        note_bad();
+      end
+    end
+  end
+
   always @(negedge ctl_rst_n)
     ctl_resets++;
 
@@ -89,14 +114,18 @@ module reset_monitor;
       if (outputs + enables + status != 0) begin
         $error("RESETX: %0d control outputs, %0d clamp enables and %0d clamped status bits unknown at %0t",
                outputs, enables, status, $time);
-        bad_cycles++;
-        if (bad_cycles >= 4) begin
-          $display("RESETX FAIL: stopped after %0d failing cycles", bad_cycles);
-          $finish;
-        end
+        note_bad();
       end
     end
   end
+
+  task automatic note_bad();
+    bad_cycles++;
+    if (bad_cycles >= 4) begin
+      $display("RESETX FAIL: stopped after %0d failing checks", bad_cycles);
+      $finish;
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Verdict
@@ -105,10 +134,12 @@ module reset_monitor;
     $display("FIGURE resetx_cycles %0d", cycles);
     $display("FIGURE resetx_core_resets %0d", core_resets);
     $display("FIGURE resetx_ctl_resets %0d", ctl_resets);
+    $display("FIGURE resetx_record_cycles %0d", record_cycles);
+    $display("FIGURE resetx_record_items %0d", RECORD_ITEMS);
     if (bad_cycles != 0)
-      $display("RESETX FAIL: %0d cycles with unknown control outputs", bad_cycles);
-    else if (cycles == 0)
-      $display("RESETX FAIL: no reset was seen");
+      $display("RESETX FAIL: %0d cycles with unknown control outputs or records", bad_cycles);
+    else if (cycles == 0 || record_cycles == 0)
+      $display("RESETX FAIL: no reset or no fault log clear was seen");
     else
       $display("RESETX PASS");
   end

@@ -175,6 +175,9 @@ gate-bad-inputs: $(GATE_DIR)/cells/done $(GATE_DIR)/rtl/state.svh $(GATE_DIR)/ne
 	$(call gate_sim,$(GATE_BAD)/reset_netlist.log,$(GATE_CELLS) $(GATE_NETLIST_SOURCES) $(GATE_BENCH_SOURCES) \
 	  +incdir+$(GATE_DIR)/netlist tb/gate/reset_monitor.sv tests/cases/gate/reset_flop_unknown_netlist.sv \
 	  $(GATE_RESET) --top bad_input +test=resets)
+	$(call gate_sim,$(GATE_BAD)/records_netlist.log,$(GATE_CELLS) $(GATE_NETLIST_SOURCES) $(GATE_BENCH_SOURCES) \
+	  +incdir+$(GATE_DIR)/netlist tb/gate/reset_monitor.sv tests/cases/gate/fault_log_not_cleared.sv \
+	  $(GATE_RESET) --top bad_input +test=resets)
 	$(call gate_sim,$(GATE_BAD)/mbist_netlist.log,$(GATE_CELLS) $(GATE_NETLIST_SOURCES) \
 	  +incdir+$(GATE_DIR)/mbist-netlist tb/gate/mbist_tb.sv tests/cases/gate/macro_faulty.sv \
 	  --top gate_mbist_tb --top bad_input)
@@ -189,6 +192,7 @@ gate-bad-inputs: $(GATE_DIR)/cells/done $(GATE_DIR)/rtl/state.svh $(GATE_DIR)/ne
 	$(GATE_VERDICT) $(GATE_BAD)/clamp_netlist.log --fail XPROP --reason "closed clamp passes" || status=1; \
 	$(GATE_VERDICT) $(GATE_BAD)/reset_rtl.log --fail RESETX --reason "unknown control output: pwr_sw_ack" || status=1; \
 	$(GATE_VERDICT) $(GATE_BAD)/reset_netlist.log --fail RESETX --reason "unknown control output: pwr_sw_ack" || status=1; \
+	$(GATE_VERDICT) $(GATE_BAD)/records_netlist.log --fail RESETX --reason "fault record words unknown" || status=1; \
 	$(GATE_VERDICT) $(GATE_BAD)/mbist_netlist.log --fail MBIST --reason "BIST_FAIL 00080000, expected 000000" || status=1; \
 	$(GATE_VERDICT) $(GATE_BAD)/scan_rob_upper.log --fail SCAN --reason "bits wrong" || status=1; \
 	$(GATE_VERDICT) $(GATE_BAD)/scan_shehnai_rob.log --fail SCAN --reason "bits wrong" || status=1; \

@@ -406,7 +406,11 @@ the case that failed, the fix and the run that covers it.
        sequence. Then no row from 32 to 63 is allocated or written, the head
        lies in rows 0 to 31 and BIST is idle, so no register uses a clamp
        output at the first edge after a change. The path through the clamps
-       has two cycles in the full-window constraints.
+       has two cycles in the full-window constraints. The timer, run on the
+       synthesized top with those constraints, finds paths through the
+       clamps only to commit's head, retire, stop and payload bank
+       registers and to BIST's fail register, and each is held off by one
+       term of the assertion.
      - Assertion ``clamp_enable_settles`` in ``shehnai_rob``, checked in
        every bench run. The bench passes at both levels at ae02bf5, and the
        assertion fails on a copy of ``power_ctl`` that closes the clamps

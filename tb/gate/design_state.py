@@ -486,7 +486,7 @@ class Netlist:
         with open(path) as handle:
             text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", handle.read(), flags=re.S)
         self.modules = {}
-        for match in re.finditer(r"\bmodule\s+(\S+)(.*?)\bendmodule\b", text, re.S):
+        for match in re.finditer(r"\bmodule\s+([A-Za-z_][A-Za-z0-9_$]*)(.*?)\bendmodule\b", text, re.S):
             self.modules[match.group(1)] = self.parse_module(match.group(2))
 
     @staticmethod

@@ -59,7 +59,7 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 # Logic added by the flow
 # ---------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched by location after global placement"

@@ -426,6 +426,7 @@ module shehnai_rob_tb;
   bit          flush_noise;
   bit          late_directed;
   bit          wb_reverse;
+  bit          early_done;
   int          wb_rotate;
   int          st_rotate;
   int          p_gap;
@@ -1274,6 +1275,8 @@ module shehnai_rob_tb;
   endtask
 
   task automatic schedule_done(input int s);
+    if (U[slot(s)].done)
+      return;
     U[slot(s)].ready_edge = cyc + range(1, done_lat_max);
     pend_done.push_back(s);
   endtask
@@ -1576,6 +1579,11 @@ module shehnai_rob_tb;
         U[slot(s)].issued     = 1;
         if (inj_on && inj_target == TARGET_LQ && int'(U[slot(s)].lq) == inj_entry) begin
           mark_fault(s, 512 + inj_entry);
+        end
+        // completion one cycle after issue, ahead of the forwarding result
+        if (early_done) begin
+          U[slot(s)].ready_edge = E + 1;
+          pend_done.push_back(s);
         end
         w.at = E + 6;
         w.pipe = used;
@@ -2224,6 +2232,7 @@ module shehnai_rob_tb;
     late_sent         = 0;
     late_directed     = 0;
     wb_reverse        = 0;
+    early_done        = 0;
     wb_rotate         = 0;
     st_rotate         = 0;
     ready_prev        = 0;

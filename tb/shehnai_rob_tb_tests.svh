@@ -501,6 +501,24 @@
       end
     endtask
 
+    // as advance_lsq_to, then groups that take the entries ahead of target
+    // until its rank among the offers is at most max_rank
+    static task automatic advance_lsq_near(input int kind, input int target, input int max_rank, output int pos);
+      group_t g;
+      int     f;
+      advance_lsq_to(kind, target, pos);
+      while (pos > max_rank) begin
+        g = empty_group(pos);
+        for (int k = 0; k < pos; k++)
+          if (kind == KIND_LOAD)
+            fresh_load(g, k);
+          else
+            fresh_store(g, k);
+        dispatch_group(g, f);
+        advance_lsq_to(kind, target, pos);
+      end
+    endtask
+
     // ==========================================================================
     // Entry faults through INJECT
     // ==========================================================================
@@ -1261,8 +1279,8 @@
       int committed_class;
       watchdog_cycles = 80000;
       bring_up(1);
-      load_classes("tests/cases/fault_classes.hex", 0, 13 + SATURATE_FAULTS + 1);
-      committed_class = int'(class_file[15 + SATURATE_FAULTS]);
+      load_classes("tests/cases/fault_classes.hex", 0, 13 + SATURATE_FAULTS + 2);
+      committed_class = int'(class_file[16 + SATURATE_FAULTS]);
       axi_write(REG_THRESHOLD, 32'd2);
       check_disable = 1;
       p_gap         = 30;
@@ -1296,6 +1314,10 @@
 
       // the fault count of a record stops at 31
       saturate_count(3);
+
+      // a load alone in the ROB completes the cycle after its issue, while
+      // the fault of its LQ entry is still on its way to the ROB status
+      early_done_fault(6);
       if (exp_class_q.size() != 0)
         fail($sformatf("%0d planned faults never raised", exp_class_q.size()));
 
@@ -1333,6 +1355,25 @@
       set_disable_bit(512 + entry, 0);
     endtask
 
+    static task automatic early_done_fault(input int entry);
+      group_t g;
+      int     f;
+      int     pos;
+      hold_dispatch();
+      arm_inject(TARGET_LQ, entry, 2, 0);
+      advance_lsq_near(KIND_LOAD, entry, 0, pos);
+      wait_idle(4000);
+      g = empty_group(1);
+      fresh_load(g, 0);
+      early_done = 1;
+      dispatch_group(g, f);
+      wait_seq_retired(f, 1000);
+      early_done = 0;
+      if (U[slot(f)].exc_code_seen != 31)
+        fail($sformatf("LQ entry %0d fault with the load completed after one cycle: code %0d raised, 31 expected",
+                       entry, U[slot(f)].exc_code_seen));
+    endtask
+
     // An older incomplete micro-op keeps the store uncommitted while a load
     // reads its data: the load replays and the store raises the entry fault.
     static task automatic sq_data_forward_fault(input int target, input int entry, input int bit_index);
@@ -1346,7 +1387,7 @@
       a = HOT_BASE + 37'h1A0;
       hold_dispatch();
       arm_inject(target, entry, bit_index, 0);
-      advance_lsq_to(KIND_STORE, entry, pos);
+      advance_lsq_near(KIND_STORE, entry, 5, pos);
       g = empty_group(pos + 3);
       g.hold[0] = 1;
       for (int k = 1; k <= pos + 1; k++)

@@ -81,6 +81,9 @@ def faults_run() -> list[int]:
     fault(LQ_RECORD_BASE + 3)
     log.threshold = 2
 
+    # LQ entry 6, its load completed one cycle after issue
+    fault(LQ_RECORD_BASE + 6)
+
     # committed store with a data fault in SQ entry 12
     fault(SQ_RECORD_BASE + 12)
     return classes

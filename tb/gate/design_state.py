@@ -223,6 +223,9 @@ def write_state(path, source, info):
         lines.append(f"`define GATE_CLAMP_{index} {clamp}")
     if info.get("ack_flop"):
         lines.append(f"`define GATE_ACK_FLOP {info['ack_flop']}")
+    lines.append(f"`define GATE_UPPER_OUTPUT_0 {info['upper_outputs'][0][0]}")
+    if info.get("bist_flop"):
+        lines.append(f"`define GATE_BIST_FLOP {info['bist_flop']}")
     with open(os.path.join(os.path.dirname(path), "paths.svh"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -690,6 +693,11 @@ def netlist_lists(args):
     info["clamp_outputs"] = {name: net_expression(root, top_module["instances"][name].pins["Y"][0])
                              for name in clamps + scan_clamps}
     info["ack_flop"] = flop_behind(top_module, "pwr_sw_ack", root)
+    # a flop that only BIST reads, for a bad input that must not upset traffic
+    expect_flops = sorted(name for name, instance in top_module["instances"].items()
+                          if sequential(instance.cell) and ".u_payload.expect_q" in name)
+    if expect_flops:
+        info["bist_flop"] = f"{root}.{escape(expect_flops[0])}"
     net_owner = {}
     for port, direction in upper_module["ports"].items():
         if direction == "output":

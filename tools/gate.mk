@@ -169,6 +169,9 @@ gate-bad-inputs: $(GATE_DIR)/cells/done $(GATE_DIR)/rtl/state.svh $(GATE_DIR)/ne
 	$(call gate_sim,$(GATE_BAD)/clamp_netlist.log,$(GATE_CELLS) $(GATE_NETLIST_SOURCES) $(GATE_BENCH_SOURCES) \
 	  +incdir+$(GATE_DIR)/netlist tb/gate/power_off_monitor.sv tests/cases/gate/clamp_forced_open.sv \
 	  $(GATE_XPROP) +test=power --top bad_input)
+	$(call gate_sim,$(GATE_BAD)/unclamped_netlist.log,$(GATE_CELLS) $(GATE_NETLIST_SOURCES) $(GATE_BENCH_SOURCES) \
+	  +incdir+$(GATE_DIR)/netlist tb/gate/power_off_monitor.sv tests/cases/gate/flop_fed_from_partition.sv \
+	  $(GATE_XPROP) +test=power --top bad_input)
 	$(call gate_sim,$(GATE_BAD)/reset_rtl.log,$(GATE_CELLS) $(GATE_RTL_SOURCES) $(GATE_BENCH_SOURCES) \
 	  +incdir+$(GATE_DIR)/rtl tb/gate/reset_monitor.sv tests/cases/gate/reset_flop_unknown_rtl.sv \
 	  $(GATE_RESET) --top bad_input +test=resets)
@@ -190,6 +193,7 @@ gate-bad-inputs: $(GATE_DIR)/cells/done $(GATE_DIR)/rtl/state.svh $(GATE_DIR)/ne
 	status=0; \
 	$(GATE_VERDICT) $(GATE_BAD)/clamp_rtl.log --fail XPROP --reason "closed clamp passes" || status=1; \
 	$(GATE_VERDICT) $(GATE_BAD)/clamp_netlist.log --fail XPROP --reason "closed clamp passes" || status=1; \
+	$(GATE_VERDICT) $(GATE_BAD)/unclamped_netlist.log --fail XPROP --reason "always-on state items unknown" || status=1; \
 	$(GATE_VERDICT) $(GATE_BAD)/reset_rtl.log --fail RESETX --reason "unknown control output: pwr_sw_ack" || status=1; \
 	$(GATE_VERDICT) $(GATE_BAD)/reset_netlist.log --fail RESETX --reason "unknown control output: pwr_sw_ack" || status=1; \
 	$(GATE_VERDICT) $(GATE_BAD)/records_netlist.log --fail RESETX --reason "fault record words unknown" || status=1; \

@@ -21,6 +21,7 @@ ci: check-bench flow check-early check-floorplan
 -include flow/route.mk
 -include scripts/checks.mk
 -include tools/gate.mk
+-include tools/eqcheck.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------

@@ -182,7 +182,7 @@ Partition abstract
 
 ``rob_upper`` is a rectangle at the west end of the block, at the block's
 origin in orientation R0, 25.92 um wide and 129.6 um high. Its abstract
-carries its 1,036 pins on its east edge, facing the ROB logic. Its own power
+carries its 1,035 pins on its east edge, facing the ROB logic. Its own power
 grid ends in pins on M7, which the top's VDD_SW straps on M8 and M9 join. Its
 timing views are made for each corner from its own constraints. The partition
 is built and checked on its own and then placed as a macro in the top, and

@@ -441,6 +441,10 @@ a whole sweep takes about 2,560 cycles. A fault from commit and a fault in a
 committed store take turns when both wait, and either goes ahead of the
 sweep, which resumes at its next word. The engine stops while BIST runs.
 
+An LQ or SQ entry error that is found before the cycle in which its micro-op
+retires is precise. Commit holds retirement while such an error is on its way
+to the ROB status, so the micro-op cannot retire ahead of its exception.
+
 A parity error in a committed store cannot be made precise. The drain finds
 it when the store reaches the drain point, either in the entry or in the data
 that it reads. The error is logged and classified, the store is held there
@@ -711,11 +715,13 @@ The west edge beside the partition and the south edge under it carry no top
 pins. The writeback ports are split between the notch's west edge, above the
 fault-log macros, and its south edge.
 
-The partition has 1,036 pins, 630 inputs and 406 outputs. The outputs are
+The partition has 1,035 pins, 629 inputs and 406 outputs. The outputs are
 the 24 status bits of the head row, 368 payload bits, eight BIST fail bits
 and six scan outputs, and each passes one clamp. All pins face east on the
-69.12 um of its edge that borders the ROB region, which holds 1,260 at
-two-track spacing on M4 and M6, so the pins fill 82% of it.
+64.8 um of its edge that borders the ROB region, from y 60.48 um to 4.32 um
+short of its north-east corner, which keeps the top's tracks free where the
+corner meets the control region. The range holds 1,180 pins at two-track
+spacing on M4 and M6, so the pins fill 88% of it.
 
 Power grid
 ----------

@@ -21,6 +21,39 @@ define_scene slow -liberty $slow_views
 define_scene fast -liberty $fast_views
 
 # ----------------------------------------------------------------------------
+# Every mode of the level
+# ----------------------------------------------------------------------------
+# Sign-off times each mode's constraints at each corner. read_modes makes
+# the full window the mode of the scenes above and adds a slow and a fast
+# scene for each other mode whose SDC stands beside the full window's, on
+# the built tree. It returns what read_sdc printed.
+set mode_scenes_made 0
+proc read_modes {} {
+  global level slow_views fast_views mode_scenes_made
+  set constraints [file dirname $::env(FLOW_SDC)]
+  set ::clock_tree_built 1
+  set printed ""
+  set first 1
+  foreach mode {full_window half_window scan_shift} {
+    set sdc $constraints/${level}_$mode.sdc
+    if {![file exists $sdc]} { continue }
+    if {$first} { set_mode $mode }
+    with_output_to_variable text { read_sdc -mode $mode $sdc }
+    append printed $text
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    if {!$first && !$mode_scenes_made} {
+      define_scene slow_$mode -mode $mode -liberty $slow_views
+      define_scene fast_$mode -mode $mode -liberty $fast_views
+    }
+    set first 0
+  }
+  set_mode full_window
+  set mode_scenes_made 1
+  return $printed
+}
+
+# ----------------------------------------------------------------------------
 # Figures of each scene
 # ----------------------------------------------------------------------------
 # Worst and total negative slack, setup and hold, in ps, printed and kept in
@@ -32,7 +65,7 @@ proc report_scenes {label} {
     foreach {check side} {setup max hold min} {
       set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
       set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
-      set line [format "%-12s %-5s %-6s wns %9.1f  tns %11.1f" $label $name $check $worst $total]
+      set line [format "%-12s %-16s %-6s wns %9.1f  tns %11.1f" $label $name $check $worst $total]
       puts $line
       puts $metrics $line
     }

@@ -71,22 +71,20 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_scenes tree
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Scan enable and test mode are let go for buffering and for hold, so that
-# their nets get buffer trees and the shift paths, which the functional mode
-# holds off, get hold repair. Setup is repaired in the functional mode alone,
-# where it is signed off; shift runs at 10 ns.
+# Scan enable and test mode are let go for buffering, so that their nets get
+# buffer trees. Setup and hold are then repaired in every mode at both
+# corners, the shift paths in the scan shift mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+read_modes
+report_scenes tree
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN -skip_buffer_removal
-unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------------
 # Detailed placement

@@ -14,27 +14,29 @@ set_wire_rc -clock -layer M5
 # ----------------------------------------------------------------------------
 # Timing as routed
 # ----------------------------------------------------------------------------
-# What read_sdc prints is kept, so that a constraint that matches nothing is
-# seen by the checks after the flow.
+# Every mode is timed and repaired, each at both corners. What read_sdc
+# prints is kept, so that a constraint that matches nothing is seen by the
+# checks after the flow.
 proc time_routed {label} {
   global rules out
   extract_parasitics -ext_model_file $rules -for_timing
-  set ::clock_tree_built 1
-  with_output_to_variable sdc_text { read_sdc $::env(FLOW_SDC) }
+  set printed [read_modes]
   set file [open $out/sdc_read.txt w]
-  puts -nonewline $file $sdc_text
+  puts -nonewline $file $printed
   close $file
-  set_propagated_clock [all_clocks]
   report_scenes $label
 }
 
-proc worst {scene side} {
-  expr {[sta::worst_slack_scene [sta::find_scene $scene] $side] * 1e12}
+proc worst {side} {
+  set slack 1.0
+  foreach scene [sta::scenes] {
+    set slack [expr {min($slack, [sta::worst_slack_scene $scene $side])}]
+  }
+  expr {$slack * 1e12}
 }
 
 time_routed routed
-set misses [expr {[worst slow max] < $ECO_SETUP_MARGIN || [worst slow min] < $ECO_HOLD_MARGIN ||
-                  [worst fast min] < $ECO_HOLD_MARGIN}]
+set misses [expr {[worst max] < $ECO_SETUP_MARGIN || [worst min] < $ECO_HOLD_MARGIN}]
 
 # ----------------------------------------------------------------------------
 # Pins of every net before repair
@@ -62,12 +64,8 @@ if {$misses} {
   # --------------------------------------------------------------------------
   # Repair
   # --------------------------------------------------------------------------
-  # Setup in the functional mode, hold with scan enable free, as in the
-  # stages before.
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_buffer_removal
-  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
   connect_supplies
   detailed_placement
   check_placement -verbose

@@ -173,15 +173,20 @@ flow-handoff: handoff flow-shehnai_rob-handoff
 # ----------------------------------------------------------------------------
 # Routed levels against the pending list
 # ----------------------------------------------------------------------------
-# A level fails on a router marker, an antenna violation, an unrouted net or
-# negative slack after its ECO, unless the pending list holds a row for it.
-# A missing or unread figure fails too.
+# A level fails on a router marker, an antenna violation or negative slack
+# after its ECO, in any mode, unless the pending list holds a row for it:
+# setup is read at the slow scenes, hold at every scene. A missing or unread
+# figure fails too. Unrouted nets are judged from the DEF by the layout
+# check.
 PENDING ?= signoff/pending
 
 check-routed-%:
 	@metrics=$(FLOW_BUILD)/$*/eco/metrics.txt; \
-	figure() { [ -f $$metrics ] && awk -v a="$$1" -v b="$$2" -v c="$$3" \
-	  '$$1 == "eco" && (a == "" || $$2 == a) && (b == "" || $$3 == b) { for (i = 2; i < NF; i++) if ($$i == c) print $$(i + 1) }' $$metrics; }; \
+	count() { [ -f $$metrics ] && awk -v name="$$1" \
+	  '$$1 == "eco" { for (i = 2; i < NF; i++) if ($$i == name) print $$(i + 1) }' $$metrics; }; \
+	worst() { [ -f $$metrics ] && awk -v check="$$1" -v prefix="$$2" \
+	  '$$1 == "eco" && $$3 == check && $$4 == "wns" && index($$2, prefix) == 1 { \
+	     if (!seen || $$5 < low) low = $$5; seen = 1 } END { if (seen) print low }' $$metrics; }; \
 	failures=0; \
 	check() { \
 	  if [ -z "$$2" ]; then echo "FAIL  $*: $$1 not found in $$metrics"; failures=$$((failures + 1)); \
@@ -190,12 +195,10 @@ check-routed-%:
 	    if grep -q "^$*:$$4" $(PENDING); then echo "OPEN  $*: $$1 $$2, listed under $*:$$4"; \
 	    else echo "FAIL  $*: $$1 $$2, not listed in $(PENDING)"; failures=$$((failures + 1)); fi; \
 	  else echo "PASS  $*: $$1 $$2"; fi; }; \
-	check "router markers" "$$(figure '' '' listed_router_markers)" 0 routing max; \
-	check "antenna violations" "$$(figure '' '' antenna_violations)" 0 antennas max; \
-	check "unrouted nets" "$$(figure '' '' unrouted_nets)" 0 routing max; \
-	check "setup WNS at SS (ps)" "$$(figure slow setup wns)" 0 slack:setup min; \
-	check "hold WNS at SS (ps)" "$$(figure slow hold wns)" 0 slack:hold min; \
-	check "hold WNS at FF (ps)" "$$(figure fast hold wns)" 0 slack:hold min; \
+	check "router markers" "$$(count listed_router_markers)" 0 routing max; \
+	check "antenna violations" "$$(count antenna_violations)" 0 antennas max; \
+	check "setup WNS at SS, every mode (ps)" "$$(worst setup slow)" 0 slack:setup min; \
+	check "hold WNS at SS and FF, every mode (ps)" "$$(worst hold '')" 0 slack:hold min; \
 	[ $$failures -eq 0 ]
 
 # CI: both levels through detailed routing and the ECO, then the checks of

@@ -34,11 +34,15 @@ set BLOCK_PLACEMENT {}
 # over the east column on M5 and up. Each entry: master, first and last
 # macro in name order, lower-left corner, steps and orientations taken in
 # turn.
-set MACRO_HALO    {1.08 0.54}
 set MACRO_COLUMNS {
   {fakeregfile_32x46 0 3 {0.0   53.46} {{0 19.44}} {MY}}
   {fakeregfile_32x46 4 7 {9.504 53.46} {{0 19.44}} {MY}}
 }
+
+# The halo in x lets the rows beside a macro column reach the core's nearest
+# M5 straps. At 1.08 um the rows east of the east column began just past a
+# VDD_SW strap, and their rails hung 5.2 um from the next one.
+set MACRO_HALO    {0.756 0.54}
 
 # ----------------------------------------------------------------------------
 # Pins

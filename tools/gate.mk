@@ -15,7 +15,6 @@ GATE_STATE    = python3 tb/gate/design_state.py
 GATE_VERDICT  = python3 tb/gate/verdict.py
 GATE_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 GATE_MODELS   = $(wildcard rtl/models/*.v)
-GATE_BENCH    = tb/shehnai_rob_tb.sv tb/shehnai_rob_tb_tests.svh
 
 # $(call gate_sim,LOG,ARGUMENTS): one run, its exit status at the log's end
 gate_sim = mkdir -p $(dir $(1)) && { $(GATE_RUN) $(2) > $(1) 2>&1; echo "simulation exit $$?" >> $(1); }

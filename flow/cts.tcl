@@ -76,14 +76,16 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 # Scan enable and test mode are let go for buffering, so that their nets get
-# buffer trees. Setup and hold are then repaired in every mode at both
-# corners, the shift paths in the scan shift mode.
+# buffer trees. Setup is repaired in the full window, the tightest mode, and
+# hold in every mode at both corners, the shift paths in the scan shift
+# mode. Setup repair over all modes at once was taken back at the top, where
+# the full window misses by over 100 ps after the tree.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-read_modes
 report_scenes tree
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN -skip_buffer_removal
+read_modes
 repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
 
 # ----------------------------------------------------------------------------

@@ -139,14 +139,14 @@ report_scenes global
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Scan enable and test mode are let go for buffering alone, and every mode
-# is repaired at both corners, as after the tree.
+# Scan enable and test mode are let go for buffering alone; setup is
+# repaired in the full window and hold in every mode, as after the tree.
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-read_modes
 repair_timing -setup -skip_buffer_removal
+read_modes
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN
 connect_supplies
 detailed_placement

@@ -39,6 +39,23 @@ time_routed routed
 set misses [expr {[worst max] < $ECO_SETUP_MARGIN || [worst min] < $ECO_HOLD_MARGIN}]
 
 # ----------------------------------------------------------------------------
+# Nets at the router's markers
+# ----------------------------------------------------------------------------
+# The router ends a call once its count falls too slowly, and can leave
+# markers that a new route of their nets clears: those nets are taken up and
+# routed again with the ECO's own.
+set marked {}
+set report [open [file dirname $::env(FLOW_IN)]/drc.rpt]
+foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set marked $name 1
+  }
+}
+close $report
+puts "ECO: [dict size $marked] signal nets at the route's markers"
+
+# ----------------------------------------------------------------------------
 # Pins of every net before repair
 # ----------------------------------------------------------------------------
 # A net whose pins change or move loses its wires below, and only those nets
@@ -58,41 +75,46 @@ proc net_pins {} {
   return $pins
 }
 
-if {$misses} {
+if {$misses || [dict size $marked]} {
   set before [net_pins]
 
   # --------------------------------------------------------------------------
   # Repair
   # --------------------------------------------------------------------------
-  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_buffer_removal
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
-  connect_supplies
-  detailed_placement
-  check_placement -verbose
+  if {$misses} {
+    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_buffer_removal
+    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+    connect_supplies
+    detailed_placement
+    check_placement -verbose
+  }
 
   # --------------------------------------------------------------------------
-  # Wires of the changed nets
+  # Wires of the changed and marked nets
   # --------------------------------------------------------------------------
   set after [net_pins]
-  set changed 0
+  set rerouted 0
   dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} { continue }
+    if {![dict exists $marked $name] && [dict exists $before $name] &&
+        [dict get $before $name] eq $pins} {
+      continue
+    }
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr changed
+    incr rerouted
   }
-  puts "ECO: $changed nets changed and routed again"
+  puts "ECO: $rerouted nets changed or marked and routed again"
 
   # --------------------------------------------------------------------------
   # Route
   # --------------------------------------------------------------------------
-  # The router keeps every sound wire and routes the changed nets alone.
+  # The router keeps every sound wire and routes these nets alone.
   global_route
   detailed_route -output_drc $out/drc.rpt -verbose 1
 } else {
-  puts "ECO: setup and hold met with their margins, nothing to repair"
+  puts "ECO: setup and hold met with their margins and no marker, nothing to do"
   file copy -force [file dirname $::env(FLOW_IN)]/drc.rpt $out/drc.rpt
 }
 

@@ -35,10 +35,26 @@ EQ_GOLDEN_X_shehnai_rob := dont_care
 EQ_SCAN_CONSTANTS     := scan_en=0
 EQ_SCAN_PORTS         := scan_out
 
-# Last netlists of the flow
+# Last netlists of the flow. The routed netlist is written from the last
+# routed layout, which every flow run reaches, rather than taken from the
+# finish stage, which CI does not run and whose netlist can be older.
 EQ_SYNTH_NETLIST       = $(FLOW_BUILD)/$(1)/synth/$(1).v
-EQ_ROUTED_NETLIST      = $(FLOW_BUILD)/$(1)/finish/$(1).v
+EQ_ROUTED_DEF          = $(FLOW_BUILD)/$(1)/eco/$(1).def
+EQ_ROUTED_NETLIST      = $(EQ_BUILD)/$(1)/$(1)_routed.v
 EQ_HINTS_DIR           = $(FLOW_BUILD)/$(1)/synth/stages
+
+EQ_LEFS                = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                         $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                         $(wildcard $(PLATFORM_DIR)/lef/fakeregfile_*.lef)
+EQ_BLOCK_LEFS_rob_upper   =
+EQ_BLOCK_LEFS_shehnai_rob = $(FLOW_BUILD)/rob_upper/handoff/rob_upper.lef
+
+eq_netlist = mkdir -p $(dir $(call EQ_ROUTED_NETLIST,$(1))) && rm -f $(call EQ_ROUTED_NETLIST,$(1)) && \
+             EQ_LEFS="$(EQ_LEFS) $(EQ_BLOCK_LEFS_$(1))" EQ_DEF=$(call EQ_ROUTED_DEF,$(1)) \
+             EQ_OUT=$(call EQ_ROUTED_NETLIST,$(1)) \
+             $(PNR) -no_splash -threads 1 -exit tools/eqcheck/netlist.tcl \
+             > $(EQ_BUILD)/$(1)/netlist.log 2>&1 || \
+             { tail -5 $(EQ_BUILD)/$(1)/netlist.log; echo "eq $(1) routed: FAILED, no netlist"; exit 1; }
 
 eq_env = EQ_TOP=$(1) EQ_RTL="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIBS)" \
          EQ_PARAMS="$(PARAMS_$(1))" EQ_BLACKBOX="$(BLACKBOX_$(1))" \
@@ -59,6 +75,7 @@ eq-$(1)-synth:
 	  EQ_HINTS=$$(wildcard $$(call EQ_HINTS_DIR,$(1))) $$(EQ_PROVE)
 
 eq-$(1)-routed:
+	@$$(call eq_netlist,$(1))
 	@$$(call eq_env,$(1)) EQ_LABEL="$(1) routed" \
 	  EQ_NETLIST=$$(call EQ_ROUTED_NETLIST,$(1)) EQ_WORK=$$(EQ_BUILD)/$(1)/routed \
 	  EQ_CONSTANTS="$$(EQ_SCAN_CONSTANTS)" EQ_REMOVE_PORTS="$$(EQ_SCAN_PORTS)" \
@@ -82,6 +99,7 @@ EQ_MUTANT_CELL  ?= AND2x2_ASAP7_75t_R
 EQ_MUTANT_INDEX ?= 0
 
 eq-mutant:
+	@$(call eq_netlist,rob_upper)
 	@mkdir -p $(EQ_BUILD)/mutant
 	python3 $(EQ_MUTATE) $(call EQ_ROUTED_NETLIST,rob_upper) $(EQ_BUILD)/mutant/rob_upper.v \
 	  --cell $(EQ_MUTANT_CELL) --index $(EQ_MUTANT_INDEX)

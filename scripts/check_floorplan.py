@@ -294,15 +294,20 @@ def pin_side(master):
 
 
 def check_orientation(report, design, masters):
+    """A macro's pins face the cells on the nets that it alone of the macros
+    reaches. A bus shared by several macros, such as one store pipe's write
+    data into its three store-data files, is placed between them and faces
+    none of them, so it is left out."""
     connected = defaultdict(list)
     for net, connections in design.nets.items():
         if len(connections) > 64:
             continue
         names = [name for name, _ in connections if name != "PIN"]
-        for name in names:
-            component = design.components.get(name)
-            if component is not None and masters[component.master].is_block:
-                connected[name].extend(other for other in names if other != name)
+        blocks = [name for name in names
+                  if name in design.components and masters[design.components[name].master].is_block]
+        if len(set(blocks)) != 1:
+            continue
+        connected[blocks[0]].extend(other for other in names if other != blocks[0])
     problems = []
     judged = 0
     for component in design.components.values():

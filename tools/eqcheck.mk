@@ -23,6 +23,14 @@ EQ_CLOCKS_shehnai_rob := core_clk ctl_clk
 EQ_KEYS_rob_upper     :=
 EQ_KEYS_shehnai_rob   := control_rule=off
 
+# Each netlist is proved in mode replace, from any power-up, and in mode
+# reset, from each level's reset.
+EQ_MODES                  := replace reset
+EQ_RESET_rob_upper        := rst=1
+EQ_RESET_CYCLES_rob_upper := 2
+EQ_RESET_shehnai_rob        := core_rst_n=0 ctl_rst_n=0
+EQ_RESET_CYCLES_shehnai_rob := 4
+
 # The top's RTL reads past the end of small arrays (store data read_data,
 # fault log read_state, read_count and aged), where simulation gives x and
 # synthesis any value. The job lets such an x take any value, as the
@@ -59,6 +67,7 @@ eq_netlist = mkdir -p $(dir $(call EQ_ROUTED_NETLIST,$(1))) && rm -f $(call EQ_R
 eq_env = EQ_TOP=$(1) EQ_RTL="$(RTL_FILES)" EQ_LIBS="$(SLOW_LIBS)" \
          EQ_PARAMS="$(PARAMS_$(1))" EQ_BLACKBOX="$(BLACKBOX_$(1))" \
          EQ_CLOCKS="$(EQ_CLOCKS_$(1))" EQ_KEYS="$(EQ_KEYS_$(1))" EQ_GOLDEN_X=$(EQ_GOLDEN_X_$(1)) \
+         EQ_RESET="$(EQ_RESET_$(1))" EQ_RESET_CYCLES=$(EQ_RESET_CYCLES_$(1)) \
          EQ_THREADS=$(EQ_THREADS) EQ_WALL=$(EQ_WALL)
 
 # ----------------------------------------------------------------------------
@@ -70,13 +79,13 @@ define eq_rules
 .PHONY: eq-$(1) eq-$(1)-synth eq-$(1)-routed
 
 eq-$(1)-synth:
-	@$$(call eq_env,$(1)) EQ_LABEL="$(1) synth" \
+	@$$(call eq_env,$(1)) EQ_LABEL="$(1) synth" EQ_MODES="$$(EQ_MODES)" \
 	  EQ_NETLIST=$$(call EQ_SYNTH_NETLIST,$(1)) EQ_WORK=$$(EQ_BUILD)/$(1)/synth \
 	  EQ_HINTS=$$(wildcard $$(call EQ_HINTS_DIR,$(1))) $$(EQ_PROVE)
 
 eq-$(1)-routed:
 	@$$(call eq_netlist,$(1))
-	@$$(call eq_env,$(1)) EQ_LABEL="$(1) routed" \
+	@$$(call eq_env,$(1)) EQ_LABEL="$(1) routed" EQ_MODES="$$(EQ_MODES)" \
 	  EQ_NETLIST=$$(call EQ_ROUTED_NETLIST,$(1)) EQ_WORK=$$(EQ_BUILD)/$(1)/routed \
 	  EQ_CONSTANTS="$$(EQ_SCAN_CONSTANTS)" EQ_REMOVE_PORTS="$$(EQ_SCAN_PORTS)" \
 	  EQ_HINTS=$$(wildcard $$(call EQ_HINTS_DIR,$(1))) $$(EQ_PROVE)
@@ -103,6 +112,6 @@ eq-mutant:
 	@mkdir -p $(EQ_BUILD)/mutant
 	python3 $(EQ_MUTATE) $(call EQ_ROUTED_NETLIST,rob_upper) $(EQ_BUILD)/mutant/rob_upper.v \
 	  --cell $(EQ_MUTANT_CELL) --index $(EQ_MUTANT_INDEX)
-	@$(call eq_env,rob_upper) EQ_LABEL="rob_upper mutant" EQ_EXPECT=different \
+	@$(call eq_env,rob_upper) EQ_LABEL="rob_upper mutant" EQ_MODES=replace EQ_EXPECT=different \
 	  EQ_NETLIST=$(EQ_BUILD)/mutant/rob_upper.v EQ_WORK=$(EQ_BUILD)/mutant/check \
 	  EQ_CONSTANTS="$(EQ_SCAN_CONSTANTS)" EQ_REMOVE_PORTS="$(EQ_SCAN_PORTS)" $(EQ_PROVE)

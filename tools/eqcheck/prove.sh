@@ -78,20 +78,24 @@ else
 fi
 
 # ----------------------------------------------------------------------------
-# Job
+# Jobs
 # ----------------------------------------------------------------------------
-{
+# Mode replace holds every power-up of the netlist to some power-up of the
+# RTL, and mode reset holds both from the reset, which adds the reset values.
+write_job() {
+  local mode=$1
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
   echo "verilog_design1_top: '$EQ_TOP'"
   echo "verilog_design2_top: '$EQ_TOP'"
   echo "liberty_files: $(quoted_list "${libs[@]}")"
-  echo "mode: replace"
+  echo "mode: $mode"
   echo "golden_x: ${EQ_GOLDEN_X:-free}"
   echo "coarse_cells: true"
   echo "clock: $(quoted_list $EQ_CLOCKS)"
-  if [ -n "${EQ_RESET:-}" ]; then
+  if [ "$mode" = reset ]; then
+    [ -n "${EQ_RESET:-}" ] || fail "mode reset needs EQ_RESET"
     echo "reset: $(yaml_map $EQ_RESET)"
     echo "reset_cycles: ${EQ_RESET_CYCLES:-4}"
   fi
@@ -107,30 +111,36 @@ fi
   fi
   echo "threads: $EQ_THREADS"
   echo "budget_wall_s: $EQ_WALL"
-  echo "report_json: report.json"
-  echo "log_file: eqcheck.log"
-} > "$work/job.yaml"
+  echo "report_json: report_$mode.json"
+  echo "log_file: eqcheck_$mode.log"
+}
 
 # ----------------------------------------------------------------------------
-# Proof
+# Proofs
 # ----------------------------------------------------------------------------
-start=$(date +%s)
-( cd "$work" && eqcheck --config job.yaml ) > "$work/eqcheck.txt" 2>&1
-status=$?
-seconds=$(( $(date +%s) - start ))
-verdict_line=$(grep -m1 'Verdict:' "$work/eqcheck.txt" | sed 's/.*Verdict: //')
-[ -n "$verdict_line" ] || verdict_line="no verdict (exit $status)"
-echo "eq $EQ_LABEL: ${verdict_line%%:*} in $seconds s"
-
 # Only exit 0 with an EQUIVALENT verdict is a proof. The mutant run expects
 # exit 1 with NOT-EQUIVALENT, which shows that the job can see a changed gate.
-case $EQ_EXPECT in
-  equivalent)
-    [ $status -eq 0 ] && [[ $verdict_line == EQUIVALENT* ]] && exit 0 ;;
-  different)
-    [ $status -eq 1 ] && [[ $verdict_line == NOT-EQUIVALENT* ]] && exit 0 ;;
-  *)
-    fail "unknown expectation $EQ_EXPECT" ;;
-esac
-grep -E 'diagnosis|Verdict' "$work/eqcheck.txt" | head -12 | cut -c1-300 >&2
-fail "expected $EQ_EXPECT, eqcheck gave exit $status ($verdict_line); see $work/eqcheck.txt"
+failed=0
+for mode in ${EQ_MODES:-replace}; do
+  write_job "$mode" > "$work/job_$mode.yaml"
+  start=$(date +%s)
+  ( cd "$work" && eqcheck --config "job_$mode.yaml" ) > "$work/eqcheck_$mode.txt" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+  verdict_line=$(grep -m1 'Verdict:' "$work/eqcheck_$mode.txt" | sed 's/.*Verdict: //')
+  [ -n "$verdict_line" ] || verdict_line="no verdict (exit $status)"
+  echo "eq $EQ_LABEL, mode $mode: ${verdict_line%%:*} in $seconds s"
+
+  case $EQ_EXPECT in
+    equivalent)
+      [ $status -eq 0 ] && [[ $verdict_line == EQUIVALENT* ]] && continue ;;
+    different)
+      [ $status -eq 1 ] && [[ $verdict_line == NOT-EQUIVALENT* ]] && continue ;;
+    *)
+      fail "unknown expectation $EQ_EXPECT" ;;
+  esac
+  grep -E 'diagnosis|Verdict' "$work/eqcheck_$mode.txt" | head -12 | cut -c1-300 >&2
+  echo "eq $EQ_LABEL, mode $mode: expected $EQ_EXPECT, eqcheck gave exit $status; see $work/eqcheck_$mode.txt" >&2
+  failed=1
+done
+[ $failed -eq 0 ] || fail "see above"

@@ -37,15 +37,14 @@ proc read_modes {} {
   foreach mode {full_window half_window scan_shift} {
     set sdc $constraints/${level}_$mode.sdc
     if {![file exists $sdc]} { continue }
-    if {$first} { set_mode $mode }
-    with_output_to_variable text { read_sdc -mode $mode $sdc }
-    append printed $text
     set_mode $mode
-    set_propagated_clock [all_clocks]
     if {!$first && !$mode_scenes_made} {
       define_scene slow_$mode -mode $mode -liberty $slow_views
       define_scene fast_$mode -mode $mode -liberty $fast_views
     }
+    with_output_to_variable text { read_sdc $sdc }
+    append printed $text
+    set_propagated_clock [all_clocks]
     set first 0
   }
   set_mode full_window

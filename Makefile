@@ -6,12 +6,15 @@ BUILD        ?= build
 THREADS      ?= 8
 export THREADS
 
-.PHONY: all ci check-bench check-early check-floorplan clean
+.PHONY: all ci check-bench check-early check-floorplan check-routed-all signoff clean
 
 all: ci
 
-# Everything that CI runs, in order
-ci: check-bench flow check-early check-floorplan
+# Everything that CI runs, in order: bench, coverage and mutants, both levels
+# through detailed routing, the layout gates, equivalence, the own checks
+# and the early sign-off checks of the placed levels
+ci: check-bench flow flow-routed-ci check-routed-all eq check-gate check-selftest \
+    check-early check-floorplan
 
 # ----------------------------------------------------------------------------
 # Area make fragments
@@ -27,11 +30,9 @@ ci: check-bench flow check-early check-floorplan
 # ----------------------------------------------------------------------------
 # Testbench, mutants and locked limits at both levels
 # ----------------------------------------------------------------------------
-# The partition is tested where it stands by the top's bench, so the top's
-# mutant run covers its RTL too.
 check-bench:
-	signoff run signoff/rob_upper.toml --only lock,design,bench --out $(BUILD)/signoff/bench-rob_upper
-	signoff run signoff/shehnai_rob.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench-shehnai_rob
+	signoff run signoff/rob_upper.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-rob_upper
+	signoff run signoff/shehnai_rob.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-shehnai_rob
 
 # ----------------------------------------------------------------------------
 # Constraints and taps of the placed levels
@@ -49,6 +50,28 @@ check-early:
 check-floorplan:
 	python3 scripts/check_floorplan.py rob_upper $(PLACED_rob_upper)
 	python3 scripts/check_floorplan.py shehnai_rob $(PLACED_shehnai_rob) --lef $(BUILD)/flow/rob_upper/views/rob_upper.lef
+
+# ----------------------------------------------------------------------------
+# Routed levels
+# ----------------------------------------------------------------------------
+# Final netlists of both levels, then the layout gate and the netlist checks
+check-routed-all: flow-rob_upper-finish flow-shehnai_rob-finish
+	$(MAKE) check-layout check-clamps check-slvt check-utilization check-flat-timing check-outline
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS with their views, the full sign-off of each level,
+# partition first, then every own check. Every step runs; the target fails
+# if any of them failed.
+SIGNOFF_JOBS ?= 4
+
+signoff: flow-routed flow-handoff
+	@status=0; \
+	signoff run signoff/rob_upper.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rob_upper || status=1; \
+	signoff run signoff/shehnai_rob.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/shehnai_rob || status=1; \
+	$(MAKE) -k checks check-gate eq check-floorplan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff

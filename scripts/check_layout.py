@@ -22,6 +22,11 @@ import layout_reader as layout  # noqa: E402
 SETUP_HEADER = re.compile(r"^Warning: There (?:are|is) (\d+) (.*?)\.?$")
 UNTIMED = re.compile(r"unconstrained endpoint|no clock|combinational loop")
 
+# Lines of the constraint read that judge no constraint. With several scenes
+# the timer says which one a command without a scene takes. Every other line
+# counts as a constraint that matched nothing.
+READ_NOTES = re.compile(r"has several scenes")
+
 
 class Gate:
     def __init__(self, level):
@@ -81,7 +86,11 @@ def check_setup_report(gate, path):
 
 def check_sdc_report(gate, path):
     lines = report_lines(path)
-    gate.item("constraint matches", bool(lines), f"{len(lines)} warnings while reading the constraints", lines)
+    faults = [line for line in lines if not READ_NOTES.search(line)]
+    gate.item("constraint matches", bool(faults),
+              f"{len(faults)} of {len(lines)} lines of the constraint read name something unmatched", faults)
+    for note in sorted(set(lines) - set(faults)):
+        print(f"      note: {note}")
 
 
 def check_macros(gate, design, masters):

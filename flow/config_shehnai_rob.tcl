@@ -92,9 +92,13 @@ set MACRO_COLUMNS {
   {fakeregfile_32x46  0 0 { 27.324 137.70} {{0 0}}      {MY}}
   {fakeregfile_32x46  1 7 { 41.094 137.70} {{12.528 0}} {R0}}
   {fakeregfile_128x64 0 1 { 97.254  62.10} {{17.712 0}} {R0}}
-  {fakeregfile_64x64  0 2 {123.012   1.62} {{20.736 0}} {MY}}
-  {fakeregfile_64x64  3 5 {197.910   1.62} {{20.736 0}} {R0}}
+  {fakeregfile_64x64  0 2 {123.012   5.94} {{20.736 0}} {MY}}
+  {fakeregfile_64x64  3 5 {197.910   5.94} {{20.736 0}} {R0}}
 }
+
+# The store-data macros stand 5.94 um above the core's south edge, so that
+# the port buffers of the load and store pipes' pins below them have rows of
+# their own below the macros and their wires tracks there on M2 to M6.
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -133,13 +137,17 @@ set BLOCK_SUPPLIES       {{u_upper VDD_SW VDD_SW}}
 set GRID_PIN_LAYERS      {M9}
 set MACRO_HALO           {1.08 0.54}
 
-# Straps: layer, width, spacing, pitch, offset from the core's origin
+# Straps: layer, width, spacing, pitch, offset from the core's origin. M8
+# straps stand every 5.4 um and M9 straps are 4.4 um wide, because the
+# spread from the 50 um bumps to the north edge of the ROB region dominates
+# the top's VDD drop: the project's estimate gives 2.9% with 1.6 um straps
+# every 10.8 um on both layers and 1.5% with these, against the top's 1.9%.
 set CORE_STRAPS {
   {M5 0.120 0.072  5.400 0.300}
   {M6 0.288 0.096  5.400 0.513}
   {M7 0.544 0.160 10.800 1.000}
-  {M8 1.600 1.000 10.800 2.000}
-  {M9 1.600 1.000 10.800 2.000}
+  {M8 1.600 1.100  5.400 2.000}
+  {M9 4.400 1.000 10.800 2.000}
 }
 set CORE_CONNECTS {
   {M1 M2 {}}
@@ -153,7 +161,7 @@ set CORE_CONNECTS {
 # The partition's grid is joined from M8 and M9 straps of its own rail.
 set BLOCK_GRIDS {
   {upper u_upper {VDD_SW VSS}
-   {{M8 1.600 1.000 10.800 2.000} {M9 1.600 1.000 10.800 2.000}}
+   {{M8 1.600 1.100 5.400 2.000} {M9 4.400 1.000 10.800 2.000}}
    {{M7 M8 {}} {M8 M9 0.114}}}
 }
 

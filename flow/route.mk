@@ -32,6 +32,13 @@ SKEW_STAGE_shehnai_rob    := flow-rob_upper-skew
 SKEW_PARTITION_rob_upper   :=
 SKEW_PARTITION_shehnai_rob := $(FLOW_BUILD)/rob_upper/skew/skew.txt
 
+# The ECO's own route can move what its repair aimed at, so the top takes a
+# second pass on the first one's result. A pass with nothing to repair and
+# no marker passes its input on. LAST_ECO names the stage that the later
+# stages read.
+LAST_ECO_rob_upper   := eco
+LAST_ECO_shehnai_rob := eco2
+
 .PHONY: handoff flow-routed
 
 # Environment of a stage after placement: both corners, and the settings
@@ -48,7 +55,7 @@ routed_inputs = flow/setup.tcl flow/config_$(1).tcl flow/config_routed.tcl flow/
 # $(call routed_rules,LEVEL)
 define routed_rules
 
-.PHONY: flow-$(1)-cts flow-$(1)-groute flow-$(1)-route flow-$(1)-eco flow-$(1)-finish \
+.PHONY: flow-$(1)-cts flow-$(1)-groute flow-$(1)-route flow-$(1)-eco flow-$(1)-eco2 flow-$(1)-finish \
         flow-$(1)-skew flow-$(1)-route-picture
 
 flow-$(1)-cts: flow-$(1)-place $(HANDOFF_STAGE_$(1))
@@ -79,27 +86,33 @@ flow-$(1)-eco: flow-$(1)-route
 	  rm -f $(FLOW_BUILD)/$(1)/eco/metrics.txt && \
 	  $(call routed_env,$(1),eco,$(FLOW_BUILD)/$(1)/route/$(1).def) $(PNR_RUN) flow/eco.tcl)
 
-flow-$(1)-finish: flow-$(1)-eco
+flow-$(1)-eco2: flow-$(1)-eco
+	$$(call run_stage,$(1) eco2,$(FLOW_BUILD)/$(1)/eco2/$(1).def, \
+	  $(call routed_inputs,$(1)) flow/eco.tcl $(FLOW_BUILD)/$(1)/eco/$(1).def,, \
+	  rm -f $(FLOW_BUILD)/$(1)/eco2/metrics.txt && \
+	  $(call routed_env,$(1),eco2,$(FLOW_BUILD)/$(1)/eco/$(1).def) $(PNR_RUN) flow/eco.tcl)
+
+flow-$(1)-finish: flow-$(1)-$(LAST_ECO_$(1))
 	$$(call run_stage,$(1) finish,$(FLOW_BUILD)/$(1)/finish/$(1).gds, \
 	  $(call routed_inputs,$(1)) flow/finish.tcl flow/merge_gds.py $(BLOCK_GDS_$(1)) \
-	  $(FLOW_BUILD)/$(1)/eco/$(1).def,$(CELL_GDS) $(GDS_EMPTY), \
-	  $(call routed_env,$(1),finish,$(FLOW_BUILD)/$(1)/eco/$(1).def) \
+	  $(FLOW_BUILD)/$(1)/$(LAST_ECO_$(1))/$(1).def,$(CELL_GDS) $(GDS_EMPTY), \
+	  $(call routed_env,$(1),finish,$(FLOW_BUILD)/$(1)/$(LAST_ECO_$(1))/$(1).def) \
 	  FLOW_CELL_GDS="$(CELL_GDS) $(BLOCK_GDS_$(1))" FLOW_GDS_EMPTY='$(GDS_EMPTY)' \
 	  PYTHON_EXE=$(PYTHON_EXE) $(PNR_RUN) flow/finish.tcl)
 
 # The project's own measurement of skew and insertion on the routed level
-flow-$(1)-skew: flow-$(1)-eco $(SKEW_STAGE_$(1))
+flow-$(1)-skew: flow-$(1)-$(LAST_ECO_$(1)) $(SKEW_STAGE_$(1))
 	$$(call run_stage,$(1) skew,$(FLOW_BUILD)/$(1)/skew/skew.txt, \
 	  $(call routed_inputs,$(1)) scripts/clock_skew.tcl $(SKEW_PARTITION_$(1)) \
-	  $(FLOW_BUILD)/$(1)/eco/$(1).def,$(SKEW_LIMIT), \
-	  $(call routed_env,$(1),skew,$(FLOW_BUILD)/$(1)/eco/$(1).def) \
+	  $(FLOW_BUILD)/$(1)/$(LAST_ECO_$(1))/$(1).def,$(SKEW_LIMIT), \
+	  $(call routed_env,$(1),skew,$(FLOW_BUILD)/$(1)/$(LAST_ECO_$(1))/$(1).def) \
 	  SKEW_OUT=$(FLOW_BUILD)/$(1)/skew/skew.txt SKEW_LIMIT=$(SKEW_LIMIT) SKEW_ROUTED=1 \
 	  SKEW_PARTITION=$(SKEW_PARTITION_$(1)) $(PNR_RUN) scripts/clock_skew.tcl)
 
-flow-$(1)-route-picture: flow-$(1)-eco
+flow-$(1)-route-picture: flow-$(1)-$(LAST_ECO_$(1))
 	$$(call run_stage,$(1) route picture,$(FLOW_BUILD)/$(1)/route_picture/$(1).png, \
-	  flow/picture.tcl flow/config_routed.tcl $(ROUTED_VIEWS_$(1)) $(FLOW_BUILD)/$(1)/eco/$(1).def,, \
-	  $(call routed_env,$(1),route_picture,$(FLOW_BUILD)/$(1)/eco/$(1).def) \
+	  flow/picture.tcl flow/config_routed.tcl $(ROUTED_VIEWS_$(1)) $(FLOW_BUILD)/$(1)/$(LAST_ECO_$(1))/$(1).def,, \
+	  $(call routed_env,$(1),route_picture,$(FLOW_BUILD)/$(1)/$(LAST_ECO_$(1))/$(1).def) \
 	  $(PICTURE_RUN) flow/picture.tcl)
 
 endef
@@ -174,14 +187,14 @@ flow-handoff: handoff flow-shehnai_rob-handoff
 # Routed levels against the pending list
 # ----------------------------------------------------------------------------
 # A level fails on a router marker, an antenna violation or negative slack
-# after its ECO, in any mode, unless the pending list holds a row for it:
+# after its last ECO pass, in any mode, unless the pending list holds a row for it:
 # setup is read at the slow scenes, hold at every scene. A missing or unread
 # figure fails too. Unrouted nets are judged from the DEF by the layout
 # check.
 PENDING ?= signoff/pending
 
 check-routed-%:
-	@metrics=$(FLOW_BUILD)/$*/eco/metrics.txt; \
+	@metrics=$(FLOW_BUILD)/$*/$(LAST_ECO_$*)/metrics.txt; \
 	count() { [ -f $$metrics ] && awk -v name="$$1" \
 	  '$$1 == "eco" { for (i = 2; i < NF; i++) if ($$i == name) print $$(i + 1) }' $$metrics; }; \
 	worst() { [ -f $$metrics ] && awk -v check="$$1" -v prefix="$$2" \
@@ -204,5 +217,5 @@ check-routed-%:
 # CI: both levels through detailed routing and the ECO, then the checks of
 # both, each run whatever the other gives
 .PHONY: flow-routed-ci
-flow-routed-ci: flow-rob_upper-eco handoff flow-shehnai_rob-eco
+flow-routed-ci: flow-rob_upper-eco handoff flow-shehnai_rob-eco2
 	@$(MAKE) --no-print-directory -k check-routed-rob_upper check-routed-shehnai_rob

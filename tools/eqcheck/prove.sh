@@ -13,6 +13,7 @@ fail() {
 EQ_THREADS=${EQ_THREADS:-2}
 EQ_WALL=${EQ_WALL:-1800}
 EQ_EXPECT=${EQ_EXPECT:-equivalent}
+EQ_OPEN_ALLOWED=${EQ_OPEN_ALLOWED:-0}
 
 # ----------------------------------------------------------------------------
 # Work folder
@@ -60,10 +61,12 @@ gatesyn ref "${ref_options[@]}" -o "$work/in/ref.v" --findings "$work/findings.t
   $EQ_RTL > "$work/ref.txt" 2>&1 || { tail -5 "$work/ref.txt"; fail "reference not written"; }
 [ -f "$work/in/ref.v.boxes" ] || fail "reference wrote no box list"
 
-# The findings name what the RTL leaves open; the job must treat it as the
-# level's settings say, so they are shown with every run.
+# Under golden_x: dont_care every x of the reference passes, so the count of
+# open values that the findings name is held to the ones already read.
+[ -f "$work/findings.txt" ] || fail "reference wrote no findings"
 open_values=$(grep -c -E '^(x|z|undriven|full_case|parallel_case) ' "$work/findings.txt")
-echo "eq $EQ_LABEL: reference has $open_values open values (findings.txt)"
+echo "eq $EQ_LABEL: reference has $open_values open values, $EQ_OPEN_ALLOWED allowed (findings.txt)"
+[ "$open_values" -le "$EQ_OPEN_ALLOWED" ] || fail "new open values in the RTL, read $work/findings.txt"
 
 # ----------------------------------------------------------------------------
 # Candidate

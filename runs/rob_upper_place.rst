@@ -2,8 +2,8 @@
 .. rob_upper_place.rst   First placements of the rob_upper partition
 .. ===========================================================================
 
-rob_upper placement, runs U1 to U9
-==================================
+rob_upper placement, runs U1 to U10
+===================================
 
 The partition was synthesized alone from the RTL of commit 9c440b8 (7,245
 cells, 2,112 flops, 32 clock gates, 1,864 um2 with its eight payload macros)
@@ -145,7 +145,39 @@ lies above routing capacity (21.9% in U7, a different draw of the same
 netlist). The floorplan check passes every rule. At the top's RTL of
 6f4c7d6 the partition's netlist is the same, and it places alike (U9).
 
-7. Not checked
+7. Buffered ports, shorter pin range and halo (U10)
+---------------------------------------------------
+
+Three changes came together for the final layout of the frozen RTL of
+5d02b5d, which drops the partition's unread ``test_mode`` input (1,035
+pins). Setup repair now keeps the buffer that placement puts on every port,
+which it had been taking out of near-critical inputs such as
+``head_row_hot[9]``. The pin range ends 4.32 um short of the north-east
+corner (y = 60.48 to 125.28 um), so every pin moved and the pins stand about
+6% closer. The macro halo in x is 0.756 um instead of 1.08 um, so that the
+rows beside the register files reach the nearest M5 strap of each rail
+(the partition's routing record, section 5). Placement repair aims at +20 ps,
+since the commit loop's crossing lost up to 8 ps to routing once both of
+its ports kept their buffers.
+
+The table compares the placements, timed as in section 3.
+
+=================================  ==========  ==========
+Figure                             U9          U10
+=================================  ==========  ==========
+Setup WNS / TNS (ps)               +38.2 / 0   +12.6 / 0
+Hold WNS, ideal (ps)               +19.6       +22.2
+Placed cells (no taps)             9,967       10,005
+Rows used, with taps               55.9%       54.3%
+SLVT cells                         9.0%        14.3%
+Ports meeting logic directly       5           0
+=================================  ==========  ==========
+
+The rows grew with the shorter halo, so fewer of them are used, while the
+floorplan check counts 61.7% of the core with the macros. It passes every
+rule on U10, the pins' distance from the die's corners included.
+
+8. Not checked
 --------------
 
 Clocks are ideal: no clock tree, no hold repair, no routing. The partition's

@@ -2,14 +2,15 @@
 .. rob_upper_route.rst   Clock tree and routing of the rob_upper partition
 .. ===========================================================================
 
-rob_upper clock tree and routing, runs UR1 to UR7
-=================================================
+rob_upper clock tree and routing, runs UR1 to UR15
+==================================================
 
 The partition was taken from its placements (runs.csv U5 for UR1 to UR3, U6
 for UR4 and UR5, that of 14:25 UTC from 915cb9e for UR6, and U8 for UR7;
 784 scan flops on ``clk``, eight payload register files in two columns at
-its west edge) through the clock tree, routing, fill and GDS. The picture
-is of UR7.
+its west edge) through the clock tree, routing, fill and GDS. UR8 to UR15 rebuilt it with
+its grid inside the die, straps over the register files, a buffer on every
+port and a shorter pin range (sections 4 and 5). The picture is of UR15.
 
 .. image:: rob_upper_route.png
    :width: 25%
@@ -122,12 +123,161 @@ mean).
 Stage times with six threads: tree 22 s, routing 48 s, finish with the GDS
 5 s, skew measurement 4 s, views of three corners 128 s.
 
-4. Not checked
+4. Grid over the register files
+-------------------------------
+
+Sign-off read the drop of the routed partition (UR7) far above its 0.5%:
+
+.. code-block:: text
+
+   fail drop/VDD_SW: 3.7891 % (at most 0.5), 26.5 mV at g_macro[7].u_payload.u_macro (12.544, 120.324)
+   fail drop/VSS: 3.821 % (at most 0.5), 26.7 mV at g_macro[7].u_payload.u_macro (12.544, 119.556)
+
+Sign-off counts each register file at 7.56 mW, the kit Liberty's 6.56 mW
+and the specification's 1.0 mW added to it, so 60.5 of the partition's
+64.0 mW are register files. A register file draws its current through
+eleven M4 stripes of each supply, 5.9 um long and 0.096 um wide, and the
+core's M5 straps (5.4 um apart for each rail) cross a 6.08 um macro once or
+twice. The M4 stripes and those few V4 cuts carried most of the drop.
+
+The fix gives the register files a macro grid of their own: M5 straps of
+each rail every 1.08 um over the macro, joined to every M4 stripe below and
+to the core's M6 straps above. The same grid stage now also cuts each
+strap end that passed the die by 9 nm, where no via stands on it, back to
+the die, with the M7 supply pins drawn on those straps; that removed the
+11 Outside Die markers of UR7. Three other grids were tried on the way.
+
+The table gives sign-off's drop at its own power (``signoff run ... --only
+ir`` on each routed trial), and the project's estimate
+(``scripts/ir_estimate.py``, fed over the M7 pins as sign-off feeds the
+partition) at the specification's 1.0 mW a register file, with the
+partition's other cells at sign-off's 3.49 mW.
+
+=====================  =================  ==================  ===============  ==========
+Run, grid change       Sign-off drop      Estimate at 1.0 mW  Router markers   Setup SS
+                       VDD_SW / VSS       VDD_SW / VSS                         (ps)
+=====================  =================  ==================  ===============  ==========
+UR7, none              3.79% / 3.82%      0.70% / 0.50%       11               +14.1
+UR8, M5 straps         1.41% / 1.25%      0.26% / 0.21%       0                +4.5
+UR9, also M6 straps    0.87% / 0.76%      0.17% / 0.13%       0                -7.5
+every 2.16 um
+UR10, also M7 every    not routed         not estimated       global route     n/a
+5.4 um                                                        overflow
+=====================  =================  ==================  ===============  ==========
+
+UR10 stopped in global routing (``[ERROR GRT-0116] Global routing finished
+with congestion``), since M7 is the partition's top signal layer. UR9's M6
+straps took detailed routing from one minute to 5.5, and with the shorter
+pin range of section 5 the same grid ended with 40,895 router markers
+(UR10b), because the west column's 600 payload pins cross the east column
+on M6. The partition therefore keeps the M5 straps alone. Its drop at the
+specification's power is estimated at half its 0.5%, while sign-off, which
+cannot be given the specification's figure in place of the Liberty's,
+reads it at its own power as in section 5.
+
+5. Port buffers and the pin range
+---------------------------------
+
+Sign-off's electrical check failed on ports with no buffer. In UR7's final
+DEF three inputs still met logic directly:
+
+.. code-block:: text
+
+   - head_row_hot[6] ( PIN head_row_hot[6] ) ( rebuffer85 A ) ( _09300_ B1 ) ( _09257_ A2 ) ...
+
+The buffer that placement puts on every port was taken out again by setup
+repair (``Removed 169 buffers`` at placement). Neither a don't-touch on the
+port nets nor one on the buffers kept them in the layout tool; setup repair
+that removes no buffer did, at placement, after the tree and on global
+routes, and the flow now runs it so at both levels. The pin range also ends
+4.32 um short of the north-east corner, where the top had no track left for
+the last pins' wires.
+
+With a buffer on every port the commit loop's crossing (``head_row_hot`` to
+``head_valid``, 223 ps from pin to pin) came out at -3.1 ps (UR11, UR12). A
+placement repair aimed at +40 ps gave -6.0 ps on another draw (UR14), and
+one at +20 ps gave +1.5 ps (UR13); the partition's settings keep +20, and
+the make-built run from the committed tree (UR15) repeats UR13 exactly.
+
+The table compares the routed partition before and after, from the flow's
+own timing on extracted wires.
+
+=====================================  =============  =============
+Figure                                 UR7            UR15
+=====================================  =============  =============
+Setup WNS / TNS at SS (ps)             +14.1 / 0      +1.5 / 0
+Hold WNS at SS / FF (ps)               +47.6 / +13.1  +26.4 / +12.1
+Router markers                         11             0
+Unrouted nets, antenna violations      n/a, 0         0, 0
+Ports meeting logic with no buffer     3              0
+Cells (no taps, fillers or macros)     11,202         11,280
+Row utilization with taps              61.0%          62.3%
+SLVT share                             16.9%          14.8%
+Sign-off drop VDD_SW / VSS             3.79% / 3.82%  1.68% / 1.25%
+=====================================  =============  =============
+
+Four inputs of UR15 drive two buffers each and ``test_mode`` drives
+nothing; the skew measurement passes. Sign-off's own timing of UR15 passed
+every item (setup +21.7 ps, hold +11.4 ps, electrical 13 of 13).
+
+6. Rails beside the register files
+----------------------------------
+
+Sign-off on UR15 passed every timing item (setup +21.7 ps, hold +11.4 ps,
+electrical 13 of 13), but its VDD_SW drop had moved off the register
+files:
+
+.. code-block:: text
+
+   fail drop/VDD_SW: 1.6803 % (at most 0.5), 11.8 mV at clkmacro_g_macro_6_u_payload_u_macro_wclk (16.983, 108.27)
+   fail drop/VSS: 1.2543 % (at most 0.5), 8.78 mV at g_macro[1].u_payload.u_macro (3.04, 80.676)
+
+The rows east of the east macro column began at x = 16.686 um, 0.13 um
+past the edge of the VDD_SW M5 strap at 16.5 um, so their VDD_SW rails
+hung 5.2 um from the next strap at 21.9 um, and the register files' clock
+buffers sit at their loose ends. That part of the drop does not depend on how the
+register files are counted. Moving every M5 strap 0.2 um east (UR16) joined
+the rails but the route did not close (27,954 markers, a global route up to
+153% near the pins). A macro halo of 0.756 um in x instead of 1.08 um lets
+those rows start at 16.362 um, under the strap, and leaves the straps where
+they were (UR17): the route closed with no marker, and sign-off's worst
+VDD_SW point went back to a register file at 1.40%.
+
+7. Hold repair in every mode (UR18, UR19)
+-----------------------------------------
+
+The flow then repaired hold in the scan shift mode as well, and the build
+from the committed tree of 3520109 (UR18) came out of its ECO stage at
+-2.9 ps of setup, which sign-off confirmed:
+
+.. code-block:: text
+
+   fail setup/full_window/SS: -0.001573 ns (at least 0), bist_active to g_macro[4].u_payload.u_macro/wdata_in[24]; 1 of 2064 endpoints miss
+
+The path carries four hold buffers (190 ps at SS) in front of the register
+file's write data. On UR19 (a placement margin of 30 ps) the route met
+every scene with no marker, and the ECO stage then found
+``fast_scan_shift hold wns -23.8``, added 145 hold buffers and stopped in
+global routing. The scan shift scenes are made after the stage has
+extracted its parasitics, so they are timed with no wire load. Timed with
+the parasitics, the same pin meets hold by +16.1 ps:
+
+=======================================  =============================
+Order in the stage                       Hold at wdata_in[9], FF, shift
+=======================================  =============================
+Extract, then make the shift scenes      -23.8 ps
+Make the shift scenes, then extract      +16.1 ps
+=======================================  =============================
+
+8. Not checked
 --------------
 
-No sign-off run belongs to this record (the partition's drop, as sign-off
-read it on the routed layout, stands in the pending list), and the GDS was
-not put through DRC or LVS here. Timing rests on the layout tool's extraction,
-and the register files' timing is the kit's typical view, so their figures
-are estimates. The slow view of UR6 gave the clock pin a tree path of 110
-to 133 ps at the sharpest clock slew, which the top's tree balanced against.
+The GDS was not put through DRC or LVS here. Timing rests on the layout
+tool's extraction, and the register files' timing is the kit's typical
+view, so their figures are estimates. The drop figures at the
+specification's power come from the project's estimate, not from sign-off.
+At sign-off's power the estimate read 1.96% / 1.55% where sign-off read
+1.41% / 1.25% (UR8), but 0.74% / 0.69% where sign-off read 0.87% / 0.76%
+(UR9), so it is a guide rather than a bound. The slow view of UR6 gave the
+clock pin a tree path of 110 to 133 ps at the sharpest clock slew, which
+the top's tree balanced against.

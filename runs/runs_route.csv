@@ -20,3 +20,17 @@ SR9,shehnai_rob,2026-12-21 15:50,a0788e1 (placement S14),route (from the tree of
 SR11,shehnai_rob,2026-12-21 15:47,a0788e1 (placement S14),route (wires allowed off the tracks),-37.5,-79.3,8.2,0,794,14165.8,100168,65.9,12.7,shehnai_rob_route.rst
 UR7,rob_upper,2026-12-21 15:48,4ecd955 (placement U8),route,14.1,0.0,13.1,0,11,1317.8,11202,61.0,16.9,rob_upper_route.rst
 SR12,shehnai_rob,2026-12-21 15:52,4ecd955 (placement S17),groute,-142.1,-46904.2,8.0,0,not routed,13935.3,98556,64.8,9.6,shehnai_rob_route.rst
+UR8,rob_upper,2026-12-21 18:00,08d3aa3 + grid trial (M5 straps over the register files; port buffers kept),route,4.5,0.0,12.9,0,0,1344.0,11445,62.2,13.3,rob_upper_route.rst
+UR9,rob_upper,2026-12-21 18:12,08d3aa3 + grid trial (UR8 and M6 straps every 2.16 um over the register files),route,-7.5,-7.5,12.7,0,0,1360.6,11564,62.9,20.7,rob_upper_route.rst
+UR10,rob_upper,2026-12-21 18:20,08d3aa3 + grid trial (UR9 and M7 straps every 5.4 um; pins to 125.28 um),groute (stopped on congestion),,,,GRT-0116,not routed,,,,,rob_upper_route.rst
+UR10b,rob_upper,2026-12-21 18:27,08d3aa3 + grid trial (UR9 grid; pins to 125.28 um),route,-0.6,-0.6,12.9,0,40895,1350.8,11438,62.5,14.2,rob_upper_route.rst
+UR11,rob_upper,2026-12-21 18:31,08d3aa3 + grid trial (UR8 grid; pins to 125.28 um),route,-3.7,-8.6,13.9,0,0,1337.0,11224,61.9,14.6,rob_upper_route.rst
+UR12,rob_upper,2026-12-21 18:35,be1b178,eco,-3.1,-8.8,14.7,0,0,1336.6,11224,61.8,14.6,rob_upper_route.rst
+UR13,rob_upper,2026-12-21 18:40,be1b178 + placement repair margin 20 ps,eco,1.5,0.0,12.1,0,0,1346.7,11280,62.3,14.8,rob_upper_route.rst
+UR14,rob_upper,2026-12-21 18:43,be1b178 + placement repair margin 40 ps,eco,-6.0,-7.3,13.6,0,0,1342.7,11344,62.1,14.1,rob_upper_route.rst
+UR15,rob_upper,2026-12-21 18:49,3f63659,eco,1.5,0.0,12.1,0,0,1346.7,11280,62.3,14.8,rob_upper_route.rst
+UR16,rob_upper,2026-12-21 19:01,3f63659 + every M5 strap 0.2 um east,eco,2.4,0.0,13.4,0,27954,1345.5,11410,62.2,14.6,rob_upper_route.rst
+UR17,rob_upper,2026-12-21 19:06,deb352d (RTL 5d02b5d) + macro halo 0.756 um in x,eco,3.8,0.0,12.6,0,0,1334.7,11294,59.9,15.9,rob_upper_route.rst
+UR18,rob_upper,2026-12-21 19:31,3520109 (RTL 5d02b5d; hold repaired in every mode),eco,-2.9,-7.0,12.6,0,0,1369.7,11746,61.4,15.3,rob_upper_route.rst
+UR19,rob_upper,2026-12-21 19:55,d62c02d + placement repair margin 30 ps,eco (stopped on congestion after 145 hold buffers),4.5,0.0,13.3,GRT-0116 in the ECO,0 before the ECO,1351.3,11515,60.6,16.4,rob_upper_route.rst
+UR20,rob_upper,2026-12-21 19:53,d62c02d (one thread),route (stopped in the ECO),3.7,0.0,13.0,0,751,,,,,rob_upper_route.rst

@@ -101,3 +101,81 @@ The register files have typical timing views only, so every path through
 them is an estimate, and their drawn layout is a black box in DRC and LVS.
 DRC ran on 36 of the die's 39 windows. Only the scan shift mode's chain
 timing was judged, not a shift simulation through the chains.
+
+2. Run rob_upper_2
+------------------
+
+The second full run judged the rebuilt partition (built by make from
+3520109 and finished at 19:33 UTC) against a clean export of 6b7282e, whose
+RTL and constraints are those frozen at 5d02b5d. The rebuild removed the
+partition's ``test_mode`` input, kept a buffer on every port, cut the
+supply straps back to the die and gave every register file M5 straps of
+its own. The run took 24 minutes on four threads and wrote the partition's
+row of ``runs/signoff.csv`` (``--record``).
+
+2.1 Results
+~~~~~~~~~~~
+
+The table compares the checks that moved between the two runs.
+
+======================  ======================  ======================
+Check                   rob_upper_1             rob_upper_2
+======================  ======================  ======================
+gatesim                 0 of 20 runs pass       20 of 20 runs pass
+mutants (all, control)  73.3%, 70%              96.7%, 75%
+structure               ``test_mode`` unread    clean
+electrical              3 ports unbuffered      clean
+setup at SS (ps)        +36.8                   -1.6
+hold at FF (ps)         +12.2                   +11.5
+drop VDD_SW, VSS        3.79%, 3.82%            1.41%, 1.26%
+power (mW)              63.95                   64.05
+placed cells            11,202                  11,746
+record                  no row                  written
+======================  ======================  ======================
+
+The four rows of ``signoff/pending`` that no longer failed (gate
+simulation, mutants, the unread input and the port buffers) were
+removed, which leaves the run OPEN on the misses below.
+
+2.2 Causes
+~~~~~~~~~~
+
+One endpoint misses setup at SS by 1.6 ps:
+
+.. code-block:: text
+
+   fail setup/full_window/SS: -0.001573 ns (at least 0), bist_active to
+        g_macro[4].u_payload.u_macro/wdata_in[24]; 1 of 2064 endpoints miss
+
+The path runs from the ``bist_active`` port through the BIST data mux into a
+register file's write data, and ends in four hold buffers of about 190 ps.
+Hold repair put them there for the scan shift mode at FF, where the port's
+minimum input delay of zero meets the register file's late clock.
+
+The drop now lies at the west register file column. The command counts
+each register file at the kit Liberty's 6.56 mW, charged on every edge of
+both clock pins whatever the access, and adds the 1.0 mW of the limits
+file to it. No setting replaces the Liberty figure, so the two drop rows
+of ``signoff/pending`` start with ``tool:``. The project's estimate
+(``scripts/ir_estimate.py``, fed at the pins, with the cells at the run's
+3.58 mW) stands in for them. The table gives its figures on the same
+layout beside the command's.
+
+=========================================  ==========  ==========
+Register files counted at                  VDD_SW      VSS
+=========================================  ==========  ==========
+7.56 mW, sign-off                          1.41%       1.26%
+7.56 mW, estimate                          1.96%       1.55%
+1.0 mW (the specification), estimate       0.26%       0.21%
+=========================================  ==========  ==========
+
+The estimate reads higher than the command at the same load, and at the
+specification's load it meets the partition's 0.5%.
+
+2.3 Not checked
+~~~~~~~~~~~~~~~
+
+The notes of the first run apply. DRC ran on 36 of 39 windows. The
+remaining wide-draw survivor (the flush clear of the upper valid bits) and
+five control survivors in the BIST read logic stay within the bars and
+were not traced here.

@@ -26,7 +26,9 @@ define_scene fast -liberty $fast_views
 # Sign-off times each mode's constraints at each corner. read_modes makes
 # the full window the mode of the scenes above and adds a slow and a fast
 # scene for each other mode whose SDC stands beside the full window's, on
-# the built tree. It returns what read_sdc printed.
+# the built tree. It returns what read_sdc printed. A new scene has no
+# parasitics until the next estimate or extraction, so each stage makes one
+# after it.
 set mode_scenes_made 0
 proc read_modes {} {
   global level slow_views fast_views mode_scenes_made

@@ -86,6 +86,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_scenes tree
 repair_timing -setup -setup_margin $CTS_SETUP_MARGIN -skip_buffer_removal
 read_modes
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $CTS_HOLD_MARGIN
 
 # ----------------------------------------------------------------------------

@@ -19,8 +19,8 @@ set_wire_rc -clock -layer M5
 # checks after the flow.
 proc time_routed {label} {
   global rules out
-  extract_parasitics -ext_model_file $rules -for_timing
   set printed [read_modes]
+  extract_parasitics -ext_model_file $rules -for_timing
   set file [open $out/sdc_read.txt w]
   puts -nonewline $file $printed
   close $file

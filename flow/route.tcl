@@ -147,6 +147,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_buffer_removal
 read_modes
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN
 connect_supplies
 detailed_placement

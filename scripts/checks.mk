@@ -8,10 +8,11 @@ CHECKS_BUILD  ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 LEVELS        := rob_upper shehnai_rob
 
-.PHONY: checks check-clamps check-slvt check-ir-sum check-utilization check-flat-timing \
-        check-layout check-outline check-selftest
+.PHONY: checks check-clamps check-slvt check-ir-sum check-ir-estimate check-utilization \
+        check-flat-timing check-layout check-outline check-selftest
 
-checks: check-clamps check-slvt check-ir-sum check-utilization check-flat-timing check-layout check-outline
+checks: check-clamps check-slvt check-ir-sum check-ir-estimate check-utilization check-flat-timing \
+        check-layout check-outline
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -47,6 +48,23 @@ check-ir-sum:
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/ir_sum.py --top $(IR_REPORT_shehnai_rob) --partition $(IR_REPORT_rob_upper) \
 	  | tee $(CHECKS_BUILD)/ir_sum.txt; exit $${PIPESTATUS[0]}
+
+# Drop of each level's own grid with the register files at the
+# specification's power, where sign-off adds the kit's clock-pin energy to it
+estimate_args_rob_upper   = $(FLOW_BUILD)/rob_upper/finish/rob_upper.def $(FLOW_BUILD)/rob_upper/pdn/bumps.csv \
+                            --feed pins
+estimate_args_shehnai_rob = $(FLOW_BUILD)/shehnai_rob/finish/shehnai_rob.def \
+                            $(FLOW_BUILD)/shehnai_rob/pdn/bumps.csv --lef $(PARTITION_LEF) --feed bumps
+
+check-ir-estimate:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
+	python3 scripts/drop_limit.py rob_upper --report $(IR_REPORT_rob_upper) \
+	  --limits signoff/rob_upper.limits.toml -- $(estimate_args_rob_upper) || status=1; \
+	python3 scripts/drop_limit.py shehnai_rob --report $(IR_REPORT_shehnai_rob) \
+	  --limits signoff/shehnai_rob.limits.toml --partition-report $(IR_REPORT_rob_upper) \
+	  --partition-macros 8 -- $(estimate_args_shehnai_rob) || status=1; \
+	exit $$status
 
 check-utilization:
 	@mkdir -p $(CHECKS_BUILD)
@@ -124,6 +142,8 @@ check-selftest:
 	  --lef $(PLACED_VIEW_LEF) || status=1; \
 	$(FAULTS) layout --work $(SELFTEST) --level rob_upper --stage $(call routed_stage,rob_upper) \
 	  --power-netlist $(call power_netlist,rob_upper) || status=1; \
+	$(FAULTS) estimate --work $(SELFTEST) --level rob_upper --report $(IR_REPORT_rob_upper) \
+	  --limits signoff/rob_upper.limits.toml --estimate-args "$(estimate_args_rob_upper)" || status=1; \
 	$(FAULTS) outline --work $(SELFTEST) --top $(call synth_netlist,shehnai_rob) \
 	  --partition $(call synth_netlist,rob_upper) || status=1; \
 	echo "Planted faults of the flat timing"; \

@@ -5,6 +5,7 @@
 """Usage: tests/cases/checks/faults.py CHECK --work DIR [inputs]"""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -251,6 +252,22 @@ def ir_faults(arguments, trial):
                                                           os.path.join(arguments.work, "no_such_report.json")], before)
 
 
+def estimate_faults(arguments, trial):
+    check = [os.path.join(SCRIPTS, "drop_limit.py"), arguments.level]
+    tail = ["--limits", arguments.limits, "--", *arguments.estimate_args.split()]
+    before = baseline(check + ["--report", arguments.report] + tail)
+    report = json.loads(read(arguments.report))
+    figures = report.get("figures", {})
+    if "power_mw" not in figures or "macro_power_mw" not in figures:
+        raise SystemExit(f"{arguments.report}: no power figures to plant a fault on")
+    cells = figures["power_mw"] - figures["macro_power_mw"]
+    figures["power_mw"] += 9 * cells
+    path = write(os.path.join(arguments.work, "estimate_power", "report.json"), json.dumps(report))
+    trial.expect("cells at ten times the power", "", check + ["--report", path] + tail, before)
+    trial.expect("report missing", "", check + ["--report", os.path.join(arguments.work, "no_such_report.json")] + tail,
+                 before)
+
+
 def outline_faults(arguments, trial):
     check = [os.path.join(SCRIPTS, "outline.py")]
     before = baseline(check + [arguments.top, arguments.partition])
@@ -266,7 +283,7 @@ def outline_faults(arguments, trial):
 # ---------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Planted faults that the own checks must catch.")
-    parser.add_argument("check", choices=["clamps", "slvt", "utilization", "layout", "ir", "outline"])
+    parser.add_argument("check", choices=["clamps", "slvt", "utilization", "layout", "ir", "estimate", "outline"])
     parser.add_argument("--work", required=True, help="folder for the planted copies")
     parser.add_argument("--top-netlist")
     parser.add_argument("--partition-netlist")
@@ -278,6 +295,9 @@ def main():
     parser.add_argument("--stage")
     parser.add_argument("--power-netlist")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--report")
+    parser.add_argument("--limits")
+    parser.add_argument("--estimate-args", default="")
     parser.add_argument("--top")
     parser.add_argument("--partition")
     arguments = parser.parse_args()
@@ -287,7 +307,7 @@ def main():
     print(f"Planted faults of the {arguments.check} check")
     print()
     {"clamps": clamp_faults, "slvt": slvt_faults, "utilization": utilization_faults,
-     "layout": layout_faults, "ir": ir_faults, "outline": outline_faults}[arguments.check](arguments, trial)
+     "layout": layout_faults, "ir": ir_faults, "estimate": estimate_faults, "outline": outline_faults}[arguments.check](arguments, trial)
     return trial.finish()
 
 

@@ -2279,8 +2279,11 @@
     endtask
 
     // A start taken in the cycle in which a group is accepted waits until
-    // that group has retired. The group is offered around the cycle at which
-    // the first run's start was taken, until one lands in the same cycle.
+    // that group has retired and its store has drained. The group is offered
+    // around the cycle at which the first run's start was taken, until one
+    // lands in the same cycle. Its last micro-op completes well after the
+    // start, so that a march running under the group would overwrite the
+    // store's data before the drain reads it.
     static task automatic bist_start_with_group();
       group_t      g;
       int          f;
@@ -2300,9 +2303,13 @@
         e0 = cyc;
         axi_write_start(REG_CONTROL, 32'h1, id);
         g = empty_group(4);
+        fresh_store(g, 2);
+        g.hold[3] = 1;
         while (cyc < e0 + bist_delay + offset)
           @(posedge core_clk);
         dispatch_group(g, f);
+        wait_core(40);
+        release_uop(f + 3, cyc + 1);
         axi_wait(id, d);
         wait_seq_retired(f + 3, 4000);
         raced = ready_fall_edge == U[slot(f)].accept_edge + 1;

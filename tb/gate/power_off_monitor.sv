@@ -169,8 +169,6 @@ module power_off_monitor;
   // --------------------------------------------------------------------------
   // Top-level outputs
   // --------------------------------------------------------------------------
-  `define GATE_HIDE(name) force shehnai_rob_tb.dut.name = 'x;
-  `define GATE_SHOW(name) release shehnai_rob_tb.dut.name;
   `define GATE_ALL_OUTPUTS(action) \
     `action(disp_ready) `action(disp_rob_idx) `action(disp_lq_idx) `action(disp_sq_idx) \
     `action(cmt_valid) `action(cmt_row) `action(cmt_dst_tag) `action(cmt_prev_tag) \
@@ -181,15 +179,6 @@ module power_off_monitor;
     `action(st_drain_mask) `action(st_drain_data) `action(axi_awready) `action(axi_wready) \
     `action(axi_bvalid) `action(axi_bresp) `action(axi_arready) `action(axi_rvalid) \
     `action(axi_rdata) `action(axi_rresp) `action(pwr_sw_ack) `action(scan_out)
-
-  // The simulator starts the flops from random values, but nothing may be
-  // judged before the first clock edge. The bench samples the outputs as the
-  // clock is first driven low at time zero, so they read unknown until then.
-  initial begin
-    `GATE_ALL_OUTPUTS(GATE_HIDE)
-    #0.1;
-    `GATE_ALL_OUTPUTS(GATE_SHOW)
-  end
 
   `define GATE_OUTPUT(name) \
     if ($isunknown(`"name`" == "scan_out" ? shehnai_rob_tb.dut.scan_out[39:6] : shehnai_rob_tb.dut.name)) begin \

@@ -2,15 +2,16 @@
 .. rob_upper_route.rst   Clock tree and routing of the rob_upper partition
 .. ===========================================================================
 
-rob_upper clock tree and routing, runs UR1 to UR15
+rob_upper clock tree and routing, runs UR1 to UR22
 ==================================================
 
 The partition was taken from its placements (runs.csv U5 for UR1 to UR3, U6
 for UR4 and UR5, that of 14:25 UTC from 915cb9e for UR6, and U8 for UR7;
 784 scan flops on ``clk``, eight payload register files in two columns at
-its west edge) through the clock tree, routing, fill and GDS. UR8 to UR15 rebuilt it with
-its grid inside the die, straps over the register files, a buffer on every
-port and a shorter pin range (sections 4 and 5). The picture is of UR15.
+its west edge) through the clock tree, routing, fill and GDS. UR8 to UR22
+rebuilt it with its grid inside the die, straps over the register files, a
+buffer on every port, a shorter pin range and a narrower macro halo
+(sections 4 to 7). The picture is of UR22, the final layout.
 
 .. image:: rob_upper_route.png
    :width: 25%
@@ -243,8 +244,8 @@ those rows start at 16.362 um, under the strap, and leaves the straps where
 they were (UR17): the route closed with no marker, and sign-off's worst
 VDD_SW point went back to a register file at 1.40%.
 
-7. Hold repair in every mode (UR18, UR19)
------------------------------------------
+7. Hold repair in every mode (UR18 to UR22)
+------------------------------------------
 
 The flow then repaired hold in the scan shift mode as well, and the build
 from the committed tree of 3520109 (UR18) came out of its ECO stage at
@@ -268,6 +269,55 @@ Order in the stage                       Hold at wdata_in[9], FF, shift
 Extract, then make the shift scenes      -23.8 ps
 Make the shift scenes, then extract      +16.1 ps
 =======================================  =============================
+
+The stages now give the new scenes parasitics before hold repair. Trial
+UR21 with that change had 379 fewer cells than UR18 after the ECO, and
+the slow view's setup time at ``pl_wr_data[225]`` fell back from 248.1 ps
+to 143.8 ps. The make-built run from the committed tree of dbabcea (UR22)
+reproduces UR21 exactly and is the partition's final layout. Sign-off read
+it as follows (``signoff run ... --only timing,ir,placement,grid,macros,routing``
+on a copy of its final DEF and GDS):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      5 of 5 items passed
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD_SW: 1.4049 % (at most 0.5), 9.83 mV at g_macro[0].u_payload.u_macro (3.04, 62.004)
+         fail drop/VSS: 1.256 % (at most 0.5), 8.79 mV at g_macro[1].u_payload.u_macro (3.04, 80.676)
+
+Of the 64.0 mW that sign-off draws, 52.5 mW are the kit Liberty's power of
+the eight register files (6.56 mW each, mostly a fixed energy on every
+clock edge) and 8.0 mW the specification's 1.0 mW added to each. The
+specification counts 1.0 mW alone, and at that figure, with the other cells
+at sign-off's 3.49 mW, the project's estimate reads 0.26% on VDD_SW and
+0.21% on VSS, against the partition's 0.5%. Sign-off can be given no
+figure in place of the Liberty's, so its drop stands in the pending list
+as a fault of the tool.
+
+The table compares the routed partition before and after, from the flow's
+own timing on extracted wires and from sign-off.
+
+=====================================  =============  =============
+Figure                                 UR7            UR22
+=====================================  =============  =============
+Setup WNS / TNS at SS, flow (ps)       +14.1 / 0      -0.9 / -0.9
+Hold WNS at SS / FF, flow (ps)         +47.6 / +13.1  +44.1 / +12.5
+Sign-off slack items                   not run        36 of 36
+Router markers                         11             0
+Unrouted nets, antenna violations      n/a, 0         0, 0
+Ports meeting logic with no buffer     3              0
+Cells (no taps, fillers or macros)     11,202         11,367
+Row utilization with taps              61.0%          60.2%
+SLVT share                             16.9%          16.9%
+Sign-off drop VDD_SW / VSS             3.79% / 3.82%  1.40% / 1.26%
+Estimated drop at 1.0 mW a macro       0.70% / 0.50%  0.26% / 0.21%
+=====================================  =============  =============
+
+The flow's one setup miss is the commit loop's crossing
+(``head_row_hot[1]`` to ``head_exc[4]``), which sign-off times at no miss;
+on UR15 sign-off read that crossing about 20 ps better than the flow.
 
 8. Not checked
 --------------

@@ -34,3 +34,15 @@ UR17,rob_upper,2026-12-21 19:06,deb352d (RTL 5d02b5d) + macro halo 0.756 um in x
 UR18,rob_upper,2026-12-21 19:31,3520109 (RTL 5d02b5d; hold repaired in every mode),eco,-2.9,-7.0,12.6,0,0,1369.7,11746,61.4,15.3,rob_upper_route.rst
 UR19,rob_upper,2026-12-21 19:55,d62c02d + placement repair margin 30 ps,eco (stopped on congestion after 145 hold buffers),4.5,0.0,13.3,GRT-0116 in the ECO,0 before the ECO,1351.3,11515,60.6,16.4,rob_upper_route.rst
 UR20,rob_upper,2026-12-21 19:53,d62c02d (one thread),route (stopped in the ECO),3.7,0.0,13.0,0,751,,,,,rob_upper_route.rst
+SR13,shehnai_rob,2026-12-21 18:07,08d3aa3 (new floorplan: register files unmirrored or on track; store-data files all unmirrored),route,2.4,0.0,8.0,0,0,14338.3,101142,66.7,12.9,shehnai_rob_route.rst
+SR14,shehnai_rob,2026-12-21 18:21,08d3aa3 (store-data trios facing a shared channel),route,3.2,0.0,8.2,0,0,14378.1,100932,66.9,13.4,shehnai_rob_route.rst
+SR15,shehnai_rob,2026-12-21 18:32,7f50f44 (port buffers kept through setup repair),eco (full window only; route left 441 markers),0.6,0.0,9.3,0,706,14660.5,104891,68.2,14.8,shehnai_rob_route.rst
+SR16,shehnai_rob,2026-12-21 18:44,7f50f44 (store-data files raised to 5.94 um; blockage at the partition's corner),eco (full window only; route left 748 markers),5.7,0.0,8.6,0,748,14581.3,103561,67.8,14.0,shehnai_rob_route.rst
+SR17,shehnai_rob,2026-12-21 18:58,7f50f44 (SR16 without the blockage),cts (stopped to keep within the threads allowed),,,,not routed,not routed,,,,,shehnai_rob_route.rst
+SR18,shehnai_rob,2026-12-21 19:03,7f50f44 (tree of SR15; router time limit; ECO in every mode),eco (every mode),-14.2,-22.8,3.4,0,0,14726.8,105754,68.5,14.6,shehnai_rob_route.rst
+SR19,shehnai_rob,2026-12-21 19:00,7f50f44 (SR17 with the data ports under the store-data files),place (stopped for SR20),,,,not routed,not routed,,,,,shehnai_rob_route.rst
+SR20,shehnai_rob,2026-12-21 19:12,5d02b5d (SR19 with setup and hold repaired in every mode at the tree),cts (stopped after the repair took itself back),,,,not routed,not routed,,,,,shehnai_rob_route.rst
+SR21,shehnai_rob,2026-12-21 19:43,5d02b5d (SR20 with setup repaired in the full window alone; two ECO passes),eco2 (every mode),3.0,0.0,9.0,0,0,14772.4,106229,68.7,15.0,shehnai_rob_route.rst
+SR22,shehnai_rob,2026-12-21 20:06,5d02b5d (placement S21; partition UR18),route (stopped at the global-route floor),-50.7,-5608.5,,0,not routed,,,,,shehnai_rob_route.rst
+UR21,rob_upper,2026-12-21 20:10,a050f0c + parasitics for the new scenes before hold repair,eco,-0.9,-0.9,12.5,0,0,1341.7,11367,60.2,16.9,rob_upper_route.rst
+UR22,rob_upper,2026-12-21 20:22,dbabcea,eco,-0.9,-0.9,12.5,0,0,1341.7,11367,60.2,16.9,rob_upper_route.rst

@@ -179,3 +179,35 @@ The notes of the first run apply. DRC ran on 36 of 39 windows. The
 remaining wide-draw survivor (the flush clear of the upper valid bits) and
 five control survivors in the BIST read logic stay within the bars and
 were not traced here.
+
+3. Run rob_upper_3
+------------------
+
+The third full run judged the final partition (run UR22, built by make
+from dbabcea and finished at 20:24 UTC) against a clean export of 78bdaa9,
+with the RTL and constraints frozen at 5d02b5d. It took 18 minutes on four
+threads and renewed the partition's row of ``runs/signoff.csv``.
+
+Every check passed but the drop, which stays a ``tool:`` row, and the slack
+row of ``signoff/pending``, under which nothing failed any more. That row
+was removed, so the partition now stands OPEN on the drop alone. The table
+gives the figures that moved from the second run.
+
+======================  ======================  ======================
+Figure                  rob_upper_2             rob_upper_3
+======================  ======================  ======================
+setup at SS (ps)        -1.6                    +21.6
+hold at FF (ps)         +11.5                   +12.7
+drop VDD_SW, VSS        1.41%, 1.26%            1.40%, 1.26%
+estimate at 1.0 mW      0.26%, 0.21%            0.26%, 0.21%
+power (mW)              64.05                   63.95
+======================  ======================  ======================
+
+The estimate is ``make check-ir-estimate`` (``scripts/drop_limit.py`` with
+the cells at the run's 3.49 mW and each register file at 1.0 mW), which
+passes the partition's 0.5% on the same layout. Its worst point is on the
+M4 stripes of the west register file column.
+
+What the first run left unchecked still applies. In addition, no run
+judged the partition with its own bench, since it is tested where it stands
+by the top's bench.

@@ -77,12 +77,12 @@ draws 9 nm past the die at both ends; they are the grid's to trim and have
 been reported to its owner. Its placement U8 now keeps the pins off the
 tracks beside the straps, so the cut finds nothing to do there (UR7).
 
-3. Results
-----------
+3. Results of UR7
+-----------------
 
-The table gives the final run (UR7, placement U8, setup repaired in the
-functional mode alone, scan enable and test mode free for buffering and
-hold). UR6, on the placement of 14:25, routed to +8.7 ps of setup and
+The table gives UR7 (placement U8, setup repaired in the functional mode
+alone, scan enable and test mode free for buffering and hold), the layout
+that sections 4 to 7 start from. UR6, on the placement of 14:25, routed to +8.7 ps of setup and
 +13.9 ps of hold at FF with the same 11 markers.
 
 =====================================  =============  =============

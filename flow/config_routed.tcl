@@ -39,8 +39,6 @@ set PIN_CLEARANCE      0.6
 # ----------------------------------------------------------------------------
 # Slack in ps that the ECO on the routed database aims at, setup at the slow
 # corner and hold at both. A routed level that meets them is left as it is.
-# Hold has no margin here: at 2 ps, a top routed at +1.6 ps hold took 1,667
-# hold buffers on endpoints that met, and routing their 3,746 nets again
-# kept the router circling at the partition's corner for half an hour.
+# Hold has no margin here, and is repaired only where it misses.
 set ECO_SETUP_MARGIN   0
 set ECO_HOLD_MARGIN    0

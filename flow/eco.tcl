@@ -36,7 +36,9 @@ proc worst {side} {
 }
 
 time_routed routed
-set misses [expr {[worst max] < $ECO_SETUP_MARGIN || [worst min] < $ECO_HOLD_MARGIN}]
+set setup_misses [expr {[worst max] < $ECO_SETUP_MARGIN}]
+set hold_misses  [expr {[worst min] < $ECO_HOLD_MARGIN}]
+set misses       [expr {$setup_misses || $hold_misses}]
 
 # ----------------------------------------------------------------------------
 # Nets at the router's markers
@@ -81,9 +83,16 @@ if {$misses || [dict size $marked]} {
   # --------------------------------------------------------------------------
   # Repair
   # --------------------------------------------------------------------------
-  if {$misses} {
+  # Hold is left alone where it is met: the repair also pads every endpoint
+  # that meets hold narrowly, which on the top took 1,649 buffers and
+  # 3,600 nets to route again for a setup miss of 5 ps.
+  if {$setup_misses} {
     repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_buffer_removal
+  }
+  if {$hold_misses} {
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+  }
+  if {$misses} {
     connect_supplies
     detailed_placement
     check_placement -verbose

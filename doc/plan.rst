@@ -644,6 +644,14 @@ and west and 2.160 um north and south, so it measures 255.744 by 159.840 um
 and is drawn as that polygon. The outline is set again by the same rule when
 ``LQ_DEPTH`` is chosen.
 
+At the RTL freeze (``LQ_DEPTH`` = 36) the synthesized cells and the macros
+measure 16,297 um2 at both levels, which needs 26,285 um2 of core at 62%.
+The rule then gives a core box of 233.280 by 146.880 um with the notch
+east of x = 117.504 um and north of y = 77.760 um, and a die of 240.192 by
+151.200 um. The layout keeps the core above, which that area fills to 56.2%
+at the start, because scan twins, buffers and the clock trees bring it to
+68.4% at routing. The derivation is in the RTL freeze record.
+
 Regions
 -------
 

@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. freeze.rst   RTL freeze of Shehnai-ROB
+.. ===========================================================================
+
+RTL freeze
+==========
+
+The RTL, constraints and power intent are frozen at commit 5d02b5d. The
+folders ``rtl/``, ``constraints/`` and ``upf/`` and the design descriptions
+``design.json`` and ``designs/rob_upper.json`` are unchanged from there on,
+and the final layouts of both levels are built from them. A later change
+needs a failing check, a report or a review finding as its cause.
+
+1. Last changes before the freeze
+---------------------------------
+
+Each change below came from a report, a review finding or a failing test.
+The bench passed at both levels after each of them.
+
+=======  ====================================================  ==============================================
+Commit   Change                                                Cause
+=======  ====================================================  ==============================================
+ae02bf5  Clamp enable gets two cycles through the clamps in    Placed path of -53.5 ps from ``iso_open``
+         the full-window constraints, with an assertion that   through the clamps into commit, which had no
+         commit and BIST take no clamp output at the first     exception (review finding D-1)
+         edge after the enable changes
+26eb03f  Commit holds retirement while an LQ or SQ entry       An entry fault seen one to three cycles before
+         fault is on its way to the ROB status                 retirement was lost (review finding D-2)
+5d02b5d  ``rob_upper`` drops its unread ``test_mode`` input    Sign-off's structure check of the partition
+         and the case analysis on it                           (unread input)
+=======  ====================================================  ==============================================
+
+2. Verification at the freeze
+-----------------------------
+
+The table gives the results on the frozen RTL. The bench, mutant and
+coverage runs are recorded in ``runs/bench.rst``, the gate-level runs in
+``tb/gate/README.rst``.
+
+=================================  ===============================================  ===========================
+Item                               Result                                           Run
+=================================  ===============================================  ===========================
+Bench, both levels                 every run passes                                 sign-off bench item
+Line coverage                      99.2% top (2,014 of 2,030), 96.8% partition      sign-off coverage item
+Branch coverage                    98.7% top (772 of 782), 96.2% partition          sign-off coverage item
+Mutants, top                       both bars passed, 3 survivors                    sign-off mutants item
+Mutants, partition                 96.7% of the wide draw, 75% of the control       sign-off mutants item
+                                   draw, 6 survivors
+Sustained commit rate              4.8 a cycle against 8.0 (listed miss)            workload run
+=================================  ===============================================  ===========================
+
+The ten unreached lines and branches of the top and every surviving mutant
+are listed with their reasons in ``runs/bench.rst``. The sustained rate is
+the one functional target that the frozen RTL misses; it is listed in
+``signoff/pending``.
+
+3. Outline at 62% starting utilization
+--------------------------------------
+
+The outline that 62% starting utilization gives is computed by
+``make check-outline`` (``scripts/outline.py``) from the synthesized
+netlists of the frozen RTL and the kit's macro outlines. The measured area
+is given below in um2.
+
+===========  =========  ========  =========
+Level        Cells      Macros    Total
+===========  =========  ========  =========
+shehnai_rob  11,706.9   2,783.4   14,490.3
+rob_upper    989.5      817.2     1,806.6
+Both         12,696.3   3,600.6   16,296.9
+===========  =========  ========  =========
+
+At 62% this area needs a core of 26,285 um2. With the bounding box 1.6
+times as wide as it is high, the northeast quarter notched and every edge on
+the 1.728 by 8.64 um grid, the outline is as follows.
+
+========================  ==============================================
+Item                      Size
+========================  ==============================================
+Bounding box (die)        240.192 x 151.200 um (1.589:1)
+Core box                  233.280 x 146.880 um
+Notch (core coordinates)  east of x = 117.504 um and north of y = 77.760 um
+Core area                 26,261.7 um2 (62.1% starting utilization)
+========================  ==============================================
+
+The layout keeps the larger core of 29,024 um2 (248.832 x 155.520 um), set
+before the freeze, which the same area fills to 56.2% at the start. Scan
+flops, port and repair buffers and the clock trees raise this to 68.4% of
+the L-shaped core at routing, so the smaller outline would have started
+routing near 76%. The outline above is the one that the starting rule
+gives and can join the limits; whether the layout can shrink to it has not
+been tried.

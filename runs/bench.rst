@@ -1,18 +1,17 @@
 .. ===========================================================================
-.. bench.rst   Testbench, mutant and coverage runs of 2640ca1
+.. bench.rst   Testbench, mutant and coverage runs of 2e7aab7
 .. ===========================================================================
 
-Bench, mutants and coverage at 2640ca1
+Bench, mutants and coverage at 2e7aab7
 ======================================
 
 The self-checking bench drives the top through its ports alone and tests the
 partition where it stands, as ``shehnai_rob_tb.dut.u_upper``. The mutant,
-coverage and gate simulation runs were made on an export of commit 2640ca1,
+coverage and gate simulation runs were made on an export of commit 2e7aab7,
 whose RTL is the frozen RTL, at the default ``LQ_DEPTH`` of 36 and on two
-cores each. The bench runs of section 1 were made on 41df4e5, which differs
-from 2640ca1 only in the BIST start case of the mbist run. The lock check
-reads N/A in an export, because no locked limits lie beside it, and is left
-to CI.
+cores each. The bench runs of section 1 were made on 41df4e5, whose bench and
+RTL are those of 2e7aab7. The lock check reads N/A in an export, because no
+locked limits lie beside it, and is left to CI.
 
 1. Bench at both levels
 -----------------------
@@ -126,7 +125,7 @@ The table compares the sign-off mutant runs before and after these changes.
 The draw is the sign-off command's default one at both levels.
 
 ============================ ============================ ============================
-Draw                         Before                       After (2640ca1)
+Draw                         Before                       After (2e7aab7)
 ============================ ============================ ============================
 Top, all modules (85%)       26 of 30, 86.7%              27 of 30, 90.0%
 Top, control logic (70%)     18 of 20, 90.0%              20 of 20, 100%
@@ -136,20 +135,18 @@ Partition, control logic     14 of 20, 70.0%              15 of 20, 75.0%
 
 The top's earlier run was made on 08d3aa3, and the partition's on the same
 commit in its first full sign-off run. Each count leaves out the mutants that
-the command proved equivalent (one at the top in both runs). The partition's
-check still fails on its pending row, which no longer has anything under it.
+the command proved equivalent (one at the top in both runs).
 
 .. code-block:: text
 
    signoff run signoff/shehnai_rob.toml --only mutants
-   PASS  mutants      2 of 2 items passed, 1014 s
+   PASS  mutants      2 of 2 items passed, 920 s
      survivor 14 (all): rtl/iso_clamp.sv:15: u_power_ctl.state[3] stuck at 0 at pin B of u_iso.g_clamp[397].u_and
      survivor 18 (all): rtl/shehnai_rob.sv:553: ... test_mode inverted in 'iso_open | test_mode'
      survivor 30 (all): rtl/lsq_load_queue.sv:370: bit 4 of a constant inverted in 'shown[i] = list_q[i+s];'
 
    signoff run signoff/rob_upper.toml --only mutants
-   FAIL  mutants      2 of 3 items passed, 354 s
-     fail pending/all: nothing fails under the pending row rob_upper:mutants:all: remove the row
+   PASS  mutants      2 of 2 items passed, 322 s
      survivor 25 (all): rtl/rob_upper.sv:127: 'rst || flush' stuck at 0 as the condition of 'valid_q[r] <= '0;'
      survivors 94, 104, 106, 108, 109 (control): rtl/ram_rob_payload.sv, BIST range and read-range enables
 
@@ -203,12 +200,12 @@ check over the ten runs.
 .. code-block:: text
 
    signoff run signoff/rob_upper.toml --only coverage
-   PASS  coverage     3 of 3 items passed, 325 s
+   PASS  coverage     3 of 3 items passed, 273 s
      lines     96.774 % (at least 90), 60 of 62 covered
      branches  96.154 % (at least 90), 25 of 26 covered
 
    signoff run signoff/shehnai_rob.toml --only coverage
-   PASS  coverage     3 of 3 items passed, 432 s
+   PASS  coverage     3 of 3 items passed, 324 s
      lines     99.212 % (at least 90), 2014 of 2030 covered
      branches  98.721 % (at least 90), 772 of 782 covered
      note: 3 points in constant functions, or in code that constants switch off, are not counted
@@ -241,13 +238,13 @@ The points that the runs do not reach are listed below with the reason.
 With the reset check moved past the first clock edge, every run passes on
 the partition's synthesized netlist and on its finished layout, from three
 random starts and from all ones. Before the change all 20 items failed at
-cycle 1. The netlists were those of 19:13 and 19:33 UTC.
+cycle 1. The synthesized netlist was that of 19:13 UTC and the layout that
+of 20:23 UTC.
 
 .. code-block:: text
 
    signoff run signoff/rob_upper.toml --only gatesim
-   FAIL  gatesim      20 of 21 items passed, 334 s
-     fail pending/*: nothing fails under the pending row rob_upper:gatesim: remove the row
+   PASS  gatesim      20 of 20 items passed, 287 s
 
 6. Not run or not covered
 -------------------------
@@ -262,5 +259,5 @@ cycle 1. The netlists were those of 19:13 and 19:33 UTC.
 - The exception and ordering sweeps cover rows 32 to 63 alone. The lower
   rows' set decode is reached by the random traffic of the runs only.
 - Each run uses seed 1. Other seeds were not run.
-- The mutant runs took 1,014 s at the top and 354 s at the partition on two
+- The mutant runs took 920 s at the top and 322 s at the partition on two
   cores, so the bench and mutants together exceed ten minutes there.

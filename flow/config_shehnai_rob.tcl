@@ -100,6 +100,15 @@ set MACRO_COLUMNS {
 # the port buffers of the load and store pipes' pins below them have rows of
 # their own below the macros and their wires tracks there on M2 to M6.
 
+# Boxes kept free of cells. The partition's north-east corner is where the
+# nets between the control region, the clamps and the commit logic turn,
+# and the router was left circling there between 5 and 35 markers on every
+# route and ECO of the final floorplan; the box frees its tracks from cell
+# pins. It starts above the partition's halo and holds no fixed cell.
+set PLACEMENT_BLOCKAGES {
+  {25.92 130.14 29.808 133.38}
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

@@ -102,6 +102,21 @@ foreach region $REGIONS {
 }
 
 # ----------------------------------------------------------------------------
+# Placement blockages
+# ----------------------------------------------------------------------------
+# Boxes in core coordinates, on rows and sites, kept free of cells, where a
+# level's settings name any.
+if {[info exists PLACEMENT_BLOCKAGES]} {
+  foreach box $PLACEMENT_BLOCKAGES {
+    lassign $box x1 y1 x2 y2
+    odb::dbBlockage_create $block \
+      [expr {round(($x1 + $core_x) * $dbu)}] [expr {round(($y1 + $core_y) * $dbu)}] \
+      [expr {round(($x2 + $core_x) * $dbu)}] [expr {round(($y2 + $core_y) * $dbu)}]
+    puts "Placement blockage from ($x1, $y1) to ($x2, $y2)"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
 report_design_area

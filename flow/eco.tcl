@@ -17,10 +17,15 @@ set_wire_rc -clock -layer M5
 # Every mode is timed and repaired, each at both corners. What read_sdc
 # prints is kept, so that a constraint that matches nothing is seen by the
 # checks after the flow.
+# The port budgets' reference register is chosen from the arrivals at the
+# moment the constraints are read, so they are read again on the extracted
+# wires: read before extraction alone, a port path read +0.9 ps that the
+# same layout timed at -0.8 ps once read after it.
 proc time_routed {label} {
   global rules out
-  set printed [read_modes]
+  read_modes
   extract_parasitics -ext_model_file $rules -for_timing
+  set printed [read_modes]
   set file [open $out/sdc_read.txt w]
   puts -nonewline $file $printed
   close $file

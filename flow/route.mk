@@ -187,8 +187,10 @@ flow-handoff: handoff flow-shehnai_rob-handoff
 # Routed levels against the pending list
 # ----------------------------------------------------------------------------
 # A level fails on a router marker, an antenna violation or negative slack
-# after its last ECO pass, in any mode, unless the pending list holds a row for it:
-# setup is read at the slow scenes, hold at every scene. A missing or unread
+# after its last ECO pass, in any mode, unless the pending list holds a row for it
+# (routed_LEVEL_markers, _antennas, _setup or _hold: project rows, since these
+# are the flow's own figures, not sign-off's): setup is read at the slow
+# scenes, hold at every scene. A missing or unread
 # figure fails too. Unrouted nets are judged from the DEF by the layout
 # check.
 PENDING ?= signoff/pending
@@ -205,13 +207,13 @@ check-routed-%:
 	  if [ -z "$$2" ]; then echo "FAIL  $*: $$1 not found in $$metrics"; failures=$$((failures + 1)); \
 	  elif awk -v value="$$2" -v bound="$$3" -v sense="$$5" \
 	      'BEGIN { exit !(sense == "max" ? value > bound : value < bound) }'; then \
-	    if grep -q "^$*:$$4" $(PENDING); then echo "OPEN  $*: $$1 $$2, listed under $*:$$4"; \
+	    if grep -q "^routed_$*_$$4[[:space:]]" $(PENDING); then echo "OPEN  $*: $$1 $$2, listed under routed_$*_$$4"; \
 	    else echo "FAIL  $*: $$1 $$2, not listed in $(PENDING)"; failures=$$((failures + 1)); fi; \
 	  else echo "PASS  $*: $$1 $$2"; fi; }; \
-	check "router markers" "$$(count listed_router_markers)" 0 routing max; \
+	check "router markers" "$$(count listed_router_markers)" 0 markers max; \
 	check "antenna violations" "$$(count antenna_violations)" 0 antennas max; \
-	check "setup WNS at SS, every mode (ps)" "$$(worst setup slow)" 0 slack:setup min; \
-	check "hold WNS at SS and FF, every mode (ps)" "$$(worst hold '')" 0 slack:hold min; \
+	check "setup WNS at SS, every mode (ps)" "$$(worst setup slow)" 0 setup min; \
+	check "hold WNS at SS and FF, every mode (ps)" "$$(worst hold '')" 0 hold min; \
 	[ $$failures -eq 0 ]
 
 # CI: both levels through detailed routing and the ECO, then the checks of

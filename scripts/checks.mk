@@ -23,8 +23,8 @@ synth_netlist   = $(FLOW_BUILD)/$(1)/synth/$(1).v
 placed_def      = $(FLOW_BUILD)/$(1)/place/$(1).def
 final_netlist   = $(FLOW_BUILD)/$(1)/finish/$(1).v
 power_netlist   = $(FLOW_BUILD)/$(1)/finish/$(1)_power.v
-routed_stage    = $(FLOW_BUILD)/$(1)/eco
-routed_spef     = $(FLOW_BUILD)/$(1)/eco/$(1).spef
+routed_stage    = $(FLOW_BUILD)/$(1)/$(or $(LAST_ECO_$(1)),eco)
+routed_spef     = $(call routed_stage,$(1))/$(1).spef
 
 PARTITION_LEF   ?= $(FLOW_BUILD)/rob_upper/handoff/rob_upper.lef
 PLACED_VIEW_LEF ?= $(FLOW_BUILD)/rob_upper/views/rob_upper.lef

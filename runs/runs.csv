@@ -29,3 +29,5 @@ S19,shehnai_rob,2026-12-21 16:10,b9e55e3,place,-80.4,-528.4,20.9,0,not routed,13
 S20,shehnai_rob,2026-12-21 16:25,6f4c7d6,place,13.7,0.0,18.8,0,not routed,13534.3,93105,63.0,8.8,shehnai_rob_place.rst
 U9,rob_upper,2026-12-21 16:25,6f4c7d6 (same partition netlist as U8),place,38.2,0.0,19.6,0,not routed,1204.4,9967,55.9,9.0,rob_upper_place.rst
 U10,rob_upper,2026-12-21 19:13,3520109 (RTL 5d02b5d),place,12.6,0.0,22.2,not read,not routed,1207.2,10005,54.3,14.3,rob_upper_place.rst
+S21,shehnai_rob,2026-12-21 19:50,5d02b5d (floorplan of SR22 and SR23; partition placement U10),place,13.0,0.0,19.0,not read,not routed,13741.0,96023,63.9,10.7,shehnai_rob_place.rst
+S22,shehnai_rob,2026-12-21 21:20,5d02b5d (S21 with a box free of cells at the partition's north-east corner),place,-2.2,-2.2,19.1,not read,not routed,13744.1,96007,63.9,9.6,shehnai_rob_place.rst

@@ -2,7 +2,7 @@
 .. shehnai_rob_place.rst   First placements of the top level
 .. ===========================================================================
 
-shehnai_rob placement, runs S1 to S20
+shehnai_rob placement, runs S1 to S22
 =====================================
 
 The top was synthesized with the partition as a black box and placed on
@@ -14,7 +14,7 @@ then elaborate with the committed top; S6, S7 and S11 to S13 used committed
 RTL alone. Timing is at the slow corner with the full-window SDC of the
 project (port budgets from the mean clock arrival, 25 ps setup uncertainty,
 5% derates), on placement parasitics with ideal clocks, after timing-driven
-placement and setup repair. The picture is of S20.
+placement and setup repair. The picture is of S22.
 
 .. image:: shehnai_rob_place.png
    :width: 100%
@@ -401,7 +401,47 @@ detailed routing can fill, with 7.2% of the die above 100%. The floorplan
 check passes every rule at both levels. Both levels place 103,072 cells
 together at the RTL's depth of 36. The picture above is S20.
 
-17. Not checked
+17. Floorplan for routing (S21, S22)
+------------------------------------
+
+The routed trials of the evening traced the router's markers to the
+floorplan (route record, sections 4, 5 and 8), and S21, the placement of
+the routed runs SR22 and SR23, takes every fix. S22, that of the final run
+SR24, adds a box of 3.9 by 3.2 um free of cells at the partition's
+north-east corner. Macro orientations are fixed in
+the floorplan, and the placement's turns after its first global placement
+(section 3) are gone, since they had left the store-data row irregular.
+Store pipe 0's three store-data files face east and store pipe 1's three
+face west, each with a channel of its own and a shared one of 25.1 um
+between the trios, 5.94 um above the core's south edge. No 128x64 file is
+mirrored, and mirrored files stand so that no M5 track lies inside a pin.
+Every pin segment ends 2.16 um or more short of a die corner, and pins on
+the notch's edges stand 0.1 um inside the die. Setup repair keeps the
+buffers that sign-off wants on every port. The partition's pins end 4.32 um
+short of its north-east corner (its placement of 19:13 UTC, U10).
+
+=========================  ===========  ===========  ===========
+Figure                     S20          S21          S22
+=========================  ===========  ===========  ===========
+RTL                        6f4c7d6      5d02b5d      5d02b5d
+Synthesized cells          82,606       82,547       82,547
+Placed cells (no taps)     93,105       96,023       96,007
+Setup WNS (ps)             +13.7        +13.0        -2.2
+Setup TNS (ps)             0            0            -2.2
+Hold WNS, ideal (ps)       +18.8        +19.0        +19.1
+Rows used                  63.0%        63.9%        63.9%
+Core used, with macros     68.3%        69.0%        69.0%
+SLVT cells                 8.8%         10.7%        9.6%
+Floorplan check            pass         pass         pass
+=========================  ===========  ===========  ===========
+
+The 2,900 more cells are mostly the port buffers that setup repair had
+taken out before. The floorplan check passes every rule at both levels, the
+new one that holds pins 2 um from every die corner and clear of the notch
+included; on S14's placement that rule fails 96 notch pins and 32 corner
+pins.
+
+18. Not checked
 ---------------
 
 Clocks are ideal, so hold, skew and the clock tree's latency are not judged,

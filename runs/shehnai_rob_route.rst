@@ -2,7 +2,7 @@
 .. shehnai_rob_route.rst   Clock tree and routing of the top level
 .. ===========================================================================
 
-shehnai_rob clock tree and routing, runs SR1 to SR12
+shehnai_rob clock tree and routing, runs SR1 to SR24
 =====================================================
 
 The top was taken from its placements of the day (the run table of
@@ -16,7 +16,8 @@ between most runs, as its RTL was being closed at the same time, so each
 run is compared with the placement that it started from. The placed
 figures here are read with the routed partition's views and a scene for
 each corner, and differ from the placement table's (S14: -87.6 ps here,
--44.0 ps there); the difference was not traced. The picture is of SR9.
+-44.0 ps there); the difference was not traced. From SR15 on every mode
+has its own scenes (section 6). The picture is of SR24, the final run.
 
 .. image:: shehnai_rob_route.png
    :width: 100%
@@ -27,12 +28,11 @@ each corner, and differ from the placement table's (S14: -87.6 ps here,
 After the tree, setup and hold were first repaired with scan enable and
 test mode free, as placement does for buffering, so that hold would also be
 repaired on the shift paths. In SR1 setup repair then worked on the scan
-enable pins of 14,000 flops as well, and ended far worse than it began:
+enable pins of 14,000 flops as well (1,310 endpoints), and ended far worse
+than it began (the layout tool's lines are in ``tools/log_excerpts.rst``):
 
 .. code-block:: text
 
-   [INFO RSZ-0094] Found 1310 endpoints with setup violations.
-       final |  718 | 10056 | 1143 | 0 | 17 | +0.2% | -201.714 | -277239.8 | 3583 | axi_bvalid
    repaired     slow  setup  wns    -190.0  tns   -272884.4
 
 Setup has since been repaired in the functional mode alone, and the scan
@@ -49,7 +49,7 @@ Setup TNS (ns)                              -0.38            -0.15
 Hold WNS, SS / FF (ps)                      +13.5 / +10.0    +18.6 / +10.0
 ==========================================  ===============  ===============
 
-The functional way is kept, since setup is signed off in that mode. Note
+The functional way was kept until SR20, which section 6 describes. Note
 that SR3 started from the same placement as SR2, with the partition's views
 rebuilt in between (its routed setup moved from +10.1 to +8.7 ps), and
 ended at -89.9 ps on global routes: small changes of input move the top's
@@ -91,8 +91,8 @@ since they lose the 150 ps that the early control clock gave them. Hold is
 met either way, so the tree is left as built and the alignment was taken
 out again; SR6 is the one routed run that had it.
 
-3. Results
-----------
+3. The trial route SR9
+----------------------
 
 The table gives SR9: the tree of SR8b (placement S14, 14:53 UTC, RTL
 a0788e1, trees as built), global route with no overflow, repair, and
@@ -137,16 +137,9 @@ ctl_clk      158.6      3.5        2.1 ps at most
 At FF the core clock's skew is 24.3 ps, port registers lie within 13.7 ps
 and the partition's registers 2.3 ps after the mean.
 
-The router's report lists 733 of the 794 markers, in four places, reported
-to the floorplan's owner: 322 at the M4 pins of the fault-log register file
-that stands mirrored (FN) at x = 104.058 um, whose unmirrored twin has none;
-89 in the channels between store-data register files; 102 at the
-partition's north-east corner, where its last east-edge pins meet the clamp
-fence ("more nets than tracks"); and 67 at writeback pins placed against
-the notch's edges, where the router counts 192 markers that no wire mends.
-153 lie elsewhere. SR6 left 941. Routing SR9 again with wires allowed off
-the tracks (``-spread_off_track``, SR11) left the same 794 markers and the
-same timing.
+The router's report listed 733 of the 794 markers; section 4 traces them.
+Routing SR9 again with wires allowed off the tracks (``-spread_off_track``,
+SR11) left the same 794 markers and the same timing.
 
 A global route with 15% of the tracks of M2 to M7 kept back (SR7, judged at
 global route alone, from SR6's tree) cut the area above capacity from 4.3%
@@ -165,14 +158,265 @@ Stage times of SR9 with two threads: routing 295 s, finish with fill and
 GDS about 60 s; the tree of SR8b took about 4 minutes with three threads,
 and 123 to 185 s with four to six.
 
-4. Not checked
---------------
+4. Router markers traced to the floorplan (SR13, SR14)
+-----------------------------------------------------
 
-Detailed routing of the top does not close: 794 markers stay, so the top's
-DEF and GDS are a routed trial, not a clean layout, and they come from a
-placement older than the one that make now holds. No sign-off run belongs
-to these records (the partition's drop, as sign-off read it on its routed
-layout, stands in the pending list), and neither GDS went through DRC or
-LVS. The register files' timing is the kit's typical view, so paths through
-them are estimates. Setup still misses by 37.5 ps at SS on the load and
-store queues; the top's RTL is being closed on it.
+Most of the 733 markers that SR9's report lists lie in four places, and
+each group was traced to the floorplan rather than to the router:
+
+- 322 at the M4 pins of the fault-log register file that stood mirrored at
+  x = 104.058 um. The 128x64 file's own M4 supply stripes stop 0.048 um
+  short of its pin edge, and mirrored at that x its pins held an M5 track,
+  whose via enclosure the router drew within corner spacing of the
+  stripes (VDD or VSS against a signal at x = 112.370 um in the router's
+  report). Its unmirrored twin had none. No 128x64 file is mirrored now.
+- 89 in the channels between store-data register files, where face-to-face
+  pairs carried about 420 pins in 9 um. The placement's macro turns had
+  also left the row irregular (MY, MY, MY, R0, R0, R0). The turns are
+  dropped and orientations fixed in the floorplan: store pipe 0's three
+  files face east, store pipe 1's three face west, each has a channel of
+  12.4 um, and the two trios share one of 25.1 um over the forwarding and
+  drain logic between them.
+- 194 at the writeback pins on the notch's edges. The router counts the
+  notch as an obstruction, so every pin touching it broke the end-of-line
+  rule, 192 markers that the router reports no wire can mend. Pins on the
+  notch's edges now stand 0.1 um inside the die, and no pin segment runs
+  within 2.16 um of a corner of the die.
+- 106 at the partition's north-east corner ("more nets than tracks").
+
+Mirrored macros that remain (the first payload file) stand so that no M5
+track falls inside a pin. SR13 (store-data files all unmirrored) and SR14
+(the trios) were routed from placements of the RTL at 08d3aa3 with the
+partition's views of UR7, whose pins were unchanged:
+
+==========================================  =========  =========  =========
+Figure (SS setup and hold, FF hold)         SR9        SR13       SR14
+==========================================  =========  =========  =========
+Router markers after detailed route         794        0          0
+Notch markers no wire mends                 192        0          0
+Setup WNS after routing (ps)                -37.5      +2.4       +3.2
+Hold WNS at FF after routing (ps)           +8.2       +8.0       +8.2
+Global route over detailed capacity         4.5%       6%         7%
+Tightest global route spot                  120%       144%       140%
+Floorplan check, macro orientation          not run    fail       pass
+==========================================  =========  =========  =========
+
+The partition's corner showed no marker in SR13 and SR14 with its pins as
+before, so its cause was not isolated there; it came back in SR15 and
+SR16 (section 5). SR13 failed the floorplan check's orientation rule,
+since the cells on store pipe 0's files settled east of them (470 cells
+36.6 um east of the first), which the trios of SR14 answer.
+
+5. Port buffers and crowded corners (SR15 to SR21)
+--------------------------------------------------
+
+Sign-off wants a buffer at every switching port, and setup repair had
+removed them (1,898 buffers at SR14's placement). From SR15 on, no setup
+repair removes a buffer, which keeps about 1,950
+port buffers and 3,000 more cells after the tree (102,295 against 99,191).
+SR15 (RTL 7f50f44) then ended its detailed route at 441 markers: the
+router gave up its call after six rounds, naming the wires over the
+store-data file ``g_store_pipe[0].g_load_pipe[1]`` as the main cause.
+
+266 of the markers lay over and beside the store-data files on M6 and 81
+at the partition's north-east corner. SR16 raised the store-data files
+from 1.62 to 5.94 um above the core's edge, so that the port buffers of
+the pins below them have rows of their own, and put a 50% placement
+blockage in the corridor east of the partition's corner. The store-data
+markers stayed (247) and the corner ones rose to 356, because the cells
+that the blockage kept out crowded into the control region beside it; the
+blockage was taken out again. SR17 (the raised files without the blockage)
+and SR19 (with the pin order below) were stopped in favour of later runs
+to keep within the threads allowed, and SR18 routed SR15's tree again with
+the router given a time limit: it stopped at the same 441 markers.
+
+The partition's pins now end 4.32 um short of its north-east corner (the
+partition's own settings, from its run UR15 on). SR19 to SR21 also moved
+the load and store pipes' data ports (``ld_fwd_*``, ``st_data``,
+``st_drain_data``, ``st_drain_ready``, ``st_drain_valid``) under the
+store-data files east of x = 127.9 um, with the address ports west of it,
+so that the 192 forwarding outputs would not cross the store-data row to
+pins at x = 66 to 117 um. In SR21 the store-data markers rose to 349, 270
+of them on M6 over store pipe 0's files, so the ports went back to one
+group in name order along the whole south edge.
+
+6. Every mode repaired (SR18, SR20, SR21)
+-----------------------------------------
+
+Until SR18 the flow timed and repaired the full window alone. Sign-off
+times the half window and scan shift too, and read at the end of SR15's
+route they missed hold:
+
+.. code-block:: text
+
+   routed       slow             hold   wns      19.3  tns         0.0
+   routed       slow_half_window hold   wns     -21.4  tns      -345.4
+   routed       slow_scan_shift  hold   wns     -29.2  tns      -240.5
+   routed       fast_scan_shift  hold   wns     -17.9  tns      -740.1
+
+The worst, at ``u_ctl_reset.u_second/SETN``, is the removal check of the
+control reset, whose scan shift constraints give it a minimum input delay
+of 0. Each routed stage now reads every mode of its level as a mode of its
+own with a slow and a fast scene. SR18's ECO, the first with every mode,
+inserted 1,567 hold buffers, took up and routed again the 3,075 nets that
+they changed, and ended with 0 markers (from 441) and hold met in every
+mode, but setup at -14.2 ps at SS on the recovery path from the core reset
+synchronizer to ``u_pwr_sync``'s asynchronous set.
+
+SR20 repaired setup and hold over all modes at once after the tree, and
+the repair took itself back: it ended at -141.2 ps from -117.4 ps, timed
+in full worse than it began. It was stopped there. Setup is now repaired
+in the full window alone, the tightest mode (half window +38 ps and scan
+shift +550 ps after SR20's tree), and hold in every mode. SR21 ran so on the same netlist and came
+out of the tree at +2.2 ps with hold met in every mode (the half window at
+-11.0 ps setup until the route). Its route left 529 markers. The ECO takes
+up and routes again the nets named at the route's markers together with
+those that its repair changes (358 and 1,807 in SR21), and ended with 0
+markers and setup -3.5 ps on ``st_drain_ready[1]`` into the drain address
+enables, a port path whose ECO route moved it. A second ECO pass on the
+first one's result repaired it, routed 134 nets again and ended at 0
+markers, setup +3.0 ps and hold +9.0 ps at FF in every mode. The top now
+takes both passes (``eco`` and ``eco2``); the partition one.
+
+7. Scenes without parasitics (SR22)
+-----------------------------------
+
+SR22 was the first run from the frozen RTL (5d02b5d), with the partition's
+final pins (its run UR18). It stopped in the route stage at the floor:
+
+.. code-block:: text
+
+   global       slow             setup  wns    -136.2  tns     -8004.1
+   repaired     slow             setup  wns     -50.7  tns     -5608.5
+   Error: route.tcl, 171 Setup slack -50.7 ps at global route is below -50.0
+
+Every failing path ended at a partition input, such as
+``u_dispatch.group_fields_q[124]`` to ``u_upper/pl_wr_data[225]``, where
+UR18's slow view asks a setup time of 248 ps at the pin against 138 ps in
+the views that SR21 used. The 110 ps were hold buffers on the partition's
+paths from its inputs to its register files' write data, and the tree
+stage of SR22 itself inserted 2,877 hold buffers and ended at -27.4 ps.
+Both came from the same fault, found on the partition: ``read_modes`` made
+the scenes of the half window and scan shift after the stage's last
+estimate or extraction, and a new scene has no parasitics, so hold repair
+timed them with no wire load (``fast_scan_shift`` hold at a register file's
+``wdata_in[9]``: -23.8 ps so, +16.1 ps with the wires counted). Each stage
+now estimates or extracts again after ``read_modes``. SR18's and SR21's
+hold repairs in the other modes rested on the same fault, so their hold
+buffers in those modes were more than the layouts needed.
+
+8. The partition's corner (SR23)
+--------------------------------
+
+SR23 took the fix above and the partition rebuilt with it (UR22, whose
+``pl_wr_data`` setup time is back at 144 ps), on the same placement S21.
+It passed global route and left 586 markers: 277 within 3 um of the
+partition's north-east corner, on M2 to M7, and 207 at the store-data
+files, with setup at -5.0 ps in the half window and hold met (+1.6 ps at
+FF). Its first ECO pass, at a hold margin of 2 ps, put 1,667 hold buffers
+on endpoints that met hold, and routing the 3,746 nets that they and the
+markers touched, the router circled between 5 and 35 markers for 25
+minutes (iteration 32, two minutes an iteration). At no margin the repair
+still padded the 2,762 endpoints that met hold narrowly, with 1,649
+buffers:
+
+.. code-block:: text
+
+   ECO: 3593 nets changed or marked and routed again
+
+so the ECO now repairs setup and hold each only where it misses, with no
+hold margin. Run so, the pass took up only the 429 nets at the
+markers and again circled between 20 and 30 markers, all at the
+partition's corner, where the nets between the control region, the clamps
+and the commit logic turn. It was stopped there, and the top keeps a box of
+3.9 by 3.2 um at that corner, above the partition's halo, free of cells.
+
+9. Final run (SR24)
+-------------------
+
+SR24 was built by make from a clean clone of 32f1b46 (RTL 5d02b5d), on the
+placement S22 with the box at the partition's corner, and the partition
+UR22 as make built it from dbabcea. The ECO's reading of the constraints
+on extracted wires came in during the run, so make kept every stage up to
+the route and ran the ECO passes again. The table gives
+the slow scene of the full window for setup and both corners for hold,
+and the last column the worst of every mode.
+
+==========================================  =========  =========  =========  =========
+Figure                                      Tree       Route      ECO 1      ECO 2
+==========================================  =========  =========  =========  =========
+Setup WNS at SS (ps)                        -28.8      +2.5       -1.4       +1.5
+Setup WNS at SS, half window (ps)           -28.8      +2.1       -1.4       +1.5
+Hold WNS at SS (ps)                         +21.9      +19.2      +19.1      +19.1
+Hold WNS at FF, every mode (ps)             +7.8       +2.6       +3.1       +3.0
+Router markers                              n/a        467        0          0
+Antenna violations / unrouted nets          n/a        0 / 0      0 / 0      0 / 0
+Cells (no taps, fillers or macros)          102,332    103,303    103,303    103,303
+Row utilization with taps                   67.2%      67.4%      67.4%      67.4%
+SLVT share                                  11.0%      14.9%      14.9%      14.9%
+==========================================  =========  =========  =========  =========
+
+Setup in scan shift is +359.3 ps at SS. Global routing asked more than
+detailed routing can fill on 6% of the die, up to 137% at (206.3, 11.4) um
+over the store-data files, and global-route repair took setup from -111.4
+to -9.8 ps. Of the route's 467 markers, 345 lay at the store-data files and
+33 at the partition's corner (277 in SR23). The first ECO pass took up the
+395 nets at them and ended with none. The second pass repaired the last
+port path (``st_drain_ready[0]`` into ``u_store_queue.st_drain_addr``) by
+sizing alone and routed no net anew. ``make check-routed-shehnai_rob``
+passes every item, and the floorplan check passes every rule on S22. The
+hand-off views (LEF, Liberty at SS, TT and FF each from its own session,
+SPEF, one flat SDC for each mode, netlist, GDS and UPF) are built by
+``make flow-shehnai_rob-handoff`` from this layout.
+
+The routed clocks, measured on extracted wires by the project's own skew
+script, are below. The partition's registers count with its own mean
+latency (130.7 ps at SS, 75.6 ps at FF) added at its clock pin, and the 32
+register-file clock pins lie between 6.0 ps before and 8.3 ps after the
+core clock's mean at either corner.
+
+===========  =========  =========  ===============  =====================
+Clock        Mean (ps)  Skew (ps)  Port registers   Partition's registers
+===========  =========  =========  ===============  =====================
+core_clk SS  306.3      21.8       13.7 ps at most  2.7 ps before the mean
+core_clk FF  183.5      26.2       15.4 ps at most  5.6 ps before the mean
+ctl_clk SS   150.5      6.9        4.5 ps at most
+ctl_clk FF   92.0       4.5        2.7 ps at most
+===========  =========  =========  ===============  =====================
+
+The partition's clock leaves the top through the always-on clock gate
+``u_upper_clock_gate``, and every register-file clock pin hangs on the
+register tree behind a buffer of its own. Scan enable reaches 14,520
+scan-enable pins through a buffer tree of 735 nets of at most 64 loads
+(counted on SR13's tree, not again on SR24). The 40 chains hold at most
+443 flops, each on one clock and one supply; the six synchronizer flops
+(core and control reset, power request) are kept out of scan, so no chain
+ends on a synchronizer.
+
+10. Stage times
+---------------
+
+The top's stages of SR24 with six threads, on a machine that CI's own
+trial shared at eight: tree 173 s (448 s in SR23, where hold repair had
+more to do), route with global route and repair 280 s, first ECO pass
+279 s, second 200 s, finish with fill and GDS 32 s, skew 19 s, picture
+15 s; placement took 45 to 81 s and synthesis 114 s. A pass with nothing
+to repair and no marker takes about 80 s. The ECO's route is the one
+stage whose time is open: in SR23 it circled for over 25 minutes before
+it was stopped.
+
+11. Not checked
+---------------
+
+No sign-off run of the top belongs to these records; the figures are the
+flow's own, on the kit's extraction rules, with the register files'
+typical-only timing, so paths through them are estimates. The top was
+timed with the partition's Liberty views, not flat. The partition UR22
+was built from dbabcea, before the three ECO changes of this record, so
+a build of the partition from 32f1b46 may differ from it, and its own
+flow reads setup -0.9 ps on one endpoint. CI's clean-clone run of both
+levels at eight threads was not repeated here; placement and the tree
+gave identical results at three and six threads (SR20 and SR21), and the
+router the same count on one tree at six and three (SR15, SR18), but
+repair after the tree and the ECO were not compared across thread counts.
+Neither GDS went through DRC or LVS here.

@@ -387,8 +387,8 @@ ctl_clk FF   92.0       4.5        2.7 ps at most
 The partition's clock leaves the top through the always-on clock gate
 ``u_upper_clock_gate``, and every register-file clock pin hangs on the
 register tree behind a buffer of its own. Scan enable reaches 14,520
-scan-enable pins through a buffer tree of 735 nets of at most 64 loads
-(counted on SR13's tree, not again on SR24). The 40 chains hold at most
+scan-enable pins through a buffer tree of 700 nets of at most 54 loads
+on the final layout. The 40 chains hold at most
 443 flops, each on one clock and one supply; the six synchronizer flops
 (core and control reset, power request) are kept out of scan, so no chain
 ends on a synchronizer.

@@ -50,7 +50,7 @@ EQ_SCAN_PORTS               := scan_out
 # routed layout, which every flow run reaches, rather than taken from the
 # finish stage, which CI does not run and whose netlist can be older.
 EQ_SYNTH_NETLIST           = $(FLOW_BUILD)/$(1)/synth/$(1).v
-EQ_ROUTED_DEF              = $(FLOW_BUILD)/$(1)/eco/$(1).def
+EQ_ROUTED_DEF              = $(FLOW_BUILD)/$(1)/$(or $(LAST_ECO_$(1)),eco)/$(1).def
 EQ_ROUTED_NETLIST          = $(EQ_BUILD)/$(1)/$(1)_routed.v
 EQ_HINTS_DIR               = $(FLOW_BUILD)/$(1)/synth/stages
 

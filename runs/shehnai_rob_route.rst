@@ -420,3 +420,10 @@ gave identical results at three and six threads (SR20 and SR21), and the
 router the same count on one tree at six and three (SR15, SR18), but
 repair after the tree and the ECO were not compared across thread counts.
 Neither GDS went through DRC or LVS here.
+
+Sign-off's run on SR24 found the six partition scan outputs
+(``scan_out[0]`` to ``scan_out[5]``) driven straight by their clamps with no
+buffer at the port: the flow keeps the clamps and their input nets out of
+repair, and port buffering then passes these six ports by. A buffer between
+each scan clamp and its port is needed; it is not in this layout, and the
+miss stands in the pending list.

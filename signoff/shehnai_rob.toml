@@ -102,6 +102,21 @@ stage  = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched by location after global placement"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+# Every access to the register map completes, so both responses are OKAY.
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp", "axi_rresp"]
+reason = "the slave answers every write and read with OKAY, unmapped and read-only addresses included"
+
+# The registers are 32-bit words, so the byte offset within one is ignored.
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "address bits 1:0 select a byte within a 32-bit register, and every access is a whole word"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 [[crossing]]

@@ -1,0 +1,76 @@
+.. ===========================================================================
+.. signoff_shehnai_rob.rst   Sign-off runs of the top level
+.. ===========================================================================
+
+shehnai_rob sign-off runs
+=========================
+
+The top is judged by ``signoff run signoff/shehnai_rob.toml`` on its routed
+layout (``build/flow/shehnai_rob/finish``) with the partition as a hardened
+block, read through its hand-off views and GDS. The modes are
+``full_window``, ``half_window`` and ``scan_shift``, each at SS, TT and FF.
+
+1. Run shehnai_rob_1
+--------------------
+
+The first full run judged the final routed top (run SR24, built by make
+from 32f1b46 and finished at 21:42 UTC) with the final partition UR22,
+against a clean export of 43f5532, whose RTL and constraints are those
+frozen at 5d02b5d. It ran on four threads from 21:48 UTC. Slack and
+electrical were judged inside this run rather than in a run of their own
+first, since the layout came too late for both.
+
+1.1 Results
+~~~~~~~~~~~
+
+The table gives each check that had ended when this record was written.
+
+=============  =======  =====================================================
+Check          Result   Figure
+=============  =======  =====================================================
+lock           pass     2 locked files equal
+design         pass     14 of 14 items
+size           pass
+structure      fail     4 constant and 4 unread AXI4-Lite bits unlisted
+placement      pass
+crossings      pass     6 of 6 items, ``core_clk`` and ``ctl_clk`` related
+equiv          pass     compared with ``scan_en`` and ``test_mode`` at 0
+lvs            pass     the partition traced to its pins
+parasitics     pass
+corners        pass     14 of 14 items
+slack          pass     setup +3.5 ps at SS, hold +2.4 ps at FF, every mode
+electrical     fail     ``scan_out[0]`` to ``[5]`` have no buffer
+=============  =======  =====================================================
+
+1.2 Causes
+~~~~~~~~~~
+
+The structure check lists the AXI4-Lite response bits and the two low
+address bits:
+
+.. code-block:: text
+
+   fail constant_output: 4 constant outputs not listed under [[allow]] what = "constant_output":
+        axi_bresp[0], axi_bresp[1], axi_rresp[0], axi_rresp[1]
+   fail unread_input: 4 unread inputs not listed under [[allow]] what = "unread_input":
+        axi_araddr[0], axi_araddr[1], axi_awaddr[0], axi_awaddr[1]
+
+Both follow from the interface as specified. The slave answers every
+access with OKAY, and every register is a whole 32-bit word, so address
+bits 1:0 are ignored. They were added to the configuration under
+``[[allow]]`` with these reasons, and a run of the structure check alone on
+the same layout (``build/signoff/shehnai_rob_structure``) then passed all
+7 items.
+
+The six chain outputs of the partition leave the top through their clamps,
+which the flow keeps from repair, and nothing buffers them on the way to
+the pins:
+
+.. code-block:: text
+
+   fail port_buffers: 6 ports meet logic with no buffer or pad between:
+        scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 1 more
+
+The two slack rows of ``signoff/pending``, written from the trial top of
+15:50 UTC, covered nothing any more and were removed. The port buffer miss
+was entered in their place.

@@ -40,6 +40,10 @@ parasitics     pass
 corners        pass     14 of 14 items
 slack          pass     setup +3.5 ps at SS, hold +2.4 ps at FF, every mode
 electrical     fail     ``scan_out[0]`` to ``[5]`` have no buffer
+bench          pass     14 of 14 items, ``commit_per_cycle`` 4.8
+power          pass     221.6 mW, the partition at its own run's 63.95 mW
+coverage       pass     3 of 3 items
+grid           pass     9 of 9 items
 =============  =======  =====================================================
 
 1.2 Causes
@@ -74,3 +78,22 @@ the pins:
 The two slack rows of ``signoff/pending``, written from the trial top of
 15:50 UTC, covered nothing any more and were removed. The port buffer miss
 was entered in their place.
+
+The bench's workload run commits 9,641 micro-ops in its 2,000-cycle
+steady-state window (4.8 a cycle), so the goal of 8.0 stays missed at
+``LQ_DEPTH`` 36, and its pending row now cites this run. The routing row,
+written from the trial top's 794 markers, was removed, since the final
+layout's own count is zero.
+
+1.3 Not checked
+~~~~~~~~~~~~~~~
+
+The run had not ended by 22:45 UTC, when this record was written, and was
+stopped at 23:00 UTC. The checks rtl, macros, routing, drc, ir, gatesim,
+mutants, clocks, sdc, constrained, exceptions, levels, goals and record had
+given no verdict, so no figure of theirs is claimed here. In particular
+the top's drop under sign-off, its router markers as sign-off's own checker
+counts them, and its DRC were not judged, and ``runs/signoff.csv`` holds no
+row for the top. The estimate ``ir_estimate_shehnai_rob_VDD`` was not read
+again on the final top. The levels check cannot pass in any case while the
+partition's own run stands OPEN on its drop.

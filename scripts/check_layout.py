@@ -3,10 +3,13 @@
 # check_layout.py   Gate on the routed layout of one level
 # ---------------------------------------------------------------------------
 """Usage: scripts/check_layout.py LEVEL --stage DIR --power-netlist FILE [--lef EXTRA.lef]
+                               [--pending FILE]
 
 DIR is the last routed stage's folder, with LEVEL.def, check_setup.txt and
 sdc_read.txt. Router markers, antennas and slack of the same stage are
-judged by flow/route.mk against the pending list.
+judged by flow/route.mk against the pending list. An untimed endpoint is
+excused only by a pending row layout_LEVEL_unconstrained/ENDPOINT that names
+it exactly.
 """
 
 import argparse
@@ -60,7 +63,30 @@ def report_lines(path):
 # ---------------------------------------------------------------------------
 # Items
 # ---------------------------------------------------------------------------
-def check_setup_report(gate, path):
+def pending_endpoints(path, level):
+    """Untimed endpoints that the pending list names for this level."""
+    prefix = f"layout_{level}_unconstrained/"
+    names = set()
+    if not os.path.isfile(path):
+        raise layout.LayoutError(f"{path}: pending list missing")
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0].startswith(prefix):
+                names.add(fields[0][len(prefix):])
+    return names
+
+
+def unread_input(design, name):
+    """An input port whose net reaches nothing but the port itself."""
+    port = design.ports.get(name) if design is not None else None
+    if port is None or port.direction != "INPUT":
+        return False
+    connections = design.nets.get(port.net, [])
+    return all(owner == "PIN" for owner, _ in connections)
+
+
+def check_setup_report(gate, path, design, listed):
     lines = report_lines(path)
     sections = []
     for line in lines:
@@ -72,14 +98,32 @@ def check_setup_report(gate, path):
         else:
             raise layout.LayoutError(f"{path}: unread line '{line}'")
     faults = []
+    excused = []
     notes = []
+    reported = set()
     for text, count, items in sections:
         if len(items) != count:
             raise layout.LayoutError(f"{path}: '{text}' lists {len(items)} of {count}")
-        target = faults if UNTIMED.search(text) else notes
-        target.extend(f"{text}: {item}" for item in items)
+        for item in items:
+            if not UNTIMED.search(text):
+                notes.append(f"{text}: {item}")
+                continue
+            reported.add(item)
+            # An input port that drives nothing is an unread input, which
+            # sign-off's structure check judges; it has no path to time.
+            if "endpoint" in text and unread_input(design, item):
+                notes.append(f"{text}: {item} is an input port with no load")
+            elif item in listed:
+                excused.append(f"{text}: {item}, listed under layout_{gate.level}_unconstrained/{item}")
+            else:
+                faults.append(f"{text}: {item}")
+    faults.extend(f"pending row layout_{gate.level}_unconstrained/{name} names no untimed endpoint"
+                  for name in sorted(listed - reported))
     gate.item("unconstrained", bool(faults),
-              f"{len(faults)} untimed endpoints or loops in {os.path.basename(path)}", faults)
+              f"{len(faults)} untimed endpoints or loops in {os.path.basename(path)}, "
+              f"{len(excused)} listed as pending", faults)
+    for line in excused:
+        print(f"      open: {line}")
     for note in notes:
         print(f"      note: {note}")
 
@@ -190,6 +234,7 @@ def main():
     parser.add_argument("--stage", required=True, help="last routed stage's folder")
     parser.add_argument("--power-netlist", required=True, help="final netlist with supply pins")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
     gate = Gate(arguments.level)
@@ -202,19 +247,28 @@ def main():
     print(f"Routed layout of {arguments.level} in {stage}")
     print()
 
-    for name, judge, file_name in (("unconstrained", check_setup_report, "check_setup.txt"),
-                                   ("constraint matches", check_sdc_report, "sdc_read.txt")):
-        try:
-            judge(gate, os.path.join(stage, file_name))
-        except layout.LayoutError as error:
-            gate.broken(name, str(error))
     try:
         design = layout.read_def(os.path.join(stage, f"{arguments.level}.def"))
-        check_macros(gate, design, masters)
-        check_routes(gate, design)
     except (layout.LayoutError, OSError, ValueError, IndexError) as error:
         gate.broken("layout", str(error))
         design = None
+    try:
+        listed = pending_endpoints(arguments.pending, arguments.level)
+        if design is None:
+            raise layout.LayoutError("no layout to tell unread inputs from endpoints")
+        check_setup_report(gate, os.path.join(stage, "check_setup.txt"), design, listed)
+    except layout.LayoutError as error:
+        gate.broken("unconstrained", str(error))
+    try:
+        check_sdc_report(gate, os.path.join(stage, "sdc_read.txt"))
+    except layout.LayoutError as error:
+        gate.broken("constraint matches", str(error))
+    if design is not None:
+        try:
+            check_macros(gate, design, masters)
+            check_routes(gate, design)
+        except (layout.LayoutError, OSError, ValueError, IndexError) as error:
+            gate.broken("layout", str(error))
     try:
         supplies = set(design.special_wires) if design is not None else set()
         if not supplies:

@@ -234,6 +234,22 @@ def layout_faults(arguments, trial):
     folder = plant("sdc", "sdc_read.txt", lambda text: text + "[WARNING] port 'planted_port' not found.\n")
     trial.expect("constraint matching nothing", "constraint matches", command(folder), before)
 
+    # An input port that has a load is no unread input, whatever the report
+    ports = set(re.findall(r"\n\s*- (\S+) \+ NET \S+ \+ DIRECTION INPUT", defs))
+    loaded = [name for name, rest in re.findall(r"\n\s*- (\S+) \( PIN \S+ \)((?: \( \S+ \S+ \))+)", defs)
+              if name in ports and "PIN" not in rest]
+    if not loaded:
+        raise SystemExit(f"{def_path}: no input port with a load to plant on")
+    folder = plant("loaded_port", "check_setup.txt",
+                   lambda text: text + f"Warning: There is 1 unconstrained endpoint.\n  {loaded[0]}\n")
+    trial.expect("input port with a load reported untimed", "unconstrained", command(folder), before)
+
+    # A pending row for an untimed endpoint that the report does not name
+    pending = write(os.path.join(arguments.work, "layout_pending", "pending"),
+                    f"layout_{level}_unconstrained/u_planted/D   planted row\n")
+    trial.expect("pending row naming no untimed endpoint", "unconstrained",
+                 command(base) + ["--pending", pending], before)
+
 
 # ---------------------------------------------------------------------------
 # IR sum and outline

@@ -142,7 +142,7 @@ check-selftest:
 	  --lef $(PLACED_VIEW_LEF) || status=1; \
 	$(FAULTS) layout --work $(SELFTEST) --level rob_upper --stage $(call routed_stage,rob_upper) \
 	  --power-netlist $(call power_netlist,rob_upper) || status=1; \
-	$(FAULTS) estimate --work $(SELFTEST) --level rob_upper --report $(IR_REPORT_rob_upper) \
+	$(FAULTS) estimate --work $(SELFTEST) --level rob_upper --report tests/cases/checks/estimate_report.json \
 	  --limits signoff/rob_upper.limits.toml --estimate-args "$(estimate_args_rob_upper)" || status=1; \
 	$(FAULTS) outline --work $(SELFTEST) --top $(call synth_netlist,shehnai_rob) \
 	  --partition $(call synth_netlist,rob_upper) || status=1; \

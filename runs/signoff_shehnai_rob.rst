@@ -44,6 +44,8 @@ bench          pass     14 of 14 items, ``commit_per_cycle`` 4.8
 power          pass     221.6 mW, the partition at its own run's 63.95 mW
 coverage       pass     3 of 3 items
 grid           pass     9 of 9 items
+ir             fail     VDD 8.59%, VSS 6.09%, VDD_SW 4.17%, at most 1.9%
+rtl            pass     914 outputs proved, 14,324 of 14,341 next states
 =============  =======  =====================================================
 
 1.2 Causes
@@ -85,15 +87,29 @@ steady-state window (4.8 a cycle), so the goal of 8.0 stays missed at
 written from the trial top's 794 markers, was removed, since the final
 layout's own count is zero.
 
+The drop is worst at the payload register file ``u_commit.g_macro[5]``
+on the north edge:
+
+.. code-block:: text
+
+   fail drop/VDD: 8.5869 % (at most 1.9), 60.1 mV at u_commit.g_macro[5].u_payload.u_macro (97.702, 148.404)
+   fail drop/VSS: 6.0941 % (at most 1.9), 42.7 mV at u_commit.g_macro[5].u_payload.u_macro (97.702, 147.636)
+   fail drop/VDD_SW: 4.1706 % (at most 1.9), 29.2 mV at u_upper (20.988, 57.486)
+
+The command counts the 24 register files at the kit Liberty's 6.56 mW
+each plus the specification's figure, as at the partition, and the
+partition at its own run's 63.95 mW. The drop at the specification's load
+was not estimated on this layout, so the three rows stand as ordinary
+misses with the command's figures.
+
 1.3 Not checked
 ~~~~~~~~~~~~~~~
 
 The run had not ended by 22:45 UTC, when this record was written, and was
-stopped at 23:00 UTC. The checks rtl, macros, routing, drc, ir, gatesim,
+stopped at 23:00 UTC. The checks macros, routing, drc, gatesim,
 mutants, clocks, sdc, constrained, exceptions, levels, goals and record had
 given no verdict, so no figure of theirs is claimed here. In particular
-the top's drop under sign-off, its router markers as sign-off's own checker
-counts them, and its DRC were not judged, and ``runs/signoff.csv`` holds no
-row for the top. The estimate ``ir_estimate_shehnai_rob_VDD`` was not read
+the top's router markers as sign-off's own checker counts them and its DRC
+were not judged, and ``runs/signoff.csv`` holds no row for the top. The estimate ``ir_estimate_shehnai_rob_VDD`` was not read
 again on the final top. The levels check cannot pass in any case while the
 partition's own run stands OPEN on its drop.

@@ -13,7 +13,7 @@ hardened partition `rob_upper` on the switched rail VDD_SW, whose outputs
 pass clamps in the always-on top `shehnai_rob`. The block holds 24 register
 file macros.
 
-![Placed top level](runs/shehnai_rob_place.png)
+![Routed top level](runs/shehnai_rob_route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -22,55 +22,76 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The design is not signed off. The figures below come from commit ef4ece5
-(bench, mutants, synthesis and placement in a clean clone as CI runs them)
-unless the run column names another run of the tables in `runs/`. Placement
-timing is at SS with scan flops, clock gates, 5% OCV, 25 ps setup
-uncertainty, ideal clocks and placement parasitics.
+The RTL is frozen at commit 5d02b5d ([runs/freeze.rst](runs/freeze.rst)).
+Both levels are routed to GDS from it. Neither level is signed off: the
+sign-off command reads OPEN or FAIL on each, with every miss listed in
+`signoff/pending`.
+
+The layouts behind the figures are the partition's run UR22 (built by make
+from dbabcea) and the top's run SR24 (built by make from 32f1b46 around
+UR22). Commits after these change records, checks and the flow's ECO
+settings, not the RTL. Sign-off figures come from the full runs named in the
+last column, recorded in `runs/signoff_*.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at placement, top | WNS no worse than -42 ps (5% of 833.333 ps) | +31.9 ps, TNS 0 | CI flow, ef4ece5 |
-| Setup at placement, `rob_upper` | WNS no worse than -42 ps | +38.2 ps, TNS 0 | CI flow, ef4ece5 |
-| Setup after routing, `rob_upper` | slack not negative at SS | +14.1 ps (hold +13.1 ps at FF) | UR7, runs/rob_upper_route.rst |
-| Setup after routing, top (trial) | slack not negative at SS | -37.5 ps, TNS -79 ps, 794 router markers | SR9, runs/shehnai_rob_route.rst |
-| Sustained commit rate | 8.0 a cycle | 4.8 at `LQ_DEPTH` 36 (8.0 at 72, RTL a0788e1) | workload run, runs/bench.rst |
-| Cells, top | 100,000 in the limits, 1.5 times that synthesized at most | 82,775 synthesized, 93,476 placed | CI flow, ef4ece5 |
-| Cells, `rob_upper` | 12,000 in the limits, 1.5 times that synthesized at most | 7,975 synthesized, 9,967 placed | CI flow, ef4ece5 |
-| Both levels placed | about 85,000 | 103,443 | CI flow, ef4ece5 |
-| SLVT share | at most 35% of cells | 10.4% top, 9.0% `rob_upper` | CI flow, ef4ece5 |
-| Utilization of the core | 62% at the start | 68.5% of the L-shaped core placed (top), 61.6% (`rob_upper`), cells and macros | floorplan check, CI flow, ef4ece5 |
-| Static IR drop, top VDD | 1.9% at peak | 2.66% (the project's own estimate, `scripts/ir_estimate.py`) | placed top of 15:43, doc/plan.rst section Static IR drop |
-| Static IR drop, `rob_upper` VDD_SW | 0.5% at peak | 3.79% by sign-off on the routed partition, with the kit's clock energy of the register files; 0.70% estimated at the specification's 1.0 mW | signoff/pending |
+| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (a `tool:` row) | rob_upper_3 |
+| Sign-off, top | SIGNOFF PASS | not signed off; of the checks that had ended at 22:50 UTC, electrical (port buffers) and ir fail, and routing, drc, gatesim, mutants, clocks and others had given no verdict yet | shehnai_rob_1 |
+| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +21.6 ps (flow's own timing -0.9 ps) | rob_upper_3 |
+| Hold at FF, `rob_upper` | slack not negative | +12.7 ps | rob_upper_3 |
+| Setup at SS, top, every mode | slack not negative, 5% OCV | +3.5 ps (flow's own timing +1.5 ps) | shehnai_rob_1, SR24 |
+| Hold at FF, top, every mode | slack not negative | +2.4 ps (flow's own timing +3.0 ps) | shehnai_rob_1, SR24 |
+| Flat timing of both levels | slack not negative in every mode at SS and FF | -0.1 ps in the half window at SS (listed), every other mode and corner met (full window +0.4 ps SS, hold +2.4 ps FF) | `make check-flat-timing` on SR24 and UR22 |
+| Router markers, antennas | none | 0 and 0 at both levels | UR22, SR24 |
+| Sustained commit rate | 8.0 a cycle | 4.8 at `LQ_DEPTH` 36 (listed miss) | workload run, runs/bench.rst |
+| Cells, top | 100,000, and 1.5 times that synthesized at most | 82,547 synthesized, 103,303 routed | SR24 |
+| Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,954 synthesized, 11,367 routed | UR22 |
+| SLVT share | at most 35% of cells | 14.9% top, 16.9% `rob_upper` | SR24, UR22 |
+| Static IR drop, `rob_upper` | 0.5% at peak | 1.40% VDD_SW, 1.26% VSS by sign-off at 7.56 mW a register file (`tool:` row); 0.26% and 0.21% by `make check-ir-estimate` at the specification's 1.0 mW | rob_upper_3 |
+| Static IR drop, top | 1.9% of each rail at peak | 8.59% VDD, 6.09% VSS, 4.17% VDD_SW by sign-off, with each register file at the kit Liberty's 6.56 mW plus the specification's figure | shehnai_rob_1 |
 | Bench | every run passes at both levels | 10 of 10 at both levels | runs/bench.rst |
-| Mutants | 26 of 30 and 14 of 20 caught | both bars passed, 6 survivors | runs/bench.rst |
+| Coverage | 90% of lines and branches | lines 99.2% and branches 98.7% (top), 96.8% and 96.2% (`rob_upper`) | runs/bench.rst |
+| Mutants | both bars at each level | passed at both levels, 3 survivors at the top and 6 in `rob_upper`, each argued | runs/bench.rst |
+| Equivalence, synthesized and routed netlists | proved at each level | proved | tools/README.rst |
 | LSQ protocol | model-checked | no error in 10.6 and 24.1 million states | `make model`, doc/plan.rst |
-
 
 ## Open items
 
 Every known miss is listed in `signoff/pending` with its figure. The main
 ones are below.
 
-- The sustained workload commits 4.8 a cycle at `LQ_DEPTH` 36, the depth
-  chosen from the trial synthesis, against 8.0. A load-queue entry lives
-  about 16 cycles, where the plan assumed ten, so only 72 entries reach 8.0
-  today, and the top then synthesizes to about 118,000 cells. Shorter entry
-  lifetimes or smaller entries are needed (runs/lq_depth.rst).
-- Neither level has been through a full sign-off run. The partition is
-  routed to GDS with timing met; the top is routed only as a trial, with
-  setup 37.5 ps short and 794 router markers.
-- Static IR drop misses its share on the top's VDD (estimate) and on the
-  partition (sign-off), and the basis for the register files' power (the
-  specification's figure alone, or added to the kit's clock energy) is
-  still open.
-- CI stops the flow at placement. The top's early check there runs
-  without the partition's Liberty, which only the routed hand-off
-  (`make handoff`) builds, so paths into `rob_upper` are judged only by the
-  flow's own timing.
-- Six mutants survive, and the clamp enable's path into commit
-  (-53.5 ps at one placement) has no written exception yet.
-
+- The sustained workload commits 4.8 a cycle at `LQ_DEPTH` 36 against 8.0.
+  A load-queue entry lives about 16 cycles, where the plan assumed ten, so
+  only 72 entries reach 8.0, and the top then synthesizes to about 118,000
+  cells, above its ceiling (runs/lq_depth.rst).
+- The sign-off command counts each register file at the kit Liberty's
+  6.56 mW of clock-pin energy plus the specification's figure, and no key
+  replaces the Liberty figure. The partition's drop rows are therefore
+  `tool:` rows, and the project's estimate at the specification's power
+  (`make check-ir-estimate`) stands in for them.
+- The top's drop as sign-off reads it (8.59% on VDD at the payload
+  register files on the north edge) comes from the same count of the 24
+  register files. The project's estimate at the plan's power read 1.56% on
+  VDD on the previous routed top (SR23) with the committed M8 and M9 mesh,
+  but has not been read on SR24.
+- The six scan outputs of `rob_upper` leave the top through their clamps
+  with no port buffer behind them (sign-off's electrical check). A buffer
+  after each scan clamp needs a new layout from placement on.
+- Flat timing misses by 0.1 ps in the half window at SS on SR24
+  (`st_drain_ready[0]` into the store queue's drain registers), where the
+  top's own timing reads +1.5 ps.
+- The first stage of the synchronizer on `pwr_sw_req` is untimed in the
+  layout's timer: the constraints bound the port by `set_max_delay` but
+  give it no input delay, so the bound is never applied there. It is a
+  constraint change after the freeze.
+- The layouts that sign-off judged are not exactly what make builds from
+  the last commit, because the ECO stage's settings changed after the
+  partition UR22 was built. A clean CI build of bd80bd9 routed both levels
+  with no router marker and met the flow's own timing (top setup +2.9 ps,
+  hold +4.8 ps), but that build was not judged by sign-off.
+- The top's equivalence proof accepts any netlist value where the RTL reads
+  past the end of an array in the store data and the fault log. Under the
+  strict setting 16 register inputs differ there; they were not traced.
 
 ## Building and testing
 
@@ -78,18 +99,25 @@ The test command, which CI runs (`.ci/run`), is
 
     make ci
 
-It runs the sign-off command on the bench and the locked limits at both
-levels, synthesis and placement of both levels at full size, the early
-constraint check of each placed level, and the floorplan check. Other
-targets:
+It runs the sign-off command's bench, coverage and mutant checks with the
+locked limits at both levels, synthesis, placement, clock trees, routing and
+ECO of both levels at full size, the routed-level checks, equivalence of each
+level's synthesized and routed netlists, the gate-level and four-state
+simulations, the planted-fault runs of the project's own checks, the early
+constraint checks of the placed levels and the floorplan check. A clean run
+takes about about an hour on eight threads (36 minutes to the routed checks and 23 for the rest, measured on clean clones of bd80bd9 beside other runs).
 
 | Target | What it does |
 |---|---|
+| `make signoff` | Both levels to GDS with their views, the full sign-off run of each level (partition first) and every own check |
 | `make flow` | Synthesis, floorplan, macros, grid, pins, scan swap, placement and placed timing of both levels |
-| `make flow-routed` | Clock tree, routing, fill and GDS of both levels, partition first |
-| `make handoff` | The partition's LEF, Liberty per corner, netlist and SPEF |
+| `make flow-routed` | Clock tree, routing, ECO, fill, GDS, skew report and picture of both levels, partition first |
+| `make flow-handoff` | The hand-off views of both levels (LEF, Liberty per corner, netlist, SPEF, SDC per mode, GDS, UPF) |
+| `make checks` | The project's own checks: clamps on every partition output, SLVT share, summed and estimated IR drop, placed utilization of the L-shaped core, flat timing, layout gate, outline |
+| `make check-gate` | Four-state simulations with VDD_SW off and from reset, MBIST of all 24 register files and scan shift through every chain, on the RTL and the final netlists |
+| `make eq` | Equivalence of each level's synthesized and routed netlist with the RTL |
+| `make check-selftest` | Each own check on its planted faults, which it must catch |
 | `make model` | The Murphi models of the LSQ (outside CI; needs the `rumur` package) |
-| `make model-test` | Self-test of the Python reference model |
 
 Every stage keeps its result under `build/flow/LEVEL/STAGE` with a key made
 from the content of its inputs, so a change restarts the flow at the first
@@ -100,15 +128,16 @@ stage that reads it.
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed with
 their versions and steps in [tools/README.rst](tools/README.rst). OpenROAD
-draws the layout pictures, and KLayout merges the GDS. The PDK is ASAP7 from
-the OpenROAD flow scripts' platform folder (`$FLOW_HOME/platforms/asap7`).
+draws the layout pictures and writes views that the layout tool does not,
+and KLayout merges the GDS. The PDK is ASAP7 from the OpenROAD flow
+scripts' platform folder (`$FLOW_HOME/platforms/asap7`).
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, and the register files' simulation models |
-| `tb/` | Self-checking testbench of the top |
+| `tb/` | Self-checking testbench of the top, and the gate-level and four-state benches in `tb/gate/` |
 | `model/` | Python reference model and the Murphi models of the LSQ |
 | `doc/` | Specification, interface, integration notes, review table |
 | `constraints/`, `upf/` | SDC per level and mode, power intent |
@@ -116,5 +145,5 @@ the OpenROAD flow scripts' platform folder (`$FLOW_HOME/platforms/asap7`).
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and the list of open items |
-| `runs/` | Run table, run records and layout pictures |
+| `runs/` | Run tables, run records, sign-off excerpts, layout pictures and the RTL freeze record |
 | `tests/cases/` | Test inputs written by the project, with their generators |

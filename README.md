@@ -55,6 +55,17 @@ last column, recorded in `runs/signoff_*.rst`.
 | Equivalence, synthesized and routed netlists | proved at each level | proved | tools/README.rst |
 | LSQ protocol | model-checked | no error in 10.6 and 24.1 million states | `make model`, doc/plan.rst |
 
+## Outline
+
+At the freeze the synthesized cells and the macros of both levels measure
+16,297 um2 (`make check-outline`). At 62% starting utilization that gives
+an L-shaped outline with a die of 240.192 x 151.200 um (1.589:1), a core
+box of 233.280 x 146.880 um and the notch east of x = 117.504 um and north
+of y = 77.760 um in core coordinates, 26,262 um2 of core. The layout keeps
+its larger core of 29,024 um2 (die 255.744 x 159.840 um), which the same
+area fills to 56.2% at the start and to 67.4% of the rows at routing. The
+derivation is in [runs/freeze.rst](runs/freeze.rst).
+
 ## Open items
 
 Every known miss is listed in `signoff/pending` with its figure. The main

@@ -650,7 +650,7 @@ The rule then gives a core box of 233.280 by 146.880 um with the notch
 east of x = 117.504 um and north of y = 77.760 um, and a die of 240.192 by
 151.200 um. The layout keeps the core above, which that area fills to 56.2%
 at the start, because scan twins, buffers and the clock trees bring it to
-68.4% at routing. The derivation is in the RTL freeze record.
+67.4% at routing. The derivation is in the RTL freeze record.
 
 Regions
 -------

@@ -85,8 +85,8 @@ Core area                 26,261.7 um2 (62.1% starting utilization)
 
 The layout keeps the larger core of 29,024 um2 (248.832 x 155.520 um), set
 before the freeze, which the same area fills to 56.2% at the start. Scan
-flops, port and repair buffers and the clock trees raise this to 68.4% of
-the L-shaped core at routing, so the smaller outline would have started
-routing near 76%. The outline above is the one that the starting rule
+flops, port and repair buffers and the clock trees raise this to 67.4% of
+the rows at routing (SR24), so the smaller outline would have started
+routing near 75%. The outline above is the one that the starting rule
 gives and can join the limits; whether the layout can shrink to it has not
 been tried.

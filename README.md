@@ -27,21 +27,24 @@ Both levels are routed to GDS from it. Neither level is signed off: the
 sign-off command reads OPEN or FAIL on each, with every miss listed in
 `signoff/pending`.
 
-The layouts behind the figures are the partition's run UR22 (built by make
-from dbabcea) and the top's run SR24 (built by make from 32f1b46 around
-UR22). Commits after these change records, checks and the flow's ECO
-settings, not the RTL. Sign-off figures come from the full runs named in the
-last column, recorded in `runs/signoff_*.rst`.
+The layouts behind the sign-off figures are the partition's run UR22 (built
+by make from dbabcea) and the top's run SR24 (built by make from 32f1b46
+around UR22). The flow's ECO settings changed after UR22, so make builds a
+slightly different partition, and with it a different top, from the last
+commit. That build was made from a clean clone of bd80bd9, whose flow,
+constraints and RTL are those of the last commit, as CI makes it; it is
+called the clean CI build below. Sign-off figures come from the full runs
+named in the last column, recorded in `runs/signoff_*.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (a `tool:` row) | rob_upper_3 |
-| Sign-off, top | SIGNOFF PASS | not signed off; of the checks that had ended at 22:50 UTC, electrical (port buffers) and ir fail, and routing, drc, gatesim, mutants, clocks and others had given no verdict yet | shehnai_rob_1 |
+| Sign-off, top | SIGNOFF PASS | not signed off: electrical (port buffers) and ir fail; the run was stopped at 23:00 UTC before macros, routing, drc, gatesim, mutants, clocks, sdc, constrained, exceptions, levels, goals and record had ended | shehnai_rob_1, runs/signoff_shehnai_rob.rst |
 | Setup at SS, `rob_upper` | slack not negative, 5% OCV | +21.6 ps (flow's own timing -0.9 ps) | rob_upper_3 |
 | Hold at FF, `rob_upper` | slack not negative | +12.7 ps | rob_upper_3 |
 | Setup at SS, top, every mode | slack not negative, 5% OCV | +3.5 ps (flow's own timing +1.5 ps) | shehnai_rob_1, SR24 |
 | Hold at FF, top, every mode | slack not negative | +2.4 ps (flow's own timing +3.0 ps) | shehnai_rob_1, SR24 |
-| Flat timing of both levels | slack not negative in every mode at SS and FF | -0.1 ps in the half window at SS (listed), every other mode and corner met (full window +0.4 ps SS, hold +2.4 ps FF) | `make check-flat-timing` on SR24 and UR22 |
+| Flat timing of both levels | slack not negative in every mode at SS and FF | SR24 with UR22: -0.1 ps in the half window at SS, every other mode and corner met; clean CI build of bd80bd9: every mode and corner met (setup +2.9 ps SS, hold +3.4 ps FF) | `make check-flat-timing` |
 | Router markers, antennas | none | 0 and 0 at both levels | UR22, SR24 |
 | Sustained commit rate | 8.0 a cycle | 4.8 at `LQ_DEPTH` 36 (listed miss) | workload run, runs/bench.rst |
 | Cells, top | 100,000, and 1.5 times that synthesized at most | 82,547 synthesized, 103,303 routed | SR24 |
@@ -90,16 +93,19 @@ ones are below.
   after each scan clamp needs a new layout from placement on.
 - Flat timing misses by 0.1 ps in the half window at SS on SR24
   (`st_drain_ready[0]` into the store queue's drain registers), where the
-  top's own timing reads +1.5 ps.
+  top's own timing reads +1.5 ps. The clean CI build meets it by 2.9 ps, so
+  the margin on this path is a few picoseconds either way.
 - The first stage of the synchronizer on `pwr_sw_req` is untimed in the
   layout's timer: the constraints bound the port by `set_max_delay` but
   give it no input delay, so the bound is never applied there. It is a
   constraint change after the freeze.
 - The layouts that sign-off judged are not exactly what make builds from
-  the last commit, because the ECO stage's settings changed after the
-  partition UR22 was built. A clean CI build of bd80bd9 routed both levels
-  with no router marker and met the flow's own timing (top setup +2.9 ps,
-  hold +4.8 ps), but that build was not judged by sign-off.
+  the last commit. The clean CI build routed both levels with no router
+  marker and met the flow's own timing (top setup +2.9 ps, hold +4.8 ps;
+  partition setup +0.3 ps), but sign-off has not judged it.
+- The top's full sign-off run did not finish, so sign-off's own routing,
+  DRC, gate simulation, mutant and clock checks have not judged the final
+  top.
 - The top's equivalence proof accepts any netlist value where the RTL reads
   past the end of an array in the store data and the fault log. Under the
   strict setting 16 register inputs differ there; they were not traced.

@@ -122,7 +122,7 @@ ECO of both levels at full size, the routed-level checks, equivalence of each
 level's synthesized and routed netlists, the gate-level and four-state
 simulations, the planted-fault runs of the project's own checks, the early
 constraint checks of the placed levels and the floorplan check. A clean run
-takes about about an hour on eight threads (36 minutes to the routed checks and 26 for the rest, measured on a clean clone of bd80bd9, whose later commits to 46cda87 change only checks and records, beside other runs).
+takes about an hour on eight threads (36 minutes to the routed checks and 26 for the rest, measured on a clean clone of bd80bd9, whose later commits to 46cda87 change only checks and records, beside other runs).
 
 | Target | What it does |
 |---|---|

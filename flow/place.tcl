@@ -28,6 +28,35 @@ source flow/stitch.tcl
 # stage.
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports leaves out an output whose driver repair may not touch, such
+# as a scan output of the partition, which leaves through its clamp. Those
+# get their buffer here, 3.5 um inside the port's die edge.
+set die [[ord::get_db_block] getDieArea]
+foreach port [get_ports -quiet * -filter {direction == output}] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter {direction == output}]
+  if {[llength $driver] != 1} { continue }
+  set cell [get_full_name [get_cells -of_objects $driver]]
+  set kept 0
+  foreach pattern $KEEP_CELLS {
+    if {[string match $pattern $cell]} { set kept 1 }
+  }
+  if {!$kept} { continue }
+
+  set box [[[ord::get_db_block] findBTerm [get_full_name $port]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inset 3500
+  if {$x <= [$die xMin]} { set x [expr {$x + $inset}] }
+  if {$x >= [$die xMax]} { set x [expr {$x - $inset}] }
+  if {$y <= [$die yMin]} { set y [expr {$y + $inset}] }
+  if {$y >= [$die yMax]} { set y [expr {$y - $inset}] }
+  insert_buffer -load_pins $port -buffer_cell [get_lib_cells BUFx2_ASAP7_75t_R] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_buffer -net_name port_driver
+  puts "Port buffer on [get_full_name $port] after $cell"
+}
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -69,6 +69,9 @@ budget_ports $ctl_reference  [expr {0.3 * $ctl_period}]  $ctl_chains
 set handshake_bound 833
 
 # pwr_sw_req enters a two-stage synchronizer from the power controller.
+# The zero input delay only starts the path in the timer; the bound below
+# replaces its clock check.
+set_input_delay 0 -clock core_clk [get_ports pwr_sw_req]
 set_max_delay -ignore_clock_latency $handshake_bound -from [get_ports pwr_sw_req]
 # The synchronizer takes the request at any arrival, so it has no hold check.
 set_false_path -hold -from [get_ports pwr_sw_req]

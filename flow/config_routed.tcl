@@ -39,6 +39,8 @@ set PIN_CLEARANCE      0.6
 # ----------------------------------------------------------------------------
 # Slack in ps that the ECO on the routed database aims at, setup at the slow
 # corner and hold at both. A routed level that meets them is left as it is.
-# Hold has no margin here, and is repaired only where it misses.
-set ECO_SETUP_MARGIN   0
+# Hold has no margin here, and is repaired only where it misses. At the top,
+# routing the ECO's nets again moved the worst setup slack by up to 5 ps, so
+# its repair aims that far above zero.
+set ECO_SETUP_MARGIN   [expr {$level eq "shehnai_rob" ? 5 : 0}]
 set ECO_HOLD_MARGIN    0

@@ -124,9 +124,17 @@ if {$misses || [dict size $marked]} {
   # --------------------------------------------------------------------------
   # Route
   # --------------------------------------------------------------------------
-  # The router keeps every sound wire and routes these nets alone.
-  global_route
-  detailed_route -output_drc $out/drc.rpt -verbose 1
+  # The router keeps every sound wire and routes these nets alone. With no
+  # net to route it is not called, since it then still reworked wires of
+  # nets that nothing had touched, and moved the top's worst setup slack
+  # from -0.1 to -4.8 ps.
+  if {$rerouted} {
+    global_route
+    detailed_route -output_drc $out/drc.rpt -verbose 1
+  } else {
+    puts "ECO: repair changed no net, the routing is kept"
+    file copy -force [file dirname $::env(FLOW_IN)]/drc.rpt $out/drc.rpt
+  }
 } else {
   puts "ECO: setup and hold met with their margins and no marker, nothing to do"
   file copy -force [file dirname $::env(FLOW_IN)]/drc.rpt $out/drc.rpt

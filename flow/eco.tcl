@@ -65,8 +65,8 @@ puts "ECO: [dict size $marked] signal nets at the route's markers"
 # ----------------------------------------------------------------------------
 # Pins of every net before repair
 # ----------------------------------------------------------------------------
-# A net whose pins change or move loses its wires below, and only those nets
-# are routed again.
+# A net whose pins change, move or change cell loses its wires below, and
+# only those nets are routed again.
 proc net_pins {} {
   global block
   set pins {}
@@ -75,7 +75,7 @@ proc net_pins {} {
     set list {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
     }
     dict set pins [$net getName] [lsort $list]
   }

@@ -104,9 +104,12 @@ set MACRO_COLUMNS {
 # nets between the control region, the clamps and the commit logic turn,
 # and the router was left circling there between 5 and 35 markers on every
 # route and ECO of the final floorplan; the box frees its tracks from cell
-# pins. It starts above the partition's halo and holds no fixed cell.
+# pins. It starts above the partition's halo and holds no fixed cell. A box
+# of 3.9 by 3.2 um served until a new netlist put 163 cells within 8 um of
+# the corner, where 96 had stood, and the ECO circled there again, so it
+# spans the clamps' width and 6.5 um.
 set PLACEMENT_BLOCKAGES {
-  {25.92 130.14 29.808 133.38}
+  {25.92 130.14 32.832 136.62}
 }
 
 # ----------------------------------------------------------------------------

@@ -129,8 +129,10 @@ if {$misses || [dict size $marked]} {
   # nets that nothing had touched, and moved the top's worst setup slack
   # from -0.1 to -4.8 ps.
   if {$rerouted} {
+    set ECO_ROUTE_OPTIONS {}
+    run_hook eco_route
     global_route
-    detailed_route -output_drc $out/drc.rpt -verbose 1
+    detailed_route -output_drc $out/drc.rpt -verbose 1 {*}$ECO_ROUTE_OPTIONS
   } else {
     puts "ECO: repair changed no net, the routing is kept"
     file copy -force [file dirname $::env(FLOW_IN)]/drc.rpt $out/drc.rpt

@@ -211,3 +211,35 @@ M4 stripes of the west register file column.
 What the first run left unchecked still applies. In addition, no run
 judged the partition with its own bench, since it is tested where it stands
 by the top's bench.
+
+4. Run rob_upper_4
+------------------
+
+The fourth full run judged the partition as a clean clone of 4649d23
+builds it (run UR23, finished at 01:33 UTC on 2026-12-22), with the RTL
+frozen at 5d02b5d. The sign-off command was at version 1.6d, as before.
+The clone's lock was compared with the locked files. The run took 17
+minutes on four threads, and its verdict is OPEN on the drop alone.
+
+UR23 differs from UR22 only in its ECO. The ECO now routes again the nets
+of the cells that its repair resized, and routes nothing when no net
+changed. On UR23 it resized two cells and routed their four nets again.
+
+======================  ======================  ======================
+Figure                  rob_upper_3             rob_upper_4
+======================  ======================  ======================
+layout                  UR22                    UR23
+setup at SS (ps)        +21.6                   +22.7
+hold at FF (ps)         +12.7                   +12.7
+drop VDD_SW, VSS        1.40%, 1.26%            1.40%, 1.26%
+power (mW)              63.95                   63.95
+router markers          0                       0
+DRC violations          0                       0
+======================  ======================  ======================
+
+Every other check passed, drc, gatesim and mutants among them. The two
+drop rows stay ``tool:`` rows, since the command still counts each register
+file at the kit Liberty's figure plus the specification's. The record
+check compared the run's figures with the partition's row of
+``runs/signoff.csv`` and found all within 2%. The failing lines are in
+``runs/signoff/rob_upper_4.txt``.

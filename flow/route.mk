@@ -32,12 +32,12 @@ SKEW_STAGE_shehnai_rob    := flow-rob_upper-skew
 SKEW_PARTITION_rob_upper   :=
 SKEW_PARTITION_shehnai_rob := $(FLOW_BUILD)/rob_upper/skew/skew.txt
 
-# The ECO's own route can move what its repair aimed at, so the top takes a
-# second pass on the first one's result. A pass with nothing to repair and
-# no marker passes its input on. LAST_ECO names the stage that the later
-# stages read.
+# LAST_ECO names the ECO pass that the later stages read. A second pass
+# (eco2) takes the first one's result, and passes it on where nothing needs
+# repair and no marker is left. On the top it was dropped: at the markers
+# that the first pass left by the partition's corner it left two nets open.
 LAST_ECO_rob_upper   := eco
-LAST_ECO_shehnai_rob := eco2
+LAST_ECO_shehnai_rob := eco
 
 .PHONY: handoff flow-routed
 
@@ -221,5 +221,5 @@ check-routed-%:
 # CI: both levels through detailed routing and the ECO, then the checks of
 # both, each run whatever the other gives
 .PHONY: flow-routed-ci
-flow-routed-ci: flow-rob_upper-eco handoff flow-shehnai_rob-eco2
+flow-routed-ci: flow-rob_upper-$(LAST_ECO_rob_upper) handoff flow-shehnai_rob-$(LAST_ECO_shehnai_rob)
 	@$(MAKE) --no-print-directory -k check-routed-rob_upper check-routed-shehnai_rob

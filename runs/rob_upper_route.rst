@@ -319,7 +319,20 @@ The flow's one setup miss is the commit loop's crossing
 (``head_row_hot[1]`` to ``head_exc[4]``), which sign-off times at no miss;
 on UR15 sign-off read that crossing about 20 ps better than the flow.
 
-8. Not checked
+8. ECO of the clean build (UR23)
+--------------------------------
+
+UR22's ECO found the flow's one setup miss (-0.9 ps), resized two cells and
+then routed the whole block again with no net taken up, so its result
+depended on what the router reworked. The ECO now takes up the nets of every
+resized cell as well as of moved and new ones, and calls the router only
+when it has a net to route. A clean clone of 4649d23 built UR23 with it on
+eight threads. The repair resized the same two cells, the router took up
+their four nets, and the flow read +0.2 ps at SS and +12.5 ps at FF with no
+marker. A second build from 7f9cd78 gave the same DEF, byte for byte.
+Sign-off judged UR23 in run rob_upper_4 (``runs/signoff_rob_upper.rst``).
+
+9. Not checked
 --------------
 
 The GDS was not put through DRC or LVS here. Timing rests on the layout

@@ -48,3 +48,5 @@ UR21,rob_upper,2026-12-21 20:10,a050f0c + parasitics for the new scenes before h
 UR22,rob_upper,2026-12-21 20:22,dbabcea,eco,-0.9,-0.9,12.5,0,0,1341.7,11367,60.2,16.9,rob_upper_route.rst
 SR23,shehnai_rob,2026-12-21 20:39,5d02b5d (placement S21; partition UR22 with parasitics on every scene),route (ECO stopped while the router circled at the partition's corner),-2.0,-5.9,1.6,0,586,14712.8,105686,68.4,14.3,shehnai_rob_route.rst
 SR24,shehnai_rob,2026-12-21 21:42,5d02b5d (placement S22 with a box free of cells at the partition's corner; flow 32f1b46; partition UR22),eco2 (every mode),1.5,0.0,3.0,0,0,14496.3,103303,67.4,14.9,shehnai_rob_route.rst
+UR23,rob_upper,2026-12-22 01:33,5d02b5d (flow 4649d23; clean clone),eco,0.2,0.0,12.5,0,0,1341.7,11367,60.2,16.9,rob_upper_route.rst
+SR25,shehnai_rob,2026-12-22 03:09,5d02b5d (flow 73d61ee; clean clone; partition UR23),eco (every mode; stopped at its 20-minute bound),8.1,0.0,5.9,0,1,14507.2,102230,67.4,14.3,shehnai_rob_route.rst

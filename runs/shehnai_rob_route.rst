@@ -405,7 +405,60 @@ to repair and no marker takes about 80 s. The ECO's route is the one
 stage whose time is open: in SR23 it circled for over 25 minutes before
 it was stopped.
 
-11. Not checked
+11. Clean build SR25
+--------------------
+
+SR25 is the top as a clean clone builds it from 73d61ee, around the
+partition UR23, on eight threads. Three changes led to it. Placement now
+buffers the partition's six scan outputs after their clamps, which
+``buffer_ports`` had passed by. ``pwr_sw_req`` has a zero input delay, so
+that its 833 ps bound starts a path in the layout's timer, and synthesis
+therefore ran again. The ECO now aims at +5 ps of setup at the top, takes up
+the nets of resized cells, and calls the router only when it has a net to
+route. Each build on the way was stopped at a fault, as the table shows.
+
+============  ================================================  ==============================================
+Build         What it showed                                    Fix that followed
+============  ================================================  ==============================================
+2431e73       ECO -0.0 ps, second pass repaired nothing and     the router is not called without a net,
+              routed anyway: -4.8 ps (``cmt_flush_done`` into   and the top's repair aims at +5 ps
+              the dispatch group registers)
+4649d23       route left 331 markers, 150 of them by the        larger box free of cells at the corner
+              partition's corner, where 163 cells stood within
+              8 um (96 in the ci build of 46cda87); the ECO
+              circled there for 30 minutes and was stopped
+1bb7096       route left 320 markers, 203 by the corner; the    the ECO's route is bounded at 20 minutes;
+              ECO stopped at its bound with one short; the      the top reads its first pass
+              second pass left those two nets open
+============  ================================================  ==============================================
+
+A trial pass that took up the 406 nets of every cell within 3 um of the
+short circled between 11 and 21 markers, and was stopped after six
+minutes. The markers by the corner are no longer a matter of cells. The
+router's checker names shorts, end-of-line and cut spacing between many
+different nets on M2 to M6 there, where the clamps' outputs leave their
+fence northwards and the control region's nets turn east. The table gives
+SR25 beside SR24.
+
+=====================================  ==============  ==============
+Figure                                 SR24            SR25
+=====================================  ==============  ==============
+Setup WNS at SS, every mode (ps)       +1.5            +8.1
+Hold WNS at FF, every mode (ps)        +3.0            +5.9
+Router markers after the last pass     0               1 (short, M6)
+Unrouted nets, antenna violations      0, 0            0, 0
+Ports meeting logic with no buffer     6               0 (flow)
+Cells (no taps, fillers or macros)     103,303         102,230
+Cell area (um2)                        14,496.3        14,507.2
+Row utilization with taps              67.4%           67.4%
+SLVT share                             14.9%           14.3%
+=====================================  ==============  ==============
+
+The short joins ``_035724_`` and ``_035971_`` on M6 at (30.5, 142.5) um and
+stands in the pending list. Sign-off judged SR25 in run shehnai_rob_2
+(``runs/signoff_shehnai_rob.rst``).
+
+12. Not checked
 ---------------
 
 No sign-off run of the top belongs to these records; the figures are the
@@ -427,3 +480,8 @@ buffer at the port: the flow keeps the clamps and their input nets out of
 repair, and port buffering then passes these six ports by. A buffer between
 each scan clamp and its port is needed; it is not in this layout, and the
 miss stands in the pending list.
+
+The ECO's route now ends at a bound of wall time, so on a slower or busier
+machine it can stop at a different count of markers than SR25's one. The
+corner needs a floorplan change that gives the clamps' outputs more ways
+north, which was not made here.

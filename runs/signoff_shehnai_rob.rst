@@ -113,3 +113,98 @@ the top's router markers as sign-off's own checker counts them and its DRC
 were not judged, and ``runs/signoff.csv`` holds no row for the top. The estimate ``ir_estimate_shehnai_rob_VDD`` was not read
 again on the final top. The levels check cannot pass in any case while the
 partition's own run stands OPEN on its drop.
+
+2. Run shehnai_rob_2
+--------------------
+
+The second full run judged the top as a clean clone of 73d61ee builds it
+(run SR25, finished at 03:09 UTC on 2026-12-22) around the partition
+UR23, with the RTL frozen at 5d02b5d. It ran on four threads from 03:09
+UTC, beside the clone's own CI targets, and the checks below had ended by 05:50 UTC.
+
+Since the first run, placement buffers the partition's six scan outputs
+after their clamps, ``pwr_sw_req`` has a zero input delay so that the
+timer applies its bound, and the ECO and the box at the partition's
+corner changed (``runs/shehnai_rob_route.rst``, section 11).
+
+2.1 Results
+~~~~~~~~~~~
+
+The table gives each check with its result and main figure.
+
+=============  =======  =====================================================
+Check          Result   Figure
+=============  =======  =====================================================
+lock           pass     2 locked files equal
+design         pass     14 of 14 items
+size           pass
+structure      pass     7 of 7 items, with the AXI4-Lite bits listed
+placement      pass     4 of 4 items
+crossings      pass     6 of 6 items
+grid           pass     9 of 9 items
+lvs            fail     one short, ``_035724_`` to ``_035971_``
+coverage       pass     3 of 3 items
+equiv          pass     compared with ``scan_en`` and ``test_mode`` at 0
+power          pass     4 of 4 items
+bench          pass     14 of 14 items, ``commit_per_cycle`` 4.8
+rtl            pass     7 of 7 items
+electrical     pass     19 of 19 items, every port buffered
+parasitics     pass     3 of 3 items
+slack          pass     72 of 72 items; setup +9.7 ps at SS, hold +6.3 ps
+                        at FF, the worst of every mode
+corners        pass     14 of 14 items
+macros         pass     19 of 19 items
+ir             open     VDD 8.59%, VSS 6.10%, VDD_SW 4.17%, at most 1.9%
+gatesim        pass     20 of 20 items
+routing        fail     the same short, as ``rules/Short/M6`` and ``shorts``
+drc            fail     40 M9 shapes wider than 2.0 um (M9.W.5)
+mutants        pass     2 of 2 items
+=============  =======  =====================================================
+
+The slack figures are the worst of the run's own path reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``).
+
+2.2 Causes
+~~~~~~~~~~
+
+The one short that the ECO left at the partition's corner is found by the
+wire trace of LVS:
+
+.. code-block:: text
+
+   fail shorts: 1 shorts: _035724_ to _035971_
+
+The router's checker in the routing check names the same short on M6 at
+(30.56, 142.51) um, north of the partition's corner. The ECO's route had
+stopped at its bound of 20 minutes with this one marker, and the flow's
+own check lists it (``routed_shehnai_rob_markers``). The three items are
+listed in ``signoff/pending``.
+
+DRC fails on the width of the M9 straps, which are 4.4 um wide where the
+deck allows 2.0 um:
+
+.. code-block:: text
+
+   fail rule/M9.W.5: 40 of 'Max. width of M9 : 2000nm' at (167.46, 41.62),
+        (172.86, 41.62), (54.06, 79.92) and 37 more; stock blocks have none
+
+The width was chosen for the drop, against the 50 um bump pitch. No
+earlier run had reached DRC on the top. The grid needs more M9 straps of
+at most 2.0 um, which is a new layout from the grid on.
+
+The drop is that of the first run within 0.01 of a point on each rail
+(VDD 8.59%, VSS 6.10%, VDD_SW 4.17%), at the same register file and
+partition points, since the grid and the count of the register files did
+not change. The rows stay ordinary misses.
+
+2.3 Not checked
+~~~~~~~~~~~~~~~
+
+The checks clocks, sdc, constrained, exceptions, levels, goals and record
+had not ended when this record was written, while the timing audit of the
+scan shift mode at SS ran; no figure of theirs is claimed. The project's
+estimate of the drop at the specification's power was not read on SR25,
+since it takes its cell power from the run's report, which is written at
+the run's end. The levels check cannot pass while the partition's own run
+stands OPEN on its drop.
+

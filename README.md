@@ -23,39 +23,34 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 ## Status
 
 The RTL is frozen at commit 5d02b5d ([runs/freeze.rst](runs/freeze.rst)).
-Both levels are routed to GDS from it. Neither level is signed off: the
-sign-off command reads OPEN or FAIL on each, with every miss listed in
-`signoff/pending`.
-
-The layouts behind the sign-off figures are the partition's run UR22 (built
-by make from dbabcea) and the top's run SR24 (built by make from 32f1b46
-around UR22). The flow's ECO settings changed after UR22, so make builds a
-slightly different partition, and with it a different top, from the last
-commit. That build was made from a clean clone of bd80bd9, whose flow,
-constraints and RTL are those of the last commit, as CI makes it; it is
-called the clean CI build below. Sign-off figures come from the full runs
-named in the last column, recorded in `runs/signoff_*.rst`.
+Both levels are routed to GDS from it by make, and neither is signed off.
+The figures below come from one clean clone of 73d61ee, which built the
+partition's layout UR23 and the top's SR25 on eight threads, and from the
+sign-off runs rob_upper_4 and shehnai_rob_2 on that clone
+(`runs/signoff_*.rst`). Every CI target passed on that clone, run in
+parts, with the top's router marker excused by its pending row. Every miss
+is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (a `tool:` row) | rob_upper_3 |
-| Sign-off, top | SIGNOFF PASS | not signed off: electrical (port buffers) and ir fail; the run was stopped at 23:00 UTC before macros, routing, drc, gatesim, mutants, clocks, sdc, constrained, exceptions, levels, goals and record had ended | shehnai_rob_1, runs/signoff_shehnai_rob.rst |
-| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +21.6 ps (flow's own timing -0.9 ps) | rob_upper_3 |
-| Hold at FF, `rob_upper` | slack not negative | +12.7 ps | rob_upper_3 |
-| Setup at SS, top, every mode | slack not negative, 5% OCV | +3.5 ps (flow's own timing +1.5 ps) | shehnai_rob_1, SR24 |
-| Hold at FF, top, every mode | slack not negative | +2.4 ps (flow's own timing +3.0 ps) | shehnai_rob_1, SR24 |
-| Flat timing of both levels | slack not negative in every mode at SS and FF | SR24 with UR22: -0.1 ps in the half window at SS, every other mode and corner met; clean CI build of bd80bd9: every mode and corner met (setup +2.9 ps SS, hold +3.4 ps FF) | `make check-flat-timing` |
-| Router markers, antennas | none | 0 and 0 at both levels | UR22, SR24 |
+| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows) | rob_upper_4 |
+| Sign-off, top | SIGNOFF PASS | not signed off: lvs and routing fail on one short, drc on the width of the M9 straps, and ir is open; clocks, sdc, constrained, exceptions, levels, goals and record had not ended when this was written | shehnai_rob_2 |
+| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +22.7 ps (flow +0.2 ps) | rob_upper_4 |
+| Hold at FF, `rob_upper` | slack not negative | +12.7 ps | rob_upper_4 |
+| Setup at SS, top, every mode | slack not negative, 5% OCV | +9.7 ps (flow +8.1 ps) | shehnai_rob_2 |
+| Hold at FF, top, every mode | slack not negative | +6.3 ps (flow +5.9 ps) | shehnai_rob_2 |
+| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +6.7 ps (half window, SS), hold +5.8 ps (FF), every mode met | `make check-flat-timing` on SR25 |
+| Router markers, antennas | none | `rob_upper` 0 and 0; top 1 short and 0 (listed miss) | UR23, SR25 |
 | Sustained commit rate | 8.0 a cycle | 4.8 at `LQ_DEPTH` 36 (listed miss) | workload run, runs/bench.rst |
-| Cells, top | 100,000, and 1.5 times that synthesized at most | 82,547 synthesized, 103,303 routed | SR24 |
-| Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,954 synthesized, 11,367 routed | UR22 |
-| SLVT share | at most 35% of cells | 14.9% top, 16.9% `rob_upper` | SR24, UR22 |
-| Static IR drop, `rob_upper` | 0.5% at peak | 1.40% VDD_SW, 1.26% VSS by sign-off at 7.56 mW a register file (`tool:` row); 0.26% and 0.21% by `make check-ir-estimate` at the specification's 1.0 mW | rob_upper_3 |
-| Static IR drop, top | 1.9% of each rail at peak | 8.59% VDD, 6.09% VSS, 4.17% VDD_SW by sign-off, with each register file at the kit Liberty's 6.56 mW plus the specification's figure | shehnai_rob_1 |
-| Bench | every run passes at both levels | 10 of 10 at both levels | runs/bench.rst |
-| Coverage | 90% of lines and branches | lines 99.2% and branches 98.7% (top), 96.8% and 96.2% (`rob_upper`) | runs/bench.rst |
-| Mutants | both bars at each level | passed at both levels, 3 survivors at the top and 6 in `rob_upper`, each argued | runs/bench.rst |
-| Equivalence, synthesized and routed netlists | proved at each level | proved | tools/README.rst |
+| Cells, top | 100,000, and 1.5 times that synthesized at most | 80,721 synthesized (synthesis report), 102,230 routed | SR25 |
+| Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,367 routed | UR23 |
+| SLVT share | at most 35% of cells | 14.3% top, 16.9% `rob_upper` | `make check-slvt` on SR25 |
+| Static IR drop, `rob_upper` | 0.5% at peak | 1.40% VDD_SW, 1.26% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.26% and 0.21% on UR22 by `make check-ir-estimate` at the specification's 1.0 mW | rob_upper_4 |
+| Static IR drop, top | 1.9% of each rail at peak | 8.59% VDD, 6.10% VSS, 4.17% VDD_SW by sign-off, with each register file at the kit Liberty's 6.56 mW plus the specification's figure; not estimated at the specification's power on SR25 | shehnai_rob_2 |
+| Bench | every run passes at both levels | 13 of 13 (partition) and 14 of 14 (top) items | rob_upper_4, shehnai_rob_2 |
+| Coverage | 90% of lines and branches | lines 99.2% and branches 98.7% (top), 96.8% and 96.2% (`rob_upper`) | CI's bench run on the same clone, rob_upper_4 |
+| Mutants | both bars at each level | passed at both levels (top: all 90.0%, control 100%; `rob_upper`: 96.7% and 75%) | CI's bench run on the same clone, rob_upper_4, shehnai_rob_2 |
+| Equivalence, synthesized and routed netlists | proved at each level | proved | `make eq` on the same clone, tools/README.rst |
 | LSQ protocol | model-checked | no error in 10.6 and 24.1 million states | `make model`, doc/plan.rst |
 
 ## Outline
@@ -67,7 +62,9 @@ box of 233.280 x 146.880 um and the notch east of x = 117.504 um and north
 of y = 77.760 um in core coordinates, 26,262 um2 of core. The layout keeps
 its larger core of 29,024 um2 (die 255.744 x 159.840 um), which the same
 area fills to 56.2% at the start and to 67.4% of the rows at routing. The
-derivation is in [runs/freeze.rst](runs/freeze.rst).
+derivation is in [runs/freeze.rst](runs/freeze.rst). The input delay that
+was later given to `pwr_sw_req` changed the top's synthesis, and both
+levels then measured 16,245 um2, which gives the same outline.
 
 ## Open items
 
@@ -82,33 +79,22 @@ ones are below.
   6.56 mW of clock-pin energy plus the specification's figure, and no key
   replaces the Liberty figure. The partition's drop rows are therefore
   `tool:` rows, and the project's estimate at the specification's power
-  (`make check-ir-estimate`) stands in for them.
-- The top's drop as sign-off reads it (8.59% on VDD at the payload
-  register files on the north edge) comes from the same count of the 24
-  register files. The project's estimate at the plan's power read 1.56% on
-  VDD on the previous routed top (SR23) with the committed M8 and M9 mesh,
-  but has not been read on SR24.
-- The six scan outputs of `rob_upper` leave the top through their clamps
-  with no port buffer behind them (sign-off's electrical check). A buffer
-  after each scan clamp needs a new layout from placement on.
-- Flat timing misses by 0.1 ps in the half window at SS on SR24
-  (`st_drain_ready[0]` into the store queue's drain registers), where the
-  top's own timing reads +1.5 ps. The clean CI build meets it by 2.9 ps, so
-  the margin on this path is a few picoseconds either way.
-- The first stage of the synchronizer on `pwr_sw_req` is untimed in the
-  layout's timer: the constraints bound the port by `set_max_delay` but
-  give it no input delay, so the bound is never applied there. It is a
-  constraint change after the freeze.
-- The layouts that sign-off judged are not exactly what make builds from
-  the last commit. The clean CI build routed both levels with no router
-  marker and met the flow's own timing (top setup +2.9 ps, hold +4.8 ps;
-  partition setup +0.3 ps), but sign-off has not judged it.
-- The top's full sign-off run did not finish, so sign-off's own routing,
-  DRC, gate simulation, mutant and clock checks have not judged the final
-  top.
-- The top's equivalence proof accepts any netlist value where the RTL reads
-  past the end of an array in the store data and the fault log. Under the
-  strict setting 16 register inputs differ there; they were not traced.
+  (`make check-ir-estimate`) stands in for them. The top's rows stay
+  ordinary misses: the estimate was not read on SR25.
+- The top's M9 straps are 4.4 um wide, chosen for the drop, where the
+  deck allows 2.0 um (40 DRC violations in shehnai_rob_2). A grid of more,
+  narrower M9 straps needs a new layout.
+- The top's router left one short by the partition's north-east corner
+  (`_035724_` to `_035971_` on M6), which sign-off's routing and LVS checks
+  report. The clamps' outputs leave their fence northwards there and
+  the control region's nets turn east, and the ECO's router circled on the
+  last markers. The ECO's route now stops at a bound of 20 minutes, so its
+  result can depend on the machine's load. A floorplan change that gives
+  those nets more room is needed (runs/shehnai_rob_route.rst, section 11).
+- The top's equivalence proof accepts any netlist value where the RTL
+  reads past the end of an array in the store data and the fault log. No
+  such read happens after a reset, as proofs by induction outside the
+  make targets show (tools/README.rst, section 5.4).
 
 ## Building and testing
 
@@ -121,8 +107,13 @@ locked limits at both levels, synthesis, placement, clock trees, routing and
 ECO of both levels at full size, the routed-level checks, equivalence of each
 level's synthesized and routed netlists, the gate-level and four-state
 simulations, the planted-fault runs of the project's own checks, the early
-constraint checks of the placed levels and the floorplan check. A clean run
-takes about an hour on eight threads (36 minutes to the routed checks and 26 for the rest, measured on a clean clone of bd80bd9, whose later commits to 46cda87 change only checks and records, beside other runs).
+constraint checks of the placed levels and the floorplan check. A clean
+run takes about 80 minutes on eight threads, added up from its parts on
+one clone, which was pulled from 2431e73 to 73d61ee between them (the RTL
+and bench did not change): 12 minutes of bench, coverage and mutants, 18 of
+synthesis, placement and routing of both levels, 24 of the top's ECO, which
+stops its route at 20 minutes, and 26 of the routed-level checks,
+equivalence, gate-level simulations, self-tests and early checks.
 
 | Target | What it does |
 |---|---|

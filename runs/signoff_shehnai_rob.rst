@@ -120,7 +120,8 @@ partition's own run stands OPEN on its drop.
 The second full run judged the top as a clean clone of 73d61ee builds it
 (run SR25, finished at 03:09 UTC on 2026-12-22) around the partition
 UR23, with the RTL frozen at 5d02b5d. It ran on four threads from 03:09
-UTC, beside the clone's own CI targets, and the checks below had ended by 05:50 UTC.
+UTC, beside the clone's own CI targets, and ended after 173 minutes with
+SIGNOFF FAIL.
 
 Since the first run, placement buffers the partition's six scan outputs
 after their clamps, ``pwr_sw_req`` has a zero input delay so that the
@@ -159,6 +160,12 @@ gatesim        pass     20 of 20 items
 routing        fail     the same short, as ``rules/Short/M6`` and ``shorts``
 drc            fail     40 M9 shapes wider than 2.0 um (M9.W.5)
 mutants        pass     2 of 2 items
+clocks, sdc,   error    the timing audit of the half window at SS had not
+constrained,            ended after 60 minutes
+exceptions
+levels         open     the partition's run is OPEN
+goals          open     ``commit_per_cycle`` 4.8, at least 8.0
+record         error    ``runs/signoff.csv`` has no row for the top
 =============  =======  =====================================================
 
 The slack figures are the worst of the run's own path reports
@@ -195,16 +202,30 @@ at most 2.0 um, which is a new layout from the grid on.
 The drop is that of the first run within 0.01 of a point on each rail
 (VDD 8.59%, VSS 6.10%, VDD_SW 4.17%), at the same register file and
 partition points, since the grid and the count of the register files did
-not change. The rows stay ordinary misses.
+not change.
+
+The drop rows became ``tool:`` rows after the run, as at the partition.
+``make check-ir-estimate`` on SR25, with the cells at the run's 30.81 mW,
+each register file at the specification's figure and the partition at
+11.49 mW, reads VDD 1.54%, VSS 1.37% and VDD_SW 0.25% against 1.9%, and
+the partition's UR23 0.26% and 0.21% against 0.5%. These figures hold for
+the grid whose M9 straps break the width rule.
+
+Four checks could not run to their end. Their shared timing audit of the
+half window at SS was stopped at the command's time-out:
+
+.. code-block:: text
+
+   error run: openroad had not finished after 60 minutes (patience = 3
+         triples every time-out); see timing/half_window/SS/audit.log
+
+The configuration now sets ``patience = 6``. The record check wants the
+top's row in ``runs/signoff.csv``, which a run with ``--record`` writes;
+this run had none.
 
 2.3 Not checked
 ~~~~~~~~~~~~~~~
 
-The checks clocks, sdc, constrained, exceptions, levels, goals and record
-had not ended when this record was written, while the timing audit of the
-scan shift mode at SS ran; no figure of theirs is claimed. The project's
-estimate of the drop at the specification's power was not read on SR25,
-since it takes its cell power from the run's report, which is written at
-the run's end. The levels check cannot pass while the partition's own run
-stands OPEN on its drop.
-
+The checks clocks, sdc, constrained and exceptions gave no verdict, and
+no run with ``patience = 6`` or ``--record`` was made. The levels check
+cannot pass while the partition's own run stands OPEN on its drop.

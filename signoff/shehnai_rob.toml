@@ -4,6 +4,10 @@
 include = ["signoff/shehnai_rob.limits.toml", "signoff/shehnai_rob.bumps.toml"]
 design  = "design.json"
 
+# The timing audit of the half window at SS ran past the 60 minutes that the
+# default patience gives (run shehnai_rob_2), so every time-out is doubled.
+patience = 6
+
 # ctl_clk is divided from core_clk by the chip and edge-aligned to it.
 related_clocks = [["core_clk", "ctl_clk"]]
 

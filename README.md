@@ -34,7 +34,7 @@ is listed in `signoff/pending`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows) | rob_upper_4 |
-| Sign-off, top | SIGNOFF PASS | not signed off: lvs and routing fail on one short, drc on the width of the M9 straps, and ir is open; clocks, sdc, constrained, exceptions, levels, goals and record had not ended when this was written | shehnai_rob_2 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: lvs and routing fail on one short, drc on the width of the M9 straps; clocks, sdc, constrained and exceptions stopped at a time-out of their timing audit, and record lacks the top's row; ir (`tool:` rows), levels and goals are open | shehnai_rob_2 |
 | Setup at SS, `rob_upper` | slack not negative, 5% OCV | +22.7 ps (flow +0.2 ps) | rob_upper_4 |
 | Hold at FF, `rob_upper` | slack not negative | +12.7 ps | rob_upper_4 |
 | Setup at SS, top, every mode | slack not negative, 5% OCV | +9.7 ps (flow +8.1 ps) | shehnai_rob_2 |
@@ -45,8 +45,8 @@ is listed in `signoff/pending`.
 | Cells, top | 100,000, and 1.5 times that synthesized at most | 80,721 synthesized (synthesis report), 102,230 routed | SR25 |
 | Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,367 routed | UR23 |
 | SLVT share | at most 35% of cells | 14.3% top, 16.9% `rob_upper` | `make check-slvt` on SR25 |
-| Static IR drop, `rob_upper` | 0.5% at peak | 1.40% VDD_SW, 1.26% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.26% and 0.21% on UR22 by `make check-ir-estimate` at the specification's 1.0 mW | rob_upper_4 |
-| Static IR drop, top | 1.9% of each rail at peak | 8.59% VDD, 6.10% VSS, 4.17% VDD_SW by sign-off, with each register file at the kit Liberty's 6.56 mW plus the specification's figure; not estimated at the specification's power on SR25 | shehnai_rob_2 |
+| Static IR drop, `rob_upper` | 0.5% at peak | 1.40% VDD_SW, 1.26% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.26% and 0.21% on UR23 by `make check-ir-estimate` at the specification's 1.0 mW | rob_upper_4 |
+| Static IR drop, top | 1.9% of each rail at peak | 8.59% VDD, 6.10% VSS, 4.17% VDD_SW by sign-off, with each register file at the kit Liberty's 6.56 mW plus the specification's figure (`tool:` rows); 1.54% VDD, 1.37% VSS, 0.25% VDD_SW by `make check-ir-estimate` at the specification's power, on a grid that breaks the M9 width rule | shehnai_rob_2 |
 | Bench | every run passes at both levels | 13 of 13 (partition) and 14 of 14 (top) items | rob_upper_4, shehnai_rob_2 |
 | Coverage | 90% of lines and branches | lines 99.2% and branches 98.7% (top), 96.8% and 96.2% (`rob_upper`) | CI's bench run on the same clone, rob_upper_4 |
 | Mutants | both bars at each level | passed at both levels (top: all 90.0%, control 100%; `rob_upper`: 96.7% and 75%) | CI's bench run on the same clone, rob_upper_4, shehnai_rob_2 |
@@ -77,10 +77,9 @@ ones are below.
   cells, above its ceiling (runs/lq_depth.rst).
 - The sign-off command counts each register file at the kit Liberty's
   6.56 mW of clock-pin energy plus the specification's figure, and no key
-  replaces the Liberty figure. The partition's drop rows are therefore
+  replaces the Liberty figure. The drop rows of both levels are therefore
   `tool:` rows, and the project's estimate at the specification's power
-  (`make check-ir-estimate`) stands in for them. The top's rows stay
-  ordinary misses: the estimate was not read on SR25.
+  (`make check-ir-estimate`) stands in for them.
 - The top's M9 straps are 4.4 um wide, chosen for the drop, where the
   deck allows 2.0 um (40 DRC violations in shehnai_rob_2). A grid of more,
   narrower M9 straps needs a new layout.
@@ -91,6 +90,11 @@ ones are below.
   last markers. The ECO's route now stops at a bound of 20 minutes, so its
   result can depend on the machine's load. A floorplan change that gives
   those nets more room is needed (runs/shehnai_rob_route.rst, section 11).
+- The top's timing audit ran past the command's 60-minute time-out in the
+  half window at SS, so clocks, sdc, constrained and exceptions have no
+  verdict on SR25. The top's configuration now doubles the time-outs, and
+  the next run needs `--record` to write the top's row of
+  `runs/signoff.csv`.
 - The top's equivalence proof accepts any netlist value where the RTL
   reads past the end of an array in the store data and the fault log. No
   such read happens after a reset, as proofs by induction outside the

@@ -150,16 +150,18 @@ set GRID_PIN_LAYERS      {M9}
 set MACRO_HALO           {1.08 0.54}
 
 # Straps: layer, width, spacing, pitch, offset from the core's origin. M8
-# straps stand every 5.4 um and M9 straps are 4.4 um wide, because the
-# spread from the 50 um bumps to the north edge of the ROB region dominates
-# the top's VDD drop: the project's estimate gives 2.9% with 1.6 um straps
-# every 10.8 um on both layers and 1.5% with these, against the top's 1.9%.
+# straps stand every 5.4 um and M9 straps every 6.0 um, because the spread
+# from the 50 um bumps to the north edge of the ROB region dominates the
+# top's VDD drop: the project's estimate gave 2.9% with 1.6 um straps every
+# 10.8 um on both layers, against the top's 1.9%. M9 straps are 2.0 um wide,
+# the deck's largest M9 width (M9.W.5), and 1.0 um apart, its spacing for
+# wide M9 (M9.S.8), which sets their pitch of 6.0 um.
 set CORE_STRAPS {
   {M5 0.120 0.072  5.400 0.300}
   {M6 0.288 0.096  5.400 0.513}
   {M7 0.544 0.160 10.800 1.000}
   {M8 1.600 1.100  5.400 2.000}
-  {M9 4.400 1.000 10.800 2.000}
+  {M9 2.000 1.000 6.000 2.000}
 }
 set CORE_CONNECTS {
   {M1 M2 {}}
@@ -173,7 +175,7 @@ set CORE_CONNECTS {
 # The partition's grid is joined from M8 and M9 straps of its own rail.
 set BLOCK_GRIDS {
   {upper u_upper {VDD_SW VSS}
-   {{M8 1.600 1.100 5.400 2.000} {M9 4.400 1.000 10.800 2.000}}
+   {{M8 1.600 1.100 5.400 2.000} {M9 2.000 1.000 6.000 2.000}}
    {{M7 M8 {}} {M8 M9 0.114}}}
 }
 

@@ -332,8 +332,17 @@ their four nets, and the flow read +0.2 ps at SS and +12.5 ps at FF with no
 marker. A second build from 7f9cd78 gave the same DEF, byte for byte.
 Sign-off judged UR23 in run rob_upper_4 (``runs/signoff_rob_upper.rst``).
 
-9. Not checked
---------------
+9. Build UR24 on a new machine
+------------------------------
+
+The partition was built again from 0b679cd on a new machine, on eight
+threads, with no change to its inputs since UR23. The flow read the same
+figures: setup +0.2 ps at SS, hold +12.5 ps at FF, no marker, 11,367 cells,
+and the same layout picture, byte for byte. Sign-off judged it in run
+rob_upper_5.
+
+10. Not checked
+---------------
 
 The GDS was not put through DRC or LVS here. Timing rests on the layout
 tool's extraction, and the register files' timing is the kit's typical

@@ -458,7 +458,43 @@ The short joins ``_035724_`` and ``_035971_`` on M6 at (30.5, 142.5) um and
 stands in the pending list. Sign-off judged SR25 in run shehnai_rob_2
 (``runs/signoff_shehnai_rob.rst``).
 
-12. Not checked
+12. Build SR26 with narrower M9 straps
+-------------------------------------
+
+Sign-off's DRC on SR25 failed the width of the top's M9 straps, 4.4 um
+where the deck allows 2.0 um (M9.W.5). The grid's M9 straps, at the top
+and over the partition, are now 2.0 um wide and 1.0 um apart, the deck's
+spacing for M9 wider than 1 um (M9.S.8), every 6.0 um in place of every
+10.8 um: 3.6 um of M9 for each rail in 10.8 um, where there were 4.4.
+Nothing else changed. A new machine built the partition again from
+0b679cd (UR24, the same flow figures as UR23) and the top from 81cbb7d
+(SR26) in the working tree, on eight threads.
+
+Routing left 320 markers, as on SR25. Of the 274 places in the router's
+report (``route/drc.rpt``), 204 lie within 12 um of the partition's
+north-east corner. The ECO's router took them from 607 at its first pass
+to 2 at its 35th and to none at its 42nd, in 12 minutes and 23 seconds,
+inside its 20-minute bound. The corner is therefore no better than on
+SR25: the router happened to finish there this time, and a build under
+more load may stop at the bound with markers again.
+
+=====================================  ==============  ==============
+Figure                                 SR25            SR26
+=====================================  ==============  ==============
+Setup WNS at SS, every mode (ps)       +8.1            +9.4
+Hold WNS at FF, every mode (ps)        +5.9            +6.6
+Router markers after routing           320             320
+Router markers after the ECO           1 (short, M6)   0
+Unrouted nets, antenna violations      0, 0            0, 0
+Cells (no taps, fillers or macros)     102,230         102,230
+Row utilization with taps              67.4%           67.4%
+SLVT share                             14.3%           14.3%
+=====================================  ==============  ==============
+
+``make check-flat-timing`` on SR26 and UR24 read setup +7.7 ps (full
+window, SS) and hold +4.8 ps (FF) across both levels, every mode met.
+
+13. Not checked
 ---------------
 
 No sign-off run of the top belongs to these records; the figures are the

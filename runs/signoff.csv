@@ -8,7 +8,7 @@ rob_upper,exceptions,2
 rob_upper,hold_slack_ns,0.012702
 rob_upper,period_ns,0.833333
 rob_upper,power_mw,63.9525
-rob_upper,setup_slack_ns,0.021597
+rob_upper,setup_slack_ns,0.02265
 rob_upper,synth_cells,7946
 rob_upper,timed_endpoints,4940
 rob_upper,wire_length_um,110507

@@ -243,3 +243,36 @@ file at the kit Liberty's figure plus the specification's. The record
 check compared the run's figures with the partition's row of
 ``runs/signoff.csv`` and found all within 2%. The failing lines are in
 ``runs/signoff/rob_upper_4.txt``.
+
+5. Run rob_upper_5
+------------------
+
+The fifth full run judged the partition as the working tree of 601ecd8
+builds it on a new machine (run UR24, finished at about 13:10 UTC on
+2026-12-22), with the RTL frozen at 5d02b5d and the sign-off command at
+version 1.6d. It ran with ``--record`` on three threads, beside the top's
+run, from 16:11 UTC for about 13 minutes, and its verdict is OPEN on the
+drop alone, as in rob_upper_4.
+
+======================  ======================  ======================
+Figure                  rob_upper_4             rob_upper_5
+======================  ======================  ======================
+layout                  UR23                    UR24
+setup at SS (ps)        +22.7                   +22.7
+hold at FF (ps)         +12.7                   +12.7
+drop VDD_SW, VSS        1.40%, 1.26%            1.40%, 1.26%
+power (mW)              63.95                   63.95
+router markers          0                       0
+DRC violations          0                       0
+======================  ======================  ======================
+
+The drop rows were tried again, as ``tool:`` rows are, and the command
+counts the register files as before, so they stay. Every other check
+passed, drc, gatesim and mutants among them. The mutants check printed
+six survivors, among them ``'rst || flush' stuck at 0`` in ``valid_q`` of
+``rtl/rob_upper.sv`` and five in the BIST read range of
+``rtl/ram_rob_payload.sv``; the bars were met, and no better test for
+them was written in this run. The run wrote its figures to the
+partition's row of ``runs/signoff.csv``; only the setup slack changed
+there (0.021597 to 0.02265 ns, the figure of rob_upper_4). The failing
+lines are in ``runs/signoff/rob_upper_5.txt``.

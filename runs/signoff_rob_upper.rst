@@ -248,7 +248,7 @@ check compared the run's figures with the partition's row of
 ------------------
 
 The fifth full run judged the partition as the working tree of 601ecd8
-builds it on a new machine (run UR24, finished at about 13:10 UTC on
+builds it on a new machine (run UR24, finished at 14:12 UTC on
 2026-12-22), with the RTL frozen at 5d02b5d and the sign-off command at
 version 1.6d. It ran with ``--record`` on three threads, beside the top's
 run, from 16:11 UTC for about 13 minutes, and its verdict is OPEN on the

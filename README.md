@@ -23,34 +23,37 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 ## Status
 
 The RTL is frozen at commit 5d02b5d ([runs/freeze.rst](runs/freeze.rst)).
-Both levels are routed to GDS from it by make, and neither is signed off.
-The figures below come from one clean clone of 73d61ee, which built the
-partition's layout UR23 and the top's SR25 on eight threads, and from the
-sign-off runs rob_upper_4 and shehnai_rob_2 on that clone
-(`runs/signoff_*.rst`). Every CI target passed on that clone, run in
-parts, with the top's router marker excused by its pending row. Every miss
-is listed in `signoff/pending`.
+Both levels are routed to GDS from it by make, and neither is signed off:
+both sign-off runs end OPEN. The figures below come from the working tree
+of 601ecd8 on a new machine, which built the partition's layout UR24 and
+the top's SR26 on eight threads, from the sign-off runs rob_upper_5 and
+shehnai_rob_3 on them, and from the drop run shehnai_rob_ir on 7ed49cc
+(`runs/signoff_*.rst`). The project's own checks below were run on the
+same build. CI's full run from a clean clone was not completed on this
+commit (see Building and testing). Every miss is listed in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows) | rob_upper_4 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: lvs and routing fail on one short, drc on the width of the M9 straps; clocks, sdc, constrained and exceptions stopped at a time-out of their timing audit, and record lacks the top's row; ir (`tool:` rows), levels and goals are open | shehnai_rob_2 |
-| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +22.7 ps (flow +0.2 ps) | rob_upper_4 |
-| Hold at FF, `rob_upper` | slack not negative | +12.7 ps | rob_upper_4 |
-| Setup at SS, top, every mode | slack not negative, 5% OCV | +9.7 ps (flow +8.1 ps) | shehnai_rob_2 |
-| Hold at FF, top, every mode | slack not negative | +6.3 ps (flow +5.9 ps) | shehnai_rob_2 |
-| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +6.7 ps (half window, SS), hold +5.8 ps (FF), every mode met | `make check-flat-timing` on SR25 |
-| Router markers, antennas | none | `rob_upper` 0 and 0; top 1 short and 0 (listed miss) | UR23, SR25 |
+| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows) | rob_upper_5 |
+| Sign-off, top | SIGNOFF PASS | OPEN on ir (three `tool:` rows), levels (the partition is OPEN) and goals (commit rate); lvs, routing, drc and the timing audit pass. The full run's drop items stopped on feed points of the old grid and were counted open under their rows; the drop was measured by a separate run | shehnai_rob_3, shehnai_rob_ir |
+| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +22.7 ps (flow +0.2 ps) | rob_upper_5 |
+| Hold at FF, `rob_upper` | slack not negative | +12.7 ps | rob_upper_5 |
+| Setup at SS, top, every mode | slack not negative, 5% OCV | +8.5 ps (flow +9.4 ps) | shehnai_rob_3 |
+| Hold at FF, top, every mode | slack not negative | +6.4 ps (flow +6.6 ps) | shehnai_rob_3 |
+| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +7.7 ps (full window, SS), hold +4.8 ps (FF), every mode met | `make check-flat-timing` on SR26 |
+| Router markers, antennas | none | 0 and 0 at both levels after the ECO | UR24, SR26 |
+| DRC, LVS | no violation | pass at both levels | rob_upper_5, shehnai_rob_3 |
 | Sustained commit rate | 8.0 a cycle | 4.8 at `LQ_DEPTH` 36 (listed miss) | workload run, runs/bench.rst |
-| Cells, top | 100,000, and 1.5 times that synthesized at most | 80,721 synthesized (synthesis report), 102,230 routed | SR25 |
-| Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,367 routed | UR23 |
-| SLVT share | at most 35% of cells | 14.3% top, 16.9% `rob_upper` | `make check-slvt` on SR25 |
-| Static IR drop, `rob_upper` | 0.5% at peak | 1.40% VDD_SW, 1.26% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.26% and 0.21% on UR23 by `make check-ir-estimate` at the specification's 1.0 mW | rob_upper_4 |
-| Static IR drop, top | 1.9% of each rail at peak | 8.59% VDD, 6.10% VSS, 4.17% VDD_SW by sign-off, with each register file at the kit Liberty's 6.56 mW plus the specification's figure (`tool:` rows); 1.54% VDD, 1.37% VSS, 0.25% VDD_SW by `make check-ir-estimate` at the specification's power, on a grid that breaks the M9 width rule | shehnai_rob_2 |
-| Bench | every run passes at both levels | 13 of 13 (partition) and 14 of 14 (top) items | rob_upper_4, shehnai_rob_2 |
-| Coverage | 90% of lines and branches | lines 99.2% and branches 98.7% (top), 96.8% and 96.2% (`rob_upper`) | CI's bench run on the same clone, rob_upper_4 |
-| Mutants | both bars at each level | passed at both levels (top: all 90.0%, control 100%; `rob_upper`: 96.7% and 75%) | CI's bench run on the same clone, rob_upper_4, shehnai_rob_2 |
-| Equivalence, synthesized and routed netlists | proved at each level | proved | `make eq` on the same clone, tools/README.rst |
+| Cells, top | 100,000, and 1.5 times that synthesized at most | 80,704 synthesized (sign-off's count), 102,230 routed | SR26 |
+| Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,367 routed | UR24 |
+| SLVT share | at most 35% of cells | 14.3% top, 16.9% `rob_upper` | `make check-slvt` on SR26 |
+| Static IR drop, `rob_upper` | 0.5% at peak | 1.40% VDD_SW, 1.26% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.26% and 0.21% by `make check-ir-estimate` at the specification's 1.0 mW | rob_upper_5 |
+| Static IR drop, top | 1.9% of each rail at peak | 8.84% VDD, 6.04% VSS, 4.44% VDD_SW by sign-off, with each register file at the kit Liberty's 6.56 mW plus the specification's figure (`tool:` rows); 1.53% VDD, 1.18% VSS, 0.24% VDD_SW by `make check-ir-estimate` at the specification's power | shehnai_rob_ir |
+| Bench | every run passes at both levels | 13 of 13 (partition) and 14 of 14 (top) items | rob_upper_5, shehnai_rob_3 |
+| Coverage | 90% of lines and branches | lines 99.2% and branches 98.7% (top), 96.8% and 96.2% (`rob_upper`) | rob_upper_5, shehnai_rob_3 |
+| Mutants | both bars at each level | passed at both levels (top: all 90.0%, control 100%; `rob_upper`: all 96.7%, control 75%), with survivors listed under Open items | rob_upper_5, shehnai_rob_3 |
+| Equivalence, synthesized and routed netlists | proved at each level | sign-off's equiv and rtl checks pass at both levels; `make eq` was last run on a clean clone of 73d61ee | shehnai_rob_3, tools/README.rst |
 | LSQ protocol | model-checked | no error in 10.6 and 24.1 million states | `make model`, doc/plan.rst |
 
 ## Outline
@@ -79,22 +82,24 @@ ones are below.
   6.56 mW of clock-pin energy plus the specification's figure, and no key
   replaces the Liberty figure. The drop rows of both levels are therefore
   `tool:` rows, and the project's estimate at the specification's power
-  (`make check-ir-estimate`) stands in for them.
-- The top's M9 straps are 4.4 um wide, chosen for the drop, where the
-  deck allows 2.0 um (40 DRC violations in shehnai_rob_2). A grid of more,
-  narrower M9 straps needs a new layout.
-- The top's router left one short by the partition's north-east corner
-  (`_035724_` to `_035971_` on M6), which sign-off's routing and LVS checks
-  report. The clamps' outputs leave their fence northwards there and
-  the control region's nets turn east, and the ECO's router circled on the
-  last markers. The ECO's route now stops at a bound of 20 minutes, so its
-  result can depend on the machine's load. A floorplan change that gives
-  those nets more room is needed (runs/shehnai_rob_route.rst, section 11).
-- The top's timing audit ran past the command's 60-minute time-out in the
-  half window at SS, so clocks, sdc, constrained and exceptions have no
-  verdict on SR25. The top's configuration now doubles the time-outs, and
-  the next run needs `--record` to write the top's row of
-  `runs/signoff.csv`.
+  (`make check-ir-estimate`) stands in for them. The levels check of the
+  top stays open while the partition's run is OPEN on these rows.
+- The top's full run shehnai_rob_3 read its drop items against feed points
+  of the old grid, which lay on no wire, and counted those errors as open
+  under the `tool:` rows. The feed points were regenerated and the drop
+  measured in a run of its own; no full run has used the new feed points.
+- The router leaves about 320 markers at the top's routing, 204 of the 274
+  places in its report within 12 um of the partition's north-east corner,
+  where the clamps' outputs leave their fence northwards and the control
+  region's nets turn east. The ECO clears them, on SR26 in 12 minutes of
+  its 20-minute bound, so a build under more load can stop at the bound
+  with markers left (runs/shehnai_rob_route.rst, sections 11 and 12). A
+  floorplan that gives those nets more room is not made yet.
+- The mutant runs print survivors at both levels, among them a clamp
+  enable stuck at 0 and `test_mode` inverted in the scan clamp's enable at
+  the top, and `'rst || flush'` stuck at 0 in `valid_q` and the BIST read
+  range of the payload register files in the partition. The bars are met;
+  no better test for these survivors has been written.
 - The top's equivalence proof accepts any netlist value where the RTL
   reads past the end of an array in the store data and the fault log. No
   such read happens after a reset, as proofs by induction outside the
@@ -117,7 +122,13 @@ one clone, which was pulled from 2431e73 to 73d61ee between them (the RTL
 and bench did not change): 12 minutes of bench, coverage and mutants, 18 of
 synthesis, placement and routing of both levels, 24 of the top's ECO, which
 stops its route at 20 minutes, and 26 of the routed-level checks,
-equivalence, gate-level simulations, self-tests and early checks.
+equivalence, gate-level simulations, self-tests and early checks. On the
+machine that built SR26, the top took 41 s of synthesis, 21 s of
+placement, 76 s of clock tree, 103 s of routing and 849 s of ECO, and the
+partition under five minutes to its views. A full `.ci/run` from a clean
+clone of the final commit was started but had not ended when these
+figures were written; its parts were run on the working tree as the
+Status names them.
 
 | Target | What it does |
 |---|---|

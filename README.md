@@ -53,7 +53,7 @@ commit (see Building and testing). Every miss is listed in
 | Bench | every run passes at both levels | 13 of 13 (partition) and 14 of 14 (top) items | rob_upper_5, shehnai_rob_3 |
 | Coverage | 90% of lines and branches | lines 99.2% and branches 98.7% (top), 96.8% and 96.2% (`rob_upper`) | rob_upper_5, shehnai_rob_3 |
 | Mutants | both bars at each level | passed at both levels (top: all 90.0%, control 100%; `rob_upper`: all 96.7%, control 75%), with survivors listed under Open items | rob_upper_5, shehnai_rob_3 |
-| Equivalence, synthesized and routed netlists | proved at each level | sign-off's equiv and rtl checks pass at both levels; `make eq` was last run on a clean clone of 73d61ee | shehnai_rob_3, tools/README.rst |
+| Equivalence, synthesized and routed netlists | proved at each level | proved at both levels (`make eq` on UR24 and SR26; sign-off's equiv and rtl checks pass) | `make eq`, shehnai_rob_3, tools/README.rst |
 | LSQ protocol | model-checked | no error in 10.6 and 24.1 million states | `make model`, doc/plan.rst |
 
 ## Outline
@@ -125,10 +125,15 @@ stops its route at 20 minutes, and 26 of the routed-level checks,
 equivalence, gate-level simulations, self-tests and early checks. On the
 machine that built SR26, the top took 41 s of synthesis, 21 s of
 placement, 76 s of clock tree, 103 s of routing and 849 s of ECO, and the
-partition under five minutes to its views. A full `.ci/run` from a clean
-clone of the final commit was started but had not ended when these
-figures were written; its parts were run on the working tree as the
-Status names them.
+partition under five minutes to its views. On that build, `make eq`,
+`make check-gate`, `make check-selftest`, `make check-early`,
+`make check-floorplan`, both routed-level checks of `flow-routed-ci` and
+the own checks of `make checks` all passed in the working tree, with
+`check-ir-estimate` given the drop run's report. A `.ci/run` from a clean
+clone of ee04169 passed its bench, coverage and mutant runs at both levels
+in 8 minutes and had reached the top's ECO after 29 minutes when these
+figures were written; it had not ended, so no full CI run of this commit
+was seen to pass.
 
 | Target | What it does |
 |---|---|

@@ -41,6 +41,7 @@ commit (see Building and testing). Every miss is listed in
 | Hold at FF, `rob_upper` | slack not negative | +12.7 ps | rob_upper_5 |
 | Setup at SS, top, every mode | slack not negative, 5% OCV | +8.5 ps (flow +9.4 ps) | shehnai_rob_3 |
 | Hold at FF, top, every mode | slack not negative | +6.4 ps (flow +6.6 ps) | shehnai_rob_3 |
+| Summed drop of both levels at 1.25 times the workload | under 3% a rail | FAIL: 11.06% VDD, 7.31% VDD_SW, 9.12% VSS from sign-off's figures (counted as in the `tool:` rows) | `make check-ir-sum` on shehnai_rob_ir and rob_upper_5 |
 | Flat timing of both levels | slack not negative in every mode at SS and FF | setup +7.7 ps (full window, SS), hold +4.8 ps (FF), every mode met | `make check-flat-timing` on SR26 |
 | Router markers, antennas | none | 0 and 0 at both levels after the ECO | UR24, SR26 |
 | DRC, LVS | no violation | pass at both levels | rob_upper_5, shehnai_rob_3 |
@@ -128,8 +129,12 @@ placement, 76 s of clock tree, 103 s of routing and 849 s of ECO, and the
 partition under five minutes to its views. On that build, `make eq`,
 `make check-gate`, `make check-selftest`, `make check-early`,
 `make check-floorplan`, both routed-level checks of `flow-routed-ci` and
-the own checks of `make checks` all passed in the working tree, with
-`check-ir-estimate` given the drop run's report. A `.ci/run` from a clean
+the own checks of `make checks` but one passed in the working tree, with
+the drop run's report given to the drop checks. `make check-ir-sum` fails:
+it sums sign-off's drop figures of both levels at 1.25 times the workload
+and reads 11.06% VDD, 7.31% VDD_SW and 9.12% VSS against 3%, since those
+figures count the register files at the kit Liberty's power (the `tool:`
+rows). A `.ci/run` from a clean
 clone of ee04169 passed its bench, coverage and mutant runs at both levels
 in 8 minutes and had reached the top's ECO after 29 minutes when these
 figures were written; it had not ended, so no full CI run of this commit

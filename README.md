@@ -135,10 +135,13 @@ it sums sign-off's drop figures of both levels at 1.25 times the workload
 and reads 11.06% VDD, 7.31% VDD_SW and 9.12% VSS against 3%, since those
 figures count the register files at the kit Liberty's power (the `tool:`
 rows). A `.ci/run` from a clean
-clone of ee04169 passed its bench, coverage and mutant runs at both levels
-in 8 minutes and had reached the top's ECO after 29 minutes when these
-figures were written; it had not ended, so no full CI run of this commit
-was seen to pass.
+clone of ee04169, started at 18:07 UTC beside other runs, passed bench,
+coverage and mutants, both levels' layout with the same figures as SR26
+(no marker, setup +9.4 ps, hold +6.6 ps), equivalence, the gate-level
+simulations and the self-tests, and was in its early checks at 18:54 UTC
+when these figures were written; it had not ended, so no full CI run of
+this commit was seen to pass. Its top ECO took 1,145 s of the router's
+1,200-second bound, so a slower machine can stop it with markers left.
 
 | Target | What it does |
 |---|---|

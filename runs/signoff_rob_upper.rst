@@ -276,3 +276,36 @@ them was written in this run. The run wrote its figures to the
 partition's row of ``runs/signoff.csv``; only the setup slack changed
 there (0.021597 to 0.02265 ns, the figure of rob_upper_4). The failing
 lines are in ``runs/signoff/rob_upper_5.txt``.
+
+6. Run rob_upper_6
+------------------
+
+The sixth full run judged the partition as make builds it from 360e844
+on a new machine (run UR25, whose stages up to the ECO were built at
+20:05 UTC on 2026-12-22 and kept by a second ``make flow-routed
+flow-handoff`` after the ECO's time bound changed), with the RTL frozen at
+5d02b5d and the sign-off command at version 1.6d. It ran with
+``--record`` on three threads from 20:41 UTC, beside the top's run
+shehnai_rob_4, for 13 minutes, and its verdict is OPEN on the drop alone,
+as in rob_upper_5.
+
+======================  ======================  ======================
+Figure                  rob_upper_5             rob_upper_6
+======================  ======================  ======================
+layout                  UR24                    UR25
+setup at SS (ps)        +22.7                   +22.7
+hold at FF (ps)         +12.7                   +12.7
+drop VDD_SW, VSS        1.40%, 1.26%            1.40%, 1.26%
+power (mW)              63.95                   63.95
+router markers          0                       0
+DRC violations          0                       0
+======================  ======================  ======================
+
+The drop rows were tried again under the same command version, and the
+command still counts each register file at the kit Liberty's figure plus
+the specification's, so both stay ``tool:`` rows. Every other check
+passed. The mutants check printed the same six survivors as rob_upper_5;
+the reason that no port shows any of them is given in ``runs/bench.rst``,
+section 3, and no new test was written for them. The run's figures equal
+the partition's row of ``runs/signoff.csv``, which is unchanged. The
+failing lines and survivors are in ``runs/signoff/rob_upper_6.txt``.

@@ -8,10 +8,10 @@ CHECKS_BUILD  ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 LEVELS        := rob_upper shehnai_rob
 
-.PHONY: checks check-clamps check-slvt check-ir-sum check-ir-estimate check-utilization \
+.PHONY: checks check-clamps check-slvt check-ir-sum check-ir-estimate check-ir-sum-estimate check-utilization \
         check-flat-timing check-layout check-outline check-selftest
 
-checks: check-clamps check-slvt check-ir-sum check-ir-estimate check-utilization check-flat-timing \
+checks: check-clamps check-slvt check-ir-sum check-ir-estimate check-ir-sum-estimate check-utilization check-flat-timing \
         check-layout check-outline
 
 # ----------------------------------------------------------------------------
@@ -59,12 +59,23 @@ estimate_args_shehnai_rob = $(FLOW_BUILD)/shehnai_rob/finish/shehnai_rob.def \
 check-ir-estimate:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; \
+	rm -f $(CHECKS_BUILD)/ir_estimate_*.json; \
 	python3 scripts/drop_limit.py rob_upper --report $(IR_REPORT_rob_upper) \
-	  --limits signoff/rob_upper.limits.toml -- $(estimate_args_rob_upper) || status=1; \
+	  --limits signoff/rob_upper.limits.toml --write $(CHECKS_BUILD)/ir_estimate_rob_upper.json \
+	  -- $(estimate_args_rob_upper) || status=1; \
 	python3 scripts/drop_limit.py shehnai_rob --report $(IR_REPORT_shehnai_rob) \
 	  --limits signoff/shehnai_rob.limits.toml --partition-report $(IR_REPORT_rob_upper) \
-	  --partition-macros 8 -- $(estimate_args_shehnai_rob) || status=1; \
+	  --partition-macros 8 --write $(CHECKS_BUILD)/ir_estimate_shehnai_rob.json \
+	  -- $(estimate_args_shehnai_rob) || status=1; \
 	exit $$status
+
+# The summed drop of both levels at 1.25 times the workload, with each
+# level's estimate at the specification's power in place of sign-off's
+# figures, which count the register files at the kit Liberty's power too
+check-ir-sum-estimate: check-ir-estimate
+	python3 scripts/ir_sum.py --estimate --top $(CHECKS_BUILD)/ir_estimate_shehnai_rob.json \
+	  --partition $(CHECKS_BUILD)/ir_estimate_rob_upper.json \
+	  | tee $(CHECKS_BUILD)/ir_sum_estimate.txt; exit $${PIPESTATUS[0]}
 
 check-utilization:
 	@mkdir -p $(CHECKS_BUILD)

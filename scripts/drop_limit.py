@@ -3,10 +3,12 @@
 # drop_limit.py   Estimated drop of one level against its limit
 # ---------------------------------------------------------------------------
 """Usage: scripts/drop_limit.py LEVEL --report REPORT.json --limits LIMITS.toml
-                             [--partition-report REPORT.json --partition-macros N] -- ESTIMATE_ARGS...
+                             [--partition-report REPORT.json --partition-macros N]
+                             [--write DROPS.json] -- ESTIMATE_ARGS...
 
 ESTIMATE_ARGS go to scripts/ir_estimate.py after the level, with the cells'
-power taken from the sign-off report.
+power taken from the sign-off report. --write keeps each net's estimated
+drop for scripts/ir_sum.py --estimate.
 """
 
 import argparse
@@ -22,6 +24,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # The partition's register files are counted at the specification's 1.0 mW
 # each, whatever sign-off's run took from the kit's Liberty.
 PARTITION_MACRO_MW = 1.0
+
+# The kind that scripts/ir_sum.py --estimate asks of a written file
+DROPS_KIND = "drop estimate"
 
 ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+\S+ \(")
 
@@ -58,6 +63,7 @@ def main():
     parser.add_argument("--limits", required=True, help="the level's limits file")
     parser.add_argument("--partition-report", help="sign-off report of a partition placed in the level")
     parser.add_argument("--partition-macros", type=int, default=0, help="register files in that partition")
+    parser.add_argument("--write", help="write each net's estimated drop to this JSON file")
     own = sys.argv[1:]
     estimate = []
     if "--" in own:
@@ -86,6 +92,12 @@ def main():
                 rows[match.group(1)] = float(match.group(6))
         if not rows or "ESTIMATE:" not in result.stdout:
             raise DropError("no drop of any net in the estimate's output")
+        if arguments.write:
+            os.makedirs(os.path.dirname(os.path.abspath(arguments.write)), exist_ok=True)
+            with open(arguments.write, "w") as handle:
+                json.dump({"level": arguments.level, "kind": DROPS_KIND, "report": arguments.report,
+                           "drops_pct": rows}, handle, indent=2)
+                handle.write("\n")
     except (DropError, OSError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL  {error}")
         return 1

@@ -3,8 +3,12 @@
 # ir_sum.py   Static drop of each rail over both levels
 # ---------------------------------------------------------------------------
 """Usage: scripts/ir_sum.py --top REPORT.json --partition REPORT.json [--limit PCT]
+       scripts/ir_sum.py --estimate --top DROPS.json --partition DROPS.json [--limit PCT]
 
 Each REPORT.json is a sign-off run's report of one level, with its ir check.
+With --estimate, each DROPS.json is the estimate of one level that
+scripts/drop_limit.py --write keeps, with the register files at the
+specification's power.
 """
 
 import argparse
@@ -63,10 +67,35 @@ def rail_drops(path):
     return report.get("top", "?"), drops
 
 
+ESTIMATE_KIND = "drop estimate"
+
+
+def estimate_drops(path):
+    """Drop of each rail in percent, from a level's written estimate."""
+    if not os.path.isfile(path):
+        raise ReportError(f"{path}: no such estimate")
+    with open(path) as handle:
+        try:
+            estimate = json.load(handle)
+        except json.JSONDecodeError as error:
+            raise ReportError(f"{path}: not JSON ({error})")
+    if not isinstance(estimate, dict) or estimate.get("kind") != ESTIMATE_KIND:
+        raise ReportError(f"{path}: not a drop estimate of scripts/drop_limit.py --write")
+    drops = estimate.get("drops_pct")
+    if not isinstance(drops, dict) or not drops:
+        raise ReportError(f"{path}: no drop of any rail")
+    for rail, value in drops.items():
+        if not isinstance(value, (int, float)) or value < 0:
+            raise ReportError(f"{path}: {rail} reads {value!r}, no drop in percent")
+    return estimate.get("level", "?"), {rail: float(value) for rail, value in drops.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Static drop of each rail over both levels.")
     parser.add_argument("--top", required=True, help="sign-off report of the top")
     parser.add_argument("--partition", required=True, help="sign-off report of the partition")
+    parser.add_argument("--estimate", action="store_true",
+                        help="read each level's written drop estimate in place of its sign-off report")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT)
     arguments = parser.parse_args()
 
@@ -75,7 +104,8 @@ def main():
     names = {}
     try:
         for level, path in paths.items():
-            names[level], drops[level] = rail_drops(path)
+            reader = estimate_drops if arguments.estimate else rail_drops
+            names[level], drops[level] = reader(path)
     except ReportError as error:
         print(f"FAIL  {error}")
         return 1
@@ -83,7 +113,8 @@ def main():
         print(f"FAIL  both reports are of {names['top']}")
         return 1
 
-    print(f"Static drop of each rail, {names['top']} from {arguments.top}, "
+    source = "Estimated static drop at the specification's power" if arguments.estimate else "Static drop"
+    print(f"{source} of each rail, {names['top']} from {arguments.top}, "
           f"{names['partition']} from {arguments.partition}:")
     print()
     print(f"{'Rail':8} {names['top'] + ' %':>16} {names['partition'] + ' %':>16} {'Sum %':>8} "

@@ -266,6 +266,18 @@ def ir_faults(arguments, trial):
                                                               os.path.join(HERE, "ir_partition_error.json")], before)
     trial.expect("partition report missing", "", check + ["--top", top, "--partition",
                                                           os.path.join(arguments.work, "no_such_report.json")], before)
+    # The same sum over the levels' written estimates
+    check = check + ["--estimate"]
+    top = os.path.join(HERE, "ir_estimate_top.json")
+    before = baseline(check + ["--top", top, "--partition", os.path.join(HERE, "ir_estimate_partition_low.json")])
+    if before[0] != 0:
+        trial.misses.append("estimate cases within the limit")
+    trial.expect("estimated VDD_SW over", "", check + ["--top", top, "--partition",
+                                                       os.path.join(HERE, "ir_estimate_partition_high.json")], before)
+    trial.expect("report given as estimate", "", check + ["--top", top, "--partition",
+                                                          os.path.join(HERE, "ir_partition_low.json")], before)
+    trial.expect("estimate missing", "", check + ["--top", top, "--partition",
+                                                  os.path.join(arguments.work, "no_such_estimate.json")], before)
 
 
 def estimate_faults(arguments, trial):

@@ -327,7 +327,76 @@ reads 1.53% against SR25's 1.54%. The three rows stay
 3.3 Not checked
 ~~~~~~~~~~~~~~~
 
-No full run was made with the regenerated feed points; the drop figures
-come from the separate run above. DRC ran on 84 of the die's 416 windows,
+No full run had been made with the regenerated feed points when this
+section was written; the drop figures come from the separate run above.
+Run shehnai_rob_4 (section 4) is that full run. DRC ran on 84 of the die's 416 windows,
 as the command draws them. The failing and open lines of both runs are in
 ``runs/signoff/shehnai_rob_3.txt``.
+
+4. Run shehnai_rob_4
+--------------------
+
+The fourth full run judged the top as make builds it from 360e844 on a
+new machine (run SR27, whose ECO finished at 20:37 UTC and its hand-off
+views at 20:39 UTC on 2026-12-22) around the partition UR25, with the RTL
+frozen at 5d02b5d and the sign-off command at version 1.6d. SR27 is SR26
+rebuilt with the ECO route's time bound raised from 20 to 40 minutes; the
+ECO converged in 738 s, below both bounds, with the same figures (no
+marker, flow setup +9.4 ps, hold +6.6 ps). The run used ``--record`` and
+``patience = 6`` on four threads, from 20:42 UTC beside the partition's
+run rob_upper_6, and ended after 83 minutes with SIGNOFF OPEN on ir,
+levels and goals.
+
+4.1 Results
+~~~~~~~~~~~
+
+Every check gave the verdict of shehnai_rob_3, and the ir check now
+measured its three items from the regenerated feed points (180 on VDD,
+167 on VSS, 45 on VDD_SW):
+
+=============  =======  =====================================================
+Check          Result   Figure
+=============  =======  =====================================================
+ir             open     VDD 8.84% (61.9 mV), VSS 6.04% (42.3 mV), VDD_SW
+                        4.44% (31.1 mV), at most 1.9%; the ``tool:`` rows
+slack          pass     setup +8.5 ps at SS, hold +6.4 ps at FF, the worst
+                        of every mode
+power          pass     221.4 mW
+drc            pass     3 of 3 items, on 84 of the die's 416 windows
+mutants        pass     2 of 2 items, survivors 14, 18 and 30 as before
+clocks, sdc,   pass     24, 30, 26 and 3 items; the timing audits at SS
+constrained,            took 30 minutes each (full and half window side by
+exceptions              side, then the scan shift mode), by their logs' times
+levels         open     the partition's run rob_upper_6 is OPEN
+goals          open     ``commit_per_cycle`` 4.8, at least 8.0
+record         n/a      the figures written to ``runs/signoff.csv`` equal
+                        the top's row, which is unchanged
+=============  =======  =====================================================
+
+The other 19 checks (lock, design, size, structure, placement, crossings,
+grid, lvs, equiv, rtl, coverage, bench, macros, routing, parasitics,
+electrical, corners, gatesim) passed, with the item counts of
+shehnai_rob_3.
+
+4.2 The drop
+~~~~~~~~~~~~
+
+The full run's drop equals that of the separate run shehnai_rob_ir to
+the last digit, at the same points (``u_commit.g_macro[5]`` for VDD and
+VSS, ``u_upper`` for VDD_SW). The ``tool:`` rows were tried again; the
+command counts each register file at the kit Liberty's clock-pin energy
+plus the specification's figure as before, so they stay.
+
+On this run's reports and the partition's rob_upper_6, ``make
+check-ir-sum`` reads 11.06% VDD, 7.31% VDD_SW and 9.12% VSS at 1.25
+times the workload against 3%, and fails. ``make check-ir-estimate``
+reads 1.53% VDD, 1.18% VSS and 0.24% VDD_SW at the top and 0.26% VDD_SW
+and 0.21% VSS in the partition, and the new ``make check-ir-sum-estimate``
+adds those estimates: 1.91% VDD, 0.63% VDD_SW and 1.74% VSS at 1.25
+times the workload, against 3%.
+
+4.3 Not checked
+~~~~~~~~~~~~~~~
+
+DRC ran on the 84 windows that the command draws by default. The failing,
+open and survivor lines are in ``runs/signoff/shehnai_rob_4.txt``.

@@ -24,37 +24,36 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 The RTL is frozen at commit 5d02b5d ([runs/freeze.rst](runs/freeze.rst)).
 Both levels are routed to GDS from it by make, and neither is signed off:
-both sign-off runs end OPEN. The figures below come from the working tree
-of 601ecd8 on a new machine, which built the partition's layout UR24 and
-the top's SR26 on eight threads, from the sign-off runs rob_upper_5 and
-shehnai_rob_3 on them, and from the drop run shehnai_rob_ir on 7ed49cc
-(`runs/signoff_*.rst`). The project's own checks below were run on the
-same build. CI's full run from a clean clone was not completed on this
-commit (see Building and testing). Every miss is listed in
-`signoff/pending`.
+both sign-off runs end OPEN. The figures below come from the build of
+360e844 on eight threads (the partition's layout UR25 and the top's SR27,
+which equal UR24 and SR26 in every figure), from the full sign-off runs
+rob_upper_6 and shehnai_rob_4 on them (`runs/signoff_*.rst`), and from
+the project's own checks on the same build. A `.ci/run` from a clean
+clone of e4c40ec passed in 38 minutes (see Building and testing). Every
+miss is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows) | rob_upper_5 |
-| Sign-off, top | SIGNOFF PASS | OPEN on ir (three `tool:` rows), levels (the partition is OPEN) and goals (commit rate); lvs, routing, drc and the timing audit pass. The full run's drop items stopped on feed points of the old grid and were counted open under their rows; the drop was measured by a separate run | shehnai_rob_3, shehnai_rob_ir |
-| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +22.7 ps (flow +0.2 ps) | rob_upper_5 |
-| Hold at FF, `rob_upper` | slack not negative | +12.7 ps | rob_upper_5 |
-| Setup at SS, top, every mode | slack not negative, 5% OCV | +8.5 ps (flow +9.4 ps) | shehnai_rob_3 |
-| Hold at FF, top, every mode | slack not negative | +6.4 ps (flow +6.6 ps) | shehnai_rob_3 |
-| Summed drop of both levels at 1.25 times the workload | under 3% a rail | FAIL: 11.06% VDD, 7.31% VDD_SW, 9.12% VSS from sign-off's figures (counted as in the `tool:` rows) | `make check-ir-sum` on shehnai_rob_ir and rob_upper_5 |
-| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +7.7 ps (full window, SS), hold +4.8 ps (FF), every mode met | `make check-flat-timing` on SR26 |
-| Router markers, antennas | none | 0 and 0 at both levels after the ECO | UR24, SR26 |
-| DRC, LVS | no violation | pass at both levels | rob_upper_5, shehnai_rob_3 |
+| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows) | rob_upper_6 |
+| Sign-off, top | SIGNOFF PASS | OPEN on ir (three `tool:` rows), levels (the partition is OPEN) and goals (commit rate); the other 26 checks pass, lvs, routing, drc and the timing audit among them | shehnai_rob_4 |
+| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +22.7 ps (flow +0.2 ps) | rob_upper_6 |
+| Hold at FF, `rob_upper` | slack not negative | +12.7 ps | rob_upper_6 |
+| Setup at SS, top, every mode | slack not negative, 5% OCV | +8.5 ps (flow +9.4 ps) | shehnai_rob_4 |
+| Hold at FF, top, every mode | slack not negative | +6.4 ps (flow +6.6 ps) | shehnai_rob_4 |
+| Summed drop of both levels at 1.25 times the workload | under 3% a rail | FAIL from sign-off's figures: 11.06% VDD, 7.31% VDD_SW, 9.12% VSS (counted as in the `tool:` rows); from the estimates at the specification's power: 1.91% VDD, 0.63% VDD_SW, 1.74% VSS | `make check-ir-sum` and `make check-ir-sum-estimate` on shehnai_rob_4 and rob_upper_6 |
+| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +7.7 ps (full window, SS), hold +4.8 ps (FF), every mode met | `make check-flat-timing` on SR27 |
+| Router markers, antennas | none | 0 and 0 at both levels after the ECO | UR25, SR27 |
+| DRC, LVS | no violation | pass at both levels (the top's DRC on the 84 of 416 windows that the command draws) | rob_upper_6, shehnai_rob_4 |
 | Sustained commit rate | 8.0 a cycle | 4.8 at `LQ_DEPTH` 36 (listed miss) | workload run, runs/bench.rst |
-| Cells, top | 100,000, and 1.5 times that synthesized at most | 80,704 synthesized (sign-off's count), 102,230 routed | SR26 |
-| Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,367 routed | UR24 |
-| SLVT share | at most 35% of cells | 14.3% top, 16.9% `rob_upper` | `make check-slvt` on SR26 |
-| Static IR drop, `rob_upper` | 0.5% at peak | 1.40% VDD_SW, 1.26% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.26% and 0.21% by `make check-ir-estimate` at the specification's 1.0 mW | rob_upper_5 |
-| Static IR drop, top | 1.9% of each rail at peak | 8.84% VDD, 6.04% VSS, 4.44% VDD_SW by sign-off, with each register file at the kit Liberty's 6.56 mW plus the specification's figure (`tool:` rows); 1.53% VDD, 1.18% VSS, 0.24% VDD_SW by `make check-ir-estimate` at the specification's power | shehnai_rob_ir |
-| Bench | every run passes at both levels | 13 of 13 (partition) and 14 of 14 (top) items | rob_upper_5, shehnai_rob_3 |
-| Coverage | 90% of lines and branches | lines 99.2% and branches 98.7% (top), 96.8% and 96.2% (`rob_upper`) | rob_upper_5, shehnai_rob_3 |
-| Mutants | both bars at each level | passed at both levels (top: all 90.0%, control 100%; `rob_upper`: all 96.7%, control 75%), with survivors listed under Open items | rob_upper_5, shehnai_rob_3 |
-| Equivalence, synthesized and routed netlists | proved at each level | proved at both levels (`make eq` on UR24 and SR26; sign-off's equiv and rtl checks pass) | `make eq`, shehnai_rob_3, tools/README.rst |
+| Cells, top | 100,000, and 1.5 times that synthesized at most | 80,704 synthesized (sign-off's count), 102,230 routed | SR27 |
+| Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,367 routed | UR25 |
+| SLVT share | at most 35% of cells | 14.3% top, 16.9% `rob_upper` | `make check-slvt` on SR27 |
+| Static IR drop, `rob_upper` | 0.5% at peak | 1.40% VDD_SW, 1.26% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.26% and 0.21% by `make check-ir-estimate` at the specification's 1.0 mW | rob_upper_6 |
+| Static IR drop, top | 1.9% of each rail at peak | 8.84% VDD, 6.04% VSS, 4.44% VDD_SW by sign-off, with each register file at the kit Liberty's 6.56 mW plus the specification's figure (`tool:` rows); 1.53% VDD, 1.18% VSS, 0.24% VDD_SW by `make check-ir-estimate` at the specification's power | shehnai_rob_4 |
+| Bench | every run passes at both levels | 13 of 13 (partition) and 14 of 14 (top) items | rob_upper_6, shehnai_rob_4 |
+| Coverage | 90% of lines and branches | lines 99.2% and branches 98.7% (top), 96.8% and 96.2% (`rob_upper`) | rob_upper_6, shehnai_rob_4 |
+| Mutants | both bars at each level | passed at both levels (top: all 90.0%, control 100%; `rob_upper`: all 96.7%, control 75%), with survivors listed under Open items | rob_upper_6, shehnai_rob_4 |
+| Equivalence, synthesized and routed netlists | proved at each level | proved at both levels (`make eq` on UR25 and SR27; sign-off's equiv and rtl checks pass) | `make eq`, shehnai_rob_4, tools/README.rst |
 | LSQ protocol | model-checked | no error in 10.6 and 24.1 million states | `make model`, doc/plan.rst |
 
 ## Outline
@@ -85,22 +84,25 @@ ones are below.
   `tool:` rows, and the project's estimate at the specification's power
   (`make check-ir-estimate`) stands in for them. The levels check of the
   top stays open while the partition's run is OPEN on these rows.
-- The top's full run shehnai_rob_3 read its drop items against feed points
-  of the old grid, which lay on no wire, and counted those errors as open
-  under the `tool:` rows. The feed points were regenerated and the drop
-  measured in a run of its own; no full run has used the new feed points.
+- The summed drop of both levels (`make check-ir-sum`) fails on sign-off's
+  figures, which count the register files as in the `tool:` rows. The same
+  sum over the project's estimates at the specification's power (`make
+  check-ir-sum-estimate`) reads 1.91% VDD at most, against 3%.
 - The router leaves about 320 markers at the top's routing, 204 of the 274
   places in its report within 12 um of the partition's north-east corner,
   where the clamps' outputs leave their fence northwards and the control
-  region's nets turn east. The ECO clears them, on SR26 in 12 minutes of
-  its 20-minute bound, so a build under more load can stop at the bound
-  with markers left (runs/shehnai_rob_route.rst, sections 11 and 12). A
-  floorplan that gives those nets more room is not made yet.
+  region's nets turn east. The ECO clears them, on SR27 in 12 minutes
+  and in CI's clean clone of e4c40ec in 12 minutes, within its bound of
+  40 minutes, raised from 20 after a loaded build took 19 (runs/shehnai_rob_route.rst,
+  sections 11 and 12). A floorplan that gives those nets more room is not
+  made yet.
 - The mutant runs print survivors at both levels, among them a clamp
   enable stuck at 0 and `test_mode` inverted in the scan clamp's enable at
   the top, and `'rst || flush'` stuck at 0 in `valid_q` and the BIST read
-  range of the payload register files in the partition. The bars are met;
-  no better test for these survivors has been written.
+  range of the payload register files in the partition. The bars are met.
+  No port can show any of them with fault-free register file models and
+  scan outputs tied low in the RTL, for the reasons given one by one in
+  runs/bench.rst, section 3, so no better test has been written for them.
 - The top's equivalence proof accepts any netlist value where the RTL
   reads past the end of an array in the store data and the fault log. No
   such read happens after a reset, as proofs by induction outside the
@@ -117,31 +119,22 @@ locked limits at both levels, synthesis, placement, clock trees, routing and
 ECO of both levels at full size, the routed-level checks, equivalence of each
 level's synthesized and routed netlists, the gate-level and four-state
 simulations, the planted-fault runs of the project's own checks, the early
-constraint checks of the placed levels and the floorplan check. A clean
-run takes about 80 minutes on eight threads, added up from its parts on
-one clone, which was pulled from 2431e73 to 73d61ee between them (the RTL
-and bench did not change): 12 minutes of bench, coverage and mutants, 18 of
-synthesis, placement and routing of both levels, 24 of the top's ECO, which
-stops its route at 20 minutes, and 26 of the routed-level checks,
-equivalence, gate-level simulations, self-tests and early checks. On the
-machine that built SR26, the top took 41 s of synthesis, 21 s of
-placement, 76 s of clock tree, 103 s of routing and 849 s of ECO, and the
-partition under five minutes to its views. On that build, `make eq`,
-`make check-gate`, `make check-selftest`, `make check-early`,
-`make check-floorplan`, both routed-level checks of `flow-routed-ci` and
-the own checks of `make checks` but one passed in the working tree, with
-the drop run's report given to the drop checks. `make check-ir-sum` fails:
-it sums sign-off's drop figures of both levels at 1.25 times the workload
-and reads 11.06% VDD, 7.31% VDD_SW and 9.12% VSS against 3%, since those
-figures count the register files at the kit Liberty's power (the `tool:`
-rows). A `.ci/run` from a clean
-clone of ee04169, started at 18:07 UTC beside other runs, passed bench,
-coverage and mutants, both levels' layout with the same figures as SR26
-(no marker, setup +9.4 ps, hold +6.6 ps), equivalence, the gate-level
-simulations and the self-tests, and was in its early checks at 18:54 UTC
-when these figures were written; it had not ended, so no full CI run of
-this commit was seen to pass. Its top ECO took 1,145 s of the router's
-1,200-second bound, so a slower machine can stop it with markers left.
+constraint checks of the placed levels and the floorplan check. A
+`.ci/run` from a clean clone of e4c40ec, with an empty home and beside the
+two sign-off runs, passed in 38 minutes (21:01 to 21:39 UTC on
+2026-12-22), with the figures of SR27 (no marker, setup +9.4 ps, hold
++6.6 ps); its top ECO took 717 s of the router's 2,400-second bound. On
+the build of 360e844 the top took 21 s of placement, 68 s of clock tree,
+93 s of routing and 738 s of ECO. On that build `make eq`, `make
+check-gate`, `make check-selftest`, `make check-early`, `make
+check-floorplan` and the own checks of `make checks` but one passed, with
+the reports of rob_upper_6 and shehnai_rob_4 given to the drop checks.
+`make check-ir-sum` fails: it sums sign-off's drop figures of both levels
+at 1.25 times the workload and reads 11.06% VDD, 7.31% VDD_SW and 9.12%
+VSS against 3%, since those figures count the register files at the kit
+Liberty's power (the `tool:` rows). `make check-ir-sum-estimate` sums the
+levels' estimates at the specification's power instead and reads 1.91%
+VDD, 0.63% VDD_SW and 1.74% VSS.
 
 | Target | What it does |
 |---|---|
@@ -149,7 +142,7 @@ this commit was seen to pass. Its top ECO took 1,145 s of the router's
 | `make flow` | Synthesis, floorplan, macros, grid, pins, scan swap, placement and placed timing of both levels |
 | `make flow-routed` | Clock tree, routing, ECO, fill, GDS, skew report and picture of both levels, partition first |
 | `make flow-handoff` | The hand-off views of both levels (LEF, Liberty per corner, netlist, SPEF, SDC per mode, GDS, UPF) |
-| `make checks` | The project's own checks: clamps on every partition output, SLVT share, summed and estimated IR drop, placed utilization of the L-shaped core, flat timing, layout gate, outline |
+| `make checks` | The project's own checks: clamps on every partition output, SLVT share, estimated IR drop and the summed drop of both levels from sign-off's figures and from the estimates, placed utilization of the L-shaped core, flat timing, layout gate, outline |
 | `make check-gate` | Four-state simulations with VDD_SW off and from reset, MBIST of all 24 register files and scan shift through every chain, on the RTL and the final netlists |
 | `make eq` | Equivalence of each level's synthesized and routed netlist with the RTL |
 | `make check-selftest` | Each own check on its planted faults, which it must catch |

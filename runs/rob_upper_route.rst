@@ -341,7 +341,17 @@ figures: setup +0.2 ps at SS, hold +12.5 ps at FF, no marker, 11,367 cells,
 and the same layout picture, byte for byte. Sign-off judged it in run
 rob_upper_5.
 
-10. Not checked
+10. Build UR25 on a new machine
+-------------------------------
+
+The partition was built again from 360e844 on a new machine, on eight
+threads (UR25). Its ECO ran a second time when the ECO route's time
+bound was raised from 20 to 40 minutes, and finished in 7 s with the
+same result, so no later stage ran again. The flow read the figures of
+UR24: setup +0.2 ps at SS, hold +12.5 ps at FF, no marker, 11,367 cells.
+Sign-off judged it in run rob_upper_6.
+
+11. Not checked
 ---------------
 
 The GDS was not put through DRC or LVS here. Timing rests on the layout

@@ -52,3 +52,5 @@ UR23,rob_upper,2026-12-22 01:33,5d02b5d (flow 4649d23; clean clone),eco,0.2,0.0,
 SR25,shehnai_rob,2026-12-22 03:09,5d02b5d (flow 73d61ee; clean clone; partition UR23),eco (every mode; stopped at its 20-minute bound),8.1,0.0,5.9,0,1,14507.2,102230,67.4,14.3,shehnai_rob_route.rst
 UR24,rob_upper,2026-12-22 14:12,5d02b5d (flow 0b679cd; new machine),eco,0.2,0.0,12.5,0,0,1341.7,11367,60.2,16.9,rob_upper_route.rst
 SR26,shehnai_rob,2026-12-22 14:30,5d02b5d (flow 81cbb7d; M9 straps 2.0 um every 6.0 um; partition UR24),eco (every mode),9.4,0.0,6.6,0,0,14507.2,102230,67.4,14.3,shehnai_rob_route.rst
+UR25,rob_upper,2026-12-22 20:07,5d02b5d (flow 360e844; new machine; ECO bound 40 minutes),eco,0.2,0.0,12.5,0,0,1341.7,11367,60.2,16.9,rob_upper_route.rst
+SR27,shehnai_rob,2026-12-22 20:37,5d02b5d (flow 360e844; ECO bound 40 minutes; partition UR25),eco (every mode),9.4,0.0,6.6,0,0,14507.2,102230,67.4,14.3,shehnai_rob_route.rst

@@ -494,7 +494,24 @@ SLVT share                             14.3%           14.3%
 ``make check-flat-timing`` on SR26 and UR24 read setup +7.7 ps (full
 window, SS) and hold +4.8 ps (FF) across both levels, every mode met.
 
-13. Not checked
+13. Build SR27 with a 40-minute ECO bound
+-----------------------------------------
+
+The ECO's route bound was raised from 20 to 40 minutes (1,200 to 2,400 s)
+after CI's clean clone of ee04169, built beside other runs, took 1,145 s
+to clear the corner. A new machine built both levels from 360e844 on
+eight threads (UR25 and SR27); the partition's ECO was run again under
+the new bound and gave the same DEF, so the top's stages read the same
+inputs. The ECO's router took the corner from 607 markers at its first
+pass to none, in 738 s, with the figures of SR26: setup +9.4 ps at SS,
+hold +6.6 ps at FF, every mode, no marker, unrouted net or antenna
+violation, 102,230 cells, 67.4% of the rows, 14.3% SLVT. CI's clean clone
+of e4c40ec, run beside the two sign-off runs, took 717 s in the same
+ECO. ``make check-flat-timing`` on SR27 and UR25 read setup +7.7 ps (full
+window, SS) and hold +4.8 ps (FF). The layout picture is that of SR26.
+Sign-off judged SR27 in run shehnai_rob_4.
+
+14. Not checked
 ---------------
 
 No sign-off run of the top belongs to these records; the figures are the

@@ -282,7 +282,7 @@ lines are in ``runs/signoff/rob_upper_5.txt``.
 
 The sixth full run judged the partition as make builds it from 360e844
 on a new machine (run UR25, whose stages up to the ECO were built at
-20:05 UTC on 2026-12-22 and kept by a second ``make flow-routed
+20:07 UTC on 2026-12-22 and kept by a second ``make flow-routed
 flow-handoff`` after the ECO's time bound changed), with the RTL frozen at
 5d02b5d and the sign-off command at version 1.6d. It ran with
 ``--record`` on three threads from 20:41 UTC, beside the top's run

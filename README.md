@@ -94,7 +94,7 @@ ones are below.
   region's nets turn east. The ECO clears them, on SR27 in 12 minutes
   and in CI's clean clone of e4c40ec in 12 minutes, within its bound of
   40 minutes, raised from 20 after a loaded build took 19 (runs/shehnai_rob_route.rst,
-  sections 11 and 12). A floorplan that gives those nets more room is not
+  sections 11 to 13). A floorplan that gives those nets more room is not
   made yet.
 - The mutant runs print survivors at both levels, among them a clamp
   enable stuck at 0 and `test_mode` inverted in the scan clamp's enable at

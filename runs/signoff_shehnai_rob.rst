@@ -398,5 +398,10 @@ times the workload, against 3%.
 4.3 Not checked
 ~~~~~~~~~~~~~~~
 
-DRC ran on the 84 windows that the command draws by default. The failing,
-open and survivor lines are in ``runs/signoff/shehnai_rob_4.txt``.
+DRC ran on the 84 windows that the command draws by default. Three runs
+of drc alone on the same GDS, with ``--seed`` 2, 3 and 4 (from 22:27 UTC,
+side by side on four threads each, 21 to 23 minutes), drew 84 windows
+each and passed all three items each time. Among the four draws the
+window files differ by content in 316 cases, so at most 316 of the 416
+windows were checked, and at least 100 were not. The failing, open and
+survivor lines are in ``runs/signoff/shehnai_rob_4.txt``.

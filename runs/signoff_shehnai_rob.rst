@@ -398,10 +398,12 @@ times the workload, against 3%.
 4.3 Not checked
 ~~~~~~~~~~~~~~~
 
-DRC ran on the 84 windows that the command draws by default. Three runs
-of drc alone on the same GDS, with ``--seed`` 2, 3 and 4 (from 22:27 UTC,
-side by side on four threads each, 21 to 23 minutes), drew 84 windows
-each and passed all three items each time. Among the four draws the
-window files differ by content in 316 cases, so at most 316 of the 416
-windows were checked, and at least 100 were not. The failing, open and
+DRC ran on the 84 windows that the command draws by default. Six runs
+of drc alone on the same GDS, with ``--seed`` 2 to 7 (three from 22:27
+UTC and three from 22:55 UTC, side by side on four threads each, 20 to 23
+minutes a run), drew 84 windows each and passed all three items each
+time. The windows were told apart by the extents of their shapes on six
+layers of each window's GDS: the default draw and seeds 2 to 4 cover 201
+distinct windows, and all seven draws 244 of the die's 416. The other 172
+windows were not checked. The failing, open and
 survivor lines are in ``runs/signoff/shehnai_rob_4.txt``.

@@ -43,7 +43,7 @@ miss is listed in `signoff/pending`.
 | Summed drop of both levels at 1.25 times the workload | under 3% a rail | FAIL from sign-off's figures: 11.06% VDD, 7.31% VDD_SW, 9.12% VSS (counted as in the `tool:` rows); from the estimates at the specification's power: 1.91% VDD, 0.63% VDD_SW, 1.74% VSS | `make check-ir-sum` and `make check-ir-sum-estimate` on shehnai_rob_4 and rob_upper_6 |
 | Flat timing of both levels | slack not negative in every mode at SS and FF | setup +7.7 ps (full window, SS), hold +4.8 ps (FF), every mode met | `make check-flat-timing` on SR27 |
 | Router markers, antennas | none | 0 and 0 at both levels after the ECO | UR25, SR27 |
-| DRC, LVS | no violation | pass at both levels; the top's DRC draws 84 of its 416 windows a run, and four draws (the default and seeds 2 to 4) covered at most 316 | rob_upper_6, shehnai_rob_4 and three drc runs |
+| DRC, LVS | no violation | pass at both levels; the top's DRC draws 84 of its 416 windows a run, and seven draws (the default and seeds 2 to 7) covered 244 of them, all clean | rob_upper_6, shehnai_rob_4 and six drc runs |
 | Sustained commit rate | 8.0 a cycle | 4.8 at `LQ_DEPTH` 36 (listed miss) | workload run, runs/bench.rst |
 | Cells, top | 100,000, and 1.5 times that synthesized at most | 80,704 synthesized (sign-off's count), 102,230 routed | SR27 |
 | Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,367 routed | UR25 |

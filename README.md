@@ -29,7 +29,8 @@ both sign-off runs end OPEN. The figures below come from the build of
 which equal UR24 and SR26 in every figure), from the full sign-off runs
 rob_upper_6 and shehnai_rob_4 on them (`runs/signoff_*.rst`), and from
 the project's own checks on the same build. A `.ci/run` from a clean
-clone of e4c40ec passed in 38 minutes (see Building and testing). Every
+clone passed in 38 minutes on e4c40ec and in 39 on 128cefb (see Building
+and testing). Every
 miss is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
@@ -123,7 +124,9 @@ constraint checks of the placed levels and the floorplan check. A
 `.ci/run` from a clean clone of e4c40ec, with an empty home and beside the
 two sign-off runs, passed in 38 minutes (21:01 to 21:39 UTC on
 2026-12-22), with the figures of SR27 (no marker, setup +9.4 ps, hold
-+6.6 ps); its top ECO took 717 s of the router's 2,400-second bound. On
++6.6 ps); its top ECO took 717 s of the router's 2,400-second bound. A
+second clean clone, of 128cefb, passed in 39 minutes (23:21 UTC to 00:00
+UTC), its top ECO in 773 s. On
 the build of 360e844 the top took 21 s of placement, 68 s of clock tree,
 93 s of routing and 738 s of ECO. On that build `make eq`, `make
 check-gate`, `make check-selftest`, `make check-early`, `make

@@ -66,11 +66,15 @@ set BLOCK_SUPPLIES       {}
 set BLOCK_GRIDS          {}
 set GRID_PIN_LAYERS      {M7}
 
-# Straps: layer, width, spacing, pitch, offset from the core's origin
+# Straps: layer, width, spacing, pitch, offset from the core's origin. The
+# M7 pitch is half the macro columns' step of 9.504 um, so that a pair of
+# M7 straps, which are the partition's pins, stands over the middle of each
+# register file. Every 10.8 um the west column's macros drew their current
+# along 5 um of M6 from one strap at their west edge.
 set CORE_STRAPS {
   {M5 0.120 0.072  5.400 0.300}
   {M6 0.288 0.096  5.400 0.513}
-  {M7 0.544 0.160 10.800 1.000}
+  {M7 0.544 0.160  4.752 2.416}
 }
 set CORE_CONNECTS {
   {M1 M2 {}}
@@ -81,13 +85,19 @@ set CORE_CONNECTS {
 
 # Straps over each register file, from its own origin. M5 straps every
 # 1.08 um cross each of its M4 supply stripes six times for each rail. M6
-# straps there as well did not route with the pins on the east edge.
+# straps every 2.7 um join them to the M7 straps above. The core's M6
+# straps, 5.4 um apart, fell on the lower edge of some macros and joined
+# none of their M5 straps there. M5 straps 0.216 um wide or every 0.54 um
+# left thousands of router markers, and M6 straps every 1.8 um, or M7
+# straps every 2.376 um, overflowed the global route over the east column.
 set MACRO_STRAPS {
   {M5 0.120 0.072 1.080 0.300}
+  {M6 0.288 0.096 2.700 0.600}
 }
 set MACRO_CONNECTS {
   {M4 M5 {}}
   {M5 M6 {}}
+  {M6 M7 0.078}
 }
 
 # Three VDD_SW bumps on the partition's centre line, and ground between them

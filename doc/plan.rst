@@ -735,12 +735,15 @@ Power grid
 ----------
 
 The grid uses M1 and M2 rails and straps on M5 to M9, with signals up to M7.
-M8 and M9 carry power alone, and the M7 straps are narrow and 10.8 um apart,
-to leave tracks. Each rail is fed from bumps at a 50 um pitch, with the VSS
+M8 and M9 carry power alone, and the top's M7 straps are narrow and 10.8 um
+apart, to leave tracks. Each rail is fed from bumps at a 50 um pitch, with the VSS
 bumps halfway between those of VDD. VDD_SW bumps lie over ``rob_upper`` only,
 three of them on its centre line (x = 12.960 um), and VDD bumps over the rest.
 The partition has its own grid up to M7 with pins there, joined by the top's
-VDD_SW straps on M8 and M9. The grid over the partition and the ROB region is
+VDD_SW straps on M8 and M9. Its M7 straps stand 4.752 um apart, half the
+step of its two macro columns, so that a pair lies over the middle of each
+register file, and M6 straps every 2.7 um over the register files join
+their own M5 straps to them. The grid over the partition and the ROB region is
 designed for their power density (see `Static IR drop`_).
 
 Test
@@ -1017,7 +1020,11 @@ from the kit's Liberty (about 5.6 mW each at the workload) and adds the
 1.0 mW that the requirements count, so the eight macros draw 60.5 of the
 partition's 64 mW. With 1.0 mW each, as this specification counts them,
 the project's estimate reads 0.70%, also above 0.5%, worst on a macro's
-own M4 supply stripes. Both stand as misses.
+own M4 supply stripes. Both stand as misses. On the final partition, whose
+register files have M6 straps of their own and a pair of M7 straps over
+their middle, sign-off reads 0.72% on VDD_SW and 0.74% on VSS with the
+same count, and the project's estimate at the specification's power 0.11%
+and 0.10%.
 
 Other limits
 ------------

@@ -351,7 +351,51 @@ same result, so no later stage ran again. The flow read the figures of
 UR24: setup +0.2 ps at SS, hold +12.5 ps at FF, no marker, 11,367 cells.
 Sign-off judged it in run rob_upper_6.
 
-11. Not checked
+11. Grid over the register files (UR26)
+---------------------------------------
+
+Sign-off's drop on UR25 lay on the register files' own supply stripes,
+1.40% on VDD_SW and 1.26% on VSS against 0.5%. The west column's macros
+drew their current along 5 um of M6 from one M7 strap at their west edge,
+since the M7 straps stood 10.8 um apart, and the core's M6 straps, 5.4 um
+apart, fell on the lower edge of some macros, where they joined none of
+the M5 straps over them. The M7 straps now stand 4.752 um apart, half the
+step of the two macro columns, so that a pair lies over the middle of each
+register file, and the register files' own grid adds M6 straps every
+2.7 um, joined to the M5 straps below and to the M7 straps above.
+
+The project's estimate, with the register files at sign-off's power and
+the grid alone, compared the candidates below, and each was routed on a
+trial build.
+
+==============================================  ===============  =========================
+Grid over the register files                    Estimate         Trial route
+==============================================  ===============  =========================
+UR25 (M7 every 10.8 um, M5 every 1.08 um)       1.95% / 1.54%    clean (UR25)
+M7 every 4.752 um and M6 every 2.7 um           0.59% / 0.60%    clean, chosen
+the same and M5 every 0.54 um                   0.47% / 0.45%    thousands of markers
+the same and M5 0.216 um wide                   0.47% / 0.50%    thousands of markers
+M5 every 0.54 um and M6 every 1.35 um           0.29% / 0.33%    global route overflow
+M5 0.216 um wide and M6 every 1.8 um            0.36% / 0.42%    global route overflow
+M7 every 2.376 um, 0.544 um wide                0.41% / 0.51%    global route overflow
+M7 every 2.376 um, 0.288 um wide                not estimated    global route overflow
+==============================================  ===============  =========================
+
+The global route of the two candidates with denser M6 straps overflowed
+over the east column, whose M6 tracks carry the west column's pins to the
+logic. Where the markers of the denser M5 straps and the overflow of the
+denser M7 straps lay was not read. On the chosen grid sign-off's drop analysis alone read
+0.72% on VDD_SW and 0.74% on VSS on the trial build, all eight macros
+within 0.01 mV of each other, so the rest of the drop lies in each macro's
+own joins from M7 down to its M4 stripes. The estimate read 0.59% and
+0.60% there, so on this grid it errs low by about a fifth, where on UR25
+it erred high.
+
+UR26 is the partition built by make from 16365d8. It routed with no
+marker, and the ECO found nothing to do: setup +5.2 ps at SS, hold
++12.3 ps at FF, 11,364 cells, 18.3% SLVT.
+
+12. Not checked
 ---------------
 
 The GDS was not put through DRC or LVS here. Timing rests on the layout
@@ -360,6 +404,7 @@ view, so their figures are estimates. The drop figures at the
 specification's power come from the project's estimate, not from sign-off.
 At sign-off's power the estimate read 1.96% / 1.55% where sign-off read
 1.41% / 1.25% (UR8), but 0.74% / 0.69% where sign-off read 0.87% / 0.76%
-(UR9), so it is a guide rather than a bound. The slow view of UR6 gave the
+(UR9), and 0.59% / 0.60% where sign-off read 0.72% / 0.74% (UR26), so
+it is a guide rather than a bound. The slow view of UR6 gave the
 clock pin a tree path of 110 to 133 ps at the sharpest clock slew, which
 the top's tree balanced against.

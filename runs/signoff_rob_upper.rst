@@ -309,3 +309,38 @@ the reason that no port shows any of them is given in ``runs/bench.rst``,
 section 3, and no new test was written for them. The run's figures equal
 the partition's row of ``runs/signoff.csv``, which is unchanged. The
 failing lines and survivors are in ``runs/signoff/rob_upper_6.txt``.
+
+7. Run rob_upper_7
+------------------
+
+The seventh full run judged UR26, the partition with the new grid over its
+register files (``runs/rob_upper_route.rst``, section 11), as make builds
+it from 16365d8, with the RTL frozen at 5d02b5d and the sign-off command
+at version 1.6d. It ran with ``--record`` on three threads from 01:33 UTC
+on 2026-12-23, beside the top's build, and ended SIGNOFF OPEN after
+12 minutes, on the drop alone.
+
+The table compares it with rob_upper_6.
+
+======================  ======================  ======================
+Figure                  rob_upper_6             rob_upper_7
+======================  ======================  ======================
+layout                  UR25                    UR26
+setup at SS (ps)        +22.7                   +28.2
+hold at FF (ps)         +12.7                   +12.4
+drop VDD_SW, VSS        1.40%, 1.26%            0.72%, 0.74%
+estimate at 1.0 mW      0.26%, 0.21%            0.11%, 0.10%
+power (mW)              63.95                   64.00
+router markers          0                       0
+DRC violations          0                       0
+======================  ======================  ======================
+
+The drop fell by about half on both rails and now lies evenly on all
+eight register files (5.06 mV on VDD_SW and 5.21 mV on VSS at the worst,
+within 0.01 mV of each other), still with each register file counted at
+the kit Liberty's 6.56 mW plus the specification's 1.0 mW, so both rows
+stay ``tool:`` rows. The estimate row is ``make check-ir-estimate`` at
+the specification's power. Every other check passed, DRC and routing
+among them. The mutants check printed the same six survivors as before.
+The run renewed the partition's row of ``runs/signoff.csv``. The failing
+lines and survivors are in ``runs/signoff/rob_upper_7.txt``.

@@ -26,7 +26,8 @@ platform's extraction values, below. Given sign-off's own power on the
 routed partition (--macro-mw fakeregfile_32x46=7.557), it read 4.60% and
 3.25% where sign-off read 3.79% and 3.82% (VDD_SW, VSS), and 1.96% and
 1.55% where sign-off read 1.41% and 1.25% once the register files had M5
-straps of their own.
+straps of their own, and 0.59% and 0.60% where sign-off read 0.72% and 0.74%
+with M6 straps over them and M7 straps every 4.752 um.
 """
 
 import argparse

@@ -54,3 +54,6 @@ UR24,rob_upper,2026-12-22 14:12,5d02b5d (flow 0b679cd; new machine),eco,0.2,0.0,
 SR26,shehnai_rob,2026-12-22 14:30,5d02b5d (flow 81cbb7d; M9 straps 2.0 um every 6.0 um; partition UR24),eco (every mode),9.4,0.0,6.6,0,0,14507.2,102230,67.4,14.3,shehnai_rob_route.rst
 UR25,rob_upper,2026-12-22 20:07,5d02b5d (flow 360e844; new machine; ECO bound 40 minutes),eco,0.2,0.0,12.5,0,0,1341.7,11367,60.2,16.9,rob_upper_route.rst
 SR27,shehnai_rob,2026-12-22 20:37,5d02b5d (flow 360e844; ECO bound 40 minutes; partition UR25),eco (every mode),9.4,0.0,6.6,0,0,14507.2,102230,67.4,14.3,shehnai_rob_route.rst
+UR26,rob_upper,2026-12-23 01:26,5d02b5d (flow 16365d8; M7 straps every 4.752 um; M6 straps over the register files),eco,5.2,0.0,12.3,0,0,1345.5,11364,60.3,18.3,rob_upper_route.rst
+SR28,shehnai_rob,2026-12-23 01:34,5d02b5d (flow 16365d8; partition UR26),eco (every mode),4.4,0.0,8.8,0,0,14656.5,103387,68.1,13.5,shehnai_rob_route.rst
+SR29,shehnai_rob,2026-12-23 02:07,5d02b5d (flow 16365d8 and ECO margin 16 ps; partition UR26),eco (every mode),11.1,0.0,7.6,0,0,14656.8,103387,68.1,13.5,shehnai_rob_route.rst

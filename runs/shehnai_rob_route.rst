@@ -511,7 +511,55 @@ ECO. ``make check-flat-timing`` on SR27 and UR25 read setup +7.7 ps (full
 window, SS) and hold +4.8 ps (FF). The layout picture is that of SR26.
 Sign-off judged SR27 in run shehnai_rob_4.
 
-14. Not checked
+14. Builds SR28 and SR29 with the partition's new grid
+-----------------------------------------------------
+
+The partition UR26 has M7 straps every 4.752 um and M6 straps over its
+register files (``runs/rob_upper_route.rst``, section 11), so its LEF has
+five M7 pins of each rail where UR25 had three, and the top was built again
+from 16365d8 on eight threads. Placement and the tree took the new views;
+the router left 410 markers, and the ECO cleared them in 306 s (SR28): setup
++4.4 ps at SS and hold +8.8 ps at FF in every mode, with no marker,
+unrouted net or antenna violation, 103,387 cells, 68.1% of the rows, 13.5%
+SLVT.
+
+``make check-flat-timing`` then failed on SR28, with setup -5.9 ps in the
+full window at SS on two endpoints (-11.3 ps in all). The worst path,
+to ``u_commit.bank_ok_q[0]``, starts at a payload register file of the
+partition, whose read takes 239.8 ps flat, and passes a clamp and a weak
+AO22 before the commit logic.
+The partition's timing view gave the same stretch 9.5 ps less than flat
+timing. The view is written without derates, and the top derates it by the
+5% of its cells, where the constraints derate the register files by 10%;
+the 5% left out is 11 ps on a 218 ps read. A view written with the
+derates set gave the same tables as one written without them, and the top
+can derate the view only by one factor for all its arcs, which would load
+the commit loop's crossing with the register files' share too.
+The top's ECO now aims at +16 ps instead of +5 ps, which covers that share
+and the drift of a second route.
+
+The ECO of SR29 resized 17 cells, routed 324 nets again, and ended in
+505 s with no marker.
+
+The table compares the two builds with SR27.
+
+==============================  ===========  ===========  ===========
+Figure                          SR27         SR28         SR29
+==============================  ===========  ===========  ===========
+partition                       UR25         UR26         UR26
+ECO setup margin (ps)           5            5            16
+setup at SS, flow (ps)          +9.4         +4.4         +11.1
+hold at FF, flow (ps)           +6.6         +8.8         +7.6
+setup at SS, flat (ps)          +7.7         -5.9         +1.4
+hold at FF, flat (ps)           +4.8         +8.8         +7.8
+router markers after the ECO    0            0            0
+cells                           102,230      103,387      103,387
+==============================  ===========  ===========  ===========
+
+The flat figures are the worst of every mode at SS and FF. Sign-off judged
+SR29 in run shehnai_rob_5.
+
+15. Not checked
 ---------------
 
 No sign-off run of the top belongs to these records; the figures are the

@@ -63,7 +63,12 @@ def main():
     output.dbu = layout.dbu
     output_top = output.create_cell(args.top)
     output_top.copy_tree(top)
-    output.write(args.out)
+
+    # No time stamps, so that the same DEF gives the same file, which is
+    # how a partition's sign-off run is found again from the top's.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    output.write(args.out, save)
     print(f"merge_gds: {args.out}, {len(from_lef)} cells from LEF, black boxes: {' '.join(sorted(black_boxes)) or 'none'}")
 
 

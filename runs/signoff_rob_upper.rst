@@ -344,3 +344,17 @@ the specification's power. Every other check passed, DRC and routing
 among them. The mutants check printed the same six survivors as before.
 The run renewed the partition's row of ``runs/signoff.csv``. The failing
 lines and survivors are in ``runs/signoff/rob_upper_7.txt``.
+
+8. Run rob_upper_8
+------------------
+
+The partition's finish stage ran again after rob_upper_7, when the flow's
+settings changed, and wrote a GDS with new time stamps from the same DEF.
+The top's sign-off finds the partition's run by the digest of its GDS, so
+it no longer found rob_upper_7 and counted the partition at 0 mW. The GDS
+is now written without time stamps (8223c77), and two writes of UR26 gave
+the same file. The eighth full run judged that file, on four threads from
+02:58 UTC on 2026-12-23, and printed the same failing items, survivors and
+figures as rob_upper_7, under the pending rows as now written: SIGNOFF OPEN on the drop alone, 0.72% on VDD_SW
+and 0.74% on VSS. It is the run that the top's run reads. Its lines are in
+``runs/signoff/rob_upper_8.txt``.

@@ -407,3 +407,69 @@ layers of each window's GDS: the default draw and seeds 2 to 4 cover 201
 distinct windows, and all seven draws 244 of the die's 416. The other 172
 windows were not checked. The failing, open and
 survivor lines are in ``runs/signoff/shehnai_rob_4.txt``.
+
+5. Run shehnai_rob_5
+--------------------
+
+The fifth full run judged SR29, the top built from 2a0fa4b around the
+partition UR26, whose register files have M6 straps and a pair of M7
+straps of their own (``runs/shehnai_rob_route.rst``, section 14), with the
+RTL frozen at 5d02b5d and the sign-off command at version 1.6d. Its GDS
+was written again without time stamps at 8223c77 from the same DEF. The
+run used ``--record`` and ``patience = 6`` on four threads, from 03:09 UTC
+on 2026-12-23, read the partition's run rob_upper_8, and ended after
+85 minutes with SIGNOFF OPEN on ir, levels and goals.
+
+An earlier run on SR29 was stopped after its ir check, because the
+partition's GDS had been written again with new time stamps, so the
+command found no run of the partition and counted it at 0 mW. Its VDD_SW
+drop then read 0.00%, and none of its figures are used here.
+
+5.1 Results
+~~~~~~~~~~~
+
+The table gives the checks that changed from shehnai_rob_4 or are open.
+
+=============  =======  =====================================================
+Check          Result   Figure
+=============  =======  =====================================================
+ir             open     VDD 8.85% (62.0 mV), VSS 6.05% (42.3 mV), VDD_SW
+                        2.49% (17.4 mV), at most 1.9%; the ``tool:`` rows
+slack          pass     setup +20.2 ps at SS, hold +8.0 ps at FF, the worst
+                        of every mode
+power          pass     221.6 mW, with the partition at its run's 64.0 mW
+drc            pass     3 of 3 items, on 84 of the die's 416 windows
+mutants        pass     2 of 2 items, survivors 14, 18 and 30 as before
+levels         open     the partition's run rob_upper_8 is OPEN
+goals          open     ``commit_per_cycle`` 4.8, at least 8.0
+record         n/a      15 figures written to ``runs/signoff.csv``
+=============  =======  =====================================================
+
+The other 22 checks (lock, design, size, structure, placement, crossings,
+grid, lvs, equiv, rtl, coverage, bench, macros, routing, parasitics,
+electrical, corners, gatesim, clocks, sdc, constrained, exceptions)
+passed.
+
+5.2 The drop
+~~~~~~~~~~~~
+
+VDD and VSS read as in shehnai_rob_4, at the same register file. VDD_SW
+fell from 4.44% to 2.49%, since the top's M8 straps now join five M7
+pins of each rail on the partition where they joined three. Each
+register file is still counted at the kit Liberty's power plus the
+specification's figure, so the three rows stay ``tool:`` rows.
+
+On this run's reports and the partition's rob_upper_8, ``make
+check-ir-sum`` reads 11.07% VDD, 4.01% VDD_SW and 8.49% VSS at 1.25
+times the workload against 3%, and fails. ``make check-ir-estimate``
+reads 1.54% VDD, 1.18% VSS and 0.24% VDD_SW at the top and 0.11% VDD_SW
+and 0.10% VSS in the partition, and ``make check-ir-sum-estimate`` reads
+1.93% VDD, 0.44% VDD_SW and 1.60% VSS, against 3%.
+
+5.3 Not checked
+~~~~~~~~~~~~~~~
+
+DRC ran on the 84 windows that the command draws by default; the draws
+of other seeds in section 4.3 were on SR27 and were not repeated on SR29.
+The failing, open and survivor lines are in
+``runs/signoff/shehnai_rob_5.txt``.

@@ -557,7 +557,8 @@ cells                           102,230      103,387      103,387
 ==============================  ===========  ===========  ===========
 
 The flat figures are the worst of every mode at SS and FF. Sign-off judged
-SR29 in run shehnai_rob_5.
+SR29 in run shehnai_rob_5. The layout pictures of both levels are now
+those of UR26 and SR29.
 
 15. Not checked
 ---------------

@@ -25,36 +25,34 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 The RTL is frozen at commit 5d02b5d ([runs/freeze.rst](runs/freeze.rst)).
 Both levels are routed to GDS from it by make, and neither is signed off:
 both sign-off runs end OPEN. The figures below come from the build of
-360e844 on eight threads (the partition's layout UR25 and the top's SR27,
-which equal UR24 and SR26 in every figure), from the full sign-off runs
-rob_upper_6 and shehnai_rob_4 on them (`runs/signoff_*.rst`), and from
-the project's own checks on the same build. A `.ci/run` from a clean
-clone passed in 38 minutes on e4c40ec and in 39 on 128cefb (see Building
-and testing). Every
-miss is listed in `signoff/pending`.
+8223c77 on eight threads (the partition's layout UR26 and the top's SR29),
+from the full sign-off runs rob_upper_8 and shehnai_rob_5 on them
+(`runs/signoff_*.rst`), and from the project's own checks on the same
+build. A `.ci/run` from a clean clone of 9c306ab passed in 37 minutes
+(see Building and testing). Every miss is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows) | rob_upper_6 |
-| Sign-off, top | SIGNOFF PASS | OPEN on ir (three `tool:` rows), levels (the partition is OPEN) and goals (commit rate); the other 26 checks pass, lvs, routing, drc and the timing audit among them | shehnai_rob_4 |
-| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +22.7 ps (flow +0.2 ps) | rob_upper_6 |
-| Hold at FF, `rob_upper` | slack not negative | +12.7 ps | rob_upper_6 |
-| Setup at SS, top, every mode | slack not negative, 5% OCV | +8.5 ps (flow +9.4 ps) | shehnai_rob_4 |
-| Hold at FF, top, every mode | slack not negative | +6.4 ps (flow +6.6 ps) | shehnai_rob_4 |
-| Summed drop of both levels at 1.25 times the workload | under 3% a rail | FAIL from sign-off's figures: 11.06% VDD, 7.31% VDD_SW, 9.12% VSS (counted as in the `tool:` rows); from the estimates at the specification's power: 1.91% VDD, 0.63% VDD_SW, 1.74% VSS | `make check-ir-sum` and `make check-ir-sum-estimate` on shehnai_rob_4 and rob_upper_6 |
-| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +7.7 ps (full window, SS), hold +4.8 ps (FF), every mode met | `make check-flat-timing` on SR27 |
-| Router markers, antennas | none | 0 and 0 at both levels after the ECO | UR25, SR27 |
-| DRC, LVS | no violation | pass at both levels; the top's DRC draws 84 of its 416 windows a run, and seven draws (the default and seeds 2 to 7) covered 244 of them, all clean | rob_upper_6, shehnai_rob_4 and six drc runs |
+| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows) | rob_upper_8 |
+| Sign-off, top | SIGNOFF PASS | OPEN on ir (three `tool:` rows), levels (the partition is OPEN) and goals (commit rate); the other 26 checks pass, lvs, routing, drc and the timing audit among them | shehnai_rob_5 |
+| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +28.2 ps (flow +5.2 ps) | rob_upper_8 |
+| Hold at FF, `rob_upper` | slack not negative | +12.4 ps | rob_upper_8 |
+| Setup at SS, top, every mode | slack not negative, 5% OCV | +20.2 ps (flow +11.1 ps) | shehnai_rob_5 |
+| Hold at FF, top, every mode | slack not negative | +8.0 ps (flow +7.6 ps) | shehnai_rob_5 |
+| Summed drop of both levels at 1.25 times the workload | under 3% a rail | FAIL from sign-off's figures: 11.07% VDD, 4.01% VDD_SW, 8.49% VSS (counted as in the `tool:` rows); from the estimates at the specification's power: 1.93% VDD, 0.44% VDD_SW, 1.60% VSS | `make check-ir-sum` and `make check-ir-sum-estimate` on shehnai_rob_5 and rob_upper_8 |
+| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +1.4 ps (full window, SS), hold +7.8 ps (FF), every mode met | `make check-flat-timing` on SR29 |
+| Router markers, antennas | none | 0 and 0 at both levels after the ECO | UR26, SR29 |
+| DRC, LVS | no violation | pass at both levels; the top's DRC draws 84 of its 416 windows a run (on SR27 seven draws covered 244 of them, all clean; SR29 had the default draw alone) | rob_upper_8, shehnai_rob_5 |
 | Sustained commit rate | 8.0 a cycle | 4.8 at `LQ_DEPTH` 36 (listed miss) | workload run, runs/bench.rst |
-| Cells, top | 100,000, and 1.5 times that synthesized at most | 80,704 synthesized (sign-off's count), 102,230 routed | SR27 |
-| Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,367 routed | UR25 |
-| SLVT share | at most 35% of cells | 14.3% top, 16.9% `rob_upper` | `make check-slvt` on SR27 |
-| Static IR drop, `rob_upper` | 0.5% at peak | 1.40% VDD_SW, 1.26% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.26% and 0.21% by `make check-ir-estimate` at the specification's 1.0 mW | rob_upper_6 |
-| Static IR drop, top | 1.9% of each rail at peak | 8.84% VDD, 6.04% VSS, 4.44% VDD_SW by sign-off, with each register file at the kit Liberty's 6.56 mW plus the specification's figure (`tool:` rows); 1.53% VDD, 1.18% VSS, 0.24% VDD_SW by `make check-ir-estimate` at the specification's power | shehnai_rob_4 |
-| Bench | every run passes at both levels | 13 of 13 (partition) and 14 of 14 (top) items | rob_upper_6, shehnai_rob_4 |
-| Coverage | 90% of lines and branches | lines 99.2% and branches 98.7% (top), 96.8% and 96.2% (`rob_upper`) | rob_upper_6, shehnai_rob_4 |
-| Mutants | both bars at each level | passed at both levels (top: all 90.0%, control 100%; `rob_upper`: all 96.7%, control 75%), with survivors listed under Open items | rob_upper_6, shehnai_rob_4 |
-| Equivalence, synthesized and routed netlists | proved at each level | proved at both levels (`make eq` on UR25 and SR27; sign-off's equiv and rtl checks pass) | `make eq`, shehnai_rob_4, tools/README.rst |
+| Cells, top | 100,000, and 1.5 times that synthesized at most | 80,704 synthesized (sign-off's count), 103,387 routed | SR29 |
+| Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,364 routed | UR26 |
+| SLVT share | at most 35% of cells | 13.5% top, 18.3% `rob_upper` | `make check-slvt` on SR29 |
+| Static IR drop, `rob_upper` | 0.5% at peak | 0.72% VDD_SW, 0.74% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.11% and 0.10% by `make check-ir-estimate` at the specification's 1.0 mW | rob_upper_8 |
+| Static IR drop, top | 1.9% of each rail at peak | 8.85% VDD, 6.05% VSS, 2.49% VDD_SW by sign-off, with each register file at the kit Liberty's 6.56 mW plus the specification's figure (`tool:` rows); 1.54% VDD, 1.18% VSS, 0.24% VDD_SW by `make check-ir-estimate` at the specification's power | shehnai_rob_5 |
+| Bench | every run passes at both levels | 13 of 13 (partition) and 14 of 14 (top) items | rob_upper_8, shehnai_rob_5 |
+| Coverage | 90% of lines and branches | lines 99.2% and branches 98.7% (top), 96.8% and 96.2% (`rob_upper`) | rob_upper_8, shehnai_rob_5 |
+| Mutants | both bars at each level | passed at both levels (top: all 90.0%, control 100%; `rob_upper`: all 96.7%, control 75%), with survivors listed under Open items | rob_upper_8, shehnai_rob_5 |
+| Equivalence, synthesized and routed netlists | proved at each level | proved at both levels (`make eq` on UR26 and SR29; sign-off's equiv and rtl checks pass) | `make eq`, shehnai_rob_5, tools/README.rst |
 | LSQ protocol | model-checked | no error in 10.6 and 24.1 million states | `make model`, doc/plan.rst |
 
 ## Outline
@@ -84,19 +82,29 @@ ones are below.
   replaces the Liberty figure. The drop rows of both levels are therefore
   `tool:` rows, and the project's estimate at the specification's power
   (`make check-ir-estimate`) stands in for them. The levels check of the
-  top stays open while the partition's run is OPEN on these rows.
+  top stays open while the partition's run is OPEN on these rows. So
+  counted, the partition reads 0.72% and 0.74% against 0.5% since its
+  register files have their own M6 straps and a pair of M7 straps each
+  (1.40% and 1.26% before); denser straps over them did not route
+  (runs/rob_upper_route.rst, section 11).
 - The summed drop of both levels (`make check-ir-sum`) fails on sign-off's
   figures, which count the register files as in the `tool:` rows. The same
   sum over the project's estimates at the specification's power (`make
-  check-ir-sum-estimate`) reads 1.91% VDD at most, against 3%.
-- The router leaves about 320 markers at the top's routing, 204 of the 274
-  places in its report within 12 um of the partition's north-east corner,
-  where the clamps' outputs leave their fence northwards and the control
-  region's nets turn east. The ECO clears them, on SR27 in 12 minutes
-  and in CI's clean clone of e4c40ec in 12 minutes, within its bound of
-  40 minutes, raised from 20 after a loaded build took 19 (runs/shehnai_rob_route.rst,
-  sections 11 to 13). A floorplan that gives those nets more room is not
-  made yet.
+  check-ir-sum-estimate`) reads 1.93% VDD at most, against 3%.
+- The router leaves 320 to 410 markers at the top's routing (410 on SR29,
+  222 of them within 12 um of the partition's north-east corner in x and
+  y), where the clamps' outputs leave their fence northwards and the
+  control region's nets turn east. The ECO clears them, on SR29 in 9
+  minutes and in CI's clean clone of 9c306ab in 9 minutes, within its
+  bound of 40 minutes (runs/shehnai_rob_route.rst, sections 11 to 14). A
+  floorplan that gives those nets more room is not made yet.
+- The partition's timing view is written without derates, and the top
+  derates it by the cells' 5%, so the extra 5% that the constraints give
+  the register files is missing from every path that one of the
+  partition's register files launches, about 11 ps on a read. Flat timing
+  found it (-5.9 ps on SR28); the top's ECO now aims at +16 ps, and flat
+  timing reads +1.4 ps on SR29. A view that carries the register files'
+  derate is not made.
 - The mutant runs print survivors at both levels, among them a clamp
   enable stuck at 0 and `test_mode` inverted in the scan clamp's enable at
   the top, and `'rst || flush'` stuck at 0 in `valid_q` and the BIST read
@@ -121,23 +129,22 @@ ECO of both levels at full size, the routed-level checks, equivalence of each
 level's synthesized and routed netlists, the gate-level and four-state
 simulations, the planted-fault runs of the project's own checks, the early
 constraint checks of the placed levels and the floorplan check. A
-`.ci/run` from a clean clone of e4c40ec, with an empty home and beside the
-two sign-off runs, passed in 38 minutes (21:01 to 21:39 UTC on
-2026-12-22), with the figures of SR27 (no marker, setup +9.4 ps, hold
-+6.6 ps); its top ECO took 717 s of the router's 2,400-second bound. A
-second clean clone, of 128cefb, passed in 39 minutes (23:21 UTC to 00:00
-UTC), its top ECO in 773 s. On
-the build of 360e844 the top took 21 s of placement, 68 s of clock tree,
-93 s of routing and 738 s of ECO. On that build `make eq`, `make
+`.ci/run` from a clean clone of 9c306ab, with an empty home and beside the
+top's sign-off run, passed in 37 minutes (02:41 to 03:18 UTC on
+2026-12-23), with the figures of SR29 (no marker, setup +11.1 ps, hold
++7.6 ps); its top ECO took 542 s of the router's 2,400-second bound. The
+commits after 9c306ab change the GDS's time stamps and documents alone.
+On the build of 8223c77 the top took 24 s of placement, 76 s of clock
+tree, 99 s of routing and 505 s of ECO. On that build `make eq`, `make
 check-gate`, `make check-selftest`, `make check-early`, `make
 check-floorplan` and the own checks of `make checks` but one passed, with
-the reports of rob_upper_6 and shehnai_rob_4 given to the drop checks.
+the reports of rob_upper_8 and shehnai_rob_5 given to the drop checks.
 `make check-ir-sum` fails: it sums sign-off's drop figures of both levels
-at 1.25 times the workload and reads 11.06% VDD, 7.31% VDD_SW and 9.12%
+at 1.25 times the workload and reads 11.07% VDD, 4.01% VDD_SW and 8.49%
 VSS against 3%, since those figures count the register files at the kit
 Liberty's power (the `tool:` rows). `make check-ir-sum-estimate` sums the
-levels' estimates at the specification's power instead and reads 1.91%
-VDD, 0.63% VDD_SW and 1.74% VSS.
+levels' estimates at the specification's power instead and reads 1.93%
+VDD, 0.44% VDD_SW and 1.60% VSS.
 
 | Target | What it does |
 |---|---|

@@ -63,7 +63,8 @@ an L-shaped outline with a die of 240.192 x 151.200 um (1.589:1), a core
 box of 233.280 x 146.880 um and the notch east of x = 117.504 um and north
 of y = 77.760 um in core coordinates, 26,262 um2 of core. The layout keeps
 its larger core of 29,024 um2 (die 255.744 x 159.840 um), which the same
-area fills to 56.2% at the start and to 67.4% of the rows at routing. The
+area fills to 56.2% at the start and to 68.1% of the rows at routing
+(SR29; 67.4% on SR24 at the freeze). The
 derivation is in [runs/freeze.rst](runs/freeze.rst). The input delay that
 was later given to `pwr_sw_req` changed the top's synthesis, and both
 levels then measured 16,245 um2, which gives the same outline.

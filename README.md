@@ -28,8 +28,8 @@ both sign-off runs end OPEN. The figures below come from the build of
 8223c77 on eight threads (the partition's layout UR26 and the top's SR29),
 from the full sign-off runs rob_upper_8 and shehnai_rob_5 on them
 (`runs/signoff_*.rst`), and from the project's own checks on the same
-build. A `.ci/run` from a clean clone of 9c306ab passed in 37 minutes
-(see Building and testing). Every miss is listed in `signoff/pending`.
+build. `.ci/run` from clean clones of 9c306ab and de689da passed in 37
+minutes each (see Building and testing). Every miss is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -133,8 +133,11 @@ constraint checks of the placed levels and the floorplan check. A
 `.ci/run` from a clean clone of 9c306ab, with an empty home and beside the
 top's sign-off run, passed in 37 minutes (02:41 to 03:18 UTC on
 2026-12-23), with the figures of SR29 (no marker, setup +11.1 ps, hold
-+7.6 ps); its top ECO took 542 s of the router's 2,400-second bound. The
-commits after 9c306ab change the GDS's time stamps and documents alone.
++7.6 ps); its top ECO took 542 s of the router's 2,400-second bound. A
+second clean clone, of de689da, which also writes the GDS without time
+stamps, passed in 37 minutes (04:47 to 05:24 UTC), its top ECO in 515 s,
+and its partition GDS equals the one that rob_upper_8 judged, byte for
+byte.
 On the build of 8223c77 the top took 24 s of placement, 76 s of clock
 tree, 99 s of routing and 505 s of ECO. On that build `make eq`, `make
 check-gate`, `make check-selftest`, `make check-early`, `make

@@ -24,7 +24,7 @@ ci: check-bench flow flow-routed-ci check-routed-all eq check-gate check-selftes
 -include flow/route.mk
 -include scripts/checks.mk
 -include tools/gate.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include model/model.mk
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# eqcheck.mk   Equivalence of each level's netlists against the RTL
+# equivalence.mk   Equivalence of each level's netlists against the RTL
 # ============================================================================
 # Every reference here is expanded when a recipe runs, so the file may be
 # included before or after flow/flow.mk, whose sources and libraries it uses.

@@ -40,10 +40,9 @@ set PIN_CLEARANCE      0.6
 # Slack in ps that the ECO on the routed database aims at, setup at the slow
 # corner and hold at both. A routed level that meets them is left as it is.
 # Hold has no margin here, and is repaired only where it misses. At the top,
-# routing the ECO's nets again moved the worst setup slack by up to 5 ps, and
-# the partition's timing view, which carries no derate, takes the 5% that
-# the constraints add to the register files' own derate off every path that
-# a register file of the partition launches: 11 ps on a 218 ps read, which
-# flat timing then found missing. So the top's repair aims 16 ps above zero.
-set ECO_SETUP_MARGIN   [expr {$level eq "shehnai_rob" ? 16 : 0}]
+# routing the ECO's nets again moved the worst setup slack by up to 5 ps, so
+# the top's repair aims 5 ps above zero. The partition's views carry its
+# register files' own derate (flow/derate_liberty.py), so no margin stands in
+# for it.
+set ECO_SETUP_MARGIN   [expr {$level eq "shehnai_rob" ? 5 : 0}]
 set ECO_HOLD_MARGIN    0

@@ -31,6 +31,16 @@ SLOW_LIBS    := $(call cell_libs,SS) $(MACRO_LIBS)
 TYPICAL_LIBS := $(call cell_libs,TT) $(MACRO_LIBS)
 FAST_LIBS    := $(call cell_libs,FF) $(MACRO_LIBS)
 
+# Libraries of a partition view's session: the register files are scaled by
+# the part of their derate above the cells' own, late for the slow and
+# typical views and early for the fast one, since the view is written
+# without derates and the top derates it as one cell.
+VIEW_DERATE_SDC := constraints/rob_upper_clocks.sdc
+VIEW_MACROS      = $(FLOW_BUILD)/rob_upper/view_macros
+derate_macros    = python3 flow/derate_liberty.py --sdc $(VIEW_DERATE_SDC) --edge $(2) \
+                     --out $(1)/$(2) $(MACRO_LIBS)
+view_libs        = $(call cell_libs,$(2)) $(addprefix $(1)/$(3)/,$(notdir $(MACRO_LIBS)))
+
 # Cells that synthesis and repair never choose: the kit's weakest sizes,
 # scan flops and clock gates (which come only from the RTL and the scan
 # swap), the flop without a scan twin, falling-edge flops, latches, and the
@@ -182,14 +192,18 @@ flow-rob_upper-abstract: flow-rob_upper-place
 	@for file in $(call sdc_inputs,rob_upper); do \
 	  grep -v set_driving_cell $$file > $(ABSTRACT_SDC)/$$(basename $$file); done
 	$(call run_stage,rob_upper abstract,$(VIEWS)/rob_upper_slow.lib, \
-	  $(call common_inputs,rob_upper) flow/abstract.tcl $(FLOW_BUILD)/rob_upper/place/rob_upper.def,, \
-	  $(call abstract_env,slow,$(SLOW_LIBS)) $(PNR_RUN) flow/abstract.tcl)
+	  $(call common_inputs,rob_upper) flow/abstract.tcl flow/derate_liberty.py \
+	  $(FLOW_BUILD)/rob_upper/place/rob_upper.def,, \
+	  $(call derate_macros,$(VIEW_MACROS),late) && \
+	  $(call abstract_env,slow,$(call view_libs,$(VIEW_MACROS),SS,late)) $(PNR_RUN) flow/abstract.tcl)
 
 # Typical and fast views serve sign-off, not the top's placement.
 flow-rob_upper-views: flow-rob_upper-abstract
 	$(call run_stage,rob_upper views,$(VIEWS)/rob_upper_fast.lib, \
-	  $(call common_inputs,rob_upper) flow/abstract.tcl $(FLOW_BUILD)/rob_upper/place/rob_upper.def,, \
-	  $(call abstract_env,typical,$(TYPICAL_LIBS)) $(PNR_RUN) flow/abstract.tcl && \
-	  $(call abstract_env,fast,$(FAST_LIBS)) $(PNR_RUN) flow/abstract.tcl)
+	  $(call common_inputs,rob_upper) flow/abstract.tcl flow/derate_liberty.py \
+	  $(FLOW_BUILD)/rob_upper/place/rob_upper.def,, \
+	  $(call derate_macros,$(VIEW_MACROS),late) && $(call derate_macros,$(VIEW_MACROS),early) && \
+	  $(call abstract_env,typical,$(call view_libs,$(VIEW_MACROS),TT,late)) $(PNR_RUN) flow/abstract.tcl && \
+	  $(call abstract_env,fast,$(call view_libs,$(VIEW_MACROS),FF,early)) $(PNR_RUN) flow/abstract.tcl)
 
 flow: flow-rob_upper flow-shehnai_rob

@@ -136,10 +136,12 @@ handoff: flow-rob_upper-eco
 	@for file in $(call sdc_inputs,rob_upper); do \
 	  grep -v set_driving_cell $$file > $(HANDOFF_SDC)/$$(basename $$file); done
 	$(call run_stage,rob_upper handoff,$(HANDOFF)/rob_upper_fast.lib, \
-	  $(call routed_inputs,rob_upper) flow/views.tcl $(FLOW_BUILD)/rob_upper/eco/rob_upper.def,, \
-	  $(call handoff_env,slow,$(SLOW_LIBS)) $(PNR_RUN) flow/views.tcl && \
-	  $(call handoff_env,typical,$(TYPICAL_LIBS)) $(PNR_RUN) flow/views.tcl && \
-	  $(call handoff_env,fast,$(FAST_LIBS)) $(PNR_RUN) flow/views.tcl)
+	  $(call routed_inputs,rob_upper) flow/views.tcl flow/derate_liberty.py \
+	  $(FLOW_BUILD)/rob_upper/eco/rob_upper.def,, \
+	  $(call derate_macros,$(VIEW_MACROS),late) && $(call derate_macros,$(VIEW_MACROS),early) && \
+	  $(call handoff_env,slow,$(call view_libs,$(VIEW_MACROS),SS,late)) $(PNR_RUN) flow/views.tcl && \
+	  $(call handoff_env,typical,$(call view_libs,$(VIEW_MACROS),TT,late)) $(PNR_RUN) flow/views.tcl && \
+	  $(call handoff_env,fast,$(call view_libs,$(VIEW_MACROS),FF,early)) $(PNR_RUN) flow/views.tcl)
 
 flow-routed: flow-rob_upper-finish flow-rob_upper-skew flow-rob_upper-route-picture handoff \
              flow-shehnai_rob-finish flow-shehnai_rob-skew flow-shehnai_rob-route-picture \

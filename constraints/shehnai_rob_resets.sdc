@@ -1,18 +1,24 @@
 # ---------------------------------------------------------------------------
 # shehnai_rob_resets.sdc   Reset pins in the functional modes
 # ---------------------------------------------------------------------------
-# Each reset asserts at any time and reaches only its domain's reset
-# synchronizer, whose second stage takes up a release that misses recovery.
-# The pins are bounded at one core period of wire and buffering.
+# Each reset pin asserts and releases at any time. It enters the first stage
+# of its own domain's synchronizer as data, and the synchronized reset that
+# leaves the second stage is an ordinary register path, timed with the rest
+# of its clock. The pins are bounded at one core period of wire and
+# buffering on every path.
 set reset_bound 833
 
-# Asynchronous resets: recovery at the synchronizer is bounded, not clocked.
+# Synchronizer and port masks: the first stage takes the pin at any arrival,
+# and the masks on each domain's handshakes need only act within a cycle,
+# since the synchronized reset takes two edges to follow them. The bound
+# replaces the clock check.
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {core_rst_n ctl_rst_n}]
-# Removal at the first stage is absorbed by the second stage.
+# A late or early pin is taken at the next edge, so no pin path has a hold check.
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n}]
 
-# An asserted reset leaves the synchronizer at once and is held for many
-# cycles, so only its release, launched by the clock, is timed onward.
-set_disable_timing -from RESETN -to QN [get_cells {u_core_reset.u_first u_ctl_reset.u_first}]
-# The second stage is set by the same pin, and likewise only its release is timed.
-set_disable_timing -from SETN -to QN [get_cells {u_core_reset.u_second u_ctl_reset.u_second}]
+# The core reset pin also closes the partition's clamps, whose 400 loads get
+# two cycles from iso_open. Through the clamps it is given the same two
+# cycles: commit and BIST take nothing from the partition in that time that
+# survives the synchronized reset, which acts at the third edge.
+set_max_delay -ignore_clock_latency [expr {2 * $reset_bound}] -from [get_ports core_rst_n] \
+  -through [get_pins u_iso.*/B]

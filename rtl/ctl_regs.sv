@@ -4,11 +4,13 @@
 module ctl_regs
   import shehnai_pkg::*;
 (
-  // Clocks and synchronized resets
+  // Clocks, synchronized resets and reset pins
   input  logic                    ctl_clk,
   input  logic                    ctl_rst,
   input  logic                    core_clk,
   input  logic                    core_rst,
+  input  logic                    ctl_rst_n,
+  input  logic                    core_rst_n,
 
   // AXI4-Lite slave
   input  logic                    axi_awvalid,
@@ -124,11 +126,19 @@ module ctl_regs
   // a core reset. A response already offered when the core reset asserts stays
   // until it is taken, because AXI forbids dropping a valid.
   //
+  // The control reset pin masks the readies and valids at once, through the
+  // cycles that its synchronizer takes. Only the three full flags take the
+  // pin. The address and data registers load whenever their channel is open,
+  // so a flag set at the edge of the pin's assertion always has its own
+  // transfer behind it, and a response counts as taken from the unmasked
+  // valid, so that no flag clears without the others.
+  //
   // The ports see the core reset through a ctl_clk register, because a path
   // from a core_clk register to a port with the 750 ps budget would have
-  // only half a ctl_clk period. The ready outputs therefore fall one ctl_clk
-  // edge after the core reset asserts; a transfer taken at that edge waits
-  // for the reset's end like any other.
+  // only half a ctl_clk period. The register takes the core reset pin as
+  // well, so the readies fall at the first ctl_clk edge after the pin
+  // asserts; a transfer taken at that edge waits for the reset's end like
+  // any other.
   logic        aw_full;
   logic [9:0]  aw_word;
   logic        w_full;
@@ -139,24 +149,39 @@ module ctl_regs
   logic        b_pending;
   logic        r_pending;
   logic        in_reset;
+  logic        aw_open;
+  logic        w_open;
+  logic        ar_open;
+  logic        b_offer;
+  logic        r_offer;
 
   logic        core_rst_seen;
 
+  // The core reset pin is taken here without a second stage. This register
+  // only holds the readies, the start of an access and its answer, and has
+  // a whole ctl_clk cycle to settle before any register reads it.
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst) begin
       core_rst_seen <= 1'b1;
     end else begin
-      core_rst_seen <= core_rst;
+      core_rst_seen <= core_rst | ~core_rst_n;
     end
   end
 
   assign in_reset = ctl_rst | core_rst_seen;
 
-  assign axi_awready = ~aw_full & ~in_reset;
-  assign axi_wready = ~w_full & ~in_reset;
-  assign axi_arready = ~ar_full & ~in_reset;
-  assign axi_bvalid = b_pending & ~ctl_rst;
-  assign axi_rvalid = r_pending & ~ctl_rst;
+  assign aw_open = ~aw_full & ~in_reset;
+  assign w_open = ~w_full & ~in_reset;
+  assign ar_open = ~ar_full & ~in_reset;
+  assign b_offer = b_pending & ~ctl_rst;
+  assign r_offer = r_pending & ~ctl_rst;
+
+  // Port handshake, masked by the pin
+  assign axi_awready = aw_open & ctl_rst_n;
+  assign axi_wready = w_open & ctl_rst_n;
+  assign axi_arready = ar_open & ctl_rst_n;
+  assign axi_bvalid = b_offer & ctl_rst_n;
+  assign axi_rvalid = r_offer & ctl_rst_n;
   assign axi_bresp = 2'b00;
   assign axi_rresp = 2'b00;
 
@@ -165,8 +190,8 @@ module ctl_regs
   logic b_done;
   logic r_done;
 
-  assign b_done = axi_bvalid & axi_bready;
-  assign r_done = axi_rvalid & axi_rready;
+  assign b_done = b_offer & axi_bready;
+  assign r_done = r_offer & axi_rready;
 
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst) begin
@@ -211,14 +236,14 @@ module ctl_regs
       w_strb <= '0;
       ar_word <= '0;
     end else begin
-      if (axi_awvalid && axi_awready) begin
+      if (axi_awvalid && aw_open) begin
         aw_word <= axi_awaddr[11:2];
       end
-      if (axi_wvalid && axi_wready) begin
+      if (axi_wvalid && w_open) begin
         w_data <= axi_wdata;
         w_strb <= axi_wstrb;
       end
-      if (axi_arvalid && axi_arready) begin
+      if (axi_arvalid && ar_open) begin
         ar_word <= axi_araddr[11:2];
       end
     end
@@ -243,6 +268,7 @@ module ctl_regs
   logic        ack_seen;
   logic [31:0] core_rdata;
 
+  logic        core_stall;
   logic        write_waiting;
   logic        read_waiting;
   logic        start_write;
@@ -252,16 +278,20 @@ module ctl_regs
   logic        core_answer;
   logic [31:0] local_rdata;
 
+  // No access starts and no answer is taken from the first ctl_clk edge
+  // after the core reset pin asserts until the core reset has ended.
+  assign core_stall = core_rst | core_rst_seen;
+
   assign write_waiting = aw_full & w_full & ~b_pending;
   assign read_waiting = ar_full & ~r_pending;
-  assign start_write = (access == ACCESS_IDLE) && !core_rst && !ack_seen && write_waiting && !(read_waiting && write_served_last);
-  assign start_read = (access == ACCESS_IDLE) && !core_rst && !ack_seen && read_waiting && !start_write;
+  assign start_write = (access == ACCESS_IDLE) && !core_stall && !ack_seen && write_waiting && !(read_waiting && write_served_last);
+  assign start_read = (access == ACCESS_IDLE) && !core_stall && !ack_seen && read_waiting && !start_write;
 
   // The core-side engine sees the word of the access in progress.
   assign access_word = access_write ? aw_word : ar_word;
 
   assign local_write = start_write && !is_core_write(aw_word);
-  assign core_answer = (access == ACCESS_CORE) && ack_seen && !core_rst;
+  assign core_answer = (access == ACCESS_CORE) && ack_seen && !core_stall;
   assign write_respond = local_write || (core_answer && access_write);
   assign read_respond = (start_read && !is_core_read(ar_word)) || (core_answer && !access_write);
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// reset_sync.sv   Reset synchronizer, asynchronous assertion
+// reset_sync.sv   Reset synchronizer, synchronous assertion and release
 // ============================================================================
 module reset_sync (
   input  logic clk,
@@ -9,17 +9,20 @@ module reset_sync (
   output logic rst_out
 );
 
-  // Stage one comes out of reset with QN high and falls on the first edge
-  // after release. Stage two is held low and copies the complement, so its
-  // QN is the synchronized active-low reset.
+  // The pin enters the first stage as data, so the synchronized reset both
+  // rises and falls two edges after the pin and only ever changes after an
+  // edge. Each stage is the kit's flop with set and reset, both tied off:
+  // the scan swap takes plain flops alone, so neither stage joins a chain.
+  // The flops have only an inverted output, and two in a row give the pin's
+  // own polarity.
   logic first_rst;
   logic second_rst_n;
   logic test_mode_n;
 
   DFFASRHQNx1_ASAP7_75t_R u_first (
     .CLK    (clk),
-    .D      (1'b1),
-    .RESETN (rst_n_in),
+    .D      (rst_n_in),
+    .RESETN (1'b1),
     .SETN   (1'b1),
     .QN     (first_rst)
   );
@@ -28,7 +31,7 @@ module reset_sync (
     .CLK    (clk),
     .D      (first_rst),
     .RESETN (1'b1),
-    .SETN   (rst_n_in),
+    .SETN   (1'b1),
     .QN     (second_rst_n)
   );
 

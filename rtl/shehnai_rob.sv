@@ -140,6 +140,56 @@ module shehnai_rob
   );
   // verilator lint_on PINCONNECTEMPTY
 
+  // Core ports held in reset
+  // Each synchronizer takes two edges to assert its reset, so the pin masks
+  // its own domain's handshakes from the moment it asserts until the
+  // synchronized reset ends. Every valid input of the core domain is masked
+  // on the way in and every valid output on the way out, so the port and the
+  // logic behind it agree on each transfer. A transfer torn at the edge of
+  // the pin's assertion stays inside the core domain and is cleared two edges
+  // later with the rest of it. The drain's ready is left alone, since it ends
+  // the slowest input path: with st_drain_valid masked the cache takes
+  // nothing, and a drain that the SQ counts as taken meanwhile is lost with
+  // the rest of the SQ at the reset.
+  logic core_held;
+
+  assign core_held = core_rst | ~core_rst_n;
+
+  logic                  disp_valid_masked;
+  logic [WB_PORTS-1:0]   wb_valid_masked;
+  logic [LD_PIPES-1:0]   ld_valid_masked;
+  logic [LD_PIPES-1:0]   ld_done_valid_masked;
+  logic [ST_PIPES-1:0]   st_valid_masked;
+  logic                  disp_ready_raw;
+  logic [ROB_SLOTS-1:0]  cmt_valid_raw;
+  logic                  cmt_exc_valid_raw;
+  logic                  uncorrectable;
+  logic [LD_PIPES-1:0]   ld_fwd_valid_raw;
+  logic [LD_PIPES-1:0]   ld_fwd_hit_raw;
+  logic [LD_PIPES-1:0]   ld_fwd_replay_raw;
+  logic [ST_PIPES-1:0]   st_drain_valid_raw;
+  logic                  power_ack;
+
+  assign disp_valid_masked    = disp_valid & ~core_held;
+  assign wb_valid_masked      = wb_valid & {WB_PORTS{~core_held}};
+  assign ld_valid_masked      = ld_valid & {LD_PIPES{~core_held}};
+  assign ld_done_valid_masked = ld_done_valid & {LD_PIPES{~core_held}};
+  assign st_valid_masked      = st_valid & {ST_PIPES{~core_held}};
+
+  assign disp_ready        = disp_ready_raw & ~core_held;
+  assign cmt_valid         = cmt_valid_raw & {ROB_SLOTS{~core_held}};
+  assign cmt_exc_valid     = cmt_exc_valid_raw & ~core_held;
+  assign cmt_uncorrectable = uncorrectable & ~core_held;
+  assign ld_fwd_valid      = ld_fwd_valid_raw & {LD_PIPES{~core_held}};
+  assign ld_fwd_hit        = ld_fwd_hit_raw & {LD_PIPES{~core_held}};
+  assign ld_fwd_replay     = ld_fwd_replay_raw & {LD_PIPES{~core_held}};
+  assign st_drain_valid    = st_drain_valid_raw & {ST_PIPES{~core_held}};
+
+  // The pin raises pwr_sw_ack and closes the partition's clamps together,
+  // ahead of power_ctl's own isolated step, which the synchronized reset
+  // reaches two edges later with the same two outputs.
+  assign pwr_sw_ack = power_ack | core_held;
+
   // The request synchronizer comes out of reset high, which reads as a
   // request to stay isolated until the chip's level has been sampled.
   sync_2ff #(
@@ -160,7 +210,7 @@ module shehnai_rob
     .clk            (core_clk),
     .rst            (core_rst),
     .power_request  (power_request),
-    .pwr_sw_ack     (pwr_sw_ack),
+    .pwr_sw_ack     (power_ack),
     .upper_idle     (upper_idle),
     .upper_alloc_ok (upper_alloc_ok),
     .iso_open       (iso_open),
@@ -234,8 +284,8 @@ module shehnai_rob
   rob_dispatch u_dispatch (
     .clk                 (core_clk),
     .rst                 (core_rst),
-    .disp_valid          (disp_valid),
-    .disp_ready          (disp_ready),
+    .disp_valid          (disp_valid_masked),
+    .disp_ready          (disp_ready_raw),
     .disp_pc             (disp_pc),
     .disp_uop_valid      (disp_uop_valid),
     .disp_dst_tag        (disp_dst_tag),
@@ -315,11 +365,11 @@ module shehnai_rob
   rob_status u_status (
     .clk               (core_clk),
     .rst               (core_rst),
-    .wb_valid          (wb_valid),
+    .wb_valid          (wb_valid_masked),
     .wb_rob_idx        (wb_rob_idx),
     .wb_exc            (wb_exc),
     .wb_exc_code       (wb_exc_code),
-    .ld_done_valid     (ld_done_valid),
+    .ld_done_valid     (ld_done_valid_masked),
     .ld_done_rob_idx   (ld_done_rob_idx),
     .st_cmp_valid      (st_cmp_valid),
     .st_cmp_rob_idx    (st_cmp_rob_idx),
@@ -437,13 +487,13 @@ module shehnai_rob
     .fault_record       (fault_record),
     .fault_ack          (fault_ack),
     .fault_class        (fault_class),
-    .cmt_valid          (cmt_valid),
+    .cmt_valid          (cmt_valid_raw),
     .cmt_row            (cmt_row),
     .cmt_dst_tag        (cmt_dst_tag),
     .cmt_prev_tag       (cmt_prev_tag),
     .cmt_arch_dst       (cmt_arch_dst),
     .cmt_has_dst        (cmt_has_dst),
-    .cmt_exc_valid      (cmt_exc_valid),
+    .cmt_exc_valid      (cmt_exc_valid_raw),
     .cmt_exc_code       (cmt_exc_code),
     .cmt_exc_rob_idx    (cmt_exc_rob_idx),
     .cmt_exc_record     (cmt_exc_record),
@@ -479,6 +529,7 @@ module shehnai_rob
   logic [UPPER_SCAN_CHAINS-1:0]   upper_scan_out;
   logic [CLAMP_W-1:0]             upper_out;
   logic [CLAMP_W-1:0]             upper_out_clamped;
+  logic                           clamp_open;
   logic                           scan_clamp_open;
 
   rob_upper u_upper (
@@ -526,11 +577,14 @@ module shehnai_rob
   // Every functional output reads 0 while the clamps are closed.
   assign upper_out = {upper_bist_fail, upper_pl_rd_data, upper_head_exc, upper_head_complete, upper_head_valid};
 
+  // The core reset pin closes the clamps at once, together with pwr_sw_ack.
+  assign clamp_open = iso_open & ~core_held;
+
   iso_clamp #(
     .WIDTH (CLAMP_W)
   ) u_iso (
     .data_in    (upper_out),
-    .clamp_open (iso_open),
+    .clamp_open (clamp_open),
     .data_out   (upper_out_clamped)
   );
 
@@ -542,15 +596,18 @@ module shehnai_rob
   // status (head in rows 32 to 63) or load an upper payload word (a read of
   // a written upper row), and BIST must not be sampling the fail bits.
   // Commit's registers are reset at the edge where a core reset moves the
-  // enable, so the check rests while the reset is high.
+  // enable, so the check rests while the reset is high and at the edge
+  // after one that a reset moved it at. The pin's own early close of the
+  // clamps has a bound of its own in the constraints.
   clamp_enable_settles : assert property (
     @(posedge core_clk) disable iff (core_rst)
-    $changed(iso_open) |-> !head_row[ROW_W-1] && !$past(|row_written[ROB_ROWS-1:LOWER_ROWS]) && !bist_busy
+    $changed(iso_open) && !$past(core_rst) |->
+      !head_row[ROW_W-1] && !$past(|row_written[ROB_ROWS-1:LOWER_ROWS]) && !bist_busy
   ) else $error("clamp enable changed while commit or BIST read the partition");
 
   // The partition's scan outputs also pass while test_mode is high, so its
   // chains shift through the clamps.
-  assign scan_clamp_open = iso_open | test_mode;
+  assign scan_clamp_open = clamp_open | test_mode;
 
   iso_clamp #(
     .WIDTH (UPPER_SCAN_CHAINS)
@@ -624,7 +681,7 @@ module shehnai_rob
     .commit_row        (commit_row),
     .commit_mask       (commit_mask),
     .flush             (flush),
-    .ld_valid          (ld_valid),
+    .ld_valid          (ld_valid_masked),
     .ld_lq_idx         (ld_lq_idx),
     .ld_addr           (ld_addr),
     .ld_mask           (ld_mask),
@@ -704,7 +761,7 @@ module shehnai_rob
     .commit_row           (commit_row),
     .commit_mask          (commit_mask),
     .flush                (flush),
-    .st_valid             (st_valid),
+    .st_valid             (st_valid_masked),
     .st_sq_idx            (st_sq_idx),
     .st_addr              (st_addr),
     .st_mask              (st_mask),
@@ -738,7 +795,7 @@ module shehnai_rob
     .drain1_parity        (drain1_parity),
     .drain1_data_err      (drain1_data_err),
     .drain_load           (drain_load),
-    .st_drain_valid       (st_drain_valid),
+    .st_drain_valid       (st_drain_valid_raw),
     .st_drain_addr        (st_drain_addr),
     .st_drain_mask        (st_drain_mask),
     .st_drain_ready       (st_drain_ready),
@@ -749,7 +806,7 @@ module shehnai_rob
     .sq_late_fault_req    (sq_late_fault_req),
     .sq_late_fault_record (sq_late_fault_record),
     .sq_late_fault_ack    (sq_late_fault_ack),
-    .sq_uncorrectable     (cmt_uncorrectable),
+    .sq_uncorrectable     (uncorrectable),
     .reg_dis_write        (reg_dis_write),
     .reg_dis_word         (reg_dis_word),
     .reg_dis_data         (reg_dis_data),
@@ -781,9 +838,9 @@ module shehnai_rob
     .fwd3_parity     (fwd3_parity),
     .fwd_err_valid   (fwd_err_valid),
     .fwd_err_idx     (fwd_err_idx),
-    .ld_fwd_valid    (ld_fwd_valid),
-    .ld_fwd_hit      (ld_fwd_hit),
-    .ld_fwd_replay   (ld_fwd_replay),
+    .ld_fwd_valid    (ld_fwd_valid_raw),
+    .ld_fwd_hit      (ld_fwd_hit_raw),
+    .ld_fwd_replay   (ld_fwd_replay_raw),
     .ld_fwd_data     (ld_fwd_data),
     .drain_issue     (drain_issue),
     .drain_idx       (drain_idx),
@@ -858,6 +915,8 @@ module shehnai_rob
     .ctl_rst           (ctl_rst),
     .core_clk          (core_clk),
     .core_rst          (core_rst),
+    .ctl_rst_n         (ctl_rst_n),
+    .core_rst_n        (core_rst_n),
     .axi_awvalid       (axi_awvalid),
     .axi_awready       (axi_awready),
     .axi_awaddr        (axi_awaddr),
@@ -887,7 +946,7 @@ module shehnai_rob
     .log_ready         (log_ready),
     .iso_open          (iso_open),
     .power_busy        (power_busy),
-    .uncorrectable     (cmt_uncorrectable),
+    .uncorrectable     (uncorrectable),
     .bist_start        (bist_start),
     .bist_busy         (bist_busy),
     .bist_done         (bist_done),

@@ -128,10 +128,25 @@ scheme = "synchroniser"
 from   = ["pwr_sw_req"]
 reason = "the chip's power controller drives the request with no clock, and a two-stage synchronizer takes it"
 
+# Each reset pin enters its own domain's synchronizer as data, so that the
+# synchronized reset asserts and releases two edges after the pin. The pin
+# also masks its own domain's handshakes until that reset has acted; those
+# paths are bounded in constraints/shehnai_rob_resets.sdc.
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ctl_rst_n"]
-reason = "each reset asserts asynchronously and is released through its own domain's reset synchronizer"
+to     = ["u_core_reset.u_first", "u_ctl_reset.u_first"]
+reason = "each reset pin is the data of the first stage of a two-stage synchronizer in its own domain, and only the second stage drives the domain's reset"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+reason = "the pin masks every valid input and valid output of the core domain, closes the partition's clamps and raises pwr_sw_ack until the synchronized reset ends, and core_rst_seen in ctl_regs takes it to hold the AXI4-Lite readies; a core register that takes a mask at the edge of the pin's assertion is reset two edges later, and core_rst_seen settles for a ctl_clk cycle before any register reads it"
+
+[[crossing]]
+scheme = "other"
+from   = ["ctl_rst_n"]
+reason = "the pin masks the AXI4-Lite readies and valids until the synchronized reset ends; only the three channel-full flags take it, their data registers load without it, and every ctl_clk register is reset two edges later"
 
 # ---------------------------------------------------------------------------
 # Power

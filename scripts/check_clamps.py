@@ -9,6 +9,7 @@ partition's final netlist.
 """
 
 import argparse
+import itertools
 import os
 import re
 import sys
@@ -17,9 +18,10 @@ from collections import defaultdict
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_reader as layout  # noqa: E402
 
-# The enable of a clamp may depend on the power controller's register and on
-# test_mode alone, which opens the scan-out clamps for shift. Its cone is
-# followed through this many cells at most.
+# The enable of a clamp may depend on the power controller's register, on
+# test_mode, which opens the scan-out clamps for shift, and on the core reset
+# pin and its synchronizer, which close every clamp from the pin's assertion.
+# Its cone is followed through this many cells at most.
 CONE_CELLS = 64
 
 
@@ -189,6 +191,8 @@ def main():
     parser.add_argument("--clamp-cell", default=r"^AND2x\d+_ASAP7_75t_(R|L|SL)$")
     parser.add_argument("--control", default=r"^u_power_ctl\.", help="instances of the isolation control register")
     parser.add_argument("--test-port", action="append", default=["test_mode"])
+    parser.add_argument("--reset-port", default="core_rst_n", help="reset pin that closes the clamps")
+    parser.add_argument("--reset-register", default=r"^u_core_reset\.", help="instances of its synchronizer")
     arguments = parser.parse_args()
 
     report = Report()
@@ -303,6 +307,7 @@ def main():
 
     # Clamp enables
     control = re.compile(arguments.control)
+    synchronizer = re.compile(arguments.reset_register)
     problems = []
     roots = set()
     enables = defaultdict(list)
@@ -314,23 +319,43 @@ def main():
         except layout.LayoutError as error:
             problems.append(f"enable of {names[0]}: {error}")
             continue
-        strangers = sorted(name for name in registers if not control.search(name))
-        strangers += sorted(port for port in ports if re.sub(r"\[\d+\]$", "", port) not in arguments.test_port)
+        controls = sorted(name for name in registers if control.search(name))
+        resets = sorted(name for name in registers if synchronizer.search(name) and not control.search(name))
+        strangers = sorted(name for name in registers if not control.search(name) and not synchronizer.search(name))
+        strangers += sorted(port for port in ports
+                            if re.sub(r"\[\d+\]$", "", port) not in arguments.test_port + [arguments.reset_port])
         if strangers:
             problems.append(f"enable of {len(names)} clamps such as {names[0]} depends on {', '.join(strangers[:4])}")
             continue
-        if len(registers) != 1:
-            problems.append(f"enable of {len(names)} clamps such as {names[0]} depends on {len(registers)} "
+        if len(controls) != 1:
+            problems.append(f"enable of {len(names)} clamps such as {names[0]} depends on {len(controls)} "
                             f"control registers, one expected")
             continue
-        register = next(iter(registers))
+        if arguments.reset_port not in ports:
+            problems.append(f"enable of {len(names)} clamps such as {names[0]} does not depend on "
+                            f"{arguments.reset_port}")
+            continue
+        register = controls[0]
         roots.add(register)
-        ports_low = {port: False for port in ports}
-        closed = evaluate(connectivity, enable, {register: False}, ports_low)
-        opened = evaluate(connectivity, enable, {register: True}, ports_low)
-        if closed or not opened:
-            problems.append(f"enable of {len(names)} clamps such as {names[0]} reads {int(closed)} with "
-                            f"{register} at 0 and {int(opened)} at 1, expected 0 and 1")
+
+        # Test ports low. The enable must read the control register with the
+        # pin released and the synchronizer in some state, and 0 with the
+        # control register at 0 or the pin asserted, whatever the synchronizer.
+        def levels(control_value, pin_value, states):
+            values = {port: False for port in ports}
+            values[arguments.reset_port] = pin_value
+            registers = {register: control_value}
+            registers.update(zip(resets, states))
+            return evaluate(connectivity, enable, registers, values)
+
+        states = list(itertools.product([False, True], repeat=len(resets)))
+        opened = any(levels(True, True, state) for state in states)
+        closed = any(levels(False, pin, state) for state in states for pin in (False, True))
+        held = any(levels(True, False, state) for state in states)
+        if closed or held or not opened:
+            problems.append(f"enable of {len(names)} clamps such as {names[0]} can read {int(closed)} with "
+                            f"{register} at 0, {int(held)} with {arguments.reset_port} low and {int(opened)} "
+                            f"with both released, expected 0, 0 and 1")
     if len(roots) > 1:
         problems.append(f"clamps are enabled from {len(roots)} registers: {', '.join(sorted(roots))}")
     report.rule("clamp enable", not problems and bool(clamps),

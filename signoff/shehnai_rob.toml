@@ -141,12 +141,12 @@ reason = "each reset pin is the data of the first stage of a two-stage synchroni
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n"]
-reason = "the pin masks every valid input and valid output of the core domain, closes the partition's clamps and raises pwr_sw_ack until the synchronized reset ends, and core_rst_seen in ctl_regs takes it to hold the AXI4-Lite readies; a core register that takes a mask at the edge of the pin's assertion is reset two edges later, and core_rst_seen settles for a ctl_clk cycle before any register reads it"
+reason = "the pin masks every valid input and valid output of the core domain, closes the partition's clamps and raises pwr_sw_ack until the synchronized reset ends, and core_rst_seen in ctl_regs takes it to hold the AXI4-Lite readies; a core register that takes a mask at the edge of the pin's assertion is reset two edges later, and core_rst_seen settles for a ctl_clk cycle before any register reads it; in scan shift the pin drives every core reset through the bypass, timed as a scan input"
 
 [[crossing]]
 scheme = "other"
 from   = ["ctl_rst_n"]
-reason = "the pin masks the AXI4-Lite readies and valids until the synchronized reset ends; only the three channel-full flags take it, their data registers load without it, and every ctl_clk register is reset two edges later"
+reason = "the pin masks the AXI4-Lite readies and valids until the synchronized reset ends; only the three channel-full flags take it, their data registers load without it, and every ctl_clk register is reset two edges later; in scan shift the pin drives every control reset through the bypass, timed as a scan input"
 
 # ---------------------------------------------------------------------------
 # Power

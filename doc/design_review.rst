@@ -17,7 +17,8 @@ The plan was reviewed before design work from the requirements and the plan
 alone. Each finding is a concrete case worked through the plan that failed.
 The plan was then corrected, and the specification holds the corrected rule.
 A second review of the corrected plan found four more cases, entered as
-R2-1 to R2-4.
+R2-1 to R2-4. Two cases raised later against the specification and the RTL
+are entered in the same table as R2-5 and R2-6.
 
 The first review's findings are listed below. The test column names the
 testbench test or flow check that covers each one, by the name that the
@@ -274,6 +275,39 @@ The second review's cases are listed below.
        synchronizer high, and then acts on the synchronized request level.
      - Bench test ``resets``, core reset while VDD_SW is off with the request
        high (passed once).
+   * - R2-5
+     - A younger load issues in the same cycle as an older store to the same
+       address is taken on a drain port. The store has left the SQ and the
+       cache has not yet got it, so neither serves it to the load.
+     - High
+     - No change to the block. The case falls under the drain rule of the
+       interface specification (Store pipes and drain): a load that returns
+       neither hit nor replay must read cache data that holds every store
+       taken on a drain port in the cycle of the load's issue or earlier, so
+       the cache answers for the store.
+     - Directed bench test ``drain_race``: planned.
+   * - R2-6
+     - A control reset asserted near a ``ctl_clk`` edge is taken at that edge
+       by some ``ctl_clk`` flops and not by others, because the reset
+       synchronizers assert asynchronously and their assertion is untimed. A
+       disable-array or threshold write over AXI4-Lite can then reach the
+       core with its request set and its address or data cleared. A core
+       reset does the same to the core side of an access.
+     - High
+     - Each reset is asserted as well as released through its two-stage
+       synchronizer, so its domain takes it at one edge over timed paths.
+       Until the synchronized reset acts, the pin itself masks its own
+       domain's valid inputs and handshake outputs, and for the core closes
+       the clamps and raises ``pwr_sw_ack``. The AXI4-Lite channel flags take
+       the pin while their address and data registers do not, and the
+       other domain sees the reset only through the synchronized reset.
+     - Bench tests ``resets`` and ``power`` and the four-state reset and
+       power-off runs on the RTL of commit 569cb57 (passed once). Bench test
+       ``reset_phases``:
+       each reset alone, asserted at each phase of the other clock while
+       AXI4-Lite writes to the disable array and thresholds are in flight, in
+       mid-traffic, and an access in the first cycle after each reset ends
+       (planned).
 
 Changes after the plan
 ======================

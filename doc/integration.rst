@@ -77,11 +77,15 @@ equals the core clock, so no memory clock enters the block.
 Resets
 ======
 
-``core_rst_n`` and ``ctl_rst_n`` are active low, asserted asynchronously and
-released synchronously inside the block. Each acts on its own clock domain
-alone, and they may be asserted and released in any order. At power-on both
-are asserted while the clocks start, and each is released once its clock
-runs.
+``core_rst_n`` and ``ctl_rst_n`` are active low and may change at any time.
+Inside the block each is asserted and released through a synchronizer on its
+own clock, and the pin masks its domain's handshakes until the synchronized
+reset has acted, so each pin must be held low over three rising edges of its
+clock at least. Each acts on its own clock domain alone, and they may be
+asserted and released in any order. At power-on both are asserted while the
+clocks start, and each is released once its clock runs. The partition's
+clamps are closed and ``pwr_sw_ack`` is high from the assertion of
+``core_rst_n``, before any clock edge.
 
 After ``core_rst_n`` is released the fault log writes zero to its records
 for 128 cycles, and ``disp_ready`` rises only once this is done. The

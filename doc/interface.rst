@@ -23,7 +23,9 @@ high. Per-item fields are packed flat, item ``k`` at bits
 The budget of a port is its input or output delay outside the block, counted
 from the mean clock arrival at the registers, at an abutting receiver. Every
 output is driven from a register or from a gate of registers, and no path
-runs from an input to an output without passing a register.
+runs from an input to an output without passing a register. The reset pins
+are the one exception, since they also gate their domain's handshake
+outputs (`Resets`_).
 
 Clocks and resets
 =================
@@ -37,10 +39,12 @@ Port            Dir  Bits  Meaning
 ``ctl_clk``     in   1     AXI4-Lite clock, 1,666.667 ps, divided from
                            ``core_clk`` by the chip with its rising edges on
                            ``core_clk`` rising edges
-``core_rst_n``  in   1     Core reset, asserted low asynchronously, released
-                           through a two-stage synchronizer on ``core_clk``
-``ctl_rst_n``   in   1     Control reset, asserted low asynchronously, released
-                           through a two-stage synchronizer on ``ctl_clk``
+``core_rst_n``  in   1     Core reset, active low and asynchronous at the pin,
+                           asserted and released on ``core_clk`` through a
+                           two-stage synchronizer
+``ctl_rst_n``   in   1     Control reset, active low and asynchronous at the
+                           pin, asserted and released on ``ctl_clk`` through
+                           a two-stage synchronizer
 ==============  ===  ====  =======================================================
 
 In scan shift both clocks run at 10 ns. The effect of each reset is given in
@@ -359,7 +363,8 @@ upper rows are seen idle, which takes at least four cycles and as long as the
 oldest upper micro-op takes to commit. It falls 22 cycles after the controller
 sees the request low, which is two to three cycles after the pin falls, so
 about 25 cycles after the pin. The steps are given in the specification (Power
-intent and modes). ``pwr_sw_ack`` is driven from a register on ``core_clk``.
+intent and modes). ``pwr_sw_ack`` is driven from a register on ``core_clk``,
+and ``core_rst_n`` holds it high from its assertion (`Resets`_).
 Both paths are timed with a maximum delay.
 
 Test
@@ -389,13 +394,47 @@ its ports accepts a transfer and none of its outputs offers a new one. A
 domain is in reset from the assertion of its reset pin until the second rising
 edge of its clock after the pin is released.
 
+Each pin is sampled by a two-stage synchronizer on its own clock, and the
+domain's registers see only the synchronized reset, which changes just after
+a rising edge. Counting the first rising edge that samples the pin low as
+edge 1, the synchronized reset is high from edge 2 and the domain's
+registers take their reset values at edge 3. Counting the first rising edge
+that samples the pin high as edge 1, the synchronized reset falls after
+edge 2, and edge 3 is the first at which the registers leave their reset
+values. A pin that changes at a falling edge, as the testbench drives it, is
+sampled at the next rising edge. A change within the setup and hold window
+of the first stage may be sampled one edge later.
+
+Through edges 1 to 3 of the assertion the pin itself holds its domain's
+ports, so that the rule above holds from the pin's assertion. The pin and
+the synchronized reset together hold the items listed below, from the
+pin's assertion until the synchronized reset falls.
+
+==============  ==================================================================
+Pin             Held
+==============  ==================================================================
+``core_rst_n``  ``disp_valid``, ``wb_valid``, ``ld_valid``, ``ld_done_valid``
+                and ``st_valid`` are ignored. ``disp_ready``, ``cmt_valid``,
+                ``cmt_exc_valid``, ``cmt_uncorrectable``, ``ld_fwd_valid``,
+                ``ld_fwd_hit``, ``ld_fwd_replay`` and ``st_drain_valid`` are
+                low. ``pwr_sw_ack`` is high and the partition's clamps are
+                closed.
+``ctl_rst_n``   ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``
+                and ``axi_rvalid`` are low.
+==============  ==================================================================
+
+A pin must be sampled low at two rising edges at least, so that the
+synchronized reset is high before the pin is released. An asynchronous
+source holds it over three edges, because the first can miss it.
+
 The effect of a core reset alone (``core_rst_n`` low, ``ctl_rst_n`` high) is
-listed below.
+listed below. Edges are ``core_clk`` edges counted as above.
 
 ========================  ====================================================
 Item                      State during and after core reset
 ========================  ====================================================
-ROB, LQ, SQ               Empty. Committed stores not yet drained are lost.
+ROB, LQ, SQ               Empty from edge 3. Committed stores not yet drained
+                          are lost.
 ``disp_ready``            Low until the fault log has written zero to all
                           256 words, 128 cycles after release
 ``cmt_*`` outputs         ``cmt_valid`` and ``cmt_exc_valid`` low,
@@ -404,27 +443,32 @@ ROB, LQ, SQ               Empty. Committed stores not yet drained are lost.
 ``st_drain_valid``        Low. Stores executed in reset are dropped.
 Set ports                 Ignored
 Fault records             Written to zero after release
-Disable bits              Cleared
-Timestamp, LAST_FAULT,    Zero
+Disable bits              Cleared at edge 3
+Timestamp, LAST_FAULT,    Zero from edge 3
 FAULT_COUNT
-BIST results              Cleared, BIST stopped
-Power control             Isolated: clamps closed, partition in reset,
-                          ``pwr_sw_ack`` high. After release a low request
-                          starts a power-up.
+BIST results              Cleared and BIST stopped at edge 3
+Power control             Isolated: the clamps close and ``pwr_sw_ack`` rises
+                          at the pin's assertion. At edge 3 the partition
+                          reset asserts and its clock stops, with the clamps
+                          and ``pwr_sw_ack`` kept so. After release a low
+                          request starts a power-up.
 AXI4-Lite                 The readies fall at the first ``ctl_clk`` edge after
-                          the reset asserts, because the reset reaches them
-                          through a ``ctl_clk`` register, and no new response
-                          is raised. A transfer taken at that edge is held and
-                          performed after the reset ends. A response already
-                          offered stays until it is taken, as AXI requires.
-                          An access that has not yet acted on the core domain
-                          waits, and one that has acted is answered after the
-                          reset ends.
+                          the pin asserts, because the pin reaches them
+                          through a ``ctl_clk`` register. At later edges no
+                          access starts and no new response is raised. A
+                          transfer taken at that edge is held and performed
+                          after the reset ends. A response already offered
+                          stays until it is taken, as AXI requires. An
+                          access that has not yet acted on the core domain
+                          waits. One that has acted, at the latest at edge
+                          2, acted there once and is answered, at the latest
+                          after the reset ends. A disable write that acts at
+                          edge 3 is overridden by the reset.
 Registers on ctl_clk      Kept, injection included
 ========================  ====================================================
 
 The effect of a control reset alone (``ctl_rst_n`` low, ``core_rst_n`` high)
-is listed below.
+is listed below. Edges are ``ctl_clk`` edges counted as above.
 
 ========================  ====================================================
 Item                      State during and after control reset
@@ -432,12 +476,18 @@ Item                      State during and after control reset
 AXI4-Lite                 Idle. A transfer in progress is dropped without a
                           response, and the level handshake with the core
                           domain returns to idle. No ready or valid output is
-                          high.
-Registers on ctl_clk      Reset values (thresholds, sweep period, tick
-                          divider, injection disarmed)
+                          high from the pin's assertion. An access whose
+                          request to the core domain was raised at edge 1 or
+                          earlier acts there exactly once, with its whole
+                          address and data. On an idle port that is a write
+                          whose address and data were both accepted before
+                          edge 1. A later access never acts on the core
+                          domain.
+Registers on ctl_clk      Reset values at edge 3 (thresholds, sweep period,
+                          tick divider, injection disarmed)
 Core domain               Runs on, using the reset values of the thresholds
-                          from the first cycle of reset. Disable bits, fault
-                          records and BIST results are kept.
+                          from edge 3. Disable bits, fault records and BIST
+                          results are kept.
 ========================  ====================================================
 
 After either reset ends, a transfer can be accepted in the first cycle in

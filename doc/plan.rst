@@ -481,14 +481,30 @@ domain into the ``core_clk`` domain is a level held until the core domain
 answers with a level, so each request is acted on once whatever the phase of
 the two clocks.
 
-``core_rst_n`` and ``ctl_rst_n`` are asserted asynchronously and released
-through a ``reset_sync`` in their own domain. Every functional flop takes the
+``core_rst_n`` and ``ctl_rst_n`` are asynchronous at the pins. Each is the
+data input of a two-stage ``reset_sync`` in its own domain, so its
+synchronized reset is asserted and released two edges after the pin and
+changes only just after an edge of its clock. Every functional flop takes the
 synchronized reset of its domain as a synchronous reset, so every flop has a
-scan twin. Only the reset synchronizers and the power-request synchronizer use
-flops with an asynchronous reset. Each reset acts on its own domain alone,
-and no port accepts a transfer while the logic behind it is in reset. The
-observable effect of each reset is given in the interface specification
-(Resets).
+scan twin, and the whole domain takes the reset at one edge over paths timed
+like any other. The synchronizer stages are the kit's flop with set and reset
+tied off, which the scan swap leaves out of the chains. Only the
+power-request synchronizer uses an asynchronous reset, taken from the
+synchronized core reset. In test the pins bypass their synchronizers.
+
+The registers take the reset at the third edge after the pin's assertion, so
+the pin holds its domain's handshakes in the meantime. Each pin, together
+with its synchronized reset, masks the valid inputs and the handshake
+outputs of its own domain from its assertion until that reset ends. The core
+pin also closes the partition's clamps and raises ``pwr_sw_ack``, and reaches
+the AXI4-Lite readies through one ``ctl_clk`` register. A transfer torn at the
+edge of the pin's assertion is seen only by its own domain and by a partner
+that shares its reset, and every register that took it is reset two edges
+later. The other domain sees a reset only through the synchronized reset, on
+a timed path, so a request between the domains is whole whenever it is seen.
+Each reset acts on its own domain alone, and no port accepts a transfer
+while the logic behind it is in reset. The observable effect of each reset,
+edge by edge, is given in the interface specification (Resets).
 
 The partition clock is ``core_clk`` through a ``clock_gate`` in the top,
 enabled by ``power_ctl``. The partition reset is a synchronous reset driven by

@@ -62,7 +62,8 @@
       "tests/cases/fault_classes.hex",
       "tests/cases/sweep_classes.hex",
       "tests/cases/forward_cases.hex",
-      "tests/cases/mbist_classes.hex"
+      "tests/cases/mbist_classes.hex",
+      "tests/cases/reset_classes.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 12,
@@ -76,7 +77,9 @@
       "+test=resets",
       "+test=flush",
       "+test=registers",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=reset_phases",
+      "+test=drain_race"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2218,6 +2218,7 @@ module shehnai_rob_tb;
   end
 
   `include "shehnai_rob_tb_tests.svh"
+  `include "shehnai_rob_tb_resets.svh"
 
   // ==========================================================================
   // Main
@@ -2304,6 +2305,8 @@ module shehnai_rob_tb;
       "flush":      bench::run_flush();
       "registers":  bench::run_registers();
       "mbist":      bench::run_mbist();
+      "reset_phases": phase_runs::run_reset_phases();
+      "drain_race": phase_runs::run_drain_race();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

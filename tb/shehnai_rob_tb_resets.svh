@@ -33,6 +33,7 @@
   int          watch_core_edges = 0;
   int          watch_ctl_edges  = 0;
   int          core_low_edges   = 0;
+  int          ctl_low_edges    = 0;
   real         core_edge_time   = 0.0;
   real         core_fall_offset = 0.0;
   // cycle of the first disp_ready after the last core reset
@@ -83,8 +84,10 @@
     core_end_ctl   = -1;
   end
 
-  always @(negedge ctl_rst_n)
-    ctl_rel = 0;
+  always @(negedge ctl_rst_n) begin
+    ctl_rel       = 0;
+    ctl_low_edges = 0;
+  end
 
   function automatic string edge_note();
     if (!core_rst_n)
@@ -134,8 +137,9 @@
     if (ctl_in) begin
       watch_ctl_edges++;
       if (s_awready || s_wready || s_arready || s_bvalid || s_rvalid)
-        fail($sformatf("AXI output high at a ctl_clk edge in control reset (ready %b%b%b, valid %b%b)",
-                       s_awready, s_wready, s_arready, s_bvalid, s_rvalid));
+        fail($sformatf("AXI output high at a ctl_clk edge in control reset (ready %b%b%b, valid %b%b), ctl_clk edge %0d after the pin %s",
+                       s_awready, s_wready, s_arready, s_bvalid, s_rvalid, ctl_rst_n ? ctl_rel + 1 : ctl_low_edges + 1,
+                       ctl_rst_n ? "rose" : "fell"));
     end
     if (core_axi && (s_awready || s_wready || s_arready))
       fail($sformatf("AXI ready high at ctl_clk edge %0d after a core reset asserted (ready %b%b%b)",
@@ -248,6 +252,8 @@
         if (core_end_ctl >= AXI_CORE_RISE)
           core_end_ctl = -1;
       end
+      if (!ctl_rst_n)
+        ctl_low_edges++;
       if (ctl_rst_n && ctl_rel >= 0) begin
         ctl_rel++;
         if (ctl_rel >= RELEASE_EDGES)

@@ -53,6 +53,7 @@
   "bench": {
     "top": "shehnai_rob_tb",
     "files": [
+      "tb/shehnai_rob_tb_faults_pkg.sv",
       "tb/shehnai_rob_tb.sv"
     ],
     "inc": [

@@ -23,6 +23,7 @@
   "bench": {
     "top": "shehnai_rob_tb",
     "files": [
+      "tb/shehnai_rob_tb_faults_pkg.sv",
       "rtl/models/fakeregfile_64x64.v",
       "rtl/models/fakeregfile_128x64.v",
       "rtl/shehnai_pkg.sv",

@@ -17,6 +17,12 @@ module fakeregfile_128x64 (
 
   integer word_index;
 
+  // Bench controls
+  // The testbench's fault package names this instance by its BIST_FAIL bit.
+  // With no fault entered, the model is the plain macro.
+  integer macro;
+  initial macro = shehnai_rob_tb_faults_pkg::macro_number($sformatf("%m"));
+
   // Write port, masked
   // An unknown enable or address spoils the whole array, so a four-state
   // simulation shows the fault instead of skipping the write.
@@ -26,7 +32,11 @@ module fakeregfile_128x64 (
         mem[word_index] <= 64'bx;
       end
     end else if (wen_in) begin
-      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+      if (shehnai_rob_tb_faults_pkg::fault_count == 0)
+        mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+      else
+        mem[waddr_in] <= shehnai_rob_tb_faults_pkg::stuck(macro, 1'b1, waddr_in,
+                           (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in));
     end
   end
 
@@ -35,7 +45,10 @@ module fakeregfile_128x64 (
     if (^ren_in === 1'bx || (ren_in && ^raddr_in === 1'bx)) begin
       rdata_out <= 64'bx;
     end else if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      if (shehnai_rob_tb_faults_pkg::fault_count == 0)
+        rdata_out <= mem[raddr_in];
+      else
+        rdata_out <= shehnai_rob_tb_faults_pkg::stuck(macro, 1'b0, raddr_in, mem[raddr_in]);
     end
   end
 

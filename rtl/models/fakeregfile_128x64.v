@@ -18,10 +18,30 @@ module fakeregfile_128x64 (
   integer word_index;
 
   // Bench controls
-  // The testbench's fault package names this instance by its BIST_FAIL bit.
-  // With no fault entered, the model is the plain macro.
+  // The testbench's fault package can stick bits of this instance, which it
+  // names by its BIST_FAIL bit. Yosys, which lists the state for the
+  // four-state checks, reads the plain macro.
+`ifdef SYNTHESIS
+  function automatic [63:0] stuck;
+    input         write_port;
+    input [6:0]  addr;
+    input [63:0] value;
+    stuck = value;
+  endfunction
+`else
   integer macro;
   initial macro = shehnai_rob_tb_faults_pkg::macro_number($sformatf("%m"));
+
+  function automatic [63:0] stuck;
+    input         write_port;
+    input [6:0]  addr;
+    input [63:0] value;
+    if (shehnai_rob_tb_faults_pkg::fault_count == 0)
+      stuck = value;
+    else
+      stuck = shehnai_rob_tb_faults_pkg::stuck(macro, write_port, addr, value);
+  endfunction
+`endif
 
   // Write port, masked
   // An unknown enable or address spoils the whole array, so a four-state
@@ -32,11 +52,7 @@ module fakeregfile_128x64 (
         mem[word_index] <= 64'bx;
       end
     end else if (wen_in) begin
-      if (shehnai_rob_tb_faults_pkg::fault_count == 0)
-        mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
-      else
-        mem[waddr_in] <= shehnai_rob_tb_faults_pkg::stuck(macro, 1'b1, waddr_in,
-                           (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in));
+      mem[waddr_in] <= stuck(1'b1, waddr_in, (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in));
     end
   end
 
@@ -45,10 +61,7 @@ module fakeregfile_128x64 (
     if (^ren_in === 1'bx || (ren_in && ^raddr_in === 1'bx)) begin
       rdata_out <= 64'bx;
     end else if (ren_in) begin
-      if (shehnai_rob_tb_faults_pkg::fault_count == 0)
-        rdata_out <= mem[raddr_in];
-      else
-        rdata_out <= shehnai_rob_tb_faults_pkg::stuck(macro, 1'b0, raddr_in, mem[raddr_in]);
+      rdata_out <= stuck(1'b0, raddr_in, mem[raddr_in]);
     end
   end
 

@@ -27,21 +27,48 @@ module fakeregfile_32x46 (
   integer           word;
 
   // Bench controls
-  // The testbench's fault package names this instance by its BIST_FAIL bit.
-  // With no fault entered and VDD_SW on, the model is the plain macro.
+  // The testbench's fault package can stick bits of this instance, which it
+  // names by its BIST_FAIL bit, and cut VDD_SW under the partition's macros.
+  // Yosys, which lists the state for the four-state checks, reads the plain
+  // macro.
+`ifdef SYNTHESIS
+  function automatic [45:0] stuck;
+    input         write_port;
+    input [4:0]  addr;
+    input [45:0] value;
+    stuck = value;
+  endfunction
+`else
   integer           macro;
   initial macro = shehnai_rob_tb_faults_pkg::macro_number($sformatf("%m"));
+
+  function automatic [45:0] stuck;
+    input         write_port;
+    input [4:0]  addr;
+    input [45:0] value;
+    if (shehnai_rob_tb_faults_pkg::fault_count == 0)
+      stuck = value;
+    else
+      stuck = 46'(shehnai_rob_tb_faults_pkg::stuck(macro, write_port, addr, 64'(value)));
+  endfunction
+
+  // Words lost at the cut, read data changing while the rail is off
+  always @(shehnai_rob_tb_faults_pkg::rail_cuts)
+    if (shehnai_rob_tb_faults_pkg::upper_macro(macro))
+      for (word = 0; word < 32; word = word + 1)
+        mem[word] <= 46'(shehnai_rob_tb_faults_pkg::noise());
+
+  always @(shehnai_rob_tb_faults_pkg::off_ticks)
+    if (shehnai_rob_tb_faults_pkg::upper_off && shehnai_rob_tb_faults_pkg::upper_macro(macro))
+      rdata_out <= 46'(shehnai_rob_tb_faults_pkg::noise());
+`endif
 
   // Masked write
   // An unknown enable or address spoils the whole array, as the real macro
   // gives no guarantee for it.
   always @(posedge wclk) begin
     if (wen_in === 1'b1 && ^waddr_in !== 1'bx) begin
-      if (shehnai_rob_tb_faults_pkg::fault_count == 0)
-        mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
-      else
-        mem[waddr_in] <= 46'(shehnai_rob_tb_faults_pkg::stuck(macro, 1'b1, waddr_in,
-                           64'((wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in))));
+      mem[waddr_in] <= stuck(1'b1, waddr_in, (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in));
     end
     else if (wen_in !== 1'b0) begin
       for (word = 0; word < 32; word = word + 1) begin
@@ -53,24 +80,11 @@ module fakeregfile_32x46 (
   // Read, held while the enable is low
   always @(posedge rclk) begin
     if (ren_in === 1'b1) begin
-      if (shehnai_rob_tb_faults_pkg::fault_count == 0)
-        rdata_out <= mem[raddr_in];
-      else
-        rdata_out <= 46'(shehnai_rob_tb_faults_pkg::stuck(macro, 1'b0, raddr_in, 64'(mem[raddr_in])));
+      rdata_out <= stuck(1'b0, raddr_in, mem[raddr_in]);
     end
     else if (ren_in !== 1'b0) begin
       rdata_out <= 46'bx;
     end
   end
-
-  // Switched rail cut
-  always @(shehnai_rob_tb_faults_pkg::rail_cuts)
-    if (shehnai_rob_tb_faults_pkg::upper_macro(macro))
-      for (word = 0; word < 32; word = word + 1)
-        mem[word] <= 46'(shehnai_rob_tb_faults_pkg::noise());
-
-  always @(shehnai_rob_tb_faults_pkg::off_ticks)
-    if (shehnai_rob_tb_faults_pkg::upper_off && shehnai_rob_tb_faults_pkg::upper_macro(macro))
-      rdata_out <= 46'(shehnai_rob_tb_faults_pkg::noise());
 
 endmodule

@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=flush",
       "+test=registers",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_faults"
     ]
   },
   "spec": "doc/plan.rst",

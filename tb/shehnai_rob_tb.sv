@@ -2294,6 +2294,7 @@ module shehnai_rob_tb;
     $display("[%s] seed %0d, core period %0.6f ns", test_name, seed, period_ns);
 
     case (test_name)
+      "mbist_faults": faults::run_mbist_faults();
       "workload":   bench::run_workload();
       "forwarding": bench::run_forwarding();
       "faults":     bench::run_faults();
@@ -2316,5 +2317,6 @@ module shehnai_rob_tb;
     finish_run();
   end
 
+  `include "shehnai_rob_tb_faults.svh"
 
 endmodule

@@ -16,6 +16,8 @@ module power_off_monitor;
   wire        ctl_rst_n     = shehnai_rob_tb.ctl_rst_n;
   wire        pwr_sw_ack    = shehnai_rob_tb.dut.pwr_sw_ack;
   wire        pwr_sw_req    = shehnai_rob_tb.pwr_sw_req;
+  wire        test_mode     = shehnai_rob_tb.test_mode;
+  wire [5:0]  upper_scan    = shehnai_rob_tb.dut.scan_out[5:0];
   wire [7:0]  cmt_valid     = shehnai_rob_tb.dut.cmt_valid;
   wire        cmt_exc_valid = shehnai_rob_tb.dut.cmt_exc_valid;
 
@@ -152,6 +154,14 @@ module power_off_monitor;
     leaks = clamp_leaks(8);
     if (leaks != 0) begin
       $error("XPROP: %0d closed clamps pass a value other than 0 at %0t", leaks, $time);
+      bad_cycles++;
+    end
+
+    // Judged from the pins, not from the clamp enable, so that an enable
+    // left open by its own logic is seen too.
+    if (forcing && test_mode === 1'b0 && upper_scan !== 6'b0) begin
+      $error("XPROP: scan_out[5:0] reads %b at %0t while VDD_SW may be off and test_mode is low", upper_scan,
+             $time);
       bad_cycles++;
     end
 

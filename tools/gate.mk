@@ -14,7 +14,7 @@ GATE_RUN      = $(GATE_SIM) sim -nospecify --seed $(GATE_SEED) --threads $(GATE_
 GATE_STATE    = python3 tb/gate/design_state.py
 GATE_VERDICT  = python3 tb/gate/verdict.py
 GATE_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-GATE_MODELS   = $(wildcard rtl/models/*.v)
+GATE_MODELS   = tb/shehnai_rob_tb_faults_pkg.sv $(wildcard rtl/models/*.v)
 
 # $(call gate_sim,LOG,ARGUMENTS): one run, its exit status at the log's end
 gate_sim = mkdir -p $(dir $(1)) && { $(GATE_RUN) $(2) > $(1) 2>&1; echo "simulation exit $$?" >> $(1); }
@@ -165,6 +165,9 @@ gate-bad-inputs: $(GATE_DIR)/cells/done $(GATE_DIR)/rtl/state.svh $(GATE_DIR)/ne
 	$(call gate_sim,$(GATE_BAD)/clamp_rtl.log,$(GATE_CELLS) $(GATE_RTL_SOURCES) $(GATE_BENCH_SOURCES) \
 	  +incdir+$(GATE_DIR)/rtl tb/gate/power_off_monitor.sv tests/cases/gate/clamp_forced_open.sv \
 	  $(GATE_XPROP) +test=power --top bad_input)
+	$(call gate_sim,$(GATE_BAD)/scan_clamp_rtl.log,$(GATE_CELLS) $(GATE_RTL_SOURCES) $(GATE_BENCH_SOURCES) \
+	  +incdir+$(GATE_DIR)/rtl tb/gate/power_off_monitor.sv tests/cases/gate/scan_clamp_open.sv \
+	  $(GATE_XPROP) +test=power --top bad_input)
 	$(call gate_sim,$(GATE_BAD)/clamp_netlist.log,$(GATE_CELLS) $(GATE_NETLIST_SOURCES) $(GATE_BENCH_SOURCES) \
 	  +incdir+$(GATE_DIR)/netlist tb/gate/power_off_monitor.sv tests/cases/gate/clamp_forced_open.sv \
 	  $(GATE_XPROP) +test=power --top bad_input)
@@ -191,6 +194,7 @@ gate-bad-inputs: $(GATE_DIR)/cells/done $(GATE_DIR)/rtl/state.svh $(GATE_DIR)/ne
 	  --top gate_scan_tb --top bad_input)
 	status=0; \
 	$(GATE_VERDICT) $(GATE_BAD)/clamp_rtl.log --fail XPROP --reason "closed clamp passes" || status=1; \
+	$(GATE_VERDICT) $(GATE_BAD)/scan_clamp_rtl.log --fail XPROP --reason "while VDD_SW may be off and test_mode is low" || status=1; \
 	$(GATE_VERDICT) $(GATE_BAD)/clamp_netlist.log --fail XPROP --reason "closed clamp passes" || status=1; \
 	$(GATE_VERDICT) $(GATE_BAD)/unclamped_netlist.log --fail XPROP --reason "always-on state items unknown" || status=1; \
 	$(GATE_VERDICT) $(GATE_BAD)/reset_rtl.log --fail RESETX --reason "unknown control output: pwr_sw_ack" || status=1; \

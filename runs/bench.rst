@@ -1,55 +1,75 @@
 .. ===========================================================================
-.. bench.rst   Testbench, mutant and coverage runs of 2e7aab7
+.. bench.rst   Testbench, mutant and coverage runs of 2e7aab7 and ec9f22c
 .. ===========================================================================
 
-Bench, mutants and coverage at 2e7aab7
-======================================
+Bench, mutants and coverage at 2e7aab7 and ec9f22c
+==================================================
 
 The self-checking bench drives the top through its ports alone and tests the
-partition where it stands, as ``shehnai_rob_tb.dut.u_upper``. The mutant,
-coverage and gate simulation runs were made on an export of commit 2e7aab7,
-whose RTL is the frozen RTL, at the default ``LQ_DEPTH`` of 36 and on two
-cores each. The bench runs of section 1 were made on 41df4e5, whose bench and
-RTL are those of 2e7aab7. The lock check reads N/A in an export, because no
-locked limits lie beside it, and is left to CI.
+partition where it stands, as ``shehnai_rob_tb.dut.u_upper``. The register
+file models take a bench package, ``shehnai_rob_tb_faults_pkg``, through
+which the bench cuts VDD_SW under the partition's macros and sticks bits of
+any macro. Sections 1 to 4 also give the runs of ec9f22c, which added both.
+The earlier mutant, coverage and gate simulation runs were made on an
+export of commit 2e7aab7, whose RTL is the frozen RTL, at the default
+``LQ_DEPTH`` of 36 and on two cores each. The lock check reads N/A in an
+export, because no locked limits lie beside it, and is left to CI. The runs
+of ec9f22c and the bench runs of section 1 were made in a working copy on
+four threads, where the lock check passed. The RTL under ``rtl/`` is that of
+2e7aab7 in all of them, the register file models aside.
 
 1. Bench at both levels
 -----------------------
 
-All ten runs pass at both levels.
+All ten runs pass at both levels, and so do the eleven of ec9f22c, whose
+bench is that of d99f10d. The runs below were made on four threads, at
+4545481 before the fault runs and at d99f10d after them.
 
 .. code-block:: text
 
-   signoff run signoff/shehnai_rob.toml --only lock,design,bench
-   PASS  design       14 of 14 items passed, 48 s
-   PASS  bench        14 of 14 items passed, 254 s
+   signoff run signoff/shehnai_rob.toml --only lock,design,bench -j 4   (4545481)
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        14 of 14 items passed, 116 s
    figures: bench_commit_per_cycle=4.8
 
-   signoff run signoff/rob_upper.toml --only lock,design,bench
-   PASS  design       14 of 14 items passed, 28 s
-   PASS  bench        13 of 13 items passed, 239 s
+   signoff run signoff/shehnai_rob.toml --only lock,design,bench -j 4   (d99f10d)
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        15 of 15 items passed, 103 s
+   figures: bench_commit_per_cycle=4.8
+
+   signoff run signoff/rob_upper.toml --only lock,design,bench -j 4     (4545481)
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        13 of 13 items passed, 95 s
+
+   signoff run signoff/rob_upper.toml --only lock,design,bench -j 4     (d99f10d)
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        14 of 14 items passed, 106 s
            note: tested through a level above, as shehnai_rob_tb.dut.u_upper
 
 The table gives the length of each run in core cycles and the exceptions it
 raised, as the bench printed them at its end.
 
-========== ======== ========== ========= ============== ========
-Run        Cycles   Commits    Exc.      Entry faults   Ordering
-========== ======== ========== ========= ============== ========
-workload      2,466     11,104         0              0        0
-forwarding   14,112      7,768       293              0      292
-faults        8,878     10,810        47             47        0
-sweep        17,438      1,298        11             11        0
-disable       7,020     11,582        51              0        0
-power        12,847     27,380       132              0        0
-resets        5,585     13,774        29              0        0
-flush        30,885     25,071     1,666              0        0
-registers     3,516      1,954         0              0        0
-mbist        10,993     12,857         2              2        0
-========== ======== ========== ========= ============== ========
+============ ======== ========== ========= ============== ========
+Run          Cycles   Commits    Exc.      Entry faults   Ordering
+============ ======== ========== ========= ============== ========
+workload        2,466     11,104         0              0        0
+forwarding     14,112      7,768       293              0      292
+faults          8,878     10,810        47             47        0
+sweep          17,438      1,298        11             11        0
+disable         7,020     11,582        51              0        0
+power          12,847     27,380       132              0        0
+resets          5,585     13,774        29              0        0
+flush          30,885     25,071     1,666              0        0
+registers       3,516      1,954         0              0        0
+mbist          10,993     12,857         2              2        0
+mbist_faults   19,958          0         0              0        0
+============ ======== ========== ========= ============== ========
 
-The ten runs took 8.4 s of simulation together, against the sign-off
-command's 40 s, and the top's bench check 254 s with its build.
+The first ten runs print the same figures at d99f10d as before. VDD_SW may
+be cut five times in the power run (4,581 cycles), twice in the mbist run
+(2,559), once in the resets run (1,455) and once in mbist_faults (1,907).
+The eleven runs took 9.5 s of simulation together (8.6 s for the ten
+before), against the sign-off command's 40 s.
 
 The workload commits 4.8 micro-ops a cycle against the specification's 8.0.
 The miss is listed in ``signoff/pending`` and explained in the load-queue
@@ -112,6 +132,33 @@ fails first.
        accepted, its last micro-op completing 40 cycles later
      - mbist
      - A BIST that starts without waiting for the ROB and LSQ to empty
+   * - A stuck bit in one register file of each kind, at its first or last
+       word or a middle one, on the read or the write port: BIST_FAIL holds
+       that macro's bit alone and BIST_NOT_RUN reads 0
+     - mbist_faults
+     - The clamp of upper payload macro 5's fail flag held closed (top
+       mutant 14), and a store-data compare that leaves out bit 63 (planted)
+   * - A stuck bit in all 24 register files at once, at the last word of
+       each, reads 0xFFFFFF
+     - mbist_faults
+     - A payload wrapper that never compares (partition mutants 94, 104 and
+       109)
+   * - In the half window, stuck bits in lower payload macro 4 and upper
+       payload macro 3: bit 4 alone of BIST_FAIL 7:0 and 23:16, and
+       BIST_NOT_RUN 0x00FF00
+     - mbist_faults
+     - Not seen to fail
+   * - While ``pwr_sw_req`` and ``pwr_sw_ack`` are both high, the partition's
+       register files lose their words and read new noise every cycle, and
+       ``scan_out[5:0]`` must read 0 with ``test_mode`` low
+     - power, mbist, resets, mbist_faults
+     - The partition's scan outputs tied high with the scan clamp enable
+       inverted (planted), as a stitched chain would show top mutant 18
+   * - Four-state: ``scan_out[5:0]`` reads 0 while the partition is forced
+       to X with ``test_mode`` low, judged at the pins
+     - power, in ``gate-xprop-rtl``
+     - Top mutant 18 applied by hand, and ``scan_clamp_open.sv`` in
+       ``gate-bad-inputs``
 
 The bench also judges no output before the first clock edge of the
 power-on reset. Gate simulation starts every flop at random, and the first
@@ -121,37 +168,65 @@ simulation at cycle 1 (``disp_ready high during core reset``).
 3. Mutants
 ----------
 
-The table compares the sign-off mutant runs before and after these changes.
-The draw is the sign-off command's default one at both levels.
+The table compares the sign-off mutant runs of three stages. The draw is
+the sign-off command's default one at both levels, and it did not move
+with the fault runs, whose mutants are the same numbers with the same
+changes.
 
-============================ ============================ ============================
-Draw                         Before                       After (2e7aab7)
-============================ ============================ ============================
-Top, all modules (85%)       26 of 30, 86.7%              27 of 30, 90.0%
-Top, control logic (70%)     18 of 20, 90.0%              20 of 20, 100%
-Partition, all modules       22 of 30, 73.3%              29 of 30, 96.7%
-Partition, control logic     14 of 20, 70.0%              15 of 20, 75.0%
-============================ ============================ ============================
+============================ ================ ================ ================
+Draw                         First            2e7aab7          ec9f22c
+============================ ================ ================ ================
+Top, all modules (85%)       26 of 30, 86.7%  27 of 30, 90.0%  28 of 30, 93.3%
+Top, control logic (70%)     18 of 20, 90.0%  20 of 20, 100%   20 of 20, 100%
+Partition, all modules       22 of 30, 73.3%  29 of 30, 96.7%  29 of 30, 96.7%
+Partition, control logic     14 of 20, 70.0%  15 of 20, 75.0%  18 of 20, 90.0%
+============================ ================ ================ ================
 
-The top's earlier run was made on 08d3aa3, and the partition's on the same
-commit in its first full sign-off run. Each count leaves out the mutants that
-the command proved equivalent (one at the top in both runs).
+The first runs were made on 08d3aa3, the top's alone and the partition's in
+its first full sign-off run. Each count leaves out the mutants that the
+command proved equivalent (one at the top in every run). The runs of
+ec9f22c were made on four threads, and those of 2e7aab7 on two.
 
 .. code-block:: text
 
-   signoff run signoff/shehnai_rob.toml --only mutants
+   signoff run signoff/shehnai_rob.toml --only mutants                    (2e7aab7)
    PASS  mutants      2 of 2 items passed, 920 s
      survivor 14 (all): rtl/iso_clamp.sv:15: u_power_ctl.state[3] stuck at 0 at pin B of u_iso.g_clamp[397].u_and
      survivor 18 (all): rtl/shehnai_rob.sv:553: ... test_mode inverted in 'iso_open | test_mode'
      survivor 30 (all): rtl/lsq_load_queue.sv:370: bit 4 of a constant inverted in 'shown[i] = list_q[i+s];'
 
-   signoff run signoff/rob_upper.toml --only mutants
+   signoff run signoff/rob_upper.toml --only mutants                      (2e7aab7)
    PASS  mutants      2 of 2 items passed, 322 s
      survivor 25 (all): rtl/rob_upper.sv:127: 'rst || flush' stuck at 0 as the condition of 'valid_q[r] <= '0;'
      survivors 94, 104, 106, 108, 109 (control): rtl/ram_rob_payload.sv, BIST range and read-range enables
 
-The survivors that remain change nothing that a port can show, for the
-reasons below.
+   signoff run signoff/shehnai_rob.toml --only lock,design,bench,mutants -j 4   (ec9f22c)
+   PASS  mutants      2 of 2 items passed, 408 s
+     all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+     control  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+     survivor 18 (all): rtl/shehnai_rob.sv:553: u_load_queue.g_entry[0].u_alloc_gate.test_mode inverted in
+       'iso_open | test_mode', in the logic of scan_clamp_open
+     survivor 30 (all): rtl/lsq_load_queue.sv:370: bit 4 of a constant inverted in 'shown[i] = list_q[i+s];',
+       in the logic of u_load_queue.shown (Yosys's $mux, pin A, bit 4 of 8)
+
+   signoff run signoff/rob_upper.toml --only lock,design,bench,mutants -j 4     (ec9f22c)
+   PASS  mutants      2 of 2 items passed, 168 s
+     all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+     control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+     survivor 25 (all): rtl/rob_upper.sv:127: 'rst || flush' stuck at 0 as the condition of 'valid_q[r] <= '0;',
+       in the logic of valid_q
+     survivor 106 (control): rtl/ram_rob_payload.sv:87: 'bist_active && bist_read' stuck at 1, in the logic of
+       g_macro[3].u_payload.read_in_range_q
+     survivor 108 (control): rtl/ram_rob_payload.sv:88: 'bist_active && bist_read' stuck at 1 as the condition of
+       'read_in_range_q <= bist_in_range;', in the logic of g_macro[4].u_payload.read_in_range_q
+
+The mbist_faults run caught top mutant 14 and partition mutants 94
+(``bist_in_range`` of upper payload macro 7 stuck at 0), 104 and 109 (the
+read-range register of upper payload macros 3 and 2 never loaded). The
+lock, design and bench checks of both runs passed as in section 1.
+
+The survivors that remain are listed below with the reason that no run of
+the sign-off bench catches them.
 
 .. list-table::
    :header-rows: 1
@@ -159,18 +234,17 @@ reasons below.
 
    * - Mutant
      - Change
-     - Reason no run can catch it
-   * - top 14
-     - The clamp of partition output bit 397 (BIST fail flag of upper payload
-       macro 5) held closed
-     - The flag rises only when a BIST compare of that macro fails. The
-       register file models never fail, and the bench may not reach inside
-       the design to break one.
+     - Reason no sign-off run catches it
    * - top 18
      - ``test_mode`` inverted in the partition's scan clamp enable
      - The partition's scan outputs are tied low in the RTL until the flow
        stitches the chains, so ``scan_out[5:0]`` reads 0 whatever the
-       enable.
+       enable. The bench may not drive them from inside the design, and the
+       mutant runs simulate the design flattened, where the bench could not
+       name them. The four-state partition-off check (``gate-xprop-rtl``)
+       forces them to X and fails on this mutant applied by hand
+       (``scan_out[5:0] reads xxxxxx ... while VDD_SW may be off and
+       test_mode is low``), but that check is not part of sign-off.
    * - top 30
      - Bit 4 of the default of an LQ offer position of 15 or lower
      - The offer takes a listed entry for each of the nine values 0 to 8 of
@@ -181,36 +255,49 @@ reasons below.
      - Commit reads a row's valid bits only while the row is allocated, and
        allocation writes all eight of them. A flush moves the head to the
        tail row, so a stale bit is rewritten before it can be read.
-   * - partition 94, 104, 109
-     - A payload wrapper's BIST range or read-range register held off
-     - The wrapper no longer compares. With fault-free models every compare
-       passes, so BIST reports a pass either way.
    * - partition 106, 108
      - The read-range register loaded in every cycle instead of on a BIST
        read
-     - A BIST address holds for the read and its compare, so the register
-       holds the same range when it is used.
+     - The BIST engine holds an address for the read and its compare, so the
+       register holds the same range when it is used. The stuck bit at word
+       31 of every register file, the last word of a payload macro before
+       the address leaves its range, was still found with each of these
+       mutants on.
 
 4. Coverage
 -----------
 
 Line and branch coverage is measured by the sign-off command's own coverage
-check over the ten runs.
+check, over the ten runs at 2e7aab7 and over the eleven at ec9f22c, where
+the stuck bits of mbist_faults reach the failing compare of every kind of
+wrapper.
 
 .. code-block:: text
 
-   signoff run signoff/rob_upper.toml --only coverage
+   signoff run signoff/rob_upper.toml --only coverage                     (2e7aab7)
    PASS  coverage     3 of 3 items passed, 273 s
      lines     96.774 % (at least 90), 60 of 62 covered
      branches  96.154 % (at least 90), 25 of 26 covered
 
-   signoff run signoff/shehnai_rob.toml --only coverage
+   signoff run signoff/rob_upper.toml --only coverage -j 4                (ec9f22c)
+   PASS  coverage     3 of 3 items passed, 100 s
+     lines     100 % (at least 90), 62 of 62 covered
+     branches  100 % (at least 90), 26 of 26 covered
+
+   signoff run signoff/shehnai_rob.toml --only coverage                   (2e7aab7)
    PASS  coverage     3 of 3 items passed, 324 s
      lines     99.212 % (at least 90), 2014 of 2030 covered
      branches  98.721 % (at least 90), 772 of 782 covered
      note: 3 points in constant functions, or in code that constants switch off, are not counted
 
-The points that the runs do not reach are listed below with the reason.
+   signoff run signoff/shehnai_rob.toml --only coverage -j 4              (ec9f22c)
+   PASS  coverage     3 of 3 items passed, 171 s
+     lines     99.507 % (at least 90), 2020 of 2030 covered
+     branches  99.105 % (at least 90), 775 of 782 covered
+     note: 3 points in constant functions, or in code that constants switch off, are not counted
+
+The points that the runs of ec9f22c do not reach are listed below with
+the reason.
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +314,6 @@ The points that the runs do not reach are listed below with the reason.
    * - ``lsq_load_queue.sv`` 133 and 135
      - The empty result of ``span()``. The free region runs from the tail to
        the head one lap on, and the tail never passes that point.
-   * - ``ram_fault_log.sv`` 73, ``ram_rob_payload.sv`` 93,
-       ``ram_store_data.sv`` 80
-     - A failing BIST compare, which needs a faulty macro. The register file
-       models have none.
 
 5. Gate simulation of the partition
 -----------------------------------
@@ -249,15 +332,45 @@ of 20:23 UTC.
 6. Not run or not covered
 -------------------------
 
-- No run makes a BIST compare fail, so the fail flags of all 24 wrappers and
-  their path through the clamps are untested in RTL simulation. A test needs
-  a faulty macro, which only a gate-level run with a changed model can give.
-- The scan clamps and chains are not exercised, because the RTL ties the
+- The specification gives no register for a failing address or a read
+  range. BIST reports BIST_FAIL and BIST_NOT_RUN alone, so mbist_faults
+  checks the address range only through the words at which it places its
+  stuck bits (the first, a middle and the last word of a macro's depth).
+- The specification does not say what BIST_FAIL bits 15:8 read after a run
+  started with VDD_SW off, so mbist_faults leaves them unjudged there.
+- In the sign-off bench the rail cut reaches only the partition's register
+  files, whose read data leave the partition as its payload output. Its
+  head status, BIST fail flags and scan outputs come from its flops or ties,
+  which the bench may not drive. In a probe on a scratch copy with every
+  partition clamp held open (the enable of ``u_iso`` tied high) the power,
+  mbist and resets runs still passed, because commit reads the upper payload
+  only for rows 32 to 63. A clamp held open is therefore found only by the
+  four-state partition-off check, which is not part of sign-off.
+- While the partition is off, the specification fixes ``scan_out[5:0]`` at
+  0 (test mode low) and says nothing of ``scan_out[39:6]``, which show the
+  top's chains once they are stitched, or of data outputs whose valid bit
+  is low. Only ``scan_out[5:0]`` is checked for a fixed value.
+- Single stuck bits are tried in 8 of the 24 register files (lower payload
+  2 and 6, upper payload 5 and 7, store data 0/0 and 1/2, both fault-log
+  macros). The other 16 are seen to flag a fault only in the run with all
+  24 stuck at once, so a fail flag reported on another macro's bit is not
+  ruled out for them in the sign-off bench. The four-state BIST bench of the
+  gate simulations sticks each of the 24 alone.
+- The gate simulation of mbist_faults and of the rail cut was not run. The
+  model finds its macro from its instance path, and the instance names of
+  the finished netlists of both levels were read to match, but no netlist
+  was simulated.
+- Of the four-state checks, ``gate-xprop-rtl`` was run (all three runs
+  pass, with the figures of the gate README) and the new bad input
+  ``scan_clamp_open.sv`` alone. The netlist runs and the rest of
+  ``gate-bad-inputs`` were not rerun.
+- The scan chains are not exercised in RTL, because the RTL ties the
   partition's scan outputs low until the flow stitches them.
 - The top's gate simulation was not run. The flush run now takes about
   31,000 core cycles, which may be long for a netlist of the top.
 - The exception and ordering sweeps cover rows 32 to 63 alone. The lower
   rows' set decode is reached by the random traffic of the runs only.
 - Each run uses seed 1. Other seeds were not run.
-- The mutant runs took 920 s at the top and 322 s at the partition on two
-  cores, so the bench and mutants together exceed ten minutes there.
+- The mutant runs took 408 s at the top and 168 s at the partition on four
+  threads (920 s and 322 s on two before), so the bench and mutants
+  together still exceed ten minutes at the top.

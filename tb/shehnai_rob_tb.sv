@@ -2295,6 +2295,7 @@ module shehnai_rob_tb;
     $display("[%s] seed %0d, core period %0.6f ns", test_name, seed, period_ns);
 
     case (test_name)
+      "mbist_faults": faults::run_mbist_faults();
       "workload":   bench::run_workload();
       "forwarding": bench::run_forwarding();
       "faults":     bench::run_faults();
@@ -2304,7 +2305,10 @@ module shehnai_rob_tb;
       "resets":     bench::run_resets();
       "flush":      bench::run_flush();
       "registers":  bench::run_registers();
-      "mbist":      bench::run_mbist();
+      "mbist": begin
+        bench::run_mbist();
+        faults::run_mbist_faults();
+      end
       "reset_phases": phase_runs::run_reset_phases();
       "drain_race": phase_runs::run_drain_race();
       default:      fail($sformatf("unknown test %s", test_name));
@@ -2319,5 +2323,6 @@ module shehnai_rob_tb;
     finish_run();
   end
 
+  `include "shehnai_rob_tb_faults.svh"
 
 endmodule

@@ -49,7 +49,8 @@ check-early:
 # ----------------------------------------------------------------------------
 check-floorplan:
 	python3 scripts/check_floorplan.py rob_upper $(PLACED_rob_upper)
-	python3 scripts/check_floorplan.py shehnai_rob $(PLACED_shehnai_rob) --lef $(BUILD)/flow/rob_upper/views/rob_upper.lef
+	python3 scripts/check_floorplan.py shehnai_rob $(PLACED_shehnai_rob) --lef $(BUILD)/flow/rob_upper/views/rob_upper.lef \
+	  --synth $(BUILD)/flow/shehnai_rob/synth/shehnai_rob.v $(BUILD)/flow/rob_upper/synth/rob_upper.v
 
 # ----------------------------------------------------------------------------
 # Routed levels

@@ -14,12 +14,17 @@ set KEEP_NETS     {}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The partition fills the rob_upper region of the top exactly, and its core is
-# its die, so that its origin lands on the top's placement and track grid.
-# Sizes are in microns on the 1.728 by 8.64 um grid of the floorplan.
-set DIE_OUTLINE   {0 0 25.92 0 25.92 129.6 0 129.6}
+# The partition's core is its die, so that its origin lands on the top's
+# placement and track grid. Sizes are in microns on the 1.728 by 8.64 um
+# grid of the floorplan. The height is the least on the grid that holds
+# three VDD_SW bump pads of 16 um at the 50 um pitch, and leaves the control
+# region its room above the partition in the top's 62% outline. The width
+# is set by routing, not by the cells, which fill the rectangle to 54%: at
+# 24.192 and 25.92 um the strip between the east macro column and the pins
+# overflowed or left hundreds of router markers (runs UR27 to UR29).
+set DIE_OUTLINE   {0 0 27.648 0 27.648 120.96 0 120.96}
 set CORE_MARGIN   {0 0 0 0}
-set CORE_OUTLINE  {0 0 25.92 0 25.92 129.6 0 129.6}
+set CORE_OUTLINE  {0 0 27.648 0 27.648 120.96 0 120.96}
 set REGIONS       {}
 set BLOCK_PLACEMENT {}
 
@@ -28,15 +33,15 @@ set BLOCK_PLACEMENT {}
 # ----------------------------------------------------------------------------
 # Two columns of four payload macros at the west edge, slot columns 0 to 3
 # and 4 to 7 in name order, pins facing east to the partition's logic and
-# pins. They stand level with the pins (y = 60.48 um and up), so that the 736
+# pins. They stand level with the pins (y = 49.68 um and up), so that the 736
 # payload pins run straight across to them, and the status logic takes the
 # rows below. The channel between the columns carries the west column's pins
 # over the east column on M5 and up. Each entry: master, first and last
 # macro in name order, lower-left corner, steps and orientations taken in
 # turn.
 set MACRO_COLUMNS {
-  {fakeregfile_32x46 0 3 {0.0   53.46} {{0 19.44}} {MY}}
-  {fakeregfile_32x46 4 7 {9.504 53.46} {{0 19.44}} {MY}}
+  {fakeregfile_32x46 0 3 {0.0   44.82} {{0 19.44}} {MY}}
+  {fakeregfile_32x46 4 7 {9.504 44.82} {{0 19.44}} {MY}}
 }
 
 # The halo in x lets the rows beside a macro column reach the core's nearest
@@ -48,10 +53,11 @@ set MACRO_HALO    {0.756 0.54}
 # Pins
 # ----------------------------------------------------------------------------
 # Every pin lies on the east edge facing the ROB region, between the ROB and
-# LSQ boundary and the control region. The range ends 4.32 um short of the
-# north-east corner, where the top's wires from the last pins turn north.
+# LSQ boundary and the control region. The range moves with the macros and
+# ends 6.48 um short of the north-east corner, where the top's wires from
+# the last pins turn north and the control region's nets turn east.
 set PIN_GROUPS {
-  {{*} {{east 25.92 60.48 125.28}}}
+  {{*} {{east 27.648 51.84 116.64}}}
 }
 
 # ----------------------------------------------------------------------------
@@ -66,13 +72,17 @@ set BLOCK_SUPPLIES       {}
 set BLOCK_GRIDS          {}
 set GRID_PIN_LAYERS      {M7}
 
-# Straps: layer, width, spacing, pitch, offset from the core's origin. The
-# M7 pitch is half the macro columns' step of 9.504 um, so that a pair of
-# M7 straps, which are the partition's pins, stands over the middle of each
-# register file. Every 10.8 um the west column's macros drew their current
-# along 5 um of M6 from one strap at their west edge.
+# Straps: layer, width, spacing, pitch, offset from the core's origin and,
+# where given, how many. The M7 pitch is half the macro columns' step of
+# 9.504 um, so that a pair of M7 straps, which are the partition's pins,
+# stands over the middle of each register file. Every 10.8 um the west
+# column's macros drew their current along 5 um of M6 from one strap at
+# their west edge. A sixth M5 pair would stand 0.35 um from the pins on the
+# east edge, and its vias' M4 pads left 432 router markers against them, so
+# the M5 straps stop at five, the last at 21.9 um. Moved 0.24 um east
+# instead, they left 3,290 markers over the east macro column.
 set CORE_STRAPS {
-  {M5 0.120 0.072  5.400 0.300}
+  {M5 0.120 0.072  5.400 0.300 5}
   {M6 0.288 0.096  5.400 0.513}
   {M7 0.544 0.160  4.752 2.416}
 }
@@ -101,10 +111,11 @@ set MACRO_CONNECTS {
 }
 
 # Three VDD_SW bumps on the partition's centre line, and ground between them
+# where the top's VSS bumps stand
 set BUMP_PITCH  50.0
 set BUMP_ARRAYS {
-  {VDD_SW 12.96 14.8 {{0 0 25.92 129.6}}}
-  {VSS    12.96 39.8 {{0 0 25.92 129.6}}}
+  {VDD_SW 13.824 10.48 {{0 0 27.648 120.96}}}
+  {VSS    9      35    {{0 0 27.648 120.96}}}
 }
 
 # ----------------------------------------------------------------------------

@@ -19,50 +19,62 @@ set KEEP_NETS     {u_iso.*/A u_clamp_scan.*/A}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# An L of 255.744 by 159.84 um (1.6:1) with its northeast quarter notched. The
-# core lies 3.456 um inside the die at east and west and 2.16 um at north and
-# south, and is 18 steps of the floorplan grid high (155.52 um) and 144 wide
-# (248.832 um), which puts the trial synthesis at 62% of it. Core and regions
-# are given from the core's origin, on the 1.728 by 8.64 um grid.
-set DIE_OUTLINE {
-  0       0
-  255.744 0
-  255.744 82.08
-  131.328 82.08
-  131.328 159.84
-  0       159.84
-}
-set CORE_MARGIN  {2.16 2.16 3.456 3.456}
-set CORE_OUTLINE {
-  0       0
-  248.832 0
-  248.832 77.76
-  124.416 77.76
-  124.416 155.52
-  0       155.52
-}
+# Sizes in um, on the 1.728 by 8.64 um floorplan grid, in core coordinates
+# unless named die.
+proc um {value} { format %.3f $value }
 
-# Regions: name, boxes, units, and whether the region is fenced. rob_upper
-# itself fills x 0 to 25.92, y 0 to 129.6 as a placed partition. The clamps
-# are fenced at its east edge, where its pins are, so that every partition
-# output is clamped within a few microns of its pin. The ROB and LSQ boundary
-# west of the notch lies at 60.48 um, where the LSQ's share of the cells
-# fills its part as the ROB's fills its own.
-set REGIONS {
-  {control {{0 129.6 25.92 155.52}}
-           {u_ctl_regs.* u_power_ctl.* u_core_reset.* u_ctl_reset.* u_pwr_sync.*} plan}
-  {clamps  {{25.92 60.48 32.832 129.6}}
-           {u_iso.* u_clamp_scan.*} fence}
-  {rob     {{32.832 60.48 124.416 129.6} {25.92 129.6 124.416 155.52}}
-           {u_dispatch.* u_status.* u_row_pc.* u_commit.* u_fault_log.*} plan}
-  {lsq     {{25.92 0 124.416 60.48} {124.416 0 248.832 77.76}}
-           {u_load_queue.* u_store_queue.* u_store_data.* u_mbist.*} plan}
-}
+# An L whose core is the outline that 62% starting utilization gives for the
+# frozen netlists (make check-outline), 1.6:1 overall with its north-east
+# quarter notched. The core lies 3.456 um inside the die at east and west
+# and 2.16 um at north and south, the notch's edges included.
+set CORE_WIDTH   233.280
+set CORE_HEIGHT  146.880
+set NOTCH_X      117.504
+set NOTCH_Y       77.760
+set CORE_MARGIN  {2.16 2.16 3.456 3.456}
+
+set die_width  [um [expr {$CORE_WIDTH + 6.912}]]
+set die_height [um [expr {$CORE_HEIGHT + 4.32}]]
+set die_notch_x [um [expr {$NOTCH_X + 6.912}]]
+set die_notch_y [um [expr {$NOTCH_Y + 4.32}]]
+set DIE_OUTLINE [list \
+  0 0  $die_width 0  $die_width $die_notch_y  $die_notch_x $die_notch_y \
+  $die_notch_x $die_height  0 $die_height]
+set CORE_OUTLINE [list \
+  0 0  $CORE_WIDTH 0  $CORE_WIDTH $NOTCH_Y  $NOTCH_X $NOTCH_Y \
+  $NOTCH_X $CORE_HEIGHT  0 $CORE_HEIGHT]
+
+# The partition's rectangle at the south-west corner, sized by
+# config_rob_upper.tcl, and the control region above it.
+set PARTITION_WIDTH   27.648
+set PARTITION_HEIGHT 120.960
+
+# Regions: name, boxes, units, and whether the region is fenced. The clamps
+# are fenced at the partition's east edge, beside its pins, so that every
+# partition output is clamped within a few microns of its pin. The ROB and
+# LSQ boundary west of the notch lies where the LSQ's share of the cells
+# fills its part as the ROB's fills its own. The fence reaches below it, to
+# the grid line below the partition's lowest pin.
+set fence_east   [um [expr {$PARTITION_WIDTH + 6.912}]]
+set fence_low    [um [expr {$PARTITION_HEIGHT - 77.76}]]
+set LSQ_BOUNDARY 60.480
+set REGIONS [list \
+  [list control [list [list 0 $PARTITION_HEIGHT $PARTITION_WIDTH $CORE_HEIGHT]] \
+     {u_ctl_regs.* u_power_ctl.* u_core_reset.* u_ctl_reset.* u_pwr_sync.*} plan] \
+  [list clamps [list [list $PARTITION_WIDTH $fence_low $fence_east $PARTITION_HEIGHT]] \
+     {u_iso.* u_clamp_scan.*} fence] \
+  [list rob [list [list $fence_east $LSQ_BOUNDARY $NOTCH_X $CORE_HEIGHT] \
+                  [list $PARTITION_WIDTH $PARTITION_HEIGHT $fence_east $CORE_HEIGHT]] \
+     {u_dispatch.* u_status.* u_row_pc.* u_commit.* u_fault_log.*} plan] \
+  [list lsq [list [list $PARTITION_WIDTH 0 $NOTCH_X $fence_low] \
+                  [list $fence_east $fence_low $NOTCH_X $LSQ_BOUNDARY] \
+                  [list $NOTCH_X 0 $CORE_WIDTH $NOTCH_Y]] \
+     {u_load_queue.* u_store_queue.* u_store_data.* u_mbist.*} plan]]
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The partition fills the rob_upper region, its origin on the core's.
+# The partition fills its region, its origin on the core's.
 set BLOCK_PLACEMENT {
   {rob_upper {0 0} R0}
 }
@@ -74,43 +86,54 @@ set BLOCK_PLACEMENT {
 #
 # The eight lower payload macros stand in a row under the north edge of the
 # ROB region, between the dispatch and commit ports and the commit logic.
-# The first faces east, away from the partition's corner and the control
-# region, and shares its channel with the second.
+# The row starts 2.21 um east of the clamps' fence, so that the strip above
+# the fence stays open from the partition's corner to the north edge for the
+# clamps' outputs and the control region's nets. Every macro faces west, the
+# first onto that channel, at the widest step that keeps the last 2 um clear
+# of the notch. The logic on the first macro's pins lies west and south of
+# it, towards the partition, and a first macro that faced east was judged
+# against it by the floorplan check.
 # The two fault-log macros stand at the south-east corner of the ROB region,
 # below the writeback pins and next to the LSQ, whose faults they log too.
 # The six store-data macros stand on the south edge under the notch, next to
 # the load and store pipes' pins. Store pipe 0's three face east and store
 # pipe 1's three face west, so that each trio faces the forwarding and drain
-# logic between them, which the two share in a channel twice as wide.
+# logic between them, which the two share in a wider channel.
 #
 # Pins must keep off the M5 track nearest their outer edge. An unmirrored
 # macro stands 0.006 um east of an M5 track, a mirrored 32x46 0.012 um and a
-# mirrored 64x64 0.036 um, and steps of 0.432 um keep that and the 0.054 um
-# sites. A mirrored 128x64 is never used: its M4 supply stripes stop 0.048 um
-# short of its pin edge, and one such macro left 322 router markers there.
-set MACRO_COLUMNS {
-  {fakeregfile_32x46  0 0 { 27.324 137.70} {{0 0}}      {MY}}
-  {fakeregfile_32x46  1 7 { 41.094 137.70} {{12.528 0}} {R0}}
-  {fakeregfile_128x64 0 1 { 97.254  62.10} {{17.712 0}} {R0}}
-  {fakeregfile_64x64  0 2 {123.012   5.94} {{20.736 0}} {MY}}
-  {fakeregfile_64x64  3 5 {197.910   5.94} {{20.736 0}} {R0}}
-}
+# mirrored 64x64 0.036 um, and offsets and steps in whole multiples of
+# 0.432 um keep that and the 0.054 um sites. A mirrored 128x64 is never
+# used: its M4 supply stripes stop 0.048 um short of its pin edge, and one
+# such macro left 322 router markers there.
+proc steps_of {length} { expr {floor($length / 0.432 + 1e-6) * 0.432} }
+
+set payload_first  [um [expr {$fence_east + 2.214}]]
+set payload_step   [um [steps_of [expr {($NOTCH_X - 2.0 - 6.080 - $payload_first) / 7}]]]
+set payload_y      [um [expr {$CORE_HEIGHT - 17.820}]]
+set fault_log_x    [um [expr {$NOTCH_X - 27.162}]]
+set fault_log_y    [um [expr {$LSQ_BOUNDARY + 1.620}]]
+set store_step     [um [steps_of [expr {($CORE_WIDTH - $NOTCH_X) / 6}]]]
+set store_east     [um [expr {$NOTCH_X - 1.404}]]
+set store_west     [um [expr {$CORE_WIDTH - 9.450 - 2 * $store_step}]]
+set MACRO_COLUMNS [list \
+  [list fakeregfile_32x46  0 7 [list $payload_first $payload_y]  [list [list $payload_step 0]] {R0}] \
+  [list fakeregfile_128x64 0 1 [list $fault_log_x $fault_log_y]   {{17.712 0}} {R0}] \
+  [list fakeregfile_64x64  0 2 [list $store_east 5.94]            [list [list $store_step 0]] {MY}] \
+  [list fakeregfile_64x64  3 5 [list $store_west 5.94]            [list [list $store_step 0]] {R0}]]
 
 # The store-data macros stand 5.94 um above the core's south edge, so that
 # the port buffers of the load and store pipes' pins below them have rows of
 # their own below the macros and their wires tracks there on M2 to M6.
 
 # Boxes kept free of cells. The partition's north-east corner is where the
-# nets between the control region, the clamps and the commit logic turn,
-# and the router was left circling there between 5 and 35 markers on every
-# route and ECO of the final floorplan; the box frees its tracks from cell
-# pins. It starts above the partition's halo and holds no fixed cell. A box
-# of 3.9 by 3.2 um served until a new netlist put 163 cells within 8 um of
-# the corner, where 96 had stood, and the ECO circled there again, so it
-# spans the clamps' width and 6.5 um.
-set PLACEMENT_BLOCKAGES {
-  {25.92 130.14 32.832 136.62}
-}
+# nets between the control region, the clamps and the commit logic turn; the
+# box frees the tracks there from cell pins above the partition's halo. It
+# starts east of the halo, clear of the taps that the rows above the
+# partition have 25 um from their start.
+set PLACEMENT_BLOCKAGES [list \
+  [list [um [expr {$PARTITION_WIDTH + 1.08}]] [um [expr {$PARTITION_HEIGHT + 0.54}]] \
+        $fence_east [um [expr {$PARTITION_HEIGHT + 7.02}]]]]
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -120,16 +143,16 @@ set PLACEMENT_BLOCKAGES {
 # 2.16 um short of a corner of the die, where the pins of two edges would
 # meet. Writeback pins keep above the fault-log macros on the notch's west
 # edge.
-set PIN_GROUPS {
-  {{core_clk ctl_clk core_rst_n ctl_rst_n axi_* pwr_* scan_* test_*}
-   {{west 0 131.76 157.68}}}
-  {{cmt_* disp_*}
-   {{north 159.84 3.456 127.872}}}
-  {{wb_*}
-   {{east 131.328 100.0 155.52} {north 82.08 135.648 200.0}}}
-  {{ld_* st_*}
-   {{south 0 29.376 252.288}}}
-}
+set PIN_GROUPS [list \
+  [list {core_clk ctl_clk core_rst_n ctl_rst_n axi_* pwr_* scan_* test_*} \
+     [list [list west 0 [um [expr {$PARTITION_HEIGHT + 2.16}]] [um [expr {$die_height - 2.16}]]]]] \
+  [list {cmt_* disp_*} \
+     [list [list north $die_height 3.456 [um [expr {$die_notch_x - 3.456}]]]]] \
+  [list {wb_*} \
+     [list [list east $die_notch_x [um [expr {$fault_log_y + 33.6 + 4.32}]] [um [expr {$die_height - 4.32}]]] \
+           [list north $die_notch_y [um [expr {$die_notch_x + 4.32}]] [um [expr {$die_width - 55.744}]]]]] \
+  [list {ld_* st_*} \
+     [list [list south 0 [um [expr {$PARTITION_WIDTH + 3.456}]] [um [expr {$die_width - 3.456}]]]]]]
 
 # The router counts the notch as an obstruction, and a pin that touches it
 # breaks the end-of-line rule against it (192 markers in an earlier trial
@@ -179,14 +202,20 @@ set BLOCK_GRIDS {
    {{M7 M8 {}} {M8 M9 0.114}}}
 }
 
-# Bumps at a 50 um pitch for each rail, VSS halfway between those of VDD
+# Bumps at a 50 um pitch for each rail, VSS halfway between those of VDD. A
+# bump's 16 um pad must lie over its rail's straps, so the lattice is set
+# where the pads clear the notch: VDD from x = 34 and VSS from x = 9, where
+# its first column stands over the partition. The first VDD column's pads
+# reach 1.65 um over the partition's edge, where only its own straps
+# contact them.
 set BUMP_PITCH  50.0
-set BUMP_ARRAYS {
-  {VDD    40 10 {{25.92 0 248.832 77.76} {25.92 77.76 124.416 155.52}}}
-  {VSS    15 35 {{25.92 0 248.832 77.76} {25.92 77.76 124.416 155.52}
-                 {0 0 25.92 155.52}}}
-  {VDD_SW 12.96 14.8 {{0 0 25.92 129.6}}}
-}
+set upper_box   [list 0 0 $PARTITION_WIDTH $PARTITION_HEIGHT]
+set south_box   [list $PARTITION_WIDTH 0 $CORE_WIDTH $NOTCH_Y]
+set north_box   [list $PARTITION_WIDTH $NOTCH_Y $NOTCH_X $CORE_HEIGHT]
+set BUMP_ARRAYS [list \
+  [list VDD    34 10 [list $south_box $north_box]] \
+  [list VSS     9 35 [list $south_box $north_box [list 0 0 $PARTITION_WIDTH $CORE_HEIGHT]]] \
+  [list VDD_SW [um [expr {$PARTITION_WIDTH / 2}]] 10.48 [list $upper_box]]]
 
 # ----------------------------------------------------------------------------
 # Scan

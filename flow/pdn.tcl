@@ -37,9 +37,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins $GRID_PIN_LAYERS
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach strap $CORE_STRAPS {
-  lassign $strap layer width spacing pitch offset
+  lassign $strap layer width spacing pitch offset count
+  set limit [expr {$count eq "" ? {} : [list -number_of_straps $count]}]
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
-    -pitch $pitch -offset $offset -nets [list $POWER_NET $GROUND_NET]
+    -pitch $pitch -offset $offset -nets [list $POWER_NET $GROUND_NET] {*}$limit
 }
 foreach connect $CORE_CONNECTS {
   lassign $connect lower upper cut_pitch

@@ -395,7 +395,48 @@ UR26 is the partition built by make from 16365d8. It routed with no
 marker, and the ECO found nothing to do: setup +5.2 ps at SS, hold
 +12.3 ps at FF, 11,364 cells, 18.3% SLVT.
 
-12. Not checked
+12. Rectangle in the 62% outline (UR27 to UR31)
+-----------------------------------------------
+
+The top's core shrinks to the outline that 62% starting utilization gives,
+146.88 um high, and the control region needs about 770 um2 above the
+partition, so the partition can be at most 120.96 um high. Its cells and
+macros (1,807 um2 synthesized) would fill 24.192 by 120.96 um to 62%, and
+120.96 um is the least height on the grid that holds three VDD_SW bump
+pads of 16 um at the 50 um pitch. The trials below were routed from the
+frozen RTL on the build folder of the experiment, each with the flow of
+the day. A macro column's step and the pin range's length stayed as in
+UR26.
+
+=====  ===============  ==================================  ===================================
+Run    Rectangle (um)   Change                              Result
+=====  ===============  ==================================  ===================================
+UR27   24.192 x 120.96  macros and pins 8.64 um lower       global route overflow between the
+                                                            east column and the pins, 978 nets
+                                                            over 1,033 tracks
+UR28   25.92 x 120.96   the same                            2,657 markers after routing, 485
+                                                            after the ECO
+UR29   25.92 x 120.96   macros and pins 10.8 um lower, the  global route overflow, up to 147%
+                        same offset from the M6 straps      over the east column
+UR30   27.648 x 120.96  macros and pins 8.64 um lower       432 markers, all on M4 at the sixth
+                                                            M5 strap pair, 0.35 um from the pins
+UR31   27.648 x 120.96  M5 straps moved 0.24 um east        3,290 markers over the east column
+UR32   27.648 x 120.96  five M5 strap pairs, the sixth      no marker after routing, setup
+                        left out                            +13.2 ps at SS, hold +11.1 ps at FF
+=====  ===============  ==================================  ===================================
+
+The partition's routing is set by its 1,035 pins on the east edge and the
+736 pins of its payload macros rather than by its cells, which UR26 placed
+in the upper five sixths of a 129.6 um height. A rectangle 1.728 um wider
+than UR26's gives the strip between the east macro column and the pins the
+tracks that the lost height took, and the partition keeps about the same
+area (3,344 um2 against 3,359 um2). The sixth M5 strap pair would stand
+0.35 um from the pins, and its vias' M4 pads broke the end-of-line rules
+against every pin beside it (UR30), so the M5 straps stop at five and the
+rails east of x = 22.2 um reach their strap from one side over at most
+5.4 um. UR32 is the floorplan kept.
+
+13. Not checked
 ---------------
 
 The GDS was not put through DRC or LVS here. Timing rests on the layout

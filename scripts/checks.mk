@@ -157,6 +157,9 @@ check-selftest:
 	  --limits signoff/rob_upper.limits.toml --estimate-args "$(estimate_args_rob_upper)" || status=1; \
 	$(FAULTS) outline --work $(SELFTEST) --top $(call synth_netlist,shehnai_rob) \
 	  --partition $(call synth_netlist,rob_upper) || status=1; \
+	python3 tests/cases/floorplan_faults.py rob_upper $(call placed_def,rob_upper) || status=1; \
+	python3 tests/cases/floorplan_faults.py shehnai_rob $(call placed_def,shehnai_rob) --lef $(PLACED_VIEW_LEF) \
+	  --synth $(call synth_netlist,shehnai_rob) $(call synth_netlist,rob_upper) || status=1; \
 	echo "Planted faults of the flat timing"; \
 	if $(flat_env) FLAT_OUT=$(SELFTEST)/flat FLAT_LIBS="$(SLOW_LIBS)" FLAT_MODE=full_window FLAT_CORNER=SS \
 	     FLAT_SDC=tests/cases/checks/flat_tight.sdc FLAT_PENDING=/dev/null \

@@ -57,12 +57,23 @@ def cut_chain(text):
     return re.sub(r"\( (\S+) SI \)", r"", text, count=1)
 
 
+def widen_die(text):
+    """Moves the die's east edge one floorplan step (1.728 um) further east."""
+    match = re.search(r"DIEAREA (.*?);", text)
+    points = [int(value) for value in re.findall(r"-?\d+", match.group(1))]
+    east = max(points[0::2])
+    points = [value + 1728 if index % 2 == 0 and value == east else value for index, value in enumerate(points)]
+    area = " ".join(f"( {points[index]} {points[index + 1]} )" for index in range(0, len(points), 2))
+    return text[:match.start()] + f"DIEAREA {area} " + text[match.end() - 1:]
+
+
 FAULTS = [
-    ("macro turned away", turn_first_macro, "macro orientation"),
-    ("east-most pin moved to the west edge", move_pin_to_wrong_edge, "pin sides"),
-    ("cell in a halo", cell_into_halo, "keep-outs"),
-    ("pin above M7", pin_on_m8, "routing layers"),
-    ("scan chain cut", cut_chain, "scan chains"),
+    ("macro turned away", turn_first_macro, "macro orientation", None),
+    ("east-most pin moved to the west edge", move_pin_to_wrong_edge, "pin sides", None),
+    ("cell in a halo", cell_into_halo, "keep-outs", None),
+    ("pin above M7", pin_on_m8, "routing layers", None),
+    ("scan chain cut", cut_chain, "scan chains", None),
+    ("die wider than the frozen outline", widen_die, "frozen outline", "shehnai_rob"),
 ]
 
 
@@ -79,9 +90,16 @@ def route_above_m7(text):
     return re.sub(r"(set MAX_ROUTING_LAYER\s+)M7", r"\1M8", text, count=1)
 
 
+def core_taller(text):
+    """Plans the core one floorplan step (8.64 um) taller."""
+    return re.sub(r"(set CORE_HEIGHT\s+)([0-9.]+)",
+                  lambda match: match.group(1) + f"{float(match.group(2)) + 8.64:.3f}", text, count=1)
+
+
 SETTINGS_FAULTS = [
-    ("one scan chain fewer planned", one_chain_fewer, "scan chains"),
-    ("signals allowed on M8", route_above_m7, "routing layers"),
+    ("one scan chain fewer planned", one_chain_fewer, "scan chains", None),
+    ("signals allowed on M8", route_above_m7, "routing layers", None),
+    ("core one step taller", core_taller, "start utilization", "shehnai_rob"),
 ]
 
 
@@ -97,12 +115,15 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("--settings")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--synth", nargs=2)
     arguments = parser.parse_args()
     extra = []
     if arguments.settings:
         extra += ["--settings", arguments.settings]
     for lef in arguments.lef:
         extra += ["--lef", lef]
+    synth = ["--synth", *arguments.synth] if arguments.synth else []
+    extra += synth
 
     with open(arguments.placed_def) as handle:
         original = handle.read()
@@ -111,7 +132,9 @@ def main():
 
     missed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, plant, rule in FAULTS:
+        for name, plant, rule, level in FAULTS:
+            if level not in (None, arguments.level):
+                continue
             changed = plant(original)
             if changed == original:
                 print(f"MISSED  {name}: the fault could not be planted")
@@ -128,7 +151,9 @@ def main():
         with open(settings_path) as handle:
             settings = handle.read()
         lefs = [word for lef in arguments.lef for word in ("--lef", lef)]
-        for name, plant, rule in SETTINGS_FAULTS:
+        for name, plant, rule, level in SETTINGS_FAULTS:
+            if level not in (None, arguments.level):
+                continue
             changed = plant(settings)
             if changed == settings:
                 print(f"MISSED  {name}: the fault could not be planted")
@@ -137,7 +162,7 @@ def main():
             path = os.path.join(folder, os.path.basename(settings_path))
             with open(path, "w") as handle:
                 handle.write(changed)
-            code, failures, _ = run(arguments.level, arguments.placed_def, ["--settings", path, *lefs])
+            code, failures, _ = run(arguments.level, arguments.placed_def, ["--settings", path, *lefs, *synth])
             caught = code != 0 and rule in failures and rule not in clean_failures
             print(f"{'CAUGHT' if caught else 'MISSED'}  {name}: exit {code}, failed {', '.join(sorted(failures))}")
             missed += not caught

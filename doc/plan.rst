@@ -653,20 +653,27 @@ same. A vertical edge therefore lies on a multiple of 1.728 um (the least
 common multiple of 0.054, 0.048 and 0.064). A horizontal edge lies on a
 multiple of 8.640 um, twice the least common multiple of 0.270, 0.048 and
 0.064, so that it falls between two rows of the same orientation and the
-partition's rails line up with the top's. The core is 248.832 by 155.520 um
-(144 and 18 steps), exactly 1.6:1, with the notch above y = 77.760 um and
-east of x = 124.416 um. Its area is 29,024 um2. The die adds 3.456 um east
-and west and 2.160 um north and south, so it measures 255.744 by 159.840 um
-and is drawn as that polygon. The outline is set again by the same rule when
-``LQ_DEPTH`` is chosen.
+partition's rails line up with the top's.
 
-At the RTL freeze (``LQ_DEPTH`` = 36) the synthesized cells and the macros
-measure 16,297 um2 at both levels, which needs 26,285 um2 of core at 62%.
-The rule then gives a core box of 233.280 by 146.880 um with the notch
-east of x = 117.504 um and north of y = 77.760 um, and a die of 240.192 by
-151.200 um. The layout keeps the core above, which that area fills to 56.2%
-at the start, because scan twins, buffers and the clock trees bring it to
-67.4% at routing. The derivation is in the RTL freeze record.
+The outline is set by the rule above from the synthesized cells and macros
+of both levels at the RTL freeze (``make check-outline``), and the layout is
+built in exactly that outline. At ``LQ_DEPTH`` = 36 they measure 16,245 um2,
+which gives the outline below. The die adds 3.456 um east and west and
+2.160 um north and south, the notch's edges included, and is drawn as that
+polygon.
+
+=========================  ===============================================
+Item                       Size
+=========================  ===============================================
+Die (bounding box)         240.192 x 151.200 um (1.589:1)
+Core box                   233.280 x 146.880 um
+Notch                      east of x = 117.504 um and north of
+                           y = 77.760 um in core coordinates
+Core area                  26,262 um2 (61.9% starting utilization)
+=========================  ===============================================
+
+Scan twins, port and repair buffers and the clock trees then raise the
+rows' use to about 77% at routing.
 
 Regions
 -------
@@ -679,41 +686,49 @@ to every other cell.
 =============  =====================================  ==============================================
 Region         Place (um)                             Contents
 =============  =====================================  ==============================================
-``rob_upper``  x 0 to 25.920, y 0 to 129.600          Partition on VDD_SW with its own grid, about
-                                                      8,200 cells at 62% of its core, and eight
+``rob_upper``  x 0 to 27.648, y 0 to 120.960          Partition on VDD_SW with its own grid, about
+                                                      8,000 cells at 54% of its core, and eight
                                                       payload macros
-Control        x 0 to 25.920, y 129.600 to 155.520    ``ctl_regs``, ``power_ctl``, reset and
+Control        x 0 to 27.648, y 120.960 to 146.880    ``ctl_regs``, ``power_ctl``, reset and
                                                       request synchronizers
-Clamps         x 25.920 to 32.832,                    ``iso_clamp``, 406 clamps along the
-(fenced)       y 60.480 to 129.600                    partition's pins
-ROB            x 32.832 to 124.416,                   Dispatch, lower status, commit, row PC, fault
-               y 60.480 to 129.600, and               log, eight payload and two fault-log macros
-               x 25.920 to 124.416,
-               y 129.600 to 155.520
-LSQ            x 25.920 to 124.416, y 0 to 60.480,    LQ and SQ, forwarding, store data, drain,
-               and x 124.416 to 248.832,              ``mbist``, six store-data macros
+Clamps         x 27.648 to 34.560,                    ``iso_clamp``, 406 clamps along the
+(fenced)       y 43.200 to 120.960                    partition's pins
+ROB            x 34.560 to 117.504,                   Dispatch, lower status, commit, row PC, fault
+               y 60.480 to 146.880, and               log, eight payload and two fault-log macros
+               x 27.648 to 34.560,
+               y 120.960 to 146.880
+LSQ            x 27.648 to 117.504, y 0 to 43.200,    LQ and SQ, forwarding, store data, drain,
+               x 34.560 to 117.504, y 43.200 to       ``mbist``, six store-data macros
+               60.480, and x 117.504 to 233.280,
                y 0 to 77.760
 =============  =====================================  ==============================================
 
-The partition is a tall narrow rectangle at the west end, and its east edge
-faces the ROB region over the same 69.12 um as before. The boundary between
+The partition is a narrow rectangle at the south-west corner, 120.96 um
+high, the least height on the grid that holds three VDD_SW bump pads at the
+50 um pitch and leaves the control region about 720 um2 above it. Its width
+is set by routing rather than by its cells: the strip between its east
+macro column and its 1,035 pins overflowed at 24.192 and 25.92 um (runs
+UR27 to UR29), and routed clean at 27.648 um (UR32). The boundary between
 the ROB and LSQ regions west of the notch lies at y = 60.480 um, where the
 LSQ's share of the cells fills its part as the ROB's fills its own. Region
-utilization is measured on the first placement of the top by
+utilization is measured on the placed top by
 ``scripts/region_utilization.py``.
 
-Macros stand in mirrored pairs whose pins face each other across a channel,
-where the logic on their pins is placed. After a first global placement each
-macro is mirrored in place if the cells on its nets have settled on its other
-side. The eight lower payload macros stand in a row under the north edge of
-the ROB region, between the dispatch and commit pins and the commit logic.
-The two fault-log macros stand at the south-east corner of the ROB region,
-next to the LSQ whose faults they also log. The six store-data macros stand
-on the south edge under the notch, next to the pins of the load and store
-pipes. Inside the partition the eight upper payload macros stand in two
-columns of four at its west edge, with their pins facing east. The LQ and SQ
-broadcast buses run east to west in the south half, and the writeback and
-completion buses cross them northward.
+Macros face the channel where the logic on their pins is placed. The eight
+lower payload macros stand in a row under the north edge of the ROB region,
+between the dispatch and commit pins and the commit logic, every one facing
+west. The row starts 2.2 um east of the clamps' fence, so the strip above
+the fence stays open from the partition's north-east corner to the north
+edge, where the clamps' outputs turn north to the commit logic and the
+control region's nets turn east. The two fault-log macros stand at the
+south-east corner of the ROB region, next to the LSQ whose faults they also
+log. The six store-data macros stand on the south edge under the notch,
+next to the pins of the load and store pipes, in two trios that face the
+forwarding and drain logic between them. Inside the partition the eight
+upper payload macros stand in two columns of four at its west edge, with
+their pins facing east. The LQ and SQ broadcast buses run east to west in
+the south half, and the writeback and completion buses cross them
+northward.
 
 Pins
 ----
@@ -727,11 +742,11 @@ M6 on a vertical one).
 =============  ======================================  ===============================  =====  ========
 Edge           Span (um)                               Ports                            Pins   Capacity
 =============  ======================================  ===============================  =====  ========
-North          x 3.456 to 131.328 at y 159.840         ``disp_``, ``cmt_``              845    2,331
-Notch          y 100.000 to 159.840 at x 131.328, and  ``wb_``                          96     3,358
-               x 131.328 to 255.744 at y 82.080
-South          x 29.376 to 255.744 at y 0              ``ld_``, ``st_``                 844    4,126
-West           y 131.760 to 159.840 at x 0             clocks, resets, ``axi_``,        194    511
+North          x 3.456 to 120.960 at y 151.200         ``disp_``, ``cmt_``              845    2,142
+Notch          y 100.020 to 146.880 at x 124.416, and  ``wb_``                          96     1,869
+               x 128.736 to 184.448 at y 82.080
+South          x 31.104 to 236.736 at y 0              ``ld_``, ``st_``                 844    3,748
+West           y 123.120 to 149.040 at x 0             clocks, resets, ``axi_``,        194    472
                                                        ``pwr_``, ``scan_``, ``test_``
 =============  ======================================  ===============================  =====  ========
 
@@ -741,11 +756,11 @@ fault-log macros, and its south edge.
 
 The partition has 1,035 pins, 629 inputs and 406 outputs. The outputs are
 the 24 status bits of the head row, 368 payload bits, eight BIST fail bits
-and six scan outputs, and each passes one clamp. All pins face east on the
-64.8 um of its edge that borders the ROB region, from y 60.48 um to 4.32 um
-short of its north-east corner, which keeps the top's tracks free where the
-corner meets the control region. The range holds 1,180 pins at two-track
-spacing on M4 and M6, so the pins fill 88% of it.
+and six scan outputs, and each passes one clamp. All pins face east on
+64.8 um of its east edge, from y 51.84 um to 4.32 um short of its
+north-east corner, where the corner meets the control region. The range
+holds 1,180 pins at two-track spacing on M4 and M6, so the pins fill 88% of
+it.
 
 Power grid
 ----------
@@ -754,9 +769,12 @@ The grid uses M1 and M2 rails and straps on M5 to M9, with signals up to M7.
 M8 and M9 carry power alone, and the top's M7 straps are narrow and 10.8 um
 apart, to leave tracks. Each rail is fed from bumps at a 50 um pitch, with the VSS
 bumps halfway between those of VDD. VDD_SW bumps lie over ``rob_upper`` only,
-three of them on its centre line (x = 12.960 um), and VDD bumps over the rest.
+three of them on its centre line (x = 13.824 um), and VDD bumps over the rest.
+Each bump's pad of 16 um lies over its rail's straps, so the lattice starts
+at x = 34 um for VDD and x = 9 um for VSS, where the pads clear the notch.
 The partition has its own grid up to M7 with pins there, joined by the top's
-VDD_SW straps on M8 and M9. Its M7 straps stand 4.752 um apart, half the
+VDD_SW straps on M8 and M9. Its M5 straps stop at the fifth pair, at x =
+21.9 um, since a sixth would stand 0.35 um from its pins. Its M7 straps stand 4.752 um apart, half the
 step of its two macro columns, so that a pair lies over the middle of each
 register file, and M6 straps every 2.7 um over the register files join
 their own M5 straps to them. The grid over the partition and the ROB region is

@@ -7,13 +7,18 @@
   // ==========================================================================
   // own clock's rising edges after the pin's release that are still in reset
   localparam int RELEASE_EDGES    = 2;
-  // ctl_clk edge after a core reset asserts at which the AXI4-Lite readies
-  // are low at the latest (a transfer at an earlier one is held)
+  // ctl_clk edge after core_rst_n falls from which the AXI4-Lite readies are
+  // low (a transfer at an earlier one is held)
   localparam int AXI_CORE_FALL    = 2;
   // ctl_clk edges after the core reset ends at which the readies stay low
   localparam int AXI_CORE_RISE    = 1;
-  // sample point before each core_clk edge, in ns
+  // ctl_clk edge after ctl_rst_n rises at which the readies are first high
+  localparam int AXI_CTL_READY    = RELEASE_EDGES + 2;
+  // cycles from the end of a core reset before disp_ready may rise
+  localparam int LOG_CLEAR        = 128;
+  // sample points before each core_clk edge and after a pin falls, in ns
   localparam real PRE_EDGE        = 0.002;
+  localparam real PIN_SETTLE      = 0.001;
 
   // ==========================================================================
   // Ports seen just before each core_clk edge
@@ -36,8 +41,14 @@
   int          ctl_low_edges    = 0;
   real         core_edge_time   = 0.0;
   real         core_fall_offset = 0.0;
-  // cycle of the first disp_ready after the last core reset
+  // cycle of the first disp_ready after the last core reset, and the cycle
+  // before release edge 1
   int          ready_cyc        = 0;
+  int          core_rise_cyc    = 0;
+  // ctl_clk edges so far at the end of the core reset and at the control
+  // pin's release
+  int          core_end_no      = 0;
+  int          ctl_rise_no      = 0;
 
   logic        s_awready, s_wready, s_arready, s_bvalid, s_rvalid;
   logic [31:0] s_rdata;
@@ -70,10 +81,14 @@
   int          ph_b_edge;
   int          ph_b_count      = 0;
   int          ph_ar_edge;
-  int          ph_ar_ready;
   int          ph_r_edge;
   int          ph_r_count      = 0;
   logic [31:0] ph_r_data;
+  // first edge after the last release at which each ready is high
+  bit          ph_ready_watch  = 0;
+  int          ph_aw_ready     = -1;
+  int          ph_wd_ready     = -1;
+  int          ph_ar_ready     = -1;
 
   always @(negedge core_rst_n) begin
     core_rel         = 0;
@@ -84,16 +99,27 @@
     core_end_ctl   = -1;
   end
 
+  always @(posedge core_rst_n)
+    core_rise_cyc = cyc;
+
   always @(negedge ctl_rst_n) begin
     ctl_rel       = 0;
     ctl_low_edges = 0;
   end
+
+  always @(posedge ctl_rst_n)
+    ctl_rise_no = ctl_edge_no;
 
   function automatic string edge_note();
     if (!core_rst_n)
       return $sformatf(", core_clk edge %0d after the pin fell %0.3f ns after an edge", core_low_edges + 1,
                        core_fall_offset);
     return $sformatf(", core_clk edge %0d after the pin rose", core_rel + 1);
+  endfunction
+
+  function automatic string ctl_note();
+    return $sformatf("ctl_clk edge %0d after the pin %s", ctl_rst_n ? ctl_rel + 1 : ctl_low_edges + 1,
+                     ctl_rst_n ? "rose" : "fell");
   endfunction
 
   function automatic bit core_in_reset();
@@ -110,23 +136,32 @@
            (core_end_ctl >= 0 && core_end_ctl + 1 <= AXI_CORE_RISE);
   endfunction
 
-  task automatic phase_check_core();
-    if (!core_in_reset())
-      return;
-    watch_core_edges++;
+  // what core_rst_n holds from its assertion until the synchronized reset
+  // falls
+  task automatic phase_check_core(input string at);
     if (dut_disp_ready)
-      fail({"disp_ready high at a core_clk edge in core reset", edge_note()});
+      fail({"disp_ready high in core reset", at});
     if (dut_cmt_valid != 0 || dut_cmt_exc_valid)
-      fail($sformatf("commit offered at a core_clk edge in core reset (cmt_valid %02h, cmt_exc_valid %0d)%s",
-                     dut_cmt_valid, dut_cmt_exc_valid, edge_note()));
+      fail($sformatf("commit offered in core reset (cmt_valid %02h, cmt_exc_valid %0d)%s", dut_cmt_valid,
+                     dut_cmt_exc_valid, at));
     if (dut_st_drain_valid != 0)
-      fail($sformatf("drain offered at a core_clk edge in core reset (st_drain_valid %b, st_drain_ready %b)%s",
-                     dut_st_drain_valid, st_drain_ready, edge_note()));
-    if (dut_ld_fwd_valid != 0)
-      fail($sformatf("forwarding result at a core_clk edge in core reset (ld_fwd_valid %b)%s", dut_ld_fwd_valid,
-                     edge_note()));
+      fail($sformatf("drain offered in core reset (st_drain_valid %b, st_drain_ready %b)%s", dut_st_drain_valid,
+                     st_drain_ready, at));
+    if (dut_ld_fwd_valid != 0 || dut_ld_fwd_hit != 0 || dut_ld_fwd_replay != 0)
+      fail($sformatf("forwarding result in core reset (ld_fwd_valid %b, ld_fwd_hit %b, ld_fwd_replay %b)%s",
+                     dut_ld_fwd_valid, dut_ld_fwd_hit, dut_ld_fwd_replay, at));
     if (dut_cmt_uncorrectable)
-      fail({"cmt_uncorrectable high in core reset", edge_note()});
+      fail({"cmt_uncorrectable high in core reset", at});
+    if (dut_pwr_sw_ack !== 1'b1)
+      fail($sformatf("pwr_sw_ack %b in core reset%s", dut_pwr_sw_ack, at));
+  endtask
+
+  // what ctl_rst_n holds from its assertion until the synchronized reset
+  // falls
+  task automatic phase_check_ctl_pin(input string at);
+    if (dut_axi_awready || dut_axi_wready || dut_axi_arready || dut_axi_bvalid || dut_axi_rvalid)
+      fail($sformatf("AXI output high in control reset (ready %b%b%b, valid %b%b)%s", dut_axi_awready,
+                     dut_axi_wready, dut_axi_arready, dut_axi_bvalid, dut_axi_rvalid, at));
   endtask
 
   task automatic phase_check_ctl();
@@ -134,18 +169,16 @@
     bit core_axi;
     ctl_in   = ctl_in_reset();
     core_axi = core_axi_block();
-    if (ctl_in) begin
+    if (ctl_in)
       watch_ctl_edges++;
-      if (s_awready || s_wready || s_arready || s_bvalid || s_rvalid)
-        fail($sformatf("AXI output high at a ctl_clk edge in control reset (ready %b%b%b, valid %b%b), ctl_clk edge %0d after the pin %s",
-                       s_awready, s_wready, s_arready, s_bvalid, s_rvalid, ctl_rst_n ? ctl_rel + 1 : ctl_low_edges + 1,
-                       ctl_rst_n ? "rose" : "fell"));
-    end
     if (core_axi && (s_awready || s_wready || s_arready))
-      fail($sformatf("AXI ready high at ctl_clk edge %0d after a core reset asserted (ready %b%b%b)",
-                     ctl_since_core + 1, s_awready, s_wready, s_arready));
-    if (core_axi_prev && core_in_reset() && ((s_bvalid && !last_bvalid) || (s_rvalid && !last_rvalid)))
-      fail($sformatf("AXI response raised during core reset (bvalid %0d, rvalid %0d)", s_bvalid, s_rvalid));
+      fail($sformatf("AXI ready high at ctl_clk edge %0d after core_rst_n fell (ready %b%b%b)%s",
+                     ctl_since_core + 1, s_awready, s_wready, s_arready,
+                     core_in_reset() ? "" : ", first edge after the core reset ended"));
+    // a response raised at an edge inside the core reset shows at this one
+    if (core_axi_prev && ((s_bvalid && !last_bvalid) || (s_rvalid && !last_rvalid)))
+      fail($sformatf("AXI response raised in core reset, at ctl_clk edge %0d after core_rst_n fell (bvalid %0d, rvalid %0d)",
+                     ctl_since_core, s_bvalid, s_rvalid));
     // a response stays until it is taken, unless a control reset drops it
     if (!ctl_in && !ctl_in_prev && ((last_bvalid && !last_b_take && !s_bvalid) ||
                                     (last_rvalid && !last_r_take && !s_rvalid)))
@@ -153,6 +186,20 @@
     core_axi_prev = core_in_reset() && ctl_since_core + 1 >= AXI_CORE_FALL;
     ctl_in_prev   = ctl_in;
   endtask
+
+  // the pin's own hold, just after it falls and before any edge samples it
+  always @(negedge core_rst_n)
+    if (phase_watch && !finishing) begin
+      #(PIN_SETTLE);
+      phase_check_core($sformatf(", %0.3f ns after the pin fell %0.3f ns after a core_clk edge", PIN_SETTLE,
+                                 core_fall_offset));
+    end
+
+  always @(negedge ctl_rst_n)
+    if (phase_watch && !finishing) begin
+      #(PIN_SETTLE);
+      phase_check_ctl_pin($sformatf(", %0.3f ns after the pin fell", PIN_SETTLE));
+    end
 
   // handshakes of the run's own AXI4-Lite master at the coming edge
   task automatic phase_axi_sample();
@@ -166,8 +213,14 @@
     b_take  = s_bvalid && axi_bready;
     ar_take = axi_arvalid && s_arready;
     r_take  = s_rvalid && axi_rready;
-    if (ph_ar_pend && s_arready && ph_ar_ready < 0)
-      ph_ar_ready = ctl_edge_no + 1;
+    if (ph_ready_watch) begin
+      if (s_awready && ph_aw_ready < 0)
+        ph_aw_ready = ctl_edge_no + 1;
+      if (s_wready && ph_wd_ready < 0)
+        ph_wd_ready = ctl_edge_no + 1;
+      if (s_arready && ph_ar_ready < 0)
+        ph_ar_ready = ctl_edge_no + 1;
+    end
     if (aw_take && ph_aw_pend) begin
       ph_aw_pend = 0;
       ph_aw_got  = 1;
@@ -226,7 +279,6 @@
       ph_r_want   = 0;
       ph_ar_pend  = 1;
       ph_ar_edge  = -1;
-      ph_ar_ready = -1;
       ph_r_edge   = -1;
     end
     axi_awaddr  = ph_w_addr;
@@ -268,6 +320,7 @@
       if (core_rel >= RELEASE_EDGES) begin
         core_rel     = -1;
         core_end_ctl = 0;
+        core_end_no  = ctl_edge_no;
       end
     end
   endtask
@@ -291,7 +344,12 @@
       s_rvalid  = dut_axi_rvalid;
       s_rdata   = dut_axi_rdata;
       if (phase_watch && !finishing) begin
-        phase_check_core();
+        if (core_in_reset()) begin
+          watch_core_edges++;
+          phase_check_core(edge_note());
+        end
+        if (ctl_in_reset())
+          phase_check_ctl_pin({", ", ctl_edge ? "" : "before the core_clk edge ahead of ", ctl_note()});
         if (ctl_edge)
           phase_check_ctl();
       end
@@ -313,13 +371,37 @@
     end
   end
 
-  // Loads, stores and completions driven during a core reset, which the
-  // block must drop. They are set after the falling edge and cleared by the
-  // bench's own drive at the next rising edge.
+  // ==========================================================================
+  // Reset pins between edges
+  // ==========================================================================
+  // The run asks for a pin to fall a set time after a ctl_clk edge, and this
+  // process moves it. Verilator was seen to leave the design's gates on a
+  // pin unsettled when a class task wrote the pin between edges (a ready
+  // masked by ctl_rst_n still high at the next edge), so a module process
+  // writes it.
+  real  pin_delay;
+  bit   pin_core;
+  event pin_go;
+
+  always @(pin_go) begin
+    #(pin_delay);
+    if (pin_core) begin
+      core_rst_req = 1;
+      core_rst_n   = 0;
+    end else begin
+      ctl_rst_req = 1;
+      ctl_rst_n   = 0;
+    end
+  end
+
+  // Loads, stores and completions driven during a core reset, up to the
+  // second edge after the release, which the block must drop. They are set
+  // after the falling edge and cleared by the bench's own drive at the next
+  // rising edge.
   bit reset_noise = 0;
 
   always @(negedge core_clk)
-    if (reset_noise && !core_rst_n && !finishing) begin
+    if (reset_noise && core_in_reset() && !finishing) begin
       ld_issue        = 3'(rnd());
       ld_lq_idx       = {7'(rnd() % 30), 7'(rnd() % 30), 7'(rnd() % 30)};
       ld_addr         = {3 {HOT_BASE}};
@@ -454,12 +536,19 @@
       int          hold;
       int          c0;
       int          g0;
-      int          release_edge;
+      int          rise_no;
+      int          ready_edge;
       int          first_seq;
+      int          b_before;
+      bit          both_before;
+      bit          aw_free;
+      bit          wd_free;
       real         offset;
       logic [11:0] addr;
       logic [31:0] old_value;
       logic [31:0] new_value;
+      logic [31:0] want_a;
+      logic [31:0] want_b;
       logic [31:0] d;
       logic [31:0] keep [4];
       string       what;
@@ -509,18 +598,22 @@
       @(posedge ctl_clk);
       ph_w_want = 1;
       repeat (lead) @(posedge ctl_clk);
-      #(offset);
 
       // the pin falls between edges; the bench's request keeps it low
+      pin_core  = core;
+      pin_delay = offset;
+      -> pin_go;
+      if (core)
+        @(negedge core_rst_n);
+      else
+        @(negedge ctl_rst_n);
+      both_before = (ph_aw_got && ph_wd_got) || ph_b_count > 0;
+      b_before    = ph_b_count;
       if (core) begin
-        core_rst_req = 1;
-        core_rst_n   = 0;
         reset_bench_core();
-        reset_noise  = 1;
+        reset_noise = 1;
       end else begin
-        ctl_rst_req = 1;
-        ctl_rst_n   = 0;
-        ph_drop     = 1;
+        ph_drop = 1;
       end
       if (trace)
         $display("%0d %s asserted", cyc, what);
@@ -530,18 +623,31 @@
         // a response held before the reset may now be taken
         ph_b_from = 0;
         repeat (hold) @(posedge core_clk);
-        ph_r_addr = REG_FAULT_COUNT;
-        ph_r_want = 1;
-        core_rst_req = 0;
+        // the read is offered in reset; a channel that holds no transfer
+        // opens at the readies' rise
+        ph_r_addr      = REG_FAULT_COUNT;
+        ph_r_want      = 1;
+        aw_free        = !ph_aw_got;
+        wd_free        = !ph_wd_got;
+        ph_aw_ready    = -1;
+        ph_wd_ready    = -1;
+        ph_ar_ready    = -1;
+        ph_ready_watch = 1;
+        core_rst_req   = 0;
         @(posedge core_rst_n);
-        reset_noise  = 0;
-        release_edge = ctl_edge_no;
-        first_seq    = next_seq;
+        rise_no   = ctl_edge_no;
+        first_seq = next_seq;
       end else begin
         repeat (hold) @(posedge ctl_clk);
         ctl_rst_req = 0;
         @(posedge ctl_rst_n);
-        release_edge = ctl_edge_no;
+        rise_no        = ctl_edge_no;
+        aw_free        = 1;
+        wd_free        = 1;
+        ph_aw_ready    = -1;
+        ph_wd_ready    = -1;
+        ph_ar_ready    = -1;
+        ph_ready_watch = 1;
         // the first accesses are offered while the synchronizer still holds
         // the domain in reset
         ph_r_addr = thr_addr(target);
@@ -556,34 +662,46 @@
           thr_value[k] = thr_reset(k);
       end
       wait_axi(800, what);
+      ph_ready_watch = 0;
+      reset_noise    = 0;
       if (!core && (groups_accepted == g0 || commit_count == c0))
         fail($sformatf("%s: %0d groups accepted and %0d micro-ops committed around the control reset", what,
                        groups_accepted - g0, commit_count - c0));
+
+      // the readies' rise, counted from the pin's release
+      ready_edge = core ? core_end_no + AXI_CORE_RISE + 1 : rise_no + AXI_CTL_READY;
+      if (ph_ar_ready != ready_edge)
+        fail($sformatf("%s: arready first high at ctl_clk edge %0d after the pin rose, %0d expected", what,
+                       ph_ar_ready - rise_no, ready_edge - rise_no));
+      if (aw_free && ph_aw_ready != ready_edge)
+        fail($sformatf("%s: awready first high at ctl_clk edge %0d after the pin rose, %0d expected", what,
+                       ph_aw_ready - rise_no, ready_edge - rise_no));
+      if (wd_free && ph_wd_ready != ready_edge)
+        fail($sformatf("%s: wready first high at ctl_clk edge %0d after the pin rose, %0d expected", what,
+                       ph_wd_ready - rise_no, ready_edge - rise_no));
 
       // the first read after the reset
       if (ph_r_count != 1)
         fail($sformatf("%s: %0d answers to the read offered after the reset", what, ph_r_count));
       else if (ph_ar_edge != ph_ar_ready)
         fail($sformatf("%s: read taken at ctl_clk edge %0d, its ready first high at %0d", what,
-                       ph_ar_edge - release_edge, ph_ar_ready - release_edge));
+                       ph_ar_edge - rise_no, ph_ar_ready - rise_no));
+      if (!core && (ph_aw_edge != ph_aw_ready || ph_wd_edge != ph_wd_ready))
+        fail($sformatf("%s: write taken at ctl_clk edges %0d and %0d, its readies first high at %0d and %0d", what,
+                       ph_aw_edge - rise_no, ph_wd_edge - rise_no, ph_aw_ready - rise_no, ph_wd_ready - rise_no));
       if (core && ph_r_count == 1 && ph_r_data != 0)
         fail($sformatf("%s: FAULT_COUNT read after the reset returned %08h", what, ph_r_data));
       if (!core && ph_r_count == 1 && ph_r_data != thr_reset(target))
         fail($sformatf("%s: register %03h read after the reset returned %08h, reset value %08h", what,
                        thr_addr(target), ph_r_data, thr_reset(target)));
-      // the readies rise one ctl_clk edge after the core reset ends
-      if (core && ph_ar_ready - release_edge != RELEASE_EDGES / 2 + AXI_CORE_RISE + 1)
-        fail($sformatf("%s: arready first high at ctl_clk edge %0d after the release, %0d expected", what,
-                       ph_ar_ready - release_edge, RELEASE_EDGES / 2 + AXI_CORE_RISE + 1));
 
-      // the write in flight: answered once after a core reset, and never
-      // after a control reset unless it was answered before it
+      // the write in flight: answered once after a core reset, and after a
+      // control reset never unless it was answered before the pin fell
       if (core && ph_b_count != 1)
         fail($sformatf("%s: the write in flight was answered %0d times", what, ph_b_count));
-      if (!core && ph_b_count > 2)
-        fail($sformatf("%s: %0d write responses for two writes", what, ph_b_count));
-      if (!core && ph_b_count == 0)
-        fail($sformatf("%s: the first write after the reset was not answered", what));
+      if (!core && ph_b_count - b_before != 1)
+        fail($sformatf("%s: %0d write responses after the pin fell, one for the write after the reset expected",
+                       what, ph_b_count - b_before));
       ph_axi_on = 0;
       axi_awvalid = 0;
       axi_wvalid  = 0;
@@ -595,6 +713,9 @@
       if (core) begin
         bench::wait_until_ready(400);
         bench::wait_core(4);
+        if (ready_cyc - core_rise_cyc < RELEASE_EDGES + LOG_CLEAR + 1)
+          fail($sformatf("%s: disp_ready first high at core_clk edge %0d after the pin rose, %0d or later expected",
+                         what, ready_cyc - core_rise_cyc, RELEASE_EDGES + LOG_CLEAR + 1));
         if (next_seq == first_seq || U[slot(first_seq)].accept_edge != ready_cyc)
           fail($sformatf("%s: first group after the reset accepted in cycle %0d, disp_ready first high in %0d",
                          what, next_seq == first_seq ? -1 : U[slot(first_seq)].accept_edge, ready_cyc));
@@ -618,7 +739,12 @@
         bench::expect_reg(REG_STATUS, 32'h0000_003D, 32'h0000_0001, {what, ", STATUS"});
         for (int k = 0; k < 4; k++) begin
           if (to_disable && k == target) begin
-            expect_word(dis_addr(k), 32'h0, new_value, {what, ", disable word in flight"}, d);
+            // answered before the pin fell, it acted and was cleared; taken
+            // in part at or after the pin's fall, it is performed after the
+            // reset; else either
+            want_a = (b_before > 0) ? 32'h0 : new_value;
+            want_b = both_before ? 32'h0 : new_value;
+            expect_word(dis_addr(k), want_a, want_b, {what, ", disable word in flight"}, d);
             dis_set(k, d);
             landed = (d == new_value) ? "; disable write performed after the reset" :
                      "; disable write performed before the reset and cleared";
@@ -636,7 +762,10 @@
         bench::expect_reg(REG_STATUS, 32'h0000_003D, 32'h0000_0009, {what, ", STATUS"});
         for (int k = 0; k < 4; k++) begin
           if (to_disable && k == target) begin
-            expect_word(dis_addr(k), old_value, new_value, {what, ", disable word in flight"}, d);
+            // a write whose address and data were both taken before the pin
+            // fell acts once; any other never acts
+            want_a = both_before ? new_value : old_value;
+            expect_word(dis_addr(k), want_a, want_a, {what, ", disable word in flight"}, d);
             dis_set(k, d);
             landed = (d == new_value) ? "; disable write performed" : "; disable write dropped";
             keep[k] = d;
@@ -649,8 +778,10 @@
         if (i % 8 != 7 || i / 8 == 0)
           program_all();
       end
-      $display("[%s] %s: in reset for %0d core_clk and %0d ctl_clk edges checked; read taken %0d ctl_clk edges after the release; %0d write response(s)%s",
-               test_name, what, watch_core_edges, watch_ctl_edges, ph_ar_edge - release_edge, ph_b_count, landed);
+      $display("[%s] %s: in reset for %0d core_clk and %0d ctl_clk edges checked; readies first high %0d ctl_clk edges after the release; %0d write response(s)%s%s",
+               test_name, what, watch_core_edges, watch_ctl_edges, ph_ar_ready - rise_no, ph_b_count,
+               core ? $sformatf("; disp_ready first high %0d core_clk edges after the release", ready_cyc - core_rise_cyc) : "",
+               landed);
       watch_core_edges = 0;
       watch_ctl_edges  = 0;
     endtask
@@ -686,7 +817,12 @@
       bench::check_last_fault(200, 2, 2, "fault after the control resets");
       bench::expect_disable_bit(200, 1, "after the fault following the control resets");
 
-      // core reset alone, at every phase of ctl_clk
+      // core reset alone, at every phase of ctl_clk, with loads and stores
+      // on few addresses so that forwarding hits and replays are in flight
+      // when the pin falls
+      p_alias     = 60;
+      p_store_hot = 60;
+      hot_count   = 4;
       program_all();
       inject_value = 32'h0001_A0C5;
       bench::axi_write(REG_INJECT, inject_value);

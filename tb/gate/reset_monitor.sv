@@ -15,9 +15,11 @@ module reset_monitor;
   // --------------------------------------------------------------------------
   // Reset seen at an edge of each clock
   // --------------------------------------------------------------------------
-  // Both resets act on the first edge of their clock, because the reset
-  // synchronizers assert asynchronously. From the next falling edge of
-  // core_clk on, every control output must be known for the rest of the run,
+  // The pins mask the control outputs and the clamp enables from their
+  // assertion, and the synchronizers assert the reset two edges later, so
+  // through the first three edges these outputs are known from the masks
+  // alone. From the falling edge of core_clk after the first edge under
+  // reset, every control output must be known for the rest of the run,
   // later resets in mid-traffic included.
   bit core_reset_seen;
   bit ctl_reset_seen;

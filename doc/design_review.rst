@@ -307,7 +307,7 @@ The second review's cases are listed below.
        each reset alone, asserted at each phase of the other clock while
        AXI4-Lite writes to the disable array and thresholds are in flight, in
        mid-traffic, and an access in the first cycle after each reset ends
-       (planned).
+       (passed in the bench's sign-off run on the RTL of commit 569cb57).
 
 Changes after the plan
 ======================

@@ -285,7 +285,11 @@ The second review's cases are listed below.
        neither hit nor replay must read cache data that holds every store
        taken on a drain port in the cycle of the load's issue or earlier, so
        the cache answers for the store.
-     - Directed bench test ``drain_race``: planned.
+     - Directed bench test ``drain_race``, the store taken on a drain port
+       from two cycles before the load's issue to three after it, on one
+       address: neither hit nor replay with the cache holding the store up
+       to the issue cycle, a hit with the store's data after it (passed on
+       commit e1bffb8).
    * - R2-6
      - A control reset asserted near a ``ctl_clk`` edge is taken at that edge
        by some ``ctl_clk`` flops and not by others, because the reset

@@ -288,8 +288,8 @@ The second review's cases are listed below.
      - Directed bench test ``drain_race``, the store taken on a drain port
        from two cycles before the load's issue to three after it, on one
        address: neither hit nor replay with the cache holding the store up
-       to the issue cycle, a hit with the store's data after it (passed on
-       commit e1bffb8).
+       to the issue cycle, a hit with the store's data after it (passed at
+       commit edc2c2c).
    * - R2-6
      - A control reset asserted near a ``ctl_clk`` edge is taken at that edge
        by some ``ctl_clk`` flops and not by others, because the reset

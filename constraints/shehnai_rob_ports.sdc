@@ -76,7 +76,8 @@ set_max_delay -ignore_clock_latency $handshake_bound -from [get_ports pwr_sw_req
 # The synchronizer takes the request at any arrival, so it has no hold check.
 set_false_path -hold -from [get_ports pwr_sw_req]
 
-# pwr_sw_ack leaves a core_clk flop for the controller's own synchronizer.
+# pwr_sw_ack leaves a core_clk flop for the controller's own synchronizer,
+# and the core reset pin's mask.
 set_max_delay -ignore_clock_latency $handshake_bound -to [get_ports pwr_sw_ack]
 # The controller's synchronizer takes the answer at any arrival.
 set_false_path -hold -to [get_ports pwr_sw_ack]

@@ -18,7 +18,7 @@ set KEEP_NETS     {}
 # placement and track grid. Sizes are in microns on the 1.728 by 8.64 um
 # grid of the floorplan. The height is the least on the grid that holds
 # three VDD_SW bump pads of 16 um at the 50 um pitch, and leaves the control
-# region its room above the partition in the top's 62% outline. The width
+# region its room below the partition in the top's 62% outline. The width
 # is set by routing, not by the cells, which fill the rectangle to 54%: at
 # 24.192 and 25.92 um the strip between the east macro column and the pins
 # overflowed or left hundreds of router markers (runs UR27 to UR29).
@@ -33,7 +33,7 @@ set BLOCK_PLACEMENT {}
 # ----------------------------------------------------------------------------
 # Two columns of four payload macros at the west edge, slot columns 0 to 3
 # and 4 to 7 in name order, pins facing east to the partition's logic and
-# pins. They stand level with the pins (y = 49.68 um and up), so that the 736
+# pins. They stand level with the pins (y = 51.84 um and up), so that the 736
 # payload pins run straight across to them, and the status logic takes the
 # rows below. The channel between the columns carries the west column's pins
 # over the east column on M5 and up. Each entry: master, first and last
@@ -52,10 +52,8 @@ set MACRO_HALO    {0.756 0.54}
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# Every pin lies on the east edge facing the ROB region, between the ROB and
-# LSQ boundary and the control region. The range moves with the macros and
-# ends 6.48 um short of the north-east corner, where the top's wires from
-# the last pins turn north and the control region's nets turn east.
+# Every pin lies on the east edge facing the ROB region, level with the
+# macros, and the range ends 4.32 um short of the north-east corner.
 set PIN_GROUPS {
   {{*} {{east 27.648 51.84 116.64}}}
 }
@@ -110,12 +108,13 @@ set MACRO_CONNECTS {
   {M6 M7 0.078}
 }
 
-# Three VDD_SW bumps on the partition's centre line, and ground between them
-# where the top's VSS bumps stand
+# Three VDD_SW bumps on the partition's centre line, their pads 2.48 um
+# inside its south and north edges, and ground between them where the top's
+# VSS bumps stand
 set BUMP_PITCH  50.0
 set BUMP_ARRAYS {
   {VDD_SW 13.824 10.48 {{0 0 27.648 120.96}}}
-  {VSS    9      35    {{0 0 27.648 120.96}}}
+  {VSS    9      35.48 {{0 0 27.648 120.96}}}
 }
 
 # ----------------------------------------------------------------------------

@@ -44,40 +44,41 @@ set CORE_OUTLINE [list \
   0 0  $CORE_WIDTH 0  $CORE_WIDTH $NOTCH_Y  $NOTCH_X $NOTCH_Y \
   $NOTCH_X $CORE_HEIGHT  0 $CORE_HEIGHT]
 
-# The partition's rectangle at the south-west corner, sized by
-# config_rob_upper.tcl, and the control region above it.
+# The partition's rectangle, sized by config_rob_upper.tcl, stands on the
+# control region at the west end and reaches the north edge. The control
+# region below it takes the south-west corner, so that its nets leave east
+# into the open LSQ region. Above the partition, every net between the
+# control region and the rest had to pass under the payload row past the
+# partition's corner, and the router circled there (SR32).
 set PARTITION_WIDTH   27.648
 set PARTITION_HEIGHT 120.960
+set control_height [um [expr {$CORE_HEIGHT - $PARTITION_HEIGHT}]]
 
 # Regions: name, boxes, units, and whether the region is fenced. The clamps
 # are fenced at the partition's east edge, beside its pins, so that every
 # partition output is clamped within a few microns of its pin. The ROB and
 # LSQ boundary west of the notch lies where the LSQ's share of the cells
-# fills its part as the ROB's fills its own. The fence reaches below it, to
-# the grid line below the partition's lowest pin.
+# fills its part as the ROB's fills its own.
 set fence_east   [um [expr {$PARTITION_WIDTH + 6.912}]]
-set fence_low    [um [expr {$PARTITION_HEIGHT - 77.76}]]
+set fence_low    [um [expr {$control_height + 43.2}]]
 set LSQ_BOUNDARY 60.480
 set REGIONS [list \
-  [list control [list [list 0 $PARTITION_HEIGHT $PARTITION_WIDTH $CORE_HEIGHT]] \
+  [list control [list [list 0 0 $PARTITION_WIDTH $control_height]] \
      {u_ctl_regs.* u_power_ctl.* u_core_reset.* u_ctl_reset.* u_pwr_sync.*} plan] \
-  [list clamps [list [list $PARTITION_WIDTH $fence_low $fence_east $PARTITION_HEIGHT]] \
+  [list clamps [list [list $PARTITION_WIDTH $fence_low $fence_east $CORE_HEIGHT]] \
      {u_iso.* u_clamp_scan.*} fence] \
   [list rob [list [list $fence_east $LSQ_BOUNDARY $NOTCH_X $CORE_HEIGHT] \
-                  [list $PARTITION_WIDTH $PARTITION_HEIGHT $fence_east $CORE_HEIGHT]] \
+                  [list $PARTITION_WIDTH $LSQ_BOUNDARY $fence_east $fence_low]] \
      {u_dispatch.* u_status.* u_row_pc.* u_commit.* u_fault_log.*} plan] \
-  [list lsq [list [list $PARTITION_WIDTH 0 $NOTCH_X $fence_low] \
-                  [list $fence_east $fence_low $NOTCH_X $LSQ_BOUNDARY] \
+  [list lsq [list [list $PARTITION_WIDTH 0 $NOTCH_X $LSQ_BOUNDARY] \
                   [list $NOTCH_X 0 $CORE_WIDTH $NOTCH_Y]] \
      {u_load_queue.* u_store_queue.* u_store_data.* u_mbist.*} plan]]
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The partition fills its region, its origin on the core's.
-set BLOCK_PLACEMENT {
-  {rob_upper {0 0} R0}
-}
+# The partition stands on the control region, on the core's grid.
+set BLOCK_PLACEMENT [list [list rob_upper [list 0 $control_height] R0]]
 
 # Each entry: master, first and last macro in name order, lower-left corner,
 # then steps and orientations taken in turn. A register file has every
@@ -86,13 +87,11 @@ set BLOCK_PLACEMENT {
 #
 # The eight lower payload macros stand in a row under the north edge of the
 # ROB region, between the dispatch and commit ports and the commit logic.
-# The row starts 2.21 um east of the clamps' fence, so that the strip above
-# the fence stays open from the partition's corner to the north edge for the
-# clamps' outputs and the control region's nets. Every macro faces west, the
-# first onto that channel, at the widest step that keeps the last 2 um clear
-# of the notch. The logic on the first macro's pins lies west and south of
-# it, towards the partition, and a first macro that faced east was judged
-# against it by the floorplan check.
+# The row starts 2.21 um east of the clamps' fence, and every macro faces
+# west, at the widest step that keeps the last 2 um clear of the notch. The
+# logic on the first macro's pins lies west and south of it, towards the
+# partition, and a first macro that faced east was judged against it by the
+# floorplan check.
 # The two fault-log macros stand at the south-east corner of the ROB region,
 # below the writeback pins and next to the LSQ, whose faults they log too.
 # The six store-data macros stand on the south edge under the notch, next to
@@ -126,28 +125,20 @@ set MACRO_COLUMNS [list \
 # the port buffers of the load and store pipes' pins below them have rows of
 # their own below the macros and their wires tracks there on M2 to M6.
 
-# Boxes kept free of cells. The partition's north-east corner is where the
-# nets between the control region, the clamps and the commit logic turn; the
-# box frees the tracks there from cell pins above the partition's halo. It
-# starts east of the halo, clear of the taps that the rows above the
-# partition have 25 um from their start.
-set PLACEMENT_BLOCKAGES [list \
-  [list [um [expr {$PARTITION_WIDTH + 1.08}]] [um [expr {$PARTITION_HEIGHT + 0.54}]] \
-        $fence_east [um [expr {$PARTITION_HEIGHT + 7.02}]]]]
-
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Groups: patterns, then segments of the die's edge (side the pins face, the
 # edge's line, from, to), in die coordinates. Every segment ends at least
 # 2.16 um short of a corner of the die, where the pins of two edges would
-# meet. Writeback pins keep above the fault-log macros on the notch's west
-# edge.
+# meet. The north edge carries pins east of the clamps' fence only, since
+# the partition below it is closed to the top's wires. Writeback pins keep
+# above the fault-log macros on the notch's west edge.
 set PIN_GROUPS [list \
   [list {core_clk ctl_clk core_rst_n ctl_rst_n axi_* pwr_* scan_* test_*} \
-     [list [list west 0 [um [expr {$PARTITION_HEIGHT + 2.16}]] [um [expr {$die_height - 2.16}]]]]] \
+     [list [list west 0 2.16 [um [expr {$control_height + 2.16}]]]]] \
   [list {cmt_* disp_*} \
-     [list [list north $die_height 3.456 [um [expr {$die_notch_x - 3.456}]]]]] \
+     [list [list north $die_height [um [expr {$fence_east + 3.456}]] [um [expr {$die_notch_x - 3.456}]]]]] \
   [list {wb_*} \
      [list [list east $die_notch_x [um [expr {$fault_log_y + 33.6 + 4.32}]] [um [expr {$die_height - 4.32}]]] \
            [list north $die_notch_y [um [expr {$die_notch_x + 4.32}]] [um [expr {$die_width - 55.744}]]]]] \
@@ -179,13 +170,18 @@ set MACRO_HALO           {1.08 0.54}
 # 10.8 um on both layers, against the top's 1.9%. M9 straps are 2.0 um wide,
 # the deck's largest M9 width (M9.W.5), and 1.0 um apart, its spacing for
 # wide M9 (M9.S.8), which sets their pitch of 6.0 um.
-set CORE_STRAPS {
-  {M5 0.120 0.072  5.400 0.300}
-  {M6 0.288 0.096  5.400 0.513}
-  {M7 0.544 0.160 10.800 1.000}
-  {M8 1.600 1.100  5.400 2.000}
-  {M9 2.000 1.000 6.000 2.000}
-}
+# The horizontal straps keep the partition's lines where it stands on the
+# control region, 25.92 um up: the top's M6 straps there ended beside the
+# partition's M6 pins, 4.32 um off its own straps' lines, and left 139
+# router markers along its east edge (SR33).
+set m6_offset [um [expr {fmod(0.513 + $control_height, 5.4)}]]
+set m8_offset [um [expr {fmod(2.0 + $control_height, 5.4)}]]
+set CORE_STRAPS [list \
+  {M5 0.120 0.072  5.400 0.300} \
+  [list M6 0.288 0.096  5.400 $m6_offset] \
+  {M7 0.544 0.160 10.800 1.000} \
+  [list M8 1.600 1.100  5.400 $m8_offset] \
+  {M9 2.000 1.000 6.000 2.000}]
 set CORE_CONNECTS {
   {M1 M2 {}}
   {M2 M5 {}}
@@ -202,20 +198,24 @@ set BLOCK_GRIDS {
    {{M7 M8 {}} {M8 M9 0.114}}}
 }
 
-# Bumps at a 50 um pitch for each rail, VSS halfway between those of VDD. A
-# bump's 16 um pad must lie over its rail's straps, so the lattice is set
-# where the pads clear the notch: VDD from x = 34 and VSS from x = 9, where
-# its first column stands over the partition. The first VDD column's pads
-# reach 1.65 um over the partition's edge, where only its own straps
-# contact them.
+# Bumps at a 50 um pitch for each rail, VSS halfway between those of VDD,
+# and VDD_SW on the VDD lattice over the partition. A bump's 16 um pad must
+# lie over its rail's straps, so the lattice puts three VDD_SW pads on the
+# partition, 2.48 um inside its south and north edges, and starts at x = 34
+# for VDD and x = 9 for VSS, where the pads clear the notch. VSS's first
+# column stands over the control region and the partition. The first VDD
+# column's pads reach 1.65 um over the partition's edge, where only their
+# own straps contact them.
 set BUMP_PITCH  50.0
-set upper_box   [list 0 0 $PARTITION_WIDTH $PARTITION_HEIGHT]
+set vdd_y       [um [expr {fmod($control_height + 10.48, $BUMP_PITCH)}]]
+set vss_y       [um [expr {fmod($vdd_y + $BUMP_PITCH / 2, $BUMP_PITCH)}]]
+set upper_box   [list 0 $control_height $PARTITION_WIDTH $CORE_HEIGHT]
 set south_box   [list $PARTITION_WIDTH 0 $CORE_WIDTH $NOTCH_Y]
 set north_box   [list $PARTITION_WIDTH $NOTCH_Y $NOTCH_X $CORE_HEIGHT]
 set BUMP_ARRAYS [list \
-  [list VDD    34 10 [list $south_box $north_box]] \
-  [list VSS     9 35 [list $south_box $north_box [list 0 0 $PARTITION_WIDTH $CORE_HEIGHT]]] \
-  [list VDD_SW [um [expr {$PARTITION_WIDTH / 2}]] 10.48 [list $upper_box]]]
+  [list VDD    34 $vdd_y [list $south_box $north_box]] \
+  [list VSS     9 $vss_y [list $south_box $north_box [list 0 0 $PARTITION_WIDTH $CORE_HEIGHT]]] \
+  [list VDD_SW [um [expr {$PARTITION_WIDTH / 2}]] $vdd_y [list $upper_box]]]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -57,3 +57,6 @@ SR27,shehnai_rob,2026-12-22 20:37,5d02b5d (flow 360e844; ECO bound 40 minutes; p
 UR26,rob_upper,2026-12-23 01:26,5d02b5d (flow 16365d8; M7 straps every 4.752 um; M6 straps over the register files),eco,5.2,0.0,12.3,0,0,1345.5,11364,60.3,18.3,rob_upper_route.rst
 SR28,shehnai_rob,2026-12-23 01:34,5d02b5d (flow 16365d8; partition UR26),eco (every mode),4.4,0.0,8.8,0,0,14656.5,103387,68.1,13.5,shehnai_rob_route.rst
 SR29,shehnai_rob,2026-12-23 02:07,5d02b5d (flow 16365d8 and ECO margin 16 ps; partition UR26),eco (every mode),11.1,0.0,7.6,0,0,14656.8,103387,68.1,13.5,shehnai_rob_route.rst
+UR32,rob_upper,2026-12-23 07:14,5d02b5d (flow of c4ce63e; 27.648 x 120.96 um; five M5 strap pairs),eco,13.2,0.0,11.1,0,0,1329.4,11116,59.9,14.0,rob_upper_route.rst
+SR31,shehnai_rob,2026-12-23 07:20,5d02b5d (flow of c4ce63e; 62% outline; partition UR32),eco (every mode),11.1,0.0,5.4,0,0,14533.3,102499,77.3,13.7,shehnai_rob_route.rst
+SR34,shehnai_rob,2026-12-23 08:05,2c282fd (control region at the south-west; partition UR32),eco (every mode),5.9,0.0,1.6,0,0,14408.1,100782,76.6,13.7,shehnai_rob_route.rst

@@ -560,6 +560,69 @@ The flat figures are the worst of every mode at SS and FF. Sign-off judged
 SR29 in run shehnai_rob_5. The layout pictures of both levels are now
 those of UR26 and SR29.
 
+15. The 62% outline (SR30 to SR34)
+----------------------------------
+
+The top was laid out in the outline that 62% starting utilization gives
+(die 240.192 by 151.2 um, core 26,262 um2), with the partition's views
+carrying its register files' derate and the ECO aiming at 5 ps. Each run
+below was built on eight or six threads in the build folder of the
+experiment, from the commit named.
+
+=====  ==================================  ==============  ==================  =================
+Run    Floorplan and RTL                   Markers after   Flow after the ECO  Result
+                                           routing         (setup SS / hold
+                                                           FF, ps)
+=====  ==================================  ==============  ==================  =================
+SR30   partition UR28 at the south-west,   not routed      -11.2 at global     judged at global
+       control above it, first payload                     route               route
+       macro facing east; RTL 5d02b5d
+SR31   partition UR32, every payload       0               +11.1 / +5.4        ECO in 104 s
+       macro facing west; RTL 5d02b5d
+SR32   as SR31; synchronous reset RTL      336, 111 at     not reached         ECO circled
+       (2c282fd)                           the partition's                     between 10 and 42
+                                           corner                              markers for 20
+                                                                               minutes, stopped
+SR33   control region at the south-west,   261, 139 at     not reached         stopped after
+       partition on it; RTL 2c282fd        the top's M6                        routing
+                                           strap ends
+SR34   as SR33, the top's M6 and M8        223             +5.9 / +1.6         ECO in 104 s, no
+       straps on the partition's lines                                         marker left
+=====  ==================================  ==============  ==================  =================
+
+At global route SR30 had 6% of the die above the router's capacity, up to
+138% by the store-data macros, and its worst path ran from dispatch into
+the partition's payload write data. SR31 routed with no marker before its
+ECO, so the outline closes where the floorplan gives the corner of the
+partition room.
+
+The synchronous reset logic of 2c282fd loads the partition's corner further:
+every net between the control region above the partition and the rest of
+the top passes under the payload row there, and SR32 left 111 of its 336
+markers in x 30.8 to 39.5 um and y 122.8 to 129.7 um, where its ECO
+circled. Its routed timing also failed by 13.9 ps from ``ctl_rst_n`` to
+``axi_wready``, whose bound was one core period less the 750 ps output
+budget; the control pin is now bounded at the ctl_clk period.
+
+The control region therefore moved to the south-west corner, below the
+partition, whose north-east corner then meets the north edge, and the
+control region's nets leave east into the LSQ region (SR33). The partition
+then stood 25.92 um up, 4.32 um off the lines of the top's M6 straps,
+whose ends met the partition's M6 pins: 139 markers lay on M5 and M6 at
+x = 31.2 um along its east edge, all of them against VDD or VSS. In SR34
+the top's M6 and M8 straps are offset by the partition's height above the
+core's origin, so they run on the partition's own lines. None of SR34's
+223 markers lies at the partition: 138 stand by the first trio of
+store-data macros (x 120 to 175 um, y 0 to 35 um), whose step the narrower
+notch cut from 20.7 to 19.0 um, and 39 by the third and fourth payload
+macros. The ECO cleared them in 104 s, against 505 s on SR29, and left
+setup +5.9 ps at SS and hold +1.6 ps at FF in every mode, 100,782 cells
+and 76.6% of the rows. Flat timing of SR34 read +4.2 ps of setup and
++0.9 ps of hold in the full window, within 2 ps of the flow, so the
+partition's views now carry what the top needs. Its scan shift mode
+failed by 3,008 ps on the new path from ``core_rst_n`` to ``pwr_sw_ack``,
+which the scan shift constraints now leave to the functional modes.
+
 15. Not checked
 ---------------
 

@@ -686,26 +686,29 @@ to every other cell.
 =============  =====================================  ==============================================
 Region         Place (um)                             Contents
 =============  =====================================  ==============================================
-``rob_upper``  x 0 to 27.648, y 0 to 120.960          Partition on VDD_SW with its own grid, about
+``rob_upper``  x 0 to 27.648, y 25.920 to 146.880     Partition on VDD_SW with its own grid, about
                                                       8,000 cells at 54% of its core, and eight
                                                       payload macros
-Control        x 0 to 27.648, y 120.960 to 146.880    ``ctl_regs``, ``power_ctl``, reset and
+Control        x 0 to 27.648, y 0 to 25.920           ``ctl_regs``, ``power_ctl``, reset and
                                                       request synchronizers
 Clamps         x 27.648 to 34.560,                    ``iso_clamp``, 406 clamps along the
-(fenced)       y 43.200 to 120.960                    partition's pins
+(fenced)       y 69.120 to 146.880                    partition's pins
 ROB            x 34.560 to 117.504,                   Dispatch, lower status, commit, row PC, fault
                y 60.480 to 146.880, and               log, eight payload and two fault-log macros
                x 27.648 to 34.560,
-               y 120.960 to 146.880
-LSQ            x 27.648 to 117.504, y 0 to 43.200,    LQ and SQ, forwarding, store data, drain,
-               x 34.560 to 117.504, y 43.200 to       ``mbist``, six store-data macros
-               60.480, and x 117.504 to 233.280,
+               y 60.480 to 69.120
+LSQ            x 27.648 to 117.504, y 0 to 60.480,    LQ and SQ, forwarding, store data, drain,
+               and x 117.504 to 233.280,              ``mbist``, six store-data macros
                y 0 to 77.760
 =============  =====================================  ==============================================
 
-The partition is a narrow rectangle at the south-west corner, 120.96 um
-high, the least height on the grid that holds three VDD_SW bump pads at the
-50 um pitch and leaves the control region about 720 um2 above it. Its width
+The partition is a narrow rectangle at the west end that reaches the north
+edge, 120.96 um high, the least height on the grid that holds three VDD_SW
+bump pads at the 50 um pitch and leaves the control region about 720 um2 at
+the south-west corner below it. The control region's nets leave east into
+the LSQ region. With the control region above the partition instead, every
+net between it and the rest of the top passed under the payload row past
+the partition's corner, and the router circled there (run SR32). Its width
 is set by routing rather than by its cells: the strip between its east
 macro column and its 1,035 pins overflowed at 24.192 and 25.92 um (runs
 UR27 to UR29), and routed clean at 27.648 um (UR32). The boundary between
@@ -717,10 +720,7 @@ utilization is measured on the placed top by
 Macros face the channel where the logic on their pins is placed. The eight
 lower payload macros stand in a row under the north edge of the ROB region,
 between the dispatch and commit pins and the commit logic, every one facing
-west. The row starts 2.2 um east of the clamps' fence, so the strip above
-the fence stays open from the partition's north-east corner to the north
-edge, where the clamps' outputs turn north to the commit logic and the
-control region's nets turn east. The two fault-log macros stand at the
+west, the first 2.2 um east of the clamps' fence. The two fault-log macros stand at the
 south-east corner of the ROB region, next to the LSQ whose faults they also
 log. The six store-data macros stand on the south edge under the notch,
 next to the pins of the load and store pipes, in two trios that face the
@@ -742,23 +742,24 @@ M6 on a vertical one).
 =============  ======================================  ===============================  =====  ========
 Edge           Span (um)                               Ports                            Pins   Capacity
 =============  ======================================  ===============================  =====  ========
-North          x 3.456 to 120.960 at y 151.200         ``disp_``, ``cmt_``              845    2,142
+North          x 38.016 to 120.960 at y 151.200        ``disp_``, ``cmt_``              845    1,512
 Notch          y 100.020 to 146.880 at x 124.416, and  ``wb_``                          96     1,869
                x 128.736 to 184.448 at y 82.080
 South          x 31.104 to 236.736 at y 0              ``ld_``, ``st_``                 844    3,748
-West           y 123.120 to 149.040 at x 0             clocks, resets, ``axi_``,        194    472
+West           y 2.160 to 28.080 at x 0                clocks, resets, ``axi_``,        194    472
                                                        ``pwr_``, ``scan_``, ``test_``
 =============  ======================================  ===============================  =====  ========
 
-The west edge beside the partition and the south edge under it carry no top
-pins. The writeback ports are split between the notch's west edge, above the
+The west edge and the north edge beside the partition and the clamps'
+fence carry no top pins, and the south edge under the control region
+carries none either. The writeback ports are split between the notch's west edge, above the
 fault-log macros, and its south edge.
 
 The partition has 1,035 pins, 629 inputs and 406 outputs. The outputs are
 the 24 status bits of the head row, 368 payload bits, eight BIST fail bits
 and six scan outputs, and each passes one clamp. All pins face east on
-64.8 um of its east edge, from y 51.84 um to 4.32 um short of its
-north-east corner, where the corner meets the control region. The range
+64.8 um of its east edge, from y 51.84 um in its own coordinates to 4.32 um
+short of its north-east corner. The range
 holds 1,180 pins at two-track spacing on M4 and M6, so the pins fill 88% of
 it.
 
@@ -770,8 +771,11 @@ M8 and M9 carry power alone, and the top's M7 straps are narrow and 10.8 um
 apart, to leave tracks. Each rail is fed from bumps at a 50 um pitch, with the VSS
 bumps halfway between those of VDD. VDD_SW bumps lie over ``rob_upper`` only,
 three of them on its centre line (x = 13.824 um), and VDD bumps over the rest.
-Each bump's pad of 16 um lies over its rail's straps, so the lattice starts
-at x = 34 um for VDD and x = 9 um for VSS, where the pads clear the notch.
+Each bump's pad of 16 um lies over its rail's straps, so the VDD and VDD_SW
+lattice puts three pads on the partition, 2.48 um inside its edges, and
+starts at x = 34 um for VDD and x = 9 um for VSS, where the pads clear the
+notch. The top's M6 and M8 straps are offset by the partition's height
+above the core's origin, so that they run on the partition's own lines.
 The partition has its own grid up to M7 with pins there, joined by the top's
 VDD_SW straps on M8 and M9. Its M5 straps stop at the fifth pair, at x =
 21.9 um, since a sixth would stand 0.35 um from its pins. Its M7 straps stand 4.752 um apart, half the

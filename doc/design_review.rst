@@ -316,10 +316,10 @@ The second review's cases are listed below.
 Changes after the plan
 ======================
 
-Two changes to the architecture were made during design. Each is entered
-below with a case worked through it. C-1 has since had the independent
-review that the requirements ask for (see `Review of C-1`_). C-2 has not,
-so it stays open until it has.
+Three changes to the architecture were made during design. Each is entered
+below with a case worked through it. C-1 and C-3 have since had the
+independent review that the requirements ask for (see `Review of C-1`_ and
+`Review of C-3`_). C-2 has not, and C-3 replaces its outline.
 
 .. list-table:: Changes after the plan
    :header-rows: 1
@@ -356,6 +356,22 @@ so it stays open until it has.
        67 between the sustained rate and the cell ceiling.
      - Runs U1 and U2, run record "rob_upper placement" (placement only). Top
        placement by region (planned).
+   * - C-3
+     - The layout is built in exactly the outline that 62% starting
+       utilization gives for the synthesized netlists (26,262 um2 of core at
+       the freeze of ``LQ_DEPTH`` 36). The partition becomes 27.648 by
+       120.96 um, set by its routing, the control region moves to the
+       south-west corner under it, and the payload row starts east of the
+       clamps' fence. Case: every net between the control region and the
+       rest of the top, above the partition, passed under the payload row by
+       the partition's corner, where the router circled (SR32).
+     - Medium
+     - Accepted in the specification. The control region's nets now leave
+       east into the LSQ region, and the top's M6 and M8 straps keep the
+       partition's lines.
+     - Runs UR27 to UR32 and SR30 to SR34 (records "rob_upper routing",
+       section 12, and "shehnai_rob routing", section 15); floorplan check in
+       CI.
 
 Review of C-1
 =============
@@ -419,6 +435,72 @@ No defect was found, and C-1 is closed.
        gates load VDD in the ROB region, the rail that misses its IR share,
        but each row is clocked only when written.
      - Top placement by region and IR of the routed top (planned).
+
+Review of C-3
+=============
+
+Change C-3 was reviewed from the requirements and the floorplan section of
+the specification alone. The cases below were found.
+
+.. list-table:: Review of C-3
+   :header-rows: 1
+   :widths: 7 30 8 27 28
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Test or run
+   * - FV-1
+     - The outline reaches 62% on the synthesized netlist; with scan twins
+       and repair the placed top fills about 75% of it.
+     - High
+     - No change. The floorplan reads the synthesized netlist, and the flow
+       swaps the scan flops after the floorplan, so 62% is the starting
+       utilization of the netlist that the floorplan is made for. The
+       floorplan check measures exactly that netlist and holds the placed
+       design to 76% at most.
+     - ``make check-floorplan``, rules start utilization and frozen outline.
+   * - FV-2
+     - The VDD_SW pads at x = 13.824 um stood off the bump lattice, 4.2 um
+       from the VDD pads of the same row, and the VDD pads at x = 34 um hung
+       over the partition's VDD_SW straps.
+     - High
+     - Fixed. VDD_SW takes the VDD sites over the partition at x = 9 um, and
+       VSS takes x = 34 um, over its own straps on both sides of the
+       partition's edge.
+     - Bump map of the routed top and sign-off's drop analysis.
+   * - FV-3
+     - The last VDD column stood 52.7 um from the east edge.
+     - Medium
+     - Fixed by the same lattice: a VDD column stands at x = 209 um.
+     - Sign-off's drop analysis of the top.
+   * - FV-4
+     - The partition's M6 pins would miss the top's M6 tracks, since the die
+       margin is not a whole number of M6 pitches.
+     - Medium
+     - No change. Every track from M4 up starts at the core's origin, not
+       the die's, so the partition's tracks coincide with the top's.
+     - Router markers at the partition's pins (none on SR34).
+   * - FV-5
+     - No partition output carries the disable bits of an upper row.
+     - Medium
+     - No change. The disable bits of all 512 entries are always-on flops in
+       the top's row PC unit, as the unit table says.
+     - Bench tests ``disable`` and ``power``.
+   * - FV-6
+     - The horizontal edge step was called twice the least common multiple
+       of the row and track pitches, which is 8.64 um itself.
+     - Low
+     - Fixed in the wording.
+     - None needed.
+   * - FV-7
+     - The strap pitches of 10.8, 4.752 and 2.7 um are not whole numbers of
+       tracks, so some straps block two tracks.
+     - Low
+     - No change. The pitches follow the register files' step and the drop
+       analysis, and both levels route with no marker left.
+     - Router markers of UR32 and SR34.
 
 Findings during design
 ======================

@@ -651,9 +651,9 @@ to M7, so that the partition's tracks coincide with the top's. The row is
 have pitches of 0.048 and 0.064 um, and the vertical layers M5 and M7 the
 same. A vertical edge therefore lies on a multiple of 1.728 um (the least
 common multiple of 0.054, 0.048 and 0.064). A horizontal edge lies on a
-multiple of 8.640 um, twice the least common multiple of 0.270, 0.048 and
-0.064, so that it falls between two rows of the same orientation and the
-partition's rails line up with the top's.
+multiple of 8.640 um, the least common multiple of 0.270, 0.048 and
+0.064, which is 32 rows, so that it falls between two rows of the same
+orientation and the partition's rails line up with the top's.
 
 The outline is set by the rule above from the synthesized cells and macros
 of both levels at the RTL freeze (``make check-outline``), and the layout is
@@ -769,12 +769,12 @@ Power grid
 The grid uses M1 and M2 rails and straps on M5 to M9, with signals up to M7.
 M8 and M9 carry power alone, and the top's M7 straps are narrow and 10.8 um
 apart, to leave tracks. Each rail is fed from bumps at a 50 um pitch, with the VSS
-bumps halfway between those of VDD. VDD_SW bumps lie over ``rob_upper`` only,
-three of them on its centre line (x = 13.824 um), and VDD bumps over the rest.
-Each bump's pad of 16 um lies over its rail's straps, so the VDD and VDD_SW
-lattice puts three pads on the partition, 2.48 um inside its edges, and
-starts at x = 34 um for VDD and x = 9 um for VSS, where the pads clear the
-notch. The top's M6 and M8 straps are offset by the partition's height
+bumps halfway between those of VDD. VDD_SW bumps take the VDD sites over
+``rob_upper``, three of them at x = 9 um, and VDD bumps the sites over the
+rest. Each bump's pad of 16 um lies over its rail's straps, so the lattice
+puts three VDD_SW pads on the partition, 2.48 um inside its edges, and its
+columns stand at x = 9 um for VDD and VDD_SW and x = 34 um for VSS, where
+the pads clear the notch and a VDD column stands 24 um from the east edge. The top's M6 and M8 straps are offset by the partition's height
 above the core's origin, so that they run on the partition's own lines.
 The partition has its own grid up to M7 with pins there, joined by the top's
 VDD_SW straps on M8 and M9. Its M5 straps stop at the fifth pair, at x =

@@ -108,13 +108,14 @@ set MACRO_CONNECTS {
   {M6 M7 0.078}
 }
 
-# Three VDD_SW bumps on the partition's centre line, their pads 2.48 um
-# inside its south and north edges, and ground between them where the top's
-# VSS bumps stand
+# Three VDD_SW bumps on the top's VDD sites, their pads 2.48 um inside the
+# partition's south and north edges. The top's VSS bumps stand east of the
+# partition. The partition's own drop is fed over its pins, so its map
+# lists VSS at the sites between the VDD_SW bumps only to name the rail.
 set BUMP_PITCH  50.0
 set BUMP_ARRAYS {
-  {VDD_SW 13.824 10.48 {{0 0 27.648 120.96}}}
-  {VSS    9      35.48 {{0 0 27.648 120.96}}}
+  {VDD_SW 9 10.48 {{0 0 27.648 120.96}}}
+  {VSS    9 35.48 {{0 0 27.648 120.96}}}
 }
 
 # ----------------------------------------------------------------------------

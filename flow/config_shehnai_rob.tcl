@@ -199,13 +199,13 @@ set BLOCK_GRIDS {
 }
 
 # Bumps at a 50 um pitch for each rail, VSS halfway between those of VDD,
-# and VDD_SW on the VDD lattice over the partition. A bump's 16 um pad must
+# and VDD_SW on the VDD sites over the partition. A bump's 16 um pad must
 # lie over its rail's straps, so the lattice puts three VDD_SW pads on the
-# partition, 2.48 um inside its south and north edges, and starts at x = 34
-# for VDD and x = 9 for VSS, where the pads clear the notch. VSS's first
-# column stands over the control region and the partition. The first VDD
-# column's pads reach 1.65 um over the partition's edge, where only their
-# own straps contact them.
+# partition, 2.48 um inside its south and north edges, and its columns
+# stand at x = 9 um for VDD and VDD_SW and at x = 34 um for VSS, where the
+# pads clear the notch and a VDD column stands 24 um from the east edge.
+# The first VSS column's pads reach 1.65 um over the partition, where the
+# partition's own VSS straps lie.
 set BUMP_PITCH  50.0
 set vdd_y       [um [expr {fmod($control_height + 10.48, $BUMP_PITCH)}]]
 set vss_y       [um [expr {fmod($vdd_y + $BUMP_PITCH / 2, $BUMP_PITCH)}]]
@@ -213,9 +213,9 @@ set upper_box   [list 0 $control_height $PARTITION_WIDTH $CORE_HEIGHT]
 set south_box   [list $PARTITION_WIDTH 0 $CORE_WIDTH $NOTCH_Y]
 set north_box   [list $PARTITION_WIDTH $NOTCH_Y $NOTCH_X $CORE_HEIGHT]
 set BUMP_ARRAYS [list \
-  [list VDD    34 $vdd_y [list $south_box $north_box]] \
-  [list VSS     9 $vss_y [list $south_box $north_box [list 0 0 $PARTITION_WIDTH $CORE_HEIGHT]]] \
-  [list VDD_SW [um [expr {$PARTITION_WIDTH / 2}]] $vdd_y [list $upper_box]]]
+  [list VDD     9 $vdd_y [list $south_box $north_box]] \
+  [list VSS    34 $vss_y [list $south_box $north_box]] \
+  [list VDD_SW  9 $vdd_y [list $upper_box]]]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -71,6 +71,12 @@ be cut five times in the power run (4,581 cycles), twice in the mbist run
 The eleven runs took 9.5 s of simulation together (8.6 s for the ten
 before), against the sign-off command's 40 s.
 
+The sign-off bench holds at most twelve runs, and the reset_phases and
+drain_race runs took the last two places, so the mbist run now calls the
+stuck-bit part after its own March run, and mbist_faults is no longer a run
+of its own. The mutant counts below were taken with it as a run of its own;
+the final sign-off runs recount them with the merged run.
+
 The workload commits 4.8 micro-ops a cycle against the specification's 8.0.
 The miss is listed in ``signoff/pending`` and explained in the load-queue
 depth record. The flush and forwarding runs are the longest because of the

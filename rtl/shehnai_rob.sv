@@ -597,10 +597,12 @@ module shehnai_rob
   // a written upper row), and BIST must not be sampling the fail bits.
   // Commit's registers are reset at the edge where a core reset moves the
   // enable, so the check rests while the reset is high and at the edge
-  // after one that a reset moved it at. The pin's own early close of the
-  // clamps has a bound of its own in the constraints.
+  // after one that a reset moved it at, and also while the pin is low: from
+  // power-up the synchronizer takes two edges to assert the reset, and the
+  // sequencer's registers may move before it does. The pin's own early close
+  // of the clamps has a bound of its own in the constraints.
   clamp_enable_settles : assert property (
-    @(posedge core_clk) disable iff (core_rst)
+    @(posedge core_clk) disable iff (core_rst || !core_rst_n)
     $changed(iso_open) && !$past(core_rst) |->
       !head_row[ROW_W-1] && !$past(|row_written[ROB_ROWS-1:LOWER_ROWS]) && !bist_busy
   ) else $error("clamp enable changed while commit or BIST read the partition");

@@ -108,14 +108,14 @@ set MACRO_CONNECTS {
   {M6 M7 0.078}
 }
 
-# Three VDD_SW bumps on the top's VDD sites, their pads 2.48 um inside the
-# partition's south and north edges. The top's VSS bumps stand east of the
-# partition. The partition's own drop is fed over its pins, so its map
-# lists VSS at the sites between the VDD_SW bumps only to name the rail.
+# Three VDD_SW bumps on the top's VDD sites, the first pad 1 um inside the
+# partition's south edge. The top's VSS bumps stand east of the partition.
+# The partition's own drop is fed over its pins, so its map lists VSS at
+# the sites between the VDD_SW bumps only to name the rail.
 set BUMP_PITCH  50.0
 set BUMP_ARRAYS {
-  {VDD_SW 9 10.48 {{0 0 27.648 120.96}}}
-  {VSS    9 35.48 {{0 0 27.648 120.96}}}
+  {VDD_SW 9 9.0  {{0 0 27.648 120.96}}}
+  {VSS    9 34.0 {{0 0 27.648 120.96}}}
 }
 
 # ----------------------------------------------------------------------------

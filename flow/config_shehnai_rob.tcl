@@ -27,9 +27,9 @@ proc um {value} { format %.3f $value }
 # frozen netlists (make check-outline), 1.6:1 overall with its north-east
 # quarter notched. The core lies 3.456 um inside the die at east and west
 # and 2.16 um at north and south, the notch's edges included.
-set CORE_WIDTH   233.280
-set CORE_HEIGHT  146.880
-set NOTCH_X      117.504
+set CORE_WIDTH   254.016
+set CORE_HEIGHT  155.520
+set NOTCH_X      127.872
 set NOTCH_Y       77.760
 set CORE_MARGIN  {2.16 2.16 3.456 3.456}
 
@@ -58,21 +58,25 @@ set control_height [um [expr {$CORE_HEIGHT - $PARTITION_HEIGHT}]]
 # are fenced at the partition's east edge, beside its pins, so that every
 # partition output is clamped within a few microns of its pin. The ROB and
 # LSQ boundary west of the notch lies where the LSQ's share of the cells
-# fills its part as the ROB's fills its own.
+# fills its part as the ROB's fills its own. The ROB region takes the strip
+# between the boundary and the fence where the fence starts above it.
 set fence_east   [um [expr {$PARTITION_WIDTH + 6.912}]]
 set fence_low    [um [expr {$control_height + 43.2}]]
-set LSQ_BOUNDARY 60.480
+set LSQ_BOUNDARY 77.760
 set REGIONS [list \
   [list control [list [list 0 0 $PARTITION_WIDTH $control_height]] \
      {u_ctl_regs.* u_power_ctl.* u_core_reset.* u_ctl_reset.* u_pwr_sync.*} plan] \
   [list clamps [list [list $PARTITION_WIDTH $fence_low $fence_east $CORE_HEIGHT]] \
      {u_iso.* u_clamp_scan.*} fence] \
-  [list rob [list [list $fence_east $LSQ_BOUNDARY $NOTCH_X $CORE_HEIGHT] \
-                  [list $PARTITION_WIDTH $LSQ_BOUNDARY $fence_east $fence_low]] \
+  [list rob [list [list $fence_east $LSQ_BOUNDARY $NOTCH_X $CORE_HEIGHT]] \
      {u_dispatch.* u_status.* u_row_pc.* u_commit.* u_fault_log.*} plan] \
   [list lsq [list [list $PARTITION_WIDTH 0 $NOTCH_X $LSQ_BOUNDARY] \
                   [list $NOTCH_X 0 $CORE_WIDTH $NOTCH_Y]] \
      {u_load_queue.* u_store_queue.* u_store_data.* u_mbist.*} plan]]
+if {$fence_low > $LSQ_BOUNDARY} {
+  set rob_strip [list $PARTITION_WIDTH $LSQ_BOUNDARY $fence_east $fence_low]
+  lset REGIONS 2 1 end+1 $rob_strip
+}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -201,13 +205,14 @@ set BLOCK_GRIDS {
 # Bumps at a 50 um pitch for each rail, VSS halfway between those of VDD,
 # and VDD_SW on the VDD sites over the partition. A bump's 16 um pad must
 # lie over its rail's straps, so the lattice puts three VDD_SW pads on the
-# partition, 2.48 um inside its south and north edges, and its columns
+# partition, the first 1 um inside its south edge, where the VSS pads
+# between them clear the notch's south edge, and its columns
 # stand at x = 9 um for VDD and VDD_SW and at x = 34 um for VSS, where the
 # pads clear the notch and a VDD column stands 24 um from the east edge.
 # The first VSS column's pads reach 1.65 um over the partition, where the
 # partition's own VSS straps lie.
 set BUMP_PITCH  50.0
-set vdd_y       [um [expr {fmod($control_height + 10.48, $BUMP_PITCH)}]]
+set vdd_y       [um [expr {fmod($control_height + 9.0, $BUMP_PITCH)}]]
 set vss_y       [um [expr {fmod($vdd_y + $BUMP_PITCH / 2, $BUMP_PITCH)}]]
 set upper_box   [list 0 $control_height $PARTITION_WIDTH $CORE_HEIGHT]
 set south_box   [list $PARTITION_WIDTH 0 $CORE_WIDTH $NOTCH_Y]

@@ -657,7 +657,7 @@ orientation and the partition's rails line up with the top's.
 
 The outline is set by the rule above from the synthesized cells and macros
 of both levels at the RTL freeze (``make check-outline``), and the layout is
-built in exactly that outline. At ``LQ_DEPTH`` = 36 they measure 16,245 um2,
+built in exactly that outline. At ``LQ_DEPTH`` = 51 they measure 18,344 um2,
 which gives the outline below. The die adds 3.456 um east and west and
 2.160 um north and south, the notch's edges included, and is drawn as that
 polygon.
@@ -665,11 +665,11 @@ polygon.
 =========================  ===============================================
 Item                       Size
 =========================  ===============================================
-Die (bounding box)         240.192 x 151.200 um (1.589:1)
-Core box                   233.280 x 146.880 um
-Notch                      east of x = 117.504 um and north of
+Die (bounding box)         260.928 x 159.840 um (1.632:1)
+Core box                   254.016 x 155.520 um
+Notch                      east of x = 127.872 um and north of
                            y = 77.760 um in core coordinates
-Core area                  26,262 um2 (61.9% starting utilization)
+Core area                  29,696 um2 (61.8% starting utilization)
 =========================  ===============================================
 
 Scan twins, port and repair buffers and the clock trees then raise the
@@ -686,25 +686,22 @@ to every other cell.
 =============  =====================================  ==============================================
 Region         Place (um)                             Contents
 =============  =====================================  ==============================================
-``rob_upper``  x 0 to 27.648, y 25.920 to 146.880     Partition on VDD_SW with its own grid, about
+``rob_upper``  x 0 to 27.648, y 34.560 to 155.520     Partition on VDD_SW with its own grid, about
                                                       8,000 cells at 54% of its core, and eight
                                                       payload macros
-Control        x 0 to 27.648, y 0 to 25.920           ``ctl_regs``, ``power_ctl``, reset and
+Control        x 0 to 27.648, y 0 to 34.560           ``ctl_regs``, ``power_ctl``, reset and
                                                       request synchronizers
 Clamps         x 27.648 to 34.560,                    ``iso_clamp``, 406 clamps along the
-(fenced)       y 69.120 to 146.880                    partition's pins
-ROB            x 34.560 to 117.504,                   Dispatch, lower status, commit, row PC, fault
-               y 60.480 to 146.880, and               log, eight payload and two fault-log macros
-               x 27.648 to 34.560,
-               y 60.480 to 69.120
-LSQ            x 27.648 to 117.504, y 0 to 60.480,    LQ and SQ, forwarding, store data, drain,
-               and x 117.504 to 233.280,              ``mbist``, six store-data macros
-               y 0 to 77.760
+(fenced)       y 77.760 to 155.520                    partition's pins
+ROB            x 34.560 to 127.872,                   Dispatch, lower status, commit, row PC, fault
+               y 77.760 to 155.520                    log, eight payload and two fault-log macros
+LSQ            x 27.648 to 254.016, y 0 to 77.760     LQ and SQ, forwarding, store data, drain,
+                                                      ``mbist``, six store-data macros
 =============  =====================================  ==============================================
 
 The partition is a narrow rectangle at the west end that reaches the north
 edge, 120.96 um high, the least height on the grid that holds three VDD_SW
-bump pads at the 50 um pitch and leaves the control region about 720 um2 at
+bump pads at the 50 um pitch and leaves the control region about 960 um2 at
 the south-west corner below it. The control region's nets leave east into
 the LSQ region. With the control region above the partition instead, every
 net between it and the rest of the top passed under the payload row past
@@ -712,8 +709,9 @@ the partition's corner, and the router circled there (run SR32). Its width
 is set by routing rather than by its cells: the strip between its east
 macro column and its 1,035 pins overflowed at 24.192 and 25.92 um (runs
 UR27 to UR29), and routed clean at 27.648 um (UR32). The boundary between
-the ROB and LSQ regions west of the notch lies at y = 60.480 um, where the
-LSQ's share of the cells fills its part as the ROB's fills its own. Region
+the ROB and LSQ regions west of the notch lies at the notch's height,
+y = 77.760 um, where the LSQ's share of the cells at ``LQ_DEPTH`` = 51 fills
+its part as the ROB's fills its own. Region
 utilization is measured on the placed top by
 ``scripts/region_utilization.py``.
 
@@ -742,11 +740,11 @@ M6 on a vertical one).
 =============  ======================================  ===============================  =====  ========
 Edge           Span (um)                               Ports                            Pins   Capacity
 =============  ======================================  ===============================  =====  ========
-North          x 38.016 to 120.960 at y 151.200        ``disp_``, ``cmt_``              845    1,512
-Notch          y 100.020 to 146.880 at x 124.416, and  ``wb_``                          96     1,869
-               x 128.736 to 184.448 at y 82.080
-South          x 31.104 to 236.736 at y 0              ``ld_``, ``st_``                 844    3,748
-West           y 2.160 to 28.080 at x 0                clocks, resets, ``axi_``,        194    472
+North          x 38.016 to 131.328 at y 159.840        ``disp_``, ``cmt_``              845    1,701
+Notch          y 117.300 to 155.520 at x 134.784, and  ``wb_``                          96     1,901
+               x 139.104 to 205.184 at y 82.080
+South          x 31.104 to 257.472 at y 0              ``ld_``, ``st_``                 844    4,126
+West           y 2.160 to 36.720 at x 0                clocks, resets, ``axi_``,        194    630
                                                        ``pwr_``, ``scan_``, ``test_``
 =============  ======================================  ===============================  =====  ========
 

@@ -1944,6 +1944,7 @@ module shehnai_rob_tb;
     if (head_seq == next_seq)
       last_progress = cyc;
     prune_stores();
+    stats_step();
 
     // what the bench drives in the next cycle
     drive_dispatch();
@@ -2217,6 +2218,7 @@ module shehnai_rob_tb;
       fail("AXI ready high during core reset");
   end
 
+  `include "workload_stats.svh"
   `include "shehnai_rob_tb_tests.svh"
 
   // ==========================================================================

@@ -623,11 +623,13 @@
       wait_core(300);
       c0 = commit_count;
       e0 = cyc;
+      stats_start();
       wait_core(2000);
       rate = real'(commit_count - c0) / real'(cyc - e0);
       $display("[workload] %0d micro-ops committed in %0d cycles of the steady-state window (%0.4f a cycle)",
                commit_count - c0, cyc - e0, rate);
       $display("FIGURE commit_per_cycle %0.1f", rate);
+      stats_report();
       wait_idle(4000);
       if (fwd_hits == 0)
         fail("the workload forwarded no load");

@@ -4,7 +4,7 @@
 module lsq_load_queue
   import shehnai_pkg::*;
 #(
-  parameter int LQ_DEPTH = 36
+  parameter int LQ_DEPTH = 51
 )
 (
   input  logic                              clk,
@@ -411,10 +411,19 @@ module lsq_load_queue
   // four cycles from a registered count of the free region, from the first
   // listed position to the head one lap on: the tail moves back in the
   // cycle after a flush, the head follows a cycle later, and the count
-  // takes one more. An entry enabled again
-  // inside the occupied region is left out until the next such load.
+  // takes one more. The registered count leaves out the entries freed at
+  // the two edges before it was taken, while the head catches up, so each
+  // load adds the entries freed in the last three cycles. An entry enabled
+  // again inside the occupied region is left out until the next such load,
+  // so the counter can still fall short, and a group that the registered
+  // count admits can then take more than it holds. The counter stops at
+  // zero rather than wrapping.
   logic [POS_W-1:0]    list_first;
   logic [6:0]          free_q;
+  logic [7:0]          free_kept;
+  logic [7:0]          free_caught;
+  logic [6:0]          freed_q;
+  logic [6:0]          freed_before_q;
   logic [6:0]          freed_now;
   logic [2:0]          recount_q;
   logic [6:0]          free_count_q;
@@ -423,12 +432,16 @@ module lsq_load_queue
   assign list_first = (list_count_q != 5'd0) ? list_q[0] : scan_q;
   assign free_count = 7'($countones(enabled_slots & ~valid_slots & span(list_first, {~head_q[POS_W-1], head_q[LQ_IDX_W-1:0]})));
   assign freed_now = 7'($countones(retire & ~disable_q));
+  assign free_kept = 8'(free_q) + 8'(freed_now);
+  assign free_caught = 8'(free_count_q) + 8'(freed_before_q) + 8'(freed_q) + 8'(freed_now);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_q <= '0;
       free_count_q <= '0;
       placing_q <= '0;
+      freed_q <= '0;
+      freed_before_q <= '0;
       recount_q <= 3'd4;
     end else begin
       if (flush || disable_event) begin
@@ -438,10 +451,12 @@ module lsq_load_queue
       end
       free_count_q <= free_count;
       placing_q <= placing;
+      freed_q <= freed_now;
+      freed_before_q <= freed_q;
       if (recount_q != 3'd0) begin
-        free_q <= free_count_q;
+        free_q <= 7'(free_caught);
       end else begin
-        free_q <= free_q + freed_now - 7'(placing);
+        free_q <= (free_kept >= 8'(placing)) ? 7'(free_kept - 8'(placing)) : 7'd0;
       end
     end
   end
@@ -449,11 +464,10 @@ module lsq_load_queue
   // Room for the group offered now, from registers only: eight offers left
   // after the accepted group, and eight free entries beyond it by either
   // count. Both counts can only fall short of the true one: the counter
-  // loses the entries freed while it is reloaded, and the registered count
-  // of the free region lags a cycle and still holds the last two groups,
-  // which are taken off. The list is
-  // counted without this cycle's refill, which its 24 positions allow at
-  // eight a cycle.
+  // leaves out an entry enabled again inside the occupied region, and the
+  // registered count of the free region lags a cycle and still holds the
+  // last two groups, which are taken off. The list is counted without this
+  // cycle's refill, which its 24 positions allow at eight a cycle.
   always_comb begin
     room_now = recount_q == 3'd0 && !relist_q && list_count_q >= 5'(placing) + 5'd8
              && (free_q >= 7'(placing) + 7'd8 || free_count_q >= 7'(placing_q) + 7'(placing) + 7'd8);

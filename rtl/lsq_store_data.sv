@@ -4,7 +4,7 @@
 module lsq_store_data
   import shehnai_pkg::*;
 #(
-  parameter int LQ_DEPTH = 36
+  parameter int LQ_DEPTH = 51
 )
 (
   input  logic                              clk,

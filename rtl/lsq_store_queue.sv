@@ -4,7 +4,7 @@
 module lsq_store_queue
   import shehnai_pkg::*;
 #(
-  parameter int LQ_DEPTH = 36
+  parameter int LQ_DEPTH = 51
 )
 (
   input  logic                              clk,
@@ -209,8 +209,9 @@ module lsq_store_queue
     position_of = {start[POS_W-1] ^ (index < start[SQ_IDX_W-1:0]), index};
   endfunction
 
+  // The padding positions hold no entry, so the drain never steps on them
   function automatic logic [POS_W-1:0] next_position(input logic [POS_W-1:0] position);
-    if (int'(position[SQ_IDX_W-1:0]) == SLOTS - 1) begin
+    if (int'(position[SQ_IDX_W-1:0]) == SQ_DEPTH - 1) begin
       next_position = {~position[POS_W-1], {SQ_IDX_W{1'b0}}};
     end else begin
       next_position = position + POS_W'(1);
@@ -441,10 +442,19 @@ module lsq_store_queue
   // four cycles from a registered count of the free region, from the first
   // listed position to the head one lap on: the tail moves back in the
   // cycle after a flush, the head follows a cycle later, and the count
-  // takes one more. An entry enabled again
-  // inside the occupied region is left out until the next such load.
+  // takes one more. The registered count leaves out the entries freed at
+  // the two edges before it was taken, while the head catches up, so each
+  // load adds the entries freed in the last three cycles. An entry enabled
+  // again inside the occupied region is left out until the next such load,
+  // so the counter can still fall short, and a group that the registered
+  // count admits can then take more than it holds. The counter stops at
+  // zero rather than wrapping.
   logic [POS_W-1:0]    list_first;
   logic [6:0]          free_q;
+  logic [7:0]          free_kept;
+  logic [7:0]          free_caught;
+  logic [6:0]          freed_q;
+  logic [6:0]          freed_before_q;
   logic [6:0]          freed_now;
   logic [1:0]          drained_count;
   logic [2:0]          recount_q;
@@ -459,6 +469,8 @@ module lsq_store_queue
       free_q <= '0;
       free_count_q <= '0;
       placing_q <= '0;
+      freed_q <= '0;
+      freed_before_q <= '0;
       recount_q <= 3'd4;
     end else begin
       if (flush || disable_event) begin
@@ -468,10 +480,12 @@ module lsq_store_queue
       end
       free_count_q <= free_count;
       placing_q <= placing;
+      freed_q <= freed_now;
+      freed_before_q <= freed_q;
       if (recount_q != 3'd0) begin
-        free_q <= free_count_q;
+        free_q <= 7'(free_caught);
       end else begin
-        free_q <= free_q + freed_now - 7'(placing);
+        free_q <= (free_kept >= 8'(placing)) ? 7'(free_kept - 8'(placing)) : 7'd0;
       end
     end
   end
@@ -479,11 +493,10 @@ module lsq_store_queue
   // Room for the group offered now, from registers only: eight offers left
   // after the accepted group, and eight free entries beyond it by either
   // count. Both counts can only fall short of the true one: the counter
-  // loses the entries freed while it is reloaded, and the registered count
-  // of the free region lags a cycle and still holds the last two groups,
-  // which are taken off. The list is
-  // counted without this cycle's refill, which its 24 positions allow at
-  // eight a cycle.
+  // leaves out an entry enabled again inside the occupied region, and the
+  // registered count of the free region lags a cycle and still holds the
+  // last two groups, which are taken off. The list is counted without this
+  // cycle's refill, which its 24 positions allow at eight a cycle.
   always_comb begin
     room_now = recount_q == 3'd0 && !relist_q && !rollback_due_q && list_count_q >= 5'(placing) + 5'd8
              && (free_q >= 7'(placing) + 7'd8 || free_count_q >= 7'(placing_q) + 7'(placing) + 7'd8);
@@ -826,12 +839,16 @@ module lsq_store_queue
   // Drain
   // ==========================================================================
   // drain_pos_q points at the next store to drain, and the candidates are
-  // the entries at it and after it. A position that holds no store short
-  // of the first entry still being allocated is a disabled gap and is
-  // stepped over. A pair is issued only if the ports did not stall in the
-  // last cycle, and the ports are reloaded only as a pair, so port 0 always
-  // holds the older store. A read that cannot land is dropped and issued
-  // again.
+  // the entries at it and after it. A store counts as committed in the
+  // cycle of its commit, which comes from registers, so that its data is
+  // read a cycle ahead of its committed bit. The first position being
+  // allocated is taken from the list registers rather than the offers, to
+  // keep the offer shifter off the read address. A position that holds no
+  // store short of the first entry still being allocated is a disabled gap
+  // and is stepped over. A pair is issued only if the ports did not stall
+  // in the last cycle, and the ports are reloaded only as a pair, so port 0
+  // always holds the older store. A read that cannot land is dropped and
+  // issued again.
   logic [1:0]           drain1_valid_q;
   logic [POS_W-1:0]     drain1_pos_q [2];
   logic [SQ_IDX_W-1:0]  out_idx_q [2];
@@ -854,6 +871,8 @@ module lsq_store_queue
   logic                 issue_ok;
   logic                 late_trigger;
   logic                 step_over;
+  logic [POS_W-1:0]     drain_frontier;
+  logic                 queue_idle;
   logic [1:0]           taken_port;
   logic                 ports_free;
   logic                 load_pair;
@@ -874,7 +893,7 @@ module lsq_store_queue
       for (int k = 0; k < SQ_DEPTH; k++) begin
         if (int'(candidate[c][SQ_IDX_W-1:0]) == k) begin
           candidate_present = candidate_present || (c == 0 && valid_q[k]);
-          candidate_committed[c] = valid_q[k] && committed_q[k] && executed_q[k] && candidate[c] != tail_now;
+          candidate_committed[c] = valid_q[k] && committed_now[k] && executed_q[k] && candidate[c] != list_first;
           candidate_bad[c] = entry_error_q[k];
           candidate_pipe[c] = pipe_q[k];
         end
@@ -886,7 +905,9 @@ module lsq_store_queue
 
   // A committed store found faulty at the drain point is held there for good
   assign late_trigger = candidate_committed[0] && candidate_bad[0] && !rollback_q && !uncorrectable_q;
-  assign step_over = !candidate_present && !rollback_due_q && drain_pos_q != (place_valid[0] ? place_pos_q[0] : tail_now);
+  assign drain_frontier = place_valid[0] ? place_pos_q[0] : tail_now;
+  assign queue_idle = !(|valid_q) && !rollback_due_q;
+  assign step_over = !candidate_present && !rollback_due_q && drain_pos_q != drain_frontier;
 
   assign issue_ok = !stall_q && !rollback_q && !uncorrectable_q;
   assign drain_issue = issue_ok ? candidate_ready : 2'b00;
@@ -939,6 +960,8 @@ module lsq_store_queue
   end
 
   assign freed_now = 7'(drained_count);
+  assign free_kept = 8'(free_q) + 8'(freed_now);
+  assign free_caught = 8'(free_count_q) + 8'(freed_before_q) + 8'(freed_q) + 8'(freed_now);
 
   always_comb begin
     for (int k = 0; k < SQ_DEPTH; k++) begin
@@ -956,7 +979,11 @@ module lsq_store_queue
       drain_pos_next = rollback_pos_q;
     end else if (drain_issue[1]) begin
       drain_pos_next = next_position(candidate[1]);
-    end else if (drain_issue[0] || step_over) begin
+    end else if (drain_issue[0]) begin
+      drain_pos_next = candidate[1];
+    end else if (queue_idle) begin
+      drain_pos_next = drain_frontier;
+    end else if (step_over) begin
       drain_pos_next = candidate[1];
     end else begin
       drain_pos_next = drain_pos_q;

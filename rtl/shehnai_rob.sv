@@ -4,7 +4,7 @@
 module shehnai_rob
   import shehnai_pkg::*;
 #(
-  parameter int LQ_DEPTH = 36
+  parameter int LQ_DEPTH = 51
 ) (
   // Clocks and resets
   input  logic                           core_clk,

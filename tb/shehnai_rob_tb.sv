@@ -1345,7 +1345,7 @@ module shehnai_rob_tb;
           continue;
         end
         port_seq[p] = cmt_stores[p];
-        if (cyc < U[slot(port_seq[p])].commit_edge + 3)
+        if (cyc < U[slot(port_seq[p])].commit_edge + 2)
           fail($sformatf("store %0d offered for drain %0d cycles after its commit", port_seq[p],
                          cyc - U[slot(port_seq[p])].commit_edge));
       end

@@ -124,6 +124,9 @@
       while (groups_accepted == count0) begin
         @(posedge core_clk);
         n++;
+        // a flush drops the offered group, so it is offered again
+        if (groups_accepted == count0 && !cur_valid && directed_q.size() == 0)
+          directed_q.push_back(g);
         if (n > 5000) begin
           fail("directed group never accepted");
           first = -1;

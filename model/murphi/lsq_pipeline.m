@@ -20,7 +20,7 @@
 --   store:  register at the end of cycle 0; SQ and store-data write at the
 --           end of cycle 1; LQ compare and oldest select in cycle 2;
 --           complete bit and ordering mark set at the end of cycle 3
---   drain:  macro read address from the cycle after the LSQ sees the
+--   drain:  macro read address from the cycle in which the LSQ sees the
 --           commit, data out one cycle later, then on its port until taken
 --   commit: reads the ROB bits of its cycle and retires up to two micro-ops;
 --           the LSQ sees a commit one cycle later, and a flush decided in
@@ -368,8 +368,6 @@ begin
   for k: SqIdx do
     if sq[k].drain = 1 | sq[k].drain = 2 then
       sq[k].drain := sq[k].drain + 1;
-    elsif sq[k].drain = 0 & sq[k].committed then
-      sq[k].drain := 1;
     endif;
   endfor;
 
@@ -464,9 +462,14 @@ begin
     endif;
   endfor;
 
-  -- this cycle's retirements
+  -- this cycle's retirements; a store's drain reads from the next cycle
   for i: LqIdx do if retireLq[i] then lq[i].retiring := true; endif; endfor;
-  for k: SqIdx do if retireSq[k] then sq[k].retiring := true; endif; endfor;
+  for k: SqIdx do
+    if retireSq[k] then
+      sq[k].retiring := true;
+      sq[k].drain := 1;
+    endif;
+  endfor;
 
   -- flush: every entry still in the ROB
   if doFlush then

@@ -218,6 +218,17 @@ module lsq_store_queue
     end
   endfunction
 
+  // The position itself, or the one after it where it is a disabled entry
+  // that holds no store
+  function automatic logic [POS_W-1:0] past_gap(input logic [POS_W-1:0] position, input logic [SQ_DEPTH-1:0] gap);
+    past_gap = position;
+    for (int k = 0; k < SQ_DEPTH; k++) begin
+      if (int'(position[SQ_IDX_W-1:0]) == k && gap[k]) begin
+        past_gap = next_position(position);
+      end
+    end
+  endfunction
+
   // Balanced count of the set bits of a dispatch group
   function automatic logic [3:0] count_ones(input logic [ROB_SLOTS-1:0] bits);
     logic [1:0] pair [4];
@@ -880,9 +891,19 @@ module lsq_store_queue
   logic                 drop;
   logic [POS_W-1:0]     drop_pos;
   logic [POS_W-1:0]     drain_pos_next;
+  logic [POS_W-1:0]     pair_next_q;
+  logic [POS_W-1:0]     pair_next;
+  logic [SQ_DEPTH-1:0]  gap;
+  logic [POS_W-1:0]     after_pair;
 
+  // The second candidate is held in a register and steps over one free
+  // disabled entry, as does the position after the pair, so that a single
+  // disabled entry costs the drain no cycle. The next second candidate is
+  // formed for each choice of the next position from registers alone.
+  assign gap = disable_q & ~valid_q;
   assign candidate[0] = drain_pos_q;
-  assign candidate[1] = next_position(drain_pos_q);
+  assign candidate[1] = pair_next_q;
+  assign after_pair = past_gap(next_position(pair_next_q), gap);
 
   always_comb begin
     candidate_present = 1'b0;
@@ -977,22 +998,29 @@ module lsq_store_queue
   always_comb begin
     if (rollback_q) begin
       drain_pos_next = rollback_pos_q;
+      pair_next = past_gap(next_position(rollback_pos_q), gap);
     end else if (drain_issue[1]) begin
-      drain_pos_next = next_position(candidate[1]);
+      drain_pos_next = after_pair;
+      pair_next = past_gap(next_position(after_pair), gap);
     end else if (drain_issue[0]) begin
       drain_pos_next = candidate[1];
+      pair_next = after_pair;
     end else if (queue_idle) begin
       drain_pos_next = drain_frontier;
+      pair_next = past_gap(next_position(drain_frontier), gap);
     end else if (step_over) begin
       drain_pos_next = candidate[1];
+      pair_next = after_pair;
     end else begin
       drain_pos_next = drain_pos_q;
+      pair_next = past_gap(next_position(drain_pos_q), gap);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_pos_q <= '0;
+      pair_next_q <= POS_W'(1);
       drain1_valid_q <= '0;
       st_drain_valid <= '0;
       stall_q <= 1'b0;
@@ -1009,6 +1037,7 @@ module lsq_store_queue
       rollback_pos_q <= '0;
     end else begin
       drain_pos_q <= drain_pos_next;
+      pair_next_q <= pair_next;
       drain1_valid_q <= drop ? 2'b00 : drain_issue;
       drain1_pos_q <= candidate;
       stall_q <= |(st_drain_valid & ~taken_port);

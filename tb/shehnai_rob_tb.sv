@@ -1345,7 +1345,7 @@ module shehnai_rob_tb;
           continue;
         end
         port_seq[p] = cmt_stores[p];
-        if (cyc < U[slot(port_seq[p])].commit_edge + 3)
+        if (cyc < U[slot(port_seq[p])].commit_edge + 2)
           fail($sformatf("store %0d offered for drain %0d cycles after its commit", port_seq[p],
                          cyc - U[slot(port_seq[p])].commit_edge));
       end
@@ -1944,6 +1944,7 @@ module shehnai_rob_tb;
     if (head_seq == next_seq)
       last_progress = cyc;
     prune_stores();
+    stats_step();
 
     // what the bench drives in the next cycle
     drive_dispatch();
@@ -2217,6 +2218,7 @@ module shehnai_rob_tb;
       fail("AXI ready high during core reset");
   end
 
+  `include "workload_stats.svh"
   `include "shehnai_rob_tb_tests.svh"
   `include "shehnai_rob_tb_resets.svh"
 

@@ -278,10 +278,10 @@ The second review's cases are listed below.
 Changes after the plan
 ======================
 
-Two changes to the architecture were made during design. Each is entered
-below with a case worked through it. C-1 has since had the independent
-review that the requirements ask for (see `Review of C-1`_). C-2 has not,
-so it stays open until it has.
+Three changes to the architecture were made during design. Each is entered
+below with a case worked through it. C-1 and C-3 have since had the
+independent review that the requirements ask for (see `Review of C-1`_ and
+`Review of C-3`_). C-2 has not, so it stays open until it has.
 
 .. list-table:: Changes after the plan
    :header-rows: 1
@@ -318,6 +318,27 @@ so it stays open until it has.
        67 between the sustained rate and the cell ceiling.
      - Runs U1 and U2, run record "rob_upper placement" (placement only). Top
        placement by region (planned).
+   * - C-3
+     - The drain reads a store's data in the cycle in which the SQ sees its
+       commit, a cycle earlier, and its position wraps from the last SQ
+       entry to entry 0 instead of walking the padding of the index space.
+       ``LQ_DEPTH`` becomes 51. Case: the sustained workload at 54, with an
+       SQ of 36 entries padded to 40. Before the change the drain lost four
+       cycles a lap and the run read 6.5. The SQ residence is now 14 cycles,
+       so 2 x 13 + 8 = 34 SQ entries sustain eight a cycle, and the run
+       reads 8.0 at 51 and 7.4 at 50. A store is offered on a drain port two
+       cycles after its commit at the earliest, not three.
+     - Medium
+     - Accepted in the specification and the interface. The commit now
+       reaches the store-data macros' read address in one cycle, across the
+       block. In trial synthesis at 51 that path reads -114.6 ps before
+       layout (-60.8 ps on the same endpoints before the change, -245.5 ps
+       the worst path of the top), which only a placed top can settle.
+       Without the earlier read the depth would be 54.
+     - Bench tests at 51, all ten runs over seeds 1 to 20 (record
+       "Load-queue depth from trial synthesis", section 6). Bench check of
+       the drain latency, which fails on this RTL with the old limit of
+       three cycles. ``make model`` and ``make model-seeded``.
 
 Review of C-1
 =============
@@ -382,6 +403,118 @@ No defect was found, and C-1 is closed.
        but each row is clocked only when written.
      - Top placement by region and IR of the routed top (planned).
 
+Review of C-3
+=============
+
+Change C-3 was reviewed from the requirements and the changed plan text
+alone, with the residences and budgets worked again. The cases below were
+raised. Each is answered with its outcome and the run that shows it. The
+runs named "scratch" were made on copies of the bench with a plusarg added
+to the ``workload`` run, kept in the build folder and not committed: one
+disables SQ entries before the run starts, and one forces one writeback
+exception after the steady-state window and measures the next 2,000 cycles.
+
+.. list-table:: Review of C-3
+   :header-rows: 1
+   :widths: 7 30 8 27 28
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Test or run
+   * - RV-1
+     - After a flush the counter is reloaded while committed stores still
+       drain, loses those frees, stays short, and the rate falls to 7.47
+       until the next reload.
+     - Medium
+     - Not reproduced: after one flush in the steady state the counter
+       equals the true free count in every stall cycle, because commit
+       stops three cycles before the flush and the stores ahead have
+       drained by the reload. The loss is real in principle, so each reload
+       now adds the entries freed in the three cycles that the registered
+       count leaves out, and the reload is exact.
+     - Scratch: 7.944 a cycle in the 2,000 cycles after one flush, before
+       and after the fix, with the SQ counter checked against the valid
+       bits in each stall cycle. The 14 stall cycles follow a 13-cycle
+       commit pause of the bench's traffic, not the counters.
+   * - RV-2
+     - A disabled SQ entry costs the drain a cycle a lap, and the drain has
+       no spare bandwidth, so one disabled entry costs the rate at any
+       depth.
+     - Medium
+     - Fixed. The pair and the position after it step over one free
+       disabled entry, from a register that holds the second candidate, so
+       a single disabled entry costs the drain nothing. A run of two or
+       more still costs a cycle for each entry after the first.
+     - Scratch at 72: entry 5 disabled 7.5 before the fix and 8.0 after,
+       entries 5 and 9 7.1 and 8.0, entries 5 and 6 7.7 after.
+   * - RV-3
+     - At 51 one disabled SQ entry leaves 33, one fewer than the 34 the
+       rate needs.
+     - Low
+     - Accepted and stated in the specification with the rates measured.
+       Each disabled SQ entry costs as one entry less of depth would.
+     - Scratch at 51: entry 5 disabled 7.4 (7.1 before the RV-2 fix),
+       entries 5 and 9 7.4, entries 5 and 6 6.7.
+   * - RV-4
+     - A dropped drain read lets a younger pair reach the ports first.
+     - High
+     - No fault in the RTL, which cancels the read issued behind a dropped
+       one and returns the drain position to the dropped pair, read again
+       two cycles later. The rule was missing from the specification and is
+       now stated there. No read issues in the cycle after a port held its
+       store, so a hold of one cycle drops no read.
+     - The bench checks that each pair loads the two oldest committed
+       stores in order and that the cache sees each store once, in every
+       run with random ready on the drain ports (``forwarding``). Not run with
+       same-address stores in consecutive groups at every phase of a hold.
+   * - RV-5
+     - Keeping port 1 from transferring alone would need a path from
+       ``st_drain_ready[0]`` to ``st_drain_valid[1]``.
+     - Medium
+     - No fault. The interface already makes it a rule for the cache: with
+       both ports valid, ready on port 1 alone moves nothing and the cache
+       must not take that store. The specification now says so too.
+     - The bench's cache drives ready on port 1 alone and takes nothing
+       there (``forwarding``).
+   * - RV-6
+     - The drain finds a parity error in a committed store, with no stated
+       outcome.
+     - Medium
+     - No fault. The specification's fault handling holds the store at the
+       drain point for good, logs and classifies the error, and raises
+       ``cmt_uncorrectable`` until core reset. C-3 reaches this a cycle
+       earlier.
+     - Bench test ``faults``, store data found bad only by the drain.
+   * - RV-7
+     - With fewer than eight enabled SQ entries no group is ever accepted.
+     - Low
+     - Open. The room for a group of up to eight stores needs eight
+       entries, and the block has no smaller group. The specification now
+       states the outcome. A fault log that refuses the disable, or a room
+       sized to the enabled entries with rename splitting groups, is not
+       designed.
+     - None.
+   * - RV-8
+     - The pipeline model leaves out the free-entry counter, and no rerun
+       is reported.
+     - Low
+     - The models were run again after the drain timing changed, and
+       ``make model-seeded`` refuted all eleven faults again. The counters,
+       their reload and the drain's lap are not in the models, which the
+       specification now says. The bench found their faults, over seeds 1
+       to 30.
+     - ``make model``: no error in the four runs (specification, Model
+       checking). Bench runs of the seeds named in the change.
+   * - RV-9
+     - The cells paragraph gave the plan's estimates beside trial figures
+       that contradict them.
+     - Low
+     - Fixed. The section now opens with the trial synthesis at 51 and the
+       placed figures that follow from it.
+     - Trial synthesis of the top at 51 (96,708 cells).
+
 Findings during design
 ======================
 
@@ -435,3 +568,33 @@ the case that failed, the fix and the run that covers it.
        the ROB and completes one cycle after its injected issue: the load
        commits without its exception at ae02bf5 and raises code 31 at
        26eb03f. Bench test with this case: planned.
+   * - D-3
+     - After a flush or a disable change the free counter of a queue is
+       reloaded short of the true count. The registered count then admits a
+       group larger than the counter, which wraps to 127 and gives room for
+       entries still held: "SQ entry 19 offered while micro-op 12532 holds
+       it" at 36 (``disable``, seed 11).
+     - High
+     - The counter stops at zero, and a reload adds the entries freed in
+       the three cycles that the registered count leaves out.
+     - ``disable`` seeds 11 and 25 and ``forwarding`` seed 6 fail at
+       10b01ab at 36, and five ``disable`` seeds of 30 at 51. All ten runs
+       pass over seeds 1 to 20 at d306cb5 and later.
+   * - D-4
+     - With every SQ entry disabled the offer scan runs round the index
+       space a block a cycle, and the drain position, which chased it a
+       position a cycle, fell a lap behind. A later flush rolled the tail
+       back onto a kept store, which then never drained and stopped
+       dispatch (``forwarding``, after the depth discovery, nine of 20
+       seeds at 51 once the drain read a cycle earlier).
+     - High
+     - While the SQ holds no store the drain position is the next position
+       to be allocated, so its lap follows the allocation.
+     - ``forwarding`` over seeds 1 to 20 at 51.
+   * - D-5
+     - A flush drops the group that a test's ``dispatch_group`` offers, and
+       the test then waits for it until its limit (``power``, seed 14 at
+       51).
+     - Low
+     - A testbench fault. ``dispatch_group`` offers a dropped group again.
+     - ``power`` over seeds 1 to 20 at 51.

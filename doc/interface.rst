@@ -286,7 +286,7 @@ in a cycle in which port 0 also transfers. ``st_drain_ready[1]`` high with
 store on port 1. Where both stores are taken in one cycle and write the same
 byte, port 1's store is the younger, and its byte must prevail. A store
 committed in cycle ``c`` on ``cmt_valid`` is offered on a drain port in cycle
-``c + 3`` at the earliest.
+``c + 2`` at the earliest.
 
 A load that returns neither hit nor replay must read cache data that holds
 every store taken on a drain port in the cycle of the load's issue or

@@ -133,6 +133,18 @@ owner's payload.
 * no spill write is pending, no disable bit changed in the last cycle, and
   no BIST run is starting or in progress.
 
+Each queue counts its free enabled entries in a register, which adds the
+entries freed in a cycle and takes off the group accepted in the cycle
+before, and also registers a count of its free region a cycle late. The room
+for the offered group holds when either count shows eight free entries
+beyond the groups that it does not yet include. After a flush or a disable
+change the counter is reloaded for four cycles from the second count and the
+entries freed in the three cycles that the second count leaves out. An entry
+enabled again inside the occupied region is left out of both until the next
+reload, so the counter can fall short of the true number. It stops at zero
+rather than wrapping, so a short counter never gives room. With fewer than
+eight enabled entries in either queue no group is accepted.
+
 The disable bits are read by allocation alone. A change to a disable bit
 affects later allocations and never an entry in flight, and it holds
 ``disp_ready`` low for one cycle while the offer is prepared again.
@@ -311,13 +323,27 @@ Store drain
 -----------
 
 A committed store drains to the cache, two a cycle at most, over two
-valid/ready ports. The drain reads the next two committed stores, checks
-their data against its parity, and loads them into the ports as a pair, so
-port 0 holds the older store. A new pair is loaded only once both ports are
+valid/ready ports. The drain reads the next two committed stores, a store
+counting as committed from the cycle in which the SQ sees its commit. It
+checks their data against its parity in the next cycle and loads them into
+the ports as a pair, so port 0 holds the older store. A store committed in
+cycle ``c`` on ``cmt_valid`` is therefore offered on a port in cycle
+``c + 2`` at the earliest. A new pair is loaded only once both ports are
 free. A port whose store is taken drops its valid, and the other keeps its
 store until taken. While both ports are valid, port 1 transfers only in a
 cycle in which port 0 also transfers, so two stores to one address reach the
-cache in order. A read that cannot be loaded is dropped and issued again.
+cache in order, and the cache must not take port 1's store alone. A read
+that cannot be loaded because the ports still hold a store is dropped, the
+read issued behind it is cancelled, and the drain position returns to the
+dropped pair, which is read again two cycles later. No read is issued in a
+cycle after one in which a port held its store.
+
+The drain position steps from the last SQ entry to entry 0, so the padding
+of the index space to a whole number of blocks costs the drain no cycle. The
+pair and the position after it step over one free disabled entry, so a
+single disabled entry costs the drain no cycle either. A run of disabled
+entries costs one cycle for each entry after the first. While the SQ holds no
+store the drain position is the next position to be allocated.
 
 The data is read from one of the three macros of the store's pipe. A drain
 takes the lowest macro that no forwarding load of that store pipe needs in
@@ -790,12 +816,18 @@ its measured value in the run records as the flow reaches it.
 Cells and load-queue depth
 --------------------------
 
-The unit estimates add up to about 82,500 synthesized cells, or about
-85,000 placed once the clock tree and repair buffers are in. Of these about
-75,000 are in the top and 7,500 in ``rob_upper``, once the group PCs of all
-rows sit in the top. The cell ceilings held by sign-off are 100,000 for the
-top and 12,000 for ``rob_upper``. Sign-off fits this machine up to about
-110,000 cells a level, so the top's ceiling stays below it.
+At ``LQ_DEPTH`` = 51 the top synthesizes to 96,708 cells (run record
+"Load-queue depth from trial synthesis", section 6) and ``rob_upper`` to
+about 8,200. Placement adds about 18%, which gives about 114,000 placed
+cells at the top and 9,700 in ``rob_upper``. The unit estimates of the plan
+added up to about 82,500 synthesized cells, 75,000 of them in the top, and
+trial synthesis replaced them as described below.
+
+The locked ``cells`` of each level (top 100,000, ``rob_upper`` 12,000) is
+its planned size, and sign-off's size check holds the synthesized netlist to
+1.5 times it. It is therefore not a ceiling of 100,000 synthesized cells.
+The bound that binds the top is the 110,000 synthesized cells that sign-off
+fits on one level on this machine.
 
 Trial synthesis so far gives 8,196 cells for ``rob_upper`` and about 29,900
 for the four ROB units of the top, against 7,500 and 26,000 estimated. The
@@ -815,79 +847,95 @@ section 2) moves these figures. Each LQ entry with its two thirds of an SQ
 entry costs about 1,000 synthesized cells, not 440, and placement adds about
 18%. The top synthesizes to 75,873 cells at 30, 81,995 at 36 and 118,479 at
 72, and ``rob_upper`` to about 8,200 at any depth. Every allowed depth
-therefore lies above 85,000 placed cells, and the top's ceiling of 100,000
-synthesized cells is reached at about 54.
+therefore lies above 85,000 placed cells, and the depth is the smallest at
+which the sustained run reads 8.0.
 
-The depth cannot be settled yet. The record chose 36, the smallest depth
-that the plan first gave for eight a cycle. The next section derives about
-54 from the pipeline's stage timing with the fastest pipes, which is where
-the ceiling lies, and the sustained run reaches 8.0 only at 72, where the top
-synthesizes to about 118,000 cells, above both its ceiling and the 110,000
-that sign-off fits on this machine. The sustained rate and the cell ceiling
-therefore conflict at the present RTL, and the depth waits on a shorter
-residence in the LSQ or on a change to one of the two limits. The RTL's
-default was set to 36 at commit 9163439. This specification does not accept
-that depth, because it lies below every depth measured in the next section,
-and the choice stays open.
+``LQ_DEPTH`` is 51 and ``SQ_DEPTH`` 34, the smallest depth that sustains
+eight a cycle (next section). The top synthesizes to 96,708 cells there,
+within the 110,000 that sign-off fits on one level. The RTL's default depth
+is 51.
 
 Depth for eight a cycle
 -----------------------
 
 The sustained workload dispatches and commits eight micro-ops a cycle, three
-of them loads and two stores. An LQ entry is held from acceptance until it
-can be offered again, and an SQ entry until its store has drained. The
-shortest residence of each follows from the pipeline stages above, with the
-pipes outside the block at their fastest and the cache taking every drain at
-once. It is listed below.
+of them loads and two stores, with the load and store pipes of the
+testbench. An LQ entry is held from acceptance until its load commits, and
+an SQ entry until its store has drained. The residence of each, from the
+cycle in which its group is accepted to the first cycle in which the entry
+can be accepted again, follows from the pipeline stages above with the
+testbench's timing and the cache taking every drain at once. It is listed
+below.
 
 =====  ========================================  ========================================
 Cycle  Load                                      Store
 =====  ========================================  ========================================
 0      Group accepted, entry taken               Group accepted, entry taken
 1      Issued on ``ld_valid``                    Issued on ``st_valid``
-4                                                Completion leaves the store pipe
-7      Forwarding result, ``ld_done_valid``
-9      Complete bit seen, row retires            Row retires with its loads
-10     ``cmt_valid``, entry freed                ``cmt_valid``, store committed
-11     Free count and offer updated              Drain reads the store's data
-12     Entry can be taken again                  Data checked, pair loaded
+6                                                Complete bit set at the end
+7      Forwarding result
+8      ``ld_done_valid``
+9      Complete bit set at the end
+10     Row retires                               Row retires with its loads
+11     ``cmt_valid``, entry freed at the end     ``cmt_valid``, drain reads the data
+12     Entry offered and taken again             Data checked, pair loaded at the end
 13                                               Store taken by the cache, entry freed
-15                                               Entry can be taken again
+                                                 at the end
+14                                               Entry offered and taken again
 =====  ========================================  ========================================
 
-A perfect allocator would therefore need 3 x 12 = 36 LQ entries and
-2 x 15 = 30 SQ entries. Dispatch, however, accepts a group only while each
-queue keeps eight free entries after the group in flight. At the sustained
-rate 30 LQ entries are valid at once (ten cycles each), so the LQ needs
-30 + 3 + 8 = 41 entries. 26 SQ entries are valid at once (thirteen cycles
-each), so the SQ needs 26 + 2 + 8 = 36 entries. With the SQ at two thirds of
-the LQ, the SQ binds and ``LQ_DEPTH`` must be 54 or more. Slower pipes
-outside the block need more. The sustained run at the chosen depth decides,
-and must read 8.0.
+The LQ residence is therefore 12 cycles and the SQ residence 14. In a cycle
+in which a group is offered, the entries of the groups accepted in the
+residence less one cycles before it are held, and eight more must be free
+for the offered group, which can hold eight loads or stores. A queue with
+residence ``R`` that takes ``n`` entries a group thus needs
+``n (R - 1) + 8`` entries. The LQ needs 3 x 11 + 8 = 41 and the SQ
+2 x 13 + 8 = 34, so the SQ binds and ``LQ_DEPTH`` must be 51 or more
+(``SQ_DEPTH = 2 * 51 / 3 = 34``). Load pipes one cycle faster would need 48,
+and slower pipes outside the block need more.
 
-The sustained run was built at several depths against the RTL of commit
-a0788e1, with only the default depth changed in a copy, with the results
-below. The bench's load pipe takes eight cycles from acceptance to
-``ld_done_valid``, one more than the fastest case above, and the LSQ now
-writes a new entry a cycle after acceptance, so the measured need is higher
-than derived.
+The sustained run was built at several depths, with only the default depth
+changed in a copy, at commit 10b01ab and at 6079ec5, after the drain and
+free-count changes. The results are below (run record "Load-queue depth from
+trial synthesis", section 6).
 
-========  ========  =================
-LQ_DEPTH  SQ_DEPTH  commit_per_cycle
-========  ========  =================
-54        36        5.76
-60        40        7.56
-64        42        6.22
-68        45        6.92
-70        46        7.36
-72        48        8.00
-========  ========  =================
+========  ========  ================  ================
+LQ_DEPTH  SQ_DEPTH  commit_per_cycle  commit_per_cycle
+                    at 10b01ab        at 6079ec5
+========  ========  ================  ================
+36        24        4.8               5.2
+48        32        not run           7.4
+50        33        not run           7.4
+51        34        not run           8.0
+54        36        6.5               8.0
+60        40        8.0               8.0
+64        42        6.2               8.0
+68        45        6.9               not run
+72        48        8.0               8.0
+========  ========  ================  ================
 
-The rate is not monotonic in the depth. The depths that fall short of their
-neighbours have an SQ that is not a whole number of blocks of eight, which
-points at the offer list's refill around padding slots. Only 72 reads 8.0.
-At commit f6f56cf, after the offer list changed, the run reads 4.52 at 36
-and 8.00 at 72.
+At 10b01ab the drain walked the padding entries of an SQ whose depth is not
+a whole number of blocks of eight, one cycle each at every lap, which made
+the rate at 54, 64 and 68 fall below that at 60 and 72. At 51 the SQ has no
+entry to spare, so a cycle in which a drain port is held in the steady state
+costs a group.
+
+A disabled SQ entry takes one entry from the 34 that the rate needs, so at
+51 each disabled SQ entry costs the rate as one entry less of depth would.
+The sustained run with SQ entries disabled before it starts gives the rates
+below.
+
+========  =========================  ================
+LQ_DEPTH  SQ entries disabled        commit_per_cycle
+========  =========================  ================
+51        none                       8.0
+51        5                          7.4
+51        5 and 9                    7.4
+51        5 and 6                    6.7
+72        5                          8.0
+72        5 and 9                    8.0
+72        5 and 6                    7.7
+========  =========================  ================
 
 The ROB holds about eleven rows at this rate, and needs two more free for
 the offer, well within the 32 rows of the half window.
@@ -1067,24 +1115,30 @@ pipelines cycle by cycle with the LQ and SQ tables, the store-data macros and
 only the stalls and bypasses stated in this specification. Both check
 ownership of entries, the data that each load returns, store order at the
 cache, and deadlock. ``make model`` runs them outside CI, and a verifier that
-reports an error, crashes or runs past five minutes fails.
+reports an error, crashes or runs past five minutes fails. In the pipeline
+model the drain reads its data in the cycle in which the LSQ sees the
+commit, as the RTL does.
 
-The runs are listed below. Each took four threads on this machine.
+The runs are listed below. The message model's runs took four threads on
+this machine, and found the same states again with two. The pipeline
+model's runs, after the drain's read moved to the cycle in which the LSQ
+sees the commit, took two threads and stayed within the five minutes.
 
 =====================  =================================================  ===========  ==========  ==========================
 Run                    Size                                               States       Time        Result
 =====================  =================================================  ===========  ==========  ==========================
 ``lsq_messages``       2 LQ and 2 SQ entries, 4 live micro-ops            10,638,290   60 to 65 s  No error, no deadlock
 ``lsq_messages_live``  The same with 3 live micro-ops                     361,102      8 to 10 s   Queues can always empty
-``lsq_pipeline``       2 LQ and 2 SQ entries, 2 load pipes, 1 store       24,173,024   131 to      No error, no deadlock
-                       pipe, 2 drain ports, 4 live micro-ops                           164 s
-``lsq_pipeline_live``  The same with 3 live micro-ops                     1,102,432    59 s        Queues can always empty
+``lsq_pipeline``       2 LQ and 2 SQ entries, 2 load pipes, 1 store       21,854,492   215 s       No error, no deadlock
+                       pipe, 2 drain ports, 4 live micro-ops
+``lsq_pipeline_live``  The same with 3 live micro-ops                     1,027,460    46 s        Queues can always empty
 =====================  =================================================  ===========  ==========  ==========================
 
 The liveness property (from every reachable state the queues can be emptied)
 runs past five minutes with four live micro-ops, so it is checked with three.
 Eleven copies of the models, each with one deliberate fault, were all
-refuted (``make model-seeded``), so the clean results are not vacuous.
+refuted (``make model-seeded``), so the clean results are not vacuous, and
+were all refuted again on the changed pipeline model.
 
 Model findings
 --------------
@@ -1187,7 +1241,9 @@ program-order list), real widths and more than two byte lanes, and a load
 completion later than the earliest cycle. The message model has one 8-byte
 granule, with disjoint masks standing for other addresses. The pipeline model
 has full masks, so its replays come from drains alone, and allocates a freed
-entry at the earliest cycle, which is the hardest case for reuse.
+entry at the earliest cycle, which is the hardest case for reuse. Neither
+model holds the free-entry counters, their reload or the drain's position
+and lap, whose faults the testbench found over many seeds.
 
 Risks
 =====
@@ -1196,7 +1252,7 @@ The commit loop crosses the block and has the least margin of the one-cycle
 paths. The SQ compare and age select for three pipes may not fit two stages.
 The broadcast buses and the writeback buses compete for tracks next to the
 notch. The partition's pin count sets the length of its east edge. The SQ
-rather than the LQ sets the smallest depth that sustains eight a cycle.
-Cells came out larger than estimated, so the outline grew by a quarter. At
-the present RTL the sustained run reaches eight a cycle only at a depth whose
-cell count lies above the ceiling, so the depth cannot yet be set.
+rather than the LQ sets the smallest depth that sustains eight a cycle, and
+at that depth it has no entry to spare. The commit reaches the drain's
+store-data read address in one cycle, across the block. Cells came out
+larger than estimated, so the outline grew by a quarter.

@@ -94,3 +94,103 @@ not been seen and, by the runs above, will fall short.
 The sustained run has not been seen at 36 entries here. The LSQ changes
 committed after these runs move the counts; the choice does not hinge on
 them, since 85,000 lies below every allowed depth.
+
+6. Counters of the sustained run and the depth of 51
+----------------------------------------------------
+
+The sustained run now prints stall and residence counters (``STAT`` lines,
+from ``tb/workload_stats.svh``) over its 2,000-cycle steady-state window.
+They are counted at the ports and from the bench's own records. A stall
+cycle is one in which a group is offered and ``disp_ready`` is low, and it
+is put down to the SQ or the LQ when the bench sees fewer than eight free
+entries there as the registered room does. The residence of an entry runs
+from the cycle in which its group is accepted to the first cycle in which
+it is offered again. Each run was built with Verilator with only the
+default depth changed in a copy, and run with seed 1.
+
+At commit 10b01ab every stall at every depth was an SQ stall. The LQ, the
+ROB rows, the flush wait and the offer lists never held dispatch up, and the
+workload had no load replay and no ordering flush. A load takes eight
+cycles from acceptance to ``ld_done_valid`` and commits three cycles later,
+and a store commits with its row. The figures are below.
+
+========  ========  ======  =======  ==========  ==========  ===========
+LQ_DEPTH  Rate      Stalls  SQ held  LQ resid.   SQ resid.   To drain
+========  ========  ======  =======  ==========  ==========  ===========
+36        4.8       794     16.7     17.2        14.9        13.9
+54        6.5       362     28.4     20.0        18.3        17.3
+60        8.0       0       28.0     18.3        17.0        14.0
+64        6.2       444     34.4     25.3        23.2        22.2
+68        6.9       268     36.8     24.3        22.5        21.2
+72        8.0       0       28.0     22.3        21.0        14.0
+========  ========  ======  =======  ==========  ==========  ===========
+
+The time from acceptance to the drain was 14 cycles where the SQ is a whole
+number of blocks of eight (24, 40, 48) and up to 22 where it is not. The
+drain position walked the padding entries, a cycle each at every lap, and at
+two stores a cycle the drain has no cycle to spare. An SQ residence above
+15 at 60 and 72 is the lap of the queue, not a delay: the entry is not
+reached again sooner.
+
+The changes of d306cb5 and 6079ec5 make the drain wrap after the last
+entry, read a store in the cycle in which the SQ sees its commit, and step
+over one free disabled entry. The same runs at 6079ec5 give the figures
+below.
+
+========  ========  ======  =======  ==========  ==========  ===========
+LQ_DEPTH  Rate      Stalls  SQ held  LQ resid.   SQ resid.   To drain
+========  ========  ======  =======  ==========  ==========  ===========
+36        5.2       710     16.6     16.0        13.9        12.9
+48        7.4       141     24.1     15.4        14.0        13.0
+50        7.4       140     24.2     16.1        14.5        13.0
+51        8.0       0       26.0     15.3        14.0        13.0
+54        8.0       0       26.0     16.3        15.0        13.0
+60        8.0       0       26.0     18.3        17.0        13.0
+64        8.0       0       26.0     19.7        18.0        13.0
+72        8.0       0       26.0     22.3        21.0        13.0
+========  ========  ======  =======  ==========  ==========  ===========
+
+At 51 the log of the run reads as below.
+
+.. code-block:: text
+
+   FIGURE commit_per_cycle 8.0
+   STAT groups_accepted 2000
+   STAT stall_cycles 0
+   STAT sq_residence_mean 14.00
+   STAT sq_accept_to_commit 11.00
+   STAT sq_accept_to_drain 13.00
+
+The SQ residence of 14 cycles needs 2 x 13 + 8 = 34 entries, which
+``LQ_DEPTH`` 51 gives, and 50 (33 entries) accepts 13 groups in 14 cycles,
+7.43 a cycle. The depth is set to 51, the smallest that reads 8.0, and the
+RTL's default is 51.
+
+The top was synthesized once at 51 at 6079ec5, with the flow's synthesis
+script and settings on two threads (about a minute). It counts 96,708 cells
+and 16,384 registers, within the 110,000 that sign-off fits on one level.
+Its pre-layout estimate puts the worst path into a store-data macro's read
+address at -114.6 ps, now from commit's ``cmt_valid`` register, against
+-60.8 ps on the same endpoints before the drain read moved. The worst path
+of the top reads -245.5 ps before layout. Earlier synthesis runs of nearly
+the same RTL gave -51.6 to -134.1 ps on that path, so the estimate is rough,
+and a placed top must settle it.
+
+Sign-off's own bench check of the top was run on 6079ec5, with the
+default depth of 51 and three cores, and the goal's row was taken off the
+pending list.
+
+.. code-block:: text
+
+   signoff run signoff/shehnai_rob.toml --only lock,design,bench -j 3
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        14 of 14 items passed, 77 s
+   figures: bench_commit_per_cycle=8
+
+Three faults were found and fixed on the way, by running every bench test
+over seeds 1 to 30: the free counters wrapped below zero after a reload, the
+drain lost a lap against the allocation point while the SQ was empty, and a
+flush could drop a test's directed group. All ten runs pass over seeds 1 to
+20 at 51 at 6079ec5. The mutant, coverage and gate runs and the partition's
+bench check were not repeated.

@@ -27,7 +27,7 @@ proc um {value} { format %.3f $value }
 # frozen netlists (make check-outline), 1.6:1 overall with its north-east
 # quarter notched. The core lies 3.456 um inside the die at east and west
 # and 2.16 um at north and south, the notch's edges included.
-set CORE_WIDTH   254.016
+set CORE_WIDTH   255.744
 set CORE_HEIGHT  155.520
 set NOTCH_X      127.872
 set NOTCH_Y       77.760

@@ -420,8 +420,7 @@ module lsq_load_queue
   // zero rather than wrapping.
   logic [POS_W-1:0]    list_first;
   logic [6:0]          free_q;
-  logic [7:0]          free_kept;
-  logic [7:0]          free_caught;
+  logic [6:0]          free_next [0:8];
   logic [6:0]          freed_q;
   logic [6:0]          freed_before_q;
   logic [6:0]          freed_now;
@@ -432,8 +431,21 @@ module lsq_load_queue
   assign list_first = (list_count_q != 5'd0) ? list_q[0] : scan_q;
   assign free_count = 7'($countones(enabled_slots & ~valid_slots & span(list_first, {~head_q[POS_W-1], head_q[LQ_IDX_W-1:0]})));
   assign freed_now = 7'($countones(retire & ~disable_q));
-  assign free_kept = 8'(free_q) + 8'(freed_now);
-  assign free_caught = 8'(free_count_q) + 8'(freed_before_q) + 8'(freed_q) + 8'(freed_now);
+
+  // The count freed in this cycle arrives late, from commit, so the
+  // next counter value is formed for every count that one cycle can free,
+  // and the count selects it.
+  always_comb begin
+    for (int k = 0; k <= 8; k++) begin
+      if (recount_q != 3'd0) begin
+        free_next[k] = 7'(8'(free_count_q) + 8'(freed_before_q) + 8'(freed_q) + 8'(k));
+      end else if (8'(free_q) + 8'(k) >= 8'(placing)) begin
+        free_next[k] = 7'(8'(free_q) + 8'(k) - 8'(placing));
+      end else begin
+        free_next[k] = 7'd0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -453,11 +465,7 @@ module lsq_load_queue
       placing_q <= placing;
       freed_q <= freed_now;
       freed_before_q <= freed_q;
-      if (recount_q != 3'd0) begin
-        free_q <= 7'(free_caught);
-      end else begin
-        free_q <= (free_kept >= 8'(placing)) ? 7'(free_kept - 8'(placing)) : 7'd0;
-      end
+      free_q <= free_next[freed_now[3:0]];
     end
   end
 

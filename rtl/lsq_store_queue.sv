@@ -462,8 +462,7 @@ module lsq_store_queue
   // zero rather than wrapping.
   logic [POS_W-1:0]    list_first;
   logic [6:0]          free_q;
-  logic [7:0]          free_kept;
-  logic [7:0]          free_caught;
+  logic [6:0]          free_next [0:2];
   logic [6:0]          freed_q;
   logic [6:0]          freed_before_q;
   logic [6:0]          freed_now;
@@ -493,11 +492,7 @@ module lsq_store_queue
       placing_q <= placing;
       freed_q <= freed_now;
       freed_before_q <= freed_q;
-      if (recount_q != 3'd0) begin
-        free_q <= 7'(free_caught);
-      end else begin
-        free_q <= (free_kept >= 8'(placing)) ? 7'(free_kept - 8'(placing)) : 7'd0;
-      end
+      free_q <= free_next[drained_count];
     end
   end
 
@@ -981,8 +976,21 @@ module lsq_store_queue
   end
 
   assign freed_now = 7'(drained_count);
-  assign free_kept = 8'(free_q) + 8'(freed_now);
-  assign free_caught = 8'(free_count_q) + 8'(freed_before_q) + 8'(freed_q) + 8'(freed_now);
+
+  // The count freed in this cycle arrives late, from the drain ports' ready inputs, so the
+  // next counter value is formed for every count that one cycle can free,
+  // and the count selects it.
+  always_comb begin
+    for (int k = 0; k <= 2; k++) begin
+      if (recount_q != 3'd0) begin
+        free_next[k] = 7'(8'(free_count_q) + 8'(freed_before_q) + 8'(freed_q) + 8'(k));
+      end else if (8'(free_q) + 8'(k) >= 8'(placing)) begin
+        free_next[k] = 7'(8'(free_q) + 8'(k) - 8'(placing));
+      end else begin
+        free_next[k] = 7'd0;
+      end
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < SQ_DEPTH; k++) begin

@@ -683,7 +683,7 @@ orientation and the partition's rails line up with the top's.
 
 The outline is set by the rule above from the synthesized cells and macros
 of both levels at the RTL freeze (``make check-outline``), and the layout is
-built in exactly that outline. At ``LQ_DEPTH`` = 51 they measure 18,344 um2,
+built in exactly that outline. At ``LQ_DEPTH`` = 51 they measure 18,639 um2,
 which gives the outline below. The die adds 3.456 um east and west and
 2.160 um north and south, the notch's edges included, and is drawn as that
 polygon.
@@ -691,11 +691,11 @@ polygon.
 =========================  ===============================================
 Item                       Size
 =========================  ===============================================
-Die (bounding box)         260.928 x 159.840 um (1.632:1)
-Core box                   254.016 x 155.520 um
+Die (bounding box)         262.656 x 159.840 um (1.643:1)
+Core box                   255.744 x 155.520 um
 Notch                      east of x = 127.872 um and north of
                            y = 77.760 um in core coordinates
-Core area                  29,696 um2 (61.8% starting utilization)
+Core area                  29,830 um2 (62.5% starting utilization)
 =========================  ===============================================
 
 Scan twins, port and repair buffers and the clock trees then raise the
@@ -721,7 +721,7 @@ Clamps         x 27.648 to 34.560,                    ``iso_clamp``, 406 clamps 
 (fenced)       y 77.760 to 155.520                    partition's pins
 ROB            x 34.560 to 127.872,                   Dispatch, lower status, commit, row PC, fault
                y 77.760 to 155.520                    log, eight payload and two fault-log macros
-LSQ            x 27.648 to 254.016, y 0 to 77.760     LQ and SQ, forwarding, store data, drain,
+LSQ            x 27.648 to 255.744, y 0 to 77.760     LQ and SQ, forwarding, store data, drain,
                                                       ``mbist``, six store-data macros
 =============  =====================================  ==============================================
 
@@ -767,9 +767,9 @@ M6 on a vertical one).
 Edge           Span (um)                               Ports                            Pins   Capacity
 =============  ======================================  ===============================  =====  ========
 North          x 38.016 to 131.328 at y 159.840        ``disp_``, ``cmt_``              845    1,701
-Notch          y 117.300 to 155.520 at x 134.784, and  ``wb_``                          96     1,901
-               x 139.104 to 205.184 at y 82.080
-South          x 31.104 to 257.472 at y 0              ``ld_``, ``st_``                 844    4,126
+Notch          y 117.300 to 155.520 at x 134.784, and  ``wb_``                          96     1,933
+               x 139.104 to 206.912 at y 82.080
+South          x 31.104 to 259.200 at y 0              ``ld_``, ``st_``                 844    4,158
 West           y 2.160 to 36.720 at x 0                clocks, resets, ``axi_``,        194    630
                                                        ``pwr_``, ``scan_``, ``test_``
 =============  ======================================  ===============================  =====  ========

@@ -90,3 +90,56 @@ the rows at routing (SR24), so the smaller outline would have started
 routing near 75%. The outline above is the one that the starting rule
 gives and can join the limits; whether the layout can shrink to it has not
 been tried.
+
+4. Re-freeze at LQ_DEPTH 51
+---------------------------
+
+The frozen RTL missed the sustained rate (the goal item of sign-off run
+shehnai_rob_5, 4.8 against 8.0) and asserted its resets asynchronously
+(second review, case R2-6). The RTL, constraints and design descriptions
+were changed for these causes and are frozen again at commit 36ee4bd. The
+changes are listed below.
+
+=======  ====================================================  ==============================================
+Commit   Change                                                Cause
+=======  ====================================================  ==============================================
+569cb57  Each reset pin enters its synchronizer as data, and   Review case R2-6: a reset asserted near an
+         masks its own domain's handshakes until the           edge tore a request between the domains
+         synchronized reset takes over
+5bc2dc5  The control reset pin is bounded at the ctl_clk       Routed path of -13.9 ps from ``ctl_rst_n`` to
+         period                                                ``axi_wready`` (SR32)
+bda7eb3  The core reset pin's path to ``pwr_sw_ack`` is        Flat timing of SR34 in scan shift, -3,008 ps
+         timed in the functional modes only
+b5738d2  The clamp enable assertion rests while                Sign-off's gate simulations of the partition
+         ``core_rst_n`` is low                                 (run rob_upper_9)
+d306cb5  The drain reads a store in its commit cycle and       Workload counters: every stall was the SQ
+         wraps after the last SQ entry; the free counters      short of free entries (runs/lq_depth.rst)
+         reload exactly and stop at zero; ``LQ_DEPTH`` 51
+6079ec5  The drain holds its second candidate in a register    Review of the change, RV-2
+         and steps over one disabled entry
+36ee4bd  The free counters select their next value by the      Routed trial at 51 missed setup by 46.3 ps on
+         count freed in the cycle                              the counters' late inputs
+=======  ====================================================  ==============================================
+
+The bench models of the register files (``rtl/models/``) also take stuck
+bits and the VDD_SW cut from the bench (commits 9d9add3 and dc0b033); they
+are simulation models, not part of any netlist.
+
+At the new freeze the synthesized cells and macros measure 18,639 um2
+(``make check-outline``): 14,048.8 um2 of cells and 2,783.4 um2 of macros
+in the top (99,937 cells) and 1,806.6 um2 in the partition, whose netlist
+is unchanged. The outline that 62% gives, in which both levels are now
+laid out, is below.
+
+========================  ==============================================
+Item                      Size
+========================  ==============================================
+Bounding box (die)        262.656 x 159.840 um (1.643:1)
+Core box                  255.744 x 155.520 um
+Notch (core coordinates)  east of x = 127.872 um and north of y = 77.760 um
+Core area                 29,830.0 um2 (62.5% starting utilization)
+========================  ==============================================
+
+The floorplan check holds the die of the placed top to this outline, as
+derived again from the synthesized netlists, so any later change of the
+RTL that moves the area moves the outline with it.

@@ -623,7 +623,29 @@ partition's views now carry what the top needs. Its scan shift mode
 failed by 3,008 ps on the new path from ``core_rst_n`` to ``pwr_sw_ack``,
 which the scan shift constraints now leave to the functional modes.
 
-15. Not checked
+16. The final build at LQ_DEPTH 51 (SR35 and SR36)
+--------------------------------------------------
+
+At ``LQ_DEPTH`` 51 the outline that 62% gives grows to a core of 255.744
+by 155.52 um, and the floorplan follows it by its derived places: the
+control region is 34.56 um high, the ROB and LSQ boundary lies at the
+notch's height, and the store-data and payload steps widen to 21.2 and
+11.7 um. The trial SR35, from d306cb5 in a core 1.728 um narrower, routed
+with no marker but missed setup by 46.3 ps at SS (TNS -1,172 ps) on the
+free counters of both queues: the count freed in a cycle arrives from
+``st_drain_ready`` (SQ) and from commit (LQ), and was added, compared and
+saturated after it. At 36ee4bd each counter forms its next value for every
+count that a cycle can free, and the late count selects it.
+
+SR36 is that build, made by make on eight threads: placement +9.1 ps, the
+global route -88.3 ps before repair and -10.8 ps after it, 5% of the die
+over the router's capacity, and -5.9 ps after routing with 324 markers,
+76 by the first store-data trio and 70 by the payload row, none at the
+partition. The ECO cleared them in 131 s and left setup 0.0 ps at SS and
+hold +6.3 ps at FF in every mode, 126,664 cells, 77.9% of the rows and
+15.9% SLVT.
+
+17. Not checked
 ---------------
 
 No sign-off run of the top belongs to these records; the figures are the
@@ -646,7 +668,8 @@ repair, and port buffering then passes these six ports by. A buffer between
 each scan clamp and its port is needed; it is not in this layout, and the
 miss stands in the pending list.
 
-The ECO's route now ends at a bound of wall time, so on a slower or busier
-machine it can stop at a different count of markers than SR25's one. The
-corner needs a floorplan change that gives the clamps' outputs more ways
-north, which was not made here.
+The ECO's route ends at a bound of wall time, so on a slower or busier
+machine it can stop at a different count of markers. On SR36 the router
+still leaves 324 markers before the ECO, by the store-data macros and the
+payload row, rather than the few that the floorplan should leave; they
+were not worked down further here.

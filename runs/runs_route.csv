@@ -61,5 +61,5 @@ UR32,rob_upper,2026-12-23 07:14,5d02b5d (flow of c4ce63e; 27.648 x 120.96 um; fi
 SR31,shehnai_rob,2026-12-23 07:20,5d02b5d (flow of c4ce63e; 62% outline; partition UR32),eco (every mode),11.1,0.0,5.4,0,0,14533.3,102499,77.3,13.7,shehnai_rob_route.rst
 SR34,shehnai_rob,2026-12-23 08:05,2c282fd (control region at the south-west; partition UR32),eco (every mode),5.9,0.0,1.6,0,0,14408.1,100782,76.6,13.7,shehnai_rob_route.rst
 SR35,shehnai_rob,2026-12-23 08:58,d306cb5 (trial at LQ_DEPTH 51; core 254.016 um wide),route,-46.3,-1172.0,5.4,0,0,,,,,shehnai_rob_route.rst
-UR33,rob_upper,2026-12-23 09:19,36ee4bd (layout of UR32; partition netlist unchanged),eco,13.2,0.0,11.1,0,0,1329.4,11116,59.9,14.0,rob_upper_route.rst
+UR33,rob_upper,2026-12-23 08:42,36ee4bd (layout of UR32; partition netlist unchanged),eco,13.2,0.0,11.1,0,0,1329.4,11116,59.9,14.0,rob_upper_route.rst
 SR36,shehnai_rob,2026-12-23 09:19,36ee4bd (62% outline at LQ_DEPTH 51; partition UR33),eco (every mode),0.0,0.0,6.3,0,0,17432.1,126664,77.9,15.9,shehnai_rob_route.rst

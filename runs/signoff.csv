@@ -1,17 +1,17 @@
 name,figure,value
 rob_upper,bench_commit_per_cycle,4.8
-rob_upper,cell_area_um2,1345.54
-rob_upper,core_area_um2,3359.23
-rob_upper,die_area_um2,3359.23
+rob_upper,cell_area_um2,1329.42
+rob_upper,core_area_um2,3344.3
+rob_upper,die_area_um2,3344.3
 rob_upper,excepted_endpoints,0
 rob_upper,exceptions,2
-rob_upper,hold_slack_ns,0.012392
+rob_upper,hold_slack_ns,0.011278
 rob_upper,period_ns,0.833333
-rob_upper,power_mw,64.0008
-rob_upper,setup_slack_ns,0.028181
+rob_upper,power_mw,63.9406
+rob_upper,setup_slack_ns,0.021041
 rob_upper,synth_cells,7946
 rob_upper,timed_endpoints,4940
-rob_upper,wire_length_um,114472
+rob_upper,wire_length_um,120554
 shehnai_rob,bench_commit_per_cycle,4.8
 shehnai_rob,cell_area_um2,14656.8
 shehnai_rob,core_area_um2,38698.4

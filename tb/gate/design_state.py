@@ -607,21 +607,29 @@ def enable_source(module, clamp, root, net=None):
     sys.exit(f"clamp enable {net} has no driver")
 
 
-def flop_behind(module, net, root):
-    """The flop that drives a net through buffers and inverters."""
+def flop_behind(module, net, root, owner):
+    """The nearest flop of one unit behind a net, through any gates."""
     drivers = {}
     for instance in module["instances"].values():
         for pin in ("Y", "QN", "Q"):
             for bit in instance.pins.get(pin, []):
                 drivers[bit] = instance
-    while net in drivers:
-        instance = drivers[net]
+    seen = set()
+    queue = [net]
+    while queue:
+        current = queue.pop(0)
+        if current in seen or current not in drivers:
+            continue
+        seen.add(current)
+        instance = drivers[current]
         if sequential(instance.cell):
-            return f"{root}.{escape(instance.name)}"
-        if not (BUFFERS.match(instance.cell) or INVERTERS.match(instance.cell)):
-            sys.exit(f"{net} is driven by {instance.cell}, not a flop")
-        net = instance.pins["A"][0]
-    sys.exit(f"{net} has no driver")
+            if instance.name.startswith(owner):
+                return f"{root}.{escape(instance.name)}"
+            continue
+        for pin, bits in sorted(instance.pins.items()):
+            if pin not in ("Y", "QN", "Q"):
+                queue.extend(bits)
+    sys.exit(f"no flop of {owner} drives {net}")
 
 
 def netlist_lists(args):
@@ -692,7 +700,9 @@ def netlist_lists(args):
     info["clamp_inputs"] = [f"{root}.{escape(name)}.A" for name in clamps + scan_clamps]
     info["clamp_outputs"] = {name: net_expression(root, top_module["instances"][name].pins["Y"][0])
                              for name in clamps + scan_clamps}
-    info["ack_flop"] = flop_behind(top_module, "pwr_sw_ack", root)
+    # pwr_sw_ack is the power sequencer's flop, ORed with the core reset's
+    # mask of the port
+    info["ack_flop"] = flop_behind(top_module, "pwr_sw_ack", root, "u_power_ctl.")
     # a flop that only BIST reads, for a bad input that must not upset traffic
     expect_flops = sorted(name for name, instance in top_module["instances"].items()
                           if sequential(instance.cell) and ".u_payload.expect_q" in name)

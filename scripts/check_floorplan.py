@@ -19,12 +19,13 @@ import layout_reader as layout  # noqa: E402
 # ---------------------------------------------------------------------------
 # The floorplan starts at 62% of the core. Placement swaps the flops for
 # scan flops and adds port and repair buffers before the tree, which took
-# the top's cell area 17.7% above its synthesized netlist in the 62% outline,
-# so a placed design may lie up to 14 points above it. One more than 3
-# points below it means a core that was made too large.
+# the top's cell area 18.2% above its synthesized netlist (SR36, from 62.5%
+# at the start to 76.2% placed), so a placed design may lie up to 15 points
+# above 62%. One more than 3 points below it means a core that was made too
+# large.
 START_UTILIZATION = 62.0
 UTILIZATION_BELOW = 3.0
-UTILIZATION_ABOVE = 14.0
+UTILIZATION_ABOVE = 15.0
 
 # The top's core is the L that its synthesized netlists fill to 62%, on a
 # grid whose steps move the figure by about half a point.

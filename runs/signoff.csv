@@ -1,5 +1,5 @@
 name,figure,value
-rob_upper,bench_commit_per_cycle,4.8
+rob_upper,bench_commit_per_cycle,8
 rob_upper,cell_area_um2,1329.42
 rob_upper,core_area_um2,3344.3
 rob_upper,die_area_um2,3344.3
@@ -7,7 +7,7 @@ rob_upper,excepted_endpoints,0
 rob_upper,exceptions,2
 rob_upper,hold_slack_ns,0.011278
 rob_upper,period_ns,0.833333
-rob_upper,power_mw,63.9406
+rob_upper,power_mw,64.5132
 rob_upper,setup_slack_ns,0.021041
 rob_upper,synth_cells,7946
 rob_upper,timed_endpoints,4940

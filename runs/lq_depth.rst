@@ -194,3 +194,17 @@ drain lost a lap against the allocation point while the SQ was empty, and a
 flush could drop a test's directed group. All ten runs pass over seeds 1 to
 20 at 51 at 6079ec5. The mutant, coverage and gate runs and the partition's
 bench check were not repeated.
+
+7. Timing of the free counters at 51
+------------------------------------
+
+The routed trial SR35 at 51 (d306cb5) missed setup by 46.3 ps at SS on the
+free counters of both queues, whose count of entries freed in a cycle comes
+late: from the drain ports' ready inputs (415 ps of input budget) in the SQ,
+and from commit's registered retire mask through a count of 51 entries in
+the LQ. At 36ee4bd each counter forms its next value for every count that
+one cycle can free (0 to 2 in the SQ, 0 to 8 in the LQ) and selects it by
+the count, which leaves the function as it was and adds about 3,200 cells
+(99,937 synthesized). Sign-off's bench then read 8.0 again (16 of 16 runs,
+run bench-rtlfix), and the final top SR36 met setup in the flow (0.0 ps)
+and in sign-off's slack item.

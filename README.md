@@ -57,62 +57,64 @@ minutes each (see Building and testing). Every miss is listed in `signoff/pendin
 
 ## Outline
 
-At the freeze the synthesized cells and the macros of both levels measure
-16,297 um2 (`make check-outline`). At 62% starting utilization that gives
-an L-shaped outline with a die of 240.192 x 151.200 um (1.589:1), a core
-box of 233.280 x 146.880 um and the notch east of x = 117.504 um and north
-of y = 77.760 um in core coordinates, 26,262 um2 of core. The layout keeps
-its larger core of 29,024 um2 (die 255.744 x 159.840 um), which the same
-area fills to 56.2% at the start and to 68.1% of the rows at routing
-(SR29; 67.4% on SR24 at the freeze). The
-derivation is in [runs/freeze.rst](runs/freeze.rst). The input delay that
-was later given to `pwr_sw_req` changed the top's synthesis, and both
-levels then measured 16,245 um2, which gives the same outline.
+At the freeze of 36ee4bd the synthesized cells and macros of both levels
+measure 18,639 um2 (`make check-outline`), and both levels are laid out in
+exactly the outline that 62% starting utilization gives for them, which
+`make check-floorplan` holds the placed top to. The derivation is in
+[runs/freeze.rst](runs/freeze.rst), section 4.
+
+| Item | Size |
+|---|---|
+| Die (bounding box) | 262.656 x 159.840 um (1.643:1), an L |
+| Core box | 255.744 x 155.520 um |
+| Notch | east of x = 127.872 um and north of y = 77.760 um, in core coordinates |
+| Core area | 29,830 um2 (62.5% starting utilization) |
+| `rob_upper` | 27.648 x 120.960 um at the west end, on the control region |
+
+Placement, scan and the clock trees bring the rows to 77.9% at routing
+(SR36). The partition's rectangle is set by its routing and its three
+VDD_SW bumps (`runs/rob_upper_route.rst`, section 12), and the control
+region sits at the south-west corner under it (`doc/plan.rst`, Floorplan).
 
 ## Open items
 
 Every known miss is listed in `signoff/pending` with its figure. The main
 ones are below.
 
-- The sustained workload commits 4.8 a cycle at `LQ_DEPTH` 36 against 8.0.
-  A load-queue entry lives about 16 cycles, where the plan assumed ten, so
-  only 72 entries reach 8.0, and the top then synthesizes to about 118,000
-  cells, above its ceiling (runs/lq_depth.rst).
 - The sign-off command counts each register file at the kit Liberty's
   6.56 mW of clock-pin energy plus the specification's figure, and no key
   replaces the Liberty figure. The drop rows of both levels are therefore
   `tool:` rows, and the project's estimate at the specification's power
   (`make check-ir-estimate`) stands in for them. The levels check of the
   top stays open while the partition's run is OPEN on these rows. So
-  counted, the partition reads 0.72% and 0.74% against 0.5% since its
-  register files have their own M6 straps and a pair of M7 straps each
-  (1.40% and 1.26% before); denser straps over them did not route
-  (runs/rob_upper_route.rst, section 11).
+  counted, the partition reads 0.80% and 0.92% against 0.5% (rob_upper_10),
+  its worst point now a port buffer by its east edge, where its M5 straps
+  stop at the fifth pair; the estimate reads 0.13% on both rails.
 - The summed drop of both levels (`make check-ir-sum`) fails on sign-off's
   figures, which count the register files as in the `tool:` rows. The same
-  sum over the project's estimates at the specification's power (`make
-  check-ir-sum-estimate`) reads 1.93% VDD at most, against 3%.
-- The router leaves 320 to 410 markers at the top's routing (410 on SR29,
-  222 of them within 12 um of the partition's north-east corner in x and
-  y), where the clamps' outputs leave their fence northwards and the
-  control region's nets turn east. The ECO clears them, on SR29 in 9
-  minutes and in CI's clean clone of 9c306ab in 9 minutes, within its
-  bound of 40 minutes (runs/shehnai_rob_route.rst, sections 11 to 14). A
-  floorplan that gives those nets more room is not made yet.
-- The partition's timing view is written without derates, and the top
-  derates it by the cells' 5%, so the extra 5% that the constraints give
-  the register files is missing from every path that one of the
-  partition's register files launches, about 11 ps on a read. Flat timing
-  found it (-5.9 ps on SR28); the top's ECO now aims at +16 ps, and flat
-  timing reads +1.4 ps on SR29. A view that carries the register files'
-  derate is not made.
-- The mutant runs print survivors at both levels, among them a clamp
-  enable stuck at 0 and `test_mode` inverted in the scan clamp's enable at
-  the top, and `'rst || flush'` stuck at 0 in `valid_q` and the BIST read
-  range of the payload register files in the partition. The bars are met.
-  No port can show any of them with fault-free register file models and
-  scan outputs tied low in the RTL, for the reasons given one by one in
-  runs/bench.rst, section 3, so no better test has been written for them.
+  sum over the estimates at the specification's power is `make
+  check-ir-sum-estimate`.
+- The router leaves 324 markers on the top before its ECO (SR36), 76 by
+  the first store-data trio and 70 by the payload row, none at the
+  partition since the control region moved under it. The ECO clears them
+  in about two minutes. Few enough for routing alone has not been reached.
+- The top's ECO aims at +5 ps of setup and left 0.0 ps on SR36; flat timing
+  reads -1.0 ps on one endpoint in the half window (the SQ free counter's
+  late input from `st_drain_ready`), listed as pending, while sign-off's
+  slack item passes in every mode.
+- The layout tool's own check counts the two reset synchronizers' first
+  stages as untimed, since the reset pins now enter them as data and have
+  no input delay; the constraints bound those paths (listed as pending).
+- At `LQ_DEPTH` 51 the SQ has no entry to spare: one disabled SQ entry
+  takes the sustained rate to 7.4, and a cache that holds a drain port
+  costs a group (runs/lq_depth.rst). Fewer than eight enabled SQ entries
+  stop dispatch (review case RV-7), and the Murphi models leave the free
+  counters out (RV-8).
+- Mutant survivors: top 18 (`test_mode` inverted in the scan clamp's
+  enable) is caught by the four-state check of the partition's scan outputs
+  but by no sign-off run, since the sign-off bench cannot drive the
+  partition's tied scan outputs; partition 25, 106 and 108 have the reasons
+  in runs/bench.rst, section 3.
 - The top's equivalence proof accepts any netlist value where the RTL
   reads past the end of an array in the store data and the fault log. No
   such read happens after a reset, as proofs by induction outside the

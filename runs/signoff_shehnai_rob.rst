@@ -473,3 +473,32 @@ DRC ran on the 84 windows that the command draws by default; the draws
 of other seeds in section 4.3 were on SR27 and were not repeated on SR29.
 The failing, open and survivor lines are in
 ``runs/signoff/shehnai_rob_5.txt``.
+
+6. Run shehnai_rob_6
+--------------------
+
+The sixth full run judged the final top SR36 in the 62% outline, with the
+partition UR33, from the RTL frozen again at 36ee4bd (``LQ_DEPTH`` 51), on
+four threads from 09:29 UTC: SIGNOFF OPEN on ir and levels, 27 checks
+passed, goals among them. The table compares it with run 5.
+
+=====================================  ================  ================
+Figure                                 shehnai_rob_5     shehnai_rob_6
+=====================================  ================  ================
+layout                                 SR29              SR36
+synthesized cells                      80,704            99,920
+sustained commit rate (goal 8.0)       4.8, open         8.0, passed
+setup slack at SS (ps)                 +20.2             +0.7
+hold slack (ps)                        +8.0              +6.0
+power (mW, command's count)            221.6             230.6
+drop VDD / VSS / VDD_SW                8.85 / 6.05 /     5.71 / 8.36 /
+(command's count, limit 1.9%)          2.49%             1.02%
+lines / branches covered               99.2% / 98.7%     99.3% / 98.9%
+mutants, all / control                 90.0% / 100%      90.0% / 95%
+=====================================  ================  ================
+
+VDD_SW now meets 1.9% even at the command's count, so its pending row was
+taken off. The levels item stays open while the partition's run
+rob_upper_10 is OPEN on its drop. The RTL change drew new mutants:
+survivors 24, 29 and 30 (all) and 94 (control) have no better test yet.
+The run's lines are in ``runs/signoff/shehnai_rob_6.txt``.

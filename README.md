@@ -22,38 +22,40 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-The RTL is frozen at commit 5d02b5d ([runs/freeze.rst](runs/freeze.rst)).
-Both levels are routed to GDS from it by make, and neither is signed off:
-both sign-off runs end OPEN. The figures below come from the build of
-8223c77 on eight threads (the partition's layout UR26 and the top's SR29),
-from the full sign-off runs rob_upper_8 and shehnai_rob_5 on them
-(`runs/signoff_*.rst`), and from the project's own checks on the same
-build. `.ci/run` from clean clones of 9c306ab and de689da passed in 37
-minutes each (see Building and testing). Every miss is listed in `signoff/pending`.
+The RTL is frozen again at commit 36ee4bd with `LQ_DEPTH` 51
+([runs/freeze.rst](runs/freeze.rst), section 4). Both levels are routed to
+GDS from it by make in the outline that 62% starting utilization gives, and
+neither is signed off: both sign-off runs end OPEN. The figures below come
+from the build of 36ee4bd on eight threads (the partition's layout UR33 and
+the top's SR36), from the full sign-off runs rob_upper_10 and shehnai_rob_6
+on them (`runs/signoff_*.rst`), and from the project's own checks on the
+same build. Every miss is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows) | rob_upper_8 |
-| Sign-off, top | SIGNOFF PASS | OPEN on ir (three `tool:` rows), levels (the partition is OPEN) and goals (commit rate); the other 26 checks pass, lvs, routing, drc and the timing audit among them | shehnai_rob_5 |
-| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +28.2 ps (flow +5.2 ps) | rob_upper_8 |
-| Hold at FF, `rob_upper` | slack not negative | +12.4 ps | rob_upper_8 |
-| Setup at SS, top, every mode | slack not negative, 5% OCV | +20.2 ps (flow +11.1 ps) | shehnai_rob_5 |
-| Hold at FF, top, every mode | slack not negative | +8.0 ps (flow +7.6 ps) | shehnai_rob_5 |
-| Summed drop of both levels at 1.25 times the workload | under 3% a rail | FAIL from sign-off's figures: 11.07% VDD, 4.01% VDD_SW, 8.49% VSS (counted as in the `tool:` rows); from the estimates at the specification's power: 1.93% VDD, 0.44% VDD_SW, 1.60% VSS | `make check-ir-sum` and `make check-ir-sum-estimate` on shehnai_rob_5 and rob_upper_8 |
-| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +1.4 ps (full window, SS), hold +7.8 ps (FF), every mode met | `make check-flat-timing` on SR29 |
-| Router markers, antennas | none | 0 and 0 at both levels after the ECO | UR26, SR29 |
-| DRC, LVS | no violation | pass at both levels; the top's DRC draws 84 of its 416 windows a run (on SR27 seven draws covered 244 of them, all clean; SR29 had the default draw alone) | rob_upper_8, shehnai_rob_5 |
-| Sustained commit rate | 8.0 a cycle | 4.8 at `LQ_DEPTH` 36 (listed miss) | workload run, runs/bench.rst |
-| Cells, top | 100,000, and 1.5 times that synthesized at most | 80,704 synthesized (sign-off's count), 103,387 routed | SR29 |
-| Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,364 routed | UR26 |
-| SLVT share | at most 35% of cells | 13.5% top, 18.3% `rob_upper` | `make check-slvt` on SR29 |
-| Static IR drop, `rob_upper` | 0.5% at peak | 0.72% VDD_SW, 0.74% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.11% and 0.10% by `make check-ir-estimate` at the specification's 1.0 mW | rob_upper_8 |
-| Static IR drop, top | 1.9% of each rail at peak | 8.85% VDD, 6.05% VSS, 2.49% VDD_SW by sign-off, with each register file at the kit Liberty's 6.56 mW plus the specification's figure (`tool:` rows); 1.54% VDD, 1.18% VSS, 0.24% VDD_SW by `make check-ir-estimate` at the specification's power | shehnai_rob_5 |
-| Bench | every run passes at both levels | 13 of 13 (partition) and 14 of 14 (top) items | rob_upper_8, shehnai_rob_5 |
-| Coverage | 90% of lines and branches | lines 99.2% and branches 98.7% (top), 96.8% and 96.2% (`rob_upper`) | rob_upper_8, shehnai_rob_5 |
-| Mutants | both bars at each level | passed at both levels (top: all 90.0%, control 100%; `rob_upper`: all 96.7%, control 75%), with survivors listed under Open items | rob_upper_8, shehnai_rob_5 |
-| Equivalence, synthesized and routed netlists | proved at each level | proved at both levels (`make eq` on UR26 and SR29; sign-off's equiv and rtl checks pass) | `make eq`, shehnai_rob_5, tools/README.rst |
-| LSQ protocol | model-checked | no error in 10.6 and 24.1 million states | `make model`, doc/plan.rst |
+| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows); 26 checks pass | rob_upper_10 |
+| Sign-off, top | SIGNOFF PASS | OPEN on ir (two `tool:` rows) and levels (the partition is OPEN); 27 checks pass, goals, lvs, routing, drc and the timing audit among them | shehnai_rob_6 |
+| Sustained commit rate | 8.0 a cycle | 8.0 at `LQ_DEPTH` 51 | shehnai_rob_6 (goal item) |
+| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +21.0 ps (flow +13.2 ps) | rob_upper_10 |
+| Hold at FF, `rob_upper` | slack not negative | +11.3 ps | rob_upper_10 |
+| Setup at SS, top, every mode | slack not negative, 5% OCV | +0.7 ps (flow 0.0 ps) | shehnai_rob_6 |
+| Hold at FF, top, every mode | slack not negative | +6.0 ps (flow +6.3 ps) | shehnai_rob_6 |
+| Flat timing of both levels | slack not negative in every mode at SS and FF | setup 0.0 ps in the full window, -1.0 ps on one endpoint in the half window (listed); hold +5.4 ps | `make check-flat-timing` on SR36 |
+| Outline | L, 1.6:1, 62% starting utilization | 262.656 x 159.840 um die, 62.5% at the start | `make check-floorplan` on SR36 |
+| Router markers, antennas | none | 0 and 0 at both levels after the ECO; 324 before the top's ECO, 0 in the partition | UR33, SR36 |
+| DRC, LVS | no violation | pass at both levels | rob_upper_10, shehnai_rob_6 |
+| Cells, top | 100,000, and 1.5 times that synthesized at most | 99,920 synthesized (sign-off's count), 126,664 routed | SR36 |
+| Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,116 routed | UR33 |
+| SLVT share | at most 35% of cells | 15.9% top, 14.0% `rob_upper` | `make check-slvt` on SR36 |
+| Static IR drop, `rob_upper` | 0.5% at peak | 0.80% VDD_SW, 0.92% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.13% on both by `make check-ir-estimate` at the specification's power | rob_upper_10 |
+| Static IR drop, top | 1.9% of each rail at peak | VDD_SW 1.02% (pass); VDD 5.71% and VSS 8.36% by sign-off's count of the register files (`tool:` rows); VDD 1.38% and VDD_SW 0.27% by `make check-ir-estimate`, whose VSS solve did not converge (listed) | shehnai_rob_6 |
+| Summed drop of both levels at 1.25 times the workload | under 3% a rail | VDD_SW 2.28% (pass); VDD 7.14% and VSS 11.60% from sign-off's counts (listed) | `make check-ir-sum` |
+| Bench | every run passes at both levels | 16 of 16 (top) and 13 of 13 (partition) items | shehnai_rob_6, rob_upper_10 |
+| Coverage | 90% of lines and branches | 99.3% and 98.9% (top), 100% and 100% (`rob_upper`) | shehnai_rob_6, rob_upper_10 |
+| Mutants | both bars at each level | top 90% and 95%, `rob_upper` 96.7% and 90%; survivors listed under Open items | shehnai_rob_6, rob_upper_10 |
+| Equivalence, synthesized and routed netlists | proved at each level | proved at both levels (`make eq` on UR33 and SR36) | `make eq`, tools/README.rst |
+| Own checks | pass | `make check-gate`, `make check-selftest`, `make check-floorplan`, clamps, SLVT, utilization and layout pass on SR36 | this build |
+| LSQ protocol | model-checked | no error in the four runs of `make model` (pipeline model 21.9 million states) at the drain timing of 51 | runs/lq_depth.rst |
 
 ## Outline
 
@@ -105,6 +107,10 @@ ones are below.
 - The layout tool's own check counts the two reset synchronizers' first
   stages as untimed, since the reset pins now enter them as data and have
   no input delay; the constraints bound those paths (listed as pending).
+- New mutant survivors at the top after the RTL change (24, 29, 30 in the
+  wide draw and 94 in the control draw, shehnai_rob_6) have no better test
+  yet.
+- `make check-early` was not run on this build.
 - At `LQ_DEPTH` 51 the SQ has no entry to spare: one disabled SQ entry
   takes the sustained rate to 7.4, and a cache that holds a drain port
   costs a group (runs/lq_depth.rst). Fewer than eight enabled SQ entries
@@ -131,26 +137,15 @@ locked limits at both levels, synthesis, placement, clock trees, routing and
 ECO of both levels at full size, the routed-level checks, equivalence of each
 level's synthesized and routed netlists, the gate-level and four-state
 simulations, the planted-fault runs of the project's own checks, the early
-constraint checks of the placed levels and the floorplan check. A
-`.ci/run` from a clean clone of 9c306ab, with an empty home and beside the
-top's sign-off run, passed in 37 minutes (02:41 to 03:18 UTC on
-2026-12-23), with the figures of SR29 (no marker, setup +11.1 ps, hold
-+7.6 ps); its top ECO took 542 s of the router's 2,400-second bound. A
-second clean clone, of de689da, which also writes the GDS without time
-stamps, passed in 37 minutes (04:47 to 05:24 UTC), its top ECO in 515 s,
-and its partition GDS equals the one that rob_upper_8 judged, byte for
-byte.
-On the build of 8223c77 the top took 24 s of placement, 76 s of clock
-tree, 99 s of routing and 505 s of ECO. On that build `make eq`, `make
-check-gate`, `make check-selftest`, `make check-early`, `make
-check-floorplan` and the own checks of `make checks` but one passed, with
-the reports of rob_upper_8 and shehnai_rob_5 given to the drop checks.
-`make check-ir-sum` fails: it sums sign-off's drop figures of both levels
-at 1.25 times the workload and reads 11.07% VDD, 4.01% VDD_SW and 8.49%
-VSS against 3%, since those figures count the register files at the kit
-Liberty's power (the `tool:` rows). `make check-ir-sum-estimate` sums the
-levels' estimates at the specification's power instead and reads 1.93%
-VDD, 0.44% VDD_SW and 1.60% VSS.
+constraint checks of the placed levels and the floorplan check. No
+clean-clone `.ci/run` of this build has been made yet; the last ones, of
+9c306ab and de689da on the earlier layouts, passed in 37 minutes each. On
+the build of 36ee4bd the top took 25 s of placement, 154 s of clock tree,
+about 4 minutes of routing and 131 s of ECO. On that build `make eq`,
+`make check-gate`, `make check-selftest`, `make check-floorplan` and the
+routed-level checks pass, the last two with the rows that
+`signoff/pending` lists; `make check-ir-sum` fails on sign-off's counts
+and `make check-ir-estimate` on the top's VSS solve, both listed.
 
 | Target | What it does |
 |---|---|

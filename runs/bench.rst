@@ -77,6 +77,16 @@ stuck-bit part after its own March run, and mbist_faults is no longer a run
 of its own. The mutant counts below were taken with it as a run of its own;
 the final sign-off runs recount them with the merged run.
 
+On the RTL frozen again at 36ee4bd the full sign-off runs recounted them
+with the merged mbist run: the partition caught 29 of 30 and 18 of 20
+(survivors 25, 106 and 108, rob_upper_10), and the top, whose RTL change
+drew new mutants, caught 27 of 30 and 19 of 20 (survivors 24, 29 and 30 in
+the wide draw and 94 in the control draw, shehnai_rob_6). The top's new
+survivors have no better test yet.
+
+The workload commits 8.0 micro-ops a cycle at 36ee4bd, at ``LQ_DEPTH`` 51
+(runs/lq_depth.rst); the paragraph below describes the frozen RTL before.
+
 The workload commits 4.8 micro-ops a cycle against the specification's 8.0.
 The miss is listed in ``signoff/pending`` and explained in the load-queue
 depth record. The flush and forwarding runs are the longest because of the

@@ -110,7 +110,6 @@ ones are below.
 - New mutant survivors at the top after the RTL change (24, 29, 30 in the
   wide draw and 94 in the control draw, shehnai_rob_6) have no better test
   yet.
-- `make check-early` was not run on this build.
 - At `LQ_DEPTH` 51 the SQ has no entry to spare: one disabled SQ entry
   takes the sustained rate to 7.4, and a cache that holds a drain port
   costs a group (runs/lq_depth.rst). Fewer than eight enabled SQ entries
@@ -142,7 +141,8 @@ clean-clone `.ci/run` of this build has been made yet; the last ones, of
 9c306ab and de689da on the earlier layouts, passed in 37 minutes each. On
 the build of 36ee4bd the top took 25 s of placement, 154 s of clock tree,
 about 4 minutes of routing and 131 s of ECO. On that build `make eq`,
-`make check-gate`, `make check-selftest`, `make check-floorplan` and the
+`make check-gate`, `make check-selftest`, `make check-early`, `make
+check-floorplan` and the
 routed-level checks pass, the last two with the rows that
 `signoff/pending` lists; `make check-ir-sum` fails on sign-off's counts
 and `make check-ir-estimate` on the top's VSS solve, both listed.

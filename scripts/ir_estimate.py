@@ -144,6 +144,22 @@ def build(wires, connects):
                 grid.resistor(below, above, via_ohms("M2" if lower == "M1" else lower, upper,
                                                       low_wire["width"], high_wire["width"]))
 
+    # Wires of one layer that touch, such as the short patch that joins a
+    # partition's strap to the top's across the gap at its edge.
+    for layer, items in by_layer.items():
+        if layer == "M1":
+            continue
+        for first_index, first in enumerate(items):
+            for second in items[first_index + 1:]:
+                joint = _touch(first, second)
+                if joint is None:
+                    continue
+                a = _wire_node(grid, first, joint[0])
+                b = _wire_node(grid, second, joint[1])
+                first["stops"].add(joint[0])
+                second["stops"].add(joint[1])
+                grid.resistor(a, b, first["sheet"] * joint[2] / min(first["width"], second["width"]) or 1e-6)
+
     # Wire segments between the nodes on each wire.
     for layer, items in by_layer.items():
         for wire in items:
@@ -154,6 +170,31 @@ def build(wires, connects):
                 b = _wire_node(grid, wire, second)
                 grid.resistor(a, b, wire["sheet"] * (second - first) / wire["width"])
     return grid, by_layer
+
+
+def _touch(first, second):
+    """Where two wires of one layer meet: the point along each, and the gap."""
+    def box(wire):
+        half = wire["width"] / 2
+        if wire["vertical"]:
+            return (wire["line"] - half, wire["low"] - half, wire["line"] + half, wire["high"] + half)
+        return (wire["low"] - half, wire["line"] - half, wire["high"] + half, wire["line"] + half)
+
+    a, b = box(first), box(second)
+    if a[0] > b[2] + 1e-6 or b[0] > a[2] + 1e-6 or a[1] > b[3] + 1e-6 or b[1] > a[3] + 1e-6:
+        return None
+    centre_x = (max(a[0], b[0]) + min(a[2], b[2])) / 2
+    centre_y = (max(a[1], b[1]) + min(a[3], b[3])) / 2
+
+    def along(wire):
+        at = centre_y if wire["vertical"] else centre_x
+        return min(max(at, wire["low"]), wire["high"])
+
+    first_at, second_at = along(first), along(second)
+    first_point = (first["line"], first_at) if first["vertical"] else (first_at, first["line"])
+    second_point = (second["line"], second_at) if second["vertical"] else (second_at, second["line"])
+    gap = abs(first_point[0] - second_point[0]) + abs(first_point[1] - second_point[1])
+    return first_at, second_at, gap
 
 
 def _wire_node(grid, wire, at):

@@ -234,6 +234,7 @@ set SCAN_EXCLUDE  {}
 # Placement
 # ----------------------------------------------------------------------------
 set PLACE_DENSITY     0.70
+set PLACE_ROUTABILITY 0
 set SETUP_MARGIN      0
 set MIN_ROUTING_LAYER M2
 set MAX_ROUTING_LAYER M7

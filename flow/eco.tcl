@@ -91,6 +91,7 @@ if {$misses || [dict size $marked]} {
   # Hold is left alone where it is met: the repair also pads every endpoint
   # that meets hold narrowly, which on the top took 1,649 buffers and
   # 3,600 nets to route again for a setup miss of 5 ps.
+  run_hook eco_repair
   if {$setup_misses} {
     repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_buffer_removal
   }

@@ -10,7 +10,11 @@ run_hook place
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $PLACE_DENSITY
+set place_options {}
+if {[info exists PLACE_ROUTABILITY] && $PLACE_ROUTABILITY} {
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -density $PLACE_DENSITY
 
 # ----------------------------------------------------------------------------
 # Scan chains

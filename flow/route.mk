@@ -82,14 +82,14 @@ flow-$(1)-route: flow-$(1)-cts
 # that it changed
 flow-$(1)-eco: flow-$(1)-route
 	$$(call run_stage,$(1) eco,$(FLOW_BUILD)/$(1)/eco/$(1).def, \
-	  $(call routed_inputs,$(1)) flow/eco.tcl $(wildcard $(PNR_HOOKS)/eco_route.tcl) \
+	  $(call routed_inputs,$(1)) flow/eco.tcl $(wildcard $(PNR_HOOKS)/eco_route.tcl $(PNR_HOOKS)/eco_repair.tcl) \
 	  $(FLOW_BUILD)/$(1)/route/$(1).def,, \
 	  rm -f $(FLOW_BUILD)/$(1)/eco/metrics.txt && \
 	  $(call routed_env,$(1),eco,$(FLOW_BUILD)/$(1)/route/$(1).def) $(PNR_RUN) flow/eco.tcl)
 
 flow-$(1)-eco2: flow-$(1)-eco
 	$$(call run_stage,$(1) eco2,$(FLOW_BUILD)/$(1)/eco2/$(1).def, \
-	  $(call routed_inputs,$(1)) flow/eco.tcl $(wildcard $(PNR_HOOKS)/eco_route.tcl) \
+	  $(call routed_inputs,$(1)) flow/eco.tcl $(wildcard $(PNR_HOOKS)/eco_route.tcl $(PNR_HOOKS)/eco_repair.tcl) \
 	  $(FLOW_BUILD)/$(1)/eco/$(1).def,, \
 	  rm -f $(FLOW_BUILD)/$(1)/eco2/metrics.txt && \
 	  $(call routed_env,$(1),eco2,$(FLOW_BUILD)/$(1)/eco/$(1).def) $(PNR_RUN) flow/eco.tcl)

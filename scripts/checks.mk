@@ -155,6 +155,8 @@ check-selftest:
 	  --power-netlist $(call power_netlist,rob_upper) || status=1; \
 	$(FAULTS) estimate --work $(SELFTEST) --level rob_upper --report tests/cases/checks/estimate_report.json \
 	  --limits signoff/rob_upper.limits.toml --estimate-args "$(estimate_args_rob_upper)" || status=1; \
+	$(FAULTS) join --work $(SELFTEST) --level shehnai_rob --limits signoff/shehnai_rob.limits.toml \
+	  --partition tests/cases/checks/estimate_report.json --estimate-args "$(estimate_args_shehnai_rob)" || status=1; \
 	$(FAULTS) outline --work $(SELFTEST) --top $(call synth_netlist,shehnai_rob) \
 	  --partition $(call synth_netlist,rob_upper) || status=1; \
 	python3 tests/cases/floorplan_faults.py rob_upper $(call placed_def,rob_upper) || status=1; \

@@ -174,11 +174,12 @@ def build(wires, connects):
 
 def _touch(first, second):
     """Where two wires of one layer meet: the point along each, and the gap."""
+    # Stripes end where their DEF path ends, with no extension.
     def box(wire):
         half = wire["width"] / 2
         if wire["vertical"]:
-            return (wire["line"] - half, wire["low"] - half, wire["line"] + half, wire["high"] + half)
-        return (wire["low"] - half, wire["line"] - half, wire["high"] + half, wire["line"] + half)
+            return (wire["line"] - half, wire["low"], wire["line"] + half, wire["high"])
+        return (wire["low"], wire["line"] - half, wire["high"], wire["line"] + half)
 
     a, b = box(first), box(second)
     if a[0] > b[2] + 1e-6 or b[0] > a[2] + 1e-6 or a[1] > b[3] + 1e-6 or b[1] > a[3] + 1e-6:
@@ -244,6 +245,25 @@ def solve(grid, currents, sources):
         result -= numpy.bincount(second, conductance * values[first], count)
         return numpy.where(free, result, 0.0)
 
+    # Loads that no path of the grid joins to a bump
+    neighbours = defaultdict(list)
+    for a, b in zip(first, second):
+        neighbours[a].append(b)
+        neighbours[b].append(a)
+    reached = numpy.zeros(count, dtype=bool)
+    stack = list(sources)
+    reached[stack] = True
+    while stack:
+        for other in neighbours[stack.pop()]:
+            if not reached[other]:
+                reached[other] = True
+                stack.append(other)
+    lost = numpy.flatnonzero(~reached & (currents > 0))
+    if len(lost):
+        layer, x, y = grid.positions[int(lost[0])]
+        raise layout.LayoutError(f"{1e3 * currents[lost].sum():.2f} mA of load on {len(lost)} nodes is cut off "
+                                 f"from every bump, the first on {layer} at ({x:.3f}, {y:.3f})")
+
     load = numpy.where(free, currents, 0.0)
     drop = numpy.zeros(count)
     residual = load - apply(drop)
@@ -264,7 +284,7 @@ def solve(grid, currents, sources):
         direction = step + (new_product / product) * direction
         product = new_product
     else:
-        raise layout.LayoutError("the grid's drop did not converge; part of it may be cut off from every bump")
+        raise layout.LayoutError("the grid's drop did not converge")
     return drop
 
 

@@ -296,6 +296,23 @@ def estimate_faults(arguments, trial):
                  before)
 
 
+def estimate_join_faults(arguments, trial):
+    """The top's VSS over the partition meets the rest only by short M8 patches."""
+    report = write(os.path.join(arguments.work, "estimate_join", "report.json"),
+                   json.dumps({"figures": {"power_mw": 40.0, "macro_power_mw": 0.0}}))
+    estimate = arguments.estimate_args.split()
+    check = [os.path.join(SCRIPTS, "drop_limit.py"), arguments.level, "--report", report,
+             "--limits", arguments.limits, "--partition-report", arguments.partition,
+             "--partition-macros", "8", "--"]
+    before = baseline(check + estimate)
+    placed = estimate[0]
+    text = read(placed)
+    patch = re.compile(r"^\s*NEW M8 \d+ \+ SHAPE STRIPE \( (\d+) \d+ \) \( \1 \d+ \)\n", re.M)
+    planted = changed(text, patch.sub("", text), "join")
+    path = write(os.path.join(arguments.work, "estimate_join", os.path.basename(placed)), planted)
+    trial.expect("partition's VSS patches cut", "", check + [path, *estimate[1:]], before)
+
+
 def outline_faults(arguments, trial):
     check = [os.path.join(SCRIPTS, "outline.py")]
     before = baseline(check + [arguments.top, arguments.partition])
@@ -311,7 +328,7 @@ def outline_faults(arguments, trial):
 # ---------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Planted faults that the own checks must catch.")
-    parser.add_argument("check", choices=["clamps", "slvt", "utilization", "layout", "ir", "estimate", "outline"])
+    parser.add_argument("check", choices=["clamps", "slvt", "utilization", "layout", "ir", "estimate", "join", "outline"])
     parser.add_argument("--work", required=True, help="folder for the planted copies")
     parser.add_argument("--top-netlist")
     parser.add_argument("--partition-netlist")
@@ -335,7 +352,8 @@ def main():
     print(f"Planted faults of the {arguments.check} check")
     print()
     {"clamps": clamp_faults, "slvt": slvt_faults, "utilization": utilization_faults,
-     "layout": layout_faults, "ir": ir_faults, "estimate": estimate_faults, "outline": outline_faults}[arguments.check](arguments, trial)
+     "layout": layout_faults, "ir": ir_faults, "estimate": estimate_faults, "join": estimate_join_faults,
+     "outline": outline_faults}[arguments.check](arguments, trial)
     return trial.finish()
 
 

@@ -14,11 +14,6 @@ set reset_bound 833
 # to follow them. The bound replaces the clock check. The control pin's
 # masks reach the AXI4-Lite outputs, whose 750 ps output budget leaves 83 ps
 # of a core period, so it is given two core periods, the ctl_clk period.
-# The zero input delays only start the paths in the timer, which otherwise
-# leaves each synchronizer's first stage untimed; the bounds replace the
-# clock checks.
-set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock ctl_clk [get_ports ctl_rst_n]
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency [expr {2 * $reset_bound}] -from [get_ports ctl_rst_n]
 # A late or early pin is taken at the next edge, so no pin path has a hold check.

@@ -63,3 +63,9 @@ SR34,shehnai_rob,2026-12-23 08:05,2c282fd (control region at the south-west; par
 SR35,shehnai_rob,2026-12-23 08:58,d306cb5 (trial at LQ_DEPTH 51; core 254.016 um wide),route,-46.3,-1172.0,5.4,0,0,,,,,shehnai_rob_route.rst
 UR33,rob_upper,2026-12-23 08:42,36ee4bd (layout of UR32; partition netlist unchanged),eco,13.2,0.0,11.1,0,0,1329.4,11116,59.9,14.0,rob_upper_route.rst
 SR36,shehnai_rob,2026-12-23 09:19,36ee4bd (62% outline at LQ_DEPTH 51; partition UR33),eco (every mode),0.0,0.0,6.3,0,0,17432.1,126664,77.9,15.9,shehnai_rob_route.rst
+SR37,shehnai_rob,2026-12-23 12:50,36ee4bd (reset pins with a zero input delay; partition UR33),eco (every mode),-20.9,-1289.9,6.9,0,0,17468.9,126945,78.1,16.5,shehnai_rob_route.rst
+SR39,shehnai_rob,2026-12-23 13:10,36ee4bd (SR36's inputs; ECO repair prices area at 20; partition UR33),eco (every mode),0.1,0.0,6.3,0,0,17430.5,126664,77.9,15.8,shehnai_rob_route.rst
+SR40,shehnai_rob,2026-12-23 13:04,36ee4bd (M6 capacity cut over the store-data macros),route,,,,396 gcells,not routed,,,,,shehnai_rob_route.rst
+SR41,shehnai_rob,2026-12-23 13:09,36ee4bd (second ECO pass on SR39; six threads),eco2 (every mode),-2.1,-2.1,-35.7,0,0,,,,,shehnai_rob_route.rst
+SR42,shehnai_rob,2026-12-23 13:14,36ee4bd (ECO repair price 60; six threads),eco (every mode),-5.6,-19.8,5.7,0,0,,,,,shehnai_rob_route.rst
+SR38,shehnai_rob,2026-12-23 12:50,36ee4bd (as SR37 with routability-driven placement; five threads),cts,-14.3,-196.1,,not routed,not routed,,,,,shehnai_rob_route.rst

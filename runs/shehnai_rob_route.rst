@@ -645,7 +645,69 @@ partition. The ECO cleared them in 131 s and left setup 0.0 ps at SS and
 hold +6.3 ps at FF in every mode, 126,664 cells, 77.9% of the rows and
 15.9% SLVT.
 
-17. Not checked
+17. The last violations and the markers (SR37 to SR42)
+-----------------------------------------------------
+
+Six builds from the RTL of 36ee4bd followed SR36, each from one change,
+the top alone (the partition's layout is UR33's in all of them). Each was
+made by make on eight threads unless the table says otherwise.
+
+=====  ==================================  ==================  ===============
+Run    Change                              Result              Decision
+=====  ==================================  ==================  ===============
+SR37   zero input delay on both reset      route -27.5 ps      taken out
+       pins                                (TNS -1,685 ps),
+                                           ECO -20.9 ps
+SR38   routability-driven global           placement and tree  stopped after
+       placement, five threads             equal to SR37's     the tree
+SR39   SR36's inputs, the ECO's repair     route -5.9 ps with  the final
+       prices area at 20% a percent of     324 markers, ECO    build
+       period                              +0.1 ps, no marker
+SR40   a third of M6 taken off global      396 gcells over     dropped
+       routing over each store-data macro  capacity
+SR41   a second ECO pass on SR39, six      setup -2.1 ps,      dropped
+       threads                             hold -35.7 ps at FF
+SR42   the ECO's price at 60, six threads  repair as SR39's,   dropped
+                                           route -5.6 ps
+=====  ==================================  ==================  ===============
+
+SR37 gave the reset pins a zero input delay, which the layout tool needs
+to time each synchronizer's first stage. Synthesis and timing-driven
+placement then timed the pins' masks on every port and handshake of the
+core domain, whose fanout crosses the die from the control region:
+synthesis grew to 100,670 cells, placement read -1.6 ps against +9.1 ps,
+and the global route repaired only to -34.6 ps. The two first stages
+stay listed as untimed by the layout tool's own check; sign-off times the
+pins under the bounds of the constraints.
+
+SR39 is SR36 again, stage by stage through routing (placement +9.1 ps,
+global route -88.3 ps before repair and -10.8 ps after, -5.9 ps and 324
+markers after routing), which shows the flow repeats on eight threads.
+The ECO's repair ends on the SQ free counter at each price tried: its
+table at 20 and at 60 is the same, 171 cells resized and the last three
+endpoints left (RSZ-9933). SR39's ECO ends at +0.1 ps of setup at SS and
++6.3 ps of hold at FF in every mode, with no marker. Flat timing of SR39
+reads +0.6 ps in the full window and -0.05 ps (TNS -0.1 ps) in the half
+window at SS, at ``u_store_queue.free_q[4]`` and ``st_drain_addr[17]``,
+both from ``st_drain_ready``, and hold +5.0 ps at FF.
+
+A clock delay on the free counter's registers was considered and not
+made. Their own outputs have over 95 ps of slack, but their clock already
+arrives at about 335 ps, at the late end of the tree's 313 to 336 ps,
+and a buffer of 12 ps or more would break the 30 ps skew bound of the
+flow's skew stage. The route of SR42 on six threads shows that the
+router's result depends on the thread count, so CI must keep eight.
+
+Neither placement change moved the markers. Routability-driven placement
+placed every cell as before, so the congestion is below what makes the
+placer swell cells, and the capacity cut over the store-data macros
+overflowed the global route. The markers lie where the store-data
+macros' read data and the load queue's logic beside the first trio cross
+the macros on M6, the only horizontal layer over them, and at the
+payload row's channel, where 8-input OA332 and AO332 cells crowd the
+pins. The ECO clears them in about two minutes.
+
+18. Not checked
 ---------------
 
 No sign-off run of the top belongs to these records; the figures are the

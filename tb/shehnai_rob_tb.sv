@@ -313,6 +313,7 @@ module shehnai_rob_tb;
     logic [63:0] fwd_data;
     int          exc_code_seen;
     int          commit_edge;
+    int          pipe;
   } uop_t;
 
   typedef struct {
@@ -498,6 +499,9 @@ module shehnai_rob_tb;
 
   // register reads
   logic [31:0] rd;
+
+  // disp_ready of the last 64 cycles, by cycle
+  bit          ready_seen [64];
 
   // last fall of disp_ready, and the BIST start latency found from it
   bit          ready_prev;
@@ -1577,6 +1581,7 @@ module shehnai_rob_tb;
         if (!U[slot(s)].issued)
           U[slot(s)].first_issue = E;
         U[slot(s)].issued     = 1;
+        U[slot(s)].pipe       = used;
         if (inj_on && inj_target == TARGET_LQ && int'(U[slot(s)].lq) == inj_entry) begin
           mark_fault(s, 512 + inj_entry);
         end
@@ -1653,6 +1658,7 @@ module shehnai_rob_tb;
                    U[slot(s)].sq, U[slot(s)].addr, U[slot(s)].mask);
         U[slot(s)].issued      = 1;
         U[slot(s)].first_issue = E;
+        U[slot(s)].pipe        = (st_rotate != 0) ? 1 - used : used;
         U[slot(s)].done        = 1;
         U[slot(s)].done_edge   = E;
         // a flipped address bit can move the store off a load's address, a
@@ -1911,6 +1917,7 @@ module shehnai_rob_tb;
         bist_delay = cyc - 1 - bist_probe_edge;
     end
     ready_prev = disp_ready;
+    ready_seen[cyc % 64] = disp_ready;
 
     // what the design showed in the cycle that ends here
     if (spill_pending && cyc == spill_edge + 1 && disp_ready && disp_valid)

@@ -949,6 +949,124 @@
       bench::wait_idle(4000);
     endtask
 
+    // ==========================================================================
+    // Room after a drain
+    // ==========================================================================
+    // The SQ is filled to seven free entries with the drains held. Each step
+    // lets the cache take the oldest store alone, on whichever port holds
+    // it: disp_ready is low in the cycle of the take and high in the next,
+    // when the free counter holds eight. A one-store group then takes the
+    // SQ back to seven free. The stores of the first walk reach the drain
+    // ports in pairs from SQ entry 0. In the second the store in entry 0
+    // commits alone and leaves on port 0 by itself, so every later entry
+    // meets the other port, and one more step takes entry 0 on port 1.
+    static task automatic room_walks();
+      group_t g;
+      int     f;
+      int     n;
+      int     held;
+      int     lone;
+      int     last;
+      int     s;
+      int     p;
+      int     t;
+      int     e;
+      int     checked;
+      bit     taken [2][64];
+      for (int k = 0; k < 64; k++) begin
+        taken[0][k] = 0;
+        taken[1][k] = 0;
+      end
+      checked = 0;
+      for (int walk = 0; walk < 2; walk++) begin
+        bench::wait_idle(4000);
+        bench::advance_offer(KIND_STORE, 0, 0);
+        bench::wait_idle(4000);
+        drain_mode = 2;
+
+        // fill to seven free; commit waits for the held first micro-op
+        n    = 0;
+        lone = -1;
+        if (walk == 1) begin
+          g = empty_group(1);
+          fresh_store(g, 0);
+          bench::dispatch_group(g, lone);
+          n = 1;
+        end
+        g = empty_group(8);
+        g.hold[0] = 1;
+        for (int k = 1; k < 8; k++)
+          fresh_store(g, k);
+        bench::dispatch_group(g, held);
+        n += 7;
+        while (n < sq_depth - 7) begin
+          g = empty_group((sq_depth - 7 - n) > 8 ? 8 : sq_depth - 7 - n);
+          for (int k = 0; k < g.n; k++)
+            fresh_store(g, k);
+          bench::dispatch_group(g, f);
+          n += g.n;
+        end
+        last = next_seq - 1;
+        for (int k = held + 1; k <= last; k++)
+          bench::wait_done(k, 200);
+        if (lone >= 0) begin
+          bench::wait_seq_retired(lone, 200);
+          bench::wait_core(6);
+          if (port_seq[0] != lone || port_seq[1] >= 0)
+            fail($sformatf("room walk %0d: store %0d not alone on the drain ports (%0d and %0d)", walk, lone,
+                           port_seq[0], port_seq[1]));
+        end
+        bench::release_uop(held, cyc + 1);
+        bench::wait_seq_retired(last, 500);
+        bench::wait_core(6);
+
+        for (int step = 0; step < sq_depth + walk; step++) begin
+          n = 0;
+          while (port_seq[0] < 0 && port_seq[1] < 0 && n < 20) begin
+            @(posedge core_clk);
+            n++;
+          end
+          p = (port_seq[0] >= 0) ? 0 : 1;
+          s = port_seq[p];
+          if (s < 0) begin
+            fail($sformatf("room walk %0d, step %0d: no store on a drain port", walk, step));
+            break;
+          end
+          e = int'(U[slot(s)].sq);
+          drain_mode = (p == 0) ? 3 : 4;
+          n = 0;
+          while (!U[slot(s)].drained && n < 20) begin
+            @(posedge core_clk);
+            n++;
+          end
+          drain_mode = 2;
+          t = U[slot(s)].drain_edge;
+          bench::wait_core(3);
+          if (!U[slot(s)].drained) begin
+            fail($sformatf("room walk %0d: store in SQ entry %0d never taken on port %0d", walk, e, p));
+          end else begin
+            taken[p][e] = 1;
+            checked++;
+            if (ready_seen[t % 64] || !ready_seen[(t + 1) % 64])
+              fail($sformatf("room walk %0d: SQ entry %0d taken on port %0d in cycle %0d, disp_ready %0d then %0d, 0 then 1 expected",
+                             walk, e, p, t, ready_seen[t % 64], ready_seen[(t + 1) % 64]));
+          end
+          g = empty_group(1);
+          fresh_store(g, 0);
+          bench::dispatch_group(g, f);
+          bench::wait_core(4);
+        end
+        drain_mode = 0;
+      end
+      bench::wait_idle(4000);
+
+      for (int k = 0; k < sq_depth; k++)
+        for (int q = 0; q < 2; q++)
+          if (!taken[q][k])
+            fail($sformatf("room walks never took SQ entry %0d on drain port %0d", k, q));
+      $display("[%s] room after a drain checked at %0d takes", test_name, checked);
+    endtask
+
     static task automatic run_drain_race();
       watchdog_cycles = 40000;
       bench::bring_up(1);
@@ -956,6 +1074,8 @@
         drain_race_case(0, d);
       for (int d = -1; d <= 1; d++)
         drain_race_case(1, d);
+      bench::discover_depths();
+      room_walks();
       gen_on = 1;
       p_alias = 40;
       bench::wait_core(600);

@@ -868,6 +868,67 @@
       wait_idle(4000);
     endtask
 
+    // A load on pipe l hits a store that covers it while another store, in
+    // SQ entry 0, is written on store pipe p d cycles after the load's issue
+    // (its compare cycle for d = 0, up to the load's coverage check for
+    // d = 2). The other load pipes then hold no match, whose index reads 0,
+    // so a rewrite check that looks at another pipe's store replays the load.
+    static task automatic case_store_beside(input int l, input int p, input int d);
+      group_t      g;
+      int          f;
+      int          st;
+      int          other;
+      int          ld;
+      int          issue;
+      logic [36:0] a;
+      string       what;
+      wait_idle(4000);
+      what = $sformatf("load on pipe %0d, store to SQ 0 on store pipe %0d at cycle t+%0d", l, p, d);
+      a = HOT_BASE + 37'h400 + 37'(6 * l + 3 * p + d);
+      advance_offer(KIND_STORE, 1, 0);
+      st_rotate = p;
+      g = empty_group(4 + l);
+      g.hold[0] = 1;
+      g.kind[1] = KIND_STORE;
+      g.addr[1] = a;
+      g.mask[1] = 8'hFF;
+      fresh_store(g, 2);
+      g.hold[2] = 1;
+      for (int k = 0; k < l; k++) begin
+        fresh_load(g, 3 + k);
+        g.hold[3 + k] = 1;
+      end
+      g.kind[3 + l] = KIND_LOAD;
+      g.addr[3 + l] = a;
+      g.mask[3 + l] = 8'h3C;
+      g.hold[3 + l] = 1;
+      dispatch_group(g, f);
+      st    = f + 1;
+      other = f + 2;
+      ld    = f + 3 + l;
+      if (int'(U[slot(other)].sq) != 0)
+        fail($sformatf("%s: the second store took SQ entry %0d", what, U[slot(other)].sq));
+      wait_issued(st, 200);
+      wait_core(4);
+
+      // the loads go to the pipes in program order
+      issue = cyc + 4;
+      for (int k = 0; k <= l; k++)
+        release_uop(f + 3 + k, issue);
+      release_uop(other, issue + d);
+      wait_forwarded(ld, 1, 200);
+      if (U[slot(ld)].first_issue != issue || U[slot(ld)].pipe != l || U[slot(other)].first_issue != issue + d ||
+          U[slot(other)].pipe != p)
+        fail($sformatf("%s: load issued in cycle %0d on pipe %0d, store in cycle %0d on pipe %0d", what,
+                       U[slot(ld)].first_issue, U[slot(ld)].pipe, U[slot(other)].first_issue, U[slot(other)].pipe));
+      if (U[slot(ld)].fwd_first != FWD_HIT || U[slot(ld)].fwd_data != bytes_of(U[slot(st)].data, 8'h3C))
+        fail($sformatf("%s: first result %0d with %016h, hit with %016h expected", what, U[slot(ld)].fwd_first,
+                       U[slot(ld)].fwd_data, bytes_of(U[slot(st)].data, 8'h3C)));
+      st_rotate = 0;
+      release_uop(f, cyc + 1);
+      wait_idle(4000);
+    endtask
+
     // A store of the given rank in its group takes SQ entry 17 and carries
     // the LQ position of the load after it as its boundary. A late address
     // for it marks that younger load and leaves the executed load before it
@@ -1271,6 +1332,10 @@
         case_p5(d);
       for (int rank = 0; rank < 6; rank++)
         case_rank_bound(rank, 1 + rank * (lq_depth - 4) / 5);
+      for (int l = 0; l < 3; l++)
+        for (int p = 0; p < 2; p++)
+          for (int d = 0; d < 3; d++)
+            case_store_beside(l, p, d);
       sweep_ordering_marks();
       $display("[forwarding] %0d replays in all", fwd_replays);
     endtask

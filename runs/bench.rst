@@ -81,8 +81,8 @@ On the RTL frozen again at 36ee4bd the full sign-off runs recounted them
 with the merged mbist run: the partition caught 29 of 30 and 18 of 20
 (survivors 25, 106 and 108, rob_upper_10), and the top, whose RTL change
 drew new mutants, caught 27 of 30 and 19 of 20 (survivors 24, 29 and 30 in
-the wide draw and 94 in the control draw, shehnai_rob_6). The top's new
-survivors have no better test yet.
+the wide draw and 94 in the control draw, shehnai_rob_6). Two of these now
+fail the bench and two are equivalent, as the last part of section 3 gives.
 
 The workload commits 8.0 micro-ops a cycle at 36ee4bd, at ``LQ_DEPTH`` 51
 (runs/lq_depth.rst); the paragraph below describes the frozen RTL before.
@@ -175,6 +175,16 @@ fails first.
      - power, in ``gate-xprop-rtl``
      - Top mutant 18 applied by hand, and ``scan_clamp_open.sv`` in
        ``gate-bad-inputs``
+   * - A load on each pipe hits a covering store while another store is
+       written to SQ entry 0 on each store pipe in the load's compare,
+       select or check cycle
+     - forwarding
+     - A rewrite check that reads another load pipe's store (top mutant 24)
+   * - With seven SQ entries free, the cache takes each entry alone on each
+       drain port: ``disp_ready`` is low in the cycle of the take and high
+       in the next
+     - drain_race
+     - A drain count that misses a store taken on port 1 (top mutant 29)
 
 The bench also judges no output before the first clock edge of the
 power-on reset. Gate simulation starts every flop at random, and the first
@@ -279,6 +289,113 @@ the sign-off bench catches them.
        31 of every register file, the last word of a payload macro before
        the address leaves its range, was still found with each of these
        mutants on.
+
+Survivors of the final top run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant draw works on the elaborated netlist, so each survivor was first
+located in the mutant run's netlist of shehnai_rob_6, where the named
+constant is an unrolled loop index. Each was then applied by hand to a
+scratch copy of the RTL and run through all twelve runs of the bench of
+ff749a6, where all four passed, so they reproduce the survivors. The table
+gives the change and the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - top 24
+     - In the rewrite check of load pipe 2, the compare with a store that
+       store pipe 0 wrote two cycles before the check reads load pipe 0's
+       selected entry (``fwd3_idx_q[0]`` for ``fwd3_idx_q[2]``). A load that
+       a clean store covers then replays when store pipe 0 writes the entry
+       that pipe 0 selected in the load's compare cycle.
+     - Caught by the store-beside sweep of the forwarding run, at load pipe
+       2, store pipe 0, store written in the load's compare cycle.
+   * - top 29
+     - Drain port 1 counts a store from SQ entry 4 only if the entry is
+       disabled. The free counter then stays one short after each such
+       take, so the room waits a cycle for the registered count of the free
+       region.
+     - Caught by the room walks of the drain_race run, at SQ entry 4 taken
+       on port 1 and at the takes after it.
+   * - top 30
+     - Bit 4 of the default of LQ offer 9 (``shown[9]``), the value left
+       when no case of ``placing`` from 0 to 8 matches.
+     - Equivalent, see below.
+   * - top 94
+     - The first store of a group placed in SQ entry 33 is allocated there
+       even in a flush cycle.
+     - Equivalent, see below.
+
+The two failures were seen with the mutants applied by hand and again on the
+sign-off command's own mutant netlist (``+signoff_mutant=24`` and ``29``),
+in the simulator as well as in Verilator for the hand-applied ones:
+
+.. code-block:: text
+
+   BENCH FAIL [forwarding] cycle 7310: load on pipe 2, store to SQ 0 on store pipe 0 at
+     cycle t+0: first result 2 with 0000000000000000, hit with 0000eba55bbf0000 expected
+   BENCH FAIL [drain_race] cycle 1438: room walk 1: SQ entry 4 taken on port 1 in cycle 1435,
+     disp_ready 0 then 0, 0 then 1 expected
+
+The store-beside sweep covers each of the three load pipes, both store pipes
+and the three cycles from the load's compare to its coverage check, 18 cases
+in all. The other load pipes hold no match, whose selected index reads 0,
+so a check that reads any other pipe's entry sees the write to SQ entry 0.
+The room walks fill the SQ to seven free entries and take one store at a
+time. The specification's free counter adds the entries freed in a cycle,
+so ``disp_ready`` rises in the cycle after the take that frees the eighth.
+The first walk loads the ports in pairs from entry 0 and the second starts
+with the store in entry 0 alone on port 0, so the 69 takes meet every
+entry on both ports, which the run checks. The forwarding run now takes
+15,273 cycles and drain_race 2,472. The bench check of the sign-off command
+passes on the unmutated RTL at e8cb907, and its twelve runs took 14.2 s of
+simulation together against the command's 40 s:
+
+.. code-block:: text
+
+   signoff run signoff/shehnai_rob.toml --only lock,design,bench -j 4   (e8cb907)
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 96 s
+   figures: bench_commit_per_cycle=8
+
+The forwarding and drain_race runs also pass in the simulator on the
+unmutated RTL, with the same cycle counts.
+
+Top 30 is equivalent from the first edge of core reset on. ``placing`` is
+the register ``accept_loads``, which reset clears and every later edge loads
+with 0 or the count of loads in the accepted group. That count is the
+balanced sum of eight bits, so it is at most 8. For each value s from 0 to
+8 the offer takes ``list_q[9 + s]``, which lies inside the 24-entry list,
+so the default is overwritten in every cycle. Before that edge no output is
+judged, and the list registers that the offer feeds are cleared by the
+reset.
+
+Top 94 is equivalent as long as the SQ never offers an entry that still
+holds a store. Outside a flush cycle the mutated expression is 1 anyway.
+In a flush cycle it allocates entry 33 only where the group accepted in the
+cycle before placed its first store there. The flush clears the valid and
+committed bits of every entry that holds no committed store, so the mutant
+then only clears the executed, data-error and reported bits and loads the
+ROB index and LQ bound of an entry that is left invalid. Every read of those
+five fields is qualified by the same entry's valid bit (the commit match,
+the entry parity, the forwarding compare, the store completion check, the
+drain candidate and the fault request), or by ``st1_write``, which needs
+it and qualifies the store stages after it. Only an allocation sets the valid bit again, and it rewrites all five
+fields. A committed store in entry 33 would keep its valid bit, and the
+mutant would clear its committed bit, but that needs the SQ to have offered
+an occupied entry. The room rule excludes it, and every run checks each
+accepted group's SQ entries against the stores it still holds, though no
+proof covers it. A probe copy of the RTL printed every flush cycle in which
+the first store of the group in flight was placed in entry 33. This arose
+five times in the twelve runs (twice in power, three times in resets),
+always with entry 33 invalid, and the mutant then cleared its executed bit
+and changed its ROB index with no run failing.
 
 4. Coverage
 -----------
@@ -387,6 +504,13 @@ of 20:23 UTC.
 - The exception and ordering sweeps cover rows 32 to 63 alone. The lower
   rows' set decode is reached by the random traffic of the runs only.
 - Each run uses seed 1. Other seeds were not run.
+- The full sign-off mutant run was not repeated with the checks of e8cb907.
+  Top mutants 24 and 29 were seen to fail on the mutant netlist of
+  shehnai_rob_6 in the forwarding and drain_race runs alone, and 30 and 94
+  to pass all twelve runs there.
+- The equivalence of top mutant 94 rests on the SQ never offering an entry
+  that still holds a store. The bench checks this at every accepted group,
+  but no proof covers it.
 - The mutant runs took 408 s at the top and 168 s at the partition on four
   threads (920 s and 322 s on two before), so the bench and mutants
   together still exceed ten minutes at the top.

@@ -500,5 +500,6 @@ mutants, all / control                 90.0% / 100%      90.0% / 95%
 VDD_SW now meets 1.9% even at the command's count, so its pending row was
 taken off. The levels item stays open while the partition's run
 rob_upper_10 is OPEN on its drop. The RTL change drew new mutants:
-survivors 24, 29 and 30 (all) and 94 (control) have no better test yet.
+survivors 24, 29 and 30 (all) and 94 (control) had no better test in
+this run. The bench record answers them in its section 3.
 The run's lines are in ``runs/signoff/shehnai_rob_6.txt``.

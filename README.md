@@ -107,9 +107,12 @@ ones are below.
 - The layout tool's own check counts the two reset synchronizers' first
   stages as untimed, since the reset pins now enter them as data and have
   no input delay; the constraints bound those paths (listed as pending).
-- New mutant survivors at the top after the RTL change (24, 29, 30 in the
-  wide draw and 94 in the control draw, shehnai_rob_6) have no better test
-  yet.
+- The top's new mutant survivors after the RTL change (shehnai_rob_6):
+  24 and 29 now fail the bench's store-beside and room-walk checks, and 30
+  and 94 are argued equivalent in the bench record, section 3. The argument
+  for 94 rests on the SQ never offering an occupied entry, which the bench
+  checks but no proof covers. The full mutant run has not been repeated
+  since.
 - At `LQ_DEPTH` 51 the SQ has no entry to spare: one disabled SQ entry
   takes the sustained rate to 7.4, and a cache that holds a drain port
   costs a group (runs/lq_depth.rst). Fewer than eight enabled SQ entries

@@ -365,7 +365,10 @@ simulation together against the command's 40 s:
    figures: bench_commit_per_cycle=8
 
 The forwarding and drain_race runs also pass in the simulator on the
-unmutated RTL, with the same cycle counts.
+unmutated RTL, with the same cycle counts. The partition's bench check
+passes as well (13 of 13 items, ``signoff/rob_upper.toml``), and the top's
+coverage check reads 99.322% of lines (2,052 of 2,066) and 98.861% of
+branches (781 of 790).
 
 Top 30 is equivalent from the first edge of core reset on. ``placing`` is
 the register ``accept_loads``, which reset clears and every later edge loads

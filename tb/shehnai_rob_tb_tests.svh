@@ -1661,6 +1661,126 @@
     endtask
 
     // ==========================================================================
+    // Seven enabled entries in one queue
+    // ==========================================================================
+    // With the queue idle, all but seven of its entries are disabled and a
+    // group with a load and a store is offered. disp_ready must stay low for
+    // the whole window. One more entry enabled must let the group in, and it
+    // must commit. Its acceptance is allowed 64 cycles from the start of the
+    // write, which is generous, because a disable change holds disp_ready
+    // low for one cycle and reloads the free counter for four.
+    localparam int FEW_WINDOW = 400;
+    localparam int FEW_RISE   = 64;
+
+    static function automatic int few_entry(input int depth, input int k);
+      return k * depth / 8;
+    endfunction
+
+    static task automatic few_enabled(input int kind);
+      group_t g;
+      string  queue;
+      int     depth;
+      int     groups0;
+      int     commits0;
+      int     first;
+      int     n;
+      int     high;
+      int     eighth;
+      int     start;
+      logic [11:0] address;
+      logic [31:0] word;
+      n     = -1;
+      queue = (kind == KIND_STORE) ? "SQ" : "LQ";
+      depth = (kind == KIND_STORE) ? sq_depth : lq_depth;
+      wait_idle(6000);
+
+      // seven enabled, group offered, never taken
+      for (int e = 0; e < depth; e++) begin
+        if (kind == KIND_STORE)
+          sq_dis[e] = 1;
+        else
+          lq_dis[e] = 1;
+      end
+      for (int k = 0; k < 7; k++) begin
+        if (kind == KIND_STORE)
+          sq_dis[few_entry(depth, k)] = 0;
+        else
+          lq_dis[few_entry(depth, k)] = 0;
+      end
+      write_lq_sq_disable();
+      wait_core(16);
+      g = empty_group(4);
+      fresh_load(g, 1);
+      fresh_store(g, 2);
+      groups0 = groups_accepted;
+      directed_q.push_back(g);
+      high  = 0;
+      first = -1;
+      for (int c = 0; c < FEW_WINDOW; c++) begin
+        @(negedge core_clk);
+        if (disp_ready !== 1'b0) begin
+          if (first < 0)
+            first = c;
+          high++;
+        end
+      end
+      if (high > 0)
+        fail($sformatf("seven enabled %s entries: disp_ready not low in %0d of %0d cycles, first %0d cycles into the window",
+                       queue, high, FEW_WINDOW, first));
+      if (groups_accepted != groups0) begin
+        fail($sformatf("seven enabled %s entries: %0d groups accepted", queue, groups_accepted - groups0));
+        groups0 = groups_accepted - 1;
+      end
+
+      // eight enabled by one word's write, the held group goes in and commits
+      eighth = few_entry(depth, 7);
+      if (kind == KIND_STORE) begin
+        sq_dis[eighth] = 0;
+        address = REG_SQ_DISABLE + 12'(4 * (eighth / 32));
+      end else begin
+        lq_dis[eighth] = 0;
+        address = REG_LQ_DISABLE + 12'(4 * (eighth / 32));
+      end
+      for (int b = 0; b < 32; b++)
+        word[b] = (kind == KIND_STORE) ? sq_dis[32 * (eighth / 32) + b] : lq_dis[32 * (eighth / 32) + b];
+      start = cyc;
+      axi_write(address, word);
+      while (groups_accepted == groups0 && cyc - start < FEW_RISE)
+        @(posedge core_clk);
+      if (groups_accepted == groups0) begin
+        fail($sformatf("eight enabled %s entries: group not accepted within %0d cycles of the write", queue,
+                       FEW_RISE));
+        hold_dispatch();
+      end else begin
+        first = last_group_seq;
+        n     = U[slot(first)].accept_edge - start;
+        wait_seq_retired(first + g.n - 1, 2000);
+        for (int k = 0; k < g.n; k++)
+          if (!U[slot(first + k)].committed)
+            fail($sformatf("eight enabled %s entries: micro-op %0d of the group did not commit", queue, k));
+      end
+      wait_idle(6000);
+
+      // every entry back, random traffic
+      for (int e = 0; e < depth; e++)
+        if (kind == KIND_STORE)
+          sq_dis[e] = 0;
+        else
+          lq_dis[e] = 0;
+      write_lq_sq_disable();
+      groups0  = groups_accepted;
+      commits0 = commit_count;
+      gen_on   = 1;
+      wait_core(300);
+      wait_idle(6000);
+      if (groups_accepted - groups0 < 50)
+        fail($sformatf("all %s entries enabled again: only %0d groups accepted in 300 cycles", queue,
+                       groups_accepted - groups0));
+      $display("[%s] seven enabled %s entries: disp_ready high in %0d of %0d cycles; eight: group accepted %0d cycles after the write began; all: %0d groups, %0d commits",
+               test_name, queue, high, FEW_WINDOW, n, groups_accepted - groups0, commit_count - commits0);
+    endtask
+
+    // ==========================================================================
     // Disabled slots and spilling groups
     // ==========================================================================
 
@@ -1746,6 +1866,9 @@
       if (spills < 50)
         fail($sformatf("only %0d groups spilled", spills));
       $display("[disable] %0d groups, %0d spilled", groups_accepted - groups0, spills);
+
+      few_enabled(KIND_STORE);
+      few_enabled(KIND_LOAD);
     endtask
 
     // ==========================================================================

@@ -616,7 +616,12 @@ exception after the steady-state window and measures the next 2,000 cycles.
        states the outcome. A fault log that refuses the disable, or a room
        sized to the enabled entries with rename splitting groups, is not
        designed.
-     - None.
+     - Bench test ``disable`` (``few_enabled``). With the queue idle
+       and seven SQ entries enabled, a held group with a load and a store
+       sees ``disp_ready`` low for 400 cycles. One more entry enabled lets
+       it in and it commits, and random traffic runs with every entry back.
+       The LQ is tested the same way. A scratch copy of the RTL with a room
+       threshold of seven fails it.
    * - RV-8
      - The pipeline model leaves out the free-entry counter, and no rerun
        is reported.

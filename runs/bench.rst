@@ -185,6 +185,15 @@ fails first.
        in the next
      - drain_race
      - A drain count that misses a store taken on port 1 (top mutant 29)
+   * - With the SQ idle and seven of its entries enabled, ``disp_ready``
+       stays low for 400 cycles while a group is offered. An eighth entry
+       lets the group in and it commits. The LQ is tested the same way.
+     - disable
+     - A room threshold of seven in the SQ, and in the LQ (scratch copies)
+
+The seven-entry checks lengthen the disable run from 7,037 to 8,924 cycles.
+The twelve runs of the sign-off bench then took 15.0 s of simulation
+together, and its bench check passed 16 of 16 items.
 
 The bench also judges no output before the first clock edge of the
 power-on reset. Gate simulation starts every flop at random, and the first

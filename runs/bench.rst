@@ -192,8 +192,9 @@ fails first.
      - A room threshold of seven in the SQ, and in the LQ (scratch copies)
 
 The seven-entry checks lengthen the disable run from 7,037 to 8,924 cycles.
-The twelve runs of the sign-off bench then took 15.0 s of simulation
-together, and its bench check passed 16 of 16 items.
+The twelve runs of the sign-off bench then took 15.0 s and 17.4 s of
+simulation together in two runs of its bench check, which passed 16 of 16
+items both times.
 
 The bench also judges no output before the first clock edge of the
 power-on reset. Gate simulation starts every flop at random, and the first

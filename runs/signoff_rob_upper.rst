@@ -401,3 +401,17 @@ M5 strap pair over up to 5.4 um. The mbist run's stuck bits catch mutants
 ``runs/bench.rst``, section 3. Its lines are in
 ``runs/signoff/rob_upper_10.txt``, and it is the run that the top's run
 reads.
+
+11. Run rob_upper_11
+--------------------
+
+The eleventh full run judged the same layout (UR33, whose GDS the build of
+SR39 left unchanged) with the bench of 2a2bb08, which adds the store-beside
+and room-walk checks and the seven-entry case of the disable run, on three
+threads from 14:28 UTC. It ends SIGNOFF OPEN on the drop alone, with 26
+checks passed and every figure as in run 10: setup +21.0 ps at SS, hold
++11.3 ps, the drop 0.80% and 0.92% by the command's count of the register
+files (the two ``tool:`` rows, tried again here), lines and branches 100%,
+mutants 96.7% and 90% with survivors 25, 106 and 108. Its lines are in
+``runs/signoff/rob_upper_11.txt``, and it is the run that the top's run
+reads.

@@ -408,7 +408,7 @@ reads.
 The eleventh full run judged the same layout (UR33, whose GDS the build of
 SR39 left unchanged) with the bench of 2a2bb08, which adds the store-beside
 and room-walk checks and the seven-entry case of the disable run, on three
-threads from 14:28 UTC. It ends SIGNOFF OPEN on the drop alone, with 26
+threads from 13:30 UTC. It ends SIGNOFF OPEN on the drop alone, with 26
 checks passed and every figure as in run 10: setup +21.0 ps at SS, hold
 +11.3 ps, the drop 0.80% and 0.92% by the command's count of the register
 files (the two ``tool:`` rows, tried again here), lines and branches 100%,

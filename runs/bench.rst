@@ -517,10 +517,10 @@ of 20:23 UTC.
 - The exception and ordering sweeps cover rows 32 to 63 alone. The lower
   rows' set decode is reached by the random traffic of the runs only.
 - Each run uses seed 1. Other seeds were not run.
-- The full sign-off mutant run was not repeated with the checks of e8cb907.
-  Top mutants 24 and 29 were seen to fail on the mutant netlist of
-  shehnai_rob_6 in the forwarding and drain_race runs alone, and 30 and 94
-  to pass all twelve runs there.
+- The full sign-off mutant run with the checks of e8cb907 is
+  shehnai_rob_7: it caught 29 of 30 (96.7%) and 19 of 20 (95%), with 30
+  and 94 left, as argued above. The partition's run rob_upper_11 read as
+  rob_upper_10 (96.7% and 90%).
 - The equivalence of top mutant 94 rests on the SQ never offering an entry
   that still holds a store. The bench checks this at every accepted group,
   but no proof covers it.

@@ -13,17 +13,17 @@ rob_upper,synth_cells,7946
 rob_upper,timed_endpoints,4940
 rob_upper,wire_length_um,120554
 shehnai_rob,bench_commit_per_cycle,8
-shehnai_rob,cell_area_um2,17432.1
+shehnai_rob,cell_area_um2,17430.5
 shehnai_rob,core_area_um2,39773.3
 shehnai_rob,die_area_um2,41982.9
 shehnai_rob,excepted_endpoints,7206
 shehnai_rob,exceptions,19
-shehnai_rob,hold_slack_ns,0.006021
+shehnai_rob,hold_slack_ns,0.006009
 shehnai_rob,max_delays_ns,2.499
 shehnai_rob,multicycles,3
 shehnai_rob,period_ns,0.833333
-shehnai_rob,power_mw,230.582
-shehnai_rob,setup_slack_ns,0.000715
+shehnai_rob,power_mw,230.596
+shehnai_rob,setup_slack_ns,0.000565
 shehnai_rob,synth_cells,99920
 shehnai_rob,timed_endpoints,106215
-shehnai_rob,wire_length_um,1.13275e+06
+shehnai_rob,wire_length_um,1.13309e+06

@@ -503,3 +503,38 @@ rob_upper_10 is OPEN on its drop. The RTL change drew new mutants:
 survivors 24, 29 and 30 (all) and 94 (control) had no better test in
 this run. The bench record answers them in its section 3.
 The run's lines are in ``runs/signoff/shehnai_rob_6.txt``.
+
+7. Run shehnai_rob_7
+--------------------
+
+The seventh full run judged SR39, the final top, with the partition UR33
+and the bench of 2a2bb08 (the store-beside and room-walk checks and the
+seven-entry case of the disable run), on four threads from 14:43 UTC:
+SIGNOFF OPEN on ir and levels, 27 checks passed, goals among them. SR39
+repeats SR36 through routing, and its ECO ends 0.1 ps better. The table
+compares it with run 6.
+
+=====================================  ================  ================
+Figure                                 shehnai_rob_6     shehnai_rob_7
+=====================================  ================  ================
+layout                                 SR36              SR39
+synthesized cells                      99,920            99,920
+sustained commit rate (goal 8.0)       8.0, passed       8.0, passed
+setup slack at SS (ps)                 +0.7              +0.6
+hold slack (ps)                        +6.0              +6.0
+power (mW, command's count)            230.6             230.6
+drop VDD / VSS / VDD_SW                5.71 / 8.36 /     5.71 / 8.36 /
+(command's count, limit 1.9%)          1.02%             1.02%
+lines / branches covered               99.3% / 98.9%     99.3% / 98.9%
+mutants, all / control                 90.0% / 95%       96.7% / 95%
+=====================================  ================  ================
+
+The two drop rows were tried again and read as before, since the command
+still adds the specification's figure to the kit Liberty's register-file
+power. The project's estimate at the specification's power now solves on
+VSS too and reads 1.38% on VDD and 1.47% on VSS (make check-ir-estimate),
+2.00% summed at 1.25 times the workload. The levels item stays open while
+rob_upper_11 is OPEN on its drop. Mutants 24 and 29 are now caught; 30 and
+94 survive, as the bench record argues in its section 3. The run's lines
+are in ``runs/signoff/shehnai_rob_7.txt``.
+

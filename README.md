@@ -26,35 +26,37 @@ The RTL is frozen again at commit 36ee4bd with `LQ_DEPTH` 51
 ([runs/freeze.rst](runs/freeze.rst), section 4). Both levels are routed to
 GDS from it by make in the outline that 62% starting utilization gives, and
 neither is signed off: both sign-off runs end OPEN. The figures below come
-from the build of 36ee4bd on eight threads (the partition's layout UR33 and
-the top's SR36), from the full sign-off runs rob_upper_10 and shehnai_rob_6
-on them (`runs/signoff_*.rst`), and from the project's own checks on the
-same build. Every miss is listed in `signoff/pending`.
+from the build of commit e89fe47 on eight threads (the partition's layout
+UR33 and the top's SR39), from the full sign-off runs rob_upper_11 and
+shehnai_rob_7 on them (`runs/signoff_*.rst`), and from the project's own
+checks on the same build. A clean clone of e89fe47 through `.ci/run`
+rebuilt both GDS files byte for byte. Every miss is listed in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows); 26 checks pass | rob_upper_10 |
-| Sign-off, top | SIGNOFF PASS | OPEN on ir (two `tool:` rows) and levels (the partition is OPEN); 27 checks pass, goals, lvs, routing, drc and the timing audit among them | shehnai_rob_6 |
-| Sustained commit rate | 8.0 a cycle | 8.0 at `LQ_DEPTH` 51 | shehnai_rob_6 (goal item) |
-| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +21.0 ps (flow +13.2 ps) | rob_upper_10 |
-| Hold at FF, `rob_upper` | slack not negative | +11.3 ps | rob_upper_10 |
-| Setup at SS, top, every mode | slack not negative, 5% OCV | +0.7 ps (flow 0.0 ps) | shehnai_rob_6 |
-| Hold at FF, top, every mode | slack not negative | +6.0 ps (flow +6.3 ps) | shehnai_rob_6 |
-| Flat timing of both levels | slack not negative in every mode at SS and FF | setup 0.0 ps in the full window, -1.0 ps on one endpoint in the half window (listed); hold +5.4 ps | `make check-flat-timing` on SR36 |
-| Outline | L, 1.6:1, 62% starting utilization | 262.656 x 159.840 um die, 62.5% at the start | `make check-floorplan` on SR36 |
-| Router markers, antennas | none | 0 and 0 at both levels after the ECO; 324 before the top's ECO, 0 in the partition | UR33, SR36 |
-| DRC, LVS | no violation | pass at both levels | rob_upper_10, shehnai_rob_6 |
-| Cells, top | 100,000, and 1.5 times that synthesized at most | 99,920 synthesized (sign-off's count), 126,664 routed | SR36 |
+| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows); 26 checks pass | rob_upper_11 |
+| Sign-off, top | SIGNOFF PASS | OPEN on ir (two `tool:` rows) and levels (the partition is OPEN); 27 checks pass, goals, lvs, routing, drc and the timing audit among them | shehnai_rob_7 |
+| Sustained commit rate | 8.0 a cycle | 8.0 at `LQ_DEPTH` 51 | shehnai_rob_7 (goal item) |
+| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +21.0 ps (flow +13.2 ps) | rob_upper_11 |
+| Hold at FF, `rob_upper` | slack not negative | +11.3 ps | rob_upper_11 |
+| Setup at SS, top, every mode | slack not negative, 5% OCV | +0.6 ps (flow +0.1 ps) | shehnai_rob_7 |
+| Hold at FF, top, every mode | slack not negative | +6.0 ps (flow +6.3 ps) | shehnai_rob_7 |
+| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +0.6 ps in the full window, -0.05 ps on two endpoints in the half window (listed); hold +5.0 ps | `make check-flat-timing` on SR39 |
+| Outline | L, 1.6:1, 62% starting utilization | 262.656 x 159.840 um die, 62.5% at the start | `make check-floorplan` on SR39 |
+| Router markers, antennas | none | 0 and 0 at both levels after the ECO; 324 before the top's ECO, 0 in the partition | UR33, SR39 |
+| DRC, LVS | no violation | pass at both levels | rob_upper_11, shehnai_rob_7 |
+| Cells, top | 100,000, and 1.5 times that synthesized at most | 99,920 synthesized (sign-off's count), 126,664 routed | SR39 |
 | Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,116 routed | UR33 |
-| SLVT share | at most 35% of cells | 15.9% top, 14.0% `rob_upper` | `make check-slvt` on SR36 |
-| Static IR drop, `rob_upper` | 0.5% at peak | 0.80% VDD_SW, 0.92% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.13% on both by `make check-ir-estimate` at the specification's power | rob_upper_10 |
-| Static IR drop, top | 1.9% of each rail at peak | VDD_SW 1.02% (pass); VDD 5.71% and VSS 8.36% by sign-off's count of the register files (`tool:` rows); VDD 1.38% and VDD_SW 0.27% by `make check-ir-estimate`, whose VSS solve did not converge (listed) | shehnai_rob_6 |
-| Summed drop of both levels at 1.25 times the workload | under 3% a rail | VDD_SW 2.28% (pass); VDD 7.14% and VSS 11.60% from sign-off's counts (listed) | `make check-ir-sum` |
-| Bench | every run passes at both levels | 16 of 16 (top) and 13 of 13 (partition) items | shehnai_rob_6, rob_upper_10 |
-| Coverage | 90% of lines and branches | 99.3% and 98.9% (top), 100% and 100% (`rob_upper`) | shehnai_rob_6, rob_upper_10 |
-| Mutants | both bars at each level | top 90% and 95%, `rob_upper` 96.7% and 90%; survivors listed under Open items | shehnai_rob_6, rob_upper_10 |
-| Equivalence, synthesized and routed netlists | proved at each level | proved at both levels (`make eq` on UR33 and SR36) | `make eq`, tools/README.rst |
-| Own checks | pass | `make check-gate`, `make check-selftest`, `make check-floorplan`, clamps, SLVT, utilization and layout pass on SR36 | this build |
+| SLVT share | at most 35% of cells | 15.8% top, 14.0% `rob_upper` | `make check-slvt` on SR39 |
+| Static IR drop, `rob_upper` | 0.5% at peak | 0.80% VDD_SW, 0.92% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.13% on both by `make check-ir-estimate` at the specification's power | rob_upper_11 |
+| Static IR drop, top | 1.9% of each rail at peak | VDD_SW 1.02% (pass); VDD 5.71% and VSS 8.36% by sign-off's count of the register files (`tool:` rows); VDD 1.38%, VSS 1.47% and VDD_SW 0.27% by `make check-ir-estimate` at the specification's power | shehnai_rob_7 |
+| Summed drop of both levels at 1.25 times the workload | under 3% a rail | VDD_SW 2.28% (pass); VDD 7.14% and VSS 11.60% from sign-off's counts (listed); 1.73%, 0.50% and 2.00% (VDD, VDD_SW, VSS) from the estimates | `make check-ir-sum`, `make check-ir-sum-estimate` |
+| Bench | every run passes at both levels | 16 of 16 (top) and 13 of 13 (partition) items | shehnai_rob_7, rob_upper_11 |
+| Coverage | 90% of lines and branches | 99.3% and 98.9% (top), 100% and 100% (`rob_upper`) | shehnai_rob_7, rob_upper_11 |
+| Mutants | both bars at each level | top 96.7% and 95%, `rob_upper` 96.7% and 90%; survivors listed under Open items | shehnai_rob_7, rob_upper_11 |
+| Equivalence, synthesized and routed netlists | proved at each level | proved at both levels (`make eq` on UR33 and SR39) | `make eq`, tools/README.rst |
+| Own checks | pass | `make check-gate`, `make check-selftest`, `make check-floorplan`, `make check-early`, clamps, SLVT, utilization and layout pass on SR39 | this build |
 | LSQ protocol | model-checked | no error in the four runs of `make model` (pipeline model 21.9 million states) at the drain timing of 51 | runs/lq_depth.rst |
 
 ## Outline
@@ -74,7 +76,7 @@ exactly the outline that 62% starting utilization gives for them, which
 | `rob_upper` | 27.648 x 120.960 um at the west end, on the control region |
 
 Placement, scan and the clock trees bring the rows to 77.9% at routing
-(SR36). The partition's rectangle is set by its routing and its three
+(SR39). The partition's rectangle is set by its routing and its three
 VDD_SW bumps (`runs/rob_upper_route.rst`, section 12), and the control
 region sits at the south-west corner under it (`doc/plan.rst`, Floorplan).
 
@@ -89,35 +91,43 @@ ones are below.
   `tool:` rows, and the project's estimate at the specification's power
   (`make check-ir-estimate`) stands in for them. The levels check of the
   top stays open while the partition's run is OPEN on these rows. So
-  counted, the partition reads 0.80% and 0.92% against 0.5% (rob_upper_10),
+  counted, the partition reads 0.80% and 0.92% against 0.5% (rob_upper_11),
   its worst point now a port buffer by its east edge, where its M5 straps
-  stop at the fifth pair; the estimate reads 0.13% on both rails.
+  stop at the fifth pair; the estimate reads 0.13% on both rails. The rows
+  were tried again in rob_upper_11 and shehnai_rob_7 and read as before.
 - The summed drop of both levels (`make check-ir-sum`) fails on sign-off's
   figures, which count the register files as in the `tool:` rows. The same
   sum over the estimates at the specification's power is `make
-  check-ir-sum-estimate`.
-- The router leaves 324 markers on the top before its ECO (SR36), 76 by
-  the first store-data trio and 70 by the payload row, none at the
-  partition since the control region moved under it. The ECO clears them
-  in about two minutes. Few enough for routing alone has not been reached.
-- The top's ECO aims at +5 ps of setup and left 0.0 ps on SR36; flat timing
-  reads -1.0 ps on one endpoint in the half window (the SQ free counter's
-  late input from `st_drain_ready`), listed as pending, while sign-off's
-  slack item passes in every mode.
+  check-ir-sum-estimate`, which passes with 2.00% on VSS at most.
+- The router leaves 324 markers on the top before its ECO (SR39, as
+  SR36), by the first store-data trio, where the macros' read data and
+  load queue logic cross them on M6, and by the payload row, none at the
+  partition. The ECO clears them in about two minutes. Routability-driven
+  placement changed nothing, and a cut of M6 capacity over the store-data
+  macros overflowed the global route (runs/shehnai_rob_route.rst,
+  section 17). Few enough for routing alone has not been reached.
+- The top's ECO aims at +5 ps of setup and ends at +0.1 ps on SR39; flat
+  timing reads -0.05 ps on two endpoints in the half window (the SQ free
+  counter and a drain address register, both from `st_drain_ready`),
+  listed as pending after three attempts, while sign-off's slack item
+  passes in every mode.
 - The layout tool's own check counts the two reset synchronizers' first
-  stages as untimed, since the reset pins now enter them as data and have
-  no input delay; the constraints bound those paths (listed as pending).
-- The top's new mutant survivors after the RTL change (shehnai_rob_6):
-  24 and 29 now fail the bench's store-beside and room-walk checks, and 30
-  and 94 are argued equivalent in the bench record, section 3. The argument
-  for 94 rests on the SQ never offering an occupied entry, which the bench
-  checks but no proof covers. The full mutant run has not been repeated
-  since.
+  stages as untimed, since the reset pins enter them as data and have no
+  input delay; the constraints bound those paths, and sign-off times them
+  (listed as pending). A zero input delay on the pins made synthesis and
+  placement time the pins' masks across the die and cost 22 ps of setup
+  (SR37), so it was taken out.
+- Of the top's mutant survivors after the RTL change, 24 and 29 now fail
+  the bench's store-beside and room-walk checks (shehnai_rob_7), and 30 and
+  94 survive and are argued equivalent in the bench record, section 3. The
+  argument for 94 rests on the SQ never offering an occupied entry, which
+  the bench checks but no proof covers.
 - At `LQ_DEPTH` 51 the SQ has no entry to spare: one disabled SQ entry
   takes the sustained rate to 7.4, and a cache that holds a drain port
-  costs a group (runs/lq_depth.rst). Fewer than eight enabled SQ entries
-  stop dispatch (review case RV-7), and the Murphi models leave the free
-  counters out (RV-8).
+  costs a group (runs/lq_depth.rst). Fewer than eight enabled SQ or LQ
+  entries stop dispatch, as the specification states (review case RV-7,
+  now tested by the disable run's seven-entry case), and the Murphi models
+  leave the free counters out (RV-8); the bench's room walk checks them at the ports.
 - Mutant survivors: top 18 (`test_mode` inverted in the scan clamp's
   enable) is caught by the four-state check of the partition's scan outputs
   but by no sign-off run, since the sign-off bench cannot drive the

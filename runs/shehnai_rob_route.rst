@@ -696,7 +696,10 @@ made. Their own outputs have over 95 ps of slack, but their clock already
 arrives at about 335 ps, at the late end of the tree's 313 to 336 ps,
 and a buffer of 12 ps or more would break the 30 ps skew bound of the
 flow's skew stage. The route of SR42 on six threads shows that the
-router's result depends on the thread count, so CI must keep eight.
+router's result depends on the thread count, so CI must keep eight. A
+clean clone of e89fe47 run through ``.ci/run`` on eight threads rebuilt
+both levels' GDS byte for byte equal to SR39's and UR33's, in 35 minutes
+beside the top's sign-off run.
 
 Neither placement change moved the markers. Routability-driven placement
 placed every cell as before, so the congestion is below what makes the

@@ -88,12 +88,9 @@ macros fill 62.0% of that core, a wider one would fall under the floorplan
 check's 59%, and the pins run on the east edge from y = 60.48 to 129.6 um.
 U3 keeps 35.4 ps of setup slack, and the floorplan check passes every rule.
 
-Global routing leaves no overflow, but the partition is crowded:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 45% of the die asks for more than detailed routing can fill,
-   up to 145% near (20.5, 68.4) um.
+Global routing leaves no overflow, but the partition is crowded: the
+router's report puts 45% of the die above what detailed routing can fill,
+up to 145% near (20.5, 68.4) um.
 
 The tightest spot lies between the east macro column and the pins, where the
 736 payload pins cross 10 um of logic to the macros.

@@ -685,7 +685,8 @@ global route -88.3 ps before repair and -10.8 ps after, -5.9 ps and 324
 markers after routing), which shows the flow repeats on eight threads.
 The ECO's repair ends on the SQ free counter at each price tried: its
 table at 20 and at 60 is the same, 171 cells resized and the last three
-endpoints left (RSZ-9933). SR39's ECO ends at +0.1 ps of setup at SS and
+endpoints left, where it reports that further steps cost more area than
+they gain. SR39's ECO ends at +0.1 ps of setup at SS and
 +6.3 ps of hold at FF in every mode, with no marker. Flat timing of SR39
 reads +0.6 ps in the full window and -0.05 ps (TNS -0.1 ps) in the half
 window at SS, at ``u_store_queue.free_q[4]`` and ``st_drain_addr[17]``,

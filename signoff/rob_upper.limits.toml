@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 kind = "block"
 kit  = "asap7"
-cells = 12000                  # ceiling: twice the partition's own estimate of 9,000
+cells = 12000                  # planned size of the partition; synthesis may reach 1.5 times it
 
 # ---------------------------------------------------------------------------
 # Static IR drop

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 kind = "block"
 kit  = "asap7"
-cells = 100000                 # ceiling: twice the top's own estimate of 75,000
+cells = 100000                 # planned size of the top; synthesis may reach 1.5 times it
 
 # ---------------------------------------------------------------------------
 # Static IR drop
@@ -89,3 +89,12 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_commit_per_cycle"
 min    = 8.0
+
+# ---------------------------------------------------------------------------
+# Outline at RTL freeze
+# ---------------------------------------------------------------------------
+# 62% starting utilization gives an L of 262.656 x 159.840 um (bounding box)
+# for the frozen netlist at LQ_DEPTH 51.
+[[goal]]
+figure = "die_area_um2"
+max    = 41983

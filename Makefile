@@ -11,9 +11,9 @@ export THREADS
 all: ci
 
 # Everything that CI runs, in order: bench, coverage and mutants, both levels
-# through detailed routing, the layout gates, equivalence, the own checks
-# and the early sign-off checks of the placed levels
-ci: check-bench flow flow-routed-ci check-routed-all eq check-gate check-selftest \
+# through detailed routing, the layout gates, equivalence, the hand-off
+# folders, the own checks and the early sign-off checks of the placed levels
+ci: check-bench flow flow-routed-ci check-routed-all eq check-gate handoff-all check-selftest \
     check-early check-floorplan
 
 # ----------------------------------------------------------------------------
@@ -22,6 +22,7 @@ ci: check-bench flow flow-routed-ci check-routed-all eq check-gate check-selftes
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 -include tools/gate.mk
 -include tools/equivalence.mk
@@ -62,12 +63,12 @@ check-routed-all: flow-rob_upper-finish flow-shehnai_rob-finish
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels to GDS with their views, the full sign-off of each level,
-# partition first, then every own check. Every step runs; the target fails
-# if any of them failed.
+# Both levels to GDS with their views and hand-off folders, the full
+# sign-off of each level, partition first, then every own check. Every step
+# runs; the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
 
-signoff: flow-routed flow-handoff
+signoff: flow-routed flow-handoff handoff-all
 	@status=0; \
 	signoff run signoff/rob_upper.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rob_upper || status=1; \
 	signoff run signoff/shehnai_rob.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/shehnai_rob || status=1; \
@@ -75,4 +76,4 @@ signoff: flow-routed flow-handoff
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/handoff

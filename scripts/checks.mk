@@ -9,10 +9,10 @@ CHECK_THREADS ?= 2
 LEVELS        := rob_upper shehnai_rob
 
 .PHONY: checks check-clamps check-slvt check-ir-sum check-ir-estimate check-ir-sum-estimate check-utilization \
-        check-flat-timing check-layout check-outline check-selftest
+        check-flat-timing check-layout check-outline check-handoff check-selftest
 
 checks: check-clamps check-slvt check-ir-sum check-ir-estimate check-ir-sum-estimate check-utilization check-flat-timing \
-        check-layout check-outline
+        check-layout check-outline check-handoff
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -124,6 +124,40 @@ check-flat-timing:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Hand-off views read back
+# ----------------------------------------------------------------------------
+# The LEF, every Liberty file and both netlists of a level name the same
+# pins. Its Liberty at SS and FF, under the level's own SDC of each mode,
+# must give each port group's worst slack within HANDOFF_BOUND ps of the
+# routed netlist and SPEF: setup and late clock to output at SS, hold and
+# early clock to output at FF. The top is timed over the partition's views.
+HANDOFF_BOUND := 5
+HANDOFF_CHECK := $(CHECKS_BUILD)/handoff
+HANDOFF_GROUPS_rob_upper   := alloc_ bist_ head_ pl_ scan_ set_
+HANDOFF_GROUPS_shehnai_rob := disp_ cmt_ wb_ ld_ st_ axi_ scan_
+
+handoff_args = --netlist $(PACKAGE)/$(1)/$(1).v --power-netlist $(PACKAGE)/$(1)/$(1)_power.v \
+  --spef $(PACKAGE)/$(1)/$(1).spef --sdc 'constraints/$(1)_{mode}.sdc' --modes $(2) \
+  --libs 'SS=$(SLOW_LIBS)' --libs 'FF=$(FAST_LIBS)' --judge SS=max --judge FF=min \
+  --bound $(HANDOFF_BOUND) --groups $(HANDOFF_GROUPS_$(1)) --timer '$(TIMER_RUN)' --jobs 2 \
+  $(if $(filter shehnai_rob,$(1)),--partition-lib '$(PACKAGE)/rob_upper/rob_upper_{mode}_{corner}.lib' \
+    $(foreach mode,$(PACKAGE_MODES_shehnai_rob),--partition-mode $(mode)=$(PARTITION_MODE_$(mode))))
+
+check-handoff:
+	@mkdir -p $(HANDOFF_CHECK)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  case $$level in \
+	    rob_upper)   args="$(call handoff_args,rob_upper,$(PACKAGE_MODES_rob_upper))" ;; \
+	    shehnai_rob) args="$(call handoff_args,shehnai_rob,$(PACKAGE_MODES_shehnai_rob))" ;; \
+	  esac; \
+	  eval python3 scripts/check_handoff.py $$level --dir $(PACKAGE)/$$level --work $(HANDOFF_CHECK)/$$level \
+	    "$$args" > $(HANDOFF_CHECK)/$$level.txt 2>&1 || status=1; \
+	  cat $(HANDOFF_CHECK)/$$level.txt; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Layout gate of the routed levels
 # ----------------------------------------------------------------------------
 check-layout:
@@ -159,6 +193,8 @@ check-selftest:
 	  --partition tests/cases/checks/estimate_report.json --estimate-args "$(estimate_args_shehnai_rob)" || status=1; \
 	$(FAULTS) outline --work $(SELFTEST) --top $(call synth_netlist,shehnai_rob) \
 	  --partition $(call synth_netlist,rob_upper) || status=1; \
+	$(FAULTS) handoff --work $(SELFTEST) --level rob_upper --handoff $(PACKAGE)/rob_upper \
+	  --check-args "$(call handoff_args,rob_upper,full_window)" || status=1; \
 	python3 tests/cases/floorplan_faults.py rob_upper $(call placed_def,rob_upper) || status=1; \
 	python3 tests/cases/floorplan_faults.py shehnai_rob $(call placed_def,shehnai_rob) --lef $(PLACED_VIEW_LEF) \
 	  --synth $(call synth_netlist,shehnai_rob) $(call synth_netlist,rob_upper) || status=1; \

@@ -8,6 +8,7 @@ import argparse
 import json
 import os
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -324,11 +325,54 @@ def outline_faults(arguments, trial):
 
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+def handoff_copy(source, target, replace=None):
+    """The folder as links to its files, with some of them replaced."""
+    replace = replace or {}
+    shutil.rmtree(target, ignore_errors=True)
+    os.makedirs(target)
+    for name in os.listdir(source):
+        path = os.path.join(source, name)
+        if os.path.isfile(path):
+            os.symlink(os.path.abspath(replace.get(name, path)), os.path.join(target, name))
+    return target
+
+
+def handoff_faults(arguments, trial):
+    level = arguments.level
+    source = arguments.handoff
+    check = [os.path.join(SCRIPTS, "check_handoff.py"), level, *shlex.split(arguments.check_args)]
+
+    def command(name, folder):
+        return check + ["--dir", folder, "--work", os.path.join(arguments.work, "handoff", name, "timing")]
+
+    clean = handoff_copy(source, os.path.join(arguments.work, "handoff", "clean", "views"))
+    before = baseline(command("clean", clean))
+
+    slow = f"{level}_{arguments.mode}_slow.lib"
+    fast = os.path.join(source, f"{level}_{arguments.mode}_fast.lib")
+    wrong = handoff_copy(source, os.path.join(arguments.work, "handoff", "corner", "views"), {slow: fast})
+    trial.expect("fast Liberty as the slow one", "", command("corner", wrong), before)
+
+    lef = read(os.path.join(source, f"{level}.lef"))
+    pin = re.search(r"^  PIN (?!VDD|VSS)(\S+)\n.*?^  END \1\n", lef, re.M | re.S)
+    if pin is None:
+        raise SystemExit("fault handoff: the LEF has no signal pin")
+    dropped = write(os.path.join(arguments.work, "handoff", "pin_lef", f"{level}.lef"),
+                    changed(lef, lef.replace(pin.group(0), "", 1), "handoff"))
+    folder = handoff_copy(source, os.path.join(arguments.work, "handoff", "pin", "views"),
+                          {f"{level}.lef": dropped})
+    trial.expect(f"LEF without pin {pin.group(1)}", "", command("pin", folder), before)
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Planted faults that the own checks must catch.")
-    parser.add_argument("check", choices=["clamps", "slvt", "utilization", "layout", "ir", "estimate", "join", "outline"])
+    parser.add_argument("check", choices=["clamps", "slvt", "utilization", "layout", "ir", "estimate", "join", "outline",
+                                          "handoff"])
     parser.add_argument("--work", required=True, help="folder for the planted copies")
     parser.add_argument("--top-netlist")
     parser.add_argument("--partition-netlist")
@@ -345,6 +389,9 @@ def main():
     parser.add_argument("--estimate-args", default="")
     parser.add_argument("--top")
     parser.add_argument("--partition")
+    parser.add_argument("--handoff", help="hand-off folder of the level")
+    parser.add_argument("--mode", default="full_window")
+    parser.add_argument("--check-args", default="", help="the read-back's options but --dir and --work")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -353,7 +400,7 @@ def main():
     print()
     {"clamps": clamp_faults, "slvt": slvt_faults, "utilization": utilization_faults,
      "layout": layout_faults, "ir": ir_faults, "estimate": estimate_faults, "join": estimate_join_faults,
-     "outline": outline_faults}[arguments.check](arguments, trial)
+     "outline": outline_faults, "handoff": handoff_faults}[arguments.check](arguments, trial)
     return trial.finish()
 
 

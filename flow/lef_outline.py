@@ -4,11 +4,9 @@
 # ============================================================================
 """Usage: flow/lef_outline.py --def LAYOUT.def --lef IN.lef --out OUT.lef
 
-LEF gives a block's size as its bounding box. Where the die is not a
-rectangle and the technology has no OVERLAP layer, the outline can only be
-told by the obstructions: each one is cut to the die, so that the parts of
-the box outside it stay free for the level above, and a comment names them.
-Every pin shape must lie on the die."""
+The kit's technology LEF has no OVERLAP layer, so a die that is not a
+rectangle is told by its obstructions alone. Each is cut to the die, and the
+parts of the box outside it stay free for the level above."""
 
 import argparse
 import re

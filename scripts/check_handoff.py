@@ -2,11 +2,7 @@
 # ============================================================================
 # check_handoff.py   Read-back of a level's hand-off views
 # ============================================================================
-"""Usage: scripts/check_handoff.py LEVEL --dir HANDOFF --work DIR [options]
-
-Compares the pins of the LEF, every Liberty file and the netlists, then times
-the Liberty model and the routed level in each mode and corner under the
-same constraints and compares the slack of every port group."""
+"""Usage: scripts/check_handoff.py LEVEL --dir HANDOFF --work DIR [options]"""
 
 import argparse
 import concurrent.futures

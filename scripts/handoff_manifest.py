@@ -2,11 +2,7 @@
 # ============================================================================
 # handoff_manifest.py   Manifest of a level's hand-off folder
 # ============================================================================
-"""Usage: scripts/handoff_manifest.py LEVEL DIR --layout-key KEY --modes MODE... [options]
-
-Writes DIR/MANIFEST.txt, which lists every file that the folder must hold
-with its corner or mode, and the commit and layout that made it. A missing
-file stops it."""
+"""Usage: scripts/handoff_manifest.py LEVEL DIR --layout-key KEY --modes MODE... [options]"""
 
 import argparse
 import collections

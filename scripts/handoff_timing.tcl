@@ -20,11 +20,11 @@ read_parasitics
 # ----------------------------------------------------------------------------
 # Constraints of one mode
 # ----------------------------------------------------------------------------
-# Budgets count from the clock pin in both sessions: a model has no
-# registers, so the mean-arrival reference that the routed level takes on
-# its built tree does not exist there. The routed level's clocks propagate
-# through its own tree, and the model carries that tree in its arcs. Loads
-# set by the SDC are only timed once the SPEF is read again.
+# Budgets count from the clock pin in both sessions, because a model has no
+# registers to take the mean arrival from, as the routed level does on its
+# built tree. The routed level's clocks propagate through its own tree, and
+# the model carries that tree in its arcs. Loads set by the SDC are only
+# timed once the SPEF is read again.
 set ::clock_tree_built 0
 read_sdc $::env(HT_SDC)
 set_propagated_clock [all_clocks]
@@ -34,7 +34,7 @@ read_parasitics
 # Slack at every port
 # ----------------------------------------------------------------------------
 # An input's max and min slack are its setup and hold at the first
-# registers; an output's are its latest and earliest clock to output
+# registers, and an output's are its latest and earliest clock to output
 # against the budget. Times are in ps, and an unconstrained side is inf.
 proc slack_ps {port side} {
   set value [get_property $port slack_$side]

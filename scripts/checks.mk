@@ -9,7 +9,7 @@ CHECK_THREADS ?= 2
 LEVELS        := rob_upper shehnai_rob
 
 .PHONY: checks check-clamps check-slvt check-ir-sum check-ir-estimate check-ir-sum-estimate check-utilization \
-        check-flat-timing check-layout check-outline check-selftest
+        check-flat-timing check-layout check-outline check-selftest report-cells
 
 checks: check-clamps check-slvt check-ir-sum check-ir-estimate check-ir-sum-estimate check-utilization check-flat-timing \
         check-layout check-outline
@@ -22,6 +22,7 @@ checks: check-clamps check-slvt check-ir-sum check-ir-estimate check-ir-sum-esti
 synth_netlist   = $(FLOW_BUILD)/$(1)/synth/$(1).v
 placed_def      = $(FLOW_BUILD)/$(1)/place/$(1).def
 final_netlist   = $(FLOW_BUILD)/$(1)/finish/$(1).v
+final_def       = $(FLOW_BUILD)/$(1)/finish/$(1).def
 power_netlist   = $(FLOW_BUILD)/$(1)/finish/$(1)_power.v
 routed_stage    = $(FLOW_BUILD)/$(1)/$(or $(LAST_ECO_$(1)),eco)
 routed_spef     = $(call routed_stage,$(1))/$(1).spef
@@ -90,6 +91,12 @@ check-outline:
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/outline.py $(call synth_netlist,shehnai_rob) $(call synth_netlist,rob_upper) \
 	  | tee $(CHECKS_BUILD)/outline.txt; exit $${PIPESTATUS[0]}
+
+# Placed cells of each routed level by kind, for the integration notes
+report-cells:
+	@mkdir -p $(CHECKS_BUILD)
+	python3 scripts/cell_kinds.py $(foreach level,$(LEVELS),$(level)=$(call final_def,$(level))) \
+	  | tee $(CHECKS_BUILD)/cell_kinds.txt; exit $${PIPESTATUS[0]}
 
 # ----------------------------------------------------------------------------
 # Flat timing

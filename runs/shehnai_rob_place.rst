@@ -14,7 +14,10 @@ then elaborate with the committed top; S6, S7 and S11 to S13 used committed
 RTL alone. Timing is at the slow corner with the full-window SDC of the
 project (port budgets from the mean clock arrival, 25 ps setup uncertainty,
 5% derates), on placement parasitics with ideal clocks, after timing-driven
-placement and setup repair. The picture is of S22.
+placement and setup repair. The picture is not of a run below but of the
+placement under the final top SR39 (36ee4bd, ``LQ_DEPTH`` 51, control
+region at the south-west corner), drawn by the flow's picture stage from
+its placed DEF.
 
 .. image:: shehnai_rob_place.png
    :width: 100%
@@ -233,7 +236,7 @@ Core used, with macros     not run      68.3%
 SLVT cells                 7.4%         11.4%
 =========================  ===========  ===========
 
-The layout picture above is S9. What is left is the LSQ's offer list and
+These are S9's figures. What is left is the LSQ's offer list and
 free count (room_q, scan_q, list_q and free_count_q of both queues, -64 to
 -7 ps), 600 to 750 ps of logic with no wire of note, and a few ends within
 15 ps: the offered SQ index at its north pin (-13.3 ps, 119 um from its
@@ -273,7 +276,7 @@ SLVT cells                 11.4%        10.8%
 Global route overflow      0            0
 =========================  ===========  ===========
 
-The layout picture above is S11. The commit loop through the partition
+These are S11's figures. The commit loop through the partition
 (head row select, partition, clamp, retire logic) keeps 47.2 ps; all 406
 clamps are single AND2 cells; the regions fill 63.3% (LSQ), 65.0% (ROB)
 and 65.7% (control) of their rows; global routing's tightest spot is at
@@ -399,7 +402,7 @@ single AND2 cells; the regions fill 63.4% (LSQ), 65.0% (ROB) and 65.0%
 (control) of their rows; global routing's tightest spot is at 122% of what
 detailed routing can fill, with 7.2% of the die above 100%. The floorplan
 check passes every rule at both levels. Both levels place 103,072 cells
-together at the RTL's depth of 36. The picture above is S20.
+together at the RTL's depth of 36.
 
 17. Floorplan for routing (S21, S22)
 ------------------------------------

@@ -20,83 +20,223 @@ VDD_SW. The chip supplies both rails, the two clocks, the two resets and the
 power handshake, and abuts rename, the physical register file and the cache
 on three sides of the block's L-shaped outline.
 
+Every figure in these notes names the build or run that produced it. The
+final build is commit e89fe47 (RTL frozen at 36ee4bd, ``LQ_DEPTH`` 51), with
+the partition's layout UR33 and the top's layout SR39, judged by the
+sign-off runs rob_upper_11 and shehnai_rob_7. Every figure that rests on the
+register files' timing or power is an estimate, because the kit gives the
+macros typical timing only and no power model.
+
 Hand-off views
 ==============
 
-The views below are built from a clean checkout by the Makefile. Each view
-is built at both levels, so that the partition can be checked inside the top
-or reused on its own.
+The views are written by make from a clean checkout. ``make flow-routed``
+takes both levels through routing and finish, which writes each level's
+final DEF, its netlists and its merged GDS. ``make handoff`` then writes the
+partition's views from its routed database, ``make
+flow-shehnai_rob-handoff`` the top's, and ``make flow-handoff`` runs both.
+Each Liberty view is written in a session of its own corner from constraints
+without the driving cell. The files that these targets write are listed
+below, relative to ``build/flow``.
 
-==============  ===================================================  ==================
-View            Content                                              Levels
-==============  ===================================================  ==================
-GDS             Merged layout with the kit's cells and macros        top, partition
-LEF             Abstract: outline polygon, pins, obstructions,       top, partition
-                supply pins on the top supply layer
-Liberty         Timing at SS (0.63 V, 100 C), TT and FF, one file    top, partition
-                for each corner
-Netlist         Verilog of the routed design, with scan chains,      top, partition
-                clamps and power pins as in the UPF
-SPEF            Extracted parasitics for each corner                 top, partition
-SDC             One file for each mode: ``full_window``,             top, and partition in
-                ``half_window``, ``scan_shift``                      full window and
-                                                                     scan shift
-UPF             Both power domains, their supplies and the clamps    top
-==============  ===================================================  ==================
+=======================  ============================================  ==============================================
+View                     ``rob_upper``                                 ``shehnai_rob``
+=======================  ============================================  ==============================================
+GDS                      ``rob_upper/finish/rob_upper.gds``            ``shehnai_rob/handoff/shehnai_rob.gds``
+LEF                      ``rob_upper/handoff/rob_upper.lef``           ``shehnai_rob/handoff/shehnai_rob.lef``
+Liberty, SS              ``rob_upper/handoff/rob_upper_slow.lib``      ``shehnai_rob/handoff/shehnai_rob_slow.lib``
+Liberty, TT              ``rob_upper/handoff/rob_upper_typical.lib``   ``shehnai_rob/handoff/shehnai_rob_typical.lib``
+Liberty, FF              ``rob_upper/handoff/rob_upper_fast.lib``      ``shehnai_rob/handoff/shehnai_rob_fast.lib``
+Netlist                  ``rob_upper/finish/rob_upper.v``              ``shehnai_rob/handoff/shehnai_rob.v``
+Netlist with supplies    ``rob_upper/finish/rob_upper_power.v``        ``shehnai_rob/finish/shehnai_rob_power.v``
+SPEF                     ``rob_upper/handoff/rob_upper.spef``          ``shehnai_rob/handoff/shehnai_rob.spef``
+SDC, full window         ``rob_upper/handoff/sdc/`` (sources)          ``shehnai_rob/handoff/shehnai_rob_full_window.sdc``
+SDC, half window         none (the partition is off)                   ``shehnai_rob/handoff/shehnai_rob_half_window.sdc``
+SDC, scan shift          ``rob_upper/handoff/sdc/`` (sources)          ``shehnai_rob/handoff/shehnai_rob_scan_shift.sdc``
+UPF                      none                                          ``shehnai_rob/handoff/shehnai_rob.upf``
+Manifest                 none                                          none
+=======================  ============================================  ==============================================
 
-Every figure that rests on the macros' timing is an estimate, because the
-kit gives the macros typical timing only.
+The top's SDC of each mode is written flat by the layout tool on the built
+clock tree. The partition's folder holds copies of its committed
+constraint files without the driving cell, which source one another, not
+flat files. One SPEF is written for each level, from the kit's single set
+of extraction rules, and serves every corner. The partition's GDS and
+netlists stay in its finish folder, and the top's GDS already contains the
+partition's layout. The register files have no layout in the kit and stay
+as empty cells in both GDS files. The UPF is the committed
+``upf/shehnai_rob.upf``, copied.
 
-The stages after placement build the views. ``make flow-routed`` takes both
-levels through the clock tree, routing and finish, which fills the rows and
-writes the final DEF, the netlist and the merged GDS with the register files
-as black boxes. ``make handoff`` writes the routed partition's LEF and its
-slow, typical and fast Liberty views from its routed database, one corner a
-session, from constraints without the driving cell. At the time of writing
-the partition routes and the top has not yet been routed, and no target yet
-writes the SPEF, SDC and UPF set that the table lists as one delivery.
+Outline, pins and layers
+========================
+
+The die is an L of 262.656 by 159.840 um (bounding box), with the
+north-east quarter notched for the physical register file north of
+y = 82.080 um and east of x = 134.784 um, in die coordinates. The core lies
+3.456 um inside the die at east and west and 2.160 um at north and south,
+the notch's edges included. The outline was derived at the RTL freeze from
+62% starting utilization (specification, Floorplan).
+
+Signal pins are placed by ``flow/pins.tcl`` in slots on every second
+routing track, counted from the core's origin. Pins on the west edge and on
+the notch's east-facing edge use M4 and M6, and pins on the north and south
+edges and on the notch's north-facing edge use M5 and M7. Each pin is
+0.4 um long, 0.024 um wide on M4 and M5 and 0.032 um on M6 and M7, so the
+slot pitch is 0.096 um on M4 and M5 and 0.128 um on M6 and M7. Each
+interface's pins are spread evenly over its range in name order, so the
+bits of a bus stay side by side. Pins on the notch's edges stand 0.1 um
+inside the die. The pins of the routed top (SR39) are listed below by edge,
+as read from its final DEF. Positions are pin centres in die coordinates.
+
+===============  ======================  ============================  =====  ===============  ===================  ============
+Edge             Neighbour               Ports                         Pins   Layers           Range (um)           Least step
+===============  ======================  ============================  =====  ===============  ===================  ============
+West, x = 0      Chip control            ``core_clk``, ``ctl_clk``,    194    M4 111, M6 83    y 2.416 to 36.336    0.128 um
+                                         resets, ``axi_*``,
+                                         ``pwr_*``, ``scan_*``,
+                                         ``test_mode``
+North,           Rename                  ``disp_*``, ``cmt_*``         845    M5 482, M7 363   x 38.272 to 130.944  0.096 um
+y = 159.840
+Notch, facing    Physical register file  ``wb_*``                      36     M4 24, M6 12     y 117.552 to         0.960 um
+east,                                                                                          154.864
+x = 134.784
+Notch, facing    Physical register file  ``wb_*``                      60     M5 38, M7 22     x 139.872 to         0.960 um
+north,                                                                                         205.728
+y = 82.080
+South, y = 0     Cache                   ``ld_*``, ``st_*``            844    M5 479, M7 365   x 31.360 to 258.720  0.192 um
+===============  ======================  ============================  =====  ===============  ===================  ============
+
+No signal pin lies on the east edge or over the partition on the north
+edge, which the partition closes to the top's wires. The supply pins of the
+top's LEF are its M9 straps of VDD, VSS and VDD_SW, and for VDD_SW also its
+M8 straps over the partition.
+
+The block routes signals on M1 to M7. M8 and M9 carry the power grid alone
+(M8 straps 1.6 um wide every 5.4 um, M9 straps 2.0 um wide every 6.0 um).
+The top's LEF obstructs every layer from M1 to M9 over the whole bounding
+box, so the chip routes nothing over the block and reaches it by its pins
+alone. Inside the block the register files keep a halo of 1.08 um in x and
+0.54 um in y at the top and 0.756 um and 0.54 um in the partition. The
+clamps are fenced in a strip 6.912 um wide east of the partition.
 
 Clocks
 ======
 
 The block takes two clocks on its west edge. ``core_clk`` runs at 1.2 GHz
-(833.333 ps). ``ctl_clk`` runs at 600 MHz and is divided from ``core_clk``
-by the chip, with each rising edge of ``ctl_clk`` on a rising edge of
-``core_clk``. The block times every path between the two as synchronous at
-the core period, with no synchronizer, so the chip must deliver both clocks
-to the block's pins from one source with their insertion delays balanced.
-The AXI4-Lite ports are timed to ``ctl_clk`` at the boundary. In scan shift
-both clocks run at 10 ns.
+(833.333 ps). ``ctl_clk`` runs at 600 MHz (1,666.667 ps) and is divided
+from ``core_clk`` by the chip, in phase with it, so every rising edge of
+``ctl_clk`` falls on a rising edge of ``core_clk`` at the block's pins. The
+constraints create both clocks with their first rising edge at 0 and no
+clock groups, so every path between them is timed at the core period with
+the two trees' delays as built, and no synchronizer stands between them.
+The clock uncertainty of the constraints (25 ps for setup, 8 ps for hold)
+is all that the block's timing allows for jitter and for any misalignment
+of the two pins' edges. In scan shift both clocks run at 10 ns.
 
-The partition's clock is ``core_clk`` through a clock gate in the top. The
-chip does not drive it.
+The port budgets count from the mean clock arrival at the block's
+registers, so an abutting register of the chip is assumed to be clocked at
+that arrival. The chip's tree must therefore reach its port registers with
+the block's insertion delay. The block's own trees, as the flow's skew stage
+measured them on SR39 and UR33, are listed below (SS and FF, from each
+clock pin to the registers).
+
+=========================  ======  ===========  ===========  ==========  ======
+Clock                      Corner  Registers    Mean (ps)    Range (ps)  Skew
+=========================  ======  ===========  ===========  ==========  ======
+``core_clk``, top          SS      16,215       323.7        313.4 to    22.4
+                                                             335.8
+``core_clk``, top          FF      16,215       191.6        181.6 to    17.6
+                                                             199.2
+``ctl_clk``, top           SS      169          136.2        135.2 to    2.5
+                                                             137.6
+``ctl_clk``, top           FF      169          81.5         80.4 to     2.1
+                                                             82.5
+``clk``, ``rob_upper``     SS      800          133.7        129.6 to    15.2
+                                                             144.8
+``clk``, ``rob_upper``     FF      800          76.9         73.4 to     10.1
+                                                             83.5
+=========================  ======  ===========  ===========  ==========  ======
+
+The top reaches the partition's clock pin at 185.8 ps at SS, which puts the
+partition's registers 4.2 ps before the top's mean. The register files'
+clock pins lie within 10.0 ps of the mean at SS.
+
+The hand-off Liberty models carry the trees as minimum and maximum clock
+tree paths on each clock pin. Their values for a rising edge at an input
+transition of 20 ps are listed below, with the minimum period that each
+model gives. The skew stage times the pins with the constraints' driving
+cell and the models are written without it, which may account for the
+difference from the table above. It was not traced.
+
+=========================  ======  ===============  ===============  ================
+Clock pin                  Corner  Min path (ps)    Max path (ps)    Minimum period
+=========================  ======  ===============  ===============  ================
+``core_clk``, top          SS      282.5            337.6            830.9 ps
+``core_clk``, top          TT      210.6            250.1            665.5 ps
+``core_clk``, top          FF      168.6            200.8            588.7 ps
+``ctl_clk``, top           SS      124.8            132.3            856.0 ps
+``ctl_clk``, top           TT      94.9             100.5            580.1 ps
+``ctl_clk``, top           FF      77.1             81.8             424.9 ps
+``clk``, ``rob_upper``     SS      107.4            132.0            683.5 ps
+``clk``, ``rob_upper``     TT      79.4             98.6             542.6 ps
+``clk``, ``rob_upper``     FF      62.7             79.7             443.7 ps
+=========================  ======  ===============  ===============  ================
+
+The partition's clock is ``core_clk`` through a clock gate in
+the top, and the chip does not drive it.
 
 The DDR5-4800 controller clock runs at half the 2,400 MHz data clock, which
 equals the core clock, so no memory clock enters the block.
 
-Resets
-======
+Resets and power sequence
+=========================
 
 ``core_rst_n`` and ``ctl_rst_n`` are active low and may change at any time.
-Inside the block each is asserted and released through a synchronizer on its
-own clock, and the pin masks its domain's handshakes until the synchronized
-reset has acted, so each pin must be held low over three rising edges of its
-clock at least. Each acts on its own clock domain alone, and they may be
-asserted and released in any order. At power-on both are asserted while the
-clocks start, and each is released once its clock runs. The partition's
-clamps are closed and ``pwr_sw_ack`` is high from the assertion of
-``core_rst_n``, before any clock edge.
+Each passes a two-stage synchronizer on its own clock and acts on its own
+domain alone, and they may be asserted and released in any order. At
+power-on both are asserted while the clocks start, and each is released once
+its clock runs. The partition's clamps close and ``pwr_sw_ack`` rises from
+the assertion of ``core_rst_n``, before any clock edge. A control reset
+alone returns the registers on ``ctl_clk`` to their reset values, fault
+thresholds included, while the core runs on.
 
-After ``core_rst_n`` is released the fault log writes zero to its records
-for 128 cycles, and ``disp_ready`` rises only once this is done. The
-AXI4-Lite port answers only while both resets are released. A core reset
-leaves the partition isolated with ``pwr_sw_ack`` high, and the block then
-acts on the level of ``pwr_sw_req``. A control reset alone returns the
-registers on ``ctl_clk`` to their reset values, fault thresholds included,
-while the core runs on.
+The chip cuts VDD_SW through the pair ``pwr_sw_req`` and ``pwr_sw_ack``,
+which are asynchronous to both clocks. The block stops allocating upper
+rows, drains them, closes the clamps, resets the partition, stops its clock
+and then raises ``pwr_sw_ack``. To power up, the chip restores VDD_SW, waits
+until it is stable and lowers ``pwr_sw_req``. The block then starts the
+partition's clock, holds its reset for 16 cycles, opens the clamps, returns
+the upper rows to use and lowers ``pwr_sw_ack``. The block keeps committing
+in the half window, at half the ROB capacity. The timing that the chip must
+meet or can expect is listed below. Cycles are ``core_clk`` cycles unless
+stated.
 
-The port behaviour in and after each reset is given in the interface
-specification (Resets).
+==================================  ==============================================
+Item                                Timing
+==================================  ==============================================
+Reset pin low                       Three rising edges of its own clock at least
+Reset pin path                      At most 833 ps of wire and buffering inside
+                                    the block from ``core_rst_n``, 1,666 ps from
+                                    ``ctl_rst_n`` (constraints)
+Domain in reset                     From the pin's assertion to the second rising
+                                    edge after its release
+``disp_ready`` after core reset     128 cycles after release at the earliest,
+                                    while the fault log clears its records
+AXI4-Lite after core reset          Readies rise one ``ctl_clk`` edge after the
+                                    core reset ends
+``pwr_sw_req`` to ``pwr_sw_ack``    Ten cycles after the upper rows are idle, which
+rising                              takes four cycles at least and as long as the
+                                    oldest upper micro-op takes to commit
+``pwr_sw_req`` to ``pwr_sw_ack``    About 25 cycles after the pin falls (22 after
+falling                             the synchronized request)
+Handshake pin paths                 At most 833 ps inside the block, in every mode
+VDD_SW                              On while either handshake signal is low, and
+                                    cut only while both are high
+==================================  ==============================================
+
+The chip must hold each change of ``pwr_sw_req`` until ``pwr_sw_ack`` has
+followed it. The port behaviour in and after each reset is given in the
+interface specification (Resets, Power handshake).
 
 Power
 =====
@@ -111,112 +251,184 @@ PD_SW      VDD_SW,     ``u_upper``          By the chip's power controller,
            VSS                              outside the block
 =========  ==========  ===================  ===================================
 
-Both rails run at the same voltage, so there are no level shifters. The block
-contains no power switch. VDD_SW is switched outside the block and reaches the
-partition through its own bumps and grid.
+Both rails run at the same voltage, so there are no level shifters. The
+block contains no power switch. The UPF creates both domains, their supply
+ports and nets, the supply states (0.63, 0.70 and 0.77 V at the slow,
+typical and fast corners, and VDD_SW off) and a power state table with the
+states ``full_window`` and ``half_window``. It describes the isolation of
+every output of ``u_upper`` as a strategy in the parent, clamping to 0 while
+``iso_open`` is low, with ``AND2x2_ASAP7_75t_R`` cells on VDD. No tool
+inserts these cells. They are the clamp instances of the RTL, which the
+strategy describes.
 
-The UPF (``upf/shehnai_rob.upf``) creates both domains, their supply ports
-and nets, the supply states (0.63, 0.70 and 0.77 V at the slow, typical and
-fast corners, and VDD_SW off) and a power state table with the two states
-``full_window`` and ``half_window``. It describes the isolation of every
-output of ``u_upper`` as a strategy in the parent, clamping to 0 while
-``iso_open`` is low, with ``AND2x2_ASAP7_75t_R`` cells powered by VDD. No
-tool inserts these cells. They are the clamp instances of ``iso_clamp`` in
-the RTL, which the strategy describes. The level-shifter strategy states
-that no shift is needed.
+Bumps
+-----
 
-Power handshake
----------------
+Each rail is fed from bumps at a 50 um pitch, with 16 um pads over the
+rail's M9 straps. VSS bumps stand halfway between the VDD sites, and VDD_SW
+takes the VDD sites over the partition. The flow places them
+(``flow/pdn.tcl``) and writes their map, and ``scripts/bump_sources.py``
+turns the map into the feed points of sign-off's drop analysis
+(``signoff/shehnai_rob.bumps.toml``). The bump centres of SR39 are listed
+below in die coordinates.
 
-The chip cuts VDD_SW through the pair ``pwr_sw_req`` and ``pwr_sw_ack``,
-which are asynchronous to both clocks. The sequence is below.
+=======  =====  ==============================================================
+Rail     Bumps  Centres (um)
+=======  =====  ==============================================================
+VDD      8      x 62.456 and 112.456 at y 45.720, 95.720 and 145.720, and
+                x 162.456 and 212.456 at y 45.720
+VSS      12     x 37.456 to 237.456 every 50 um at y 20.720 and 70.720, and
+                x 37.456 and 87.456 at y 120.720
+VDD_SW   3      x 12.456 at y 45.720, 95.720 and 145.720
+=======  =====  ==============================================================
 
-#. The chip raises ``pwr_sw_req``.
-#. The block stops allocating upper rows, drains the upper entries, closes
-   the clamps, resets the partition, stops its clock and raises
-   ``pwr_sw_ack``.
-#. The chip may now cut VDD_SW.
-#. To power up, the chip restores VDD_SW, waits until it is stable and then
-   lowers ``pwr_sw_req``.
-#. The block starts the partition clock, holds the partition reset for 16
-   cycles, opens the clamps, returns the upper rows to use and lowers
-   ``pwr_sw_ack``.
+Static drop
+-----------
 
-The chip must keep VDD_SW on while either signal is low, and must hold each
-change of ``pwr_sw_req`` until ``pwr_sw_ack`` has followed it. The drain in
-step 2 lasts as long as the oldest upper micro-op takes to commit, so the
-chip must allow for a long wait. The block keeps committing in the half
-window, at half the ROB capacity.
+The limit is a drop under 3% of each rail at 1.25 times the peak workload,
+counted from the bumps, which is 2.4% at the peak itself. The block takes
+the drops below at the peak workload, from the project's estimate at the
+specification's power (``make check-ir-estimate`` and ``make
+check-ir-sum-estimate`` on SR39 and UR33). The drops of the two levels add
+on VDD_SW and VSS. The last column is what the block leaves of the 2.4%.
+
+=======  ===============  ===================  =========  ==========
+Rail     Top (SR39)       ``rob_upper``        Block      Left
+                          (UR33)
+=======  ===============  ===================  =========  ==========
+VDD      1.38%            none                 1.38%      1.02%
+VDD_SW   0.27%            0.13%                0.40%      2.00%
+VSS      1.47%            0.13%                1.60%      0.80%
+=======  ===============  ===================  =========  ==========
+
+Sign-off's own analysis counts each register file at the kit Liberty's
+6.56 mW of clock-pin energy plus the specification's figure, and reads far
+more. So counted, the top reads 5.71% on VDD, 8.36% on VSS and 1.02% on
+VDD_SW (shehnai_rob_7), and the partition 0.80% on VDD_SW and 0.92% on VSS
+(rob_upper_11). On that count the block leaves 0.58% of VDD_SW and exceeds
+the limit on VDD and VSS. Both sets of figures are estimates.
 
 Clamps
 ------
 
 Every output of ``u_upper`` (406 signals) passes one ``AND2x2_ASAP7_75t_R``
-in ``iso_clamp``, with the signal on input A and the clamp enable on input B.
-The clamps are placed in the always-on region along the partition's east
-edge. While the enable is low every partition output reads 0, which each
-receiver takes as not valid. A netlist check shows that every signal leaving
-VDD_SW passes a clamp. The partition's six scan outputs pass clamps of their
-own, which also open while ``test_mode`` is high, so scan through the
-partition needs VDD_SW on.
+with the signal on input A and the clamp enable on input B. The clamps are
+placed in the fenced strip along the partition's east edge, in the
+always-on region. While the enable is low every partition output reads 0,
+which each receiver takes as not valid. ``make check-clamps`` shows on the
+final netlists that every signal leaving VDD_SW passes a clamp on VDD. The
+partition's six scan outputs pass clamps of their own, which also open while
+``test_mode`` is high, and a buffer between each of these clamps and its
+port. Scan through the partition therefore needs VDD_SW on.
 
-Scan
-====
+Scan and test
+=============
 
-The block has 40 scan chains on its west edge, each with at most 1,000
-flops, stitched by location within one clock and one supply. Their split is
-below.
+The block has 40 scan chains, with their ``scan_in`` and ``scan_out`` ports
+on the west edge, stitched by location within one clock and one supply.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains of the final
+build (UR33 and SR39, from the scan stage) are listed below.
 
-=========  ===========  ==========  ================================
-Chains     Clock        Supply      Logic
-=========  ===========  ==========  ================================
-0 to 5     core_clk     VDD_SW      ``u_upper``
-6 to 7     ctl_clk      VDD         AXI4-Lite slave and registers
-8 to 39    core_clk     VDD         Rest of the top
-=========  ===========  ==========  ================================
+=========  ===========  ==========  ===================  =================================
+Chains     Clock        Supply      Flops a chain        Logic
+=========  ===========  ==========  ===================  =================================
+0 to 5     core_clk     VDD_SW      134, chain 5 130     ``u_upper``, 800 flops
+6 and 7    ctl_clk      VDD         84 and 83            AXI4-Lite slave and registers
+8 to 39    core_clk     VDD         507, chain 39 494    Rest of the top, 16,211 flops
+=========  ===========  ==========  ===================  =================================
 
-``scan_en`` selects shift. ``test_mode`` enables every clock gate, opens the
-clamps of the partition's scan outputs and takes each reset straight from
-its pin. Both clocks shift at 10 ns. Memory BIST is started and
-read over AXI4-Lite, and covers all 24 macros, the upper eight only while
-VDD_SW is on.
+The six flops of the three reset and request synchronizers are left out of
+scan. ``scan_en`` selects shift. ``test_mode`` enables every clock gate,
+opens the clamps of the partition's scan outputs and takes each reset
+straight from its pin. Both clocks shift at 10 ns, and the scan ports'
+budgets are 30% of that period on each side. ``scan_en`` and ``test_mode``
+must be held low in functional operation.
+
+Memory BIST
+===========
+
+Memory BIST runs a March C- test on all 24 register files and is controlled
+over the AXI4-Lite port. Writing 1 to bit 0 of ``CONTROL`` (0x004) starts a
+run if the block is idle, ``STATUS`` bits 2 and 3 give busy and done, and
+``BIST_FAIL`` (0x030) and ``BIST_NOT_RUN`` (0x034) hold one bit for each
+macro once done is set. The upper eight macros are tested only while VDD_SW
+is on, and read as not run otherwise. A run overwrites every macro, the
+fault log included, and dispatch is held while it runs. The bit order is
+given in the interface specification (Registers).
 
 Partition abstract
 ==================
 
-``rob_upper`` is a rectangle at the west end of the block, at the block's
-origin in orientation R0, 25.92 um wide and 129.6 um high. Its abstract
-carries its 1,035 pins on its east edge, facing the ROB logic. Its own power
-grid ends in pins on M7, which the top's VDD_SW straps on M8 and M9 join. Its
-timing views are made for each corner from its own constraints. The partition
-is built and checked on its own and then placed as a macro in the top, and
-timing across both levels is also checked flat.
+``rob_upper`` is a rectangle of 27.648 by 120.960 um at the west end of the
+block, placed in orientation R0 with its origin at (3.456, 36.720) um in the
+top's die. Its 1,035 signal pins lie on its east edge between y = 52.1 and
+116.4 um, 630 on M4 and 405 on M6, facing the clamps and the ROB logic. Its
+own grid ends in VDD_SW and VSS pins on M7, which the top's M8 and M9
+straps of the same rails join. The LEF also lists the grid's M1, M2 and M6
+shapes in those pins. The partition is built and checked on its own,
+placed in the top through its hand-off views, and its timing across both
+levels is also checked flat (``make check-flat-timing``).
 
-Floorplan and abutment
-======================
+Placed cells
+============
 
-The block's die is an L of 255.744 by 159.840 um, 1.6:1 overall, with the
-northeast quarter notched for the physical register file above y = 82.080 um
-and east of x = 131.328 um. The outline is set again when ``LQ_DEPTH`` is
-chosen. The edges and their neighbours are listed below.
+The placed cells of both levels are counted by kind from the final DEF of
+each level by ``make report-cells`` (``scripts/cell_kinds.py``). Cells that
+the layout tool adds are told apart by the names it gives them, and the
+script fails on an added cell under a name it does not know. The counts of
+UR33 and SR39 are listed below. The top's column excludes the partition's
+cells, which are the partition's column.
 
-==============  ======================  ==========================================
-Edge            Neighbour               Ports
-==============  ======================  ==========================================
-North           Rename                  Dispatch and commit
-Notch (west     Physical register file  Writeback
-and south)
-South           Cache                   Load pipes, store pipes, drain
-West            Chip control            Clocks, resets, AXI4-Lite, power
-                                        handshake, scan and test
-==============  ======================  ==========================================
+===============================  =========  ===========
+Kind                             rob_upper  shehnai_rob
+===============================  =========  ===========
+Logic from synthesis                 6,840       80,650
+Logic remapped by timing repair        323        2,488
+Flops                                  800       16,384
+Clock gates                              0          235
+Clock tree buffers                      68        1,518
+Hold buffers                           973        6,285
+Port buffers                         1,026        1,948
+Repair buffers and inverters           718       16,236
+Tie cells                              368          920
+Standard cells without taps         11,116      126,664
+Taps and end caps                    1,529        4,959
+Register files and partition             8           17
+Fill (left out of the totals)       32,728      184,364
+===============================  =========  ===========
 
-The port budgets assume an abutting receiver with its registers near the
-pins. The budgets and pin counts are in the specification (Floorplan and
-Budgets).
+Both levels together place 137,780 standard cells without taps. The top's
+logic includes the 406 clamps, and its flops the six synchronizer flops
+outside scan.
 
-Routing inside the block uses M1 to M7 for signals. M8 and M9 carry power
-alone. Each rail is fed from bumps at a 50 um pitch, with the VDD_SW bumps
-over the partition only. The block's static IR limit is 1.9% for the top and
-0.5% for the partition, out of 2.4% at the peak workload, counted from the
-bumps. Drop outside the block is the chip's own.
+Open items for the chip
+=======================
+
+The items below are open in the final build and pass to the chip. Each is
+listed with its figure in ``signoff/pending`` or the README.
+
+- Neither level is signed off. rob_upper_11 ends OPEN on its two drop rows,
+  and shehnai_rob_7 on the drop and on the levels check, which waits for the
+  partition. The drop rows count the register files at the kit Liberty's
+  power, and the project's estimate at the specification's power stands in
+  for them (section Static drop).
+- Flat timing of SR39 with UR33 reads -0.05 ps (TNS -0.1 ps) in the half
+  window at SS, on two endpoints fed from ``st_drain_ready``. Sign-off's
+  slack check passes in every mode with +0.6 ps of setup. The setup margin
+  at the top is small, so the cache must keep ``st_drain_ready`` within its
+  415 ps budget.
+- The layout tool counts the two reset synchronizers' first stages as
+  untimed, since the reset pins have no input delay. The constraints bound
+  those paths and sign-off times them.
+- The top's LEF draws the block as its full bounding box. Its obstructions
+  cover the notch on every layer, so the physical register file cannot be
+  placed in the notch from this view as written. The view has not been
+  corrected.
+- The register files are modelled with the kit's typical-only timing and
+  have no layout, so every path through them and their share of the drop
+  are estimates, and the chip's GDS must supply their layout.
+- The SPEF of each level comes from the kit's one set of extraction rules
+  and serves every corner.
+- The router leaves 324 markers on the top before its ECO (SR39), which the
+  ECO clears. A rebuild with other thread counts can end differently, so
+  the build keeps eight threads.

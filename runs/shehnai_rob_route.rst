@@ -5,8 +5,8 @@
 shehnai_rob clock tree and routing, runs SR1 to SR24
 =====================================================
 
-The top was taken from its placements of the day (the run table of
-placement names their RTL) through the clock tree and global routing, with
+The top was taken from its placements of the day (the run table,
+``runs/runs.csv``, names their RTL) through the clock tree and global routing, with
 the routed partition's views in place of its placed ones. The partition's
 slow view gives its clock pin a tree path of 110 to 133 ps, which the tree
 builder counts as the insertion delay of that sink. Timing is at the slow

@@ -198,5 +198,5 @@ scripts' platform folder (`$FLOW_HOME/platforms/asap7`).
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configurations, locked limits and the list of open items |
-| `runs/` | Run tables, run records, sign-off excerpts, layout pictures and the RTL freeze record |
+| `runs/` | The table of every run (`runs.csv`), run records, sign-off excerpts and figures (`signoff.csv`), layout pictures and the RTL freeze record |
 | `tests/cases/` | Test inputs written by the project, with their generators |

@@ -891,6 +891,28 @@ eight a cycle (next section). The top synthesizes to 96,708 cells there,
 within the 110,000 that sign-off fits on one level. The RTL's default depth
 is 51.
 
+The planned size is therefore corrected from about 85,000 placed cells to
+100,000 synthesized cells at the top and 12,000 in ``rob_upper``, the
+``cells`` of the locked limits. Synthesis may exceed it by half, and the
+final build stays below it at both levels (99,920 and 7,946 cells by
+sign-off's count, runs shehnai_rob_7 and rob_upper_11). The placed count is
+not planned, because layout adds about 30% to the synthesized cells. The
+final layouts SR39 and UR33 place the cells below, counted by kind by
+``make report-cells``.
+
+==========================================  ===========  ===========  ===========
+Kind                                        Top          rob_upper    Both
+==========================================  ===========  ===========  ===========
+Logic, flops and clock gates of synthesis   97,269       7,640        104,909
+Buffers and remapped logic of layout        28,475       3,108        31,583
+Tie cells                                   920          368          1,288
+Placed, without taps and fill               126,664      11,116       137,780
+==========================================  ===========  ===========  ===========
+
+The layout's share is mostly repair buffers and inverters (16,954 at both
+levels), hold buffers (7,258), port buffers (2,974), logic remapped by
+timing repair (2,811) and the clock trees (1,586).
+
 Depth for eight a cycle
 -----------------------
 

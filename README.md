@@ -46,8 +46,8 @@ rebuilt both GDS files byte for byte. Every miss is listed in
 | Outline | L, 1.6:1, 62% starting utilization | 262.656 x 159.840 um die, 62.5% at the start | `make check-floorplan` on SR39 |
 | Router markers, antennas | none | 0 and 0 at both levels after the ECO; 324 before the top's ECO, 0 in the partition | UR33, SR39 |
 | DRC, LVS | no violation | pass at both levels | rob_upper_11, shehnai_rob_7 |
-| Cells, top | 100,000, and 1.5 times that synthesized at most | 99,920 synthesized (sign-off's count), 126,664 routed | SR39 |
-| Cells, `rob_upper` | 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,116 routed | UR33 |
+| Cells, top | planned size 100,000 at `LQ_DEPTH` 51 (corrected from about 85,000 placed for both levels), and 1.5 times that synthesized at most | 99,920 synthesized (sign-off's count), 126,664 placed without taps, of them 97,269 synthesized logic, flops and clock gates and 28,475 buffers and remapped logic of layout | shehnai_rob_7, SR39 (`make report-cells`) |
+| Cells, `rob_upper` | planned size 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,116 placed without taps, of them 7,640 synthesized and 3,108 of layout | rob_upper_11, UR33 (`make report-cells`) |
 | SLVT share | at most 35% of cells | 15.8% top, 14.0% `rob_upper` | `make check-slvt` on SR39 |
 | Static IR drop, `rob_upper` | 0.5% at peak | 0.80% VDD_SW, 0.92% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.13% on both by `make check-ir-estimate` at the specification's power | rob_upper_11 |
 | Static IR drop, top | 1.9% of each rail at peak | VDD_SW 1.02% (pass); VDD 5.71% and VSS 8.36% by sign-off's count of the register files (`tool:` rows); VDD 1.38%, VSS 1.47% and VDD_SW 0.27% by `make check-ir-estimate` at the specification's power | shehnai_rob_7 |
@@ -149,27 +149,29 @@ locked limits at both levels, synthesis, placement, clock trees, routing and
 ECO of both levels at full size, the routed-level checks, equivalence of each
 level's synthesized and routed netlists, the gate-level and four-state
 simulations, the planted-fault runs of the project's own checks, the early
-constraint checks of the placed levels and the floorplan check. No
-clean-clone `.ci/run` of this build has been made yet; the last ones, of
-9c306ab and de689da on the earlier layouts, passed in 37 minutes each. On
-the build of 36ee4bd the top took 25 s of placement, 154 s of clock tree,
-about 4 minutes of routing and 131 s of ECO. On that build `make eq`,
-`make check-gate`, `make check-selftest`, `make check-early`, `make
-check-floorplan` and the
-routed-level checks pass, the last two with the rows that
-`signoff/pending` lists; `make check-ir-sum` fails on sign-off's counts
-and `make check-ir-estimate` on the top's VSS solve, both listed.
+constraint checks of the placed levels and the floorplan check. A clean
+clone of e89fe47 through `.ci/run` on eight threads rebuilt both GDS files
+byte for byte equal to SR39's and UR33's, in 35 minutes
+(runs/shehnai_rob_route.rst, section 17). The top took 25 s of placement,
+154 s of clock tree, about 4 minutes of routing and 131 s of ECO in SR36,
+which SR39 repeats through routing. On SR39 and UR33 `make eq`, `make
+check-gate`, `make check-selftest`, `make check-early`, `make
+check-floorplan` and the routed-level checks pass, the last two with the
+rows that `signoff/pending` lists. `make check-ir-estimate` passes (top
+VDD 1.38%, VSS 1.47% and VDD_SW 0.27%, `rob_upper` 0.13% on both rails),
+and `make check-ir-sum` fails on sign-off's counts, as listed.
 
 | Target | What it does |
 |---|---|
 | `make signoff` | Both levels to GDS with their views, the full sign-off run of each level (partition first) and every own check |
 | `make flow` | Synthesis, floorplan, macros, grid, pins, scan swap, placement and placed timing of both levels |
 | `make flow-routed` | Clock tree, routing, ECO, fill, GDS, skew report and picture of both levels, partition first |
-| `make flow-handoff` | The hand-off views of both levels (LEF, Liberty per corner, netlist, SPEF, SDC per mode, GDS, UPF) |
+| `make flow-handoff` | The hand-off views of both levels (LEF, Liberty per corner, SPEF, SDC, and at the top GDS, netlist and UPF), listed by file in the integration notes |
 | `make checks` | The project's own checks: clamps on every partition output, SLVT share, estimated IR drop and the summed drop of both levels from sign-off's figures and from the estimates, placed utilization of the L-shaped core, flat timing, layout gate, outline |
 | `make check-gate` | Four-state simulations with VDD_SW off and from reset, MBIST of all 24 register files and scan shift through every chain, on the RTL and the final netlists |
 | `make eq` | Equivalence of each level's synthesized and routed netlist with the RTL |
 | `make check-selftest` | Each own check on its planted faults, which it must catch |
+| `make report-cells` | Placed cells of both routed levels by kind, from the final DEF (table in the integration notes) |
 | `make model` | The Murphi models of the LSQ (outside CI; needs the `rumur` package) |
 
 Every stage keeps its result under `build/flow/LEVEL/STAGE` with a key made

@@ -2,7 +2,7 @@
 .. rob_upper_route.rst   Clock tree and routing of the rob_upper partition
 .. ===========================================================================
 
-rob_upper clock tree and routing, runs UR1 to UR22
+rob_upper clock tree and routing, runs UR1 to UR33
 ==================================================
 
 The partition was taken from its placements (runs.csv U5 for UR1 to UR3, U6
@@ -11,7 +11,8 @@ for UR4 and UR5, that of 14:25 UTC from 915cb9e for UR6, and U8 for UR7;
 its west edge) through the clock tree, routing, fill and GDS. UR8 to UR22
 rebuilt it with its grid inside the die, straps over the register files, a
 buffer on every port, a shorter pin range and a narrower macro halo
-(sections 4 to 7). The picture is of UR22, the final layout.
+(sections 4 to 7), and UR27 to UR33 fitted it to the 62% outline
+(section 12). The picture is of UR33, the final layout.
 
 .. image:: rob_upper_route.png
    :width: 25%
@@ -434,12 +435,15 @@ area (3,344 um2 against 3,359 um2). The sixth M5 strap pair would stand
 0.35 um from the pins, and its vias' M4 pads broke the end-of-line rules
 against every pin beside it (UR30), so the M5 straps stop at five and the
 rails east of x = 22.2 um reach their strap from one side over at most
-5.4 um. UR32 is the floorplan kept.
+5.4 um. UR32 is the floorplan kept. UR33 is the same layout built from the
+frozen RTL of 36ee4bd, whose partition netlist is unchanged, with the same
+figures (``runs/runs.csv``).
 
 13. Not checked
 ---------------
 
-The GDS was not put through DRC or LVS here. Timing rests on the layout
+The GDS was not put through DRC or LVS in these runs. Sign-off's DRC and
+LVS pass on UR33 (rob_upper_11). Timing rests on the layout
 tool's extraction, and the register files' timing is the kit's typical
 view, so their figures are estimates. The drop figures at the
 specification's power come from the project's estimate, not from sign-off.

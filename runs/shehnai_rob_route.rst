@@ -2,7 +2,7 @@
 .. shehnai_rob_route.rst   Clock tree and routing of the top level
 .. ===========================================================================
 
-shehnai_rob clock tree and routing, runs SR1 to SR24
+shehnai_rob clock tree and routing, runs SR1 to SR42
 =====================================================
 
 The top was taken from its placements of the day (the run table,
@@ -17,7 +17,7 @@ run is compared with the placement that it started from. The placed
 figures here are read with the routed partition's views and a scene for
 each corner, and differ from the placement table's (S14: -87.6 ps here,
 -44.0 ps there); the difference was not traced. From SR15 on every mode
-has its own scenes (section 6). The picture is of SR24, the final run.
+has its own scenes (section 6). The picture is of SR39, the final build.
 
 .. image:: shehnai_rob_route.png
    :width: 100%
@@ -331,8 +331,8 @@ partition's corner, where the nets between the control region, the clamps
 and the commit logic turn. It was stopped there, and the top keeps a box of
 3.9 by 3.2 um at that corner, above the partition's halo, free of cells.
 
-9. Final run (SR24)
--------------------
+9. Final run of 5d02b5d (SR24)
+------------------------------
 
 SR24 was built by make from a clean clone of 32f1b46 (RTL 5d02b5d), on the
 placement S22 with the box at the partition's corner, and the partition
@@ -714,28 +714,26 @@ pins. The ECO clears them in about two minutes.
 18. Not checked
 ---------------
 
-No sign-off run of the top belongs to these records; the figures are the
-flow's own, on the kit's extraction rules, with the register files'
-typical-only timing, so paths through them are estimates. The top was
-timed with the partition's Liberty views, not flat. The partition UR22
-was built from dbabcea, before the three ECO changes of this record, so
-a build of the partition from 32f1b46 may differ from it, and its own
-flow reads setup -0.9 ps on one endpoint. CI's clean-clone run of both
-levels at eight threads was not repeated here; placement and the tree
-gave identical results at three and six threads (SR20 and SR21), and the
-router the same count on one tree at six and three (SR15, SR18), but
-repair after the tree and the ECO were not compared across thread counts.
-Neither GDS went through DRC or LVS here.
+The figures of this record are the flow's own, on the kit's extraction
+rules, with the register files' typical-only timing, so paths through them
+are estimates. The flow timed the top with the partition's Liberty views.
+Flat timing of SR39 with UR33 is given in section 17, and sign-off's run on
+SR39 is shehnai_rob_7 (sign-off record of the top, section 7), in which
+DRC, LVS, routing and slack pass. The router's and the ECO's results depend
+on the thread count (SR41 and SR42 on six threads), so the figures hold for
+eight threads alone. Placement and the tree gave identical results at three
+and six threads (SR20 and SR21).
 
 Sign-off's run on SR24 found the six partition scan outputs
 (``scan_out[0]`` to ``scan_out[5]``) driven straight by their clamps with no
-buffer at the port: the flow keeps the clamps and their input nets out of
-repair, and port buffering then passes these six ports by. A buffer between
-each scan clamp and its port is needed; it is not in this layout, and the
-miss stands in the pending list.
+buffer at the port, since the flow keeps the clamps and their input nets out
+of repair. Placement now puts a buffer between each scan clamp and its port
+(``port_buffer`` cells, six in SR39's netlist), and sign-off's electrical
+check passes on SR39. The pending list has no row for it, and
+``scripts/check_clamps.py`` checks the clamps, not these buffers.
 
 The ECO's route ends at a bound of wall time, so on a slower or busier
-machine it can stop at a different count of markers. On SR36 the router
-still leaves 324 markers before the ECO, by the store-data macros and the
-payload row, rather than the few that the floorplan should leave; they
-were not worked down further here.
+machine it can stop at a different count of markers. On SR39, as on SR36,
+the router still leaves 324 markers before the ECO, by the store-data
+macros and the payload row, rather than the few that the floorplan should
+leave. The attempts of section 17 did not reduce them.

@@ -796,7 +796,8 @@ apart, to leave tracks. Each rail is fed from bumps at a 50 um pitch, with the V
 bumps halfway between those of VDD. VDD_SW bumps take the VDD sites over
 ``rob_upper``, three of them at x = 9 um, and VDD bumps the sites over the
 rest. Each bump's pad of 16 um lies over its rail's straps, so the lattice
-puts three VDD_SW pads on the partition, 2.48 um inside its edges, and its
+puts three VDD_SW pads on the partition, the first 1 um inside its west and
+south edges, and its
 columns stand at x = 9 um for VDD and VDD_SW and x = 34 um for VSS, where
 the pads clear the notch and a VDD column stands 24 um from the east edge. The top's M6 and M8 straps are offset by the partition's height
 above the core's origin, so that they run on the partition's own lines.
@@ -1126,11 +1127,15 @@ from the kit's Liberty (about 5.6 mW each at the workload) and adds the
 1.0 mW that the requirements count, so the eight macros draw 60.5 of the
 partition's 64 mW. With 1.0 mW each, as this specification counts them,
 the project's estimate reads 0.70%, also above 0.5%, worst on a macro's
-own M4 supply stripes. Both stand as misses. On the final partition, whose
-register files have M6 straps of their own and a pair of M7 straps over
-their middle, sign-off reads 0.72% on VDD_SW and 0.74% on VSS with the
-same count, and the project's estimate at the specification's power 0.11%
-and 0.10%.
+own M4 supply stripes. Both stand as misses. On the final partition UR33,
+whose register files have M6 straps of their own and a pair of M7 straps
+over their middle, sign-off reads 0.80% on VDD_SW and 0.92% on VSS with the
+same count (rob_upper_11), and the project's estimate at the
+specification's power 0.13% on both. On the final top SR39 sign-off reads
+5.71% on VDD, 8.36% on VSS and 1.02% on VDD_SW (shehnai_rob_7), and the
+estimate 1.38%, 1.47% and 0.27%. Summed over both levels at 1.25 times the
+workload the estimates give 1.73%, 0.50% and 2.00% on VDD, VDD_SW and VSS
+against 3% (``make check-ir-sum-estimate``).
 
 Other limits
 ------------

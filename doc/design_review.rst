@@ -29,8 +29,8 @@ the LSQ's offer list changed and the default depth became 36, the same bench
 fails seven of the ten tests at both 36 and 72 on dispatch that stops
 (``workload``, ``registers`` and ``mbist`` pass), and the older bench fails
 the same way against that RTL. These failures are reported against the LSQ
-and stand as misses. No bench run is in the run records yet, and a test that
-does not exist yet is marked as planned.
+and stand as misses. The bench's later runs are in the bench record, and a
+test that does not exist is marked as planned.
 
 .. list-table:: First review
    :header-rows: 1
@@ -131,7 +131,9 @@ does not exist yet is marked as planned.
      - The partition clock starts first, and the reset is held for 16 of its
        cycles with the clamps closed.
      - Bench test ``power``, power-down and power-up in traffic (passed once).
-       Four-state run with the upper state unknown at power-up: planned.
+       Four-state run with every partition flop unknown at power-up
+       (``make check-gate``, on the RTL and the final netlists of UR33 and
+       SR39): passes.
    * - DR-11
      - The fault log sets an entry's disable bit before its exception, and a
        commit loop reading disable bits retires the entry as done.
@@ -169,8 +171,9 @@ does not exist yet is marked as planned.
      - BIST starts only while the block is idle, and the upper macros are
        reported as not run while VDD_SW is off.
      - Bench test ``mbist`` in both windows, with a start under traffic ignored
-       and a power request held off (passed once). On the final netlist:
-       planned.
+       and a power request held off (passed once). On the final netlists of
+       UR33 and SR39, BIST of all 24 register files (``make check-gate``):
+       passes.
    * - DR-15
      - At up to 3.7 W/mm2 in the partition and the ROB region a stock-style
        grid drops 2.3 to 6.5%, above the 2.4% split.
@@ -183,8 +186,11 @@ does not exist yet is marked as planned.
        placement, and VDD 2.66% against 1.9% on the top's latest placement, a
        miss listed in ``signoff/pending``. Sign-off on the routed partition:
        3.79% on VDD_SW against 0.5%, a listed miss, most of it the register
-       files' clock energy from the kit's Liberty. Sign-off on the routed top:
-       planned.
+       files' clock energy from the kit's Liberty. Sign-off on the final
+       layouts, counted the same way: UR33 0.80% on VDD_SW (rob_upper_11), SR39
+       5.71% on VDD, 8.36% on VSS and 1.02% on VDD_SW (shehnai_rob_7), listed
+       misses. The estimate at the specification's power on the same layouts:
+       0.13% and 1.38%, 1.47%, 0.27% (``make check-ir-estimate``).
    * - DR-16
      - The ROB region starts at 80%, with its cells and ten macros in 84 by
        70 um.
@@ -202,17 +208,20 @@ does not exist yet is marked as planned.
        region, which holds its 1,036 pins at 82% of the places.
      - Run U2 (run record "rob_upper placement"): every pin on the east edge,
        global-route overflow 0, tightest spot at the pins 117% of what
-       detailed routing can fill. Routed partition: planned.
+       detailed routing can fill. Routed partition UR33: 1,035 pins on the
+       east edge, no router marker, DRC and LVS pass (rob_upper_11).
    * - DR-18
      - Twice the top's estimate passes the 110,000 cells that sign-off fits
        on this machine.
      - Medium
      - Not changed as found. Synthesis settings alone move the count by
        half, so the machine's fit is held by ``LQ_DEPTH`` at trial
-       synthesis. The ceilings held by sign-off are 100,000 and 12,000.
+       synthesis. The locked ``cells`` figures, 100,000 and 12,000, are the
+       planned sizes, which synthesis may exceed by half.
      - Run record "Load-queue depth from trial synthesis", section 2: the top
        synthesizes to 81,995 cells at ``LQ_DEPTH`` 36 and 118,479 at 72, so the
-       ceiling binds near 54. The sustained run at the chosen depth: planned.
+       ceiling binds near 54. The sustained run at the chosen depth of 51:
+       8.0 a cycle, with 99,920 cells synthesized at the top (shehnai_rob_7).
    * - DR-19
      - Region coordinates lie off the grid (112 um is 414.8 rows).
      - Low
@@ -220,7 +229,7 @@ does not exist yet is marked as planned.
      - The grid check of ``flow/floorplan.tcl``, which stops the flow on an
        off-grid corner, and ``scripts/check_floorplan.py``, which passed every
        rule on run U2 and was seen to fail on five planted faults. In CI on the
-       top: planned.
+       top (``make check-floorplan``): passes on SR39.
 
 Second review
 =============
@@ -445,7 +454,9 @@ No defect was found, and C-1 is closed.
        half. The group PC flops have no reset, so a four-state check of
        always-on flops must allow an unknown in them until their row is
        written.
-     - Not simulated. Four-state run with VDD_SW off: planned.
+     - The four-state runs of ``make check-gate`` (VDD_SW off in traffic,
+       reset from an unknown start) pass on the final netlists of UR33 and
+       SR39. Whether they reach this case was not checked.
    * - C-1.4
      - Timing, clamps and supply of the moved registers.
      - Low
@@ -456,7 +467,9 @@ No defect was found, and C-1 is closed.
        gates of rows 32 to 63 stay closed. The 1,536 flops and 32 clock
        gates load VDD in the ROB region, the rail that misses its IR share,
        but each row is clocked only when written.
-     - Top placement by region and IR of the routed top (planned).
+     - Placement by region on SR39 (``make check-utilization``). Drop of the
+       routed top SR39 on VDD: 5.71% by sign-off's count (shehnai_rob_7, a
+       listed miss) and 1.38% by the estimate at the specification's power.
 
 Review of C-3
 =============

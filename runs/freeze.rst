@@ -88,8 +88,9 @@ before the freeze, which the same area fills to 56.2% at the start. Scan
 flops, port and repair buffers and the clock trees raise this to 67.4% of
 the rows at routing (SR24), so the smaller outline would have started
 routing near 75%. The outline above is the one that the starting rule
-gives and can join the limits; whether the layout can shrink to it has not
-been tried.
+gives and can join the limits. The layout was shrunk to it later: both
+levels route in the 62% outline from SR31 and UR32 on, and at the
+re-freeze in the outline of section 4 (SR39, UR33).
 
 4. Re-freeze at LQ_DEPTH 51
 ---------------------------

@@ -27,7 +27,10 @@ rob_upper                         8,192         784         1,663
 Both                              126,671
 ================================  ============  ==========  ================
 
-At 72 the top alone is over its ceiling of 100,000 cells.
+At 72 the top alone is over the 100,000 cells that were then read as its
+ceiling. The locked limits have since made 100,000 the top's planned size,
+which synthesis may exceed by half, so the bound that binds is the 110,000
+cells that sign-off fits on one level.
 
 2. Cells by depth
 -----------------
@@ -81,8 +84,8 @@ LQ_DEPTH    Top,           Sustained rate
 72          120,411        8.00
 ==========  =============  ===================
 
-So no depth meets both the rate and the top's ceiling of 100,000 cells
-today: the only depth that reaches eight a cycle synthesizes 20% over it,
+So no depth met both the rate and what was then read as the top's
+ceiling of 100,000 cells: the only depth that reaches eight a cycle synthesizes 20% over it,
 and over the 110,000 cells that sign-off fits on one level. At 72 the
 placed top would also need a larger floorplan (about 20 grid steps high
 for 62%). The depth is set to 36, which keeps the size; the rate at 36 has

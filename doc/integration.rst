@@ -25,7 +25,8 @@ final build is commit e89fe47 (RTL frozen at 36ee4bd, ``LQ_DEPTH`` 51), with
 the partition's layout UR33 and the top's layout SR39, judged by the
 sign-off runs rob_upper_11 and shehnai_rob_7. Every figure that rests on the
 register files' timing or power is an estimate, because the kit gives the
-macros typical timing only and no power model.
+macros typical timing only, and their power is counted at the
+specification's figures or at the kit Liberty's clock-pin energy.
 
 Hand-off views
 ==============
@@ -97,11 +98,11 @@ West, x = 0      Chip control            ``core_clk``, ``ctl_clk``,    194    M4
                                          ``test_mode``
 North,           Rename                  ``disp_*``, ``cmt_*``         845    M5 482, M7 363   x 38.272 to 130.944  0.096 um
 y = 159.840
-Notch, facing    Physical register file  ``wb_*``                      36     M4 24, M6 12     y 117.552 to         0.960 um
-east,                                                                                          154.864
+Notch, west     Physical register file  ``wb_*``                      36     M4 24, M6 12     y 117.552 to         0.960 um
+edge,                                                                                          154.864
 x = 134.784
-Notch, facing    Physical register file  ``wb_*``                      60     M5 38, M7 22     x 139.872 to         0.960 um
-north,                                                                                         205.728
+Notch, south    Physical register file  ``wb_*``                      60     M5 38, M7 22     x 139.872 to         0.960 um
+edge,                                                                                          205.728
 y = 82.080
 South, y = 0     Cache                   ``ld_*``, ``st_*``            844    M5 479, M7 365   x 31.360 to 258.720  0.192 um
 ===============  ======================  ============================  =====  ===============  ===================  ============

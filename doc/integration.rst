@@ -98,10 +98,10 @@ West, x = 0      Chip control            ``core_clk``, ``ctl_clk``,    194    M4
                                          ``test_mode``
 North,           Rename                  ``disp_*``, ``cmt_*``         845    M5 482, M7 363   x 38.272 to 130.944  0.096 um
 y = 159.840
-Notch, west     Physical register file  ``wb_*``                      36     M4 24, M6 12     y 117.552 to         0.960 um
+Notch, west      Physical register file  ``wb_*``                      36     M4 24, M6 12     y 117.552 to         0.960 um
 edge,                                                                                          154.864
 x = 134.784
-Notch, south    Physical register file  ``wb_*``                      60     M5 38, M7 22     x 139.872 to         0.960 um
+Notch, south     Physical register file  ``wb_*``                      60     M5 38, M7 22     x 139.872 to         0.960 um
 edge,                                                                                          205.728
 y = 82.080
 South, y = 0     Cache                   ``ld_*``, ``st_*``            844    M5 479, M7 365   x 31.360 to 258.720  0.192 um

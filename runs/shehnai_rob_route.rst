@@ -127,12 +127,12 @@ clock, measured on extracted wires by the project's own script, is below;
 the partition's registers count with its own mean latency (134.1 ps at SS,
 78.8 ps at FF) added at its clock pin.
 
-===========  =========  =========  ==============  =====================
-Clock, SS    Mean (ps)  Skew (ps)  Port registers  Partition's registers
-===========  =========  =========  ==============  =====================
-core_clk     300.8      19.7       10.5 ps at most +5.2 ps from the mean
+===========  =========  =========  ================  =====================
+Clock, SS    Mean (ps)  Skew (ps)  Port registers    Partition's registers
+===========  =========  =========  ================  =====================
+core_clk     300.8      19.7       10.5 ps at most   +5.2 ps from the mean
 ctl_clk      158.6      3.5        2.1 ps at most
-===========  =========  =========  ==============  =====================
+===========  =========  =========  ================  =====================
 
 At FF the core clock's skew is 24.3 ps, port registers lie within 13.7 ps
 and the partition's registers 2.3 ps after the mean.

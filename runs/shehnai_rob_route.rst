@@ -569,26 +569,26 @@ carrying its register files' derate and the ECO aiming at 5 ps. Each run
 below was built on eight or six threads in the build folder of the
 experiment, from the commit named.
 
-=====  ==================================  ==============  ==================  =================
-Run    Floorplan and RTL                   Markers after   Flow after the ECO  Result
-                                           routing         (setup SS / hold
-                                                           FF, ps)
-=====  ==================================  ==============  ==================  =================
-SR30   partition UR28 at the south-west,   not routed      -11.2 at global     judged at global
-       control above it, first payload                     route               route
+=====  ==================================  ================  ==================  =================
+Run    Floorplan and RTL                   Markers after     Flow after the ECO  Result
+                                           routing           (setup SS / hold
+                                                             FF, ps)
+=====  ==================================  ================  ==================  =================
+SR30   partition UR28 at the south-west,   not routed        -11.2 at global     judged at global
+       control above it, first payload                       route               route
        macro facing east; RTL 5d02b5d
-SR31   partition UR32, every payload       0               +11.1 / +5.4        ECO in 104 s
+SR31   partition UR32, every payload       0                 +11.1 / +5.4        ECO in 104 s
        macro facing west; RTL 5d02b5d
-SR32   as SR31; synchronous reset RTL      336, 111 at     not reached         ECO circled
-       (2c282fd)                           the partition's                     between 10 and 42
-                                           corner                              markers for 20
-                                                                               minutes, stopped
-SR33   control region at the south-west,   261, 139 at     not reached         stopped after
-       partition on it; RTL 2c282fd        the top's M6                        routing
+SR32   as SR31; synchronous reset RTL      336, 111 at       not reached         ECO circled
+       (2c282fd)                           the partition's                       between 10 and 42
+                                           corner                                markers for 20
+                                                                                 minutes, stopped
+SR33   control region at the south-west,   261, 139 at       not reached         stopped after
+       partition on it; RTL 2c282fd        the top's M6                          routing
                                            strap ends
-SR34   as SR33, the top's M6 and M8        223             +5.9 / +1.6         ECO in 104 s, no
-       straps on the partition's lines                                         marker left
-=====  ==================================  ==============  ==================  =================
+SR34   as SR33, the top's M6 and M8        223               +5.9 / +1.6         ECO in 104 s, no
+       straps on the partition's lines                                           marker left
+=====  ==================================  ================  ==================  =================
 
 At global route SR30 had 6% of the die above the router's capacity, up to
 138% by the store-data macros, and its worst path ran from dispatch into
@@ -652,24 +652,24 @@ Six builds from the RTL of 36ee4bd followed SR36, each from one change,
 the top alone (the partition's layout is UR33's in all of them). Each was
 made by make on eight threads unless the table says otherwise.
 
-=====  ==================================  ==================  ===============
-Run    Change                              Result              Decision
-=====  ==================================  ==================  ===============
-SR37   zero input delay on both reset      route -27.5 ps      taken out
+=====  ==================================  ====================  ===============
+Run    Change                              Result                Decision
+=====  ==================================  ====================  ===============
+SR37   zero input delay on both reset      route -27.5 ps        taken out
        pins                                (TNS -1,685 ps),
                                            ECO -20.9 ps
-SR38   routability-driven global           placement and tree  stopped after
-       placement, five threads             equal to SR37's     the tree
-SR39   SR36's inputs, the ECO's repair     route -5.9 ps with  the final
-       prices area at 20% a percent of     324 markers, ECO    build
+SR38   routability-driven global           placement and tree    stopped after
+       placement, five threads             equal to SR37's       the tree
+SR39   SR36's inputs, the ECO's repair     route -5.9 ps with    the final
+       prices area at 20% a percent of     324 markers, ECO      build
        period                              +0.1 ps, no marker
-SR40   a third of M6 taken off global      396 gcells over     dropped
+SR40   a third of M6 taken off global      396 gcells over       dropped
        routing over each store-data macro  capacity
-SR41   a second ECO pass on SR39, six      setup -2.1 ps,      dropped
+SR41   a second ECO pass on SR39, six      setup -2.1 ps,        dropped
        threads                             hold -35.7 ps at FF
-SR42   the ECO's price at 60, six threads  repair as SR39's,   dropped
+SR42   the ECO's price at 60, six threads  repair as SR39's,     dropped
                                            route -5.6 ps
-=====  ==================================  ==================  ===============
+=====  ==================================  ====================  ===============
 
 SR37 gave the reset pins a zero input delay, which the layout tool needs
 to time each synchronizer's first stage. Synthesis and timing-driven

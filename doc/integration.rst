@@ -363,7 +363,7 @@ Partition abstract
 ``rob_upper`` is a rectangle of 27.648 by 120.960 um at the west end of the
 block, placed in orientation R0 with its origin at (3.456, 36.720) um in the
 top's die. Its 1,035 signal pins lie on its east edge between y = 52.1 and
-116.4 um, 630 on M4 and 405 on M6, facing the clamps and the ROB logic. Its
+116.4 um, 630 on M4 and 405 on M6 (UR33), facing the clamps and the ROB logic. Its
 own grid ends in VDD_SW and VSS pins on M7, which the top's M8 and M9
 straps of the same rails join. The LEF also lists the grid's M1, M2 and M6
 shapes in those pins. The partition is built and checked on its own,

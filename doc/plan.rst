@@ -796,7 +796,8 @@ apart, to leave tracks. Each rail is fed from bumps at a 50 um pitch, with the V
 bumps halfway between those of VDD. VDD_SW bumps take the VDD sites over
 ``rob_upper``, three of them at x = 9 um, and VDD bumps the sites over the
 rest. Each bump's pad of 16 um lies over its rail's straps, so the lattice
-puts three VDD_SW pads on the partition, 2.48 um inside its edges, and its
+puts three VDD_SW pads on the partition, the first 1 um inside its west and
+south edges, and its
 columns stand at x = 9 um for VDD and VDD_SW and x = 34 um for VSS, where
 the pads clear the notch and a VDD column stands 24 um from the east edge. The top's M6 and M8 straps are offset by the partition's height
 above the core's origin, so that they run on the partition's own lines.
@@ -890,6 +891,28 @@ which the sustained run reads 8.0.
 eight a cycle (next section). The top synthesizes to 96,708 cells there,
 within the 110,000 that sign-off fits on one level. The RTL's default depth
 is 51.
+
+The planned size is therefore corrected from about 85,000 placed cells to
+100,000 synthesized cells at the top and 12,000 in ``rob_upper``, the
+``cells`` of the locked limits. Synthesis may exceed it by half, and the
+final build stays below it at both levels (99,920 and 7,946 cells by
+sign-off's count, runs shehnai_rob_7 and rob_upper_11). The placed count is
+not planned, because layout adds about 30% to the synthesized cells. The
+final layouts SR39 and UR33 place the cells below, counted by kind by
+``make report-cells``.
+
+==========================================  ===========  ===========  ===========
+Kind                                        Top          rob_upper    Both
+==========================================  ===========  ===========  ===========
+Logic, flops and clock gates of synthesis   97,269       7,640        104,909
+Buffers and remapped logic of layout        28,475       3,108        31,583
+Tie cells                                   920          368          1,288
+Placed, without taps and fill               126,664      11,116       137,780
+==========================================  ===========  ===========  ===========
+
+The layout's share is mostly repair buffers and inverters (16,954 at both
+levels), hold buffers (7,258), port buffers (2,974), logic remapped by
+timing repair (2,811) and the clock trees (1,586).
 
 Depth for eight a cycle
 -----------------------
@@ -1104,11 +1127,15 @@ from the kit's Liberty (about 5.6 mW each at the workload) and adds the
 1.0 mW that the requirements count, so the eight macros draw 60.5 of the
 partition's 64 mW. With 1.0 mW each, as this specification counts them,
 the project's estimate reads 0.70%, also above 0.5%, worst on a macro's
-own M4 supply stripes. Both stand as misses. On the final partition, whose
-register files have M6 straps of their own and a pair of M7 straps over
-their middle, sign-off reads 0.72% on VDD_SW and 0.74% on VSS with the
-same count, and the project's estimate at the specification's power 0.11%
-and 0.10%.
+own M4 supply stripes. Both stand as misses. On the final partition UR33,
+whose register files have M6 straps of their own and a pair of M7 straps
+over their middle, sign-off reads 0.80% on VDD_SW and 0.92% on VSS with the
+same count (rob_upper_11), and the project's estimate at the
+specification's power 0.13% on both. On the final top SR39 sign-off reads
+5.71% on VDD, 8.36% on VSS and 1.02% on VDD_SW (shehnai_rob_7), and the
+estimate 1.38%, 1.47% and 0.27%. Summed over both levels at 1.25 times the
+workload the estimates give 1.73%, 0.50% and 2.00% on VDD, VDD_SW and VSS
+against 3% (``make check-ir-sum-estimate``).
 
 Other limits
 ------------

@@ -2,11 +2,11 @@
 .. shehnai_rob_route.rst   Clock tree and routing of the top level
 .. ===========================================================================
 
-shehnai_rob clock tree and routing, runs SR1 to SR24
+shehnai_rob clock tree and routing, runs SR1 to SR42
 =====================================================
 
-The top was taken from its placements of the day (the run table of
-placement names their RTL) through the clock tree and global routing, with
+The top was taken from its placements of the day (the run table,
+``runs/runs.csv``, names their RTL) through the clock tree and global routing, with
 the routed partition's views in place of its placed ones. The partition's
 slow view gives its clock pin a tree path of 110 to 133 ps, which the tree
 builder counts as the insertion delay of that sink. Timing is at the slow
@@ -17,7 +17,7 @@ run is compared with the placement that it started from. The placed
 figures here are read with the routed partition's views and a scene for
 each corner, and differ from the placement table's (S14: -87.6 ps here,
 -44.0 ps there); the difference was not traced. From SR15 on every mode
-has its own scenes (section 6). The picture is of SR24, the final run.
+has its own scenes (section 6). The picture is of SR39, the final build.
 
 .. image:: shehnai_rob_route.png
    :width: 100%
@@ -127,12 +127,12 @@ clock, measured on extracted wires by the project's own script, is below;
 the partition's registers count with its own mean latency (134.1 ps at SS,
 78.8 ps at FF) added at its clock pin.
 
-===========  =========  =========  ==============  =====================
-Clock, SS    Mean (ps)  Skew (ps)  Port registers  Partition's registers
-===========  =========  =========  ==============  =====================
-core_clk     300.8      19.7       10.5 ps at most +5.2 ps from the mean
+===========  =========  =========  ================  =====================
+Clock, SS    Mean (ps)  Skew (ps)  Port registers    Partition's registers
+===========  =========  =========  ================  =====================
+core_clk     300.8      19.7       10.5 ps at most   +5.2 ps from the mean
 ctl_clk      158.6      3.5        2.1 ps at most
-===========  =========  =========  ==============  =====================
+===========  =========  =========  ================  =====================
 
 At FF the core clock's skew is 24.3 ps, port registers lie within 13.7 ps
 and the partition's registers 2.3 ps after the mean.
@@ -331,8 +331,8 @@ partition's corner, where the nets between the control region, the clamps
 and the commit logic turn. It was stopped there, and the top keeps a box of
 3.9 by 3.2 um at that corner, above the partition's halo, free of cells.
 
-9. Final run (SR24)
--------------------
+9. Final run of 5d02b5d (SR24)
+------------------------------
 
 SR24 was built by make from a clean clone of 32f1b46 (RTL 5d02b5d), on the
 placement S22 with the box at the partition's corner, and the partition
@@ -569,26 +569,26 @@ carrying its register files' derate and the ECO aiming at 5 ps. Each run
 below was built on eight or six threads in the build folder of the
 experiment, from the commit named.
 
-=====  ==================================  ==============  ==================  =================
-Run    Floorplan and RTL                   Markers after   Flow after the ECO  Result
-                                           routing         (setup SS / hold
-                                                           FF, ps)
-=====  ==================================  ==============  ==================  =================
-SR30   partition UR28 at the south-west,   not routed      -11.2 at global     judged at global
-       control above it, first payload                     route               route
+=====  ==================================  ================  ==================  =================
+Run    Floorplan and RTL                   Markers after     Flow after the ECO  Result
+                                           routing           (setup SS / hold
+                                                             FF, ps)
+=====  ==================================  ================  ==================  =================
+SR30   partition UR28 at the south-west,   not routed        -11.2 at global     judged at global
+       control above it, first payload                       route               route
        macro facing east; RTL 5d02b5d
-SR31   partition UR32, every payload       0               +11.1 / +5.4        ECO in 104 s
+SR31   partition UR32, every payload       0                 +11.1 / +5.4        ECO in 104 s
        macro facing west; RTL 5d02b5d
-SR32   as SR31; synchronous reset RTL      336, 111 at     not reached         ECO circled
-       (2c282fd)                           the partition's                     between 10 and 42
-                                           corner                              markers for 20
-                                                                               minutes, stopped
-SR33   control region at the south-west,   261, 139 at     not reached         stopped after
-       partition on it; RTL 2c282fd        the top's M6                        routing
+SR32   as SR31; synchronous reset RTL      336, 111 at       not reached         ECO circled
+       (2c282fd)                           the partition's                       between 10 and 42
+                                           corner                                markers for 20
+                                                                                 minutes, stopped
+SR33   control region at the south-west,   261, 139 at       not reached         stopped after
+       partition on it; RTL 2c282fd        the top's M6                          routing
                                            strap ends
-SR34   as SR33, the top's M6 and M8        223             +5.9 / +1.6         ECO in 104 s, no
-       straps on the partition's lines                                         marker left
-=====  ==================================  ==============  ==================  =================
+SR34   as SR33, the top's M6 and M8        223               +5.9 / +1.6         ECO in 104 s, no
+       straps on the partition's lines                                           marker left
+=====  ==================================  ================  ==================  =================
 
 At global route SR30 had 6% of the die above the router's capacity, up to
 138% by the store-data macros, and its worst path ran from dispatch into
@@ -652,24 +652,24 @@ Six builds from the RTL of 36ee4bd followed SR36, each from one change,
 the top alone (the partition's layout is UR33's in all of them). Each was
 made by make on eight threads unless the table says otherwise.
 
-=====  ==================================  ==================  ===============
-Run    Change                              Result              Decision
-=====  ==================================  ==================  ===============
-SR37   zero input delay on both reset      route -27.5 ps      taken out
+=====  ==================================  ====================  ===============
+Run    Change                              Result                Decision
+=====  ==================================  ====================  ===============
+SR37   zero input delay on both reset      route -27.5 ps        taken out
        pins                                (TNS -1,685 ps),
                                            ECO -20.9 ps
-SR38   routability-driven global           placement and tree  stopped after
-       placement, five threads             equal to SR37's     the tree
-SR39   SR36's inputs, the ECO's repair     route -5.9 ps with  the final
-       prices area at 20% a percent of     324 markers, ECO    build
+SR38   routability-driven global           placement and tree    stopped after
+       placement, five threads             equal to SR37's       the tree
+SR39   SR36's inputs, the ECO's repair     route -5.9 ps with    the final
+       prices area at 20% a percent of     324 markers, ECO      build
        period                              +0.1 ps, no marker
-SR40   a third of M6 taken off global      396 gcells over     dropped
+SR40   a third of M6 taken off global      396 gcells over       dropped
        routing over each store-data macro  capacity
-SR41   a second ECO pass on SR39, six      setup -2.1 ps,      dropped
+SR41   a second ECO pass on SR39, six      setup -2.1 ps,        dropped
        threads                             hold -35.7 ps at FF
-SR42   the ECO's price at 60, six threads  repair as SR39's,   dropped
+SR42   the ECO's price at 60, six threads  repair as SR39's,     dropped
                                            route -5.6 ps
-=====  ==================================  ==================  ===============
+=====  ==================================  ====================  ===============
 
 SR37 gave the reset pins a zero input delay, which the layout tool needs
 to time each synchronizer's first stage. Synthesis and timing-driven
@@ -714,28 +714,26 @@ pins. The ECO clears them in about two minutes.
 18. Not checked
 ---------------
 
-No sign-off run of the top belongs to these records; the figures are the
-flow's own, on the kit's extraction rules, with the register files'
-typical-only timing, so paths through them are estimates. The top was
-timed with the partition's Liberty views, not flat. The partition UR22
-was built from dbabcea, before the three ECO changes of this record, so
-a build of the partition from 32f1b46 may differ from it, and its own
-flow reads setup -0.9 ps on one endpoint. CI's clean-clone run of both
-levels at eight threads was not repeated here; placement and the tree
-gave identical results at three and six threads (SR20 and SR21), and the
-router the same count on one tree at six and three (SR15, SR18), but
-repair after the tree and the ECO were not compared across thread counts.
-Neither GDS went through DRC or LVS here.
+The figures of this record are the flow's own, on the kit's extraction
+rules, with the register files' typical-only timing, so paths through them
+are estimates. The flow timed the top with the partition's Liberty views.
+Flat timing of SR39 with UR33 is given in section 17, and sign-off's run on
+SR39 is shehnai_rob_7 (sign-off record of the top, section 7), in which
+DRC, LVS, routing and slack pass. The router's and the ECO's results depend
+on the thread count (SR41 and SR42 on six threads), so the figures hold for
+eight threads alone. Placement and the tree gave identical results at three
+and six threads (SR20 and SR21).
 
 Sign-off's run on SR24 found the six partition scan outputs
 (``scan_out[0]`` to ``scan_out[5]``) driven straight by their clamps with no
-buffer at the port: the flow keeps the clamps and their input nets out of
-repair, and port buffering then passes these six ports by. A buffer between
-each scan clamp and its port is needed; it is not in this layout, and the
-miss stands in the pending list.
+buffer at the port, since the flow keeps the clamps and their input nets out
+of repair. Placement now puts a buffer between each scan clamp and its port
+(``port_buffer`` cells, six in SR39's netlist), and sign-off's electrical
+check passes on SR39. The pending list has no row for it, and
+``scripts/check_clamps.py`` checks the clamps, not these buffers.
 
 The ECO's route ends at a bound of wall time, so on a slower or busier
-machine it can stop at a different count of markers. On SR36 the router
-still leaves 324 markers before the ECO, by the store-data macros and the
-payload row, rather than the few that the floorplan should leave; they
-were not worked down further here.
+machine it can stop at a different count of markers. On SR39, as on SR36,
+the router still leaves 324 markers before the ECO, by the store-data
+macros and the payload row, rather than the few that the floorplan should
+leave. The attempts of section 17 did not reduce them.

@@ -10,11 +10,23 @@ export THREADS
 
 all: ci
 
-# Everything that CI runs, in order: bench, coverage and mutants, both levels
-# through detailed routing, the layout gates, equivalence, the hand-off
-# folders, the own checks and the early sign-off checks of the placed levels
-ci: check-bench flow flow-routed-ci check-routed-all eq check-gate handoff-all check-selftest \
-    check-early check-floorplan
+# Everything that CI runs: the bench, coverage and mutants beside the
+# layout of both levels, which then goes on in order through detailed
+# routing, the layout gates, equivalence, the hand-off folders, the own
+# checks and the early sign-off checks of the placed levels. The bench runs
+# on cores that the layout's eight threads leave free, and the inner make
+# is serial, so the layout runs as it does alone.
+CI_LAYOUT := flow flow-routed-ci check-routed-all eq check-gate handoff-all check-selftest \
+             check-early check-floorplan
+
+.PHONY: ci-bench ci-layout
+ci:
+	$(MAKE) --no-print-directory -j2 ci-bench ci-layout
+
+ci-bench: check-bench
+
+ci-layout:
+	$(MAKE) --no-print-directory -j1 $(CI_LAYOUT)
 
 # ----------------------------------------------------------------------------
 # Area make fragments

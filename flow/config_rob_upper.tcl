@@ -75,12 +75,16 @@ set GRID_PIN_LAYERS      {M7}
 # 9.504 um, so that a pair of M7 straps, which are the partition's pins,
 # stands over the middle of each register file. Every 10.8 um the west
 # column's macros drew their current along 5 um of M6 from one strap at
-# their west edge. A sixth M5 pair would stand 0.35 um from the pins on the
-# east edge, and its vias' M4 pads left 432 router markers against them, so
-# the M5 straps stop at five, the last at 21.9 um. Moved 0.24 um east
-# instead, they left 3,290 markers over the east macro column.
+# their west edge. A sixth M5 pair at the same pitch would stand 0.35 um
+# from the pins on the east edge, and its vias' M4 pads left 432 router
+# markers against them. Moved 0.24 um east, every M5 strap left 3,290
+# markers over the east macro column. The fifth pair stands at 24.6 um
+# instead of 21.9 um, so that the rails of the port buffers by the east
+# edge reach a strap within 3 um, not 5.5 um. A pair added at 25.8 um,
+# with the fifth kept, left 652 markers between it and the pins.
 set CORE_STRAPS {
-  {M5 0.120 0.072  5.400 0.300 5}
+  {M5 0.120 0.072  5.400 0.300 4}
+  {M5 0.120 0.072  5.400 24.600 1}
   {M6 0.288 0.096  5.400 0.513}
   {M7 0.544 0.160  4.752 2.416}
 }

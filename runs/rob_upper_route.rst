@@ -436,16 +436,97 @@ against every pin beside it (UR30), so the M5 straps stop at five and the
 rails east of x = 22.2 um reach their strap from one side over at most
 5.4 um. UR32 is the floorplan kept.
 
-13. Not checked
+13. Fifth M5 strap pair by the east edge (UR34, UR35)
+-----------------------------------------------------
+
+On UR33 sign-off's drop was worst at the port buffers by the east edge
+(``input767`` and ``input766``, y = 81.8 um), above the register files.
+Their rails ran 5.5 um east of the fifth M5 strap pair at 21.9 um. In the
+voltage map of run rob_upper_11 the VDD_SW rails read 2.0 mV at that pair
+and 5.58 mV at the edge, where the register files read 5.07 mV. The
+project's estimate did not show it, because it draws a cell's current at
+the nearest via node of its rail, so a cell beyond the last strap loads
+that strap with no rail resistance in between.
+
+Two grids were routed from the partition's unchanged netlist, on eight
+threads. UR34 kept the five pairs and added one at 25.8 um, 1.3 um short
+of the pins. Global routing put 37.6% of the die above what detailed
+routing can fill (32.5% on UR33), repair added 312 cells, and detailed
+routing stopped at 24,850 markers, most of them between the new pair and
+the pins (798 in the window from 25.9 to 27.4 um, y = 81 to 86 um). The
+ECO left 652. UR35 moves the fifth pair to 24.6 um instead, so the grid
+keeps its strap count and the rails east of it reach a strap within 3 um.
+The gap between the fourth and fifth pairs grows from 5.4 to 8.1 um.
+UR35 routed with no marker, and its ECO found nothing to do. A second
+build of 448ee33 in an empty folder gave the same DEF, netlist and GDS,
+byte for byte.
+
+The table compares UR33 (run rob_upper_11) with UR35, judged by
+``signoff run signoff/rob_upper.toml --only ir`` and ``--only
+slack,electrical,drc,routing``. The estimate is ``scripts/drop_limit.py``
+with the partition's arguments from ``make check-ir-estimate``. Both
+layouts were estimated at the cell power of rob_upper_11 (3.98 mW), since
+the drop run of UR35 records no power figure.
+
+=========================================  ========================  ========================
+Figure                                     UR33                      UR35
+=========================================  ========================  ========================
+fifth M5 strap pair (VDD_SW strap, um)     21.9                      24.6
+drop VDD_SW, command's count               0.80%, 5.58 mV,           0.72%, 5.07 mV,
+                                           ``input767``              ``g_macro[3]``
+drop VSS, command's count                  0.92%, 6.41 mV,           0.75%, 5.22 mV,
+                                           ``input766``              ``g_macro[3]``
+worst cell east of the fifth pair (mV)     5.58 / 6.41               3.52 / 3.22
+worst cell from the fourth to fifth (mV)   2.26 / 2.08               2.79 / 2.63
+estimate VDD_SW, specification's power      0.13% at (21.9, 100.7)    0.12% at (24.6, 100.2)
+estimate VSS, specification's power         0.13% at (22.1, 101.0)    0.13% at (24.8, 100.4)
+die above detailed routing's room          32.5%                     33.6%
+router markers, first pass / after route   5,687 / 0                 5,581 / 0
+setup WNS at SS, flow after ECO (ps)       +13.2                     +9.7
+hold WNS, flow after ECO (ps)              +11.1                     +11.6
+setup slack at SS, sign-off (ps)           +21.0                     +32.5
+hold slack, sign-off (ps)                  +11.3                     +11.4
+sign-off routing, DRC                      0, 0                      0, 0
+cells, cell area (um2)                     11,116, 1,329.4           11,110, 1,325.9
+=========================================  ========================  ========================
+
+The drop lines of the two runs:
+
+.. code-block:: text
+
+   UR33  fail drop/VDD_SW: 0.797 % (at most 0.5), 5.58 mV at input767 (27.135, 81.81)
+   UR33  fail drop/VSS: 0.91629 % (at most 0.5), 6.41 mV at input766 (27.081, 82.08)
+   UR35  fail drop/VDD_SW: 0.72414 % (at most 0.5), 5.07 mV at g_macro[3].u_payload.u_macro (3.04, 111.684)
+   UR35  fail drop/VSS: 0.74629 % (at most 0.5), 5.22 mV at g_macro[3].u_payload.u_macro (3.04, 110.916)
+
+The worst point is back on the register files, as on UR26 (0.72% and
+0.74%), and the port buffers by the edge now read about two thirds of the
+register files' drop. The wider gap costs the cells between the fourth and
+fifth pairs about half a millivolt. Sign-off's setup slack rose, while the flow's own
+figure fell by 3.5 ps, both on a new placement. The DRC deck found no
+violation. Its stock markers rose from 34,427 in 12 rules to 35,343 in 13,
+the new rule being GATE.S.1 with 11 markers at (16.29, 63.6), which
+sign-off counts among the rules that stock blocks break and does not
+judge.
+
+The estimate still reads the worst point at the last strap, so it cannot
+see the rails past it. A copy of ``scripts/ir_estimate.py`` that adds a
+node at each end of every rail, not committed, read 0.27% and 0.25% at
+the east edge on UR33 and 0.16% and 0.16% there on UR35, at the same
+power. The committed estimate's 0.13% therefore understates UR33's edge
+by half.
+
+14. Not checked
 ---------------
 
-The GDS was not put through DRC or LVS here. Timing rests on the layout
-tool's extraction, and the register files' timing is the kit's typical
+The GDS of UR1 to UR33 was not put through DRC or LVS here. Timing rests
+on the layout tool's extraction, and the register files' timing is the kit's typical
 view, so their figures are estimates. The drop figures at the
 specification's power come from the project's estimate, not from sign-off.
 At sign-off's power the estimate read 1.96% / 1.55% where sign-off read
 1.41% / 1.25% (UR8), but 0.74% / 0.69% where sign-off read 0.87% / 0.76%
 (UR9), and 0.59% / 0.60% where sign-off read 0.72% / 0.74% (UR26), so
-it is a guide rather than a bound. The slow view of UR6 gave the
-clock pin a tree path of 110 to 133 ps at the sharpest clock slew, which
-the top's tree balanced against.
+it is a guide rather than a bound. UR35 was not judged by a full sign-off
+run or by LVS, and the top was not built on its views. The slow view of
+UR6 gave the clock pin a tree path of 110 to 133 ps at the sharpest clock
+slew, which the top's tree balanced against.

@@ -69,3 +69,5 @@ SR40,shehnai_rob,2026-12-23 13:04,36ee4bd (M6 capacity cut over the store-data m
 SR41,shehnai_rob,2026-12-23 13:09,36ee4bd (second ECO pass on SR39; six threads),eco2 (every mode),-2.1,-2.1,-35.7,0,0,,,,,shehnai_rob_route.rst
 SR42,shehnai_rob,2026-12-23 13:14,36ee4bd (ECO repair price 60; six threads),eco (every mode),-5.6,-19.8,5.7,0,0,,,,,shehnai_rob_route.rst
 SR38,shehnai_rob,2026-12-23 12:50,36ee4bd (as SR37 with routability-driven placement; five threads),cts,-14.3,-196.1,,not routed,not routed,,,,,shehnai_rob_route.rst
+UR34,rob_upper,2026-12-23 17:57,36ee4bd (layout of UR33; a sixth M5 strap pair added at 25.8 um),eco,8.0,0.0,9.6,0,652,1352.7,11428,60.9,16.5,rob_upper_route.rst
+UR35,rob_upper,2026-12-23 18:10,36ee4bd (flow 448ee33; fifth M5 strap pair moved from 21.9 to 24.6 um),eco,9.7,0.0,11.6,0,0,1325.9,11110,59.8,13.0,rob_upper_route.rst

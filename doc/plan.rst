@@ -145,6 +145,13 @@ reload, so the counter can fall short of the true number. It stops at zero
 rather than wrapping, so a short counter never gives room. With fewer than
 eight enabled entries in either queue no group is accepted.
 
+The number of entries freed in a cycle arrives late, from commit in the LQ
+and from the drain ports' ready inputs in the SQ. Each counter therefore
+forms its next value for every number that one cycle can free, and the
+freed count only selects among them. These next values are kept as nets of
+their own through synthesis, so that the select remains the last logic
+before the counter.
+
 The disable bits are read by allocation alone. A change to a disable bit
 affects later allocations and never an entry in flight, and it holds
 ``disp_ready`` low for one cycle while the offer is prepared again.
@@ -329,7 +336,9 @@ checks their data against its parity in the next cycle and loads them into
 the ports as a pair, so port 0 holds the older store. A store committed in
 cycle ``c`` on ``cmt_valid`` is therefore offered on a port in cycle
 ``c + 2`` at the earliest. A new pair is loaded only once both ports are
-free. A port whose store is taken drops its valid, and the other keeps its
+free. The address and mask of the next pair are read before the ready
+inputs are known and kept as nets of their own through synthesis, so that
+``st_drain_ready`` only decides whether the port registers load them. A port whose store is taken drops its valid, and the other keeps its
 store until taken. While both ports are valid, port 1 transfers only in a
 cycle in which port 0 also transfers, so two stores to one address reach the
 cache in order, and the cache must not take port 1's store alone. A read

@@ -420,7 +420,7 @@ module lsq_load_queue
   // zero rather than wrapping.
   logic [POS_W-1:0]    list_first;
   logic [6:0]          free_q;
-  logic [6:0]          free_next [0:8];
+  (* keep *) logic [6:0] free_next [0:8];
   logic [6:0]          freed_q;
   logic [6:0]          freed_before_q;
   logic [6:0]          freed_now;

@@ -462,7 +462,7 @@ module lsq_store_queue
   // zero rather than wrapping.
   logic [POS_W-1:0]    list_first;
   logic [6:0]          free_q;
-  logic [6:0]          free_next [0:2];
+  (* keep *) logic [6:0] free_next [0:2];
   logic [6:0]          freed_q;
   logic [6:0]          freed_before_q;
   logic [6:0]          freed_now;
@@ -872,8 +872,8 @@ module lsq_store_queue
   logic [1:0]           candidate_pipe;
   logic [1:0]           candidate_ready;
   logic [MASK_W-1:0]    drain_parity [2];
-  logic [ADDR_W-1:0]    drain_addr [2];
-  logic [MASK_W-1:0]    drain_mask [2];
+  (* keep *) logic [ADDR_W-1:0] drain_addr [2];
+  (* keep *) logic [MASK_W-1:0] drain_mask [2];
   logic                 issue_ok;
   logic                 late_trigger;
   logic                 step_over;

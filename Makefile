@@ -78,13 +78,15 @@ check-routed-all: flow-rob_upper-finish flow-shehnai_rob-finish
 # Both levels to GDS with their views and hand-off folders, the full
 # sign-off of each level, partition first, then every own check. Every step
 # runs; the target fails if any of them failed.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_RECORD ?= --record
 
 signoff: flow-routed flow-handoff handoff-all
 	@status=0; \
-	signoff run signoff/rob_upper.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rob_upper || status=1; \
-	signoff run signoff/shehnai_rob.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/shehnai_rob || status=1; \
-	$(MAKE) -k checks check-gate eq check-floorplan || status=1; \
+	signoff run signoff/rob_upper.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/rob_upper || status=1; \
+	signoff run signoff/shehnai_rob.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/shehnai_rob || status=1; \
+	$(MAKE) -k checks check-routed-rob_upper check-routed-shehnai_rob check-selftest check-gate eq \
+	  check-floorplan check-early || status=1; \
 	exit $$status
 
 clean:

@@ -654,6 +654,104 @@ exception after the steady-state window and measures the next 2,000 cycles.
        placed figures that follow from it.
      - Trial synthesis of the top at 51 (96,708 cells).
 
+Review of C-5
+=============
+
+Change C-5 (commit b03f1f4) keeps the free counters' next values in both
+queues and the drain's next address and mask as nets in synthesis. It was
+reviewed from the requirements and the changed plan text alone. The cases
+below were raised, each with its outcome and the run that shows it.
+
+.. list-table:: Review of C-5
+   :header-rows: 1
+   :widths: 7 30 8 27 28
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Test or run
+   * - RV-C5-1
+     - The freed count could be simplified to meet timing and count more
+       than the transfers, which would give room that does not exist.
+     - High
+     - No logic changed: the change adds attributes to three declarations.
+       The count is formed as before from valid, ready and the port order.
+     - The synthesized netlist of b03f1f4 proved equal to the RTL of
+       36ee4bd in modes replace and reset (``make eq-shehnai_rob-synth``
+       with the frozen RTL). The bench's room walk in the release run.
+   * - RV-C5-2
+     - The address and mask could bypass the parity check of the pair.
+     - High
+     - They are those of the checked pair, as before.
+     - The proof of RV-C5-1. The drain parity cases of the bench.
+   * - RV-C5-3
+     - The pair could load a cycle earlier than before.
+     - High
+     - No cycle moved.
+     - The proof of RV-C5-1.
+   * - RV-C5-4
+     - Other endpoints behind ``st_drain_ready`` are not addressed, and the
+       fanout of the ready inputs grows.
+     - Medium
+     - Every path from the ready inputs meets in SR50. The port path
+       ``st_drain_valid`` had +68 ps in SR43.
+     - Flat timing of SR50, every mode at SS and FF (route record,
+       section 18).
+   * - RV-C5-5
+     - The LQ half is not motivated and could slow the commit loop.
+     - Medium
+     - The LQ counter has the same late count, from commit, and reached
+       -58.7 ps at global route in SR47. No commit path is on SR50's worst
+       list.
+     - Route record, section 18 (SR47, SR48, SR50).
+   * - RV-C5-6
+     - Reload, flush, reset and the stop at zero are not placed against the
+       select.
+     - Medium
+     - They lie in each next value, ahead of the select, as in the RTL of
+       36ee4bd. The plan now says so.
+     - Plan text. The proof of RV-C5-1.
+   * - RV-C5-7
+     - A disabled entry freed in flight must not be counted.
+     - Medium
+     - The count takes enabled entries only, as before. The plan now says
+       so.
+     - Plan text. The bench's disable runs.
+   * - RV-C5-8
+     - Hold at FF could take back the gain.
+     - Medium
+     - Hold meets at FF in every mode.
+     - SR50: hold +4.9 ps at FF, setup +7.6 ps at SS after it.
+   * - RV-C5-9
+     - The attribute's reach into layout is unclear, and nothing shows that
+       the select is last.
+     - Medium
+     - The attribute binds synthesis alone. The layout's repair may still
+       size and buffer these nets. No netlist query was made; the timing
+       of the paths shows the effect.
+     - Flat timing of SR50. Sign-off's electrical item in the release run.
+   * - RV-C5-10
+     - A path from a late input to an output such as ``disp_ready`` would
+       not fit the cycle.
+     - Low
+     - The room for a group is formed from registers alone, as the plan
+       already says. No separate report was made.
+     - None beyond the flat timing of SR50.
+   * - RV-C5-11
+     - The wording gives no figures, ranges or port names.
+     - Low
+     - Fixed: the plan gives the 418 ps, the ranges 0 to 8 and 0 to 2, and
+       ``st_drain_ready``.
+     - Plan text.
+   * - RV-C5-12
+     - After the freeze a change goes in as an ECO patch.
+     - Low
+     - The change is made at a re-freeze of the RTL, not as an ECO, and is
+       listed in the freeze record with its cause. The outline stays that
+       of the frozen netlist (62.1% of the same core).
+     - Freeze record, section 5. ``make check-floorplan`` on SR50.
+
 Findings during design
 ======================
 

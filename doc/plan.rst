@@ -145,12 +145,14 @@ reload, so the counter can fall short of the true number. It stops at zero
 rather than wrapping, so a short counter never gives room. With fewer than
 eight enabled entries in either queue no group is accepted.
 
-The number of entries freed in a cycle arrives late, from commit in the LQ
-and from the drain ports' ready inputs in the SQ. Each counter therefore
-forms its next value for every number that one cycle can free, and the
-freed count only selects among them. These next values are kept as nets of
-their own through synthesis, so that the select remains the last logic
-before the counter.
+The number of enabled entries freed in a cycle arrives late: from commit
+in the LQ (0 to 8) and from the drain ports' ``st_drain_ready`` in the SQ
+(0 to 2), whose budget leaves 418 ps of the 833 ps cycle. Each counter
+therefore forms its next value for every such number, with the reload,
+the subtraction of the accepted group and the stop at zero already
+applied, and the freed count only selects among them. The next values
+carry the ``keep`` attribute, so that synthesis keeps them as nets and the
+select stays the last logic before the counter.
 
 The disable bits are read by allocation alone. A change to a disable bit
 affects later allocations and never an entry in flight, and it holds
@@ -335,17 +337,17 @@ counting as committed from the cycle in which the SQ sees its commit. It
 checks their data against its parity in the next cycle and loads them into
 the ports as a pair, so port 0 holds the older store. A store committed in
 cycle ``c`` on ``cmt_valid`` is therefore offered on a port in cycle
-``c + 2`` at the earliest. A new pair is loaded only once both ports are
-free. The address and mask of the next pair are read before the ready
-inputs are known and kept as nets of their own through synthesis, so that
-``st_drain_ready`` only decides whether the port registers load them. A port whose store is taken drops its valid, and the other keeps its
-store until taken. While both ports are valid, port 1 transfers only in a
-cycle in which port 0 also transfers, so two stores to one address reach the
-cache in order, and the cache must not take port 1's store alone. A read
-that cannot be loaded because the ports still hold a store is dropped, the
-read issued behind it is cancelled, and the drain position returns to the
-dropped pair, which is read again two cycles later. No read is issued in a
-cycle after one in which a port held its store.
+``c + 2`` at the earliest. A new pair is loaded only once both ports are free.
+The address and mask of the checked pair carry the ``keep`` attribute, so that
+``st_drain_ready`` only decides whether the port registers load them. A port
+whose store is taken drops its valid, and the other keeps its store until
+taken. While both ports are valid, port 1 transfers only in a cycle in which
+port 0 also transfers, so two stores to one address reach the cache in
+order, and the cache must not take port 1's store alone. A read that cannot
+be loaded because the ports still hold a store is dropped, the read issued
+behind it is cancelled, and the drain position returns to the dropped pair,
+which is read again two cycles later. No read is issued in a cycle after one
+in which a port held its store.
 
 The drain position steps from the last SQ entry to entry 0, so the padding
 of the index space to a whole number of blocks costs the drain no cycle. The

@@ -144,3 +144,30 @@ Core area                 29,830.0 um2 (62.5% starting utilization)
 The floorplan check holds the die of the placed top to this outline, as
 derived again from the synthesized netlists, so any later change of the
 RTL that moves the area moves the outline with it.
+
+5. Re-freeze for the late selects
+---------------------------------
+
+Flat timing of SR39 missed by 0.05 ps in the half window at SS on the SQ
+free counter and a drain address register, through 12 and 13 gates behind
+``st_drain_ready``, because synthesis had folded the RTL's late selects
+into the logic before them (route record of the top, section 18). The RTL
+is frozen again at commit b03f1f4 with the change below, reviewed as C-5
+(design review, Review of C-5).
+
+=======  ====================================================  ==============================================
+Commit   Change                                                Cause
+=======  ====================================================  ==============================================
+b03f1f4  The free counters' next values in both queues and     Flat timing of SR39, -0.05 ps at
+         the drain's next address and mask carry the           ``u_store_queue.free_q[4]`` and
+         ``keep`` attribute                                    ``st_drain_addr[17]``; the LQ counter at
+                                                               -58.7 ps at global route in SR47
+=======  ====================================================  ==============================================
+
+No logic changed: the synthesized netlist of b03f1f4 was proved equal to
+the RTL of 36ee4bd in both modes of the equivalence job. Synthesis now
+gives 96,920 cells in the top, and the cells and macros measure 18,517.7
+um2 (``make check-outline``): 13,927.6 um2 of cells and 2,783.4 um2 of
+macros in the top and 1,806.6 um2 in the partition. That is 62.1% of the
+same core, so the outline of section 4 stands, and the floorplan check
+passes on SR50.

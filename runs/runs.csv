@@ -103,3 +103,12 @@ SR42,shehnai_rob,2026-12-23 13:14,36ee4bd (ECO repair price 60; six threads),eco
 SR38,shehnai_rob,2026-12-23 12:50,36ee4bd (as SR37 with routability-driven placement; five threads),cts,-14.3,-196.1,,not routed,not routed,,,,,shehnai_rob_route.rst
 UR34,rob_upper,2026-12-23 17:57,36ee4bd (layout of UR33; a sixth M5 strap pair added at 25.8 um),eco,8.0,0.0,9.6,0,652,1352.7,11428,60.9,16.5,rob_upper_route.rst
 UR35,rob_upper,2026-12-23 18:10,36ee4bd (flow 448ee33; fifth M5 strap pair moved from 21.9 to 24.6 um),eco,9.7,0.0,11.6,0,0,1325.9,11110,59.8,13.0,rob_upper_route.rst
+SR43,shehnai_rob,2026-12-23 17:49,b03f1f4 in part (SQ next values kept; partition UR33),eco (every mode),-4.1,-8.1,8.2,0,0,17064.2,120486,76.3,15.0,shehnai_rob_route.rst
+SR44,shehnai_rob,2026-12-23 17:55,as SR43 (a free site each side of AO332 and OA332 cells),eco (every mode),-17.8,-352.3,0.8,0,0,16992.1,119887,76.0,13.9,shehnai_rob_route.rst
+SR45,shehnai_rob,2026-12-23 18:17,as SR43 (global route repair at area price 20),eco (every mode),-3.3,-3.6,1.5,0,0,17337.7,123143,77.5,21.2,shehnai_rob_route.rst
+SR46,shehnai_rob,2026-12-23 18:21,as SR45 (core 1.728 um narrower),global route (stopped),-51.9,-6492.5,5.0,not routed,not routed,17156.9,121331,77.2,19.0,shehnai_rob_route.rst
+SR47,shehnai_rob,2026-12-23 18:36,as SR43 (error injection hit and slot words kept),global route (stopped),-58.7,,,not routed,not routed,,,,,shehnai_rob_route.rst
+SR48,shehnai_rob,2026-12-23 18:45,b03f1f4 (SQ and LQ next values kept; partition UR33),global route (stopped),-65.2,-27951.0,,not routed,not routed,17168.3,121915,76.8,11.5,shehnai_rob_route.rst
+SR49,shehnai_rob,2026-12-23 18:45,as SR47 and SR48 together (core 1.728 um narrower),place,8.2,0.0,,not routed,not routed,,,,,shehnai_rob_route.rst
+SR50,shehnai_rob,2026-12-23 18:50,b03f1f4 (SQ and LQ next values kept; partition UR35),eco (every mode),7.6,0.0,4.9,0,0,17001.9,119227,76.0,12.9,shehnai_rob_route.rst
+SR51,shehnai_rob,2026-12-23 18:57,36ee4bd (SR39's netlist; partition UR35),eco (every mode),-5.1,-13.0,4.2,0,0,17300.4,125514,77.4,14.7,shehnai_rob_route.rst

@@ -711,15 +711,121 @@ the macros on M6, the only horizontal layer over them, and at the
 payload row's channel, where 8-input OA332 and AO332 cells crowd the
 pins. The ECO clears them in about two minutes.
 
-18. Not checked
+18. The late selects kept through synthesis (SR43 to SR51)
+----------------------------------------------------------
+
+Flat timing of SR39 read -0.05 ps in the half window at SS on
+``u_store_queue.free_q[4]`` and ``st_drain_addr[17]``. Both paths start at
+``st_drain_ready``, whose budget leaves 418 ps of the cycle. The wire on
+them is short (the input buffer drives 7 fF), and the delay is in the
+gates: 14 behind the input buffer to the counter and 12 to the address
+register, where the RTL selects the counter's next value and loads the
+port registers with one gate each behind the ready inputs. Synthesis saw
+slack on these paths and folded the select into the adders and into the
+32-entry read of the address and mask, and the layout's repair rebuilt the
+same cones further (cells named ``remap``). Both endpoints' clocks also
+arrive 43 ps before the registers' mean, which the budget counts from.
+
+.. code-block:: text
+
+   415.0  761.8 v input external delay
+    14.1  775.9 v st_drain_ready[0] (in)
+    29.0  804.9 v input17264/Y (BUFx6f_ASAP7_75t_SL)
+   ...    (12 gates: OR2, AND2, 3 inverters, OAI22, OA21, AO221, 2 MAJ, AO21, XNOR2)
+    11.8 1088.7 ^ remap22135/Y (OAI21x1_ASAP7_75t_SL)
+          1088.7   data arrival time
+          1088.7   data required time
+             0.0   slack (VIOLATED)
+
+The fix is in the RTL (commit b03f1f4): the free counters' next values in
+both queues and the drain's next address and mask are declared with the
+``keep`` attribute, so they stay nets and the late count or ready input
+meets them in the last select. The change was reviewed as C-5 (design
+review, Review of C-5) and is a re-freeze (freeze record, section 5).
+The synthesized netlist of the new RTL was proved equal to the frozen RTL
+of 36ee4bd in both modes of the equivalence job.
+
+Every build below was made by make on eight threads. Each changes one thing
+against the build named in its row. SR44 to SR49 tried to close the paths
+that a new synthesis brought up once the SQ paths had left the worst list.
+
+=====  =======================================  ===============  =============  ===========  =============
+Run    Change                                   Placement (ps)   Route (ps)     Markers      ECO (ps)
+                                                                                before ECO
+=====  =======================================  ===============  =============  ===========  =============
+SR43   SQ next values kept (from SR39)          +10.5            -4.7           0            -4.1 full,
+                                                                                             +5.4 half
+SR44   SR43 with a free site each side of the   +9.6             -16.9          0            -17.8
+       8-input AO332 and OA332 cells
+SR45   SR43 with the global route's repair at   +10.5            -18.8          0            -3.3 full,
+       the ECO's area price                                                                  -0.3 half
+SR46   SR45 in the 1.728 um narrower core that  +11.9            -51.9 at       not routed   not run
+       SR43's netlist gives                                      global route
+SR47   SR43 with the error injection's hit and  -21.8            -58.7 at       not routed   not run
+       slot words kept in dispatch                               global route
+SR48   SQ and LQ next values kept               +11.2            -65.2 at       not routed   not run
+                                                                 global route
+SR49   SR47 and SR48 together, narrower core    +8.2             not routed     not routed   not run
+SR50   SR48 on the partition UR35               +10.9            +7.6           0            +7.6, ECO
+                                                                                             left it
+SR51   frozen RTL (SR39's netlist) on UR35      +9.2             -6.9           0            -5.1
+=====  =======================================  ===============  =============  ===========  =============
+
+SR43 took the SQ paths out of the worst list (``st_drain_valid`` is the
+nearest port path, at +68 ps), and its synthesis gave 95,961 cells against
+99,937. The worst path then ran from the control register
+``u_ctl_regs.inject_armed`` through the error injection's hit and slot
+select into the partition's ``pl_wr_data`` pins (12 gates), which the
+ECO's sizing could not close. The global route's repair at a higher area
+price (SR45) and a kept injection hit (SR47) each made the top worse, and
+the injection change brought the LQ free counter to -58.7 ps: the LQ
+counter has the same late count, from commit, so SR48 keeps its next
+values too. SR48 and SR50 differ only in the partition below the top, and
+missed by 65 ps at global route against +7.6 ps after routing, so the
+top's closure still varies by tens of ps between draws of synthesis and
+placement. SR50 is the build kept. Its synthesized netlist gives the same
+outline as the frozen one (62.1% of the 29,830 um2 core), the floorplan
+check passes, and the release build reproduced it.
+
+Flat timing of SR50 (``make check-flat-timing``) reads +7.6 ps of setup at
+SS in the full and half windows, +335 ps in scan shift, and +4.9 ps of
+hold at FF, with no boundary path open. The ECO found every mode above its
++5 ps aim and changed nothing.
+
+19. Router markers before the ECO
+---------------------------------
+
+SR39 left 324 markers after detailed routing. They lay in two places: 97
+over the first store-data macro of store pipe 0 (x = 128 to 140 um, y = 20
+to 36 um), 71 of them on M6, where the load queue's logic and the macros'
+read data cross the macros, and 93 in the payload row's channel (x = 68 to
+76 um, y = 130 to 140 um), 48 of them on M2, beside a row of 8-input OA332
+and AO332 cells (62 and 27 of them in that window). The global route gave
+5% of the die more demand than detailed routing can fill, up to 141% near
+(177.8, 19.4) um between the store-data trios.
+
+Three attempts were made at the cause. Routability-driven placement (SR38)
+and a third of M6 taken off over the store-data macros (SR40) are in
+section 17. SR44 kept a free site on each side of every AO332 and OA332
+cell in placement: no such cell abutted another (6,933 of 10,825 did in
+SR43), the route left no marker, and setup fell by 12 ps against SR43. The
+markers were also gone in SR43, SR45, SR50 and SR51, which have no padding,
+so the padding was not kept. The first two of these differ from SR39 in
+synthesis alone, and SR51 in the partition below the top alone. SR50's
+global route gives no area over the detailed router's fill (no such
+warning), the first detailed pass starts at 20,328 violations against
+23,288, and the router ends with none.
+
+20. Not checked
 ---------------
 
 The figures of this record are the flow's own, on the kit's extraction
 rules, with the register files' typical-only timing, so paths through them
 are estimates. The flow timed the top with the partition's Liberty views.
-Flat timing of SR39 with UR33 is given in section 17, and sign-off's run on
-SR39 is shehnai_rob_7 (sign-off record of the top, section 7), in which
-DRC, LVS, routing and slack pass. The router's and the ECO's results depend
+Flat timing of SR39 with UR33 is given in section 17 and that of SR50 with
+UR35 in section 18. Sign-off's run on SR39 is shehnai_rob_7 (sign-off
+record of the top, section 7), and the release run of SR50 is named in the
+README. The router's and the ECO's results depend
 on the thread count (SR41 and SR42 on six threads), so the figures hold for
 eight threads alone. Placement and the tree gave identical results at three
 and six threads (SR20 and SR21).
@@ -733,7 +839,7 @@ check passes on SR39. The pending list has no row for it, and
 ``scripts/check_clamps.py`` checks the clamps, not these buffers.
 
 The ECO's route ends at a bound of wall time, so on a slower or busier
-machine it can stop at a different count of markers. On SR39, as on SR36,
-the router still leaves 324 markers before the ECO, by the store-data
-macros and the payload row, rather than the few that the floorplan should
-leave. The attempts of section 17 did not reduce them.
+machine it can stop at a different count of markers. SR50 left no marker
+for it, so its ECO routed nothing. Whether the store-data crossing and the
+payload channel stay clear in later draws is not known: SR39 and SR36 left
+324 markers there, and nothing in SR50's floorplan changed at those places.

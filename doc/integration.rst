@@ -32,41 +32,49 @@ Hand-off views
 ==============
 
 The views are written by make from a clean checkout. ``make flow-routed``
-takes both levels through routing and finish, which writes each level's
-final DEF, its netlists and its merged GDS. ``make handoff`` then writes the
-partition's views from its routed database, ``make
-flow-shehnai_rob-handoff`` the top's, and ``make flow-handoff`` runs both.
-Each Liberty view is written in a session of its own corner from constraints
-without the driving cell. The files that these targets write are listed
-below, relative to ``build/flow``.
+takes both levels through routing and finish, and ``make handoff-all``
+writes one folder for each level, ``build/handoff/rob_upper`` and
+``build/handoff/shehnai_rob``, from the routed databases. Each Liberty file
+is written in a session of its own corner and mode, from constraints
+without the driving cell, and carries the register files' derate: late at
+SS and TT (factor 1.047619) and early at FF (0.947368). Each folder holds a
+generated ``MANIFEST.txt`` that lists every file with its corner or mode
+and the commit and build that made it. The files of a level are listed
+below, with ``L`` for the level's name.
 
-=======================  ============================================  ==============================================
-View                     ``rob_upper``                                 ``shehnai_rob``
-=======================  ============================================  ==============================================
-GDS                      ``rob_upper/finish/rob_upper.gds``            ``shehnai_rob/handoff/shehnai_rob.gds``
-LEF                      ``rob_upper/handoff/rob_upper.lef``           ``shehnai_rob/handoff/shehnai_rob.lef``
-Liberty, SS              ``rob_upper/handoff/rob_upper_slow.lib``      ``shehnai_rob/handoff/shehnai_rob_slow.lib``
-Liberty, TT              ``rob_upper/handoff/rob_upper_typical.lib``   ``shehnai_rob/handoff/shehnai_rob_typical.lib``
-Liberty, FF              ``rob_upper/handoff/rob_upper_fast.lib``      ``shehnai_rob/handoff/shehnai_rob_fast.lib``
-Netlist                  ``rob_upper/finish/rob_upper.v``              ``shehnai_rob/handoff/shehnai_rob.v``
-Netlist with supplies    ``rob_upper/finish/rob_upper_power.v``        ``shehnai_rob/finish/shehnai_rob_power.v``
-SPEF                     ``rob_upper/handoff/rob_upper.spef``          ``shehnai_rob/handoff/shehnai_rob.spef``
-SDC, full window         ``rob_upper/handoff/sdc/`` (sources)          ``shehnai_rob/handoff/shehnai_rob_full_window.sdc``
-SDC, half window         none (the partition is off)                   ``shehnai_rob/handoff/shehnai_rob_half_window.sdc``
-SDC, scan shift          ``rob_upper/handoff/sdc/`` (sources)          ``shehnai_rob/handoff/shehnai_rob_scan_shift.sdc``
-UPF                      none                                          ``shehnai_rob/handoff/shehnai_rob.upf``
-Manifest                 none                                          none
-=======================  ============================================  ==============================================
+=======================  =========================================================
+View                     File in ``build/handoff/L``
+=======================  =========================================================
+GDS                      ``L.gds``, with the partition's layout inside the top's
+LEF abstract             ``L.lef``
+Liberty                  ``L_MODE_slow.lib``, ``L_MODE_typical.lib``,
+                         ``L_MODE_fast.lib`` for each mode
+Netlist                  ``L.v``, and ``L_power.v`` with supply pins
+SPEF                     ``L.spef``
+SDC                      ``L_MODE.sdc`` for each mode
+UPF                      ``L.upf``
+Manifest                 ``MANIFEST.txt``
+=======================  =========================================================
 
-The top's SDC of each mode is written flat by the layout tool on the built
-clock tree. The partition's folder holds copies of its committed
-constraint files without the driving cell, which source one another, not
-flat files. One SPEF is written for each level, from the kit's single set
-of extraction rules, and serves every corner. The partition's GDS and
-netlists stay in its finish folder, and the top's GDS already contains the
-partition's layout. The register files have no layout in the kit and stay
-as empty cells in both GDS files. The UPF is the committed
-``upf/shehnai_rob.upf``, copied.
+The top has three modes (``full_window``, ``half_window``, ``scan_shift``),
+whose timing differs, so each has its own Liberty files. The partition has
+two (``full_window``, ``scan_shift``); their Liberty files differ in 16
+lines and either one serves, and both are written. The kit has one set of
+extraction rules with no corners, so one SPEF serves SS, TT and FF. The
+technology LEF has no overlap layer, so the top's LEF gives its L by
+obstructions cut to the die, with the notch from (134.784, 82.080) to
+(262.656, 159.840) um left free, and a comment that says so. The register
+files have no layout in the kit and stay as empty cells in both GDS files.
+
+``make check-handoff`` reads the views back as the chip will. It checks that
+each level's LEF, Liberty files and netlists name the same pins, then loads
+the Liberty at SS and FF under the level's SDC of each mode and compares each
+port group's worst slack with the level's own timing of its netlist and
+SPEF, within 5 ps (setup and late clock to output at SS, hold and early
+clock to output at FF). Its figures and the views' limits are in the
+hand-off record (``runs/handoff.rst``). A Liberty model carries no path
+exception, so the chip must take the bounds of ``core_rst_n``,
+``ctl_rst_n``, ``pwr_sw_req`` and ``pwr_sw_ack`` from the top's SDC.
 
 Outline, pins and layers
 ========================
@@ -377,28 +385,28 @@ The placed cells of both levels are counted by kind from the final DEF of
 each level by ``make report-cells`` (``scripts/cell_kinds.py``). Cells that
 the layout tool adds are told apart by the names it gives them, and the
 script fails on an added cell under a name it does not know. The counts of
-UR33 and SR39 are listed below. The top's column excludes the partition's
+UR35 and SR50 are listed below. The top's column excludes the partition's
 cells, which are the partition's column.
 
 ===============================  =========  ===========
 Kind                             rob_upper  shehnai_rob
 ===============================  =========  ===========
-Logic from synthesis                 6,840       80,650
-Logic remapped by timing repair        323        2,488
+Logic from synthesis                 6,881       77,843
+Logic remapped by timing repair        279        2,091
 Flops                                  800       16,384
 Clock gates                              0          235
-Clock tree buffers                      68        1,518
-Hold buffers                           973        6,285
-Port buffers                         1,026        1,948
-Repair buffers and inverters           718       16,236
+Clock tree buffers                      66        1,389
+Hold buffers                           947        5,300
+Port buffers                         1,026        1,947
+Repair buffers and inverters           743       13,118
 Tie cells                              368          920
-Standard cells without taps         11,116      126,664
+Standard cells without taps         11,110      119,227
 Taps and end caps                    1,529        4,959
 Register files and partition             8           17
-Fill (left out of the totals)       32,728      184,364
+Fill (left out of the totals)       32,895      199,149
 ===============================  =========  ===========
 
-Both levels together place 137,780 standard cells without taps. The top's
+Both levels together place 130,337 standard cells without taps. The top's
 logic includes the 406 clamps, and its flops the six synchronizer flops
 outside scan.
 
@@ -413,23 +421,25 @@ listed with its figure in ``signoff/pending`` or the README.
   partition. The drop rows count the register files at the kit Liberty's
   power, and the project's estimate at the specification's power stands in
   for them (section Static drop).
-- Flat timing of SR39 with UR33 reads -0.05 ps (TNS -0.1 ps) in the half
-  window at SS, on two endpoints fed from ``st_drain_ready``. Sign-off's
-  slack check passes in every mode with +0.6 ps of setup. The setup margin
-  at the top is small, so the cache must keep ``st_drain_ready`` within its
-  415 ps budget.
+- The top's setup margin is small (+7.6 ps at SS in the flow and in flat
+  timing of SR50), so the cache must keep ``st_drain_ready`` and the other
+  pipe inputs within their 415 ps budget. Draws of synthesis and placement
+  near this build missed by up to 65 ps at global route (route record of
+  the top, section 18), so any change to the RTL or the floorplan needs a
+  new closure.
 - The layout tool counts the two reset synchronizers' first stages as
   untimed, since the reset pins have no input delay. The constraints bound
   those paths and sign-off times them.
-- The top's LEF draws the block as its full bounding box. Its obstructions
-  cover the notch on every layer, so the physical register file cannot be
-  placed in the notch from this view as written. The view has not been
-  corrected.
+- The top's routed layout has no VDD_SW pin: the VDD_SW straps reach the
+  bumps on M9, but the DEF and GDS carry pins and labels for VDD and VSS
+  alone. The hand-off sessions add the port to the Liberty and netlists, so
+  that they match the LEF's supply pins, and the GDS is copied unchanged.
+  Chip-level LVS needs a VDD_SW label on the top's M9 straps.
 - The register files are modelled with the kit's typical-only timing and
   have no layout, so every path through them and their share of the drop
   are estimates, and the chip's GDS must supply their layout.
 - The SPEF of each level comes from the kit's one set of extraction rules
   and serves every corner.
-- The router leaves 324 markers on the top before its ECO (SR39), which the
-  ECO clears. A rebuild with other thread counts can end differently, so
-  the build keeps eight threads.
+- The router's result depends on the thread count, so the build keeps
+  eight threads. SR50 left no marker before its ECO, where SR39 left 324 by
+  the store-data macros and the payload row's channel.

@@ -909,21 +909,21 @@ The planned size is therefore corrected from about 85,000 placed cells to
 final build stays below it at both levels (99,920 and 7,946 cells by
 sign-off's count, runs shehnai_rob_7 and rob_upper_11). The placed count is
 not planned, because layout adds about 30% to the synthesized cells. The
-final layouts SR39 and UR33 place the cells below, counted by kind by
+final layouts SR50 and UR35 place the cells below, counted by kind by
 ``make report-cells``.
 
 ==========================================  ===========  ===========  ===========
 Kind                                        Top          rob_upper    Both
 ==========================================  ===========  ===========  ===========
-Logic, flops and clock gates of synthesis   97,269       7,640        104,909
-Buffers and remapped logic of layout        28,475       3,108        31,583
+Logic, flops and clock gates of synthesis   94,462       7,681        102,143
+Buffers and remapped logic of layout        23,845       3,061        26,906
 Tie cells                                   920          368          1,288
-Placed, without taps and fill               126,664      11,116       137,780
+Placed, without taps and fill               119,227      11,110       130,337
 ==========================================  ===========  ===========  ===========
 
-The layout's share is mostly repair buffers and inverters (16,954 at both
-levels), hold buffers (7,258), port buffers (2,974), logic remapped by
-timing repair (2,811) and the clock trees (1,586).
+The layout's share is mostly repair buffers and inverters (13,861 at both
+levels), hold buffers (6,247), port buffers (2,973), logic remapped by
+timing repair (2,370) and the clock trees (1,455).
 
 Depth for eight a cycle
 -----------------------

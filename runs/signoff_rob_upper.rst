@@ -415,3 +415,19 @@ files (the two ``tool:`` rows, tried again here), lines and branches 100%,
 mutants 96.7% and 90% with survivors 25, 106 and 108. Its lines are in
 ``runs/signoff/rob_upper_11.txt``, and it is the run that the top's run
 reads.
+
+12. Run rob_upper_12
+--------------------
+
+The twelfth full run is the partition's part of the release run, ``make
+signoff`` from a clean checkout of 9d8d5e4 with an empty build folder, on
+the layout UR35 (the fifth M5 strap pair moved to 24.6 um, route record of
+the partition, section 13). It ends SIGNOFF OPEN on the drop alone, with 26
+checks passed: setup +32.5 ps at SS, hold +11.4 ps at FF, lines and
+branches 100%, mutants 96.7% and 90% with survivors 25, 106 and 108 as
+before. The drop reads 0.72% on VDD_SW and 0.75% on VSS by the command's
+count of the register files (the two ``tool:`` rows), and its worst point
+has moved from the port buffers by the east edge to the register file
+``g_macro[3]`` at the west edge. The run wrote its figures to
+``runs/signoff.csv``. Its lines are in ``runs/signoff/rob_upper_12.txt``,
+and it is the run that the top's run of the same release reads.

@@ -94,7 +94,7 @@ edges and on the notch's north-facing edge use M5 and M7. Each pin is
 slot pitch is 0.096 um on M4 and M5 and 0.128 um on M6 and M7. Each
 interface's pins are spread evenly over its range in name order, so the
 bits of a bus stay side by side. Pins on the notch's edges stand 0.1 um
-inside the die. The pins of the routed top (SR39) are listed below by edge,
+inside the die. The pins of the routed top (SR50, the same as SR39) are listed below by edge,
 as read from its final DEF. Positions are pin centres in die coordinates.
 
 ===============  ======================  ============================  =====  ===============  ===================  ============
@@ -146,49 +146,50 @@ The port budgets count from the mean clock arrival at the block's
 registers, so an abutting register of the chip is assumed to be clocked at
 that arrival. The chip's tree must therefore reach its port registers with
 the block's insertion delay. The block's own trees, as the flow's skew stage
-measured them on SR39 and UR33, are listed below (SS and FF, from each
+measured them on SR50 and UR35, are listed below (SS and FF, from each
 clock pin to the registers).
 
 =========================  ======  ===========  ===========  ==========  ======
 Clock                      Corner  Registers    Mean (ps)    Range (ps)  Skew
 =========================  ======  ===========  ===========  ==========  ======
-``core_clk``, top          SS      16,215       323.7        313.4 to    22.4
-                                                             335.8
-``core_clk``, top          FF      16,215       191.6        181.6 to    17.6
-                                                             199.2
-``ctl_clk``, top           SS      169          136.2        135.2 to    2.5
-                                                             137.6
-``ctl_clk``, top           FF      169          81.5         80.4 to     2.1
-                                                             82.5
-``clk``, ``rob_upper``     SS      800          133.7        129.6 to    15.2
-                                                             144.8
-``clk``, ``rob_upper``     FF      800          76.9         73.4 to     10.1
-                                                             83.5
+``core_clk``, top          SS      16,215       322.5        313.4 to    22.3
+                                                             335.7
+``core_clk``, top          FF      16,215       189.2        181.2 to    17.6
+                                                             198.8
+``ctl_clk``, top           SS      169          118.9        117.7 to    2.2
+                                                             119.9
+``ctl_clk``, top           FF      169          73.2         72.0 to     2.3
+                                                             74.3
+``clk``, ``rob_upper``     SS      800          132.9        127.8 to    11.6
+                                                             139.4
+``clk``, ``rob_upper``     FF      800          76.6         73.7 to     7.0
+                                                             80.7
 =========================  ======  ===========  ===========  ==========  ======
 
-The top reaches the partition's clock pin at 185.8 ps at SS, which puts the
-partition's registers 4.2 ps before the top's mean. The register files'
-clock pins lie within 10.0 ps of the mean at SS.
+The top reaches the partition's clock pin at 197.3 ps at SS, which puts the
+partition's registers 7.7 ps after the top's mean. The register files'
+clock pins lie within 9.1 ps of the mean at SS.
 
 The hand-off Liberty models carry the trees as minimum and maximum clock
 tree paths on each clock pin. Their values for a rising edge at an input
-transition of 20 ps are listed below, with the minimum period that each
-model gives. The skew stage times the pins with the constraints' driving
+transition of 20 ps are listed below, from the full window's files of the
+release build, with the minimum period that each model gives (``ctl_clk``
+runs at 1,666.7 ps). The skew stage times the pins with the constraints' driving
 cell and the models are written without it, which may account for the
 difference from the table above. It was not traced.
 
 =========================  ======  ===============  ===============  ================
 Clock pin                  Corner  Min path (ps)    Max path (ps)    Minimum period
 =========================  ======  ===============  ===============  ================
-``core_clk``, top          SS      282.5            337.6            830.9 ps
-``core_clk``, top          TT      210.6            250.1            665.5 ps
-``core_clk``, top          FF      168.6            200.8            588.7 ps
-``ctl_clk``, top           SS      124.8            132.3            856.0 ps
-``ctl_clk``, top           TT      94.9             100.5            580.1 ps
-``ctl_clk``, top           FF      77.1             81.8             424.9 ps
-``clk``, ``rob_upper``     SS      107.4            132.0            683.5 ps
-``clk``, ``rob_upper``     TT      79.4             98.6             542.6 ps
-``clk``, ``rob_upper``     FF      62.7             79.7             443.7 ps
+``core_clk``, top          SS      290.9            333.4            831.3 ps
+``core_clk``, top          TT      214.3            247.6            667.0 ps
+``core_clk``, top          FF      170.3            199.6            567.6 ps
+``ctl_clk``, top           SS      109.5            117.3            841.3 ps
+``ctl_clk``, top           TT      84.3             90.3             578.8 ps
+``ctl_clk``, top           FF      69.5             74.6             432.6 ps
+``clk``, ``rob_upper``     SS      106.3            127.2            668.5 ps
+``clk``, ``rob_upper``     TT      78.3             94.5             532.3 ps
+``clk``, ``rob_upper``     FF      61.7             77.5             436.1 ps
 =========================  ======  ===============  ===============  ================
 
 The partition's clock is ``core_clk`` through a clock gate in
@@ -278,7 +279,7 @@ rail's M9 straps. VSS bumps stand halfway between the VDD sites, and VDD_SW
 takes the VDD sites over the partition. The flow places them
 (``flow/pdn.tcl``) and writes their map, and ``scripts/bump_sources.py``
 turns the map into the feed points of sign-off's drop analysis
-(``signoff/shehnai_rob.bumps.toml``). The bump centres of SR39 are listed
+(``signoff/shehnai_rob.bumps.toml``). The bump centres of SR50 are listed
 below in die coordinates.
 
 =======  =====  ==============================================================
@@ -336,7 +337,7 @@ Scan and test
 The block has 40 scan chains, with their ``scan_in`` and ``scan_out`` ports
 on the west edge, stitched by location within one clock and one supply.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains of the final
-build (UR33 and SR39, from the scan stage) are listed below.
+build (UR35 and SR50, from the scan stage) are listed below.
 
 =========  ===========  ==========  ===================  =================================
 Chains     Clock        Supply      Flops a chain        Logic

@@ -813,8 +813,10 @@ columns stand at x = 9 um for VDD and VDD_SW and x = 34 um for VSS, where
 the pads clear the notch and a VDD column stands 24 um from the east edge. The top's M6 and M8 straps are offset by the partition's height
 above the core's origin, so that they run on the partition's own lines.
 The partition has its own grid up to M7 with pins there, joined by the top's
-VDD_SW straps on M8 and M9. Its M5 straps stop at the fifth pair, at x =
-21.9 um, since a sixth would stand 0.35 um from its pins. Its M7 straps stand 4.752 um apart, half the
+VDD_SW straps on M8 and M9. It has five pairs of M5 straps, the fifth at
+x = 24.6 um, so that the port buffers by its east edge reach a strap within
+3 um. A sixth pair by the pins broke routing there. Its M7 straps stand
+4.752 um apart, half the
 step of its two macro columns, so that a pair lies over the middle of each
 register file, and M6 straps every 2.7 um over the register files join
 their own M5 straps to them. The grid over the partition and the ROB region is

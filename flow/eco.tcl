@@ -46,6 +46,49 @@ set hold_misses  [expr {[worst min] < $ECO_HOLD_MARGIN}]
 set misses       [expr {$setup_misses || $hold_misses}]
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Placement puts a buffer on every input port, but a later repair can hang a
+# gate on the port's net beside it (disp_valid in SR50), which sign-off
+# fails. Such loads are moved behind the port's buffer.
+proc port_loads {} {
+  global block
+  set loads {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} { continue }
+    set buffers {}
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    if {[llength $buffers] == 1 && [llength $others]} {
+      dict set loads [$net getName] [list [lindex $buffers 0] $others]
+    }
+  }
+  return $loads
+}
+
+proc move_port_loads {loads} {
+  dict for {name entry} $loads {
+    lassign $entry buffer others
+    set behind [[[$buffer getInst] findITerm Y] getNet]
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $behind
+      puts "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from port net $name behind [[$buffer getInst] getName]"
+    }
+  }
+}
+
+set port_loads [port_loads]
+
+# ----------------------------------------------------------------------------
 # Nets at the router's markers
 # ----------------------------------------------------------------------------
 # The router ends a call once its count falls too slowly, and can leave
@@ -82,8 +125,9 @@ proc net_pins {} {
   return $pins
 }
 
-if {$misses || [dict size $marked]} {
+if {$misses || [dict size $marked] || [dict size $port_loads]} {
   set before [net_pins]
+  move_port_loads $port_loads
 
   # --------------------------------------------------------------------------
   # Repair
@@ -98,6 +142,7 @@ if {$misses || [dict size $marked]} {
   if {$hold_misses} {
     repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
   }
+  move_port_loads [port_loads]
   if {$misses} {
     connect_supplies
     detailed_placement

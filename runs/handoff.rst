@@ -159,7 +159,21 @@ folder. A fast Liberty in place of the slow one failed the check (the
 passed at a0d577d, every planted fault caught. A missing Liberty file and a
 listed group of no port were each seen to fail by hand.
 
-5. Limits of the views
+5. Read-back of the release run
+-------------------------------
+
+The release run (``make signoff`` from a clean checkout of 9d8d5e4, layouts
+UR35 and SR50) wrote both folders again and ran the read-back. The pins of
+both levels agree as before (1,035 signal and 2 supply ports in the
+partition, 1,979 and 3 in the top), and the partition agrees within 5 ps in
+its 4 pairs of mode and corner. The top fails in scan shift at SS, where
+the model gives the ``axi_`` outputs and ``ctl_rst_n`` a worst slack of
+5,865.8 ps against 5,875.9 ps on the routed netlist, 10.1 ps apart at
+``axi_bvalid``. Every other group of the top agrees within 5 ps. SR39's
+scan shift views had agreed within the bound, and the cause was not traced.
+The miss is listed in ``signoff/pending``.
+
+6. Limits of the views
 ----------------------
 
 A Liberty model carries no path exception. Four top ports lie under one in
@@ -196,7 +210,7 @@ views. At the top, the unjudged groups agree within 3.3 ps, with single
 ports up to 27.3 ps apart (``cmt_exc_valid``, early clock to output at SS in
 shift, where the model is pessimistic).
 
-6. Not checked
+7. Not checked
 --------------
 
 The items below were not run or not compared.

@@ -538,3 +538,28 @@ rob_upper_11 is OPEN on its drop. Mutants 24 and 29 are now caught; 30 and
 94 survive, as the bench record argues in its section 3. The run's lines
 are in ``runs/signoff/shehnai_rob_7.txt``.
 
+
+8. Run shehnai_rob_8
+--------------------
+
+The eighth full run is the top's part of the release run, ``make signoff``
+from a clean checkout of 9d8d5e4 with an empty build folder, on the layout
+SR50 over the partition UR35, after the partition's run rob_upper_12. It
+ends SIGNOFF FAIL on one item, with 26 checks passed, the goals among them
+(sustained rate 8.0, die area 41,983 um2 at its bound of 41,983 um2):
+setup +15.7 ps and hold +4.2 ps over every mode and corner, lines 99.3% and
+branches 98.9%, mutants 96.7% and 95% with survivors 30 and 94 as before.
+The drop reads 5.71% on VDD and 8.34% on VSS by the command's count of the
+register files (the two ``tool:`` rows) and 1.02% on VDD_SW, which passes.
+The levels item is open because the partition's run is OPEN on its drop
+rows.
+
+The failing item is the electrical check's port buffers: the input
+``disp_valid`` reaches the gate ``_168497_`` beside its port buffer
+``rebuffer13682``. Placement left the buffer alone on the port's net, and
+the repair after the clock tree hung the gate on the port's side of it.
+The ECO of commit c11ed67 (route record of the top, section 20) moves such
+loads behind the port's buffer. Its run on SR50, ``--only
+electrical,slack,routing``, is in that section. The run wrote its figures
+to ``runs/signoff.csv``, and its lines are in
+``runs/signoff/shehnai_rob_8.txt``.

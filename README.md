@@ -18,65 +18,103 @@ file macros.
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes in
 [doc/integration.rst](doc/integration.rst) and the review table in
-[doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL is frozen again at commit 36ee4bd with `LQ_DEPTH` 51
-([runs/freeze.rst](runs/freeze.rst), section 4). Both levels are routed to
-GDS from it by make in the outline that 62% starting utilization gives, and
-neither is signed off: both sign-off runs end OPEN. The figures below come
-from the build of commit e89fe47 on eight threads (the partition's layout
-UR33 and the top's SR39), from the full sign-off runs rob_upper_11 and
-shehnai_rob_7 on them (`runs/signoff_*.rst`), and from the project's own
-checks on the same build. A clean clone of e89fe47 through `.ci/run`
-rebuilt both GDS files byte for byte. Every miss is listed in
-`signoff/pending`.
+Release 1.0 rests on the release run of commit 9d8d5e4, `make signoff` from a
+clean checkout with an empty build folder on eight threads: the partition's
+layout UR35 and the top's layout SR50, the full sign-off runs rob_upper_12
+and shehnai_rob_8 on them with `--record` (`runs/signoff_*.rst`), and every
+own check of the project. All figures below come from that run, which
+took 2 h 55 min. The RTL
+is frozen at b03f1f4 with `LQ_DEPTH` 51 ([runs/freeze.rst](runs/freeze.rst),
+section 5). Neither level is signed off: the partition's run ends OPEN on
+rows that `signoff/pending` lists, and the top's ends FAIL on one
+electrical item beside such rows. After 9d8d5e4 one commit changed the flow: the ECO of c11ed67 moves a
+gate that a repair had hung on the port net of `disp_valid` behind the
+port's buffer. The tag v1.0 includes it, so its top layout differs from the
+release run's by that one gate input (route record of the top, section
+20); every other commit after 9d8d5e4 changes records and documents alone.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows); 26 checks pass | rob_upper_11 |
-| Sign-off, top | SIGNOFF PASS | OPEN on ir (two `tool:` rows) and levels (the partition is OPEN); 27 checks pass, goals, lvs, routing, drc and the timing audit among them | shehnai_rob_7 |
-| Sustained commit rate | 8.0 a cycle | 8.0 at `LQ_DEPTH` 51 | shehnai_rob_7 (goal item) |
-| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +21.0 ps (flow +13.2 ps) | rob_upper_11 |
-| Hold at FF, `rob_upper` | slack not negative | +11.3 ps | rob_upper_11 |
-| Setup at SS, top, every mode | slack not negative, 5% OCV | +0.6 ps (flow +0.1 ps) | shehnai_rob_7 |
-| Hold at FF, top, every mode | slack not negative | +6.0 ps (flow +6.3 ps) | shehnai_rob_7 |
-| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +0.6 ps in the full window, -0.05 ps on two endpoints in the half window (listed); hold +5.0 ps | `make check-flat-timing` on SR39 |
-| Outline | L, 1.6:1, 62% starting utilization | 262.656 x 159.840 um die, 62.5% at the start | `make check-floorplan` on SR39 |
-| Router markers, antennas | none | 0 and 0 at both levels after the ECO; 324 before the top's ECO, 0 in the partition | UR33, SR39 |
-| DRC, LVS | no violation | pass at both levels | rob_upper_11, shehnai_rob_7 |
-| Cells, top | planned size 100,000 at `LQ_DEPTH` 51 (corrected from about 85,000 placed for both levels), and 1.5 times that synthesized at most | 99,920 synthesized (sign-off's count), 126,664 placed without taps, of them 97,269 synthesized logic, flops and clock gates and 28,475 buffers and remapped logic of layout | shehnai_rob_7, SR39 (`make report-cells`) |
-| Cells, `rob_upper` | planned size 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,116 placed without taps, of them 7,640 synthesized and 3,108 of layout | rob_upper_11, UR33 (`make report-cells`) |
-| SLVT share | at most 35% of cells | 15.8% top, 14.0% `rob_upper` | `make check-slvt` on SR39 |
-| Static IR drop, `rob_upper` | 0.5% at peak | 0.80% VDD_SW, 0.92% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.13% on both by `make check-ir-estimate` at the specification's power | rob_upper_11 |
-| Static IR drop, top | 1.9% of each rail at peak | VDD_SW 1.02% (pass); VDD 5.71% and VSS 8.36% by sign-off's count of the register files (`tool:` rows); VDD 1.38%, VSS 1.47% and VDD_SW 0.27% by `make check-ir-estimate` at the specification's power | shehnai_rob_7 |
-| Summed drop of both levels at 1.25 times the workload | under 3% a rail | VDD_SW 2.28% (pass); VDD 7.14% and VSS 11.60% from sign-off's counts (listed); 1.73%, 0.50% and 2.00% (VDD, VDD_SW, VSS) from the estimates | `make check-ir-sum`, `make check-ir-sum-estimate` |
-| Bench | every run passes at both levels | 16 of 16 (top) and 13 of 13 (partition) items | shehnai_rob_7, rob_upper_11 |
-| Coverage | 90% of lines and branches | 99.3% and 98.9% (top), 100% and 100% (`rob_upper`) | shehnai_rob_7, rob_upper_11 |
-| Mutants | both bars at each level | top 96.7% and 95%, `rob_upper` 96.7% and 90%; survivors listed under Open items | shehnai_rob_7, rob_upper_11 |
-| Equivalence, synthesized and routed netlists | proved at each level | proved at both levels (`make eq` on UR33 and SR39) | `make eq`, tools/README.rst |
-| Own checks | pass | `make check-gate`, `make check-selftest`, `make check-floorplan`, `make check-early`, clamps, SLVT, utilization and layout pass on SR39 | this build |
+| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows); 26 checks pass | rob_upper_12 |
+| Sign-off, top | SIGNOFF PASS | FAIL on one electrical item (no buffer between the port `disp_valid` and one gate), which the ECO of c11ed67 mends (see below); OPEN on ir (two `tool:` rows) and levels (the partition is OPEN); 26 checks pass, goals, lvs, routing, drc and slack among them | shehnai_rob_8 |
+| Sustained commit rate | 8.0 a cycle | 8.0 at `LQ_DEPTH` 51 | shehnai_rob_8 (goal item) |
+| Outline | L, 1.6:1, 62% starting utilization; die area at most 41,983 um2 | 262.656 x 159.840 um bounding box, 62.1% at the start | `make check-floorplan`, shehnai_rob_8 (goal item) |
+| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +32.5 ps (flow +9.7 ps) | rob_upper_12 |
+| Hold at FF, `rob_upper` | slack not negative | +11.4 ps | rob_upper_12 |
+| Setup at SS, top, every mode | slack not negative, 5% OCV | +15.7 ps (+8.6 ps after the ECO of c11ed67) (flow +7.6 ps, the ECO's +5 ps aim met) | shehnai_rob_8 |
+| Hold at FF, top, every mode | slack not negative | +4.2 ps (flow +4.9 ps) | shehnai_rob_8 |
+| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +7.6 ps at SS in the full and half windows and +335 ps in scan shift, hold +4.9 ps at FF, no boundary path | `make check-flat-timing` |
+| Router markers, antennas | none | 0 and 0 at both levels, before and after the ECO | UR35, SR50 |
+| DRC, LVS | no violation | pass at both levels | rob_upper_12, shehnai_rob_8 |
+| Cells, top | planned size 100,000 at `LQ_DEPTH` 51 (corrected from about 85,000 placed for both levels), and 1.5 times that synthesized at most | 96,903 synthesized (sign-off's count), 119,227 placed without taps, of them 94,462 synthesized logic, flops and clock gates and 23,845 buffers and remapped logic of layout | shehnai_rob_8, SR50 (`make report-cells`) |
+| Cells, `rob_upper` | planned size 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,110 placed without taps, of them 7,681 synthesized and 3,061 of layout | rob_upper_12, UR35 (`make report-cells`) |
+| SLVT share | at most 35% of cells | 12.9% top, 13.0% `rob_upper` | `make check-slvt` |
+| Static IR drop, `rob_upper` | 0.5% at peak | 0.72% VDD_SW, 0.75% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.12% VDD_SW and 0.13% VSS by `make check-ir-estimate` at the specification's power | rob_upper_12 |
+| Static IR drop, top | 1.9% of each rail at peak | VDD_SW 1.02% (pass); VDD 5.71% and VSS 8.34% by sign-off's count of the register files (`tool:` rows); VDD 1.38%, VSS 1.45% and VDD_SW 0.27% by `make check-ir-estimate` at the specification's power | shehnai_rob_8 |
+| Summed drop of both levels at 1.25 times the workload | under 3% a rail | VDD_SW 2.19% (pass); VDD 7.13% and VSS 11.35% from sign-off's counts (listed); 1.73%, 0.49% and 1.98% (VDD, VDD_SW, VSS) from the estimates | `make check-ir-sum`, `make check-ir-sum-estimate` |
+| Bench | every run passes at both levels | 16 of 16 (top) and 13 of 13 (partition) items | shehnai_rob_8, rob_upper_12 |
+| Coverage | 90% of lines and branches | 99.3% and 98.9% (top), 100% and 100% (`rob_upper`) | shehnai_rob_8, rob_upper_12 |
+| Mutants | both bars at each level | top 96.7% and 95%, `rob_upper` 96.7% and 90%; survivors listed under Open items | shehnai_rob_8, rob_upper_12 |
+| Equivalence, synthesized and routed netlists | proved at each level | proved at both levels in modes replace and reset (also the top's routed netlist after the ECO of c11ed67) | `make eq`, tools/README.rst |
+| Hand-off views read back | boundary timing within a few ps of the block's own | the partition within 5 ps in its 4 pairs of mode and corner; the top within 5 ps but for scan shift at SS, where the `axi_` and `ctl_` groups lie 10.1 ps apart (listed) | `make check-handoff` |
+| Own checks | pass | `make check-gate`, `make check-selftest`, `make check-floorplan`, `make check-early`, the routed-level gates, clamps, SLVT, utilization, layout, outline, flat timing, `make check-ir-estimate` and `make check-ir-sum-estimate` pass; `make check-ir-sum` fails on sign-off's counts and `make check-handoff` on the top's scan shift (both listed) | release run |
 | LSQ protocol | model-checked | no error in the four runs of `make model` (pipeline model 21.9 million states) at the drain timing of 51 | runs/lq_depth.rst |
+
+## Release 1.0
+
+Release 1.0 delivers the RTL, testbench and constraints of both levels, the
+flow that takes them to GDS, and one hand-off folder for each level, which
+`make flow-routed handoff-all` writes under `build/handoff/`: GDS, LEF
+abstract (the top's cut to its L), Liberty for each mode at SS, TT and FF
+with the register files' derate, the routed netlist with and without supply
+pins, SPEF, SDC for each mode, UPF and a manifest that names each file's
+corner, mode and build. The integration notes
+([doc/integration.rst](doc/integration.rst)) list the pins, supplies,
+bumps, clocks, resets, scan and MBIST.
+
+The checks that pass are listed in the table above. The block is not signed
+off, for these reasons, each listed in `signoff/pending`:
+
+- The static drop of both levels fails in sign-off, which counts each
+  register file at the kit Liberty's clock-pin energy (6.56 mW) plus the
+  specification's figure, and no key replaces it. These are `tool:` rows.
+  So counted the partition reads 0.72% and 0.75% against 0.5% and the top
+  5.71% on VDD and 8.34% on VSS against 1.9%. The project's estimate at the
+  specification's power stands in (`make check-ir-estimate`): the partition 0.12% and 0.13%, the top 1.38% on VDD, 1.45% on VSS and 0.27% on VDD_SW.
+  The summed drop from sign-off's figures fails for the same reason
+  (`make check-ir-sum`), and the same sum over the estimates passes.
+- The top's levels item stays open while the partition's run is OPEN on
+  these rows.
+- The top's run shehnai_rob_8 failed the electrical item `port_buffers`
+  at `disp_valid`. The ECO of c11ed67 mends it; on its layout `signoff run
+  --only electrical,slack,routing` passes all three (setup +8.6 ps, hold
+  +4.2 ps) and `make eq-shehnai_rob-routed` proves the netlist equal to the
+  RTL in both modes. No full run was made of that layout.
+- The layout tool's own check counts the two reset synchronizers' first
+  stages as untimed (two rows); sign-off times them under the constraints'
+  bounds.
 
 ## Outline
 
-At the freeze of 36ee4bd the synthesized cells and macros of both levels
-measure 18,639 um2 (`make check-outline`), and both levels are laid out in
+At the freeze of b03f1f4 the synthesized cells and macros of both levels
+measure 18,517.7 um2 (`make check-outline`), and both levels are laid out in
 exactly the outline that 62% starting utilization gives for them, which
 `make check-floorplan` holds the placed top to. The derivation is in
-[runs/freeze.rst](runs/freeze.rst), section 4.
+[runs/freeze.rst](runs/freeze.rst), sections 4 and 5.
 
 | Item | Size |
 |---|---|
 | Die (bounding box) | 262.656 x 159.840 um (1.643:1), an L |
 | Core box | 255.744 x 155.520 um |
 | Notch | east of x = 127.872 um and north of y = 77.760 um, in core coordinates |
-| Core area | 29,830 um2 (62.5% starting utilization) |
+| Core area | 29,830 um2 (62.1% starting utilization) |
 | `rob_upper` | 27.648 x 120.960 um at the west end, on the control region |
 
-Placement, scan and the clock trees bring the rows to 77.9% at routing
-(SR39). The partition's rectangle is set by its routing and its three
+Placement, scan and the clock trees bring the rows to 76.0% at routing
+(SR50). The partition's rectangle is set by its routing and its three
 VDD_SW bumps (`runs/rob_upper_route.rst`, section 12), and the control
 region sits at the south-west corner under it (`doc/plan.rst`, Floorplan).
 
@@ -85,58 +123,43 @@ region sits at the south-west corner under it (`doc/plan.rst`, Floorplan).
 Every known miss is listed in `signoff/pending` with its figure. The main
 ones are below.
 
-- The sign-off command counts each register file at the kit Liberty's
-  6.56 mW of clock-pin energy plus the specification's figure, and no key
-  replaces the Liberty figure. The drop rows of both levels are therefore
-  `tool:` rows, and the project's estimate at the specification's power
-  (`make check-ir-estimate`) stands in for them. The levels check of the
-  top stays open while the partition's run is OPEN on these rows. So
-  counted, the partition reads 0.80% and 0.92% against 0.5% (rob_upper_11),
-  its worst point now a port buffer by its east edge, where its M5 straps
-  stop at the fifth pair; the estimate reads 0.13% on both rails. The rows
-  were tried again in rob_upper_11 and shehnai_rob_7 and read as before.
-- The summed drop of both levels (`make check-ir-sum`) fails on sign-off's
-  figures, which count the register files as in the `tool:` rows. The same
-  sum over the estimates at the specification's power is `make
-  check-ir-sum-estimate`, which passes with 2.00% on VSS at most.
-- The router leaves 324 markers on the top before its ECO (SR39, as
-  SR36), by the first store-data trio, where the macros' read data and
-  load queue logic cross them on M6, and by the payload row, none at the
-  partition. The ECO clears them in about two minutes. Routability-driven
-  placement changed nothing, and a cut of M6 capacity over the store-data
-  macros overflowed the global route (runs/shehnai_rob_route.rst,
-  section 17). Few enough for routing alone has not been reached.
-- The top's ECO aims at +5 ps of setup and ends at +0.1 ps on SR39; flat
-  timing reads -0.05 ps on two endpoints in the half window (the SQ free
-  counter and a drain address register, both from `st_drain_ready`),
-  listed as pending after three attempts, while sign-off's slack item
-  passes in every mode.
-- The layout tool's own check counts the two reset synchronizers' first
-  stages as untimed, since the reset pins enter them as data and have no
-  input delay; the constraints bound those paths, and sign-off times them
-  (listed as pending). A zero input delay on the pins made synthesis and
-  placement time the pins' masks across the die and cost 22 ps of setup
-  (SR37), so it was taken out.
-- Of the top's mutant survivors after the RTL change, 24 and 29 now fail
-  the bench's store-beside and room-walk checks (shehnai_rob_7), and 30 and
-  94 survive and are argued equivalent in the bench record, section 3. The
-  argument for 94 rests on the SQ never offering an occupied entry, which
-  the bench checks but no proof covers.
+- The drop rows of both levels and the summed drop are `tool:` rows, as
+  described under Release 1.0.
+- The top closes with little margin: +7.6 ps of setup at SS in the flow and
+  in flat timing. Builds near SR50 that differed in the RTL's kept nets, a
+  setting of the repair or the partition below the top missed by 4 to 65 ps
+  (route record of the top, section 18), so a change to the RTL or the
+  floorplan needs a new closure.
+- The top's routed layout carries no VDD_SW pin or label; the hand-off
+  Liberty and netlists add the port, and the GDS is copied unchanged
+  (integration notes, Open items for the chip).
+- The router left no marker before the top's ECO in SR50, where SR39 left
+  324 by the store-data macros and the payload row's channel. Nothing in
+  the floorplan changed at those places, and a padding of the 8-input cells
+  that clears them cost 12 ps of setup (SR44), so later draws may bring
+  them back (route record of the top, section 19).
+- Of the top's mutant survivors, 30 and 94 are argued equivalent in the bench record, section 3. The argument for 94 rests on the SQ never offering an occupied entry, which the bench checks but no proof covers.
 - At `LQ_DEPTH` 51 the SQ has no entry to spare: one disabled SQ entry
   takes the sustained rate to 7.4, and a cache that holds a drain port
   costs a group (runs/lq_depth.rst). Fewer than eight enabled SQ or LQ
-  entries stop dispatch, as the specification states (review case RV-7,
-  now tested by the disable run's seven-entry case), and the Murphi models
-  leave the free counters out (RV-8); the bench's room walk checks them at the ports.
-- Mutant survivors: top 18 (`test_mode` inverted in the scan clamp's
-  enable) is caught by the four-state check of the partition's scan outputs
-  but by no sign-off run, since the sign-off bench cannot drive the
-  partition's tied scan outputs; partition 25, 106 and 108 have the reasons
+  entries stop dispatch, as the specification states (review case RV-7),
+  and the Murphi models leave the free counters out (RV-8); the bench's
+  room walk checks them at the ports.
+- Mutant survivors of the partition, 25, 106 and 108, have their reasons
   in runs/bench.rst, section 3.
 - The top's equivalence proof accepts any netlist value where the RTL
   reads past the end of an array in the store data and the fault log. No
   such read happens after a reset, as proofs by induction outside the
   make targets show (tools/README.rst, section 5.4).
+- `make check-handoff` fails on the top's scan shift views at SS: the
+  Liberty model's worst slack of the `axi_` outputs and of `ctl_rst_n` lies
+  10.1 ps from the routed netlist's (5,865.8 against 5,875.9 ps, on a
+  10 ns shift clock). Every other group of both levels agrees within 5 ps.
+  The cause was not traced.
+- The hand-off Liberty carries no path exception, and each view carries the
+  register files' derate on one side only, so reset and power handshake
+  bounds, hold at SS and setup at FF come from the routed netlist and the
+  SDC (runs/handoff.rst).
 
 ## Building and testing
 
@@ -145,29 +168,26 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs the sign-off command's bench, coverage and mutant checks with the
-locked limits at both levels, synthesis, placement, clock trees, routing and
-ECO of both levels at full size, the routed-level checks, equivalence of each
-level's synthesized and routed netlists, the gate-level and four-state
-simulations, the planted-fault runs of the project's own checks, the early
-constraint checks of the placed levels and the floorplan check. A clean
-clone of e89fe47 through `.ci/run` on eight threads rebuilt both GDS files
-byte for byte equal to SR39's and UR33's, in 35 minutes
-(runs/shehnai_rob_route.rst, section 17). The top took 25 s of placement,
-154 s of clock tree, about 4 minutes of routing and 131 s of ECO in SR36,
-which SR39 repeats through routing. On SR39 and UR33 `make eq`, `make
-check-gate`, `make check-selftest`, `make check-early`, `make
-check-floorplan` and the routed-level checks pass, the last two with the
-rows that `signoff/pending` lists. `make check-ir-estimate` passes (top
-VDD 1.38%, VSS 1.47% and VDD_SW 0.27%, `rob_upper` 0.13% on both rails),
-and `make check-ir-sum` fails on sign-off's counts, as listed.
+locked limits at both levels, beside synthesis, placement, clock trees,
+routing and ECO of both levels at full size, then the routed-level checks,
+equivalence of each level's synthesized and routed netlists, the gate-level
+and four-state simulations, the hand-off folders, the planted-fault runs of
+the project's own checks, the early constraint checks of the placed levels
+and the floorplan check. The bench checks took 572 s alone on a loaded
+machine, and now run on the cores that the layout's eight threads leave
+free; the layout chain stays serial on eight threads, whose router result
+repeats. `make signoff` rebuilds both levels from a clean checkout, runs
+both full sign-off runs with `--record` and every own check; the release
+run took 2 h 55 min (10,495 s) and ended with exit status 2 on the failures listed above.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Both levels to GDS with their views, the full sign-off run of each level (partition first) and every own check |
+| `make signoff` | Both levels to GDS with their views and hand-off folders, the full sign-off run of each level (partition first, with `--record`) and every own check |
 | `make flow` | Synthesis, floorplan, macros, grid, pins, scan swap, placement and placed timing of both levels |
 | `make flow-routed` | Clock tree, routing, ECO, fill, GDS, skew report and picture of both levels, partition first |
-| `make flow-handoff` | The hand-off views of both levels (LEF, Liberty per corner, SPEF, SDC, and at the top GDS, netlist and UPF), listed by file in the integration notes |
-| `make checks` | The project's own checks: clamps on every partition output, SLVT share, estimated IR drop and the summed drop of both levels from sign-off's figures and from the estimates, placed utilization of the L-shaped core, flat timing, layout gate, outline |
+| `make handoff-all` | One hand-off folder for each level under `build/handoff/`, with its manifest |
+| `make check-handoff` | The hand-off views read back at SS and FF against each level's own netlist and SPEF, within 5 ps a port group |
+| `make checks` | The project's own checks: clamps on every partition output, SLVT share, estimated IR drop and the summed drop of both levels from sign-off's figures and from the estimates, placed utilization of the L-shaped core, flat timing, layout gate, outline, hand-off read-back |
 | `make check-gate` | Four-state simulations with VDD_SW off and from reset, MBIST of all 24 register files and scan shift through every chain, on the RTL and the final netlists |
 | `make eq` | Equivalence of each level's synthesized and routed netlist with the RTL |
 | `make check-selftest` | Each own check on its planted faults, which it must catch |

@@ -21,9 +21,11 @@ power handshake, and abuts rename, the physical register file and the cache
 on three sides of the block's L-shaped outline.
 
 Every figure in these notes names the build or run that produced it. The
-final build is commit e89fe47 (RTL frozen at 36ee4bd, ``LQ_DEPTH`` 51), with
-the partition's layout UR33 and the top's layout SR39, judged by the
-sign-off runs rob_upper_11 and shehnai_rob_7. Every figure that rests on the
+final build is the release run of commit 9d8d5e4 (RTL frozen at b03f1f4,
+``LQ_DEPTH`` 51), with the partition's layout UR35 and the top's layout
+SR50, judged by the sign-off runs rob_upper_12 and shehnai_rob_8. Release
+1.0 adds the ECO of c11ed67, which moves one gate of the top behind the
+port buffer of ``disp_valid``. Every figure that rests on the
 register files' timing or power is an estimate, because the kit gives the
 macros typical timing only, and their power is counted at the
 specification's figures or at the kit Liberty's clock-pin energy.
@@ -299,23 +301,23 @@ The limit is a drop under 3% of each rail at 1.25 times the peak workload,
 counted from the bumps, which is 2.4% at the peak itself. The block takes
 the drops below at the peak workload, from the project's estimate at the
 specification's power (``make check-ir-estimate`` and ``make
-check-ir-sum-estimate`` on SR39 and UR33). The drops of the two levels add
+check-ir-sum-estimate`` on SR50 and UR35). The drops of the two levels add
 on VDD_SW and VSS. The last column is what the block leaves of the 2.4%.
 
 =======  ===============  ===================  =========  ==========
-Rail     Top (SR39)       ``rob_upper``        Block      Left
-                          (UR33)
+Rail     Top (SR50)       ``rob_upper``        Block      Left
+                          (UR35)
 =======  ===============  ===================  =========  ==========
 VDD      1.38%            none                 1.38%      1.02%
-VDD_SW   0.27%            0.13%                0.40%      2.00%
-VSS      1.47%            0.13%                1.60%      0.80%
+VDD_SW   0.27%            0.12%                0.39%      2.01%
+VSS      1.45%            0.13%                1.58%      0.82%
 =======  ===============  ===================  =========  ==========
 
 Sign-off's own analysis counts each register file at the kit Liberty's
 6.56 mW of clock-pin energy plus the specification's figure, and reads far
-more. So counted, the top reads 5.71% on VDD, 8.36% on VSS and 1.02% on
-VDD_SW (shehnai_rob_7), and the partition 0.80% on VDD_SW and 0.92% on VSS
-(rob_upper_11). On that count the block leaves 0.58% of VDD_SW and exceeds
+more. So counted, the top reads 5.71% on VDD, 8.34% on VSS and 1.02% on
+VDD_SW (shehnai_rob_8), and the partition 0.72% on VDD_SW and 0.75% on VSS
+(rob_upper_12). On that count the block leaves 0.65% of VDD_SW and exceeds
 the limit on VDD and VSS. Both sets of figures are estimates.
 
 Clamps
@@ -372,7 +374,7 @@ Partition abstract
 ``rob_upper`` is a rectangle of 27.648 by 120.960 um at the west end of the
 block, placed in orientation R0 with its origin at (3.456, 36.720) um in the
 top's die. Its 1,035 signal pins lie on its east edge between y = 52.1 and
-116.4 um, 630 on M4 and 405 on M6 (UR33), facing the clamps and the ROB logic. Its
+116.4 um, 630 on M4 and 405 on M6 (UR35, as UR33), facing the clamps and the ROB logic. Its
 own grid ends in VDD_SW and VSS pins on M7, which the top's M8 and M9
 straps of the same rails join. The LEF also lists the grid's M1, M2 and M6
 shapes in those pins. The partition is built and checked on its own,
@@ -417,8 +419,9 @@ Open items for the chip
 The items below are open in the final build and pass to the chip. Each is
 listed with its figure in ``signoff/pending`` or the README.
 
-- Neither level is signed off. rob_upper_11 ends OPEN on its two drop rows,
-  and shehnai_rob_7 on the drop and on the levels check, which waits for the
+- Neither level is signed off. rob_upper_12 ends OPEN on its two drop rows,
+  and shehnai_rob_8 FAIL on the port buffer of ``disp_valid`` (mended by the
+  ECO of c11ed67) and OPEN on the drop and on the levels check, which waits for the
   partition. The drop rows count the register files at the kit Liberty's
   power, and the project's estimate at the specification's power stands in
   for them (section Static drop).

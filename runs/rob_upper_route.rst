@@ -246,7 +246,7 @@ they were (UR17): the route closed with no marker, and sign-off's worst
 VDD_SW point went back to a register file at 1.40%.
 
 7. Hold repair in every mode (UR18 to UR22)
-------------------------------------------
+-------------------------------------------
 
 The flow then repaired hold in the scan shift mode as well, and the build
 from the committed tree of 3520109 (UR18) came out of its ECO stage at

@@ -565,16 +565,16 @@ module lsq_store_queue
     end else begin
       list_q <= list_next;
       relist_q <= disable_event;
-      if (flush || disable_event) begin
-        list_count_q <= list_count_next;
-        scan_q <= scan_next;
-        end else if (rollback_due_q) begin
+      if (rollback_due_q) begin
         list_count_q <= '0;
         scan_q <= rollback;
-        end else if (relist_q) begin
+      end else if (flush || disable_event) begin
+        list_count_q <= list_count_next;
+        scan_q <= scan_next;
+      end else if (relist_q) begin
         list_count_q <= '0;
         scan_q <= tail_now;
-        end else begin
+      end else begin
         list_count_q <= list_count_next;
         scan_q <= scan_next;
       end

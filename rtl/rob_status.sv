@@ -47,6 +47,8 @@ module rob_status
   input  logic [ROW_W-1:0]                  head_row,
   input  logic [LOWER_ROWS-1:0]             head_row_hot,
   input  logic [ROB_SLOTS-1:0]              head_retired,
+  input  logic                              free_valid,
+  input  logic [ROW_W-1:0]                  free_row,
   output logic [ROB_SLOTS-1:0]              head_valid,
   output logic [ROB_SLOTS-1:0]              head_complete,
   output logic [ROB_SLOTS-1:0]              head_exc,
@@ -150,12 +152,28 @@ module rob_status
   // ==========================================================================
   // Status flops
   // ==========================================================================
-  logic [LOWER_ROWS-1:0][ROB_SLOTS-1:0]     valid_q;
+  logic [ROB_ROWS-1:0][ROB_SLOTS-1:0]       valid_q;
   logic [LOWER_ROWS-1:0][ROB_SLOTS-1:0]     complete_q;
   logic [LOWER_ROWS-1:0][ROB_SLOTS-1:0]     exc_q;
 
+  // The valid bits of rows 32 to 63 repeat the partition's, so that the
+  // exception location register can check a set to any entry.
+  for (genvar r = 0; r < ROB_ROWS; r++) begin : g_valid
+    always_ff @(posedge clk) begin
+      if (rst || flush) begin
+        valid_q[r] <= '0;
+      end
+      else if (alloc_a_valid && alloc_a_row == ROW_W'(r)) begin
+        valid_q[r] <= alloc_a_slots;
+      end
+      else if (alloc_b_valid && alloc_b_row == ROW_W'(r)) begin
+        valid_q[r] <= alloc_b_slots;
+      end
+    end
+  end
+
   // Allocation rewrites the complete and exception bits of a row, so a set
-  // to an entry that is not valid needs no gating. A micro-op with an
+  // to an entry that is not valid needs no gating here. A micro-op with an
   // exception from dispatch is allocated complete with its exception bit.
   for (genvar r = 0; r < LOWER_ROWS; r++) begin : g_row
     logic                                   write_a;
@@ -165,15 +183,6 @@ module rob_status
     assign write_b = alloc_b_valid & alloc_b_row == ROW_W'(r);
 
     always_ff @(posedge clk) begin
-      if (rst || flush) begin
-        valid_q[r] <= '0;
-      end
-      else if (write_a) begin
-        valid_q[r] <= alloc_a_slots;
-      end
-      else if (write_b) begin
-        valid_q[r] <= alloc_b_slots;
-      end
       if (write_a) begin
         complete_q[r] <= alloc_a_exc;
         exc_q[r] <= alloc_a_exc;
@@ -242,15 +251,16 @@ module rob_status
 
   // A retired entry's late set must neither enter the register nor keep it.
   // Such an entry is a retired slot of the head row, or sits in the row
-  // before it, which is freed a cycle after the head leaves it. A micro-op
-  // in flight is less than 62 rows from the head, since a group needs two
-  // free rows.
-  function automatic location_t unless_retired(input location_t where, input logic [ROB_IDX_W-1:0] base, input logic [ROB_SLOTS-1:0] retired);
+  // that the head has just left, which is freed a cycle later. That row
+  // cannot be told from the others by its age, because a full ROB holds
+  // micro-ops in flight in the row before the head.
+  function automatic location_t unless_retired(input location_t where, input logic [ROB_IDX_W-1:0] base, input logic [ROB_SLOTS-1:0] retired,
+                                               input logic left_valid, input logic [ROW_W-1:0] left_row);
     location_t result;
     logic [ROB_IDX_W-1:0] age;
     result = where;
     age = where.idx - base;
-    result.valid = where.valid & ~&age[ROB_IDX_W-1:SLOT_W] & ~(age[ROB_IDX_W-1:SLOT_W] == '0 & retired[age[SLOT_W-1:0]]);
+    result.valid = where.valid & ~(left_valid & where.idx[ROB_IDX_W-1:SLOT_W] == left_row) & ~(age[ROB_IDX_W-1:SLOT_W] == '0 & retired[age[SLOT_W-1:0]]);
     return result;
   endfunction
 
@@ -271,22 +281,21 @@ module rob_status
     candidate[WB_PORTS+ST_PIPES].code = EXC_FAULT;
     candidate[WB_PORTS+ST_PIPES].record = fault_record_q;
     for (int c = 0; c < CANDIDATES; c++) begin
-      candidate[c] = unless_retired(candidate[c], head_base, head_retired);
+      candidate[c].valid = candidate[c].valid & row_busy[candidate[c].idx[ROB_IDX_W-1:SLOT_W]] & valid_q[candidate[c].idx[ROB_IDX_W-1:SLOT_W]][candidate[c].idx[SLOT_W-1:0]];
+      candidate[c] = unless_retired(candidate[c], head_base, head_retired, free_valid, free_row);
     end
     for (int e = 0; e < EARLY; e++) begin
       early_d[e] = older(older(candidate[3*e], candidate[3*e+1], head_base), candidate[3*e+2], head_base);
     end
   end
 
-  // Second stage: the three against the register. The register lets go of
-  // a row that is no longer allocated, so that a set beyond the tail, which
-  // is younger than every micro-op in flight and is therefore not looked up
-  // in the first stage, cannot hold it.
+  // Second stage: the three against the register. The register also lets
+  // go of a row that is no longer allocated.
   always_comb begin
     for (int e = 0; e < EARLY; e++) begin
-      contender[e] = unless_retired(early_q[e], head_base, head_retired);
+      contender[e] = unless_retired(early_q[e], head_base, head_retired, free_valid, free_row);
     end
-    contender[EARLY] = unless_retired(register_q, head_base, head_retired);
+    contender[EARLY] = unless_retired(register_q, head_base, head_retired, free_valid, free_row);
     contender[EARLY].valid = contender[EARLY].valid & row_busy[register_q.idx[ROB_IDX_W-1:SLOT_W]];
     oldest = older(older(contender[0], contender[1], head_base), older(contender[2], contender[3], head_base), head_base);
   end

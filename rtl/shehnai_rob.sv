@@ -398,6 +398,8 @@ module shehnai_rob
     .head_row          (head_row),
     .head_row_hot      (head_row_hot_lower),
     .head_retired      (head_retired),
+    .free_valid        (free_valid),
+    .free_row          (free_row),
     .head_valid        (lo_head_valid),
     .head_complete     (lo_head_complete),
     .head_exc          (lo_head_exc),
@@ -529,8 +531,10 @@ module shehnai_rob
   logic [UPPER_SCAN_CHAINS-1:0]   upper_scan_out;
   logic [CLAMP_W-1:0]             upper_out;
   logic [CLAMP_W-1:0]             upper_out_clamped;
-  logic                           clamp_open;
-  logic                           scan_clamp_open;
+  // The power intent names both enables as isolation signals, so they keep
+  // their names through synthesis and layout.
+  (* keep *) logic                clamp_open;
+  (* keep *) logic                scan_clamp_open;
 
   rob_upper u_upper (
     .clk            (upper_clk),

@@ -5,13 +5,16 @@
 """Usage: scripts/check_clamps.py TOP_POWER.v PARTITION.v --lib FILE... [options]
 
 TOP_POWER.v is the top's final netlist with supply pins, PARTITION.v the
-partition's final netlist.
+partition's final netlist. With --upf, each clamp's enable must be the
+isolation signal that the power intent gives for its output, reached
+through buffers alone.
 """
 
 import argparse
 import itertools
 import os
 import re
+import shlex
 import sys
 from collections import defaultdict
 
@@ -176,6 +179,82 @@ def evaluate(connectivity, net, register_values, port_values, memo=None):
 
 
 # ---------------------------------------------------------------------------
+# Power intent
+# ---------------------------------------------------------------------------
+def read_isolation(path):
+    """Isolation strategies of a UPF file, as dictionaries of their options."""
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    strategies = []
+    for line in text.splitlines():
+        line = line.split("#", 1)[0].strip()
+        if not line.startswith("set_isolation "):
+            continue
+        words = shlex.split(line.replace("{", "\"").replace("}", "\""))
+        strategy = {"name": words[1], "elements": []}
+        position = 2
+        while position < len(words):
+            option = words[position]
+            if not option.startswith("-"):
+                raise ValueError(f"{path}: unexpected word {option} in set_isolation {words[1]}")
+            if option == "-applies_to" or option == "-elements" or option.startswith("-isolation_") \
+                    or option in ("-domain", "-clamp_value", "-location"):
+                value = words[position + 1]
+                if option == "-elements":
+                    strategy["elements"] = value.split()
+                else:
+                    strategy[option[1:]] = value
+                position += 2
+            else:
+                raise ValueError(f"{path}: option {option} of set_isolation {words[1]} is not read")
+        strategies.append(strategy)
+    if not strategies:
+        raise ValueError(f"{path} has no set_isolation")
+    return strategies
+
+
+def strategy_of(strategies, instance, port):
+    """The strategy for one partition output: a named element before the domain's."""
+    for strategy in strategies:
+        if f"{instance}/{port}" in strategy["elements"]:
+            return strategy
+    for strategy in strategies:
+        if not strategy["elements"] and strategy.get("applies_to") == "outputs":
+            return strategy
+    return None
+
+
+def is_buffer(cell):
+    inputs = [pin for pin, direction in cell.directions.items() if direction == "input"]
+    outputs = [pin for pin, direction in cell.directions.items() if direction == "output"]
+    if cell.sequential or len(inputs) != 1 or len(outputs) != 1:
+        return False
+    return all(cell.output(outputs[0], {inputs[0]: value}) == value for value in (False, True))
+
+
+def named_source(connectivity, net, name):
+    """Follow a net back through buffers until a net of the given name."""
+    seen = 0
+    while net != name:
+        driver = connectivity.driver.get(net)
+        if driver is None or driver[0] == "PORT":
+            return f"{net} comes from {driver[1] if driver else 'no driver'}"
+        if driver[0] == "ASSIGN":
+            net = driver[1]
+            continue
+        master = connectivity.master_of(driver[0])
+        cell = connectivity.cells.get(master)
+        if cell is None or not is_buffer(cell):
+            return f"{net} is driven by {driver[0]} ({master}), not through buffers from {name}"
+        pins = [pin for pin, direction in cell.directions.items() if direction == "input"]
+        net = connectivity.module.instances[driver[0]].pins[pins[0]][0]
+        seen += 1
+        if seen > CONE_CELLS:
+            return f"more than {CONE_CELLS} buffers before {name}"
+    return None
+
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 def main():
@@ -193,6 +272,7 @@ def main():
     parser.add_argument("--test-port", action="append", default=["test_mode"])
     parser.add_argument("--reset-port", default="core_rst_n", help="reset pin that closes the clamps")
     parser.add_argument("--reset-register", default=r"^u_core_reset\.", help="instances of its synchronizer")
+    parser.add_argument("--upf", help="power intent of the top, whose isolation signals the clamps must use")
     arguments = parser.parse_args()
 
     report = Report()
@@ -208,6 +288,7 @@ def main():
             raise layout.LayoutError(f"{arguments.top_netlist} has no module {arguments.top}")
         top = top_modules[arguments.top]
         connectivity = Connectivity(top, cells, {arguments.partition: dict(partition.ports)}, supplies)
+        strategies = read_isolation(arguments.upf) if arguments.upf else None
     except (layout.LayoutError, OSError, ValueError, KeyError) as error:
         print(f"FAIL  {error}")
         return 1
@@ -360,6 +441,37 @@ def main():
         problems.append(f"clamps are enabled from {len(roots)} registers: {', '.join(sorted(roots))}")
     report.rule("clamp enable", not problems and bool(clamps),
                 f"{len(enables)} enable nets from {', '.join(sorted(roots)) or 'no register'}", problems)
+
+    # Power intent: the clamps are AND cells, so the strategy must clamp to 0
+    # with a low sense, and name the net that drives the enable
+    if strategies is not None:
+        problems = []
+        used = set()
+        for name, (source, enable) in sorted(clamps.items()):
+            instance_name, port = source.split("/", 1)
+            strategy = strategy_of(strategies, instance_name, re.sub(r"\[\d+\]$", "", port))
+            if strategy is None:
+                problems.append(f"no isolation strategy covers {source}")
+                continue
+            used.add(strategy["name"])
+            if strategy.get("clamp_value") != "0" or strategy.get("isolation_sense") != "low":
+                problems.append(f"{strategy['name']} clamps to {strategy.get('clamp_value')} with sense "
+                                f"{strategy.get('isolation_sense')}, an AND clamp to 0 with sense low")
+                continue
+            signal = strategy.get("isolation_signal")
+            if not signal:
+                problems.append(f"{strategy['name']} names no isolation signal")
+                continue
+            fault = named_source(connectivity, enable, signal)
+            if fault:
+                problems.append(f"{name} on {source} ({strategy['name']}, signal {signal}): {fault}")
+        unused = sorted(strategy["name"] for strategy in strategies if strategy["name"] not in used)
+        for strategy in unused:
+            problems.append(f"{strategy} covers no clamp")
+        signals = sorted({strategy.get("isolation_signal", "-") for strategy in strategies})
+        report.rule("power intent", not problems and bool(clamps),
+                    f"{len(clamps)} clamps on {len(used)} strategies of {arguments.upf} (signals {', '.join(signals)})",
+                    problems)
 
     print()
     if report.failures:

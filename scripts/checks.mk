@@ -38,7 +38,7 @@ IR_REPORT_shehnai_rob ?= $(BUILD)/signoff/shehnai_rob/report.json
 check-clamps:
 	@mkdir -p $(CHECKS_BUILD)
 	python3 scripts/check_clamps.py $(call power_netlist,shehnai_rob) $(call final_netlist,rob_upper) \
-	  $(addprefix --lib ,$(SLOW_LIBS)) | tee $(CHECKS_BUILD)/clamps.txt; exit $${PIPESTATUS[0]}
+	  $(addprefix --lib ,$(SLOW_LIBS)) --upf upf/shehnai_rob.upf | tee $(CHECKS_BUILD)/clamps.txt; exit $${PIPESTATUS[0]}
 
 check-slvt:
 	@mkdir -p $(CHECKS_BUILD)
@@ -187,7 +187,7 @@ check-selftest:
 	@mkdir -p $(SELFTEST)/flat
 	@status=0; \
 	$(FAULTS) clamps --work $(SELFTEST) --top-netlist $(call power_netlist,shehnai_rob) \
-	  --partition-netlist $(call final_netlist,rob_upper) $(addprefix --lib ,$(SLOW_LIBS)) || status=1; \
+	  --partition-netlist $(call final_netlist,rob_upper) $(addprefix --lib ,$(SLOW_LIBS)) --upf upf/shehnai_rob.upf || status=1; \
 	$(FAULTS) slvt --work $(SELFTEST) --level rob_upper --netlist $(call final_netlist,rob_upper) || status=1; \
 	$(FAULTS) ir --work $(SELFTEST) || status=1; \
 	$(FAULTS) utilization --work $(SELFTEST) --level shehnai_rob --placed-def $(call placed_def,shehnai_rob) \

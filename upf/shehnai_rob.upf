@@ -48,20 +48,14 @@ add_pst_state half_window  -pst shehnai_rob_pst -state {ON  OFF GND}
 # ---------------------------------------------------------------------------
 # The clamps are the RTL's own AND cells (iso_clamp instances u_iso and
 # u_clamp_scan) in the always-on domain, so no isolation cell is inserted.
-# Each reads 0 while its enable is low, and is powered by VDD.
+# Each reads 0 while its enable is low, and is powered by VDD. The
+# functional outputs' enable is clamp_open, which the core reset closes at
+# once beside iso_open. The scan outputs' enable is scan_clamp_open, which
+# test_mode also opens so that the partition's chains shift.
 set_isolation ISO_SW -domain PD_SW -applies_to outputs -clamp_value 0 \
     -isolation_power_net VDD -isolation_ground_net VSS \
-    -isolation_signal iso_open -isolation_sense low -location parent
-use_interface_cell ISO_SW_AND -domain PD_SW -strategy ISO_SW \
-    -lib_cells {AND2x2_ASAP7_75t_R}
+    -isolation_signal clamp_open -isolation_sense low -location parent
 
-# The scan outputs' clamps also open while test_mode is high, so the
-# partition's chains shift through them in test.
 set_isolation ISO_SW_SCAN -domain PD_SW -elements {u_upper/scan_out} -clamp_value 0 \
     -isolation_power_net VDD -isolation_ground_net VSS \
     -isolation_signal scan_clamp_open -isolation_sense low -location parent
-use_interface_cell ISO_SW_SCAN_AND -domain PD_SW -strategy ISO_SW_SCAN \
-    -lib_cells {AND2x2_ASAP7_75t_R}
-
-# Both rails run at the same voltage whenever VDD_SW is on.
-set_level_shifter LS_NONE -domain PD_SW -applies_to both -no_shift

@@ -100,6 +100,7 @@ CLAMP = re.compile(r"(AND2x\d+_ASAP7_75t_\w+ \\u_iso\.g_clamp\[0\]\.u_and  \(\.A
 def clamp_faults(arguments, trial):
     top = read(arguments.top_netlist)
     libs = [item for lib in arguments.lib for item in ("--lib", lib)]
+    libs += ["--upf", arguments.upf]
     check = [os.path.join(SCRIPTS, "check_clamps.py")]
     before = baseline(check + [arguments.top_netlist, arguments.partition_netlist] + libs)
     match = CLAMP.search(top)
@@ -131,6 +132,20 @@ def clamp_faults(arguments, trial):
     # A clamp on the switched rail
     text = top[:match.start()] + match.group(0).replace(".VDD(VDD)", f".VDD({arguments.switched})") + top[match.end():]
     trial.expect("clamp on switched rail", "clamp supply", plant("clamp_supply", changed(top, text, "supply")), before)
+
+    # Power intent naming the power controller's output, which the core
+    # reset does not close, or one enable for the scan outputs as well
+    intent = read(arguments.upf)
+    check_upf = [os.path.join(SCRIPTS, "check_clamps.py"), arguments.top_netlist, arguments.partition_netlist] + \
+        [item for lib in arguments.lib for item in ("--lib", lib)]
+    text = re.sub(r"-isolation_signal clamp_open\b", "-isolation_signal iso_open", intent)
+    path = write(os.path.join(arguments.work, "upf_signal", os.path.basename(arguments.upf)),
+                 changed(intent, text, "isolation signal"))
+    trial.expect("isolation signal iso_open", "power intent", check_upf + ["--upf", path], before)
+    text = re.sub(r"\nset_isolation ISO_SW_SCAN .*?(?=\n\n|\Z)", "", intent, flags=re.S)
+    path = write(os.path.join(arguments.work, "upf_scan", os.path.basename(arguments.upf)),
+                 changed(intent, text, "scan strategy"))
+    trial.expect("scan strategy left out", "power intent", check_upf + ["--upf", path], before)
 
 
 # ---------------------------------------------------------------------------
@@ -376,6 +391,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the planted copies")
     parser.add_argument("--top-netlist")
     parser.add_argument("--partition-netlist")
+    parser.add_argument("--upf", help="power intent of the top")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--switched", default="VDD_SW")
     parser.add_argument("--level")

@@ -107,7 +107,10 @@ allocation, which overwrites it, so it is lost.
 After a flush, the ROB offers the row at which allocation stopped, the LQ
 continues from its allocation pointer, and the SQ moves its allocation
 pointer back to just after the youngest store kept (committed and not yet
-drained), or to the drain position when none is kept.
+drained), or to the drain position when none is kept. Where allocation
+skipped entries after that store, the pointer stops past them, because the
+drain position steps over them and the pointer goes back no further than
+the drain position.
 
 A micro-op with a nonzero ``disp_exc_code`` is allocated complete with its
 exception bit set and carries its code to commit. ``disp_has_dst`` low means
@@ -160,8 +163,9 @@ the cycle after ``cmt_exc_valid``. The exception is raised three cycles after
 commit stops at the micro-op, or, for code 31, two cycles after the fault log
 has classified the fault. The exception fields are valid only in the cycle of
 ``cmt_exc_valid``. ``cmt_exc_code`` is 31 for a payload parity error, else
-the code of the last exception set on the micro-op by a set port, else its
-dispatch code.
+the code of the last exception set on the micro-op by a set port among the
+sets that land before commit stops at it, else its dispatch code. A set that
+lands at the end of that cycle or later does not change the code.
 
 ``cmt_flush_done`` is sampled from the cycle after ``cmt_exc_valid``, and a
 high level in or before that cycle is ignored. Rename may hold it high for
@@ -187,10 +191,11 @@ Port               Dir  Bits  Meaning
 A completion is taken in every cycle in which ``wb_valid`` is high. There is
 no ready. A completion to an entry that is not valid has no effect. Each
 micro-op must be completed exactly once over all writeback and load
-completion ports. A completion presented in cycle ``t`` is applied at the
-edge ending cycle ``t + 1`` in either half, and the entry can retire in cycle
-``t + 2`` at the earliest. The earliest completion for a micro-op is in the
-cycle after its group was accepted.
+completion ports. A micro-op with a nonzero ``disp_exc_code`` is allocated
+complete and needs no completion. A completion presented in cycle ``t`` is
+applied at the edge ending cycle ``t + 1`` in either half, and the entry can
+retire in cycle ``t + 2`` at the earliest. The earliest completion for a
+micro-op is in the cycle after its group was accepted.
 
 A writeback exception code must be nonzero and must not be 30 or 31, which
 the block raises itself.
@@ -236,7 +241,9 @@ result, and a store search can mark it from then on. A pipe issues at most
 one load a cycle. A load issued for an LQ entry that is not valid, such as a
 load of a flushed group issued before ``cmt_flush_done``, is not written into
 the LQ and is never marked. Its result is still returned six cycles later,
-but its hit, replay and data carry no meaning and must be ignored.
+but its hit, replay and data carry no meaning and must be ignored. A load or
+store at its port in the cycle before ``cmt_exc_valid`` writes no LQ or SQ
+entry either.
 
 Between ``cmt_exc_valid`` and ``cmt_flush_done`` the pipes may still issue
 and complete micro-ops of the flushed groups on any port. From the cycle in
@@ -330,14 +337,16 @@ at a time. When a write (address and data both held) and a read both wait,
 they take turns, and the write goes first unless the last access was a
 write. The write address and data may arrive in either order or together,
 and each channel's ready stays low from acceptance until the response has
-been taken. The response follows once the access has been performed. A
-register on ``ctl_clk`` answers in the next cycle. ``STATUS``, ``LAST_FAULT``,
-``FAULT_COUNT``, ``TIMESTAMP``, the BIST results and the disable words live
-on ``core_clk``, and an access to them, or a write to ``CONTROL``, takes a
-level handshake with the core domain of a few cycles, acting there exactly
-once. Address bits 1:0 are ignored. Only bytes with their strobe high are
-written. A write to a read-only or unmapped address is ignored and answered
-with OKAY, and a read of an unmapped address returns zero.
+been taken. The response follows once the access has been performed. On an
+idle port, an access to a register on ``ctl_clk`` is performed in the
+``ctl_clk`` cycle after its acceptance and answered in the cycle after that.
+``STATUS``, ``LAST_FAULT``, ``FAULT_COUNT``, ``TIMESTAMP``, the BIST results
+and the disable words live on ``core_clk``, and an access to them, or a
+write to ``CONTROL``, takes a level handshake with the core domain of a few
+cycles, acting there exactly once. Address bits 1:0 are ignored. Only bytes
+with their strobe high are written. A write to a read-only or unmapped
+address is ignored and answered with OKAY, and a read of an unmapped address
+returns zero.
 
 Power handshake
 ===============
@@ -359,10 +368,12 @@ The power controller may cut VDD_SW only while both ``pwr_sw_req`` and
 ``pwr_sw_ack`` are high, and must keep it on while either is low. A change of
 ``pwr_sw_req`` must be held until ``pwr_sw_ack`` follows it. The request
 passes a two-stage synchronizer. ``pwr_sw_ack`` rises ten cycles after the
-upper rows are seen idle, which takes at least four cycles and as long as the
-oldest upper micro-op takes to commit. It falls 22 cycles after the controller
-sees the request low, which is two to three cycles after the pin falls, so
-about 25 cycles after the pin. The steps are given in the specification (Power
+upper rows are seen idle, which takes at least four cycles and lasts until
+every upper micro-op has committed. While the allocation pointer lies in rows
+32 to 63, they are seen idle only once the ROB is empty and no flush waits
+for ``cmt_flush_done``. It falls 22 cycles after the controller sees the
+request low, which is two to three cycles after the pin falls, so about 25
+cycles after the pin. The steps are given in the specification (Power
 intent and modes). ``pwr_sw_ack`` is driven from a register on ``core_clk``,
 and ``core_rst_n`` holds it high from its assertion (`Resets`_).
 Both paths are timed with a maximum delay.
@@ -527,6 +538,9 @@ outcome is correct and a test must accept both.
        allocated until ``cmt_flush_done``.
    * - A completion and the ordering mark on one load
      - Both bits are set, and the load raises code 30 at commit.
+   * - An ordering mark and an LQ or SQ entry fault on one load
+     - The order is free, and the load raises code 30 or code 31 at commit.
+       When the fault set lands is not visible at the ports.
    * - Two store pipes mark loads in one cycle
      - Each sets the exception bit of its own oldest marked load. The oldest
        of all exceptions is kept in the exception location register.
@@ -686,11 +700,12 @@ Bits     Field     Behaviour
                    next write of the entry and then clears this bit.
 =======  ========  ============================================================
 
-An injection reaches the entry's next write (a ROB row's payload write, an
-LQ entry's address write or an SQ entry's store write) and corrupts the
-stored word without changing its parity, so the error is found when the word
-is next checked. A bit number outside the ranges above is not a valid
-injection.
+An injection reaches the entry's next write (a payload write that places a
+micro-op in the ROB entry, an LQ entry's address write or an SQ entry's store
+write) and corrupts the stored word without changing its parity, so the error
+is found when the word is next checked. The zero word written to an unused
+ROB slot does not spend it. A bit number outside the ranges above is not a
+valid injection.
 
 A write to a disable register sets or clears the disable bits of the entries
 that it covers. The bits are read by allocation alone. Bits beyond the

@@ -109,7 +109,9 @@ one row. The ROB, LQ and SQ indices that the next group will take are offered
 on ``disp_rob_idx``, ``disp_lq_idx`` and ``disp_sq_idx``, and are valid while
 ``disp_ready`` is high. The ROB indices follow the packing, so they are not
 contiguous where slots are disabled. LQ and SQ entries are allocated in index
-order around each queue, and a disabled entry is skipped.
+order around each queue, and a disabled entry is skipped. The allocation
+pointer rests past the entries that it skipped, so an entry enabled again is
+used only on the next lap.
 
 The status of both rows is written in the cycle after acceptance. Allocation
 writes all eight valid bits of each row, one for each filled slot and zero
@@ -143,7 +145,12 @@ entries freed in the three cycles that the second count leaves out. An entry
 enabled again inside the occupied region is left out of both until the next
 reload, so the counter can fall short of the true number. It stops at zero
 rather than wrapping, so a short counter never gives room. With fewer than
-eight enabled entries in either queue no group is accepted.
+eight enabled entries in either queue no group is accepted. After a disable
+change, and in the SQ after a flush, the offered entries are listed again
+from the allocation pointer, one block of eight entries a cycle, and
+``disp_ready`` stays low until eight enabled entries are listed. The
+interface specification (Dispatch) gives only the earliest cycle at which it
+rises.
 
 The number of enabled entries freed in a cycle arrives late: from commit
 in the LQ (0 to 8) and from the drain ports' ``st_drain_ready`` in the SQ
@@ -353,8 +360,10 @@ The drain position steps from the last SQ entry to entry 0, so the padding
 of the index space to a whole number of blocks costs the drain no cycle. The
 pair and the position after it step over one free disabled entry, so a
 single disabled entry costs the drain no cycle either. A run of disabled
-entries costs one cycle for each entry after the first. While the SQ holds no
-store the drain position is the next position to be allocated.
+entries costs one cycle for each entry after the first. An entry that
+allocation skipped while it was disabled, and that has been enabled again,
+costs the drain up to one cycle. While the SQ holds no store the drain
+position is the next position to be allocated.
 
 The data is read from one of the three macros of the store's pipe. A drain
 takes the lowest macro that no forwarding load of that store pipe needs in
@@ -453,9 +462,10 @@ The timestamp is a 14-bit counter that advances once every
 sweep walks all 256 words. It clears every count, zeroes each record whose
 age is at least ``TRANSIENT_WINDOW`` and whose state is not permanent, and
 lifts the disable bit of each entry whose record is intermittent, setting
-that record back to transient. A permanent disable is lifted only by a
-register write. The sweep never touches a word between a classification's
-read and its write.
+that record back to transient. An intermittent record that is also older
+than the window is zeroed and its disable bit lifted. A permanent disable is
+lifted only by a register write. The sweep never touches a word between a
+classification's read and its write.
 
 A record survives at most ``TRANSIENT_WINDOW + SWEEP_PERIOD`` ticks after its
 last fault before the sweep retires it, so the sum must stay below 2^14 for
@@ -480,7 +490,9 @@ sweep, which resumes at its next word. The engine stops while BIST runs.
 
 An LQ or SQ entry error that is found before the cycle in which its micro-op
 retires is precise. Commit holds retirement while such an error is on its way
-to the ROB status, so the micro-op cannot retire ahead of its exception.
+to the ROB status, so the micro-op cannot retire ahead of its exception. That
+takes three cycles from the entry check for one error, and longer while
+several wait their turn.
 
 A parity error in a committed store cannot be made precise. The drain finds
 it when the store reaches the drain point, either in the entry or in the data
@@ -570,8 +582,8 @@ Power-down runs when the synchronized request is high in the full window:
 
 #. Allocation stops entering rows 32 to 63 and wraps after row 31.
 #. Commit drains every valid upper entry.
-#. If the ROB is empty with its pointers in rows 32 to 63, both pointers move
-   to row 0.
+#. If the allocation pointer lies in rows 32 to 63, both pointers move to
+   row 0 once the ROB is empty and no flush waits for ``cmt_flush_done``.
 #. Rows 32 to 63 are marked unavailable, the clamps close, the partition
    reset asserts and the partition clock stops.
 #. ``pwr_sw_ack`` rises.
@@ -629,8 +641,10 @@ exception on the enable's path through the clamps may rest on this, with a
 testbench assertion as its proof.
 
 Allocation wraps after row 63 in the full window and after row 31 in the half
-window. It registers the row after which it last wrapped, and the head wraps
-at that same row, so the allocation order holds across a change of window.
+window. The offer is prepared a cycle ahead, so a group accepted into row 31
+in cycle ``c + 21`` of a power-up is still followed by row 0. Allocation
+registers the row after which it last wrapped, and the head wraps at that
+same row, so the allocation order holds across a change of window.
 The disable bits, fault records and pointers are always-on, so they survive
 the rail being cut.
 

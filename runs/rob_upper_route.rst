@@ -95,11 +95,15 @@ Hold WNS at SS (ps)                    +36.8          +47.6
 Hold WNS at FF (ps)                    +10.4          +13.1
 Global route overflow                  n/a            0
 Router markers                         n/a            11 (Outside Die, M5)
-Antenna violations                     n/a            0
+Antenna violations                     n/a            not applicable
 Cells (no taps, fillers or macros)     11,124         11,202
 Row utilization with taps              60.6%          61.0%
 SLVT share                             9.9%           16.9%
 =====================================  =============  =============
+
+Antennas are not judged in any run of this record, because the kit's
+technology LEF has no antenna rules, and sign-off reports that item as not
+applicable.
 
 In the scan shift mode (10 ns) the finished partition holds by +13.1 ps at
 FF and +47.6 ps at SS, on the shift paths into the SI pins, which hold
@@ -204,19 +208,20 @@ the make-built run from the committed tree (UR15) repeats UR13 exactly.
 The table compares the routed partition before and after, from the flow's
 own timing on extracted wires.
 
-=====================================  =============  =============
-Figure                                 UR7            UR15
-=====================================  =============  =============
-Setup WNS / TNS at SS (ps)             +14.1 / 0      +1.5 / 0
-Hold WNS at SS / FF (ps)               +47.6 / +13.1  +26.4 / +12.1
-Router markers                         11             0
-Unrouted nets, antenna violations      n/a, 0         0, 0
-Ports meeting logic with no buffer     3              0
-Cells (no taps, fillers or macros)     11,202         11,280
-Row utilization with taps              61.0%          62.3%
-SLVT share                             16.9%          14.8%
-Sign-off drop VDD_SW / VSS             3.79% / 3.82%  1.68% / 1.25%
-=====================================  =============  =============
+=====================================  ===============  =============
+Figure                                 UR7              UR15
+=====================================  ===============  =============
+Setup WNS / TNS at SS (ps)             +14.1 / 0        +1.5 / 0
+Hold WNS at SS / FF (ps)               +47.6 / +13.1    +26.4 / +12.1
+Router markers                         11               0
+Unrouted nets                          n/a              0
+Antenna violations                     not applicable   not applicable
+Ports meeting logic with no buffer     3                0
+Cells (no taps, fillers or macros)     11,202           11,280
+Row utilization with taps              61.0%            62.3%
+SLVT share                             16.9%            14.8%
+Sign-off drop VDD_SW / VSS             3.79% / 3.82%    1.68% / 1.25%
+=====================================  ===============  =============
 
 Four inputs of UR15 drive two buffers each and ``test_mode`` drives
 nothing; the skew measurement passes. Sign-off's own timing of UR15 passed
@@ -300,21 +305,22 @@ as a fault of the tool.
 The table compares the routed partition before and after, from the flow's
 own timing on extracted wires and from sign-off.
 
-=====================================  =============  =============
-Figure                                 UR7            UR22
-=====================================  =============  =============
-Setup WNS / TNS at SS, flow (ps)       +14.1 / 0      -0.9 / -0.9
-Hold WNS at SS / FF, flow (ps)         +47.6 / +13.1  +44.1 / +12.5
-Sign-off slack items                   not run        36 of 36
-Router markers                         11             0
-Unrouted nets, antenna violations      n/a, 0         0, 0
-Ports meeting logic with no buffer     3              0
-Cells (no taps, fillers or macros)     11,202         11,367
-Row utilization with taps              61.0%          60.2%
-SLVT share                             16.9%          16.9%
-Sign-off drop VDD_SW / VSS             3.79% / 3.82%  1.40% / 1.26%
-Estimated drop at 1.0 mW a macro       0.70% / 0.50%  0.26% / 0.21%
-=====================================  =============  =============
+=====================================  ===============  =============
+Figure                                 UR7              UR22
+=====================================  ===============  =============
+Setup WNS / TNS at SS, flow (ps)       +14.1 / 0        -0.9 / -0.9
+Hold WNS at SS / FF, flow (ps)         +47.6 / +13.1    +44.1 / +12.5
+Sign-off slack items                   not run          36 of 36
+Router markers                         11               0
+Unrouted nets                          n/a              0
+Antenna violations                     not applicable   not applicable
+Ports meeting logic with no buffer     3                0
+Cells (no taps, fillers or macros)     11,202           11,367
+Row utilization with taps              61.0%            60.2%
+SLVT share                             16.9%            16.9%
+Sign-off drop VDD_SW / VSS             3.79% / 3.82%    1.40% / 1.26%
+Estimated drop at 1.0 mW a macro       0.70% / 0.50%    0.26% / 0.21%
+=====================================  ===============  =============
 
 The flow's one setup miss is the commit loop's crossing
 (``head_row_hot[1]`` to ``head_exc[4]``), which sign-off times at no miss;

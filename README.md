@@ -47,7 +47,7 @@ release run's by that one gate input (route record of the top, section
 | Setup at SS, top, every mode | slack not negative, 5% OCV | +15.7 ps (+8.6 ps after the ECO of c11ed67) (flow +7.6 ps, the ECO's +5 ps aim met) | shehnai_rob_8 |
 | Hold at FF, top, every mode | slack not negative | +4.2 ps (flow +4.9 ps) | shehnai_rob_8 |
 | Flat timing of both levels | slack not negative in every mode at SS and FF | setup +7.6 ps at SS in the full and half windows and +335 ps in scan shift, hold +4.9 ps at FF, no boundary path | `make check-flat-timing` |
-| Router markers, antennas | none | 0 and 0 at both levels, before and after the ECO | UR35, SR50 |
+| Router markers, antennas | none | 0 router markers at both levels, before and after the ECO; antennas not applicable, as sign-off reports them, since the kit's technology LEF has no antenna rules | UR35, SR50, rob_upper_12, shehnai_rob_8 |
 | DRC, LVS | no violation | pass at both levels | rob_upper_12, shehnai_rob_8 |
 | Cells, top | planned size 100,000 at `LQ_DEPTH` 51 (corrected from about 85,000 placed for both levels), and 1.5 times that synthesized at most | 96,903 synthesized (sign-off's count), 119,227 placed without taps, of them 94,462 synthesized logic, flops and clock gates and 23,845 buffers and remapped logic of layout | shehnai_rob_8, SR50 (`make report-cells`) |
 | Cells, `rob_upper` | planned size 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,110 placed without taps, of them 7,681 synthesized and 3,061 of layout | rob_upper_12, UR35 (`make report-cells`) |

@@ -193,9 +193,12 @@ The exception location register keeps the ROB index, exception code and record
 index of the oldest pending exception. Age is counted from the head row,
 modulo 64 rows. A set for a micro-op that has already retired neither enters
 nor holds the register. Such a micro-op is a retired slot of the head row, or
-sits in the row just before it, which is freed a cycle after the head leaves
-it, whereas a micro-op in flight is always less than 62 rows from the head
-because a group needs two free rows. Only an older exception overwrites the
+sits in the row that the head has just left, which is freed a cycle later. A
+set to that row is dropped only in that cycle (row 31 in the half window with
+the head in row 0), because one-row groups can fill 63 rows and a spilling
+group all 64, and the youngest micro-op in flight can then sit in the row
+just before the head. A set to an entry that is not valid, in either half,
+never enters the register. Only an older exception overwrites the
 register, except that a new exception on the entry that it already holds
 replaces it. Among exceptions on one entry in one cycle, the lowest-numbered
 writeback port wins, then store pipe 0's ordering mark, then store pipe 1's,

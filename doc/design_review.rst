@@ -768,11 +768,12 @@ the case that failed, the fix and the run that covers it.
      - Fix or reason
      - Test or run
    * - D-1
-     - The clamp enable ``iso_open`` drives 400 clamps, and its path through
-       them into the payload bank registers of ``rob_commit`` missed a cycle
-       by 53.5 ps at one placement of the top.
+     - The clamp enable ``clamp_open``, formed from ``iso_open``, drives 400
+       clamps, and the path from ``iso_open`` through them into the payload
+       bank registers of ``rob_commit`` missed a cycle by 53.5 ps at one
+       placement of the top.
      - Medium
-     - The enable changes only in the close and open steps of the power
+     - ``iso_open`` changes only in the close and open steps of the power
        sequence. Then no row from 32 to 63 is allocated or written, the head
        lies in rows 0 to 31 and BIST is idle, so no register uses a clamp
        output at the first edge after a change. The path through the clamps

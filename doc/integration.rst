@@ -268,8 +268,11 @@ block contains no power switch. The UPF creates both domains, their supply
 ports and nets, the supply states (0.63, 0.70 and 0.77 V at the slow,
 typical and fast corners, and VDD_SW off) and a power state table with the
 states ``full_window`` and ``half_window``. It describes the isolation of
-every output of ``u_upper`` as a strategy in the parent, clamping to 0 while
-``iso_open`` is low, with ``AND2x2_ASAP7_75t_R`` cells on VDD. No tool
+every output of ``u_upper`` as a strategy in the parent, clamping to 0 with
+``AND2x2_ASAP7_75t_R`` cells on VDD. The functional outputs are clamped while
+``clamp_open`` is low and the scan outputs (``u_upper/scan_out``) while
+``scan_clamp_open`` is low. Both nets are defined in the specification (Power
+intent and modes) and keep their names through synthesis and layout. No tool
 inserts these cells. They are the clamp instances of the RTL, which the
 strategy describes.
 

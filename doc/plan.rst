@@ -570,11 +570,18 @@ the ``u_upper`` instance on VDD_SW. Both share VSS. Both rails run at the
 same voltage, so no level shifters are needed.
 
 Every output of ``rob_upper`` passes a clamp in ``iso_clamp``, one
-``AND2x2_ASAP7_75t_R`` per signal, with the signal on input A and
-``iso_open`` on input B. The clamps are ordinary cells placed in the
-always-on region, so each partition output reads 0 (not valid) while
-``iso_open`` is low. The partition's scan outputs pass clamps too, which are
-open in test.
+``AND2x2_ASAP7_75t_R`` per signal, with the signal on input A and the
+enable on input B. The clamps are ordinary cells placed in the always-on
+region, so each partition output reads 0 (not valid) while its enable is
+low. The functional outputs are enabled by ``clamp_open``, which is
+``iso_open`` from ``power_ctl`` AND NOT the core reset (``core_rst_n`` low or
+the core reset synchronizer's output high), so the core reset pin closes the
+clamps at once. The partition's scan outputs are enabled by
+``scan_clamp_open``, which is ``clamp_open`` OR ``test_mode`` and keeps them
+open in test. The UPF names ``clamp_open`` as the isolation signal of the
+functional outputs and ``scan_clamp_open`` as that of the scan outputs
+(``u_upper/scan_out``), each with isolation sense low. Both nets keep their
+names through synthesis and layout.
 
 The power handshake with the chip is a four-phase pair. ``pwr_sw_req`` high
 asks for VDD_SW to be cut and ``pwr_sw_ack`` high reports that the partition
@@ -637,11 +644,13 @@ synchronizer reset high. Out of reset it acts on the synchronized
 request level, so a core reset while VDD_SW is off leaves the partition
 isolated, and a core reset with VDD_SW on is followed by a power-up.
 
-The clamp enable changes only in the close and open steps. In both the
-partition holds no allocated row and the head lies in rows 0 to 31, so no
-partition output that commit reads changes with the enable. A timing
-exception on the enable's path through the clamps may rest on this, with a
-testbench assertion as its proof.
+``iso_open`` changes only in the close and open steps. In both the partition
+holds no allocated row and the head lies in rows 0 to 31, so no partition
+output that commit reads changes with it. A timing exception on the path
+from ``iso_open`` through the clamps may rest on this, with a testbench
+assertion as its proof. The core reset pin's path through the clamps is
+bounded on its own, because the synchronized reset clears whatever commit
+and BIST take from the partition meanwhile.
 
 Allocation wraps after row 63 in the full window and after row 31 in the half
 window. The offer is prepared a cycle ahead, so a group accepted into row 31

@@ -109,7 +109,9 @@ one row. The ROB, LQ and SQ indices that the next group will take are offered
 on ``disp_rob_idx``, ``disp_lq_idx`` and ``disp_sq_idx``, and are valid while
 ``disp_ready`` is high. The ROB indices follow the packing, so they are not
 contiguous where slots are disabled. LQ and SQ entries are allocated in index
-order around each queue, and a disabled entry is skipped.
+order around each queue, and a disabled entry is skipped. The allocation
+pointer rests past the entries that it skipped, so an entry enabled again is
+used only on the next lap.
 
 The status of both rows is written in the cycle after acceptance. Allocation
 writes all eight valid bits of each row, one for each filled slot and zero
@@ -143,7 +145,12 @@ entries freed in the three cycles that the second count leaves out. An entry
 enabled again inside the occupied region is left out of both until the next
 reload, so the counter can fall short of the true number. It stops at zero
 rather than wrapping, so a short counter never gives room. With fewer than
-eight enabled entries in either queue no group is accepted.
+eight enabled entries in either queue no group is accepted. After a disable
+change, and in the SQ after a flush, the offered entries are listed again
+from the allocation pointer, one block of eight entries a cycle, and
+``disp_ready`` stays low until eight enabled entries are listed. The
+interface specification (Dispatch) gives only the earliest cycle at which it
+rises.
 
 The number of enabled entries freed in a cycle arrives late: from commit
 in the LQ (0 to 8) and from the drain ports' ``st_drain_ready`` in the SQ
@@ -186,9 +193,12 @@ The exception location register keeps the ROB index, exception code and record
 index of the oldest pending exception. Age is counted from the head row,
 modulo 64 rows. A set for a micro-op that has already retired neither enters
 nor holds the register. Such a micro-op is a retired slot of the head row, or
-sits in the row just before it, which is freed a cycle after the head leaves
-it, whereas a micro-op in flight is always less than 62 rows from the head
-because a group needs two free rows. Only an older exception overwrites the
+sits in the row that the head has just left, which is freed a cycle later. A
+set to that row is dropped only in that cycle (row 31 in the half window with
+the head in row 0), because one-row groups can fill 63 rows and a spilling
+group all 64, and the youngest micro-op in flight can then sit in the row
+just before the head. A set to an entry that is not valid, in either half,
+never enters the register. Only an older exception overwrites the
 register, except that a new exception on the entry that it already holds
 replaces it. Among exceptions on one entry in one cycle, the lowest-numbered
 writeback port wins, then store pipe 0's ordering mark, then store pipe 1's,
@@ -353,8 +363,10 @@ The drain position steps from the last SQ entry to entry 0, so the padding
 of the index space to a whole number of blocks costs the drain no cycle. The
 pair and the position after it step over one free disabled entry, so a
 single disabled entry costs the drain no cycle either. A run of disabled
-entries costs one cycle for each entry after the first. While the SQ holds no
-store the drain position is the next position to be allocated.
+entries costs one cycle for each entry after the first. An entry that
+allocation skipped while it was disabled, and that has been enabled again,
+costs the drain up to one cycle. While the SQ holds no store the drain
+position is the next position to be allocated.
 
 The data is read from one of the three macros of the store's pipe. A drain
 takes the lowest macro that no forwarding load of that store pipe needs in
@@ -453,9 +465,10 @@ The timestamp is a 14-bit counter that advances once every
 sweep walks all 256 words. It clears every count, zeroes each record whose
 age is at least ``TRANSIENT_WINDOW`` and whose state is not permanent, and
 lifts the disable bit of each entry whose record is intermittent, setting
-that record back to transient. A permanent disable is lifted only by a
-register write. The sweep never touches a word between a classification's
-read and its write.
+that record back to transient. An intermittent record that is also older
+than the window is zeroed and its disable bit lifted. A permanent disable is
+lifted only by a register write. The sweep never touches a word between a
+classification's read and its write.
 
 A record survives at most ``TRANSIENT_WINDOW + SWEEP_PERIOD`` ticks after its
 last fault before the sweep retires it, so the sum must stay below 2^14 for
@@ -480,7 +493,9 @@ sweep, which resumes at its next word. The engine stops while BIST runs.
 
 An LQ or SQ entry error that is found before the cycle in which its micro-op
 retires is precise. Commit holds retirement while such an error is on its way
-to the ROB status, so the micro-op cannot retire ahead of its exception.
+to the ROB status, so the micro-op cannot retire ahead of its exception. That
+takes three cycles from the entry check for one error, and longer while
+several wait their turn.
 
 A parity error in a committed store cannot be made precise. The drain finds
 it when the store reaches the drain point, either in the entry or in the data
@@ -555,11 +570,18 @@ the ``u_upper`` instance on VDD_SW. Both share VSS. Both rails run at the
 same voltage, so no level shifters are needed.
 
 Every output of ``rob_upper`` passes a clamp in ``iso_clamp``, one
-``AND2x2_ASAP7_75t_R`` per signal, with the signal on input A and
-``iso_open`` on input B. The clamps are ordinary cells placed in the
-always-on region, so each partition output reads 0 (not valid) while
-``iso_open`` is low. The partition's scan outputs pass clamps too, which are
-open in test.
+``AND2x2_ASAP7_75t_R`` per signal, with the signal on input A and the
+enable on input B. The clamps are ordinary cells placed in the always-on
+region, so each partition output reads 0 (not valid) while its enable is
+low. The functional outputs are enabled by ``clamp_open``, which is
+``iso_open`` from ``power_ctl`` AND NOT the core reset (``core_rst_n`` low or
+the core reset synchronizer's output high), so the core reset pin closes the
+clamps at once. The partition's scan outputs are enabled by
+``scan_clamp_open``, which is ``clamp_open`` OR ``test_mode`` and keeps them
+open in test. The UPF names ``clamp_open`` as the isolation signal of the
+functional outputs and ``scan_clamp_open`` as that of the scan outputs
+(``u_upper/scan_out``), each with isolation sense low. Both nets keep their
+names through synthesis and layout.
 
 The power handshake with the chip is a four-phase pair. ``pwr_sw_req`` high
 asks for VDD_SW to be cut and ``pwr_sw_ack`` high reports that the partition
@@ -570,8 +592,8 @@ Power-down runs when the synchronized request is high in the full window:
 
 #. Allocation stops entering rows 32 to 63 and wraps after row 31.
 #. Commit drains every valid upper entry.
-#. If the ROB is empty with its pointers in rows 32 to 63, both pointers move
-   to row 0.
+#. If the allocation pointer lies in rows 32 to 63, both pointers move to
+   row 0 once the ROB is empty and no flush waits for ``cmt_flush_done``.
 #. Rows 32 to 63 are marked unavailable, the clamps close, the partition
    reset asserts and the partition clock stops.
 #. ``pwr_sw_ack`` rises.
@@ -622,15 +644,19 @@ synchronizer reset high. Out of reset it acts on the synchronized
 request level, so a core reset while VDD_SW is off leaves the partition
 isolated, and a core reset with VDD_SW on is followed by a power-up.
 
-The clamp enable changes only in the close and open steps. In both the
-partition holds no allocated row and the head lies in rows 0 to 31, so no
-partition output that commit reads changes with the enable. A timing
-exception on the enable's path through the clamps may rest on this, with a
-testbench assertion as its proof.
+``iso_open`` changes only in the close and open steps. In both the partition
+holds no allocated row and the head lies in rows 0 to 31, so no partition
+output that commit reads changes with it. A timing exception on the path
+from ``iso_open`` through the clamps may rest on this, with a testbench
+assertion as its proof. The core reset pin's path through the clamps is
+bounded on its own, because the synchronized reset clears whatever commit
+and BIST take from the partition meanwhile.
 
 Allocation wraps after row 63 in the full window and after row 31 in the half
-window. It registers the row after which it last wrapped, and the head wraps
-at that same row, so the allocation order holds across a change of window.
+window. The offer is prepared a cycle ahead, so a group accepted into row 31
+in cycle ``c + 21`` of a power-up is still followed by row 0. Allocation
+registers the row after which it last wrapped, and the head wraps at that
+same row, so the allocation order holds across a change of window.
 The disable bits, fault records and pointers are always-on, so they survive
 the rail being cut.
 

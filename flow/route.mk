@@ -190,13 +190,14 @@ flow-handoff: handoff flow-shehnai_rob-handoff
 # ----------------------------------------------------------------------------
 # Routed levels against the pending list
 # ----------------------------------------------------------------------------
-# A level fails on a router marker, an antenna violation or negative slack
-# after its last ECO pass, in any mode, unless the pending list holds a row for it
-# (routed_LEVEL_markers, _antennas, _setup or _hold: project rows, since these
+# A level fails on a router marker or negative slack after its last ECO
+# pass, in any mode, unless the pending list holds a row for it
+# (routed_LEVEL_markers, _setup or _hold: project rows, since these
 # are the flow's own figures, not sign-off's): setup is read at the slow
 # scenes, hold at every scene. A missing or unread
 # figure fails too. Unrouted nets are judged from the DEF by the layout
-# check.
+# check. Antennas are not judged, because the kit's technology LEF has no
+# antenna rules.
 PENDING ?= signoff/pending
 
 check-routed-%:
@@ -215,7 +216,6 @@ check-routed-%:
 	    else echo "FAIL  $*: $$1 $$2, not listed in $(PENDING)"; failures=$$((failures + 1)); fi; \
 	  else echo "PASS  $*: $$1 $$2"; fi; }; \
 	check "router markers" "$$(count listed_router_markers)" 0 markers max; \
-	check "antenna violations" "$$(count antenna_violations)" 0 antennas max; \
 	check "setup WNS at SS, every mode (ps)" "$$(worst setup slow)" 0 setup min; \
 	check "hold WNS at SS and FF, every mode (ps)" "$$(worst hold '')" 0 hold min; \
 	[ $$failures -eq 0 ]

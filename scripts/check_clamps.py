@@ -7,7 +7,7 @@
 TOP_POWER.v is the top's final netlist with supply pins, PARTITION.v the
 partition's final netlist. With --upf, each clamp's enable must be the
 isolation signal that the power intent gives for its output, reached
-through buffers alone.
+through buffers and pairs of inverters alone.
 """
 
 import argparse
@@ -224,16 +224,19 @@ def strategy_of(strategies, instance, port):
     return None
 
 
-def is_buffer(cell):
+def polarity(cell):
+    """1 for a buffer, -1 for an inverter, 0 for any other cell."""
     inputs = [pin for pin, direction in cell.directions.items() if direction == "input"]
     outputs = [pin for pin, direction in cell.directions.items() if direction == "output"]
     if cell.sequential or len(inputs) != 1 or len(outputs) != 1:
-        return False
-    return all(cell.output(outputs[0], {inputs[0]: value}) == value for value in (False, True))
+        return 0
+    values = [cell.output(outputs[0], {inputs[0]: value}) for value in (False, True)]
+    return {(False, True): 1, (True, False): -1}.get(tuple(values), 0)
 
 
 def named_source(connectivity, net, name):
-    """Follow a net back through buffers until a net of the given name."""
+    """Follow a net back through buffers and inverters to a net of the given name."""
+    sign = 1
     seen = 0
     while net != name:
         driver = connectivity.driver.get(net)
@@ -244,13 +247,17 @@ def named_source(connectivity, net, name):
             continue
         master = connectivity.master_of(driver[0])
         cell = connectivity.cells.get(master)
-        if cell is None or not is_buffer(cell):
+        step = polarity(cell) if cell is not None else 0
+        if step == 0:
             return f"{net} is driven by {driver[0]} ({master}), not through buffers from {name}"
+        sign *= step
         pins = [pin for pin, direction in cell.directions.items() if direction == "input"]
         net = connectivity.module.instances[driver[0]].pins[pins[0]][0]
         seen += 1
         if seen > CONE_CELLS:
             return f"more than {CONE_CELLS} buffers before {name}"
+    if sign < 0:
+        return f"the enable is the complement of {name}"
     return None
 
 
@@ -443,7 +450,8 @@ def main():
                 f"{len(enables)} enable nets from {', '.join(sorted(roots)) or 'no register'}", problems)
 
     # Power intent: the clamps are AND cells, so the strategy must clamp to 0
-    # with a low sense, and name the net that drives the enable
+    # with a low sense, and name the net that drives the enable through
+    # buffers or an even number of inverters
     if strategies is not None:
         problems = []
         used = set()

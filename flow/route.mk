@@ -34,10 +34,11 @@ SKEW_PARTITION_shehnai_rob := $(FLOW_BUILD)/rob_upper/skew/skew.txt
 
 # LAST_ECO names the ECO pass that the later stages read. A second pass
 # (eco2) takes the first one's result, and passes it on where nothing needs
-# repair and no marker is left. On the top it was dropped: at the markers
-# that the first pass left by the partition's corner it left two nets open.
+# repair and no marker is left. The top takes it, since the first pass's
+# route of the nets at the router's markers costs setup that its own repair
+# did not see.
 LAST_ECO_rob_upper   := eco
-LAST_ECO_shehnai_rob := eco
+LAST_ECO_shehnai_rob := eco2
 
 .PHONY: handoff flow-routed
 

@@ -80,7 +80,7 @@
       "+test=registers",
       "+test=mbist",
       "+test=reset_phases",
-      "+test=drain_race"
+      "+test=exception_rollback"
     ]
   },
   "spec": "doc/plan.rst",

@@ -341,6 +341,17 @@ module shehnai_rob_tb;
     int seq;
   } fwd_wait_t;
 
+  // a writeback on a chosen port in a chosen cycle; seq -1 for an index
+  // that holds no micro-op of the bench
+  typedef struct {
+    int          at;
+    int          port;
+    int          seq;
+    logic [8:0]  idx;
+    bit          exc;
+    logic [4:0]  code;
+  } wb_direct_t;
+
   uop_t U [RING];
 
   // ==========================================================================
@@ -385,6 +396,7 @@ module shehnai_rob_tb;
   int          cmt_stores [$];
   int          recent_st  [$];
   fwd_wait_t   fwd_q      [$];
+  wb_direct_t  wb_direct_q [$];
   int          late_wb    [$];
   int          late_done  [$];
 
@@ -1531,6 +1543,43 @@ module shehnai_rob_tb;
       ex   = rex;
       code = rcode;
     end
+
+    // directed writebacks take their own port, moving a scheduled one aside
+    while (wb_direct_q.size() > 0 && wb_direct_q[0].at <= E) begin
+      wb_direct_t d;
+      int         q;
+      d = wb_direct_q.pop_front();
+      if (d.at < E) begin
+        fail($sformatf("directed writeback to ROB %0d for cycle %0d missed", d.idx, d.at));
+        continue;
+      end
+      if (v[d.port]) begin
+        q = -1;
+        for (int p = 5; p >= 0; p--)
+          if (!v[p] && p != d.port)
+            q = p;
+        if (q < 0) begin
+          fail($sformatf("no free writeback port beside port %0d in cycle %0d", d.port, E));
+          continue;
+        end
+        v[q]           = 1'b1;
+        idx[9*q +: 9]  = idx[9*d.port +: 9];
+        ex[q]          = ex[d.port];
+        code[5*q +: 5] = code[5*d.port +: 5];
+      end
+      v[d.port]           = 1'b1;
+      idx[9*d.port +: 9]  = d.idx;
+      ex[d.port]          = d.exc;
+      code[5*d.port +: 5] = d.exc ? d.code : 5'd0;
+      if (d.seq >= 0) begin
+        U[slot(d.seq)].done      = 1;
+        U[slot(d.seq)].done_edge = E;
+        if (d.exc && U[slot(d.seq)].exp_exc == 0)
+          U[slot(d.seq)].exp_exc = int'(d.code);
+      end
+      if (trace)
+        $display("%0d directed writeback port %0d rob %0d exc %0d code %0d", cyc, d.port, d.idx, d.exc, d.code);
+    end
     wb_valid    <= v;
     wb_rob_idx  <= idx;
     wb_exc      <= ex;
@@ -1808,6 +1857,7 @@ module shehnai_rob_tb;
     cmt_stores.delete();
     recent_st.delete();
     fwd_q.delete();
+    wb_direct_q.delete();
     late_wb.delete();
     late_done.delete();
     cur_valid     = 0;
@@ -2228,6 +2278,7 @@ module shehnai_rob_tb;
   `include "workload_stats.svh"
   `include "shehnai_rob_tb_tests.svh"
   `include "shehnai_rob_tb_resets.svh"
+  `include "shehnai_rob_tb_flush_cases.svh"
 
   // ==========================================================================
   // Main
@@ -2306,7 +2357,10 @@ module shehnai_rob_tb;
     case (test_name)
       "mbist_faults": faults::run_mbist_faults();
       "workload":   bench::run_workload();
-      "forwarding": bench::run_forwarding();
+      "forwarding": begin
+        bench::run_forwarding();
+        phase_runs::run_drain_race();
+      end
       "faults":     bench::run_faults();
       "sweep":      bench::run_sweep();
       "disable":    bench::run_disable();
@@ -2320,6 +2374,23 @@ module shehnai_rob_tb;
       end
       "reset_phases": phase_runs::run_reset_phases();
       "drain_race": phase_runs::run_drain_race();
+      "exception_rollback": flush_cases::run_exception_rollback();
+      "youngest_row": begin
+        bench::bring_up(1);
+        flush_cases::run_youngest_row();
+      end
+      "invalid_sets": begin
+        bench::bring_up(1);
+        flush_cases::run_invalid_sets();
+      end
+      "late_sets": begin
+        bench::bring_up(1);
+        flush_cases::run_late_sets();
+      end
+      "sq_flush_disable": begin
+        bench::bring_up(1);
+        flush_cases::run_sq_flush_disable();
+      end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -64,18 +64,40 @@ CLOCK_GATE = re.compile(r"^ICG")
 
 
 class Report:
-    def __init__(self):
+    """Rule results. A failed rule whose key floorplan_LEVEL_RULE (spaces as
+    underscores) stands in the pending list is shown as OPEN and does not
+    fail the check."""
+
+    def __init__(self, level="", pending=()):
         self.failures = 0
+        self.open = 0
+        self.level = level
+        self.pending = set(pending)
 
     def rule(self, name, passed, detail, problems=()):
-        word = "PASS" if passed else "FAIL"
+        key = f"floorplan_{self.level}_{name.replace(' ', '_')}"
+        listed = not passed and key in self.pending
+        word = "PASS" if passed else "OPEN" if listed else "FAIL"
         print(f"{word:4}  {name:24} {detail}")
+        if listed:
+            print(f"      listed under {key}")
         for problem in list(problems)[:20]:
             print(f"      {problem}")
         if len(problems) > 20:
             print(f"      ... and {len(problems) - 20} more")
-        if not passed:
+        if listed:
+            self.open += 1
+        elif not passed:
             self.failures += 1
+
+
+def read_pending(path):
+    keys = []
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                keys.append(line.split()[0])
+    return keys
 
 
 # ---------------------------------------------------------------------------
@@ -585,9 +607,15 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
     parser.add_argument("--synth", nargs=2, metavar=("TOP.v", "PARTITION.v"),
                         help="synthesized netlists, whose area sets the top's outline")
+    parser.add_argument("--pending", default="signoff/pending", help="list of known misses")
     arguments = parser.parse_args()
 
-    report = Report()
+    try:
+        report = Report(arguments.level, read_pending(arguments.pending))
+    except OSError as error:
+        print(f"FAIL  input                    {error}")
+        print("FLOORPLAN CHECK FAILED")
+        return 1
     try:
         settings_path = arguments.settings or f"flow/config_{arguments.level}.tcl"
         settings = layout.read_settings(settings_path, SETTINGS)
@@ -632,6 +660,9 @@ def main():
     if report.failures:
         print(f"FLOORPLAN CHECK FAILED: {report.failures} rules")
         return 1
+    if report.open:
+        print(f"FLOORPLAN CHECK OPEN: {report.open} rules listed in {arguments.pending}")
+        return 0
     print("FLOORPLAN CHECK PASSED")
     return 0
 

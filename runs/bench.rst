@@ -183,7 +183,7 @@ fails first.
    * - With seven SQ entries free, the cache takes each entry alone on each
        drain port: ``disp_ready`` is low in the cycle of the take and high
        in the next
-     - drain_race
+     - forwarding (drain race cases)
      - A drain count that misses a store taken on port 1 (top mutant 29)
    * - With the SQ idle and seven of its entries enabled, ``disp_ready``
        stays low for 400 cycles while a group is offered. An eighth entry
@@ -330,8 +330,8 @@ gives the change and the outcome.
        disabled. The free counter then stays one short after each such
        take, so the room waits a cycle for the registered count of the free
        region.
-     - Caught by the room walks of the drain_race run, at SQ entry 4 taken
-       on port 1 and at the takes after it.
+     - Caught by the room walks of the drain race cases, at SQ entry 4
+       taken on port 1 and at the takes after it.
    * - top 30
      - Bit 4 of the default of LQ offer 9 (``shown[9]``), the value left
        when no case of ``placing`` from 0 to 8 matches.
@@ -461,7 +461,74 @@ the reason.
      - The empty result of ``span()``. The free region runs from the tail to
        the head one lap on, and the tail never passes that point.
 
-5. Gate simulation of the partition
+5. Exception codes and the SQ rollback
+--------------------------------------
+
+The run ``exception_rollback`` holds four groups of directed cases, each of
+which also runs alone under its own name. The sign-off bench holds at most
+twelve runs, so the forwarding run now also runs the drain race cases, and
+``drain_race`` is no longer a run of its own. Directed writebacks on a
+chosen port and cycle join the bench's writeback drive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Cases
+     - Input and check
+     - On the RTL of b03f1f4
+   * - youngest_row
+     - 62 rows held, a group of eight spills past a disabled slot into the
+       last free row, 63 rows from the head, and its eighth micro-op gets a
+       writeback exception (code 26) or an ordering mark (code 30); full
+       window with the head in rows 0 and 37, half window in rows 9 and 17
+     - Fails: code 0 at ROB 504, 288, 64 and 128
+   * - invalid_sets
+     - A writeback exception to an unused slot of an allocated row (rows 0,
+       40, 31 and 63) two cycles before, with or two cycles after a real
+       one (code 4) in the next row, and in the half window an exception
+       to ROB 322 or 511 from two cycles before to three after an ordering
+       mark in row 0 (code 30)
+     - Fails: code 0 at ROB 8, 328, 256 and 0, and code 0 for the mark at
+       offsets 0 to 3
+   * - sq_flush_disable
+     - Committed stores wait in SQ 14 to 16 with the drain held, a flush
+       removes the stores in SQ 17 and 18, and a write of
+       ``SQ_DISABLE[0]`` starts from 10 cycles before ``cmt_exc_valid`` to
+       3 after; the first offer after the flush must be SQ 17
+     - Fails at the write 5 cycles before ``cmt_exc_valid`` (offer 19)
+   * - late_sets
+     - Late writeback exceptions of flushed micro-ops land in the row that
+       the head has just left (63 rows behind it in the full window, row
+       31 with the head in row 0 in the half window), and the first group
+       after the flush raises its own code 21
+     - Passes
+
+The sign-off bench check on the RTL of b03f1f4 with these cases passed 15
+of 16 items. Its first lines:
+
+.. code-block:: text
+
+   BENCH FAIL [exception_rollback] cycle 1575: SQ rollback with the disable write -5 cycles from cmt_exc_valid: first offer after the flush SQ 19, 17 expected
+   BENCH FAIL [exception_rollback] cycle 2849: exception code 0 at micro-op 753 (ROB 504), 26 expected
+   BENCH FAIL [exception_rollback] cycle 3175: exception code 0 at micro-op 823 (ROB 504), 30 expected
+   BENCH FAIL [exception_rollback] cycle 4415: exception code 0 at micro-op 1073 (ROB 8), 4 expected
+
+On the RTL of 2f9e301 every case passes, and the bench check passed 16 of
+16 items with a rate of 8.0. The twelve runs took 22.0 s of simulation
+together, ``exception_rollback`` 1.3 s of it. The full sign-off run's
+bench, coverage and mutant figures are in the sign-off record of the top.
+
+The check of 2f9e301 that drops a late set to the row that the head has
+just left, in the cycle before allocation frees it, is not reached by any
+case. A late set to a retired entry that is still valid there was not
+found reachable from the ports (commit holds retirement while an LQ or SQ
+fault is on its way, a mark lands with its store's completion, and each
+micro-op is completed once), and ``late_sets`` reaches flushed entries
+only, which the valid and row checks already drop. A fault in that term
+would likely go unnoticed by the bench.
+
+6. Gate simulation of the partition
 -----------------------------------
 
 With the reset check moved past the first clock edge, every run passes on
@@ -475,7 +542,7 @@ of 20:23 UTC.
    signoff run signoff/rob_upper.toml --only gatesim
    PASS  gatesim      20 of 20 items passed, 287 s
 
-6. Not run or not covered
+7. Not run or not covered
 -------------------------
 
 - The specification gives no register for a failing address or a read

@@ -112,3 +112,4 @@ SR48,shehnai_rob,2026-12-23 18:45,b03f1f4 (SQ and LQ next values kept; partition
 SR49,shehnai_rob,2026-12-23 18:45,as SR47 and SR48 together (core 1.728 um narrower),place,8.2,0.0,,not routed,not routed,,,,,shehnai_rob_route.rst
 SR50,shehnai_rob,2026-12-23 18:50,b03f1f4 (SQ and LQ next values kept; partition UR35),eco (every mode),7.6,0.0,4.9,0,0,17001.9,119227,76.0,12.9,shehnai_rob_route.rst
 SR51,shehnai_rob,2026-12-23 18:57,36ee4bd (SR39's netlist; partition UR35),eco (every mode),-5.1,-13.0,4.2,0,0,17300.4,125514,77.4,14.7,shehnai_rob_route.rst
+SR52,shehnai_rob,2026-12-24 09:58,2f9e301 (exception register and SQ rollback mended; partition UR35; second ECO pass),eco2 (every mode),6.5,0.0,4.6,0,0,18051.1,128767,80.7,17.0,shehnai_rob_route.rst

@@ -431,3 +431,12 @@ has moved from the port buffers by the east edge to the register file
 ``g_macro[3]`` at the west edge. The run wrote its figures to
 ``runs/signoff.csv``. Its lines are in ``runs/signoff/rob_upper_12.txt``,
 and it is the run that the top's run of the same release reads.
+
+13. Run rob_upper_13
+--------------------
+
+The partition's sign-off in the same ``make signoff`` as shehnai_rob_9
+(build of d0f14b8). Its RTL and layout (UR35) are those of rob_upper_12,
+and every figure repeats: OPEN on the two drop rows alone (0.72% and 0.75%,
+``tool:``), 26 passed, setup +32.5 ps, hold +11.4 ps, mutants 96.7% and
+90% (survivors 25, 106 and 108). The run took 18 min.

@@ -563,3 +563,50 @@ loads behind the port's buffer. Its run on SR50, ``--only
 electrical,slack,routing``, is in that section. The run wrote its figures
 to ``runs/signoff.csv``, and its lines are in
 ``runs/signoff/shehnai_rob_8.txt``.
+
+9. Run shehnai_rob_9
+--------------------
+
+The full sign-off run of the top on SR52: the RTL of 2f9e301, which mends
+the exception location register (a set 63 rows from the head, and sets to
+entries that are not valid) and the SQ rollback after a flush that meets a
+disable change, with the power intent of c7a8670 and the bench run
+``exception_rollback``. The partition is UR35, unchanged, whose run is
+rob_upper_13. The layout takes the second ECO pass (route record of the
+top, section 21). The run was made in place from the build of d0f14b8
+with ``make signoff`` on eight threads (sign-off at ``-j 4``) and took 3 h
+37 min for the top.
+
+The run ends OPEN on ir and levels alone. Every other check passes: slack
+(setup +12.8 ps at SS in the full and half windows, hold +5.6 ps at FF),
+electrical (19 of 19, with the port buffers), routing, drc, lvs, goals
+(rate 8.0, die area 41,983 um2), bench 16 of 16, coverage, and mutants
+(96.7% and 95%, survivors 30 and 94 as in shehnai_rob_8).
+
+.. code-block:: text
+
+   OPEN  ir           1 of 3 items passed, 3094 s
+           fail drop/VDD: 5.7069 % (at most 1.9), 39.9 mV at u_commit.g_macro[0].u_payload.u_macro
+           fail drop/VSS: 8.3791 % (at most 1.9), 58.7 mV at u_commit.g_macro[7].u_payload.u_macro
+   PASS  slack        72 of 72 items passed, 3136 s
+   PASS  drc          3 of 3 items passed, 8107 s
+   PASS  mutants      2 of 2 items passed, 8598 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN shehnai_rob (not signed off): 27 passed; open: ir, levels
+
+============================  ===============  ===============
+Figure                        shehnai_rob_8    shehnai_rob_9
+============================  ===============  ===============
+Layout                        SR50             SR52
+Synthesized cells             96,903           101,581
+Placed cells                  119,227          128,767
+Setup at SS, every mode       +15.7 ps         +12.8 ps
+Hold at FF, every mode        +4.2 ps          +5.6 ps
+Electrical                    18 of 19         19 of 19
+Drop VDD, VSS (tool: rows)    5.71%, 8.34%     5.71%, 8.38%
+Verdict                       FAIL             OPEN
+============================  ===============  ===============
+
+The drop rows stay ``tool:`` rows; the command still counts each register
+file at the kit Liberty's clock-pin energy plus the specification's figure
+and has no key that replaces it.

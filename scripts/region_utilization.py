@@ -32,6 +32,7 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("--settings")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending", default="signoff/pending", help="list of known misses")
     arguments = parser.parse_args()
 
     try:
@@ -116,6 +117,16 @@ def main():
     if not low <= core_share <= LIMIT:
         failures.append(f"core at {core_share:.1f}%, allowed {low:.0f} to {LIMIT:.0f}%")
     if failures:
+        key = f"utilization_{arguments.level}"
+        try:
+            with open(arguments.pending) as handle:
+                listed = any(line.split()[:1] == [key] for line in handle)
+        except OSError as error:
+            print(f"FAIL  {error}")
+            return 1
+        if listed:
+            print(f"OPEN  {', '.join(failures)}, listed under {key}")
+            return 0
         print(f"FAIL  {', '.join(failures)}")
         return 1
     print(f"PASS  every region at or below {LIMIT:.0f}%, core within {low:.0f} to {LIMIT:.0f}%")

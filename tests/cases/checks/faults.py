@@ -166,7 +166,7 @@ def slvt_faults(arguments, trial):
 # ---------------------------------------------------------------------------
 def utilization_faults(arguments, trial):
     lefs = [item for lef in arguments.lef for item in ("--lef", lef)]
-    check = [os.path.join(SCRIPTS, "region_utilization.py"), arguments.level]
+    check = [os.path.join(SCRIPTS, "region_utilization.py"), arguments.level, "--pending", os.devnull]
     before = baseline(check + [arguments.placed_def] + lefs)
     text = read(arguments.placed_def)
 
@@ -180,7 +180,23 @@ def utilization_faults(arguments, trial):
     planted = pattern.sub(lambda match: f"{match.group(1)}{anchor[0]} {anchor[1]}{match.group(4)}", text)
     path = write(os.path.join(arguments.work, "utilization_crowd", os.path.basename(arguments.placed_def)),
                  changed(text, planted, "crowd"))
-    trial.expect("cells crowded into a region", "", check + [path] + lefs, before)
+    if before[0] == 0:
+        trial.expect("cells crowded into a region", "", check + [path] + lefs, before)
+        return
+
+    # The unchanged layout already fails and is listed: the planted fault
+    # must still fail, with figures of its own
+    key = f"utilization_{arguments.level}"
+    with open(os.path.join(ROOT, "signoff", "pending")) as handle:
+        listed = any(line.split()[:1] == [key] for line in handle)
+    code, output = run(check + [path] + lefs)
+    line_before = [line for line in before[1].splitlines() if line.startswith("FAIL")]
+    line_after = [line for line in output.splitlines() if line.startswith("FAIL")]
+    caught = listed and code != 0 and line_after and line_after != line_before
+    print(f"{'caught' if caught else 'MISSED':7} {'cells crowded into a region':28} the unchanged layout fails too "
+          f"({'listed under ' + key if listed else 'not listed'}); planted: {line_after[0] if line_after else 'no FAIL'}")
+    if not caught:
+        trial.misses.append("cells crowded into a region")
 
 
 # ---------------------------------------------------------------------------

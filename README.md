@@ -21,46 +21,46 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes in
 
 ## Status
 
-Release 1.0 rests on the release run of commit 9d8d5e4, `make signoff` from a
-clean checkout with an empty build folder on eight threads: the partition's
-layout UR35 and the top's layout SR50, the full sign-off runs rob_upper_12
-and shehnai_rob_8 on them with `--record` (`runs/signoff_*.rst`), and every
-own check of the project. All figures below come from that run, which
-took 2 h 55 min. The RTL
-is frozen at b03f1f4 with `LQ_DEPTH` 51 ([runs/freeze.rst](runs/freeze.rst),
-section 5). Neither level is signed off: the partition's run ends OPEN on
-rows that `signoff/pending` lists, and the top's ends FAIL on one
-electrical item beside such rows. After 9d8d5e4 one commit changed the flow: the ECO of c11ed67 moves a
-gate that a repair had hung on the port net of `disp_valid` behind the
-port's buffer. The tag v1.0 includes it, so its top layout differs from the
-release run's by that one gate input (route record of the top, section
-20); every other commit after 9d8d5e4 changes records and documents alone.
+The figures below come from `make signoff` on eight threads in a working
+copy at commit d0f14b8 (build SR52 of the top and UR35 of the partition),
+whose full sign-off runs are shehnai_rob_9 and rob_upper_13
+(`runs/signoff_*.rst`), unless a row names another run. The RTL of 2f9e301
+mends three defects of the RTL frozen at b03f1f4 (the exception code of a
+micro-op 63 rows from the head, exception sets to entries that are not
+valid, and the SQ pointer after a flush that meets a disable change), and
+the power intent names the clamps' own enables (`clamp_open`,
+`scan_clamp_open`). Both levels keep the frozen outline and `LQ_DEPTH` 51
+([runs/freeze.rst](runs/freeze.rst), section 5); the partition's RTL and
+layout are unchanged. The top was laid out again (route record of the top,
+section 21). Neither level is signed off: both runs end OPEN on rows that
+`signoff/pending` lists. Release 1.0 (tag v1.0) rests on the earlier
+release run of 9d8d5e4 (SR50).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows); 26 checks pass | rob_upper_12 |
-| Sign-off, top | SIGNOFF PASS | FAIL on one electrical item (no buffer between the port `disp_valid` and one gate), which the ECO of c11ed67 mends (see below); OPEN on ir (two `tool:` rows) and levels (the partition is OPEN); 26 checks pass, goals, lvs, routing, drc and slack among them | shehnai_rob_8 |
-| Sustained commit rate | 8.0 a cycle | 8.0 at `LQ_DEPTH` 51 | shehnai_rob_8 (goal item) |
-| Outline | L, 1.6:1, 62% starting utilization; die area at most 41,983 um2 | 262.656 x 159.840 um bounding box, 62.1% at the start | `make check-floorplan`, shehnai_rob_8 (goal item) |
-| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +32.5 ps (flow +9.7 ps) | rob_upper_12 |
-| Hold at FF, `rob_upper` | slack not negative | +11.4 ps | rob_upper_12 |
-| Setup at SS, top, every mode | slack not negative, 5% OCV | +15.7 ps (+8.6 ps after the ECO of c11ed67) (flow +7.6 ps, the ECO's +5 ps aim met) | shehnai_rob_8 |
-| Hold at FF, top, every mode | slack not negative | +4.2 ps (flow +4.9 ps) | shehnai_rob_8 |
-| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +7.6 ps at SS in the full and half windows and +335 ps in scan shift, hold +4.9 ps at FF, no boundary path | `make check-flat-timing` |
-| Router markers, antennas | none | 0 router markers at both levels, before and after the ECO; antennas not applicable, as sign-off reports them, since the kit's technology LEF has no antenna rules | UR35, SR50, rob_upper_12, shehnai_rob_8 |
-| DRC, LVS | no violation | pass at both levels | rob_upper_12, shehnai_rob_8 |
-| Cells, top | planned size 100,000 at `LQ_DEPTH` 51 (corrected from about 85,000 placed for both levels), and 1.5 times that synthesized at most | 96,903 synthesized (sign-off's count), 119,227 placed without taps, of them 94,462 synthesized logic, flops and clock gates and 23,845 buffers and remapped logic of layout | shehnai_rob_8, SR50 (`make report-cells`) |
-| Cells, `rob_upper` | planned size 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,110 placed without taps, of them 7,681 synthesized and 3,061 of layout | rob_upper_12, UR35 (`make report-cells`) |
-| SLVT share | at most 35% of cells | 12.9% top, 13.0% `rob_upper` | `make check-slvt` |
-| Static IR drop, `rob_upper` | 0.5% at peak | 0.72% VDD_SW, 0.75% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.12% VDD_SW and 0.13% VSS by `make check-ir-estimate` at the specification's power | rob_upper_12 |
-| Static IR drop, top | 1.9% of each rail at peak | VDD_SW 1.02% (pass); VDD 5.71% and VSS 8.34% by sign-off's count of the register files (`tool:` rows); VDD 1.38%, VSS 1.45% and VDD_SW 0.27% by `make check-ir-estimate` at the specification's power | shehnai_rob_8 |
-| Summed drop of both levels at 1.25 times the workload | under 3% a rail | VDD_SW 2.19% (pass); VDD 7.13% and VSS 11.35% from sign-off's counts (listed); 1.73%, 0.49% and 1.98% (VDD, VDD_SW, VSS) from the estimates | `make check-ir-sum`, `make check-ir-sum-estimate` |
-| Bench | every run passes at both levels | 16 of 16 (top) and 13 of 13 (partition) items | shehnai_rob_8, rob_upper_12 |
-| Coverage | 90% of lines and branches | 99.3% and 98.9% (top), 100% and 100% (`rob_upper`) | shehnai_rob_8, rob_upper_12 |
-| Mutants | both bars at each level | top 96.7% and 95%, `rob_upper` 96.7% and 90%; survivors listed under Open items | shehnai_rob_8, rob_upper_12 |
-| Equivalence, synthesized and routed netlists | proved at each level | proved at both levels in modes replace and reset (also the top's routed netlist after the ECO of c11ed67) | `make eq`, tools/README.rst |
-| Hand-off views read back | boundary timing within a few ps of the block's own | the partition within 5 ps in its 4 pairs of mode and corner; the top within 5 ps but for scan shift at SS, where the `axi_` and `ctl_` groups lie 10.1 ps apart (listed) | `make check-handoff` |
-| Own checks | pass | `make check-gate`, `make check-selftest`, `make check-floorplan`, `make check-early`, the routed-level gates, clamps, SLVT, utilization, layout, outline, flat timing, `make check-ir-estimate` and `make check-ir-sum-estimate` pass; `make check-ir-sum` fails on sign-off's counts and `make check-handoff` on the top's scan shift (both listed) | release run |
+| Sign-off, `rob_upper` | SIGNOFF PASS | OPEN on the static drop alone (two `tool:` rows); 26 checks pass | rob_upper_13 |
+| Sign-off, top | SIGNOFF PASS | OPEN on ir (two `tool:` rows) and levels (the partition is OPEN); 27 checks pass, goals, electrical, lvs, routing, drc and slack among them | shehnai_rob_9 |
+| Sustained commit rate | 8.0 a cycle | 8.0 at `LQ_DEPTH` 51 | shehnai_rob_9 (goal item) |
+| Outline | L, 1.6:1, 62% starting utilization; die area at most 41,983 um2 | 262.656 x 159.840 um bounding box, die area 41,983 um2 (pass); 64.1% at the start, since the mends of 2f9e301 add 592.7 um2 to the frozen outline's 62.1% (listed) | `make check-floorplan`, shehnai_rob_9 (goal item) |
+| Setup at SS, `rob_upper` | slack not negative, 5% OCV | +32.5 ps (flow +9.7 ps) | rob_upper_13 |
+| Hold at FF, `rob_upper` | slack not negative | +11.4 ps | rob_upper_13 |
+| Setup at SS, top, every mode | slack not negative, 5% OCV | +12.8 ps (flow +6.5 ps after the second ECO pass) | shehnai_rob_9 |
+| Hold at FF, top, every mode | slack not negative | +5.6 ps (flow +4.6 ps) | shehnai_rob_9 |
+| Flat timing of both levels | slack not negative in every mode at SS and FF | setup +7.9 ps and +7.6 ps at SS in the full and half windows and +477 ps in scan shift, hold +4.5 ps at FF, no boundary path | `make check-flat-timing` |
+| Router markers, antennas | none | 0 router markers at both levels after the last ECO pass (the top's route left 478, which the first pass cleared); antennas not applicable, as sign-off reports them, since the kit's technology LEF has no antenna rules | UR35, SR52, rob_upper_13, shehnai_rob_9 |
+| DRC, LVS | no violation | pass at both levels | rob_upper_13, shehnai_rob_9 |
+| Cells, top | planned size 100,000 at `LQ_DEPTH` 51 (corrected from about 85,000 placed for both levels), and 1.5 times that synthesized at most | 101,581 synthesized (sign-off's count), 128,767 placed without taps | shehnai_rob_9, SR52 |
+| Cells, `rob_upper` | planned size 12,000, and 1.5 times that synthesized at most | 7,946 synthesized, 11,110 placed without taps | rob_upper_13, UR35 |
+| SLVT share | at most 35% of cells | 17.0% top, 13.0% `rob_upper` | `make check-slvt` |
+| Static IR drop, `rob_upper` | 0.5% at peak | 0.72% VDD_SW, 0.75% VSS by sign-off at 7.56 mW a register file (`tool:` rows); 0.12% VDD_SW and 0.13% VSS by `make check-ir-estimate` at the specification's power | rob_upper_13 |
+| Static IR drop, top | 1.9% of each rail at peak | VDD_SW 1.02% (pass); VDD 5.71% and VSS 8.38% by sign-off's count of the register files (`tool:` rows); VDD 1.44%, VSS 1.48% and VDD_SW 0.27% by `make check-ir-estimate` at the specification's power | shehnai_rob_9 |
+| Summed drop of both levels at 1.25 times the workload | under 3% a rail | VDD_SW 2.19% (pass); VDD 7.13% and VSS 11.41% from sign-off's counts (listed); the sum of the estimates passes | `make check-ir-sum`, `make check-ir-sum-estimate` |
+| Bench | every run passes at both levels | 16 of 16 (top, with the run `exception_rollback`, which fails on the RTL of b03f1f4) and 13 of 13 (partition) items | shehnai_rob_9, rob_upper_13 |
+| Coverage | 90% of lines and branches | pass at both levels | shehnai_rob_9, rob_upper_13 |
+| Mutants | both bars at each level | top 96.7% and 95%, `rob_upper` 96.7% and 90%; survivors listed under Open items | shehnai_rob_9, rob_upper_13 |
+| Equivalence, synthesized and routed netlists | proved at each level | sign-off's equiv and rtl items pass at both levels (shehnai_rob_9, rob_upper_13); `make eq` of SR52 had not finished when this README was written, and was last proved at both levels in the release run of 9d8d5e4 | `make eq`, tools/README.rst |
+| Hand-off views read back | boundary timing within a few ps of the block's own | not rerun on SR52 when this README was written; in the release run of 9d8d5e4 the partition within 5 ps and the top within 5 ps but for scan shift at SS (10.1 ps, listed) | `make check-handoff` |
+| Own checks | pass | on SR52: clamps (with the power intent's isolation signals), SLVT, flat timing, layout, the routed-level gates, `make check-ir-estimate` and `make check-ir-sum-estimate` pass; region utilization (77.9% of the core, control 77.0%, lsq 77.1%, against 77%) and the start utilization of `make check-floorplan` (64.1%) read OPEN on their pending rows; `make check-ir-sum` fails on sign-off's counts (listed); `make check-gate`, `make check-selftest`, `make check-early` and `make check-handoff` had not finished when this README was written | d0f14b8 |
 | LSQ protocol | model-checked | no error in the four runs of `make model` (pipeline model 21.9 million states) at the drain timing of 51 | runs/lq_depth.rst |
 
 ## Release 1.0
@@ -122,6 +122,13 @@ region sits at the south-west corner under it (`doc/plan.rst`, Floorplan).
 
 Every known miss is listed in `signoff/pending` with its figure. The main
 ones are below.
+
+- The mends of 2f9e301 add 592.7 um2 to the frozen outline, whose die sits
+  at the die-area goal's bound, so the start utilization reads 64.1%
+  against 62% and the placed top 77.9% against 77% (two listed rows), and
+  the routed rows reach 80.7%.
+- The check of 2f9e301 that drops a late set to the row that the head has
+  just left is reached by no bench case (bench record, section 5).
 
 - The drop rows of both levels and the summed drop are `tool:` rows, as
   described under Release 1.0.

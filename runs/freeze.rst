@@ -171,3 +171,28 @@ um2 (``make check-outline``): 13,927.6 um2 of cells and 2,783.4 um2 of
 macros in the top and 1,806.6 um2 in the partition. That is 62.1% of the
 same core, so the outline of section 4 stands, and the floorplan check
 passes on SR50.
+
+6. Mends after the freeze
+-------------------------
+
+Three defects were found in the frozen RTL after its layout, and one in the
+power intent. The table lists the changes, which keep the outline of
+section 4.
+
+=======  ====================================================  ==============================================
+Commit   Change                                                Cause
+=======  ====================================================  ==============================================
+2f9e301  Exception sets checked against the entry's valid      A set 63 rows from the head lost its code,
+         bit and row; the just-left row told by commit's       and a set to an entry that is not valid held
+         freed-row signal; SQ rollback ahead of a disable      the register; the SQ pointer stayed after the
+         change                                                flushed stores (bench run exception_rollback)
+c7a8670  UPF isolation signals ``clamp_open`` and              The UPF named ``iso_open``, which the core
+         ``scan_clamp_open``, kept through synthesis           reset does not close
+=======  ====================================================  ==============================================
+
+Synthesis now gives 101,598 cells in the top, and the cells and macros of
+both levels measure 19,110.4 um2 (``make check-outline``), 592.7 um2 more,
+mostly the copy of the valid bits of rows 32 to 63 and the nine lookups of
+the set check. That is 64.1% of the frozen core. The die stays at the
+die-area goal's bound, so the start utilization is listed in
+``signoff/pending`` rather than the outline enlarged.

@@ -59,8 +59,8 @@ release run of 9d8d5e4 (SR50).
 | Coverage | 90% of lines and branches | pass at both levels | shehnai_rob_9, rob_upper_13 |
 | Mutants | both bars at each level | top 96.7% and 95%, `rob_upper` 96.7% and 90%; survivors listed under Open items | shehnai_rob_9, rob_upper_13 |
 | Equivalence, synthesized and routed netlists | proved at each level | sign-off's equiv and rtl items pass at both levels (shehnai_rob_9, rob_upper_13); `make eq` of SR52 had not finished when this README was written, and was last proved at both levels in the release run of 9d8d5e4 | `make eq`, tools/README.rst |
-| Hand-off views read back | boundary timing within a few ps of the block's own | not rerun on SR52 when this README was written; in the release run of 9d8d5e4 the partition within 5 ps and the top within 5 ps but for scan shift at SS (10.1 ps, listed) | `make check-handoff` |
-| Own checks | pass | on SR52: clamps (with the power intent's isolation signals), SLVT, flat timing, layout, the routed-level gates, `make check-ir-estimate` and `make check-ir-sum-estimate` pass; region utilization (77.9% of the core, control 77.0%, lsq 77.1%, against 77%) and the start utilization of `make check-floorplan` (64.1%) read OPEN on their pending rows; `make check-ir-sum` fails on sign-off's counts (listed); `make check-gate`, `make check-selftest`, `make check-early` and `make check-handoff` had not finished when this README was written | d0f14b8 |
+| Hand-off views read back | boundary timing within a few ps of the block's own | the partition within 5 ps in its 4 pairs of mode and corner; the top's `disp_` outputs at FF lie 23.4 ps apart (minimum output delay at `disp_sq_idx[21]`, listed), the rest within 5 ps | `make check-handoff`, d0f14b8 |
+| Own checks | pass | on SR52: clamps (with the power intent's isolation signals), SLVT, flat timing, layout, the routed-level gates, `make check-ir-estimate` and `make check-ir-sum-estimate` pass; region utilization (77.9% of the core, control 77.0%, lsq 77.1%, against 77%) and the start utilization of `make check-floorplan` (64.1%) read OPEN on their pending rows; `make check-ir-sum` fails on sign-off's counts (listed); `make check-handoff` fails on the top's `disp_` outputs at FF (listed); `make check-gate`, `make check-early` and part of `make check-selftest` had not finished when this README was written | d0f14b8 |
 | LSQ protocol | model-checked | no error in the four runs of `make model` (pipeline model 21.9 million states) at the drain timing of 51 | runs/lq_depth.rst |
 
 ## Release 1.0

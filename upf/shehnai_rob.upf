@@ -55,7 +55,14 @@ add_pst_state half_window  -pst shehnai_rob_pst -state {ON  OFF GND}
 set_isolation ISO_SW -domain PD_SW -applies_to outputs -clamp_value 0 \
     -isolation_power_net VDD -isolation_ground_net VSS \
     -isolation_signal clamp_open -isolation_sense low -location parent
+use_interface_cell ISO_SW_AND -domain PD_SW -strategy ISO_SW \
+    -lib_cells {AND2x2_ASAP7_75t_R}
 
 set_isolation ISO_SW_SCAN -domain PD_SW -elements {u_upper/scan_out} -clamp_value 0 \
     -isolation_power_net VDD -isolation_ground_net VSS \
     -isolation_signal scan_clamp_open -isolation_sense low -location parent
+use_interface_cell ISO_SW_SCAN_AND -domain PD_SW -strategy ISO_SW_SCAN \
+    -lib_cells {AND2x2_ASAP7_75t_R}
+
+# Both rails run at the same voltage whenever VDD_SW is on.
+set_level_shifter LS_NONE -domain PD_SW -applies_to both -no_shift

@@ -93,11 +93,11 @@ a load nor a store ignores its LQ and SQ indices, and the k-th load takes
 
 ``disp_ready`` can stay high in consecutive cycles, so a group can be accepted
 every cycle. It is low in the cycle after a group that spilled into a second
-row, for a cycle within two cycles after any disable bit of the ROB, LQ or SQ
-changes, while BIST runs, and in the cycle in which ``cmt_exc_valid`` is high.
-It then stays low until ``cmt_flush_done`` has been seen high, and can rise in
-the following cycle at the earliest. Its other conditions are given in the
-specification (Pipelines, Dispatch and allocation).
+row, for at least one cycle starting within two cycles after any disable bit of
+the ROB, LQ or SQ changes, while BIST runs, and in the cycle in which
+``cmt_exc_valid`` is high. It then stays low until ``cmt_flush_done`` has been
+seen high, and can rise in the following cycle at the earliest. Its other
+conditions are given in the specification (Pipelines, Dispatch and allocation).
 
 The micro-ops of a group accepted in cycle ``N`` become valid in the ROB at
 the end of cycle ``N + 1``. A set port may name them from cycle ``N + 1``

@@ -265,11 +265,13 @@ The flush takes effect in the cycle of ``cmt_exc_valid``. It clears every ROB
 valid bit and every allocated row, frees every LQ entry and every uncommitted
 SQ entry, and clears the exception location register. Committed stores still
 drain. The LQ continues allocating from where it stood, and the SQ moves its
-allocation pointer back to just after the youngest store kept, so the queue
-keeps no holes. ``disp_ready`` then stays low until ``cmt_flush_done`` is seen
-high, which the core raises once every pipe has cancelled or finished the
-micro-ops that the flush removed. Without this a late completion from a
-flushed micro-op could complete the new owner of its ROB index.
+allocation pointer back to just after the youngest store kept (past any entries
+that allocation skipped after that store), or to the drain position when no
+store is kept, so the queue keeps no holes. ``disp_ready`` then stays low until
+``cmt_flush_done`` is seen high, which the core raises once every pipe has
+cancelled or finished the micro-ops that the flush removed. Without this a late
+completion from a flushed micro-op could complete the new owner of its ROB
+index.
 
 No micro-op of a flushed group may complete, mark or write an LQ or SQ entry
 that a group dispatched after the flush owns. The LSQ's own stages can still
@@ -506,10 +508,12 @@ chip is expected to reset the core. A store-data error that no forwarding
 load has found before commit is found this way.
 
 Faults can be injected for test through the ``INJECT`` register. An armed
-injection flips one chosen bit in the next write of the chosen entry, once or
-on every later write. The bit numbers a payload bit for a ROB entry (0 to
-45), and for an LQ or SQ entry an address bit (0 to 36), a mask bit (37 to
-44) or, for the SQ only, a data bit (45 and up, data bit ``b - 45``).
+injection flips one chosen bit in the chosen entry's next write of a micro-op,
+a load address or a store, once or on every later write; the interface
+specification (Registers) gives which writes take it. The bit numbers a payload
+bit for a ROB entry (0 to 45), and for an LQ or SQ entry an address bit (0 to
+36), a mask bit (37 to 44) or, for the SQ only, a data bit (45 and up, data bit
+``b - 45``).
 
 Clocks and resets
 =================

@@ -573,14 +573,15 @@ of 20:23 UTC.
   model finds its macro from its instance path, and the instance names of
   the finished netlists of both levels were read to match, but no netlist
   was simulated.
-- Of the four-state checks, ``gate-xprop-rtl`` was run (all three runs
-  pass, with the figures of the gate README) and the new bad input
-  ``scan_clamp_open.sv`` alone. The netlist runs and the rest of
-  ``gate-bad-inputs`` were not rerun.
+- ``make check-gate`` at 6c64afd ran every four-state, BIST and scan check
+  on the RTL of 2f9e301 and on the final netlists of SR52 and UR35, with
+  all 10 bad inputs; all pass (figures in the gate README).
 - The scan chains are not exercised in RTL, because the RTL ties the
   partition's scan outputs low until the flow stitches them.
-- The top's gate simulation was not run. The flush run now takes about
-  31,000 core cycles, which may be long for a netlist of the top.
+- On the top's netlist only the bench runs power, mbist and resets were
+  simulated (by ``make check-gate``); the other runs, among them
+  exception_rollback, were not. The flush run now takes about 31,000 core
+  cycles, which may be long for a netlist of the top.
 - The exception and ordering sweeps cover rows 32 to 63 alone. The lower
   rows' set decode is reached by the random traffic of the runs only.
 - Each run uses seed 1. Other seeds were not run.

@@ -440,3 +440,16 @@ The partition's sign-off in the same ``make signoff`` as shehnai_rob_9
 and every figure repeats: OPEN on the two drop rows alone (0.72% and 0.75%,
 ``tool:``), 26 passed, setup +32.5 ps, hold +11.4 ps, mutants 96.7% and
 90% (survivors 25, 106 and 108). The run took 18 min.
+
+14. Run rob_upper_14
+--------------------
+
+The partition's sign-off at commit 6c64afd, run in place as ``make
+signoff`` runs it (sign-off at ``-j 4``), beside the top's run
+shehnai_rob_10 and the own checks. The flow's stages of both levels were
+kept by their content keys from the build of d0f14b8, so the layout is
+UR35, as in rob_upper_13, and every figure repeats: OPEN on the two drop
+rows alone (0.72% and 0.75%, ``tool:``, tried again), 26 passed, setup
++32.5 ps, hold +11.4 ps, gatesim 20 of 20, mutants 96.7% and 90%
+(survivors 25, 106 and 108). The run took 1,360 s. Its lines are in
+``runs/signoff/rob_upper_14.txt``.

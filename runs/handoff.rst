@@ -171,9 +171,29 @@ the model gives the ``axi_`` outputs and ``ctl_rst_n`` a worst slack of
 5,865.8 ps against 5,875.9 ps on the routed netlist, 10.1 ps apart at
 ``axi_bvalid``. Every other group of the top agrees within 5 ps. SR39's
 scan shift views had agreed within the bound, and the cause was not traced.
-The miss is listed in ``signoff/pending``.
+The miss was listed in ``signoff/pending`` while SR50 was the top.
 
-6. Limits of the views
+6. Read-back of SR52
+--------------------
+
+``make check-handoff`` at 6c64afd (layouts UR35 and SR52, the hand-off
+folders of that commit) found the pins of both levels as in section 5 and
+the partition within 5 ps in its 4 pairs of mode and corner. The top's scan
+shift views at SS now agree within the bound. The top fails at FF in the
+full and half windows, on the ``disp_`` outputs' minimum output delay:
+
+.. code-block:: text
+
+    group        figure   ports    routed     model    diff port diff  worst port
+    disp_        out min    177     269.5     257.8   -11.7      23.4  disp_sq_idx[21]  FAIL
+    FAIL  shehnai_rob full_window_FF disp_ out min: model 257.8 ps, routed level 269.5 ps, 23.4 ps apart at disp_sq_idx[21]
+    FAIL  shehnai_rob half_window_FF disp_ out min: model 257.8 ps, routed level 269.5 ps, 23.4 ps apart at disp_sq_idx[21]
+
+Every other group of the top agrees within 5 ps. The views were written
+one corner a session, from an SDC without ``set_driving_cell``. The cause
+was not traced. The miss is listed in ``signoff/pending``.
+
+7. Limits of the views
 ----------------------
 
 A Liberty model carries no path exception. Four top ports lie under one in
@@ -210,7 +230,7 @@ views. At the top, the unjudged groups agree within 3.3 ps, with single
 ports up to 27.3 ps apart (``cmt_exc_valid``, early clock to output at SS in
 shift, where the model is pessimistic).
 
-7. Not checked
+8. Not checked
 --------------
 
 The items below were not run or not compared.

@@ -610,3 +610,46 @@ Verdict                       FAIL             OPEN
 The drop rows stay ``tool:`` rows; the command still counts each register
 file at the kit Liberty's clock-pin energy plus the specification's figure
 and has no key that replaces it.
+
+10. Run shehnai_rob_10
+----------------------
+
+The full sign-off run of the top at commit 6c64afd, which restores the
+power intent's interface-cell and level-shifter statements and changes
+documents alone. The flow's stages were kept by their content keys from
+the build of d0f14b8, so the layout is SR52 and the partition UR35, as in
+shehnai_rob_9; only the hand-off folder was written again, with the UPF.
+The run followed rob_upper_14 as ``make signoff`` runs them (sign-off at
+``-j 4``), with the own checks beside it, and took 3 h 16 min (11,753 s).
+
+Every figure repeats shehnai_rob_9. The run ends OPEN on ir (the two
+``tool:`` rows, tried again: VDD 5.71%, VSS 8.38%; VDD_SW 1.02% passes) and
+levels alone. The other 27 checks pass: slack (setup +12.8 ps at SS in the
+full and half windows, hold +5.6 ps at FF), electrical 19 of 19, routing,
+drc, lvs, goals (rate 8.0, die area 41,983 um2), bench 16 of 16, gatesim 24
+of 24, coverage and mutants (96.7% and 95%, survivors 30 and 94). Its lines
+are in ``runs/signoff/shehnai_rob_10.txt``.
+
+The own checks of the same commit, run beside the two sign-off runs, gave:
+
+================================  =========================================================
+Check                             Result
+================================  =========================================================
+``make check-gate``               pass (gate README, Results), 596 s
+``make eq``                       every job EQUIVALENT (tools README, section 5.3), 457 s
+``make check-selftest``           every planted fault caught, 866 s
+``make check-early``              both placed levels PARTIAL with 5 of 5 early checks passed
+``make check-floorplan``          partition pass; top OPEN on its start utilization (64.1%,
+                                  listed)
+``make check-utilization``        partition 62.1%; top OPEN at 77.9% (listed)
+``make check-flat-timing``        setup +7.9 and +7.6 ps at SS, hold +4.5 ps at FF
+``make check-handoff``            fails at the top's ``disp_`` outputs at FF, 23.4 ps (listed)
+``make check-ir-estimate``        top VDD 1.44%, VSS 1.48%, VDD_SW 0.27%; partition 0.12%
+                                  and 0.13%
+``make check-ir-sum``             fails on sign-off's counts: VDD 7.13%, VSS 11.41% (listed)
+``make check-ir-sum-estimate``    pass (VDD 1.80%, VDD_SW 0.49%, VSS 2.01%)
+clamps, SLVT, layout, outline     pass
+================================  =========================================================
+
+From the first sign-off step to the last IR check the run took 3 h 41 min
+(13,238 s) of wall time.
